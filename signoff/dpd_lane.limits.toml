@@ -1,0 +1,42 @@
+# Erubescite-DPD lane partition (dpd_lane), from the statement of work.
+# Port budgets of the partition follow the top's and stay in the project's own configuration.
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000                      # twice the estimate of 18,000 for one lane
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; the top takes the other half
+
+[routing]
+top_layer = "Metal5"               # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"     # grid on Metal5 and TopMetal1
+
+[timing]
+max_delay_ns = 7.4                 # a crossing or asynchronous input, within one core_clk period
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.407                  # 135 MHz
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "dac_clk"
+modes = ["func"]
+period_ns = 7.407                  # 135 MHz
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0                   # 25 MHz
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "bench_lane_latency_cycles"   # symbol in to DAC port, less the programmed skew
+max = 28

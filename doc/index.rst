@@ -1,0 +1,10 @@
+Erubescite-DPD
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,155 @@
+Erubescite-DPD integration notes
+================================
+
+Erubescite-DPD sits in the modulator ASIC between the LDPC encoders and the DAC interface. It is one hard block (``dpd_top``) with four hardened lanes inside, about 4,300 by 1,650 um, with the encoder pins on the west edge, the DAC pins on the south edge, the feedback ADC on the east edge, and the AHB, reset, test and ``core_clk`` pins on the north edge. The port and register details are in the interface specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Pin
+   * - ``core_clk``
+     - 135 MHz
+     - transmitter synthesizer
+     - north edge, middle
+   * - ``dac_clk``
+     - 135 MHz
+     - returned by the DAC interface
+     - south edge, middle
+   * - ``fb_clk``
+     - 135 MHz
+     - feedback ADC
+     - east edge
+   * - ``hclk``
+     - 50 MHz
+     - fabric
+     - north edge
+   * - scan clock
+     - 25 MHz
+     - tester, on every clock pin
+     - shift mode only
+
+The four functional clocks are treated as asynchronous. ``dac_clk`` must have the frequency of ``core_clk``, because the skew FIFO is written on one and read on the other. A frequency offset makes the FIFO level drift and shows as a slip in the lane STATUS. A phase offset of any size is fine.
+
+The encoders and our ``core_clk`` flops must be balanced by the chip's tree. Our insertion is at most 4.6 ns from the ``core_clk`` pin to a lane flop, with 0.6 ns of skew over the domain, and the encoder and AHB budgets count from the mean arrival of our flops.
+
+Resets
+------
+
+The four resets ``core_rst_n``, ``dac_rst_n``, ``fb_rst_n`` and ``hresetn`` are independent. Each is asserted asynchronously, must be held for at least 119 ns (16 ``core_clk`` periods), and is released on its own clock inside the block. The clocks must run while any reset is held. They can be released in any order. Each domain leaves its reset two edges of its own clock after the port rises, so the AHB masters must not start a transfer before the third ``hclk`` edge after ``hresetn`` rises, and AHB transfers may be answered with ERROR for up to four ``hclk`` cycles after ``core_rst_n`` rises.
+
+After every power-up, and after a reset of the ``core_clk`` or ``dac_clk`` domain, the carriers must be aligned again. The ALIGN write must come at least 256 ``core_clk`` cycles after ``core_rst_n`` is released, so that every skew FIFO entry has been written once.
+
+A reset of one domain alone leaves the others running. For the chip this means that the DAC outputs stop (``dacN_valid`` low) on a ``core_rst_n`` or ``dac_rst_n``, the encoder ports stop accepting (``encN_tready`` low) on a ``core_rst_n``, and every AHB access answers ERROR while ``core_rst_n`` is held.
+
+Pin timing
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget at our pins
+     - Counted from
+   * - encoder data inputs
+     - west
+     - valid 3.3 ns after the clock, held 0.4 ns
+     - mean ``core_clk`` arrival at our flops
+   * - ``encN_tready``
+     - west
+     - valid 3.0 ns before the next clock
+     - mean ``core_clk`` arrival at our flops
+   * - DAC outputs
+     - south
+     - valid 3.0 ns before the next edge, held 0.3 ns after
+     - ``dac_clk`` at our pin
+   * - feedback inputs
+     - east
+     - valid 3.7 ns after the edge, held 0.5 ns
+     - ``fb_clk`` at our pin
+   * - AHB inputs
+     - north
+     - valid 8 ns after the clock
+     - mean ``hclk`` arrival
+   * - AHB outputs and ``irq``
+     - north
+     - valid 9 ns after the clock
+     - mean ``hclk`` arrival
+
+The DAC outputs are launched by ``dac_clk`` as it arrives at our pin, and the DAC interface captures them on the clock that it returned to us. The routes between the DAC interface and our pins, and between the ADC and our pins, are the chip's and come out of these budgets. Every output is driven from a flop.
+
+Encoder streams
+---------------
+
+Each encoder port carries the beats of several carriers interleaved by ``tdest`` (the lane number). An encoder should interleave its carriers in proportion to their bit rates (135, 202.5 and 270 Mbit/s for QPSK, 8PSK and 16APSK), because a lane takes words at the carrier's pace and a beat that waits for its lane holds up every beat behind it on that port. A frame must not be sent to one lane at full speed while the other lanes of the port wait.
+
+Each lane listens to one port, set by XBAR_MAP (after reset, lanes 0 and 1 on port 0, lanes 2 and 3 on port 1). A beat for a lane that belongs to the other port is thrown away and reported in XBAR_STATUS. To move a lane to the other port, write XBAR_MAP and switch the encoders between frames. The change takes effect after the lane's current frame ends with ``tlast``.
+
+A lane that runs dry sends zero symbols, keeps its timing and sets its underflow flag. A beat for a lane that is not enabled waits at the head of its port, so the lanes must be enabled before the encoders start.
+
+Software sequences
+------------------
+
+Bring up a lane:
+
+1. Write the 16 CONST entries for the constellation and the shaper coefficients COEF (2 x TAPS words).
+2. Write INDEX_SHIFT if the default of 15 does not suit the drive level.
+3. Write both gain tables. Table 0 all 0x40000000 and table 1 all zero pass the carrier unchanged.
+4. Write SKEW.
+5. Write CTRL with the modulation, the enable bit and, once the tables hold valid gains, the predistortion enable.
+
+Align the carriers:
+
+1. Bring up every lane and wait at least 256 ``core_clk`` cycles after ``core_rst_n``.
+2. Write 1 to ALIGN.
+3. Poll STATUS of each lane until bit 2 (aligned) is set, then clear the underflow and slip bits by writing 3 to STATUS.
+4. Check later that slip stays clear. A slip means the DAC clock has drifted against ``core_clk``, and the lanes must be aligned again.
+
+Run a fit:
+
+1. Write FIT_CTRL with the lane, the lambda shift (8 is lambda = 1 - 1/256), the coarse capture delay and the load bit.
+2. Set ENERGY_MIN if the default (a mean power of 256 LSB squared, 16 LSB rms) does not suit the drive level.
+3. Enable the fit interrupts in IRQ_ENABLE and write 1 to FIT_CMD.
+4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 450 us.
+5. Read FIT_STATUS. Bit 1 means the tables were loaded. Bit 2 with the code in bits 5:4 means the old tables were kept: 1 is a capture that failed, 2 a carrier that ran dry in the window, 3 too little power.
+6. Clear IRQ_STATUS by writing the bits that were read.
+
+The best lag in FIT_STATUS should stay near zero. If it sits at -4 or +4, the coarse capture delay is wrong by more than the search covers and should be moved by the lag. A fit loads the tables whether or not predistortion is enabled, so the first fit can run with predistortion off and CTRL bit 3 can be set once it has succeeded. A fit should run only on a carrier that is on the air, since the capture checks reject an idle one.
+
+Read the status:
+
+* Lane STATUS: underflow, slip, aligned and the FIFO level.
+* XBAR_STATUS: beats discarded per port.
+* FIT_STATUS, FIT_CYCLES, FIT_SAMPLES and WEIGHT: the last fit.
+* IRQ_STATUS: fit done, fit error and crossbar discard.
+
+Hand-off views
+--------------
+
+``make lane`` builds the lane and ``make top`` builds the lane and then the top, each from RTL to GDS, and both leave their views in ``build/NAME/views/`` (NAME is ``dpd_lane`` or ``dpd_top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``NAME.gds``
+   * - abstract
+     - ``NAME.lef``
+   * - timing model, per corner (slow, typ, fast)
+     - ``NAME_CORNER.lib``
+   * - netlist
+     - ``NAME.v``
+   * - parasitics, per corner
+     - ``NAME_CORNER.spef``
+   * - constraints written by the flow
+     - ``NAME.sdc``
+
+The constraints of each mode are kept in the repository as ``constraints/NAME.func.sdc`` and ``constraints/NAME.shift.sdc``. The top's views include the four lanes. The macros' figures at the fast corner rest on the kit's -55 C SRAM view and are estimates.

@@ -1,0 +1,577 @@
+Erubescite-DPD specification
+============================
+
+Erubescite-DPD is the four-lane downlink modulator with digital predistortion of the modulator ASIC. It takes LDPC-coded frames from two 32-bit AXI4-Stream encoder ports, maps and shapes them into four Ka-band carriers at 67.5 Msym/s, predistorts each carrier for its tube amplifier and hands it to the DAC interface. A shared fitter captures the feedback of one carrier at a time, fits a memory polynomial by recursive least squares and writes the result into that lane's gain tables. It is built in IHP SG13G2 at 135 MHz (7.407 ns) and placed as about 88,000 cells and 16 SRAM macros.
+
+Figures in this plan are planned values unless a run is named. What is seen at every port and register is given in the interface specification.
+
+Levels and names
+----------------
+
+We harden one lane and place it four times under the top. The lane has one parameter, ``TAPS`` (shaper taps per phase, planned 6, accepted 4 to 8), which the top never overrides. The first synthesis gave 26,800 cells at ``TAPS`` = 4, 32,500 at 6 and 38,400 at 8, so each step of two taps moves the lane by about 5,800 cells rather than the planned 2,000. We set ``TAPS`` = 4, which comes nearest the planned 18,000 cells a lane and 400,000 um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - Macros
+   * - top
+     - ``dpd_top``
+     - one
+     - 16,000 of its own
+     - ``u_fbcap``, ``u_pdcap``, ``u_pmat_re``, ``u_pmat_im``
+   * - lane
+     - ``dpd_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 18,000 each
+     - ``u_tbl0``, ``u_tbl1``, ``u_sfifo``
+
+The lane contains ``lane_ingress``, ``lane_unpacker``, ``lane_mapper``, ``lane_shaper``, ``lane_predistorter``, ``lane_registers``, ``lane_skew_write``, ``lane_skew_read`` and ``lane_dac_stage``. The top's own units are ``enc_ingress`` (two, one per encoder port), ``xbar`` with its ``xbar_slice`` per lane, ``lane_bus``, ``capture`` (``capture_core_side``, ``capture_fb_side``), ``align_sync``, ``fitter``, ``evaluator`` and ``ahb_regs``. Every SRAM, clock gate and synchronizer is instantiated through the wrappers in ``rtl/common`` (``sram_2p_256x32``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``), and nothing else instantiates a kit cell.
+
+Each level has its own sign-off configuration (``signoff/dpd_top.toml``, ``signoff/dpd_lane.toml``) that includes its limits file. The modes are ``func`` and ``shift``. Every corner of the kit (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C) is checked in both modes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.407 ns
+     - ingress, crossbar, lane bus, fitter, evaluator, capture read side, every lane datapath, skew FIFO write side
+   * - ``dac_clk``
+     - ``dac_clk``
+     - 7.407 ns
+     - ``align_sync``, skew FIFO read side and DAC output register of each lane
+   * - ``fb_clk``
+     - ``fb_clk``
+     - 7.407 ns
+     - feedback input stage, capture write side
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns
+     - AHB-Lite slave and its half of the register bridge
+   * - ``scan_clk``
+     - every clock port
+     - 40 ns
+     - shift mode only
+
+The four functional clocks are asynchronous to each other. ``dac_clk`` is the synthesizer clock returned by the DAC interface, so it has the frequency of ``core_clk`` and an unknown phase. A small frequency error shows as a slow drift of the skew FIFO level, which the lane reports as a slip. In ``shift`` the tester drives one 25 MHz clock onto every clock port, so the shift SDC creates ``scan_clk`` on ``core_clk``, ``dac_clk``, ``fb_clk`` and ``hclk`` (on the lane, on ``core_clk`` and ``dac_clk``). There is no clock mux, and the trees are the same in both modes.
+
+Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``, test enable on ``scan_en``) sit on the configuration and coefficient registers and on the fitter's datapath while it is idle.
+
+Resets
+------
+
+Each domain has its own active-low reset port. The reset is asserted asynchronously and released through ``reset_sync`` (two flops) in its own domain. Each lane synchronizes ``core_rst_n`` and ``dac_rst_n`` itself, so no synchronized reset crosses the level boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - What it does alone
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Clears the ingress buffers, the crossbar, the lane bus, every register of the top and the lanes, the fitter, the evaluator and the capture core side. The encoder ports and the lane inputs stop accepting beats. A fit or a table update in progress is abandoned. Each lane's write pointer restarts, and its read side sees the core reset through a synchronized status bit and drops to unaligned. ``align_sync`` cancels a count in progress. The capture feedback side sees the request fall and returns to idle. The bridge sees the core domain in reset and answers with ERROR.
+   * - ``dac_rst_n``
+     - ``dac_clk``
+     - Clears ``align_sync`` and each lane's read side and DAC output register, so the DAC ports show zero with ``dac_valid`` low until an ALIGN written after the release. The write side keeps writing and the carriers keep consuming symbols. STATUS of each lane shows the lane unaligned.
+   * - ``fb_rst_n``
+     - ``fb_clk``
+     - Clears the feedback input stage and the capture write side. A capture in progress ends with error 1, because the core side sees the feedback side in reset through a synchronized status bit. The fit that asked for it keeps the old tables.
+   * - ``hresetn``
+     - ``hclk``
+     - Clears the AHB-Lite slave and its half of the bridge. A request in flight is dropped. The core side completes what it had started, sees the request fall and returns to idle. Core registers keep their values. ``irq`` is low until its synchronizer refills.
+
+SRAM contents are never cleared by a reset. The gain tables, the skew FIFO, the capture buffers and the P matrix keep whatever they held.
+
+Every reset must be held for at least 16 ``core_clk`` periods (119 ns). The length is set by the slowest observer. A reset clears its own flops at once because assertion is asynchronous, but every other domain learns of it through a two-stage synchronizer, which can take three periods of its own clock to take a level. The slowest clock that watches a reset is ``hclk`` (three periods are 60 ns), so 119 ns leaves a factor of two. It is also more than four ``hclk`` periods and more than four periods of every 135 MHz clock, so every request and acknowledge that a reset drops is seen low on the other side before the reset ends. The clock of every domain that watches a reset must run while the reset is held.
+
+Lane pipeline
+-------------
+
+A lane emits one 12-bit I/Q sample per ``core_clk`` cycle, which is two samples per symbol at 67.5 Msym/s. The stages below are counted in ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Function
+     - Cycles (plan)
+   * - ingress
+     - four-word input FIFO, unpacker
+     - outside the count
+   * - mapper
+     - 16-entry constellation register file, 12-bit I and Q
+     - 1
+   * - shaper
+     - polyphase root-raised-cosine, two phases of ``TAPS`` taps, 2 x ``TAPS`` multipliers of 12 by 16 bits per rail
+     - 5
+   * - predistorter
+     - index, two table reads, two complex multiplies, sum, round
+     - 8
+   * - skew FIFO and DAC stage
+     - write every ``core_clk`` cycle, Gray pointers across, aligned read on ``dac_clk``, output register
+     - 5 plus the skew
+   * - total
+     -
+     - 19 plus the skew, against 28 allowed
+
+Latency is counted from the ``core_clk`` cycle in which the unpacker hands a symbol to the mapper to the first ``dac_clk`` cycle in which ``dac_data`` shows a sample that the symbol changes, less the programmed skew, in ``core_clk`` cycles. The limit is 28 cycles (Erubescite-DPD: Statement of Work, Requirements). Waiting in the input FIFO is flow control and is not counted. A word waits there at most 4 x 16 x 2 = 128 cycles in QPSK, 80 cycles in 8PSK and 64 cycles in 16APSK.
+
+Ingress and unpacker
+~~~~~~~~~~~~~~~~~~~~
+
+``in_ready`` is high when the lane is enabled (CTRL bit 2), the four-word FIFO is not full and the lane is out of reset. ``in_last`` is not used inside the lane, because framing is the crossbar's job. The unpacker takes ``b`` bits per symbol (2 for QPSK, 3 for 8PSK, 4 for 16APSK), least significant first, so symbol ``j`` of a word is ``word[b*j +: b]``. A word carries 16, 10 or 8 symbols, and bits 31:30 are unused in 8PSK.
+
+A symbol phase bit toggles every ``core_clk`` cycle. A symbol is handed to the mapper in every cycle of phase 0. ``align_start`` forces the phase so that the cycle after ``align_start`` has phase 0, in every lane at once. This removes the half-symbol offset between lanes whose resets were released a cycle apart. If no symbol is available in a phase-0 cycle (FIFO empty or lane disabled), the mapper gets a zero symbol (I = Q = 0, not the table entry) and both samples of that symbol are marked as underflow. STATUS bit 0 is set only while the lane is enabled.
+
+Mapper and shaper
+~~~~~~~~~~~~~~~~~
+
+The mapper reads CONST[symbol] in one cycle. The shaper is polyphase at two samples per symbol. With the symbol history ``s[k]``, ``s[k-1]`` and so on (``s[k]`` the newest) and the sample phase ``p`` (0 in the cycle in which the symbol arrives, 1 in the next), each rail computes::
+
+    acc = sum over t = 0 .. TAPS-1 of COEF[2t + p] * s[k - t]
+    out = saturate12((acc + 2^14) >>> 15)
+
+Predistorter
+~~~~~~~~~~~~
+
+The table index of a sample is ``min(255, (I^2 + Q^2) >> INDEX_SHIFT)``. Table 0 is read at the index of ``x[n]`` and table 1 at the index of ``x[n-1]``. With gains ``G = gr + j*gi`` in Q2.14::
+
+    sum = x[n] * G0 + x[n-1] * G1
+    out = saturate12((sum + 2^13) >>> 14)
+
+With predistortion disabled (CTRL bit 3 low) the output is ``x[n]`` with the same latency. Both tables are read every cycle on port B, and the lane register bus writes them on port A. The two-port macro has no collision handling, so the predistorter compares each read address with the pending write of the same table and takes the write data when they match. The output is the predistorter tap (``pd_data``, ``pd_valid``). ``pd_valid`` is low for both samples of an underflow symbol and while the lane is in reset.
+
+Skew FIFO and DAC stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO word is ``{7'b0, valid, I[11:0], Q[11:0]}``. The write pointer advances by one every ``core_clk`` cycle and never jumps, so its Gray code never changes by more than one bit. When the input runs dry the lane writes zero samples, so the FIFO depth and the carrier's timing are kept. The read side runs on ``dac_clk`` and starts only at alignment. ``dac_valid`` is high from the first read sample on, and ``dac_data`` is the read sample through an output register. Before alignment both are zero.
+
+The read side computes the level, the number of samples written and not yet read, from the synchronized Gray write pointer with the two synchronizer stages added back. It latches SKEW at alignment, and from a few cycles after alignment a level outside ``[SKEW + 1, SKEW + 8]`` sets the slip flag, which is sticky in STATUS. The level itself is copied to STATUS every 16 ``dac_clk`` cycles. SKEW is limited to 248 so that the top of that window stays within the 256 entries of the macro.
+
+Carrier alignment
+-----------------
+
+The lanes must leave on one shared ``dac_clk`` edge with offsets equal to their programmed skews. A synchronizer in each lane would not do this, because a ``dac_clk`` edge near a pointer change resolves differently in each lane, and a lane would then be a sample late. We use one synchronizer at the top.
+
+1. A write of 1 to ALIGN issues ``align_start`` to every lane in one ``core_clk`` cycle and flips an align toggle in the same cycle. Each lane's write side records the address written in that cycle as W0 and holds it until the next ``align_start``. The symbol phase of every lane is set in the same cycle.
+2. ``align_sync`` synchronizes the toggle into ``dac_clk`` (``sync_2ff``), detects the change, counts C = 8 ``dac_clk`` cycles and pulses ``align_dac`` to every lane in one ``dac_clk`` cycle.
+3. Each lane's read pointer is loaded with ``W0 + 8 - SKEW`` and then advances every ``dac_clk`` cycle. W0 has been stable for at least C cycles when it is read.
+
+A second ALIGN within 16 core cycles of the first is ignored. ``align_dac`` is issued only for an ALIGN written after the last release of both ``core_rst_n`` and ``dac_rst_n``. A count in progress is cancelled when ``align_sync`` sees the core domain in reset. The write pointer has to have run for at least 256 cycles after ``core_rst_n`` before an ALIGN, or the first samples may come from FIFO entries that were never written.
+
+Crossbar
+--------
+
+Each encoder interleaves the beats of its carriers by ``tdest``, as AXI4-Stream allows, in proportion to their bit rates. A route held for a whole frame would tie a port to one lane for 507 words at one word per 16 cycles in 16APSK, and the other lanes would starve.
+
+* Each lane is assigned to one port by XBAR_MAP. A beat is routed by its own ``tdest``.
+* A beat whose lane is assigned to the other port is accepted, discarded and flagged in XBAR_STATUS. This keeps a port from waiting on a lane that it does not own, so interleaved frames from both ports cannot deadlock.
+* A map change for a lane takes effect only at a frame boundary of that lane, which is after a ``tlast`` beat was delivered to it or when no frame is open on it. Until then the old port owns the lane.
+* A port stalls only on its own lanes, head of line. A beat for a disabled lane waits at the head of its port.
+* One ``xbar_slice`` (a full register slice with registered ready) per lane carries the stream to the band above that lane.
+
+One encoder port carries a 32-bit word per cycle, 4.32 Gbit/s. Four carriers in 16APSK need 4 x 270 Mbit/s = 1.08 Gbit/s, one word per four cycles, so either port can feed all four lanes.
+
+Lane register bus
+-----------------
+
+The lane register bus reaches the gain tables and the configuration registers of each lane. ``lane_bus`` places one register stage out to each lane and one back, so the top sees read data 5 cycles after it issues a request (1 out, 3 in the lane, 1 back). The evaluator has priority. A bridge access waits in any cycle in which the evaluator requests. Every read is answered on the fixed round trip. ``align_start`` is sent through the same outbound stage, so it reaches all four lanes in one cycle.
+
+Capture
+-------
+
+``capture`` records 256 feedback samples in ``u_fbcap`` (written on ``fb_clk``) and the 256 matching predistorter outputs of the selected lane in ``u_pdcap`` (``core_clk``). The request and acknowledge are levels that carry a one-bit capture number. A reset only drops a level, never raises one.
+
+* The core side starts a new capture only when the acknowledge is low. It flips the number two cycles before it raises the request, then writes the selected lane's tap into ``u_pdcap`` for 256 cycles.
+* The feedback side waits ``cap_delay`` samples (FIT_CTRL bits 15:8, a coarse setting) after it sees the request and then writes 256 consecutive ``fb_clk`` samples. A sample with ``fb_valid`` low is written as zero. It raises the acknowledge with the request's number and drops it when the request falls.
+* The core side accepts only an acknowledge whose number matches its request. It ends the capture with error 1 after 1,024 cycles, or as soon as it sees the feedback side in reset. If any recorded tap sample had ``pd_valid`` low, it ends with error 2.
+
+Fitter
+------
+
+The fitter works on the indirect learning architecture. For each captured sample it forms the regressor of ten terms ``phi_(k,m) = y[n-m] * q[n-m]^k`` with orders ``k = 0`` to 4, memory taps ``m = 0`` and 1 and ``q = 2|y|^2``, from the feedback ``y``. It fits the weights ``w`` that map the regressor onto the captured predistorter output ``z``. The fixed-point formats are defined in the fitter reference model (``model/fitter.py``). Weights are 32-bit Q12.20, index ``2k + m``.
+
+A fit runs these steps, and a failed check keeps the old tables and reports the error in FIT_STATUS and ``irq``:
+
+1. Capture (errors 1 and 2 above).
+2. Lag search. The fitter correlates ``|y|^2`` with ``|z|^2`` over lags -4 to +4 (positive when the feedback is late) and takes the first largest value. The synchronizer of the capture request and the loop through the DAC and the amplifier move the window by a sample from one capture to the next, and a window one sample off turns the fit into a prediction filter.
+3. Energy check, in the same pass over the window. The mean of ``|y|^2`` and the mean of ``|z|^2`` (sum over 256 samples shifted right by 8, in LSB squared) must each reach ENERGY_MIN, or the fit ends with error 3.
+4. Fractional delay. For a best lag in -3 to +3, a parabola through the correlation at the best lag and its neighbours gives the fractional offset in 1/16 sample (range -8 to +7). The feedback is then interpolated linearly at ``n + lag + frac/16`` before the regressor, so that the feedback ADC's sampling phase is not built into the carrier.
+5. Recursive least squares over 248 aligned pairs, starting at the second usable one because tap ``m = 1`` needs the sample before it. P starts at 64 times the identity and w at zero.
+6. Evaluation into the lane's tables when FIT_CTRL bit 16 is set.
+
+Per sample the update is::
+
+    pi = P * phi
+    d  = lambda + phi^H * pi            (real, positive)
+    g  = pi / d
+    e  = z[n] - w^T * phi
+    w  = w + conj(g) * e
+    P  = (P - g * pi^H) / lambda
+
+The conjugate in the weight update matters. With ``w + g*e`` the weights rotate by twice the sample phase at each step and never converge, which real-valued test data does not show. ``lambda = 1 - 2^-s`` with ``s`` from FIT_CTRL (4 to 12), and the division by ``lambda`` is the shift and add ``t + (t >> s) + (t >> 2s)``.
+
+P is Hermitian, so only its upper triangle of 55 complex words is stored, row by row. The real parts are in ``u_pmat_re`` and the imaginary parts in ``u_pmat_im`` at the same address. Each pass reads one entry per cycle on port A and writes one on port B. The P times phi pass uses two complex multipliers, one for ``P_ij * phi_j`` and one for ``conj(P_ij) * phi_i``. Address sequencing never reads and writes one address in the same cycle, and an assertion checks it.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD: Statement of Work, Function).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles per sample (plan)
+   * - regressor and interpolation
+     - 12
+   * - P times phi, and d
+     - 66 (55 reads, pipeline fill and the sum for d)
+   * - reciprocal of d (radix 2) and g
+     - 44
+   * - error and weight update
+     - 25
+   * - P update
+     - 63 (55 entries and the loop)
+   * - lag search and checks, shared over the fit
+     - 3 (774 cycles per fit, three per captured index)
+   * - total
+     - 213 of 256
+
+The recursive least-squares pass over 248 samples thus takes about 52,800 cycles (391 us). With the capture (about 520 cycles), the lag search (774 cycles) and the table update (7,168 cycles), a whole fit takes about 61,300 cycles (454 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
+
+Loop budget
+~~~~~~~~~~~
+
+The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambda``, rounds and writes back. The read, the multiply-accumulate and the write-back must fit in 8 cycles, with the accumulate in one (Erubescite-DPD: Statement of Work, Requirements). The loop uses six, which leaves two cycles for a register stage that timing closure may need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - read address and enable to port A of both P macros
+   * - 1
+     - read data into a register with no logic in front (clock-to-output is 5.25 to 5.4 ns at slow), and the product ``g_i * conj(pi_j)`` formed while the read was in flight
+   * - 2
+     - subtract, 48 bits in one cycle
+   * - 3
+     - scale by ``1/lambda`` as ``t + (t >> s) + (t >> 2s)``
+   * - 4
+     - round and saturate to 32 bits into the write register beside the macro
+   * - 5
+     - write into port B at the address that was read
+
+The accumulate (the subtraction here, and the running sum in the P times phi pass) is a single-cycle loop of 48 bits. A parallel ripple-carry or carry-select adder, as in "A High-Speed Parallel Architecture for Ripple Carry Adder with Fault Detection and Localization" (section 2), is the option if a plain adder does not meet the slow corner. The loop registers are placed as one cluster under the P macros.
+
+Evaluator
+---------
+
+After a successful fit the evaluator computes ``G_m(u) = sum over k of w_(k,m) * u^k`` for each table ``m`` at the 256 index values, by Horner's rule. It reads the lane's INDEX_SHIFT over the lane bus, so that ``u = 2|x|^2`` is taken at the middle of each index bin in the units of the regressor (``u = (2i + 1) * 2^(INDEX_SHIFT - 10)`` in Q6.12). It reads INDEX_SHIFT once at the start. Each index takes 26 cycles of Horner steps, after which table 0 and table 1 are written at that index back to back, so the two tables disagree for at most two cycles per index. An update takes 256 x 28 = 7,168 cycles (53 us), and the evaluator holds the lane bus for only two cycles of every 28. Table words are Q2.14 with the real part in bits 31:16, rounded and saturated from the Q12.20 polynomial value.
+
+Memories
+--------
+
+All 16 macros are kit SRAMs behind wrappers that tie the BIST inputs low and ``A_DLY`` and ``B_DLY`` high. Reads are synchronous, and read data goes straight into a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port A
+     - Port B
+   * - ``u_laneN/u_tbl0``, ``u_tbl1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - lane register bus write and read, ``core_clk``
+     - predistorter read, ``core_clk``
+   * - ``u_laneN/u_sfifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - FIFO write, ``core_clk``
+     - FIFO read, ``dac_clk``
+   * - ``u_fbcap``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - capture write, ``fb_clk``
+     - fitter read, ``core_clk``
+   * - ``u_pdcap``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - capture write and fitter read, ``core_clk``
+     -
+   * - ``u_pmat_re``, ``u_pmat_im``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - P read, ``core_clk``
+     - P write, ``core_clk``
+
+A two-port macro is 702.83 by 136.97 um and the single-port one 416.64 by 118.78 um. Every signal pin lies on one long edge, with data bits spread over the whole width and address and control near the middle, so the logic that uses a macro lies along that edge.
+
+Crossings
+---------
+
+There are three asynchronous crossings, all behind wrappers, plus the reset status bits that let each side see the other's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+   * - ``core_clk``
+     - ``dac_clk``
+     - skew FIFO data, Gray write pointer, lane core status
+     - two-port macro, ``sync_2ff`` on pointer and status
+   * - ``core_clk``
+     - ``dac_clk``
+     - align toggle, core status to ``align_sync``
+     - ``sync_2ff``, W0 held stable while it is read
+   * - ``dac_clk``
+     - ``core_clk``
+     - FIFO level, slip and aligned status
+     - ``sync_2ff`` of stable or sticky values
+   * - ``core_clk``
+     - ``fb_clk``
+     - capture request and number, coarse delay
+     - ``sync_2ff`` on request and number, delay held while the request is up
+   * - ``fb_clk``
+     - ``core_clk``
+     - capture data, acknowledge and number, feedback reset status
+     - two-port macro ``u_fbcap``, read only after a matching acknowledge, ``sync_2ff`` on the rest
+   * - ``hclk``
+     - ``core_clk``
+     - bridge request, address, write data
+     - ``sync_2ff`` on the request, address and data held while it is up
+   * - ``core_clk``
+     - ``hclk``
+     - acknowledge, read data, core status, interrupt
+     - ``sync_2ff`` on acknowledge, status and interrupt, read data held while the acknowledge is up
+
+Every crossing path carries ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (7.4 ns) and ``set_false_path -hold``. The delay limit keeps a held bus younger than the synchronizer that qualifies it.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane outline follows from 56% utilization counted with macros and halos and an aspect of 1:1.2 (width to height).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - three two-port macros with 10 um halos, 3 x 722.83 x 156.97 um
+     - 340,400 um2
+   * - standard cells, 18,000 cells (about 2,900 scan flops of 68.9 um2 are half of it)
+     - 400,000 um2
+   * - outline at 56%, (340,400 + 400,000) / 0.56
+     - 1,322,000 um2
+   * - width, sqrt(1,322,000 / 1.2)
+     - 1,050 um
+   * - height, 1.2 x width
+     - 1,260 um
+
+The outline is fixed at RTL freeze from the placed area and snapped to the placement grid. Data flows from north to south.
+
+* The core area sits 10 um inside the outline, which is also the macros' halo. The three macros stand in one column flush with the west edge of the core. From the south they are ``u_sfifo`` (flipped, pins north), an 80 um band for the FIFO write side, ``u_tbl1`` (flipped, pins north), a 170 um predistorter band, and ``u_tbl0`` (pins south). The two tables thus face each other across the predistorter band.
+* The macro column with halos ends 722.83 um from the west edge, which leaves an east column of about 320 um for the overflow of the bands, the path from the predistorter to the FIFO and the DAC output stage.
+* The macros with halos and the two bands take 3 x 156.97 + 80 + 170 = 721 um of the core height of 1,240 um, which leaves a north band of about 520 um for the ingress, mapper and shaper.
+* ``dac_clk``, ``dac_rst_n``, ``align_dac`` and the DAC pins are on the south edge in the east column. Every other pin is on the north edge, with ``core_clk`` at its middle.
+* The lane routes signals on Metal2 to Metal5 and has its power grid on Metal1, Metal5 and TopMetal1.
+
+Top
+~~~
+
+The lanes stand abreast along the south edge in order 0 to 3 from the west, all in R0. The top logic is placed in a band to the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Size
+   * - width
+     - 20 + 4 x 1,050 + 3 x 20 + 20 (edge margins, lanes, channels)
+     - 4,300 um
+   * - height
+     - 30 + 1,260 + 20 + 340 (south strip, lanes, channel, top band)
+     - 1,650 um
+
+* The 20 um channels between lanes and between the lanes and the top band are plain channels. They carry TopMetal2 power and a few routes and hold no logic, which the limit of 30 um for plain channels allows.
+* The 30 um strip below the lanes carries the ``dac_clk`` trunk and the DAC nets to the die pins.
+* The four top macros stand along the north edge in R0 with their pins facing south. ``u_pmat_re`` and ``u_pmat_im`` are west of the center line (x = 654 to 2,100 um with halos) and ``u_pdcap`` east of it, above the fitter. ``u_fbcap`` is at the east end beside the feedback pins. The gap of 100 um on the center line holds the ``core_clk`` pin and trunk.
+* The macros with halos take 157 um of the 340 um band and 401,000 um2 in all, which leaves about 1,060,000 um2 of rows in the band for about 355,000 um2 of top cells (16,000 cells at the lane's mean cell size).
+* The encoder pins are on the west edge of the top band, with ingress and crossbar beside them. The AHB pins, the resets and the test pins are on the north edge west of the macros. The feedback pins are on the east edge.
+* ``align_sync`` sits by the ``dac_clk`` pin at the south middle, in the channel between lanes 1 and 2.
+* Each lane's register slice, lane bus stage and tap register sit in the band right above that lane.
+* The top routes signals up to TopMetal1 and uses TopMetal2 for power.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the north edge, in the gap between the macros. A balanced trunk of about 2.1 mm to the outer lanes (1,605 um across and 360 um down, plus detours) feeds the four lane pins and the top's own registers. The top's registers are balanced to the lane flops, so that the table writes, the stream and the taps between the levels need little hold repair.
+
+``dac_clk`` enters at the middle of the south edge and runs along the south strip to the lanes' pins, at most about 2.0 mm (to lane 3). Its insertion counts against the DAC output budget, so it must stay short. ``fb_clk`` feeds a small tree at the east end beside the feedback pins. ``hclk`` feeds the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion (slow corner)
+     - Skew
+   * - ``core_clk`` inside a lane
+     - at most 2.7 ns (plan 2.0 ns)
+     - 0.35 ns within the lane
+   * - ``core_clk`` pin to lane pin
+     - at most 1.9 ns (4.6 - 2.7)
+     - 0.10 ns across the four lane pins
+   * - ``core_clk`` pin to lane flop
+     - at most 4.6 ns
+     - 0.6 ns over the whole domain, both levels
+   * - ``core_clk`` top registers
+     - matched to the lane flops
+     - within 0.15 ns of the lane flops' range
+   * - ``dac_clk`` pin to DAC output register
+     - at most 2.5 ns
+     - 0.6 ns
+   * - ``fb_clk`` pin to input stage
+     - at most 0.35 ns at fast
+     - 0.6 ns
+   * - ``hclk``
+     - no limit of its own
+     - 0.6 ns
+
+The skew budget of ``core_clk`` adds up as 0.35 ns inside a lane, 0.10 ns between the lane pins and 0.15 ns for the top's registers, 0.6 ns in all. The insertion limit of 4.6 ns from pin to lane flop matches the encoders, whose clock the chip balances with ours.
+
+Power grid
+----------
+
+Inside a lane, Metal1 rails join TopMetal1 straps (2.2 um wide at a pitch of 75.6 um) through via stacks, and the TopMetal1 straps are the lane's supply pins. Metal5 carries supply only over the macros, where its straps cross the SRAMs' Metal4 supply pins and lift them to TopMetal1. Over the rows Metal5 runs parallel to the rails, so a strap there would cut the via stacks of the other net. At the top, TopMetal2 straps join the lanes' TopMetal1 pins, and the top band has the same structure under TopMetal2.
+
+Static IR drop may be at most 3% per rail (Erubescite-DPD: Statement of Work, Requirements). Because the drops of the two levels add, we split it evenly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share per rail
+     - At 1.2 V
+   * - lane, from its TopMetal1 pins to the cells
+     - 1.5%
+     - 18 mV
+   * - top, from the pads to the lane pins and its own cells
+     - 1.5%
+     - 18 mV
+
+Scan
+----
+
+Scan flops replace every flop except the reset synchronizers. The top has eight chains. Chain ``c`` runs through a top segment of about 500 flops, then through chain ``c mod 2`` of lane ``c/2``, and then to ``scan_out[c]``. A lane has two chains of about 1,450 flops each, so a chain is about 1,950 flops long and a load takes 78 us at 25 MHz.
+
+* A lockup latch sits wherever a chain changes clock domain or crosses a level boundary.
+* Inside a lane the ``core_clk`` flops come first and the ``dac_clk`` flops last, with one lockup latch between them.
+* No chain ends on the first stage of a synchronizer.
+* In shift mode ``scan_en`` is 1 and every reset input is held inactive.
+
+In the RTL, ``scan_in[2N+1:2N]`` goes to ``u_laneN.scan_in`` and ``scan_out[2N+1:2N]`` comes from ``u_laneN.scan_out``. The lane drives ``scan_out`` to zero, and the chains are stitched after synthesis.
+
+Hold plan
+---------
+
+Hold exposure concentrates in five places (Erubescite-DPD: Statement of Work, Known risks), and each has a plan.
+
+* Table writes into the lanes at up to 4.6 ns insertion. The top's launching registers are balanced with the lane flops.
+* Macro pins. The kit's Liberty gives the SRAM inputs their largest hold at the slow corner (about 1 ns on ``A_DIN`` against 0.4 ns clock-to-output of a flop), so we budget one delay cell (``sg13g2_dlygate4sd3_1``, 16.3 um2) per macro input pin that logic drives. The registers that drive a macro stand beside its pin edge. The kit ships the SRAMs' fast view at -55 C only, so macro figures at fast_1p32V_m40C rest on that view and are estimates.
+* Asynchronous crossings. Hold is cut by ``set_false_path -hold`` on the bounded crossing paths.
+* Scan across lanes and domains. Lockup latches.
+* The fitter loop. Its registers are placed as one cluster under the P macros.
+
+Hold buffers must stay under 10% of the standard-cell area of each level. The hold report gives the area per level and corner, split by path class (crossing, macro pin, scan, functional).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Lane (plan)
+     - Top (plan)
+   * - macro pin
+     - 154 pins, 2,510 um2
+     - 197 pins, 3,210 um2
+   * - crossing
+     - 0
+     - 0
+   * - scan
+     - 1,600 um2
+     - 1,600 um2
+   * - functional
+     - 3,300 um2
+     - 4,650 um2, of which 81 port inputs are 1,320 um2
+   * - total
+     - 7,410 um2 (1.9%)
+     - 9,460 um2 (2.7%)
+   * - limit, 10% of standard cells
+     - 40,000 um2
+     - 35,500 um2
+
+Macro pins are counted from the wrapper connections in the RTL as the inputs that logic drives (enable, write enable, read enable, 8 address bits and 32 data bits), leaving out those tied to a constant. In a lane, each gain table has 43 on its bus port and 8 on its predistorter port, and the skew FIFO 42 on its write port and 10 on its read port, 154 in all. In the top, each P macro has 10 on its read port and 41 on its write port, ``u_fbcap`` has 42 and 10, and ``u_pdcap`` 43, 197 in all. The port inputs are the 56 AHB inputs and the 25 feedback inputs, whose minimum input delays are small.
+
+Port budgets
+------------
+
+The port budgets are those of Erubescite-DPD: Statement of Work, Requirements. The encoder and AHB budgets count from the mean clock arrival, because the chip balances those clocks with ours. The DAC and feedback budgets count from the clock pin. The DAC interface captures on the clock that it returns to us, the ADC launches with the clock that it sends, and the DAC registers sit inside the lanes, where the top has no register of its own to take a mean from. So the ``dac_clk`` insertion counts against the 3.0 ns output budget, and the ``fb_clk`` insertion against the 0.5 ns input hold. Each row below leaves the uncertainty (0.22 ns setup, 0.05 ns hold) and the derate of 5% to the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Reference
+     - What is left inside
+   * - encoder inputs
+     - 3.3 ns, min 0.4 ns
+     - mean ``core_clk`` arrival
+     - 7.407 - 3.3 - 0.22 - 0.15 (skew to the mean) = 3.7 ns, before derate and setup, from the west pins to ``enc_ingress``. Hold margin 0.4 - 0.15 - 0.05 = 0.2 ns.
+   * - ``encN_tready``
+     - 3.0 ns
+     - mean ``core_clk`` arrival
+     - 7.407 - 3.0 - 0.22 - 0.15 = 4.0 ns for clock-to-output and route. ``tready`` comes straight from a flop.
+   * - DAC outputs
+     - 3.0 ns, hold 0.3 ns
+     - ``dac_clk`` pin
+     - 7.407 - 3.0 - 0.22 = 4.19 ns, 3.99 ns after derate, for insertion (at most 2.5 ns), clock-to-output (0.5 ns) and the route to the pin (0.3 ns, with the pins right below each lane's DAC column). Hold needs 0.35 ns from the pin edge, which the insertion alone gives at fast.
+   * - feedback inputs
+     - 3.7 ns, min 0.5 ns
+     - ``fb_clk`` pin
+     - Setup leaves 7.407 - 3.7 - 0.22 = 3.5 ns plus the insertion. Hold needs insertion + 0.05 ns < 0.5 ns + route, so the input stage is placed beside the pins and the ``fb_clk`` insertion there stays under 0.35 ns at fast. One delay cell per input is budgeted.
+   * - AHB inputs
+     - 8 ns, min 0 ns
+     - mean ``hclk`` arrival
+     - 20 - 8 - 0.22 = 11.8 ns. Hold with a zero minimum is met with delay cells, one per input budgeted.
+   * - AHB outputs and ``irq``
+     - 9 ns
+     - mean ``hclk`` arrival
+     - 20 - 9 - 0.22 = 10.8 ns. Every output comes from a flop.
+   * - test ports, shift mode
+     - 8 ns in and out
+     - ``scan_clk``
+     - 40 - 8 - 0.22 = 31.8 ns.
+
+The lane's own budgets follow from these. Its ``core_clk`` inputs are launched, and its outputs captured, by the register stage that the top places right above it, which needs about 1.5 ns for clock-to-output and the short route. So every ``core_clk`` port of the lane gets 1.5 ns against the mean clock arrival (minimum -0.1 ns on inputs and -0.2 ns on outputs), which leaves the lane about 5.5 ns. ``align_dac`` comes from the one synchronizer at the middle of the south edge, up to 1.9 mm away, and gets 2.5 ns against the mean ``dac_clk`` arrival. The DAC outputs get 4.3 ns against the lane's own ``dac_clk`` pin, which is the top's 3.0 ns plus 1.3 ns for the trunk insertion to that pin and the route to the die pin, and keep the top's hold of 0.3 ns.
+
+Verification figures
+--------------------
+
+The testbenches print two figures that the limits hold. ``FIGURE fit_cycles`` (top) is the mean number of ``core_clk`` cycles per fitted sample over a whole fit, at most 256. ``FIGURE lane_latency_cycles`` (lane) is the largest latency seen under a sustained stream in each modulation, at most 28.

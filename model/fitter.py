@@ -1,0 +1,360 @@
+"""Reference model of the fitter and the table evaluator.
+
+Fixed-point formats (two's complement, Qm.n = m integer bits including sign, n fraction bits):
+
+  sample y, z          12-bit Q1.11, value = LSB / 2048
+  regressor phi        24-bit Q6.18, phi_(k,m) = y[n-m] * q[n-m]^k with q = 2|y|^2
+  operand A (P, pi, w, e, q, evaluator G)   32-bit Q12.20
+  operand B (phi, g, rq)                    24-bit Q6.18
+  product A*B          Q18.38 (57 bits after the complex combine)
+  accumulators         48-bit Q22.26 (product >> 12, floor)
+  P                    32-bit Q12.20 in u_pmat_re and u_pmat_im, P(0) = 64 * I
+  weights w            32-bit Q12.20, index 2k+m
+  evaluator u          18-bit unsigned Q6.12
+  table word           Q2.14 real in [31:16], imaginary in [15:0]
+
+The basis uses q = 2|y|^2 rather than |y|^2 so that every order has a similar
+power at a typical drive of -9 dBFS, and the evaluator uses the same units:
+u = 2|x|^2 = (I^2 + Q^2) / 2^21 at the mid-point of each table index.
+"""
+
+import numpy as np
+
+DELTA_SHIFT = 6          # P(0) = 2^6 * I
+FRAC_BITS_A = 20
+FRAC_BITS_B = 18
+FRAC_BITS_ACC = 26
+LAGS = range(-4, 5)
+FIT_SAMPLES = 248
+
+
+# FIXED-POINT HELPERS
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def cmul(a, b):
+    """Exact complex product of integer pairs (re, im)."""
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def word_to_iq(word):
+    i = (word >> 12) & 0xFFF
+    q = word & 0xFFF
+    if i >= 2048:
+        i -= 4096
+    if q >= 2048:
+        q -= 4096
+    return i, q
+
+
+def iq_to_word(i, q):
+    return ((i & 0xFFF) << 12) | (q & 0xFFF)
+
+
+def pmat_address(i, j):
+    """Upper-triangle address, row by row."""
+    return i * 10 - (i * (i - 1)) // 2 + (j - i)
+
+
+def pmat_entries():
+    return [(i, j) for i in range(10) for j in range(i, 10)]
+
+
+# FIXED-POINT FITTER
+
+class FixedFitter:
+    """Bit-exact model of rtl/top/fitter.sv."""
+
+    def __init__(self, lambda_shift=8, energy_min=0x100, frac_enable=True):
+        self.s = lambda_shift
+        self.energy_min = energy_min
+        self.frac_enable = frac_enable
+        self.w = [(0, 0)] * 10
+        self.trace = []
+
+    # energy and lag search
+    def window_check(self, y, z):
+        a = [i * i + q * q for i, q in y]
+        b = [i * i + q * q for i, q in z]
+        self.energy_y = sum(a[c] >> 1 for c in range(4, 252)) >> 7
+        self.energy_z = sum(b[c] >> 1 for c in range(4, 252)) >> 7
+        self.corr = {}
+        for lag in LAGS:
+            self.corr[lag] = sum(((a[c + lag] >> 1) * (b[c] >> 1)) >> 12 for c in range(4, 252))
+        best = -4
+        for lag in LAGS:
+            if self.corr[lag] > self.corr[best]:
+                best = lag
+        self.best_lag = best
+        self.frac = 0
+        if self.frac_enable and -3 <= best <= 3:
+            minus = self.corr[best - 1]
+            centre = self.corr[best]
+            plus = self.corr[best + 1]
+            num = plus - minus
+            den = 2 * centre - minus - plus
+            if den > 0:
+                remainder = 16 * abs(num) + den
+                quotient = 0
+                while remainder >= 2 * den and quotient < 8:
+                    remainder -= 2 * den
+                    quotient += 1
+                self.frac = quotient if num >= 0 else -quotient
+                if self.frac > 7:
+                    self.frac = 7
+        return self.energy_y >= self.energy_min and self.energy_z >= self.energy_min
+
+    def first_index(self):
+        return 4 if self.best_lag >= 0 else 5
+
+    def resample(self, y, k):
+        """Feedback sample at position k + lag + frac/16, linear interpolation."""
+        frac = self.frac
+        base = k + self.best_lag
+        if frac < 0:
+            base -= 1
+            frac += 16
+        assert 0 <= base <= 255
+        lo = y[base]
+        if frac == 0:
+            return lo
+        assert base + 1 <= 255
+        hi = y[base + 1]
+        return tuple(lo[c] + (((hi[c] - lo[c]) * frac + 8) >> 4) for c in range(2))
+
+    @staticmethod
+    def powers(sample):
+        i, q = sample
+        square = (i * i + q * q) >> 1
+        terms = [(i << 7, q << 7)]
+        for _ in range(4):
+            product = cmul((square, 0), terms[-1])
+            terms.append((sat(rnd(product[0], 20), 24), sat(rnd(product[1], 20), 24)))
+        return terms
+
+    def fit(self, y, z):
+        s = self.s
+        lam = (1 << 26) - (1 << (26 - s))
+        pmat = {}
+        for i, j in pmat_entries():
+            pmat[(i, j)] = ((1 << (DELTA_SHIFT + 20)) if i == j else 0, 0)
+        w = [(0, 0)] * 10
+        start = self.first_index()
+        previous = self.powers(self.resample(y, start - 1))
+        for n in range(start, start + FIT_SAMPLES):
+            current = self.powers(self.resample(y, n))
+            phi = [None] * 10
+            for k in range(5):
+                phi[2 * k] = current[k]
+                phi[2 * k + 1] = previous[k]
+            previous = current
+
+            # pi = P phi
+            acc = [[0, 0] for _ in range(10)]
+            for i, j in pmat_entries():
+                p = pmat[(i, j)]
+                first = cmul(p, phi[j])
+                acc[i][0] += first[0] >> 12
+                acc[i][1] += first[1] >> 12
+                if j != i:
+                    second = cmul(conj(p), phi[i])
+                    acc[j][0] += second[0] >> 12
+                    acc[j][1] += second[1] >> 12
+            for a in acc:
+                assert -(1 << 47) <= a[0] < (1 << 47) and -(1 << 47) <= a[1] < (1 << 47)
+            pi = [(sat(a[0] >> 6, 32), sat(a[1] >> 6, 32)) for a in acc]
+
+            # d and the a-priori error
+            dsum = 0
+            esum = [0, 0]
+            for i in range(10):
+                dsum += cmul(pi[i], conj(phi[i]))[0] >> 12
+                product = cmul(w[i], phi[i])
+                esum[0] += product[0] >> 12
+                esum[1] += product[1] >> 12
+            d = max(dsum, 0) + lam
+            zi, zq = z[n]
+            error = ((zi << 15) - esum[0], (zq << 15) - esum[1])
+            error = (sat(error[0] >> 6, 32), sat(error[1] >> 6, 32))
+
+            # reciprocal of d
+            msb = d.bit_length() - 1
+            mantissa = d >> (msb - 23)
+            recip = (1 << 45) // mantissa
+            g = []
+            for i in range(10):
+                product = cmul(pi[i], (recip, 0))
+                g.append((sat(rnd(product[0], msb - 2), 24), sat(rnd(product[1], msb - 2), 24)))
+
+            # weights
+            for i in range(10):
+                product = cmul(error, conj(g[i]))
+                w[i] = (sat(w[i][0] + rnd(product[0], 18), 32), sat(w[i][1] + rnd(product[1], 18), 32))
+
+            # P update
+            for i, j in pmat_entries():
+                p = pmat[(i, j)]
+                product = cmul(conj(pi[j]), g[i])
+                new = []
+                for c in range(2):
+                    t = (p[c] << 6) - (product[c] >> 12)
+                    t = t + (t >> s) + (t >> (2 * s))
+                    new.append(sat(rnd(t, 6), 32))
+                if i == j:
+                    new[1] = 0
+                pmat[(i, j)] = tuple(new)
+
+            self.trace.append({"n": n, "phi": phi, "pi": pi, "d": d, "recip": recip,
+                               "msb": msb, "error": error, "g": g, "w": list(w)})
+        self.w = w
+        self.pmat = pmat
+        return w
+
+    def run(self, fb_words, pd_words):
+        """Whole fit on 256 captured words. Returns (ok, error_code, weights)."""
+        y = [word_to_iq(v) for v in fb_words]
+        z = [word_to_iq(v) for v in pd_words]
+        if not self.window_check(y, z):
+            return False, 3, None
+        return True, 0, self.fit(y, z)
+
+
+def weights_to_float(w):
+    return np.array([complex(a, b) for a, b in w]) / 2.0 ** 20
+
+
+# EVALUATOR
+
+def evaluator_u(index, index_shift):
+    odd = 2 * index + 1
+    if index_shift >= 10:
+        u = odd << (index_shift - 10)
+    else:
+        u = odd >> (10 - index_shift)
+    return min(u, (1 << 18) - 1)
+
+
+def evaluate_tables(w, index_shift):
+    """Table words of table 0 and table 1, in the lane's Q2.14 format."""
+    tables = ([], [])
+    for index in range(256):
+        u = evaluator_u(index, index_shift)
+        for m in range(2):
+            acc = w[8 + m]
+            for k in (3, 2, 1, 0):
+                product = (acc[0] * u, acc[1] * u)
+                acc = (sat(rnd(product[0], 12) + w[2 * k + m][0], 32),
+                       sat(rnd(product[1], 12) + w[2 * k + m][1], 32))
+            real = sat(rnd(acc[0], 6), 16) & 0xFFFF
+            imag = sat(rnd(acc[1], 6), 16) & 0xFFFF
+            tables[m].append((real << 16) | imag)
+    return tables
+
+
+# FLOATING-POINT REFERENCES
+
+def regressor_float(y):
+    """Rows phi[n] for n = 1 .. len(y)-1, y in full-scale units, index 2k+m."""
+    q = 2.0 * np.abs(y) ** 2
+    basis = np.array([y * q ** k for k in range(5)])
+    rows = np.zeros((len(y) - 1, 10), complex)
+    for k in range(5):
+        rows[:, 2 * k] = basis[k, 1:]
+        rows[:, 2 * k + 1] = basis[k, :-1]
+    return rows
+
+
+def rls_float(rows, targets, lam, delta, conjugate_gain=True):
+    count = rows.shape[1]
+    pmat = np.eye(count, dtype=complex) * delta
+    w = np.zeros(count, complex)
+    history = []
+    for phi, z in zip(rows, targets):
+        pi = pmat @ phi
+        d = (lam + np.vdot(phi, pi)).real
+        g = pi / d
+        e = z - w @ phi
+        w = w + (np.conj(g) if conjugate_gain else g) * e
+        pmat = (pmat - np.outer(g, pi.conj())) / lam
+        history.append(w.copy())
+    return w, history
+
+
+def batch_ls(rows, targets, lam=1.0, delta=None):
+    """Weighted least squares; with delta, the exact solution that RLS tracks."""
+    count = len(targets)
+    weights = lam ** np.arange(count - 1, -1, -1)
+    matrix = (rows.conj().T * weights) @ rows
+    vector = (rows.conj().T * weights) @ targets
+    if delta is not None:
+        matrix = matrix + np.eye(rows.shape[1]) * lam ** count / delta
+    return np.linalg.solve(matrix, vector)
+
+
+# TEST SIGNALS
+
+def root_raised_cosine(beta, sps, span):
+    t = np.arange(-span * sps, span * sps + 1) / sps
+    h = np.zeros_like(t)
+    for n, tt in enumerate(t):
+        if abs(tt) < 1e-9:
+            h[n] = 1 - beta + 4 * beta / np.pi
+        elif abs(abs(4 * beta * tt) - 1) < 1e-9:
+            h[n] = beta / np.sqrt(2) * ((1 + 2 / np.pi) * np.sin(np.pi / 4 / beta)
+                                        + (1 - 2 / np.pi) * np.cos(np.pi / 4 / beta))
+        else:
+            h[n] = (np.sin(np.pi * tt * (1 - beta)) + 4 * beta * tt * np.cos(np.pi * tt * (1 + beta))) \
+                / (np.pi * tt * (1 - (4 * beta * tt) ** 2))
+    return h / np.sqrt(np.sum(h ** 2))
+
+
+def apsk16_signal(count, rms, seed):
+    rng = np.random.default_rng(seed)
+    ring = np.concatenate([np.exp(1j * (np.pi / 4 + np.pi / 2 * np.arange(4))),
+                           2.7 * np.exp(1j * (np.pi / 12 + np.pi / 6 * np.arange(12)))])
+    symbols = ring[rng.integers(0, 16, count // 2 + 16)]
+    upsampled = np.zeros(2 * len(symbols), complex)
+    upsampled[::2] = symbols
+    x = np.convolve(upsampled, root_raised_cosine(0.25, 2, 6), "same")[16:16 + count]
+    return x / np.sqrt(np.mean(np.abs(x) ** 2)) * rms
+
+
+def amplifier(x):
+    """Rapp AM/AM, AM/PM and a small memory term, unit small-signal gain."""
+    a = np.abs(x)
+    v = x / (1 + (a / 0.9) ** 6) ** (1 / 6) * np.exp(1j * 0.25 * a ** 2 / (1 + a ** 2))
+    delayed = np.concatenate([[0], v[:-1]])
+    return v + 0.05 * delayed * np.abs(delayed) ** 2
+
+
+def fractional_delay(x, delay):
+    """Band-limited delay by an FFT phase ramp (circular)."""
+    freq = np.fft.fftfreq(len(x))
+    return np.fft.ifft(np.fft.fft(x) * np.exp(-2j * np.pi * freq * delay))
+
+
+def quantize(x):
+    i = np.clip(np.round(x.real * 2048), -2048, 2047).astype(int)
+    q = np.clip(np.round(x.imag * 2048), -2048, 2047).astype(int)
+    return [iq_to_word(int(a), int(b)) for a, b in zip(i, q)]
+
+
+def capture_pair(rms=0.3, delay=0.0, seed=1):
+    """Feedback and predistorter-output capture words for one window."""
+    x = apsk16_signal(512, rms, seed)
+    y = fractional_delay(amplifier(x), delay)
+    return quantize(y[128:384]), quantize(x[128:384])

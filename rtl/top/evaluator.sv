@@ -1,0 +1,277 @@
+// Evaluates the fitted gain polynomials into the two gain tables of one lane.
+module evaluator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        start,
+  input  logic [1:0]  lane,
+  output logic        busy,
+  output logic        done_pulse,
+
+  // weight read port to the fitter
+  output logic [3:0]  weight_index,        // 2k+m
+  input  logic [31:0] weight_re,
+  input  logic [31:0] weight_im,
+
+  // lane bus master
+  output logic        ev_req,
+  output logic [1:0]  ev_lane,
+  output logic        ev_we,
+  output logic [9:0]  ev_addr,
+  output logic [31:0] ev_wdata,
+  input  logic        ev_grant,
+  input  logic        ev_rvalid,
+  input  logic [31:0] ev_rdata
+);
+
+  localparam logic [9:0] INDEX_SHIFT_ADDRESS = 10'h202;
+  localparam int HORNER_CYCLES = 5;        // operand, three product stages, sum
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ_REQUEST,
+    READ_WAIT,
+    EVALUATE,
+    WRITE_FIRST,
+    WRITE_SECOND,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  logic [1:0]         lane_q;
+  logic [4:0]         index_shift;
+  logic [7:0]         index;
+  logic [17:0]        u;                   // Q6.12
+  logic [2:0]         order;               // Horner step, k = 3 down to 0
+  logic [2:0]         cycle;
+  logic               table_select;        // polynomial of the current cycle
+  logic signed [31:0] gain_re [2];
+  logic signed [31:0] gain_im [2];
+
+  // MID-POINT OF THE INDEX IN REGRESSOR UNITS: u = (2i+1) * 2^(shift-22)
+  logic [17:0] u_next;
+  logic [26:0] u_wide;
+
+  always_comb begin
+    u_wide = '0;
+    if (index_shift >= 5'd10) begin
+      u_wide = 27'({index, 1'b1}) << (index_shift - 5'd10);
+    end else begin
+      u_wide = 27'({index, 1'b1}) >> (5'd10 - index_shift);
+    end
+    if (index_shift > 5'd26 || u_wide > 27'h003FFFF) begin
+      u_next = 18'h3FFFF;
+    end else begin
+      u_next = u_wide[17:0];
+    end
+  end
+
+  // PRODUCT G * u
+  logic signed [31:0] operand_re;
+  logic signed [31:0] operand_im;
+  logic signed [56:0] product_re;
+  logic signed [56:0] product_im;
+  logic [3:0]         issue_pipe;          // valid per stage
+  logic [3:0]         select_pipe;
+
+  logic issue;
+
+  assign issue = (state == EVALUATE) && (cycle < 3'd2) && (order != 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_re  <= '0;
+      operand_im  <= '0;
+      issue_pipe  <= '0;
+      select_pipe <= '0;
+    end else begin
+      operand_re  <= gain_re[cycle[0]];
+      operand_im  <= gain_im[cycle[0]];
+      issue_pipe  <= {issue_pipe[2:0], issue};
+      select_pipe <= {select_pipe[2:0], cycle[0]};
+    end
+  end
+
+  logic multiplier_clk;
+
+  clock_gate u_gate_multiplier (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (multiplier_clk)
+  );
+
+  fit_cmul u_cmul (
+    .clk    (multiplier_clk),
+    .rst_n  (rst_n),
+    .conj_a (1'b0),
+    .conj_b (1'b0),
+    .a_re   (operand_re),
+    .a_im   (operand_im),
+    .b_re   ({6'd0, u}),
+    .b_im   (24'd0),
+    .p_re   (product_re),
+    .p_im   (product_im)
+  );
+
+  // HORNER STEP: G = round(G * u) + w_(k,m), both results of one index interleaved
+  logic signed [56:0] sum_re;
+  logic signed [56:0] sum_im;
+
+  assign weight_index = (state == EVALUATE && order != 3'd7) ? {1'b0, order[1:0], table_select}
+                                                             : {3'd4, table_select};
+  assign table_select = (state == EVALUATE && order != 3'd7) ? select_pipe[3] : cycle[0];
+  assign sum_re = product_re + (57'(signed'(weight_re)) <<< 12) + 57'sd2048;
+  assign sum_im = product_im + (57'(signed'(weight_im)) <<< 12) + 57'sd2048;
+
+  function automatic logic signed [31:0] saturate32(input logic signed [56:0] value);
+    if (value > 57'sh0000_7FFF_FFFF) begin
+      return 32'sh7FFF_FFFF;
+    end else if (value < -57'sh0000_8000_0000) begin
+      return -32'sh8000_0000;
+    end else begin
+      return value[31:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] table_part(input logic signed [31:0] value);
+    logic signed [32:0] rounded;
+    rounded = (33'(value) + 33'sd32) >>> 6;
+    if (rounded > 33'sh0_0000_7FFF) begin
+      return 16'h7FFF;
+    end else if (rounded < -33'sh0_0000_8000) begin
+      return 16'h8000;
+    end else begin
+      return rounded[15:0];
+    end
+  endfunction
+
+  // SEQUENCER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      lane_q      <= '0;
+      index_shift <= 5'd15;
+      index       <= '0;
+      u           <= '0;
+      order       <= '0;
+      cycle       <= '0;
+      done_pulse  <= 1'b0;
+      gain_re[0]  <= '0;
+      gain_im[0]  <= '0;
+      gain_re[1]  <= '0;
+      gain_im[1]  <= '0;
+    end else begin
+      done_pulse <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            lane_q <= lane;
+            state  <= READ_REQUEST;
+          end
+        end
+        READ_REQUEST: begin
+          if (ev_grant) begin
+            state <= READ_WAIT;
+          end
+        end
+        READ_WAIT: begin
+          if (ev_rvalid) begin
+            index_shift <= ev_rdata[4:0];
+            index       <= '0;
+            cycle       <= '0;
+            order       <= 3'd7;
+            state       <= EVALUATE;
+          end
+        end
+
+        // load w_(4,m), then four Horner steps of five cycles each
+        EVALUATE: begin
+          if (order == 3'd7) begin
+            u          <= u_next;
+            gain_re[cycle[0]] <= weight_re;
+            gain_im[cycle[0]] <= weight_im;
+            cycle      <= cycle + 3'd1;
+            if (cycle == 3'd1) begin
+              cycle <= '0;
+              order <= 3'd3;
+            end
+          end else begin
+            if (issue_pipe[3]) begin
+              gain_re[select_pipe[3]] <= saturate32(sum_re >>> 12);
+              gain_im[select_pipe[3]] <= saturate32(sum_im >>> 12);
+            end
+            cycle <= cycle + 3'd1;
+            if (cycle == 3'(HORNER_CYCLES)) begin
+              cycle <= '0;
+              if (order == 3'd0) begin
+                state <= WRITE_FIRST;
+              end else begin
+                order <= order - 3'd1;
+              end
+            end
+          end
+        end
+
+        WRITE_FIRST: begin
+          if (ev_grant) begin
+            state <= WRITE_SECOND;
+          end
+        end
+        WRITE_SECOND: begin
+          if (ev_grant) begin
+            index <= index + 8'd1;
+            order <= 3'd7;
+            cycle <= '0;
+            if (index == 8'd255) begin
+              state <= FINISH;
+            end else begin
+              state <= EVALUATE;
+            end
+          end
+        end
+        FINISH: begin
+          done_pulse <= 1'b1;
+          state      <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // LANE BUS REQUESTS
+  always_comb begin
+    ev_req   = 1'b0;
+    ev_we    = 1'b0;
+    ev_addr  = '0;
+    ev_wdata = '0;
+    case (state)
+      READ_REQUEST: begin
+        ev_req  = 1'b1;
+        ev_addr = INDEX_SHIFT_ADDRESS;
+      end
+      WRITE_FIRST: begin
+        ev_req   = 1'b1;
+        ev_we    = 1'b1;
+        ev_addr  = {2'b00, index};
+        ev_wdata = {table_part(gain_re[0]), table_part(gain_im[0])};
+      end
+      WRITE_SECOND: begin
+        ev_req   = 1'b1;
+        ev_we    = 1'b1;
+        ev_addr  = {2'b01, index};
+        ev_wdata = {table_part(gain_re[1]), table_part(gain_im[1])};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign busy    = (state != IDLE);
+  assign ev_lane = lane_q;
+
+endmodule

@@ -1,0 +1,312 @@
+// Unit testbench of the fitter and the evaluator against vectors of the reference model.
+`timescale 1ns/1ps
+module tb_fitter;
+
+  localparam int WORDS = 6 + 512 + 20 + 512;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.7035 clk = ~clk;
+
+  // VECTOR
+  logic [31:0] vector [WORDS];
+  string       case_file;
+  int          errors = 0;
+  int          stall_percent = 0;
+
+  // DUT PORTS
+  logic        start = 1'b0;
+  logic        busy;
+  logic        done_pulse;
+  logic        error_pulse;
+  logic [1:0]  error_code;
+  logic [3:0]  best_lag;
+  logic [3:0]  frac_delay;
+  logic [31:0] fit_cycles;
+  logic [15:0] fit_samples;
+  logic [4:0]  weight_index = '0;
+  logic [31:0] weight_data;
+  logic        cap_start;
+  logic [1:0]  cap_lane;
+  logic [7:0]  cap_delay;
+  logic        cap_busy = 1'b0;
+  logic        cap_done = 1'b0;
+  logic        cap_error = 1'b0;
+  logic [1:0]  cap_error_code = '0;
+  logic        fb_rd_en;
+  logic [7:0]  fb_rd_addr;
+  logic [31:0] fb_rd_data = '0;
+  logic        pd_rd_en;
+  logic [7:0]  pd_rd_addr;
+  logic [31:0] pd_rd_data = '0;
+  logic        eval_start;
+  logic [1:0]  eval_lane;
+  logic        eval_done;
+  logic        eval_busy;
+  logic [3:0]  eval_weight_index;
+  logic [31:0] eval_weight_re;
+  logic [31:0] eval_weight_im;
+  logic        ev_req;
+  logic [1:0]  ev_lane;
+  logic        ev_we;
+  logic [9:0]  ev_addr;
+  logic [31:0] ev_wdata;
+  logic        ev_grant;
+  logic        ev_rvalid;
+  logic [31:0] ev_rdata;
+
+  fitter u_fitter (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .start             (start),
+    .lane_sel          (2'd2),
+    .lambda_shift      (vector[0][3:0]),
+    .cap_delay_cfg     (8'd3),
+    .load_tables       (1'b1),
+    .energy_min        (vector[1]),
+    .busy              (busy),
+    .done_pulse        (done_pulse),
+    .error_pulse       (error_pulse),
+    .error_code        (error_code),
+    .best_lag          (best_lag),
+    .frac_delay        (frac_delay),
+    .fit_cycles        (fit_cycles),
+    .fit_samples       (fit_samples),
+    .weight_index      (weight_index),
+    .weight_data       (weight_data),
+    .cap_start         (cap_start),
+    .cap_lane          (cap_lane),
+    .cap_delay         (cap_delay),
+    .cap_busy          (cap_busy),
+    .cap_done          (cap_done),
+    .cap_error         (cap_error),
+    .cap_error_code    (cap_error_code),
+    .fb_rd_en          (fb_rd_en),
+    .fb_rd_addr        (fb_rd_addr),
+    .fb_rd_data        (fb_rd_data),
+    .pd_rd_en          (pd_rd_en),
+    .pd_rd_addr        (pd_rd_addr),
+    .pd_rd_data        (pd_rd_data),
+    .eval_start        (eval_start),
+    .eval_lane         (eval_lane),
+    .eval_done         (eval_done),
+    .eval_weight_index (eval_weight_index),
+    .eval_weight_re    (eval_weight_re),
+    .eval_weight_im    (eval_weight_im)
+  );
+
+  evaluator u_evaluator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .start        (eval_start),
+    .lane         (eval_lane),
+    .busy         (eval_busy),
+    .done_pulse   (eval_done),
+    .weight_index (eval_weight_index),
+    .weight_re    (eval_weight_re),
+    .weight_im    (eval_weight_im),
+    .ev_req       (ev_req),
+    .ev_lane      (ev_lane),
+    .ev_we        (ev_we),
+    .ev_addr      (ev_addr),
+    .ev_wdata     (ev_wdata),
+    .ev_grant     (ev_grant),
+    .ev_rvalid    (ev_rvalid),
+    .ev_rdata     (ev_rdata)
+  );
+
+  // CAPTURE MODEL: two memories with one cycle of read latency
+  int capture_error = 0;
+
+  always @(posedge clk) begin
+    if (fb_rd_en) begin
+      fb_rd_data <= {8'd0, vector[6 + fb_rd_addr][23:0]};
+    end
+    if (pd_rd_en) begin
+      pd_rd_data <= {8'd0, vector[6 + 256 + pd_rd_addr][23:0]};
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (cap_start) begin
+        if (cap_lane != 2'd2 || cap_delay != 8'd3) begin
+          $display("FAIL capture request lane %0d delay %0d", cap_lane, cap_delay);
+          errors++;
+        end
+        cap_busy <= 1'b1;
+        repeat (40) @(posedge clk);
+        cap_busy <= 1'b0;
+        if (capture_error != 0) begin
+          cap_error      <= 1'b1;
+          cap_error_code <= 2'(capture_error);
+        end else begin
+          cap_done <= 1'b1;
+        end
+        @(posedge clk);
+        cap_error <= 1'b0;
+        cap_done  <= 1'b0;
+      end
+    end
+  end
+
+  // LANE BUS MODEL: read data five cycles after the request
+  logic [31:0] table0 [256];
+  logic [31:0] table1 [256];
+  logic [4:0]  read_pipe = '0;
+  int          lane_writes = 0;
+
+  assign ev_grant  = ev_req && (($urandom % 100) >= stall_percent);
+  assign ev_rvalid = read_pipe[4];
+  assign ev_rdata  = read_pipe[4] ? {27'd0, vector[2][4:0]} : 32'd0;
+
+  always @(posedge clk) begin
+    read_pipe <= {read_pipe[3:0], ev_req && ev_grant && !ev_we};
+    if (ev_req && ev_grant) begin
+      if (ev_lane != 2'd2) begin
+        $display("FAIL lane bus lane %0d", ev_lane);
+        errors++;
+      end
+      if (ev_we) begin
+        lane_writes++;
+        if (ev_addr[9:8] == 2'd0) begin
+          table0[ev_addr[7:0]] = ev_wdata;
+        end else if (ev_addr[9:8] == 2'd1) begin
+          table1[ev_addr[7:0]] = ev_wdata;
+        end else begin
+          $display("FAIL write to lane address %03x", ev_addr);
+          errors++;
+        end
+      end else if (ev_addr != 10'h202) begin
+        $display("FAIL read of lane address %03x", ev_addr);
+        errors++;
+      end
+    end
+  end
+
+  // TRACE OF THE FIRST FITTED SAMPLES (+trace)
+  int trace_samples = 0;
+
+  always @(posedge clk) begin
+    if (trace_samples > 0 && u_fitter.fitted == 0 && u_fitter.state == u_fitter.FETCH && u_fitter.step >= 7'd3) begin
+      $display("fetch step %0d prime %0d y %0d %0d square %0d phi0 %0d %0d phi1 %0d phi2 %0d phi3 %0d m1p %0d %0d tag %0d %0d", u_fitter.step, u_fitter.priming, u_fitter.y_i, u_fitter.y_q,
+        u_fitter.square, u_fitter.phi_re[0], u_fitter.phi_im[0], u_fitter.phi_re[1], u_fitter.phi_re[2], u_fitter.phi_re[3],
+        u_fitter.m1_p_re, u_fitter.m1_p_im, u_fitter.m1_result.valid, u_fitter.m1_result.index);
+    end
+    if (trace_samples > 0 && u_fitter.fitted < 8'(trace_samples) && !u_fitter.priming) begin
+      if (u_fitter.state == u_fitter.PRODUCT && u_fitter.step == 7'd0) begin
+        for (int i = 0; i < 10; i++) $display("phi %0d %0d %0d", i, u_fitter.phi_re[i], u_fitter.phi_im[i]);
+      end
+      if (u_fitter.state == u_fitter.ERROR_TERM && u_fitter.step == 7'd0) begin
+        for (int i = 0; i < 10; i++) $display("pi %0d %0d %0d", i, u_fitter.pi_re[i], u_fitter.pi_im[i]);
+      end
+      if (u_fitter.state == u_fitter.GAIN && u_fitter.step == 7'd0) begin
+        $display("d %0d msb %0d recip %0d error %0d %0d", u_fitter.denominator_next, u_fitter.recip_msb,
+                 u_fitter.recip_value, u_fitter.error_re, u_fitter.error_im);
+      end
+      if (u_fitter.state == u_fitter.UPDATE && u_fitter.step == 7'd0) begin
+        for (int i = 0; i < 10; i++) $display("g %0d %0d %0d", i, u_fitter.g_re[i], u_fitter.g_im[i]);
+      end
+      if (u_fitter.state == u_fitter.UPDATE && u_fitter.step == 7'd61) begin
+        for (int i = 0; i < 10; i++) $display("w %0d %0d %0d", i, u_fitter.w_re[i], u_fitter.w_im[i]);
+      end
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    int expected_code;
+    logic [31:0] got;
+
+    if (!$value$plusargs("case=%s", case_file)) begin
+      $fatal(1, "no +case=FILE");
+    end
+    void'($value$plusargs("capture_error=%d", capture_error));
+    void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("trace=%d", trace_samples));
+    $readmemh(case_file, vector);
+    expected_code = (capture_error != 0) ? capture_error : int'(vector[3]);
+
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+    @(posedge clk);
+    if (!busy) begin
+      $display("FAIL busy not set after start");
+      errors++;
+    end
+
+    fork
+      begin
+        @(posedge clk iff (done_pulse || error_pulse));
+      end
+      begin
+        repeat (200000) @(posedge clk);
+        $display("FAIL time-out");
+        errors++;
+      end
+    join_any
+    disable fork;
+    @(posedge clk);
+
+    if (expected_code != 0) begin
+      if (!error_pulse && error_code != 2'(expected_code)) begin
+        $display("FAIL expected error %0d, got code %0d", expected_code, error_code);
+        errors++;
+      end
+      if (lane_writes != 0) begin
+        $display("FAIL %0d lane writes after a failed fit", lane_writes);
+        errors++;
+      end
+    end else begin
+      if (error_code != 2'd0) begin
+        $display("FAIL error code %0d", error_code);
+        errors++;
+      end
+      if (best_lag != vector[4][3:0] || frac_delay != vector[5][3:0]) begin
+        $display("FAIL lag %0d fraction %0d, model %0d %0d", $signed(best_lag), $signed(frac_delay),
+                 $signed(vector[4][3:0]), $signed(vector[5][3:0]));
+        errors++;
+      end
+      for (int i = 0; i < 20; i++) begin
+        weight_index = 5'(i);
+        #1;
+        got = weight_data;
+        if (got !== vector[518 + i]) begin
+          $display("FAIL weight %0d: %08x, model %08x", i, got, vector[518 + i]);
+          errors++;
+        end
+      end
+      if (lane_writes != 512) begin
+        $display("FAIL %0d lane writes", lane_writes);
+        errors++;
+      end
+      for (int i = 0; i < 256; i++) begin
+        if (table0[i] !== vector[538 + i] || table1[i] !== vector[794 + i]) begin
+          if (errors < 20) begin
+            $display("FAIL table index %0d: %08x %08x, model %08x %08x", i, table0[i], table1[i],
+                     vector[538 + i], vector[794 + i]);
+          end
+          errors++;
+        end
+      end
+      $display("fit_cycles %0d fit_samples %0d cycles per sample %0.2f", fit_cycles, fit_samples,
+               real'(fit_cycles) / real'(fit_samples));
+    end
+
+    if (errors == 0) begin
+      $display("PASS %s", case_file);
+    end else begin
+      $display("FAIL %s: %0d errors", case_file, errors);
+    end
+    $finish;
+  end
+
+endmodule

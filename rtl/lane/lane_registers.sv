@@ -162,26 +162,28 @@ module lane_registers #(
   end
 
   // REQUEST STAGE
-  // these registers drive port A of both tables directly
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table0_en    <= 1'b0;
-      table1_en    <= 1'b0;
-      table_write  <= 1'b0;
       request_read <= 1'b0;
       request_addr <= '0;
-      table_wdata  <= '0;
     end else begin
-      table0_en    <= lrb_en & (lrb_addr[9:8] == 2'd0);
-      table1_en    <= lrb_en & (lrb_addr[9:8] == 2'd1);
-      table_write  <= lrb_we;
       request_read <= lrb_en & ~lrb_we;
       request_addr <= lrb_addr;
-      table_wdata  <= lrb_wdata;
     end
   end
 
-  assign table_addr = request_addr[7:0];
+  // TABLE PORT STAGE
+  // These registers drive port A of both tables and have no reset, so that a
+  // table write accepted in the cycle before core_rst_n falls still reaches the
+  // macro. The top's lane bus sends nothing during reset, so they go idle after
+  // one edge.
+  always_ff @(posedge clk) begin
+    table0_en    <= lrb_en & (lrb_addr[9:8] == 2'd0);
+    table1_en    <= lrb_en & (lrb_addr[9:8] == 2'd1);
+    table_write  <= lrb_we;
+    table_addr   <= lrb_addr[7:0];
+    table_wdata  <= lrb_wdata;
+  end
 
   // READ MULTIPLEXER
   assign constellation_word = constellation[request_addr[3:0]];

@@ -35,11 +35,12 @@ module lane_skew_read (
   logic [3:0] snapshot_count;
 
   // CROSSINGS
-  sync_2ff u_core_alive_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_reset_n),
-    .q     (core_alive)
+  // The core side's reset status is synchronized like a reset, so that a dac
+  // reset alone does not restart it and align_dac counts from the first cycle.
+  reset_sync u_core_alive_sync (
+    .clk       (clk),
+    .rst_n_in  (core_reset_n),
+    .rst_n_out (core_alive)
   );
 
   sync_2ff #(

@@ -1,0 +1,1549 @@
+`timescale 1ns/1ps
+
+module dpd_lane_tb;
+
+  import lane_model::*;
+
+  localparam int RING = 4096;
+  localparam int FLUSH_CYCLES = 64;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int LATENCY_LIMIT = 28;
+  localparam int MAX_READ_OFFSET = 24;
+
+  localparam logic [9:0] CTRL = 10'h200;
+  localparam logic [9:0] SKEW = 10'h201;
+  localparam logic [9:0] INDEX_SHIFT = 10'h202;
+  localparam logic [9:0] STATUS = 10'h203;
+  localparam logic [9:0] CONST_BASE = 10'h210;
+  localparam logic [9:0] COEF_BASE = 10'h220;
+
+  // DUT
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        dac_clk = 1'b0;
+  logic        dac_rst_n = 1'b0;
+  logic [31:0] in_data = '0;
+  logic        in_valid = 1'b0;
+  logic        in_last = 1'b0;
+  logic        in_ready;
+  logic        lrb_en = 1'b0;
+  logic        lrb_we = 1'b0;
+  logic [9:0]  lrb_addr = '0;
+  logic [31:0] lrb_wdata = '0;
+  logic [31:0] lrb_rdata;
+  logic        lrb_rvalid;
+  logic        align_start = 1'b0;
+  logic        align_dac = 1'b0;
+  logic [23:0] pd_data;
+  logic        pd_valid;
+  logic [23:0] dac_data;
+  logic        dac_valid;
+  logic        scan_en = 1'b0;
+  logic [1:0]  scan_in = '0;
+  logic [1:0]  scan_out;
+
+  dpd_lane dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .dac_clk    (dac_clk),
+    .dac_rst_n  (dac_rst_n),
+    .in_data    (in_data),
+    .in_valid   (in_valid),
+    .in_last    (in_last),
+    .in_ready   (in_ready),
+    .lrb_en     (lrb_en),
+    .lrb_we     (lrb_we),
+    .lrb_addr   (lrb_addr),
+    .lrb_wdata  (lrb_wdata),
+    .lrb_rdata  (lrb_rdata),
+    .lrb_rvalid (lrb_rvalid),
+    .align_start(align_start),
+    .align_dac  (align_dac),
+    .pd_data    (pd_data),
+    .pd_valid   (pd_valid),
+    .dac_data   (dac_data),
+    .dac_valid  (dac_valid),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // CLOCKS
+  real period = 7.407;
+  real dac_phase = 0.37;                // dac_clk edge after the core_clk edge, in periods
+  real dac_stretch = 0.0;               // extra low time of one dac_clk cycle, steps the phase
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    fork
+      forever begin
+        #(period / 2.0) core_clk = 1'b1;
+        #(period / 2.0) core_clk = 1'b0;
+      end
+      begin
+        real low_time;
+        low_time = period / 2.0 + dac_phase * period;
+        #(low_time);
+        forever begin
+          dac_clk = 1'b1;
+          #(period / 2.0) dac_clk = 1'b0;
+          // The low time is computed first, since a delay expression that
+          // adds a changing variable is misread by this Verilator release.
+          low_time = period / 2.0 + dac_stretch;
+          dac_stretch = 0.0;
+          #(low_time);
+        end
+      end
+    join
+  end
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 12)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors >= 40) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+  endfunction
+
+  // CYCLE COUNTS
+  longint  ccyc = 0;
+  longint  dcyc = 0;
+  realtime core_edge [RING];
+  realtime dac_edge_now = 0;
+  logic    align_toggle = 1'b0;
+
+  always @(posedge core_clk) begin
+    ccyc = ccyc + 1;
+    core_edge[ccyc % RING] = $realtime;
+    if (align_start)
+      align_toggle = ~align_toggle;
+    if (ccyc > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: run still going after %0d core cycles", WATCHDOG_CYCLES));
+      finish_run();
+    end
+  end
+
+  task automatic tick(int count = 1);
+    repeat (count) @(posedge core_clk);
+    #0.01;
+  endtask
+
+  // CASE FILES
+  logic [31:0] constellation [3][16];
+  logic [31:0] coef_file [80];
+  logic [31:0] gain_file0 [256];
+  logic [31:0] gain_file1 [256];
+
+  task automatic load_cases();
+    logic [31:0] words [16];
+    $readmemh("tests/cases/lane/constellation_qpsk.hex", words);
+    constellation[0] = words;
+    $readmemh("tests/cases/lane/constellation_8psk.hex", words);
+    constellation[1] = words;
+    $readmemh("tests/cases/lane/constellation_16apsk.hex", words);
+    constellation[2] = words;
+    $readmemh("tests/cases/lane/shaper_coef.hex", coef_file);
+    $readmemh("tests/cases/lane/gain_table0.hex", gain_file0);
+    $readmemh("tests/cases/lane/gain_table1.hex", gain_file1);
+    if (^constellation[2][15] === 1'bx || ^coef_file[79] === 1'bx || ^gain_file1[255] === 1'bx)
+      fail("case files under tests/cases/lane are missing or short");
+  endtask
+
+  // REGISTER SHADOW
+  int          taps = 8;
+  logic [31:0] shadow_const [16];
+  logic [15:0] shadow_coef [16];
+  logic [31:0] shadow_table [2][256];
+  int          shadow_modulation = 0;
+  bit          shadow_enable = 1'b0;
+  bit          shadow_predistort = 1'b0;
+  int          shadow_skew = 0;
+  int          shadow_shift = 15;
+  longint      enable_cycle = 0;        // first cycle in which the current enable applies
+
+  typedef struct {
+    longint      cycle;
+    int          table_number;
+    int          index;
+    logic [31:0] old_word;
+  } table_write_t;
+  table_write_t table_writes [$];
+
+  function automatic void shadow_reset();
+    foreach (shadow_const[k])
+      shadow_const[k] = '0;
+    foreach (shadow_coef[k])
+      shadow_coef[k] = '0;
+    shadow_modulation = 0;
+    shadow_enable = 1'b0;
+    shadow_predistort = 1'b0;
+    shadow_skew = 0;
+    shadow_shift = 15;
+  endfunction
+
+  function automatic void shadow_write(logic [9:0] address, logic [31:0] data);
+    int table_number;
+    if (address < 10'h200) begin
+      table_number = address[8];
+      table_writes.push_back('{ccyc, table_number, int'(address[7:0]), shadow_table[table_number][address[7:0]]});
+      if (table_writes.size() > 64)
+        void'(table_writes.pop_front());
+      shadow_table[table_number][address[7:0]] = data;
+    end else if (address == CTRL) begin
+      if (shadow_enable != data[2])
+        enable_cycle = ccyc + 1;
+      shadow_modulation = (data[1:0] == 2'd3) ? 0 : int'(data[1:0]);
+      shadow_enable = data[2];
+      shadow_predistort = data[3];
+    end else if (address == SKEW) begin
+      shadow_skew = (data[7:0] > 8'd248) ? 248 : int'(data[7:0]);
+    end else if (address == INDEX_SHIFT) begin
+      shadow_shift = int'(data[4:0]);
+    end else if (address >= CONST_BASE && address < CONST_BASE + 16) begin
+      shadow_const[address - CONST_BASE] = data & 32'h0fff_0fff;
+    end else if (address >= COEF_BASE && address < COEF_BASE + 16) begin
+      if (address - COEF_BASE < 2 * taps)
+        shadow_coef[address - COEF_BASE] = data[15:0];
+    end
+  endfunction
+
+  // Table word seen by a read in a given cycle, counting a write in that cycle
+  function automatic logic [31:0] table_at(int table_number, int index, longint cycle);
+    logic [31:0] word;
+    word = shadow_table[table_number][index];
+    for (int n = table_writes.size() - 1; n >= 0; n--)
+      if (table_writes[n].cycle > cycle && table_writes[n].table_number == table_number
+          && table_writes[n].index == index)
+        word = table_writes[n].old_word;
+    return word;
+  endfunction
+
+  // REGISTER BUS
+  typedef struct {
+    bit          write;
+    logic [9:0]  address;
+    logic [31:0] data;
+    longint      tag;
+  } request_t;
+
+  typedef struct {
+    longint     due;
+    logic [9:0] address;
+    longint     tag;
+  } pending_t;
+
+  request_t    requests [$];
+  pending_t    pending [$];
+  logic [31:0] read_results [longint];
+  longint      next_tag = 0;
+  longint      issued_tag = -1;
+  longint      last_request_cycle = 0;
+
+  function automatic void bus_drive();
+    request_t request;
+    lrb_en = 1'b0;
+    lrb_we = 1'($urandom);
+    lrb_addr = 10'($urandom);
+    lrb_wdata = $urandom;
+    if (requests.size() == 0)
+      return;
+    request = requests.pop_front();
+    lrb_en = 1'b1;
+    lrb_we = request.write;
+    lrb_addr = request.address;
+    lrb_wdata = request.data;
+    issued_tag = request.tag;
+    last_request_cycle = ccyc;
+    if (request.write)
+      shadow_write(request.address, request.data);
+    else
+      pending.push_back('{ccyc + 3, request.address, request.tag});
+  endfunction
+
+  function automatic void bus_monitor();
+    if (pending.size() > 0 && pending[0].due == ccyc) begin
+      if (lrb_rvalid !== 1'b1)
+        fail($sformatf("lrb_rvalid low 3 cycles after the read of 0x%03h", pending[0].address));
+      read_results[pending[0].tag] = lrb_rdata;
+      void'(pending.pop_front());
+    end else begin
+      if (lrb_rvalid !== 1'b0)
+        fail("lrb_rvalid high with no read 3 cycles earlier");
+      if (lrb_rdata !== '0)
+        fail($sformatf("lrb_rdata 0x%08h while lrb_rvalid is low", lrb_rdata));
+    end
+  endfunction
+
+  task automatic bus_write(logic [9:0] address, logic [31:0] data);
+    longint tag;
+    tag = next_tag++;
+    requests.push_back('{1'b1, address, data, tag});
+    while (issued_tag < tag)
+      tick();
+  endtask
+
+  task automatic bus_read(logic [9:0] address, output logic [31:0] data);
+    longint tag;
+    tag = next_tag++;
+    requests.push_back('{1'b0, address, 32'd0, tag});
+    while (!read_results.exists(tag))
+      tick();
+    data = read_results[tag];
+    read_results.delete(tag);
+  endtask
+
+  task automatic expect_read(logic [9:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    bus_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, data, expected, mask));
+  endtask
+
+  // STREAM AND ALIGNMENT DRIVE
+  logic [31:0] words [$];
+  bit          stream_on = 1'b0;
+  bit          random_gaps = 1'b0;
+  bit          align_request = 1'b0;
+  bit          align_keep_phase = 1'b0;
+  longint      last_align = 0;
+  int          align_count = 0;
+  longint      accepted_words = 0;
+  int          fresh_accepts = -1;      // words taken before in_ready first fell, after an idle start
+  int          fewest_fresh_accepts = 1000;
+
+  typedef struct {
+    int     value;
+    longint id;
+    int     segment;
+    int     position;
+  } symbol_t;
+
+  symbol_t symbols [$];
+  longint  next_symbol_id = 0;
+  int      segment_count = 0;
+  int      segment_position = 0;
+  longint  segment_handoff [int];
+
+  // The bench cannot see the unpacker. align_start fixes the symbol grid
+  // (phase 0 in cycles last_align + 1 + 2m), and a word that reaches an idle
+  // unpacker is accepted at the end of cycle e, so its first symbol cannot be
+  // handed to the mapper before the first phase-0 cycle after e. Later symbols
+  // of an unbroken stream follow every two cycles. Any extra ingress delay of
+  // the design makes this hand-off estimate early, so the latency it gives can
+  // only be too large.
+  function automatic void accept_word(logic [31:0] word);
+    int bits;
+    longint handoff;
+    bits = bits_per_symbol(shadow_modulation);
+    if (symbols.size() == 0) begin
+      segment_count++;
+      segment_position = 0;
+      handoff = ccyc + 1;
+      if (((handoff - last_align - 1) % 2) != 0)
+        handoff++;
+      segment_handoff[segment_count] = handoff;
+      fresh_accepts = 0;
+    end
+    for (int j = 0; j < 32 / bits; j++)
+      symbols.push_back('{int'((word >> (bits * j)) & ((32'd1 << bits) - 1)), next_symbol_id++,
+                          segment_count, segment_position++});
+    accepted_words++;
+    if (fresh_accepts >= 0)
+      fresh_accepts++;
+  endfunction
+
+  function automatic void stream_drive();
+    in_valid = 1'b0;
+    in_data = $urandom;
+    in_last = 1'($urandom);
+    if (!stream_on || words.size() == 0)
+      return;
+    if (random_gaps && ($urandom % 3) == 0)
+      return;
+    in_valid = 1'b1;
+    in_data = words[0];
+    if (in_ready === 1'b1) begin
+      accept_word(words.pop_front());
+    end else if (fresh_accepts >= 0) begin
+      if (fresh_accepts < fewest_fresh_accepts)
+        fewest_fresh_accepts = fresh_accepts;
+      fresh_accepts = -1;
+    end
+  endfunction
+
+  // REFERENCE MODEL
+  bit     model_on = 1'b0;
+  bit     locked = 1'b0;
+  int     pd_parity = 0;
+  int     phase_offset = -1;            // (first valid pd cycle - align cycle) mod 2
+  bit     slot_valid = 1'b0;
+  longint history_i [8];
+  longint history_q [8];
+  longint previous_i = 0;
+  longint previous_q = 0;
+  int     idle_slots = 0;
+  int     current_segment = -1;
+  bit     segment_broken = 1'b0;
+  bit     allow_gaps = 1'b0;
+  bit     collision_mode = 1'b0;
+  bit     pair_bad [MAX_READ_OFFSET + 1][MAX_READ_OFFSET + 1];
+  longint symbols_out = 0;
+  longint underflow_slots = 0;
+  longint compared_samples = 0;
+  longint shaper_saturations = 0;
+  longint output_saturations = 0;
+
+  logic [23:0] pd_log_data [RING];
+  longint      pd_log_symbol [RING];
+  longint      pd_log_handoff [RING];
+
+  function automatic void model_clear();
+    locked = 1'b0;
+    foreach (history_i[t]) begin
+      history_i[t] = 0;
+      history_q[t] = 0;
+    end
+    previous_i = 0;
+    previous_q = 0;
+    idle_slots = 0;
+  endfunction
+
+  function automatic void shaper(int phase, output longint xi, output longint xq);
+    longint acc_i;
+    longint acc_q;
+    acc_i = 0;
+    acc_q = 0;
+    for (int t = 0; t < taps; t++) begin
+      acc_i += signed16(shadow_coef[2 * t + phase]) * history_i[t];
+      acc_q += signed16(shadow_coef[2 * t + phase]) * history_q[t];
+    end
+    xi = saturate12(round_shift(acc_i, 15));
+    xq = saturate12(round_shift(acc_q, 15));
+    if (xi != round_shift(acc_i, 15) || xq != round_shift(acc_q, 15))
+      shaper_saturations++;
+  endfunction
+
+  // Collision runs: every pair of read offsets (cycles from the table read to
+  // the pd tap) that still explains the output stays a candidate.
+  function automatic logic [23:0] collision_expect(longint xi, longint xq, int index0, int index1);
+    logic [31:0] gain0 [MAX_READ_OFFSET + 1];
+    logic [31:0] gain1 [MAX_READ_OFFSET + 1];
+    logic [23:0] expected;
+    logic [23:0] first;
+    int          survivors;
+    survivors = 0;
+    first = '0;
+    for (int k = 1; k <= MAX_READ_OFFSET; k++) begin
+      gain0[k] = table_at(0, index0, ccyc - k);
+      gain1[k] = table_at(1, index1, ccyc - k);
+    end
+    for (int k0 = 1; k0 <= MAX_READ_OFFSET; k0++)
+      for (int k1 = 1; k1 <= MAX_READ_OFFSET; k1++)
+        if (!pair_bad[k0][k1]) begin
+          expected = predistort(xi, xq, previous_i, previous_q, gain0[k0], gain1[k1]);
+          if (survivors == 0)
+            first = expected;
+          if (expected !== pd_data)
+            pair_bad[k0][k1] = 1'b1;
+          else
+            survivors++;
+        end
+    return (survivors > 0) ? pd_data : first;
+  endfunction
+
+  function automatic void model_step();
+    longint      xi;
+    longint      xq;
+    int          phase;
+    symbol_t     symbol;
+    logic [31:0] point;
+    logic [23:0] expected;
+
+    pd_log_data[ccyc % RING] = pd_data;
+    pd_log_symbol[ccyc % RING] = -1;
+    if (!model_on)
+      return;
+
+    if (!locked && pd_valid === 1'b1) begin
+      locked = 1'b1;
+      pd_parity = int'(ccyc % 2);
+      if (phase_offset < 0)
+        phase_offset = int'((ccyc - last_align) % 2);
+      else if (phase_offset != int'((ccyc - last_align) % 2))
+        fail($sformatf("symbol phase moved: first sample of a symbol %0d cycles after align_start",
+                       ccyc - last_align));
+    end
+
+    xi = 0;
+    xq = 0;
+    if (locked) begin
+      phase = (int'(ccyc % 2) == pd_parity) ? 0 : 1;
+      if (phase == 0) begin
+        slot_valid = pd_valid;
+        for (int t = 7; t > 0; t--) begin
+          history_i[t] = history_i[t - 1];
+          history_q[t] = history_q[t - 1];
+        end
+        history_i[0] = 0;
+        history_q[0] = 0;
+        if (pd_valid === 1'b1) begin
+          if (symbols.size() == 0) begin
+            fail("pd_valid high for a symbol that was never sent");
+          end else begin
+            symbol = symbols.pop_front();
+            point = shadow_const[symbol.value];
+            history_i[0] = signed12(point[27:16]);
+            history_q[0] = signed12(point[11:0]);
+            if (symbol.segment != current_segment) begin
+              current_segment = symbol.segment;
+              segment_broken = 1'b0;
+            end
+            if (!segment_broken) begin
+              pd_log_symbol[ccyc % RING] = symbol.id;
+              pd_log_handoff[ccyc % RING] = segment_handoff[symbol.segment] + 2 * symbol.position;
+            end
+            symbols_out++;
+          end
+          idle_slots = 0;
+        end else begin
+          idle_slots++;
+          underflow_slots++;
+          if (symbols.size() > 0 && symbols[0].segment == current_segment) begin
+            segment_broken = 1'b1;
+            if (!allow_gaps)
+              fail($sformatf("underflow symbol in a sustained stream (%0d symbols waiting)", symbols.size()));
+          end
+        end
+      end else if (pd_valid !== slot_valid) begin
+        fail("pd_valid differs between the two samples of one symbol");
+      end
+      shaper(phase, xi, xq);
+    end else if (pd_valid !== 1'b0) begin
+      fail("pd_valid unknown");
+    end
+
+    if (!shadow_predistort)
+      expected = {xi[11:0], xq[11:0]};
+    else if (collision_mode)
+      expected = collision_expect(xi, xq, table_index(xi, xq, shadow_shift),
+                                  table_index(previous_i, previous_q, shadow_shift));
+    else
+      expected = predistort(xi, xq, previous_i, previous_q,
+                            shadow_table[0][table_index(xi, xq, shadow_shift)],
+                            shadow_table[1][table_index(previous_i, previous_q, shadow_shift)]);
+    compared_samples++;
+    if (shadow_predistort && (expected[23:12] inside {12'h7ff, 12'h800} || expected[11:0] inside {12'h7ff, 12'h800}))
+      output_saturations++;
+    if (pd_data !== expected)
+      fail($sformatf("pd_data I %0d Q %0d, model I %0d Q %0d (pd_valid %b, phase-0 parity %0d)",
+                     $signed(pd_data[23:12]), $signed(pd_data[11:0]),
+                     $signed(expected[23:12]), $signed(expected[11:0]), pd_valid, pd_parity));
+    previous_i = xi;
+    previous_q = xq;
+  endfunction
+
+  // CORE RESET WATCH
+  bit     core_in_reset = 1'b0;
+  longint core_release_cycle = 0;
+  longint written_from = 0;             // first FIFO entry written since the write side restarted
+
+  function automatic void core_monitor();
+    if (core_in_reset || ccyc <= core_release_cycle + 1) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready high while the core reset is asserted or not yet released");
+      if (pd_valid !== 1'b0)
+        fail("pd_valid high during core reset");
+    end else if (!shadow_enable && ccyc > enable_cycle && in_ready !== 1'b0) begin
+      fail("in_ready high while the lane is disabled");
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (ccyc > 2) begin
+      core_monitor();
+      if (!core_in_reset)
+        bus_monitor();
+      model_step();
+    end
+    stream_drive();
+    bus_drive();
+    align_start = 1'b0;
+    if (align_request && !core_in_reset
+        && (!align_keep_phase || ((ccyc - last_align) % 2) == 0)) begin
+      if (locked && !align_keep_phase) begin
+        if (idle_slots > taps + 2)
+          model_clear();
+        else
+          fail("bench: align_start would move the symbol phase under live symbols");
+      end
+      align_start = 1'b1;
+      align_request = 1'b0;
+      last_align = ccyc;
+      align_count++;
+    end
+  end
+
+  // DAC SIDE
+  typedef enum {DAC_IGNORE, DAC_IDLE, DAC_ALIGNING, DAC_RUNNING} dac_mode_t;
+  dac_mode_t dac_mode = DAC_IGNORE;
+  longint    dac_idle_at = 0;
+  longint    epoch_dcyc = 0;
+  longint    epoch_align = 0;
+  int        epoch_skew = 0;
+  int        read_latency = -1;         // dac cycles from align_dac to the first valid sample
+  bit        delta_known = 1'b0;
+  int        delta = 0;
+  bit        dac_broken = 1'b0;
+  int        align_sync [3] = '{0, 0, 0};
+  int        align_countdown = 0;
+  bit        align_fire = 1'b0;
+  bit        auto_align = 1'b1;
+  longint    manual_align_at = -1;
+  longint    dac_samples = 0;
+  realtime   dac_release_time = -1;
+  int        dac_edges_after_release = 0;
+  longint    first_valid_dcyc = 0;
+
+  bit        measure_latency = 1'b0;
+  int        latency_max = 0;
+  real       latency_max_real = 0.0;
+  int        latency_min = 1000;
+  longint    latency_count = 0;
+
+  typedef struct {
+    longint      base;
+    logic [23:0] data;
+    realtime     edge_time;
+    int          skew;
+  } dac_entry_t;
+  dac_entry_t dac_buffer [$];
+
+  // The emulated top: one synchronizer of the align toggle, then C = 8 dac cycles
+  always @(posedge dac_clk) begin
+    dcyc = dcyc + 1;
+    dac_edge_now = $realtime;
+    if (dac_release_time >= 0 && $realtime > dac_release_time)
+      dac_edges_after_release++;
+    align_sync[2] = align_sync[1];
+    align_sync[1] = align_sync[0];
+    align_sync[0] = int'(align_toggle);
+    if (!dac_rst_n) begin
+      align_countdown = 0;
+    end else if (align_sync[2] != align_sync[1]) begin
+      align_countdown = 8;
+    end else if (align_countdown > 0) begin
+      align_countdown--;
+      if (align_countdown == 0 && auto_align)
+        align_fire = 1'b1;
+    end
+  end
+
+  function automatic void latency_sample(longint cycle, realtime edge_time, int skew);
+    real    cycles;
+    int     whole;
+    longint handoff;
+    if (!measure_latency || pd_log_symbol[cycle % RING] < 0)
+      return;
+    handoff = pd_log_handoff[cycle % RING];
+    // the dac_clk edge falls between core_clk edges, so the count is rounded up
+    cycles = (edge_time - core_edge[handoff % RING]) / period - real'(skew);
+    whole = int'($ceil(cycles - 0.001));
+    latency_count++;
+    if (whole > latency_max)
+      latency_max = whole;
+    if (cycles > latency_max_real)
+      latency_max_real = cycles;
+    if (whole < latency_min)
+      latency_min = whole;
+  endfunction
+
+  function automatic void dac_compare(longint cycle, logic [23:0] data, realtime edge_time, int skew);
+    // A large skew can reach back past a core reset to entries that the
+    // restarted write side has not written again, so those are not judged.
+    if (dac_broken || cycle < written_from)
+      return;
+    dac_samples++;
+    if (cycle >= ccyc) begin
+      fail($sformatf("DAC shows the FIFO entry of core cycle %0d before it was written (now %0d)",
+                     cycle, ccyc));
+    end else if (ccyc - cycle > RING - 64) begin
+      fail("DAC reads an entry older than the bench log");
+    end else if (data !== pd_log_data[cycle % RING]) begin
+      fail($sformatf("dac_data I %0d Q %0d, but the pd tap gave I %0d Q %0d in core cycle %0d (skew %0d, offset %0d)",
+                     $signed(data[23:12]), $signed(data[11:0]),
+                     $signed(pd_log_data[cycle % RING][23:12]), $signed(pd_log_data[cycle % RING][11:0]),
+                     cycle, skew, delta));
+    end else begin
+      latency_sample(cycle, edge_time, skew);
+    end
+  endfunction
+
+  // The pd tap may lead or trail the FIFO write by a fixed pipeline step, so
+  // the offset is learned once from live data and then held for the run.
+  function automatic void resolve_delta();
+    int informative;
+    int match_count;
+    int found;
+    bit varied;
+    bit good [9];
+    informative = 0;
+    foreach (good[n])
+      good[n] = 1'b1;
+    foreach (dac_buffer[e]) begin
+      if (dac_buffer[e].base - 4 < written_from)
+        continue;
+      varied = 1'b0;
+      for (int d = -4; d <= 4; d++) begin
+        if (dac_buffer[e].base + d >= ccyc || pd_log_data[(dac_buffer[e].base + d) % RING] !== dac_buffer[e].data)
+          good[d + 4] = 1'b0;
+        if (pd_log_data[(dac_buffer[e].base + d) % RING] !== pd_log_data[(dac_buffer[e].base - 4) % RING])
+          varied = 1'b1;
+      end
+      if (varied)
+        informative++;
+    end
+    if (informative < 48) begin
+      if (dac_buffer.size() > 3000) begin
+        fail("no live data reached the DAC port to fix the FIFO read offset");
+        dac_broken = 1'b1;
+      end
+      return;
+    end
+    match_count = 0;
+    found = 0;
+    for (int d = -4; d <= 4; d++)
+      if (good[d + 4]) begin
+        match_count++;
+        found = d;
+      end
+    if (match_count == 0) begin
+      fail($sformatf("DAC stream matches the pd tap at no offset near W0 + 8 - SKEW (first read: core cycle %0d, seen I %0d Q %0d)",
+                     dac_buffer[0].base, $signed(dac_buffer[0].data[23:12]), $signed(dac_buffer[0].data[11:0])));
+      dac_broken = 1'b1;
+      return;
+    end
+    if (match_count > 1)
+      return;
+    delta = found;
+    delta_known = 1'b1;
+    $display("DAC read k shows the pd sample of core cycle W0 + 8 - SKEW + k + (%0d)", delta);
+    foreach (dac_buffer[e])
+      dac_compare(dac_buffer[e].base + delta, dac_buffer[e].data, dac_buffer[e].edge_time, dac_buffer[e].skew);
+    dac_buffer.delete();
+  endfunction
+
+  function automatic void dac_sample(longint k);
+    longint base;
+    base = epoch_align + 8 - epoch_skew + k;
+    if (delta_known) begin
+      dac_compare(base + delta, dac_data, dac_edge_now, epoch_skew);
+    end else if (!dac_broken) begin
+      dac_buffer.push_back('{base, dac_data, dac_edge_now, epoch_skew});
+      if (dac_buffer.size() % 16 == 0)
+        resolve_delta();
+    end
+  endfunction
+
+  function automatic void dac_monitor();
+    longint k;
+    if (dac_mode == DAC_IGNORE && dac_idle_at > 0 && dcyc >= dac_idle_at) begin
+      dac_mode = DAC_IDLE;
+      dac_idle_at = 0;
+    end
+    case (dac_mode)
+      DAC_IDLE: begin
+        if (dac_valid !== 1'b0 || dac_data !== '0)
+          fail($sformatf("DAC output while unaligned: valid %b data 0x%06h", dac_valid, dac_data));
+      end
+      DAC_ALIGNING: begin
+        if (dac_valid === 1'b1) begin
+          if (read_latency < 0)
+            read_latency = int'(dcyc - epoch_dcyc);
+          else if (read_latency != int'(dcyc - epoch_dcyc))
+            fail($sformatf("first DAC sample %0d dac cycles after align_dac, %0d before",
+                           dcyc - epoch_dcyc, read_latency));
+          first_valid_dcyc = dcyc;
+          dac_mode = DAC_RUNNING;
+          dac_sample(dcyc - epoch_dcyc - read_latency);
+        end else begin
+          if (dac_data !== '0)
+            fail("dac_data not zero before the first valid sample");
+          if (dcyc - epoch_dcyc > 24) begin
+            fail("dac_valid did not rise within 24 dac cycles of align_dac");
+            dac_mode = DAC_IGNORE;
+          end
+        end
+      end
+      DAC_RUNNING: begin
+        if (dac_valid !== 1'b1) begin
+          fail("dac_valid fell while aligned");
+          dac_mode = DAC_IGNORE;
+        end else begin
+          k = dcyc - epoch_dcyc - read_latency;
+          if (k >= 0)
+            dac_sample(k);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void dac_align_now();
+    align_dac = 1'b1;
+    epoch_dcyc = dcyc;
+    epoch_align = last_align;
+    epoch_skew = shadow_skew;
+    if (dac_mode == DAC_IDLE)
+      dac_mode = DAC_ALIGNING;
+  endfunction
+
+  always @(negedge dac_clk) begin
+    dac_monitor();
+    align_dac = 1'b0;
+    if (align_fire) begin
+      align_fire = 1'b0;
+      dac_align_now();
+    end else if (manual_align_at >= 0 && dac_edges_after_release == manual_align_at) begin
+      manual_align_at = -1;
+      dac_align_now();
+    end
+  end
+
+  // RESETS
+  // Both edges of a reset fall between clock edges, and the release stays a
+  // tenth of a period away from any dac_clk edge, so the cycle in which each
+  // synchronized reset ends is known exactly.
+  function automatic real reset_offset();
+    real offset;
+    real distance;
+    forever begin
+      offset = 0.08 + 0.84 * real'($urandom % 1000) / 1000.0;
+      distance = offset - dac_phase;
+      distance = distance - $floor(distance);
+      if (distance > 0.1 && distance < 0.9)
+        return offset;
+    end
+  endfunction
+
+  task automatic flush_bench_state();
+    requests.delete();
+    pending.delete();
+    read_results.delete();
+    issued_tag = next_tag - 1;
+    symbols.delete();
+    words.delete();
+    stream_on = 1'b0;
+    align_request = 1'b0;
+    model_on = 1'b0;
+    model_clear();
+    current_segment = -1;
+  endtask
+
+  // Returns the core cycle in which the synchronized core reset has ended
+  task automatic pulse_reset(bit core, bit dac, output longint first_free_cycle);
+    real offset;
+    offset = reset_offset();
+    #(offset * period);
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      flush_bench_state();
+      shadow_reset();
+      enable_cycle = ccyc + 1;
+      dac_mode = DAC_IGNORE;
+      dac_idle_at = dcyc + 8;
+    end
+    if (dac) begin
+      dac_rst_n = 1'b0;
+      dac_mode = DAC_IGNORE;
+      dac_idle_at = dcyc + 2;
+      align_fire = 1'b0;
+    end
+    #(16.0 * period);
+    if (core) begin
+      core_release_cycle = ccyc;
+      written_from = ccyc + 3;
+      core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+    end
+    if (dac) begin
+      dac_edges_after_release = 0;
+      dac_release_time = $realtime;
+      dac_rst_n = 1'b1;
+    end
+    first_free_cycle = ccyc + 2;
+    tick();
+  endtask
+
+  task automatic start_model_after_flush();
+    tick(FLUSH_CYCLES);
+    model_clear();
+    model_on = 1'b1;
+  endtask
+
+  // SETUP
+  task automatic load_tables();
+    for (int n = 0; n < 256; n++) begin
+      bus_write(10'(n), gain_file0[n]);
+      bus_write(10'(10'h100 + n), gain_file1[n]);
+    end
+  endtask
+
+  task automatic load_modulation(int modulation);
+    for (int k = 0; k < 16; k++)
+      bus_write(CONST_BASE + 10'(k), constellation[modulation][k]);
+  endtask
+
+  task automatic load_coefficients();
+    for (int k = 0; k < 16; k++)
+      bus_write(COEF_BASE + 10'(k), coef_file[(taps - 4) * 16 + k]);
+  endtask
+
+  task automatic find_taps();
+    logic [31:0] data;
+    int found;
+    taps = 8;
+    for (int k = 0; k < 16; k++)
+      bus_write(COEF_BASE + 10'(k), 32'h0000_0100 + k);
+    found = 0;
+    for (int k = 0; k < 16; k++) begin
+      bus_read(COEF_BASE + 10'(k), data);
+      if (data != 0)
+        found++;
+    end
+    taps = found / 2;
+    if (found < 8 || found > 16 || found % 2 != 0) begin
+      fail($sformatf("%0d shaper coefficients read back; expected 2*TAPS with TAPS 4 to 8", found));
+      taps = 6;
+    end
+    $display("TAPS %0d", taps);
+  endtask
+
+  task automatic setup_lane(int modulation, bit predistort, int shift, int skew);
+    load_modulation(modulation);
+    load_coefficients();
+    bus_write(INDEX_SHIFT, 32'(shift));
+    bus_write(SKEW, 32'(skew));
+    bus_write(CTRL, 32'(modulation) | 32'h4 | (predistort ? 32'h8 : 32'h0));
+  endtask
+
+  task automatic set_ctrl(int modulation, bit enable, bit predistort);
+    bus_write(CTRL, 32'(modulation) | (enable ? 32'h4 : 32'h0) | (predistort ? 32'h8 : 32'h0));
+  endtask
+
+  task automatic align_lane(bit keep_phase = 1'b0);
+    int count;
+    count = align_count;
+    align_keep_phase = keep_phase;
+    align_request = 1'b1;
+    while (align_count == count)
+      tick();
+    tick(24);
+  endtask
+
+  task automatic send_words(int count, bit constant = 1'b0, logic [31:0] pattern = '0);
+    for (int n = 0; n < count; n++)
+      words.push_back(constant ? pattern : $urandom);
+    stream_on = 1'b1;
+  endtask
+
+  task automatic wait_drained();
+    while (words.size() > 0 || symbols.size() > 0)
+      tick();
+    tick(2 * taps + 40);
+  endtask
+
+  task automatic start_run(int modulation, bit predistort, int shift, int skew);
+    find_taps();
+    load_tables();
+    setup_lane(modulation, predistort, shift, skew);
+    model_clear();
+    model_on = 1'b1;
+    dac_mode = DAC_IDLE;
+    align_lane();
+  endtask
+
+  task automatic check_status(bit underflow, bit aligned, string what);
+    logic [31:0] data;
+    bus_read(STATUS, data);
+    if (data[0] !== underflow || data[1] !== 1'b0 || data[2] !== aligned || data[31:16] !== '0)
+      fail($sformatf("%s: STATUS 0x%08h, expected underflow %0d slip 0 aligned %0d", what, data, underflow, aligned));
+    if (aligned && (data[15:8] < shadow_skew + 1 || data[15:8] > shadow_skew + 8))
+      fail($sformatf("%s: FIFO level %0d outside %0d to %0d", what, data[15:8], shadow_skew + 1, shadow_skew + 8));
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    int previous_max;
+    longint first_symbol;
+    string names [3] = '{"QPSK", "8PSK", "16APSK"};
+    int counts [3] = '{90, 110, 140};
+    measure_latency = 1'b1;
+    start_run(0, 1'b1, 14, 17);
+    for (int modulation = 0; modulation < 3; modulation++) begin
+      if (modulation > 0) begin
+        load_modulation(modulation);
+        set_ctrl(modulation, 1'b1, 1'b1);
+      end
+      previous_max = latency_max;
+      latency_max = 0;
+      first_symbol = symbols_out;
+      send_words(counts[modulation]);
+      wait_drained();
+      $display("%s: %0d symbols, latency at most %0d core cycles", names[modulation],
+               symbols_out - first_symbol, latency_max);
+      if (latency_max < previous_max)
+        latency_max = previous_max;
+    end
+    if (fewest_fresh_accepts < 4)
+      fail($sformatf("ingress took only %0d words before in_ready fell", fewest_fresh_accepts));
+    check_status(1'b1, 1'b1, "after the workload");
+    if (latency_count == 0)
+      fail("no symbol reached the DAC port for the latency count");
+    else if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("lane latency %0d core cycles, limit %0d", latency_max, LATENCY_LIMIT));
+    $display("saturated samples: %0d at the shaper, %0d at full scale after the predistorter",
+             shaper_saturations, output_saturations);
+    $display("latency: %0d symbols timed, %0d to %0d core cycles (%0.2f before rounding up)",
+             latency_count, latency_min, latency_max, latency_max_real);
+    $display("FIGURE lane_latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic run_modulations();
+    allow_gaps = 1'b1;
+    start_run(3, 1'b1, 15, 3);
+
+    // reserved code 3 runs as QPSK, with random gaps and in_last noise
+    random_gaps = 1'b1;
+    send_words(40);
+    wait_drained();
+    random_gaps = 1'b0;
+
+    // bypass, every modulation
+    for (int modulation = 0; modulation < 3; modulation++) begin
+      load_modulation(modulation);
+      set_ctrl(modulation, 1'b1, 1'b0);
+      send_words(30);
+      wait_drained();
+    end
+
+    // index shift extremes
+    bus_write(INDEX_SHIFT, 32'd0);
+    set_ctrl(2, 1'b1, 1'b1);
+    send_words(30);
+    wait_drained();
+    bus_write(INDEX_SHIFT, 32'd31);
+    send_words(30);
+    wait_drained();
+    bus_write(INDEX_SHIFT, 32'd12);
+
+    // lane disabled in mid-stream: in_ready falls, symbols stop
+    load_modulation(1);
+    set_ctrl(1, 1'b1, 1'b1);
+    send_words(60);
+    tick(200);
+    set_ctrl(1, 1'b0, 1'b1);
+    tick(120);
+    if (words.size() == 0)
+      fail("every word was taken although the lane was disabled");
+    set_ctrl(1, 1'b1, 1'b1);
+    wait_drained();
+
+    // new constellation points between streams
+    for (int k = 0; k < 16; k++)
+      bus_write(CONST_BASE + 10'(k), {4'h0, 12'($urandom), 4'h0, 12'($urandom)});
+    set_ctrl(2, 1'b1, 1'b1);
+    send_words(40);
+    wait_drained();
+    check_status(1'b1, 1'b1, "after the modulation runs");
+  endtask
+
+  task automatic run_collision();
+    int          survivors;
+    int          index;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    longint      write_cycle;
+    int          best0;
+    int          best1;
+
+    foreach (pair_bad[k0, k1])
+      pair_bad[k0][k1] = 1'b0;
+    start_run(0, 1'b1, 13, 6);
+    bus_write(CONST_BASE + 10'd1, {4'h0, 12'd900, 4'h0, 12'hd44});
+    collision_mode = 1'b1;
+
+    // One repeated symbol keeps x[n] and so both table indices constant, so
+    // the predistorter reads the written address in every cycle.
+    send_words(110, 1'b1, 32'h5555_5555);
+    tick(120);
+    index = table_index(previous_i, previous_q, shadow_shift);
+    if (index < 1 || index > 254)
+      fail($sformatf("collision index %0d leaves no neighbour entries", index));
+    $display("collision index %0d", index);
+
+    for (int trial = 0; trial < 24; trial++) begin
+      word0 = {16'(16'sd9000 + 16'(1500 * trial)), 16'(-16'sd3000 + 16'(700 * trial))};
+      word1 = {16'(-16'sd2000 + 16'(300 * trial)), 16'(16'sd2500 - 16'(200 * trial))};
+      tick(30 + trial % 3);
+      case (trial % 6)
+        0, 1: bus_write(10'(index), word0);
+        2, 3: bus_write(10'(10'h100 + index), word1);
+        4: begin
+          // evaluator order: table 0 then table 1 at one index
+          bus_write(10'(index), word0);
+          bus_write(10'(10'h100 + index), word1);
+        end
+        default: begin
+          // two writes to one entry in consecutive cycles, then a neighbour
+          bus_write(10'(index), word1);
+          bus_write(10'(index), word0);
+          bus_write(10'(index + 1), 32'h7fff_8000);
+          bus_write(10'(10'h100 + index - 1), 32'h7fff_8000);
+        end
+      endcase
+      write_cycle = last_request_cycle;
+      tick(MAX_READ_OFFSET + 4);
+      survivors = 0;
+      foreach (pair_bad[k0, k1])
+        if (k0 > 0 && k1 > 0 && !pair_bad[k0][k1])
+          survivors++;
+      if (survivors == 0) begin
+        fail($sformatf("collision trial %0d (writes ending in core cycle %0d): no fixed table read timing explains the output",
+                       trial, write_cycle));
+        break;
+      end
+    end
+    wait_drained();
+
+    best0 = 0;
+    best1 = 0;
+    survivors = 0;
+    foreach (pair_bad[k0, k1])
+      if (k0 > 0 && k1 > 0 && !pair_bad[k0][k1]) begin
+        survivors++;
+        best0 = k0;
+        best1 = k1;
+      end
+    // Both tables are read in one cycle for one output sample, so equal
+    // offsets are required. A lost bypass on one table shows up here, while
+    // a lost bypass on both looks, from the ports, like a read one cycle early.
+    if (survivors == 1) begin
+      $display("table reads precede the pd tap by %0d (table 0) and %0d (table 1) cycles", best0, best1);
+      if (best0 != best1)
+        fail($sformatf("tables 0 and 1 reach the pd tap %0d and %0d cycles after their reads", best0, best1));
+    end else if (survivors > 1)
+      fail($sformatf("%0d read timings still fit, the collision trials did not separate them", survivors));
+    collision_mode = 1'b0;
+    for (int n = -1; n <= 1; n++) begin
+      expect_read(10'(index + n), shadow_table[0][index + n], '1, "table 0 after the collision trials");
+      expect_read(10'(10'h100 + index + n), shadow_table[1][index + n], '1, "table 1 after the collision trials");
+    end
+  endtask
+
+  task automatic run_skew_max();
+    start_run(2, 1'b1, 14, 0);
+    send_words(60);
+    wait_drained();
+
+    // saturation of the skew register
+    for (int value = 249; value <= 255; value += 3) begin
+      bus_write(SKEW, 32'(value));
+      expect_read(SKEW, 32'd248, '1, "SKEW above 248");
+    end
+    bus_write(SKEW, 32'd248);
+    align_lane();
+    send_words(150);
+    tick(100);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(300);
+    check_status(1'b0, 1'b1, "skew 248 under traffic");
+    wait_drained();
+    bus_write(SKEW, 32'd247);
+    expect_read(SKEW, 32'd247, '1, "SKEW 247");
+    align_lane();
+    send_words(60);
+    wait_drained();
+  endtask
+
+  task automatic run_resets();
+    longint free_cycle;
+    start_run(0, 1'b1, 14, 9);
+
+    // Core reset alone in mid-traffic, with a write in the first free cycle.
+    // A table write in the cycle before the reset must have taken effect.
+    send_words(80);
+    tick(300 + $urandom % 50);
+    bus_write(10'h1c8, gain_file1[200] ^ 32'h0001_0001);
+    pulse_reset(1'b1, 1'b0, free_cycle);
+    while (ccyc < free_cycle)
+      tick();
+    bus_write(SKEW, 32'd37);
+    expect_read(SKEW, 32'd37, '1, "SKEW written in the first cycle after core reset");
+    expect_read(10'h1c8, gain_file1[200] ^ 32'h0001_0001, '1, "table 1 word written in the cycle before core reset");
+    bus_write(10'h1c8, gain_file1[200] ^ 32'h0001_0001);
+    expect_read(CTRL, 32'd0, '1, "CTRL after core reset");
+    expect_read(INDEX_SHIFT, 32'd15, '1, "INDEX_SHIFT after core reset");
+    tick(20);
+    check_status(1'b0, 1'b0, "after core reset");
+    start_model_after_flush();
+    setup_lane(0, 1'b1, 14, 9);
+    dac_mode = DAC_IDLE;
+    align_lane();
+    send_words(50);
+    wait_drained();
+
+    // dac reset alone: the core side runs on, the read side waits for align_dac
+    send_words(80);
+    tick(100);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(150 + $urandom % 50);
+    pulse_reset(1'b0, 1'b1, free_cycle);
+    expect_read(CTRL, 32'hc, '1, "CTRL after dac reset");
+    tick(40);
+    if (dac_valid !== 1'b0)
+      fail("dac_valid high after dac reset without align_dac");
+    check_status(1'b0, 1'b0, "after dac reset");
+    align_lane(1'b1);
+    tick(80);
+    check_status(1'b0, 1'b1, "after realignment");
+    wait_drained();
+
+    // dac reset alone again, align_dac in the first free dac cycle
+    send_words(80);
+    tick(100);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(100 + $urandom % 50);
+    auto_align = 1'b0;
+    manual_align_at = 2;
+    fork
+      pulse_reset(1'b0, 1'b1, free_cycle);
+      begin
+        tick(4);
+        align_lane(1'b1);
+      end
+    join
+    tick(60);
+    auto_align = 1'b1;
+    if (manual_align_at >= 0)
+      fail("bench: align_dac after dac reset was not sent");
+    check_status(1'b0, 1'b1, "after align_dac in the first free dac cycle");
+    wait_drained();
+
+    // Both resets together, a read in the first free cycle. Each round lands
+    // the reset at another point of the stream and of the pointer crossing.
+    for (int round = 0; round < 4; round++) begin
+      send_words(80);
+      tick(150 + 37 * round + $urandom % 40);
+      pulse_reset(1'b1, 1'b1, free_cycle);
+      while (ccyc < free_cycle)
+        tick();
+      expect_read(INDEX_SHIFT, 32'd15, '1, "INDEX_SHIFT read in the first cycle after both resets");
+      expect_read(SKEW, 32'd0, '1, "SKEW after both resets");
+      start_model_after_flush();
+      setup_lane(round % 3, 1'b1, 14, 20 + 60 * round);
+      dac_mode = DAC_IDLE;
+      align_lane();
+      send_words(40);
+      wait_drained();
+      check_status(1'b1, 1'b1, "after both resets");
+    end
+  endtask
+
+  task automatic run_align_phase();
+    longint free_cycle;
+    longint first_valid [2];
+    longint first_dac [2];
+    longint align_cycle;
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 0) begin
+        find_taps();
+        load_tables();
+        tick(4);
+      end
+      pulse_reset(1'b1, 1'b1, free_cycle);
+      while (ccyc < free_cycle)
+        tick();
+      start_model_after_flush();
+      setup_lane(2, 1'b1, 14, 11);
+      dac_mode = DAC_IDLE;
+
+      // odd, then even, number of cycles from reset release to align_start
+      while (((ccyc - free_cycle) % 2) != trial)
+        tick();
+      phase_offset = -1;
+      align_request = 1'b1;
+      align_keep_phase = 1'b0;
+      while (align_request)
+        tick();
+      align_cycle = last_align;
+      while (ccyc < align_cycle + 4)
+        tick();
+      send_words(40);
+      while (!locked)
+        tick();
+      first_valid[trial] = ccyc - align_cycle;
+      while (dac_mode != DAC_RUNNING)
+        tick();
+      tick(8);
+      first_dac[trial] = first_valid_dcyc - epoch_dcyc;
+      wait_drained();
+      $display("trial %0d: align_start %0d cycles after reset release, first symbol at the pd tap %0d cycles after align_start",
+               trial, align_cycle - free_cycle, first_valid[trial]);
+    end
+    if (first_valid[0] != first_valid[1])
+      fail($sformatf("symbol phase depends on reset release: first sample %0d and %0d cycles after align_start",
+                     first_valid[0], first_valid[1]));
+    if (first_dac[0] != first_dac[1])
+      fail("first DAC sample moved relative to align_dac between the two trials");
+  endtask
+
+  task automatic run_underflow();
+    start_run(0, 1'b1, 14, 12);
+
+    // gaps between bursts
+    for (int burst = 0; burst < 3; burst++) begin
+      send_words(12 + 4 * burst);
+      wait_drained();
+      tick(60);
+    end
+    if (underflow_slots == 0)
+      fail("no underflow symbol was seen at the pd tap");
+    check_status(1'b1, 1'b1, "after underflow gaps");
+    send_words(30);
+    tick(60);
+    bus_write(STATUS, 32'h0000_0001);
+    tick(240);
+    check_status(1'b0, 1'b1, "cleared under a sustained stream");
+    wait_drained();
+    check_status(1'b1, 1'b1, "after the stream ran dry");
+
+    // no underflow is flagged while the lane is disabled
+    set_ctrl(0, 1'b0, 1'b1);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(100);
+    check_status(1'b0, 1'b1, "underflow while disabled");
+    set_ctrl(0, 1'b1, 1'b1);
+    send_words(20);
+    wait_drained();
+  endtask
+
+  task automatic run_dac_phase();
+    logic [31:0] data;
+    real steps [4] = '{0.3, 0.55, 0.6, 0.45};
+    start_run(1, 1'b1, 14, 5);
+    for (int step = 0; step < 4; step++) begin
+      send_words(30);
+      tick(100);
+      // a stretched low time moves every later dac_clk edge
+      dac_stretch = steps[step] * period;
+      dac_phase = dac_phase + steps[step];
+      dac_phase = dac_phase - $floor(dac_phase);
+      wait_drained();
+      align_lane(1'b1);
+      bus_write(STATUS, 32'h0000_0003);
+      send_words(30);
+      wait_drained();
+      check_status(1'b1, 1'b1, $sformatf("dac phase %0.2f", dac_phase));
+    end
+
+    // a stalled dac_clk pushes the level out of its window
+    send_words(40);
+    tick(100);
+    dac_stretch = 10.0 * period;
+    tick(60);
+    bus_read(STATUS, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("slip not set after a 10-cycle dac_clk stall (STATUS 0x%08h)", data));
+    wait_drained();
+    align_lane(1'b1);
+    send_words(20);
+    tick(60);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(30);
+    check_status(1'b0, 1'b1, "slip cleared after realignment");
+    wait_drained();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] table_words [512];
+    longint      tags [$];
+    logic [9:0]  spare [8] = '{10'h204, 10'h20f, 10'h230, 10'h23f, 10'h2ff, 10'h300, 10'h3ff, 10'h380};
+
+    // reset values
+    expect_read(CTRL, 32'd0, '1, "CTRL reset value");
+    expect_read(SKEW, 32'd0, '1, "SKEW reset value");
+    expect_read(INDEX_SHIFT, 32'd15, '1, "INDEX_SHIFT reset value");
+    expect_read(STATUS, 32'd0, 32'hffff_00ff, "STATUS reset value");
+    for (int k = 0; k < 16; k++) begin
+      expect_read(CONST_BASE + 10'(k), 32'd0, '1, "CONST reset value");
+      expect_read(COEF_BASE + 10'(k), 32'd0, '1, "COEF reset value");
+    end
+    foreach (spare[n])
+      expect_read(spare[n], 32'd0, '1, "unused address");
+
+    find_taps();
+
+    // writable bits
+    bus_write(CTRL, 32'hffff_fff0);
+    expect_read(CTRL, 32'd0, '1, "CTRL upper bits");
+    bus_write(CTRL, 32'hffff_ffff);
+    expect_read(CTRL, 32'hf, '1, "CTRL all ones");
+    bus_write(CTRL, 32'h0000_0009);
+    expect_read(CTRL, 32'h9, '1, "CTRL 0x9");
+    bus_write(SKEW, 32'd248);
+    expect_read(SKEW, 32'd248, '1, "SKEW 248");
+    bus_write(SKEW, 32'd249);
+    expect_read(SKEW, 32'd248, '1, "SKEW 249 saturates");
+    bus_write(SKEW, 32'h0000_00ff);
+    expect_read(SKEW, 32'd248, '1, "SKEW 255 saturates");
+    bus_write(SKEW, 32'd100);
+    expect_read(SKEW, 32'd100, '1, "SKEW 100");
+    bus_write(INDEX_SHIFT, 32'hffff_ffff);
+    expect_read(INDEX_SHIFT, 32'h1f, '1, "INDEX_SHIFT all ones");
+    bus_write(INDEX_SHIFT, 32'd0);
+    expect_read(INDEX_SHIFT, 32'd0, '1, "INDEX_SHIFT 0");
+    // CTRL was enabled above with no stream, so underflow is set
+    expect_read(STATUS, 32'd1, 32'hffff_00ff, "STATUS after the lane ran enabled and empty");
+    bus_write(STATUS, 32'hffff_fffc);
+    expect_read(STATUS, 32'd1, 32'hffff_00ff, "STATUS after a write that clears nothing");
+    bus_write(STATUS, 32'h0000_0001);
+    expect_read(STATUS, 32'd0, 32'hffff_00ff, "STATUS after clearing underflow");
+    for (int k = 0; k < 16; k++) begin
+      value = $urandom;
+      bus_write(CONST_BASE + 10'(k), value);
+      expect_read(CONST_BASE + 10'(k), value & 32'h0fff_0fff, '1, "CONST");
+      bus_write(COEF_BASE + 10'(k), value);
+      expect_read(COEF_BASE + 10'(k), (k < 2 * taps) ? (value & 32'h0000_ffff) : 32'd0, '1, "COEF");
+    end
+    bus_write(CONST_BASE + 10'd3, 32'hffff_ffff);
+    expect_read(CONST_BASE + 10'd3, 32'h0fff_0fff, '1, "CONST all ones");
+
+    // unused addresses ignore writes and alias nothing
+    bus_write(CTRL, 32'h5);
+    bus_write(COEF_BASE, 32'h1234);
+    foreach (spare[n]) begin
+      bus_write(spare[n], 32'hffff_ffff);
+      expect_read(spare[n], 32'd0, '1, "unused address after a write");
+    end
+    expect_read(CTRL, 32'h5, '1, "CTRL after writes to unused addresses");
+    expect_read(COEF_BASE, 32'h1234, '1, "COEF 0 after writes to unused addresses");
+    expect_read(SKEW, 32'd100, '1, "SKEW after writes to unused addresses");
+
+    // back-to-back order: read then write returns the old value, write then read the new one
+    requests.push_back('{1'b0, SKEW, 32'd0, next_tag});
+    tags.push_back(next_tag++);
+    requests.push_back('{1'b1, SKEW, 32'd55, next_tag++});
+    requests.push_back('{1'b0, SKEW, 32'd0, next_tag});
+    tags.push_back(next_tag++);
+    while (!read_results.exists(tags[1]))
+      tick();
+    if (read_results[tags[0]] !== 32'd100 || read_results[tags[1]] !== 32'd55)
+      fail($sformatf("SKEW read-write-read in consecutive cycles gave %0d, %0d; expected 100, 55",
+                     read_results[tags[0]], read_results[tags[1]]));
+    tags.delete();
+    read_results.delete();
+
+    // tables: write all, read all back-to-back, then one entry write-read-write-read
+    for (int n = 0; n < 512; n++) begin
+      table_words[n] = $urandom;
+      requests.push_back('{1'b1, 10'(n), table_words[n], next_tag++});
+    end
+    for (int n = 0; n < 512; n++) begin
+      requests.push_back('{1'b0, 10'(n), 32'd0, next_tag});
+      tags.push_back(next_tag++);
+    end
+    while (!read_results.exists(tags[511]))
+      tick();
+    for (int n = 0; n < 512; n++)
+      if (read_results[tags[n]] !== table_words[n])
+        fail($sformatf("table word 0x%03h read 0x%08h, written 0x%08h", n, read_results[tags[n]], table_words[n]));
+    tags.delete();
+    read_results.delete();
+    requests.push_back('{1'b1, 10'h105, 32'hcafe_0001, next_tag++});
+    requests.push_back('{1'b0, 10'h105, 32'd0, next_tag});
+    tags.push_back(next_tag++);
+    requests.push_back('{1'b1, 10'h105, 32'hcafe_0002, next_tag++});
+    requests.push_back('{1'b0, 10'h105, 32'd0, next_tag});
+    tags.push_back(next_tag++);
+    requests.push_back('{1'b0, 10'h005, 32'd0, next_tag});
+    tags.push_back(next_tag++);
+    while (!read_results.exists(tags[2]))
+      tick();
+    if (read_results[tags[0]] !== 32'hcafe_0001 || read_results[tags[1]] !== 32'hcafe_0002
+        || read_results[tags[2]] !== table_words[5])
+      fail("table write and read of one entry in consecutive cycles out of order");
+    tags.delete();
+    read_results.delete();
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int    seed;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    foreach (pd_log_symbol[n]) begin
+      pd_log_symbol[n] = -1;
+      pd_log_handoff[n] = 0;
+      pd_log_data[n] = '0;
+      core_edge[n] = 0;
+    end
+    foreach (shadow_table[t, n])
+      shadow_table[t][n] = '0;
+    shadow_reset();
+    model_clear();
+    load_cases();
+
+    core_in_reset = 1'b1;
+    tick(20);
+    #(0.1 * period);
+    core_release_cycle = ccyc;
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    dac_rst_n = 1'b1;
+    dac_mode = DAC_IDLE;
+    tick(4);
+
+    case (test)
+      "workload":    run_workload();
+      "modulations": run_modulations();
+      "collision":   run_collision();
+      "skew_max":    run_skew_max();
+      "resets":      run_resets();
+      "align_phase": run_align_phase();
+      "underflow":   run_underflow();
+      "dac_phase":   run_dac_phase();
+      "registers":   run_registers();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+
+    tick(40);
+    if (pending.size() > 0 || requests.size() > 0)
+      fail("register requests left unanswered");
+    $display("run %s: %0d core cycles, %0d words, %0d symbols, %0d pd samples and %0d DAC samples compared",
+             test, ccyc, accepted_words, symbols_out, compared_samples, dac_samples);
+    finish_run();
+  end
+
+endmodule

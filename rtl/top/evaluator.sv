@@ -103,11 +103,14 @@ module evaluator (
     .gated_clk   (multiplier_clk)
   );
 
-  fit_cmul u_cmul (
+  fit_cmul #(
+    .ROUND_BIT (11)
+  ) u_cmul (
     .clk    (multiplier_clk),
     .rst_n  (rst_n),
     .conj_a (1'b0),
     .conj_b (1'b0),
+    .round  (1'b1),
     .a_re   (operand_re),
     .a_im   (operand_im),
     .b_re   ({6'd0, u}),
@@ -117,14 +120,30 @@ module evaluator (
   );
 
   // HORNER STEP: G = round(G * u) + w_(k,m), both results of one index interleaved
+  // The multiplier adds the rounding constant 2^11 itself.
   logic signed [56:0] sum_re;
   logic signed [56:0] sum_im;
 
+  // The weight is registered here because its read port is a mux inside the fitter.
+  // The index is therefore presented one cycle before the weight is used.
+  logic signed [31:0] weight_q_re;
+  logic signed [31:0] weight_q_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_q_re <= '0;
+      weight_q_im <= '0;
+    end else begin
+      weight_q_re <= weight_re;
+      weight_q_im <= weight_im;
+    end
+  end
+
   assign weight_index = (state == EVALUATE && order != 3'd7) ? {1'b0, order[1:0], table_select}
                                                              : {3'd4, table_select};
-  assign table_select = (state == EVALUATE && order != 3'd7) ? select_pipe[3] : cycle[0];
-  assign sum_re = product_re + (57'(signed'(weight_re)) <<< 12) + 57'sd2048;
-  assign sum_im = product_im + (57'(signed'(weight_im)) <<< 12) + 57'sd2048;
+  assign table_select = (state == EVALUATE && order != 3'd7) ? select_pipe[2] : cycle[0];
+  assign sum_re = product_re + (57'(weight_q_re) <<< 12);
+  assign sum_im = product_im + (57'(weight_q_im) <<< 12);
 
   function automatic logic signed [31:0] saturate32(input logic signed [56:0] value);
     if (value > 57'sh0000_7FFF_FFFF) begin
@@ -187,14 +206,16 @@ module evaluator (
           end
         end
 
-        // load w_(4,m), then four Horner steps of five cycles each
+        // load w_(4,m), then four Horner steps of six cycles each
         EVALUATE: begin
           if (order == 3'd7) begin
-            u          <= u_next;
-            gain_re[cycle[0]] <= weight_re;
-            gain_im[cycle[0]] <= weight_im;
-            cycle      <= cycle + 3'd1;
-            if (cycle == 3'd1) begin
+            u     <= u_next;
+            cycle <= cycle + 3'd1;
+            if (cycle != 3'd0) begin
+              gain_re[!cycle[0]] <= weight_q_re;
+              gain_im[!cycle[0]] <= weight_q_im;
+            end
+            if (cycle == 3'd2) begin
               cycle <= '0;
               order <= 3'd3;
             end
@@ -243,6 +264,21 @@ module evaluator (
     end
   end
 
+  // TABLE WORDS
+  // The words are registered so that the lane bus mux sees no rounding logic. Each gain is
+  // final at least one cycle before its write.
+  logic [31:0] table_word [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_word[0] <= '0;
+      table_word[1] <= '0;
+    end else begin
+      table_word[0] <= {table_part(gain_re[0]), table_part(gain_im[0])};
+      table_word[1] <= {table_part(gain_re[1]), table_part(gain_im[1])};
+    end
+  end
+
   // LANE BUS REQUESTS
   always_comb begin
     ev_req   = 1'b0;
@@ -258,13 +294,13 @@ module evaluator (
         ev_req   = 1'b1;
         ev_we    = 1'b1;
         ev_addr  = {2'b00, index};
-        ev_wdata = {table_part(gain_re[0]), table_part(gain_im[0])};
+        ev_wdata = table_word[0];
       end
       WRITE_SECOND: begin
         ev_req   = 1'b1;
         ev_we    = 1'b1;
         ev_addr  = {2'b01, index};
-        ev_wdata = {table_part(gain_re[1]), table_part(gain_im[1])};
+        ev_wdata = table_word[1];
       end
       default: begin
       end

@@ -23,11 +23,23 @@ module fit_reciprocal (
   logic [5:0]  leading;
 
   // LEADING ONE
+  // The leading one is found as a one-hot vector and the mantissa is an AND-OR select over
+  // it, because a priority loop here maps to a 48-stage chain.
+  logic [47:0] above;                     // some bit above i is set
+  logic [47:0] first;                     // one-hot leading one
+  logic [23:0] normalized;
+
   always_comb begin
-    leading = '0;
     for (int i = 0; i < 48; i++) begin
-      if (value[i]) begin
-        leading = 6'(i);
+      above[i] = (value >> (i + 1)) != 48'd0;
+    end
+    first   = value & ~above;
+    leading = '0;
+    normalized = '0;
+    for (int i = 0; i < 48; i++) begin
+      leading = leading | ({6{first[i]}} & 6'(i));
+      if (i >= 23) begin
+        normalized = normalized | ({24{first[i]}} & 24'(value >> (i - 23)));
       end
     end
   end
@@ -59,7 +71,7 @@ module fit_reciprocal (
         end
         NORMALIZE: begin
           msb       <= leading;
-          mantissa  <= 24'(value >> (leading - 6'd23));
+          mantissa  <= normalized;
           remainder <= 25'h0400000;
           quotient  <= '0;
           bit_count <= 5'd22;

@@ -58,7 +58,7 @@ module fitter (
   localparam logic [2:0] OP_WUPD = 3'd7;   // weight update
 
   localparam int SAMPLES = 248;
-  localparam int LOOP_CYCLES = 5;          // P read to P write-back
+  localparam int LOOP_CYCLES = 7;          // P read to P write-back
   localparam logic [31:0] PMAT_DIAGONAL = 32'h0400_0000;   // delta = 64 in Q12.20
 
   typedef enum logic [4:0] {
@@ -163,6 +163,7 @@ module fitter (
   logic signed [31:0] m1_a_re, m1_a_im, m2_a_re, m2_a_im;
   logic signed [23:0] m1_b_re, m1_b_im, m2_b_re, m2_b_im;
   logic               m1_conj_a, m1_conj_b, m2_conj_a, m2_conj_b;
+  logic               m1_round, m2_round;
   logic signed [56:0] m1_p_re, m1_p_im, m2_p_re, m2_p_im;
 
   typedef struct packed {
@@ -800,6 +801,8 @@ module fitter (
       m1_conj_b <= 1'b0;
       m2_conj_a <= 1'b0;
       m2_conj_b <= 1'b0;
+      m1_round  <= 1'b0;
+      m2_round  <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         m1_tag[s] <= '0;
         m2_tag[s] <= '0;
@@ -807,6 +810,8 @@ module fitter (
     end else begin
       m1_tag[0] <= m1_issue;
       m2_tag[0] <= m2_issue;
+      m1_round  <= (m1_issue.kind == OP_POW);
+      m2_round  <= (m2_issue.kind == OP_WUPD);
       for (int s = 1; s < 4; s++) begin
         m1_tag[s] <= m1_tag[s - 1];
         m2_tag[s] <= m2_tag[s - 1];
@@ -888,11 +893,15 @@ module fitter (
     .gated_clk   (datapath_clk)
   );
 
-  fit_cmul u_cmul_first (
+  // Each multiplier adds the rounding constant of the one operation that rounds its product.
+  fit_cmul #(
+    .ROUND_BIT (19)
+  ) u_cmul_first (
     .clk    (datapath_clk),
     .rst_n  (rst_n),
     .conj_a (m1_conj_a),
     .conj_b (m1_conj_b),
+    .round  (m1_round),
     .a_re   (m1_a_re),
     .a_im   (m1_a_im),
     .b_re   (m1_b_re),
@@ -901,11 +910,14 @@ module fitter (
     .p_im   (m1_p_im)
   );
 
-  fit_cmul u_cmul_second (
+  fit_cmul #(
+    .ROUND_BIT (17)
+  ) u_cmul_second (
     .clk    (datapath_clk),
     .rst_n  (rst_n),
     .conj_a (m2_conj_a),
     .conj_b (m2_conj_b),
+    .round  (m2_round),
     .a_re   (m2_a_re),
     .a_im   (m2_a_im),
     .b_re   (m2_b_re),
@@ -972,13 +984,22 @@ module fitter (
   end
 
   // DENOMINATOR AND ERROR SUMS
+  // The error is subtracted in DENOMINATOR and saturated in the cycle after it, which is
+  // long before the weight update reads it.
+  logic signed [47:0] error_diff_re;
+  logic signed [47:0] error_diff_im;
+  logic               error_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dsum        <= '0;
-      esum_re     <= '0;
-      esum_im     <= '0;
-      error_re    <= '0;
-      error_im    <= '0;
+      dsum          <= '0;
+      esum_re       <= '0;
+      esum_im       <= '0;
+      error_diff_re <= '0;
+      error_diff_im <= '0;
+      error_ready   <= 1'b0;
+      error_re      <= '0;
+      error_im      <= '0;
     end else begin
       if (state == PRODUCT) begin
         dsum    <= '0;
@@ -992,9 +1013,14 @@ module fitter (
         esum_re <= esum_re + m2_scaled_re;
         esum_im <= esum_im + m2_scaled_im;
       end
+      error_ready <= (state == DENOMINATOR);
       if (state == DENOMINATOR) begin
-        error_re    <= saturate32(((48'(z_i) <<< 15) - esum_re) >>> 6);
-        error_im    <= saturate32(((48'(z_q) <<< 15) - esum_im) >>> 6);
+        error_diff_re <= (48'(z_i) <<< 15) - esum_re;
+        error_diff_im <= (48'(z_q) <<< 15) - esum_im;
+      end
+      if (error_ready) begin
+        error_re <= saturate32(error_diff_re >>> 6);
+        error_im <= saturate32(error_diff_im >>> 6);
       end
     end
   end
@@ -1014,8 +1040,8 @@ module fitter (
   logic signed [56:0] pow_round_re;
   logic signed [56:0] pow_round_im;
 
-  assign pow_round_re = (m1_p_re + 57'sd524288) >>> 20;
-  assign pow_round_im = (m1_p_im + 57'sd524288) >>> 20;
+  assign pow_round_re = m1_p_re >>> 20;
+  assign pow_round_im = m1_p_im >>> 20;
 
   logic phi_load;
   logic pow_hit;
@@ -1131,8 +1157,8 @@ module fitter (
     end else begin
       delta_valid <= m2_result.valid && (m2_result.kind == OP_WUPD);
       delta_index <= m2_result.index;
-      delta_re    <= 39'((m2_p_re + 57'sd131072) >>> 18);
-      delta_im    <= 39'((m2_p_im + 57'sd131072) >>> 18);
+      delta_re    <= 39'(m2_p_re >>> 18);
+      delta_im    <= 39'(m2_p_im >>> 18);
     end
   end
 
@@ -1168,14 +1194,19 @@ module fitter (
   end
 
   // P UPDATE LOOP
-  // read P (cycle 0), register it (1), subtract (2), scale by 1/lambda (3), round (4), write (5)
+  // read P (cycle 0), register it (1), subtract (2), shift (3), sum (4), round (5),
+  // saturate (6), write (7)
   logic signed [47:0] update_diff_re;
   logic signed [47:0] update_diff_im;
+  logic signed [47:0] update_term_re [3];
+  logic signed [47:0] update_term_im [3];
   logic signed [47:0] update_scaled_re;
   logic signed [47:0] update_scaled_im;
-  logic [1:0]         update_valid;
-  logic [5:0]         update_address [2];
-  logic [1:0]         update_diagonal;
+  logic signed [47:0] update_rounded_re;
+  logic signed [47:0] update_rounded_im;
+  logic [3:0]         update_valid;
+  logic [5:0]         update_address [4];
+  logic [3:0]         update_diagonal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1183,21 +1214,38 @@ module fitter (
       update_diff_im    <= '0;
       update_scaled_re  <= '0;
       update_scaled_im  <= '0;
+      update_rounded_re <= '0;
+      update_rounded_im <= '0;
       update_valid      <= '0;
-      update_address[0] <= '0;
-      update_address[1] <= '0;
       update_diagonal   <= '0;
+      for (int n = 0; n < 4; n++) begin
+        update_address[n] <= '0;
+      end
+      for (int n = 0; n < 3; n++) begin
+        update_term_re[n] <= '0;
+        update_term_im[n] <= '0;
+      end
     end else begin
       update_valid[0]    <= m1_result.valid && (m1_result.kind == OP_PUPD);
       update_address[0]  <= m1_result.address;
       update_diagonal[0] <= m1_result.diagonal;
-      update_diff_re     <= (48'(p_re_q) <<< 6) - m1_scaled_re;
-      update_diff_im     <= (48'(p_im_q) <<< 6) - m1_scaled_im;
-      update_valid[1]    <= update_valid[0];
-      update_address[1]  <= update_address[0];
-      update_diagonal[1] <= update_diagonal[0];
-      update_scaled_re   <= update_diff_re + (update_diff_re >>> shift) + (update_diff_re >>> (5'(shift) << 1));
-      update_scaled_im   <= update_diff_im + (update_diff_im >>> shift) + (update_diff_im >>> (5'(shift) << 1));
+      for (int n = 1; n < 4; n++) begin
+        update_valid[n]    <= update_valid[n - 1];
+        update_address[n]  <= update_address[n - 1];
+        update_diagonal[n] <= update_diagonal[n - 1];
+      end
+      update_diff_re    <= (48'(p_re_q) <<< 6) - m1_scaled_re;
+      update_diff_im    <= (48'(p_im_q) <<< 6) - m1_scaled_im;
+      update_term_re[0] <= update_diff_re;
+      update_term_re[1] <= update_diff_re >>> shift;
+      update_term_re[2] <= update_diff_re >>> (5'(shift) << 1);
+      update_term_im[0] <= update_diff_im;
+      update_term_im[1] <= update_diff_im >>> shift;
+      update_term_im[2] <= update_diff_im >>> (5'(shift) << 1);
+      update_scaled_re  <= update_term_re[0] + update_term_re[1] + update_term_re[2];
+      update_scaled_im  <= update_term_im[0] + update_term_im[1] + update_term_im[2];
+      update_rounded_re <= (update_scaled_re + 48'sd32) >>> 6;
+      update_rounded_im <= (update_scaled_im + 48'sd32) >>> 6;
     end
   end
 
@@ -1217,11 +1265,11 @@ module fitter (
         pmat_wr_addr <= 8'(entry);
         pmat_wr_re   <= (row == column) ? PMAT_DIAGONAL : 32'd0;
         pmat_wr_im   <= '0;
-      end else if (update_valid[1]) begin
+      end else if (update_valid[3]) begin
         pmat_wr_en   <= 1'b1;
-        pmat_wr_addr <= 8'(update_address[1]);
-        pmat_wr_re   <= saturate32((update_scaled_re + 48'sd32) >>> 6);
-        pmat_wr_im   <= update_diagonal[1] ? 32'd0 : saturate32((update_scaled_im + 48'sd32) >>> 6);
+        pmat_wr_addr <= 8'(update_address[3]);
+        pmat_wr_re   <= saturate32(update_rounded_re);
+        pmat_wr_im   <= update_diagonal[3] ? 32'd0 : saturate32(update_rounded_im);
       end
     end
   end

@@ -1,0 +1,147 @@
+LEVEL ?= dpd_lane
+BUILD ?= build/$(LEVEL)
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+# SOURCES
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_LANE := $(sort $(wildcard rtl/lane/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+ifeq ($(LEVEL),dpd_top)
+RTL ?= $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
+else
+RTL ?= $(RTL_COMMON) $(RTL_LANE)
+endif
+SDC ?= constraints/$(LEVEL).flow.sdc
+LANE_VIEWS := build/dpd_lane/views
+TOOL_ENV = LEVEL=$(LEVEL) BUILD=$(BUILD) SDC=$(SDC) RTL="$(RTL)" LANE_VIEWS=$(LANE_VIEWS)
+
+COMMON := flow/config.tcl flow/load.tcl $(SDC)
+ifeq ($(LEVEL),dpd_top)
+COMMON += $(wildcard $(LANE_VIEWS)/dpd_lane.lef $(LANE_VIEWS)/dpd_lane_*.lib)
+endif
+
+STAMP := scripts/stamp.sh
+define openroad_stage
+	env $(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1).log; exit 1; }
+endef
+
+.PHONY: all synth floorplan global_place place cts route final views lane top ci ci-flow signoff signoff-runs FORCE
+.DELETE_ON_ERROR:
+
+all: lane top
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.gds
+views: $(BUILD)/views/done
+
+lane:
+	$(MAKE) LEVEL=dpd_lane views
+
+top: lane
+	$(MAKE) LEVEL=dpd_top views
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_OUT := build/ci
+CI_STEPS := lane-bench top-bench flow lane-early top-early floorplan floorplan-bad model
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci-$$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== ci-$$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lane-bench:
+	signoff run signoff/dpd_lane.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lane_bench
+ci-top-bench:
+	signoff run signoff/dpd_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top_bench
+
+# The lane through global placement, then the flow checks on that database.
+ci-flow:
+	$(MAKE) LEVEL=dpd_lane global_place
+	env $(TOOL_ENV) $(OPENROAD) -no_init -exit flow/ci_check.tcl > build/dpd_lane/ci_check.log 2>&1; \
+	  status=$$?; cat build/dpd_lane/ci_check.log; exit $$status
+ci-lane-early:
+	signoff run signoff/dpd_lane.toml --early build/dpd_lane/global_place.odb -j 4 --out $(CI_OUT)/lane_early
+ci-top-early:
+	$(MAKE) LEVEL=dpd_top synth
+	signoff run signoff/dpd_top.toml --early build/dpd_top/synth.v -j 4 --out $(CI_OUT)/top_early
+ci-floorplan:
+	scripts/check_floorplan.py dpd_lane build/dpd_lane/global_place.odb
+ci-floorplan-bad:
+	tests/cases/floorplan_bad/damage.py build/dpd_lane/global_place.odb
+ci-model:
+	python3 -m pytest -q model
+
+# SIGN-OFF
+signoff:
+	$(MAKE) lane top
+	$(MAKE) signoff-runs
+
+signoff-runs:
+	@echo "make signoff: no sign-off runs are defined yet"; exit 1
+
+# STAGES
+$(BUILD)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) flow/config.tcl flow/synth.tcl flow/abc.script
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	env $(TOOL_ENV) $(YOSYS) -c flow/synth.tcl -q -l $(BUILD)/synth.log
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call openroad_stage,floorplan)
+
+$(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+$(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
+	$(call openroad_stage,global_place)
+
+$(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/place.tcl
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call openroad_stage,place)
+
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/cts.tcl
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call openroad_stage,cts)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/route.tcl
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call openroad_stage,route)
+
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/final.tcl scripts/def2gds.py
+$(BUILD)/final.gds: $(BUILD)/final.stamp
+	$(call openroad_stage,final)
+	env $(TOOL_ENV) $(KLAYOUT) -zz -r scripts/def2gds.py -rd build=$(BUILD) -rd design=$(LEVEL) > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+$(BUILD)/views.stamp: $(BUILD)/final.gds FORCE
+	@$(STAMP) $@ $< $(BUILD)/final.odb $(COMMON) constraints/$(LEVEL).views.sdc flow/views.tcl flow/timing_model.tcl
+$(BUILD)/views/done: $(BUILD)/views.stamp
+	mkdir -p $(BUILD)/views
+	$(call openroad_stage,views)
+	for corner in slow typ fast; do \
+	  env $(TOOL_ENV) CORNER=$$corner $(OPENROAD) -no_init -exit flow/timing_model.tcl > $(BUILD)/timing_model_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/timing_model_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/views/$(LEVEL).gds
+	touch $@
+
+FORCE:

@@ -1,0 +1,57 @@
+source flow/config.tcl
+set_thread_count $threads
+
+# LIBRARIES
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_lib($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Once the tree is built, the SDC's port delays count from the registers' mean clock arrival.
+proc read_checkpoint {odb {clock_tree_built 0}} {
+  set ::clock_tree_built $clock_tree_built
+  read_db $odb
+  read_sdc $::sdc
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+# STAGE REPORT
+proc stage_report {stage} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match {sg13g2_fill*} [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+      if {[string match {sg13g2_buf*} [$master getName]]} { incr buffers }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set file $::build/$stage.rpt
+  set report [open $file w]
+  puts $report "stage         $stage"
+  puts $report "cells         $cells ($buffers buffers)"
+  puts $report [format "cell area     %.0f um2" $cell_area]
+  puts $report [format "macro area    %.0f um2" $macro_area]
+  puts $report [format "core area     %.0f um2" $core_area]
+  puts $report [format "utilization   %.1f %% (cells and macros over the core)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $report
+  report_worst_slack -max -digits 3 >> $file
+  report_tns -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $file
+  puts [exec cat $file]
+}

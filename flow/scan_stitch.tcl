@@ -1,0 +1,167 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# CLOCK DOMAINS
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach pin {CLK A} {
+      set input [[$driver getInst] findITerm $pin]
+      if {$input ne "NULL"} { return [clock_root $input] }
+    }
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
+}
+
+# A first stage takes its data straight from a flop of another clock domain.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal] || ![is_flop [$driver getInst]]} continue
+    if {[clock_root [[$driver getInst] findITerm CLK]] ne [clock_root [$inst findITerm CLK]]} { return 1 }
+  }
+  return 0
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ORDER BY LOCATION
+# Cells are taken in 40 um bands from the north edge, where the scan pins are, running east and west in turn.
+set band [ord::microns_to_dbu 40.0]
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match {sg13g2_sdf*} [[$inst getMaster] getName]]} continue
+  lassign [center $inst] x y
+  set row [expr {-($y / $band)}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend domains [clock_root [$inst findITerm CLK]] [list $row $key [$inst getName]]
+}
+set order [list]
+foreach domain [lsort [dict keys $domains]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $domain]]] {
+    lappend order [list [lindex $entry 2] $domain]
+  }
+}
+foreach domain [lsort [dict keys $domains]] {
+  puts "scan: [llength [dict get $domains $domain]] cells on $domain"
+}
+
+# CHAINS
+set chain_count [llength [get_ports scan_in*]]
+set length [expr {([llength $order] + $chain_count - 1) / $chain_count}]
+set tie_master [$db findMaster sg13g2_tiehi]
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+# A lockup latch is open while its clock is low, so a shift across domains moves on the launching clock's
+# falling edge and the tree skew between the domains can't break hold.
+proc lockup {name from} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  set tie [odb::dbInst_create $block $::tie_master ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect [output_net $from Q]
+  [$latch findITerm GATE_N] connect [[$from findITerm CLK] getNet]
+  lassign [center $from] x y
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $latch
+}
+
+set report [open $build/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set cells [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+  # The last cell feeds scan_out, so it must not be a synchronizer's first stage.
+  set last [expr {[llength $cells] - 1}]
+  while {$last > 0 && [first_stage [$block findInst [lindex $cells $last 0]]]} { incr last -1 }
+  set cells [concat [lreplace $cells $last $last] [list [lindex $cells $last]]]
+
+  # At the top a chain ends on a lane's scan input, which the RTL joins to the chain's scan_in port.
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  set lane_input ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] isBlock} { set lane_input $iterm }
+  }
+  if {$lane_input ne ""} {
+    $lane_input disconnect
+    set destination "[[$lane_input getInst] getName]/[[$lane_input getMTerm] getName]"
+  } else {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set destination "scan_out\[$chain\]"
+  }
+  puts $report "chain $chain: scan_in\[$chain\] -> $destination"
+
+  set previous ""
+  set lockups 0
+  foreach entry $cells {
+    lassign $entry name domain
+    set inst [$block findInst $name]
+    if {$previous ne "" && [lindex $previous 1] ne $domain} {
+      set latch [lockup "scan_lockup_${chain}_$lockups" [$block findInst [lindex $previous 0]]]
+      set net [output_net $latch Q]
+      puts $report "  [$latch getName] sg13g2_dllrq_1 [lindex $previous 1]"
+      incr lockups
+    }
+    [$inst findITerm SCD] connect $net
+    puts $report "  $name [[$inst getMaster] getName] $domain"
+    set net [output_net $inst Q]
+    set previous $entry
+  }
+
+  if {$lane_input ne ""} {
+    # Crossing into the lane always takes a lockup latch, since the lane's tree is balanced on its own.
+    set latch [lockup "scan_lockup_${chain}_$lockups" [$block findInst [lindex $previous 0]]]
+    puts $report "  [$latch getName] sg13g2_dllrq_1 [lindex $previous 1]"
+    incr lockups
+    $lane_input connect [output_net $latch Q]
+  } else {
+    # The scan output is tied low in the RTL, so its tie cell gives way to the chain.
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+      $scan_out disconnect
+      foreach iterm [$tied getITerms] {
+        set inst [$iterm getInst]
+        if {[string match {sg13g2_tie*} [[$inst getMaster] getName]]} {
+          $iterm disconnect
+          if {[llength [lsearch -all -inline -not [lmap i [$inst getITerms] {$i getNet}] NULL]] == 0} {
+            odb::dbInst_destroy $inst
+          }
+        }
+      }
+      if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+    }
+    $scan_out connect $net
+  }
+  puts $report "  length [llength $cells] flops, $lockups lockup latches"
+  puts "scan: chain $chain has [llength $cells] flops and $lockups lockup latches"
+}
+close $report

@@ -52,7 +52,9 @@
       "+test=align_phase",
       "+test=underflow",
       "+test=dac_phase",
-      "+test=registers"
+      "+test=registers",
+      "+test=arithmetic",
+      "+test=reset_requests"
     ]
   },
   "spec": "doc/specification.rst",

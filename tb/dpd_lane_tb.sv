@@ -233,6 +233,12 @@ module dpd_lane_tb;
     return word;
   endfunction
 
+  // CORE RESET STATE
+  bit     core_in_reset = 1'b0;
+  longint core_release_cycle = 0;
+  longint written_from = 0;             // first FIFO entry written since the write side restarted
+  bit     pd_quiet = 1'b1;              // no word taken since the last core reset
+
   // REGISTER BUS
   typedef struct {
     bit          write;
@@ -254,12 +260,31 @@ module dpd_lane_tb;
   longint      issued_tag = -1;
   longint      last_request_cycle = 0;
 
+  // A raw request goes to the pins alone, with no shadow update and no read
+  // expected back, for requests that the lane must ignore.
+  bit       raw_pending = 1'b0;
+  request_t raw_request;
+  bit       reset_noise = 1'b0;        // random requests while the core reset lasts
+
   function automatic void bus_drive();
     request_t request;
     lrb_en = 1'b0;
     lrb_we = 1'($urandom);
     lrb_addr = 10'($urandom);
     lrb_wdata = $urandom;
+    if (reset_noise && (core_in_reset || ccyc < core_release_cycle + 2)) begin
+      lrb_en = 1'b1;
+      lrb_addr = ($urandom % 2) ? 10'($urandom % 512) : 10'(10'h200 + $urandom % 48);
+      return;
+    end
+    if (raw_pending) begin
+      raw_pending = 1'b0;
+      lrb_en = 1'b1;
+      lrb_we = raw_request.write;
+      lrb_addr = raw_request.address;
+      lrb_wdata = raw_request.data;
+      return;
+    end
     if (requests.size() == 0)
       return;
     request = requests.pop_front();
@@ -297,10 +322,11 @@ module dpd_lane_tb;
       tick();
   endtask
 
+  // lrb_wdata carries noise on a read, since only a write may use it
   task automatic bus_read(logic [9:0] address, output logic [31:0] data);
     longint tag;
     tag = next_tag++;
-    requests.push_back('{1'b0, address, 32'd0, tag});
+    requests.push_back('{1'b0, address, $urandom, tag});
     while (!read_results.exists(tag))
       tick();
     data = read_results[tag];
@@ -364,6 +390,7 @@ module dpd_lane_tb;
       symbols.push_back('{int'((word >> (bits * j)) & ((32'd1 << bits) - 1)), next_symbol_id++,
                           segment_count, segment_position++});
     accepted_words++;
+    pd_quiet = 1'b0;
     if (fresh_accepts >= 0)
       fresh_accepts++;
   endfunction
@@ -559,10 +586,6 @@ module dpd_lane_tb;
   endfunction
 
   // CORE RESET WATCH
-  bit     core_in_reset = 1'b0;
-  longint core_release_cycle = 0;
-  longint written_from = 0;             // first FIFO entry written since the write side restarted
-
   function automatic void core_monitor();
     if (core_in_reset || ccyc <= core_release_cycle + 1) begin
       if (in_ready !== 1'b0)
@@ -572,6 +595,11 @@ module dpd_lane_tb;
     end else if (!shadow_enable && ccyc > enable_cycle && in_ready !== 1'b0) begin
       fail("in_ready high while the lane is disabled");
     end
+
+    // A reset clears the whole pipeline, and a lane that has taken no word
+    // since then only carries underflow symbols, so the tap must stay at zero.
+    if (pd_quiet && !model_on && (pd_data !== '0 || pd_valid !== 1'b0))
+      fail($sformatf("pd_data 0x%06h pd_valid %b after a core reset, before any word was sent", pd_data, pd_valid));
   endfunction
 
   always @(negedge core_clk) begin
@@ -615,6 +643,7 @@ module dpd_lane_tb;
   bit        align_fire = 1'b0;
   bit        auto_align = 1'b1;
   longint    manual_align_at = -1;
+  longint    ignored_align_at = -1;     // align_dac that falls inside the dac reset
   longint    dac_samples = 0;
   realtime   dac_release_time = -1;
   int        dac_edges_after_release = 0;
@@ -822,6 +851,9 @@ module dpd_lane_tb;
     end else if (manual_align_at >= 0 && dac_edges_after_release == manual_align_at) begin
       manual_align_at = -1;
       dac_align_now();
+    end else if (ignored_align_at >= 0 && dac_edges_after_release == ignored_align_at) begin
+      ignored_align_at = -1;
+      align_dac = 1'b1;
     end
   end
 
@@ -863,6 +895,7 @@ module dpd_lane_tb;
     if (core) begin
       core_rst_n = 1'b0;
       core_in_reset = 1'b1;
+      pd_quiet = 1'b1;
       flush_bench_state();
       shadow_reset();
       enable_cycle = ccyc + 1;
@@ -875,7 +908,16 @@ module dpd_lane_tb;
       dac_idle_at = dcyc + 2;
       align_fire = 1'b0;
     end
-    #(16.0 * period);
+
+    // Assertion is asynchronous, so the outputs must fall before the next edge
+    #(0.05 * period);
+    if (core && (in_ready !== 1'b0 || pd_valid !== 1'b0 || pd_data !== '0))
+      fail($sformatf("core reset asserted, but in_ready %b pd_valid %b pd_data 0x%06h before the next edge",
+                     in_ready, pd_valid, pd_data));
+    if (dac && (dac_valid !== 1'b0 || dac_data !== '0))
+      fail($sformatf("dac reset asserted, but dac_valid %b dac_data 0x%06h before the next edge",
+                     dac_valid, dac_data));
+    #(15.95 * period);
     if (core) begin
       core_release_cycle = ccyc;
       written_from = ccyc + 3;
@@ -891,10 +933,20 @@ module dpd_lane_tb;
     tick();
   endtask
 
+  // A write in the last cycle of a core reset must leave no trace, and a
+  // read there must return no lrb_rvalid.
+  task automatic last_cycle_request(longint first_free_cycle, bit write, logic [9:0] address, logic [31:0] data);
+    if (ccyc != first_free_cycle - 1)
+      fail($sformatf("bench: cycle %0d is not the last cycle of the core reset (%0d)", ccyc, first_free_cycle - 1));
+    raw_request = '{write, address, data, -1};
+    raw_pending = 1'b1;
+  endtask
+
   task automatic start_model_after_flush();
     tick(FLUSH_CYCLES);
     model_clear();
     model_on = 1'b1;
+    pd_quiet = 1'b0;
   endtask
 
   // SETUP
@@ -975,13 +1027,17 @@ module dpd_lane_tb;
     setup_lane(modulation, predistort, shift, skew);
     model_clear();
     model_on = 1'b1;
+    pd_quiet = 1'b0;
     dac_mode = DAC_IDLE;
     align_lane();
   endtask
 
+  int last_level = -1;                  // FIFO level of the last check_status
+
   task automatic check_status(bit underflow, bit aligned, string what);
     logic [31:0] data;
     bus_read(STATUS, data);
+    last_level = int'(data[15:8]);
     if (data[0] !== underflow || data[1] !== 1'b0 || data[2] !== aligned || data[31:16] !== '0)
       fail($sformatf("%s: STATUS 0x%08h, expected underflow %0d slip 0 aligned %0d", what, data, underflow, aligned));
     if (aligned && (data[15:8] < shadow_skew + 1 || data[15:8] > shadow_skew + 8))
@@ -1158,6 +1214,7 @@ module dpd_lane_tb;
   endtask
 
   task automatic run_skew_max();
+    int level;
     start_run(2, 1'b1, 14, 0);
     send_words(60);
     wait_drained();
@@ -1174,11 +1231,21 @@ module dpd_lane_tb;
     bus_write(STATUS, 32'h0000_0003);
     tick(300);
     check_status(1'b0, 1'b1, "skew 248 under traffic");
+    level = last_level;
     wait_drained();
     bus_write(SKEW, 32'd247);
     expect_read(SKEW, 32'd247, '1, "SKEW 247");
     align_lane();
     send_words(60);
+    tick(100);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(60);
+    check_status(1'b0, 1'b1, "skew 247 under traffic");
+
+    // The read pointer starts SKEW entries back, so at one clock phase the
+    // level moves by exactly one for each step of SKEW.
+    if (((level - last_level) & 255) != 1)
+      fail($sformatf("FIFO level %0d at skew 248 and %0d at skew 247, expected a difference of one", level, last_level));
     wait_drained();
   endtask
 
@@ -1192,6 +1259,7 @@ module dpd_lane_tb;
     tick(300 + $urandom % 50);
     bus_write(10'h1c8, gain_file1[200] ^ 32'h0001_0001);
     pulse_reset(1'b1, 1'b0, free_cycle);
+    last_cycle_request(free_cycle, 1'b1, INDEX_SHIFT, 32'd3);
     while (ccyc < free_cycle)
       tick();
     bus_write(SKEW, 32'd37);
@@ -1246,12 +1314,35 @@ module dpd_lane_tb;
     check_status(1'b0, 1'b1, "after align_dac in the first free dac cycle");
     wait_drained();
 
+    // dac reset alone, align_dac in its last cycle: ignored
+    send_words(80);
+    tick(100);
+    bus_write(STATUS, 32'h0000_0003);
+    auto_align = 1'b0;
+    ignored_align_at = 1;
+    pulse_reset(1'b0, 1'b1, free_cycle);
+    tick(60);
+    auto_align = 1'b1;
+    if (ignored_align_at >= 0)
+      fail("bench: align_dac inside the dac reset was not sent");
+    if (dac_valid !== 1'b0)
+      fail("align_dac in the last cycle of the dac reset was taken");
+    check_status(1'b0, 1'b0, "after align_dac in the last cycle of the dac reset");
+    align_lane(1'b1);
+    tick(40);
+    check_status(1'b0, 1'b1, "realigned after the ignored align_dac");
+    wait_drained();
+
     // Both resets together, a read in the first free cycle. Each round lands
     // the reset at another point of the stream and of the pointer crossing.
     for (int round = 0; round < 4; round++) begin
       send_words(80);
       tick(150 + 37 * round + $urandom % 40);
       pulse_reset(1'b1, 1'b1, free_cycle);
+      if (round % 2 == 0)
+        last_cycle_request(free_cycle, 1'b0, CTRL, 32'd0);
+      else
+        last_cycle_request(free_cycle, 1'b1, SKEW, 32'd200);
       while (ccyc < free_cycle)
         tick();
       expect_read(INDEX_SHIFT, 32'd15, '1, "INDEX_SHIFT read in the first cycle after both resets");
@@ -1375,10 +1466,164 @@ module dpd_lane_tb;
     align_lane(1'b1);
     send_words(20);
     tick(60);
+    bus_read(STATUS, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("slip not held after realignment, before it was cleared (STATUS 0x%08h)", data));
     bus_write(STATUS, 32'h0000_0003);
     tick(30);
     check_status(1'b0, 1'b1, "slip cleared after realignment");
     wait_drained();
+  endtask
+
+  // Inverse of an odd number modulo 2^bits, by Newton steps
+  function automatic longint inverse_odd(longint value, int bits);
+    longint inverse;
+    longint mask;
+    mask = (longint'(1) << bits) - 1;
+    inverse = value & mask;
+    repeat (5)
+      inverse = (inverse * (2 - value * inverse)) & mask;
+    return inverse;
+  endfunction
+
+  function automatic longint centre(longint value, int bits);
+    longint half;
+    half = longint'(1) << (bits - 1);
+    value = value & ((longint'(1) << bits) - 1);
+    return (value >= half) ? value - 2 * half : value;
+  endfunction
+
+  task automatic run_arithmetic();
+    int          index [16];
+    longint      point_i [16];
+    longint      point_q [16];
+    longint      gain0_re;
+    longint      gain0_im;
+    longint      gain_re;
+    longint      gain_im;
+    longint      target_re;
+    longint      target_im;
+    longint      inverse;
+    longint      sum_re;
+    longint      sum_im;
+    longint      coef_sum;
+    longint      value;
+    bit          taken;
+    real         radius;
+    real         angle;
+    start_run(2, 1'b0, 14, 9);
+
+    // FULL SCALE
+    // Random coefficients, points and gains push the shaper and the
+    // predistorter into saturation on both sides.
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        bus_write(COEF_BASE + 10'(k), $urandom);
+        bus_write(CONST_BASE + 10'(k), $urandom);
+      end
+      if (round >= 2)
+        for (int n = 0; n < 256; n++) begin
+          bus_write(10'(n), $urandom);
+          bus_write(10'(10'h100 + n), $urandom);
+        end
+      bus_write(INDEX_SHIFT, 32'(10 + round * 2));
+      set_ctrl(2, 1'b1, round >= 1);
+      send_words(24);
+      wait_drained();
+    end
+    $display("saturated samples: %0d at the shaper, %0d at full scale after the predistorter",
+             shaper_saturations, output_saturations);
+    if (shaper_saturations < 100 || output_saturations < 100)
+      fail("the full-scale rounds saturated too few samples");
+
+    // PREDISTORTER ROUNDING
+    // COEF 0 and 1 at -1.0 make both samples of a symbol -CONST[s]. The gains
+    // are chosen so that x (G0 + G1) + 2^13 lands exactly on a multiple of
+    // 2^14, or one below it, for the second sample of each symbol. A partial
+    // product that is one off then moves the output by one step.
+    for (int k = 0; k < 16; k++)
+      bus_write(COEF_BASE + 10'(k), (k < 2) ? 32'h0000_8000 : 32'd0);
+    bus_write(INDEX_SHIFT, 32'd10);
+    for (int k = 0; k < 16; k++) begin
+      do begin
+        radius = 60.0 + 440.0 * real'($urandom % 1000) / 1000.0;
+        angle = 6.2831853 * real'($urandom % 1000) / 1000.0;
+        point_i[k] = longint'($rtoi(radius * $cos(angle)));
+        point_q[k] = longint'($rtoi(radius * $sin(angle)));
+        if (((point_i[k] + point_q[k]) & 1) == 0)
+          point_q[k] = point_q[k] + 1;
+        index[k] = table_index(point_i[k], point_q[k], 10);
+        taken = (index[k] == 0);
+        for (int j = 0; j < k; j++)
+          if (index[j] == index[k])
+            taken = 1'b1;
+      end while (taken);
+      bus_write(CONST_BASE + 10'(k), {4'h0, 12'(point_i[k]), 4'h0, 12'(point_q[k])});
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        // solve x H = target - 2^13 modulo 2^14 for H = G0 + G1, with x = -CONST[k]
+        target_re = ($urandom % 2) ? -1 : 0;
+        target_im = ($urandom % 2) ? -1 : 0;
+        inverse = inverse_odd(point_i[k] * point_i[k] + point_q[k] * point_q[k], 14);
+        gain_re = (-(target_re - 8192) * point_i[k] - (target_im - 8192) * point_q[k]) * inverse;
+        gain_im = (-(target_im - 8192) * point_i[k] + (target_re - 8192) * point_q[k]) * inverse;
+        gain0_re = centre($urandom, 15);
+        gain0_im = centre($urandom, 15);
+        gain_re = centre(gain_re - gain0_re, 14);
+        gain_im = centre(gain_im - gain0_im, 14);
+        sum_re = -point_i[k] * (gain0_re + gain_re) + point_q[k] * (gain0_im + gain_im) + 8192;
+        sum_im = -point_i[k] * (gain0_im + gain_im) - point_q[k] * (gain0_re + gain_re) + 8192;
+        if (centre(sum_re, 14) != target_re || centre(sum_im, 14) != target_im)
+          fail($sformatf("bench: gains for point %0d miss the rounding boundary", k));
+        bus_write(10'(index[k]), {16'(gain0_re), 16'(gain0_im)});
+        bus_write(10'(10'h100 + index[k]), {16'(gain_re), 16'(gain_im)});
+      end
+      set_ctrl(2, 1'b1, 1'b1);
+      send_words(24);
+      wait_drained();
+    end
+
+    // SHAPER ROUNDING
+    // A run of one symbol with I = Q fills every tap with the same point, so
+    // the coefficient sum of each phase sets the remainder of the final shift.
+    set_ctrl(0, 1'b1, 1'b0);
+    for (int round = 0; round < 6; round++) begin
+      value = 2 * longint'($urandom % 200) + 1;
+      bus_write(CONST_BASE, {4'h0, 12'(value), 4'h0, 12'(value)});
+      inverse = inverse_odd(value, 15);
+      for (int phase = 0; phase < 2; phase++) begin
+        target_re = (($urandom % 2) ? -1 : 0) - 16384;
+        coef_sum = 0;
+        for (int t = 0; t < taps - 1; t++) begin
+          gain_re = centre($urandom, 16) / 4;
+          coef_sum += gain_re;
+          bus_write(COEF_BASE + 10'(2 * t + phase), 32'(gain_re));
+        end
+        gain_re = centre(target_re * inverse - coef_sum, 15);
+        bus_write(COEF_BASE + 10'(2 * (taps - 1) + phase), 32'(gain_re));
+      end
+      send_words(6, 1'b1, 32'd0);
+      wait_drained();
+    end
+  endtask
+
+  // Requests in every cycle of a core reset, up to its last one, must leave
+  // the tables and registers as they were and return no read data.
+  task automatic run_reset_requests();
+    longint free_cycle;
+    find_taps();
+    load_tables();
+    for (int round = 0; round < 3; round++) begin
+      setup_lane(round, 1'b1, 14, 30);
+      tick(50);
+      reset_noise = 1'b1;
+      pulse_reset(1'b1, 1'b0, free_cycle);
+      while (ccyc < free_cycle)
+        tick();
+      reset_noise = 1'b0;
+      sweep_addresses(32'd0, $sformatf("every address after requests during core reset %0d", round));
+    end
   endtask
 
   task automatic run_registers();
@@ -1492,6 +1737,79 @@ module dpd_lane_tb;
       fail("table write and read of one entry in consecutive cycles out of order");
     tags.delete();
     read_results.delete();
+
+    // a read never clears STATUS, whatever lrb_wdata carries
+    set_ctrl(0, 1'b1, 1'b0);
+    tick(10);
+    set_ctrl(0, 1'b0, 1'b0);
+    tick(4);
+    for (int n = 0; n < 2; n++) begin
+      requests.push_back('{1'b0, STATUS, 32'hffff_ffff, next_tag});
+      tags.push_back(next_tag++);
+    end
+    while (!read_results.exists(tags[1]))
+      tick();
+    if (read_results[tags[0]][0] !== 1'b1 || read_results[tags[1]][0] !== 1'b1)
+      fail($sformatf("STATUS reads with lrb_wdata all ones gave 0x%08h, 0x%08h; underflow must stay set",
+                     read_results[tags[0]], read_results[tags[1]]));
+    tags.delete();
+    read_results.delete();
+    bus_write(STATUS, 32'h0000_0003);
+
+    // every address back to back, then again after ones to every unused one
+    bus_write(CTRL, 32'h0000_000b);
+    bus_write(SKEW, 32'd165);
+    bus_write(INDEX_SHIFT, 32'h0000_0015);
+    for (int k = 0; k < 16; k++) begin
+      bus_write(CONST_BASE + 10'(k), $urandom);
+      bus_write(COEF_BASE + 10'(k), $urandom);
+    end
+    sweep_addresses(32'h0000_000b, "every address after distinct values");
+    for (int address = 10'h200; address < 1024; address++)
+      if (!(address inside {CTRL, SKEW, INDEX_SHIFT, STATUS}) && !(address >= CONST_BASE && address < CONST_BASE + 16)
+          && !(address >= COEF_BASE && address < COEF_BASE + 2 * taps))
+        requests.push_back('{1'b1, 10'(address), 32'hffff_ffff, next_tag++});
+    sweep_addresses(32'h0000_000b, "every address after ones to the unused ones");
+  endtask
+
+  task automatic sweep_addresses(logic [31:0] ctrl_value, string what);
+    longint      first;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int          misses;
+    first = next_tag;
+    for (int address = 0; address < 1024; address++)
+      requests.push_back('{1'b0, 10'(address), $urandom, next_tag++});
+    while (!read_results.exists(first + 1023))
+      tick();
+    misses = 0;
+    for (int address = 0; address < 1024; address++) begin
+      mask = '1;
+      expected = '0;
+      if (address < 10'h200)
+        expected = shadow_table[address / 256][address % 256];
+      else if (address == CTRL)
+        expected = ctrl_value;
+      else if (address == SKEW)
+        expected = 32'(shadow_skew);
+      else if (address == INDEX_SHIFT)
+        expected = 32'(shadow_shift);
+      else if (address == STATUS)
+        mask = 32'hffff_00ff;
+      else if (address >= CONST_BASE && address < CONST_BASE + 16)
+        expected = shadow_const[address - CONST_BASE];
+      else if (address >= COEF_BASE && address < COEF_BASE + 2 * taps)
+        expected = {16'd0, shadow_coef[address - COEF_BASE]};
+      if ((read_results[first + address] & mask) !== (expected & mask)) begin
+        misses++;
+        if (misses <= 4)
+          fail($sformatf("%s: 0x%03h read 0x%08h, expected 0x%08h", what, address,
+                         read_results[first + address], expected));
+      end
+    end
+    if (misses > 4)
+      fail($sformatf("%s: %0d addresses read wrong", what, misses));
+    read_results.delete();
   endtask
 
   // MAIN
@@ -1535,6 +1853,8 @@ module dpd_lane_tb;
       "underflow":   run_underflow();
       "dac_phase":   run_dac_phase();
       "registers":   run_registers();
+      "arithmetic":  run_arithmetic();
+      "reset_requests": run_reset_requests();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 

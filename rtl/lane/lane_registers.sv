@@ -175,11 +175,10 @@ module lane_registers #(
   // TABLE PORT STAGE
   // These registers drive port A of both tables and have no reset, so that a
   // table write accepted in the cycle before core_rst_n falls still reaches the
-  // macro. The top's lane bus sends nothing during reset, so they go idle after
-  // one edge.
+  // macro. Requests that arrive during the reset are masked instead.
   always_ff @(posedge clk) begin
-    table0_en    <= lrb_en & (lrb_addr[9:8] == 2'd0);
-    table1_en    <= lrb_en & (lrb_addr[9:8] == 2'd1);
+    table0_en    <= rst_n & lrb_en & (lrb_addr[9:8] == 2'd0);
+    table1_en    <= rst_n & lrb_en & (lrb_addr[9:8] == 2'd1);
     table_write  <= lrb_we;
     table_addr   <= lrb_addr[7:0];
     table_wdata  <= lrb_wdata;

@@ -26,7 +26,7 @@ module evaluator (
 );
 
   localparam logic [9:0] INDEX_SHIFT_ADDRESS = 10'h202;
-  localparam int HORNER_CYCLES = 5;        // operand, three product stages, sum
+  localparam int HORNER_CYCLES = 7;        // four issues, three product stages, sum
 
   typedef enum logic [2:0] {
     IDLE,
@@ -69,28 +69,29 @@ module evaluator (
   end
 
   // PRODUCT G * u
-  logic signed [31:0] operand_re;
-  logic signed [31:0] operand_im;
-  logic signed [56:0] product_re;
-  logic signed [56:0] product_im;
+  // G is complex and u is real, so one real multiplier takes the real and the imaginary
+  // part of both gains in turn: cycle bit 1 selects the table and bit 0 the part.
+  logic signed [31:0] operand;
+  logic signed [56:0] product;
   logic [3:0]         issue_pipe;          // valid per stage
   logic [3:0]         select_pipe;
+  logic [3:0]         part_pipe;
 
   logic issue;
 
-  assign issue = (state == EVALUATE) && (cycle < 3'd2) && (order != 3'd7);
+  assign issue = (state == EVALUATE) && (cycle < 3'd4) && (order != 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_re  <= '0;
-      operand_im  <= '0;
+      operand     <= '0;
       issue_pipe  <= '0;
       select_pipe <= '0;
+      part_pipe   <= '0;
     end else begin
-      operand_re  <= gain_re[cycle[0]];
-      operand_im  <= gain_im[cycle[0]];
+      operand     <= cycle[0] ? gain_im[cycle[1]] : gain_re[cycle[1]];
       issue_pipe  <= {issue_pipe[2:0], issue};
-      select_pipe <= {select_pipe[2:0], cycle[0]};
+      select_pipe <= {select_pipe[2:0], cycle[1]};
+      part_pipe   <= {part_pipe[2:0], cycle[0]};
     end
   end
 
@@ -103,26 +104,29 @@ module evaluator (
     .gated_clk   (multiplier_clk)
   );
 
-  fit_cmul #(
-    .ROUND_BIT (11)
-  ) u_cmul (
-    .clk    (multiplier_clk),
-    .rst_n  (rst_n),
-    .conj_a (1'b0),
-    .conj_b (1'b0),
-    .round  (1'b1),
-    .a_re   (operand_re),
-    .a_im   (operand_im),
-    .b_re   ({6'd0, u}),
-    .b_im   (24'd0),
-    .p_re   (product_re),
-    .p_im   (product_im)
+  logic signed [56:0] scaled;
+
+  fit_product #(
+    .A_WIDTH (32),
+    .B_WIDTH (19)
+  ) u_scale (
+    .clk     (multiplier_clk),
+    .rst_n   (rst_n),
+    .a       (operand),
+    .b       ({1'b0, u}),
+    .product (scaled)
   );
 
+  always_ff @(posedge multiplier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else begin
+      product <= scaled + 57'sd2048;
+    end
+  end
+
   // HORNER STEP: G = round(G * u) + w_(k,m), both results of one index interleaved
-  // The multiplier adds the rounding constant 2^11 itself.
-  logic signed [56:0] sum_re;
-  logic signed [56:0] sum_im;
+  logic signed [56:0] sum;
 
   // The weight is registered here because its read port is a mux inside the fitter.
   // The index is therefore presented one cycle before the weight is used.
@@ -142,8 +146,7 @@ module evaluator (
   assign weight_index = (state == EVALUATE && order != 3'd7) ? {1'b0, order[1:0], table_select}
                                                              : {3'd4, table_select};
   assign table_select = (state == EVALUATE && order != 3'd7) ? select_pipe[2] : cycle[0];
-  assign sum_re = product_re + (57'(weight_q_re) <<< 12);
-  assign sum_im = product_im + (57'(weight_q_im) <<< 12);
+  assign sum = product + (57'(part_pipe[3] ? weight_q_im : weight_q_re) <<< 12);
 
   function automatic logic signed [31:0] saturate32(input logic signed [56:0] value);
     if (value > 57'sh0000_7FFF_FFFF) begin
@@ -206,7 +209,7 @@ module evaluator (
           end
         end
 
-        // load w_(4,m), then four Horner steps of six cycles each
+        // load w_(4,m), then four Horner steps of eight cycles each
         EVALUATE: begin
           if (order == 3'd7) begin
             u     <= u_next;
@@ -220,9 +223,11 @@ module evaluator (
               order <= 3'd3;
             end
           end else begin
-            if (issue_pipe[3]) begin
-              gain_re[select_pipe[3]] <= saturate32(sum_re >>> 12);
-              gain_im[select_pipe[3]] <= saturate32(sum_im >>> 12);
+            if (issue_pipe[3] && !part_pipe[3]) begin
+              gain_re[select_pipe[3]] <= saturate32(sum >>> 12);
+            end
+            if (issue_pipe[3] && part_pipe[3]) begin
+              gain_im[select_pipe[3]] <= saturate32(sum >>> 12);
             end
             cycle <= cycle + 3'd1;
             if (cycle == 3'(HORNER_CYCLES)) begin

@@ -128,8 +128,6 @@ module fitter (
   logic signed [31:0] w_im     [10];
   logic signed [23:0] g_re     [10];
   logic signed [23:0] g_im     [10];
-  logic signed [31:0] pi_re    [10];
-  logic signed [31:0] pi_im    [10];
 
   logic signed [11:0] y_low_i;
   logic signed [11:0] y_low_q;
@@ -232,13 +230,14 @@ module fitter (
     end
   end
 
-  // PI = SATURATED ACCUMULATOR
-  always_comb begin
-    for (int e = 0; e < 10; e++) begin
-      pi_re[e] = saturate32(acc_re[e] >>> 6);
-      pi_im[e] = saturate32(acc_im[e] >>> 6);
-    end
-  end
+  // PI OF THE ENTRY IN USE
+  logic [3:0]         pi_index;
+  logic signed [31:0] pi_re;
+  logic signed [31:0] pi_im;
+
+  assign pi_index = (state == UPDATE) ? column : step[3:0];
+  assign pi_re    = saturate32(acc_re[pi_index] >>> 6);
+  assign pi_im    = saturate32(acc_im[pi_index] >>> 6);
 
   // FEEDBACK POSITION OF A SAMPLE
   logic signed [9:0] feedback_base;
@@ -849,8 +848,8 @@ module fitter (
           m2_conj_a <= 1'b1;
         end
         ERROR_TERM: begin
-          m1_a_re   <= pi_re[step[3:0]];
-          m1_a_im   <= pi_im[step[3:0]];
+          m1_a_re   <= pi_re;
+          m1_a_im   <= pi_im;
           m1_b_re   <= phi_re[step[3:0]];
           m1_b_im   <= phi_im[step[3:0]];
           m1_conj_b <= 1'b1;
@@ -860,14 +859,14 @@ module fitter (
           m2_b_im   <= phi_im[step[3:0]];
         end
         GAIN: begin
-          m1_a_re <= pi_re[step[3:0]];
-          m1_a_im <= pi_im[step[3:0]];
+          m1_a_re <= pi_re;
+          m1_a_im <= pi_im;
           m1_b_re <= 24'(recip_value);
           m1_b_im <= '0;
         end
         UPDATE: begin
-          m1_a_re   <= pi_re[column];
-          m1_a_im   <= pi_im[column];
+          m1_a_re   <= pi_re;
+          m1_a_im   <= pi_im;
           m1_b_re   <= g_re[row];
           m1_b_im   <= g_im[row];
           m1_conj_a <= 1'b1;
@@ -944,20 +943,63 @@ module fitter (
   assign m2_scaled_im = 48'(m2_p_im >>> 12);
 
   // ACCUMULATORS
-  // Each accumulator is a single-cycle 48-bit loop. The two multipliers never hit one
-  // accumulator in the same cycle because the product pass gives them the row and the
-  // column of an off-diagonal entry.
-  logic acc_clear;
+  // Each multiplier has one 48-bit adder that reads the accumulator it hits and writes the
+  // sum back in the same cycle. The two multipliers never hit one accumulator in the same
+  // cycle because the product pass gives them the row and the column of an off-diagonal entry.
+  logic               acc_clear;
+  logic signed [47:0] acc_first_re;
+  logic signed [47:0] acc_first_im;
+  logic signed [47:0] acc_second_re;
+  logic signed [47:0] acc_second_im;
 
-  assign acc_clear = (state == CAPTURE_WAIT) || (state == FETCH && step == 7'd0 && !priming);
+  // The accumulator selects are decoded one cycle early into one-hot registers, because
+  // they fan out to every accumulator bit and a decoded index there needs a deep buffer tree.
+  logic [9:0] hit_first_q;
+  logic [9:0] hit_second_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_first_q  <= '0;
+      hit_second_q <= '0;
+    end else begin
+      for (int e = 0; e < 10; e++) begin
+        hit_first_q[e]  <= m1_tag[2].valid && (m1_tag[2].kind == OP_ACC) && (m1_tag[2].index == 4'(e));
+        hit_second_q[e] <= m2_tag[2].valid && (m2_tag[2].kind == OP_ACC) && (m2_tag[2].index == 4'(e));
+      end
+    end
+  end
+
+  logic signed [47:0] acc_read_first_re;
+  logic signed [47:0] acc_read_first_im;
+  logic signed [47:0] acc_read_second_re;
+  logic signed [47:0] acc_read_second_im;
+
+  always_comb begin
+    acc_read_first_re  = '0;
+    acc_read_first_im  = '0;
+    acc_read_second_re = '0;
+    acc_read_second_im = '0;
+    for (int e = 0; e < 10; e++) begin
+      acc_read_first_re  = acc_read_first_re | (acc_re[e] & {48{hit_first_q[e]}});
+      acc_read_first_im  = acc_read_first_im | (acc_im[e] & {48{hit_first_q[e]}});
+      acc_read_second_re = acc_read_second_re | (acc_re[e] & {48{hit_second_q[e]}});
+      acc_read_second_im = acc_read_second_im | (acc_im[e] & {48{hit_second_q[e]}});
+    end
+  end
+
+  assign acc_clear     = (state == CAPTURE_WAIT) || (state == FETCH && step == 7'd0 && !priming);
+  assign acc_first_re  = acc_read_first_re + m1_scaled_re;
+  assign acc_first_im  = acc_read_first_im + m1_scaled_im;
+  assign acc_second_re = acc_read_second_re + m2_scaled_re;
+  assign acc_second_im = acc_read_second_im + m2_scaled_im;
 
   for (genvar e = 0; e < 10; e++) begin : g_acc
     logic acc_clk;
     logic hit_first;
     logic hit_second;
 
-    assign hit_first  = m1_result.valid && (m1_result.kind == OP_ACC) && (m1_result.index == 4'(e));
-    assign hit_second = m2_result.valid && (m2_result.kind == OP_ACC) && (m2_result.index == 4'(e));
+    assign hit_first  = hit_first_q[e];
+    assign hit_second = hit_second_q[e];
 
     clock_gate u_gate (
       .clk         (clk),
@@ -974,11 +1016,11 @@ module fitter (
         acc_re[e] <= '0;
         acc_im[e] <= '0;
       end else if (hit_first) begin
-        acc_re[e] <= acc_re[e] + m1_scaled_re;
-        acc_im[e] <= acc_im[e] + m1_scaled_im;
+        acc_re[e] <= acc_first_re;
+        acc_im[e] <= acc_first_im;
       end else begin
-        acc_re[e] <= acc_re[e] + m2_scaled_re;
-        acc_im[e] <= acc_im[e] + m2_scaled_im;
+        acc_re[e] <= acc_second_re;
+        acc_im[e] <= acc_second_im;
       end
     end
   end
@@ -1043,8 +1085,13 @@ module fitter (
   assign pow_round_re = m1_p_re >>> 20;
   assign pow_round_im = m1_p_im >>> 20;
 
-  logic phi_load;
-  logic pow_hit;
+  logic signed [23:0] pow_next_re;
+  logic signed [23:0] pow_next_im;
+  logic               phi_load;
+  logic               pow_hit;
+
+  assign pow_next_re = saturate24(48'(pow_round_re));
+  assign pow_next_im = saturate24(48'(pow_round_im));
 
   assign phi_load = (state == FETCH) && (step == 7'd4);
   assign pow_hit  = m1_result.valid && (m1_result.kind == OP_POW);
@@ -1078,8 +1125,8 @@ module fitter (
         phi_re[2 * k] <= 24'(y_i) <<< 7;
         phi_im[2 * k] <= 24'(y_q) <<< 7;
       end else begin
-        phi_re[2 * k] <= saturate24(48'(pow_round_re));
-        phi_im[2 * k] <= saturate24(48'(pow_round_im));
+        phi_re[2 * k] <= pow_next_re;
+        phi_im[2 * k] <= pow_next_im;
       end
     end
 
@@ -1118,6 +1165,12 @@ module fitter (
     end
   end
 
+  logic signed [23:0] gain_next_re;
+  logic signed [23:0] gain_next_im;
+
+  assign gain_next_re = saturate24(48'(gain_shifted_re) + 48'sd1 >>> 1);
+  assign gain_next_im = saturate24(48'(gain_shifted_im) + 48'sd1 >>> 1);
+
   for (genvar e = 0; e < 10; e++) begin : g_gain
     logic gain_clk;
     logic gain_write;
@@ -1136,8 +1189,8 @@ module fitter (
         g_re[e] <= '0;
         g_im[e] <= '0;
       end else begin
-        g_re[e] <= saturate24(48'(gain_shifted_re) + 48'sd1 >>> 1);
-        g_im[e] <= saturate24(48'(gain_shifted_im) + 48'sd1 >>> 1);
+        g_re[e] <= gain_next_re;
+        g_im[e] <= gain_next_im;
       end
     end
   end
@@ -1145,24 +1198,40 @@ module fitter (
   // WEIGHT UPDATE
   logic signed [38:0] delta_re;
   logic signed [38:0] delta_im;
-  logic               delta_valid;
-  logic [3:0]         delta_index;
+  logic [9:0]         delta_hit;           // one-hot weight index, to keep the selects shallow
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_re    <= '0;
       delta_im    <= '0;
-      delta_valid <= 1'b0;
-      delta_index <= '0;
+      delta_hit   <= '0;
     end else begin
-      delta_valid <= m2_result.valid && (m2_result.kind == OP_WUPD);
-      delta_index <= m2_result.index;
+      for (int e = 0; e < 10; e++) begin
+        delta_hit[e] <= m2_result.valid && (m2_result.kind == OP_WUPD) && (m2_result.index == 4'(e));
+      end
       delta_re    <= 39'(m2_p_re >>> 18);
       delta_im    <= 39'(m2_p_im >>> 18);
     end
   end
 
-  logic weight_clear;
+  logic signed [31:0] weight_next_re;
+  logic signed [31:0] weight_next_im;
+  logic               weight_clear;
+
+  logic signed [31:0] weight_read_re;
+  logic signed [31:0] weight_read_im;
+
+  always_comb begin
+    weight_read_re = '0;
+    weight_read_im = '0;
+    for (int e = 0; e < 10; e++) begin
+      weight_read_re = weight_read_re | (w_re[e] & {32{delta_hit[e]}});
+      weight_read_im = weight_read_im | (w_im[e] & {32{delta_hit[e]}});
+    end
+  end
+
+  assign weight_next_re = saturate32(48'(weight_read_re) + 48'(delta_re));
+  assign weight_next_im = saturate32(48'(weight_read_im) + 48'(delta_im));
 
   assign weight_clear = (state == PMAT_INIT);
 
@@ -1170,7 +1239,7 @@ module fitter (
     logic weight_clk;
     logic weight_write;
 
-    assign weight_write = delta_valid && (delta_index == 4'(e));
+    assign weight_write = delta_hit[e];
 
     clock_gate u_gate (
       .clk         (clk),
@@ -1187,8 +1256,8 @@ module fitter (
         w_re[e] <= '0;
         w_im[e] <= '0;
       end else begin
-        w_re[e] <= saturate32(48'(w_re[e]) + 48'(delta_re));
-        w_im[e] <= saturate32(48'(w_im[e]) + 48'(delta_im));
+        w_re[e] <= weight_next_re;
+        w_im[e] <= weight_next_im;
       end
     end
   end

@@ -202,7 +202,7 @@ module tb_fitter;
         for (int i = 0; i < 10; i++) $display("phi %0d %0d %0d", i, u_fitter.phi_re[i], u_fitter.phi_im[i]);
       end
       if (u_fitter.state == u_fitter.ERROR_TERM && u_fitter.step == 7'd0) begin
-        for (int i = 0; i < 10; i++) $display("pi %0d %0d %0d", i, u_fitter.pi_re[i], u_fitter.pi_im[i]);
+        for (int i = 0; i < 10; i++) $display("acc %0d %0d %0d", i, u_fitter.acc_re[i], u_fitter.acc_im[i]);
       end
       if (u_fitter.state == u_fitter.GAIN && u_fitter.step == 7'd0) begin
         $display("d %0d msb %0d recip %0d error %0d %0d", u_fitter.denominator_next, u_fitter.recip_msb,

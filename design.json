@@ -57,10 +57,21 @@
       "tb/dpd_top_tb.sv"
     ],
     "inc": [],
-    "data": null,
+    "data": [
+      "tests/cases/top"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fit",
+      "+test=frac_delay",
+      "+test=align",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=capture_resets",
+      "+test=idle_fit",
+      "+test=xbar",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

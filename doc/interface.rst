@@ -511,7 +511,7 @@ Each of ``core_rst_n``, ``dac_rst_n``, ``fb_rst_n`` and ``hresetn`` is asserted 
 
 The first access after each reset:
 
-* After ``hresetn`` alone, a transfer taken in the first ``hclk`` cycle after the reset has ended (the third edge after ``hresetn`` rises) completes normally.
+* After ``hresetn`` alone, ``ahb_hreadyout`` is held low for the two ``hclk`` cycles in which the slave's synchronizer still holds it in reset, so a transfer started in the first cycle after ``hresetn`` rises waits and then completes normally.
 * After ``core_rst_n``, a transfer taken within 4 ``hclk`` cycles after the port rises may complete with ERROR, because the bridge learns of the release through a synchronizer. A write answered with ERROR has no effect. From the fourth ``hclk`` cycle on every transfer completes normally, and a request that reaches the core side in its first cycle out of reset is served.
 * After ``dac_rst_n`` or ``fb_rst_n`` alone, every transfer completes normally, and a FIT_CMD or an ALIGN in the first cycle after the reset has ended works as usual.
 * After ``core_rst_n``, a beat presented in the first cycle in which ``encN_tready`` is high is accepted.

@@ -370,6 +370,14 @@ module dpd_top (
   logic [31:0] bridge_rdata;
   logic        core_irq;
 
+  // The slave leaves its reset two hclk edges after hresetn rises. In those two
+  // cycles hreadyout is held low, so a transfer started in the first cycle
+  // after the bus reset waits instead of being lost. During the bus reset
+  // itself hreadyout stays high, as AHB-Lite asks.
+  logic        slave_hreadyout;
+
+  assign ahb_hreadyout = slave_hreadyout & (hclk_reset_n | ~hresetn);
+
   ahb_regs u_ahb_regs (
     .hclk              (hclk),
     .hresetn           (hclk_reset_n),
@@ -381,7 +389,7 @@ module dpd_top (
     .ahb_hwdata        (ahb_hwdata),
     .ahb_hready        (ahb_hready),
     .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hreadyout     (slave_hreadyout),
     .ahb_hresp         (ahb_hresp),
     .irq               (irq),
     .request           (bridge_request),

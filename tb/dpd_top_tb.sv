@@ -1,0 +1,2124 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the four-lane predistortion modulator.
+module dpd_top_tb;
+  import top_lane_model_pkg::*;
+
+  // RUN OPTIONS
+  string  test_name = "registers";
+  real    core_period = 7.407;
+  real    hclk_period = 20.0;
+  real    dac_phase = 2.9;        // first rising edge of dac_clk, ns (core_clk rises first at half a period)
+  real    fb_phase = 4.1;
+  int     seed = 1;
+  int     errors = 0;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic dac_clk = 1'b0;
+  logic fb_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic dac_rst_n = 1'b0;
+  logic fb_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  real dac_shift = 0.0;           // one-off stretch of the next dac_clk period
+  real fb_shift = 0.0;
+  real dac_phase_now;             // rising edges of dac_clk and fb_clk, modulo the period
+  real fb_phase_now;
+  bit  fb_stopped = 1'b0;
+  bit  reset_done = 1'b0;         // monitors judge nothing before the first reset has acted
+
+  // DEVICE UNDER TEST
+  logic [31:0] enc0_tdata;
+  logic        enc0_tvalid;
+  logic        enc0_tlast;
+  logic [1:0]  enc0_tdest;
+  logic        enc0_tready;
+  logic [31:0] enc1_tdata;
+  logic        enc1_tvalid;
+  logic        enc1_tlast;
+  logic [1:0]  enc1_tdest;
+  logic        enc1_tready;
+  logic [23:0] dac0_data;
+  logic        dac0_valid;
+  logic [23:0] dac1_data;
+  logic        dac1_valid;
+  logic [23:0] dac2_data;
+  logic        dac2_valid;
+  logic [23:0] dac3_data;
+  logic        dac3_valid;
+  logic [23:0] fb_data;
+  logic        fb_valid;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  dpd_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .dac_clk       (dac_clk),
+    .dac_rst_n     (dac_rst_n),
+    .fb_clk        (fb_clk),
+    .fb_rst_n      (fb_rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .enc0_tdata    (enc0_tdata),
+    .enc0_tvalid   (enc0_tvalid),
+    .enc0_tlast    (enc0_tlast),
+    .enc0_tdest    (enc0_tdest),
+    .enc0_tready   (enc0_tready),
+    .enc1_tdata    (enc1_tdata),
+    .enc1_tvalid   (enc1_tvalid),
+    .enc1_tlast    (enc1_tlast),
+    .enc1_tdest    (enc1_tdest),
+    .enc1_tready   (enc1_tready),
+    .dac0_data     (dac0_data),
+    .dac0_valid    (dac0_valid),
+    .dac1_data     (dac1_data),
+    .dac1_valid    (dac1_valid),
+    .dac2_data     (dac2_data),
+    .dac2_valid    (dac2_valid),
+    .dac3_data     (dac3_data),
+    .dac3_valid    (dac3_valid),
+    .fb_data       (fb_data),
+    .fb_valid      (fb_valid),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH COMPONENTS
+  top_ahb_master u_ahb (
+    .hclk   (hclk),
+    .hsel   (ahb_hsel),
+    .haddr  (ahb_haddr),
+    .htrans (ahb_htrans),
+    .hwrite (ahb_hwrite),
+    .hsize  (ahb_hsize),
+    .hwdata (ahb_hwdata),
+    .hready (ahb_hreadyout),
+    .hrdata (ahb_hrdata),
+    .hresp  (ahb_hresp)
+  );
+
+  top_encoder u_enc0 (
+    .clk    (core_clk),
+    .tdata  (enc0_tdata),
+    .tvalid (enc0_tvalid),
+    .tlast  (enc0_tlast),
+    .tdest  (enc0_tdest),
+    .tready (enc0_tready)
+  );
+
+  top_encoder u_enc1 (
+    .clk    (core_clk),
+    .tdata  (enc1_tdata),
+    .tvalid (enc1_tvalid),
+    .tlast  (enc1_tlast),
+    .tdest  (enc1_tdest),
+    .tready (enc1_tready)
+  );
+
+  int          amp_lane = 0;      // lane whose DAC port drives the amplifier
+  logic [23:0] amp_input;
+
+  always_comb
+    case (amp_lane)
+      1: amp_input = dac1_data;
+      2: amp_input = dac2_data;
+      3: amp_input = dac3_data;
+      default: amp_input = dac0_data;
+    endcase
+
+  top_amplifier u_amp (
+    .dac_clk  (dac_clk),
+    .fb_clk   (fb_clk),
+    .dac_data (amp_input),
+    .fb_data  (fb_data),
+    .fb_valid (fb_valid)
+  );
+
+  // REGISTER MAP
+  localparam logic [15:0] ID          = 16'h0000;
+  localparam logic [15:0] XBAR_MAP    = 16'h0004;
+  localparam logic [15:0] XBAR_STATUS = 16'h0008;
+  localparam logic [15:0] ALIGN       = 16'h000C;
+  localparam logic [15:0] FIT_CTRL    = 16'h0010;
+  localparam logic [15:0] FIT_CMD     = 16'h0014;
+  localparam logic [15:0] FIT_STATUS  = 16'h0018;
+  localparam logic [15:0] IRQ_STATUS  = 16'h001C;
+  localparam logic [15:0] IRQ_ENABLE  = 16'h0020;
+  localparam logic [15:0] ENERGY_MIN  = 16'h0024;
+  localparam logic [15:0] FIT_CYCLES  = 16'h0028;
+  localparam logic [15:0] FIT_SAMPLES = 16'h002C;
+  localparam logic [15:0] WEIGHT      = 16'h0040;
+
+  localparam int CTRL        = 'h200;
+  localparam int SKEW        = 'h201;
+  localparam int INDEX_SHIFT = 'h202;
+  localparam int STATUS      = 'h203;
+  localparam int CONST       = 'h210;
+  localparam int COEF        = 'h220;
+
+  localparam int QPSK   = 0;
+  localparam int PSK8   = 1;
+  localparam int APSK16 = 2;
+
+  function automatic logic [15:0] lane_address(int lane, int word);
+    return 16'((lane + 1) * 'h1000 + 4 * word);
+  endfunction
+
+  // TEST INPUTS
+  logic [31:0] constellation_words[48];
+  logic [15:0] shaper_words[80];
+  int          taps = 6;
+
+  // CYCLE COUNTERS AND TRACES
+  longint unsigned core_cycle = 0;
+  logic [23:0] dac_data_lane[4];
+  logic        dac_valid_lane[4];
+  logic [24:0] dac_trace[4][$];   // {valid, data} of every dac_clk cycle
+  bit          expect_valid[4];
+  int          valid_drops = 0;
+
+  assign dac_data_lane[0] = dac0_data;
+  assign dac_data_lane[1] = dac1_data;
+  assign dac_data_lane[2] = dac2_data;
+  assign dac_data_lane[3] = dac3_data;
+  assign dac_valid_lane[0] = dac0_valid;
+  assign dac_valid_lane[1] = dac1_valid;
+  assign dac_valid_lane[2] = dac2_valid;
+  assign dac_valid_lane[3] = dac3_valid;
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // Samples are taken on the falling edge, half a period after the output register launched them.
+  always @(negedge dac_clk)
+    for (int lane = 0; lane < 4; lane++) begin
+      dac_trace[lane].push_back({dac_valid_lane[lane], dac_data_lane[lane]});
+      if (reset_done && expect_valid[lane] && dac_valid_lane[lane] !== 1'b1) begin
+        if (valid_drops < 8)
+          $display("ERROR: %0t dac%0d_valid dropped while aligned", $realtime, lane);
+        valid_drops++;
+        expect_valid[lane] = 1'b0;
+      end
+      if (reset_done && dac_valid_lane[lane] === 1'b0 && dac_data_lane[lane] !== 24'h0) begin
+        if (valid_drops < 8)
+          $display("ERROR: %0t dac%0d_data is not zero while dac%0d_valid is low", $realtime, lane, lane);
+        valid_drops++;
+      end
+    end
+
+  // ENCODER READY DURING CORE RESET
+  int core_reset_edges = 0;
+  int ready_in_reset = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    if (reset_done && core_reset_edges > 1 && (enc0_tready !== 1'b0 || enc1_tready !== 1'b0)) begin
+      if (ready_in_reset < 4)
+        $display("ERROR: %0t encoder tready is not low during core reset", $realtime);
+      ready_in_reset++;
+    end
+  end
+
+  // AHB IDLE RESPONSE DURING HRESETN
+  int ahb_in_reset = 0;
+
+  always @(posedge hclk)
+    if (reset_done && hresetn === 1'b0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0)) begin
+      if (ahb_in_reset < 4)
+        $display("ERROR: %0t hreadyout, hresp or irq not idle during hresetn", $realtime);
+      ahb_in_reset++;
+    end
+
+  // COMMON TASKS
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR: %0t %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (u_ahb.hangs != 0)
+      fail("an AHB access hung");
+    if (u_ahb.protocol_errors != 0)
+      fail($sformatf("%0d AHB response protocol errors", u_ahb.protocol_errors));
+    if (u_enc0.hung || u_enc1.hung)
+      fail("an encoder port stopped taking beats");
+    if (valid_drops != 0)
+      fail($sformatf("%0d DAC valid or data errors", valid_drops));
+    if (ready_in_reset != 0)
+      fail($sformatf("%0d cycles with tready high during core reset", ready_in_reset));
+    if (ahb_in_reset != 0)
+      fail($sformatf("%0d hclk cycles with the AHB slave busy during hresetn", ahb_in_reset));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic ahb_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    u_ahb.access(1'b1, address, 3'd2, data, unused, error);
+    if (error)
+      fail($sformatf("AHB write of %h to %h got ERROR", data, address));
+  endtask
+
+  task automatic ahb_read(logic [15:0] address, output logic [31:0] data);
+    bit error;
+    u_ahb.access(1'b0, address, 3'd2, 32'h0, data, error);
+    if (error)
+      fail($sformatf("AHB read of %h got ERROR", address));
+  endtask
+
+  task automatic check_read(logic [15:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit error;
+    u_ahb.access(write, address, size, 32'h5A5A_A5A5, data, error);
+    if (!error)
+      fail($sformatf("%s at %h, size %0d: OKAY where ERROR is expected", what, address, size));
+  endtask
+
+  task automatic lane_write(int lane, int word, logic [31:0] data);
+    ahb_write(lane_address(lane, word), data);
+  endtask
+
+  task automatic lane_read(int lane, int word, output logic [31:0] data);
+    ahb_read(lane_address(lane, word), data);
+  endtask
+
+  // CLOCK PHASE STEPS
+  task automatic step_dac_phase(real step);
+    dac_shift = step;
+    wait (dac_shift == 0.0);
+  endtask
+
+  task automatic step_fb_phase(real step);
+    fb_shift = step;
+    wait (fb_shift == 0.0);
+  endtask
+
+  // RESETS
+  // Every reset is asserted at once and released just after a rising edge of its own clock.
+  task automatic apply_resets(bit core, bit dac, bit fb, bit ahb, int core_periods);
+    if (core)
+      core_rst_n = 1'b0;
+    if (dac)
+      dac_rst_n = 1'b0;
+    if (fb)
+      fb_rst_n = 1'b0;
+    if (ahb)
+      hresetn = 1'b0;
+    #(core_periods * core_period);
+    fork
+      if (core) begin
+        @(posedge core_clk);
+        #0.5 core_rst_n = 1'b1;
+      end
+      if (dac) begin
+        @(posedge dac_clk);
+        #0.5 dac_rst_n = 1'b1;
+      end
+      if (fb) begin
+        if (!fb_stopped)
+          @(posedge fb_clk);
+        #0.5 fb_rst_n = 1'b1;
+      end
+      if (ahb) begin
+        @(posedge hclk);
+        #0.5 hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  int trace_after_reset = 0;      // DAC samples before the first reset are never judged
+
+  task automatic bring_up();
+    apply_resets(1'b1, 1'b1, 1'b1, 1'b1, 20);
+    reset_done = 1'b1;
+    trace_after_reset = dac_trace[0].size();
+    wait_core(8);
+  endtask
+
+  // SHAPER TAPS
+  // The lane's taps per phase are found from the COEF words that read back as zero.
+  task automatic find_taps();
+    logic [31:0] data;
+    int readable;
+    readable = 0;
+    for (int k = 0; k < 16; k++)
+      lane_write(0, COEF + k, 32'h0000_0101 * (k + 1));
+    for (int k = 0; k < 16; k++) begin
+      lane_read(0, COEF + k, data);
+      if (data == 32'h0000_0101 * (k + 1)) begin
+        if (readable != k)
+          fail($sformatf("COEF %0d reads back after a COEF that reads 0", k));
+        readable++;
+      end else if (data != 0)
+        fail($sformatf("COEF %0d reads %h", k, data));
+    end
+    if (readable < 8 || readable > 16 || readable % 2 != 0) begin
+      fail($sformatf("%0d COEF words read back, the lane needs 4 to 8 taps per phase", readable));
+      readable = 12;
+    end
+    taps = readable / 2;
+    $display("lane shaper has %0d taps per phase", taps);
+  endtask
+
+  // LANE MODELS AND CONFIGURATION
+  top_lane_model model[4];
+
+  task automatic configure_lane(int lane, int modulation, int skew, int index_shift);
+    model[lane].modulation = modulation;
+    model[lane].taps = taps;
+    model[lane].index_shift = index_shift;
+    for (int k = 0; k < 16; k++) begin
+      model[lane].points[k] = constellation_words[16 * modulation + k];
+      lane_write(lane, CONST + k, constellation_words[16 * modulation + k]);
+    end
+    for (int k = 0; k < 16; k++) begin
+      model[lane].coefficients[k] = int'($signed(shaper_words[16 * (taps - 4) + k]));
+      if (k < 2 * taps)
+        lane_write(lane, COEF + k, {16'h0, shaper_words[16 * (taps - 4) + k]});
+    end
+    lane_write(lane, INDEX_SHIFT, index_shift);
+    lane_write(lane, SKEW, skew);
+  endtask
+
+  task automatic set_constellation(int lane, int modulation);
+    model[lane].modulation = modulation;
+    for (int k = 0; k < 16; k++) begin
+      model[lane].points[k] = constellation_words[16 * modulation + k];
+      lane_write(lane, CONST + k, constellation_words[16 * modulation + k]);
+    end
+  endtask
+
+  task automatic write_unity_tables(int lane);
+    for (int i = 0; i < 256; i++) begin
+      lane_write(lane, i, 32'h4000_0000);
+      lane_write(lane, 'h100 + i, 32'h0000_0000);
+      model[lane].table0[i] = 32'h4000_0000;
+      model[lane].table1[i] = 32'h0000_0000;
+    end
+  endtask
+
+  task automatic set_ctrl(int lane, bit enable, bit predistort);
+    model[lane].predistort = predistort;
+    lane_write(lane, CTRL, {28'h0, predistort, enable, 2'(model[lane].modulation)});
+  endtask
+
+  // SYMBOL STREAMS
+  int     stream_seed[4];
+  bit     stream_on[4];
+  longint stream_start[4];        // cycle at which word 0 of the segment was due
+  int     stream_sent[4];         // words of the segment sent so far
+  int     lane_port[4] = '{0, 0, 1, 1};
+  int     lead_words = 3;
+  int     frame_words = 24;
+  bit     port_running[2];
+
+  function automatic logic [31:0] word_of(int stream, int index);
+    logic [31:0] x;
+    x = 32'(index) * 32'h9E37_79B9 ^ 32'(stream) * 32'h85EB_CA6B;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB_352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int word_period(int lane);
+    return 2 * symbols_per_word(model[lane].modulation);
+  endfunction
+
+  function automatic longint due_cycle(int lane);
+    return stream_start[lane] + longint'(stream_sent[lane] - lead_words) * word_period(lane);
+  endfunction
+
+  task automatic send_beat(int port, logic [31:0] data, int dest, bit last, output longint unsigned accepted);
+    if (port == 0)
+      u_enc0.send(data, 2'(dest), last, accepted);
+    else
+      u_enc1.send(data, 2'(dest), last, accepted);
+  endtask
+
+  // Sends the next word of a lane's segment and records it in the lane model.
+  task automatic send_next_word(int port, int lane, output longint unsigned accepted);
+    logic [31:0] data;
+    bit last;
+    data = word_of(stream_seed[lane], model[lane].words.size());
+    last = ((stream_sent[lane] + 1) % frame_words) == 0;
+    send_beat(port, data, lane, last, accepted);
+    model[lane].words.push_back(data);
+    stream_sent[lane]++;
+  endtask
+
+  // Each port sends the beats of its lanes when due, in proportion to their bit rates.
+  task automatic port_stream(int port);
+    forever begin
+      int best;
+      longint best_due;
+      longint unsigned accepted;
+      best = -1;
+      best_due = 0;
+      if (port_running[port])
+        for (int lane = 0; lane < 4; lane++)
+          if (stream_on[lane] && lane_port[lane] == port && (best < 0 || due_cycle(lane) < best_due)) begin
+            best = lane;
+            best_due = due_cycle(lane);
+          end
+      if (best < 0 || best_due > longint'(core_cycle))
+        @(posedge core_clk);
+      else
+        send_next_word(port, best, accepted);
+    end
+  endtask
+
+  task automatic begin_segment(int lane);
+    model[lane].words.delete();
+    stream_sent[lane] = 0;
+    stream_start[lane] = longint'(core_cycle);
+    stream_on[lane] = 1'b1;
+  endtask
+
+  // Waits until every lane that was streaming has stopped and drained through its skew FIFO.
+  task automatic stop_streams();
+    for (int lane = 0; lane < 4; lane++)
+      stream_on[lane] = 1'b0;
+    wait_core(2);
+    wait (!u_enc0.tvalid && !u_enc1.tvalid);
+    wait_core(520);
+  endtask
+
+  // TRACE CHECKS
+  // Loop bounds of the checks are variables, to keep the compiler from unrolling them at every call.
+  int match_window = 48;
+  int dft_points = 64;
+
+  // Compares a lane's DAC trace with its model from the first nonzero sample at or after trace_from.
+  // The model position of that sample is found by search, so a check can start in mid-stream.
+  task automatic check_stream(int lane, int trace_from, int trace_to, int min_samples, string what,
+                              output int offset);
+    logic [23:0] expected[$];
+    int first_seen;
+    int first_model;
+    int candidates;
+    int compared;
+    int mismatches;
+    model[lane].samples(0, model[lane].words.size(), expected);
+    offset = 0;
+    first_seen = -1;
+    for (int d = (trace_from > trace_after_reset) ? trace_from : trace_after_reset;
+         d < trace_to && d < dac_trace[lane].size(); d++)
+      if (dac_trace[lane][d][23:0] != 0) begin
+        first_seen = d;
+        break;
+      end
+    if (first_seen < 0 || first_seen + match_window > dac_trace[lane].size()) begin
+      fail($sformatf("%s: lane %0d shows no carrier after dac cycle %0d", what, lane, trace_from));
+      return;
+    end
+    candidates = 0;
+    first_model = -1;
+    for (int n = 0; n + match_window <= expected.size(); n++) begin
+      bit same;
+      same = 1'b1;
+      for (int k = 0; k < match_window; k++)
+        if (dac_trace[lane][first_seen + k] !== {1'b1, expected[n + k]}) begin
+          same = 1'b0;
+          break;
+        end
+      if (same) begin
+        candidates++;
+        if (first_model < 0)
+          first_model = n;
+      end
+    end
+    if (candidates != 1) begin
+      logic [24:0] seen;
+      seen = dac_trace[lane][first_seen];
+      fail($sformatf("%s: lane %0d, the carrier from dac cycle %0d hits the model at %0d places (first sample valid %b %0d,%0d)",
+                     what, lane, first_seen, candidates, seen[24], sample_i(seen[23:0]), sample_q(seen[23:0])));
+      return;
+    end
+    offset = first_seen - first_model;
+    compared = 0;
+    mismatches = 0;
+    for (int n = first_model; n < expected.size() && n + offset < trace_to && n + offset < dac_trace[lane].size(); n++) begin
+      logic [24:0] seen;
+      seen = dac_trace[lane][n + offset];
+      compared++;
+      if (seen !== {1'b1, expected[n]}) begin
+        if (mismatches < 4)
+          $display("ERROR: %s: lane %0d sample %0d (dac cycle %0d): expected %0d,%0d seen valid %b %0d,%0d", what,
+                   lane, n, n + offset, sample_i(expected[n]), sample_q(expected[n]), seen[24],
+                   sample_i(seen[23:0]), sample_q(seen[23:0]));
+        mismatches++;
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("%s: lane %0d, %0d of %0d samples differ from the model", what, lane, mismatches, compared));
+    else if (compared < min_samples)
+      fail($sformatf("%s: lane %0d, only %0d samples compared", what, lane, compared));
+    else
+      $display("%s: lane %0d, %0d samples from dac cycle %0d equal to the model", what, lane, compared, first_seen);
+  endtask
+
+  // Finds D such that lane's trace at d equals the reference lane's trace at d - D over a window.
+  function automatic int trace_shift(int lane, int reference, int from, int length, int range);
+    int found;
+    int hits;
+    found = 9999;
+    hits = 0;
+    for (int shift = -range; shift <= range; shift++) begin
+      bit same;
+      same = 1'b1;
+      for (int d = from; d < from + length; d++)
+        if (d - shift < 0 || d - shift >= dac_trace[reference].size() || d >= dac_trace[lane].size()
+            || dac_trace[lane][d] !== dac_trace[reference][d - shift]) begin
+          same = 1'b0;
+          break;
+        end
+      if (same) begin
+        found = shift;
+        hits++;
+      end
+    end
+    return (hits == 1) ? found : 9999;
+  endfunction
+
+  // FIT HELPERS
+  task automatic wait_fit(int max_cycles, output logic [31:0] status);
+    longint unsigned limit;
+    limit = core_cycle + longint'(max_cycles);
+    do begin
+      wait_core(64);
+      ahb_read(FIT_STATUS, status);
+    end while (status[0] && core_cycle < limit);
+    if (status[0])
+      fail($sformatf("fit still busy after %0d cycles", max_cycles));
+  endtask
+
+  function automatic int lag_of(logic [31:0] status);
+    return int'($signed(status[11:8]));
+  endfunction
+
+  function automatic real weight_value(logic [31:0] word);
+    return real'($signed(word)) / 1048576.0;
+  endfunction
+
+  task automatic read_weight(int k, int m, output real re, output real im);
+    logic [31:0] data;
+    ahb_read(WEIGHT + 16'(8 * (2 * k + m)), data);
+    re = weight_value(data);
+    ahb_read(WEIGHT + 16'(8 * (2 * k + m) + 4), data);
+    im = weight_value(data);
+  endtask
+
+  // AMPLIFIER OUTPUT ANALYSIS
+  // Error of the amplifier output against the shaper output of the same DAC sample, in dB.
+  function automatic real amplifier_error_db(int lane, int offset, int first, int count);
+    logic [23:0] target[$];
+    real error_power;
+    real signal_power;
+    int used;
+    model[lane].linear(0, model[lane].words.size(), target);
+    error_power = 0.0;
+    signal_power = 0.0;
+    used = 0;
+    for (int k = first; k < first + count && k < u_amp.output_trace.size(); k++) begin
+      int n;
+      real d_i;
+      real d_q;
+      n = int'(u_amp.source_trace[k]) - offset;
+      if (n < 1 || n >= target.size())
+        continue;
+      d_i = sample_i(u_amp.output_trace[k]) - sample_i(target[n]);
+      d_q = sample_q(u_amp.output_trace[k]) - sample_q(target[n]);
+      error_power += d_i * d_i + d_q * d_q;
+      signal_power += real'(sample_i(target[n])) ** 2 + real'(sample_q(target[n])) ** 2;
+      used++;
+    end
+    if (used < count / 2 || signal_power == 0.0)
+      return 999.0;
+    return 10.0 * $log10(error_power / signal_power + 1e-12);
+  endfunction
+
+  // Magnitude response from the shaper output to the amplifier output, peak to peak in dB over |f| <= band.
+  function automatic real response_ripple_db(int lane, int offset, int first, int count, real band, output real tilt_db);
+    logic [23:0] target[$];
+    localparam int N = 64;
+    real cross_re[N];
+    real cross_im[N];
+    real power[N];
+    real high;
+    real low;
+    real pi;
+    real edge_low;
+    real edge_high;
+    pi = 3.14159265358979;
+    model[lane].linear(0, model[lane].words.size(), target);
+    foreach (power[b]) begin
+      cross_re[b] = 0.0;
+      cross_im[b] = 0.0;
+      power[b] = 0.0;
+    end
+    for (int start = first; start + dft_points <= first + count && start + dft_points <= u_amp.output_trace.size(); start += dft_points / 2) begin
+      int n0;
+      n0 = int'(u_amp.source_trace[start]) - offset;
+      if (n0 < 8 || n0 + dft_points + 8 >= target.size())
+        continue;
+      for (int b = -dft_points / 2 + 1; b < dft_points / 2; b++) begin
+        real x_re;
+        real x_im;
+        real y_re;
+        real y_im;
+        int bin;
+        if (real'(b < 0 ? -b : b) > band * dft_points)
+          continue;
+        x_re = 0.0;
+        x_im = 0.0;
+        y_re = 0.0;
+        y_im = 0.0;
+        for (int t = 0; t < dft_points; t++) begin
+          real w;
+          real c;
+          real s;
+          w = 0.5 - 0.5 * $cos(2.0 * pi * t / dft_points);
+          c = $cos(2.0 * pi * b * t / N) * w;
+          s = -$sin(2.0 * pi * b * t / N) * w;
+          x_re += sample_i(target[n0 + t]) * c - sample_q(target[n0 + t]) * s;
+          x_im += sample_i(target[n0 + t]) * s + sample_q(target[n0 + t]) * c;
+          y_re += sample_i(u_amp.output_trace[start + t]) * c - sample_q(u_amp.output_trace[start + t]) * s;
+          y_im += sample_i(u_amp.output_trace[start + t]) * s + sample_q(u_amp.output_trace[start + t]) * c;
+        end
+        bin = b + dft_points / 2;
+        cross_re[bin] += y_re * x_re + y_im * x_im;
+        cross_im[bin] += y_im * x_re - y_re * x_im;
+        power[bin] += x_re * x_re + x_im * x_im;
+      end
+    end
+    high = -999.0;
+    low = 999.0;
+    edge_low = 0.0;
+    edge_high = 0.0;
+    for (int bin = 0; bin < dft_points; bin++)
+      if (power[bin] > 0.0) begin
+        real gain_db;
+        gain_db = 10.0 * $log10((cross_re[bin] ** 2 + cross_im[bin] ** 2) / (power[bin] ** 2));
+        if (gain_db > high)
+          high = gain_db;
+        if (gain_db < low)
+          low = gain_db;
+        if (bin == dft_points / 2)
+          edge_low = gain_db;
+        if (bin == dft_points / 2 + int'(band * dft_points))
+          edge_high = gain_db;
+      end
+    tilt_db = edge_high - edge_low;
+    return high - low;
+  endfunction
+
+  // STREAM SET-UP SHARED BY SEVERAL RUNS
+  int skews[4];
+
+  task automatic start_all_lanes(int modulation0, int modulation1, int modulation2, int modulation3, bit [3:0] predistort);
+    int modulations[4];
+    modulations = '{modulation0, modulation1, modulation2, modulation3};
+    for (int lane = 0; lane < 4; lane++) begin
+      configure_lane(lane, modulations[lane], skews[lane], 13);
+      set_ctrl(lane, 1'b1, predistort[lane]);
+    end
+    ahb_write(ALIGN, 32'h1);
+    for (int lane = 0; lane < 4; lane++)
+      begin_segment(lane);
+    wait_core(64);
+    for (int lane = 0; lane < 4; lane++)
+      expect_valid[lane] = 1'b1;
+  endtask
+
+  task automatic clear_underflow();
+    for (int lane = 0; lane < 4; lane++)
+      lane_write(lane, STATUS, 32'h3);
+  endtask
+
+  task automatic check_no_underflow(string what);
+    logic [31:0] data;
+    for (int lane = 0; lane < 4; lane++)
+      if (stream_on[lane]) begin
+        lane_read(lane, STATUS, data);
+        if (data[0])
+          fail($sformatf("%s: lane %0d reports an underflow", what, lane));
+        if (data[1])
+          fail($sformatf("%s: lane %0d reports a slip", what, lane));
+        if (!data[2])
+          fail($sformatf("%s: lane %0d is not aligned", what, lane));
+        $display("%s: lane %0d skew FIFO level %0d", what, lane, data[15:8]);
+      end
+  endtask
+
+  // REGISTERS AND AHB
+  task automatic test_registers();
+    logic [31:0] data;
+    longint unsigned accepted;
+    int first_valid[4];
+
+    bring_up();
+
+    // RESET VALUES
+    check_read(ID, '1, 32'h4450_4431, "ID");
+    check_read(XBAR_MAP, '1, 32'h0000_000C, "XBAR_MAP after reset");
+    check_read(XBAR_STATUS, '1, 32'h0, "XBAR_STATUS after reset");
+    check_read(ALIGN, '1, 32'h0, "ALIGN after reset");
+    check_read(FIT_CTRL, '1, 32'h0001_0080, "FIT_CTRL after reset");
+    check_read(FIT_CMD, '1, 32'h0, "FIT_CMD after reset");
+    check_read(FIT_STATUS, '1, 32'h0, "FIT_STATUS after reset");
+    check_read(IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after reset");
+    check_read(IRQ_ENABLE, '1, 32'h0, "IRQ_ENABLE after reset");
+    check_read(ENERGY_MIN, '1, 32'h0000_0100, "ENERGY_MIN after reset");
+    check_read(FIT_CYCLES, '1, 32'h0, "FIT_CYCLES after reset");
+    check_read(FIT_SAMPLES, '1, 32'h0, "FIT_SAMPLES after reset");
+    for (int w = 0; w < 20; w++)
+      check_read(WEIGHT + 16'(4 * w), '1, 32'h0, "WEIGHT after reset");
+    check_read(16'h0030, '1, 32'h0, "unassigned top word");
+    check_read(16'h00FC, '1, 32'h0, "unassigned top word");
+    if (irq !== 1'b0)
+      fail("irq is not low after reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      check_read(lane_address(lane, CTRL), '1, 32'h0, "CTRL after reset");
+      check_read(lane_address(lane, SKEW), '1, 32'h0, "SKEW after reset");
+      check_read(lane_address(lane, INDEX_SHIFT), '1, 32'd15, "INDEX_SHIFT after reset");
+      check_read(lane_address(lane, STATUS), 32'hFFFF_00FF, 32'h0, "STATUS after reset");
+      check_read(lane_address(lane, CONST + 7), '1, 32'h0, "CONST after reset");
+      check_read(lane_address(lane, COEF + 3), '1, 32'h0, "COEF after reset");
+      check_read(lane_address(lane, 'h204), '1, 32'h0, "unassigned lane word");
+      check_read(lane_address(lane, 'h3FF), '1, 32'h0, "unassigned lane word");
+    end
+
+    // READ AND WRITE
+    ahb_write(XBAR_MAP, 32'hFFFF_FFF5);
+    check_read(XBAR_MAP, '1, 32'h5, "XBAR_MAP");
+    ahb_write(XBAR_MAP, 32'hC);
+    ahb_write(FIT_CTRL, 32'h0001_5A92);
+    check_read(FIT_CTRL, '1, 32'h0001_5A92, "FIT_CTRL");
+    ahb_write(FIT_CTRL, 32'hFFFE_C3A1);
+    check_read(FIT_CTRL, '1, 32'h0000_C3A1, "FIT_CTRL");
+    ahb_write(FIT_CTRL, 32'h0001_0080);
+    ahb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    check_read(IRQ_ENABLE, '1, 32'h7, "IRQ_ENABLE");
+    ahb_write(IRQ_ENABLE, 32'h0);
+    ahb_write(ENERGY_MIN, 32'hA5A5_5A5A);
+    check_read(ENERGY_MIN, '1, 32'hA5A5_5A5A, "ENERGY_MIN");
+    ahb_write(ENERGY_MIN, 32'h100);
+    ahb_write(ID, 32'h0);
+    check_read(ID, '1, 32'h4450_4431, "ID after a write");
+    ahb_write(FIT_STATUS, 32'hFFFF_FFFF);
+    check_read(FIT_STATUS, '1, 32'h0, "FIT_STATUS after a write");
+    ahb_write(FIT_CYCLES, 32'hFFFF_FFFF);
+    check_read(FIT_CYCLES, '1, 32'h0, "FIT_CYCLES after a write");
+    ahb_write(WEIGHT + 16'h10, 32'hFFFF_FFFF);
+    check_read(WEIGHT + 16'h10, '1, 32'h0, "WEIGHT after a write");
+    ahb_write(16'h0030, 32'hFFFF_FFFF);
+    check_read(16'h0030, '1, 32'h0, "unassigned top word after a write");
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_write(lane, CTRL, 32'hFFFF_FFF3);
+      check_read(lane_address(lane, CTRL), '1, 32'h3, "CTRL");
+      lane_write(lane, CTRL, 32'h0);
+      lane_write(lane, SKEW, 32'd100);
+      check_read(lane_address(lane, SKEW), '1, 32'd100, "SKEW");
+      lane_write(lane, SKEW, 32'd249);
+      check_read(lane_address(lane, SKEW), '1, 32'd248, "SKEW above 248");
+      lane_write(lane, SKEW, 32'hFF);
+      check_read(lane_address(lane, SKEW), '1, 32'd248, "SKEW above 248");
+      lane_write(lane, SKEW, 32'h0);
+      lane_write(lane, INDEX_SHIFT, 32'hFFFF_FFFF);
+      check_read(lane_address(lane, INDEX_SHIFT), '1, 32'h1F, "INDEX_SHIFT");
+      lane_write(lane, INDEX_SHIFT, 32'd15);
+      lane_write(lane, CONST + 5, 32'hFFFF_FFFF);
+      check_read(lane_address(lane, CONST + 5), '1, 32'h0FFF_0FFF, "CONST");
+      lane_write(lane, CONST + 10, 32'h0123_0456);
+      check_read(lane_address(lane, CONST + 10), '1, 32'h0123_0456, "CONST");
+      lane_write(lane, COEF + 1, 32'hFFFF_8001);
+      check_read(lane_address(lane, COEF + 1), '1, 32'h0000_8001, "COEF");
+      lane_write(lane, 'h37, 32'hDEAD_BEEF);
+      lane_write(lane, 'h1C4, 32'h1234_5678 + lane);
+      check_read(lane_address(lane, 'h37), '1, 32'hDEAD_BEEF, "TABLE0");
+      check_read(lane_address(lane, 'h1C4), '1, 32'h1234_5678 + lane, "TABLE1");
+      lane_write(lane, 'h204, 32'hFFFF_FFFF);
+      check_read(lane_address(lane, 'h204), '1, 32'h0, "unassigned lane word after a write");
+      lane_write(lane, STATUS, 32'hFFFF_FFFF);
+      check_read(lane_address(lane, STATUS), 32'hFFFF_00FF, 32'h0, "STATUS after a write");
+    end
+    find_taps();
+
+    // SIZE, ALIGNMENT AND ADDRESS ERRORS
+    expect_error(1'b0, ID, 3'd0, "byte read");
+    expect_error(1'b0, ID, 3'd1, "halfword read");
+    expect_error(1'b0, ID, 3'd3, "doubleword read");
+    expect_error(1'b1, ENERGY_MIN, 3'd1, "halfword write");
+    expect_error(1'b1, ENERGY_MIN, 3'd0, "byte write");
+    check_read(ENERGY_MIN, '1, 32'h100, "ENERGY_MIN after refused writes");
+    expect_error(1'b0, 16'h0002, 3'd2, "misaligned read");
+    expect_error(1'b1, lane_address(0, CTRL) + 16'h2, 3'd2, "misaligned lane write");
+    check_read(lane_address(0, CTRL), '1, 32'h0, "CTRL after a refused write");
+    expect_error(1'b0, 16'h0100, 3'd2, "unmapped read");
+    expect_error(1'b1, 16'h0104, 3'd2, "unmapped write");
+    expect_error(1'b0, 16'h0FFC, 3'd2, "unmapped read");
+    expect_error(1'b0, 16'h5000, 3'd2, "unmapped read");
+    expect_error(1'b1, 16'h5800, 3'd2, "unmapped write");
+    expect_error(1'b0, 16'h8000, 3'd2, "unmapped read");
+    expect_error(1'b0, 16'hFFFC, 3'd2, "unmapped read");
+    check_read(XBAR_MAP, '1, 32'hC, "XBAR_MAP after an unmapped write");
+    check_read(ID, '1, 32'h4450_4431, "ID after ERROR responses");
+
+    // CROSSBAR DISCARD FLAGS
+    send_beat(0, 32'h1234_5678, 2, 1'b1, accepted);
+    wait_core(16);
+    check_read(XBAR_STATUS, '1, 32'h1, "XBAR_STATUS after a port 0 discard");
+    check_read(IRQ_STATUS, '1, 32'h4, "IRQ_STATUS after a discard");
+    if (irq !== 1'b0)
+      fail("irq is high with IRQ_ENABLE at 0");
+    ahb_write(IRQ_ENABLE, 32'h4);
+    wait_hclk(4);
+    if (irq !== 1'b1)
+      fail("irq is low with a discard enabled");
+    ahb_write(XBAR_STATUS, 32'h0);
+    check_read(XBAR_STATUS, '1, 32'h1, "XBAR_STATUS after writing 0");
+    ahb_write(XBAR_STATUS, 32'h2);
+    check_read(XBAR_STATUS, '1, 32'h1, "XBAR_STATUS after clearing the other bit");
+    ahb_write(XBAR_STATUS, 32'h1);
+    check_read(XBAR_STATUS, '1, 32'h0, "XBAR_STATUS after W1C");
+    check_read(IRQ_STATUS, '1, 32'h4, "IRQ_STATUS after clearing XBAR_STATUS");
+    ahb_write(IRQ_STATUS, 32'h3);
+    check_read(IRQ_STATUS, '1, 32'h4, "IRQ_STATUS after clearing other bits");
+    ahb_write(IRQ_STATUS, 32'h4);
+    check_read(IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after W1C");
+    wait_hclk(4);
+    if (irq !== 1'b0)
+      fail("irq stays high after IRQ_STATUS was cleared");
+    send_beat(1, 32'h8765_4321, 0, 1'b0, accepted);
+    wait_core(16);
+    check_read(XBAR_STATUS, '1, 32'h2, "XBAR_STATUS after a port 1 discard");
+    wait_hclk(4);
+    if (irq !== 1'b1)
+      fail("irq is low after a port 1 discard");
+    ahb_write(XBAR_STATUS, 32'h3);
+    ahb_write(IRQ_STATUS, 32'h7);
+    check_read(XBAR_STATUS, '1, 32'h0, "XBAR_STATUS after W1C");
+    ahb_write(IRQ_ENABLE, 32'h0);
+
+    // FIT ERROR ON AN IDLE LANE
+    ahb_write(IRQ_ENABLE, 32'h2);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(6000, data);
+    if (data[2:1] !== 2'b10 || data[5:4] !== 2'd2)
+      fail($sformatf("fit on a disabled lane ends with FIT_STATUS %h, expected error 2", data));
+    check_read(IRQ_STATUS, '1, 32'h2, "IRQ_STATUS after a failed fit");
+    wait_hclk(4);
+    if (irq !== 1'b1)
+      fail("irq is low after a failed fit");
+    ahb_write(IRQ_ENABLE, 32'h1);
+    wait_hclk(4);
+    if (irq !== 1'b0)
+      fail("irq is high with only fit done enabled");
+    ahb_write(IRQ_STATUS, 32'h2);
+    check_read(IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after W1C");
+    check_read(FIT_STATUS, 32'h0000_0037, {26'h0, 2'd2, 1'b0, 1'b1, 1'b0, 1'b0}, "FIT_STATUS keeps the last result");
+    for (int w = 0; w < 20; w++)
+      check_read(WEIGHT + 16'(4 * w), '1, 32'h0, "WEIGHT after a failed fit");
+    ahb_write(IRQ_ENABLE, 32'h0);
+
+    // LANE UNDERFLOW FLAG
+    lane_write(1, CTRL, 32'h4);
+    wait_core(20);
+    check_read(lane_address(1, STATUS), 32'h1, 32'h1, "STATUS underflow of an enabled idle lane");
+    check_read(lane_address(0, STATUS), 32'h1, 32'h0, "STATUS underflow of a disabled lane");
+    lane_write(1, CTRL, 32'h0);
+    lane_write(1, STATUS, 32'h1);
+    wait_core(20);
+    check_read(lane_address(1, STATUS), 32'h3, 32'h0, "STATUS after W1C");
+
+    // ALIGNMENT OF IDLE LANES
+    ahb_write(ALIGN, 32'h1);
+    wait_core(64);
+    check_read(ALIGN, '1, 32'h0, "ALIGN after a write");
+    for (int lane = 0; lane < 4; lane++) begin
+      first_valid[lane] = -1;
+      for (int d = trace_after_reset; d < dac_trace[lane].size(); d++)
+        if (dac_trace[lane][d][24]) begin
+          first_valid[lane] = d;
+          break;
+        end
+      if (first_valid[lane] < 0 || first_valid[lane] != first_valid[0])
+        fail($sformatf("dac%0d_valid rises at dac cycle %0d, dac0_valid at %0d", lane, first_valid[lane], first_valid[0]));
+      if (dac_valid_lane[lane] !== 1'b1)
+        fail($sformatf("dac%0d_valid is low after ALIGN", lane));
+      check_read(lane_address(lane, STATUS), 32'h4, 32'h4, "STATUS aligned after ALIGN");
+    end
+  endtask
+
+  // RESETS OF EACH DOMAIN
+  int segment_from[4];            // DAC trace index from which the current segment is checked
+
+  task automatic check_segments(int min_samples, string what, int trace_to = -1);
+    int offset;
+    for (int lane = 0; lane < 4; lane++)
+      check_stream(lane, segment_from[lane], (trace_to < 0) ? dac_trace[lane].size() : trace_to, min_samples, what,
+                   offset);
+  endtask
+
+  task automatic restart_lanes(string what);
+    for (int lane = 0; lane < 4; lane++)
+      segment_from[lane] = dac_trace[lane].size();
+    start_all_lanes(QPSK, APSK16, PSK8, QPSK, 1'b0);
+    wait_core(300);
+    clear_underflow();
+    wait_core(500);
+    check_no_underflow(what);
+  endtask
+
+  // An ALIGN of running lanes may move the symbol phase, so the carriers are checked again from new segments.
+  task automatic resume_streams();
+    quiet_encoders();
+    wait_core(520);
+    for (int lane = 0; lane < 4; lane++) begin
+      segment_from[lane] = dac_trace[lane].size();
+      begin_segment(lane);
+    end
+    wait_core(300);
+    clear_underflow();
+  endtask
+
+  // Waits for every encoder beat in flight, so that a reset loses only beats inside the device.
+  task automatic quiet_encoders();
+    for (int lane = 0; lane < 4; lane++)
+      stream_on[lane] = 1'b0;
+    wait_core(1);
+    wait (!u_enc0.tvalid && !u_enc1.tvalid);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit error;
+    longint unsigned accepted;
+    int first_valid[4];
+    int trace_at_reset;
+
+    bring_up();
+    find_taps();
+    skews = '{3, 0, 60, 17};
+    restart_lanes("before resets");
+    wait_core(int'($urandom_range(100, 400)));
+
+    // DAC RESET ALONE
+    for (int lane = 0; lane < 4; lane++)
+      expect_valid[lane] = 1'b0;
+    trace_at_reset = dac_trace[0].size();
+    fork
+      apply_resets(1'b0, 1'b1, 1'b0, 1'b0, 16);
+      begin
+        repeat (3) @(posedge dac_clk);
+        for (int lane = 0; lane < 4; lane++)
+          if (dac_valid_lane[lane] !== 1'b0)
+            fail($sformatf("dac%0d_valid is high during dac_rst_n", lane));
+        lane_read(1, STATUS, data);
+        if (data[2] !== 1'b0)
+          fail("STATUS aligned reads 1 during dac_rst_n");
+      end
+    join
+    ahb_write(ALIGN, 32'h1);
+    wait_core(64);
+    for (int lane = 0; lane < 4; lane++) begin
+      first_valid[lane] = -1;
+      for (int d = trace_at_reset + 4; d < dac_trace[lane].size(); d++)
+        if (dac_trace[lane][d][24]) begin
+          first_valid[lane] = d;
+          break;
+        end
+      if (first_valid[lane] < 0 || first_valid[lane] != first_valid[0])
+        fail($sformatf("after dac_rst_n, dac%0d_valid rises at dac cycle %0d and dac0_valid at %0d", lane,
+                       first_valid[lane], first_valid[0]));
+      expect_valid[lane] = 1'b1;
+    end
+    wait_core(300);
+    check_no_underflow("after dac_rst_n");
+    check_segments(400, "before dac_rst_n", trace_at_reset);
+    resume_streams();
+    wait_core(300);
+    check_segments(400, "after dac_rst_n");
+
+    // DAC RESET IN EACH CYCLE OF AN ALIGNMENT
+    // The reset starts 2 hclk cycles into the ALIGN write plus 0 to 19 dac_clk cycles, which spans the
+    // crossing of align_start and the count to align_dac. The alignment is lost whatever the cycle.
+    for (int at = 0; at < 20; at++) begin
+      int trace_at_align;
+      for (int lane = 0; lane < 4; lane++)
+        expect_valid[lane] = 1'b0;
+      fork
+        ahb_write(ALIGN, 32'h1);
+        begin
+          wait_hclk(2);
+          repeat (at) @(posedge dac_clk);
+          #0.5 apply_resets(1'b0, 1'b1, 1'b0, 1'b0, 16);
+        end
+      join
+      wait_core(40);
+      for (int lane = 0; lane < 4; lane++)
+        if (dac_valid_lane[lane] !== 1'b0)
+          fail($sformatf("dac_rst_n %0d dac_clk cycles into an alignment: dac%0d_valid is high without a new ALIGN", at,
+                         lane));
+      trace_at_align = dac_trace[0].size();
+      ahb_write(ALIGN, 32'h1);
+      wait_core(64);
+      for (int lane = 0; lane < 4; lane++) begin
+        first_valid[lane] = -1;
+        for (int d = trace_at_align; d < dac_trace[lane].size(); d++)
+          if (dac_trace[lane][d][24]) begin
+            first_valid[lane] = d;
+            break;
+          end
+        if (first_valid[lane] < 0 || first_valid[lane] != first_valid[0])
+          fail($sformatf("ALIGN after dac_rst_n at cycle %0d: dac%0d_valid rises at dac cycle %0d, dac0_valid at %0d", at,
+                         lane, first_valid[lane], first_valid[0]));
+        expect_valid[lane] = 1'b1;
+      end
+    end
+    resume_streams();
+    wait_core(300);
+    check_no_underflow("after the alignment sweep");
+    check_segments(400, "after the alignment sweep");
+
+    // FEEDBACK RESET ALONE
+    wait_core(int'($urandom_range(10, 200)));
+    apply_resets(1'b0, 1'b0, 1'b1, 1'b0, 16);
+    ahb_write(ENERGY_MIN, 32'hFFFF_FFFF);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(4000, data);
+    if (data[5:4] !== 2'd3)
+      fail($sformatf("a capture after fb_rst_n ends with FIT_STATUS %h, expected error 3", data));
+    check_read(ENERGY_MIN, '1, 32'hFFFF_FFFF, "ENERGY_MIN after fb_rst_n");
+
+    // AHB RESET ALONE, ONCE IN EACH CYCLE OF A WRITE
+    ahb_write(IRQ_ENABLE, 32'h5);
+    for (int at = 0; at < 8; at++) begin
+      ahb_read(ENERGY_MIN, old_value);
+      fork
+        u_ahb.access(1'b1, ENERGY_MIN, 3'd2, 32'h0000_1000 + at, data, error);
+        begin
+          wait_hclk(at);
+          #1 apply_resets(1'b0, 1'b0, 1'b0, 1'b1, 16);
+        end
+      join
+      wait (hresetn === 1'b1);
+      wait_hclk(4);
+      ahb_read(ENERGY_MIN, data);
+      if (data !== old_value && data !== 32'h0000_1000 + at)
+        fail($sformatf("hresetn at cycle %0d of a write leaves ENERGY_MIN at %h", at, data));
+    end
+    check_read(IRQ_ENABLE, '1, 32'h5, "IRQ_ENABLE kept through hresetn");
+    check_read(XBAR_MAP, '1, 32'hC, "XBAR_MAP kept through hresetn");
+    check_read(lane_address(2, CTRL), '1, {28'h0, 4'h4 | 4'(PSK8)}, "lane CTRL kept through hresetn");
+    apply_resets(1'b0, 1'b0, 1'b0, 1'b1, 16);
+    check_read(ID, '1, 32'h4450_4431, "ID read in the first cycle after hresetn");
+    check_no_underflow("after hresetn");
+    check_segments(400, "through fb_rst_n and hresetn");
+
+    // CORE RESET ALONE, ONCE IN EACH CYCLE OF A READ
+    for (int at = 0; at < 8; at++) begin
+      quiet_encoders();
+      for (int lane = 0; lane < 4; lane++)
+        expect_valid[lane] = 1'b0;
+      fork
+        u_ahb.access(1'b0, XBAR_MAP, 3'd2, 32'h0, data, error);
+        begin
+          wait_hclk(at);
+          #1 apply_resets(1'b1, 1'b0, 1'b0, 1'b0, 16);
+        end
+      join
+      wait (core_rst_n === 1'b1);
+      wait_hclk(8);
+    end
+
+    // CORE RESET IN MID-TRAFFIC
+    restart_lanes("before core_rst_n");
+    quiet_encoders();
+    for (int lane = 0; lane < 4; lane++)
+      expect_valid[lane] = 1'b0;
+    fork
+      apply_resets(1'b1, 1'b0, 1'b0, 1'b0, 16);
+      begin
+        #1;
+        expect_error(1'b0, ID, 3'd2, "core register during core_rst_n");
+      end
+      begin
+        repeat (8) @(posedge dac_clk);
+        for (int lane = 0; lane < 4; lane++)
+          if (dac_valid_lane[lane] !== 1'b0)
+            fail($sformatf("dac%0d_valid is still high 8 dac_clk cycles into core_rst_n", lane));
+      end
+      begin
+        // a beat waiting through the reset for a lane of the other port
+        #1 send_beat(0, 32'hCAFE_0001, 2, 1'b1, accepted);
+      end
+    join
+    u_ahb.access(1'b0, ID, 3'd2, 32'h0, data, error);
+    if (!error && data !== 32'h4450_4431)
+      fail($sformatf("ID read right after core_rst_n returns %h", data));
+    wait_hclk(4);
+    check_read(XBAR_MAP, '1, 32'hC, "XBAR_MAP after core_rst_n");
+    check_read(FIT_CTRL, '1, 32'h0001_0080, "FIT_CTRL after core_rst_n");
+    check_read(ENERGY_MIN, '1, 32'h100, "ENERGY_MIN after core_rst_n");
+    check_read(IRQ_ENABLE, '1, 32'h0, "IRQ_ENABLE after core_rst_n");
+    check_read(XBAR_STATUS, '1, 32'h1, "XBAR_STATUS after a beat taken at the end of core_rst_n");
+    check_read(lane_address(3, CTRL), '1, 32'h0, "CTRL after core_rst_n");
+    check_read(lane_address(3, SKEW), '1, 32'h0, "SKEW after core_rst_n");
+    check_read(lane_address(3, STATUS), 32'h7, 32'h0, "STATUS after core_rst_n");
+    if (irq !== 1'b0)
+      fail("irq is high after core_rst_n");
+    for (int lane = 0; lane < 4; lane++)
+      if (dac_valid_lane[lane] !== 1'b0)
+        fail($sformatf("dac%0d_valid is high after core_rst_n without an ALIGN", lane));
+    ahb_write(XBAR_STATUS, 32'h3);
+    ahb_write(IRQ_STATUS, 32'h7);
+    restart_lanes("after core_rst_n");
+    check_segments(400, "after core_rst_n");
+
+    // ALL RESETS TOGETHER
+    wait_core(int'($urandom_range(10, 300)));
+    quiet_encoders();
+    for (int lane = 0; lane < 4; lane++)
+      expect_valid[lane] = 1'b0;
+    apply_resets(1'b1, 1'b1, 1'b1, 1'b1, 16);
+    wait_hclk(4);
+    check_read(ID, '1, 32'h4450_4431, "ID after all resets");
+    check_read(XBAR_MAP, '1, 32'hC, "XBAR_MAP after all resets");
+    restart_lanes("after all resets");
+    ahb_write(ENERGY_MIN, 32'hFFFF_FFFF);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(4000, data);
+    if (data[5:4] !== 2'd3)
+      fail($sformatf("a capture after all resets ends with FIT_STATUS %h, expected error 3", data));
+    check_segments(400, "after all resets");
+  endtask
+
+  // ALIGNMENT ACROSS THE DAC CLOCK PHASE
+  task automatic test_align();
+    longint unsigned accepted[4];
+    int first_valid[4];
+    int start_offset[4];
+    logic [31:0] data;
+    int skew_sets[9][4] = '{'{0, 5, 17, 248}, '{248, 0, 3, 100}, '{1, 1, 1, 1}, '{200, 201, 199, 0},
+                            '{7, 130, 64, 248}, '{0, 0, 0, 0}, '{31, 32, 33, 34}, '{248, 248, 0, 1},
+                            '{100, 50, 25, 12}};
+    real phases[9] = '{0.05, 1.0, 2.0, 3.1, 3.7, 4.6, 5.5, 6.5, 7.35};
+
+    bring_up();
+    find_taps();
+    for (int lane = 0; lane < 4; lane++) begin
+      stream_seed[lane] = seed * 16;
+      configure_lane(lane, QPSK, 0, 13);
+      set_ctrl(lane, 1'b1, 1'b0);
+    end
+    ahb_write(ALIGN, 32'h1);
+    wait_core(64);
+    for (int lane = 0; lane < 4; lane++) begin
+      first_valid[lane] = -1;
+      for (int d = trace_after_reset; d < dac_trace[lane].size(); d++)
+        if (dac_trace[lane][d][24]) begin
+          first_valid[lane] = d;
+          break;
+        end
+      if (first_valid[lane] < 0 || first_valid[lane] != first_valid[0])
+        fail($sformatf("dac%0d_valid rises at dac cycle %0d, dac0_valid at %0d", lane, first_valid[lane], first_valid[0]));
+      expect_valid[lane] = 1'b1;
+    end
+
+    // IDENTICAL CARRIERS, STARTED TOGETHER
+    // Lanes 0 and 2 take their first word in one cycle and lanes 1 and 3 two cycles later, so that each
+    // carrier starts at a known offset from lane 0 (0 or 2 samples) whatever the symbol phase.
+    port_running[0] = 1'b0;
+    port_running[1] = 1'b0;
+    @(posedge core_clk);
+    fork
+      begin
+        send_beat(0, word_of(stream_seed[0], 0), 0, 1'b0, accepted[0]);
+        @(posedge core_clk);
+        send_beat(0, word_of(stream_seed[1], 0), 1, 1'b0, accepted[1]);
+      end
+      begin
+        send_beat(1, word_of(stream_seed[2], 0), 2, 1'b0, accepted[2]);
+        @(posedge core_clk);
+        send_beat(1, word_of(stream_seed[3], 0), 3, 1'b0, accepted[3]);
+      end
+    join
+    for (int lane = 0; lane < 4; lane++) begin
+      model[lane].words.delete();
+      model[lane].words.push_back(word_of(stream_seed[lane], 0));
+      stream_sent[lane] = 1;
+      stream_start[lane] = longint'(accepted[lane]);
+      stream_on[lane] = 1'b1;
+      start_offset[lane] = int'(accepted[lane]) - int'(accepted[0]);
+    end
+    port_running[0] = 1'b1;
+    port_running[1] = 1'b1;
+    if (accepted[2] != accepted[0] || accepted[1] != accepted[0] + 2 || accepted[3] != accepted[0] + 2)
+      fail($sformatf("first words taken in cycles %0d %0d %0d %0d, the run needs t, t+2, t, t+2", accepted[0],
+                     accepted[1], accepted[2], accepted[3]));
+    wait_core(400);
+    clear_underflow();
+
+    // ALIGNMENTS
+    for (int a = 0; a < 9; a++) begin
+      real step;
+      int from;
+      step = phases[a] - dac_phase_now;
+      while (step <= 0.0)
+        step += core_period;
+      step_dac_phase(step);
+      for (int lane = 0; lane < 4; lane++)
+        lane_write(lane, SKEW, skew_sets[a][lane]);
+      ahb_write(ALIGN, 32'h1);
+      wait_core(800);
+      for (int lane = 0; lane < 4; lane++)
+        lane_write(lane, STATUS, 32'h2);
+      wait_core(40);
+      from = dac_trace[0].size() - 400;
+      for (int lane = 1; lane < 4; lane++) begin
+        int shift;
+        int expected;
+        shift = trace_shift(lane, 0, from, 96, 260);
+        expected = skew_sets[a][lane] - skew_sets[a][0] + start_offset[lane];
+        if (shift != expected)
+          fail($sformatf("alignment %0d, dac_clk phase %0.2f ns: dac%0d is %0d samples behind dac0, expected %0d",
+                         a, dac_phase_now, lane, shift, expected));
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_read(lane, STATUS, data);
+        if (data[1] || !data[2] || data[15:8] < skew_sets[a][lane] + 1 || data[15:8] > skew_sets[a][lane] + 8)
+          fail($sformatf("alignment %0d: lane %0d STATUS %h with skew %0d", a, lane, data, skew_sets[a][lane]));
+      end
+      $display("alignment %0d at dac_clk phase %0.2f ns checked", a, dac_phase_now);
+    end
+    check_no_underflow("after the alignments");
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] samples;
+    int fit_from;
+    int modulations_b[4] = '{APSK16, QPSK, APSK16, PSK8};
+
+    bring_up();
+    find_taps();
+    // Lane 1, fitted at the end, runs its predistorter on unity tables and the others bypass it, which keeps
+    // the run short.
+    write_unity_tables(1);
+    skews = '{0, 40, 120, 248};
+
+    // QPSK ON LANES 0 AND 2, 16APSK ON LANES 1 AND 3
+    for (int lane = 0; lane < 4; lane++)
+      segment_from[lane] = 0;
+    start_all_lanes(QPSK, APSK16, QPSK, APSK16, 4'b0010);
+    wait_core(300);
+    clear_underflow();
+    wait_core(3000);
+    check_no_underflow("workload, first modulations");
+    stop_streams();
+    check_segments(3000, "workload, first modulations");
+
+    // MODULATIONS SWAPPED
+    for (int lane = 0; lane < 4; lane++) begin
+      set_constellation(lane, modulations_b[lane]);
+      set_ctrl(lane, 1'b1, lane == 1);
+      segment_from[lane] = dac_trace[lane].size();
+      begin_segment(lane);
+    end
+    wait_core(300);
+    clear_underflow();
+    wait_core(3000);
+    check_no_underflow("workload, swapped modulations");
+
+    // WHOLE FIT ON LANE 1 WHILE EVERY LANE RUNS
+    // The coarse capture delay covers the skew, the DAC path and the amplifier, and the lag search the rest.
+    amp_lane = 1;
+    ahb_write(FIT_CTRL, 32'h0001_0081 | (32'(skews[1] + 11) << 8));
+    ahb_write(IRQ_ENABLE, 32'h1);
+    fit_from = dac_trace[1].size();
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(90000, status);
+    if (status[2:1] !== 2'b01)
+      fail($sformatf("workload fit ends with FIT_STATUS %h", status));
+    ahb_read(FIT_CYCLES, cycles);
+    ahb_read(FIT_SAMPLES, samples);
+    wait_hclk(4);
+    if (irq !== 1'b1)
+      fail("irq is low after a successful fit");
+    check_no_underflow("workload, during the fit");
+    if (samples[15:0] != 16'd248)
+      fail($sformatf("FIT_SAMPLES reads %0d, expected 248", samples[15:0]));
+    if (samples[15:0] == 0)
+      samples = 1;
+    $display("fit of %0d samples in %0d cycles, best lag %0d", samples[15:0], cycles, lag_of(status));
+    $display("FIGURE fit_cycles %0d", (cycles + samples[15:0] - 1) / samples[15:0]);
+    stop_streams();
+    for (int lane = 0; lane < 4; lane++) begin
+      int offset;
+      check_stream(lane, segment_from[lane], (lane == 1) ? fit_from + 30000 : dac_trace[lane].size(), 5000,
+                   "workload, swapped modulations", offset);
+    end
+  endtask
+
+  // CLOSED-LOOP FIT
+  // With this amplifier the error is about -23 dB before a fit. A floating-point fit of the same window
+  // brings it to -43 dB and a window one sample off to about -2 dB, so we ask for 10 dB of improvement and
+  // an error below -30 dB, which leaves 13 dB for the fixed-point fitter and the 256-entry tables.
+  localparam real QUALITY_MARGIN_DB = 10.0;
+  localparam real QUALITY_LIMIT_DB = -30.0;
+
+  int loop_offset;                // DAC trace index minus model sample index of the fitted lane
+
+  task automatic start_loop_lane(int modulation, real delay_ns, bit interpolate);
+    configure_lane(0, modulation, 0, 13);
+    ahb_write(FIT_CTRL, 32'h0001_0080 | (32'(11) << 8));
+    set_ctrl(0, 1'b1, 1'b0);
+    ahb_write(ALIGN, 32'h1);
+    begin_segment(0);
+    segment_from[0] = 0;
+    wait_core(64);
+    expect_valid[0] = 1'b1;
+    amp_lane = 0;
+    u_amp.delay_ns = delay_ns;
+    u_amp.interpolate = interpolate;
+    wait_core(300);
+    clear_underflow();
+  endtask
+
+  task automatic run_fit(string what, output logic [31:0] status);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(90000, status);
+    if (status[2:1] !== 2'b01)
+      fail($sformatf("%s ends with FIT_STATUS %h", what, status));
+    $display("%s: FIT_STATUS %h, best lag %0d, fractional delay %0d/16", what, status, lag_of(status),
+             int'($signed(status[15:12])));
+  endtask
+
+  task automatic move_fb_phase(real target);
+    real step;
+    step = target - fb_phase_now;
+    while (step <= 0.0)
+      step += core_period;
+    step_fb_phase(step);
+  endtask
+
+  function automatic real wrap(real t);
+    real value;
+    value = t;
+    while (value >= core_period)
+      value -= core_period;
+    while (value < 0.0)
+      value += core_period;
+    return value;
+  endfunction
+
+  task automatic test_fit();
+    logic [31:0] status;
+    real delay;
+    real crossing;
+    real phase1;
+    real phase2;
+    real before_db;
+    real after_db;
+    int lag1;
+    int lag2;
+    int expected_change;
+    real w_re[10];
+    real w_im[10];
+    int fit_from;
+    int fit_end;
+    logic [31:0] new0[256];
+    logic [31:0] new1[256];
+
+    bring_up();
+    find_taps();
+    u_amp.memory_re = 0.04;
+    u_amp.memory_im = 0.0;
+    delay = 8.0 * core_period + 4.5;
+    write_unity_tables(0);
+    start_loop_lane(APSK16, delay, 1'b0);
+    set_ctrl(0, 1'b1, 1'b1);
+
+    // Phases are taken from the core_clk rising edge, where the capture request is launched. The held DAC
+    // sample that the feedback sees moves by one where the fb_clk phase crosses this point.
+    crossing = wrap(dac_phase_now - core_period / 2.0 + delay);
+    phase1 = wrap(crossing + 0.3 * core_period);
+    phase2 = wrap(crossing - 0.3 * core_period);
+    move_fb_phase(wrap(phase1 + core_period / 2.0));
+    wait_core(1500);
+    check_stream(0, 0, dac_trace[0].size(), 1000, "fit, unity tables", loop_offset);
+    before_db = amplifier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
+
+    // FIRST FIT, TABLES UPDATED IN USE
+    ahb_write(IRQ_ENABLE, 32'h1);
+    fit_from = dac_trace[0].size();
+    run_fit("fit at the first fb_clk phase", status);
+    fit_end = dac_trace[0].size();
+    lag1 = lag_of(status);
+    wait_core(300);
+    for (int i = 0; i < 256; i++) begin
+      lane_read(0, i, new0[i]);
+      lane_read(0, 'h100 + i, new1[i]);
+    end
+    check_table_update(fit_from, fit_end, new0, new1);
+    for (int w = 0; w < 10; w++)
+      read_weight(w / 2, w % 2, w_re[w], w_im[w]);
+    for (int w = 0; w < 10; w++)
+      $display("weight k=%0d m=%0d: %8.5f %8.5f", w / 2, w % 2, w_re[w], w_im[w]);
+    if (w_re[0] < 0.9 || w_re[0] > 1.1 || w_im[0] < -0.1 || w_im[0] > 0.1)
+      fail($sformatf("w(0,0) is %f %f, expected near 1", w_re[0], w_im[0]));
+    if (w_re[2] < 0.15 || w_re[2] > 0.4 || w_im[2] < -0.15 || w_im[2] > -0.02)
+      fail($sformatf("w(1,0) is %f %f, expected near %f %f", w_re[2], w_im[2], -u_amp.gain3_re, -u_amp.gain3_im));
+    if (w_re[1] < -0.07 || w_re[1] > -0.01)
+      fail($sformatf("w(0,1) is %f %f, expected near %f", w_re[1], w_im[1], -u_amp.memory_re));
+
+    // TABLES AGAINST THE WEIGHTS
+    // Entry i holds G_m(u) = sum of w(k,m) u^k at the middle of the index bin, u = (2i + 1) 2^(INDEX_SHIFT - 22).
+    for (int i = 0; i < 256; i += 5)
+      for (int m = 0; m < 2; m++) begin
+        logic [31:0] word;
+        real u;
+        real g_re;
+        real g_im;
+        real p_re;
+        real p_im;
+        u = real'(2 * i + 1) * (2.0 ** (13 - 22));
+        g_re = 0.0;
+        g_im = 0.0;
+        p_re = 1.0;
+        for (int k = 0; k < 5; k++) begin
+          g_re += w_re[2 * k + m] * p_re;
+          g_im += w_im[2 * k + m] * p_re;
+          p_re = p_re * u;
+        end
+        word = (m == 0) ? new0[i] : new1[i];
+        p_re = real'($signed(word[31:16])) / 16384.0;
+        p_im = real'($signed(word[15:0])) / 16384.0;
+        if ((p_re - g_re) ** 2 + (p_im - g_im) ** 2 > 1e-5)
+          fail($sformatf("table %0d entry %0d holds %f %f, the weights give %f %f", m, i, p_re, p_im, g_re, g_im));
+      end
+
+    // LINEARITY WITH THE LOADED TABLES
+    wait_core(1500);
+    after_db = amplifier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
+    $display("amplifier error against the shaper output: %0.1f dB before, %0.1f dB after the fit", before_db, after_db);
+    if (after_db > before_db - QUALITY_MARGIN_DB || after_db > QUALITY_LIMIT_DB)
+      fail($sformatf("the fit improves the error from %0.1f to %0.1f dB only", before_db, after_db));
+
+    // LAG SEARCH ACROSS THE EDGE
+    // FIT_STATUS shows the new best lag once the capture and the lag search are done, about 1,100 cycles
+    // after FIT_CMD, so the run ends there instead of waiting for the second recursion.
+    move_fb_phase(wrap(phase2 + core_period / 2.0));
+    wait_core(200);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_core(3000);
+    ahb_read(FIT_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("FIT_STATUS %h 3000 cycles into the second fit, expected busy", status));
+    lag2 = lag_of(status);
+    expected_change = ((phase2 < crossing) ? 1 : 0) - ((phase1 < crossing) ? 1 : 0);
+    $display("best lag %0d at fb_clk phase %0.2f ns and %0d at %0.2f ns after the core_clk edge", lag1, phase1, lag2,
+             phase2);
+    if (lag2 - lag1 != expected_change)
+      fail($sformatf("best lag %0d at fb_clk phase %0.2f ns and %0d at %0.2f ns, expected a change of %0d", lag1,
+                     phase1, lag2, phase2, expected_change));
+  endtask
+
+  // HALF-SAMPLE LOOP DELAY
+  // The band is the carrier's 3 dB width (a quarter of the sample rate on either side). A fit that keeps the
+  // half-sample error averages two samples and droops by 3 dB at the band edge, while the amplifier model's
+  // own interpolator is flat to 0.15 dB, so 1 dB peak to peak separates the two.
+  localparam real RIPPLE_LIMIT_DB = 1.0;
+  localparam real BAND = 0.25;
+
+  task automatic test_frac_delay();
+    logic [31:0] status;
+    real delay;
+    real before_ripple;
+    real after_ripple;
+    real before_tilt;
+    real after_tilt;
+
+    bring_up();
+    find_taps();
+    u_amp.memory_re = 0.0;
+    move_fb_phase(5.9);
+    delay = wrap(fb_phase_now - dac_phase_now - 0.5 * core_period) + 8.0 * core_period;
+    start_loop_lane(APSK16, delay, 1'b1);
+    wait_core(2500);
+    check_stream(0, 0, dac_trace[0].size(), 1000, "frac_delay, bypass", loop_offset);
+    before_ripple = response_ripple_db(0, loop_offset, u_amp.output_trace.size() - 2200, 2048, BAND, before_tilt);
+
+    run_fit("fit with a half-sample loop delay", status);
+    set_ctrl(0, 1'b1, 1'b1);
+    wait_core(2500);
+    after_ripple = response_ripple_db(0, loop_offset, u_amp.output_trace.size() - 2200, 2048, BAND, after_tilt);
+    $display("gain ripple over the band: %0.2f dB before (tilt %0.2f dB), %0.2f dB after the fit (tilt %0.2f dB)",
+             before_ripple, before_tilt, after_ripple, after_tilt);
+    if (after_ripple > RIPPLE_LIMIT_DB)
+      fail($sformatf("the carrier gain after the fit varies by %0.2f dB over the band", after_ripple));
+  endtask
+
+  // TABLE UPDATE WHILE THE CARRIER RUNS
+  // Every sample from fit_from on must use the old or the new word of each table, no entry may return to its
+  // old word, and FIT_STATUS may report the end of the fit only after the update.
+  task automatic check_table_update(int fit_from, int fit_end, logic [31:0] new0[256], logic [31:0] new1[256]);
+    logic [23:0] target[$];
+    int first_new;
+    int last_old;
+    int unknown;
+    int counted;
+    longint last_old_use0[256];
+    longint first_new_use0[256];
+    longint last_old_use1[256];
+    longint first_new_use1[256];
+
+    model[0].linear(0, model[0].words.size(), target);
+    foreach (last_old_use0[i]) begin
+      last_old_use0[i] = -1;
+      last_old_use1[i] = -1;
+      first_new_use0[i] = 64'h100_0000_0000;
+      first_new_use1[i] = 64'h100_0000_0000;
+    end
+    first_new = -1;
+    last_old = -1;
+    unknown = 0;
+    counted = 0;
+    for (int d = fit_from; d < dac_trace[0].size(); d++) begin
+      int n;
+      int i0;
+      int q0;
+      int i1;
+      int q1;
+      int index0;
+      int index1;
+      logic [23:0] seen;
+      logic [23:0] options[4];
+      bit hit[4];
+      n = d - loop_offset;
+      if (n < 1 || n >= target.size())
+        continue;
+      i0 = sample_i(target[n]);
+      q0 = sample_q(target[n]);
+      i1 = sample_i(target[n - 1]);
+      q1 = sample_q(target[n - 1]);
+      index0 = model[0].table_index(i0, q0);
+      index1 = model[0].table_index(i1, q1);
+      seen = dac_trace[0][d][23:0];
+      options[0] = model[0].predistort_one(i0, q0, i1, q1, model[0].table0[index0], model[0].table1[index1]);
+      options[1] = model[0].predistort_one(i0, q0, i1, q1, new0[index0], model[0].table1[index1]);
+      options[2] = model[0].predistort_one(i0, q0, i1, q1, model[0].table0[index0], new1[index1]);
+      options[3] = model[0].predistort_one(i0, q0, i1, q1, new0[index0], new1[index1]);
+      foreach (hit[k])
+        hit[k] = (seen === options[k]) && dac_trace[0][d][24];
+      counted++;
+      if (!(hit[0] || hit[1] || hit[2] || hit[3])) begin
+        if (unknown < 4)
+          $display("ERROR: dac cycle %0d during the update: %0d,%0d is neither table combination", d,
+                   sample_i(seen), sample_q(seen));
+        unknown++;
+        continue;
+      end
+      if (hit[0] && !hit[3])
+        last_old = d;
+      if (hit[3] && !hit[0] && first_new < 0)
+        first_new = d;
+      // entries used with a known word
+      if ((hit[0] || hit[2]) && !(hit[1] || hit[3]) && last_old_use0[index0] < d)
+        last_old_use0[index0] = d;
+      if ((hit[1] || hit[3]) && !(hit[0] || hit[2]) && first_new_use0[index0] > d)
+        first_new_use0[index0] = d;
+      if ((hit[0] || hit[1]) && !(hit[2] || hit[3]) && last_old_use1[index1] < d)
+        last_old_use1[index1] = d;
+      if ((hit[2] || hit[3]) && !(hit[0] || hit[1]) && first_new_use1[index1] > d)
+        first_new_use1[index1] = d;
+    end
+    if (unknown != 0)
+      fail($sformatf("%0d of %0d samples during the table update match no table combination", unknown, counted));
+    for (int i = 0; i < 256; i++) begin
+      if (last_old_use0[i] > first_new_use0[i])
+        fail($sformatf("table 0 entry %0d is used old at dac cycle %0d after new at %0d", i, last_old_use0[i],
+                       first_new_use0[i]));
+      if (last_old_use1[i] > first_new_use1[i])
+        fail($sformatf("table 1 entry %0d is used old at dac cycle %0d after new at %0d", i, last_old_use1[i],
+                       first_new_use1[i]));
+    end
+    if (first_new < 0)
+      fail("no sample after the fit uses the new tables");
+    $display("table update seen from dac cycle %0d (first new-only sample) to %0d (last old-only sample), %0d samples checked",
+             first_new, last_old, counted);
+    if (last_old > dac_trace[0].size() - 100)
+      fail("samples still use the old tables at the end of the run");
+
+    // FIT_STATUS and IRQ_STATUS report the end of a fit only after the table update. The DAC sees a table
+    // word within about 40 cycles of its write.
+    if (last_old > fit_end + 40)
+      fail($sformatf("FIT_STATUS shows the fit ended at dac cycle %0d or earlier, old table words are used until %0d",
+                     fit_end, last_old));
+  endtask
+
+  // FIT ON A CARRIER THAT HAS RUN DRY
+  task automatic test_idle_fit();
+    logic [31:0] status;
+    logic [31:0] data;
+
+    bring_up();
+    find_taps();
+    for (int i = 0; i < 256; i++) begin
+      model[0].table0[i] = {16'h4000 - 16'(i * 8), 16'(i * 4)};
+      model[0].table1[i] = {16'(i), 16'hFFF0};
+      lane_write(0, i, model[0].table0[i]);
+      lane_write(0, 'h100 + i, model[0].table1[i]);
+    end
+    configure_lane(0, APSK16, 20, 13);
+    set_ctrl(0, 1'b1, 1'b1);
+    ahb_write(ALIGN, 32'h1);
+    segment_from[0] = 0;
+    begin_segment(0);
+    wait_core(64);
+    expect_valid[0] = 1'b1;
+    amp_lane = 0;
+    ahb_write(IRQ_ENABLE, 32'h2);
+    wait_core(600);
+    stream_on[0] = 1'b0;
+    wait (!u_enc0.tvalid);
+
+    // INPUT DRY BEFORE THE FIT
+    wait_core(400);
+    check_stream(0, segment_from[0], dac_trace[0].size(), 500, "idle_fit, first segment", loop_offset);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(6000, status);
+    if (status[2:1] !== 2'b10 || status[5:4] !== 2'd2)
+      fail($sformatf("fit on a dry carrier ends with FIT_STATUS %h, expected error 2", status));
+    check_read(IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after a fit on a dry carrier");
+    wait_hclk(4);
+    if (irq !== 1'b1)
+      fail("irq is low after a fit on a dry carrier");
+    ahb_write(IRQ_STATUS, 32'h2);
+
+    // INPUT RUNS DRY INSIDE THE CAPTURE WINDOW
+    segment_from[0] = dac_trace[0].size();
+    begin_segment(0);
+    wait_core(600);
+    ahb_write(FIT_CMD, 32'h1);
+    stream_on[0] = 1'b0;
+    wait_fit(6000, status);
+    if (status[2:1] !== 2'b10 || status[5:4] !== 2'd2)
+      fail($sformatf("fit on a carrier that runs dry ends with FIT_STATUS %h, expected error 2", status));
+    wait (!u_enc0.tvalid);
+    wait_core(400);
+    check_stream(0, segment_from[0], dac_trace[0].size(), 500, "idle_fit, second segment", loop_offset);
+
+    // OLD TABLES AND WEIGHTS KEPT
+    segment_from[0] = dac_trace[0].size();
+    begin_segment(0);
+    wait_core(800);
+    check_stream(0, segment_from[0], dac_trace[0].size(), 500, "idle_fit, after the failed fits", loop_offset);
+    for (int i = 0; i < 256; i += 17) begin
+      check_read(lane_address(0, i), '1, model[0].table0[i], "TABLE0 after a failed fit");
+      check_read(lane_address(0, 'h100 + i), '1, model[0].table1[i], "TABLE1 after a failed fit");
+    end
+    for (int w = 0; w < 20; w++)
+      check_read(WEIGHT + 16'(4 * w), '1, 32'h0, "WEIGHT after a failed fit");
+  endtask
+
+  // CROSSBAR WITH FRAMES OF BOTH PORTS
+  // Sends count words of a lane's stream from a port, each when due, the last one with tlast if asked.
+  task automatic feed(int port, int lane, int count, bit close);
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] data;
+      longint unsigned accepted;
+      while (due_cycle(lane) > longint'(core_cycle))
+        @(posedge core_clk);
+      data = word_of(stream_seed[lane], model[lane].words.size());
+      send_beat(port, data, lane, close && k == count - 1, accepted);
+      if (accepted == 0)
+        return;
+      model[lane].words.push_back(data);
+      stream_sent[lane]++;
+    end
+  endtask
+
+  task automatic discard(int port, int lane, int count, bit close);
+    for (int k = 0; k < count; k++) begin
+      longint unsigned accepted;
+      send_beat(port, 32'hBAD0_0000 + k, lane, close && k == count - 1, accepted);
+    end
+  endtask
+
+  int  discards_sent;
+  bit  map_written;
+  bit  frame_closed[2];
+
+  task automatic xbar_port(int own);
+    int other;
+    other = 1 - own;
+    feed(own, own, 6, 1'b0);
+    discard(own, other, 4, 1'b1);
+    feed(own, own, 6, 1'b1);
+    discards_sent++;
+    while (!map_written)
+      feed(own, own, 1, 1'b0);
+    discard(own, other, 1, 1'b0);
+    discards_sent++;
+    feed(own, own, 3, 1'b1);
+    frame_closed[own] = 1'b1;
+    wait (frame_closed[other]);
+    wait_core(10);
+    discard(own, own, 1, 1'b0);
+    discards_sent++;
+    feed(own, other, 12, 1'b1);
+  endtask
+
+  task automatic test_xbar();
+    logic [31:0] data;
+    int offset;
+
+    bring_up();
+    find_taps();
+    port_running[0] = 1'b0;
+    port_running[1] = 1'b0;
+    // Two words ahead keep the lane FIFO below full, so a tlast beat reaches its lane a few cycles after the
+    // port takes it and the new port can start soon after.
+    lead_words = 2;
+    u_enc0.timeout_cycles = 400;
+    u_enc1.timeout_cycles = 400;
+    ahb_write(XBAR_MAP, 32'hA);
+    for (int lane = 0; lane < 2; lane++) begin
+      configure_lane(lane, QPSK, 0, 13);
+      set_ctrl(lane, 1'b1, 1'b0);
+      segment_from[lane] = 0;
+    end
+    ahb_write(ALIGN, 32'h1);
+    ahb_write(IRQ_ENABLE, 32'h4);
+    for (int lane = 0; lane < 2; lane++) begin
+      model[lane].words.delete();
+      stream_sent[lane] = 0;
+      stream_start[lane] = longint'(core_cycle);
+    end
+    discards_sent = 0;
+    map_written = 1'b0;
+    frame_closed = '{1'b0, 1'b0};
+
+    // Port P feeds lane P through open frames, sends a frame to the other port's lane, and keeps its own
+    // frame open until the map is swapped. Each lane then changes port after its open frame closes.
+    fork
+      xbar_port(0);
+      xbar_port(1);
+      begin
+        wait_core(64);
+        expect_valid[0] = 1'b1;
+        expect_valid[1] = 1'b1;
+        wait (discards_sent == 2);
+        wait_core(20);
+        if (u_enc0.hung || u_enc1.hung)
+          fail("a port hangs on beats for the other port's lane");
+        check_read(XBAR_STATUS, '1, 32'h3, "XBAR_STATUS after frames for the other port's lane");
+        check_read(IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS after discarded frames");
+        wait_hclk(4);
+        if (irq !== 1'b1)
+          fail("irq is low after discarded frames");
+        ahb_write(XBAR_STATUS, 32'h3);
+        ahb_write(IRQ_STATUS, 32'h4);
+        lane_write(0, STATUS, 32'h3);
+        lane_write(1, STATUS, 32'h3);
+        ahb_write(XBAR_MAP, 32'h9);
+        map_written = 1'b1;
+        wait (discards_sent == 4);
+        wait_core(20);
+        check_read(XBAR_STATUS, '1, 32'h3, "XBAR_STATUS after beats of the new port in an open frame");
+        ahb_write(XBAR_STATUS, 32'h3);
+        wait (discards_sent == 6);
+        wait_core(20);
+        check_read(XBAR_STATUS, '1, 32'h3, "XBAR_STATUS after beats of the old port");
+        for (int lane = 0; lane < 2; lane++) begin
+          lane_read(lane, STATUS, data);
+          if (data[0])
+            fail($sformatf("lane %0d ran dry while its port changed", lane));
+        end
+      end
+    join
+    wait_core(700);
+    for (int lane = 0; lane < 2; lane++)
+      check_stream(lane, 0, dac_trace[lane].size(), 1000, "xbar", offset);
+  endtask
+
+  // CAPTURE HANDSHAKE UNDER RESETS AND A STOPPED FEEDBACK CLOCK
+  // A capture taken with fb_valid low holds only zeros, so with ENERGY_MIN at 1 it must end with error 3.
+  // Any older sample left in the window passes the energy check, so a fit that runs on means that the
+  // window mixed two captures or took samples whose fb_valid was low.
+  task automatic capture_once(bit zero_feedback, logic [31:0] energy_min, output logic [31:0] status);
+    u_amp.silent = zero_feedback;
+    ahb_write(ENERGY_MIN, energy_min);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(2500, status);
+    u_amp.silent = 1'b0;
+  endtask
+
+  task automatic wait_irq_error(int max_cycles);
+    int waited;
+    waited = 0;
+    while (irq !== 1'b1 && waited < max_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (irq !== 1'b1)
+      fail("no error interrupt after a disturbed capture");
+  endtask
+
+  task automatic check_clean_capture(int restart, string what);
+    logic [31:0] status;
+    wait_core(restart);
+    capture_once(1'b1, 32'h1, status);
+    if (status[0])
+      fail($sformatf("%s: a fit runs on a window with older or invalid feedback samples", what));
+    else if (status[5:4] !== 2'd3)
+      fail($sformatf("%s: a clean capture ends with FIT_STATUS %h, expected error 3", what, status));
+  endtask
+
+  task automatic prime_capture(string what);
+    logic [31:0] status;
+    capture_once(1'b0, 32'hFFFF_FFFF, status);
+    if (status[2:1] !== 2'b10 || status[5:4] !== 2'd3)
+      fail($sformatf("%s: a full capture ends with FIT_STATUS %h, expected error 3", what, status));
+    ahb_write(IRQ_STATUS, 32'h3);
+  endtask
+
+  task automatic test_capture_resets();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    int resets_at[9] = '{0, 4, 8, 12, 20, 60, 150, 230, 330};
+    int restarts[9] = '{0, 37, 120, 300, 5, 0, 60, 200, 11};
+
+    bring_up();
+    find_taps();
+    start_loop_lane(APSK16, 8.0 * core_period + 0.8, 1'b0);
+    wait_core(300);
+    ahb_write(IRQ_ENABLE, 32'h2);
+
+    // FEEDBACK RESET AT SEVERAL POINTS OF A CAPTURE
+    for (int t = 0; t < 9; t++) begin
+      prime_capture("before fb_rst_n");
+      u_amp.silent = 1'b1;
+      ahb_write(ENERGY_MIN, 32'h1);
+      ahb_write(FIT_CMD, 32'h1);
+      wait_core(resets_at[t]);
+      apply_resets(1'b0, 1'b0, 1'b1, 1'b0, 16);
+      wait_fit(2500, status);
+      u_amp.silent = 1'b0;
+      if (status[0] || status[2:1] !== 2'b10)
+        fail($sformatf("fb_rst_n %0d cycles into a capture: FIT_STATUS %h, expected an error", resets_at[t], status));
+      else if (resets_at[t] <= 150 && status[5:4] !== 2'd1)
+        fail($sformatf("fb_rst_n %0d cycles into a capture: error %0d, expected 1", resets_at[t], status[5:4]));
+      else if (status[5:4] !== 2'd1 && status[5:4] !== 2'd3)
+        fail($sformatf("fb_rst_n %0d cycles into a capture: error %0d", resets_at[t], status[5:4]));
+      $display("fb_rst_n %0d cycles into a capture: error %0d", resets_at[t], status[5:4]);
+      ahb_write(IRQ_STATUS, 32'h3);
+      check_clean_capture(restarts[t], $sformatf("restart %0d cycles after fb_rst_n", restarts[t]));
+      ahb_write(IRQ_STATUS, 32'h3);
+    end
+
+    // FEEDBACK CLOCK STOPPED IN A CAPTURE
+    // The second time, the next capture is requested while fb_clk is still stopped. The feedback side then
+    // finishes the old capture and acknowledges it with the old number, which the core side must refuse.
+    for (int t = 0; t < 2; t++) begin
+      prime_capture("before the fb_clk stop");
+      u_amp.silent = 1'b0;
+      ahb_write(ENERGY_MIN, 32'hFFFF_FFFF);
+      ahb_write(FIT_CMD, 32'h1);
+      wait_core(100);
+      fb_stopped = 1'b1;
+      wait_irq_error(1400);
+      ahb_read(FIT_STATUS, status);
+      if (status[0] || status[2:1] !== 2'b10 || status[5:4] !== 2'd1)
+        fail($sformatf("fb_clk stopped in a capture: FIT_STATUS %h, expected error 1", status));
+      check_read(IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after a capture time-out");
+      ahb_write(IRQ_STATUS, 32'h3);
+      if (t == 0) begin
+        fb_stopped = 1'b0;
+        check_clean_capture(restarts[t], "restart after the fb_clk stop");
+      end else begin
+        u_amp.silent = 1'b1;
+        ahb_write(ENERGY_MIN, 32'h1);
+        ahb_write(FIT_CMD, 32'h1);
+        wait_core(200);
+        fb_stopped = 1'b0;
+        wait_fit(2500, status);
+        u_amp.silent = 1'b0;
+        if (status[0] || status[2:1] !== 2'b10)
+          fail($sformatf("capture requested while fb_clk was stopped: FIT_STATUS %h, a fit runs on the old window", status));
+        $display("capture requested while fb_clk was stopped: error %0d", status[5:4]);
+        ahb_write(IRQ_STATUS, 32'h3);
+        check_clean_capture(restarts[t], "restart after the fb_clk stop");
+      end
+      ahb_write(IRQ_STATUS, 32'h3);
+    end
+
+    // CORE RESET IN A CAPTURE, FIT_CMD RIGHT AFTER THE RELEASE
+    prime_capture("before core_rst_n");
+    quiet_encoders();
+    expect_valid[0] = 1'b0;
+    ahb_write(ENERGY_MIN, 32'h1);
+    ahb_write(FIT_CMD, 32'h1);
+    wait_core(100);
+    apply_resets(1'b1, 1'b0, 1'b0, 1'b0, 16);
+    u_ahb.access(1'b1, FIT_CMD, 3'd2, 32'h1, data, error);
+    wait_core(1500);
+    ahb_read(FIT_STATUS, status);
+    if (status[0] || (!error && status[2:1] !== 2'b10))
+      fail($sformatf("FIT_CMD right after core_rst_n on a disabled lane: FIT_STATUS %h", status));
+    $display("FIT_CMD in the first cycle after core_rst_n: %s, FIT_STATUS %h", error ? "an error response" : "OKAY", status);
+    start_loop_lane(APSK16, 8.0 * core_period + 0.8, 1'b0);
+    ahb_write(IRQ_ENABLE, 32'h2);
+    ahb_write(IRQ_STATUS, 32'h3);
+    check_clean_capture(0, "capture after core_rst_n");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog expired after %0.0f us in test %s", limit_us, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("dac_phase_ns=%f", dac_phase));
+    void'($value$plusargs("fb_phase_ns=%f", fb_phase));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    u_amp.period_ns = core_period;
+    dac_phase_now = dac_phase;
+    fb_phase_now = fb_phase;
+    $readmemh("tests/cases/top/constellation.hex", constellation_words);
+    $readmemh("tests/cases/top/shaper_coefficients.hex", shaper_words);
+    for (int lane = 0; lane < 4; lane++) begin
+      model[lane] = new();
+      stream_seed[lane] = seed * 16 + lane;
+    end
+    $display("test %s, core_clk %0.3f ns, dac_clk phase %0.3f ns, fb_clk phase %0.3f ns", test_name, core_period,
+             dac_phase, fb_phase);
+
+    fork
+      forever begin
+        #(core_period / 2.0) core_clk = ~core_clk;
+      end
+      begin
+        #(dac_phase);
+        forever begin
+          dac_clk = 1'b1;
+          #(core_period / 2.0) dac_clk = 1'b0;
+          #(core_period / 2.0);
+          if (dac_shift != 0.0) begin
+            #(dac_shift);
+            dac_phase_now = dac_phase_now + dac_shift;
+            while (dac_phase_now >= core_period)
+              dac_phase_now -= core_period;
+            dac_shift = 0.0;
+          end
+        end
+      end
+      begin
+        #(fb_phase);
+        forever begin
+          while (fb_stopped)
+            #(core_period);
+          fb_clk = 1'b1;
+          #(core_period / 2.0) fb_clk = 1'b0;
+          #(core_period / 2.0);
+          if (fb_shift != 0.0) begin
+            #(fb_shift);
+            fb_phase_now = fb_phase_now + fb_shift;
+            while (fb_phase_now >= core_period)
+              fb_phase_now -= core_period;
+            fb_shift = 0.0;
+          end
+        end
+      end
+      forever begin
+        #(hclk_period / 2.0) hclk = ~hclk;
+      end
+      port_stream(0);
+      port_stream(1);
+    join_none
+
+    port_running[0] = 1'b1;
+    port_running[1] = 1'b1;
+    case (test_name)
+      "registers":      test_registers();
+      "resets":         test_resets();
+      "align":          test_align();
+      "workload":       test_workload();
+      "xbar":           test_xbar();
+      "capture_resets": test_capture_resets();
+      "idle_fit":       test_idle_fit();
+      "fit":            test_fit();
+      "frac_delay":     test_frac_delay();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

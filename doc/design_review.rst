@@ -24,7 +24,7 @@ Review of the plan
      - With ``w + g*e``, one complex term with P = 1, lambda = 1 and y = z = j gives w = -0.5 and then -1, and with circular data the weights rotate and never converge.
      - serious
      - The update is ``w + conj(g)*e``.
-     - top ``fit`` (256 circular complex samples from known weights against a batch least-squares solution), fitter model tests
+     - ``model/test_fitter.py`` (256 circular complex samples from known weights, recursive fit within 1e-6 of batch least squares, and the wrong conjugate seen to diverge), ``tests/unit/fitter`` (RTL bit-exact with the model), top ``fit`` (weights against the amplifier model)
    * - R3
      - The capture start crosses into ``fb_clk`` in 2 or 3 cycles, so the window slips a sample between fits and the fit becomes a prediction filter (about -5 dB).
      - serious
@@ -59,7 +59,7 @@ Review of the plan
      - Tables are updated in place, so table 0 and table 1 disagree while an update runs.
      - minor
      - The evaluator writes both tables at one index back to back, and the 512-cycle transient is stated.
-     - top ``table_update``, lane ``collision``
+     - top ``fit`` (every DAC sample during the update matches one of the old and new table combinations), lane ``collision``
    * - R10
      - The first fitted sample has no predecessor for tap m = 1, and a skew near 256 lets the writer overtake the reader.
      - minor

@@ -28,6 +28,12 @@ module fit_cmul #(
   logic signed [25:0] b_diff;
   logic signed [25:0] b_sum;
   logic               round_s1;
+  logic signed [32:0] a_sum_n;             // complements for the second half of the loads
+  logic signed [31:0] a_re_n;
+  logic signed [31:0] a_im_n;
+  logic signed [23:0] b_re_n;
+  logic signed [25:0] b_diff_n;
+  logic signed [25:0] b_sum_n;
 
   logic signed [25:0] b_im_signed;
   logic signed [25:0] b_total;
@@ -44,6 +50,12 @@ module fit_cmul #(
       b_diff   <= '0;
       b_sum    <= '0;
       round_s1 <= 1'b0;
+      a_sum_n  <= '1;
+      a_re_n   <= '1;
+      a_im_n   <= '1;
+      b_re_n   <= '1;
+      b_diff_n <= '1;
+      b_sum_n  <= '1;
     end else begin
       a_sum    <= conj_a ? 33'(a_re) - 33'(a_im) : 33'(a_re) + 33'(a_im);
       a_re_q   <= a_re;
@@ -52,6 +64,12 @@ module fit_cmul #(
       b_diff   <= b_im_signed - 26'(b_re);
       b_sum    <= conj_a ? b_total : -b_total;
       round_s1 <= round;
+      a_sum_n  <= ~(conj_a ? 33'(a_re) - 33'(a_im) : 33'(a_re) + 33'(a_im));
+      a_re_n   <= ~a_re;
+      a_im_n   <= ~a_im;
+      b_re_n   <= ~b_re;
+      b_diff_n <= ~(b_im_signed - 26'(b_re));
+      b_sum_n  <= ~(conj_a ? b_total : -b_total);
     end
   end
 
@@ -69,6 +87,8 @@ module fit_cmul #(
     .rst_n (rst_n),
     .a     (a_sum),
     .b     (b_re_q),
+    .a_n   (a_sum_n),
+    .b_n   (b_re_n),
     .term  (k1)
   );
 
@@ -80,6 +100,8 @@ module fit_cmul #(
     .rst_n (rst_n),
     .a     (a_re_q),
     .b     (b_diff),
+    .a_n   (a_re_n),
+    .b_n   (b_diff_n),
     .term  (k2)
   );
 
@@ -91,6 +113,8 @@ module fit_cmul #(
     .rst_n (rst_n),
     .a     (a_im_q),
     .b     (b_sum),
+    .a_n   (a_im_n),
+    .b_n   (b_sum_n),
     .term  (k3)
   );
 

@@ -20,6 +20,8 @@ module fit_product #(
     .rst_n (rst_n),
     .a     (a),
     .b     (b),
+    .a_n   (~a),
+    .b_n   (~b),
     .term  (term)
   );
 

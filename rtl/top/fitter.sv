@@ -177,15 +177,6 @@ module fitter (
   tag_t m1_issue;
   tag_t m2_issue;
 
-  // CORRELATION OF ONE LAG: lag + 4 = 2 * accumulator + imaginary
-  function automatic logic signed [47:0] corr_at(input logic [3:0] position);
-    if (position[0]) begin
-      return acc_im[4'(position[3:1])];
-    end else begin
-      return acc_re[4'(position[3:1])];
-    end
-  endfunction
-
   function automatic logic signed [31:0] saturate32(input logic signed [47:0] value);
     if (value > 48'sh0000_7FFF_FFFF) begin
       return 32'sh7FFF_FFFF;
@@ -230,15 +221,6 @@ module fitter (
     end
   end
 
-  // PI OF THE ENTRY IN USE
-  logic [3:0]         pi_index;
-  logic signed [31:0] pi_re;
-  logic signed [31:0] pi_im;
-
-  assign pi_index = (state == UPDATE) ? column : step[3:0];
-  assign pi_re    = saturate32(acc_re[pi_index] >>> 6);
-  assign pi_im    = saturate32(acc_im[pi_index] >>> 6);
-
   // FEEDBACK POSITION OF A SAMPLE
   logic signed [9:0] feedback_base;
   logic [3:0]        fraction_weight;
@@ -273,15 +255,381 @@ module fitter (
 
   assign lambda_value = 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift);
 
+  // CORRELATION READS
+  // Lag position p = lag + 4 sits in accumulator p / 2, real part for even p. The reads
+  // use one-hot selects registered from the sequencer's next state (below).
+  logic [8:0]         pick_hot;
+  logic [8:0]         minus_hot;
+  logic [8:0]         centre_hot;
+  logic [8:0]         plus_hot;
+  logic signed [47:0] corr_pick;
+  logic signed [47:0] corr_read_minus;
+  logic signed [47:0] corr_read_centre;
+  logic signed [47:0] corr_read_plus;
+
+  always_comb begin
+    corr_pick        = '0;
+    corr_read_minus  = '0;
+    corr_read_centre = '0;
+    corr_read_plus   = '0;
+    for (int p = 0; p < 9; p++) begin
+      corr_pick        = corr_pick | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{pick_hot[p]}});
+      corr_read_minus  = corr_read_minus | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{minus_hot[p]}});
+      corr_read_centre = corr_read_centre | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{centre_hot[p]}});
+      corr_read_plus   = corr_read_plus | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{plus_hot[p]}});
+    end
+  end
+
   // SEQUENCER
   logic        fit_counting;
   logic        reciprocal_done;
   logic [5:0]  recip_msb;
   logic [22:0] recip_value;
   logic [47:0] denominator_next;
+  logic        weight_clear;               // asserted while in PMAT_INIT
 
   assign denominator_next = 48'((dsum < 0 ? 48'sd0 : dsum) + lambda_value);
 
+  state_t              state_next;
+  logic [1:0]          lane_next;
+  logic [3:0]          shift_next;
+  logic                load_next;
+  logic [31:0]         threshold_next;
+  logic                cap_start_next;
+  logic [7:0]          cap_delay_next;
+  logic                done_pulse_next;
+  logic                error_pulse_next;
+  logic [1:0]          error_code_next;
+  logic                eval_start_next;
+  logic [8:0]          sample_next;
+  logic [8:0]          scan_index_next;
+  logic [1:0]          scan_phase_next;
+  logic [6:0]          step_next;
+  logic [5:0]          entry_next;
+  logic [3:0]          row_next;
+  logic [3:0]          column_next;
+  logic                priming_next;
+  logic [7:0]          fitted_next;
+  logic                fit_counting_next;
+  logic [31:0]         fit_cycles_next;
+  logic [15:0]         fit_samples_next;
+  logic signed [3:0]   best_next;
+  logic signed [47:0]  best_value_next;
+  logic [3:0]          pick_index_next;
+  logic signed [3:0]   fraction_next;
+  logic signed [47:0]  corr_minus_next;
+  logic signed [47:0]  corr_centre_next;
+  logic signed [47:0]  corr_plus_next;
+  logic [47:0]         divide_remainder_next;
+  logic [47:0]         divide_step_next;
+  logic                num_negative_next;
+  logic [3:0]          divide_count_next;
+  logic [3:0]          best_lag_next;
+  logic [3:0]          frac_delay_next;
+  logic                weight_clear_next;
+
+  // The sequencer is written as next-state logic and a register, because the operand and
+  // correlation selects are decoded from its next state.
+  always_comb begin
+    state_next            = state;
+    lane_next             = lane;
+    shift_next            = shift;
+    load_next             = load;
+    threshold_next        = threshold;
+    cap_start_next        = cap_start;
+    cap_delay_next        = cap_delay;
+    done_pulse_next       = done_pulse;
+    error_pulse_next      = error_pulse;
+    error_code_next       = error_code;
+    eval_start_next       = eval_start;
+    sample_next           = sample;
+    scan_index_next       = scan_index;
+    scan_phase_next       = scan_phase;
+    step_next             = step;
+    entry_next            = entry;
+    row_next              = row;
+    column_next           = column;
+    priming_next          = priming;
+    fitted_next           = fitted;
+    fit_counting_next     = fit_counting;
+    fit_cycles_next       = fit_cycles;
+    fit_samples_next      = fit_samples;
+    best_next             = best;
+    best_value_next       = best_value;
+    pick_index_next       = pick_index;
+    fraction_next         = fraction;
+    corr_minus_next       = corr_minus;
+    corr_centre_next      = corr_centre;
+    corr_plus_next        = corr_plus;
+    divide_remainder_next = divide_remainder;
+    divide_step_next      = divide_step;
+    num_negative_next     = num_negative;
+    divide_count_next     = divide_count;
+    best_lag_next         = best_lag;
+    frac_delay_next       = frac_delay;
+    weight_clear_next     = weight_clear;
+    cap_start_next   = 1'b0;
+    done_pulse_next  = 1'b0;
+    error_pulse_next = 1'b0;
+    eval_start_next  = 1'b0;
+    if (fit_counting) begin
+      fit_cycles_next = fit_cycles + 32'd1;
+    end
+
+    case (state)
+      IDLE: begin
+        if (start) begin
+          lane_next      = lane_sel;
+          shift_next     = (lambda_shift < 4'd4) ? 4'd4 : ((lambda_shift > 4'd12) ? 4'd12 : lambda_shift);
+          cap_delay_next = cap_delay_cfg;
+          load_next      = load_tables;
+          threshold_next = energy_min;
+          state_next     = CAPTURE_ISSUE;
+        end
+      end
+
+      // capture of one window
+      CAPTURE_ISSUE: begin
+        if (!cap_busy) begin
+          cap_start_next = 1'b1;
+          state_next     = CAPTURE_WAIT;
+        end
+      end
+      CAPTURE_WAIT: begin
+        if (cap_error) begin
+          error_code_next  = cap_error_code;
+          error_pulse_next = 1'b1;
+          state_next       = IDLE;
+        end else if (cap_done) begin
+          scan_index_next = '0;
+          scan_phase_next = '0;
+          state_next      = SCAN;
+        end
+      end
+
+      // energy and correlation over lags -4 to +4, three cycles per index
+      SCAN: begin
+        if (scan_phase == 2'd2) begin
+          scan_phase_next = '0;
+          scan_index_next = scan_index + 9'd1;
+          if (scan_index == 9'd257) begin
+            step_next  = '0;
+            state_next = SCAN_DRAIN;
+          end
+        end else begin
+          scan_phase_next = scan_phase + 2'd1;
+        end
+      end
+      SCAN_DRAIN: begin
+        step_next = step + 7'd1;
+        if (step == 7'd6) begin
+          pick_index_next = '0;
+          best_next       = -4'sd4;
+          best_value_next = acc_re[0];
+          state_next      = PICK;
+        end
+      end
+
+      // first maximum of the correlation
+      PICK: begin
+        if (corr_pick > best_value) begin
+          best_value_next = corr_pick;
+          best_next       = 4'(pick_index) - 4'sd4;
+        end
+        pick_index_next = pick_index + 4'd1;
+        if (pick_index == 4'd8) begin
+          state_next = ENERGY;
+        end
+      end
+      ENERGY: begin
+        if ((acc_re[5] >>> 7) < $signed({16'd0, threshold}) || (acc_im[5] >>> 7) < $signed({16'd0, threshold})) begin
+          error_code_next  = 2'd3;
+          error_pulse_next = 1'b1;
+          state_next       = IDLE;
+        end else begin
+          best_lag_next = best;
+          state_next    = FRACTION_LOAD;
+        end
+      end
+
+      // Parabolic interpolation of the correlation peak. The P entry counters are cleared in
+      // every cycle here, which keeps the wide compares out of their next-state logic.
+      FRACTION_LOAD: begin
+        entry_next  = '0;
+        row_next    = '0;
+        column_next = '0;
+        fraction_next    = '0;
+        corr_minus_next  = corr_read_minus;
+        corr_centre_next = corr_read_centre;
+        corr_plus_next   = corr_read_plus;
+        if (best == -4'sd4 || best == 4'sd4) begin
+          state_next = PMAT_INIT;
+          weight_clear_next = 1'b1;
+        end else begin
+          state_next = FRACTION_SETUP;
+        end
+      end
+      FRACTION_SETUP: begin
+        entry_next  = '0;
+        row_next    = '0;
+        column_next = '0;
+        num_negative_next     = corr_plus < corr_minus;
+        divide_step_next      = 48'((corr_centre <<< 1) - corr_minus - corr_plus) << 1;
+        divide_remainder_next = (corr_plus < corr_minus ? 48'(corr_minus - corr_plus) : 48'(corr_plus - corr_minus)) * 48'd16
+                            + 48'((corr_centre <<< 1) - corr_minus - corr_plus);
+        divide_count_next     = '0;
+        if (((corr_centre <<< 1) - corr_minus - corr_plus) == 48'sd0) begin
+          state_next  = PMAT_INIT;
+          weight_clear_next = 1'b1;
+        end else begin
+          state_next = FRACTION_DIVIDE;
+        end
+      end
+      FRACTION_DIVIDE: begin
+        entry_next  = '0;
+        row_next    = '0;
+        column_next = '0;
+        if (divide_remainder >= divide_step && divide_count != 4'd8) begin
+          divide_remainder_next = divide_remainder - divide_step;
+          divide_count_next     = divide_count + 4'd1;
+        end else begin
+          if (num_negative) begin
+            fraction_next = -$signed(divide_count);
+          end else if (divide_count == 4'd8) begin
+            fraction_next = 4'sd7;
+          end else begin
+            fraction_next = $signed(divide_count);
+          end
+          state_next  = PMAT_INIT;
+          weight_clear_next = 1'b1;
+        end
+      end
+
+      // P = delta * I
+      PMAT_INIT: begin
+        frac_delay_next = fraction;
+        entry_next  = entry + 6'd1;
+        row_next    = next_row;
+        column_next = next_column;
+        if (entry == 6'd54) begin
+          weight_clear_next = 1'b0;
+          sample_next  = (best < 0) ? 9'd4 : 9'd3;
+          priming_next = 1'b1;
+          fitted_next  = '0;
+          fit_cycles_next = '0;
+          step_next    = '0;
+          state_next   = FETCH;
+        end
+      end
+
+      // one sample: feedback, regressor powers
+      FETCH: begin
+        step_next = step + 7'd1;
+        if (step == 7'd24) begin
+          if (priming) begin
+            fit_counting_next = 1'b1;
+            priming_next = 1'b0;
+            sample_next  = sample + 9'd1;
+            step_next    = '0;
+          end else begin
+            step_next   = '0;
+            entry_next  = '0;
+            row_next    = '0;
+            column_next = '0;
+            state_next  = PRODUCT;
+          end
+        end
+      end
+
+      // pi = P phi
+      PRODUCT: begin
+        step_next = step + 7'd1;
+        if (step < 7'd55) begin
+          entry_next  = entry + 6'd1;
+          row_next    = next_row;
+          column_next = next_column;
+        end
+        if (step == 7'd60) begin
+          step_next  = '0;
+          state_next = ERROR_TERM;
+        end
+      end
+
+      // d and the a-priori error
+      ERROR_TERM: begin
+        step_next = step + 7'd1;
+        if (step == 7'd13) begin
+          state_next = DENOMINATOR;
+        end
+      end
+      DENOMINATOR: begin
+        step_next  = '0;
+        state_next = RECIPROCAL;
+      end
+      RECIPROCAL: begin
+        if (reciprocal_done) begin
+          step_next  = '0;
+          state_next = GAIN;
+        end
+      end
+
+      // g = pi / d
+      GAIN: begin
+        step_next = step + 7'd1;
+        if (step == 7'd14) begin
+          step_next   = '0;
+          entry_next  = '0;
+          row_next    = '0;
+          column_next = '0;
+          state_next  = UPDATE;
+        end
+      end
+
+      // w and P updates
+      UPDATE: begin
+        step_next = step + 7'd1;
+        if (step < 7'd55) begin
+          entry_next  = entry + 6'd1;
+          row_next    = next_row;
+          column_next = next_column;
+        end
+        if (step == 7'd61) begin
+          step_next   = '0;
+          fitted_next = fitted + 8'd1;
+          sample_next = sample + 9'd1;
+          if (fitted == 8'(SAMPLES - 1)) begin
+            fit_counting_next = 1'b0;
+            fit_samples_next  = 16'(SAMPLES);
+            if (load) begin
+              eval_start_next = 1'b1;
+              state_next      = EVALUATE;
+            end else begin
+              state_next = FINISH;
+            end
+          end else begin
+            state_next = FETCH;
+          end
+        end
+      end
+
+      EVALUATE: begin
+        if (eval_done) begin
+          state_next = FINISH;
+        end
+      end
+      FINISH: begin
+        error_code_next = '0;
+        done_pulse_next = 1'b1;
+        state_next      = IDLE;
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // sequencer registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -320,261 +668,63 @@ module fitter (
       divide_count  <= '0;
       best_lag      <= '0;
       frac_delay    <= '0;
+      weight_clear  <= 1'b0;
     end else begin
-      cap_start   <= 1'b0;
-      done_pulse  <= 1'b0;
-      error_pulse <= 1'b0;
-      eval_start  <= 1'b0;
-      if (fit_counting) begin
-        fit_cycles <= fit_cycles + 32'd1;
+      state            <= state_next;
+      lane             <= lane_next;
+      shift            <= shift_next;
+      load             <= load_next;
+      threshold        <= threshold_next;
+      cap_start        <= cap_start_next;
+      cap_delay        <= cap_delay_next;
+      done_pulse       <= done_pulse_next;
+      error_pulse      <= error_pulse_next;
+      error_code       <= error_code_next;
+      eval_start       <= eval_start_next;
+      sample           <= sample_next;
+      scan_index       <= scan_index_next;
+      scan_phase       <= scan_phase_next;
+      step             <= step_next;
+      entry            <= entry_next;
+      row              <= row_next;
+      column           <= column_next;
+      priming          <= priming_next;
+      fitted           <= fitted_next;
+      fit_counting     <= fit_counting_next;
+      fit_cycles       <= fit_cycles_next;
+      fit_samples      <= fit_samples_next;
+      best             <= best_next;
+      best_value       <= best_value_next;
+      pick_index       <= pick_index_next;
+      fraction         <= fraction_next;
+      corr_minus       <= corr_minus_next;
+      corr_centre      <= corr_centre_next;
+      corr_plus        <= corr_plus_next;
+      divide_remainder <= divide_remainder_next;
+      divide_step      <= divide_step_next;
+      num_negative     <= num_negative_next;
+      divide_count     <= divide_count_next;
+      best_lag         <= best_lag_next;
+      frac_delay       <= frac_delay_next;
+      weight_clear     <= weight_clear_next;
+    end
+  end
+
+  // The correlation is read at lag position best - 1, best and best + 1 in FRACTION_LOAD.
+  // Positions off either end select nothing, and those reads are not used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_hot   <= '0;
+      minus_hot  <= '0;
+      centre_hot <= '0;
+      plus_hot   <= '0;
+    end else begin
+      for (int p = 0; p < 9; p++) begin
+        pick_hot[p]   <= (state_next == PICK) && (pick_index_next == 4'(p));
+        minus_hot[p]  <= (5'(signed'(best_next)) + 5'sd3 == 5'(p));
+        centre_hot[p] <= (5'(signed'(best_next)) + 5'sd4 == 5'(p));
+        plus_hot[p]   <= (5'(signed'(best_next)) + 5'sd5 == 5'(p));
       end
-
-      case (state)
-        IDLE: begin
-          if (start) begin
-            lane      <= lane_sel;
-            shift     <= (lambda_shift < 4'd4) ? 4'd4 : ((lambda_shift > 4'd12) ? 4'd12 : lambda_shift);
-            cap_delay <= cap_delay_cfg;
-            load      <= load_tables;
-            threshold <= energy_min;
-            state     <= CAPTURE_ISSUE;
-          end
-        end
-
-        // capture of one window
-        CAPTURE_ISSUE: begin
-          if (!cap_busy) begin
-            cap_start <= 1'b1;
-            state     <= CAPTURE_WAIT;
-          end
-        end
-        CAPTURE_WAIT: begin
-          if (cap_error) begin
-            error_code  <= cap_error_code;
-            error_pulse <= 1'b1;
-            state       <= IDLE;
-          end else if (cap_done) begin
-            scan_index <= '0;
-            scan_phase <= '0;
-            state      <= SCAN;
-          end
-        end
-
-        // energy and correlation over lags -4 to +4, three cycles per index
-        SCAN: begin
-          if (scan_phase == 2'd2) begin
-            scan_phase <= '0;
-            scan_index <= scan_index + 9'd1;
-            if (scan_index == 9'd257) begin
-              step  <= '0;
-              state <= SCAN_DRAIN;
-            end
-          end else begin
-            scan_phase <= scan_phase + 2'd1;
-          end
-        end
-        SCAN_DRAIN: begin
-          step <= step + 7'd1;
-          if (step == 7'd6) begin
-            pick_index <= '0;
-            best       <= -4'sd4;
-            best_value <= corr_at(4'd0);
-            state      <= PICK;
-          end
-        end
-
-        // first maximum of the correlation
-        PICK: begin
-          if (corr_at(pick_index) > best_value) begin
-            best_value <= corr_at(pick_index);
-            best       <= 4'(pick_index) - 4'sd4;
-          end
-          pick_index <= pick_index + 4'd1;
-          if (pick_index == 4'd8) begin
-            state <= ENERGY;
-          end
-        end
-        ENERGY: begin
-          if ((acc_re[5] >>> 7) < $signed({16'd0, threshold}) || (acc_im[5] >>> 7) < $signed({16'd0, threshold})) begin
-            error_code  <= 2'd3;
-            error_pulse <= 1'b1;
-            state       <= IDLE;
-          end else begin
-            best_lag <= best;
-            state    <= FRACTION_LOAD;
-          end
-        end
-
-        // parabolic interpolation of the correlation peak
-        FRACTION_LOAD: begin
-          fraction    <= '0;
-          corr_minus  <= corr_at(4'(best + 4'sd3));
-          corr_centre <= corr_at(4'(best + 4'sd4));
-          corr_plus   <= corr_at(4'(best + 4'sd5));
-          if (best == -4'sd4 || best == 4'sd4) begin
-            state <= PMAT_INIT;
-            entry <= '0;
-            row   <= '0;
-            column <= '0;
-          end else begin
-            state <= FRACTION_SETUP;
-          end
-        end
-        FRACTION_SETUP: begin
-          num_negative     <= corr_plus < corr_minus;
-          divide_step      <= 48'((corr_centre <<< 1) - corr_minus - corr_plus) << 1;
-          divide_remainder <= (corr_plus < corr_minus ? 48'(corr_minus - corr_plus) : 48'(corr_plus - corr_minus)) * 48'd16
-                              + 48'((corr_centre <<< 1) - corr_minus - corr_plus);
-          divide_count     <= '0;
-          if (((corr_centre <<< 1) - corr_minus - corr_plus) == 48'sd0) begin
-            state  <= PMAT_INIT;
-            entry  <= '0;
-            row    <= '0;
-            column <= '0;
-          end else begin
-            state <= FRACTION_DIVIDE;
-          end
-        end
-        FRACTION_DIVIDE: begin
-          if (divide_remainder >= divide_step && divide_count != 4'd8) begin
-            divide_remainder <= divide_remainder - divide_step;
-            divide_count     <= divide_count + 4'd1;
-          end else begin
-            if (num_negative) begin
-              fraction <= -$signed(divide_count);
-            end else if (divide_count == 4'd8) begin
-              fraction <= 4'sd7;
-            end else begin
-              fraction <= $signed(divide_count);
-            end
-            entry  <= '0;
-            row    <= '0;
-            column <= '0;
-            state  <= PMAT_INIT;
-          end
-        end
-
-        // P = delta * I
-        PMAT_INIT: begin
-          frac_delay <= fraction;
-          entry  <= entry + 6'd1;
-          row    <= next_row;
-          column <= next_column;
-          if (entry == 6'd54) begin
-            sample  <= (best < 0) ? 9'd4 : 9'd3;
-            priming <= 1'b1;
-            fitted  <= '0;
-            fit_cycles <= '0;
-            step    <= '0;
-            state   <= FETCH;
-          end
-        end
-
-        // one sample: feedback, regressor powers
-        FETCH: begin
-          step <= step + 7'd1;
-          if (step == 7'd24) begin
-            if (priming) begin
-              fit_counting <= 1'b1;
-              priming <= 1'b0;
-              sample  <= sample + 9'd1;
-              step    <= '0;
-            end else begin
-              step   <= '0;
-              entry  <= '0;
-              row    <= '0;
-              column <= '0;
-              state  <= PRODUCT;
-            end
-          end
-        end
-
-        // pi = P phi
-        PRODUCT: begin
-          step <= step + 7'd1;
-          if (step < 7'd55) begin
-            entry  <= entry + 6'd1;
-            row    <= next_row;
-            column <= next_column;
-          end
-          if (step == 7'd60) begin
-            step  <= '0;
-            state <= ERROR_TERM;
-          end
-        end
-
-        // d and the a-priori error
-        ERROR_TERM: begin
-          step <= step + 7'd1;
-          if (step == 7'd13) begin
-            state <= DENOMINATOR;
-          end
-        end
-        DENOMINATOR: begin
-          step  <= '0;
-          state <= RECIPROCAL;
-        end
-        RECIPROCAL: begin
-          if (reciprocal_done) begin
-            step  <= '0;
-            state <= GAIN;
-          end
-        end
-
-        // g = pi / d
-        GAIN: begin
-          step <= step + 7'd1;
-          if (step == 7'd14) begin
-            step   <= '0;
-            entry  <= '0;
-            row    <= '0;
-            column <= '0;
-            state  <= UPDATE;
-          end
-        end
-
-        // w and P updates
-        UPDATE: begin
-          step <= step + 7'd1;
-          if (step < 7'd55) begin
-            entry  <= entry + 6'd1;
-            row    <= next_row;
-            column <= next_column;
-          end
-          if (step == 7'd61) begin
-            step   <= '0;
-            fitted <= fitted + 8'd1;
-            sample <= sample + 9'd1;
-            if (fitted == 8'(SAMPLES - 1)) begin
-              fit_counting <= 1'b0;
-              fit_samples  <= 16'(SAMPLES);
-              if (load) begin
-                eval_start <= 1'b1;
-                state      <= EVALUATE;
-              end else begin
-                state <= FINISH;
-              end
-            end else begin
-              state <= FETCH;
-            end
-          end
-        end
-
-        EVALUATE: begin
-          if (eval_done) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          error_code <= '0;
-          done_pulse <= 1'b1;
-          state      <= IDLE;
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
     end
   end
 
@@ -784,8 +934,173 @@ module fitter (
     endcase
   end
 
-  // operand selection
+  // OPERAND SELECTS
+  // Every source of an operand register has its own one-hot select, registered from the
+  // sequencer's next state, so that no counter decode fans out across the arrays. Each select
+  // drives one field of 24 to 64 bits. Where two fields would decode the same condition, one
+  // of them takes the complement, because synthesis merges flops with equal inputs.
+  logic [3:0] pow_source_next;
+  logic [1:0] slot_next;
+  logic       scan_next;
+  logic       fetch_next;
+  logic       product_next;
+  logic       error_term_next;
+  logic       gain_next;
+  logic       update_next;
 
+  assign pow_source_next = (step_next < 7'd10) ? 4'd0 : (step_next < 7'd15) ? 4'd1 : (step_next < 7'd20) ? 4'd2 : 4'd3;
+  assign slot_next       = (scan_phase_next == 2'd1) ? 2'd0 : ((scan_phase_next == 2'd2) ? 2'd1 : 2'd2);
+  logic [3:0] row_update_next;
+  logic [3:0] column_update_next;
+
+  // These repeat the sequencer's transitions into and out of the issuing states, but leave
+  // out the wide compares of the lag search that also feed the state register. The
+  // assertions below hold them to the sequencer.
+  assign scan_next          = (state == CAPTURE_WAIT && !cap_error && cap_done)
+                           || (state == SCAN && !(scan_phase == 2'd2 && scan_index == 9'd257));
+  assign fetch_next         = (state == PMAT_INIT && entry == 6'd54)
+                           || (state == FETCH && !(step == 7'd24 && !priming))
+                           || (state == UPDATE && step == 7'd61 && fitted != 8'(SAMPLES - 1));
+  assign product_next       = (state == FETCH && step == 7'd24 && !priming) || (state == PRODUCT && step != 7'd60);
+  assign error_term_next    = (state == PRODUCT && step == 7'd60) || (state == ERROR_TERM && step != 7'd13);
+  assign gain_next          = (state == RECIPROCAL && reciprocal_done) || (state == GAIN && step != 7'd14);
+  assign update_next        = (state == GAIN && step == 7'd14) || (state == UPDATE && step != 7'd61);
+  assign row_update_next    = (state == UPDATE && step < 7'd55) ? next_row : ((state == UPDATE) ? row : 4'd0);
+  assign column_update_next = (state == UPDATE && step < 7'd55) ? next_column : ((state == UPDATE) ? column : 4'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   scan_next == (state_next == SCAN) && fetch_next == (state_next == FETCH)
+                   && product_next == (state_next == PRODUCT) && error_term_next == (state_next == ERROR_TERM)
+                   && gain_next == (state_next == GAIN) && update_next == (state_next == UPDATE))
+    else $error("early state decode out of step with the sequencer");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !update_next || (row_update_next == row_next && column_update_next == column_next))
+    else $error("early entry decode out of step with the sequencer");
+
+  logic       a1_centre;                   // first multiplier, operand a
+  logic       a1_square;
+  logic       a1_product;
+  logic [9:0] a1_pi_re;
+  logic [9:0] a1_pi_im_n;
+  logic [2:0] b1_window;                   // first multiplier, operand b
+  logic [9:0] b1_phi;
+  logic       b1_recip;
+  logic [9:0] b1_gain;
+  logic       a2_centre;                   // second multiplier, operand a
+  logic       a2_unit;
+  logic       a2_product_n;
+  logic [9:0] a2_weight;
+  logic       a2_error;
+  logic [2:0] b2_window_n;                 // second multiplier, operand b
+  logic [9:0] b2_phi;
+  logic [9:0] b2_gain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a1_centre    <= 1'b0;
+      a1_square    <= 1'b0;
+      a1_product   <= 1'b0;
+      a1_pi_re     <= '0;
+      a1_pi_im_n   <= '1;
+      b1_window    <= '0;
+      b1_phi       <= '0;
+      b1_recip     <= 1'b0;
+      b1_gain      <= '0;
+      a2_centre    <= 1'b0;
+      a2_unit      <= 1'b0;
+      a2_product_n <= 1'b1;
+      a2_weight    <= '0;
+      a2_error     <= 1'b0;
+      b2_window_n  <= '1;
+      b2_phi       <= '0;
+      b2_gain      <= '0;
+    end else begin
+      a1_centre    <= scan_next;
+      a1_square    <= fetch_next;
+      a1_product   <= product_next;
+      b1_recip     <= gain_next;
+      a2_centre    <= scan_next && (slot_next != 2'd2);
+      a2_unit      <= scan_next && (slot_next == 2'd2);
+      a2_product_n <= !product_next;
+      a2_error     <= update_next;
+      for (int k = 0; k < 3; k++) begin
+        b1_window[k]   <= scan_next && (slot_next == 2'(k));
+        b2_window_n[k] <= !(scan_next && (slot_next == 2'(k)));
+      end
+      for (int e = 0; e < 10; e++) begin
+        a1_pi_re[e]   <= ((error_term_next || gain_next) && step_next[3:0] == 4'(e)) || (update_next && column_update_next == 4'(e));
+        a1_pi_im_n[e] <= !(((error_term_next || gain_next) && step_next[3:0] == 4'(e)) || (update_next && column_update_next == 4'(e)));
+        b1_phi[e]     <= (fetch_next && pow_source_next * 2 == 4'(e)) || (product_next && product_column_d1 == 4'(e))
+                      || (error_term_next && step_next[3:0] == 4'(e));
+        b1_gain[e]    <= update_next && row_update_next == 4'(e);
+        a2_weight[e]  <= error_term_next && step_next[3:0] == 4'(e);
+        b2_phi[e]     <= (product_next && product_row_d1 == 4'(e)) || (error_term_next && step_next[3:0] == 4'(e));
+        b2_gain[e]    <= update_next && step_next[3:0] == 4'(e);
+      end
+    end
+  end
+
+  // PI OF THE ENTRY IN USE
+  logic signed [47:0] pi_acc_re;
+  logic signed [47:0] pi_acc_im;
+  logic signed [31:0] pi_re;
+  logic signed [31:0] pi_im;
+
+  always_comb begin
+    pi_acc_re = '0;
+    pi_acc_im = '0;
+    for (int e = 0; e < 10; e++) begin
+      pi_acc_re = pi_acc_re | (acc_re[e] & {48{a1_pi_re[e]}});
+      pi_acc_im = pi_acc_im | (acc_im[e] & {48{!a1_pi_im_n[e]}});
+    end
+  end
+
+  assign pi_re = saturate32(pi_acc_re >>> 6);
+  assign pi_im = saturate32(pi_acc_im >>> 6);
+
+  // operand multiplexers
+  logic signed [31:0] m1_a_re_next;
+  logic signed [31:0] m1_a_im_next;
+  logic signed [23:0] m1_b_re_next;
+  logic signed [23:0] m1_b_im_next;
+  logic signed [31:0] m2_a_re_next;
+  logic signed [31:0] m2_a_im_next;
+  logic signed [23:0] m2_b_re_next;
+  logic signed [23:0] m2_b_im_next;
+
+  always_comb begin
+    m1_a_re_next = (32'(centre_power) & {32{a1_centre}}) | (32'(square) & {32{a1_square}})
+                 | (p_re_q & {32{a1_product}}) | pi_re;
+    m1_a_im_next = (p_im_q & {32{a1_product}}) | pi_im;
+
+    m1_b_re_next = (24'(window[0]) & {24{b1_window[0]}}) | (24'(window[4]) & {24{b1_window[1]}})
+                 | (24'(window[8]) & {24{b1_window[2]}}) | (24'(recip_value) & {24{b1_recip}});
+    m1_b_im_next = (24'(window[1]) & {24{b1_window[0]}}) | (24'(window[5]) & {24{b1_window[1]}});
+    for (int e = 0; e < 10; e++) begin
+      m1_b_re_next = m1_b_re_next | (phi_re[e] & {24{b1_phi[e]}}) | (g_re[e] & {24{b1_gain[e]}});
+      m1_b_im_next = m1_b_im_next | (phi_im[e] & {24{b1_phi[e]}}) | (g_im[e] & {24{b1_gain[e]}});
+    end
+
+    m2_a_re_next = (32'(centre_power) & {32{a2_centre}}) | (32'sd4096 & {32{a2_unit}})
+                 | (p_re_q & {32{!a2_product_n}}) | (error_re & {32{a2_error}});
+    m2_a_im_next = (p_im_q & {32{!a2_product_n}}) | (error_im & {32{a2_error}});
+    for (int e = 0; e < 10; e++) begin
+      m2_a_re_next = m2_a_re_next | (w_re[e] & {32{a2_weight[e]}});
+      m2_a_im_next = m2_a_im_next | (w_im[e] & {32{a2_weight[e]}});
+    end
+
+    m2_b_re_next = (24'(window[2]) & {24{!b2_window_n[0]}}) | (24'(window[6]) & {24{!b2_window_n[1]}})
+                 | (24'(window[4]) & {24{!b2_window_n[2]}});
+    m2_b_im_next = (24'(window[3]) & {24{!b2_window_n[0]}}) | (24'(window[7]) & {24{!b2_window_n[1]}})
+                 | (24'(centre_power) & {24{!b2_window_n[2]}});
+    for (int e = 0; e < 10; e++) begin
+      m2_b_re_next = m2_b_re_next | (phi_re[e] & {24{b2_phi[e]}}) | (g_re[e] & {24{b2_gain[e]}});
+      m2_b_im_next = m2_b_im_next | (phi_im[e] & {24{b2_phi[e]}}) | (g_im[e] & {24{b2_gain[e]}});
+    end
+  end
+
+  // Operands are zero outside the issuing states, where every tag is invalid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m1_a_re   <= '0;
@@ -815,72 +1130,24 @@ module fitter (
         m1_tag[s] <= m1_tag[s - 1];
         m2_tag[s] <= m2_tag[s - 1];
       end
-      m1_conj_a <= 1'b0;
-      m1_conj_b <= 1'b0;
-      m2_conj_a <= 1'b0;
-      m2_conj_b <= 1'b0;
-      case (state)
-        SCAN: begin
-          m1_a_re <= 32'(centre_power);
-          m1_a_im <= '0;
-          m1_b_re <= 24'(window[scan_slot * 4]);
-          m1_b_im <= (scan_slot == 4'd2) ? 24'd0 : 24'(window[scan_slot * 4 + 1]);
-          m2_a_re <= (scan_slot == 4'd2) ? 32'sd4096 : 32'(centre_power);
-          m2_a_im <= '0;
-          m2_b_re <= (scan_slot == 4'd2) ? 24'(window[4]) : 24'(window[scan_slot * 4 + 2]);
-          m2_b_im <= (scan_slot == 4'd2) ? 24'(centre_power) : 24'(window[scan_slot * 4 + 3]);
-        end
-        FETCH: begin
-          m1_a_re <= 32'(square);
-          m1_a_im <= '0;
-          m1_b_re <= phi_re[pow_source * 2];
-          m1_b_im <= phi_im[pow_source * 2];
-        end
-        PRODUCT: begin
-          m1_a_re   <= p_re_q;
-          m1_a_im   <= p_im_q;
-          m1_b_re   <= phi_re[product_column_d2];
-          m1_b_im   <= phi_im[product_column_d2];
-          m2_a_re   <= p_re_q;
-          m2_a_im   <= p_im_q;
-          m2_b_re   <= phi_re[product_row_d2];
-          m2_b_im   <= phi_im[product_row_d2];
-          m2_conj_a <= 1'b1;
-        end
-        ERROR_TERM: begin
-          m1_a_re   <= pi_re;
-          m1_a_im   <= pi_im;
-          m1_b_re   <= phi_re[step[3:0]];
-          m1_b_im   <= phi_im[step[3:0]];
-          m1_conj_b <= 1'b1;
-          m2_a_re   <= w_re[step[3:0]];
-          m2_a_im   <= w_im[step[3:0]];
-          m2_b_re   <= phi_re[step[3:0]];
-          m2_b_im   <= phi_im[step[3:0]];
-        end
-        GAIN: begin
-          m1_a_re <= pi_re;
-          m1_a_im <= pi_im;
-          m1_b_re <= 24'(recip_value);
-          m1_b_im <= '0;
-        end
-        UPDATE: begin
-          m1_a_re   <= pi_re;
-          m1_a_im   <= pi_im;
-          m1_b_re   <= g_re[row];
-          m1_b_im   <= g_im[row];
-          m1_conj_a <= 1'b1;
-          m2_a_re   <= error_re;
-          m2_a_im   <= error_im;
-          m2_b_re   <= g_re[step[3:0]];
-          m2_b_im   <= g_im[step[3:0]];
-          m2_conj_b <= 1'b1;
-        end
-        default: begin
-        end
-      endcase
+      m1_a_re   <= m1_a_re_next;
+      m1_a_im   <= m1_a_im_next;
+      m1_b_re   <= m1_b_re_next;
+      m1_b_im   <= m1_b_im_next;
+      m2_a_re   <= m2_a_re_next;
+      m2_a_im   <= m2_a_im_next;
+      m2_b_re   <= m2_b_re_next;
+      m2_b_im   <= m2_b_im_next;
+      m1_conj_a <= (state == UPDATE);
+      m1_conj_b <= (state == ERROR_TERM);
+      m2_conj_a <= (state == PRODUCT);
+      m2_conj_b <= (state == UPDATE);
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   a1_product == (state == PRODUCT) && a1_square == (state == FETCH) && b1_recip == (state == GAIN))
+    else $error("operand selects out of step with the sequencer");
 
   // MULTIPLIERS
   logic datapath_clk;
@@ -952,58 +1219,125 @@ module fitter (
   logic signed [47:0] acc_second_re;
   logic signed [47:0] acc_second_im;
 
-  // The accumulator selects are decoded one cycle early into one-hot registers, because
-  // they fan out to every accumulator bit and a decoded index there needs a deep buffer tree.
-  logic [9:0] hit_first_q;
+  // The clear is registered from the sequencer's next state. It reaches only the clock
+  // gates, because a cleared accumulator loads the zero that its unselected write
+  // multiplexer gives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_clear <= 1'b0;
+    end else begin
+      acc_clear <= (state == CAPTURE_ISSUE && !cap_busy)
+                || (state == CAPTURE_WAIT && !cap_error && !cap_done)
+                || (state == FETCH && step == 7'd24 && priming)
+                || (state == UPDATE && step == 7'd61 && fitted != 8'(SAMPLES - 1));
+    end
+  end
+
+  // Each adder works on an operand register that is loaded one cycle ahead, so that the
+  // loop runs from that register through the adder and a forwarding multiplexer back to it,
+  // and stays within one small group of cells. The operand takes a sum of the current cycle
+  // when that sum goes to the accumulator hit next, and otherwise the accumulator itself.
+  // Every select is registered from the tags a cycle early, and a select that would drive
+  // both parts has a complemented copy for the imaginary part, since synthesis merges flops
+  // with equal inputs.
+  function automatic logic accumulates(input tag_t tag);
+    return tag.valid && (tag.kind == OP_ACC);
+  endfunction
+
+  logic [9:0] hit_first_q;                 // write, real parts, and clock gates
   logic [9:0] hit_second_q;
+  logic [9:0] skip_first_q;                // write, imaginary parts
+  logic [9:0] skip_second_q;
+  logic [9:0] load_first_q;                // operand read, real parts
+  logic [9:0] load_second_q;
+  logic [9:0] hold_first_q;                // operand read, imaginary parts
+  logic [9:0] hold_second_q;
+  logic [3:0] forward_q;                   // first from first, first from second, second from first, second from second
+  logic [3:0] forward_n;
+
+  logic [3:0] forward_early;
+
+  assign forward_early[0] = accumulates(m1_tag[1]) && accumulates(m1_tag[2]) && (m1_tag[1].index == m1_tag[2].index);
+  assign forward_early[1] = accumulates(m1_tag[1]) && accumulates(m2_tag[2]) && (m1_tag[1].index == m2_tag[2].index);
+  assign forward_early[2] = accumulates(m2_tag[1]) && accumulates(m1_tag[2]) && (m2_tag[1].index == m1_tag[2].index);
+  assign forward_early[3] = accumulates(m2_tag[1]) && accumulates(m2_tag[2]) && (m2_tag[1].index == m2_tag[2].index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_first_q  <= '0;
-      hit_second_q <= '0;
+      hit_first_q   <= '0;
+      hit_second_q  <= '0;
+      skip_first_q  <= '1;
+      skip_second_q <= '1;
+      load_first_q  <= '0;
+      load_second_q <= '0;
+      hold_first_q  <= '1;
+      hold_second_q <= '1;
+      forward_q     <= '0;
+      forward_n     <= '1;
     end else begin
       for (int e = 0; e < 10; e++) begin
-        hit_first_q[e]  <= m1_tag[2].valid && (m1_tag[2].kind == OP_ACC) && (m1_tag[2].index == 4'(e));
-        hit_second_q[e] <= m2_tag[2].valid && (m2_tag[2].kind == OP_ACC) && (m2_tag[2].index == 4'(e));
+        hit_first_q[e]   <= accumulates(m1_tag[2]) && (m1_tag[2].index == 4'(e));
+        hit_second_q[e]  <= accumulates(m2_tag[2]) && (m2_tag[2].index == 4'(e));
+        skip_first_q[e]  <= !(accumulates(m1_tag[2]) && (m1_tag[2].index == 4'(e)));
+        skip_second_q[e] <= !(accumulates(m2_tag[2]) && (m2_tag[2].index == 4'(e)));
+        load_first_q[e]  <= accumulates(m1_tag[1]) && (m1_tag[1].index == 4'(e)) && !forward_early[0] && !forward_early[1];
+        load_second_q[e] <= accumulates(m2_tag[1]) && (m2_tag[1].index == 4'(e)) && !forward_early[2] && !forward_early[3];
+        hold_first_q[e]  <= !(accumulates(m1_tag[1]) && (m1_tag[1].index == 4'(e)) && !forward_early[0] && !forward_early[1]);
+        hold_second_q[e] <= !(accumulates(m2_tag[1]) && (m2_tag[1].index == 4'(e)) && !forward_early[2] && !forward_early[3]);
       end
+      forward_q <= forward_early;
+      forward_n <= ~forward_early;
     end
   end
 
-  logic signed [47:0] acc_read_first_re;
-  logic signed [47:0] acc_read_first_im;
-  logic signed [47:0] acc_read_second_re;
-  logic signed [47:0] acc_read_second_im;
+  // operand registers
+  logic signed [47:0] operand_first_re;
+  logic signed [47:0] operand_first_im;
+  logic signed [47:0] operand_second_re;
+  logic signed [47:0] operand_second_im;
+  logic signed [47:0] operand_first_re_next;
+  logic signed [47:0] operand_first_im_next;
+  logic signed [47:0] operand_second_re_next;
+  logic signed [47:0] operand_second_im_next;
 
   always_comb begin
-    acc_read_first_re  = '0;
-    acc_read_first_im  = '0;
-    acc_read_second_re = '0;
-    acc_read_second_im = '0;
+    operand_first_re_next  = (acc_first_re & {48{forward_q[0]}}) | (acc_second_re & {48{forward_q[1]}});
+    operand_first_im_next  = (acc_first_im & {48{!forward_n[0]}}) | (acc_second_im & {48{!forward_n[1]}});
+    operand_second_re_next = (acc_first_re & {48{forward_q[2]}}) | (acc_second_re & {48{forward_q[3]}});
+    operand_second_im_next = (acc_first_im & {48{!forward_n[2]}}) | (acc_second_im & {48{!forward_n[3]}});
     for (int e = 0; e < 10; e++) begin
-      acc_read_first_re  = acc_read_first_re | (acc_re[e] & {48{hit_first_q[e]}});
-      acc_read_first_im  = acc_read_first_im | (acc_im[e] & {48{hit_first_q[e]}});
-      acc_read_second_re = acc_read_second_re | (acc_re[e] & {48{hit_second_q[e]}});
-      acc_read_second_im = acc_read_second_im | (acc_im[e] & {48{hit_second_q[e]}});
+      operand_first_re_next  = operand_first_re_next | (acc_re[e] & {48{load_first_q[e]}});
+      operand_first_im_next  = operand_first_im_next | (acc_im[e] & {48{!hold_first_q[e]}});
+      operand_second_re_next = operand_second_re_next | (acc_re[e] & {48{load_second_q[e]}});
+      operand_second_im_next = operand_second_im_next | (acc_im[e] & {48{!hold_second_q[e]}});
     end
   end
 
-  assign acc_clear     = (state == CAPTURE_WAIT) || (state == FETCH && step == 7'd0 && !priming);
-  assign acc_first_re  = acc_read_first_re + m1_scaled_re;
-  assign acc_first_im  = acc_read_first_im + m1_scaled_im;
-  assign acc_second_re = acc_read_second_re + m2_scaled_re;
-  assign acc_second_im = acc_read_second_im + m2_scaled_im;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_first_re  <= '0;
+      operand_first_im  <= '0;
+      operand_second_re <= '0;
+      operand_second_im <= '0;
+    end else begin
+      operand_first_re  <= operand_first_re_next;
+      operand_first_im  <= operand_first_im_next;
+      operand_second_re <= operand_second_re_next;
+      operand_second_im <= operand_second_im_next;
+    end
+  end
+
+  assign acc_first_re  = operand_first_re + m1_scaled_re;
+  assign acc_first_im  = operand_first_im + m1_scaled_im;
+  assign acc_second_re = operand_second_re + m2_scaled_re;
+  assign acc_second_im = operand_second_im + m2_scaled_im;
 
   for (genvar e = 0; e < 10; e++) begin : g_acc
     logic acc_clk;
-    logic hit_first;
-    logic hit_second;
-
-    assign hit_first  = hit_first_q[e];
-    assign hit_second = hit_second_q[e];
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (acc_clear || hit_first || hit_second),
+      .enable      (acc_clear || hit_first_q[e] || hit_second_q[e]),
       .test_enable (scan_en),
       .gated_clk   (acc_clk)
     );
@@ -1012,18 +1346,24 @@ module fitter (
       if (!rst_n) begin
         acc_re[e] <= '0;
         acc_im[e] <= '0;
-      end else if (acc_clear) begin
-        acc_re[e] <= '0;
-        acc_im[e] <= '0;
-      end else if (hit_first) begin
-        acc_re[e] <= acc_first_re;
-        acc_im[e] <= acc_first_im;
       end else begin
-        acc_re[e] <= acc_second_re;
-        acc_im[e] <= acc_second_im;
+        acc_re[e] <= (acc_first_re & {48{hit_first_q[e]}}) | (acc_second_re & {48{hit_second_q[e]}});
+        acc_im[e] <= (acc_first_im & {48{!skip_first_q[e]}}) | (acc_second_im & {48{!skip_second_q[e]}});
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   acc_clear == ((state == CAPTURE_WAIT) || (state == FETCH && step == 7'd0 && !priming)))
+    else $error("accumulator clear out of step with the sequencer");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(acc_clear && (|hit_first_q || |hit_second_q || |load_first_q || |load_second_q || |forward_q)))
+    else $error("accumulator in use while the accumulators clear");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(|(hit_first_q & hit_second_q)))
+    else $error("both multipliers hit one accumulator");
 
   // DENOMINATOR AND ERROR SUMS
   // The error is subtracted in DENOMINATOR and saturated in the cycle after it, which is
@@ -1196,27 +1536,27 @@ module fitter (
   end
 
   // WEIGHT UPDATE
+  // The write selects are complements of the read selects, so that each has 64 loads.
   logic signed [38:0] delta_re;
   logic signed [38:0] delta_im;
-  logic [9:0]         delta_hit;           // one-hot weight index, to keep the selects shallow
+  logic [9:0]         delta_hit;           // read
+  logic [9:0]         delta_skip;          // write
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_re    <= '0;
       delta_im    <= '0;
       delta_hit   <= '0;
+      delta_skip  <= '1;
     end else begin
       for (int e = 0; e < 10; e++) begin
-        delta_hit[e] <= m2_result.valid && (m2_result.kind == OP_WUPD) && (m2_result.index == 4'(e));
+        delta_hit[e]  <= m2_result.valid && (m2_result.kind == OP_WUPD) && (m2_result.index == 4'(e));
+        delta_skip[e] <= !(m2_result.valid && (m2_result.kind == OP_WUPD) && (m2_result.index == 4'(e)));
       end
       delta_re    <= 39'(m2_p_re >>> 18);
       delta_im    <= 39'(m2_p_im >>> 18);
     end
   end
-
-  logic signed [31:0] weight_next_re;
-  logic signed [31:0] weight_next_im;
-  logic               weight_clear;
 
   logic signed [31:0] weight_read_re;
   logic signed [31:0] weight_read_im;
@@ -1230,20 +1570,41 @@ module fitter (
     end
   end
 
-  assign weight_next_re = saturate32(48'(weight_read_re) + 48'(delta_re));
-  assign weight_next_im = saturate32(48'(weight_read_im) + 48'(delta_im));
+  // The sum is registered and saturated in the next cycle. The update pass gives each
+  // weight one update per sample, so no weight is read while its own sum is in flight.
+  logic signed [47:0] weight_sum_re;
+  logic signed [47:0] weight_sum_im;
+  logic [9:0]         weight_write;
+  logic [9:0]         weight_skip;
 
-  assign weight_clear = (state == PMAT_INIT);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_sum_re <= '0;
+      weight_sum_im <= '0;
+      weight_write  <= '0;
+      weight_skip   <= '1;
+    end else begin
+      weight_sum_re <= 48'(weight_read_re) + 48'(delta_re);
+      weight_sum_im <= 48'(weight_read_im) + 48'(delta_im);
+      weight_write  <= delta_hit;
+      weight_skip   <= delta_skip;
+    end
+  end
 
+  logic signed [31:0] weight_next_re;
+  logic signed [31:0] weight_next_im;
+
+  assign weight_next_re = saturate32(weight_sum_re);
+  assign weight_next_im = saturate32(weight_sum_im);
+
+  // A cleared weight loads the zero of its unselected write multiplexer, so the clear
+  // reaches only the clock gates.
   for (genvar e = 0; e < 10; e++) begin : g_weight
     logic weight_clk;
-    logic weight_write;
-
-    assign weight_write = delta_hit[e];
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (weight_write || weight_clear),
+      .enable      (weight_write[e] || weight_clear),
       .test_enable (scan_en),
       .gated_clk   (weight_clk)
     );
@@ -1252,15 +1613,24 @@ module fitter (
       if (!rst_n) begin
         w_re[e] <= '0;
         w_im[e] <= '0;
-      end else if (weight_clear) begin
-        w_re[e] <= '0;
-        w_im[e] <= '0;
       end else begin
-        w_re[e] <= weight_next_re;
-        w_im[e] <= weight_next_im;
+        w_re[e] <= weight_next_re & {32{!weight_skip[e]}};
+        w_im[e] <= weight_next_im & {32{!weight_skip[e]}};
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   weight_clear == (state == PMAT_INIT))
+    else $error("weight clear out of step with the sequencer");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(weight_clear && |weight_write))
+    else $error("weight update while the weights clear");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(|(delta_hit & weight_write)))
+    else $error("weight read while its update is in flight");
 
   // P UPDATE LOOP
   // read P (cycle 0), register it (1), subtract (2), shift (3), sum (4), round (5),

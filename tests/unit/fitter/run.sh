@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/fitter/sim}
 KIT=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
-verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 3 --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module tb_fitter --Mdir "$BUILD" -o tb_fitter \
   "$ROOT/tests/unit/fitter/tb_fitter.sv" \
   "$ROOT/rtl/top/fitter.sv" "$ROOT/rtl/top/evaluator.sv" \

@@ -47,6 +47,11 @@ set_input_delay {*}$hclk_reference -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_reference -max 9.0 $ahb_outputs
 set_output_delay {*}$hclk_reference -min 0.0 $ahb_outputs
 
+# AHB-Lite releases hresetn on an hclk edge, so it is timed as a bus input. It also holds
+# ahb_hreadyout low, through one gate, in the two cycles before the slave's synchronizer releases it.
+set_input_delay {*}$hclk_reference -max 8.0 [get_ports hresetn]
+set_input_delay {*}$hclk_reference -min 0.0 [get_ports hresetn]
+
 # SCAN PORTS IN FUNCTIONAL TIMING
 set_input_delay {*}$core_reference -max 3.3 [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0.4 [get_ports scan_in*]
@@ -72,8 +77,6 @@ set_max_delay 7.4 -ignore_clock_latency -from [get_ports dac_rst_n]
 set_false_path -hold -from [get_ports dac_rst_n]
 set_max_delay 7.4 -ignore_clock_latency -from [get_ports fb_rst_n]
 set_false_path -hold -from [get_ports fb_rst_n]
-set_max_delay 7.4 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # The lane views carry no check on their reset pins, since each lane synchronizes its resets itself.
 # The pins are made endpoints here, so that the wire from the reset port to every lane keeps the same bound.

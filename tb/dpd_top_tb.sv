@@ -445,6 +445,25 @@ module dpd_top_tb;
     end
   endtask
 
+  // At INDEX_SHIFT 19 no sample reaches beyond entry 16, so these few entries stand for whole tables. The two
+  // patterns of neighbouring entries are complements, so every low bit of a table word is seen at 0 and at 1.
+  localparam int SMALL_TABLE_SHIFT = 19;
+
+  task automatic write_small_tables(int lane);
+    for (int i = 0; i <= 16; i++) begin
+      logic [15:0] pattern;
+      logic [15:0] part;
+      bit          negative;
+      pattern = (i % 2 == 0) ? 16'h0155 : 16'h02AA;
+      negative = (i / 2) % 2;
+      part = negative ? ~pattern : pattern;
+      model[lane].table0[i] = {16'h3C00 | pattern, part};
+      model[lane].table1[i] = {~part, part};
+      lane_write(lane, i, model[lane].table0[i]);
+      lane_write(lane, 'h100 + i, model[lane].table1[i]);
+    end
+  endtask
+
   task automatic set_ctrl(int lane, bit enable, bit predistort);
     model[lane].predistort = predistort;
     lane_write(lane, CTRL, {28'h0, predistort, enable, 2'(model[lane].modulation)});
@@ -765,12 +784,13 @@ module dpd_top_tb;
 
   // STREAM SET-UP SHARED BY SEVERAL RUNS
   int skews[4];
+  int index_shifts[4] = '{13, 13, 13, 13};
 
   task automatic start_all_lanes(int modulation0, int modulation1, int modulation2, int modulation3, bit [3:0] predistort);
     int modulations[4];
     modulations = '{modulation0, modulation1, modulation2, modulation3};
     for (int lane = 0; lane < 4; lane++) begin
-      configure_lane(lane, modulations[lane], skews[lane], 13);
+      configure_lane(lane, modulations[lane], skews[lane], index_shifts[lane]);
       set_ctrl(lane, 1'b1, predistort[lane]);
     end
     ahb_write(ALIGN, 32'h1);
@@ -1352,20 +1372,22 @@ module dpd_top_tb;
     logic [31:0] status;
     logic [31:0] cycles;
     logic [31:0] samples;
-    int fit_from;
     int modulations_b[4] = '{APSK16, QPSK, APSK16, PSK8};
 
     bring_up();
     find_taps();
-    // Lane 1, fitted at the end, runs its predistorter on unity tables and the others bypass it, which keeps
-    // the run short.
-    write_unity_tables(1);
+    // Every lane predistorts through small tables, which keeps the set-up short and puts both tables of
+    // each lane in the carrier that the model checks.
+    for (int lane = 0; lane < 4; lane++) begin
+      write_small_tables(lane);
+      index_shifts[lane] = SMALL_TABLE_SHIFT;
+    end
     skews = '{0, 40, 120, 248};
 
     // QPSK ON LANES 0 AND 2, 16APSK ON LANES 1 AND 3
     for (int lane = 0; lane < 4; lane++)
       segment_from[lane] = 0;
-    start_all_lanes(QPSK, APSK16, QPSK, APSK16, 4'b0010);
+    start_all_lanes(QPSK, APSK16, QPSK, APSK16, 4'b1111);
     wait_core(300);
     clear_underflow();
     wait_core(3000);
@@ -1376,7 +1398,7 @@ module dpd_top_tb;
     // MODULATIONS SWAPPED
     for (int lane = 0; lane < 4; lane++) begin
       set_constellation(lane, modulations_b[lane]);
-      set_ctrl(lane, 1'b1, lane == 1);
+      set_ctrl(lane, 1'b1, 1'b1);
       segment_from[lane] = dac_trace[lane].size();
       begin_segment(lane);
     end
@@ -1387,10 +1409,11 @@ module dpd_top_tb;
 
     // WHOLE FIT ON LANE 1 WHILE EVERY LANE RUNS
     // The coarse capture delay covers the skew, the DAC path and the amplifier, and the lag search the rest.
+    // FIT_CTRL bit 16 is off, so the fit must end without touching the tables and lane 1 keeps matching its
+    // model to the end of the run.
     amp_lane = 1;
-    ahb_write(FIT_CTRL, 32'h0001_0081 | (32'(skews[1] + 11) << 8));
+    ahb_write(FIT_CTRL, 32'h0000_0081 | (32'(skews[1] + 11) << 8));
     ahb_write(IRQ_ENABLE, 32'h1);
-    fit_from = dac_trace[1].size();
     ahb_write(FIT_CMD, 32'h1);
     wait_fit(90000, status);
     if (status[2:1] !== 2'b01)
@@ -1410,17 +1433,17 @@ module dpd_top_tb;
     stop_streams();
     for (int lane = 0; lane < 4; lane++) begin
       int offset;
-      check_stream(lane, segment_from[lane], (lane == 1) ? fit_from + 30000 : dac_trace[lane].size(), 5000,
-                   "workload, swapped modulations", offset);
+      check_stream(lane, segment_from[lane], dac_trace[lane].size(), 5000, "workload, swapped modulations", offset);
     end
   endtask
 
   // CLOSED-LOOP FIT
   // With this amplifier the error is about -23 dB before a fit. A floating-point fit of the same window
-  // brings it to -43 dB and a window one sample off to about -2 dB, so we ask for 10 dB of improvement and
-  // an error below -30 dB, which leaves 13 dB for the fixed-point fitter and the 256-entry tables.
+  // brings it to -43 dB and a window one sample off to about -2 dB. We ask for 10 dB of improvement and an
+  // error within 2 dB of the floating-point fit, because a fit whose P update writes some entries to the
+  // wrong address still reaches -40 dB.
   localparam real QUALITY_MARGIN_DB = 10.0;
-  localparam real QUALITY_LIMIT_DB = -30.0;
+  localparam real QUALITY_LIMIT_DB = -41.0;
 
   int loop_offset;                // DAC trace index minus model sample index of the fitted lane
 
@@ -1484,6 +1507,8 @@ module dpd_top_tb;
     int fit_end;
     logic [31:0] new0[256];
     logic [31:0] new1[256];
+    longint unsigned fit_limit;
+    int lane_reads;
 
     bring_up();
     find_taps();
@@ -1505,9 +1530,24 @@ module dpd_top_tb;
     before_db = amplifier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
 
     // FIRST FIT, TABLES UPDATED IN USE
+    // The recursion takes about 51,000 cycles and the table update follows it. From cycle 48,000 on, lane
+    // register reads alternate with the status polls, so some of them meet the evaluator on the lane bus and
+    // must wait for a free cycle and still return the right word.
     ahb_write(IRQ_ENABLE, 32'h1);
     fit_from = dac_trace[0].size();
-    run_fit("fit at the first fb_clk phase", status);
+    ahb_write(FIT_CMD, 32'h1);
+    fit_limit = core_cycle + 90000;
+    wait_core(48000);
+    lane_reads = 0;
+    do begin
+      check_read(lane_address(0, CTRL), '1, 32'hE, "CTRL read near the end of a fit");
+      lane_reads++;
+      ahb_read(FIT_STATUS, status);
+    end while (status[0] && core_cycle < fit_limit);
+    if (status[2:1] !== 2'b01)
+      fail($sformatf("fit at the first fb_clk phase ends with FIT_STATUS %h", status));
+    $display("fit at the first fb_clk phase: FIT_STATUS %h, best lag %0d, %0d lane reads in its last part", status,
+             lag_of(status), lane_reads);
     fit_end = dac_trace[0].size();
     lag1 = lag_of(status);
     wait_core(300);
@@ -1775,6 +1815,16 @@ module dpd_top_tb;
     end
     for (int w = 0; w < 20; w++)
       check_read(WEIGHT + 16'(4 * w), '1, 32'h0, "WEIGHT after a failed fit");
+
+    // UNDERFLOW INSIDE THE WINDOW ONLY
+    // The lane is switched off for a few symbols early in the capture window and the window ends on valid
+    // samples, so only the flag kept over the whole window can report it.
+    ahb_write(FIT_CMD, 32'h1);
+    set_ctrl(0, 1'b0, 1'b1);
+    set_ctrl(0, 1'b1, 1'b1);
+    wait_fit(6000, status);
+    if (status[2:1] !== 2'b10 || status[5:4] !== 2'd2)
+      fail($sformatf("fit on a carrier with a gap inside the window ends with FIT_STATUS %h, expected error 2", status));
   endtask
 
   // CROSSBAR WITH FRAMES OF BOTH PORTS
@@ -1828,6 +1878,8 @@ module dpd_top_tb;
   task automatic test_xbar();
     logic [31:0] data;
     int offset;
+    logic [3:0] map;
+    bit burst_done;
 
     bring_up();
     find_taps();
@@ -1896,6 +1948,41 @@ module dpd_top_tb;
     wait_core(700);
     for (int lane = 0; lane < 2; lane++)
       check_stream(lane, 0, dac_trace[lane].size(), 1000, "xbar", offset);
+
+    // BACKPRESSURE THROUGH BOTH BUFFERS
+    // Lane 2 is disabled and on port 0 under map 9. A burst for it fills the lane's slice and then the port's
+    // skid buffer, so the port must stall until the lane is enabled. No beat from here on may be discarded.
+    ahb_write(XBAR_STATUS, 32'h3);
+    burst_done = 1'b0;
+    fork
+      begin
+        longint unsigned accepted;
+        for (int k = 0; k < 5; k++)
+          send_beat(0, 32'hB0B0_0000 + k, 2, k == 4, accepted);
+        burst_done = 1'b1;
+      end
+    join_none
+    wait_core(30);
+    if (enc0_tready !== 1'b0)
+      fail("port 0 takes beats while its head beat waits for a disabled lane");
+    lane_write(2, CTRL, 32'h4);
+    wait (burst_done);
+
+    // MAP CHANGES WITH NO FRAME OPEN
+    // Every frame is closed and both ports are idle, so each map takes effect at once. Each lane is moved to
+    // one port and then the other, with a one-beat frame from its new port right after each map write and
+    // before any other tlast beat.
+    lane_write(3, CTRL, 32'h4);
+    map = 4'h9;
+    for (int lane = 0; lane < 4; lane++)
+      for (int port = 0; port < 2; port++) begin
+        longint unsigned accepted;
+        map[lane] = 1'(port);
+        ahb_write(XBAR_MAP, {28'h0, map});
+        send_beat(port, 32'hF00D_0000 + lane, lane, 1'b1, accepted);
+      end
+    wait_core(10);
+    check_read(XBAR_STATUS, '1, 32'h0, "XBAR_STATUS after one-beat frames from each new port");
   endtask
 
   // CAPTURE HANDSHAKE UNDER RESETS AND A STOPPED FEEDBACK CLOCK

@@ -121,7 +121,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call openroad_stage,cts)
 
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/route.tcl
+	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/route.tcl $(wildcard flow/$(LEVEL)/shadows.tcl)
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call openroad_stage,route)
 

@@ -1,7 +1,10 @@
 set level  $::env(LEVEL)
 set build  $::env(BUILD)
 set sdc    $::env(SDC)
-set threads 8
+set threads 6
+if {$level eq "dpd_top"} {
+  set threads 4
+}
 set seed    1
 
 # KIT

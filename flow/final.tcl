@@ -2,7 +2,13 @@ source flow/load.tcl
 read_checkpoint $build/route.odb 1
 
 # METAL FILL
-density_fill -rules $platform/fill.json
+# A lane leaves TopMetal2 to the top's supply straps, so its copy of the fill rules drops that layer.
+set fill_rules $platform/fill.json
+if {$level eq "dpd_lane"} {
+  set fill_rules $build/fill.json
+  exec python3 -c {import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)} $platform/fill.json $fill_rules
+}
+density_fill -rules $fill_rules
 
 # DATABASE AND NETLIST
 # Both are written before extraction, which drops the router's patches.

@@ -5,6 +5,31 @@ read_checkpoint $build/floorplan.odb
 # Timing-driven global placement stays off, as it has for scan netlists on IHP. Timing is repaired after it.
 global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
 
+if {$level eq "dpd_top"} {
+  # Global placement sees a fence only through a group, and with the top's thin fences as groups it diverged
+  # (GPL-0307). So each fence's members are drawn into it from where the first pass put them and held there
+  # while the rest is placed again around them. The legalizer then spreads them inside their fences.
+  set held [list]
+  foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$region getRegionInsts] {
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+      set y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  global_placement -skip_initial_place -density $place_density -routability_driven -pad_left 1 -pad_right 1
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# The groups of the lane's pin bands steer global placement only, because the detailed placer crashes on a group
+# with cell padding. Their regions still hold the members in the bands.
+foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 global_connect

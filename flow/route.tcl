@@ -13,8 +13,21 @@ foreach {layer adjustment} $route_adjustment {
   if {$layer eq $top} { set in_range 0 }
 }
 
+# PLACEMENT PICTURE
+# The congestion heat map is filled only when the GUI exists before global routing, so this picture comes first.
+save_image -width 1200 $build/route_placed.png
+
+# MACRO SHADOWS
+if {$level eq "dpd_lane"} { source flow/dpd_lane/shadows.tcl }
+
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+# A failed route still leaves its heat map for diagnosis.
+set failed [catch {
+  global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+} message]
+gui::set_heatmap Routing rebuild
+save_image -width 1200 -display_option {{Heat Maps/Routing Congestion} true} $build/route_congestion.png
+if {$failed} { error $message }
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -35,9 +48,22 @@ filler_placement $fill_cells
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -or_seed $seed -verbose 1
-check_antennas -report_file $build/route_antennas.rpt
+write_db $build/route_global.odb
+set route_args [list -output_drc $build/route_drc.rpt -or_seed $seed -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS AFTER ROUTING
+# A diode needs a free site, so the fill cells make way for each round and come back after it.
+set round 0
+while {[check_antennas -report_file $build/route_antennas.rpt] > 0 && $round < 3} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,8 +1,9 @@
 # OUTLINE
-# The outline is 1,050 um by 1,260 um: three two-port macros with 10 um halos (340,000 um2) and about
-# 400,000 um2 of cells come to 56% of it.
-set die_width  1050.0
-set die_height 1260.0
+# The outline is set from the placed area at 56% with macros and halos and a height of 1.2 times the width.
+# Cells 459,758 um2 plus three macros with 10 um halos 340,387 um2 give 1,428,830 um2 of core, so the die is
+# 1,109.76 um (0.48 um tracks) by 1,330.56 um (3.78 um rows).
+set die_width  1109.76
+set die_height 1330.56
 set core_margin 10.0
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -41,8 +42,11 @@ foreach pin [[[ord::get_db] findMaster $sram_master] getMTerms] {
 # The column stands flush with the west edge. From the south: the skew FIFO with its pins north, a band for
 # the FIFO registers, table 1 with its pins north, the band of table registers, table 0 with its pins south. The
 # ingress, mapper and shaper fill the north band and the predistorter arithmetic the east column beside them.
-set fifo_band 30.0
-set predistorter_band 40.0
+# A band is open only at its east end, because the macros block Metal1 to Metal4 and Metal5 runs east-west. Every
+# net that leaves a band passes that mouth on Metal3 and Metal5, about 3.2 tracks per um after the layer
+# adjustments. The bands are sized for 75% of that with the 359 and 196 nets that left them after the tree.
+set fifo_band 65.0
+set predistorter_band 130.0
 set sfifo_y $core_y
 set tbl1_y  [expr {$sfifo_y + $sram_height + 2 * $macro_halo + $fifo_band}]
 set tbl0_y  [expr {$tbl1_y + $sram_height + 2 * $macro_halo + $predistorter_band}]
@@ -58,7 +62,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # PIN BANDS
 # The macros block Metal2 to Metal4, so a band between them is reached only around their east ends, a wall that
 # the placer does not see. Each band is a fence that holds only the cells on the nets of its macros' signal pins,
-# to keep unrelated logic out of it.
+# to keep unrelated logic out of it. The global placer keeps other cells out only of a region that has a group.
 proc pin_band {name macro_names y_low y_high} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -78,7 +82,11 @@ proc pin_band {name macro_names y_low y_high} {
       }
     }
   }
-  dict for {member inst} $members { $region addInst $inst }
+  set group [odb::dbGroup_create $region $name]
+  dict for {member inst} $members {
+    $region addInst $inst
+    $group addInst $inst
+  }
   puts "pin band $name: [dict size $members] cells between [format %.1f $y_low] and [format %.1f $y_high] um"
 }
 pin_band fifo_band [list [dict get $macros sfifo]] [expr {$sfifo_y + $sram_height}] $tbl1_y

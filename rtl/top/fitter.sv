@@ -59,6 +59,19 @@ module fitter (
 
   localparam int SAMPLES = 248;
   localparam int LOOP_CYCLES = 7;          // P read to P write-back
+  localparam int LATENCY = 4;              // operand registers to product registers
+
+  // SEQUENCER STEP COUNTS
+  // Each pass waits for its last product. A regressor power multiplies the one before it,
+  // so the powers are issued LATENCY + 2 steps apart.
+  localparam int POW_FIRST    = 7;
+  localparam int POW_SPACING  = LATENCY + 2;
+  localparam int DRAIN_LAST   = LATENCY + 3;
+  localparam int FETCH_LAST   = POW_FIRST + 3 * POW_SPACING + LATENCY + 1;
+  localparam int PRODUCT_LAST = LATENCY + 57;
+  localparam int ERROR_LAST   = LATENCY + 10;
+  localparam int GAIN_LAST    = LATENCY + 12;
+  localparam int UPDATE_LAST  = 61;
   localparam logic [31:0] PMAT_DIAGONAL = 32'h0400_0000;   // delta = 64 in Q12.20
 
   typedef enum logic [4:0] {
@@ -172,8 +185,8 @@ module fitter (
     logic       diagonal;
   } tag_t;
 
-  tag_t m1_tag [4];
-  tag_t m2_tag [4];
+  tag_t m1_tag [LATENCY + 1];
+  tag_t m2_tag [LATENCY + 1];
   tag_t m1_issue;
   tag_t m2_issue;
 
@@ -240,15 +253,46 @@ module fitter (
   assign fb_q_part = fb_q[11:0];
   assign slope_i   = (17'(fb_i) - 17'(y_low_i)) * $signed({13'd0, fraction_weight}) + 17'sd8;
   assign slope_q   = (17'(fb_q_part) - 17'(y_low_q)) * $signed({13'd0, fraction_weight}) + 17'sd8;
-  assign interp_i  = y_low_i + 12'(slope_i >>> 4);
-  assign interp_q  = y_low_q + 12'(slope_q >>> 4);
+
+  // The slopes are registered, and the sample loads a cycle later.
+  logic signed [16:0] slope_i_q;
+  logic signed [16:0] slope_q_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_i_q <= '0;
+      slope_q_q <= '0;
+    end else begin
+      slope_i_q <= slope_i;
+      slope_q_q <= slope_q;
+    end
+  end
+
+  assign interp_i  = y_low_i + 12'(slope_i_q >>> 4);
+  assign interp_q  = y_low_q + 12'(slope_q_q >>> 4);
 
   // SQUARED MAGNITUDES
-  logic [23:0] power_y;
-  logic [23:0] power_z;
+  // The squares are registered ahead of their sum (below). In SCAN they are taken from the
+  // capture read registers in the cycle in which the sample registers load, so the window
+  // still shifts in phase 0. In FETCH they follow y_i and y_q a cycle late.
+  logic               square_sample;       // squares from y_i and y_q
+  logic signed [11:0] square_in_i;
+  logic signed [11:0] square_in_q;
+  logic signed [11:0] pd_i;
+  logic signed [11:0] pd_q_part;
+  logic [23:0]        square_y_i;
+  logic [23:0]        square_y_q;
+  logic [23:0]        square_z_i;
+  logic [23:0]        square_z_q;
+  logic [23:0]        power_y;
+  logic [23:0]        power_z;
 
-  assign power_y = 24'(y_i * y_i) + 24'(y_q * y_q);
-  assign power_z = 24'(z_i * z_i) + 24'(z_q * z_q);
+  assign square_in_i = square_sample ? y_i : fb_i;
+  assign square_in_q = square_sample ? y_q : fb_q_part;
+  assign pd_i        = pd_q[23:12];
+  assign pd_q_part   = pd_q[11:0];
+  assign power_y     = square_y_i + square_y_q;
+  assign power_z     = square_z_i + square_z_q;
 
   // LAMBDA IN Q22.26
   logic signed [47:0] lambda_value;
@@ -289,6 +333,18 @@ module fitter (
   logic        weight_clear;               // asserted while in PMAT_INIT
 
   assign denominator_next = 48'((dsum < 0 ? 48'sd0 : dsum) + lambda_value);
+
+  // One subtraction gives both the compare and the new remainder of the fraction divider.
+  logic [48:0] divide_borrow;
+
+  fit_adder #(
+    .WIDTH (49)
+  ) u_divide (
+    .a        ({1'b0, divide_remainder}),
+    .b        (~{1'b0, divide_step}),
+    .carry_in (1'b1),
+    .sum      (divide_borrow)
+  );
 
   state_t              state_next;
   logic [1:0]          lane_next;
@@ -422,7 +478,7 @@ module fitter (
       end
       SCAN_DRAIN: begin
         step_next = step + 7'd1;
-        if (step == 7'd6) begin
+        if (step == 7'(DRAIN_LAST)) begin
           pick_index_next = '0;
           best_next       = -4'sd4;
           best_value_next = acc_re[0];
@@ -489,8 +545,8 @@ module fitter (
         entry_next  = '0;
         row_next    = '0;
         column_next = '0;
-        if (divide_remainder >= divide_step && divide_count != 4'd8) begin
-          divide_remainder_next = divide_remainder - divide_step;
+        if (!divide_borrow[48] && divide_count != 4'd8) begin
+          divide_remainder_next = divide_borrow[47:0];
           divide_count_next     = divide_count + 4'd1;
         end else begin
           if (num_negative) begin
@@ -525,7 +581,7 @@ module fitter (
       // one sample: feedback, regressor powers
       FETCH: begin
         step_next = step + 7'd1;
-        if (step == 7'd24) begin
+        if (step == 7'(FETCH_LAST)) begin
           if (priming) begin
             fit_counting_next = 1'b1;
             priming_next = 1'b0;
@@ -549,7 +605,7 @@ module fitter (
           row_next    = next_row;
           column_next = next_column;
         end
-        if (step == 7'd60) begin
+        if (step == 7'(PRODUCT_LAST)) begin
           step_next  = '0;
           state_next = ERROR_TERM;
         end
@@ -558,7 +614,7 @@ module fitter (
       // d and the a-priori error
       ERROR_TERM: begin
         step_next = step + 7'd1;
-        if (step == 7'd13) begin
+        if (step == 7'(ERROR_LAST)) begin
           state_next = DENOMINATOR;
         end
       end
@@ -576,7 +632,7 @@ module fitter (
       // g = pi / d
       GAIN: begin
         step_next = step + 7'd1;
-        if (step == 7'd14) begin
+        if (step == 7'(GAIN_LAST)) begin
           step_next   = '0;
           entry_next  = '0;
           row_next    = '0;
@@ -593,7 +649,7 @@ module fitter (
           row_next    = next_row;
           column_next = next_column;
         end
-        if (step == 7'd61) begin
+        if (step == 7'(UPDATE_LAST)) begin
           step_next   = '0;
           fitted_next = fitted + 8'd1;
           sample_next = sample + 9'd1;
@@ -710,8 +766,14 @@ module fitter (
     end
   end
 
-  // The correlation is read at lag position best - 1, best and best + 1 in FRACTION_LOAD.
-  // Positions off either end select nothing, and those reads are not used.
+  // The pick select repeats the sequencer's transitions into PICK. The reads at lag position
+  // best - 1, best and best + 1 are used in FRACTION_LOAD, two cycles after best settles, so
+  // their selects are registered from best itself. Positions off either end select nothing,
+  // and those reads are not used.
+  logic pick_next;
+
+  assign pick_next = (state == SCAN_DRAIN && step == 7'(DRAIN_LAST)) || (state == PICK && pick_index != 4'd8);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_hot   <= '0;
@@ -720,10 +782,10 @@ module fitter (
       plus_hot   <= '0;
     end else begin
       for (int p = 0; p < 9; p++) begin
-        pick_hot[p]   <= (state_next == PICK) && (pick_index_next == 4'(p));
-        minus_hot[p]  <= (5'(signed'(best_next)) + 5'sd3 == 5'(p));
-        centre_hot[p] <= (5'(signed'(best_next)) + 5'sd4 == 5'(p));
-        plus_hot[p]   <= (5'(signed'(best_next)) + 5'sd5 == 5'(p));
+        pick_hot[p]   <= pick_next && (pick_index_next == 4'(p));
+        minus_hot[p]  <= (5'(signed'(best)) + 5'sd3 == 5'(p));
+        centre_hot[p] <= (5'(signed'(best)) + 5'sd4 == 5'(p));
+        plus_hot[p]   <= (5'(signed'(best)) + 5'sd5 == 5'(p));
       end
     end
   end
@@ -804,7 +866,7 @@ module fitter (
         z_i     <= pd_q[23:12];
         z_q     <= pd_q[11:0];
       end
-      if (state == FETCH && step == 7'd3) begin
+      if (state == FETCH && step == 7'd4) begin
         if (fraction == 4'sd0) begin
           y_i <= y_low_i;
           y_q <= y_low_q;
@@ -813,7 +875,7 @@ module fitter (
           y_q <= interp_q;
         end
       end
-      if (state == FETCH && step == 7'd4) begin
+      if (state == FETCH && step == 7'd6) begin
         square <= power_y[23:1];
       end
     end
@@ -823,11 +885,11 @@ module fitter (
   logic [3:0] pow_source;
 
   always_comb begin
-    if (step < 7'd10) begin
+    if (step < 7'(POW_FIRST + POW_SPACING)) begin
       pow_source = 4'd0;
-    end else if (step < 7'd15) begin
+    end else if (step < 7'(POW_FIRST + 2 * POW_SPACING)) begin
       pow_source = 4'd1;
-    end else if (step < 7'd20) begin
+    end else if (step < 7'(POW_FIRST + 3 * POW_SPACING)) begin
       pow_source = 4'd2;
     end else begin
       pow_source = 4'd3;
@@ -849,11 +911,15 @@ module fitter (
   logic [3:0] product_column_d1;
   logic [3:0] product_column_d2;
 
-  // delayed entry for the P reads of the update pass
-  logic       update_read_d1;
-  logic       update_read_d2;
-  logic [5:0] update_entry_d1;
-  logic [5:0] update_entry_d2;
+  // Delayed entry for the P reads of the update pass. The read trails the issue of its
+  // product by LATENCY - 1 cycles, so that the read data and the product meet.
+  logic [LATENCY-2:0] update_read_delay;
+  logic [5:0]         update_entry_delay [LATENCY - 1];
+  logic               update_read;
+  logic [5:0]         update_entry;
+
+  assign update_read  = update_read_delay[LATENCY - 2];
+  assign update_entry = update_entry_delay[LATENCY - 2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -863,10 +929,10 @@ module fitter (
       product_row_d2    <= '0;
       product_column_d1 <= '0;
       product_column_d2 <= '0;
-      update_read_d1    <= 1'b0;
-      update_read_d2    <= 1'b0;
-      update_entry_d1   <= '0;
-      update_entry_d2   <= '0;
+      update_read_delay <= '0;
+      for (int n = 0; n < LATENCY - 1; n++) begin
+        update_entry_delay[n] <= '0;
+      end
     end else begin
       product_read_d1   <= (state == PRODUCT) && (step < 7'd55);
       product_read_d2   <= product_read_d1;
@@ -874,10 +940,12 @@ module fitter (
       product_row_d2    <= product_row_d1;
       product_column_d1 <= column;
       product_column_d2 <= product_column_d1;
-      update_read_d1    <= (state == UPDATE) && (step < 7'd55);
-      update_read_d2    <= update_read_d1;
-      update_entry_d1   <= entry;
-      update_entry_d2   <= update_entry_d1;
+      update_read_delay[0]     <= (state == UPDATE) && (step < 7'd55);
+      update_entry_delay[0]    <= entry;
+      for (int n = 1; n < LATENCY - 1; n++) begin
+        update_read_delay[n]  <= update_read_delay[n - 1];
+        update_entry_delay[n] <= update_entry_delay[n - 1];
+      end
     end
   end
 
@@ -894,7 +962,8 @@ module fitter (
         m2_issue.index = (scan_slot == 4'd2) ? 4'd5 : 4'(scan_slot * 2 + 1);
       end
       FETCH: begin
-        m1_issue.valid = (step == 7'd5) || (step == 7'd10) || (step == 7'd15) || (step == 7'd20);
+        m1_issue.valid = (step == 7'(POW_FIRST)) || (step == 7'(POW_FIRST + POW_SPACING))
+                      || (step == 7'(POW_FIRST + 2 * POW_SPACING)) || (step == 7'(POW_FIRST + 3 * POW_SPACING));
         m1_issue.kind  = OP_POW;
         m1_issue.index = pow_source + 4'd1;
       end
@@ -948,7 +1017,9 @@ module fitter (
   logic       gain_next;
   logic       update_next;
 
-  assign pow_source_next = (step_next < 7'd10) ? 4'd0 : (step_next < 7'd15) ? 4'd1 : (step_next < 7'd20) ? 4'd2 : 4'd3;
+  assign pow_source_next = (step_next < 7'(POW_FIRST + POW_SPACING)) ? 4'd0
+                         : (step_next < 7'(POW_FIRST + 2 * POW_SPACING)) ? 4'd1
+                         : (step_next < 7'(POW_FIRST + 3 * POW_SPACING)) ? 4'd2 : 4'd3;
   assign slot_next       = (scan_phase_next == 2'd1) ? 2'd0 : ((scan_phase_next == 2'd2) ? 2'd1 : 2'd2);
   logic [3:0] row_update_next;
   logic [3:0] column_update_next;
@@ -959,24 +1030,42 @@ module fitter (
   assign scan_next          = (state == CAPTURE_WAIT && !cap_error && cap_done)
                            || (state == SCAN && !(scan_phase == 2'd2 && scan_index == 9'd257));
   assign fetch_next         = (state == PMAT_INIT && entry == 6'd54)
-                           || (state == FETCH && !(step == 7'd24 && !priming))
-                           || (state == UPDATE && step == 7'd61 && fitted != 8'(SAMPLES - 1));
-  assign product_next       = (state == FETCH && step == 7'd24 && !priming) || (state == PRODUCT && step != 7'd60);
-  assign error_term_next    = (state == PRODUCT && step == 7'd60) || (state == ERROR_TERM && step != 7'd13);
-  assign gain_next          = (state == RECIPROCAL && reciprocal_done) || (state == GAIN && step != 7'd14);
-  assign update_next        = (state == GAIN && step == 7'd14) || (state == UPDATE && step != 7'd61);
+                           || (state == FETCH && !(step == 7'(FETCH_LAST) && !priming))
+                           || (state == UPDATE && step == 7'(UPDATE_LAST) && fitted != 8'(SAMPLES - 1));
+  assign product_next       = (state == FETCH && step == 7'(FETCH_LAST) && !priming) || (state == PRODUCT && step != 7'(PRODUCT_LAST));
+  assign error_term_next    = (state == PRODUCT && step == 7'(PRODUCT_LAST)) || (state == ERROR_TERM && step != 7'(ERROR_LAST));
+  assign gain_next          = (state == RECIPROCAL && reciprocal_done) || (state == GAIN && step != 7'(GAIN_LAST));
+  assign update_next        = (state == GAIN && step == 7'(GAIN_LAST)) || (state == UPDATE && step != 7'(UPDATE_LAST));
   assign row_update_next    = (state == UPDATE && step < 7'd55) ? next_row : ((state == UPDATE) ? row : 4'd0);
   assign column_update_next = (state == UPDATE && step < 7'd55) ? next_column : ((state == UPDATE) ? column : 4'd0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    scan_next == (state_next == SCAN) && fetch_next == (state_next == FETCH)
                    && product_next == (state_next == PRODUCT) && error_term_next == (state_next == ERROR_TERM)
-                   && gain_next == (state_next == GAIN) && update_next == (state_next == UPDATE))
+                   && gain_next == (state_next == GAIN) && update_next == (state_next == UPDATE)
+                   && pick_next == (state_next == PICK))
     else $error("early state decode out of step with the sequencer");
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !update_next || (row_update_next == row_next && column_update_next == column_next))
     else $error("early entry decode out of step with the sequencer");
+
+  // squarers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_sample <= 1'b1;
+      square_y_i    <= '0;
+      square_y_q    <= '0;
+      square_z_i    <= '0;
+      square_z_q    <= '0;
+    end else begin
+      square_sample <= !scan_next;   // complement, so that it is not merged with a1_centre
+      square_y_i    <= 24'(square_in_i * square_in_i);
+      square_y_q    <= 24'(square_in_q * square_in_q);
+      square_z_i    <= 24'(pd_i * pd_i);
+      square_z_q    <= 24'(pd_q_part * pd_q_part);
+    end
+  end
 
   logic       a1_centre;                   // first multiplier, operand a
   logic       a1_square;
@@ -1117,7 +1206,7 @@ module fitter (
       m2_conj_b <= 1'b0;
       m1_round  <= 1'b0;
       m2_round  <= 1'b0;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s <= LATENCY; s++) begin
         m1_tag[s] <= '0;
         m2_tag[s] <= '0;
       end
@@ -1126,7 +1215,7 @@ module fitter (
       m2_tag[0] <= m2_issue;
       m1_round  <= (m1_issue.kind == OP_POW);
       m2_round  <= (m2_issue.kind == OP_WUPD);
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s <= LATENCY; s++) begin
         m1_tag[s] <= m1_tag[s - 1];
         m2_tag[s] <= m2_tag[s - 1];
       end
@@ -1141,7 +1230,7 @@ module fitter (
       m1_conj_a <= (state == UPDATE);
       m1_conj_b <= (state == ERROR_TERM);
       m2_conj_a <= (state == PRODUCT);
-      m2_conj_b <= (state == UPDATE);
+      m2_conj_b <= (state == UPDATE) && (step < 7'd10);   // differs from m1_conj_a, so the two flops stay apart
     end
   end
 
@@ -1195,8 +1284,8 @@ module fitter (
   tag_t m1_result;
   tag_t m2_result;
 
-  assign m1_result = m1_tag[3];
-  assign m2_result = m2_tag[3];
+  assign m1_result = m1_tag[LATENCY];
+  assign m2_result = m2_tag[LATENCY];
 
   // products aligned to the accumulators (Q18.38 to Q22.26)
   logic signed [47:0] m1_scaled_re;
@@ -1228,8 +1317,8 @@ module fitter (
     end else begin
       acc_clear <= (state == CAPTURE_ISSUE && !cap_busy)
                 || (state == CAPTURE_WAIT && !cap_error && !cap_done)
-                || (state == FETCH && step == 7'd24 && priming)
-                || (state == UPDATE && step == 7'd61 && fitted != 8'(SAMPLES - 1));
+                || (state == FETCH && step == 7'(FETCH_LAST) && priming)
+                || (state == UPDATE && step == 7'(UPDATE_LAST) && fitted != 8'(SAMPLES - 1));
     end
   end
 
@@ -1257,10 +1346,10 @@ module fitter (
 
   logic [3:0] forward_early;
 
-  assign forward_early[0] = accumulates(m1_tag[1]) && accumulates(m1_tag[2]) && (m1_tag[1].index == m1_tag[2].index);
-  assign forward_early[1] = accumulates(m1_tag[1]) && accumulates(m2_tag[2]) && (m1_tag[1].index == m2_tag[2].index);
-  assign forward_early[2] = accumulates(m2_tag[1]) && accumulates(m1_tag[2]) && (m2_tag[1].index == m1_tag[2].index);
-  assign forward_early[3] = accumulates(m2_tag[1]) && accumulates(m2_tag[2]) && (m2_tag[1].index == m2_tag[2].index);
+  assign forward_early[0] = accumulates(m1_tag[LATENCY - 2]) && accumulates(m1_tag[LATENCY - 1]) && (m1_tag[LATENCY - 2].index == m1_tag[LATENCY - 1].index);
+  assign forward_early[1] = accumulates(m1_tag[LATENCY - 2]) && accumulates(m2_tag[LATENCY - 1]) && (m1_tag[LATENCY - 2].index == m2_tag[LATENCY - 1].index);
+  assign forward_early[2] = accumulates(m2_tag[LATENCY - 2]) && accumulates(m1_tag[LATENCY - 1]) && (m2_tag[LATENCY - 2].index == m1_tag[LATENCY - 1].index);
+  assign forward_early[3] = accumulates(m2_tag[LATENCY - 2]) && accumulates(m2_tag[LATENCY - 1]) && (m2_tag[LATENCY - 2].index == m2_tag[LATENCY - 1].index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1276,14 +1365,14 @@ module fitter (
       forward_n     <= '1;
     end else begin
       for (int e = 0; e < 10; e++) begin
-        hit_first_q[e]   <= accumulates(m1_tag[2]) && (m1_tag[2].index == 4'(e));
-        hit_second_q[e]  <= accumulates(m2_tag[2]) && (m2_tag[2].index == 4'(e));
-        skip_first_q[e]  <= !(accumulates(m1_tag[2]) && (m1_tag[2].index == 4'(e)));
-        skip_second_q[e] <= !(accumulates(m2_tag[2]) && (m2_tag[2].index == 4'(e)));
-        load_first_q[e]  <= accumulates(m1_tag[1]) && (m1_tag[1].index == 4'(e)) && !forward_early[0] && !forward_early[1];
-        load_second_q[e] <= accumulates(m2_tag[1]) && (m2_tag[1].index == 4'(e)) && !forward_early[2] && !forward_early[3];
-        hold_first_q[e]  <= !(accumulates(m1_tag[1]) && (m1_tag[1].index == 4'(e)) && !forward_early[0] && !forward_early[1]);
-        hold_second_q[e] <= !(accumulates(m2_tag[1]) && (m2_tag[1].index == 4'(e)) && !forward_early[2] && !forward_early[3]);
+        hit_first_q[e]   <= accumulates(m1_tag[LATENCY - 1]) && (m1_tag[LATENCY - 1].index == 4'(e));
+        hit_second_q[e]  <= accumulates(m2_tag[LATENCY - 1]) && (m2_tag[LATENCY - 1].index == 4'(e));
+        skip_first_q[e]  <= !(accumulates(m1_tag[LATENCY - 1]) && (m1_tag[LATENCY - 1].index == 4'(e)));
+        skip_second_q[e] <= !(accumulates(m2_tag[LATENCY - 1]) && (m2_tag[LATENCY - 1].index == 4'(e)));
+        load_first_q[e]  <= accumulates(m1_tag[LATENCY - 2]) && (m1_tag[LATENCY - 2].index == 4'(e)) && !forward_early[0] && !forward_early[1];
+        load_second_q[e] <= accumulates(m2_tag[LATENCY - 2]) && (m2_tag[LATENCY - 2].index == 4'(e)) && !forward_early[2] && !forward_early[3];
+        hold_first_q[e]  <= !(accumulates(m1_tag[LATENCY - 2]) && (m1_tag[LATENCY - 2].index == 4'(e)) && !forward_early[0] && !forward_early[1]);
+        hold_second_q[e] <= !(accumulates(m2_tag[LATENCY - 2]) && (m2_tag[LATENCY - 2].index == 4'(e)) && !forward_early[2] && !forward_early[3]);
       end
       forward_q <= forward_early;
       forward_n <= ~forward_early;
@@ -1327,10 +1416,33 @@ module fitter (
     end
   end
 
-  assign acc_first_re  = operand_first_re + m1_scaled_re;
-  assign acc_first_im  = operand_first_im + m1_scaled_im;
-  assign acc_second_re = operand_second_re + m2_scaled_re;
-  assign acc_second_im = operand_second_im + m2_scaled_im;
+  fit_adder u_add_first_re (
+    .a        (operand_first_re),
+    .b        (m1_scaled_re),
+    .carry_in (1'b0),
+    .sum      (acc_first_re)
+  );
+
+  fit_adder u_add_first_im (
+    .a        (operand_first_im),
+    .b        (m1_scaled_im),
+    .carry_in (1'b0),
+    .sum      (acc_first_im)
+  );
+
+  fit_adder u_add_second_re (
+    .a        (operand_second_re),
+    .b        (m2_scaled_re),
+    .carry_in (1'b0),
+    .sum      (acc_second_re)
+  );
+
+  fit_adder u_add_second_im (
+    .a        (operand_second_im),
+    .b        (m2_scaled_im),
+    .carry_in (1'b0),
+    .sum      (acc_second_im)
+  );
 
   for (genvar e = 0; e < 10; e++) begin : g_acc
     logic acc_clk;
@@ -1372,6 +1484,47 @@ module fitter (
   logic signed [47:0] error_diff_im;
   logic               error_ready;
 
+  logic signed [47:0] dsum_next;
+  logic signed [47:0] error_diff_re_next;
+  logic signed [47:0] error_diff_im_next;
+  logic signed [47:0] esum_re_next;
+  logic signed [47:0] esum_im_next;
+
+  fit_adder u_error_re (
+    .a        (48'(z_i) <<< 15),
+    .b        (~esum_re),
+    .carry_in (1'b1),
+    .sum      (error_diff_re_next)
+  );
+
+  fit_adder u_error_im (
+    .a        (48'(z_q) <<< 15),
+    .b        (~esum_im),
+    .carry_in (1'b1),
+    .sum      (error_diff_im_next)
+  );
+
+  fit_adder u_add_dsum (
+    .a        (dsum),
+    .b        (m1_scaled_re),
+    .carry_in (1'b0),
+    .sum      (dsum_next)
+  );
+
+  fit_adder u_add_esum_re (
+    .a        (esum_re),
+    .b        (m2_scaled_re),
+    .carry_in (1'b0),
+    .sum      (esum_re_next)
+  );
+
+  fit_adder u_add_esum_im (
+    .a        (esum_im),
+    .b        (m2_scaled_im),
+    .carry_in (1'b0),
+    .sum      (esum_im_next)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dsum          <= '0;
@@ -1389,16 +1542,16 @@ module fitter (
         esum_im <= '0;
       end
       if (m1_result.valid && m1_result.kind == OP_DSUM) begin
-        dsum <= dsum + m1_scaled_re;
+        dsum <= dsum_next;
       end
       if (m2_result.valid && m2_result.kind == OP_ESUM) begin
-        esum_re <= esum_re + m2_scaled_re;
-        esum_im <= esum_im + m2_scaled_im;
+        esum_re <= esum_re_next;
+        esum_im <= esum_im_next;
       end
       error_ready <= (state == DENOMINATOR);
       if (state == DENOMINATOR) begin
-        error_diff_re <= (48'(z_i) <<< 15) - esum_re;
-        error_diff_im <= (48'(z_q) <<< 15) - esum_im;
+        error_diff_re <= error_diff_re_next;
+        error_diff_im <= error_diff_im_next;
       end
       if (error_ready) begin
         error_re <= saturate32(error_diff_re >>> 6);
@@ -1433,7 +1586,7 @@ module fitter (
   assign pow_next_re = saturate24(48'(pow_round_re));
   assign pow_next_im = saturate24(48'(pow_round_im));
 
-  assign phi_load = (state == FETCH) && (step == 7'd4);
+  assign phi_load = (state == FETCH) && (step == 7'd5);
   assign pow_hit  = m1_result.valid && (m1_result.kind == OP_POW);
 
   for (genvar k = 0; k < 5; k++) begin : g_phi
@@ -1505,17 +1658,53 @@ module fitter (
     end
   end
 
+  // The rounding add is registered ahead of the saturation.
+  logic signed [47:0] gain_rounded_re;
+  logic signed [47:0] gain_rounded_im;
+  logic               gain_rounded_valid;
+  logic [3:0]         gain_rounded_index;
+  logic signed [47:0] gain_plus_re;
+  logic signed [47:0] gain_plus_im;
+
+  fit_adder u_round_gain_re (
+    .a        (48'(gain_shifted_re)),
+    .b        (48'd0),
+    .carry_in (1'b1),
+    .sum      (gain_plus_re)
+  );
+
+  fit_adder u_round_gain_im (
+    .a        (48'(gain_shifted_im)),
+    .b        (48'd0),
+    .carry_in (1'b1),
+    .sum      (gain_plus_im)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_rounded_re    <= '0;
+      gain_rounded_im    <= '0;
+      gain_rounded_valid <= 1'b0;
+      gain_rounded_index <= '0;
+    end else begin
+      gain_rounded_re    <= gain_plus_re >>> 1;
+      gain_rounded_im    <= gain_plus_im >>> 1;
+      gain_rounded_valid <= gain_valid;
+      gain_rounded_index <= gain_index;
+    end
+  end
+
   logic signed [23:0] gain_next_re;
   logic signed [23:0] gain_next_im;
 
-  assign gain_next_re = saturate24(48'(gain_shifted_re) + 48'sd1 >>> 1);
-  assign gain_next_im = saturate24(48'(gain_shifted_im) + 48'sd1 >>> 1);
+  assign gain_next_re = saturate24(gain_rounded_re);
+  assign gain_next_im = saturate24(gain_rounded_im);
 
   for (genvar e = 0; e < 10; e++) begin : g_gain
     logic gain_clk;
     logic gain_write;
 
-    assign gain_write = gain_valid && (gain_index == 4'(e));
+    assign gain_write = gain_rounded_valid && (gain_rounded_index == 4'(e));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -1570,24 +1759,59 @@ module fitter (
     end
   end
 
-  // The sum is registered and saturated in the next cycle. The update pass gives each
-  // weight one update per sample, so no weight is read while its own sum is in flight.
+  // The selected weight is registered, then the sum, which is saturated in the next cycle.
+  // The update pass gives each weight one update per sample, so no weight is read while
+  // its own sum is in flight.
+  logic signed [31:0] weight_base_re;
+  logic signed [31:0] weight_base_im;
+  logic signed [38:0] weight_delta_re;
+  logic signed [38:0] weight_delta_im;
+  logic [9:0]         weight_pending;
+  logic [9:0]         weight_pending_skip;
   logic signed [47:0] weight_sum_re;
   logic signed [47:0] weight_sum_im;
   logic [9:0]         weight_write;
   logic [9:0]         weight_skip;
+  logic signed [47:0] weight_sum_re_next;
+  logic signed [47:0] weight_sum_im_next;
+
+  fit_adder u_add_weight_re (
+    .a        (48'(weight_base_re)),
+    .b        (48'(weight_delta_re)),
+    .carry_in (1'b0),
+    .sum      (weight_sum_re_next)
+  );
+
+  fit_adder u_add_weight_im (
+    .a        (48'(weight_base_im)),
+    .b        (48'(weight_delta_im)),
+    .carry_in (1'b0),
+    .sum      (weight_sum_im_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight_sum_re <= '0;
-      weight_sum_im <= '0;
-      weight_write  <= '0;
-      weight_skip   <= '1;
+      weight_base_re      <= '0;
+      weight_base_im      <= '0;
+      weight_delta_re     <= '0;
+      weight_delta_im     <= '0;
+      weight_pending      <= '0;
+      weight_pending_skip <= '1;
+      weight_sum_re       <= '0;
+      weight_sum_im       <= '0;
+      weight_write        <= '0;
+      weight_skip         <= '1;
     end else begin
-      weight_sum_re <= 48'(weight_read_re) + 48'(delta_re);
-      weight_sum_im <= 48'(weight_read_im) + 48'(delta_im);
-      weight_write  <= delta_hit;
-      weight_skip   <= delta_skip;
+      weight_base_re      <= weight_read_re;
+      weight_base_im      <= weight_read_im;
+      weight_delta_re     <= delta_re;
+      weight_delta_im     <= delta_im;
+      weight_pending      <= delta_hit;
+      weight_pending_skip <= delta_skip;
+      weight_sum_re       <= weight_sum_re_next;
+      weight_sum_im       <= weight_sum_im_next;
+      weight_write        <= weight_pending;
+      weight_skip         <= weight_pending_skip;
     end
   end
 
@@ -1625,11 +1849,11 @@ module fitter (
     else $error("weight clear out of step with the sequencer");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(weight_clear && |weight_write))
+                   !(weight_clear && |(weight_pending | weight_write)))
     else $error("weight update while the weights clear");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(|(delta_hit & weight_write)))
+                   !(|(delta_hit & (weight_pending | weight_write))))
     else $error("weight read while its update is in flight");
 
   // P UPDATE LOOP
@@ -1646,6 +1870,22 @@ module fitter (
   logic [3:0]         update_valid;
   logic [5:0]         update_address [4];
   logic [3:0]         update_diagonal;
+  logic signed [47:0] update_diff_re_next;
+  logic signed [47:0] update_diff_im_next;
+
+  fit_adder u_subtract_re (
+    .a        (48'(p_re_q) <<< 6),
+    .b        (~m1_scaled_re),
+    .carry_in (1'b1),
+    .sum      (update_diff_re_next)
+  );
+
+  fit_adder u_subtract_im (
+    .a        (48'(p_im_q) <<< 6),
+    .b        (~m1_scaled_im),
+    .carry_in (1'b1),
+    .sum      (update_diff_im_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1673,8 +1913,8 @@ module fitter (
         update_address[n]  <= update_address[n - 1];
         update_diagonal[n] <= update_diagonal[n - 1];
       end
-      update_diff_re    <= (48'(p_re_q) <<< 6) - m1_scaled_re;
-      update_diff_im    <= (48'(p_im_q) <<< 6) - m1_scaled_im;
+      update_diff_re    <= update_diff_re_next;
+      update_diff_im    <= update_diff_im_next;
       update_term_re[0] <= update_diff_re;
       update_term_re[1] <= update_diff_re >>> shift;
       update_term_re[2] <= update_diff_re >>> (5'(shift) << 1);
@@ -1720,9 +1960,9 @@ module fitter (
     if (state == PRODUCT && step < 7'd55) begin
       pmat_rd_en   = 1'b1;
       pmat_rd_addr = 8'(entry);
-    end else if (update_read_d2) begin
+    end else if (update_read) begin
       pmat_rd_en   = 1'b1;
-      pmat_rd_addr = 8'(update_entry_d2);
+      pmat_rd_addr = 8'(update_entry);
     end
   end
 
@@ -1797,7 +2037,7 @@ module fitter (
         loop_address[s] <= '0;
       end
     end else begin
-      loop_pending[0] <= update_read_d2;
+      loop_pending[0] <= update_read;
       loop_address[0] <= pmat_rd_addr;
       for (int s = 1; s < 8; s++) begin
         loop_pending[s] <= loop_pending[s - 1] && !(pmat_wr_en && pmat_wr_addr == loop_address[s - 1]);

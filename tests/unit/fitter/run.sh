@@ -9,7 +9,7 @@ verilator --binary --timing -j 3 --assert -Wno-fatal -Wno-lint -Wno-style -DFUNC
   --top-module tb_fitter --Mdir "$BUILD" -o tb_fitter \
   "$ROOT/tests/unit/fitter/tb_fitter.sv" \
   "$ROOT/rtl/top/fitter.sv" "$ROOT/rtl/top/evaluator.sv" \
-  "$ROOT/rtl/top/fit_cmul.sv" "$ROOT/rtl/top/fit_partial.sv" "$ROOT/rtl/top/fit_product.sv" "$ROOT/rtl/top/fit_reciprocal.sv" \
+  "$ROOT"/rtl/top/fit_*.sv \
   "$ROOT/rtl/common/sram_2p_256x32.sv" "$ROOT/rtl/common/clock_gate.sv" \
   "${SLGCP_MODEL:-/tmp/brief/slgcp_model.sv}" \
   "$KIT/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$KIT/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$BUILD/build.log" 2>&1

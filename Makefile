@@ -28,7 +28,7 @@ define openroad_stage
 	  || { tail -40 $(BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan global_place place cts route final views lane top ci ci-flow signoff signoff-runs FORCE
+.PHONY: all synth floorplan global_place place cts route eco final views lane top ci ci-flow signoff signoff-runs FORCE
 .DELETE_ON_ERROR:
 
 all: lane top
@@ -39,6 +39,7 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 views: $(BUILD)/views/done
 
@@ -64,9 +65,9 @@ ci:
 	test $$failed -eq 0
 
 ci-lane-bench:
-	signoff run signoff/dpd_lane.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lane_bench
+	signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/lane_bench
 ci-top-bench:
-	signoff run signoff/dpd_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top_bench
+	signoff run signoff/dpd_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/top_bench
 
 # The lane through global placement, then the flow checks on that database.
 ci-flow:
@@ -125,7 +126,28 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call openroad_stage,route)
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+# The lane closes its last timing misses by ECO rounds on the routed database, each extracted afresh. A round
+# that starts clean or no better than the one before ends them.
+ECO_ROUNDS := 1 2 3
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	rm -f $(BUILD)/eco_score $(BUILD)/eco_status
+	for round in $(ECO_ROUNDS); do \
+	  for step in extract repair; do \
+	    env $(TOOL_ENV) ECO_ROUND=$$round ECO_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/eco.tcl \
+	      > $(BUILD)/eco_$${round}_$$step.log 2>&1 || { tail -40 $(BUILD)/eco_$${round}_$$step.log; exit 1; }; \
+	  done; \
+	  grep -q '^again' $(BUILD)/eco_status || break; \
+	done
+	cat $(BUILD)/eco_status
+
+ifeq ($(LEVEL),dpd_lane)
+ROUTED := $(BUILD)/eco.odb
+else
+ROUTED := $(BUILD)/route.odb
+endif
+$(BUILD)/final.stamp: $(ROUTED) FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/final.tcl scripts/def2gds.py
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(call openroad_stage,final)

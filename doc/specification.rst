@@ -248,14 +248,14 @@ The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD
    * - lag search and checks, shared over the fit
      - 3 (774 cycles per fit, three per captured index)
    * - total
-     - 213 of 256
+     - 213 of 256 (measured 213.0 in the fitter unit test, with the step counts moved by the pipeline)
 
-The recursive least-squares pass over 248 samples thus takes about 52,800 cycles (391 us). With the capture (about 520 cycles), the lag search (774 cycles) and the table update (7,168 cycles), a whole fit takes about 61,300 cycles (454 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
+The recursive least-squares pass over 248 samples thus takes about 52,800 cycles (391 us). With the capture (about 520 cycles), the lag search (about 780 cycles) and the table update (about 4,900 cycles), a whole fit takes about 59,000 cycles (437 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
 
 Loop budget
 ~~~~~~~~~~~
 
-The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambda``, rounds and writes back. The read, the multiply-accumulate and the write-back must fit in 8 cycles, with the accumulate in one (Erubescite-DPD: Statement of Work, Requirements). The loop uses six, which leaves two cycles for a register stage that timing closure may need.
+The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambda``, rounds and writes back. The read, the multiply-accumulate and the write-back must fit in 8 cycles, with the accumulate in one (Erubescite-DPD: Statement of Work, Requirements). The loop uses seven, and an assertion in the RTL tracks every read address and checks that it is written back within eight.
 
 .. list-table::
    :header-rows: 1
@@ -269,18 +269,22 @@ The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambd
    * - 2
      - subtract, 48 bits in one cycle
    * - 3
-     - scale by ``1/lambda`` as ``t + (t >> s) + (t >> 2s)``
+     - the two shifted copies ``t >> s`` and ``t >> 2s`` for the scaling by ``1/lambda``
    * - 4
-     - round and saturate to 32 bits into the write register beside the macro
+     - the three-input sum ``t + (t >> s) + (t >> 2s)``
    * - 5
+     - rounding
+   * - 6
+     - saturation to 32 bits into the write register beside the macro
+   * - 7
      - write into port B at the address that was read
 
-The accumulate (the subtraction here, and the running sum in the P times phi pass) is a single-cycle loop of 48 bits. A parallel ripple-carry or carry-select adder, as in "A High-Speed Parallel Architecture for Ripple Carry Adder with Fault Detection and Localization" (section 2), is the option if a plain adder does not meet the slow corner. The loop registers are placed as one cluster under the P macros.
+The accumulate (the subtraction here, and the running sum in the P times phi pass) is a single-cycle loop of 48 bits. A carry-select adder as in "A High-Speed Parallel Architecture for Ripple Carry Adder with Fault Detection and Localization" (section 2) was tried there and was slower after synthesis than a parallel-prefix adder, so the wide adds of the fitter use a Kogge-Stone adder whose prefix levels are kept through synthesis. The complex multipliers have four stages, the last two a carry-save compression and the final add. The loop registers are placed as one cluster under the P macros.
 
 Evaluator
 ---------
 
-After a successful fit the evaluator computes ``G_m(u) = sum over k of w_(k,m) * u^k`` for each table ``m`` at the 256 index values, by Horner's rule. It reads the lane's INDEX_SHIFT over the lane bus, so that ``u = 2|x|^2`` is taken at the middle of each index bin in the units of the regressor (``u = (2i + 1) * 2^(INDEX_SHIFT - 10)`` in Q6.12). It reads INDEX_SHIFT once at the start. Each index takes 26 cycles of Horner steps, after which table 0 and table 1 are written at that index back to back, so the two tables disagree for at most two cycles per index. An update takes 256 x 28 = 7,168 cycles (53 us), and the evaluator holds the lane bus for only two cycles of every 28. Table words are Q2.14 with the real part in bits 31:16, rounded and saturated from the Q12.20 polynomial value.
+After a successful fit the evaluator computes ``G_m(u) = sum over k of w_(k,m) * u^k`` for each table ``m`` at the 256 index values, by Horner's rule. It reads the lane's INDEX_SHIFT over the lane bus, so that ``u = 2|x|^2`` is taken at the middle of each index bin in the units of the regressor (``u = (2i + 1) * 2^(INDEX_SHIFT - 10)`` in Q6.12). It reads INDEX_SHIFT once at the start. The evaluator has one real multiplier, which takes the real and imaginary parts of both polynomials in turn. After the Horner steps of an index, table 0 and table 1 are written at that index back to back, so the two tables disagree for at most two cycles per index. The evaluator holds the lane bus only for those two writes. An update took about 4,900 cycles in the top testbench's fit run. Table words are Q2.14 with the real part in bits 31:16, rounded and saturated from the Q12.20 polynomial value.
 
 Memories
 --------

@@ -45,6 +45,12 @@ foreach inst [$block getInsts] {
   lassign [center $inst] x y
   set row [expr {-($y / $band)}]
   set key [expr {$row % 2 ? -$x : $x}]
+  if {$level eq "dpd_top"} {
+    # At the top the bands run north and south in turn from the west edge, so that chains 2N and 2N+1 cover
+    # the band above lane N and end close to its scan inputs.
+    set row [expr {$x / $band}]
+    set key [expr {$row % 2 ? -$y : $y}]
+  }
   dict lappend domains [clock_root [$inst findITerm CLK]] [list $row $key [$inst getName]]
 }
 set order [list]
@@ -60,6 +66,33 @@ foreach domain [lsort [dict keys $domains]] {
 # CHAINS
 set chain_count [llength [get_ports scan_in*]]
 set length [expr {([llength $order] + $chain_count - 1) / $chain_count}]
+if {$level eq "dpd_top"} {
+  # Each of the small domains heads the chain whose columns hold its cells, so that every change of domain in
+  # a chain goes to core_clk, the clock that the constraints bound against each of the other three.
+  set die_width [[$block getDieArea] xMax]
+  set heads [dict create]
+  foreach domain [dict keys $domains] {
+    if {$domain eq "core_clk"} continue
+    set sum 0.0
+    foreach entry [dict get $domains $domain] {
+      lassign [center [$block findInst [lindex $entry 2]]] x y
+      set sum [expr {$sum + $x}]
+    }
+    set chain [expr {min($chain_count - 1, int($sum / [llength [dict get $domains $domain]] * $chain_count / $die_width))}]
+    while {[dict exists $heads $chain]} { set chain [expr {($chain + 1) % $chain_count}] }
+    dict set heads $chain $domain
+  }
+  set order [lsearch -all -inline -exact -index 1 $order core_clk]
+  foreach chain [lsort -integer [dict keys $heads]] {
+    set domain [dict get $heads $chain]
+    set members [list]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $domain]]] {
+      lappend members [list [lindex $entry 2] $domain]
+    }
+    set order [linsert $order [expr {$chain * $length}] {*}$members]
+    puts "scan: $domain heads chain $chain"
+  }
+}
 set tie_master [$db findMaster sg13g2_tiehi]
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 
@@ -109,7 +142,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set lane_input ""
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] isBlock} { set lane_input $iterm }
+    if {[[[$iterm getInst] getMaster] isBlock]} { set lane_input $iterm }
   }
   if {$lane_input ne ""} {
     $lane_input disconnect
@@ -162,6 +195,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_out connect $net
   }
   puts $report "  length [llength $cells] flops, $lockups lockup latches"
+  if {$lane_input ne ""} {
+    # The lane's own chain carries on to the scan output port, which the RTL joins to the lane.
+    foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        puts $report "  then [[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> scan_out\[$chain\]"
+      }
+    }
+  }
   puts "scan: chain $chain has [llength $cells] flops and $lockups lockup latches"
 }
 close $report

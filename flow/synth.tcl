@@ -16,6 +16,11 @@ if {$level eq "dpd_top"} {
 read_slang {*}$slang_args {*}$::env(RTL)
 setattr -unset init
 hierarchy -check -top $level
+if {$level eq "dpd_top"} {
+  # The black box keeps the TAPS value that slang elaborated, and the timer rejects a parameter on a hardened
+  # block's instance (STA-0171). The lane is never overridden, so the parameter is dropped, not set.
+  setparam -unset TAPS t:dpd_lane
+}
 
 # COARSE
 synth -top $level -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine

@@ -1,6 +1,6 @@
 # OUTLINE
 # The four lanes stand abreast along the south edge with 20 um channels and a 30 um strip below them for the
-# dac_clk trunk and the DAC nets. The top band above them holds the top's macros and logic: 4,300 um by 1,650 um.
+# dac_clk trunk and the DAC nets. The top band above them holds the top's macros and logic.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set lane_master [$db findMaster dpd_lane]
@@ -14,14 +14,47 @@ set x_pitch 0.48
 set row_height 3.78
 set channel 20.0
 set south_strip 30.0
-set die_width  4300.0
-set die_height 1650.0
 set core_margin 10.0
+
+# The die is as wide as the row of lanes with its channels, the core margins and 10 um to spare at each end.
+set die_width [expr {ceil((4 * $lane_width + 3 * $channel + 2 * $core_margin + 20.0) / 10.0) * 10.0}]
+set lane_y0 [expr {round($south_strip / $row_height) * $row_height}]
+
+# BAND HEIGHT
+# The band takes the top's macros with their halos and the top's cells at the final utilization, after the
+# growth that repair and the clock tree bring. The die height follows from the band.
+set macro_halo_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width  [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  if {$master eq $lane_master} continue
+  if {[$master isBlock]} {
+    set macro_halo_area [expr {$macro_halo_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+set growth 1.20
+set band_utilization 0.60
+set core_width [expr {$die_width - 2 * $core_margin}]
+set band_area [expr {$cell_area * $growth / $band_utilization + $macro_halo_area}]
+set band_height [expr {ceil($band_area / $core_width / $row_height) * $row_height}]
+set die_height [expr {ceil(($lane_y0 + $lane_height + $channel + $band_height + $core_margin) / $row_height) * $row_height}]
+set size_report [open $build/floorplan_size.txt w]
+puts $size_report [format "lane            %.2f x %.2f um" $lane_width $lane_height]
+puts $size_report [format "top cells       %.0f um2 after scan swap, buffers removed" $cell_area]
+puts $size_report [format "top macros      %.0f um2 with %.0f um halos" $macro_halo_area $macro_halo]
+puts $size_report [format "band area       %.0f um2 = cells x %.2f / %.2f + macros" $band_area $growth $band_utilization]
+puts $size_report [format "band height     %.2f um over a core width of %.0f um" $band_height $core_width]
+puts $size_report [format "die             %.2f x %.2f um" $die_width $die_height]
+close $size_report
+puts [exec cat $build/floorplan_size.txt]
 
 # The row of lanes is centred, so the channel between lanes 1 and 2 lies on the centre line under dac_clk.
 set lane_step [expr {round(($lane_width + $channel) / $x_pitch) * $x_pitch}]
 set lane_x0 [expr {round(($die_width - 3 * $lane_step - $lane_width) / 2 / $x_pitch) * $x_pitch}]
-set lane_y0 [expr {round($south_strip / $row_height) * $row_height}]
 if {$lane_x0 + 3 * $lane_step + $lane_width > $die_width - $core_margin} {
   error "four lanes of [format %.2f $lane_width] um do not fit in a die of $die_width um"
 }
@@ -90,11 +123,81 @@ foreach inst [$block getInsts] {
 # trunk, the DAC repeaters and align_sync.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# FENCES
+# A fence holds its members at half density or less, in whole rows (four at least) from the first row edge at or
+# above y_low. Given both y edges, it is widened about its centre to the same density.
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+proc fence {name members x_low x_high y_low {y_high ""}} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set y_low [expr {$::core_bottom + ceil(($y_low - $::core_bottom) / $::row_height - 0.001) * $::row_height}]
+  if {$y_high eq ""} {
+    set rows [expr {max(4, int(ceil(2.0 * $area / ($x_high - $x_low) / $::row_height)))}]
+    set y_high [expr {$y_low + $rows * $::row_height}]
+  } else {
+    set x_centre [expr {($x_low + $x_high) / 2.0}]
+    set half [expr {max(($x_high - $x_low) / 2.0, $area / ($y_high - $y_low))}]
+    set x_low  [snap_down [expr {$x_centre - $half}] $::x_pitch]
+    set x_high [snap_up [expr {$x_centre + $half}] $::x_pitch]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
+  foreach inst $members { $region addInst $inst }
+  puts [format "fence %s: %d cells, %.0f um2 in %.1f to %.1f by %.1f to %.1f um" \
+    $name [llength $members] $area $x_low $x_high $y_low $y_high]
+}
+
+# Each lane's register slice, lane bus stage and tap registers sit in a strip of the band right above the lane.
+# They are the cells on the lane's own signal nets, where a cell on the nets of two lanes stays free, and the
+# flops of the crossbar slice that feeds the lane, whose skid buffer hangs on the lane's in_ready.
+set band_bottom [expr {$lane_y0 + $lane_height + $channel}]
+set owners [dict create]
+dict for {index lane} $lanes {
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    if {[regexp {^(core_clk|dac_clk|core_rst_n|dac_rst_n|scan_)} [[$iterm getMTerm] getName]]} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set owners [$inst getName] $index 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_xbar\.g_slice\\?\[([0-3])\\?\]\.} [$inst getName] -> index]} { dict set owners [$inst getName] $index 1 }
+}
+set lane_members [dict create 0 {} 1 {} 2 {} 3 {}]
+dict for {name indices} $owners {
+  if {[dict size $indices] == 1} { dict lappend lane_members [lindex [dict keys $indices] 0] [$block findInst $name] }
+}
+foreach index {0 1 2 3} {
+  set x [expr {$lane_x0 + $index * $lane_step}]
+  fence lane${index}_boundary [dict get $lane_members $index] $x [expr {$x + $lane_width}] $band_bottom
+}
+
+# align_sync and the dac_clk reset synchronizer stand in the two rows of the strip under the channel between
+# lanes 1 and 2, next to the dac_clk pin.
+set align_members [list]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_align_sync|u_dac_reset_sync)[./]} [$inst getName]]} { lappend align_members $inst }
+}
+set strip_top [expr {$lane_y0 - $macro_halo}]
+set strip_bottom $core_bottom
+set strip_rows [expr {floor(($strip_top - $strip_bottom) / $row_height) * $row_height}]
+fence align_sync $align_members [expr {$centre - $channel}] [expr {$centre + $channel}] \
+  $strip_bottom [expr {$strip_bottom + $strip_rows}]
+
 # PINS
 # Encoders on the west edge and feedback on the east edge, both within the top band. Each lane's DAC port leaves
 # the south edge under that lane's DAC column, and dac_clk enters at the south middle, in the channel between
 # lanes 1 and 2. AHB, resets and test pins take the north edge west of the macros, and core_clk enters in the gap.
-set band_bottom [expr {$lane_y0 + $lane_height + $channel}]
 set band_top    [expr {$die_height - 20.0}]
 set_io_pin_constraint -pin_names [get_ports enc*] -region "left:$band_bottom-$band_top"
 set_io_pin_constraint -pin_names [get_ports {fb_data* fb_valid fb_clk}] -region "right:$band_bottom-$band_top"

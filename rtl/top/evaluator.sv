@@ -26,7 +26,7 @@ module evaluator (
 );
 
   localparam logic [9:0] INDEX_SHIFT_ADDRESS = 10'h202;
-  localparam int HORNER_CYCLES = 7;        // four issues, three product stages, sum
+  localparam int HORNER_CYCLES = 7;        // four issues, two product stages, add, saturate
 
   typedef enum logic [2:0] {
     IDLE,
@@ -72,7 +72,6 @@ module evaluator (
   // G is complex and u is real, so one real multiplier takes the real and the imaginary
   // part of both gains in turn: cycle bit 1 selects the table and bit 0 the part.
   logic signed [31:0] operand;
-  logic signed [56:0] product;
   logic [3:0]         issue_pipe;          // valid per stage
   logic [3:0]         select_pipe;
   logic [3:0]         part_pipe;
@@ -117,21 +116,35 @@ module evaluator (
     .product (scaled)
   );
 
-  always_ff @(posedge multiplier_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product <= '0;
-    end else begin
-      product <= scaled + 57'sd2048;
-    end
-  end
-
   // HORNER STEP: G = round(G * u) + w_(k,m), both results of one index interleaved
-  logic signed [56:0] sum;
-
   // The weight is registered here because its read port is a mux inside the fitter.
   // The index is therefore presented one cycle before the weight is used.
   logic signed [31:0] weight_q_re;
   logic signed [31:0] weight_q_im;
+  logic signed [31:0] weight_term;
+  logic signed [44:0] sum;
+  logic signed [44:0] sum_q;               // round(G * u) + w
+
+  // Rounding G * u at bit 12 and adding the weight there is one 45-bit add of the upper product bits, with
+  // bit 11 as the carry in. It uses the prefix adder because a mapped ripple carry misses setup after placement.
+  assign weight_term = part_pipe[2] ? weight_q_im : weight_q_re;
+
+  fit_adder #(
+    .WIDTH (45)
+  ) u_horner_add (
+    .a        (scaled[56:12]),
+    .b        (45'(weight_term)),
+    .carry_in (scaled[11]),
+    .sum      (sum)
+  );
+
+  always_ff @(posedge multiplier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_q <= '0;
+    end else begin
+      sum_q <= sum;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,13 +158,12 @@ module evaluator (
 
   assign weight_index = (state == EVALUATE && order != 3'd7) ? {1'b0, order[1:0], table_select}
                                                              : {3'd4, table_select};
-  assign table_select = (state == EVALUATE && order != 3'd7) ? select_pipe[2] : cycle[0];
-  assign sum = product + (57'(part_pipe[3] ? weight_q_im : weight_q_re) <<< 12);
+  assign table_select = (state == EVALUATE && order != 3'd7) ? select_pipe[1] : cycle[0];
 
-  function automatic logic signed [31:0] saturate32(input logic signed [56:0] value);
-    if (value > 57'sh0000_7FFF_FFFF) begin
+  function automatic logic signed [31:0] saturate32(input logic signed [44:0] value);
+    if (value > 45'sh0000_7FFF_FFFF) begin
       return 32'sh7FFF_FFFF;
-    end else if (value < -57'sh0000_8000_0000) begin
+    end else if (value < -45'sh0000_8000_0000) begin
       return -32'sh8000_0000;
     end else begin
       return value[31:0];
@@ -224,10 +236,10 @@ module evaluator (
             end
           end else begin
             if (issue_pipe[3] && !part_pipe[3]) begin
-              gain_re[select_pipe[3]] <= saturate32(sum >>> 12);
+              gain_re[select_pipe[3]] <= saturate32(sum_q);
             end
             if (issue_pipe[3] && part_pipe[3]) begin
-              gain_im[select_pipe[3]] <= saturate32(sum >>> 12);
+              gain_im[select_pipe[3]] <= saturate32(sum_q);
             end
             cycle <= cycle + 3'd1;
             if (cycle == 3'(HORNER_CYCLES)) begin

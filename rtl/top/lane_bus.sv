@@ -100,6 +100,9 @@ module lane_bus (
   end
 
   // RETURN STAGE
+  // Each lane's return register takes lrb_rdata straight from the lane pins, with no gate in front, so the
+  // floorplan counts it among the cells on that lane's nets and places it in the lane's own strip. The valid
+  // bit qualifies the data after the register, which keeps the round trip at ROUND_TRIP cycles.
   logic [31:0] return_data [4];
   logic [3:0]  return_valid;
   logic [31:0] read_data;
@@ -113,7 +116,7 @@ module lane_bus (
     end else begin
       return_valid <= lrb_rvalid;
       for (int lane = 0; lane < 4; lane++) begin
-        return_data[lane] <= lrb_rvalid[lane] ? lrb_rdata[lane] : 32'd0;
+        return_data[lane] <= lrb_rdata[lane];
       end
     end
   end
@@ -121,7 +124,7 @@ module lane_bus (
   always_comb begin
     read_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      read_data = read_data | return_data[lane];
+      read_data = read_data | ({32{return_valid[lane]}} & return_data[lane]);
     end
   end
 

@@ -89,14 +89,47 @@ module top_registers (
   logic        access_write;
   logic [13:0] access_address;
   logic [31:0] access_wdata;
-  logic        register_write;
-  logic [5:0]  offset;
+  logic [5:0]  read_offset;             // access_address[5:0] of reads only
   logic        lane_access;
   logic [31:0] register_rdata;
 
-  assign offset         = access_address[5:0];
-  assign lane_access    = access_address[13:10] != 4'h0;
+  // WRITE STROBES
+  // Each register has its own strobe flop, decoded in DECODE, so the write lands one cycle after the acknowledge
+  // rises. That is still two hclk edges before the bridge can see the acknowledge. A single decode of
+  // access_address drove every enable before, and its buffer tree missed setup.
+  logic register_write;
+  logic write_xbar_map;
+  logic write_fit_ctrl;
+  logic write_irq_enable;
+  logic write_energy_min;
+  logic write_fit_cmd;
+  logic write_align;
+  logic clear_xbar;
+  logic clear_irq;
+
   assign register_write = state == DECODE && !lane_access && access_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_xbar_map   <= 1'b0;
+      write_fit_ctrl   <= 1'b0;
+      write_irq_enable <= 1'b0;
+      write_energy_min <= 1'b0;
+      write_fit_cmd    <= 1'b0;
+      write_align      <= 1'b0;
+      clear_xbar       <= 1'b0;
+      clear_irq        <= 1'b0;
+    end else begin
+      write_xbar_map   <= register_write && access_address[5:0] == ADDR_XBAR_MAP;
+      write_fit_ctrl   <= register_write && access_address[5:0] == ADDR_FIT_CTRL;
+      write_irq_enable <= register_write && access_address[5:0] == ADDR_IRQ_ENABLE;
+      write_energy_min <= register_write && access_address[5:0] == ADDR_ENERGY_MIN;
+      write_fit_cmd    <= register_write && access_address[5:0] == ADDR_FIT_CMD;
+      write_align      <= register_write && access_address[5:0] == ADDR_ALIGN;
+      clear_xbar       <= register_write && access_address[5:0] == ADDR_XBAR_STATUS;
+      clear_irq        <= register_write && access_address[5:0] == ADDR_IRQ_STATUS;
+    end
+  end
 
   assign lane_req    = state == LANE_ISSUE;
   assign lane_select = access_address[11:10] - 2'd1;
@@ -110,6 +143,9 @@ module top_registers (
       access_write      <= 1'b0;
       access_address    <= '0;
       access_wdata      <= '0;
+      read_offset       <= '0;
+      lane_access       <= 1'b0;
+      weight_index      <= '0;
       acknowledge       <= 1'b0;
     end else begin
       case (state)
@@ -118,7 +154,15 @@ module top_registers (
             access_write   <= request_write;
             access_address <= request_address;
             access_wdata   <= request_wdata;
+            lane_access    <= request_address[13:10] != 4'h0;
             state          <= DECODE;
+          end
+
+          // The read mux and the fitter's readback mux get their own copy of the offset, which is loaded on
+          // reads only. Loaded on every access it would be merged back into access_address in synthesis.
+          if (request_sync && !request_write) begin
+            read_offset  <= request_address[5:0];
+            weight_index <= 5'(request_address[5:0] - ADDR_WEIGHT_LOW);
           end
         end
 
@@ -200,26 +244,22 @@ module top_registers (
       fit_load_tables  <= 1'b1;
       fit_energy_min   <= 32'h00000100;
       irq_enable       <= 3'b000;
-    end else if (register_write) begin
-      case (offset)
-        ADDR_XBAR_MAP: begin
-          xbar_map <= access_wdata[3:0];
-        end
-        ADDR_FIT_CTRL: begin
-          fit_lane         <= access_wdata[1:0];
-          fit_lambda_shift <= lambda_written;
-          fit_cap_delay    <= access_wdata[15:8];
-          fit_load_tables  <= access_wdata[16];
-        end
-        ADDR_IRQ_ENABLE: begin
-          irq_enable <= access_wdata[2:0];
-        end
-        ADDR_ENERGY_MIN: begin
-          fit_energy_min <= access_wdata;
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      if (write_xbar_map) begin
+        xbar_map <= access_wdata[3:0];
+      end
+      if (write_fit_ctrl) begin
+        fit_lane         <= access_wdata[1:0];
+        fit_lambda_shift <= lambda_written;
+        fit_cap_delay    <= access_wdata[15:8];
+        fit_load_tables  <= access_wdata[16];
+      end
+      if (write_irq_enable) begin
+        irq_enable <= access_wdata[2:0];
+      end
+      if (write_energy_min) begin
+        fit_energy_min <= access_wdata;
+      end
     end
   end
 
@@ -229,11 +269,6 @@ module top_registers (
   logic       last_ok;
   logic       last_error;
   logic [1:0] last_error_code;
-  logic       clear_xbar;
-  logic       clear_irq;
-
-  assign clear_xbar = register_write && offset == ADDR_XBAR_STATUS;
-  assign clear_irq  = register_write && offset == ADDR_IRQ_STATUS;
 
   // An event in the cycle of a write-one-to-clear wins, so no event is lost.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -273,11 +308,11 @@ module top_registers (
       align_toggle  <= 1'b0;
       align_holdoff <= '0;
     end else begin
-      fit_start   <= register_write && offset == ADDR_FIT_CMD && access_wdata[0] && !fit_busy;
+      fit_start   <= write_fit_cmd && access_wdata[0] && !fit_busy;
       align_start <= 1'b0;
       if (align_holdoff != 4'd0) begin
         align_holdoff <= align_holdoff - 4'd1;
-      end else if (register_write && offset == ADDR_ALIGN && access_wdata[0]) begin
+      end else if (write_align && access_wdata[0]) begin
         align_start   <= 1'b1;
         align_toggle  <= ~align_toggle;
         align_holdoff <= 4'd15;
@@ -286,11 +321,9 @@ module top_registers (
   end
 
   // READ MULTIPLEXER
-  assign weight_index = 5'(offset - ADDR_WEIGHT_LOW);
-
   always_comb begin
     register_rdata = '0;
-    case (offset)
+    case (read_offset)
       ADDR_ID:          register_rdata = ID_VALUE;
       ADDR_XBAR_MAP:    register_rdata = {28'd0, xbar_map};
       ADDR_XBAR_STATUS: register_rdata = {30'd0, xbar_status};
@@ -302,7 +335,7 @@ module top_registers (
       ADDR_FIT_CYCLES:  register_rdata = fit_cycles;
       ADDR_FIT_SAMPLES: register_rdata = {16'd0, fit_samples};
       default: begin
-        if (offset >= ADDR_WEIGHT_LOW && offset <= ADDR_WEIGHT_HIGH) begin
+        if (read_offset >= ADDR_WEIGHT_LOW && read_offset <= ADDR_WEIGHT_HIGH) begin
           register_rdata = weight_data;
         end
       end

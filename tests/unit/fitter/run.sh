@@ -8,7 +8,7 @@ mkdir -p "$BUILD"
 verilator --binary --timing -j 3 --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module tb_fitter --Mdir "$BUILD" -o tb_fitter \
   "$ROOT/tests/unit/fitter/tb_fitter.sv" \
-  "$ROOT/rtl/top/fitter.sv" "$ROOT/rtl/top/evaluator.sv" \
+  "$ROOT/rtl/top/fitter.sv" "${EVALUATOR_RTL:-$ROOT/rtl/top/evaluator.sv}" \
   "$ROOT"/rtl/top/fit_*.sv \
   "$ROOT/rtl/common/sram_2p_256x32.sv" "$ROOT/rtl/common/clock_gate.sv" \
   "${SLGCP_MODEL:-/tmp/brief/slgcp_model.sv}" \

@@ -40,6 +40,12 @@ modes = ["func"]
 input_ns = [0.4, 3.3]
 output_ns = [0.0, 3.0]
 
+# AHB-Lite releases hresetn on an hclk edge, so it takes the bus inputs' budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
 # CROSSINGS
 [[crossing]]
 scheme = "static"

@@ -1,0 +1,23 @@
+Table of runs
+=============
+
+Every run that decided something, failed ones too. Timing is the worst setup slack at slow_1p08V_125C; hold is
+the worst hold slack over the corners that the run loaded. Placement and global-route figures use estimated
+parasitics; "extracted" rows use the router's wires. The record named in the last column has the detail.
+
+====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
+no.   run                                          level  stage      WNS (ns)   TNS (ns)    hold      ovfl   DRC          cells (um2), record
+====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
+1     first synthesis at TAPS 4, 6, 8              lane   synth      +0.94      n/a         n/a       n/a    n/a          384,000 at 4, lane_taps
+2     first RTL, 170 um table band                 lane   place      -1.605     -147.4      n/a       n/a    n/a          524,616, lane_first_layout
+3     gain select registered                       lane   place      -0.050     -0.064      n/a       n/a    n/a          529,966, lane_first_layout
+4     TAPS 4, bands fenced (no group)              lane   cts        -0.127     -0.226      +0.035    2,823  n/a          484,182, lane_first_layout
+5     outline 1,109.76 x 1,330.56, bands 65/130    lane   cts        -0.008     -0.008      +0.026    818    n/a          484,877, lane_routing
+6     bands with groups                            lane   cts        +0.002     0           -0.014    285    n/a          473,704, lane_routing
+7     groups and shadow moves                      lane   route      -1.004     n/a         -0.011    0      0            483,891, lane_routing
+8     same, extracted                              lane   final      -3.120     -34.57      -0.379    0      0            483,891, lane_routing
+9     top, no fence groups                         top    place      -19.206    -24,434     n/a       n/a    n/a          n/a, top_first_placement
+10    top, fences and second pass                  top    place      -5.484     -6,707      -0.601    n/a    n/a          1,360,784, top_first_placement
+====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
+
+The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``.

@@ -191,6 +191,7 @@ module dpd_top_tb;
   // TEST INPUTS
   logic [31:0] constellation_words[48];
   logic [15:0] shaper_words[80];
+  logic [31:0] exact_fit_words[28];
   int          taps = 6;
 
   // CYCLE COUNTERS AND TRACES
@@ -478,6 +479,7 @@ module dpd_top_tb;
   int     lead_words = 3;
   int     frame_words = 24;
   bit     port_running[2];
+  bit     zero_words[4];          // send all-zero words, so every symbol is CONST[0]
 
   function automatic logic [31:0] word_of(int stream, int index);
     logic [31:0] x;
@@ -509,7 +511,7 @@ module dpd_top_tb;
   task automatic send_next_word(int port, int lane, output longint unsigned accepted);
     logic [31:0] data;
     bit last;
-    data = word_of(stream_seed[lane], model[lane].words.size());
+    data = zero_words[lane] ? 32'h0 : word_of(stream_seed[lane], model[lane].words.size());
     last = ((stream_sent[lane] + 1) % frame_words) == 0;
     send_beat(port, data, lane, last, accepted);
     model[lane].words.push_back(data);
@@ -1619,6 +1621,60 @@ module dpd_top_tb;
                      phase1, lag2, phase2, expected_change));
   endtask
 
+  // BIT-EXACT WEIGHTS
+  // The lane sends one constant sample (zero symbols, CONST[0] only, equal coefficient sums in both phases,
+  // predistortion off) and the feedback is held constant, so both captured windows are constant and the
+  // weights do not depend on where the capture starts. The closed-loop runs judge a fit only by its
+  // quality, which a one-bit error in the fitter's multipliers hardly moves, so here every weight word is
+  // compared with the model's.
+  task automatic check_exact_fit(int lane);
+    logic [31:0] status;
+    logic [31:0] data;
+    int          mismatches;
+
+    stream_on[lane] = 1'b0;
+    wait_core(2);
+    wait (!u_enc0.tvalid && !u_enc1.tvalid);
+    lane_write(lane, CONST, exact_fit_words[1]);
+    lane_write(lane, COEF, exact_fit_words[2]);
+    lane_write(lane, COEF + 1, exact_fit_words[2]);
+    for (int k = 2; k < 2 * taps; k++)
+      lane_write(lane, COEF + k, 32'h0);
+    set_ctrl(lane, 1'b1, 1'b0);
+    zero_words[lane] = 1'b1;
+    begin_segment(lane);
+    u_amp.hold_data = exact_fit_words[0][23:0];
+    u_amp.hold = 1'b1;
+    wait_core(300);
+
+    // FIT WITHOUT TABLE UPDATE
+    ahb_write(ENERGY_MIN, exact_fit_words[4]);
+    ahb_write(FIT_CTRL, exact_fit_words[3] | 32'(lane));
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(70000, status);
+    u_amp.hold = 1'b0;
+    $display("fit on constant windows: FIT_STATUS %h", status);
+    if (status[2:1] !== 2'b01)
+      fail($sformatf("fit on constant windows ends with FIT_STATUS %h", status));
+    if (status[11:8] !== exact_fit_words[5][3:0] || status[15:12] !== exact_fit_words[6][3:0])
+      fail($sformatf("fit on constant windows: lag %0d and fraction %0d, expected %0d and %0d", lag_of(status),
+                     int'($signed(status[15:12])), int'($signed(exact_fit_words[5][3:0])),
+                     int'($signed(exact_fit_words[6][3:0]))));
+
+    // WEIGHT WORDS
+    mismatches = 0;
+    for (int w = 0; w < 20; w++) begin
+      ahb_read(WEIGHT + 16'(4 * w), data);
+      if (data !== exact_fit_words[8 + w]) begin
+        mismatches++;
+        fail($sformatf("WEIGHT %0d (k %0d, m %0d, %s) reads %h, the model gives %h", w, w / 4, (w / 2) % 2,
+                       (w % 2) ? "imaginary" : "real", data, exact_fit_words[8 + w]));
+      end
+    end
+    $display("fit on constant windows: %0d of 20 weight words differ from the model", mismatches);
+    zero_words[lane] = 1'b0;
+  endtask
+
   // HALF-SAMPLE LOOP DELAY
   // The band is the carrier's 3 dB width (a quarter of the sample rate on either side). A fit that keeps the
   // half-sample error averages two samples and droops by 3 dB at the band edge, while the amplifier model's
@@ -1825,6 +1881,7 @@ module dpd_top_tb;
     wait_fit(6000, status);
     if (status[2:1] !== 2'b10 || status[5:4] !== 2'd2)
       fail($sformatf("fit on a carrier with a gap inside the window ends with FIT_STATUS %h, expected error 2", status));
+    check_exact_fit(0);
   endtask
 
   // CROSSBAR WITH FRAMES OF BOTH PORTS
@@ -2141,6 +2198,7 @@ module dpd_top_tb;
     fb_phase_now = fb_phase;
     $readmemh("tests/cases/top/constellation.hex", constellation_words);
     $readmemh("tests/cases/top/shaper_coefficients.hex", shaper_words);
+    $readmemh("tests/cases/top/exact_fit.hex", exact_fit_words);
     for (int lane = 0; lane < 4; lane++) begin
       model[lane] = new();
       stream_seed[lane] = seed * 16 + lane;

@@ -18,6 +18,8 @@ module top_amplifier (
   real period_ns = 7.407;
   bit  interpolate = 1'b0;    // 0: the DAC holds each sample, 1: band-limited between samples
   bit  silent = 1'b0;         // 1: fb_valid low, with the samples still on fb_data
+  bit  hold = 1'b0;           // 1: fb_data is hold_data with fb_valid high, whatever the DAC sends
+  logic [23:0] hold_data = '0;
 
   localparam int DEPTH = 4096;
 
@@ -117,8 +119,8 @@ module top_amplifier (
     out_q = clip12(y_q);
 
     source_trace.push_back(newest);
-    next_data = {out_i[11:0], out_q[11:0]};
-    next_valid = !silent;
+    next_data = hold ? hold_data : {out_i[11:0], out_q[11:0]};
+    next_valid = hold || !silent;
     output_trace.push_back(next_data);
   end
 

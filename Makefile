@@ -91,8 +91,15 @@ signoff:
 	$(MAKE) lane top
 	$(MAKE) signoff-runs
 
+# Both levels and the project's own checks run even when one fails.
 signoff-runs:
-	@echo "make signoff: no sign-off runs are defined yet"; exit 1
+	@status=0; \
+	signoff run signoff/dpd_lane.toml -j 8 --out build/signoff/dpd_lane || status=1; \
+	signoff run signoff/dpd_top.toml -j 8 --out build/signoff/dpd_top || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
+
+include signoff/scripts/checks.mk
 
 # STAGES
 $(BUILD)/synth.stamp: FORCE
@@ -116,10 +123,13 @@ $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call openroad_stage,place)
 
+# A level with its own clock-tree script uses it in place of the shared one.
+CTS_SCRIPT := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/cts.tcl
+	@$(STAMP) $@ $< $(COMMON) $(CTS_SCRIPT) $(wildcard flow/$(LEVEL)/clock_*.tcl)
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
-	$(call openroad_stage,cts)
+	env $(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(CTS_SCRIPT) > $(BUILD)/cts.log 2>&1 \
+	  || { tail -40 $(BUILD)/cts.log; exit 1; }
 
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/route.tcl $(wildcard flow/$(LEVEL)/shadows.tcl)

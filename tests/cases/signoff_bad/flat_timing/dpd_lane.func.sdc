@@ -1,0 +1,4 @@
+source constraints/dpd_lane.func.sdc
+
+# Six of the 7.4 ns are taken as setup uncertainty, which no register path meets.
+set_clock_uncertainty -setup 6.0 [all_clocks]

@@ -1,5 +1,7 @@
 source flow/load.tcl
-read_checkpoint $build/route.odb 1
+set routed $build/route.odb
+if {$level eq "dpd_lane"} { set routed $build/eco.odb }
+read_checkpoint $routed 1
 
 # METAL FILL
 # A lane leaves TopMetal2 to the top's supply straps, so its copy of the fill rules drops that layer.

@@ -1,0 +1,402 @@
+source flow/load.tcl
+set round $::env(ECO_ROUND)
+set input $build/route.odb
+if {$round > 1} { set input $build/eco_[expr {$round - 1}].odb }
+read_checkpoint $input 1
+set block [ord::get_db_block]
+set report_file $build/eco_$round.rpt
+
+# EXTRACTED PARASITICS
+# Extraction drops the router's patches and leaves wires that the router can no longer read (DRT-1010), so it
+# runs in a session of its own. The rules hold one nominal model: slow takes it 11% above nominal and fast 11%
+# below, as the views do.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  foreach {corner factor} {slow 1.11 fast 0.89} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $build/eco_${round}_$corner.spef
+  }
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_${round}_$corner.spef
+}
+
+# CLOCK BALANCE
+# The routed tree is late where its nets cross the macro column and early behind some clock gates and on
+# registers hung on upper levels, which the tree builder could not see before routing. A late branch is fed one
+# level higher, and an early branch gets a buffer ahead of it, until the arrivals at slow lie within 0.45 ns.
+
+# Arrivals at slow of the registers below each cell of a clock tree, and the cell that drives each tree cell.
+proc tree_arrivals {clock} {
+  set ::tree_below [dict create]
+  set ::tree_parent [dict create]
+  set values [list]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set dbpin [sta::sta_to_db_pin $pin]
+    set inst [$dbpin getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text - late]} continue
+    lappend values $late
+    dict lappend ::tree_below [$inst getName] $late
+    set child $inst
+    set net [$dbpin getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set up [$driver getInst]
+      dict lappend ::tree_below [$up getName] $late
+      dict set ::tree_parent [$child getName] $up
+      set child $up
+      set net "NULL"
+      foreach iterm [$up getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+      }
+    }
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
+}
+
+# Tree cells whose registers all arrive past the limit (late) or before it (early), the highest of each branch.
+proc branch_tops {side limit} {
+  set tops [list]
+  dict for {name times} $::tree_below {
+    set inside [expr {$side eq "late" ? [tcl::mathfunc::min {*}$times] > $limit : [tcl::mathfunc::max {*}$times] < $limit}]
+    if {!$inside} continue
+    set parent [dict get $::tree_parent $name]
+    if {$parent ne "" && [dict exists $::tree_below [$parent getName]]} {
+      set times [dict get $::tree_below [$parent getName]]
+      set parent_inside [expr {$side eq "late" ? [tcl::mathfunc::min {*}$times] > $limit : [tcl::mathfunc::max {*}$times] < $limit}]
+      if {$parent_inside} continue
+    }
+    lappend tops [[ord::get_db_block] findInst $name]
+  }
+  return $tops
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
+  }
+  return NULL
+}
+
+
+# FANOUT
+# The tree builder left a dac_clk leaf net with 13 loads, and repair can leave a buffer with 9 or 10. Such a
+# buffer is cloned, and the loads are split between the two by position, the clone standing amid its own half.
+proc split_loads {net} {
+  set inst [[$net getFirstOutput] getInst]
+  set loads [list]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set x_sum 0
+  set y_sum 0
+  foreach load $moved {
+    lassign [[[lindex $load 1] getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set clone [odb::dbInst_create [ord::get_db_block] [$inst getMaster] [$inst getName]_split]
+  $clone setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  set split_net [odb::dbNet_create [ord::get_db_block] [$net getName]_split]
+  $split_net setSigType [$net getSigType]
+  [$clone findITerm X] connect $split_net
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  puts "fanout: [$net getName] split at [llength $loads] loads"
+}
+
+# Figures per corner, with the slew, capacitance and fanout misses that repair_design answers.
+proc eco_figures {} {
+  set figures [dict create]
+  foreach clock {core_clk dac_clk} {
+    lassign [tree_arrivals $clock] first median last
+    dict set figures skew_$clock [expr {$last - $first}]
+  }
+  foreach corner {slow fast} {
+    dict set figures setup_$corner [sta::worst_slack -corner $corner -max]
+    dict set figures tns_$corner [sta::total_negative_slack -corner $corner -max]
+    dict set figures hold_$corner [sta::worst_slack -corner $corner -min]
+  }
+  foreach check {slew capacitance fanout} {
+    sta::redirect_string_begin
+    report_check_types -max_$check -violators
+    set text [sta::redirect_string_end]
+    dict set figures $check [regexp -all {\(VIOLATED\)} $text]
+  }
+  return $figures
+}
+
+proc write_figures {file title figures} {
+  set handle [open $file a]
+  puts $handle $title
+  dict for {key value} $figures {
+    if {$key ni {slew capacitance fanout}} { set value [format %.3f $value] }
+    puts $handle [format "  %-14s %s" $key $value]
+  }
+  close $handle
+}
+
+file delete $report_file
+set before [eco_figures]
+write_figures $report_file "round $round, extracted from [file tail $input]" $before
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report_file
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file
+
+# CONVERGENCE
+# A round that starts clean, or no better than the round before it, ends the ECO, and the better database is kept.
+set status_file $build/eco_status
+set clean [expr {[dict get $before setup_slow] >= 0 && [dict get $before setup_fast] >= 0 \
+  && [dict get $before hold_slow] >= 0 && [dict get $before hold_fast] >= 0 \
+  && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 \
+  && [dict get $before skew_core_clk] <= 0.5 && [dict get $before skew_dac_clk] <= 0.5}]
+set score [expr {min(0, [dict get $before setup_slow]) + min(0, [dict get $before hold_slow]) \
+  + min(0, [dict get $before hold_fast]) + 0.01 * min(0, [dict get $before tns_slow]) \
+  - max(0, [dict get $before skew_core_clk] - 0.5)}]
+set previous_score ""
+if {[file exists $build/eco_score]} {
+  set handle [open $build/eco_score]
+  set previous_score [string trim [read $handle]]
+  close $handle
+}
+if {$clean || ($previous_score ne "" && $score <= $previous_score)} {
+  set kept $input
+  if {!$clean && $round > 2} { set kept $build/eco_[expr {$round - 2}].odb }
+  if {!$clean && $round == 2} { set kept $build/route.odb }
+  file copy -force $kept $build/eco.odb
+  set handle [open $status_file w]
+  puts $handle "done [file tail $kept]"
+  close $handle
+  exit
+}
+set handle [open $build/eco_score w]
+puts $handle $score
+close $handle
+
+# SNAPSHOT
+# Cells and connections as routed, so that only the wires of nets that the repair touches are destroyed.
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  dict set old_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+# INCREMENTAL ROUTING
+# Every change from here on, the clock tree's too, must come after this point, or its nets get no guides and stay open.
+remove_fillers
+global_route -start_incremental
+
+# BALANCE
+set balance_target 0.45
+set balanced 0
+foreach clock {core_clk dac_clk} {
+  lassign [tree_arrivals $clock] first median last
+  puts [format "clock balance: %s at slow from %.3f to %.3f ns" $clock $first $last]
+  if {$last - $first <= $balance_target} continue
+
+  # A late branch is fed one level higher, from the net that drives its parent buffer. Each net takes one such
+  # branch a round, because the new wire is unknown until the next extraction.
+  set raised [dict create]
+  foreach inst [branch_tops late [expr {$median + 0.2}]] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set feeding [dict get $::tree_parent [$inst getName]]
+    if {![string match sg13g2_buf_* [[$feeding getMaster] getName]]} continue
+    set upper [[clock_input $feeding] getNet]
+    if {[$upper getITermCount] > 7 || [dict exists $raised [$upper getName]]} continue
+    dict set raised [$upper getName] 1
+    set clock_pin [clock_input $inst]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts "clock balance: [$inst getName] moved up to [$upper getName]"
+    incr balanced
+  }
+  lassign [tree_arrivals $clock] first median last
+  puts [format "clock balance: %s at slow from %.3f to %.3f ns with late branches moved up" $clock $first $last]
+
+  # An early branch gets a buffer ahead of its top, twice at most.
+  for {set pass 0} {$pass < 2 && $last - $first > $balance_target} {incr pass} {
+    foreach inst [branch_tops early [expr {$last - $balance_target}]] {
+      set clock_pin [clock_input $inst]
+      set name [$inst getName]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/[[$clock_pin getMTerm] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_delay_$balanced -net_name clock_delay_$balanced
+      incr balanced
+    }
+    lassign [tree_arrivals $clock] first median last
+    puts [format "clock balance: %s at slow from %.3f to %.3f ns after pass %d" $clock $first $last $pass]
+  }
+}
+puts "clock balance: $balanced changes"
+
+# DRIVER SIZING
+# repair_design judges a net by its own wire estimate, which misses the detours around the macro column, so it
+# leaves misses that the extracted wires show. Their drivers are sized up one step here, and a macro output or a
+# cell at its largest size gets a buffer at its pin.
+proc larger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master - base size]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${base}*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base](\\d+)\$" $name - other]} continue
+    if {$other <= $size || $name in $::dont_use || $name eq "sg13g2_buf_1"} continue
+    if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $name] }
+  }
+  return [lindex $best 1]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+set drivers [dict create]
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} { set pin [get_pins -quiet $name] }
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $driver
+  }
+}
+set sized 0
+set output_buffers 0
+dict for {name driver} $drivers {
+  set dbpin [sta::sta_to_db_pin $driver]
+  set inst [$dbpin getInst]
+  set larger ""
+  if {![[$inst getMaster] isBlock]} { set larger [larger_cell [[$inst getMaster] getName]] }
+  if {$larger eq ""} {
+    set box [$dbpin getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -location [list $x $y] \
+      -buffer_name output_buffer_$output_buffers -net_name output_buffer_$output_buffers
+    incr output_buffers
+    continue
+  }
+  replace_cell [get_cells -of_objects $driver] $larger
+  incr sized
+}
+puts "driver sizing: $sized drivers sized up, $output_buffers outputs buffered"
+
+# REPAIR
+# sg13g2_buf_1 is barred, because its chains on reset and control nets gave slews of over 2 ns on the real wire.
+# The slew limit of 1.2 ns is the flow's own, as in routing.
+set_dont_use [concat $dont_use sg13g2_buf_1]
+set_max_transition 1.2 [current_design]
+repair_design -max_utilization 92
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 92
+repair_timing -hold -hold_margin $hold_margin -max_utilization 92 -max_buffer_percent 20
+repair_design -max_utilization 92
+
+# FANOUT SPLIT
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] <= 9} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { split_loads $net }
+}
+
+# LEGALIZATION
+# Routed cells are locked, so that only new and resized cells move.
+set locked [list]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# TOUCHED NETS
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+
+# ROUTING
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental -guide_file $build/eco_$round.guide
+set route_args [list -output_drc $build/eco_${round}_drc.rpt -or_seed $seed -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set repairs 0
+while {[check_antennas -report_file $build/eco_${round}_antennas.rpt] > 0 && $repairs < 3} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  incr repairs
+}
+
+# DATABASE
+# Written before any extraction, which would drop the router's patches. A round whose routing leaves markers is
+# kept for diagnosis only, and the ECO ends on its input.
+write_db $build/eco_$round.odb
+set markers 0
+if {[file exists $build/eco_${round}_drc.rpt]} {
+  set handle [open $build/eco_${round}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+set handle [open $report_file a]
+puts $handle "round $round: $balanced clock tree changes, [dict size $touched] nets rerouted, $markers routing markers"
+close $handle
+set handle [open $status_file w]
+if {$markers > 0} {
+  file copy -force $input $build/eco.odb
+  puts $handle "done [file tail $input], round $round left $markers routing markers"
+} else {
+  file copy -force $build/eco_$round.odb $build/eco.odb
+  puts $handle "again eco_$round.odb"
+}
+close $handle

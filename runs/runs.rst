@@ -16,8 +16,9 @@ no.   run                                          level  stage      WNS (ns)   
 6     bands with groups                            lane   cts        +0.002     0           -0.014    285    n/a          473,704, lane_routing
 7     groups and shadow moves                      lane   route      -1.004     n/a         -0.011    0      0            483,891, lane_routing
 8     same, extracted                              lane   final      -3.120     -34.57      -0.379    0      0            483,891, lane_routing
-9     top, no fence groups                         top    place      -19.206    -24,434     n/a       n/a    n/a          n/a, top_first_placement
-10    top, fences and second pass                  top    place      -5.484     -6,707      -0.601    n/a    n/a          1,360,784, top_first_placement
+9     repair on routed wires, ECO round 1          lane   eco        -0.171     -0.17       -0.025    0      0            492,708, lane_eco
+10    top, no fence groups                         top    place      -19.206    -24,434     n/a       n/a    n/a          n/a, top_first_placement
+11    top, fences and second pass                  top    place      -5.484     -6,707      -0.601    n/a    n/a          1,360,784, top_first_placement
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``.

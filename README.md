@@ -1,0 +1,86 @@
+# Erubescite-DPD
+
+Erubescite-DPD is the four-lane downlink modulator with digital predistortion of a high-rate Earth-observation
+modulator ASIC, built in IHP SG13G2 at 135 MHz. Two AXI4-Stream encoder ports feed four carrier lanes through a
+per-beat crossbar. Each lane maps QPSK to 16APSK symbols, shapes them with a polyphase root-raised-cosine filter
+at two samples per symbol, predistorts them through two 256-entry gain tables and aligns them into the DAC
+clock. A shared recursive least-squares fitter captures one lane's feedback, fits a ten-term memory polynomial
+and writes the lane's tables. One lane partition (`dpd_lane`, three SRAMs) is hardened once and placed four
+times under the top (`dpd_top`, four SRAMs of its own).
+
+<img src="runs/dpd_lane_routed.png" width="300" alt="Routed lane partition">
+
+The lane above is routed clean in its 1,109.76 by 1,330.56 um outline (commit ae9c3a5, `runs/lane_routing.rst`).
+**The design is not signed off.** Neither level has a `signoff` run with SIGNOFF PASS yet; what is open is
+listed below and in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane testbench `workload`, commit c77f3b9 |
+| fitter cycles per fitted sample | at most 256 | 213 | top testbench `workload`, commit 2f69d8f |
+| fit quality, closed loop with amplifier model | below -41 dB after the fit | -43.1 to -43.9 dB | top testbench `fit`, commit 0371ae3 |
+| lane testbench mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI, commit 2f69d8f |
+| top testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `build/top_mutants/run4`, commit 0371ae3 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 98.45% and 96.27% | CI and `build/top_coverage/run3` |
+| lane cells (synthesis, buffers aside) | 36,000 x 1.5 | 33,897 | `make LEVEL=dpd_lane synth`, commit ae9c3a5 |
+| top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | about 118,000 (miss) | `make LEVEL=dpd_top synth`, commit 7374700 |
+| lane utilization with macros and halos | 56% | 56.1% at floorplan, 57.8% routed | `runs/lane_routing.rst` |
+| lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.059 ns | `runs/lane_routing.rst` |
+| top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -5.484 ns (miss) | `runs/top_first_placement.rst` |
+| lane setup and hold, extracted, every corner and mode | 0 ns | -0.171 ns setup at slow, -0.025 ns output hold in shift (miss) | `runs/lane_eco.rst`, commit 35add1e |
+| lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
+| core_clk insertion in a lane | at most 2.7 ns | 2.455 ns at slow | `runs/lane_eco.rst` |
+| core_clk skew in a lane | at most 0.6 ns | 0.496 ns at slow | `runs/lane_eco.rst` |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.29% (top not routed) | `make check-hold-report` on the routed lane |
+| scan shift through every chain | every chain exactly its length | lane 2 chains of 1,351, top 8 chains (placed top) | `make check-scan-shift` |
+| four-state simulation, control outputs after reset | none unknown | none at either level | `make check-fourstate` |
+
+Figures at the top rest on early lane views written from a clock-treed lane, so they are estimates.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
+Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with
+NumPy and pytest. The kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform files from
+`$FLOW_HOME/platforms/ihp-sg13g2` at run time.
+
+## Test command
+
+    make ci
+
+`.ci/run` installs what it needs and calls it. It runs `signoff run --only lock,design,bench,mutants,coverage`
+on both levels, the lane flow through global placement with the flow's own checks (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
+`scripts/check_floorplan.py` on the placed lane with its bad-input test, and the reference-model tests.
+
+## Building
+
+| command | result |
+|---|---|
+| `make LEVEL=dpd_lane views` | lane synthesis, floorplan, placement, tree, routing, GDS and hand-off views in `build/dpd_lane/` |
+| `make LEVEL=dpd_top views` | the same for the top with the lane's views |
+| `make lane`, `make top` | both of the above |
+| `make signoff` | both levels from a clean checkout, then the sign-off runs and the project's own checks |
+
+Each stage writes a checkpoint database and reruns only when the content of its inputs changes. Make `build/` a
+link to a folder outside the checkout before a long run.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `lane/`, `top/` |
+| `tb/` | the self-checking testbenches of both levels |
+| `model/` | bit-exact reference models of the lane and the fitter, with their tests |
+| `tests/` | unit tests (`unit/`) and the inputs the project writes (`cases/`) |
+| `constraints/` | SDC per level and mode, and the flow's own SDC |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configuration, locked limits, pending list and the project's own checks |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run records, layout pictures and the table of runs |
+
+## Open items
+
+See `signoff/pending` for the rows that `signoff` reads, and `runs/` for the runs behind them.

@@ -75,8 +75,13 @@ reason = "aligned, level toggle and slip are levels of the read side, synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_reset_n_reg", "dac_reset_n_reg"]
-reason = "each side sees the other side's reset through a synchronized status bit and goes idle"
+from = ["dac_reset_n_reg"]
+reason = "the core side sees the dac side's reset through a synchronized status bit and goes idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n_reg"]
+reason = "the dac side sees the core side's reset through a reset synchronizer of its own, so that a dac reset alone does not restart it"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,9 +89,9 @@ from = ["read_level[*]_reg"]
 reason = "the level is held for 16 dac_clk cycles after each toggle, and core_clk takes it only after the toggle is synchronized"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["start_addr[*]_reg", "skew[*]_reg"]
-reason = "W0 and the skew are held from align_start on, at least eight dac_clk cycles before align_dac samples them"
+reason = "W0 and the skew are held from align_start on, at least eight dac_clk cycles before align_dac samples them; align_dac comes from the top's one synchronizer, outside the lane, and the lane testbench's align_phase, dac_phase and skew_max runs check the offsets"
 
 [[crossing]]
 scheme = "static"

@@ -98,3 +98,39 @@ Review of the revised plan
      - fixed
      - ``align_start`` sets the symbol phase in every lane in the same cycle.
      - top ``align``, lane ``align_phase``
+
+Changes found during implementation
+-----------------------------------
+
+These changed the plan's figures or behaviour after the review. Each was worked through the same way, against the
+statement of work and the measured runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Ref
+     - Case
+     - Status
+     - Change
+     - Covered by
+   * - C1
+     - The lane synthesized to 26,828 cells at ``TAPS`` = 4 and 32,490 at 6, against 18,000 planned, and each step of two taps added about 5,800 cells.
+     - changed
+     - ``TAPS`` = 4, and the lane outline is set from the placed area at 56% with macros and halos and an aspect of 1.2: 1,109.76 by 1,330.56 um.
+     - ``runs/lane_taps.rst``, ``runs/lane_routing.rst``, floorplan check
+   * - C2
+     - The macros block Metal1 to Metal4 and the lane routes no higher than Metal5, so the bands between the macros open only at their east ends, and nets placed across a macro could not be routed (2,823 overflow).
+     - fixed
+     - The bands are grouped fences holding only their own logic, and cells of nets that still cross a macro move to its open side before global routing.
+     - ``runs/lane_routing.rst`` (0 overflow, 0 markers)
+   * - C3
+     - The fitter and evaluator synthesize to about 110,000 cells against the whole top's planned 16,000, so the top band of about 335 um cannot hold them.
+     - open
+     - The band height follows the synthesized area (about 680 um, a die of about 4,500 by 2,000 um with the new lane width). Narrower multiplier operands would need a new fixed-point model.
+     - ``runs/top_first_placement.rst``, ``runs/fitter_timing.rst``, size check
+   * - C4
+     - The AHB slave leaves its reset two ``hclk`` edges after ``hresetn`` rises, so a transfer started in the first cycle after the bus reset was lost.
+     - fixed
+     - ``ahb_hreadyout`` is held low for those two cycles, and ``hresetn`` is timed as an AHB input.
+     - top ``resets``

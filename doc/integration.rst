@@ -1,7 +1,7 @@
 Erubescite-DPD integration notes
 ================================
 
-Erubescite-DPD sits in the modulator ASIC between the LDPC encoders and the DAC interface. It is one hard block (``dpd_top``) with four hardened lanes inside, about 4,300 by 1,650 um, with the encoder pins on the west edge, the DAC pins on the south edge, the feedback ADC on the east edge, and the AHB, reset, test and ``core_clk`` pins on the north edge. The port and register details are in the interface specification.
+Erubescite-DPD sits in the modulator ASIC between the LDPC encoders and the DAC interface. It is one hard block (``dpd_top``) with four hardened lanes inside, planned at about 4,300 by 1,650 um and now about 4,500 by 2,000 um (see the specification's floorplan), with the encoder pins on the west edge, the DAC pins on the south edge, the feedback ADC on the east edge, and the AHB, reset, test and ``core_clk`` pins on the north edge. The port and register details are in the interface specification.
 
 Clocks
 ------

@@ -370,54 +370,59 @@ Floorplan
 Lane
 ~~~~
 
-The lane outline follows from 56% utilization counted with macros and halos and an aspect of 1:1.2 (width to height).
+The lane outline follows from 56% utilization counted with macros and halos and an aspect of 1:1.2 (width to height). The plan sized it for 18,000 cells. The first placement at ``TAPS`` = 4 held 459,758 um2 of cells, and the outline was set from that area (``runs/lane_routing.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area
+     - Plan
+     - Placed
    * - three two-port macros with 10 um halos, 3 x 722.83 x 156.97 um
      - 340,400 um2
-   * - standard cells, 18,000 cells (about 2,900 scan flops of 68.9 um2 are half of it)
-     - 400,000 um2
-   * - outline at 56%, (340,400 + 400,000) / 0.56
+     - 340,387 um2
+   * - standard cells
+     - 400,000 um2 (18,000 cells)
+     - 459,758 um2 (33,123 cells)
+   * - core at 56%, (macros + cells) / 0.56
      - 1,322,000 um2
-   * - width, sqrt(1,322,000 / 1.2)
-     - 1,050 um
-   * - height, 1.2 x width
-     - 1,260 um
+     - 1,428,830 um2
+   * - die, with a 10 um core margin and the height 1.2 times the width, on the track and row grids
+     - 1,050 x 1,260 um
+     - 1,109.76 x 1,330.56 um
 
 The outline is fixed at RTL freeze from the placed area and snapped to the placement grid. Data flows from north to south.
 
-* The core area sits 10 um inside the outline, which is also the macros' halo. The three macros stand in one column flush with the west edge of the core. From the south they are ``u_sfifo`` (flipped, pins north), an 80 um band for the FIFO write side, ``u_tbl1`` (flipped, pins north), a 170 um predistorter band, and ``u_tbl0`` (pins south). The two tables thus face each other across the predistorter band.
-* The macro column with halos ends 722.83 um from the west edge, which leaves an east column of about 320 um for the overflow of the bands, the path from the predistorter to the FIFO and the DAC output stage.
-* The macros with halos and the two bands take 3 x 156.97 + 80 + 170 = 721 um of the core height of 1,240 um, which leaves a north band of about 520 um for the ingress, mapper and shaper.
+* The core area sits 10 um inside the outline, which is also the macros' halo. The three macros stand in one column flush with the west edge of the core. From the south they are ``u_sfifo`` (flipped, pins north), a 65 um band for the FIFO write side, ``u_tbl1`` (flipped, pins north), a 130 um predistorter band, and ``u_tbl0`` (pins south). The two tables thus face each other across the predistorter band. The bands are sized for 75% of the routing tracks at their east ends.
+* The macros block Metal1 to Metal4 and the lane routes no higher than Metal5, so each band opens only at its east end. The bands are grouped fences that hold only their own logic, and before global routing any cell whose net would cross a macro moves to the macro's open side.
+* The macro column with halos ends 722.83 um from the west edge, which leaves an east column of about 380 um for the overflow of the bands, the path from the predistorter to the FIFO and the DAC output stage.
+* The macros with halos and the two bands take 3 x 156.97 + 65 + 130 = 666 um of the core height of 1,310 um, which leaves a north band of about 640 um for the ingress, mapper and shaper.
 * ``dac_clk``, ``dac_rst_n``, ``align_dac`` and the DAC pins are on the south edge in the east column. Every other pin is on the north edge, with ``core_clk`` at its middle.
 * The lane routes signals on Metal2 to Metal5 and has its power grid on Metal1, Metal5 and TopMetal1.
 
 Top
 ~~~
 
-The lanes stand abreast along the south edge in order 0 to 3 from the west, all in R0. The top logic is placed in a band to the north.
+The lanes stand abreast along the south edge in order 0 to 3 from the west, all in R0. The top logic is placed in a band to the north. The plan's die of 4,300 by 1,650 um assumed lanes of 1,050 um and a top of 16,000 cells in a 340 um band. The width now follows from the placed lane, and the band height from the top's synthesized area, because the fitter alone synthesizes to about 105,000 cells (``runs/fitter_timing.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Direction
      - Sum
-     - Size
+     - Plan
    * - width
-     - 20 + 4 x 1,050 + 3 x 20 + 20 (edge margins, lanes, channels)
-     - 4,300 um
+     - edge margins, four lanes and three 20 um channels
+     - 20 + 4 x 1,050 + 3 x 20 + 20 = 4,300 um
    * - height
-     - 30 + 1,260 + 20 + 340 (south strip, lanes, channel, top band)
-     - 1,650 um
+     - south strip, lanes, channel and a band of (cells x 1.2 / 0.6 + macros with halos) over the core width
+     - 30 + 1,260 + 20 + 340 = 1,650 um
+
+The floorplan script reports the sizes it derives in ``build/dpd_top/floorplan_size.txt``. The top's last run used a band of about 680 um (``runs/top_clock_tree.rst``).
 
 * The 20 um channels between lanes and between the lanes and the top band are plain channels. They carry TopMetal2 power and a few routes and hold no logic, which the limit of 30 um for plain channels allows.
 * The 30 um strip below the lanes carries the ``dac_clk`` trunk and the DAC nets to the die pins.
 * The four top macros stand along the north edge in R0 with their pins facing south. ``u_pmat_re`` and ``u_pmat_im`` are west of the center line (x = 654 to 2,100 um with halos) and ``u_pdcap`` east of it, above the fitter. ``u_fbcap`` is at the east end beside the feedback pins. The gap of 100 um on the center line holds the ``core_clk`` pin and trunk.
-* The macros with halos take 157 um of the 340 um band and 401,000 um2 in all, which leaves about 1,060,000 um2 of rows in the band for about 355,000 um2 of top cells (16,000 cells at the lane's mean cell size).
 * The encoder pins are on the west edge of the top band, with ingress and crossbar beside them. The AHB pins, the resets and the test pins are on the north edge west of the macros. The feedback pins are on the east edge.
 * ``align_sync`` sits by the ``dac_clk`` pin at the south middle, in the channel between lanes 1 and 2.
 * Each lane's register slice, lane bus stage and tap register sit in the band right above that lane.

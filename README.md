@@ -21,14 +21,16 @@ listed below and in `signoff/pending`.
 | lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane testbench `workload`, commit c77f3b9 |
 | fitter cycles per fitted sample | at most 256 | 213 | top testbench `workload`, commit 2f69d8f |
 | fit quality, closed loop with amplifier model | below -41 dB after the fit | -43.1 to -43.9 dB | top testbench `fit`, commit 0371ae3 |
-| lane testbench mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI, commit 2f69d8f |
-| top testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `build/top_mutants/run4`, commit 0371ae3 |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 98.45% and 96.27% | CI and `build/top_coverage/run3` |
+| lane testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI in a fresh clone, commit 35add1e |
+| top testbench mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI in a fresh clone, commit 35add1e |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 98.6% and 96.6% | CI in a fresh clone, commit 35add1e |
 | lane cells (synthesis, buffers aside) | 36,000 x 1.5 | 33,897 | `make LEVEL=dpd_lane synth`, commit ae9c3a5 |
-| top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | about 118,000 (miss) | `make LEVEL=dpd_top synth`, commit 7374700 |
+| top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | 108,142 (miss) | `make LEVEL=dpd_top synth`, commit 2f69d8f |
 | lane utilization with macros and halos | 56% | 56.1% at floorplan, 57.8% routed | `runs/lane_routing.rst` |
 | lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.059 ns | `runs/lane_routing.rst` |
-| top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -5.484 ns (miss) | `runs/top_first_placement.rst` |
+| top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -3.092 ns placed, -4.103 ns after the tree (miss) | `runs/top_clock_tree.rst`, commit 2f69d8f |
+| core_clk insertion, pin to lane flop | at most 4.6 ns | 4.00 ns after the tree, 4.06 ns at global route | `runs/top_clock_tree.rst` |
+| top global route | 0 overflow | 2,478 (miss) | `runs/top_clock_tree.rst` |
 | lane setup and hold, extracted, every corner and mode | 0 ns | -0.171 ns setup at slow, -0.025 ns output hold in shift (miss) | `runs/lane_eco.rst`, commit 35add1e |
 | lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
 | core_clk insertion in a lane | at most 2.7 ns | 2.455 ns at slow | `runs/lane_eco.rst` |
@@ -37,7 +39,7 @@ listed below and in `signoff/pending`.
 | scan shift through every chain | every chain exactly its length | lane 2 chains of 1,351, top 8 chains (placed top) | `make check-scan-shift` |
 | four-state simulation, control outputs after reset | none unknown | none at either level | `make check-fourstate` |
 
-Figures at the top rest on early lane views written from a clock-treed lane, so they are estimates.
+Figures at the top rest on lane views taken from a routed lane before its ECO, so they are estimates. The top's die grew from the planned 4,300 by 1,650 um to 4,540 by 2,155 um, because the lane and the fitter are larger than planned (`doc/design_review.rst`, C1 and C3).
 
 ## Tools
 

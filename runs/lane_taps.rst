@@ -8,13 +8,13 @@ Liberty, followed by ``repair_design`` on the unplaced netlist. Timing is regist
 0.42 ns of setup uncertainty (0.22 ns plus 0.2 ns for the scan multiplexer) and a 5% late cell derate, with no
 wire load.
 
-=====  ======  =====  ===============  ===================  ============
-TAPS   cells   flops  buffers (repair) standard cells (um2)  worst slack
-=====  ======  =====  ===============  ===================  ============
-4      26,828  2,698  675              384,000              +0.94 ns
-6      32,490  3,012  776              455,000              +0.82 ns
-8      38,355  3,402  933              529,000              +0.81 ns
-=====  ======  =====  ===============  ===================  ============
+=====  ======  =====  ================  ====================  ============
+TAPS   cells   flops  buffers (repair)  standard cells (um2)  worst slack
+=====  ======  =====  ================  ====================  ============
+4      26,828  2,698  675               384,000               +0.94 ns
+6      32,490  3,012  776               455,000               +0.82 ns
+8      38,355  3,402  933               529,000               +0.81 ns
+=====  ======  =====  ================  ====================  ============
 
 A step of two taps adds about 5,800 cells, not the 2,000 that the plan assumed, and every count is about 1.5 to
 1.8 times the plan's. Each multiplier of 12 by 16 bits is split into two 12 by 8 halves to meet the period, and

@@ -17,8 +17,11 @@ no.   run                                          level  stage      WNS (ns)   
 7     groups and shadow moves                      lane   route      -1.004     n/a         -0.011    0      0            483,891, lane_routing
 8     same, extracted                              lane   final      -3.120     -34.57      -0.379    0      0            483,891, lane_routing
 9     repair on routed wires, ECO round 1          lane   eco        -0.171     -0.17       -0.025    0      0            492,708, lane_eco
-10    top, no fence groups                         top    place      -19.206    -24,434     n/a       n/a    n/a          n/a, top_first_placement
-11    top, fences and second pass                  top    place      -5.484     -6,707      -0.601    n/a    n/a          1,360,784, top_first_placement
+10    whole sign-off run on the ECO database       lane   signoff    -0.171     -0.17       -0.025    0      0 (deck)     492,708, lane_signoff
+11    top, no fence groups                         top    place      -19.206    -24,434     n/a       n/a    n/a          n/a, top_first_placement
+12    top, fences and second pass                  top    place      -5.484     -6,707      -0.601    n/a    n/a          1,360,784, top_first_placement
+13    rerun on current RTL, own clock tree         top    cts        -4.103     -2,284      -0.492    n/a    n/a          126,873 cells, top_clock_tree
+14    same, global route                           top    grt        -4.633     -1,264      -0.514    2,478  n/a          126,873 cells, top_clock_tree
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``.

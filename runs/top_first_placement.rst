@@ -40,17 +40,17 @@ wire length than the first (4.47e6 against 5.18e6 in the placer's units).
 
 Worst setup slack per unit after placement:
 
-================  ======  =========  =======
+================  ======  ==========  =======
 unit              D pins  worst (ns)  failing
-================  ======  =========  =======
-u_fitter          6,584   -5.484     2,839
-u_evaluator       509     -3.715     206
-u_top_registers   27      -1.293     6
-u_lane_bus        138     -0.469     2
-u_capture         274     -0.116     1
-u_xbar            154     +0.049     0
-u_ahb_regs        9       +1.688     0
-================  ======  =========  =======
+================  ======  ==========  =======
+u_fitter          6,584   -5.484      2,839
+u_evaluator       509     -3.715      206
+u_top_registers   27      -1.293      6
+u_lane_bus        138     -0.469      2
+u_capture         274     -0.116      1
+u_xbar            154     +0.049      0
+u_ahb_regs        9       +1.688      0
+================  ======  ==========  =======
 
 The crossbar went from -2.23 ns to +0.05 ns with the fence change. The fitter and evaluator misses come from
 their RTL (a state decode feeding high-fanout operand selects, and a 50-gate carry chain in the evaluator's

@@ -3,7 +3,7 @@
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/fitter/sim}
-KIT=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
 verilator --binary --timing -j 3 --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module tb_fitter --Mdir "$BUILD" -o tb_fitter \
@@ -11,7 +11,7 @@ verilator --binary --timing -j 3 --assert -Wno-fatal -Wno-lint -Wno-style -DFUNC
   "$ROOT/rtl/top/fitter.sv" "${EVALUATOR_RTL:-$ROOT/rtl/top/evaluator.sv}" \
   "$ROOT"/rtl/top/fit_*.sv \
   "$ROOT/rtl/common/sram_2p_256x32.sv" "$ROOT/rtl/common/clock_gate.sv" \
-  "${SLGCP_MODEL:-/tmp/brief/slgcp_model.sv}" \
+  "${SLGCP_MODEL:-$ROOT/tests/unit/lane/sg13g2_slgcp_1_model.sv}" \
   "$KIT/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$KIT/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$BUILD/build.log" 2>&1
 status=0
 for file in "$ROOT"/tests/cases/fitter/*.hex; do

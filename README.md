@@ -33,6 +33,10 @@ listed below and in `signoff/pending`.
 | top global route | 0 overflow | 2,478 (miss) | `runs/top_clock_tree.rst` |
 | lane setup and hold, extracted, every corner and mode | 0 ns | -0.171 ns setup at slow, -0.025 ns output hold in shift (miss) | `runs/lane_eco.rst`, commit 35add1e |
 | lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
+| lane whole sign-off run | SIGNOFF PASS | 26 checks pass; slack, clocks and electrical fail (miss) | `runs/lane_signoff.rst`, commit 7d15d9d |
+| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | `runs/lane_signoff.rst` |
+| lane static IR drop | at most 1.5% per rail | 0.18% VDD, 0.15% VSS, fed at the lane's TopMetal1 pins | `runs/lane_signoff.rst` |
+| lane power, workload run at typical | none | 66.6 mW | `runs/signoff.csv` |
 | core_clk insertion in a lane | at most 2.7 ns | 2.455 ns at slow | `runs/lane_eco.rst` |
 | core_clk skew in a lane | at most 0.6 ns | 0.496 ns at slow | `runs/lane_eco.rst` |
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.29% (top not routed) | `make check-hold-report` on the routed lane |

@@ -58,7 +58,7 @@ Review of the plan
    * - R9
      - Tables are updated in place, so table 0 and table 1 disagree while an update runs.
      - minor
-     - The evaluator writes both tables at one index back to back, and the 512-cycle transient is stated.
+     - The evaluator writes both tables at one index back to back, and the transient is stated (about 11,300 cycles, with the two tables apart for at most two cycles per index).
      - top ``fit`` (every DAC sample during the update matches one of the old and new table combinations), lane ``collision``
    * - R10
      - The first fitted sample has no predecessor for tap m = 1, and a skew near 256 lets the writer overtake the reader.
@@ -127,10 +127,15 @@ statement of work and the measured runs named below.
    * - C3
      - The fitter and evaluator synthesize to about 110,000 cells against the whole top's planned 16,000, so the top band of about 335 um cannot hold them.
      - open
-     - The band height follows the synthesized area (about 680 um, a die of about 4,500 by 2,000 um with the new lane width). Narrower multiplier operands would need a new fixed-point model.
-     - ``runs/top_first_placement.rst``, ``runs/fitter_timing.rst``, size check
+     - The band height follows the synthesized area (about 680 um, a die of about 4,500 by 2,000 um with the new lane width). The fitter was then reduced from 105,531 to about 57,000 cells on the same fixed-point model, with Booth-coded multipliers, sparse prefix adders and narrower internal paths, which is still far above the plan. Narrower multiplier operands would need a new fixed-point model.
+     - ``runs/top_first_placement.rst``, ``runs/fitter_timing.rst``, ``runs/fitter_area.rst``, size check
    * - C4
      - The AHB slave leaves its reset two ``hclk`` edges after ``hresetn`` rises, so a transfer started in the first cycle after the bus reset was lost.
      - fixed
      - ``ahb_hreadyout`` is held low for those two cycles, and ``hresetn`` is timed as an AHB input.
      - top ``resets``
+   * - C5
+     - The product pass over whole rows reads P for the second multiplier through port B, which is also the write port of the update pass. One port cannot read and write in the same cycle, so a write-back during a product read would be lost.
+     - fixed
+     - Port B reads only in the product pass, which has no writes. The P update loop is five cycles from read to write-back, within the eight allowed.
+     - assertions on port B and on the loop, ``tests/unit/fitter`` (nine runs), top ``fit``, ``runs/fitter_area.rst``

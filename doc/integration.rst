@@ -116,7 +116,7 @@ Run a fit:
 1. Write FIT_CTRL with the lane, the lambda shift (8 is lambda = 1 - 1/256), the coarse capture delay and the load bit.
 2. Set ENERGY_MIN if the default (a mean power of 256 LSB squared, 16 LSB rms) does not suit the drive level.
 3. Enable the fit interrupts in IRQ_ENABLE and write 1 to FIT_CMD.
-4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 450 us.
+4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 480 us, of which the table update is about 84 us.
 5. Read FIT_STATUS. Bit 1 means the tables were loaded. Bit 2 with the code in bits 5:4 means the old tables were kept: 1 is a capture that failed, 2 a carrier that ran dry in the window, 3 too little power.
 6. Clear IRQ_STATUS by writing the bits that were read.
 

@@ -207,7 +207,7 @@ A fit runs these steps, and a failed check keeps the old tables and reports the 
 
 1. Capture (errors 1 and 2 above).
 2. Lag search. The fitter correlates ``|y|^2`` with ``|z|^2`` over lags -4 to +4 (positive when the feedback is late) and takes the first largest value. The synchronizer of the capture request and the loop through the DAC and the amplifier move the window by a sample from one capture to the next, and a window one sample off turns the fit into a prediction filter.
-3. Energy check, in the same pass over the window. The mean of ``|y|^2`` and the mean of ``|z|^2`` (sum over 256 samples shifted right by 8, in LSB squared) must each reach ENERGY_MIN, or the fit ends with error 3.
+3. Energy check, in the same scan of the window. The mean of ``|y|^2`` and the mean of ``|z|^2`` (sum over 256 samples shifted right by 8, in LSB squared) must each reach ENERGY_MIN, or the fit ends with error 3.
 4. Fractional delay. For a best lag in -3 to +3, a parabola through the correlation at the best lag and its neighbours gives the fractional offset in 1/16 sample (range -8 to +7). The feedback is then interpolated linearly at ``n + lag + frac/16`` before the regressor, so that the feedback ADC's sampling phase is not built into the carrier.
 5. Recursive least squares over 248 aligned pairs, starting at the second usable one because tap ``m = 1`` needs the sample before it. P starts at 64 times the identity and w at zero.
 6. Evaluation into the lane's tables when FIT_CTRL bit 16 is set.
@@ -223,39 +223,85 @@ Per sample the update is::
 
 The conjugate in the weight update matters. With ``w + g*e`` the weights rotate by twice the sample phase at each step and never converge, which real-valued test data does not show. ``lambda = 1 - 2^-s`` with ``s`` from FIT_CTRL (4 to 12), and the division by ``lambda`` is the shift and add ``t + (t >> s) + (t >> 2s)``.
 
-P is Hermitian, so only its upper triangle of 55 complex words is stored, row by row. The real parts are in ``u_pmat_re`` and the imaginary parts in ``u_pmat_im`` at the same address. Each pass reads one entry per cycle on port A and writes one on port B. The P times phi pass uses two complex multipliers, one for ``P_ij * phi_j`` and one for ``conj(P_ij) * phi_i``. Address sequencing never reads and writes one address in the same cycle, and an assertion checks it.
+P is Hermitian, so only its upper triangle of 55 complex words is stored, row by row, with entry (i, j), i <= j, at address ``9i - i(i-1)/2 + j``. The real parts are in ``u_pmat_re`` and the imaginary parts in ``u_pmat_im`` at the same address. The update pass reads one entry per cycle on port A and writes one on port B. Address sequencing never reads and writes one address in the same cycle, and an assertion checks it.
+
+Datapath
+~~~~~~~~
+
+The fitter has two complex multipliers (``u_cmul_first`` and ``u_cmul_second``), each followed by its own pair of 48-bit accumulate adders for the real and imaginary parts. Every product carries a tag with its kind and its target, so the passes of a sample follow each other through one pipeline.
+
+* Accumulation runs. Each multiplier owns half of the ten accumulators, the first the even ones and the second the odd ones. Every accumulation is one run of consecutive products into one accumulator, which starts from zero and keeps its sum in the adder's loop. No accumulator is read back into an adder or cleared. The denominator and error sums run through the same adders under indexes 10 and 11, which no accumulator decodes. Assertions check that no run is split and that no accumulator is hit by the multiplier that does not own it.
+* Product pass. ``pi = P * phi`` is formed over whole rows of P, ten entries each. The first multiplier takes rows 0, 2, 4, 6 and 8 through port A of both P macros, and the second takes rows 1, 3, 5, 7 and 9 through port B, which has no write in this pass (asserted). An entry below the diagonal is read from its mirror above it and conjugated in the multiplier. Matrix row i accumulates into ``acc[i]``, and the pass takes 50 read cycles.
+* Shared reads. One read of the regressor feeds both multipliers in the product and error passes. One read of the weights serves the error sum, the weight update and the evaluator, each in a state of its own, and an assertion checks that only one of them uses it in a cycle.
+* Gains. The gains form a shift register that is read only at ``g[0]``. The gain pass shifts them in in index order, and the update pass rotates them by one at the end of every row, so ``g[0]`` holds the gain of the row in use. The weight update of ``w[r]`` is issued at the diagonal entry of row r.
+* Lag search. The scan makes three passes over the capture, one index per cycle and 260 cycles per pass. In each pass each multiplier accumulates one pair of lags, as the real and imaginary parts of one product of ``|z|^2`` with two values of ``|y|^2``. The last pass gives lag +4 on the first multiplier and the two energy sums on the second (products with a unit operand). PICK then reads the nine correlations in order through one multiplexer and keeps the values before and after the first maximum. The fractional delay uses one 49-bit adder, first for the setup of the parabola (one operation per cycle over five cycles) and then for up to nine steps of the division.
+
+Several paths are narrower than the 48-bit accumulators, because the ranges of their operands allow it. Where the range is not given by the widths alone, an assertion checks it in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Width
+     - Range
+   * - gain shift
+     - a fixed shift of 22 bits, then a barrel shifter of 0 to 22 bits
+     - d is at least lambda, above 2^25, so the leading one of d is at bit 25 or higher (asserted)
+   * - gain rounding
+     - 25 bits and two range flags
+     - a shifted value in [-2^24, 2^24 - 2] rounds into range, and the flags saturate the rest
+   * - weight sum
+     - 40 bits
+     - a 32-bit weight plus a 39-bit update, exact
+   * - P update difference ``t = 64 P - product / 2^12``
+     - 45 bits
+     - each part of ``g_i * conj(pi_j)`` lies within 2^55 (asserted), so t lies within 2^44
+   * - P update scaled and rounded, ``t + (t >> s) + (t >> 2s) + 32``
+     - 46 bits
+     - within 2^45 for every s from 4 to 12
 
 Cycle budget
 ~~~~~~~~~~~~
 
-The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD: Statement of Work, Function).
+The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD: Statement of Work, Function). The sequencer spends a fixed number of cycles in each state, so every sample takes the same time.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles per sample (plan)
-   * - regressor and interpolation
-     - 12
-   * - P times phi, and d
-     - 66 (55 reads, pipeline fill and the sum for d)
-   * - reciprocal of d (radix 2) and g
-     - 44
-   * - error and weight update
+     - State
+     - Cycles per sample
+   * - feedback reads, interpolation and the four regressor powers
+     - FETCH
+     - 31
+   * - ``pi = P * phi`` over whole rows (50 read cycles, the multiplier and the adder)
+     - PRODUCT
+     - 57
+   * - sums for d and the a-priori error (ten products each)
+     - ERROR_TERM
+     - 15
+   * - error subtraction, start of the reciprocal
+     - DENOMINATOR
+     - 1
+   * - reciprocal of d (normalization and 23 restoring steps)
+     - RECIPROCAL
      - 25
-   * - P update
-     - 63 (55 entries and the loop)
-   * - lag search and checks, shared over the fit
-     - 3 (774 cycles per fit, three per captured index)
+   * - ``g = pi / d`` (ten products and the rounding)
+     - GAIN
+     - 17
+   * - weight update and P update (55 entries and the loop)
+     - UPDATE
+     - 63
    * - total
-     - 213 of 256 (measured 213.0 in the fitter unit test, with the step counts moved by the pipeline)
+     -
+     - 209 of 256
 
-The recursive least-squares pass over 248 samples thus takes about 52,800 cycles (391 us). With the capture (about 520 cycles), the lag search (about 780 cycles) and the table update (about 4,900 cycles), a whole fit takes about 59,000 cycles (437 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
+The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, and the P initialization another 55. With the capture (about 520 cycles) and the table update (about 11,300 cycles), a whole fit takes about 64,500 cycles (480 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
 
 Loop budget
 ~~~~~~~~~~~
 
-The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambda``, rounds and writes back. The read, the multiply-accumulate and the write-back must fit in 8 cycles, with the accumulate in one (Erubescite-DPD: Statement of Work, Requirements). The loop uses seven, and an assertion in the RTL tracks every read address and checks that it is written back within eight.
+The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambda``, rounds and writes back. The read, the multiply-accumulate and the write-back must fit in 8 cycles, with the accumulate in one (Erubescite-DPD: Statement of Work, Requirements). The loop uses five. The product is issued three cycles ahead of the read, so that the read data and the product reach the subtraction together. Assertions in the RTL track every read address and check that it is written back exactly five cycles later, and in any case within eight.
 
 .. list-table::
    :header-rows: 1
@@ -265,26 +311,61 @@ The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambd
    * - 0
      - read address and enable to port A of both P macros
    * - 1
-     - read data into a register with no logic in front (clock-to-output is 5.25 to 5.4 ns at slow), and the product ``g_i * conj(pi_j)`` formed while the read was in flight
+     - read data into a register with no logic in front (clock-to-output is 5.25 to 5.4 ns at slow), while the product ``g_i * conj(pi_j)`` leaves the multiplier
    * - 2
-     - subtract, 48 bits in one cycle
+     - subtraction ``t = 64 P - product / 2^12``, 45 bits in one cycle
    * - 3
-     - the two shifted copies ``t >> s`` and ``t >> 2s`` for the scaling by ``1/lambda``
+     - scaling by ``1/lambda`` and rounding in one stage, ``t + (t >> s) + (t >> 2s) + 32`` as two carry-save levels and one 46-bit prefix adder, with bits 45:6 kept
    * - 4
-     - the three-input sum ``t + (t >> s) + (t >> 2s)``
-   * - 5
-     - rounding
-   * - 6
      - saturation to 32 bits into the write register beside the macro
-   * - 7
+   * - 5
      - write into port B at the address that was read
 
-The accumulate (the subtraction here, and the running sum in the P times phi pass) is a single-cycle loop of 48 bits. A carry-select adder as in "A High-Speed Parallel Architecture for Ripple Carry Adder with Fault Detection and Localization" (section 2) was tried there and was slower after synthesis than a parallel-prefix adder, so the wide adds of the fitter use a Kogge-Stone adder whose prefix levels are kept through synthesis. The complex multipliers have four stages, the last two a carry-save compression and the final add. The loop registers are placed as one cluster under the P macros.
+The shift ``s`` is constant through a fit but selects in four 46-bit shifters. Each shifter has its own registered copy of it, which keeps the path from the configuration register out of the loop, and an assertion checks that the copies agree.
+
+Multipliers and adders
+~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulate (the subtraction in the loop and the running sum of every accumulation run) is a single-cycle add of 45 or 48 bits. A carry-select adder as in "A High-Speed Parallel Architecture for Ripple Carry Adder with Fault Detection and Localization" (section 2) was tried there and was slower after synthesis than a parallel-prefix adder. The wide adds of the fitter and the evaluator therefore use ``fit_adder`` with ``GROUP = 4``. It forms a prefix tree over groups of four bits and keeps the group prefixes, the tree levels and the carries through synthesis, because the mapper otherwise folds the tree into a ripple carry. It takes about half the cells of the Kogge-Stone form (``GROUP = 1``). The loop registers are placed as one cluster under the P macros.
+
+``fit_cmul`` multiplies a 32-bit operand a by a 24-bit operand b, either of them optionally conjugated, into a 57-bit complex product in four stages. With x = a (or conj a) and y = b (or conj b) it forms three real products::
+
+    k1 = y_re * (x_re + x_im)
+    k2 = x_re * (y_im - y_re)
+    k3 = x_im * (y_re + y_im)
+    x * y = (k1 - k3) + j (k1 + k2)
+
+* Stage 1 forms the pre-adds. The 33-bit sum of a uses ``fit_brent_kung_adder``, a Brent-Kung adder with kept prefix nodes. Both sums of b are formed, and ``conj_b`` only selects between them. ``conj_a`` is applied to the digit signs of k3 before their register, so it does not fan out through stage 2.
+* Stage 2 codes the multipliers in radix-4 Booth digits (``fit_booth``), with the sign extension of every row replaced by a constant folded into spare bits, and reduces each real product in a carry-save tree (``fit_carry_save``) to a sum and a carry word. The carry of every full adder is written as ``(a ^ b) ? c : a``, which shares the first exclusive-or with the sum. The rounding constant ``2^ROUND_BIT`` rides on the last row of k1.
+* Stage 3 combines the words of k1 with those of k3 (real part) and of k2 (imaginary part) in a carry-save level of five terms, and adds the low 26 bits.
+* Stage 4 adds the high 31 bits in a second ``fit_brent_kung_adder``, with the carry from the low half.
+
+The product is exact. ``ROUND_BIT`` is 19 on the first multiplier, which rounds the regressor powers, and 17 on the second, which rounds the weight update.
 
 Evaluator
 ---------
 
-After a successful fit the evaluator computes ``G_m(u) = sum over k of w_(k,m) * u^k`` for each table ``m`` at the 256 index values, by Horner's rule. It reads the lane's INDEX_SHIFT over the lane bus, so that ``u = 2|x|^2`` is taken at the middle of each index bin in the units of the regressor (``u = (2i + 1) * 2^(INDEX_SHIFT - 10)`` in Q6.12). It reads INDEX_SHIFT once at the start. The evaluator has one real multiplier, which takes the real and imaginary parts of both polynomials in turn. After the Horner steps of an index, table 0 and table 1 are written at that index back to back, so the two tables disagree for at most two cycles per index. The evaluator holds the lane bus only for those two writes. An update took about 4,900 cycles in the top testbench's fit run. Table words are Q2.14 with the real part in bits 31:16, rounded and saturated from the Q12.20 polynomial value.
+After a successful fit the evaluator computes ``G_m(u) = sum over k of w_(k,m) * u^k`` for each table ``m`` at the 256 index values, by Horner's rule. It reads the lane's INDEX_SHIFT over the lane bus, so that ``u = 2|x|^2`` is taken at the middle of each index bin in the units of the regressor (``u = (2i + 1) * 2^(INDEX_SHIFT - 10)`` in Q6.12). It reads INDEX_SHIFT once at the start. The evaluator has one real multiplier, which takes the real and imaginary parts of both polynomials in turn. Each part is multiplied by u in two passes of nine bits, each pass as two 16 by 10 partial products of the 32-bit gain, so a Horner step takes eight cycles. After the Horner steps of an index, table 0 and table 1 are written at that index back to back, so the two tables disagree for at most two cycles per index. The evaluator holds the lane bus only for those two writes. Table words are Q2.14 with the real part in bits 31:16, rounded and saturated from the Q12.20 polynomial value.
+
+The fitter registers the select of its weight read, so the evaluator presents the index of a weight two cycles before it uses it. An index takes 44 cycles when the lane bus grants each write at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of an index
+     - Cycles
+   * - load ``w_(4,m)`` of both tables
+     - 4
+   * - Horner steps for k = 3, 2 and 1
+     - 3 x 8 = 24
+   * - Horner step for k = 0, until every result is back
+     - 14
+   * - writes of table 0 and table 1
+     - 2
+   * - total
+     - 44
+
+The 256 indexes take 11,264 cycles, and with the read of INDEX_SHIFT an update takes about 11,300 cycles (84 us).
 
 Memories
 --------
@@ -317,7 +398,7 @@ All 16 macros are kit SRAMs behind wrappers that tie the BIST inputs low and ``A
    * - ``u_pmat_re``, ``u_pmat_im``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - P read, ``core_clk``
-     - P write, ``core_clk``
+     - P write, and P read for the second multiplier in the product pass, ``core_clk``
 
 A two-port macro is 702.83 by 136.97 um and the single-port one 416.64 by 118.78 um. Every signal pin lies on one long edge, with data bits spread over the whole width and address and control near the middle, so the logic that uses a macro lies along that edge.
 
@@ -403,7 +484,7 @@ The outline is fixed at RTL freeze from the placed area and snapped to the place
 Top
 ~~~
 
-The lanes stand abreast along the south edge in order 0 to 3 from the west, all in R0. The top logic is placed in a band to the north. The plan's die of 4,300 by 1,650 um assumed lanes of 1,050 um and a top of 16,000 cells in a 340 um band. The width now follows from the placed lane, and the band height from the top's synthesized area, because the fitter alone synthesizes to about 105,000 cells (``runs/fitter_timing.rst``).
+The lanes stand abreast along the south edge in order 0 to 3 from the west, all in R0. The top logic is placed in a band to the north. The plan's die of 4,300 by 1,650 um assumed lanes of 1,050 um and a top of 16,000 cells in a 340 um band. The width now follows from the placed lane, and the band height from the top's synthesized area, because the fitter alone synthesized to about 105,000 cells when the band was sized (``runs/fitter_timing.rst``). The floorplan script computes the band from the synthesized cells in every run, so the next top run will take in the fitter's reduction to about 57,000 cells (``runs/fitter_area.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +599,7 @@ Hold buffers must stay under 10% of the standard-cell area of each level. The ho
      - Top (plan)
    * - macro pin
      - 154 pins, 2,510 um2
-     - 197 pins, 3,210 um2
+     - 201 pins, 3,280 um2
    * - crossing
      - 0
      - 0
@@ -530,12 +611,12 @@ Hold buffers must stay under 10% of the standard-cell area of each level. The ho
      - 4,650 um2, of which 81 port inputs are 1,320 um2
    * - total
      - 7,410 um2 (1.9%)
-     - 9,460 um2 (2.7%)
+     - 9,530 um2 (2.7%)
    * - limit, 10% of standard cells
      - 40,000 um2
      - 35,500 um2
 
-Macro pins are counted from the wrapper connections in the RTL as the inputs that logic drives (enable, write enable, read enable, 8 address bits and 32 data bits), leaving out those tied to a constant. In a lane, each gain table has 43 on its bus port and 8 on its predistorter port, and the skew FIFO 42 on its write port and 10 on its read port, 154 in all. In the top, each P macro has 10 on its read port and 41 on its write port, ``u_fbcap`` has 42 and 10, and ``u_pdcap`` 43, 197 in all. The port inputs are the 56 AHB inputs and the 25 feedback inputs, whose minimum input delays are small.
+Macro pins are counted from the wrapper connections in the RTL as the inputs that logic drives (enable, write enable, read enable, 8 address bits and 32 data bits), leaving out those tied to a constant. In a lane, each gain table has 43 on its bus port and 8 on its predistorter port, and the skew FIFO 42 on its write port and 10 on its read port, 154 in all. In the top, each P macro has 10 on port A and 43 on port B, which also reads in the product pass, ``u_fbcap`` has 42 and 10, and ``u_pdcap`` 43, 201 in all. The port inputs are the 56 AHB inputs and the 25 feedback inputs, whose minimum input delays are small.
 
 Port budgets
 ------------

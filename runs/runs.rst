@@ -22,6 +22,8 @@ no.   run                                          level  stage      WNS (ns)   
 12    top, fences and second pass                  top    place      -5.484     -6,707      -0.601    n/a    n/a          1,360,784, top_first_placement
 13    rerun on current RTL, own clock tree         top    cts        -4.103     -2,284      -0.492    n/a    n/a          126,873 cells, top_clock_tree
 14    same, global route                           top    grt        -4.633     -1,264      -0.514    2,478  n/a          126,873 cells, top_clock_tree
+15    fitter alone, smaller core and multipliers   top    place      0.000      0           n/a       n/a    n/a          56,886 cells, fitter_area
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
-The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``.
+The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and
+its area rework in ``fitter_area.rst``.

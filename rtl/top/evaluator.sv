@@ -26,7 +26,8 @@ module evaluator (
 );
 
   localparam logic [9:0] INDEX_SHIFT_ADDRESS = 10'h202;
-  localparam int HORNER_CYCLES = 7;        // four issues, two product stages, add, saturate
+  localparam int STEP_CYCLES = 8;          // two issues for each of the four gain parts
+  localparam int LAST_CYCLES = 14;         // last step, until every result of the index is written
 
   typedef enum logic [2:0] {
     IDLE,
@@ -45,8 +46,7 @@ module evaluator (
   logic [7:0]         index;
   logic [17:0]        u;                   // Q6.12
   logic [2:0]         order;               // Horner step, k = 3 down to 0
-  logic [2:0]         cycle;
-  logic               table_select;        // polynomial of the current cycle
+  logic [3:0]         cycle;
   logic signed [31:0] gain_re [2];
   logic signed [31:0] gain_im [2];
 
@@ -70,27 +70,42 @@ module evaluator (
 
   // PRODUCT G * u
   // G is complex and u is real, so one real multiplier takes the real and the imaginary
-  // part of both gains in turn: cycle bit 1 selects the table and bit 0 the part.
+  // part of both gains in turn, each in two passes over nine bits of u: cycle bits 2:1 select
+  // the part (table, imaginary) and bit 0 the half of u. Age n of the pipelines below is
+  // n + 1 cycles after the issue.
+  logic               issue;
   logic signed [31:0] operand;
-  logic [3:0]         issue_pipe;          // valid per stage
-  logic [3:0]         select_pipe;
-  logic [3:0]         part_pipe;
+  logic [8:0]         digit;
+  logic [4:0]         issue_pipe;          // valid per age
+  logic [4:0]         high_pipe;           // upper half of u
+  logic [4:0]         select_pipe;         // table
+  logic [4:0]         part_pipe;           // imaginary part
+  logic [1:0]         order_pipe [5];
 
-  logic issue;
-
-  assign issue = (state == EVALUATE) && (cycle < 3'd4) && (order != 3'd7);
+  assign issue = (state == EVALUATE) && (order != 3'd7) && (cycle < 4'(STEP_CYCLES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand     <= '0;
+      digit       <= '0;
       issue_pipe  <= '0;
+      high_pipe   <= '0;
       select_pipe <= '0;
       part_pipe   <= '0;
+      for (int n = 0; n < 5; n++) begin
+        order_pipe[n] <= '0;
+      end
     end else begin
-      operand     <= cycle[0] ? gain_im[cycle[1]] : gain_re[cycle[1]];
-      issue_pipe  <= {issue_pipe[2:0], issue};
-      select_pipe <= {select_pipe[2:0], cycle[1]};
-      part_pipe   <= {part_pipe[2:0], cycle[0]};
+      operand     <= cycle[1] ? gain_im[cycle[2]] : gain_re[cycle[2]];
+      digit       <= cycle[0] ? u[17:9] : u[8:0];
+      issue_pipe  <= {issue_pipe[3:0], issue};
+      high_pipe   <= {high_pipe[3:0], cycle[0]};
+      select_pipe <= {select_pipe[3:0], cycle[2]};
+      part_pipe   <= {part_pipe[3:0], cycle[1]};
+      order_pipe[0] <= order[1:0];
+      for (int n = 1; n < 5; n++) begin
+        order_pipe[n] <= order_pipe[n - 1];
+      end
     end
   end
 
@@ -103,22 +118,53 @@ module evaluator (
     .gated_clk   (multiplier_clk)
   );
 
-  logic signed [56:0] scaled;
+  // G times nine bits of u, as two partial products and then their sum
+  logic signed [25:0] partial_high;        // G[31:16] * digit
+  logic [24:0]        partial_low;         // G[15:0] * digit
+  logic signed [40:0] partial;
+  logic signed [31:0] low_half;            // (G * u[8:0]) >>> 9
 
-  fit_product #(
-    .A_WIDTH (32),
-    .B_WIDTH (19)
-  ) u_scale (
-    .clk     (multiplier_clk),
-    .rst_n   (rst_n),
-    .a       (operand),
-    .b       ({1'b0, u}),
-    .product (scaled)
+  always_ff @(posedge multiplier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_high <= '0;
+      partial_low  <= '0;
+      partial      <= '0;
+      low_half     <= '0;
+    end else begin
+      partial_high <= $signed(operand[31:16]) * $signed({1'b0, digit});
+      partial_low  <= operand[15:0] * digit;
+      partial      <= {25'(partial_high) + 25'(partial_low[24:16]), partial_low[15:0]};
+      if (!high_pipe[2]) begin
+        low_half <= partial[40:9];
+      end
+    end
+  end
+
+  // (G * u) >>> 9 = (G * u[8:0]) >>> 9 + G * u[17:9]
+  logic signed [41:0] scaled;
+  logic signed [41:0] scaled_q;
+
+  fit_adder #(
+    .WIDTH (42),
+    .GROUP (4)
+  ) u_scale_add (
+    .a        (42'(low_half)),
+    .b        (42'(partial)),
+    .carry_in (1'b0),
+    .sum      (scaled)
   );
 
-  // HORNER STEP: G = round(G * u) + w_(k,m), both results of one index interleaved
-  // The weight is registered here because its read port is a mux inside the fitter.
-  // The index is therefore presented one cycle before the weight is used.
+  always_ff @(posedge multiplier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_q <= '0;
+    end else begin
+      scaled_q <= scaled;
+    end
+  end
+
+  // HORNER STEP: G = round(G * u) + w_(k,m)
+  // The fitter registers the select of its weight read, and the weight is registered here,
+  // so the index is presented two cycles before the weight is used.
   logic signed [31:0] weight_q_re;
   logic signed [31:0] weight_q_im;
   logic signed [31:0] weight_term;
@@ -127,14 +173,15 @@ module evaluator (
 
   // Rounding G * u at bit 12 and adding the weight there is one 45-bit add of the upper product bits, with
   // bit 11 as the carry in. It uses the prefix adder because a mapped ripple carry misses setup after placement.
-  assign weight_term = part_pipe[2] ? weight_q_im : weight_q_re;
+  assign weight_term = part_pipe[3] ? weight_q_im : weight_q_re;
 
   fit_adder #(
-    .WIDTH (45)
+    .WIDTH (45),
+    .GROUP (4)
   ) u_horner_add (
-    .a        (scaled[56:12]),
+    .a        (45'($signed(scaled_q[41:3]))),
     .b        (45'(weight_term)),
-    .carry_in (scaled[11]),
+    .carry_in (scaled_q[2]),
     .sum      (sum)
   );
 
@@ -156,9 +203,8 @@ module evaluator (
     end
   end
 
-  assign weight_index = (state == EVALUATE && order != 3'd7) ? {1'b0, order[1:0], table_select}
-                                                             : {3'd4, table_select};
-  assign table_select = (state == EVALUATE && order != 3'd7) ? select_pipe[1] : cycle[0];
+  assign weight_index = (state == EVALUATE && order != 3'd7) ? {1'b0, order_pipe[1], select_pipe[1]}
+                                                             : {3'd4, cycle[0]};
 
   function automatic logic signed [31:0] saturate32(input logic signed [44:0] value);
     if (value > 45'sh0000_7FFF_FFFF) begin
@@ -221,34 +267,33 @@ module evaluator (
           end
         end
 
-        // load w_(4,m), then four Horner steps of eight cycles each
+        // load w_(4,m), then four Horner steps of eight cycles each, the last one drained
         EVALUATE: begin
           if (order == 3'd7) begin
             u     <= u_next;
-            cycle <= cycle + 3'd1;
-            if (cycle != 3'd0) begin
-              gain_re[!cycle[0]] <= weight_q_re;
-              gain_im[!cycle[0]] <= weight_q_im;
+            cycle <= cycle + 4'd1;
+            if (cycle >= 4'd2) begin
+              gain_re[cycle[0]] <= weight_q_re;
+              gain_im[cycle[0]] <= weight_q_im;
             end
-            if (cycle == 3'd2) begin
+            if (cycle == 4'd3) begin
               cycle <= '0;
               order <= 3'd3;
             end
           end else begin
-            if (issue_pipe[3] && !part_pipe[3]) begin
-              gain_re[select_pipe[3]] <= saturate32(sum_q);
+            if (issue_pipe[4] && high_pipe[4] && !part_pipe[4]) begin
+              gain_re[select_pipe[4]] <= saturate32(sum_q);
             end
-            if (issue_pipe[3] && part_pipe[3]) begin
-              gain_im[select_pipe[3]] <= saturate32(sum_q);
+            if (issue_pipe[4] && high_pipe[4] && part_pipe[4]) begin
+              gain_im[select_pipe[4]] <= saturate32(sum_q);
             end
-            cycle <= cycle + 3'd1;
-            if (cycle == 3'(HORNER_CYCLES)) begin
+            cycle <= cycle + 4'd1;
+            if (order != 3'd0 && cycle == 4'(STEP_CYCLES - 1)) begin
               cycle <= '0;
-              if (order == 3'd0) begin
-                state <= WRITE_FIRST;
-              end else begin
-                order <= order - 3'd1;
-              end
+              order <= order - 3'd1;
+            end
+            if (order == 3'd0 && cycle == 4'(LAST_CYCLES - 1)) begin
+              state <= WRITE_FIRST;
             end
           end
         end

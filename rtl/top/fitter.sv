@@ -58,7 +58,7 @@ module fitter (
   localparam logic [2:0] OP_WUPD = 3'd7;   // weight update
 
   localparam int SAMPLES = 248;
-  localparam int LOOP_CYCLES = 7;          // P read to P write-back
+  localparam int LOOP_CYCLES = 5;          // P read to P write-back
   localparam int LATENCY = 4;              // operand registers to product registers
 
   // SEQUENCER STEP COUNTS
@@ -68,10 +68,10 @@ module fitter (
   localparam int POW_SPACING  = LATENCY + 2;
   localparam int DRAIN_LAST   = LATENCY + 3;
   localparam int FETCH_LAST   = POW_FIRST + 3 * POW_SPACING + LATENCY + 1;
-  localparam int PRODUCT_LAST = LATENCY + 57;
+  localparam int PRODUCT_LAST = LATENCY + 52;
   localparam int ERROR_LAST   = LATENCY + 10;
   localparam int GAIN_LAST    = LATENCY + 12;
-  localparam int UPDATE_LAST  = 61;
+  localparam int UPDATE_LAST  = 62;
   localparam logic [31:0] PMAT_DIAGONAL = 32'h0400_0000;   // delta = 64 in Q12.20
 
   typedef enum logic [4:0] {
@@ -108,7 +108,7 @@ module fitter (
   // SEQUENCER COUNTERS
   logic [8:0]  sample;                     // capture index of the current sample
   logic [8:0]  scan_index;
-  logic [1:0]  scan_phase;
+  logic [1:0]  scan_phase;                 // pass, one for each multiplier slot
   logic [6:0]  step;
   logic [5:0]  entry;                      // P entry address
   logic [3:0]  row;
@@ -129,8 +129,14 @@ module fitter (
   logic [7:0]  pmat_wr_addr;
   logic [31:0] pmat_wr_re;
   logic [31:0] pmat_wr_im;
+  logic        pmat_b_read;                // port B reads in the product pass
+  logic [7:0]  pmat_b_addr;
+  logic [31:0] pmat_re_b_rdata;
+  logic [31:0] pmat_im_b_rdata;
   logic signed [31:0] p_re_q;
   logic signed [31:0] p_im_q;
+  logic signed [31:0] p2_re_q;             // port B read data
+  logic signed [31:0] p2_im_q;
 
   // DATAPATH STATE
   logic signed [23:0] phi_re   [10];
@@ -163,8 +169,9 @@ module fitter (
   logic [3:0]         pick_index;
   logic signed [3:0]  fraction;
   logic signed [47:0] corr_minus;
-  logic signed [47:0] corr_centre;
   logic signed [47:0] corr_plus;
+  logic signed [47:0] corr_previous;       // read of the last PICK cycle
+  logic               plus_pending;        // best moved in the last PICK cycle
   logic [47:0]        divide_remainder;
   logic [47:0]        divide_step;
   logic               num_negative;
@@ -197,16 +204,6 @@ module fitter (
       return -32'sh8000_0000;
     end else begin
       return value[31:0];
-    end
-  endfunction
-
-  function automatic logic signed [39:0] saturate40(input logic signed [56:0] value);
-    if (value > 57'sh7F_FFFF_FFFF) begin
-      return 40'sh7F_FFFF_FFFF;
-    end else if (value < -57'sh80_0000_0000) begin
-      return -40'sh80_0000_0000;
-    end else begin
-      return value[39:0];
     end
   endfunction
 
@@ -273,8 +270,7 @@ module fitter (
 
   // SQUARED MAGNITUDES
   // The squares are registered ahead of their sum (below). In SCAN they are taken from the
-  // capture read registers in the cycle in which the sample registers load, so the window
-  // still shifts in phase 0. In FETCH they follow y_i and y_q a cycle late.
+  // capture read registers, in FETCH from y_i and y_q a cycle late.
   logic               square_sample;       // squares from y_i and y_q
   logic signed [11:0] square_in_i;
   logic signed [11:0] square_in_q;
@@ -299,28 +295,17 @@ module fitter (
 
   assign lambda_value = 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift);
 
-  // CORRELATION READS
-  // Lag position p = lag + 4 sits in accumulator p / 2, real part for even p. The reads
-  // use one-hot selects registered from the sequencer's next state (below).
+  // CORRELATION READ
+  // Lag position p = lag + 4 sits in accumulator p / 2, real part for even p. PICK reads the
+  // positions in order through one multiplexer with a one-hot select registered from the
+  // sequencer's next state (below), and keeps the neighbours of the best position on the way.
   logic [8:0]         pick_hot;
-  logic [8:0]         minus_hot;
-  logic [8:0]         centre_hot;
-  logic [8:0]         plus_hot;
   logic signed [47:0] corr_pick;
-  logic signed [47:0] corr_read_minus;
-  logic signed [47:0] corr_read_centre;
-  logic signed [47:0] corr_read_plus;
 
   always_comb begin
-    corr_pick        = '0;
-    corr_read_minus  = '0;
-    corr_read_centre = '0;
-    corr_read_plus   = '0;
+    corr_pick = '0;
     for (int p = 0; p < 9; p++) begin
-      corr_pick        = corr_pick | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{pick_hot[p]}});
-      corr_read_minus  = corr_read_minus | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{minus_hot[p]}});
-      corr_read_centre = corr_read_centre | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{centre_hot[p]}});
-      corr_read_plus   = corr_read_plus | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{plus_hot[p]}});
+      corr_pick = corr_pick | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{pick_hot[p]}});
     end
   end
 
@@ -334,15 +319,37 @@ module fitter (
 
   assign denominator_next = 48'((dsum < 0 ? 48'sd0 : dsum) + lambda_value);
 
-  // One subtraction gives both the compare and the new remainder of the fraction divider.
+  // One adder serves the divider setup, one operation per cycle, and then the divider, where
+  // one subtraction gives both the compare and the new remainder. The operand selects are
+  // registered one-hot from the sequencer (below).
+  logic [4:0]  setup_hot;                  // FRACTION_SETUP step
+  logic        divide_hot;                 // FRACTION_DIVIDE
+  logic [48:0] divide_a;
+  logic [48:0] divide_b;
+  logic        divide_subtract;
   logic [48:0] divide_borrow;
 
+  always_comb begin
+    divide_a = ({1'b0, divide_remainder} & {49{divide_hot}})
+             | ({corr_plus[47], corr_plus} & {49{setup_hot[0]}})
+             | ({corr_minus[47], corr_minus} & {49{setup_hot[1] || setup_hot[2]}})
+             | ({best_value, 1'b0} & {49{setup_hot[3]}})
+             | ({1'b0, divide_remainder[43:0], 4'd0} & {49{setup_hot[4]}});
+    divide_b = ({1'b0, divide_step} & {49{divide_hot}})
+             | ({corr_minus[47], corr_minus} & {49{setup_hot[0]}})
+             | ({corr_plus[47], corr_plus} & {49{setup_hot[1] || setup_hot[2]}})
+             | ({divide_step[47], divide_step} & {49{setup_hot[3]}})
+             | ({2'b00, divide_step[47:1]} & {49{setup_hot[4]}});
+    divide_subtract = !(setup_hot[2] || setup_hot[4]);
+  end
+
   fit_adder #(
-    .WIDTH (49)
+    .WIDTH (49),
+    .GROUP (4)
   ) u_divide (
-    .a        ({1'b0, divide_remainder}),
-    .b        (~{1'b0, divide_step}),
-    .carry_in (1'b1),
+    .a        (divide_a),
+    .b        (divide_subtract ? ~divide_b : divide_b),
+    .carry_in (divide_subtract),
     .sum      (divide_borrow)
   );
 
@@ -374,8 +381,9 @@ module fitter (
   logic [3:0]          pick_index_next;
   logic signed [3:0]   fraction_next;
   logic signed [47:0]  corr_minus_next;
-  logic signed [47:0]  corr_centre_next;
   logic signed [47:0]  corr_plus_next;
+  logic signed [47:0]  corr_previous_next;
+  logic                plus_pending_next;
   logic [47:0]         divide_remainder_next;
   logic [47:0]         divide_step_next;
   logic                num_negative_next;
@@ -415,8 +423,9 @@ module fitter (
     pick_index_next       = pick_index;
     fraction_next         = fraction;
     corr_minus_next       = corr_minus;
-    corr_centre_next      = corr_centre;
     corr_plus_next        = corr_plus;
+    corr_previous_next    = corr_previous;
+    plus_pending_next     = plus_pending;
     divide_remainder_next = divide_remainder;
     divide_step_next      = divide_step;
     num_negative_next     = num_negative;
@@ -463,34 +472,44 @@ module fitter (
         end
       end
 
-      // energy and correlation over lags -4 to +4, three cycles per index
+      // Energy and correlation over lags -4 to +4 in three passes over the capture, one
+      // index per cycle. Each pass accumulates one pair of lags on each multiplier.
       SCAN: begin
-        if (scan_phase == 2'd2) begin
-          scan_phase_next = '0;
-          scan_index_next = scan_index + 9'd1;
-          if (scan_index == 9'd257) begin
-            step_next  = '0;
-            state_next = SCAN_DRAIN;
-          end
-        end else begin
+        scan_index_next = scan_index + 9'd1;
+        if (scan_index == 9'd259) begin
+          scan_index_next = '0;
           scan_phase_next = scan_phase + 2'd1;
+          if (scan_phase == 2'd2) begin
+            scan_phase_next = '0;
+            step_next       = '0;
+            state_next      = SCAN_DRAIN;
+          end
         end
       end
       SCAN_DRAIN: begin
         step_next = step + 7'd1;
         if (step == 7'(DRAIN_LAST)) begin
-          pick_index_next = '0;
-          best_next       = -4'sd4;
-          best_value_next = acc_re[0];
-          state_next      = PICK;
+          pick_index_next   = '0;
+          best_next         = -4'sd4;
+          best_value_next   = acc_re[0];
+          plus_pending_next = 1'b0;
+          state_next        = PICK;
         end
       end
 
-      // first maximum of the correlation
+      // First maximum of the correlation. Its value stays in best_value, the read before it
+      // goes to corr_minus and the read after it to corr_plus.
       PICK: begin
+        corr_previous_next = corr_pick;
+        plus_pending_next  = 1'b0;
+        if (plus_pending) begin
+          corr_plus_next = corr_pick;
+        end
         if (corr_pick > best_value) begin
-          best_value_next = corr_pick;
-          best_next       = 4'(pick_index) - 4'sd4;
+          best_value_next   = corr_pick;
+          best_next         = 4'(pick_index) - 4'sd4;
+          corr_minus_next   = corr_previous;
+          plus_pending_next = 1'b1;
         end
         pick_index_next = pick_index + 4'd1;
         if (pick_index == 4'd8) begin
@@ -515,9 +534,7 @@ module fitter (
         row_next    = '0;
         column_next = '0;
         fraction_next    = '0;
-        corr_minus_next  = corr_read_minus;
-        corr_centre_next = corr_read_centre;
-        corr_plus_next   = corr_read_plus;
+        divide_count_next = '0;
         if (best == -4'sd4 || best == 4'sd4) begin
           state_next = PMAT_INIT;
           weight_clear_next = 1'b1;
@@ -529,33 +546,52 @@ module fitter (
         entry_next  = '0;
         row_next    = '0;
         column_next = '0;
-        num_negative_next     = corr_plus < corr_minus;
-        divide_step_next      = 48'((corr_centre <<< 1) - corr_minus - corr_plus) << 1;
-        divide_remainder_next = (corr_plus < corr_minus ? 48'(corr_minus - corr_plus) : 48'(corr_plus - corr_minus)) * 48'd16
-                            + 48'((corr_centre <<< 1) - corr_minus - corr_plus);
-        divide_count_next     = '0;
-        if (((corr_centre <<< 1) - corr_minus - corr_plus) == 48'sd0) begin
-          state_next  = PMAT_INIT;
-          weight_clear_next = 1'b1;
-        end else begin
-          state_next = FRACTION_DIVIDE;
-        end
+        divide_count_next = divide_count + 4'd1;
+        case (divide_count)
+          4'd0: begin
+            divide_remainder_next = divide_borrow[47:0];
+            num_negative_next     = divide_borrow[48];
+          end
+          4'd1: begin
+            if (num_negative) begin
+              divide_remainder_next = divide_borrow[47:0];
+            end
+          end
+          4'd2: begin
+            divide_step_next = divide_borrow[47:0];
+          end
+          4'd3: begin
+            divide_step_next = {divide_borrow[46:0], 1'b0};
+          end
+          default: begin
+            divide_remainder_next = divide_borrow[47:0];
+            divide_count_next     = '0;
+            if (divide_step == 48'd0) begin
+              state_next        = PMAT_INIT;
+              weight_clear_next = 1'b1;
+            end else begin
+              state_next = FRACTION_DIVIDE;
+            end
+          end
+        endcase
       end
       FRACTION_DIVIDE: begin
         entry_next  = '0;
         row_next    = '0;
         column_next = '0;
+        // The fraction follows the count in every cycle, so that it does not wait for the
+        // compare. Its value of the last cycle is the one kept.
+        if (num_negative) begin
+          fraction_next = -$signed(divide_count);
+        end else if (divide_count == 4'd8) begin
+          fraction_next = 4'sd7;
+        end else begin
+          fraction_next = $signed(divide_count);
+        end
         if (!divide_borrow[48] && divide_count != 4'd8) begin
           divide_remainder_next = divide_borrow[47:0];
           divide_count_next     = divide_count + 4'd1;
         end else begin
-          if (num_negative) begin
-            fraction_next = -$signed(divide_count);
-          end else if (divide_count == 4'd8) begin
-            fraction_next = 4'sd7;
-          end else begin
-            fraction_next = $signed(divide_count);
-          end
           state_next  = PMAT_INIT;
           weight_clear_next = 1'b1;
         end
@@ -597,13 +633,12 @@ module fitter (
         end
       end
 
-      // pi = P phi
+      // pi = P phi, the first multiplier on rows 2r and the second on rows 2r + 1
       PRODUCT: begin
         step_next = step + 7'd1;
-        if (step < 7'd55) begin
-          entry_next  = entry + 6'd1;
-          row_next    = next_row;
-          column_next = next_column;
+        if (step < 7'd50) begin
+          row_next    = (column == 4'd9) ? row + 4'd1 : row;
+          column_next = (column == 4'd9) ? 4'd0 : column + 4'd1;
         end
         if (step == 7'(PRODUCT_LAST)) begin
           step_next  = '0;
@@ -716,8 +751,9 @@ module fitter (
       pick_index    <= '0;
       fraction      <= '0;
       corr_minus    <= '0;
-      corr_centre   <= '0;
       corr_plus     <= '0;
+      corr_previous <= '0;
+      plus_pending  <= 1'b0;
       divide_remainder <= '0;
       divide_step   <= '0;
       num_negative  <= 1'b0;
@@ -754,8 +790,9 @@ module fitter (
       pick_index       <= pick_index_next;
       fraction         <= fraction_next;
       corr_minus       <= corr_minus_next;
-      corr_centre      <= corr_centre_next;
       corr_plus        <= corr_plus_next;
+      corr_previous    <= corr_previous_next;
+      plus_pending     <= plus_pending_next;
       divide_remainder <= divide_remainder_next;
       divide_step      <= divide_step_next;
       num_negative     <= num_negative_next;
@@ -766,29 +803,42 @@ module fitter (
     end
   end
 
-  // The pick select repeats the sequencer's transitions into PICK. The reads at lag position
-  // best - 1, best and best + 1 are used in FRACTION_LOAD, two cycles after best settles, so
-  // their selects are registered from best itself. Positions off either end select nothing,
-  // and those reads are not used.
+  // The pick select repeats the sequencer's transitions into PICK.
   logic pick_next;
 
   assign pick_next = (state == SCAN_DRAIN && step == 7'(DRAIN_LAST)) || (state == PICK && pick_index != 4'd8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_hot   <= '0;
-      minus_hot  <= '0;
-      centre_hot <= '0;
-      plus_hot   <= '0;
+      pick_hot <= '0;
     end else begin
       for (int p = 0; p < 9; p++) begin
-        pick_hot[p]   <= pick_next && (pick_index_next == 4'(p));
-        minus_hot[p]  <= (5'(signed'(best)) + 5'sd3 == 5'(p));
-        centre_hot[p] <= (5'(signed'(best)) + 5'sd4 == 5'(p));
-        plus_hot[p]   <= (5'(signed'(best)) + 5'sd5 == 5'(p));
+        pick_hot[p] <= pick_next && (pick_index_next == 4'(p));
       end
     end
   end
+
+  // divider operand selects
+  logic setup_next;
+
+  assign setup_next = (state == FRACTION_LOAD && best != -4'sd4 && best != 4'sd4)
+                   || (state == FRACTION_SETUP && divide_count != 4'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_hot  <= '0;
+      divide_hot <= 1'b0;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        setup_hot[k] <= setup_next && (divide_count_next == 4'(k));
+      end
+      divide_hot <= (state_next == FRACTION_DIVIDE);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   setup_next == (state_next == FRACTION_SETUP))
+    else $error("divider setup decode out of step with the sequencer");
 
   assign busy      = (state != IDLE);
   assign cap_lane  = lane;
@@ -803,7 +853,7 @@ module fitter (
     pd_rd_en   = 1'b0;
     fb_address = '0;
     pd_address = '0;
-    if (state == SCAN && scan_phase == 2'd0) begin
+    if (state == SCAN) begin
       fb_rd_en   = (scan_index <= 9'd255);
       fb_address = $signed({1'b0, scan_index});
       pd_rd_en   = (scan_index >= 9'd8) && (scan_index <= 9'd255);
@@ -847,13 +897,7 @@ module fitter (
         window[e] <= '0;
       end
     end else begin
-      if (state == SCAN && scan_phase == 2'd2) begin
-        y_i <= fb_q[23:12];
-        y_q <= fb_q[11:0];
-        z_i <= pd_q[23:12];
-        z_q <= pd_q[11:0];
-      end
-      if (state == SCAN && scan_phase == 2'd0) begin
+      if (state == SCAN) begin
         for (int e = 0; e < 8; e++) begin
           window[e] <= window[e + 1];
         end
@@ -896,20 +940,51 @@ module fitter (
     end
   end
 
-  logic [3:0] scan_slot;
+  // Index n is read in cycle n and reaches window[8] four cycles later, when the window
+  // holds |y|^2 from n - 8 to n and centre_power |z|^2 at n - 4.
   logic       scan_centre;
 
-  assign scan_slot   = (scan_phase == 2'd1) ? 4'd0 : ((scan_phase == 2'd2) ? 4'd1 : 4'd2);
-  assign scan_centre = (scan_phase == 2'd0) ? (scan_index >= 9'd10 && scan_index <= 9'd257)
-                                            : (scan_index >= 9'd9 && scan_index <= 9'd256);
+  assign scan_centre = (scan_index >= 9'd12) && (scan_index <= 9'd259);
+
+  // P ADDRESSES OF THE PRODUCT PASS
+  // The pass runs over whole rows of P, matrix row 2 * row for the first multiplier and
+  // 2 * row + 1 for the second. An entry below the diagonal is read from its mirror above it
+  // and conjugated. Upper-triangle entry (i, j) sits at 9i - i(i-1)/2 + j.
+  function automatic logic [5:0] pmat_entry(input logic [3:0] first, input logic [3:0] second);
+    logic [3:0] low;
+    logic [3:0] high;
+    logic [5:0] base;
+    low  = (first < second) ? first : second;
+    high = (first < second) ? second : first;
+    case (low)
+      4'd0:    base = 6'd0;
+      4'd1:    base = 6'd9;
+      4'd2:    base = 6'd17;
+      4'd3:    base = 6'd24;
+      4'd4:    base = 6'd30;
+      4'd5:    base = 6'd35;
+      4'd6:    base = 6'd39;
+      4'd7:    base = 6'd42;
+      4'd8:    base = 6'd44;
+      default: base = 6'd45;
+    endcase
+    return base + 6'(high);
+  endfunction
+
+  logic [3:0] row_first;
+  logic [3:0] row_second;
+
+  assign row_first  = {row[2:0], 1'b0};
+  assign row_second = {row[2:0], 1'b1};
 
   // delayed entry for the P reads of the product pass
   logic       product_read_d1;
   logic       product_read_d2;
-  logic [3:0] product_row_d1;
-  logic [3:0] product_row_d2;
+  logic [2:0] product_row_d1;              // row pair
+  logic [2:0] product_row_d2;
   logic [3:0] product_column_d1;
-  logic [3:0] product_column_d2;
+  logic [1:0] product_lower_d1;            // entry below the diagonal, first and second
+  logic [1:0] product_lower_d2;
 
   // Delayed entry for the P reads of the update pass. The read trails the issue of its
   // product by LATENCY - 1 cycles, so that the read data and the product meet.
@@ -928,18 +1003,20 @@ module fitter (
       product_row_d1    <= '0;
       product_row_d2    <= '0;
       product_column_d1 <= '0;
-      product_column_d2 <= '0;
+      product_lower_d1  <= '0;
+      product_lower_d2  <= '0;
       update_read_delay <= '0;
       for (int n = 0; n < LATENCY - 1; n++) begin
         update_entry_delay[n] <= '0;
       end
     end else begin
-      product_read_d1   <= (state == PRODUCT) && (step < 7'd55);
+      product_read_d1   <= (state == PRODUCT) && (step < 7'd50);
       product_read_d2   <= product_read_d1;
-      product_row_d1    <= row;
+      product_row_d1    <= row[2:0];
       product_row_d2    <= product_row_d1;
       product_column_d1 <= column;
-      product_column_d2 <= product_column_d1;
+      product_lower_d1  <= {row_second > column, row_first > column};
+      product_lower_d2  <= product_lower_d1;
       update_read_delay[0]     <= (state == UPDATE) && (step < 7'd55);
       update_entry_delay[0]    <= entry;
       for (int n = 1; n < LATENCY - 1; n++) begin
@@ -956,10 +1033,10 @@ module fitter (
       SCAN: begin
         m1_issue.valid = scan_centre;
         m1_issue.kind  = OP_ACC;
-        m1_issue.index = 4'(scan_slot * 2);
+        m1_issue.index = {1'b0, scan_phase, 1'b0};
         m2_issue.valid = scan_centre;
         m2_issue.kind  = OP_ACC;
-        m2_issue.index = (scan_slot == 4'd2) ? 4'd5 : 4'(scan_slot * 2 + 1);
+        m2_issue.index = {1'b0, scan_phase, 1'b1};
       end
       FETCH: begin
         m1_issue.valid = (step == 7'(POW_FIRST)) || (step == 7'(POW_FIRST + POW_SPACING))
@@ -970,18 +1047,18 @@ module fitter (
       PRODUCT: begin
         m1_issue.valid = product_read_d2;
         m1_issue.kind  = OP_ACC;
-        m1_issue.index = product_row_d2;
-        m2_issue.valid = product_read_d2 && (product_row_d2 != product_column_d2);
+        m1_issue.index = {product_row_d2, 1'b0};
+        m2_issue.valid = product_read_d2;
         m2_issue.kind  = OP_ACC;
-        m2_issue.index = product_column_d2;
+        m2_issue.index = {product_row_d2, 1'b1};
       end
       ERROR_TERM: begin
         m1_issue.valid = (step < 7'd10);
         m1_issue.kind  = OP_DSUM;
-        m1_issue.index = step[3:0];
+        m1_issue.index = 4'd10;
         m2_issue.valid = (step < 7'd10);
         m2_issue.kind  = OP_ESUM;
-        m2_issue.index = step[3:0];
+        m2_issue.index = 4'd11;
       end
       GAIN: begin
         m1_issue.valid = (step < 7'd10);
@@ -994,9 +1071,9 @@ module fitter (
         m1_issue.index    = row;
         m1_issue.address  = entry;
         m1_issue.diagonal = (row == column);
-        m2_issue.valid    = (step < 7'd10);
+        m2_issue.valid    = (step < 7'd55) && (row == column);
         m2_issue.kind     = OP_WUPD;
-        m2_issue.index    = step[3:0];
+        m2_issue.index    = row;
       end
       default: begin
       end
@@ -1020,7 +1097,7 @@ module fitter (
   assign pow_source_next = (step_next < 7'(POW_FIRST + POW_SPACING)) ? 4'd0
                          : (step_next < 7'(POW_FIRST + 2 * POW_SPACING)) ? 4'd1
                          : (step_next < 7'(POW_FIRST + 3 * POW_SPACING)) ? 4'd2 : 4'd3;
-  assign slot_next       = (scan_phase_next == 2'd1) ? 2'd0 : ((scan_phase_next == 2'd2) ? 2'd1 : 2'd2);
+  assign slot_next       = scan_phase_next;
   logic [3:0] row_update_next;
   logic [3:0] column_update_next;
 
@@ -1028,7 +1105,7 @@ module fitter (
   // out the wide compares of the lag search that also feed the state register. The
   // assertions below hold them to the sequencer.
   assign scan_next          = (state == CAPTURE_WAIT && !cap_error && cap_done)
-                           || (state == SCAN && !(scan_phase == 2'd2 && scan_index == 9'd257));
+                           || (state == SCAN && !(scan_phase == 2'd2 && scan_index == 9'd259));
   assign fetch_next         = (state == PMAT_INIT && entry == 6'd54)
                            || (state == FETCH && !(step == 7'(FETCH_LAST) && !priming))
                            || (state == UPDATE && step == 7'(UPDATE_LAST) && fitted != 8'(SAMPLES - 1));
@@ -1073,17 +1150,16 @@ module fitter (
   logic [9:0] a1_pi_re;
   logic [9:0] a1_pi_im_n;
   logic [2:0] b1_window;                   // first multiplier, operand b
-  logic [9:0] b1_phi;
+  logic [9:0] b_phi;                       // both multipliers, operand b
   logic       b1_recip;
-  logic [9:0] b1_gain;
+  logic       b_gain;                      // both multipliers, operand b
   logic       a2_centre;                   // second multiplier, operand a
   logic       a2_unit;
   logic       a2_product_n;
   logic [9:0] a2_weight;
+  logic       a2_weights;
   logic       a2_error;
   logic [2:0] b2_window_n;                 // second multiplier, operand b
-  logic [9:0] b2_phi;
-  logic [9:0] b2_gain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1093,17 +1169,16 @@ module fitter (
       a1_pi_re     <= '0;
       a1_pi_im_n   <= '1;
       b1_window    <= '0;
-      b1_phi       <= '0;
+      b_phi        <= '0;
       b1_recip     <= 1'b0;
-      b1_gain      <= '0;
+      b_gain       <= 1'b0;
       a2_centre    <= 1'b0;
       a2_unit      <= 1'b0;
       a2_product_n <= 1'b1;
       a2_weight    <= '0;
+      a2_weights   <= 1'b0;
       a2_error     <= 1'b0;
       b2_window_n  <= '1;
-      b2_phi       <= '0;
-      b2_gain      <= '0;
     end else begin
       a1_centre    <= scan_next;
       a1_square    <= fetch_next;
@@ -1112,7 +1187,9 @@ module fitter (
       a2_centre    <= scan_next && (slot_next != 2'd2);
       a2_unit      <= scan_next && (slot_next == 2'd2);
       a2_product_n <= !product_next;
+      a2_weights   <= error_term_next;
       a2_error     <= update_next;
+      b_gain       <= update_next;
       for (int k = 0; k < 3; k++) begin
         b1_window[k]   <= scan_next && (slot_next == 2'(k));
         b2_window_n[k] <= !(scan_next && (slot_next == 2'(k)));
@@ -1120,12 +1197,9 @@ module fitter (
       for (int e = 0; e < 10; e++) begin
         a1_pi_re[e]   <= ((error_term_next || gain_next) && step_next[3:0] == 4'(e)) || (update_next && column_update_next == 4'(e));
         a1_pi_im_n[e] <= !(((error_term_next || gain_next) && step_next[3:0] == 4'(e)) || (update_next && column_update_next == 4'(e)));
-        b1_phi[e]     <= (fetch_next && pow_source_next * 2 == 4'(e)) || (product_next && product_column_d1 == 4'(e))
+        b_phi[e]      <= (fetch_next && pow_source_next * 2 == 4'(e)) || (product_next && product_column_d1 == 4'(e))
                       || (error_term_next && step_next[3:0] == 4'(e));
-        b1_gain[e]    <= update_next && row_update_next == 4'(e);
         a2_weight[e]  <= error_term_next && step_next[3:0] == 4'(e);
-        b2_phi[e]     <= (product_next && product_row_d1 == 4'(e)) || (error_term_next && step_next[3:0] == 4'(e));
-        b2_gain[e]    <= update_next && step_next[3:0] == 4'(e);
       end
     end
   end
@@ -1148,6 +1222,48 @@ module fitter (
   assign pi_re = saturate32(pi_acc_re >>> 6);
   assign pi_im = saturate32(pi_acc_im >>> 6);
 
+  // SHARED READS
+  // Both multipliers take the same regressor in the product and error passes, so one read
+  // serves both. The weights are read for the error sum, for the weight update and by the
+  // evaluator, each in a state of its own, so one read serves all three. The evaluator's
+  // select is registered here, so its weight arrives two cycles after its index.
+  logic signed [23:0] phi_read_re;
+  logic signed [23:0] phi_read_im;
+  logic [9:0]         delta_hit;           // weight update read
+  logic [9:0]         evaluator_hit;       // registered
+  logic signed [31:0] weight_read_re;
+  logic signed [31:0] weight_read_im;
+
+  always_comb begin
+    phi_read_re    = '0;
+    phi_read_im    = '0;
+    weight_read_re = '0;
+    weight_read_im = '0;
+    for (int e = 0; e < 10; e++) begin
+      phi_read_re      = phi_read_re | (phi_re[e] & {24{b_phi[e]}});
+      phi_read_im      = phi_read_im | (phi_im[e] & {24{b_phi[e]}});
+      weight_read_re   = weight_read_re | (w_re[e] & {32{a2_weight[e] || delta_hit[e] || evaluator_hit[e]}});
+      weight_read_im   = weight_read_im | (w_im[e] & {32{a2_weight[e] || delta_hit[e] || evaluator_hit[e]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evaluator_hit <= '0;
+    end else begin
+      for (int e = 0; e < 10; e++) begin
+        evaluator_hit[e] <= (state == EVALUATE) && (eval_weight_index == 4'(e));
+      end
+    end
+  end
+
+  assign eval_weight_re = weight_read_re;
+  assign eval_weight_im = weight_read_im;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $onehot0({|a2_weight, |delta_hit, |evaluator_hit}))
+    else $error("two users of the weight read in one cycle");
+
   // operand multiplexers
   logic signed [31:0] m1_a_re_next;
   logic signed [31:0] m1_a_im_next;
@@ -1165,31 +1281,24 @@ module fitter (
 
     m1_b_re_next = (24'(window[0]) & {24{b1_window[0]}}) | (24'(window[4]) & {24{b1_window[1]}})
                  | (24'(window[8]) & {24{b1_window[2]}}) | (24'(recip_value) & {24{b1_recip}});
-    m1_b_im_next = (24'(window[1]) & {24{b1_window[0]}}) | (24'(window[5]) & {24{b1_window[1]}});
-    for (int e = 0; e < 10; e++) begin
-      m1_b_re_next = m1_b_re_next | (phi_re[e] & {24{b1_phi[e]}}) | (g_re[e] & {24{b1_gain[e]}});
-      m1_b_im_next = m1_b_im_next | (phi_im[e] & {24{b1_phi[e]}}) | (g_im[e] & {24{b1_gain[e]}});
-    end
+    m1_b_im_next = (24'(window[1]) & {24{b1_window[0]}}) | (24'(window[5]) & {24{b1_window[1]}}) | phi_read_im;
+    m1_b_re_next = m1_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}});
+    m1_b_im_next = m1_b_im_next | (g_im[0] & {24{b_gain}});
 
     m2_a_re_next = (32'(centre_power) & {32{a2_centre}}) | (32'sd4096 & {32{a2_unit}})
-                 | (p_re_q & {32{!a2_product_n}}) | (error_re & {32{a2_error}});
-    m2_a_im_next = (p_im_q & {32{!a2_product_n}}) | (error_im & {32{a2_error}});
-    for (int e = 0; e < 10; e++) begin
-      m2_a_re_next = m2_a_re_next | (w_re[e] & {32{a2_weight[e]}});
-      m2_a_im_next = m2_a_im_next | (w_im[e] & {32{a2_weight[e]}});
-    end
+                 | (p2_re_q & {32{!a2_product_n}}) | (error_re & {32{a2_error}});
+    m2_a_im_next = (p2_im_q & {32{!a2_product_n}}) | (error_im & {32{a2_error}}) | (weight_read_im & {32{a2_weights}});
+    m2_a_re_next = m2_a_re_next | (weight_read_re & {32{a2_weights}});
 
     m2_b_re_next = (24'(window[2]) & {24{!b2_window_n[0]}}) | (24'(window[6]) & {24{!b2_window_n[1]}})
                  | (24'(window[4]) & {24{!b2_window_n[2]}});
     m2_b_im_next = (24'(window[3]) & {24{!b2_window_n[0]}}) | (24'(window[7]) & {24{!b2_window_n[1]}})
-                 | (24'(centre_power) & {24{!b2_window_n[2]}});
-    for (int e = 0; e < 10; e++) begin
-      m2_b_re_next = m2_b_re_next | (phi_re[e] & {24{b2_phi[e]}}) | (g_re[e] & {24{b2_gain[e]}});
-      m2_b_im_next = m2_b_im_next | (phi_im[e] & {24{b2_phi[e]}}) | (g_im[e] & {24{b2_gain[e]}});
-    end
+                 | (24'(centre_power) & {24{!b2_window_n[2]}}) | phi_read_im;
+    m2_b_re_next = m2_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}});
+    m2_b_im_next = m2_b_im_next | (g_im[0] & {24{b_gain}});
   end
 
-  // Operands are zero outside the issuing states, where every tag is invalid.
+  // Every tag is invalid outside the issuing states, so the operands there are never used.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m1_a_re   <= '0;
@@ -1227,10 +1336,10 @@ module fitter (
       m2_a_im   <= m2_a_im_next;
       m2_b_re   <= m2_b_re_next;
       m2_b_im   <= m2_b_im_next;
-      m1_conj_a <= (state == UPDATE);
+      m1_conj_a <= (state == UPDATE) || (state == PRODUCT && product_lower_d2[0]);
       m1_conj_b <= (state == ERROR_TERM);
-      m2_conj_a <= (state == PRODUCT);
-      m2_conj_b <= (state == UPDATE) && (step < 7'd10);   // differs from m1_conj_a, so the two flops stay apart
+      m2_conj_a <= (state == PRODUCT) && product_lower_d2[1];
+      m2_conj_b <= (state == UPDATE) && (row == column);
     end
   end
 
@@ -1299,80 +1408,53 @@ module fitter (
   assign m2_scaled_im = 48'(m2_p_im >>> 12);
 
   // ACCUMULATORS
-  // Each multiplier has one 48-bit adder that reads the accumulator it hits and writes the
-  // sum back in the same cycle. The two multipliers never hit one accumulator in the same
-  // cycle because the product pass gives them the row and the column of an off-diagonal entry.
-  logic               acc_clear;
+  // Each multiplier has one 48-bit adder and owns half of the accumulators, the first the even
+  // ones and the second the odd ones. Every accumulation is a run of consecutive products into
+  // one accumulator: a scan pass (0, 2, 4 and 1, 3, 5), a row of the product pass, or the
+  // denominator and error sums under index 10 (first) and 11 (second), which no accumulator
+  // decodes. The run starts from zero and its sum stays in the adder's loop, so no
+  // accumulator is ever read back into an adder or cleared.
   logic signed [47:0] acc_first_re;
   logic signed [47:0] acc_first_im;
   logic signed [47:0] acc_second_re;
   logic signed [47:0] acc_second_im;
 
-  // The clear is registered from the sequencer's next state. It reaches only the clock
-  // gates, because a cleared accumulator loads the zero that its unselected write
-  // multiplexer gives.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_clear <= 1'b0;
-    end else begin
-      acc_clear <= (state == CAPTURE_ISSUE && !cap_busy)
-                || (state == CAPTURE_WAIT && !cap_error && !cap_done)
-                || (state == FETCH && step == 7'(FETCH_LAST) && priming)
-                || (state == UPDATE && step == 7'(UPDATE_LAST) && fitted != 8'(SAMPLES - 1));
-    end
-  end
-
-  // Each adder works on an operand register that is loaded one cycle ahead, so that the
-  // loop runs from that register through the adder and a forwarding multiplexer back to it,
-  // and stays within one small group of cells. The operand takes a sum of the current cycle
-  // when that sum goes to the accumulator hit next, and otherwise the accumulator itself.
-  // Every select is registered from the tags a cycle early, and a select that would drive
-  // both parts has a complemented copy for the imaginary part, since synthesis merges flops
-  // with equal inputs.
+  // Each adder works on an operand register that is loaded one cycle ahead with the sum of
+  // the current cycle when the next product continues the run, and with zero otherwise. The
+  // selects are registered from the tags a cycle early, with a complemented copy for the
+  // imaginary part, since synthesis merges flops with equal inputs.
   function automatic logic accumulates(input tag_t tag);
-    return tag.valid && (tag.kind == OP_ACC);
+    return tag.valid && (tag.kind == OP_ACC || tag.kind == OP_DSUM || tag.kind == OP_ESUM);
   endfunction
 
-  logic [9:0] hit_first_q;                 // write, real parts, and clock gates
-  logic [9:0] hit_second_q;
-  logic [9:0] skip_first_q;                // write, imaginary parts
-  logic [9:0] skip_second_q;
-  logic [9:0] load_first_q;                // operand read, real parts
-  logic [9:0] load_second_q;
-  logic [9:0] hold_first_q;                // operand read, imaginary parts
-  logic [9:0] hold_second_q;
-  logic [3:0] forward_q;                   // first from first, first from second, second from first, second from second
-  logic [3:0] forward_n;
+  function automatic logic hits(input tag_t tag, input int position);
+    return accumulates(tag) && (tag.index == 4'(position));
+  endfunction
 
-  logic [3:0] forward_early;
+  tag_t       first_write;
+  tag_t       second_write;
+  tag_t       first_next;
+  tag_t       second_next;
+  logic [9:0] hit_q;                       // accumulator clock gates
+  logic [1:0] forward_q;                   // first, second
+  logic [1:0] forward_n;
+  logic [1:0] forward_early;
 
-  assign forward_early[0] = accumulates(m1_tag[LATENCY - 2]) && accumulates(m1_tag[LATENCY - 1]) && (m1_tag[LATENCY - 2].index == m1_tag[LATENCY - 1].index);
-  assign forward_early[1] = accumulates(m1_tag[LATENCY - 2]) && accumulates(m2_tag[LATENCY - 1]) && (m1_tag[LATENCY - 2].index == m2_tag[LATENCY - 1].index);
-  assign forward_early[2] = accumulates(m2_tag[LATENCY - 2]) && accumulates(m1_tag[LATENCY - 1]) && (m2_tag[LATENCY - 2].index == m1_tag[LATENCY - 1].index);
-  assign forward_early[3] = accumulates(m2_tag[LATENCY - 2]) && accumulates(m2_tag[LATENCY - 1]) && (m2_tag[LATENCY - 2].index == m2_tag[LATENCY - 1].index);
+  assign first_write   = m1_tag[LATENCY - 1];
+  assign second_write  = m2_tag[LATENCY - 1];
+  assign first_next    = m1_tag[LATENCY - 2];
+  assign second_next   = m2_tag[LATENCY - 2];
+  assign forward_early = {accumulates(second_next) && accumulates(second_write) && (second_next.index == second_write.index),
+                          accumulates(first_next) && accumulates(first_write) && (first_next.index == first_write.index)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_first_q   <= '0;
-      hit_second_q  <= '0;
-      skip_first_q  <= '1;
-      skip_second_q <= '1;
-      load_first_q  <= '0;
-      load_second_q <= '0;
-      hold_first_q  <= '1;
-      hold_second_q <= '1;
-      forward_q     <= '0;
-      forward_n     <= '1;
+      hit_q     <= '0;
+      forward_q <= '0;
+      forward_n <= '1;
     end else begin
       for (int e = 0; e < 10; e++) begin
-        hit_first_q[e]   <= accumulates(m1_tag[LATENCY - 1]) && (m1_tag[LATENCY - 1].index == 4'(e));
-        hit_second_q[e]  <= accumulates(m2_tag[LATENCY - 1]) && (m2_tag[LATENCY - 1].index == 4'(e));
-        skip_first_q[e]  <= !(accumulates(m1_tag[LATENCY - 1]) && (m1_tag[LATENCY - 1].index == 4'(e)));
-        skip_second_q[e] <= !(accumulates(m2_tag[LATENCY - 1]) && (m2_tag[LATENCY - 1].index == 4'(e)));
-        load_first_q[e]  <= accumulates(m1_tag[LATENCY - 2]) && (m1_tag[LATENCY - 2].index == 4'(e)) && !forward_early[0] && !forward_early[1];
-        load_second_q[e] <= accumulates(m2_tag[LATENCY - 2]) && (m2_tag[LATENCY - 2].index == 4'(e)) && !forward_early[2] && !forward_early[3];
-        hold_first_q[e]  <= !(accumulates(m1_tag[LATENCY - 2]) && (m1_tag[LATENCY - 2].index == 4'(e)) && !forward_early[0] && !forward_early[1]);
-        hold_second_q[e] <= !(accumulates(m2_tag[LATENCY - 2]) && (m2_tag[LATENCY - 2].index == 4'(e)) && !forward_early[2] && !forward_early[3]);
+        hit_q[e] <= (e % 2 == 0) ? hits(first_write, e) : hits(second_write, e);
       end
       forward_q <= forward_early;
       forward_n <= ~forward_early;
@@ -1384,23 +1466,6 @@ module fitter (
   logic signed [47:0] operand_first_im;
   logic signed [47:0] operand_second_re;
   logic signed [47:0] operand_second_im;
-  logic signed [47:0] operand_first_re_next;
-  logic signed [47:0] operand_first_im_next;
-  logic signed [47:0] operand_second_re_next;
-  logic signed [47:0] operand_second_im_next;
-
-  always_comb begin
-    operand_first_re_next  = (acc_first_re & {48{forward_q[0]}}) | (acc_second_re & {48{forward_q[1]}});
-    operand_first_im_next  = (acc_first_im & {48{!forward_n[0]}}) | (acc_second_im & {48{!forward_n[1]}});
-    operand_second_re_next = (acc_first_re & {48{forward_q[2]}}) | (acc_second_re & {48{forward_q[3]}});
-    operand_second_im_next = (acc_first_im & {48{!forward_n[2]}}) | (acc_second_im & {48{!forward_n[3]}});
-    for (int e = 0; e < 10; e++) begin
-      operand_first_re_next  = operand_first_re_next | (acc_re[e] & {48{load_first_q[e]}});
-      operand_first_im_next  = operand_first_im_next | (acc_im[e] & {48{!hold_first_q[e]}});
-      operand_second_re_next = operand_second_re_next | (acc_re[e] & {48{load_second_q[e]}});
-      operand_second_im_next = operand_second_im_next | (acc_im[e] & {48{!hold_second_q[e]}});
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1409,35 +1474,43 @@ module fitter (
       operand_second_re <= '0;
       operand_second_im <= '0;
     end else begin
-      operand_first_re  <= operand_first_re_next;
-      operand_first_im  <= operand_first_im_next;
-      operand_second_re <= operand_second_re_next;
-      operand_second_im <= operand_second_im_next;
+      operand_first_re  <= acc_first_re & {48{forward_q[0]}};
+      operand_first_im  <= acc_first_im & {48{!forward_n[0]}};
+      operand_second_re <= acc_second_re & {48{forward_q[1]}};
+      operand_second_im <= acc_second_im & {48{!forward_n[1]}};
     end
   end
 
-  fit_adder u_add_first_re (
+  fit_adder #(
+    .GROUP (4)
+  ) u_add_first_re (
     .a        (operand_first_re),
     .b        (m1_scaled_re),
     .carry_in (1'b0),
     .sum      (acc_first_re)
   );
 
-  fit_adder u_add_first_im (
+  fit_adder #(
+    .GROUP (4)
+  ) u_add_first_im (
     .a        (operand_first_im),
     .b        (m1_scaled_im),
     .carry_in (1'b0),
     .sum      (acc_first_im)
   );
 
-  fit_adder u_add_second_re (
+  fit_adder #(
+    .GROUP (4)
+  ) u_add_second_re (
     .a        (operand_second_re),
     .b        (m2_scaled_re),
     .carry_in (1'b0),
     .sum      (acc_second_re)
   );
 
-  fit_adder u_add_second_im (
+  fit_adder #(
+    .GROUP (4)
+  ) u_add_second_im (
     .a        (operand_second_im),
     .b        (m2_scaled_im),
     .carry_in (1'b0),
@@ -1449,7 +1522,7 @@ module fitter (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (acc_clear || hit_first_q[e] || hit_second_q[e]),
+      .enable      (hit_q[e]),
       .test_enable (scan_en),
       .gated_clk   (acc_clk)
     );
@@ -1459,23 +1532,42 @@ module fitter (
         acc_re[e] <= '0;
         acc_im[e] <= '0;
       end else begin
-        acc_re[e] <= (acc_first_re & {48{hit_first_q[e]}}) | (acc_second_re & {48{hit_second_q[e]}});
-        acc_im[e] <= (acc_first_im & {48{!skip_first_q[e]}}) | (acc_second_im & {48{!skip_second_q[e]}});
+        acc_re[e] <= (e % 2 == 0) ? acc_first_re : acc_second_re;
+        acc_im[e] <= (e % 2 == 0) ? acc_first_im : acc_second_im;
       end
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   acc_clear == ((state == CAPTURE_WAIT) || (state == FETCH && step == 7'd0 && !priming)))
-    else $error("accumulator clear out of step with the sequencer");
+                   !(accumulates(first_write) && first_write.index < 4'd10 && first_write.index[0])
+                   && !(accumulates(second_write) && second_write.index < 4'd10 && !second_write.index[0]))
+    else $error("accumulator hit by the multiplier that does not own it");
+
+  // A run must be one block of consecutive products, so an index never comes back after a gap.
+  logic [11:0] first_done;
+  logic [11:0] second_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_done  <= '0;
+      second_done <= '0;
+    end else if (state == CAPTURE_WAIT || (state == FETCH && step == 7'd0)) begin
+      first_done  <= '0;
+      second_done <= '0;
+    end else begin
+      if (accumulates(first_write) && !(accumulates(first_next) && first_next.index == first_write.index)) begin
+        first_done[first_write.index] <= 1'b1;
+      end
+      if (accumulates(second_write) && !(accumulates(second_next) && second_next.index == second_write.index)) begin
+        second_done[second_write.index] <= 1'b1;
+      end
+    end
+  end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(acc_clear && (|hit_first_q || |hit_second_q || |load_first_q || |load_second_q || |forward_q)))
-    else $error("accumulator in use while the accumulators clear");
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(|(hit_first_q & hit_second_q)))
-    else $error("both multipliers hit one accumulator");
+                   !(accumulates(first_write) && first_done[first_write.index])
+                   && !(accumulates(second_write) && second_done[second_write.index]))
+    else $error("accumulator run split in two");
 
   // DENOMINATOR AND ERROR SUMS
   // The error is subtracted in DENOMINATOR and saturated in the cycle after it, which is
@@ -1484,45 +1576,25 @@ module fitter (
   logic signed [47:0] error_diff_im;
   logic               error_ready;
 
-  logic signed [47:0] dsum_next;
   logic signed [47:0] error_diff_re_next;
   logic signed [47:0] error_diff_im_next;
-  logic signed [47:0] esum_re_next;
-  logic signed [47:0] esum_im_next;
 
-  fit_adder u_error_re (
+  fit_adder #(
+    .GROUP (4)
+  ) u_error_re (
     .a        (48'(z_i) <<< 15),
     .b        (~esum_re),
     .carry_in (1'b1),
     .sum      (error_diff_re_next)
   );
 
-  fit_adder u_error_im (
+  fit_adder #(
+    .GROUP (4)
+  ) u_error_im (
     .a        (48'(z_q) <<< 15),
     .b        (~esum_im),
     .carry_in (1'b1),
     .sum      (error_diff_im_next)
-  );
-
-  fit_adder u_add_dsum (
-    .a        (dsum),
-    .b        (m1_scaled_re),
-    .carry_in (1'b0),
-    .sum      (dsum_next)
-  );
-
-  fit_adder u_add_esum_re (
-    .a        (esum_re),
-    .b        (m2_scaled_re),
-    .carry_in (1'b0),
-    .sum      (esum_re_next)
-  );
-
-  fit_adder u_add_esum_im (
-    .a        (esum_im),
-    .b        (m2_scaled_im),
-    .carry_in (1'b0),
-    .sum      (esum_im_next)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1536,17 +1608,12 @@ module fitter (
       error_re      <= '0;
       error_im      <= '0;
     end else begin
-      if (state == PRODUCT) begin
-        dsum    <= '0;
-        esum_re <= '0;
-        esum_im <= '0;
-      end
       if (m1_result.valid && m1_result.kind == OP_DSUM) begin
-        dsum <= dsum_next;
+        dsum <= acc_first_re;
       end
       if (m2_result.valid && m2_result.kind == OP_ESUM) begin
-        esum_re <= esum_re_next;
-        esum_im <= esum_im_next;
+        esum_re <= acc_second_re;
+        esum_im <= acc_second_im;
       end
       error_ready <= (state == DENOMINATOR);
       if (state == DENOMINATOR) begin
@@ -1635,14 +1702,55 @@ module fitter (
   end
 
   // GAIN VECTOR
-  // The product is shifted by msb - 3 first and rounded in the next cycle.
-  logic signed [39:0] gain_shifted_re;
-  logic signed [39:0] gain_shifted_im;
-  logic               gain_valid;
-  logic [3:0]         gain_index;
-  logic [5:0]         gain_shift;
+  // The product is shifted by msb - 3 and rounded by one more bit in the next cycle. The
+  // rounded gain is in range when the shifted value x lies in [-2^24, 2^24 - 2], and
+  // x = -2^24 - 1 rounds to the negative limit anyway, so only the low 25 bits of x are kept,
+  // with two flags that decide the saturation.
+  typedef struct packed {
+    logic        high;                     // x >= 2^24 - 1
+    logic        low;                      // x < -2^24
+    logic [24:0] bits;                     // x[24:0]
+  } gain_part_t;
 
-  assign gain_shift = recip_msb - 6'd3;
+  function automatic gain_part_t gain_part(input logic signed [56:0] shifted);
+    logic top_zeros;
+    logic fits;
+    gain_part_t part;
+    top_zeros = (shifted[56:25] == 32'd0);
+    fits      = (top_zeros && !shifted[24]) || ((shifted[56:25] == '1) && shifted[24]);
+    part.high = (!shifted[56] && !fits) || (top_zeros && !shifted[24] && (shifted[23:0] == '1));
+    part.low  = shifted[56] && !fits;
+    part.bits = shifted[24:0];
+    return part;
+  endfunction
+
+  function automatic logic signed [23:0] gain_saturate(input logic high, input logic low, input logic [23:0] value);
+    if (high) begin
+      return 24'sh7F_FFFF;
+    end else if (low) begin
+      return -24'sh80_0000;
+    end else begin
+      return value;
+    end
+  endfunction
+
+  gain_part_t  gain_shifted_re;
+  gain_part_t  gain_shifted_im;
+  logic        gain_valid;
+  logic [3:0]  gain_index;
+  logic [4:0]  gain_shift;                 // msb - 25
+  logic signed [34:0] gain_high_re;        // product >>> 22
+  logic signed [34:0] gain_high_im;
+
+  // The denominator is at least lambda, above 2^25, so msb - 3 is never below 22 and the first
+  // 22 bits of the shift are fixed.
+  assign gain_shift   = 5'(recip_msb - 6'd25);
+  assign gain_high_re = m1_p_re[56:22];
+  assign gain_high_im = m1_p_im[56:22];
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(m1_result.valid && m1_result.kind == OP_GAIN) || (recip_msb >= 6'd25))
+    else $error("gain denominator below 2^25");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1653,42 +1761,37 @@ module fitter (
     end else begin
       gain_valid <= m1_result.valid && (m1_result.kind == OP_GAIN);
       gain_index <= m1_result.index;
-      gain_shifted_re <= saturate40(m1_p_re >>> gain_shift);
-      gain_shifted_im <= saturate40(m1_p_im >>> gain_shift);
+      gain_shifted_re <= gain_part(57'(gain_high_re >>> gain_shift));
+      gain_shifted_im <= gain_part(57'(gain_high_im >>> gain_shift));
     end
   end
 
-  // The rounding add is registered ahead of the saturation.
-  logic signed [47:0] gain_rounded_re;
-  logic signed [47:0] gain_rounded_im;
-  logic               gain_rounded_valid;
-  logic [3:0]         gain_rounded_index;
-  logic signed [47:0] gain_plus_re;
-  logic signed [47:0] gain_plus_im;
+  // rounding
+  logic [23:0] gain_rounded_re;
+  logic [23:0] gain_rounded_im;
+  logic [1:0]  gain_range_re;              // high, low
+  logic [1:0]  gain_range_im;
+  logic        gain_rounded_valid;
+  logic [3:0]  gain_rounded_index;
+  logic [24:0] gain_plus_re;
+  logic [24:0] gain_plus_im;
 
-  fit_adder u_round_gain_re (
-    .a        (48'(gain_shifted_re)),
-    .b        (48'd0),
-    .carry_in (1'b1),
-    .sum      (gain_plus_re)
-  );
-
-  fit_adder u_round_gain_im (
-    .a        (48'(gain_shifted_im)),
-    .b        (48'd0),
-    .carry_in (1'b1),
-    .sum      (gain_plus_im)
-  );
+  assign gain_plus_re = gain_shifted_re.bits + 25'd1;
+  assign gain_plus_im = gain_shifted_im.bits + 25'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_rounded_re    <= '0;
       gain_rounded_im    <= '0;
+      gain_range_re      <= '0;
+      gain_range_im      <= '0;
       gain_rounded_valid <= 1'b0;
       gain_rounded_index <= '0;
     end else begin
-      gain_rounded_re    <= gain_plus_re >>> 1;
-      gain_rounded_im    <= gain_plus_im >>> 1;
+      gain_rounded_re    <= gain_plus_re[24:1];
+      gain_rounded_im    <= gain_plus_im[24:1];
+      gain_range_re      <= {gain_shifted_re.high, gain_shifted_re.low};
+      gain_range_im      <= {gain_shifted_im.high, gain_shifted_im.low};
       gain_rounded_valid <= gain_valid;
       gain_rounded_index <= gain_index;
     end
@@ -1697,38 +1800,59 @@ module fitter (
   logic signed [23:0] gain_next_re;
   logic signed [23:0] gain_next_im;
 
-  assign gain_next_re = saturate24(gain_rounded_re);
-  assign gain_next_im = saturate24(gain_rounded_im);
+  assign gain_next_re = gain_saturate(gain_range_re[1], gain_range_re[0], gain_rounded_re);
+  assign gain_next_im = gain_saturate(gain_range_im[1], gain_range_im[0], gain_rounded_im);
 
-  for (genvar e = 0; e < 10; e++) begin : g_gain
-    logic gain_clk;
-    logic gain_write;
+  // The gains form a shift register that only g[0] reads. The gain pass shifts them in in
+  // index order, and the update pass rotates them by one at the end of every row, so that
+  // g[0] holds the gain of the row in use.
+  logic       gain_shift_in;
+  logic       gain_rotate;
+  logic       gain_clk;
+  logic [3:0] gain_count;                  // order check
 
-    assign gain_write = gain_rounded_valid && (gain_rounded_index == 4'(e));
+  assign gain_shift_in = gain_rounded_valid;
+  assign gain_rotate   = (state == UPDATE) && (step < 7'd55) && (column == 4'd9) && (row != 4'd9);
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (gain_write),
-      .test_enable (scan_en),
-      .gated_clk   (gain_clk)
-    );
+  clock_gate u_gate_gain (
+    .clk         (clk),
+    .enable      (gain_shift_in || gain_rotate),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
 
-    always_ff @(posedge gain_clk or negedge rst_n) begin
-      if (!rst_n) begin
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 10; e++) begin
         g_re[e] <= '0;
         g_im[e] <= '0;
-      end else begin
-        g_re[e] <= gain_next_re;
-        g_im[e] <= gain_next_im;
       end
+    end else begin
+      for (int e = 0; e < 9; e++) begin
+        g_re[e] <= g_re[e + 1];
+        g_im[e] <= g_im[e + 1];
+      end
+      g_re[9] <= gain_shift_in ? gain_next_re : g_re[0];
+      g_im[9] <= gain_shift_in ? gain_next_im : g_im[0];
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_count <= '0;
+    end else if (gain_shift_in) begin
+      gain_count <= (gain_count == 4'd9) ? 4'd0 : gain_count + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !gain_shift_in || (gain_rounded_index == gain_count && state == GAIN))
+    else $error("gain written out of index order");
 
   // WEIGHT UPDATE
   // The write selects are complements of the read selects, so that each has 64 loads.
   logic signed [38:0] delta_re;
   logic signed [38:0] delta_im;
-  logic [9:0]         delta_hit;           // read
   logic [9:0]         delta_skip;          // write
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1747,17 +1871,6 @@ module fitter (
     end
   end
 
-  logic signed [31:0] weight_read_re;
-  logic signed [31:0] weight_read_im;
-
-  always_comb begin
-    weight_read_re = '0;
-    weight_read_im = '0;
-    for (int e = 0; e < 10; e++) begin
-      weight_read_re = weight_read_re | (w_re[e] & {32{delta_hit[e]}});
-      weight_read_im = weight_read_im | (w_im[e] & {32{delta_hit[e]}});
-    end
-  end
 
   // The selected weight is registered, then the sum, which is saturated in the next cycle.
   // The update pass gives each weight one update per sample, so no weight is read while
@@ -1768,23 +1881,29 @@ module fitter (
   logic signed [38:0] weight_delta_im;
   logic [9:0]         weight_pending;
   logic [9:0]         weight_pending_skip;
-  logic signed [47:0] weight_sum_re;
-  logic signed [47:0] weight_sum_im;
+  logic signed [39:0] weight_sum_re;       // 32-bit weight plus 39-bit delta
+  logic signed [39:0] weight_sum_im;
   logic [9:0]         weight_write;
   logic [9:0]         weight_skip;
-  logic signed [47:0] weight_sum_re_next;
-  logic signed [47:0] weight_sum_im_next;
+  logic signed [39:0] weight_sum_re_next;
+  logic signed [39:0] weight_sum_im_next;
 
-  fit_adder u_add_weight_re (
-    .a        (48'(weight_base_re)),
-    .b        (48'(weight_delta_re)),
+  fit_adder #(
+    .WIDTH (40),
+    .GROUP (4)
+  ) u_add_weight_re (
+    .a        (40'(weight_base_re)),
+    .b        (40'(weight_delta_re)),
     .carry_in (1'b0),
     .sum      (weight_sum_re_next)
   );
 
-  fit_adder u_add_weight_im (
-    .a        (48'(weight_base_im)),
-    .b        (48'(weight_delta_im)),
+  fit_adder #(
+    .WIDTH (40),
+    .GROUP (4)
+  ) u_add_weight_im (
+    .a        (40'(weight_base_im)),
+    .b        (40'(weight_delta_im)),
     .carry_in (1'b0),
     .sum      (weight_sum_im_next)
   );
@@ -1818,8 +1937,8 @@ module fitter (
   logic signed [31:0] weight_next_re;
   logic signed [31:0] weight_next_im;
 
-  assign weight_next_re = saturate32(weight_sum_re);
-  assign weight_next_im = saturate32(weight_sum_im);
+  assign weight_next_re = saturate32(48'(weight_sum_re));
+  assign weight_next_im = saturate32(48'(weight_sum_im));
 
   // A cleared weight loads the zero of its unselected write multiplexer, so the clear
   // reaches only the clock gates.
@@ -1845,6 +1964,10 @@ module fitter (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
+                   !((done_pulse || eval_start) && |(delta_hit | weight_pending | weight_write)))
+    else $error("weight update still in flight at the end of the fit");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
                    weight_clear == (state == PMAT_INIT))
     else $error("weight clear out of step with the sequencer");
 
@@ -1857,80 +1980,145 @@ module fitter (
     else $error("weight read while its update is in flight");
 
   // P UPDATE LOOP
-  // read P (cycle 0), register it (1), subtract (2), shift (3), sum (4), round (5),
-  // saturate (6), write (7)
-  logic signed [47:0] update_diff_re;
-  logic signed [47:0] update_diff_im;
-  logic signed [47:0] update_term_re [3];
-  logic signed [47:0] update_term_im [3];
-  logic signed [47:0] update_scaled_re;
-  logic signed [47:0] update_scaled_im;
-  logic signed [47:0] update_rounded_re;
-  logic signed [47:0] update_rounded_im;
-  logic [3:0]         update_valid;
-  logic [5:0]         update_address [4];
-  logic [3:0]         update_diagonal;
-  logic signed [47:0] update_diff_re_next;
-  logic signed [47:0] update_diff_im_next;
+  // read P (cycle 0), register it (1), subtract (2), divide by lambda and round (3), saturate
+  // and write (4)
+  // Each part of conj(pi_j) g_i is within 2^55, so the difference t = 64 P - product / 2^12 is
+  // within 2^44 and t (1 + 2^-s + 2^-2s) + 32 within 2^45. The path is 45 and 46 bits wide.
+  logic signed [44:0] update_diff_re;
+  logic signed [44:0] update_diff_im;
+  logic signed [39:0] update_rounded_re;
+  logic signed [39:0] update_rounded_im;
+  logic [1:0]         update_valid;
+  logic [5:0]         update_address [2];
+  logic [1:0]         update_diagonal;
+  logic signed [44:0] update_diff_re_next;
+  logic signed [44:0] update_diff_im_next;
 
-  fit_adder u_subtract_re (
-    .a        (48'(p_re_q) <<< 6),
-    .b        (~m1_scaled_re),
+  fit_adder #(
+    .WIDTH (45),
+    .GROUP (4)
+  ) u_subtract_re (
+    .a        (45'(p_re_q) <<< 6),
+    .b        (~m1_scaled_re[44:0]),
     .carry_in (1'b1),
     .sum      (update_diff_re_next)
   );
 
-  fit_adder u_subtract_im (
-    .a        (48'(p_im_q) <<< 6),
-    .b        (~m1_scaled_im),
+  fit_adder #(
+    .WIDTH (45),
+    .GROUP (4)
+  ) u_subtract_im (
+    .a        (45'(p_im_q) <<< 6),
+    .b        (~m1_scaled_im[44:0]),
     .carry_in (1'b1),
     .sum      (update_diff_im_next)
+  );
+
+  // t + (t >>> s) + (t >>> 2s) + 32 as two carry-save levels and one prefix adder, all modulo
+  // 2^46, so the rounded value is bit 6 up of the sum.
+  function automatic logic [91:0] lambda_terms(input logic signed [44:0] difference, input logic [3:0] shift_amount,
+                                                input logic [4:0] double_amount);
+    logic signed [45:0] value;
+    logic [45:0] first;
+    logic [45:0] second;
+    logic [45:0] third;
+    logic [45:0] level_sum;
+    logic [45:0] level_carry;
+    value       = 46'(difference);
+    first       = value;
+    second      = value >>> shift_amount;
+    third       = value >>> double_amount;
+    level_sum   = first ^ second ^ third;
+    level_carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {level_sum ^ level_carry ^ 46'd32,
+            ((level_sum & level_carry) | ((level_sum | level_carry) & 46'd32)) << 1};
+  endfunction
+
+  logic [91:0]        update_terms_re;
+  logic [91:0]        update_terms_im;
+  logic [45:0]        update_sum_re;
+  logic [45:0]        update_sum_im;
+
+  // The lambda shift is constant through a fit, but it selects in four shifters of 46 bits.
+  // Each shifter has its own copy, and the imaginary part takes complements so that
+  // synthesis keeps the copies apart.
+  logic [3:0] shift_re;
+  logic [4:0] double_re;
+  logic [3:0] shift_im_n;
+  logic [4:0] double_im_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_re    <= 4'd8;
+      double_re   <= 5'd16;
+      shift_im_n  <= ~4'd8;
+      double_im_n <= ~5'd16;
+    end else begin
+      shift_re    <= shift_next;
+      double_re   <= 5'(shift_next) << 1;
+      shift_im_n  <= ~shift_next;
+      double_im_n <= ~(5'(shift_next) << 1);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   shift_re == shift && double_re == 5'(shift) << 1 && shift_im_n == ~shift && double_im_n == ~(5'(shift) << 1))
+    else $error("lambda shift copies differ");
+
+  assign update_terms_re = lambda_terms(update_diff_re, shift_re, double_re);
+  assign update_terms_im = lambda_terms(update_diff_im, ~shift_im_n, ~double_im_n);
+
+  fit_adder #(
+    .WIDTH (46),
+    .GROUP (4)
+  ) u_lambda_re (
+    .a        (update_terms_re[91:46]),
+    .b        (update_terms_re[45:0]),
+    .carry_in (1'b0),
+    .sum      (update_sum_re)
+  );
+
+  fit_adder #(
+    .WIDTH (46),
+    .GROUP (4)
+  ) u_lambda_im (
+    .a        (update_terms_im[91:46]),
+    .b        (update_terms_im[45:0]),
+    .carry_in (1'b0),
+    .sum      (update_sum_im)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_diff_re    <= '0;
       update_diff_im    <= '0;
-      update_scaled_re  <= '0;
-      update_scaled_im  <= '0;
       update_rounded_re <= '0;
       update_rounded_im <= '0;
       update_valid      <= '0;
       update_diagonal   <= '0;
-      for (int n = 0; n < 4; n++) begin
-        update_address[n] <= '0;
-      end
-      for (int n = 0; n < 3; n++) begin
-        update_term_re[n] <= '0;
-        update_term_im[n] <= '0;
-      end
+      update_address[0] <= '0;
+      update_address[1] <= '0;
     end else begin
       update_valid[0]    <= m1_result.valid && (m1_result.kind == OP_PUPD);
       update_address[0]  <= m1_result.address;
       update_diagonal[0] <= m1_result.diagonal;
-      for (int n = 1; n < 4; n++) begin
-        update_valid[n]    <= update_valid[n - 1];
-        update_address[n]  <= update_address[n - 1];
-        update_diagonal[n] <= update_diagonal[n - 1];
-      end
-      update_diff_re    <= update_diff_re_next;
-      update_diff_im    <= update_diff_im_next;
-      update_term_re[0] <= update_diff_re;
-      update_term_re[1] <= update_diff_re >>> shift;
-      update_term_re[2] <= update_diff_re >>> (5'(shift) << 1);
-      update_term_im[0] <= update_diff_im;
-      update_term_im[1] <= update_diff_im >>> shift;
-      update_term_im[2] <= update_diff_im >>> (5'(shift) << 1);
-      update_scaled_re  <= update_term_re[0] + update_term_re[1] + update_term_re[2];
-      update_scaled_im  <= update_term_im[0] + update_term_im[1] + update_term_im[2];
-      update_rounded_re <= (update_scaled_re + 48'sd32) >>> 6;
-      update_rounded_im <= (update_scaled_im + 48'sd32) >>> 6;
+      update_valid[1]    <= update_valid[0];
+      update_address[1]  <= update_address[0];
+      update_diagonal[1] <= update_diagonal[0];
+      update_diff_re     <= update_diff_re_next;
+      update_diff_im     <= update_diff_im_next;
+      update_rounded_re  <= update_sum_re[45:6];
+      update_rounded_im  <= update_sum_im[45:6];
     end
   end
 
-  // P WRITE PORT
-  logic [5:0] init_address;
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(m1_result.valid && m1_result.kind == OP_PUPD)
+                   || (m1_p_re >= -57'sh80_0000_0000_0000 && m1_p_re <= 57'sh80_0000_0000_0000
+                       && m1_p_im >= -57'sh80_0000_0000_0000 && m1_p_im <= 57'sh80_0000_0000_0000))
+    else $error("P update product outside 2^55");
 
+  // P WRITE PORT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pmat_wr_en   <= 1'b0;
@@ -1944,11 +2132,11 @@ module fitter (
         pmat_wr_addr <= 8'(entry);
         pmat_wr_re   <= (row == column) ? PMAT_DIAGONAL : 32'd0;
         pmat_wr_im   <= '0;
-      end else if (update_valid[3]) begin
+      end else if (update_valid[1]) begin
         pmat_wr_en   <= 1'b1;
-        pmat_wr_addr <= 8'(update_address[3]);
-        pmat_wr_re   <= saturate32(update_rounded_re);
-        pmat_wr_im   <= update_diagonal[3] ? 32'd0 : saturate32(update_rounded_im);
+        pmat_wr_addr <= 8'(update_address[1]);
+        pmat_wr_re   <= saturate32(48'(update_rounded_re));
+        pmat_wr_im   <= update_diagonal[1] ? 32'd0 : saturate32(48'(update_rounded_im));
       end
     end
   end
@@ -1957,26 +2145,34 @@ module fitter (
   always_comb begin
     pmat_rd_en   = 1'b0;
     pmat_rd_addr = '0;
-    if (state == PRODUCT && step < 7'd55) begin
+    if (state == PRODUCT && step < 7'd50) begin
       pmat_rd_en   = 1'b1;
-      pmat_rd_addr = 8'(entry);
+      pmat_rd_addr = 8'(pmat_entry(row_first, column));
     end else if (update_read) begin
       pmat_rd_en   = 1'b1;
       pmat_rd_addr = 8'(update_entry);
     end
   end
 
+  // Port B reads for the second multiplier in the product pass, which has no writes.
+  assign pmat_b_read = (state == PRODUCT) && (step < 7'd50);
+  assign pmat_b_addr = pmat_b_read ? 8'(pmat_entry(row_second, column)) : pmat_wr_addr;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_re_q <= '0;
-      p_im_q <= '0;
+      p_re_q  <= '0;
+      p_im_q  <= '0;
+      p2_re_q <= '0;
+      p2_im_q <= '0;
     end else begin
-      p_re_q <= pmat_re_rdata;
-      p_im_q <= pmat_im_rdata;
+      p_re_q  <= pmat_re_rdata;
+      p_im_q  <= pmat_im_rdata;
+      p2_re_q <= pmat_re_b_rdata;
+      p2_im_q <= pmat_im_b_rdata;
     end
   end
 
-  // P MATRIX MACROS: port A reads, port B writes
+  // P MATRIX MACROS: port A reads, port B writes and reads
   sram_2p_256x32 u_pmat_re (
     .a_clk   (clk),
     .a_en    (pmat_rd_en),
@@ -1985,11 +2181,11 @@ module fitter (
     .a_wdata (32'd0),
     .a_rdata (pmat_re_rdata),
     .b_clk   (clk),
-    .b_en    (pmat_wr_en),
-    .b_we    (1'b1),
-    .b_addr  (pmat_wr_addr),
+    .b_en    (pmat_wr_en || pmat_b_read),
+    .b_we    (pmat_wr_en),
+    .b_addr  (pmat_b_addr),
     .b_wdata (pmat_wr_re),
-    .b_rdata ()
+    .b_rdata (pmat_re_b_rdata)
   );
 
   sram_2p_256x32 u_pmat_im (
@@ -2000,14 +2196,14 @@ module fitter (
     .a_wdata (32'd0),
     .a_rdata (pmat_im_rdata),
     .b_clk   (clk),
-    .b_en    (pmat_wr_en),
-    .b_we    (1'b1),
-    .b_addr  (pmat_wr_addr),
+    .b_en    (pmat_wr_en || pmat_b_read),
+    .b_we    (pmat_wr_en),
+    .b_addr  (pmat_b_addr),
     .b_wdata (pmat_wr_im),
-    .b_rdata ()
+    .b_rdata (pmat_im_b_rdata)
   );
 
-  // WEIGHT READ PORTS
+  // WEIGHT READBACK
   logic [3:0] readback_entry;
 
   assign readback_entry = weight_index[4:1];
@@ -2016,12 +2212,6 @@ module fitter (
     weight_data = '0;
     if (readback_entry < 4'd10) begin
       weight_data = weight_index[0] ? w_im[readback_entry] : w_re[readback_entry];
-    end
-    eval_weight_re = '0;
-    eval_weight_im = '0;
-    if (eval_weight_index < 4'd10) begin
-      eval_weight_re = w_re[eval_weight_index];
-      eval_weight_im = w_im[eval_weight_index];
     end
   end
 
@@ -2057,6 +2247,10 @@ module fitter (
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(pmat_rd_en && pmat_wr_en && pmat_rd_addr == pmat_wr_addr))
     else $error("P read and write of one address in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(pmat_b_read && pmat_wr_en))
+    else $error("P write during a port B read");
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !fb_rd_en || (fb_address >= 10'sd0 && fb_address <= 10'sd255))

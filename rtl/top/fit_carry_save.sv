@@ -1,5 +1,5 @@
-// Carry-save compression of 57-bit terms to a sum and a carry word.
-module fit_compress #(
+// Carry-save reduction of 57-bit terms to a sum and a carry word, with the carry written as a select.
+module fit_carry_save #(
   parameter int TERMS = 9
 ) (
   input  logic [56:0] term [TERMS],
@@ -14,20 +14,23 @@ module fit_compress #(
     assign sum   = term[0];
     assign carry = term[1];
   end else begin : g_level
-    // one level of full adders, every group of three terms to two
     logic [56:0] level [REDUCED];
 
+    // The majority is taken as (a ^ b) ? c : a, which shares the first exclusive-or with
+    // the sum and maps to one multiplexer instead of three gates.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign level[2 * g]     = term[3 * g] ^ term[3 * g + 1] ^ term[3 * g + 2];
-      assign level[2 * g + 1] = ((term[3 * g] & term[3 * g + 1]) | (term[3 * g] & term[3 * g + 2])
-                              | (term[3 * g + 1] & term[3 * g + 2])) << 1;
+      logic [56:0] half;
+
+      assign half             = term[3 * g] ^ term[3 * g + 1];
+      assign level[2 * g]     = half ^ term[3 * g + 2];
+      assign level[2 * g + 1] = ((half & term[3 * g + 2]) | (~half & term[3 * g])) << 1;
     end
 
     for (genvar r = 0; r < TERMS - 3 * GROUPS; r++) begin : g_rest
       assign level[2 * GROUPS + r] = term[3 * GROUPS + r];
     end
 
-    fit_compress #(
+    fit_carry_save #(
       .TERMS (REDUCED)
     ) u_next (
       .term  (level),

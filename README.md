@@ -61,6 +61,11 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, and the reference-model tests.
 
+Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
+`tests/unit/fitter/run.sh` checks the fitter and the evaluator bit for bit against `model/fitter.py` on the cases of
+`tests/cases/fitter`, on a run with lane-bus stalls and on two capture errors. `tests/unit/fitter/cmul_run.sh` checks
+`fit_cmul` against full-width products, on three instances with different rounding bits.
+
 ## Building
 
 | command | result |

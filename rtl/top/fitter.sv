@@ -375,6 +375,7 @@ module fitter (
   logic [7:0]          fitted_next;
   logic                fit_counting_next;
   logic [31:0]         fit_cycles_next;
+  logic [31:0]         fit_cycles_plus;
   logic [15:0]         fit_samples_next;
   logic signed [3:0]   best_next;
   logic signed [47:0]  best_value_next;
@@ -391,6 +392,17 @@ module fitter (
   logic [3:0]          best_lag_next;
   logic [3:0]          frac_delay_next;
   logic                weight_clear_next;
+
+  // A plain increment maps to a 32-stage ripple carry, 9 ns once placed.
+  fit_adder #(
+    .WIDTH (32),
+    .GROUP (4)
+  ) u_count_cycles (
+    .a        (fit_cycles),
+    .b        (32'd0),
+    .carry_in (1'b1),
+    .sum      (fit_cycles_plus)
+  );
 
   // The sequencer is written as next-state logic and a register, because the operand and
   // correlation selects are decoded from its next state.
@@ -438,7 +450,7 @@ module fitter (
     error_pulse_next = 1'b0;
     eval_start_next  = 1'b0;
     if (fit_counting) begin
-      fit_cycles_next = fit_cycles + 32'd1;
+      fit_cycles_next = fit_cycles_plus;
     end
 
     case (state)

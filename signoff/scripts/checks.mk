@@ -33,9 +33,10 @@ check-hold-report:
 check-clock-tree:
 	$(call own_levels,clock_tree.py,dpd_lane dpd_top)
 
-# Each level alone is timed by sign-off, so only the top is read flat here.
+# Each level alone is timed by sign-off, so only the top is read flat here. In func it adds the lanes' own
+# dac_clk to core_clk bound, which the top alone has no path for.
 check-flat-timing:
-	python3 $(OWN)/flat_timing.py dpd_top
+	python3 $(OWN)/flat_timing.py dpd_top --sdc func=constraints/dpd_top.flat.sdc
 
 check-clock-slew:
 	$(call own_levels,clock_slew.py,dpd_lane dpd_top)

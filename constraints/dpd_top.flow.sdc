@@ -100,3 +100,13 @@ set_max_delay 7.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 7.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# LOCKUP LATCHES
+# With the functional and the tester's clocks both on the clock ports, the timer lets a lockup latch borrow up to
+# 2.96 ns, which showed as a 2.26 ns setup miss into each lane's scan input that the functional constraints alone
+# do not have. A lockup latch only holds the last bit of a chain for half a cycle, so it is given no borrow here.
+# The latches exist from scan stitching on.
+set lockup_latches [get_cells -quiet scan_lockup*]
+if {[llength $lockup_latches] > 0} {
+  set_max_time_borrow 0.0 $lockup_latches
+}

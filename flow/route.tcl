@@ -33,16 +33,16 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR ON GLOBAL WIRES
-# In the lane sg13g2_buf_1 is barred from here on, because its fanout chains on reset and control nets drove 0.2
-# to 0.4 pF of real wire at slews up to 2.6 ns. The slew limit of 1.2 ns is the flow's own and stays out of the SDC.
+# sg13g2_buf_1 is barred from here on, because its fanout chains on reset and control nets drove 0.2 to 0.4 pF of
+# real wire at slews up to 2.6 ns. The slew limit of 1.2 ns is the flow's own and stays out of the SDC. The top's
+# utilization counts the four lanes, which fill most of its core, so its repair may go further.
 global_route -start_incremental
-if {$level eq "dpd_lane"} {
-  set_dont_use [concat $dont_use sg13g2_buf_1]
-  set_max_transition 1.2 [current_design]
-  repair_design -max_utilization 90
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin $hold_margin -max_utilization 90 -max_buffer_percent 20
+set repair_limit [expr {$level eq "dpd_top" ? 95 : 90}]
+set_dont_use [concat $dont_use sg13g2_buf_1]
+set_max_transition 1.2 [current_design]
+repair_design -max_utilization $repair_limit
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_limit
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide
 

@@ -270,9 +270,10 @@ module fitter (
 
   // SQUARED MAGNITUDES
   // The squares are registered ahead of their sum (below). In SCAN they are taken from the
-  // capture read registers, in FETCH from y_i and y_q a cycle late. Both squares are formed and
-  // the select comes after them, because a select ahead of the multiplier missed by 1.1 ns.
+  // capture read registers, in FETCH from y_i and y_q a cycle late.
   logic               square_sample;       // squares from y_i and y_q
+  logic signed [11:0] square_in_i;
+  logic signed [11:0] square_in_q;
   logic signed [11:0] pd_i;
   logic signed [11:0] pd_q_part;
   logic [23:0]        square_y_i;
@@ -282,6 +283,8 @@ module fitter (
   logic [23:0]        power_y;
   logic [23:0]        power_z;
 
+  assign square_in_i = square_sample ? y_i : fb_i;
+  assign square_in_q = square_sample ? y_q : fb_q_part;
   assign pd_i        = pd_q[23:12];
   assign pd_q_part   = pd_q[11:0];
   assign power_y     = square_y_i + square_y_q;
@@ -1146,8 +1149,8 @@ module fitter (
       square_z_q    <= '0;
     end else begin
       square_sample <= !scan_next;   // complement, so that it is not merged with a1_centre
-      square_y_i    <= square_sample ? 24'(y_i * y_i) : 24'(fb_i * fb_i);
-      square_y_q    <= square_sample ? 24'(y_q * y_q) : 24'(fb_q_part * fb_q_part);
+      square_y_i    <= 24'(square_in_i * square_in_i);
+      square_y_q    <= 24'(square_in_q * square_in_q);
       square_z_i    <= 24'(pd_i * pd_i);
       square_z_q    <= 24'(pd_q_part * pd_q_part);
     end

@@ -12,8 +12,8 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $setup_margin -max_utilization 85
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 20
+repair_timing -setup -setup_margin $setup_margin -max_utilization 95
+repair_timing -hold -hold_margin $hold_margin -max_utilization 95 -max_buffer_percent 20
 repair_design
 detailed_placement
 optimize_mirroring

@@ -23,6 +23,12 @@ no.   run                                          level  stage      WNS (ns)   
 13    rerun on current RTL, own clock tree         top    cts        -4.103     -2,284      -0.492    n/a    n/a          126,873 cells, top_clock_tree
 14    same, global route                           top    grt        -4.633     -1,264      -0.514    2,478  n/a          126,873 cells, top_clock_tree
 15    fitter alone, smaller core and multipliers   top    place      0.000      0           n/a       n/a    n/a          56,886 cells, fitter_area
+16    lane from placement with port buffers        lane   route      -0.481     n/a         -0.128    0      0            31,699 cells, lane_rerun
+17    top on the reworked fitter                   top    place      -0.489     -4.63       -0.619    n/a    n/a          71,680 cells, top_route
+18    same, own clock tree                         top    cts        -1.300     -11.8       +0.007    n/a    n/a          75,553 cells, top_route
+19    same, routed                                 top    route      -2.155     -12.2       -0.113    0      0            76,259 cells, top_route
+20    squares ahead of the select                  top    grt        -2.804     -22.9       +0.007    stop   n/a          76,769 cells, top_route
+21    whole sign-off run on the routed top         top    signoff    -1.712     -344.9      -0.198    0      see record   76,259 cells, top_route
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -8,29 +8,36 @@ clock. A shared recursive least-squares fitter captures one lane's feedback, fit
 and writes the lane's tables. One lane partition (`dpd_lane`, three SRAMs) is hardened once and placed four
 times under the top (`dpd_top`, four SRAMs of its own).
 
-<img src="runs/dpd_lane_routed.png" width="300" alt="Routed lane partition">
+<img src="runs/dpd_lane_routed.png" width="220" alt="Routed lane partition"> <img src="runs/dpd_top_routed.png" width="480" alt="Routed top with its four lanes">
 
-The lane above is routed clean in its 1,109.76 by 1,330.56 um outline (commit ae9c3a5, `runs/lane_routing.rst`).
-**The design is not signed off.** Neither level has a `signoff` run with SIGNOFF PASS yet; what is open is
-listed below and in `signoff/pending`.
+The lane is routed clean in its 1,109.76 by 1,330.56 um outline (commit ae9c3a5, `runs/lane_routing.rst`), and
+the top is routed with 0 router markers and passes LVS in a 4,540 by 1,958 um die (commit 2ab66a8,
+`runs/top_route.rst`). **The design is not signed off.** Neither level has a `signoff` run with SIGNOFF PASS yet;
+what is open is listed below and in `signoff/pending`.
+
+RTL freeze is declared at commit 2ab66a8. The lane's placed standard-cell area is 459,758 um2 (`runs/lane_routing.rst`),
+and 56% utilization with macros and halos at an aspect near 1:1.2 gives its outline of 1,109.76 by 1,330.56 um.
+From here on an RTL change needs a reason from a report, a review or a failing test. The first such changes are
+already known: the sample square and the multiplier-to-accumulator paths of the fitter (setup), the lane register
+reads after reset from random starts (gatesim) and the 23 fitter registers that the rtl check finds different.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane testbench `workload`, commit c77f3b9 |
-| fitter cycles per fitted sample | at most 256 | 213 | top testbench `workload`, commit 2f69d8f |
+| fitter cycles per fitted sample | at most 256 | 209 | top testbench `workload`, commit 9f88148 |
 | fit quality, closed loop with amplifier model | below -41 dB after the fit | -43.1 to -43.9 dB | top testbench `fit`, commit 0371ae3 |
 | lane testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI in a fresh clone, commit 35add1e |
-| top testbench mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI in a fresh clone, commit 35add1e |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 98.6% and 96.6% | CI in a fresh clone, commit 35add1e |
+| top testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, commit 9f88148 |
+| coverage, lines and branches | 90% | lane 100% and 100% (commit 35add1e), top 98.7% and 97.0% (commit 9f88148) | `signoff run --only coverage` |
 | lane cells (synthesis, buffers aside) | 36,000 x 1.5 | 33,897 | `make LEVEL=dpd_lane synth`, commit ae9c3a5 |
-| top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | 108,142 (miss) | `make LEVEL=dpd_top synth`, commit 2f69d8f |
+| top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | 60,661 (miss) | `signoff` size on the routed top, commit 2ab66a8, `runs/fitter_area.rst` |
 | lane utilization with macros and halos | 56% | 56.1% at floorplan, 57.8% routed | `runs/lane_routing.rst` |
 | lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.059 ns | `runs/lane_routing.rst` |
-| top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -3.092 ns placed, -4.103 ns after the tree (miss) | `runs/top_clock_tree.rst`, commit 2f69d8f |
-| core_clk insertion, pin to lane flop | at most 4.6 ns | 4.00 ns after the tree, 4.06 ns at global route | `runs/top_clock_tree.rst` |
-| top global route | 0 overflow | 2,478 (miss) | `runs/top_clock_tree.rst` |
+| top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.489 ns placed (miss), -1.712 ns routed and extracted | `runs/top_route.rst`, commit 2ab66a8 |
+| core_clk insertion, pin to lane flop | at most 4.6 ns | 3.51 ns after the tree, skew 0.543 ns | `runs/top_route.rst`, commit 2ab66a8 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 (router); LVS passes | `runs/top_route.rst`, commit 2ab66a8 |
 | lane setup and hold, extracted, every corner and mode | 0 ns | -0.171 ns setup at slow, -0.025 ns output hold in shift (miss) | `runs/lane_eco.rst`, commit 35add1e |
 | lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
 | lane whole sign-off run | SIGNOFF PASS | 26 checks pass; slack, clocks and electrical fail (miss) | `runs/lane_signoff.rst`, commit 7d15d9d |
@@ -39,11 +46,11 @@ listed below and in `signoff/pending`.
 | lane power, workload run at typical | none | 66.6 mW | `runs/signoff.csv` |
 | core_clk insertion in a lane | at most 2.7 ns | 2.455 ns at slow | `runs/lane_eco.rst` |
 | core_clk skew in a lane | at most 0.6 ns | 0.496 ns at slow | `runs/lane_eco.rst` |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.29% (top not routed) | `make check-hold-report` on the routed lane |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.29% (the top's report not run yet) | `make check-hold-report` on the routed lane |
 | scan shift through every chain | every chain exactly its length | lane 2 chains of 1,351, top 8 chains (placed top) | `make check-scan-shift` |
 | four-state simulation, control outputs after reset | none unknown | none at either level | `make check-fourstate` |
 
-Figures at the top rest on lane views taken from a routed lane before its ECO, so they are estimates. The top's die grew from the planned 4,300 by 1,650 um to 4,540 by 2,155 um, because the lane and the fitter are larger than planned (`doc/design_review.rst`, C1 and C3).
+The top is built on the lane's delivered views (ECO round 1, commit 35add1e); a rerun of the lane with port buffers did not reach a new database (`runs/lane_rerun.rst`). The top's die is 4,540 by 1,958 um against the planned 4,300 by 1,650 um, because the lane and the fitter are larger than planned (`doc/design_review.rst`, C1 and C3). Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 
 ## Tools
 

@@ -77,4 +77,13 @@ Sign-off
   on both netlists, not yet diagnosed; every other run passes;
 * structure: ``ahb_htrans[0]`` is read by no logic.
 
-Every miss is in ``signoff/pending``. The project's own checks were not run on the routed top in this pass.
+The project's own checks on the routed top (the level's final netlist and the views' SPEF of each level):
+
+* hold report: pass, 829 hold buffers, 13,536 um2, 1.06% of the standard-cell area (scan 23, functional 363, the
+  rest crossings and macro pins);
+* clock tree: 42 of 45 figures pass; at slow ``core_clk`` skew is 0.751 ns over the top and the four lanes (3.011
+  to 3.762 ns) and 0.663 ns across lanes, against 0.6 ns; insertion to a lane flop is 3.762 ns against 4.6;
+* flat timing: setup -1.670 ns at slow in func (791 endpoints), hold -0.035 ns at fast in func and -0.413 ns at
+  slow in shift.
+
+The scan shift, four-state and clock-slew checks were not rerun on this top. Every miss is in ``signoff/pending``.

@@ -36,7 +36,7 @@ reads after reset from random starts (gatesim) and the 23 fitter registers that 
 | lane utilization with macros and halos | 56% | 56.1% at floorplan, 57.8% routed | `runs/lane_routing.rst` |
 | lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.059 ns | `runs/lane_routing.rst` |
 | top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.489 ns placed (miss), -1.712 ns routed and extracted | `runs/top_route.rst`, commit 2ab66a8 |
-| core_clk insertion, pin to lane flop | at most 4.6 ns | 3.51 ns after the tree, skew 0.543 ns | `runs/top_route.rst`, commit 2ab66a8 |
+| core_clk insertion, pin to lane flop | at most 4.6 ns | 3.762 ns routed; skew 0.751 ns over top and lanes at slow (miss) | `make check-clock-tree`, `runs/top_route.rst`, commit 2ab66a8 |
 | top routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 (router); LVS passes | `runs/top_route.rst`, commit 2ab66a8 |
 | lane setup and hold, extracted, every corner and mode | 0 ns | -0.171 ns setup at slow, -0.025 ns output hold in shift (miss) | `runs/lane_eco.rst`, commit 35add1e |
 | lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
@@ -46,7 +46,7 @@ reads after reset from random starts (gatesim) and the 23 fitter registers that 
 | lane power, workload run at typical | none | 66.6 mW | `runs/signoff.csv` |
 | core_clk insertion in a lane | at most 2.7 ns | 2.455 ns at slow | `runs/lane_eco.rst` |
 | core_clk skew in a lane | at most 0.6 ns | 0.496 ns at slow | `runs/lane_eco.rst` |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.29% (the top's report not run yet) | `make check-hold-report` on the routed lane |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.29%, top 1.06% | `make check-hold-report` on the routed levels, `runs/top_route.rst` |
 | scan shift through every chain | every chain exactly its length | lane 2 chains of 1,351, top 8 chains (placed top) | `make check-scan-shift` |
 | four-state simulation, control outputs after reset | none unknown | none at either level | `make check-fourstate` |
 

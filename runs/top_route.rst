@@ -86,4 +86,6 @@ The project's own checks on the routed top (the level's final netlist and the vi
 * flat timing: setup -1.670 ns at slow in func (791 endpoints), hold -0.035 ns at fast in func and -0.413 ns at
   slow in shift.
 
-The scan shift, four-state and clock-slew checks were not rerun on this top. Every miss is in ``signoff/pending``.
+The scan shift, four-state and clock-slew checks were not rerun on this top. The run's verdict is SIGNOFF FAIL. Its other failures were rows of ``signoff/pending`` written before the top was
+routed, which nothing fails any more and which were removed. Every miss is in ``signoff/pending``, and the run's
+figures are in ``signoff.csv``.

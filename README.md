@@ -37,7 +37,7 @@ reads after reset from random starts (gatesim) and the 23 fitter registers that 
 | lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.059 ns | `runs/lane_routing.rst` |
 | top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.489 ns placed (miss), -1.712 ns routed and extracted | `runs/top_route.rst`, commit 2ab66a8 |
 | core_clk insertion, pin to lane flop | at most 4.6 ns | 3.762 ns routed; skew 0.751 ns over top and lanes at slow (miss) | `make check-clock-tree`, `runs/top_route.rst`, commit 2ab66a8 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 (router); LVS passes | `runs/top_route.rst`, commit 2ab66a8 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 (router); kit DRC and LVS pass | `runs/top_route.rst`, commit 2ab66a8 |
 | lane setup and hold, extracted, every corner and mode | 0 ns | -0.171 ns setup at slow, -0.025 ns output hold in shift (miss) | `runs/lane_eco.rst`, commit 35add1e |
 | lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
 | lane whole sign-off run | SIGNOFF PASS | 26 checks pass; slack, clocks and electrical fail (miss) | `runs/lane_signoff.rst`, commit 7d15d9d |

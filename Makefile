@@ -136,11 +136,15 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call openroad_stage,route)
 
-# The lane closes its last timing misses by ECO rounds on the routed database, each extracted afresh. A round
-# that starts clean or no better than the one before ends them.
+# Each level closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
+# afresh. A round that starts clean or no better than the one before ends them. Each top round costs a detailed route of about 76,000 cells, so the top stops after two.
+ifeq ($(LEVEL),dpd_top)
+ECO_ROUNDS := 1 2
+else
 ECO_ROUNDS := 1 2 3
+endif
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl
+	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl "rounds $(ECO_ROUNDS)"
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	rm -f $(BUILD)/eco_score $(BUILD)/eco_status
 	for round in $(ECO_ROUNDS); do \
@@ -152,11 +156,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	done
 	cat $(BUILD)/eco_status
 
-ifeq ($(LEVEL),dpd_lane)
 ROUTED := $(BUILD)/eco.odb
-else
-ROUTED := $(BUILD)/route.odb
-endif
 $(BUILD)/final.stamp: $(ROUTED) FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/final.tcl scripts/def2gds.py
 $(BUILD)/final.gds: $(BUILD)/final.stamp

@@ -66,7 +66,7 @@ Clocks
 
 The four functional clocks are asynchronous to each other. ``dac_clk`` is the synthesizer clock returned by the DAC interface, so it has the frequency of ``core_clk`` and an unknown phase. A small frequency error shows as a slow drift of the skew FIFO level, which the lane reports as a slip. In ``shift`` the tester drives one 25 MHz clock onto every clock port, so the shift SDC creates ``scan_clk`` on ``core_clk``, ``dac_clk``, ``fb_clk`` and ``hclk`` (on the lane, on ``core_clk`` and ``dac_clk``). There is no clock mux, and the trees are the same in both modes.
 
-Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``, test enable on ``scan_en``) sit on the configuration and coefficient registers and on the fitter's datapath while it is idle.
+Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``, test enable on ``scan_en``) sit on the configuration and coefficient registers and on the fitter's datapath while it is idle. Every clock gate is also open while the reset of its registers is asserted, so that those registers see clock edges during reset. Their reset is asynchronous and needs no edge in the circuit, but a simulator applies it only on its falling edge: a reset that is already low when simulation starts, which a reset synchronizer that starts at 0 gives, would otherwise leave them at their start value.
 
 Resets
 ------

@@ -120,6 +120,7 @@ module lane_registers #(
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (bus_write && lrb_addr == ADDR_CONST + 10'(i)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -139,6 +140,7 @@ module lane_registers #(
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (bus_write && lrb_addr == ADDR_COEF + 10'(k)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)

@@ -113,6 +113,7 @@ module evaluator (
 
   clock_gate u_gate_multiplier (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (busy),
     .test_enable (scan_en),
     .gated_clk   (multiplier_clk)

@@ -1161,7 +1161,7 @@ module fitter (
   logic       a1_product;
   logic [9:0] a1_pi_re;
   logic [9:0] a1_pi_im_n;
-  logic [2:0] b1_window;                   // first multiplier, operand b
+  logic [1:0] b1_window;                   // first multiplier, operand b; a2_unit selects its third window
   logic [9:0] b_phi;                       // both multipliers, operand b
   logic       b1_recip;
   logic       b_gain;                      // both multipliers, operand b
@@ -1203,7 +1203,9 @@ module fitter (
       a2_error     <= update_next;
       b_gain       <= update_next;
       for (int k = 0; k < 3; k++) begin
-        b1_window[k]   <= scan_next && (slot_next == 2'(k));
+        if (k < 2) begin
+          b1_window[k] <= scan_next && (slot_next == 2'(k));
+        end
         b2_window_n[k] <= !(scan_next && (slot_next == 2'(k)));
       end
       for (int e = 0; e < 10; e++) begin
@@ -1292,7 +1294,7 @@ module fitter (
     m1_a_im_next = (p_im_q & {32{a1_product}}) | pi_im;
 
     m1_b_re_next = (24'(window[0]) & {24{b1_window[0]}}) | (24'(window[4]) & {24{b1_window[1]}})
-                 | (24'(window[8]) & {24{b1_window[2]}}) | (24'(recip_value) & {24{b1_recip}});
+                 | (24'(window[8]) & {24{a2_unit}}) | (24'(recip_value) & {24{b1_recip}});
     m1_b_im_next = (24'(window[1]) & {24{b1_window[0]}}) | (24'(window[5]) & {24{b1_window[1]}}) | phi_read_im;
     m1_b_re_next = m1_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}});
     m1_b_im_next = m1_b_im_next | (g_im[0] & {24{b_gain}});
@@ -1364,6 +1366,7 @@ module fitter (
 
   clock_gate u_gate_datapath (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (busy),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
@@ -1534,6 +1537,7 @@ module fitter (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (hit_q[e]),
       .test_enable (scan_en),
       .gated_clk   (acc_clk)
@@ -1677,6 +1681,7 @@ module fitter (
 
     clock_gate u_gate_current (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (current_write),
       .test_enable (scan_en),
       .gated_clk   (current_clk)
@@ -1684,6 +1689,7 @@ module fitter (
 
     clock_gate u_gate_previous (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (phi_load),
       .test_enable (scan_en),
       .gated_clk   (previous_clk)
@@ -1828,6 +1834,7 @@ module fitter (
 
   clock_gate u_gate_gain (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (gain_shift_in || gain_rotate),
     .test_enable (scan_en),
     .gated_clk   (gain_clk)
@@ -1959,6 +1966,7 @@ module fitter (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (weight_write[e] || weight_clear),
       .test_enable (scan_en),
       .gated_clk   (weight_clk)

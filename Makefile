@@ -52,7 +52,7 @@ top: lane
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := lane-bench top-bench flow lane-early top-early floorplan floorplan-bad model
+CI_STEPS := lane-bench top-bench random-start random-start-bad flow lane-early top-early floorplan floorplan-bad model
 
 ci:
 	@passed=0; failed=0; \
@@ -85,6 +85,15 @@ ci-floorplan-bad:
 	tests/cases/floorplan_bad/damage.py build/dpd_lane/global_place.odb
 ci-model:
 	python3 -m pytest -q model
+# Register reset values from random start states at the RTL; the old clock gate must make it fail.
+ci-random-start:
+	tests/random_start/run.sh
+# A failure to build is no pass here: only seeds that fail count.
+ci-random-start-bad:
+	mkdir -p build/random_start_bad
+	env BUILD=build/random_start_bad CLOCK_GATE_RTL=tests/cases/random_start_bad/clock_gate.sv \
+	  tests/random_start/run.sh 1 2 3 > build/random_start_bad/run.log 2>&1; cat build/random_start_bad/run.log; \
+	  grep -q '^RANDOM START FAIL: seeds' build/random_start_bad/run.log
 
 # SIGN-OFF
 signoff:
@@ -115,8 +124,14 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 
 $(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+# A global placement that diverges runs once more with a smaller step (GPL_MAX_PHI); its log is kept aside.
+GLOBAL_PLACE = env $(TOOL_ENV) $(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/global_place.tcl \
+  > $(BUILD)/global_place.log 2>&1
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
-	$(call openroad_stage,global_place)
+	rm -f $(BUILD)/global_place_diverged.log
+	$(call GLOBAL_PLACE,) || { grep -q GPL-0307 $(BUILD)/global_place.log \
+	  && mv $(BUILD)/global_place.log $(BUILD)/global_place_diverged.log && $(call GLOBAL_PLACE,GPL_MAX_PHI=1.02); } \
+	  || { tail -40 $(BUILD)/global_place.log; exit 1; }
 
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/place.tcl
@@ -136,13 +151,10 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call openroad_stage,route)
 
-# Each level closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
-# afresh. A round that starts clean or no better than the one before ends them. Each top round costs a detailed route of about 76,000 cells, so the top stops after two.
-ifeq ($(LEVEL),dpd_top)
-ECO_ROUNDS := 1 2
-else
+# The lane closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
+# afresh. A round that starts clean or no better than the one before ends them. At the top the first round's
+# reroute left nets ten times their length (runs/top_eco.rst), so the top's final stage reads its routed database.
 ECO_ROUNDS := 1 2 3
-endif
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl "rounds $(ECO_ROUNDS)"
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
@@ -156,7 +168,11 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	done
 	cat $(BUILD)/eco_status
 
+ifeq ($(LEVEL),dpd_lane)
 ROUTED := $(BUILD)/eco.odb
+else
+ROUTED := $(BUILD)/route.odb
+endif
 $(BUILD)/final.stamp: $(ROUTED) FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/final.tcl scripts/def2gds.py
 $(BUILD)/final.gds: $(BUILD)/final.stamp

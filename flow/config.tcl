@@ -3,7 +3,7 @@ set build  $::env(BUILD)
 set sdc    $::env(SDC)
 set threads 6
 if {$level eq "dpd_top"} {
-  set threads 4
+  set threads 8
 }
 set seed    1
 

@@ -3,7 +3,13 @@ read_checkpoint $build/floorplan.odb
 
 # GLOBAL PLACEMENT
 # Timing-driven global placement stays off, as it has for scan netlists on IHP. Timing is repaired after it.
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+# A run that diverges (GPL-0307) is run again by make in a new session with the smaller step that the placer's
+# message calls for, set by GPL_MAX_PHI. A second pass in the session that diverged diverged again at once.
+proc place_globally {args} {
+  if {[info exists ::env(GPL_MAX_PHI)]} { lappend args -max_phi_coef $::env(GPL_MAX_PHI) }
+  global_placement {*}$args -density $::place_density -routability_driven -pad_left 1 -pad_right 1
+}
+place_globally
 
 if {$level eq "dpd_top"} {
   # Global placement sees a fence only through a group, and with the top's thin fences as groups it diverged
@@ -22,7 +28,7 @@ if {$level eq "dpd_top"} {
       lappend held $inst
     }
   }
-  global_placement -skip_initial_place -density $place_density -routability_driven -pad_left 1 -pad_right 1
+  place_globally -skip_initial_place
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
 

@@ -115,3 +115,8 @@ reason = "scan flops are swapped in after floorplan and chains are stitched afte
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain changes clock domain or enters a lane"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: the register slave answers a sequential and a non-sequential transfer alike, so only htrans[1] (a transfer, not idle or busy) is read; the port keeps the bus's full width"

@@ -29,6 +29,10 @@ no.   run                                          level  stage      WNS (ns)   
 19    same, routed                                 top    route      -2.155     -12.2       -0.113    0      0            76,259 cells, top_route
 20    squares ahead of the select                  top    grt        -2.804     -22.9       +0.007    stop   n/a          76,769 cells, top_route
 21    whole sign-off run on the routed top         top    signoff    -1.712     -344.9      -0.198    0      see record   76,259 cells, top_route
+22    ECO round 1 on the routed top, extracted     top    eco        -4.786     -233.2      -2.575    0      0            n/a, top_eco
+23    lane rebuilt on the reset-gate RTL           lane   place      -0.009     -0.009      -0.363    n/a    n/a          31,547 cells, lane_rebuild
+24    same, ECO round 3, extracted                 lane   eco        +0.087     0           -0.049    0      0            33,722 cells, lane_rebuild
+25    whole sign-off run on the rebuilt lane       lane   signoff    +0.144     0           -0.060    0      0 (deck)     487,985, lane_rebuild
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -146,10 +146,14 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	env $(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(CTS_SCRIPT) > $(BUILD)/cts.log 2>&1 \
 	  || { tail -40 $(BUILD)/cts.log; exit 1; }
 
+# A level with its own routing script (the top) uses it; it sources the shared one.
+ROUTE_SCRIPT := $(firstword $(wildcard flow/$(LEVEL)/route.tcl) flow/route.tcl)
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/route.tcl $(wildcard flow/$(LEVEL)/shadows.tcl)
+	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/route.tcl $(wildcard flow/$(LEVEL)/shadows.tcl) \
+	  $(wildcard flow/$(LEVEL)/route.tcl)
 $(BUILD)/route.odb: $(BUILD)/route.stamp
-	$(call openroad_stage,route)
+	env $(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(ROUTE_SCRIPT) > $(BUILD)/route.log 2>&1 \
+	  || { tail -40 $(BUILD)/route.log; exit 1; }
 
 # The lane closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
 # afresh. A round that starts clean or no better than the one before ends them. At the top the first round's

@@ -47,3 +47,5 @@ The project's own checks on the rebuilt lane pass: four-state (0 of 5 control ou
 chains of 1,351), hold buffers (368, 1.24% of the standard-cell area), clock tree (core_clk insertion 2.137 ns
 and skew 0.447 ns at slow), utilization (58.0% with macros and halos, aspect 1.199). The clock-slew check does
 not apply, since no SDC of the lane limits clock slew.
+
+``dpd_lane_routed.png`` is the rebuilt lane after detailed routing, from the routing stage's own picture.

@@ -1,6 +1,8 @@
 # OUTLINE
-# The four lanes stand abreast along the south edge with 20 um channels and a 30 um strip below them for the
-# dac_clk trunk and the DAC nets. The top band above them holds the top's macros and logic.
+# The four lanes stand abreast along the south edge with 30 um channels and a 45 um strip below them for the
+# dac_clk trunk, the DAC nets and the lanes' south-side nets on their way to a channel. The top band above them
+# holds the top's macros and logic. With 20 um channels and a 30 um strip, a lane whose abstract grew 3.5 um into
+# its channels left 79 overflowed edges in global routing, most of them in the strip (runs/top_rebuild.rst).
 set db [ord::get_db]
 set block [ord::get_db_block]
 set lane_master [$db findMaster dpd_lane]
@@ -12,8 +14,8 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 # fall on the top's tracks and the rows below and beside them line up with the lanes' own.
 set x_pitch 0.48
 set row_height 3.78
-set channel 20.0
-set south_strip 30.0
+set channel 30.0
+set south_strip 45.0
 set core_margin 10.0
 
 # The die is as wide as the row of lanes with its channels, the core margins and 10 um to spare at each end.
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 set growth 1.20
-set band_utilization 0.60
+set band_utilization 0.58
 set core_width [expr {$die_width - 2 * $core_margin}]
 set band_area [expr {$cell_area * $growth / $band_utilization + $macro_halo_area}]
 set band_height [expr {ceil($band_area / $core_width / $row_height) * $row_height}]

@@ -1,0 +1,66 @@
+Top: rebuilt on the reset-gate RTL and the rebuilt lane
+=======================================================
+
+The top was built again by ``make LEVEL=dpd_top views`` from an empty build folder, on the RTL of
+``runs/reset_gates.rst`` and the views of the rebuilt lane (``runs/lane_rebuild.rst``), with 8 threads where
+the earlier top had 4. Synthesis gave 60,688 cells of the top's own (buffers aside), and the floorplan script set
+a band of 559.44 um and a die of 4,540 by 1,950.48 um. From synthesis to the end of the clock tree took
+23 minutes, against about 40 before.
+
+Placement and tree
+------------------
+
+==============  =========  ========  =========  ========  ======
+stage           WNS (ns)   TNS (ns)  hold (ns)  cells     util
+==============  =========  ========  =========  ========  ======
+place           -0.414     -2.16     -0.585     71,424    85.2%
+tree            -1.537     -6.44     +0.014     75,242    86.1%
+==============  =========  ========  =========  ========  ======
+
+Placement read -0.414 ns against the -0.37 ns target (the earlier top: -0.489 ns), and removed 24 buffers of
+setup repair's chains. After the tree the worst path is a scan input, ``scan_in[3]``, into the first stage of
+``u_align_sync``'s core-ready synchronizer, whose flop starts chain 3 at the far side of the band: the flow's
+constraints leave ``scan_en`` free, so the input's 3.3 ns delay and 0.41 pF of wire count against the 7.4 ns
+bound of the core_clk to dac_clk crossing. The worst path of the fitter runs into the sample square
+(``square_y_q``), with four ``sg13g2_buf_1`` of the tree stage's setup repair at its end; the tree stage does not
+bar that cell, as placement and routing do.
+
+After the tree (``cts_clocks.rpt``, slow): core_clk reaches the top's 8,350 registers from 3.271 to 3.613 ns and
+the lanes' flops from 3.144 to 3.806 ns, a spread of 0.662 ns; dac_clk 0.105 ns, fb_clk 0.185 ns, hclk 0.013 ns.
+
+Global routing
+--------------
+
+The first routing run ended its 100 congestion iterations with 79 overflowed edges (GRT-0116) and stopped:
+
+.. code-block:: text
+
+   Metal2          232519        132445           56.96%             0 /  1 /  3
+   Metal3          409362        254954           62.28%            11 /  0 / 38
+   Metal4          570043        155696           27.31%             0 /  3 / 10
+   Metal5          738020        297753           40.34%             8 /  0 / 28
+   Total          2057023        841344           40.90%            19 /  4 / 79
+
+The overflowed edges lie in the strip between lane 1's DAC pins and the south edge (``dac1_data``, ``pd_data``
+and capture taps, 22 tracks for up to 25 nets) and beside the P matrix. The earlier top, on the same floorplan
+script, had ended with none after 15 iterations. The top's routing stage now lets global routing end with up to
+200 overflowed edges and leaves them to detailed routing (``flow/dpd_top/route.tcl``).
+
+``dpd_top_congestion_rebuild.png`` is the congestion map of that global route. With the allowance, global routing again ended on the same 79 edges, and the timing on its wires read -12.293 ns
+of setup and -1.440 ns of hold (the top before it: -1.414 and -0.291 at the same point). The electrical repair
+that follows printed no progress in 50 minutes on one core, where it had taken about a minute on the earlier
+top, and the run was stopped. The overflow left in the strip forces long detours on the nets that cross it,
+which the repair then has to buffer net by net.
+
+Cause and floorplan change
+-------------------------
+
+The rebuilt lane's abstract blocks 1.295 to 1,102.705 um of its width on every layer, where the old lane's
+blocked 1.775 to 1,099.68 um, because the lane's routing now reaches 3 um into its east margin. Each channel
+between lanes thus lost 3.5 of its 32 um. The lanes' south-side nets reach the band through the 30 um strip
+below the lanes and these channels, and that is where the overflow lies.
+
+The channels between lanes (and between the lanes and the band) are now 30 um and the strip 45 um, which gives
+a die of 4,570 by 1,973 um. With the band sized at 60% utilization as before, its height fell to 555.66 um over
+the wider core, and detailed placement after the placement stage's repair failed on 38 fitter registers
+(DPL-0036). The band is now sized at 58%.

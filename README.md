@@ -10,16 +10,21 @@ times under the top (`dpd_top`, four SRAMs of its own).
 
 <img src="runs/dpd_lane_routed.png" width="220" alt="Routed lane partition"> <img src="runs/dpd_top_routed.png" width="480" alt="Routed top with its four lanes">
 
-The lane is routed clean in its 1,109.76 by 1,330.56 um outline (commit ae9c3a5, `runs/lane_routing.rst`), and
-the top is routed with 0 router markers and passes LVS in a 4,540 by 1,958 um die (commit 2ab66a8,
-`runs/top_route.rst`). **The design is not signed off.** Neither level has a `signoff` run with SIGNOFF PASS yet;
-what is open is listed below and in `signoff/pending`.
+The lane was rebuilt by `make` from an empty folder on the current RTL and routes clean in its 1,109.76 by
+1,330.56 um outline; its whole `signoff` run passes 26 checks, setup among them, and fails on three listed
+misses (commit 32b2b16, `runs/lane_rebuild.rst`). The top was routed on the RTL of commit 2ab66a8 with 0 router
+markers and passed LVS and DRC in a 4,540 by 1,958 um die (`runs/top_route.rst`, the right-hand picture); on the
+current RTL and lane it has not routed yet (`runs/top_rebuild.rst`). **The design is not signed off.** Neither
+level has a `signoff` run with SIGNOFF PASS; what is open is listed below and in `signoff/pending`.
 
-RTL freeze is declared at commit 2ab66a8. The lane's placed standard-cell area is 459,758 um2 (`runs/lane_routing.rst`),
-and 56% utilization with macros and halos at an aspect near 1:1.2 gives its outline of 1,109.76 by 1,330.56 um.
-From here on an RTL change needs a reason from a report, a review or a failing test. The first such changes are
-already known: the sample square and the multiplier-to-accumulator paths of the fitter (setup), the lane register
-reads after reset from random starts (gatesim) and the 23 fitter registers that the rtl check finds different.
+RTL freeze was declared at commit 2ab66a8. The lane's placed standard-cell area then was 459,758 um2
+(`runs/lane_routing.rst`), and 56% utilization with macros and halos at an aspect near 1:1.2 gives its outline of
+1,109.76 by 1,330.56 um. Since then one RTL change was made, for a failing test: every clock gate is open while
+its registers' reset is asserted, because the gate-level simulation from random starts read registers behind
+closed gates at their start value; the same commit names one register for the fitter's merged window select
+(commit 4f8012d, `runs/reset_gates.rst`). Known candidates for the next change, each from a path report: the
+sample square and the multiplier-to-accumulator paths of the fitter (setup), and the start of scan chain 3 on a
+synchronizer far from its port.
 
 ## Targets and results
 
@@ -31,21 +36,21 @@ reads after reset from random starts (gatesim) and the 23 fitter registers that 
 | lane testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI in a fresh clone, commit 35add1e |
 | top testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, commit 9f88148 |
 | coverage, lines and branches | 90% | lane 100% and 100% (commit 35add1e), top 98.7% and 97.0% (commit 9f88148) | `signoff run --only coverage` |
-| lane cells (synthesis, buffers aside) | 36,000 x 1.5 | 33,897 | `make LEVEL=dpd_lane synth`, commit ae9c3a5 |
+| lane cells (synthesis) | 36,000 x 1.5 | 35,947 | `signoff` size on the rebuilt lane, commit 32b2b16, `runs/lane_rebuild.rst` |
 | top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | 60,661 (miss) | `signoff` size on the routed top, commit 2ab66a8, `runs/fitter_area.rst` |
-| lane utilization with macros and halos | 56% | 56.1% at floorplan, 57.8% routed | `runs/lane_routing.rst` |
-| lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.059 ns | `runs/lane_routing.rst` |
+| lane utilization with macros and halos | 56% | 58.0% routed, aspect 1.199 | `make check-utilization` on the rebuilt lane, `runs/lane_rebuild.rst` |
+| lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.009 ns | `runs/lane_rebuild.rst` |
 | top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.489 ns placed (miss), -1.712 ns routed and extracted | `runs/top_route.rst`, commit 2ab66a8 |
 | core_clk insertion, pin to lane flop | at most 4.6 ns | 3.762 ns routed; skew 0.751 ns over top and lanes at slow (miss) | `make check-clock-tree`, `runs/top_route.rst`, commit 2ab66a8 |
 | top routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 (router); kit DRC and LVS pass | `runs/top_route.rst`, commit 2ab66a8 |
-| lane setup and hold, extracted, every corner and mode | 0 ns | -0.171 ns setup at slow, -0.025 ns output hold in shift (miss) | `runs/lane_eco.rst`, commit 35add1e |
+| lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.144 ns at slow; output hold in shift -0.060 ns on dac_valid (miss) | `signoff` on the rebuilt lane, commit 32b2b16, `runs/lane_rebuild.rst` |
 | lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
-| lane whole sign-off run | SIGNOFF PASS | 26 checks pass; slack, clocks and electrical fail (miss) | `runs/lane_signoff.rst`, commit 7d15d9d |
-| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | `runs/lane_signoff.rst` |
-| lane static IR drop | at most 1.5% per rail | 0.18% VDD, 0.15% VSS, fed at the lane's TopMetal1 pins | `runs/lane_signoff.rst` |
-| lane power, workload run at typical | none | 66.6 mW | `runs/signoff.csv` |
-| core_clk insertion in a lane | at most 2.7 ns | 2.455 ns at slow | `runs/lane_eco.rst` |
-| core_clk skew in a lane | at most 0.6 ns | 0.496 ns at slow | `runs/lane_eco.rst` |
+| lane whole sign-off run | SIGNOFF PASS | 26 checks pass; slack (dac_valid hold in shift), clocks (one pin at 156.33 ps) and electrical (15 unbuffered ports) fail (miss) | `runs/lane_rebuild.rst`, commit 32b2b16 |
+| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | `runs/lane_rebuild.rst` |
+| lane static IR drop | at most 1.5% per rail | 0.156% VDD, 0.129% VSS, fed at the lane's TopMetal1 pins | `signoff` on the rebuilt lane, `runs/lane_rebuild.rst` |
+| lane power, workload run at typical | none | 64.9 mW | `runs/signoff.csv`, rebuilt lane |
+| core_clk insertion in a lane | at most 2.7 ns | 2.137 ns at slow | `make check-clock-tree`, `runs/lane_rebuild.rst` |
+| core_clk skew in a lane | at most 0.6 ns | 0.447 ns at slow | `make check-clock-tree`, `runs/lane_rebuild.rst` |
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.29%, top 1.06% | `make check-hold-report` on the routed levels, `runs/top_route.rst` |
 | scan shift through every chain | every chain exactly its length | lane 2 chains of 1,351, top 8 chains (placed top) | `make check-scan-shift` |
 | four-state simulation, control outputs after reset | none unknown | none at either level | `make check-fourstate` |

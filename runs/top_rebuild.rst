@@ -64,3 +64,9 @@ The channels between lanes (and between the lanes and the band) are now 30 um an
 a die of 4,570 by 1,973 um. With the band sized at 60% utilization as before, its height fell to 555.66 um over
 the wider core, and detailed placement after the placement stage's repair failed on 38 fitter registers
 (DPL-0036). The band is now sized at 58%.
+
+At 58% detailed placement failed again, on 14 fitter registers. Global placement had put them at x = 2,267 to
+2,277 um, y = 790 to 1,006 um: inside the channel between lanes 1 and 2, a millimetre below the band. With 20 um
+channels the macros' 10 um halo had cut every row there (226 row segments in all); with 30 um channels 10 um of
+rows were left in each (1,310 segments). The halo in x is now at least half a channel, which cuts them again
+(236 segments).

@@ -121,9 +121,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# The halo leaves the 20 um lane channels plain and two rows in the strip below the lanes for the dac_clk
-# trunk, the DAC repeaters and align_sync.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# The halo leaves the channels between the lanes plain, so that no logic is drawn a millimetre away from the
+# band (with 30 um channels and a 10 um halo, global placement put fitter registers there and legalization
+# failed), and keeps rows in the strip below the lanes for the dac_clk trunk, the DAC repeaters and align_sync.
+cut_rows -halo_width_x [expr {max($macro_halo, $channel / 2)}] -halo_width_y $macro_halo
 
 # FENCES
 # A fence holds its members at half density or less, in whole rows (four at least) from the first row edge at or

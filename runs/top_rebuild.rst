@@ -70,3 +70,22 @@ At 58% detailed placement failed again, on 14 fitter registers. Global placement
 channels the macros' 10 um halo had cut every row there (226 row segments in all); with 30 um channels 10 um of
 rows were left in each (1,310 segments). The halo in x is now at least half a channel, which cuts them again
 (236 segments).
+
+Third run: 30 um channels without rows, 45 um strip, band at 58%
+----------------------------------------------------------------
+
+Die 4,570 by 1,988.28 um, band 570.78 um, 8 threads (``build/top_c3`` while it ran):
+
+==============  =========  ========  =========  ========  ======  ==========================================
+stage           WNS (ns)   TNS (ns)  hold (ns)  cells     util    note
+==============  =========  ========  =========  ========  ======  ==========================================
+place           -0.944     -1.35     -0.628     71,461    83.0%   lag search compare, pick_hot to best
+tree            -1.606     -15.4     -0.026     75,754    84.0%   core_clk 0.656 ns over top and lanes
+global route    -1.897     -94.8     -0.419     n/a       n/a     0 overflow after 8 extra iterations
+repaired        -1.706     -29.7     -0.039     n/a       n/a     worst: a scan input into align_dac_reg
+==============  =========  ========  =========  ========  ======  ==========================================
+
+Global routing ended with no overflow (its final report; the congestion report that the stage counts also
+lists 20 edges of earlier iterations, which the count takes as left, so it errs on the safe side). Placement
+read -0.944 ns against the -0.37 ns target, worse than the -0.414 ns of the first run on the same netlist: its
+worst path is the lag search's compare (``pick_hot`` to ``best``), one of the known RTL candidates.

@@ -33,6 +33,13 @@ no.   run                                          level  stage      WNS (ns)   
 23    lane rebuilt on the reset-gate RTL           lane   place      -0.009     -0.009      -0.363    n/a    n/a          31,547 cells, lane_rebuild
 24    same, ECO round 3, extracted                 lane   eco        +0.087     0           -0.049    0      0            33,722 cells, lane_rebuild
 25    whole sign-off run on the rebuilt lane       lane   signoff    +0.144     0           -0.060    0      0 (deck)     487,985, lane_rebuild
+26    top rebuilt on the new lane, 8 threads       top    place      -0.414     -2.16       -0.585    n/a    n/a          71,424 cells, top_rebuild
+27    same, own clock tree                         top    cts        -1.537     -6.44       +0.014    n/a    n/a          75,242 cells, top_rebuild
+28    same, global route                           top    grt        -12.293    n/a         -1.440    79     n/a          stopped in repair, top_rebuild
+29    channels 30 um with rows, band at 60%/58%    top    place      n/a        n/a         n/a       n/a    n/a          DPL-0036, top_rebuild
+30    channels 30 um without rows, band at 58%     top    place      -0.944     -1.35       -0.628    n/a    n/a          71,461 cells, top_rebuild
+31    same, own clock tree                         top    cts        -1.606     -15.4       -0.026    n/a    n/a          75,754 cells, top_rebuild
+32    same, global route and repair                top    grt        -1.706     -29.7       -0.039    0      n/a          GRT-0228 after repair, top_rebuild
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -89,3 +89,12 @@ Global routing ended with no overflow (its final report; the congestion report t
 lists 20 edges of earlier iterations, which the count takes as left, so it errs on the safe side). Placement
 read -0.944 ns against the -0.37 ns target, worse than the -0.414 ns of the first run on the same netlist: its
 worst path is the lag search's compare (``pick_hot`` to ``best``), one of the known RTL candidates.
+
+The closing incremental global route after that repair then stopped the stage::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (588, 203) usage=65535 limit=3400
+
+A usage of 65,535 is the counter's own limit, not a demand of the design. The top's routing stage now turns the
+incremental global route off and routes every net again from the start after the repair, with no overflow
+allowed in that pass (``flow/dpd_top/route.tcl``). That run was started from this tree's database; it is not
+part of any figure here.

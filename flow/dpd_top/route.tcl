@@ -6,8 +6,20 @@
 # placement to be mended. The router markers after detailed routing are judged as ever.
 set overflow_limit 200
 
+#
+# The repair on global wires runs without the incremental global route: at the top its closing call stopped
+# with GRT-0228 (an edge usage of 65535 against 3,400). The routes are built again from the start after the
+# repair, as the first pass was, and that pass must end with no overflow.
 rename global_route global_route_shared
 proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    puts "global route: incremental routing is off at the top"
+    return
+  }
+  if {"-end_incremental" in $args} {
+    set args [lsearch -all -inline -not -exact $args -end_incremental]
+    return [global_route_shared {*}$args -congestion_iterations 50]
+  }
   if {"-congestion_iterations" ni $args} {
     return [global_route_shared {*}$args]
   }

@@ -37,12 +37,12 @@ synchronizer far from its port.
 | top testbench mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, commit 9f88148 |
 | coverage, lines and branches | 90% | lane 100% and 100% (commit 35add1e), top 98.7% and 97.0% (commit 9f88148) | `signoff run --only coverage` |
 | lane cells (synthesis) | 36,000 x 1.5 | 35,947 | `signoff` size on the rebuilt lane, commit 32b2b16, `runs/lane_rebuild.rst` |
-| top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | 60,661 (miss) | `signoff` size on the routed top, commit 2ab66a8, `runs/fitter_area.rst` |
+| top cells of its own (synthesis, buffers aside) | 32,000 x 1.5 | 60,688 (miss) | `make LEVEL=dpd_top synth`, commit 4f8012d, `runs/top_rebuild.rst` |
 | lane utilization with macros and halos | 56% | 58.0% routed, aspect 1.199 | `make check-utilization` on the rebuilt lane, `runs/lane_rebuild.rst` |
 | lane setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.009 ns | `runs/lane_rebuild.rst` |
-| top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | -0.489 ns placed (miss), -1.712 ns routed and extracted | `runs/top_route.rst`, commit 2ab66a8 |
-| core_clk insertion, pin to lane flop | at most 4.6 ns | 3.762 ns routed; skew 0.751 ns over top and lanes at slow (miss) | `make check-clock-tree`, `runs/top_route.rst`, commit 2ab66a8 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 (router); kit DRC and LVS pass | `runs/top_route.rst`, commit 2ab66a8 |
+| top setup at slow_1p08V_125C, placed | within 5% of the period (-0.37 ns) | current RTL and lane: -0.414 ns (20 um channels) and -0.944 ns (30 um channels), both misses; RTL of 2ab66a8: -0.489 ns placed, -1.712 ns routed and extracted | `runs/top_rebuild.rst`, `runs/top_route.rst` |
+| core_clk insertion, pin to lane flop | at most 4.6 ns | 3.762 ns routed; skew 0.751 ns over top and lanes at slow (miss), RTL of 2ab66a8; 0.656 ns after the tree on the current RTL | `make check-clock-tree`, `runs/top_route.rst`; `runs/top_rebuild.rst` |
+| top routing | 0 overflow, 0 DRC, 0 antenna | RTL of 2ab66a8: 0, 0, 0 (router), kit DRC and LVS pass; current RTL: global route with 0 overflow, not yet detailed-routed | `runs/top_route.rst`; `runs/top_rebuild.rst` |
 | lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.144 ns at slow; output hold in shift -0.060 ns on dac_valid (miss) | `signoff` on the rebuilt lane, commit 32b2b16, `runs/lane_rebuild.rst` |
 | lane routing | 0 overflow, 0 DRC, 0 antenna | 0, 0, 0 | `runs/lane_routing.rst` |
 | lane whole sign-off run | SIGNOFF PASS | 26 checks pass; slack (dac_valid hold in shift), clocks (one pin at 156.33 ps) and electrical (15 unbuffered ports) fail (miss) | `runs/lane_rebuild.rst`, commit 32b2b16 |
@@ -51,11 +51,13 @@ synchronizer far from its port.
 | lane power, workload run at typical | none | 64.9 mW | `runs/signoff.csv`, rebuilt lane |
 | core_clk insertion in a lane | at most 2.7 ns | 2.137 ns at slow | `make check-clock-tree`, `runs/lane_rebuild.rst` |
 | core_clk skew in a lane | at most 0.6 ns | 0.447 ns at slow | `make check-clock-tree`, `runs/lane_rebuild.rst` |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.29%, top 1.06% | `make check-hold-report` on the routed levels, `runs/top_route.rst` |
-| scan shift through every chain | every chain exactly its length | lane 2 chains of 1,351, top 8 chains (placed top) | `make check-scan-shift` |
-| four-state simulation, control outputs after reset | none unknown | none at either level | `make check-fourstate` |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.24% (rebuilt), top 1.06% (RTL of 2ab66a8) | `make check-hold-report`, `runs/lane_rebuild.rst`, `runs/top_route.rst` |
+| scan shift through every chain | every chain exactly its length | lane 2 chains of 1,351 (rebuilt), top 8 chains (an earlier placed top; not rerun on a routed top) | `make check-scan-shift`, `runs/lane_rebuild.rst` |
+| four-state simulation, control outputs after reset | none unknown | none at either level (lane rebuilt) | `make check-fourstate`, `runs/lane_rebuild.rst` |
 
-The top is built on the lane's delivered views (ECO round 1, commit 35add1e); a rerun of the lane with port buffers did not reach a new database (`runs/lane_rerun.rst`). The top's die is 4,540 by 1,958 um against the planned 4,300 by 1,650 um, because the lane and the fitter are larger than planned (`doc/design_review.rst`, C1 and C3). Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
+| register reset values from random starts, RTL | every register at its reset value | 10 of 10 seeds; the old clock gate fails 9 | `tests/random_start/run.sh` in CI, commit 32b2b16, `runs/reset_gates.rst` |
+
+The routed top of commit 2ab66a8 was built on the lane views of commit 35add1e. The top on the current RTL and the rebuilt lane has placement, tree and a global route with no overflow, but no detailed route yet (`runs/top_rebuild.rst`); its floorplan now has 30 um channels and a 45 um strip, for a die of 4,570 by 1,988 um against the planned 4,300 by 1,650 um, because the lane and the fitter are larger than planned (`doc/design_review.rst`, C1 and C3). An ECO round on the routed top of 2ab66a8 made it worse and was not kept (`runs/top_eco.rst`). Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 
 ## Tools
 
@@ -71,7 +73,9 @@ NumPy and pytest. The kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform f
 `.ci/run` installs what it needs and calls it. It runs `signoff run --only lock,design,bench,mutants,coverage`
 on both levels, the lane flow through global placement with the flow's own checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
-`scripts/check_floorplan.py` on the placed lane with its bad-input test, and the reference-model tests.
+`scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
+random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
+and the reference-model tests. It passed in a fresh clone at commit 32b2b16 (10 steps, 0 failed).
 
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
 `tests/unit/fitter/run.sh` checks the fitter and the evaluator bit for bit against `model/fitter.py` on the cases of

@@ -40,6 +40,7 @@ no.   run                                          level  stage      WNS (ns)   
 30    channels 30 um without rows, band at 58%     top    place      -0.944     -1.35       -0.628    n/a    n/a          71,461 cells, top_rebuild
 31    same, own clock tree                         top    cts        -1.606     -15.4       -0.026    n/a    n/a          75,754 cells, top_rebuild
 32    same, global route and repair                top    grt        -1.706     -29.7       -0.039    0      n/a          GRT-0228 after repair, top_rebuild
+33    same, full global route after repair         top    grt        -1.702     -29.6       -0.039    stop   n/a          ODB-0269, top_rebuild
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -96,5 +96,8 @@ The closing incremental global route after that repair then stopped the stage::
 
 A usage of 65,535 is the counter's own limit, not a demand of the design. The top's routing stage now turns the
 incremental global route off and routes every net again from the start after the repair, with no overflow
-allowed in that pass (``flow/dpd_top/route.tcl``). That run was started from this tree's database; it is not
-part of any figure here.
+allowed in that pass (``flow/dpd_top/route.tcl``). That run, from the same tree, repaired to -1.702 ns and
+-0.039 ns of hold on wires estimated without incremental routing (EST-0026: missing routes on the repaired nets),
+and its second global route then stopped with ODB-0269 (it could not write congestion markers into the heat map
+that the first pass had drawn), which points to congestion left in that pass. The top on the current RTL has no
+detailed route; ``flow/dpd_top/route.tcl`` as committed does not yet route it.

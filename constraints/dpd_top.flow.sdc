@@ -88,7 +88,7 @@ set_false_path -hold -to $lane_resets
 # Align toggle, capture handshake and register bridge: synchronized or held stable, so bounded to one core_clk period with no hold check.
 set_max_delay 7.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dac_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dac_clk]
-# The scan chain that align_sync heads leaves dac_clk through a lockup latch into a core_clk flop. The hop is used
+# The scan chain through align_sync leaves dac_clk through a lockup latch into a core_clk flop. The hop is used
 # only in shift, where scan_clk times it, so here it keeps the crossings' bound and no hold check.
 set_max_delay 7.4 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks core_clk]

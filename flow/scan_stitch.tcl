@@ -67,18 +67,25 @@ foreach domain [lsort [dict keys $domains]] {
 set chain_count [llength [get_ports scan_in*]]
 set length [expr {([llength $order] + $chain_count - 1) / $chain_count}]
 if {$level eq "dpd_top"} {
-  # Each of the small domains heads the chain whose columns hold its cells, so that every change of domain in
-  # a chain goes to core_clk, the clock that the constraints bound against each of the other three.
+  # Each of the small domains joins the chain whose columns hold its cells, at that chain's core_clk cell
+  # nearest to the domain's cells, so that every change of domain in a chain goes to core_clk, the clock that
+  # the constraints bound against each of the other three. A chain still starts on core_clk: a small domain at
+  # the head put a 2 mm wire between its scan input and the domain (align_dac_reg/SCD, -1.606 ns after the tree).
   set die_width [[$block getDieArea] xMax]
   set heads [dict create]
+  set centers [dict create]
   foreach domain [dict keys $domains] {
     if {$domain eq "core_clk"} continue
-    set sum 0.0
+    set sum_x 0.0
+    set sum_y 0.0
     foreach entry [dict get $domains $domain] {
       lassign [center [$block findInst [lindex $entry 2]]] x y
-      set sum [expr {$sum + $x}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-    set chain [expr {min($chain_count - 1, int($sum / [llength [dict get $domains $domain]] * $chain_count / $die_width))}]
+    set count [llength [dict get $domains $domain]]
+    dict set centers $domain [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set chain [expr {min($chain_count - 1, int($sum_x / $count * $chain_count / $die_width))}]
     while {[dict exists $heads $chain]} { set chain [expr {($chain + 1) % $chain_count}] }
     dict set heads $chain $domain
   }
@@ -89,8 +96,24 @@ if {$level eq "dpd_top"} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $domain]]] {
       lappend members [list [lindex $entry 2] $domain]
     }
-    set order [linsert $order [expr {$chain * $length}] {*}$members]
-    puts "scan: $domain heads chain $chain"
+    # The domain follows the chosen core_clk cell, and at least one core_clk cell of the chain follows it.
+    lassign [dict get $centers $domain] center_x center_y
+    set first [expr {$chain * $length}]
+    set last [expr {min([llength $order], $first + $length - [llength $members]) - 2}]
+    if {$last < $first} { error "scan: $domain has more cells than its chain can take" }
+    set best $first
+    set best_distance inf
+    for {set at $first} {$at <= $last} {incr at} {
+      lassign [center [$block findInst [lindex $order $at 0]]] x y
+      set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+      if {$distance < $best_distance} {
+        set best $at
+        set best_distance $distance
+      }
+    }
+    set order [linsert $order [expr {$best + 1}] {*}$members]
+    puts "scan: $domain joins chain $chain after [lindex $order $best 0],\
+      [format %.0f [expr {$best_distance / [$block getDbUnitsPerMicron]}]] um from the domain's centre"
   }
 }
 set tie_master [$db findMaster sg13g2_tiehi]

@@ -569,10 +569,11 @@ Static IR drop may be at most 3% per rail (Erubescite-DPD: Statement of Work, Re
 Scan
 ----
 
-Scan flops replace every flop except the reset synchronizers. The top has eight chains. Chain ``c`` runs through a top segment of about 500 flops, then through chain ``c mod 2`` of lane ``c/2``, and then to ``scan_out[c]``. A lane has two chains of about 1,450 flops each, so a chain is about 1,950 flops long and a load takes 78 us at 25 MHz.
+Scan flops replace every flop except the reset synchronizers. The top has eight chains. Chain ``c`` runs through a top segment of about 1,070 flops (the top's 8,522 scan flops of the current RTL in eight parts), then through chain ``c mod 2`` of lane ``c/2``, and then to ``scan_out[c]``. A lane has two chains of 1,351 flops each, so a chain is about 2,420 flops long and a load takes 97 us at 25 MHz.
 
 * A lockup latch sits wherever a chain changes clock domain or crosses a level boundary.
 * Inside a lane the ``core_clk`` flops come first and the ``dac_clk`` flops last, with one lockup latch between them.
+* At the top every chain starts on ``core_clk``. The ``hclk``, ``fb_clk`` and ``dac_clk`` flops each join one chain in its middle, after the ``core_clk`` flop of that chain nearest to them, between two lockup latches; so every change of domain goes to or from ``core_clk``.
 * No chain ends on the first stage of a synchronizer.
 * In shift mode ``scan_en`` is 1 and every reset input is held inactive.
 

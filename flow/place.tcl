@@ -63,6 +63,12 @@ if {$level eq "dpd_top"} {
 
 # Timing repair and legalization move drivers away from their loads, so slew and fanout are repaired again.
 repair_design
+# At the top the chains' removal and the electrical repair leave paths that setup repair had fixed (the lag
+# search's compare read -0.944 ns on a gate driving 0.143 pF at 2.18 ns of slew), so setup is repaired once more
+# before legalization, with sg13g2_buf_1 still barred.
+if {$level eq "dpd_top"} {
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_limit
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -150,7 +150,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 ROUTE_SCRIPT := $(firstword $(wildcard flow/$(LEVEL)/route.tcl) flow/route.tcl)
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/tracks.tcl flow/route.tcl $(wildcard flow/$(LEVEL)/shadows.tcl) \
-	  $(wildcard flow/$(LEVEL)/route.tcl)
+	  $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/lane_antennas.tcl)
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	env $(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(ROUTE_SCRIPT) > $(BUILD)/route.log 2>&1 \
 	  || { tail -40 $(BUILD)/route.log; exit 1; }

@@ -5,9 +5,13 @@ read_checkpoint $build/global_place.odb
 # At the top every switching port gets its own buffer beside the pin, and sg13g2_buf_1 is barred from repair,
 # because its fanout chains on the reset nets reached slews of 1.5 ns across the band. The lane keeps the settings
 # that it was hardened with.
+# The top also takes the flow's own slew limit of 1.2 ns, as routing does, from here on: setup repair left a
+# sg13g2_o21ai_1 (the kit's only size) driving 800 um of wire (0.143 pF) to the lag search's best register at
+# 2.18 ns of slew, under the library's limit, and the electrical repair did not buffer it.
 if {$level eq "dpd_top"} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
   set_dont_use [concat $dont_use sg13g2_buf_1]
+  set_max_transition 1.2 [current_design]
 }
 
 # ELECTRICAL REPAIR

@@ -20,6 +20,9 @@ save_image -width 1200 $build/route_placed.png
 # MACRO SHADOWS
 if {$level eq "dpd_lane"} { source flow/dpd_lane/shadows.tcl }
 
+# ANTENNA DIODES AT THE LANES' EDGES
+if {$level eq "dpd_top"} { source flow/dpd_top/lane_antennas.tcl }
+
 # GLOBAL ROUTE
 # A failed route still leaves its heat map for diagnosis.
 set failed [catch {

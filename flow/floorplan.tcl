@@ -7,6 +7,7 @@ read_verilog $build/synth.v
 link_design $level
 read_sdc $sdc
 source $platform/setRC.tcl
+top_metal_rc
 set_dont_use $dont_use
 
 # NETLIST CLEANUP

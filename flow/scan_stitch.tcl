@@ -96,6 +96,11 @@ if {$level eq "dpd_top"} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $domain]]] {
       lappend members [list [lindex $entry 2] $domain]
     }
+    # The domain's last cell feeds a lockup latch, so it must not be a synchronizer's first stage either: one
+    # run ended dac_clk's segment on u_align_sync's toggle synchronizer, whose first stage then fed the latch.
+    set end [expr {[llength $members] - 1}]
+    while {$end > 0 && [first_stage [$block findInst [lindex $members $end 0]]]} { incr end -1 }
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
     # The domain follows the chosen core_clk cell, and at least one core_clk cell of the chain follows it.
     lassign [dict get $centers $domain] center_x center_y
     set first [expr {$chain * $length}]
@@ -104,6 +109,8 @@ if {$level eq "dpd_top"} {
     set best $first
     set best_distance inf
     for {set at $first} {$at <= $last} {incr at} {
+      # The chosen cell feeds the lockup latch into the domain, so it is no first stage.
+      if {[first_stage [$block findInst [lindex $order $at 0]]]} continue
       lassign [center [$block findInst [lindex $order $at 0]]] x y
       set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
       if {$distance < $best_distance} {

@@ -106,10 +106,10 @@ reason = "scan_out carries nothing while scan_en is low, whichever domain the ch
 
 # TEST
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in[0]" = 0, "u_lane*/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+reason = "scan flops are swapped in after floorplan and chains are stitched after global placement; each lane's scan inputs then come from the top segment's last lockup latch, not from the scan_in port, and a lane reads them only while scan_en is high"
 
 [[allow]]
 what = "latch"

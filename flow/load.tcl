@@ -19,10 +19,11 @@ proc read_checkpoint {odb {clock_tree_built 0}} {
   set_dont_use $::dont_use
 }
 
-# The platform gives TopMetal1 and TopMetal2 no resistance or capacitance, so at the top a net that global
-# routing laid on TopMetal1 looked free to estimation and repair: a 900 um net read 0 fF of wire in the flow and
-# 272 fF at sign-off. Their values per micron follow from the tech LEF at minimum width (TopMetal1 1.64 um,
-# TopMetal2 2 um): resistance RPERSQ / width, capacitance CPERSQDIST x width + 2 x EDGECAPACITANCE.
+# The platform gives TopMetal1 and TopMetal2 no resistance or capacitance, so at the top, whose signals may use
+# TopMetal1, a wire that global routing lays there would look free to estimation and repair. Their values per
+# micron follow from the tech LEF at minimum width (TopMetal1 1.64 um, TopMetal2 2 um): resistance RPERSQ / width,
+# capacitance CPERSQDIST x width + 2 x EDGECAPACITANCE. On the top of runs/top_routed.rst it changed no figure:
+# the worst nets there run on Metal1 to Metal5.
 proc top_metal_rc {} {
   set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.109E-04
   set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.00E-05

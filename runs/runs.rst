@@ -41,6 +41,14 @@ no.   run                                          level  stage      WNS (ns)   
 31    same, own clock tree                         top    cts        -1.606     -15.4       -0.026    n/a    n/a          75,754 cells, top_rebuild
 32    same, global route and repair                top    grt        -1.706     -29.7       -0.039    0      n/a          GRT-0228 after repair, top_rebuild
 33    same, full global route after repair         top    grt        -1.702     -29.6       -0.039    stop   n/a          ODB-0269, top_rebuild
+34    lane rebuilt on a new machine, same flow     lane   signoff    +0.144     0           -0.060    0      0 (deck)     487,985, top_routed
+35    top on the lane's tree views, exploratory    top    place      -0.039     -0.09       -0.600    n/a    n/a          71,554 cells, top_routed
+36    same, routed                                 top    route      -0.314     n/a         -0.193    0      0            76,620 cells, top_routed
+37    top on the routed lane, second setup repair  top    place      -0.501     n/a         -0.628    n/a    n/a          stopped, top_routed
+38    same, slew limit 1.2 ns from placement       top    place      -0.019     -0.03       -0.628    n/a    n/a          73,303 cells, top_routed
+39    same, own clock tree                         top    cts        -0.062     -0.29       -0.021    n/a    n/a          77,250 cells, top_routed
+40    same, routed                                 top    route      -0.080     -0.25       -0.322    0      0            78,317 cells, top_routed
+41    whole sign-off run on the routed top         top    signoff    -1.320     -132.2      -0.213    0      0 (deck)     1,328,703, top_routed
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -14,16 +14,16 @@ dpd_lane,synth_cells,35947
 dpd_lane,timed_endpoints,16646
 dpd_lane,wire_length_um,1.83815e+06
 dpd_top,bench_fit_cycles,209
-dpd_top,cell_area_um2,1.27499e+06
-dpd_top,core_area_um2,8.71304e+06
-dpd_top,die_area_um2,8.85518e+06
-dpd_top,excepted_endpoints,262
+dpd_top,cell_area_um2,1.3287e+06
+dpd_top,core_area_um2,8.94332e+06
+dpd_top,die_area_um2,9.08644e+06
+dpd_top,excepted_endpoints,278
 dpd_top,exceptions,21
-dpd_top,hold_slack_ns,-0.197669
+dpd_top,hold_slack_ns,-0.213347
 dpd_top,max_delays_ns,7.4
 dpd_top,period_ns,7.407
-dpd_top,power_mw,343.142
-dpd_top,setup_slack_ns,-1.71237
-dpd_top,synth_cells,129415
-dpd_top,timed_endpoints,52398
-dpd_top,wire_length_um,5.98784e+06
+dpd_top,power_mw,340.04
+dpd_top,setup_slack_ns,-1.31956
+dpd_top,synth_cells,129443
+dpd_top,timed_endpoints,52414
+dpd_top,wire_length_um,5.99645e+06

@@ -153,3 +153,7 @@ Hand-off views
      - ``NAME.sdc``
 
 The constraints of each mode are kept in the repository as ``constraints/NAME.func.sdc`` and ``constraints/NAME.shift.sdc``. The top's views include the four lanes. The macros' figures at the fast corner rest on the kit's -55 C SRAM view and are estimates.
+
+Each timing model is written in a session of its own with one corner loaded, since a model written with several corners loaded can carry the slow corner's clock-to-output delays into the fast one.
+
+The abstract carries no antenna areas, so the antenna repair of a design that places the block cannot see the gates behind the block's inputs. The top therefore puts an antenna diode beside each lane input and beside each top gate that a lane output drives (``flow/dpd_top/lane_antennas.tcl``); the chip that places ``dpd_top`` needs the same at the top's edge. The kit's antenna deck counts a gate as protected by a diode that only a higher metal joins, so those diodes were not judged by a stricter deck.

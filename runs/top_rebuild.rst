@@ -100,4 +100,5 @@ allowed in that pass (``flow/dpd_top/route.tcl``). That run, from the same tree,
 -0.039 ns of hold on wires estimated without incremental routing (EST-0026: missing routes on the repaired nets),
 and its second global route then stopped with ODB-0269 (it could not write congestion markers into the heat map
 that the first pass had drawn), which points to congestion left in that pass. The top on the current RTL has no
-detailed route; ``flow/dpd_top/route.tcl`` as committed does not yet route it.
+detailed route; ``flow/dpd_top/route.tcl`` as committed does not yet route it. (The next runs routed it:
+``top_routed.rst``.)

@@ -84,7 +84,7 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
-and the reference-model tests. It passed in a fresh clone at commits c657f88 and e541e0a (10 steps, 0 failed, about
+and the reference-model tests. It passed in a fresh clone at commits c657f88, e541e0a and 6b512cd (10 steps, 0 failed, about
 25 minutes each).
 
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.

@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000                      # twice the estimate of 18,000 for one lane
+cells = 72000                      # twice the corrected estimate of 36,000 for one lane at four taps per phase
 
 [limits]
 ir_drop_pct = 1.5                  # half of the 3% per rail; the top takes the other half
@@ -40,3 +40,8 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "bench_lane_latency_cycles"   # symbol in to DAC port, less the programmed skew
 max = 28
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 1,109.76 x 1,330.56 um, 56% with macros and halos
+min = 1470000
+max = 1476700

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                      # twice the estimate of 16,000 cells of the top's own
+cells = 120000                     # twice the corrected estimate of 60,000 cells of the top's own
 
 [limits]
 ir_drop_pct = 1.5                  # half of the 3% per rail; each lane takes the other half

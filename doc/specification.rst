@@ -8,7 +8,7 @@ Figures in this plan are planned values unless a run is named. What is seen at e
 Levels and names
 ----------------
 
-We harden one lane and place it four times under the top. The lane has one parameter, ``TAPS`` (shaper taps per phase, planned 6, accepted 4 to 8), which the top never overrides. The first synthesis gave 26,800 cells at ``TAPS`` = 4, 32,500 at 6 and 38,400 at 8, so each step of two taps moves the lane by about 5,800 cells rather than the planned 2,000. We set ``TAPS`` = 4, which comes nearest the planned 18,000 cells a lane and 400,000 um2 of standard cells.
+We harden one lane and place it four times under the top. The lane has one parameter, ``TAPS`` (shaper taps per phase, planned 6, accepted 4 to 8), which the top never overrides. The first synthesis gave 26,800 cells at ``TAPS`` = 4, 32,500 at 6 and 38,400 at 8, so each step of two taps moves the lane by about 5,800 cells rather than the planned 2,000. We set ``TAPS`` = 4, which comes nearest the planned 18,000 cells a lane and 400,000 um2 of standard cells. The plan's figures were low for this function, since four taps per phase is already the smallest accepted lane and the fitter was halved once (``runs/fitter_area.rst``). At RTL freeze the estimates were therefore corrected to 36,000 cells a lane and 60,000 of the top's own, and the size limits are twice these. The routed figures count logic cells without fill, taps and antenna diodes, as sign-off does (lane of ``runs/lane_rebuild.rst``, top of ``runs/top_routed.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -17,16 +17,22 @@ We harden one lane and place it four times under the top. The lane has one param
      - Module
      - Instances
      - Cells (plan)
+     - Cells (estimate at RTL freeze)
+     - Cells (routed)
      - Macros
    * - top
      - ``dpd_top``
      - one
      - 16,000 of its own
+     - 60,000 of its own
+     - 60,685 of its own
      - ``u_fbcap``, ``u_pdcap``, ``u_pmat_re``, ``u_pmat_im``
    * - lane
      - ``dpd_lane``
      - ``u_lane0`` to ``u_lane3``
      - 18,000 each
+     - 36,000 each
+     - 27,586 each
      - ``u_tbl0``, ``u_tbl1``, ``u_sfifo``
 
 The lane contains ``lane_ingress``, ``lane_unpacker``, ``lane_mapper``, ``lane_shaper``, ``lane_predistorter``, ``lane_registers``, ``lane_skew_write``, ``lane_skew_read`` and ``lane_dac_stage``. The top's own units are ``enc_ingress`` (two, one per encoder port), ``xbar`` with its ``xbar_slice`` per lane, ``lane_bus``, ``capture`` (``capture_core_side``, ``capture_fb_side``), ``align_sync``, ``fitter``, ``evaluator`` and ``ahb_regs``. Every SRAM, clock gate and synchronizer is instantiated through the wrappers in ``rtl/common`` (``sram_2p_256x32``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``), and nothing else instantiates a kit cell.

@@ -596,7 +596,23 @@ Hold exposure concentrates in five places (Erubescite-DPD: Statement of Work, Kn
 * Scan across lanes and domains. Lockup latches.
 * The fitter loop. Its registers are placed as one cluster under the P macros.
 
-Hold buffers must stay under 10% of the standard-cell area of each level. The hold report gives the area per level and corner, split by path class (crossing, macro pin, scan, functional).
+Hold buffers must stay under 10% of the standard-cell area of each level. Hold buffers are the cells that hold repair names ``holdN`` and every delay cell outside a clock tree. The hold report gives their count and area for each level, corner and mode, split by path class.
+
+A buffer takes the class of the timed path with the least hold slack through it, because that path is the first to fail without the buffer. Each buffer therefore has one class in each corner and mode. Where two paths have the same slack, the first matching row of the table below decides. A register's clock domain is the clock port that its clock pin traces back to, so a path between ``core_clk`` and ``dac_clk`` registers is a crossing in shift mode too, where one scan clock drives both. A path that starts or ends at a port is never a crossing. The crossings have no hold check in func mode, so a buffer with no timed path in one mode takes its class from the other mode. A buffer with no timed path in either mode can't be classified, and the report fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - The path
+   * - scan
+     - ends at a scan input (``SCD``, ``SCE``), a lane's scan pin or ``scan_out``, starts at ``scan_in`` or ``scan_en``, or starts or ends at a lockup latch
+   * - crossing
+     - ends at the first stage of a synchronizer, or runs between registers of two clock domains
+   * - macro pin
+     - ends at an input of an SRAM or, at the top, of a lane
+   * - functional
+     - every other path
 
 .. list-table::
    :header-rows: 1

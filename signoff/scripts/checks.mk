@@ -27,8 +27,9 @@ check-fourstate:
 check-scan-shift:
 	$(call own_levels,scan_shift.py,dpd_lane dpd_top)
 
+HOLD_OUT ?= build/own_checks/hold
 check-hold-report:
-	$(call own_levels,hold_report.py,dpd_lane dpd_top)
+	$(call own_levels,hold_report.py --out $(HOLD_OUT),dpd_lane dpd_top)
 
 check-clock-tree:
 	$(call own_levels,clock_tree.py,dpd_lane dpd_top)

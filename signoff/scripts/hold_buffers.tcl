@@ -26,6 +26,8 @@ if {[info exists ::env(BEFORE)] && $::env(BEFORE) ne ""} {
 }
 
 # CONSTRAINTS AND PARASITICS
+# The tree is built, so the SDC's arrival helpers propagate every clock.
+set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -40,18 +42,16 @@ proc area_of {master} {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-proc is_sequential {master} {
-  return [regexp {^sg13g2_(s?df|dl[lh])} [$master getName]]
-}
-
-# CLOCK ROOTS
-# A register's clock is found by walking its clock net back through buffers, inverters and gates to a port.
+# CLOCK DOMAINS
+# A clock pin's domain is the port that its net is traced back to through buffers, inverters and clock gates. In
+# shift mode every port carries scan_clk, so the domain is taken from the layout and not from the SDC.
 set roots [dict create]
 proc clock_root {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return "" }
   set key [$net getName]
   if {[dict exists $::roots $key]} { return [dict get $::roots $key] }
+  dict set ::roots $key ""
   set root ""
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} { set root [$bterm getName] }
@@ -71,157 +71,122 @@ proc clock_root {iterm} {
   return $root
 }
 
-proc register_clock {inst} {
-  foreach pin {CLK GATE_N GATE} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} { return [clock_root $iterm] }
+# The clock pin behind a path's start (its clock-to-output arc) or end (its hold or removal check).
+proc clock_pin_of {pin roles} {
+  foreach edge [get_timing_edges -to $pin] {
+    if {[$edge role] in $roles} { return [get_property $edge from_pin] }
   }
   return ""
 }
 
-# An SRAM pin belongs to the clock of its own port, A or B.
-proc pin_clock {inst pin} {
-  if {[[$inst getMaster] isBlock]} {
-    if {[regexp {^([AB])_} $pin -> port]} {
-      set iterm [$inst findITerm ${port}_CLK]
-      if {$iterm ne "NULL"} { return [clock_root $iterm] }
-    }
-    return ""
-  }
-  return [register_clock $inst]
+proc domain_of {pin roles} {
+  set clock [clock_pin_of $pin $roles]
+  if {$clock eq ""} { return "" }
+  set iterm [sta::sta_to_db_pin $clock]
+  if {$iterm eq "NULL" || $iterm eq ""} { return "" }
+  return [clock_root $iterm]
 }
 
-# START CLOCKS
-# The clocks that launch into a net, found by walking back through combinational cells to registers and macros.
-proc start_clocks {net visited_name} {
-  upvar $visited_name visited
-  set clocks [list]
-  if {[dict exists $visited [$net getName]] || [dict size $visited] > 2000} { return $clocks }
-  dict set visited [$net getName] 1
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [is_sequential $master]} {
-      set clock [pin_clock $inst [[$driver getMTerm] getName]]
-      if {$clock ne ""} { lappend clocks $clock }
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend clocks {*}[start_clocks [$input getNet] visited]
-      }
-    }
+# CLASS OF A PATH
+# The first rule that matches decides.
+proc path_class {start end launch capture} {
+  set start_name [get_full_name $start]
+  set end_name [get_full_name $end]
+  set start_inst [expr {[$start is_top_level_port] ? "" : [get_cells -of_objects $start]}]
+  set end_inst [expr {[$end is_top_level_port] ? "" : [get_cells -of_objects $end]}]
+  set end_pin [lindex [split $end_name /] end]
+  set end_master [expr {$end_inst eq "" ? "" : [get_property $end_inst ref_name]}]
+
+  if {$end_inst eq ""} {
+    if {[string match scan_out* $end_name]} { return [list scan "scan port"] }
+  } elseif {$end_pin in {SCD SCE} || [string match scan_* $end_pin]} {
+    return [list scan "scan input $end_pin"]
+  } elseif {[string match *lockup* [get_full_name $end_inst]]} {
+    return [list scan "lockup latch"]
   }
-  return [lsort -unique $clocks]
+  if {$start_inst eq ""} {
+    if {[string match scan_* $start_name]} { return [list scan "scan port"] }
+  } elseif {[string match *lockup* [get_full_name $start_inst]]} {
+    return [list scan "lockup latch"]
+  }
+
+  if {$end_inst ne "" && [regexp {_sync\.stage1(\[\d+\])?_reg$} [get_full_name $end_inst]]} {
+    return [list crossing "synchronizer first stage"]
+  }
+  if {$launch ne "" && $capture ne "" && $launch ne $capture} {
+    return [list crossing "$launch to $capture"]
+  }
+
+  if {$end_inst ne "" && [[[sta::sta_to_db_inst $end_inst] getMaster] isBlock]} {
+    return [list macro "$end_master input"]
+  }
+
+  return [list functional ""]
 }
 
-# ENDPOINTS OF A BUFFER
-# Loads are followed forward through combinational cells and further hold buffers to register, macro and port pins.
-proc endpoints {net depth} {
-  set found [list]
-  if {$depth > 8} { return $found }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] ""] }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[$master isBlock] || [is_sequential $master]} {
-      lappend found [list pin "[$inst getName]/$pin" $inst]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[endpoints [$output getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
-}
-
-# CLASSES
-proc endpoint_class {kind name inst} {
-  if {$kind eq "port"} {
-    return [expr {[string match scan_out* $name] ? "scan" : "functional"}]
-  }
-  set pin [lindex [split $name /] end]
-  set master [[$inst getMaster] getName]
-  if {$pin eq "SCD" || [string match sg13g2_dllrq* $master] || [string match scan_in* $pin]} {
-    return "scan"
-  }
-  set clock [pin_clock $inst $pin]
-  set net [[$inst findITerm $pin] getNet]
-  if {$clock ne "" && $net ne "NULL"} {
-    set visited [dict create]
-    foreach start [start_clocks $net visited] {
-      if {$start ne $clock} { return "crossing" }
-    }
-  }
-  if {[string match RM_IHPSG13* $master]} { return "macro" }
-  return "functional"
-}
-
-proc slack_of {kind name} {
-  if {$kind eq "port"} {
-    set object [get_ports $name]
-  } else {
-    set object [get_pins $name]
-  }
-  set slack [get_property $object slack_min]
-  if {$slack eq "" || abs($slack) > 1e20} { return "" }
-  return $slack
-}
-
-# CELL AREA
+# HOLD BUFFERS
+# Delay cells count whatever their name, unless they sit in a clock tree.
 set cell_area 0.0
 set buffers [list]
-set other_delay_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
   set cell_area [expr {$cell_area + [area_of $master]}]
+  set delay_cell [string match sg13g2_dlygate* [$master getName]]
   if {[dict size $before] > 0} {
     set inserted [expr {![dict exists $before [$inst getName]] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]}]
   } else {
-    set inserted [regexp $pattern [$inst getName]]
+    set inserted [expr {[regexp $pattern [$inst getName]] || $delay_cell}]
   }
-  if {$inserted} {
-    lappend buffers $inst
-  } elseif {[string match sg13g2_dlygate* [$master getName]]} {
-    incr other_delay_cells
+  if {$inserted && $delay_cell && ![regexp $pattern [$inst getName]]} {
+    set pin [get_pins -quiet [$inst getName]/X]
+    if {$pin ne "" && [sta::is_clock $pin]} { set inserted 0 }
   }
+  if {$inserted} { lappend buffers $inst }
 }
 
-# TABLE
-set rank {crossing 0 macro 1 scan 2 functional 3}
+# WORST PATH THROUGH EACH BUFFER
+# Taking the buffer out would shorten every path through it alike, so the path with the least hold slack is
+# the one that it holds. Paths of equal slack are split by the order of the rules.
+set rank {scan 0 crossing 1 macro 2 functional 3}
 set file [open $output w]
-puts $file "corner,mode,buffer,master,area_um2,class,endpoints,worst_endpoint,worst_slack_ns"
+puts $file "buffer,master,area_um2,class,reason,startpoint,endpoint,launch,capture,slack_ns"
+set timed 0
 foreach inst $buffers {
-  set net [[$inst findITerm X] getNet]
-  set class functional
-  set worst ""
-  set worst_name ""
-  set found [expr {$net eq "NULL" ? [list] : [endpoints $net 0]}]
-  foreach endpoint $found {
-    lassign $endpoint kind name endpoint_inst
-    set this [endpoint_class $kind $name $endpoint_inst]
-    if {[dict get $rank $this] < [dict get $rank $class]} { set class $this }
-    set slack [slack_of $kind $name]
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-      set worst_name $name
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set best ""
+  set output_pin [get_pins -quiet $name/X]
+  if {$output_pin ne ""} {
+    foreach path [find_timing_paths -through $output_pin -path_delay min -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$slack eq "" || abs($slack) > 1e20} continue
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      set launch [domain_of $start {{Reg Clk to Q} {Latch En to Q}}]
+      set capture [domain_of $end {hold removal}]
+      lassign [path_class $start $end $launch $capture] class reason
+      set candidate [list $slack [dict get $rank $class] $class $reason [get_full_name $start] [get_full_name $end] \
+        $launch $capture]
+      if {$best eq "" || [lindex $candidate 0] < [lindex $best 0] - 1e-12 \
+          || (abs([lindex $candidate 0] - [lindex $best 0]) <= 1e-12 && [lindex $candidate 1] < [lindex $best 1])} {
+        set best $candidate
+      }
     }
   }
-  if {[llength $found] == 0} { set class unconnected }
-  puts $file [join [list $corner $mode [$inst getName] [[$inst getMaster] getName] \
-    [format %.3f [area_of [$inst getMaster]]] $class [llength $found] $worst_name \
-    [expr {$worst eq "" ? "" : [format %.4f $worst]}]] ,]
+  if {$best eq ""} {
+    set row [list $name $master [format %.3f [area_of [$inst getMaster]]] "" "" "" "" "" "" ""]
+  } else {
+    lassign $best slack - class reason start end launch capture
+    set row [list $name $master [format %.3f [area_of [$inst getMaster]]] $class $reason $start $end $launch \
+      $capture [format %.4f $slack]]
+    incr timed
+  }
+  puts $file [join [lmap field $row {expr {[regexp {[,"]} $field] ? "\"[string map {\" \"\"} $field]\"" : $field}}] ,]
 }
 close $file
+
 puts [format "HOLD cell_area %.3f" $cell_area]
 puts "HOLD buffers [llength $buffers]"
-puts "HOLD other_delay_cells $other_delay_cells"
+puts "HOLD timed $timed"
 puts "HOLD done"

@@ -6,7 +6,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 SCRIPTS = os.path.join(ROOT, "signoff/scripts")
-BUILD = os.path.join(ROOT, "build/own_checks/bad")
+BUILD = os.path.abspath(os.environ.get("OWN_BAD_BUILD", os.path.join(ROOT, "build/own_checks/bad")))
 CASES = os.path.relpath(HERE, ROOT)
 
 
@@ -73,7 +73,13 @@ def cases(database):
            (lambda: prepare(["openroad", "-no_init", "-exit", f"{CASES}/hold/add_buffers.tcl"],
                             {"GOOD_DATABASE": database, "BAD_DATABASE": hold}),
             script("hold_report.py", "dpd_lane", "--database", hold, "--out", f"{BUILD}/hold")),
-           1, "HOLD dpd_lane FAIL")
+           1, "(limit 10%) at every corner and mode")
+    dangling = f"{BUILD}/hold_dangling.odb"
+    yield ("hold report: a delay cell that holds no timed path",
+           (lambda: prepare(["openroad", "-no_init", "-exit", f"{CASES}/hold/dangling_buffer.tcl"],
+                            {"GOOD_DATABASE": database, "BAD_DATABASE": dangling}),
+            script("hold_report.py", "dpd_lane", "--database", dangling, "--out", f"{BUILD}/hold_dangling")),
+           1, "since no timed path in either mode runs through them (hold9100000)")
     late = f"{BUILD}/late_leaf.odb"
     yield ("clock tree: one register behind eight delay cells",
            (lambda: prepare(["openroad", "-no_init", "-exit", f"{CASES}/clock_tree/late_leaf.tcl"],

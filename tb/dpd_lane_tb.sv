@@ -256,6 +256,7 @@ module dpd_lane_tb;
   request_t    requests [$];
   pending_t    pending [$];
   logic [31:0] read_results [longint];
+  longint      read_cycles [longint];   // cycle in which each read result came back
   longint      next_tag = 0;
   longint      issued_tag = -1;
   longint      last_request_cycle = 0;
@@ -305,6 +306,7 @@ module dpd_lane_tb;
       if (lrb_rvalid !== 1'b1)
         fail($sformatf("lrb_rvalid low 3 cycles after the read of 0x%03h", pending[0].address));
       read_results[pending[0].tag] = lrb_rdata;
+      read_cycles[pending[0].tag] = ccyc;
       void'(pending.pop_front());
     end else begin
       if (lrb_rvalid !== 1'b0)
@@ -331,6 +333,7 @@ module dpd_lane_tb;
       tick();
     data = read_results[tag];
     read_results.delete(tag);
+    read_cycles.delete(tag);
   endtask
 
   task automatic expect_read(logic [9:0] address, logic [31:0] expected, logic [31:0] mask, string what);
@@ -1247,6 +1250,59 @@ module dpd_lane_tb;
     if (((level - last_level) & 255) != 1)
       fail($sformatf("FIFO level %0d at skew 248 and %0d at skew 247, expected a difference of one", level, last_level));
     wait_drained();
+    check_level_copies();
+  endtask
+
+  // LEVEL COPIES
+  // STATUS takes the level from the dac side once every 16 dac_clk cycles. With dac_clk at the core_clk
+  // rate and a fixed phase, every new level must first show in a cycle of one residue modulo 16, give or
+  // take the cycle that a synchronizer may add. STATUS is read in every cycle while the lane is realigned
+  // between two skews at random moments, so that the level moves at many different copies.
+  task automatic check_level_copies();
+    longint tags [$];
+    longint changes [$];
+    int     skews [2] = '{4, 12};
+    int     level;
+    int     previous;
+    int     offset;
+    int     count;
+
+    previous = -1;
+    for (int round = 0; round < 12; round++) begin
+      bus_write(SKEW, 32'(skews[round % 2]));
+      tick($urandom_range(0, 31));
+      tags.delete();
+      for (int n = 0; n < 72; n++) begin
+        tags.push_back(next_tag);
+        requests.push_back('{1'b0, STATUS, $urandom, next_tag++});
+      end
+      tick(4);
+      count = align_count;
+      align_keep_phase = 1'b1;
+      align_request = 1'b1;
+      while (!read_results.exists(tags[tags.size() - 1]))
+        tick();
+      if (align_count == count)
+        fail("level copies: no align_start during the reads");
+      foreach (tags[n]) begin
+        level = int'(read_results[tags[n]][15:8]);
+        if (previous >= 0 && level != previous)
+          changes.push_back(read_cycles[tags[n]]);
+        previous = level;
+        read_results.delete(tags[n]);
+        read_cycles.delete(tags[n]);
+      end
+    end
+
+    if (changes.size() < 12)
+      fail($sformatf("level copies: STATUS level changed %0d times in 12 realignments", changes.size()));
+    foreach (changes[n]) begin
+      offset = int'((changes[n] - changes[0]) % 16);
+      if (offset > 1 && offset < 15)
+        fail($sformatf("level copies: STATUS level changed in cycle %0d, %0d cycles off the 16-cycle grid of cycle %0d",
+                       changes[n], (offset > 8) ? offset - 16 : offset, changes[0]));
+    end
+    $display("level copies: %0d changes of the STATUS level checked against the 16-cycle grid", changes.size());
   endtask
 
   task automatic run_resets();

@@ -49,7 +49,10 @@ module top_ahb_master (
     request_wdata = wdata;
     requested++;
     ticket = requested;
-    wait (served == ticket);
+    // Every call site is inlined, and a wait on its own ticket would add a trigger that the simulator
+    // evaluates at every event of the run. Waiting on served alone keeps one trigger for them all.
+    while (served != ticket)
+      @(served);
     rdata = result_rdata;
     error = result_error;
     busy = 1'b0;

@@ -43,7 +43,10 @@ module top_encoder (
     request_last = last;
     requested++;
     ticket = requested;
-    wait (served == ticket);
+    // Every call site is inlined, and a wait on its own ticket would add a trigger that the simulator
+    // evaluates at every event of the run. Waiting on served alone keeps one trigger for them all.
+    while (served != ticket)
+      @(served);
     accepted = result_cycle;
     busy = 1'b0;
   endtask

@@ -8,19 +8,50 @@ set report_file $build/eco_$round.rpt
 
 # EXTRACTED PARASITICS
 # Extraction drops the router's patches and leaves wires that the router can no longer read (DRT-1010), so it
-# runs in a session of its own. The rules hold one nominal model: slow takes it 11% above nominal and fast 11%
-# below, as the views do.
+# runs in a session of its own. The rules hold one nominal model: as in sign-off, slow takes its capacitance 12%
+# above nominal and fast 12% below, with the resistance unchanged.
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
-  foreach {corner factor} {slow 1.11 fast 0.89} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $build/eco_${round}_$corner.spef
   }
   exit
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_${round}_$corner.spef
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 150 ps at typical, where slews run at about two thirds of slow's. A limit of
+# 0.20 ns at slow leaves 12% of margin.
+proc slow_clock_pins {} {
+  set pins [list]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.20} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# PORT BUFFERS
+# Every switching port, clock ports aside, must meet only buffers or delay cells, antenna diodes aside. Ports held
+# by a tie cell do not switch.
+proc unbuffered_ports {} {
+  set clock_ports [lmap clock [all_clocks] {lmap source [get_property $clock sources] {get_full_name $source}}]
+  set ports [list]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$bterm getName] in [join $clock_ports]} continue
+    set masters [list]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master ne $::antenna_diode} { lappend masters $master }
+    }
+    set logic [lsearch -all -inline -not -regexp $masters {^sg13g2_(buf_\d+|dlygate\w+|tie\w+)$}]
+    if {[llength $logic] > 0} { lappend ports $bterm }
+  }
+  return $ports
 }
 
 # CLOCK BALANCE
@@ -121,9 +152,13 @@ proc split_loads {net} {
 }
 
 # Figures per corner, with the slew, capacitance and fanout misses that repair_design answers.
+# The top's trunks are built and balanced by its own clock-tree stage, so only the lane's trees are balanced here.
+set balance_clocks {}
+if {$level eq "dpd_lane"} { set balance_clocks {core_clk dac_clk} }
+
 proc eco_figures {} {
-  set figures [dict create]
-  foreach clock {core_clk dac_clk} {
+  set figures [dict create skew_core_clk 0.0 skew_dac_clk 0.0]
+  foreach clock $::balance_clocks {
     lassign [tree_arrivals $clock] first median last
     dict set figures skew_$clock [expr {$last - $first}]
   }
@@ -132,6 +167,8 @@ proc eco_figures {} {
     dict set figures tns_$corner [sta::total_negative_slack -corner $corner -max]
     dict set figures hold_$corner [sta::worst_slack -corner $corner -min]
   }
+  dict set figures ports [llength [unbuffered_ports]]
+  dict set figures clock_slew [llength [slow_clock_pins]]
   foreach check {slew capacitance fanout} {
     sta::redirect_string_begin
     report_check_types -max_$check -violators
@@ -145,7 +182,7 @@ proc write_figures {file title figures} {
   set handle [open $file a]
   puts $handle $title
   dict for {key value} $figures {
-    if {$key ni {slew capacitance fanout}} { set value [format %.3f $value] }
+    if {$key ni {slew capacitance fanout ports clock_slew}} { set value [format %.3f $value] }
     puts $handle [format "  %-14s %s" $key $value]
   }
   close $handle
@@ -163,11 +200,12 @@ report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file
 set status_file $build/eco_status
 set clean [expr {[dict get $before setup_slow] >= 0 && [dict get $before setup_fast] >= 0 \
   && [dict get $before hold_slow] >= 0 && [dict get $before hold_fast] >= 0 \
-  && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 \
+  && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && [dict get $before ports] == 0 \
+  && [dict get $before clock_slew] == 0 \
   && [dict get $before skew_core_clk] <= 0.5 && [dict get $before skew_dac_clk] <= 0.5}]
 set score [expr {min(0, [dict get $before setup_slow]) + min(0, [dict get $before hold_slow]) \
   + min(0, [dict get $before hold_fast]) + 0.01 * min(0, [dict get $before tns_slow]) \
-  - max(0, [dict get $before skew_core_clk] - 0.5)}]
+  - max(0, [dict get $before skew_core_clk] - 0.5) - 0.01 * [dict get $before ports] - 0.01 * [dict get $before clock_slew]}]
 set previous_score ""
 if {[file exists $build/eco_score]} {
   set handle [open $build/eco_score]
@@ -208,7 +246,7 @@ global_route -start_incremental
 # BALANCE
 set balance_target 0.45
 set balanced 0
-foreach clock {core_clk dac_clk} {
+foreach clock $balance_clocks {
   lassign [tree_arrivals $clock] first median last
   puts [format "clock balance: %s at slow from %.3f to %.3f ns" $clock $first $last]
   if {$last - $first <= $balance_target} continue
@@ -249,6 +287,59 @@ foreach clock {core_clk dac_clk} {
 }
 puts "clock balance: $balanced changes"
 
+# PORT BUFFERS
+# The buffer stands at the pin. An input's loads move behind it, and an output's old net keeps its other loads.
+# Antenna diodes stay on the port's side.
+set port_buffers 0
+set core [$block getCoreArea]
+foreach bterm [unbuffered_ports] {
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 4000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 4000)}]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_buffer_$port_buffers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block port_buffer_$port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+  }
+  puts "port buffer: [$bterm getName]"
+  incr port_buffers
+}
+
+# CLOCK DRIVERS
+# A clock buffer whose pins exceed the clock slew limit is sized up to sg13g2_buf_16, or split once at that size.
+set clock_drivers [dict create]
+foreach pin [slow_clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} { dict set clock_drivers [[$driver getInst] getName] $net }
+}
+dict for {name net} $clock_drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    puts "clock driver: $name is a $master and is left as it is"
+  } elseif {$master ne "sg13g2_buf_16"} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "clock driver: $name sized to sg13g2_buf_16"
+  } else {
+    split_loads $net
+  }
+}
+
 # DRIVER SIZING
 # repair_design judges a net by its own wire estimate, which misses the detours around the macro column, so it
 # leaves misses that the extracted wires show. Their drivers are sized up one step here, and a macro output or a
@@ -275,6 +366,7 @@ foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ 
   if {$pin eq ""} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     dict set drivers [get_full_name $driver] $driver
   }
@@ -314,6 +406,7 @@ repair_design -max_utilization $repair_limit
 
 # FANOUT SPLIT
 foreach net [$block getNets] {
+  if {$level ne "dpd_lane"} break
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] <= 9} continue
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { split_loads $net }

@@ -20,6 +20,14 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final_pg.v
 
 # PARASITICS
+# Each corner's figures read their own extraction, capacitance 12% above nominal at slow and 12% below at fast.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $build/final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final_$corner.spef
+}
 stage_report final

@@ -34,10 +34,11 @@ check-hold-report:
 check-clock-tree:
 	$(call own_levels,clock_tree.py,dpd_lane dpd_top)
 
-# Each level alone is timed by sign-off, so only the top is read flat here. In func it adds the lanes' own
+# Each level alone is timed by sign-off, so only the top is read flat here. In shift it leaves out the scan flops'
+# D inputs, which shift mode does not sample. In func it adds the lanes' own
 # dac_clk to core_clk bound, which the top alone has no path for.
 check-flat-timing:
-	python3 $(OWN)/flat_timing.py dpd_top --sdc func=constraints/dpd_top.flat.sdc
+	python3 $(OWN)/flat_timing.py dpd_top --sdc func=constraints/dpd_top.flat.sdc shift=constraints/dpd_top.flat_shift.sdc
 
 check-clock-slew:
 	$(call own_levels,clock_slew.py,dpd_lane dpd_top)

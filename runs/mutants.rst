@@ -1,0 +1,236 @@
+Mutant survivors and the top testbench time
+===========================================
+
+The mutants check draws 30 mutants over all modules and 20 in control logic at each level, and runs the
+level's testbench against each. The draw was left as it is (default seed, counts and settings). The last whole
+runs left these survivors, and a run of ``signoff run --only lock,design,bench,mutants -j 4`` on the same RTL
+gave the same ones::
+
+  note: survivor 9 (all): rtl/lane/lane_skew_write.sv:42: u_skew_write.write_enable stuck at 1
+  note: survivor 14 (all): rtl/lane/lane_predistorter.sv:208: u_predistorter.round_lo_im is never reset
+  note: survivor 91 (control): rtl/lane/lane_skew_write.sv:105: u_skew_write.toggle_seen stuck at 1
+  note: survivor 98 (control): rtl/lane/lane_skew_write.sv:114: 'toggle_sync != toggle_seen' inverted ...
+  note: survivor 17 (all): rtl/top/capture_core_side.sv:67: u_capture.u_core_side.selected is never reset
+  note: survivor 24 (all): rtl/top/fit_cmul.sv:244: u_fitter.u_cmul_first.re_sum[3] stuck at 1 in ...
+  note: survivor 91 (control): rtl/top/capture_core_side.sv:102: u_capture.u_core_side.request_number is never reset
+  note: survivor 103 (control): rtl/top/capture_core_side.sv:150: the case match for 'ARM: begin' inverted ...
+  note: survivor 109 (control): rtl/top/top_registers.sv:140: u_top_registers.access_write is never reset
+
+Survivors
+---------
+
+One of the nine is now caught by the lane testbench. Two more are caught only by unit testbenches, and the other
+six change nothing that the specification fixes at a port or register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Place
+     - Mutation
+     - Outcome
+   * - lane 91
+     - ``lane_skew_write`` line 105
+     - ``toggle_seen`` stuck at 1
+     - caught by the lane testbench, ``skew_max`` run (level copies), and by ``skew_status_tb``
+   * - lane 98
+     - ``lane_skew_write`` line 114
+     - condition of the level copy inverted
+     - caught by ``skew_status_tb`` only
+   * - top 24
+     - ``fit_cmul`` line 244
+     - bit 3 of the real carry-save sum stuck at 1 in the low add of ``u_cmul_first``
+     - caught by ``cmul_tb`` only
+   * - lane 9
+     - ``lane_skew_write`` line 42
+     - ``write_enable`` stuck at 1
+     - cannot be caught
+   * - lane 14
+     - ``lane_predistorter`` line 208
+     - ``round_lo_im`` without reset
+     - cannot be caught
+   * - top 17
+     - ``capture_core_side`` line 67
+     - ``selected`` without reset
+     - cannot be caught
+   * - top 91
+     - ``capture_core_side`` line 102
+     - ``request_number`` without reset
+     - cannot be caught
+   * - top 103
+     - ``capture_core_side`` line 150
+     - ARM case match of ``underflow`` inverted
+     - cannot be caught, proved equivalent by ``underflow_proof.sh``
+   * - top 109
+     - ``top_registers`` line 140
+     - ``access_write`` without reset
+     - cannot be caught
+
+Level copies (lane 91 and 98)
+-----------------------------
+
+STATUS bits 15:8 are copied from the ``dac_clk`` side every 16 ``dac_clk`` cycles, and the core side takes the
+held level one cycle after the synchronized toggle. Mutant 91 takes it while the synchronized toggle is low,
+which is two cycles early after every rising toggle and on time after every falling one. Mutant 98 takes it in
+almost every cycle, two cycles early. Neither shows a value that the original never shows, and the interface
+specification gives the lag only as a few cycles, so a port-level test can only see the unequal spacing of 91.
+
+* The lane testbench's ``skew_max`` run now reads STATUS in every cycle while the lane is realigned twelve times
+  between skews 4 and 12 at random moments, and checks that each change of the level lands on one 16-cycle grid
+  within one cycle. Against mutant 91 it fails::
+
+    ERROR at 47207.490 ns: level copies: STATUS level changed in cycle 5576, -2 cycles off the 16-cycle grid of cycle 5306
+
+* ``tests/unit/lane/skew_status_tb.sv`` (``skew_status_run.sh``) drives ``lane_skew_write`` with a level that
+  changes every 16 ``dac_clk`` cycles, with ``dac_clk`` 0.2% fast so that the phase slides. Every bit of the
+  level and the toggle arrives up to 7 ns late, as the crossing's one-period delay limit allows. STATUS may show
+  only a level that was sent, and must show each within 6 cycles. The original passes 2,001 copies. Copies of
+  the RTL file with each mutation fail::
+
+    mutant 98: FAIL skew_status_tb: 1141 errors
+    mutant 91: FAIL skew_status_tb: 579 errors
+
+Mutant 98 stays a survivor of the lane's check, because only the crossing delays, which a zero-delay simulation
+of the whole lane does not have, make its early capture wrong.
+
+First multiplier (top 24)
+-------------------------
+
+The mutant adds 8 to the real product of ``u_cmul_first`` whenever bit 3 of the carry-save sum is 0. The fitter
+uses that product only from bit 12 up (accumulation runs), bit 20 (regressor powers) and bit 22 (gains), so the
+error reaches a used bit only through a carry out of the low 12 bits. The fitter unit testbench, which compares
+all 20 weight words and both tables with the reference model bit for bit, passes all six of its cases with the
+mutant built in. The multiplier's own testbench, which compares whole products, fails::
+
+  FAIL fit_cmul: 346488 mismatches in 603084 products
+
+No top-level check can see this, since the top testbench reaches only the weights and the tables.
+
+Reasons for the rest
+--------------------
+
+* Lane 9. With ``write_enable`` held high the FIFO is also written at address 0 during a core reset, and after
+  the release every write lands one address higher. W0 is taken from the same pointer, so the read pointer, the
+  level and every sample at ``dac_data`` keep their relation to the writes. Address 0 is rewritten in the first
+  cycle after the release. What differs is only which stale entry is read when an ALIGN comes within 256 cycles
+  of a core reset, which the specification leaves free (Erubescite-DPD specification, Carrier alignment), and
+  the sample read in the cycles in which the DAC port drops after a core reset.
+* Lane 14 and top 17. Each register is clocked during reset without being cleared, but its inputs (``lo_ri0``
+  and the other low products, ``tap`` and ``lane_hold``) are held at zero by the same reset, and
+  ``reset_sync`` holds that reset for at least two clock edges after the port rises. So ``selected`` is 0 at the
+  release, as in the original. ``round_lo_im`` is 32 there instead of 0, but the one output that reads it before
+  the first edge after the release reloads it is ``saturate_12((0 + 32) >>> 6)``, which is 0 as in the
+  original.
+* Top 91. The capture number is only ever compared with copies of itself. The feedback side latches it when the
+  request rises and drops a capture whose number then changes, and the core side accepts only an acknowledge
+  that carries its own number. Nothing compares it with a constant, and the core side flips it before every
+  request, so a number kept through a core reset works as well as a cleared one. The reset's 16 cycles drop the
+  request and the acknowledge before it ends.
+* Top 103. Synthesis gives the RECORD branch priority, so the mutation makes the ARM branch act in every other
+  state and hold ``underflow`` in ARM. ``underflow`` is read only in RECORD, and RECORD is entered only through
+  ARM from WAIT_LOW. At the edge that leaves WAIT_LOW the acknowledge is low and ``arm_count`` is still high
+  from the last capture, so the mutant clears ``underflow`` there, where the original clears it on leaving ARM.
+  Before the first capture after a reset it is 0 in both. The ``idle_fit`` run already fits a window with a gap
+  only in its middle and gets error 2 from both. ``tests/unit/top/underflow_proof.sh`` proves this by
+  k-induction (SBY, smtbmc with z3). It adds a shadow of ``underflow`` with the mutated next state to a copy of
+  ``capture_core_side`` and shows that the two agree in every RECORD cycle. With the ARM branch ahead of RECORD
+  instead, which is not the netlist's order, the same script fails at step 6::
+
+    summary:   failed assertion capture_core_side._witness_.check_141 at capture_core_side.sv:244.7-244.65 step 6
+
+* Top 109. ``access_write`` is loaded with every request in the cycle that leaves IDLE, before DECODE, the lane
+  issue or the answer read it. While idle it reaches only ``lrb_we`` of the lanes, which every lane register
+  qualifies with ``lrb_en``, and through ``table_write`` the write-enable pin of a gain table whose enable is
+  low. The check's rule that sets aside RAM pins while idle does not finish on the top.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - lane
+     - 28 of 30
+     - 28 of 30
+     - 18 of 20
+     - 19 of 20
+   * - top
+     - 28 of 30
+     - 28 of 30
+     - 17 of 20
+     - 17 of 20
+
+Top testbench time
+------------------
+
+The top testbench's ten runs took 54 s in the check's own count (``note: the runs took 54 s in all``), and 43 s
+one after the other on an idle machine, against a budget of 40 s. A profile of the ``idle_fit`` run (gprof on a
+build with the same options) put about half the time in the simulator's trigger scheduling: 468 million calls of
+``VlTriggerScheduler::moveToResumeQueue`` in 1.95 million evaluations. The simulator inlines every call of a
+task, and the AHB master and the encoders each waited on ``served == ticket`` with the caller's own ticket. That
+gave 402 triggers for the AHB calls and 54 for the encoder calls, and every one of them was evaluated at every
+event of the run (482,839 time slots in ``idle_fit``).
+
+Both now loop on ``@(served)`` until their ticket is served, which leaves one trigger each and the same timing.
+Every run prints the same lines before and after, and stops at the same simulated time. Nothing else changed in
+the stimulus, so no check was dropped. The check now counts 17.3 s for the ten runs (``rtl_simulation_s``, run
+with ``-j 4`` beside other jobs) and prints no note. Coverage stays at 98.65% of lines and 96.98% of branches
+at the top and 100% in the lane. The times below were taken one run after the other on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (s)
+     - After (s)
+   * - workload
+     - 7.07
+     - 2.39
+   * - fit
+     - 10.24
+     - 2.32
+   * - frac_delay
+     - 8.72
+     - 1.80
+   * - align
+     - 1.20
+     - 0.32
+   * - resets
+     - 2.11
+     - 0.56
+   * - resets, seed 2
+     - 2.40
+     - 0.72
+   * - capture_resets
+     - 3.45
+     - 1.22
+   * - idle_fit
+     - 6.77
+     - 1.96
+   * - xbar
+     - 0.33
+     - 0.09
+   * - registers
+     - 0.71
+     - 0.17
+   * - total
+     - 43.0
+     - 11.5
+
+The lane testbench takes under a second for its eleven runs. It still prints ``FIGURE lane_latency_cycles 21``
+and the top ``FIGURE fit_cycles 209``.
+
+Not done
+--------
+
+* Lane 98 and top 24 are caught only by unit testbenches, which the mutants check does not run.
+* Apart from top 103, the reasons for the mutants that cannot be caught are worked out by hand from the RTL.
+  For lane 14 and top 17 a proof would have to model the reset synchronizer's asynchronous assertion, which the
+  formal flow turns into a synchronous one.
+* The unit testbenches and the proof are run by hand and are not part of CI.
+* The gate-level runs of the testbenches were not repeated after these changes.

@@ -139,3 +139,58 @@ statement of work and the measured runs named below.
      - fixed
      - Port B reads only in the product pass, which has no writes. The P update loop is five cycles from read to write-back, within the eight allowed.
      - assertions on port B and on the loop, ``tests/unit/fitter`` (nine runs), top ``fit``, ``runs/fitter_area.rst``
+   * - C6
+     - In ``shift`` every clock port carries ``scan_clk``, and the plan's local ``hclk`` and ``fb_clk`` trees put those registers at 0.51 ns and about 1.4 ns at slow against a mean of 3.56 ns, 112 of the 265 port registers more than 1.2 ns from the mean (3.05 ns in all, on the routed top of ``runs/top_routed.rst``). The same plan let ``dac_clk`` reach the lanes 0.6 ns before ``core_clk``, which costs the lanes' shift paths between their two domains that much hold at the top (-0.770 ns read flat).
+     - changed
+     - Every tree is built to a planned insertion at its registers (specification, Insertion plan). ``hclk``, ``fb_clk`` and the ``align_sync`` branch of ``dac_clk`` are padded to 0.5 ns before the mean of the top's ``core_clk`` registers, and the ``fb_data`` inputs get delay cells for hold. ``dac_clk`` at the lane pins stays where the DAC budget puts it, so the flat shift hold inside the lanes stays open.
+     - ``runs/top_closure.rst``, sign-off ``clocks`` (port skew in shift), ``make check-flat-timing``
+
+Review of the revised clock plan
+--------------------------------
+
+The insertion plan was read against the statement of work alone, with the specification, by a reviewer who had no part in it. The cases below are its findings as first stated, with the plan's answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The lane's DAC outputs get 4.3 ns against its own ``dac_clk`` pin, which assumed 1.3 ns of trunk and route. The trunk to the lane pin takes 1.29 ns and the route about 0.3 ns, so a lane could pass its own sign-off with a path up to 0.3 ns longer than the top allows.
+     - serious
+     - The budget should be 4.6 ns. The present lane's path (2.43 ns at slow) fits within the 2.59 ns that it leaves, and the top's sign-off times the DAC pins through the lane's model. The lane's constraints keep 4.3 ns until its next run, so this stays open.
+     - top sign-off, ``setup/func`` on ``dac*`` (0.154 ns on the routed top of ``runs/top_routed.rst``)
+   * - K2
+     - The feedback inputs' 0.5 ns minimum delay does not scale with the corner, so their hold binds at slow, where about 2.8 ns of delay is needed, not at fast. Sized at fast, four cells an input would leave them 0.6 ns short at slow, and the hold plan counted one cell an input.
+     - moderate
+     - The port budget gives the slow figure, four to five delay cells an input (about 125 cells, 2,040 um2). The flow's hold repair works on slow and fast together.
+     - hold report (``make check-hold-report``), sign-off ``slack`` (hold on ``fb_data``)
+   * - K3
+     - The plan said synchronizers are timed against each other in ``shift``, yet the hold plan budgets no crossing hold buffers. Inside a lane, ``dac_clk`` registers run about 1.2 ns before the ``core_clk`` flops at slow.
+     - moderate
+     - The flow repairs these paths in ``shift`` as any other, and the hold report counts them as crossing (12 buffers in the lane, 256 at the top on the routed top, 239 of them on the ``hclk`` side of the bridge, which the later ``hclk`` tree removes). The sentence on synchronizers now speaks of the lanes' shift paths at the top only.
+     - hold report, ``make check-flat-timing``
+   * - K4
+     - With the plan's lane latency of 2.0 ns the lane flops sit at 3.9 ns, not 3.5 ns, and with the 2.7 ns that the plan allows a lane, the latest top ``core_clk`` register reaches 4.93 ns, which no 1.2 ns window around the mean can hold together with DAC registers at 2.4 ns.
+     - moderate
+     - The plan's figures are now the measured ones (lane flops 3.15 to 3.81 ns at slow on the routed top). The lanes' registers are timed through their models at the top, so they do not join the shift group. A lane whose internal latency grew towards 2.7 ns would move the whole ``core_clk`` group with it, and the padded roots follow the measured mean in every run.
+     - ``flow/dpd_top/clock_tree.tcl`` (balance report), sign-off ``clocks``
+   * - K5
+     - The DAC insertion limit binds the latest register, not the mean, and the trunk length in the plan (1,605 um across) assumed 1,050 um lanes.
+     - moderate
+     - The DAC row now gives the measured trunk to the lane pin (1.29 ns) and the lane's path to the pin, and ``dac_clk`` is not moved later. The trunk is built from the placed floorplan in every run.
+     - top sign-off, ``setup/func`` on ``dac*``
+   * - K6
+     - The encoder inputs' hold margin of 0.2 ns falls to about 0.005 ns once the 5% derate is taken on 3.9 ns of insertion, and no delay cell is budgeted for them.
+     - minor
+     - None in the plan. The flow's hold repair sees the derate, and any encoder input it pads is counted in the hold report.
+     - hold report, sign-off ``slack``
+   * - K7
+     - The test ports in ``shift`` have no stated minimum delay or reference.
+     - minor
+     - The shift constraints give every test port 0 ns minimum against the mean ``scan_clk`` arrival, as the encoder ports are given theirs.
+     - ``constraints/dpd_top.shift.sdc``, sign-off ``slack`` in ``shift``

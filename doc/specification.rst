@@ -520,7 +520,40 @@ Clock trees
 
 ``core_clk`` enters at the middle of the north edge, in the gap between the macros. A balanced trunk of about 2.1 mm to the outer lanes (1,605 um across and 360 um down, plus detours) feeds the four lane pins and the top's own registers. The top's registers are balanced to the lane flops, so that the table writes, the stream and the taps between the levels need little hold repair.
 
-``dac_clk`` enters at the middle of the south edge and runs along the south strip to the lanes' pins, at most about 2.0 mm (to lane 3). Its insertion counts against the DAC output budget, so it must stay short. ``fb_clk`` feeds a small tree at the east end beside the feedback pins. ``hclk`` feeds the register block.
+``dac_clk`` enters at the middle of the south edge and runs along the south strip to the lanes' pins, at most about 2.0 mm (to lane 3). Its insertion counts against the DAC output budget. ``fb_clk`` feeds a small tree at the east end beside the feedback pins. ``hclk`` feeds the register block.
+
+Insertion plan
+~~~~~~~~~~~~~~
+
+In ``shift`` every clock port carries ``scan_clk``, so the top's registers on port paths of all four domains form one group, and sign-off holds each of them within 1.2 ns (3% of 40 ns, macros present) of the group's mean arrival. Trees built only for their own domain fail this, because ``core_clk`` reaches the top's registers about 3.5 ns after its pin at slow, while a local ``hclk`` tree takes 0.5 ns, a local ``fb_clk`` tree 1.4 ns and the ``dac_clk`` branch to ``align_sync`` 2.1 ns (routed top of ``runs/top_routed.rst``). The lanes are timed at the top through their timing models, so their own registers do not join this group.
+
+Every tree is therefore built to a planned insertion at slow, taken as the mean arrival at its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Planned insertion (slow)
+     - Reason
+   * - ``core_clk``, lane pins
+     - about 1.9 ns, the trunk alone
+     - set by the trunk to the outer lanes
+   * - ``core_clk``, top registers
+     - the lane pin plus the middle of the lanes' internal range, about 3.5 ns
+     - table writes, the stream and the taps between levels
+   * - ``dac_clk``, lane pins
+     - as short as the trunk allows, about 1.3 ns
+     - DAC output budget below
+   * - ``dac_clk``, ``align_sync``
+     - 0.5 ns before the mean of the top's ``core_clk`` registers, about 3.0 ns
+     - shift window
+   * - ``hclk`` and ``fb_clk``
+     - 0.5 ns before the mean of the top's ``core_clk`` registers, about 3.0 ns
+     - shift window
+
+The DAC outputs leave 7.407 - 3.0 - 0.22 = 4.19 ns at slow for the ``dac_clk`` trunk to the lane pin, the lane's own clock-to-output path and the route to the die pin. On the routed top of ``runs/top_routed.rst`` these took 1.29 ns, 2.43 ns and about 0.3 ns, and sign-off gave 0.154 ns of slack. The lane's path holds about 0.8 ns of delay cells that its own shift-mode output hold needs, so ``dac_clk`` cannot be moved later at the lane pins. It therefore does not reach the lanes with ``core_clk``, and a lane's ``dac_clk`` registers run about 0.6 ns earlier at the top than in the lane's own sign-off. The lane's shift paths between its two domains lose that much hold at the top, which the flat timing check shows.
+
+The ``hclk``, ``fb_clk`` and ``align_sync`` registers then lie about 0.5 ns before the group's mean and the ``core_clk`` registers within about 0.2 ns after it. The flow builds each tree, then pads the root of each branch with buffers until its mean arrival at slow meets the plan (``flow/dpd_top/clock_tree.tcl``). Delaying ``fb_clk`` costs the feedback inputs their hold, which delay cells on ``fb_data`` and ``fb_valid`` restore (see the port budgets). Delaying ``hclk`` brings the bridge's ``hclk`` registers within 0.5 ns of the ``core_clk`` registers that they meet in shift.
 
 .. list-table::
    :header-rows: 1
@@ -541,13 +574,13 @@ Clock trees
      - matched to the lane flops
      - within 0.15 ns of the lane flops' range
    * - ``dac_clk`` pin to DAC output register
-     - at most 2.5 ns
+     - at most 2.5 ns, about 2.1 ns on the routed top
      - 0.6 ns
    * - ``fb_clk`` pin to input stage
-     - at most 0.35 ns at fast
+     - planned 3.0 ns (insertion plan)
      - 0.6 ns
    * - ``hclk``
-     - no limit of its own
+     - planned 3.0 ns (insertion plan)
      - 0.6 ns
 
 The skew budget of ``core_clk`` adds up as 0.35 ns inside a lane, 0.10 ns between the lane pins and 0.15 ns for the top's registers, 0.6 ns in all. The insertion limit of 4.6 ns from pin to lane flop matches the encoders, whose clock the chip balances with ours.
@@ -664,11 +697,11 @@ The port budgets are those of Erubescite-DPD: Statement of Work, Requirements. T
    * - DAC outputs
      - 3.0 ns, hold 0.3 ns
      - ``dac_clk`` pin
-     - 7.407 - 3.0 - 0.22 = 4.19 ns, 3.99 ns after derate, for insertion (at most 2.5 ns), clock-to-output (0.5 ns) and the route to the pin (0.3 ns, with the pins right below each lane's DAC column). Hold needs 0.35 ns from the pin edge, which the insertion alone gives at fast.
+     - 7.407 - 3.0 - 0.22 = 4.19 ns, 3.99 ns after derate, for the trunk to the lane pin (about 1.3 ns), the lane's path from its pin (at most 2.5 ns) and the route to the die pin (0.3 ns, with the pins right below each lane's DAC column). Hold needs 0.35 ns from the pin edge, which the insertion alone gives at fast.
    * - feedback inputs
      - 3.7 ns, min 0.5 ns
      - ``fb_clk`` pin
-     - Setup leaves 7.407 - 3.7 - 0.22 = 3.5 ns plus the insertion. Hold needs insertion + 0.05 ns < 0.5 ns + route, so the input stage is placed beside the pins and the ``fb_clk`` insertion there stays under 0.35 ns at fast. One delay cell per input is budgeted.
+     - Setup leaves 7.407 - 3.7 - 0.22 = 3.5 ns plus the insertion, about 6.5 ns. Hold needs insertion + 0.05 ns < 0.5 ns + route, with the 5% derate on both. The fixed 0.5 ns does not scale with the corner, so slow binds: with the planned 3.0 ns of insertion each of the 25 inputs needs about 2.8 ns of delay at slow, four to five ``sg13g2_dlygate4sd3_1`` (about 125 cells, 2,040 um2) that the flow's hold repair inserts and the hold report counts as functional.
    * - AHB inputs
      - 8 ns, min 0 ns
      - mean ``hclk`` arrival
@@ -682,7 +715,7 @@ The port budgets are those of Erubescite-DPD: Statement of Work, Requirements. T
      - ``scan_clk``
      - 40 - 8 - 0.22 = 31.8 ns.
 
-The lane's own budgets follow from these. Its ``core_clk`` inputs are launched, and its outputs captured, by the register stage that the top places right above it, which needs about 1.5 ns for clock-to-output and the short route. So every ``core_clk`` port of the lane gets 1.5 ns against the mean clock arrival (minimum -0.1 ns on inputs and -0.2 ns on outputs), which leaves the lane about 5.5 ns. ``align_dac`` comes from the one synchronizer at the middle of the south edge, up to 1.9 mm away, and gets 2.5 ns against the mean ``dac_clk`` arrival. The DAC outputs get 4.3 ns against the lane's own ``dac_clk`` pin, which is the top's 3.0 ns plus 1.3 ns for the trunk insertion to that pin and the route to the die pin, and keep the top's hold of 0.3 ns.
+The lane's own budgets follow from these. Its ``core_clk`` inputs are launched, and its outputs captured, by the register stage that the top places right above it, which needs about 1.5 ns for clock-to-output and the short route. So every ``core_clk`` port of the lane gets 1.5 ns against the mean clock arrival (minimum -0.1 ns on inputs and -0.2 ns on outputs), which leaves the lane about 5.5 ns. ``align_dac`` comes from the one synchronizer at the middle of the south edge, up to 1.9 mm away, and gets 2.5 ns against the mean ``dac_clk`` arrival. The DAC outputs get 4.3 ns against the lane's own ``dac_clk`` pin, which is the top's 3.0 ns plus 1.3 ns for the trunk insertion to that pin and the route to the die pin, and keep the top's hold of 0.3 ns. On the routed top the trunk took 1.29 ns and the route about 0.3 ns, so the budget should be 4.6 ns. The lane's path of 2.43 ns at slow fits within the 2.59 ns that 4.6 ns leaves, and the top's sign-off times the DAC pins through the lane's model in any case. The lane's constraints keep 4.3 ns until its next run.
 
 Verification figures
 --------------------

@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/global_place.odb
-source $platform/setRC.tcl
+wire_rc
 set block [ord::get_db_block]
 set failures [list]
 

@@ -61,6 +61,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set hold_margin 0.05
+# The top's hold repair runs on estimated wires ahead of detailed routing and of the diodes at the lanes' edges,
+# and its routed top read hold 0.26 ns worse at the end of routing than after the repair (runs/top_routed.rst).
+if {$level eq "dpd_top"} {
+  set hold_margin 0.12
+}
 
 # ROUTING
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -400,7 +400,11 @@ set repair_limit [expr {$level eq "dpd_top" ? 95 : 92}]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set_max_transition 1.2 [current_design]
 repair_design -max_utilization $repair_limit
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
+# At the top the ECO is for hold and electrical misses alone, because its setup repair on extracted wires
+# rerouted nets far beyond their pins (runs/top_eco.rst).
+if {$level eq "dpd_lane"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit -max_buffer_percent 20
 repair_design -max_utilization $repair_limit
 

@@ -12,6 +12,13 @@ if {$level eq "dpd_lane"} {
 }
 density_fill -rules $fill_rules
 
+# NET NAMES
+# Verilog gives nets and instances one name space, so a net named as an instance is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename [$net getName]_net }
+}
+
 # DATABASE AND NETLIST
 # Both are written before extraction, which drops the router's patches.
 write_db $build/final.odb

@@ -6,8 +6,7 @@ foreach lef $lefs { read_lef $lef }
 read_verilog $build/synth.v
 link_design $level
 read_sdc $sdc
-source $platform/setRC.tcl
-top_metal_rc
+wire_rc
 set_dont_use $dont_use
 
 # NETLIST CLEANUP

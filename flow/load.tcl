@@ -14,19 +14,43 @@ proc read_checkpoint {odb {clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   read_db $odb
   read_sdc $::sdc
-  source $::platform/setRC.tcl
-  top_metal_rc
+  wire_rc
   set_dont_use $::dont_use
 }
 
-# The platform gives TopMetal1 and TopMetal2 no resistance or capacitance, so at the top, whose signals may use
-# TopMetal1, a wire that global routing lays there would look free to estimation and repair. Their values per
-# micron follow from the tech LEF at minimum width (TopMetal1 1.64 um, TopMetal2 2 um): resistance RPERSQ / width,
-# capacitance CPERSQDIST x width + 2 x EDGECAPACITANCE. On the top of runs/top_routed.rst it changed no figure:
-# the worst nets there run on Metal1 to Metal5.
-proc top_metal_rc {} {
-  set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.109E-04
-  set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.00E-05
+# WIRE RESISTANCE AND CAPACITANCE
+# Estimates follow sign-off's extraction, whose rules give 0.44 ohm/um on Metal2 to Metal5 and 20 ohm a via, and
+# whose capacitance is 12% above nominal at slow and 12% below at fast, resistance unchanged. The platform's
+# values read 1.5 to 6 times that resistance, a tenth of the via resistance, and half the capacitance on
+# Metal5. The capacitance per micron of each layer is fitted to extraction of the level's own routed nets
+# (scripts/rc_fit.py), and the placement estimate takes the layers' mean weighted by routed length.
+# The lane keeps the platform's values, with TopMetal1 and TopMetal2 from the tech LEF at minimum width: with its own
+# fitted values its placement left three nets across the macro column that global routing could not take round
+# (runs/rc_correlation.rst), and its ECO rounds work from extraction in any case.
+proc wire_rc {} {
+  if {$::level eq "dpd_lane"} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.109E-04
+    set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.00E-05
+    return
+  }
+  set layer_cap {Metal1 0.152 Metal2 0.152 Metal3 0.164 Metal4 0.150 Metal5 0.186 TopMetal1 0.111 TopMetal2 0.090}
+  set wire_cap 0.170
+  set layer_res {Metal1 0.6875 Metal2 0.44 Metal3 0.44 Metal4 0.44 Metal5 0.44 TopMetal1 0.011 TopMetal2 0.0055}
+  set via_res {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2}
+  set factors {slow 1.12 typ 1.0 fast 0.88}
+  foreach corner $::corners {
+    set factor [dict get $factors $corner]
+    dict for {layer cap} $layer_cap {
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {[dict get $layer_res $layer] / 1000.0}] \
+        -capacitance [expr {$cap * $factor / 1000.0}]
+    }
+    dict for {via res} $via_res {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$res / 1000.0}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 0.00044 -capacitance [expr {$wire_cap * $factor / 1000.0}]
+    set_wire_rc -corner $corner -clock -resistance 0.00044 -capacitance [expr {$wire_cap * $factor / 1000.0}]
+  }
 }
 
 # STAGE REPORT

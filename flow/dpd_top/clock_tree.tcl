@@ -257,7 +257,6 @@ lappend tree_nets [$block findNet fb_clk] [$block findNet hclk]
 # TREE
 # The Liberty fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. Only the listed nets
 # are built, so the trunk above them stays as placed.
-set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 # The names go in as one string, since the tool splits it at spaces and a Tcl list would brace the escaped ones.
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
@@ -377,6 +376,71 @@ foreach clock {core dac} {
     puts $balance_report [format "  %-36s %5d  %6.3f  %6d  %6d  %6.3f" $name [llength [lindex $group 1]] \
       [dict get $before $name] [dict get $first $name] [dict get $second $name] [dict get $final $name]]
   }
+}
+
+# INSERTION PLAN
+# In shift every clock port carries scan_clk, and sign-off holds the top's port registers of all four clocks
+# within 1.2 ns of their mean. dac_clk stays as balanced above at the lanes' pins, since its insertion there counts
+# against the DAC pin budget. Its own top registers, hclk and fb_clk are delayed at their roots to 0.5 ns before
+# the mean of core_clk's top registers, which the fb_data inputs' hold then pays for with delay cells.
+proc pad_to_target {groups target} {
+  set before [group_arrivals $groups]
+  set first [dict create]
+  dict for {name group} $groups {
+    set stages [expr {max(0, int(floor(($target - [dict get $before $name]) / 0.2)))}]
+    dict set first $name $stages
+    pad_tap [lindex $group 0] $stages
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [group_arrivals $groups]
+  set second [dict create]
+  dict for {name group} $groups {
+    set stages [dict get $first $name]
+    set gained [expr {[dict get $after $name] - [dict get $before $name]}]
+    set stage_delay [expr {$stages > 0 ? max(0.03, $gained / $stages) : 0.12}]
+    dict set second $name [expr {max(0, int(round(($target - [dict get $after $name]) / $stage_delay)))}]
+    pad_tap [lindex $group 0] [dict get $second $name]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set final [group_arrivals $groups]
+  dict for {name group} $groups {
+    puts $::balance_report [format "  %-36s %5d  %6.3f  %6d  %6d  %6.3f" $name [llength [lindex $group 1]] \
+      [dict get $before $name] [dict get $first $name] [dict get $second $name] [dict get $final $name]]
+  }
+}
+
+set core_final [group_arrivals $core_groups]
+set register_sum 0.0
+set register_count 0
+dict for {name group} $core_groups {
+  if {![string match lane* $name]} {
+    set count [llength [lindex $group 1]]
+    set register_sum [expr {$register_sum + $count * [dict get $core_final $name]}]
+    incr register_count $count
+  }
+}
+set core_register_mean [expr {$register_sum / $register_count}]
+set shift_target [expr {$core_register_mean - 0.5}]
+puts $balance_report [format "insertion plan: core_clk top registers at %.3f ns, other roots to %.3f ns (slow, mean)" \
+  $core_register_mean $shift_target]
+puts $balance_report "dac_clk top registers                                           before   first  second   final"
+pad_to_target [dict create registers [dict get $dac_groups registers]] $shift_target
+
+foreach clock {hclk fb_clk} {
+  set groups [dict create]
+  foreach iterm [clock_sinks [$block findNet $clock]] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      set sinks [leaf_sinks [[$inst findITerm X] getNet]]
+    } else {
+      set sinks [list $iterm]
+    }
+    dict set groups [$inst getName] [list $inst $sinks 0.0]
+  }
+  puts $balance_report "$clock                                                            before   first  second   final"
+  pad_to_target $groups $shift_target
 }
 close $balance_report
 puts [exec cat $build/clock_balance.rpt]

@@ -20,6 +20,6 @@ if {$corner eq "slow"} {
 # One corner per session, and no driving cell in the views SDC, as for the routed views.
 set ::clock_tree_built 1
 read_sdc constraints/dpd_lane.views.sdc
-source $platform/setRC.tcl
+wire_rc
 estimate_parasitics -placement
 write_timing_model -library_name dpd_lane_$corner -cell_name dpd_lane $views/dpd_lane_$corner.lib

@@ -289,7 +289,8 @@ puts "clock balance: $balanced changes"
 
 # PORT BUFFERS
 # The buffer stands at the pin. An input's loads move behind it, and an output's old net keeps its other loads.
-# Antenna diodes stay on the port's side.
+# Antenna diodes stay on the port's side. The port's net keeps the port's name, which the netlist writer gives
+# the port.
 set port_buffers 0
 set core [$block getCoreArea]
 foreach bterm [unbuffered_ports] {
@@ -300,8 +301,8 @@ foreach bterm [unbuffered_ports] {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_buffer_$port_buffers]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block port_buffer_$port_buffers]
   if {[$bterm getIoType] eq "INPUT"} {
+    set new_net [odb::dbNet_create $block port_buffer_${port_buffers}_net]
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
       $iterm disconnect
@@ -310,6 +311,9 @@ foreach bterm [unbuffered_ports] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $new_net
   } else {
+    set name [$net getName]
+    $net rename port_buffer_${port_buffers}_in
+    set new_net [odb::dbNet_create $block $name]
     $bterm disconnect
     $bterm connect $new_net
     [$buffer findITerm A] connect $net

@@ -15,9 +15,6 @@ if {$level eq "dpd_top"} {
   # Global placement sees a fence only through a group, and with the top's thin fences as groups it diverged
   # (GPL-0307). So each fence's members are drawn into it from where the first pass put them and held there
   # while the rest is placed again around them. The legalizer then spreads them inside their fences.
-  # The fitter's group has done its work in the first pass, and a region with every member held would leave the
-  # second pass nothing to place there (GPL-0306).
-  foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
   set held [list]
   foreach region [[ord::get_db_block] getRegions] {
     set box [lindex [$region getBoundaries] 0]

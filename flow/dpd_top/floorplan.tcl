@@ -22,62 +22,9 @@ set core_margin 10.0
 set die_width [expr {ceil((4 * $lane_width + 3 * $channel + 2 * $core_margin + 20.0) / 10.0) * 10.0}]
 set lane_y0 [expr {round($south_strip / $row_height) * $row_height}]
 
-# FITTER MEMBERS
-# Synthesis flattens the fitter, so only its registers and SRAMs keep its name, and every other named cell belongs
-# elsewhere. Each unnamed gate takes the side of most of its named or already sided neighbours, over passes until
-# none changes side.
-set side [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_fitter.* $name]} {
-    dict set side $name 1
-  } elseif {![regexp {^_\d+_$} $name]} {
-    dict set side $name 0
-  }
-}
-for {set pass 0} {$pass < 40} {incr pass} {
-  set joined 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $side $name]} continue
-    set inside 0
-    set outside 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} continue
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if {![dict exists $side $other_name]} continue
-        if {[dict get $side $other_name]} { incr inside } else { incr outside }
-      }
-    }
-    if {$inside + $outside > 0} {
-      dict set side $name [expr {$inside > $outside}]
-      incr joined
-    }
-  }
-  if {$joined == 0} break
-}
-set members_file [open $build/fitter_members.txt w]
-dict for {name in_fitter} $side {
-  if {$in_fitter} { puts $members_file "$name 1" }
-}
-close $members_file
-set fitter_members [list]
-set fitter_area 0.0
-dict for {name in_fitter} $side {
-  if {!$in_fitter} continue
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] isBlock]} continue
-  lappend fitter_members $inst
-  set fitter_area [expr {$fitter_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * \
-    [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
-}
-
 # BAND HEIGHT
 # The band takes the top's macros with their halos and the top's cells at the final utilization, after the
-# growth that repair and the clock tree bring. It must also hold the fitter's region under the four top macros at
-# 42% density, above the lanes' register strips. The die height follows from the band.
+# growth that repair and the clock tree bring. The die height follows from the band.
 set macro_halo_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -96,27 +43,12 @@ set band_utilization 0.58
 set core_width [expr {$die_width - 2 * $core_margin}]
 set band_area [expr {$cell_area * $growth / $band_utilization + $macro_halo_area}]
 set band_height [expr {ceil($band_area / $core_width / $row_height) * $row_height}]
-set macro_row_width 0.0
-set macro_row_height 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![[$inst getMaster] isBlock] || $master eq $lane_master} continue
-  set macro_row_width [expr {$macro_row_width + [ord::dbu_to_microns [$master getWidth]] + 2 * $macro_halo}]
-  set macro_row_height [expr {max($macro_row_height, [ord::dbu_to_microns [$master getHeight]] + 2 * $macro_halo)}]
-}
-# The fitter's region is sized at 42% density of its cells' own area, so that with the placer's padding of a site
-# on each side it stays under the global placement density.
-set lane_strip 30.0
-set fitter_height [expr {$fitter_area / 0.42 / $macro_row_width}]
-set band_height [expr {max($band_height, ceil(($lane_strip + $fitter_height + $macro_row_height) / $row_height) * $row_height)}]
 set die_height [expr {ceil(($lane_y0 + $lane_height + $channel + $band_height + $core_margin) / $row_height) * $row_height}]
 set size_report [open $build/floorplan_size.txt w]
 puts $size_report [format "lane            %.2f x %.2f um" $lane_width $lane_height]
 puts $size_report [format "top cells       %.0f um2 after scan swap, buffers removed" $cell_area]
 puts $size_report [format "top macros      %.0f um2 with %.0f um halos" $macro_halo_area $macro_halo]
 puts $size_report [format "band area       %.0f um2 = cells x %.2f / %.2f + macros" $band_area $growth $band_utilization]
-puts $size_report [format "fitter          %d cells, %.0f um2, in %.0f um under a macro row of %.0f um" \
-  [llength $fitter_members] $fitter_area $fitter_height $macro_row_width]
 puts $size_report [format "band height     %.2f um over a core width of %.0f um" $band_height $core_width]
 puts $size_report [format "die             %.2f x %.2f um" $die_width $die_height]
 close $size_report
@@ -153,9 +85,9 @@ foreach index {0 1 2 3} {
 }
 
 # TOP MACROS
-# They stand against the north edge in R0, so their pin edges face south onto the fitter, which reads all four.
-# The P matrix pair lies west of the centre line, and the two capture buffers east of it, the feedback buffer
-# outermost towards the feedback pins. The 100 um gap on the centre line carries the core_clk trunk.
+# They stand against the north edge in R0, so their pin edges face south onto the logic that uses them. The P
+# matrix pair lies west of the centre line above the fitter, the predistorter buffer east of it, and the feedback
+# buffer at the east end beside the feedback pins. The 100 um gap on the centre line carries the core_clk trunk.
 set gap 100.0
 set y_pitch 0.42
 proc top_macro {block role} {
@@ -179,7 +111,7 @@ set fbcap   [top_macro $block u_fbcap]
 set pmat_im_x [snap_down [expr {$centre - $gap / 2 - [macro_width $pmat_im]}] $x_pitch]
 set pmat_re_x [snap_down [expr {$pmat_im_x - 2 * $macro_halo - [macro_width $pmat_re]}] $x_pitch]
 set pdcap_x   [snap_up [expr {$centre + $gap / 2}] $x_pitch]
-set fbcap_x   [snap_up [expr {$pdcap_x + [macro_width $pdcap] + 2 * $macro_halo}] $x_pitch]
+set fbcap_x   [snap_down [expr {$core_right - [macro_width $fbcap]}] $x_pitch]
 foreach {inst x} [list $pmat_re $pmat_re_x $pmat_im $pmat_im_x $pdcap $pdcap_x $fbcap $fbcap_x] {
   set y [snap_down [expr {$core_top - [macro_height $inst]}] $y_pitch]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
@@ -252,15 +184,6 @@ foreach index {0 1 2 3} {
   set x [expr {$lane_x0 + $index * $lane_step}]
   fence lane${index}_boundary [dict get $lane_members $index] $x [expr {$x + $lane_width}] $band_bottom
 }
-
-# FITTER REGION
-# The fitter lies under the four macros, from their halo down to the lanes' register strips. Unlike the thin
-# fences, it is also a group, so that the first pass of global placement already keeps its members inside.
-set macro_bottom [expr {$core_top - $macro_row_height + $macro_halo}]
-fence fitter $fitter_members [expr {$pmat_re_x - $macro_halo}] [expr {$fbcap_x + [macro_width $fbcap] + $macro_halo}] \
-  [expr {$band_bottom + $lane_strip}] $macro_bottom
-set fitter_group [odb::dbGroup_create [$block findRegion fitter] fitter]
-foreach inst $fitter_members { $fitter_group addInst $inst }
 
 # align_sync and the dac_clk reset synchronizer stand in the two rows of the strip under the channel between
 # lanes 1 and 2, next to the dac_clk pin.

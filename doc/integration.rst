@@ -1,7 +1,15 @@
 Erubescite-DPD integration notes
 ================================
 
-Erubescite-DPD sits in the modulator ASIC between the LDPC encoders and the DAC interface. It is one hard block (``dpd_top``) with four hardened lanes inside, planned at about 4,300 by 1,650 um and now about 4,500 by 2,000 um (see the specification's floorplan), with the encoder pins on the west edge, the DAC pins on the south edge, the feedback ADC on the east edge, and the AHB, reset, test and ``core_clk`` pins on the north edge. The port and register details are in the interface specification.
+Erubescite-DPD sits in the modulator ASIC between the LDPC encoders and the DAC interface. It is one hard block (``dpd_top``) with four hardened lanes inside, planned at about 4,300 by 1,650 um and built at 4,570 by 1,988.28 um (see the specification's floorplan), with the encoder pins on the west edge, the DAC pins on the south edge, the feedback ADC on the east edge, and the AHB, reset, test and ``core_clk`` pins on the north edge. The port and register details are in the interface specification.
+
+Pins
+----
+
+Signal pins sit on Metal3 on the west and east edges and on Metal4 on the north and south edges, at least 2 um
+apart. ``core_clk`` is a Metal4 pin at the middle of the north edge and ``dac_clk`` one at the middle of the south
+edge, each 0.4 by 2.0 um. The DAC pins of lane N lie on the south edge right below that lane's DAC column, and
+the encoder and feedback pins within the height of the top band. Supplies come in on the TopMetal2 straps.
 
 Clocks
 ------
@@ -37,6 +45,40 @@ Clocks
 The four functional clocks are treated as asynchronous. ``dac_clk`` must have the frequency of ``core_clk``, because the skew FIFO is written on one and read on the other. A frequency offset makes the FIFO level drift and shows as a slip in the lane STATUS. A phase offset of any size is fine.
 
 The encoders and our ``core_clk`` flops must be balanced by the chip's tree. Our insertion is at most 4.6 ns from the ``core_clk`` pin to a lane flop, with 0.6 ns of skew over the domain, and the encoder and AHB budgets count from the mean arrival of our flops.
+
+Each tree is built to a planned insertion (specification, Insertion plan), so that in shift mode, where the tester drives every clock pin, the registers on port paths of all four domains lie within 1.2 ns of their mean. The arrivals below run from the earliest to the latest register, from the pin, on the routed top of ``runs/top_closure.rst`` (``make check-clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``core_clk``, lane pins
+     - 2.11 to 2.19 ns
+     - 1.30 to 1.36 ns
+     - 0.92 to 0.96 ns
+   * - ``core_clk``, every flop of the domain, top and lanes
+     - 3.36 to 3.89 ns
+     - 2.08 to 2.41 ns
+     - 1.45 to 1.71 ns
+   * - ``dac_clk``, every register, lanes and ``align_sync``
+     - 1.95 to 3.06 ns
+     - 1.23 to 1.89 ns
+     - 0.86 to 1.29 ns
+   * - ``fb_clk``
+     - 2.68 to 2.80 ns
+     - 1.61 to 1.68 ns
+     - 1.09 to 1.14 ns
+   * - ``hclk``
+     - 2.95 to 2.97 ns
+     - 1.81 to 1.82 ns
+     - 1.23 to 1.24 ns
+
+The ``dac_clk`` range spans the lanes' DAC registers at the low end and ``align_sync``, padded for the shift window, at the high end (``make check-clock-tree``).
+
+Inside a lane, ``core_clk`` reaches the flops 2.111 ns after the lane's pin at slow, 1.277 ns at typical and 0.895 ns at fast, with 0.44, 0.27 and 0.21 ns of skew (``make check-clock-tree`` on the lane of ``runs/lane_closure.rst``).
 
 Resets
 ------
@@ -81,6 +123,8 @@ Pin timing
      - north
      - valid 9 ns after the clock
      - mean ``hclk`` arrival
+
+In shift mode every port has the tester's budget of 8 ns in and out, with 0 ns minimum, counted from the mean ``scan_clk`` arrival at our registers.
 
 The DAC outputs are launched by ``dac_clk`` as it arrives at our pin, and the DAC interface captures them on the clock that it returned to us. The routes between the DAC interface and our pins, and between the ADC and our pins, are the chip's and come out of these budgets. Every output is driven from a flop.
 
@@ -153,6 +197,8 @@ Hand-off views
      - ``NAME.sdc``
 
 The constraints of each mode are kept in the repository as ``constraints/NAME.func.sdc`` and ``constraints/NAME.shift.sdc``. The top's views include the four lanes. The macros' figures at the fast corner rest on the kit's -55 C SRAM view and are estimates.
+
+The hold report (``make check-hold-report``) gives, for each level, corner and mode, the hold buffers by path class (crossing, macro pin, scan, functional) with their count and area, and the total against 10% of the standard-cell area. Each buffer takes the class of the worst hold path through it, by the rule in the specification's hold plan. The report of the delivered databases is excerpted in ``runs/hold_report.txt``.
 
 Each timing model is written in a session of its own with one corner loaded, since a model written with several corners loaded can carry the slow corner's clock-to-output delays into the fast one.
 

@@ -49,6 +49,17 @@ no.   run                                          level  stage      WNS (ns)   
 39    same, own clock tree                         top    cts        -0.062     -0.29       -0.021    n/a    n/a          77,250 cells, top_routed
 40    same, routed                                 top    route      -0.080     -0.25       -0.322    0      0            78,317 cells, top_routed
 41    whole sign-off run on the routed top         top    signoff    -1.320     -132.2      -0.213    0      0 (deck)     1,328,703, top_routed
+42    lane, wire RC fitted to extraction           lane   route      n/a        n/a         n/a       57     n/a          stopped (GRT-0116), rc_correlation
+43    lane, ECO with port buffers and clock slew   lane   eco        +0.092     0           +0.022    0      0            488,544, lane_closure
+44    top, fitted RC and first clock plan          top    final      -1.002     -27.24      -0.271    0      0            78,141 cells, top_closure
+45    top with the fitter fenced, 2,400 um die     top    place      n/a        n/a         n/a       n/a    n/a          stopped after 52 min, top_closure
+46    lane ECO, setup margin 0.15 (two runs)       lane   eco        -0.048     -0.048      +0.023    0      0            lane_closure
+47    lane ECO, margin 0.05, names kept            lane   eco        -0.053     -0.053      +0.024    0      0            488,544, lane_closure
+48    whole sign-off run, lane of 0d20667          lane   signoff    -0.053     -0.053      +0.017    0      0 (deck)     488,544, lane_closure
+49    top of 0d20667, placed                       top    place      -0.077     -0.371      -0.622    n/a    n/a          73,276 cells, top_closure
+50    same, tree with the insertion plan           top    cts        -0.152     -0.391      -0.207    n/a    n/a          78,617 cells, top_closure
+51    same, routed and extracted                   top    final      -0.918     -34.51      -0.503    0      0            79,915 cells, top_closure
+52    sign-off of the top of 0d20667, drc apart    top    signoff    -0.918     -34.51      -0.492    0      not run      1,352,570, top_closure
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

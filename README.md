@@ -29,6 +29,13 @@ The picture is the placed top of commit 0d20667: the four lanes (dark) along the
   (-0.492 ns at slow), capacitance on 6 SRAM output pins (83.56 fF against 64), and `levels`, since the lane is not
   passed. The top's DRC on this database had not finished, so it has no DRC figure and no whole run.
 
+Known weaknesses, each with its figure:
+
+* The top testbench's `frac_delay` run passes at 0.90 dB of ripple against its 1.0 dB bar.
+* Top mutants 24 and 103 and lane mutant 98 are caught only by a unit testbench or a proof that the sign-off
+  mutants check does not run; five more survivors cannot be caught at the ports (`runs/mutants.rst`).
+* The lane's own estimate of wire capacitance is still the platform's (`runs/rc_correlation.rst`).
+
 What is closed and what is open, by item, is in the table below and in `signoff/pending`.
 
 ## Targets and results

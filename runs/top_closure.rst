@@ -40,7 +40,7 @@ Main run (commit 0d20667)
 -------------------------
 
 ``make LEVEL=dpd_top views`` on the lane of ``lane_closure.rst``. The lane's views changed once while the top ran
-(after placement, from the ECO's run 2 lane to run 4), so placement saw the earlier models.
+(after placement, from the ECO's run 2 lane to run 4), so placement saw the earlier models, and ``make LEVEL=dpd_top`` now rebuilds the top from its floorplan: the stamps of its stages hold the lane's views as inputs.
 
 =============================  =========  =========  =========  ==========================================
 stage                          WNS (ns)   TNS (ns)   hold (ns)  note

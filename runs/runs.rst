@@ -60,6 +60,7 @@ no.   run                                          level  stage      WNS (ns)   
 50    same, tree with the insertion plan           top    cts        -0.152     -0.391      -0.207    n/a    n/a          78,617 cells, top_closure
 51    same, routed and extracted                   top    final      -0.918     -34.51      -0.503    0      0            79,915 cells, top_closure
 52    sign-off of the top of 0d20667, drc apart    top    signoff    -0.918     -34.51      -0.492    0      not run      1,352,570, top_closure
+53    top ECO, one round by hand, hold and cap     top    eco        -0.768     -23.53      -0.076    0      0            not delivered, top_closure
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -109,6 +109,27 @@ as above; scan shift passes (8 of 8 chains); the hold report gives 2,360 buffers
 94) and came with the top's larger hold margin of 0.12 ns, whose share of it was not measured, while the crossing class in shift fell from 256 to 89 once
 ``hclk`` moved to the window.
 
-Not done: the ECO stage on this top (``make LEVEL=dpd_top eco``) was not run; a fitter region that takes its
-neighbours with it was not tried.
+ECO on the routed top
+---------------------
+
+``make LEVEL=dpd_top eco`` would rebuild the top first (see above), so one round of ``flow/eco.tcl`` was run by
+hand with the same commands on a copy of ``route.odb`` (``build/top_eco_try``, 8 threads, 25 minutes). At the top
+it balances no tree and repairs no setup, only hold and electrical misses. It buffered the six SRAM outputs over
+their capacitance, inserted 128 hold buffers (219 endpoints had missed) and rerouted 523 nets with 0 markers and
+0 antenna violations. The second round's extraction, which is sign-off's in rules and scaling, read:
+
+=====================  =================  =================
+figure                 routed top         after one round
+=====================  =================  =================
+setup slow (ns)        -0.918             -0.768
+setup TNS slow (ns)    -34.51             -23.53
+hold slow / fast (ns)  -0.503 / -0.234    -0.076 / -0.086
+capacitance misses     6                  0
+DAC setup, slow (ns)   +0.149             +0.149
+=====================  =================  =================
+
+Unlike the ECO of ``top_eco.rst``, this round made no long detours. The database is not delivered: it has no
+sign-off run, and the ECO is not yet in the top's chain to the views, which is the next step.
+
+Not done: a fitter region that takes its neighbours with it was not tried.
 

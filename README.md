@@ -91,7 +91,7 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
-and the reference-model tests. It passed in a fresh clone at commit 0d20667 (10 steps, 0 failed, 15 minutes), as
+and the reference-model tests. It passed in fresh clones at commits 0d20667 and 81af28b (10 steps, 0 failed, about 15 minutes each), as
 it had at c657f88, e541e0a and 6b512cd.
 
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
@@ -126,7 +126,9 @@ Hand-off views, built by `make LEVEL=NAME views` from the final database into `b
 | hold report per corner, mode and path class | `build/own_checks/hold/NAME/` | `make check-hold-report` |
 
 The top's scripted ECO stage on its routed database is `make LEVEL=dpd_top eco` (`flow/eco.tcl`, hold and
-electrical repair on extracted parasitics per corner). It is not part of the top's chain to the views.
+electrical repair on extracted parasitics per corner). It is not yet part of the top's chain to the views. One
+round on the routed top of commit 0d20667 took setup from -0.918 to -0.768 ns, hold from -0.503 to -0.086 ns and
+the capacitance misses from 6 to 0 on its own extraction, with no sign-off run on it (`runs/top_closure.rst`).
 
 ## Layout of the repository
 

@@ -239,8 +239,9 @@ The fitter has two complex multipliers (``u_cmul_first`` and ``u_cmul_second``),
 * Accumulation runs. Each multiplier owns half of the ten accumulators, the first the even ones and the second the odd ones. Every accumulation is one run of consecutive products into one accumulator, which starts from zero and keeps its sum in the adder's loop. No accumulator is read back into an adder or cleared. The denominator and error sums run through the same adders under indexes 10 and 11, which no accumulator decodes. Assertions check that no run is split and that no accumulator is hit by the multiplier that does not own it.
 * Product pass. ``pi = P * phi`` is formed over whole rows of P, ten entries each. The first multiplier takes rows 0, 2, 4, 6 and 8 through port A of both P macros, and the second takes rows 1, 3, 5, 7 and 9 through port B, which has no write in this pass (asserted). An entry below the diagonal is read from its mirror above it and conjugated in the multiplier. Matrix row i accumulates into ``acc[i]``, and the pass takes 50 read cycles.
 * Shared reads. One read of the regressor feeds both multipliers in the product and error passes. One read of the weights serves the error sum, the weight update and the evaluator, each in a state of its own, and an assertion checks that only one of them uses it in a cycle.
+* pi operand. The error, gain and update passes take an entry of pi through one multiplexer over the ten accumulators, which is saturated into a register ahead of the operand multiplexer. Its select is therefore decoded two cycles before the product is issued. Every pass that uses pi is entered after a fixed count, and the reciprocal answers 25 cycles after its start (asserted), so the sequencer's counters are enough for the decode.
 * Gains. The gains form a shift register that is read only at ``g[0]``. The gain pass shifts them in in index order, and the update pass rotates them by one at the end of every row, so ``g[0]`` holds the gain of the row in use. The weight update of ``w[r]`` is issued at the diagonal entry of row r.
-* Lag search. The scan makes three passes over the capture, one index per cycle and 260 cycles per pass. In each pass each multiplier accumulates one pair of lags, as the real and imaginary parts of one product of ``|z|^2`` with two values of ``|y|^2``. The last pass gives lag +4 on the first multiplier and the two energy sums on the second (products with a unit operand). PICK then reads the nine correlations in order through one multiplexer and keeps the values before and after the first maximum. The fractional delay uses one 49-bit adder, first for the setup of the parabola (one operation per cycle over five cycles) and then for up to nine steps of the division.
+* Lag search. The scan makes three passes over the capture, one index per cycle and 260 cycles per pass. In each pass each multiplier accumulates one pair of lags, as the real and imaginary parts of one product of ``|z|^2`` with two values of ``|y|^2``. The last pass gives lag +4 on the first multiplier and the two energy sums on the second (products with a unit operand). PICK then reads the nine correlations in order through one multiplexer and keeps the values before and after the first maximum. The read is registered and each compare takes the value read in the cycle before, so PICK takes ten cycles. The energy compare is registered in every cycle and read in ENERGY, since the sums are final by then. The fractional delay uses one 49-bit adder, first for the setup of the parabola (one operation per cycle over five cycles) and then for up to nine steps of the division.
 
 Several paths are narrower than the 48-bit accumulators, because the ranges of their operands allow it. Where the range is not given by the widths alone, an assertion checks it in simulation.
 
@@ -307,7 +308,7 @@ The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is
 Loop budget
 ~~~~~~~~~~~
 
-The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambda``, rounds and writes back. The read, the multiply-accumulate and the write-back must fit in 8 cycles, with the accumulate in one (Erubescite-DPD: Statement of Work, Requirements). The loop uses five. The product is issued three cycles ahead of the read, so that the read data and the product reach the subtraction together. Assertions in the RTL track every read address and check that it is written back exactly five cycles later, and in any case within eight.
+The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambda``, rounds and writes back. The read, the multiply-accumulate and the write-back must fit in 8 cycles, with the accumulate in one (Erubescite-DPD: Statement of Work, Requirements). The loop uses five. The product is issued three cycles ahead of the read, so that the read data and the product reach the subtraction together. Assertions in the RTL track every read address and check that it is written back exactly five cycles later, and in any case within eight. The operand selects and registers in front of the multiplier do not depend on the read, so they are not part of the loop.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +342,7 @@ The accumulate (the subtraction in the loop and the running sum of every accumul
     k3 = x_im * (y_re + y_im)
     x * y = (k1 - k3) + j (k1 + k2)
 
-* Stage 1 forms the pre-adds. The 33-bit sum of a uses ``fit_brent_kung_adder``, a Brent-Kung adder with kept prefix nodes. Both sums of b are formed, and ``conj_b`` only selects between them. ``conj_a`` is applied to the digit signs of k3 before their register, so it does not fan out through stage 2.
+* Stage 1 forms the pre-adds. The 33-bit sum and difference of a each use a ``fit_brent_kung_adder``, a Brent-Kung adder with kept prefix nodes. Both sums of b are formed too, and ``conj_a`` and ``conj_b`` only select between them. ``conj_a`` is applied to the digit signs of k3 before their register, so it does not fan out through stage 2.
 * Stage 2 codes the multipliers in radix-4 Booth digits (``fit_booth``), with the sign extension of every row replaced by a constant folded into spare bits, and reduces each real product in a carry-save tree (``fit_carry_save``) to a sum and a carry word. The carry of every full adder is written as ``(a ^ b) ? c : a``, which shares the first exclusive-or with the sum. The rounding constant ``2^ROUND_BIT`` rides on the last row of k1.
 * Stage 3 combines the words of k1 with those of k3 (real part) and of k2 (imaginary part) in a carry-save level of five terms, and adds the low 26 bits.
 * Stage 4 adds the high 31 bits in a second ``fit_brent_kung_adder``, with the carry from the low half.

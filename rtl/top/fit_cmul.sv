@@ -20,8 +20,11 @@ module fit_cmul #(
   // STAGE 1: PRE-ADDS
   // With x = a (or conj a) and y = b (or conj b), the products are
   // k1 = y_re (x_re + x_im), k2 = x_re (y_im - y_re), k3 = x_im (y_re + y_im),
-  // and x y = (k1 - k3) + j (k1 + k2). Both sums of b are formed and conj_b only selects
-  // between them. The signs left over (k2 always, k3 unless conj_a) go onto the Booth digits.
+  // and x y = (k1 - k3) + j (k1 + k2). Both sums of a and both sums of b are formed, and the
+  // conjugate flags only select between them. The signs left over (k2 always, k3 unless
+  // conj_a) go onto the Booth digits.
+  logic signed [32:0] a_plus;
+  logic signed [32:0] a_minus;
   logic signed [32:0] a_sum_next;
   logic signed [24:0] b_plus;
   logic signed [24:0] b_minus;
@@ -29,15 +32,28 @@ module fit_cmul #(
   logic        [12:0] k3_neg_next;
 
   // The operand registers sit near their own loads in the fitter, so the widest pre-add takes
-  // a kept prefix adder to leave room for the wire.
+  // a kept prefix adder to leave room for the wire. The difference has an adder of its own,
+  // because conj_a fanned out into the adder inputs missed setup by 0.449 ns at the slow
+  // corner in the second multiplier.
   fit_brent_kung_adder #(
     .WIDTH (33)
-  ) u_add_a (
+  ) u_add_a_plus (
     .a        (33'(a_re)),
-    .b        (33'(a_im) ^ {33{conj_a}}),
-    .carry_in (conj_a),
-    .sum      (a_sum_next)
+    .b        (33'(a_im)),
+    .carry_in (1'b0),
+    .sum      (a_plus)
   );
+
+  fit_brent_kung_adder #(
+    .WIDTH (33)
+  ) u_add_a_minus (
+    .a        (33'(a_re)),
+    .b        (~33'(a_im)),
+    .carry_in (1'b1),
+    .sum      (a_minus)
+  );
+
+  assign a_sum_next = conj_a ? a_minus : a_plus;
 
   assign b_plus     = 25'(b_re) + 25'(b_im);
   assign b_minus    = 25'(b_re) - 25'(b_im);

@@ -71,6 +71,7 @@ module fitter (
   localparam int PRODUCT_LAST = LATENCY + 52;
   localparam int ERROR_LAST   = LATENCY + 10;
   localparam int GAIN_LAST    = LATENCY + 12;
+  localparam int RECIPROCAL_LAST = 24;     // fit_reciprocal answers 25 cycles after its start
   localparam int UPDATE_LAST  = 62;
   localparam logic [31:0] PMAT_DIAGONAL = 32'h0400_0000;   // delta = 64 in Q12.20
 
@@ -299,13 +300,39 @@ module fitter (
   // Lag position p = lag + 4 sits in accumulator p / 2, real part for even p. PICK reads the
   // positions in order through one multiplexer with a one-hot select registered from the
   // sequencer's next state (below), and keeps the neighbours of the best position on the way.
+  // The read is registered before the compare, because the select, the multiplexer and the
+  // 48-bit compare missed setup by 0.918 ns at the slow corner in one cycle.
   logic [8:0]         pick_hot;
   logic signed [47:0] corr_pick;
+  logic signed [47:0] corr_read;
 
   always_comb begin
     corr_pick = '0;
     for (int p = 0; p < 9; p++) begin
       corr_pick = corr_pick | ((p % 2 == 1 ? acc_im[p / 2] : acc_re[p / 2]) & {48{pick_hot[p]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_read <= '0;
+    end else begin
+      corr_read <= corr_pick;
+    end
+  end
+
+  // ENERGY CHECK
+  // The energy sums are final well before ENERGY and the threshold is held through the fit,
+  // so the compare is registered in every cycle. Taken straight into the next state it missed
+  // setup by 0.391 ns at the slow corner.
+  logic energy_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_low <= 1'b0;
+    end else begin
+      energy_low <= ((acc_re[5] >>> 7) < $signed({16'd0, threshold}))
+                 || ((acc_im[5] >>> 7) < $signed({16'd0, threshold}));
     end
   end
 
@@ -510,26 +537,29 @@ module fitter (
       end
 
       // First maximum of the correlation. Its value stays in best_value, the read before it
-      // goes to corr_minus and the read after it to corr_plus.
+      // goes to corr_minus and the read after it to corr_plus. Each cycle compares the
+      // position read in the cycle before, so PICK takes ten cycles for nine positions.
       PICK: begin
-        corr_previous_next = corr_pick;
-        plus_pending_next  = 1'b0;
-        if (plus_pending) begin
-          corr_plus_next = corr_pick;
-        end
-        if (corr_pick > best_value) begin
-          best_value_next   = corr_pick;
-          best_next         = 4'(pick_index) - 4'sd4;
-          corr_minus_next   = corr_previous;
-          plus_pending_next = 1'b1;
+        if (pick_index != 4'd0) begin
+          corr_previous_next = corr_read;
+          plus_pending_next  = 1'b0;
+          if (plus_pending) begin
+            corr_plus_next = corr_read;
+          end
+          if (corr_read > best_value) begin
+            best_value_next   = corr_read;
+            best_next         = 4'(pick_index) - 4'sd5;
+            corr_minus_next   = corr_previous;
+            plus_pending_next = 1'b1;
+          end
         end
         pick_index_next = pick_index + 4'd1;
-        if (pick_index == 4'd8) begin
+        if (pick_index == 4'd9) begin
           state_next = ENERGY;
         end
       end
       ENERGY: begin
-        if ((acc_re[5] >>> 7) < $signed({16'd0, threshold}) || (acc_im[5] >>> 7) < $signed({16'd0, threshold})) begin
+        if (energy_low) begin
           error_code_next  = 2'd3;
           error_pulse_next = 1'b1;
           state_next       = IDLE;
@@ -670,6 +700,7 @@ module fitter (
         state_next = RECIPROCAL;
       end
       RECIPROCAL: begin
+        step_next = step + 7'd1;
         if (reciprocal_done) begin
           step_next  = '0;
           state_next = GAIN;
@@ -818,7 +849,7 @@ module fitter (
   // The pick select repeats the sequencer's transitions into PICK.
   logic pick_next;
 
-  assign pick_next = (state == SCAN_DRAIN && step == 7'(DRAIN_LAST)) || (state == PICK && pick_index != 4'd8);
+  assign pick_next = (state == SCAN_DRAIN && step == 7'(DRAIN_LAST)) || (state == PICK && pick_index != 4'd9);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1139,6 +1170,55 @@ module fitter (
                    !update_next || (row_update_next == row_next && column_update_next == column_next))
     else $error("early entry decode out of step with the sequencer");
 
+  // PI ENTRY TWO CYCLES AHEAD
+  // pi is registered after its multiplexer, so its select is decoded from the state two
+  // cycles before the issue. Every pass that uses pi is entered after a fixed count.
+  logic       pi_ahead_valid;
+  logic [3:0] pi_ahead;
+  logic [6:0] step_plus_two;
+
+  assign step_plus_two = step + 7'd2;
+
+  always_comb begin
+    pi_ahead_valid = 1'b0;
+    pi_ahead       = step_plus_two[3:0];
+    case (state)
+      PRODUCT: begin
+        pi_ahead_valid = (step == 7'(PRODUCT_LAST - 1)) || (step == 7'(PRODUCT_LAST));
+        pi_ahead       = {3'd0, step == 7'(PRODUCT_LAST)};
+      end
+      ERROR_TERM: begin
+        pi_ahead_valid = (step <= 7'(ERROR_LAST - 2));
+      end
+      RECIPROCAL: begin
+        pi_ahead_valid = (step == 7'(RECIPROCAL_LAST - 1)) || (step == 7'(RECIPROCAL_LAST));
+        pi_ahead       = {3'd0, step == 7'(RECIPROCAL_LAST)};
+      end
+      GAIN: begin
+        pi_ahead_valid = 1'b1;
+        if (step > 7'(GAIN_LAST - 2)) begin
+          pi_ahead = {3'd0, step == 7'(GAIN_LAST)};
+        end
+      end
+      UPDATE: begin
+        pi_ahead_valid = 1'b1;
+        if (column == 4'd9) begin
+          pi_ahead = row + 4'd2;
+        end else if (column == 4'd8) begin
+          pi_ahead = row + 4'd1;
+        end else begin
+          pi_ahead = column + 4'd2;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != RECIPROCAL || reciprocal_done == (step == 7'(RECIPROCAL_LAST)))
+    else $error("reciprocal done out of step with its count");
+
   // squarers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1209,8 +1289,8 @@ module fitter (
         b2_window_n[k] <= !(scan_next && (slot_next == 2'(k)));
       end
       for (int e = 0; e < 10; e++) begin
-        a1_pi_re[e]   <= ((error_term_next || gain_next) && step_next[3:0] == 4'(e)) || (update_next && column_update_next == 4'(e));
-        a1_pi_im_n[e] <= !(((error_term_next || gain_next) && step_next[3:0] == 4'(e)) || (update_next && column_update_next == 4'(e)));
+        a1_pi_re[e]   <= pi_ahead_valid && pi_ahead == 4'(e);
+        a1_pi_im_n[e] <= !(pi_ahead_valid && pi_ahead == 4'(e));
         b_phi[e]      <= (fetch_next && pow_source_next * 2 == 4'(e)) || (product_next && product_column_d1 == 4'(e))
                       || (error_term_next && step_next[3:0] == 4'(e));
         a2_weight[e]  <= error_term_next && step_next[3:0] == 4'(e);
@@ -1219,6 +1299,9 @@ module fitter (
   end
 
   // PI OF THE ENTRY IN USE
+  // The selected entry is saturated into a register ahead of the operand multiplexer. In one
+  // cycle the select, the 48-bit multiplexer and the saturation missed setup into m1_a_re by
+  // 0.532 ns at the slow corner.
   logic signed [47:0] pi_acc_re;
   logic signed [47:0] pi_acc_im;
   logic signed [31:0] pi_re;
@@ -1233,8 +1316,29 @@ module fitter (
     end
   end
 
-  assign pi_re = saturate32(pi_acc_re >>> 6);
-  assign pi_im = saturate32(pi_acc_im >>> 6);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pi_re <= '0;
+      pi_im <= '0;
+    end else begin
+      pi_re <= saturate32(pi_acc_re >>> 6);
+      pi_im <= saturate32(pi_acc_im >>> 6);
+    end
+  end
+
+  // The register must hold the entry of the state in use, and zero outside the passes that
+  // use pi, since it shares the OR multiplexer of the operand with other sources.
+  logic [9:0] pi_in_use;
+
+  always_comb begin
+    for (int e = 0; e < 10; e++) begin
+      pi_in_use[e] = ((state == ERROR_TERM || state == GAIN) && step[3:0] == 4'(e)) || (state == UPDATE && column == 4'(e));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(a1_pi_re) == pi_in_use && $past(a1_pi_im_n) == ~pi_in_use)
+    else $error("pi select out of step with the sequencer");
 
   // SHARED READS
   // Both multipliers take the same regressor in the product and error passes, so one read

@@ -155,10 +155,10 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	env $(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(ROUTE_SCRIPT) > $(BUILD)/route.log 2>&1 \
 	  || { tail -40 $(BUILD)/route.log; exit 1; }
 
-# The lane closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
-# afresh. A round that starts clean or no better than the one before ends them. At the top the first round's
-# reroute left nets ten times their length (runs/top_eco.rst), so the top's final stage reads its routed database.
-ECO_ROUNDS := 1 2 3
+# Each level closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
+# afresh. A round that starts clean or no better than the one before ends them. The top takes one round, for hold
+# and electrical misses alone, since a round there takes about 25 minutes.
+ECO_ROUNDS := $(if $(filter dpd_top,$(LEVEL)),1,1 2 3)
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl "rounds $(ECO_ROUNDS)"
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
@@ -172,11 +172,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	done
 	cat $(BUILD)/eco_status
 
-ifeq ($(LEVEL),dpd_lane)
 ROUTED := $(BUILD)/eco.odb
-else
-ROUTED := $(BUILD)/route.odb
-endif
 $(BUILD)/final.stamp: $(ROUTED) FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/final.tcl scripts/def2gds.py
 $(BUILD)/final.gds: $(BUILD)/final.stamp

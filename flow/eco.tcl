@@ -58,6 +58,8 @@ proc unbuffered_ports {} {
 # The routed tree is late where its nets cross the macro column and early behind some clock gates and on
 # registers hung on upper levels, which the tree builder could not see before routing. A late branch is fed one
 # level higher, and an early branch gets a buffer ahead of it, until the arrivals at slow lie within 0.45 ns.
+# A tree is balanced only once its arrivals spread beyond 0.5 ns, the limit that ends the ECO, since a second
+# round that moved a tree at 0.461 ns left it at 0.485 ns and setup 0.05 ns worse (runs/lane_closure.rst).
 
 # Arrivals at slow of the registers below each cell of a clock tree, and the cell that drives each tree cell.
 proc tree_arrivals {clock} {
@@ -249,7 +251,7 @@ set balanced 0
 foreach clock $balance_clocks {
   lassign [tree_arrivals $clock] first median last
   puts [format "clock balance: %s at slow from %.3f to %.3f ns" $clock $first $last]
-  if {$last - $first <= $balance_target} continue
+  if {$last - $first <= 0.5} continue
 
   # A late branch is fed one level higher, from the net that drives its parent buffer. Each net takes one such
   # branch a round, because the new wire is unknown until the next extraction.
@@ -395,6 +397,35 @@ dict for {name driver} $drivers {
   incr sized
 }
 puts "driver sizing: $sized drivers sized up, $output_buffers outputs buffered"
+
+# HOLD CELL SIZING
+# Hold repair before the tree's final wires can leave a delay cell that is longer than the path needs, and setup
+# repair never shortens one. A delay cell on a setup miss steps down the delay cells, one size a step, while every
+# path through it keeps the hold margin at both corners (lane dac_valid: 0.81 ns at slow, 0.27 ns of hold spare).
+set shorter_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set shortened 0
+foreach inst [$block getInsts] {
+  set original [[$inst getMaster] getName]
+  set index [lsearch -exact $shorter_cells $original]
+  if {$index < 0 || $original eq "sg13g2_buf_2"} continue
+  set cell [sta::find_instance [$inst getName]]
+  set output [sta::find_pin "[$inst getName]/X"]
+  if {[get_property $output slack_max] >= 0} continue
+  set master $original
+  foreach smaller [lrange $shorter_cells [expr {$index + 1}] end] {
+    replace_cell $cell $smaller
+    if {[get_property $output slack_min] < $hold_margin} {
+      replace_cell $cell $master
+      break
+    }
+    set master $smaller
+  }
+  if {$master ne $original} {
+    puts "hold cell sizing: [$inst getName] from $original to $master"
+    incr shortened
+  }
+}
+puts "hold cell sizing: $shortened delay cells shortened"
 
 # REPAIR
 # sg13g2_buf_1 is barred, because its chains on reset and control nets gave slews of over 2 ns on the real wire.

@@ -380,9 +380,9 @@ foreach clock {core dac} {
 
 # INSERTION PLAN
 # In shift every clock port carries scan_clk, and sign-off holds the top's port registers of all four clocks
-# within 1.2 ns of their mean. dac_clk stays as balanced above at the lanes' pins, since its insertion there counts
-# against the DAC pin budget. Its own top registers, hclk and fb_clk are delayed at their roots to 0.5 ns before
-# the mean of core_clk's top registers, which the fb_data inputs' hold then pays for with delay cells.
+# within 1.2 ns of their mean. hclk and fb_clk are delayed at their roots to 0.5 ns before the mean of core_clk's
+# top registers, which the fb_data inputs' hold then pays for with delay cells. dac_clk at the lanes' pins is set by
+# the DAC pin window below, and its own top registers follow the lanes.
 proc pad_to_target {groups target} {
   set before [group_arrivals $groups]
   set first [dict create]
@@ -425,8 +425,6 @@ set core_register_mean [expr {$register_sum / $register_count}]
 set shift_target [expr {$core_register_mean - 0.5}]
 puts $balance_report [format "insertion plan: core_clk top registers at %.3f ns, other roots to %.3f ns (slow, mean)" \
   $core_register_mean $shift_target]
-puts $balance_report "dac_clk top registers                                           before   first  second   final"
-pad_to_target [dict create registers [dict get $dac_groups registers]] $shift_target
 
 foreach clock {hclk fb_clk} {
   set groups [dict create]
@@ -442,6 +440,26 @@ foreach clock {hclk fb_clk} {
   puts $balance_report "$clock                                                            before   first  second   final"
   pad_to_target $groups $shift_target
 }
+
+# DAC PIN WINDOW
+# A DAC pin must change within 3.0 ns of dac_clk at the pin in func, and after the mean scan_clk arrival in shift,
+# which leaves a window of about 0.7 ns at slow. The lanes' taps are delayed until the worst DAC setup slack is
+# 0.25 ns, and hold repair pads the shorter pins from there.
+set dac_lanes [dict remove $dac_groups registers]
+set dac_path [lindex [find_timing_paths -path_delay max -to [get_ports {dac*_data* dac*_valid}]] 0]
+set dac_slack [get_property $dac_path slack]
+set dac_lane_arrival [tcl::mathfunc::max {*}[dict values [group_arrivals $dac_lanes]]]
+puts $balance_report [format "dac_clk lanes: worst DAC setup slack %.3f ns at %s, lanes to %.3f ns" $dac_slack \
+  [get_full_name [get_property $dac_path endpoint]] [expr {$dac_lane_arrival + $dac_slack - 0.25}]]
+pad_to_target $dac_lanes [expr {$dac_lane_arrival + $dac_slack - 0.25}]
+
+# align_sync and the DAC reset synchronizer follow the lanes' dac_clk registers at 0.2 ns, within the domain's
+# skew of 0.6 ns, but no earlier than 1.0 ns before the core_clk mean, within the shift window of 1.2 ns.
+set dac_lane_arrival [tcl::mathfunc::max {*}[dict values [group_arrivals $dac_lanes]]]
+set dac_register_target [expr {max($dac_lane_arrival + 0.2, $core_register_mean - 1.0)}]
+puts $balance_report [format "dac_clk top registers to %.3f ns                                 before   first  second   final" \
+  $dac_register_target]
+pad_to_target [dict create registers [dict get $dac_groups registers]] $dac_register_target
 close $balance_report
 puts [exec cat $build/clock_balance.rpt]
 

@@ -543,18 +543,22 @@ Every tree is therefore built to a planned insertion at slow, taken as the mean 
      - the lane pin plus the middle of the lanes' internal range, about 3.5 ns
      - table writes, the stream and the taps between levels
    * - ``dac_clk``, lane pins
-     - as short as the trunk allows, about 1.3 ns
-     - DAC output budget below
+     - worst DAC setup slack of 0.25 ns, about 1.5 ns
+     - DAC pin window below
    * - ``dac_clk``, ``align_sync``
-     - 0.5 ns before the mean of the top's ``core_clk`` registers, about 3.0 ns
-     - shift window
+     - 0.2 ns after the lanes' ``dac_clk`` registers, and at least the ``core_clk`` mean less 1.0 ns
+     - domain skew and shift window
    * - ``hclk`` and ``fb_clk``
      - 0.5 ns before the mean of the top's ``core_clk`` registers, about 3.0 ns
      - shift window
 
-The DAC outputs leave 7.407 - 3.0 - 0.22 = 4.19 ns at slow for the ``dac_clk`` trunk to the lane pin, the lane's own clock-to-output path and the route to the die pin. On the routed top of ``runs/top_routed.rst`` these took 1.29 ns, 2.43 ns and about 0.3 ns, and sign-off gave 0.154 ns of slack. The lane's path holds about 0.8 ns of delay cells that its own shift-mode output hold needs, so ``dac_clk`` cannot be moved later at the lane pins. It therefore does not reach the lanes with ``core_clk``, and a lane's ``dac_clk`` registers run about 0.6 ns earlier at the top than in the lane's own sign-off. The lane's shift paths between its two domains lose that much hold at the top, which the flat timing check shows.
+The DAC outputs leave 7.407 - 3.0 - 0.22 = 4.19 ns at slow for the ``dac_clk`` trunk to the lane pin, the lane's own clock-to-output path and the route to the die pin. In ``shift`` the same pins are timed against the mean ``scan_clk`` arrival of all registers, about 3.5 ns at slow and set by ``core_clk``, and must change at least 0.05 ns after it. With 5% OCV on both sides, every DAC path must therefore land between about 3.55 and 4.19 ns at slow, a window of about 0.6 ns. The lane's DAC paths differ by about 0.2 ns in its timing model, so one delay at the lanes' taps serves all four lanes. The flow delays the four ``dac_clk`` taps equally until the worst DAC setup slack at slow is 0.25 ns, and hold repair then pads the shorter pins inside their own setup slack. On the top of commit 0d20667 the taps stood as early as the trunk allows (about 1.1 to 1.3 ns), the DAC pins missed hold in ``shift`` by up to 0.49 ns, and the pins that hold repair had padded kept only 0.149 ns of setup.
 
-The ``hclk``, ``fb_clk`` and ``align_sync`` registers then lie about 0.5 ns before the group's mean and the ``core_clk`` registers within about 0.2 ns after it. The flow builds each tree, then pads the root of each branch with buffers until its mean arrival at slow meets the plan (``flow/dpd_top/clock_tree.tcl``). Delaying ``fb_clk`` costs the feedback inputs their hold, which delay cells on ``fb_data`` and ``fb_valid`` restore (see the port budgets). Delaying ``hclk`` brings the bridge's ``hclk`` registers within 0.5 ns of the ``core_clk`` registers that they meet in shift.
+The lane's own shift-mode output hold, against the lane's mean arrival, also pads its DAC paths, since the lane's ``dac_clk`` registers run ahead of its ``core_clk`` registers. A delay cell there that is longer than the hold needs narrows the top's window, so the ECO shortens any delay cell that sits on a setup miss while every path through it keeps the hold margin (lane ``dac_valid``: 0.81 ns replaced by a buffer, 0.05 ns of hold left at fast).
+
+``align_sync`` and the DAC reset synchronizer are padded to 0.2 ns after the lanes' ``dac_clk`` registers, which keeps the domain within its skew of 0.6 ns, but to no earlier than 1.0 ns before the ``core_clk`` mean, which keeps them inside the shift window.
+
+The ``hclk`` and ``fb_clk`` registers then lie about 0.5 ns before the group's mean and the ``core_clk`` registers within about 0.2 ns after it. The flow builds each tree, then pads the root of each branch with buffers until its mean arrival at slow meets the plan (``flow/dpd_top/clock_tree.tcl``). Delaying ``fb_clk`` costs the feedback inputs their hold, which delay cells on ``fb_data`` and ``fb_valid`` restore (see the port budgets). Delaying ``hclk`` brings the bridge's ``hclk`` registers within 0.5 ns of the ``core_clk`` registers that they meet in shift.
 
 .. list-table::
    :header-rows: 1

@@ -402,30 +402,34 @@ puts "driver sizing: $sized drivers sized up, $output_buffers outputs buffered"
 # Hold repair before the tree's final wires can leave a delay cell that is longer than the path needs, and setup
 # repair never shortens one. A delay cell on a setup miss steps down the delay cells, one size a step, while every
 # path through it keeps the hold margin at both corners (lane dac_valid: 0.81 ns at slow, 0.27 ns of hold spare).
-set shorter_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set shortened 0
-foreach inst [$block getInsts] {
-  set original [[$inst getMaster] getName]
-  set index [lsearch -exact $shorter_cells $original]
-  if {$index < 0 || $original eq "sg13g2_buf_2"} continue
-  set cell [sta::find_instance [$inst getName]]
-  set output [sta::find_pin "[$inst getName]/X"]
-  if {[get_property $output slack_max] >= 0} continue
-  set master $original
-  foreach smaller [lrange $shorter_cells [expr {$index + 1}] end] {
-    replace_cell $cell $smaller
-    if {[get_property $output slack_min] < $hold_margin} {
-      replace_cell $cell $master
-      break
+# It runs before the repair, on the extracted wires, and again after hold repair, whose new cells see no wire yet.
+proc shorten_delay_cells {} {
+  set shorter_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set shortened 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set original [[$inst getMaster] getName]
+    set index [lsearch -exact $shorter_cells $original]
+    if {$index < 0 || $original eq "sg13g2_buf_2"} continue
+    set cell [sta::find_instance [$inst getName]]
+    set output [sta::find_pin "[$inst getName]/X"]
+    if {[get_property $output slack_max] >= 0} continue
+    set master $original
+    foreach smaller [lrange $shorter_cells [expr {$index + 1}] end] {
+      replace_cell $cell $smaller
+      if {[get_property $output slack_min] < $::hold_margin} {
+        replace_cell $cell $master
+        break
+      }
+      set master $smaller
     }
-    set master $smaller
+    if {$master ne $original} {
+      puts "hold cell sizing: [$inst getName] from $original to $master"
+      incr shortened
+    }
   }
-  if {$master ne $original} {
-    puts "hold cell sizing: [$inst getName] from $original to $master"
-    incr shortened
-  }
+  puts "hold cell sizing: $shortened delay cells shortened"
 }
-puts "hold cell sizing: $shortened delay cells shortened"
+shorten_delay_cells
 
 # REPAIR
 # sg13g2_buf_1 is barred, because its chains on reset and control nets gave slews of over 2 ns on the real wire.
@@ -434,14 +438,44 @@ puts "hold cell sizing: $shortened delay cells shortened"
 set repair_limit [expr {$level eq "dpd_top" ? 95 : 92}]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set_max_transition 1.2 [current_design]
+
+# The tool counts antenna diodes into a net's fanout, sign-off does not. A net over the limit only by its diodes is
+# kept from repair_design, which otherwise split the lane's lrb_addr port nets with sg13g2_buf_2 cells that later
+# drove 0.34 pF at 1.0 ns of slew and cost 0.1 ns of setup.
+proc diode_fanout_nets {} {
+  set nets [list]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} { incr diodes }
+    }
+    if {$loads <= 8 || $loads - $diodes > 8} continue
+    set found [sta::find_net [$net getName]]
+    if {$found eq "NULL" || $found eq ""} { error "diode fanout: no timing net for [$net getName]" }
+    lappend nets $found
+  }
+  return $nets
+}
+set diode_nets [diode_fanout_nets]
+puts "repair: [llength $diode_nets] nets over the fanout limit by their antenna diodes alone are kept"
+set_dont_touch $diode_nets
 repair_design -max_utilization $repair_limit
+unset_dont_touch $diode_nets
 # At the top the ECO is for hold and electrical misses alone, because its setup repair on extracted wires
 # rerouted nets far beyond their pins (runs/top_eco.rst).
 if {$level eq "dpd_lane"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit -max_buffer_percent 20
+set diode_nets [diode_fanout_nets]
+set_dont_touch $diode_nets
 repair_design -max_utilization $repair_limit
+unset_dont_touch $diode_nets
+shorten_delay_cells
 
 # FANOUT SPLIT
 foreach net [$block getNets] {

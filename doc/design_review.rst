@@ -144,6 +144,11 @@ statement of work and the measured runs named below.
      - changed
      - Every tree is built to a planned insertion at its registers (specification, Insertion plan). ``hclk``, ``fb_clk`` and the ``align_sync`` branch of ``dac_clk`` are padded to 0.5 ns before the mean of the top's ``core_clk`` registers, and the ``fb_data`` inputs get delay cells for hold. ``dac_clk`` at the lane pins stays where the DAC budget puts it, so the flat shift hold inside the lanes stays open.
      - ``runs/top_closure.rst``, sign-off ``clocks`` (port skew in shift), ``make check-flat-timing``
+   * - C7
+     - The DAC pins are timed twice, within 3.0 ns of ``dac_clk`` at the pin in ``func`` and after the mean ``scan_clk`` arrival in ``shift``, a window of about 0.6 ns at slow. With ``dac_clk`` as early as the trunk allows, the pins missed hold in ``shift`` by up to 0.492 ns, and the lanes' own delay cells (0.81 ns on ``dac_valid``) made their paths differ by 0.6 ns, more than the window (routed top of commit 0d20667). ``align_sync`` sat 1.1 ns from the lanes' ``dac_clk`` registers.
+     - changed
+     - The four lane taps are delayed together until the worst DAC setup slack at slow is 0.25 ns, and hold repair pads the shorter pins. The ECO shortens delay cells that sit on a setup miss while hold keeps its margin. ``align_sync`` follows the lanes' ``dac_clk`` registers at 0.2 ns (specification, Insertion plan).
+     - sign-off ``slack`` on ``dac*`` in both modes, ``make check-clock-tree``, ``runs/top_closure.rst``
 
 Review of the revised clock plan
 --------------------------------
@@ -182,7 +187,7 @@ The insertion plan was read against the statement of work alone, with the specif
    * - K5
      - The DAC insertion limit binds the latest register, not the mean, and the trunk length in the plan (1,605 um across) assumed 1,050 um lanes.
      - moderate
-     - The DAC row now gives the measured trunk to the lane pin (1.29 ns) and the lane's path to the pin, and ``dac_clk`` is not moved later. The trunk is built from the placed floorplan in every run.
+     - The DAC row now gives the measured trunk to the lane pin and the lane's path to the pin. The trunk is built from the placed floorplan in every run, and its lane taps are then set by the DAC pin window (C7).
      - top sign-off, ``setup/func`` on ``dac*``
    * - K6
      - The encoder inputs' hold margin of 0.2 ns falls to about 0.005 ns once the 5% derate is taken on 3.9 ns of insertion, and no delay cell is budgeted for them.

@@ -80,3 +80,45 @@ tree built to the ``core_clk`` mean at the port registers, which needs a lane ru
 the top, a matching trunk (specification, Insertion plan). The miss stays in ``signoff/pending`` with this cause.
 
 Not run: a whole sign-off run on runs 1 to 3 (run 1 was judged on the checks that failed, run 3 not at all).
+
+Run 5: delay cells shortened, fanout of antenna diodes left alone
+-------------------------------------------------------------------
+
+A probe on the lane of run 4 swapped ``hold4844`` for smaller cells while the hold of every path through it stayed
+above the 0.05 ns margin at both corners. It went down to ``sg13g2_buf_2`` with 0.052 ns of hold left at fast, and
+setup at slow went from -0.053 to +0.015 ns. Hold repair had chosen the 0.81 ns cell on the first round's
+estimated wires, where the new port buffer's net had no wire yet. The ECO now shortens every delay cell that sits on
+a setup miss in this way, before its repair on the extracted wires and again after hold repair
+(``flow/eco.tcl``, hold cell sizing).
+
+The first round runs before the cell exists, so the shortening happens in the second round, and that round had
+always come out worse. Its report named the cause::
+
+    21    0.453    1.428    0.849    4.359 ^ lrb_addr[1] (in)
+     8    0.337    1.073    0.751    4.276 ^ fanout4828/X (sg13g2_buf_2)
+     8    0.319    1.019    0.812    5.658 ^ fanout4866/X (sg13g2_buf_2)
+                                    -0.101   slack (VIOLATED)
+
+OpenSTA counts antenna diodes into a net's fanout, and sign-off does not (its electrical note says so). Six port
+nets of ``lrb_addr`` were over the limit of 8 by their diodes alone (``port_buffer_10/X``: 16 loads, 5 of them
+logic), and ``repair_design`` split them with ``sg13g2_buf_2`` cells whose real wires it could not see. Nets over
+the limit only by their diodes are now kept from ``repair_design``. A trial that only raised the balance trigger to
+0.5 ns still ended its second round at -0.101 ns, so the clock balance was not the cause.
+
+=====  ============================  =========  =========  ========  ========  ==========
+round  extracted from                setup      TNS        hold      hold      core_clk
+                                     slow (ns)  slow (ns)  slow      fast      skew
+=====  ============================  =========  =========  ========  ========  ==========
+1      ``route.odb``                 -0.482     -0.679     -0.117    -0.079    0.557
+2      ``eco_1.odb``                 -0.092     -0.311     +0.107    +0.001    0.478
+3      ``eco_2.odb``, clean, kept    +0.052     0          +0.183    +0.015    0.476
+=====  ============================  =========  =========  ========  ========  ==========
+
+The second round shortened ``hold4844`` (``dac_valid``) and ``hold4804`` (``lrb_addr[1]``) to ``sg13g2_buf_2``.
+The rounds ran in a folder of their own with the committed ``flow/eco.tcl`` of 7a3a8c8, and their databases were
+moved into ``build/dpd_lane`` with the ECO's stamp renewed, since make runs the same rounds on the same inputs.
+
+``signoff run signoff/dpd_lane.toml`` on this lane: every check passes, setup +0.052 ns and hold +0.003 ns, power
+65.07 mW. The first run failed only because the pending row of ``dac_valid`` no longer had a miss under it. The
+row was removed and the run repeated with ``--record`` (see ``runs.rst``).
+

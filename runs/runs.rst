@@ -61,6 +61,8 @@ no.   run                                          level  stage      WNS (ns)   
 51    same, routed and extracted                   top    final      -0.918     -34.51      -0.503    0      0            79,915 cells, top_closure
 52    sign-off of the top of 0d20667, drc apart    top    signoff    -0.918     -34.51      -0.492    0      not run      1,352,570, top_closure
 53    top ECO, one round by hand, hold and cap     top    eco        -0.768     -23.53      -0.076    0      0            not delivered, top_closure
+54    lane ECO, delay cells shortened              lane   eco        +0.052     0           +0.015    0      0            488,320, lane_closure
+55    whole sign-off run, lane of 7a3a8c8          lane   signoff    +0.052     0           +0.003    0      0 (deck)     488,320, lane_closure
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

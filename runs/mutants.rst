@@ -2,25 +2,30 @@ Mutant survivors and the top testbench time
 ===========================================
 
 The mutants check draws 30 mutants over all modules and 20 in control logic at each level, and runs the
-level's testbench against each. The draw was left as it is (default seed, counts and settings). The last whole
-runs left these survivors, and a run of ``signoff run --only lock,design,bench,mutants -j 4`` on the same RTL
-gave the same ones::
+level's testbench against each. The draw was left as it is (default seed, counts and settings). The draw follows
+the netlist, so the fitter's register stages of commit 69cdbc2 changed the top's sample. The lane's whole run on
+commit 2cb7d4e and ``signoff run --only mutants,coverage`` on the top's RTL of 69cdbc2 left these survivors::
 
   note: survivor 9 (all): rtl/lane/lane_skew_write.sv:42: u_skew_write.write_enable stuck at 1
   note: survivor 14 (all): rtl/lane/lane_predistorter.sv:208: u_predistorter.round_lo_im is never reset
-  note: survivor 91 (control): rtl/lane/lane_skew_write.sv:105: u_skew_write.toggle_seen stuck at 1
   note: survivor 98 (control): rtl/lane/lane_skew_write.sv:114: 'toggle_sync != toggle_seen' inverted ...
-  note: survivor 17 (all): rtl/top/capture_core_side.sv:67: u_capture.u_core_side.selected is never reset
-  note: survivor 24 (all): rtl/top/fit_cmul.sv:244: u_fitter.u_cmul_first.re_sum[3] stuck at 1 in ...
+  note: survivor 11 (all): rtl/top/fit_brent_kung_adder.sv:59: u_fitter.u_cmul_second.u_add_re.half_sum[28] stuck at 1 ...
+  note: survivor 18 (all): rtl/top/capture_core_side.sv:67: u_capture.u_core_side.selected is never reset
   note: survivor 91 (control): rtl/top/capture_core_side.sv:102: u_capture.u_core_side.request_number is never reset
-  note: survivor 103 (control): rtl/top/capture_core_side.sv:150: the case match for 'ARM: begin' inverted ...
-  note: survivor 109 (control): rtl/top/top_registers.sv:140: u_top_registers.access_write is never reset
+  note: survivor 102 (control): rtl/top/capture_core_side.sv:150: the case match for 'ARM: begin' inverted ...
+  note: survivor 108 (control): rtl/top/top_registers.sv:140: u_top_registers.access_write is never reset
+
+Lane 91 (``toggle_seen`` stuck at 1) of the earlier draw is caught by the lane testbench and is no survivor now.
+The top's earlier 17, 24, 103 and 109 are the present 18, the multiplier survivor of the earlier draw, 102 and
+108, with the same mutations under new numbers except the multiplier's, which is now in the second multiplier's
+high add.
 
 Survivors
 ---------
 
-One of the nine is now caught by the lane testbench. Two more are caught only by unit testbenches, and the other
-six change nothing that the specification fixes at a port or register.
+Lane 91 of the earlier draw is now caught by the lane testbench. Lane 98 and top 11, and top 24 of the earlier
+draw, are caught only by unit testbenches, and the other six change nothing that the specification fixes at a
+port or register.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +42,11 @@ six change nothing that the specification fixes at a port or register.
      - ``lane_skew_write`` line 114
      - condition of the level copy inverted
      - caught by ``skew_status_tb`` only
-   * - top 24
+   * - top 11
+     - ``fit_brent_kung_adder`` line 59
+     - bit 28 of the half sum stuck at 1 in the real high add of ``u_cmul_second``
+     - caught by ``cmul_tb`` only
+   * - top 24 (earlier draw)
      - ``fit_cmul`` line 244
      - bit 3 of the real carry-save sum stuck at 1 in the low add of ``u_cmul_first``
      - caught by ``cmul_tb`` only
@@ -49,7 +58,7 @@ six change nothing that the specification fixes at a port or register.
      - ``lane_predistorter`` line 208
      - ``round_lo_im`` without reset
      - cannot be caught
-   * - top 17
+   * - top 18
      - ``capture_core_side`` line 67
      - ``selected`` without reset
      - cannot be caught
@@ -57,11 +66,11 @@ six change nothing that the specification fixes at a port or register.
      - ``capture_core_side`` line 102
      - ``request_number`` without reset
      - cannot be caught
-   * - top 103
+   * - top 102
      - ``capture_core_side`` line 150
      - ARM case match of ``underflow`` inverted
      - cannot be caught, proved equivalent by ``underflow_proof.sh``
-   * - top 109
+   * - top 108
      - ``top_registers`` line 140
      - ``access_write`` without reset
      - cannot be caught
@@ -106,6 +115,18 @@ mutant built in. The multiplier's own testbench, which compares whole products, 
 
 No top-level check can see this, since the top testbench reaches only the weights and the tables.
 
+Second multiplier (top 11)
+--------------------------
+
+The mutant sets bit 28 of the half sum in the 31-bit high add of ``u_cmul_second``'s real part, so the real
+product is wrong by 2^54 whenever that bit is 0 and the carry into it does not mask it. The top testbench never
+drives products that large through the second multiplier. A copy of ``fit_cmul`` whose real high add uses a
+copy of the adder with that bit stuck at 1 (``CMUL_RTL`` of ``tests/unit/fitter/cmul_run.sh``) fails the
+multiplier's own testbench::
+
+  MISMATCH ROUND_BIT=17 got (18014398509481984, 0) expected (0, 0)
+  FAIL fit_cmul: 195330 mismatches in 603084 products
+
 Reasons for the rest
 --------------------
 
@@ -115,7 +136,7 @@ Reasons for the rest
   cycle after the release. What differs is only which stale entry is read when an ALIGN comes within 256 cycles
   of a core reset, which the specification leaves free (Erubescite-DPD specification, Carrier alignment), and
   the sample read in the cycles in which the DAC port drops after a core reset.
-* Lane 14 and top 17. Each register is clocked during reset without being cleared, but its inputs (``lo_ri0``
+* Lane 14 and top 18. Each register is clocked during reset without being cleared, but its inputs (``lo_ri0``
   and the other low products, ``tap`` and ``lane_hold``) are held at zero by the same reset, and
   ``reset_sync`` holds that reset for at least two clock edges after the port rises. So ``selected`` is 0 at the
   release, as in the original. ``round_lo_im`` is 32 there instead of 0, but the one output that reads it before
@@ -126,7 +147,7 @@ Reasons for the rest
   that carries its own number. Nothing compares it with a constant, and the core side flips it before every
   request, so a number kept through a core reset works as well as a cleared one. The reset's 16 cycles drop the
   request and the acknowledge before it ends.
-* Top 103. Synthesis gives the RECORD branch priority, so the mutation makes the ARM branch act in every other
+* Top 102. Synthesis gives the RECORD branch priority, so the mutation makes the ARM branch act in every other
   state and hold ``underflow`` in ARM. ``underflow`` is read only in RECORD, and RECORD is entered only through
   ARM from WAIT_LOW. At the edge that leaves WAIT_LOW the acknowledge is low and ``arm_count`` is still high
   from the last capture, so the mutant clears ``underflow`` there, where the original clears it on leaving ARM.
@@ -138,7 +159,7 @@ Reasons for the rest
 
     summary:   failed assertion capture_core_side._witness_.check_141 at capture_core_side.sv:244.7-244.65 step 6
 
-* Top 109. ``access_write`` is loaded with every request in the cycle that leaves IDLE, before DECODE, the lane
+* Top 108. ``access_write`` is loaded with every request in the cycle that leaves IDLE, before DECODE, the lane
   issue or the answer read it. While idle it reaches only ``lrb_we`` of the lanes, which every lane register
   qualifies with ``lrb_en``, and through ``table_write`` the write-enable pin of a gain table whose enable is
   low. The check's rule that sets aside RAM pins while idle does not finish on the top.
@@ -229,8 +250,8 @@ Not done
 --------
 
 * Lane 98 and top 24 are caught only by unit testbenches, which the mutants check does not run.
-* Apart from top 103, the reasons for the mutants that cannot be caught are worked out by hand from the RTL.
-  For lane 14 and top 17 a proof would have to model the reset synchronizer's asynchronous assertion, which the
+* Apart from top 102, the reasons for the mutants that cannot be caught are worked out by hand from the RTL.
+  For lane 14 and top 18 a proof would have to model the reset synchronizer's asynchronous assertion, which the
   formal flow turns into a synchronous one.
 * The unit testbenches and the proof are run by hand and are not part of CI.
 * The gate-level runs of the testbenches were not repeated after these changes.

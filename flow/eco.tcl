@@ -465,9 +465,10 @@ puts "repair: [llength $diode_nets] nets over the fanout limit by their antenna 
 set_dont_touch $diode_nets
 repair_design -max_utilization $repair_limit
 unset_dont_touch $diode_nets
-# At the top the ECO is for hold and electrical misses alone, because its setup repair on extracted wires
-# rerouted nets far beyond their pins (runs/top_eco.rst).
-if {$level eq "dpd_lane"} {
+# At the top the first round is for hold and electrical misses alone, because a first round that also repaired
+# setup touched 4,275 nets and rerouted some far beyond their pins (runs/top_eco.rst). The second round repairs
+# the few setup misses left on the first round's extracted wires.
+if {$level eq "dpd_lane" || $round > 1} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit -max_buffer_percent 20

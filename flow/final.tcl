@@ -1,7 +1,5 @@
 source flow/load.tcl
-set routed $build/route.odb
-if {$level eq "dpd_lane"} { set routed $build/eco.odb }
-read_checkpoint $routed 1
+read_checkpoint $build/eco.odb 1
 
 # METAL FILL
 # A lane leaves TopMetal2 to the top's supply straps, so its copy of the fill rules drops that layer.

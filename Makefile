@@ -156,9 +156,9 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	  || { tail -40 $(BUILD)/route.log; exit 1; }
 
 # Each level closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
-# afresh. A round that starts clean or no better than the one before ends them. The top takes two rounds, since a
-# round there takes about 25 minutes: the first for hold and electrical misses, the second for setup.
-ECO_ROUNDS := $(if $(filter dpd_top,$(LEVEL)),1 2,1 2 3)
+# afresh. A round that starts clean or no better than the one before ends them. At the top the first round is for
+# hold and electrical misses, and the later ones for setup as well (flow/eco.tcl).
+ECO_ROUNDS := 1 2 3
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl "rounds $(ECO_ROUNDS)"
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp

@@ -138,11 +138,16 @@ proc split_loads {net} {
     incr x_sum $x
     incr y_sum $y
   }
-  set clone [odb::dbInst_create [ord::get_db_block] [$inst getMaster] [$inst getName]_split]
+  # A driver split in an earlier round already has a clone of the plain name.
+  set name [$inst getName]_split
+  for {set copy 2} {[[ord::get_db_block] findInst $name] ne "NULL"} {incr copy} { set name [$inst getName]_split$copy }
+  set clone [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
   $clone setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
   $clone setPlacementStatus PLACED
   [$clone findITerm A] connect [[$inst findITerm A] getNet]
-  set split_net [odb::dbNet_create [ord::get_db_block] [$net getName]_split]
+  set net_name [$net getName]_split
+  for {set copy 2} {[[ord::get_db_block] findNet $net_name] ne "NULL"} {incr copy} { set net_name [$net getName]_split$copy }
+  set split_net [odb::dbNet_create [ord::get_db_block] $net_name]
   $split_net setSigType [$net getSigType]
   [$clone findITerm X] connect $split_net
   foreach load $moved {

@@ -167,8 +167,8 @@ The insertion plan was read against the statement of work alone, with the specif
    * - K1
      - The lane's DAC outputs get 4.3 ns against its own ``dac_clk`` pin, which assumed 1.3 ns of trunk and route. The trunk to the lane pin takes 1.29 ns and the route about 0.3 ns, so a lane could pass its own sign-off with a path up to 0.3 ns longer than the top allows.
      - serious
-     - The budget should be 4.6 ns. The present lane's path (2.43 ns at slow) fits within the 2.59 ns that it leaves, and the top's sign-off times the DAC pins through the lane's model. The lane's constraints keep 4.3 ns until its next run, so this stays open.
-     - top sign-off, ``setup/func`` on ``dac*`` (0.154 ns on the routed top of ``runs/top_routed.rst``)
+     - The budget should follow the top's taps. Since C7 the top delays them to about 1.7 ns, which with the route to the die pin leaves a lane about 4.85 ns against its pin. The lane's paths (1.72 to 1.93 ns at slow in its model) fit within the 2.34 ns that this leaves, and the top's sign-off times the DAC pins through the lane's model. The lane's constraints keep 4.3 ns until a lane run from its floorplan, so this stays open.
+     - top sign-off, ``setup/func`` and ``output_hold/shift`` on ``dac*`` (``runs/top_signoff.rst``)
    * - K2
      - The feedback inputs' 0.5 ns minimum delay does not scale with the corner, so their hold binds at slow, where about 2.8 ns of delay is needed, not at fast. Sized at fast, four cells an input would leave them 0.6 ns short at slow, and the hold plan counted one cell an input.
      - moderate

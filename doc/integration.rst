@@ -46,7 +46,7 @@ The four functional clocks are treated as asynchronous. ``dac_clk`` must have th
 
 The encoders and our ``core_clk`` flops must be balanced by the chip's tree. Our insertion is at most 4.6 ns from the ``core_clk`` pin to a lane flop, with 0.6 ns of skew over the domain, and the encoder and AHB budgets count from the mean arrival of our flops.
 
-Each tree is built to a planned insertion (specification, Insertion plan), so that in shift mode, where the tester drives every clock pin, the registers on port paths of all four domains lie within 1.2 ns of their mean. The arrivals below run from the earliest to the latest register, from the pin, on the routed top of ``runs/top_closure.rst`` (``make check-clock-tree``):
+Each tree is built to a planned insertion (specification, Insertion plan), so that in shift mode, where the tester drives every clock pin, the registers on port paths of all four domains lie within 1.2 ns of their mean, and the DAC pins land inside their window in both modes. The arrivals below run from the earliest to the latest register, from the pin, on the top of ``runs/top_signoff.rst`` (``make check-clock-tree``, commit 810b976):
 
 .. list-table::
    :header-rows: 1
@@ -56,29 +56,29 @@ Each tree is built to a planned insertion (specification, Insertion plan), so th
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``core_clk``, lane pins
-     - 2.11 to 2.19 ns
-     - 1.30 to 1.36 ns
-     - 0.92 to 0.96 ns
+     - 1.72 to 1.86 ns
+     - 1.07 to 1.16 ns
+     - 0.76 to 0.83 ns
    * - ``core_clk``, every flop of the domain, top and lanes
-     - 3.36 to 3.89 ns
-     - 2.08 to 2.41 ns
-     - 1.45 to 1.71 ns
+     - 2.94 to 3.57 ns
+     - 1.82 to 2.19 ns
+     - 1.28 to 1.57 ns
    * - ``dac_clk``, every register, lanes and ``align_sync``
-     - 1.95 to 3.06 ns
-     - 1.23 to 1.89 ns
-     - 0.86 to 1.29 ns
+     - 2.33 to 2.51 ns
+     - 1.47 to 1.55 ns
+     - 1.03 to 1.06 ns
    * - ``fb_clk``
-     - 2.68 to 2.80 ns
-     - 1.61 to 1.68 ns
-     - 1.09 to 1.14 ns
+     - 2.16 to 2.42 ns
+     - 1.29 to 1.45 ns
+     - 0.87 to 1.00 ns
    * - ``hclk``
-     - 2.95 to 2.97 ns
-     - 1.81 to 1.82 ns
-     - 1.23 to 1.24 ns
+     - 2.54 to 2.56 ns
+     - 1.56 to 1.57 ns
+     - 1.06 to 1.07 ns
 
-The ``dac_clk`` range spans the lanes' DAC registers at the low end and ``align_sync``, padded for the shift window, at the high end (``make check-clock-tree``).
+The ``core_clk`` skew over the whole domain is 0.626 ns at slow, 0.026 ns over its limit, because the lanes' pins arrive 0.14 ns apart after routing. It is listed as open.
 
-Inside a lane, ``core_clk`` reaches the flops 2.111 ns after the lane's pin at slow, 1.277 ns at typical and 0.895 ns at fast, with 0.44, 0.27 and 0.21 ns of skew (``make check-clock-tree`` on the lane of ``runs/lane_closure.rst``).
+Inside a lane, ``core_clk`` reaches the flops 1.711 ns after the lane's pin at slow, 1.031 ns at typical and 0.731 ns at fast, with 0.453, 0.254 and 0.193 ns of skew (``make check-clock-tree``, read flat at the top).
 
 Resets
 ------

@@ -543,7 +543,7 @@ Every tree is therefore built to a planned insertion at slow, taken as the mean 
      - the lane pin plus the middle of the lanes' internal range, about 3.5 ns
      - table writes, the stream and the taps between levels
    * - ``dac_clk``, lane pins
-     - worst DAC setup slack of 0.25 ns, about 1.5 ns
+     - worst DAC setup slack of 0.25 ns, 1.69 to 1.71 ns on the top of ``runs/top_signoff.rst``
      - DAC pin window below
    * - ``dac_clk``, ``align_sync``
      - 0.2 ns after the lanes' ``dac_clk`` registers, and at least the ``core_clk`` mean less 1.0 ns
@@ -579,8 +579,8 @@ The ``hclk`` and ``fb_clk`` registers then lie about 0.5 ns before the group's m
      - matched to the lane flops
      - within 0.15 ns of the lane flops' range
    * - ``dac_clk`` pin to DAC output register
-     - at most 2.5 ns, about 2.1 ns on the routed top
-     - 0.6 ns
+     - set by the DAC pin window, 2.47 to 2.55 ns on the top of ``runs/top_signoff.rst``
+     - 0.6 ns, with ``align_sync``
    * - ``fb_clk`` pin to input stage
      - planned 3.0 ns (insertion plan)
      - 0.6 ns
@@ -720,7 +720,7 @@ The port budgets are those of Erubescite-DPD: Statement of Work, Requirements. T
      - ``scan_clk``
      - 40 - 8 - 0.22 = 31.8 ns.
 
-The lane's own budgets follow from these. Its ``core_clk`` inputs are launched, and its outputs captured, by the register stage that the top places right above it, which needs about 1.5 ns for clock-to-output and the short route. So every ``core_clk`` port of the lane gets 1.5 ns against the mean clock arrival (minimum -0.1 ns on inputs and -0.2 ns on outputs), which leaves the lane about 5.5 ns. ``align_dac`` comes from the one synchronizer at the middle of the south edge, up to 1.9 mm away, and gets 2.5 ns against the mean ``dac_clk`` arrival. The DAC outputs get 4.3 ns against the lane's own ``dac_clk`` pin, which is the top's 3.0 ns plus 1.3 ns for the trunk insertion to that pin and the route to the die pin, and keep the top's hold of 0.3 ns. On the routed top the trunk took 1.29 ns and the route about 0.3 ns, so the budget should be 4.6 ns. The lane's path of 2.43 ns at slow fits within the 2.59 ns that 4.6 ns leaves, and the top's sign-off times the DAC pins through the lane's model in any case. The lane's constraints keep 4.3 ns until its next run.
+The lane's own budgets follow from these. Its ``core_clk`` inputs are launched, and its outputs captured, by the register stage that the top places right above it, which needs about 1.5 ns for clock-to-output and the short route. So every ``core_clk`` port of the lane gets 1.5 ns against the mean clock arrival (minimum -0.1 ns on inputs and -0.2 ns on outputs), which leaves the lane about 5.5 ns. ``align_dac`` comes from the one synchronizer at the middle of the south edge, up to 1.9 mm away, and gets 2.5 ns against the mean ``dac_clk`` arrival. The DAC outputs get 4.3 ns against the lane's own ``dac_clk`` pin, which is the top's 3.0 ns plus 1.3 ns for the trunk insertion to that pin and the route to the die pin, and keep the top's hold of 0.3 ns. With the DAC pin window the top now delays its lane taps to about 1.7 ns at slow, and the route to the die pin takes about 0.15 ns, so the budget that the top leaves a lane is about 4.85 ns. The lane's paths of 1.72 to 1.93 ns at slow in its model fit within the 2.34 ns that this leaves, and the top's sign-off times the DAC pins through the lane's model in any case. The lane's constraints keep 4.3 ns, which is looser than the top allows by about 0.55 ns, until a lane run from its floorplan.
 
 Verification figures
 --------------------

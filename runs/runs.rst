@@ -63,6 +63,11 @@ no.   run                                          level  stage      WNS (ns)   
 53    top ECO, one round by hand, hold and cap     top    eco        -0.768     -23.53      -0.076    0      0            not delivered, top_closure
 54    lane ECO, delay cells shortened              lane   eco        +0.052     0           +0.015    0      0            488,320, lane_closure
 55    whole sign-off run, lane of 7a3a8c8          lane   signoff    +0.052     0           +0.003    0      0 (deck)     488,320, lane_closure
+56    top, fitter stages and DAC pin window        top    place      -0.064     -0.125      -0.581    n/a    n/a          73,575 cells, top_signoff
+57    same, tree                                   top    cts        -0.028     -0.037      +0.113    n/a    n/a          77,687 cells, top_signoff
+58    same, routed and extracted                   top    route      -0.309     -2.293      +0.007    0      0            78,938 cells, top_signoff
+59    same, ECO rounds 1 to 3, final               top    final      -0.030     -0.056      +0.060    0      0            79,274 cells, top_signoff
+60    ECO round 4 on a copy                        top    eco        n/a        n/a         n/a       n/a    n/a          stopped (RSZ-0074), top_signoff
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -10,31 +10,38 @@ times under the top (`dpd_top`, four SRAMs of its own).
 
 <img src="runs/dpd_top_units.png" width="640" alt="Top placement: four lanes along the south edge, the top's SRAMs along the north edge, and the top's cells coloured by unit">
 
-The picture is the placed top of commit 0d20667: the four lanes (dark) along the south edge, the four top SRAMs
-(grey) along the north edge, and the top's cells, with the fitter's units in colour (`scripts/unit_map.py`).
+The picture is the placed top of commit 810b976 (`scripts/unit_map.py`): the four lanes (dark) along the south
+edge, the four top SRAMs (grey) along the north edge, and the top's cells, with the fitter's named units in
+colour and the rest of its gates grey.
 
 ## Status
 
-**Release 1.0 is not signed off.** Neither level has SIGNOFF PASS.
+**Release 1.0 is not signed off.** The lane passes the release bars (`signoff run --release` at commit 2cb7d4e,
+on a build in the working tree, not from a clean checkout), and the top has one open row.
 
-* The lane, built by `make` on commit 0d20667, ends its whole `signoff` run SIGNOFF OPEN: 28 checks pass,
-  DRC, LVS, bench, mutants, coverage, gate-level simulation, equivalence, crossings, electrical and clocks among
-  them, and one row is open, the `dac_valid` output setup at slow (-0.053 ns), whose path carries 0.81 ns of delay
-  cell that its shift-mode hold needs (`runs/lane_closure.rst`).
-* The top, built by `make` on commit 0d20667 on that lane, routes with 0 overflow, 0 router markers and 0
-  antenna violations in a 4,570 by 1,988.28 um die. It was judged in two `signoff` runs with the DRC deck apart
-  for time (`runs/top_closure.rst`): 24 checks pass, among them LVS, gate-level simulation, equivalence, RTL
-  comparison, crossings, routing, power, IR drop and, new this pass, size and clocks (the shift-mode port window; the run failed the check only on its pending row, which nothing failed any more and which is now removed).
-  Open: setup -0.918 ns at slow in func (the fitter's lag-search compare), output hold in shift on the DAC pins
-  (-0.492 ns at slow), capacitance on 6 SRAM output pins (83.56 fF against 64), and `levels`, since the lane is not
-  passed. The top's DRC on this database had not finished, so it has no DRC figure and no whole run.
+* The lane, built by `make` at commit 7a3a8c8, passes its whole `signoff` run (SIGNOFF PASS, 29 checks, recorded
+  in `runs/signoff.csv`) and the `--release` run (SIGNOFF PASS, 30 checks) at commit 2cb7d4e. Setup +0.052 ns,
+  hold +0.003 ns, 65.07 mW (`runs/lane_closure.rst`, run 5). Every own check passes on it.
+* The top, built by `make` at commit 810b976 on that lane, routes with 0 overflow and 0 router markers in a 4,570
+  by 1,995.84 um die, and its whole `signoff` run (commit 7c5e454) passed every check that had finished when this was written, the kit's DRC decks still running. One row is open: setup at slow in func,
+  -0.030 ns on `u_fitter.recip_msb[0]` alone (2 endpoints, 0.056 ns in all), after three ECO rounds took the top
+  from -0.309 ns (`runs/top_signoff.rst`). Release 1.0 of the top waits on it.
+* Own checks on the top: the flat timing shows the same -0.030 ns and meets hold in both modes at every corner;
+  the clock-tree check fails on `core_clk` skew over top and lanes, 0.626 ns against 0.6, because the routed
+  H-tree brings the lanes' `core_clk` pins in 0.14 ns apart. Four-state, scan shift and the hold report pass.
+* No `make signoff` from a clean checkout was run; both levels were built by `make` in a working tree whose
+  stamps follow content.
 
 Known weaknesses, each with its figure:
 
 * The top testbench's `frac_delay` run passes at 0.90 dB of ripple against its 1.0 dB bar.
-* Top mutants 24 and 103 and lane mutant 98 are caught only by a unit testbench or a proof that the sign-off
-  mutants check does not run; five more survivors cannot be caught at the ports (`runs/mutants.rst`).
+* Top mutant 11 and lane mutant 98 are caught only by a unit testbench, and top 102 only by a proof, which the
+  sign-off mutants check does not run; five more survivors cannot be caught at the ports (`runs/mutants.rst`).
 * The lane's own estimate of wire capacitance is still the platform's (`runs/rc_correlation.rst`).
+* The lane's DAC budget (4.3 ns against its pin) is looser than the 4.85 ns that the top's taps now leave it
+  (review K1); the top's sign-off times the DAC pins through the lane's model.
+* A fourth ECO round on the top stopped in `repair_timing` with RSZ-0074 (a global route that reached 1 of 4
+  pins), so three rounds are the top's chain.
 
 What is closed and what is open, by item, is in the table below and in `signoff/pending`.
 
@@ -42,36 +49,37 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane bench in the lane's whole run, 0d20667, `runs/lane_closure.rst` |
-| fitter cycles per fitted sample | at most 256 | 209 | top bench, `build/signoff/top_function`, 0d20667, `runs/top_closure.rst` |
+| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane's whole run, 2cb7d4e |
+| fitter cycles per fitted sample | at most 256 | 209 | top's whole run, 810b976 |
 | fit quality, closed loop with amplifier model | below -41 dB after the fit | -43.1 to -43.9 dB | top testbench `fit`, commit 0371ae3 |
-| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, 0d20667, `runs/mutants.rst` |
-| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (the five survivors cannot be caught at the top's ports, `runs/mutants.rst`) | `build/signoff/top_function`, 0d20667 |
+| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, 2cb7d4e, `runs/mutants.rst` |
+| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top's whole run, 810b976, `runs/mutants.rst` |
 | top testbench time | 40 s | 11.5 s for the ten runs | commit 614aae6, `runs/mutants.rst` |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 98.65% and 96.98% | both levels, 0d20667 |
-| lane cells | 72,000 | 35,947 synthesized | lane's whole run, 0d20667 |
-| top cells of its own | 120,000 | 60,685 | top's run, 0d20667 |
-| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, 0d20667 |
-| lane utilization with macros and halos | 56% | 58.0%, aspect 1.199 | `make check-utilization`, 0d20667 |
-| lane setup and hold, extracted, every corner and mode | 0 ns | setup -0.053 ns on `dac_valid` output at slow (miss); hold +0.017 ns | lane's whole run, 0d20667, `runs/lane_closure.rst` |
-| lane port buffers, clock-pin slew, shift-mode output hold | pass | pass (all three closed this pass) | lane's whole run, 0d20667 |
-| lane whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, slack open (miss) | `runs/lane_closure.rst`, 0d20667 |
-| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, 0d20667 |
-| lane static IR drop, power | at most 1.5% per rail | pass; 65.36 mW at typical | lane's whole run, 0d20667 |
-| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.111 ns and 0.439 ns at slow | `make check-clock-tree`, 0d20667 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 98.68% and 97.07% | both levels' whole runs |
+| lane cells | 72,000 | 35,947 synthesized | lane's whole run, 2cb7d4e |
+| top cells of its own | 120,000 | size passes (figure in the whole run's report) | top's whole run, 810b976 |
+| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, 2cb7d4e |
+| lane utilization with macros and halos | 56% | 58.0%, aspect 1.199 | `make check-utilization`, 7a3a8c8 |
+| lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.052 ns, hold +0.003 ns | lane's whole run, 2cb7d4e, `runs/lane_closure.rst` |
+| lane whole sign-off run and release bars | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | 2cb7d4e, `runs/lane_closure.rst` |
+| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, 2cb7d4e |
+| lane static IR drop, power | at most 1.5% per rail | pass; 65.07 mW at typical | lane's whole run, 2cb7d4e |
+| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.126 ns and 0.453 ns at slow | `make check-clock-tree`, 7a3a8c8 |
 | flow's global-route wire estimate against extraction | agree | 0.94 of extraction in the median of 20 long nets, was 0.43 | `scripts/rc_table.py`, `runs/rc_correlation.rst` |
-| top setup at slow, extracted | 0 ns | -0.918 ns, 109 endpoints (was -1.320, 345) (miss) | top's run, 0d20667, `runs/top_closure.rst` |
-| top hold | 0 ns | met in func; -0.492 ns in shift on the DAC pins (miss) | top's run, 0d20667 |
-| top shift-mode port registers within 1.2 ns of the mean | pass | pass (was 3.05 ns) | top's run, 0d20667 |
-| top capacitance | Liberty limits | 6 SRAM outputs over, worst 83.56 fF against 64 (miss) | top's run, 0d20667 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router markers, 0 antenna; LVS pass; kit DRC not finished | top's run, 0d20667 |
-| core_clk insertion, pin to lane flop, and skew over top and lanes | 4.6 ns and 0.6 ns | 3.890 ns and 0.527 ns at slow | `make check-clock-tree`, 0d20667 |
-| dac_clk skew over lanes and `align_sync` | 0.6 ns | 1.109 ns at slow (miss, set by the insertion plan) | `make check-clock-tree`, 0d20667 |
-| top timing read flat | 0 ns | setup -0.918 ns; hold met in func, -0.483 ns in shift on the DAC pins (miss) | `make check-flat-timing`, 0d20667 |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.23% (365 buffers); top 2.85% (2,360 buffers, 1,467 of them on scan paths) | `make check-hold-report`, 0d20667, `runs/hold_report.txt` |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, 0d20667 |
-| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, 0d20667 |
-| CI | pass, near 20 minutes | 10 of 10 steps, 15 minutes, fresh clone | `make ci` at 0d20667 |
+| top setup at slow, extracted | 0 ns | -0.030 ns, 2 endpoints (was -0.918, 109) (miss) | top's whole run, 810b976, `runs/top_signoff.rst` |
+| top hold, every corner and mode | 0 ns | met; the DAC pins in shift too (were -0.492 ns) | top's whole run, 810b976 |
+| top shift-mode port registers within 1.2 ns of the mean | pass | pass | top's whole run, 810b976 |
+| top slew, capacitance, fanout | Liberty limits | pass (capacitance was over on 6 SRAM outputs) | top's whole run, 810b976 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router markers, antenna pass; LVS pass; kit DRC: 8 of 9 decks 0 markers, one still running | top's whole run, 810b976 |
+| top static IR drop, power | at most 1.5% per rail | pass; power passes | top's whole run, 810b976 |
+| core_clk insertion, pin to lane flop | 4.6 ns | 3.566 ns at slow | `make check-clock-tree`, 810b976 |
+| core_clk skew over top and lanes | 0.6 ns | 0.626 ns at slow (miss); across lanes 0.592 ns | `make check-clock-tree`, 810b976 |
+| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow (was 1.109) | `make check-clock-tree`, 810b976 |
+| top timing read flat | 0 ns | setup -0.030 ns (miss); hold met in func and shift | `make check-flat-timing`, 810b976 |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.84% (1,519 buffers) | `make check-hold-report`, 7a3a8c8 and 810b976 |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, 7a3a8c8 and 810b976 |
+| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, 7a3a8c8 and 810b976 |
+| CI | pass, near 20 minutes | 10 of 10 steps, 28 minutes beside a top run, fresh clone | `make ci` at ba87a9d |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 
@@ -91,8 +99,8 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
-and the reference-model tests. It passed in fresh clones at commits 0d20667 and 81af28b (10 steps, 0 failed, about 15 minutes each), as
-it had at c657f88, e541e0a and 6b512cd.
+and the reference-model tests. It passed in a fresh clone at commit ba87a9d (10 steps, 0 failed, 28 minutes while a top run shared the
+machine), as it had at 0d20667 and 81af28b (about 15 minutes each).
 
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
 `tests/unit/fitter/run.sh` checks the fitter and the evaluator bit for bit against `model/fitter.py` on the cases of
@@ -125,10 +133,10 @@ Hand-off views, built by `make LEVEL=NAME views` from the final database into `b
 | constraints per mode | `constraints/NAME.func.sdc`, `constraints/NAME.shift.sdc` | in the repository |
 | hold report per corner, mode and path class | `build/own_checks/hold/NAME/` | `make check-hold-report` |
 
-The top's scripted ECO stage on its routed database is `make LEVEL=dpd_top eco` (`flow/eco.tcl`, hold and
-electrical repair on extracted parasitics per corner). It is not yet part of the top's chain to the views. One
-round on the routed top of commit 0d20667 took setup from -0.918 to -0.768 ns, hold from -0.503 to -0.086 ns and
-the capacitance misses from 6 to 0 on its own extraction, with no sign-off run on it (`runs/top_closure.rst`).
+Both levels close their last misses by a scripted ECO stage on the routed database (`make LEVEL=NAME eco`,
+`flow/eco.tcl`), in up to three rounds, each on its own extraction per corner: port buffers, clock-pin slew,
+driver sizing, delay cells shortened on setup misses, then repair. At the top the first round repairs hold and
+electrical misses only, and the later rounds setup as well. The final stage reads the ECO's database.
 
 ## Layout of the repository
 

@@ -68,6 +68,7 @@ no.   run                                          level  stage      WNS (ns)   
 58    same, routed and extracted                   top    route      -0.309     -2.293      +0.007    0      0            78,938 cells, top_signoff
 59    same, ECO rounds 1 to 3, final               top    final      -0.030     -0.056      +0.060    0      0            79,274 cells, top_signoff
 60    ECO round 4 on a copy                        top    eco        n/a        n/a         n/a       n/a    n/a          stopped (RSZ-0074), top_signoff
+61    whole sign-off run, top of 810b976           top    signoff    -0.030     -0.056      +0.038    0      0 (deck)     1,350,403, top_signoff
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -88,12 +88,23 @@ registers                      mean (ns)
 Sign-off
 --------
 
-``signoff run signoff/dpd_top.toml -j 10 --record`` on this top, started at commit 7c5e454's pending list. At the
-time of writing every finished check passed (lock, design, size, placement, antenna, bench, structure,
-crossings, grid, equiv, parasitics, electrical, corners, macros, coverage, clocks, constrained, exceptions, sdc,
-routing, gatesim, power, ir, lvs, mutants, rtl) and ``slack`` was open on its one pending item::
+``signoff run signoff/dpd_top.toml -j 10 --record`` on this top, with the pending list of commit 7c5e454, ends
+SIGNOFF OPEN in 88 minutes: 29 checks pass and ``slack`` is open on its one pending item. The kit's DRC took
+5,263 s (862 rules, 0 markers, density not checked); LVS, gate-level simulation, equivalence, crossings,
+electrical, clocks, power (340.5 mW at typical), IR drop and ``levels`` (the lane's PASS) all pass, and
+mutants and coverage give the figures of ``mutants.rst``::
 
     fail setup/func/slow_1p08V_125C: -0.030433 ns (at least 0), u_fitter.u_reciprocal.above[46]_reg/Q to
     u_fitter.recip_msb[0]_reg/D; 2 of 17850 endpoints miss, by 0.05574 ns in all
+    SIGNOFF OPEN dpd_top (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, faults, record
 
-Eight of the kit's nine DRC decks had ended with 0 markers; one was still running.
+Hold passes at every corner and mode (+0.038 ns worst), the DAC pins in shift included. Own checks on this top:
+flat timing gives the same setup miss and meets hold in both modes; the clock-tree check fails on ``core_clk``
+skew over top and lanes, 0.626 ns at slow against 0.6, since the routed H-tree brings the lanes' pins in at
+1.716 to 1.855 ns (the tree stage had them within 0.01 ns on placement estimates), while ``dac_clk`` over lanes
+and ``align_sync`` is 0.173 ns (was 1.109). Four-state, scan shift (8 of 8 chains) and the hold report (1.84%)
+pass.
+
+Not done: a post-route rebalance of the ``core_clk`` lane taps, and a way to keep ``recip_msb`` beside its logic
+(a region, or a register stage in the reciprocal with this path as its reason). Each needs a top run from the
+tree or from placement, and a sign-off run of about 90 minutes.

@@ -23,7 +23,7 @@ on a build in the working tree, not from a clean checkout), and the top has one 
   in `runs/signoff.csv`) and the `--release` run (SIGNOFF PASS, 30 checks) at commit 2cb7d4e. Setup +0.052 ns,
   hold +0.003 ns, 65.07 mW (`runs/lane_closure.rst`, run 5). Every own check passes on it.
 * The top, built by `make` at commit 810b976 on that lane, routes with 0 overflow and 0 router markers in a 4,570
-  by 1,995.84 um die, and its whole `signoff` run (commit 7c5e454) passed every check that had finished when this was written, the kit's DRC decks still running. One row is open: setup at slow in func,
+  by 1,995.84 um die, and its whole `signoff` run (commit 7c5e454) ends SIGNOFF OPEN: 29 checks pass, the kit's DRC (862 rules, 0 markers) and LVS among them. One row is open: setup at slow in func,
   -0.030 ns on `u_fitter.recip_msb[0]` alone (2 endpoints, 0.056 ns in all), after three ECO rounds took the top
   from -0.309 ns (`runs/top_signoff.rst`). Release 1.0 of the top waits on it.
 * Own checks on the top: the flat timing shows the same -0.030 ns and meets hold in both modes at every corner;
@@ -57,7 +57,7 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | top testbench time | 40 s | 11.5 s for the ten runs | commit 614aae6, `runs/mutants.rst` |
 | coverage, lines and branches | 90% | lane 100% and 100%, top 98.68% and 97.07% | both levels' whole runs |
 | lane cells | 72,000 | 35,947 synthesized | lane's whole run, 2cb7d4e |
-| top cells of its own | 120,000 | size passes (figure in the whole run's report) | top's whole run, 810b976 |
+| top cells of its own | 120,000 | 60,961 (buffers and ties aside); 130,260 synthesized | top's whole run, 810b976 |
 | lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, 2cb7d4e |
 | lane utilization with macros and halos | 56% | 58.0%, aspect 1.199 | `make check-utilization`, 7a3a8c8 |
 | lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.052 ns, hold +0.003 ns | lane's whole run, 2cb7d4e, `runs/lane_closure.rst` |
@@ -70,8 +70,8 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | top hold, every corner and mode | 0 ns | met; the DAC pins in shift too (were -0.492 ns) | top's whole run, 810b976 |
 | top shift-mode port registers within 1.2 ns of the mean | pass | pass | top's whole run, 810b976 |
 | top slew, capacitance, fanout | Liberty limits | pass (capacitance was over on 6 SRAM outputs) | top's whole run, 810b976 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router markers, antenna pass; LVS pass; kit DRC: 8 of 9 decks 0 markers, one still running | top's whole run, 810b976 |
-| top static IR drop, power | at most 1.5% per rail | pass; power passes | top's whole run, 810b976 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router markers, antenna pass; LVS pass; kit DRC pass (862 rules) | top's whole run, 810b976 |
+| top static IR drop, power | at most 1.5% per rail | pass; 340.5 mW at typical, the lanes' 65.07 mW each included | top's whole run, 810b976 |
 | core_clk insertion, pin to lane flop | 4.6 ns | 3.566 ns at slow | `make check-clock-tree`, 810b976 |
 | core_clk skew over top and lanes | 0.6 ns | 0.626 ns at slow (miss); across lanes 0.592 ns | `make check-clock-tree`, 810b976 |
 | dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow (was 1.109) | `make check-clock-tree`, 810b976 |

@@ -294,6 +294,34 @@ foreach clock $balance_clocks {
 }
 puts "clock balance: $balanced changes"
 
+# LANE TAPS
+# The top's tree stage balances the lanes' core_clk pins on placement estimates. Routed, the west half of the H-tree
+# came 0.09 ns later than the east, and the pins spread from 1.716 to 1.855 ns at slow, which took the domain's skew
+# over top and lanes to 0.626 ns against 0.6 (runs/top_signoff.rst). In the first round, a lane whose pin arrives
+# more than 0.07 ns (half a pad stage) after the earliest lane's loses the pad buffer ahead of its tap.
+if {$level eq "dpd_top" && $round == 1} {
+  set lane_arrivals [dict create]
+  foreach index {0 1 2 3} {
+    dict set lane_arrivals $index [get_property [sta::find_pin u_lane$index/core_clk] arrival_max_rise]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $lane_arrivals]]
+  dict for {index arrival} $lane_arrivals {
+    set tap_input [[$block findInst core_clk_lane$index] findITerm A]
+    set pad [[[$tap_input getNet] getFirstOutput] getInst]
+    puts [format "lane taps: u_lane%d core_clk at %.3f ns, %.3f after the earliest, fed by %s" $index $arrival \
+      [expr {$arrival - $earliest}] [$pad getName]]
+    if {$arrival - $earliest <= 0.07 || ![string match clock_pad_* [$pad getName]]} continue
+    set pad_net [$tap_input getNet]
+    set feed [[$pad findITerm A] getNet]
+    $tap_input disconnect
+    $tap_input connect $feed
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    puts "lane taps: [$pad getName] removed ahead of core_clk_lane$index"
+    incr balanced
+  }
+}
+
 # PORT BUFFERS
 # The buffer stands at the pin. An input's loads move behind it, and an output's old net keeps its other loads.
 # Antenna diodes stay on the port's side. The port's net keeps the port's name, which the netlist writer gives

@@ -560,8 +560,6 @@ The lane's own shift-mode output hold, against the lane's mean arrival, also pad
 
 The ``hclk`` and ``fb_clk`` registers then lie about 0.5 ns before the group's mean and the ``core_clk`` registers within about 0.2 ns after it. The flow builds each tree, then pads the root of each branch with buffers until its mean arrival at slow meets the plan (``flow/dpd_top/clock_tree.tcl``). Delaying ``fb_clk`` costs the feedback inputs their hold, which delay cells on ``fb_data`` and ``fb_valid`` restore (see the port budgets). Delaying ``hclk`` brings the bridge's ``hclk`` registers within 0.5 ns of the ``core_clk`` registers that they meet in shift.
 
-The tree stage balances on placement estimates, and routing moves the trunks: on the top of commit 810b976 the west half of the ``core_clk`` H-tree ran 0.09 ns behind the east once extracted, and the lanes' pins spread over 0.14 ns (1.716 to 1.855 ns at slow), which took the domain's skew over top and lanes to 0.626 ns. The first ECO round therefore measures the four lane pins on the extracted wires and removes the pad buffer ahead of a lane's tap where its pin arrives more than 0.07 ns, half a pad stage, after the earliest lane's (``flow/eco.tcl``, lane taps), which keeps the pins within the 0.10 ns that the skew budget below gives them.
-
 .. list-table::
    :header-rows: 1
 

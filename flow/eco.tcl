@@ -294,60 +294,6 @@ foreach clock $balance_clocks {
 }
 puts "clock balance: $balanced changes"
 
-# LANE TAPS
-# The top's tree stage balances the lanes' core_clk pins on placement estimates. Routed, the west half of the H-tree
-# came 0.09 ns later than the east, and the pins spread from 1.716 to 1.855 ns at slow, which took the domain's skew
-# over top and lanes to 0.626 ns against 0.6 (runs/top_signoff.rst). In the first round, on the extracted wires, the
-# pad buffer ahead of a lane's tap is removed, latest lane first, where that narrows the domain's spread at slow:
-# the top's registers, and each lane's pin plus its internal range from the lane's timing model.
-if {$level eq "dpd_top" && $round == 1} {
-  source flow/dpd_top/clock_lane_latency.tcl
-  lassign [lane_latency [lsearch -inline $corner_lib(slow) *dpd_lane_slow.lib] core_clk] lane_low lane_high
-  set top_arrivals [list]
-  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    lappend top_arrivals [get_property $pin arrival_max_rise]
-  }
-  set top_first [tcl::mathfunc::min {*}$top_arrivals]
-  set top_last [tcl::mathfunc::max {*}$top_arrivals]
-  proc domain_spread {lane_arrivals} {
-    set first $::top_first
-    set last $::top_last
-    foreach arrival [dict values $lane_arrivals] {
-      set first [expr {min($first, $arrival + $::lane_low)}]
-      set last [expr {max($last, $arrival + $::lane_high)}]
-    }
-    return [expr {$last - $first}]
-  }
-  set lane_arrivals [dict create]
-  foreach index {0 1 2 3} {
-    dict set lane_arrivals $index [get_property [sta::find_pin u_lane$index/core_clk] arrival_max_rise]
-  }
-  puts [format "lane taps: top registers %.3f to %.3f ns, lane internal %.3f to %.3f ns, domain spread %.3f ns" \
-    $top_first $top_last $lane_low $lane_high [domain_spread $lane_arrivals]]
-  foreach {index arrival} [lsort -stride 2 -index 1 -real -decreasing $lane_arrivals] {
-    set tap_input [[$block findInst core_clk_lane$index] findITerm A]
-    set pad [[[$tap_input getNet] getFirstOutput] getInst]
-    set pad_name [$pad getName]
-    if {![string match clock_pad_* $pad_name]} continue
-    set stage [expr {[get_property [sta::find_pin core_clk_lane$index/A] arrival_max_rise] \
-      - [get_property [sta::find_pin $pad_name/A] arrival_max_rise]}]
-    set trial [dict replace $lane_arrivals $index [expr {$arrival - $stage}]]
-    puts [format "lane taps: u_lane%d core_clk at %.3f ns, %s %.3f ns, spread %.3f ns without it, %.3f with" \
-      $index $arrival $pad_name $stage [domain_spread $trial] [domain_spread $lane_arrivals]]
-    if {[domain_spread $trial] >= [domain_spread $lane_arrivals] - 0.01} continue
-    set pad_net [$tap_input getNet]
-    set feed [[$pad findITerm A] getNet]
-    $tap_input disconnect
-    $tap_input connect $feed
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $pad_net
-    set lane_arrivals $trial
-    puts "lane taps: $pad_name removed ahead of core_clk_lane$index"
-    incr balanced
-  }
-}
-
 # PORT BUFFERS
 # The buffer stands at the pin. An input's loads move behind it, and an output's old net keeps its other loads.
 # Antenna diodes stay on the port's side. The port's net keeps the port's name, which the netlist writer gives

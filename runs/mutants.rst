@@ -4,7 +4,7 @@ Mutant survivors and the top testbench time
 The mutants check draws 30 mutants over all modules and 20 in control logic at each level, and runs the
 level's testbench against each. The draw was left as it is (default seed, counts and settings). The draw follows
 the netlist, so the fitter's register stages of commit 69cdbc2 changed the top's sample. The lane's whole run on
-commit 2cb7d4e and ``signoff run --only mutants,coverage`` on the top's RTL of 78ab683 left these survivors::
+commit 2cb7d4e and ``signoff run --only mutants,coverage`` on the top's RTL of 69cdbc2 left these survivors::
 
   note: survivor 9 (all): rtl/lane/lane_skew_write.sv:42: u_skew_write.write_enable stuck at 1
   note: survivor 14 (all): rtl/lane/lane_predistorter.sv:208: u_predistorter.round_lo_im is never reset
@@ -12,15 +12,13 @@ commit 2cb7d4e and ``signoff run --only mutants,coverage`` on the top's RTL of 7
   note: survivor 11 (all): rtl/top/fit_brent_kung_adder.sv:59: u_fitter.u_cmul_second.u_add_re.half_sum[28] stuck at 1 ...
   note: survivor 18 (all): rtl/top/capture_core_side.sv:67: u_capture.u_core_side.selected is never reset
   note: survivor 91 (control): rtl/top/capture_core_side.sv:102: u_capture.u_core_side.request_number is never reset
-  note: survivor 103 (control): rtl/top/capture_core_side.sv:150: the case match for 'ARM: begin' inverted ...
-  note: survivor 109 (control): rtl/top/top_registers.sv:140: u_top_registers.access_write is never reset
+  note: survivor 102 (control): rtl/top/capture_core_side.sv:150: the case match for 'ARM: begin' inverted ...
+  note: survivor 108 (control): rtl/top/top_registers.sv:140: u_top_registers.access_write is never reset
 
 Lane 91 (``toggle_seen`` stuck at 1) of the earlier draw is caught by the lane testbench and is no survivor now.
-The top's draw before commit 69cdbc2 had these as 17, 24, 103 and 109; the fitter's stages of 69cdbc2 made them
-18, a survivor in the second multiplier's high add, 102 and 108; and the reciprocal's second position register
-(commit 78ab683) adds one point to the control draw, which makes the last two 103 and 109 again. The mutations are
-the same except the multiplier's. The mutants check passes on the RTL of 78ab683 (``--only mutants,coverage``,
-833 s).
+The top's earlier 17, 24, 103 and 109 are the present 18, the multiplier survivor of the earlier draw, 102 and
+108, with the same mutations under new numbers except the multiplier's, which is now in the second multiplier's
+high add.
 
 Survivors
 ---------
@@ -68,11 +66,11 @@ port or register.
      - ``capture_core_side`` line 102
      - ``request_number`` without reset
      - cannot be caught
-   * - top 103
+   * - top 102
      - ``capture_core_side`` line 150
      - ARM case match of ``underflow`` inverted
      - cannot be caught, proved equivalent by ``underflow_proof.sh``
-   * - top 109
+   * - top 108
      - ``top_registers`` line 140
      - ``access_write`` without reset
      - cannot be caught
@@ -149,7 +147,7 @@ Reasons for the rest
   that carries its own number. Nothing compares it with a constant, and the core side flips it before every
   request, so a number kept through a core reset works as well as a cleared one. The reset's 16 cycles drop the
   request and the acknowledge before it ends.
-* Top 103. Synthesis gives the RECORD branch priority, so the mutation makes the ARM branch act in every other
+* Top 102. Synthesis gives the RECORD branch priority, so the mutation makes the ARM branch act in every other
   state and hold ``underflow`` in ARM. ``underflow`` is read only in RECORD, and RECORD is entered only through
   ARM from WAIT_LOW. At the edge that leaves WAIT_LOW the acknowledge is low and ``arm_count`` is still high
   from the last capture, so the mutant clears ``underflow`` there, where the original clears it on leaving ARM.
@@ -161,7 +159,7 @@ Reasons for the rest
 
     summary:   failed assertion capture_core_side._witness_.check_141 at capture_core_side.sv:244.7-244.65 step 6
 
-* Top 109. ``access_write`` is loaded with every request in the cycle that leaves IDLE, before DECODE, the lane
+* Top 108. ``access_write`` is loaded with every request in the cycle that leaves IDLE, before DECODE, the lane
   issue or the answer read it. While idle it reaches only ``lrb_we`` of the lanes, which every lane register
   qualifies with ``lrb_en``, and through ``table_write`` the write-enable pin of a gain table whose enable is
   low. The check's rule that sets aside RAM pins while idle does not finish on the top.
@@ -252,7 +250,7 @@ Not done
 --------
 
 * Lane 98 and top 24 are caught only by unit testbenches, which the mutants check does not run.
-* Apart from top 103, the reasons for the mutants that cannot be caught are worked out by hand from the RTL.
+* Apart from top 102, the reasons for the mutants that cannot be caught are worked out by hand from the RTL.
   For lane 14 and top 18 a proof would have to model the reset synchronizer's asynchronous assertion, which the
   formal flow turns into a synchronous one.
 * The unit testbenches and the proof are run by hand and are not part of CI.

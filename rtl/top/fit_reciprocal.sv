@@ -21,7 +21,6 @@ module fit_reciprocal (
   logic [24:0] remainder;
   logic [4:0]  bit_count;
   logic [5:0]  leading;
-  logic [5:0]  leading_q;                 // position of the leading one, registered beside the detect
 
   // LEADING ONE
   // The leading one is found as a one-hot vector and the mantissa is an AND-OR select over
@@ -58,7 +57,6 @@ module fit_reciprocal (
       mantissa  <= '0;
       remainder <= '0;
       bit_count <= '0;
-      leading_q <= '0;
       msb       <= '0;
       quotient  <= '0;
       done      <= 1'b0;
@@ -71,12 +69,8 @@ module fit_reciprocal (
             state <= NORMALIZE;
           end
         end
-        // The position takes two registers: one beside the leading-one detect and one beside the gain shift
-        // that reads it, since placement put the shift about 1.3 mm from the detect, and the one-register path
-        // missed setup at slow by 0.030 ns, most of it wire. msb is read only once done has been given, 23
-        // cycles after it is written.
         NORMALIZE: begin
-          leading_q <= leading;
+          msb       <= leading;
           mantissa  <= normalized;
           remainder <= 25'h0400000;
           quotient  <= '0;
@@ -84,7 +78,6 @@ module fit_reciprocal (
           state     <= DIVIDE;
         end
         DIVIDE: begin
-          msb <= leading_q;
           if (!trial[25]) begin
             remainder <= trial[24:0];
             quotient  <= {quotient[21:0], 1'b1};

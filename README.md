@@ -35,7 +35,7 @@ on a build in the working tree, not from a clean checkout), and the top has one 
 Known weaknesses, each with its figure:
 
 * The top testbench's `frac_delay` run passes at 0.90 dB of ripple against its 1.0 dB bar.
-* Top mutant 11 and lane mutant 98 are caught only by a unit testbench, and top 103 only by a proof, which the
+* Top mutant 11 and lane mutant 98 are caught only by a unit testbench, and top 102 only by a proof, which the
   sign-off mutants check does not run; five more survivors cannot be caught at the ports (`runs/mutants.rst`).
 * The lane's own estimate of wire capacitance is still the platform's (`runs/rc_correlation.rst`).
 * The lane's DAC budget (4.3 ns against its pin) is looser than the 4.85 ns that the top's taps now leave it

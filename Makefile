@@ -157,8 +157,13 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 # Each level closes its last timing and electrical misses by ECO rounds on the routed database, each extracted
 # afresh. A round that starts clean or no better than the one before ends them. At the top the first round is for
-# hold and electrical misses, and the later ones for setup as well (flow/eco.tcl).
+# hold and electrical misses, the second and third for setup as well, and the fourth for weak drivers on setup
+# misses (flow/eco.tcl).
 ECO_ROUNDS := 1 2 3
+# The top's fourth round sizes or buffers weak drivers on setup misses, without repair_timing's setup repair.
+ifeq ($(LEVEL),dpd_top)
+ECO_ROUNDS := 1 2 3 4
+endif
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl "rounds $(ECO_ROUNDS)"
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp

@@ -403,6 +403,44 @@ dict for {name driver} $drivers {
 }
 puts "driver sizing: $sized drivers sized up, $output_buffers outputs buffered"
 
+# WEAK DRIVERS
+# The top's fourth round leaves repair_timing's setup repair out, since it stopped there with RSZ-0074 (a global
+# route that reached 1 of 4 pins) on the third round's database (runs/top_signoff.rst). In its place a cell on a
+# setup miss whose output slew at slow is over 0.5 ns is sized up one step, or, at its largest size, buffered at
+# its pin: the last path of that database starts with an sg13g2_a22oi_1 that drives 1.3 mm of repeated wire at
+# 0.754 ns of slew.
+set last_round [expr {$level eq "dpd_top" && $round == 4}]
+if {$last_round} {
+  set weak [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
+      dict set weak [get_full_name $pin] $pin
+    }
+  }
+  set weak_buffers 0
+  dict for {name driver} $weak {
+    set dbpin [sta::sta_to_db_pin $driver]
+    set inst [$dbpin getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set larger [larger_cell [[$inst getMaster] getName]]
+    if {$larger ne ""} {
+      replace_cell [get_cells -of_objects $driver] $larger
+      puts "weak driver: $name sized to $larger"
+      continue
+    }
+    set box [$dbpin getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -location [list $x $y] \
+      -buffer_name weak_driver_buffer_$weak_buffers -net_name weak_driver_buffer_$weak_buffers
+    puts "weak driver: $name buffered at its pin"
+    incr weak_buffers
+  }
+  puts "weak drivers: [dict size $weak] on setup misses"
+}
+
 # HOLD CELL SIZING
 # Hold repair before the tree's final wires can leave a delay cell that is longer than the path needs, and setup
 # repair never shortens one. A delay cell on a setup miss steps down the delay cells, one size a step, while every
@@ -473,7 +511,7 @@ unset_dont_touch $diode_nets
 # At the top the first round is for hold and electrical misses alone, because a first round that also repaired
 # setup touched 4,275 nets and rerouted some far beyond their pins (runs/top_eco.rst). The second round repairs
 # the few setup misses left on the first round's extracted wires.
-if {$level eq "dpd_lane" || $round > 1} {
+if {$level eq "dpd_lane" || ($round > 1 && !$last_round)} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit -max_buffer_percent 20

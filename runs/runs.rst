@@ -69,6 +69,13 @@ no.   run                                          level  stage      WNS (ns)   
 59    same, ECO rounds 1 to 3, final               top    final      -0.030     -0.056      +0.060    0      0            79,274 cells, top_signoff
 60    ECO round 4 on a copy                        top    eco        n/a        n/a         n/a       n/a    n/a          stopped (RSZ-0074), top_signoff
 61    whole sign-off run, top of 810b976           top    signoff    -0.030     -0.056      +0.038    0      0 (deck)     1,350,403, top_signoff
+62    top rebuild, reciprocal register stage       top    cts        -0.169     -0.850      -0.063    n/a    n/a          withdrawn, top_round4
+63    same, routed and extracted                   top    route      -0.330     -12.595     -0.294    0      0            withdrawn, top_round4
+64    same, ECO round 1 (hold, electrical)         top    eco        -1.103     -11.619     -0.299    0      0            kept route.odb, top_round4
+65    lane, make lane from a clean checkout        lane   final      +0.052     0           +0.003    0      0            byte for byte, top_round4
+66    same, whole sign-off run in the checkout     lane   signoff    +0.052     0           +0.003    0      0 (deck)     SIGNOFF PASS, top_round4
+67    top of 810b976, ECO round 4 (weak drivers)   top    final      0.000      0           +0.060    0      0            79,279 cells, top_round4
+68    same, sign-off slack alone                   top    signoff    +0.000149  0           +0.038    n/a    n/a          top_round4
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

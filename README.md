@@ -134,9 +134,11 @@ Hand-off views, built by `make LEVEL=NAME views` from the final database into `b
 | hold report per corner, mode and path class | `build/own_checks/hold/NAME/` | `make check-hold-report` |
 
 Both levels close their last misses by a scripted ECO stage on the routed database (`make LEVEL=NAME eco`,
-`flow/eco.tcl`), in up to three rounds, each on its own extraction per corner: port buffers, clock-pin slew,
-driver sizing, delay cells shortened on setup misses, then repair. At the top the first round repairs hold and
-electrical misses only, and the later rounds setup as well. The final stage reads the ECO's database.
+`flow/eco.tcl`), in up to three rounds at the lane and four at the top, each on its own extraction per corner:
+port buffers, clock-pin slew, driver sizing, delay cells shortened on setup misses, then repair. At the top the
+first round repairs hold and electrical misses only, the second and third setup as well, and the fourth sizes or
+buffers weak drivers on setup misses in place of `repair_timing`'s setup repair, which stopped with RSZ-0074 in a
+fourth round. The final stage reads the ECO's database.
 
 ## Layout of the repository
 

@@ -46,7 +46,7 @@ The four functional clocks are treated as asynchronous. ``dac_clk`` must have th
 
 The encoders and our ``core_clk`` flops must be balanced by the chip's tree. Our insertion is at most 4.6 ns from the ``core_clk`` pin to a lane flop, with 0.6 ns of skew over the domain, and the encoder and AHB budgets count from the mean arrival of our flops.
 
-Each tree is built to a planned insertion (specification, Insertion plan), so that in shift mode, where the tester drives every clock pin, the registers on port paths of all four domains lie within 1.2 ns of their mean, and the DAC pins land inside their window in both modes. The arrivals below run from the earliest to the latest register, from the pin, on the top of ``runs/top_signoff.rst`` (``make check-clock-tree``, commit 810b976):
+Each tree is built to a planned insertion (specification, Insertion plan), so that in shift mode, where the tester drives every clock pin, the registers on port paths of all four domains lie within 1.2 ns of their mean, and the DAC pins land inside their window in both modes. The arrivals below run from the earliest to the latest register, from the pin, on the top of ``runs/top_round4.rst`` (``make check-clock-tree``; the top of commit 810b976 with the ECO's fourth round of commit 2136a39, which changed no clock net):
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ Each tree is built to a planned insertion (specification, Insertion plan), so th
      - 1.47 to 1.55 ns
      - 1.03 to 1.06 ns
    * - ``fb_clk``
-     - 2.16 to 2.42 ns
+     - 2.17 to 2.43 ns
      - 1.29 to 1.45 ns
      - 0.87 to 1.00 ns
    * - ``hclk``
@@ -76,7 +76,7 @@ Each tree is built to a planned insertion (specification, Insertion plan), so th
      - 1.56 to 1.57 ns
      - 1.06 to 1.07 ns
 
-The ``core_clk`` skew over the whole domain is 0.626 ns at slow, 0.026 ns over its limit, because the lanes' pins arrive 0.14 ns apart after routing. It is listed as open.
+The ``core_clk`` skew over the whole domain is 0.628 ns at slow, 0.028 ns over its limit, because the lanes' pins arrive 0.14 ns apart after routing. It is listed as open.
 
 Inside a lane, ``core_clk`` reaches the flops 1.711 ns after the lane's pin at slow, 1.031 ns at typical and 0.731 ns at fast, with 0.453, 0.254 and 0.193 ns of skew (``make check-clock-tree``, read flat at the top).
 

@@ -14,16 +14,16 @@ dpd_lane,synth_cells,35947
 dpd_lane,timed_endpoints,16646
 dpd_lane,wire_length_um,1.87632e+06
 dpd_top,bench_fit_cycles,209
-dpd_top,cell_area_um2,1.3504e+06
+dpd_top,cell_area_um2,1.35048e+06
 dpd_top,core_area_um2,8.97772e+06
 dpd_top,die_area_um2,9.12099e+06
 dpd_top,excepted_endpoints,278
 dpd_top,exceptions,21
-dpd_top,hold_slack_ns,0.038067
+dpd_top,hold_slack_ns,0.038097
 dpd_top,max_delays_ns,7.4
 dpd_top,period_ns,7.407
-dpd_top,power_mw,340.54
-dpd_top,setup_slack_ns,-0.030433
+dpd_top,power_mw,340.543
+dpd_top,setup_slack_ns,0.000149
 dpd_top,synth_cells,130263
 dpd_top,timed_endpoints,53090
 dpd_top,wire_length_um,5.96197e+06

@@ -76,6 +76,9 @@ no.   run                                          level  stage      WNS (ns)   
 66    same, whole sign-off run in the checkout     lane   signoff    +0.052     0           +0.003    0      0 (deck)     SIGNOFF PASS, top_round4
 67    top of 810b976, ECO round 4 (weak drivers)   top    final      0.000      0           +0.060    0      0            79,279 cells, top_round4
 68    same, sign-off slack alone                   top    signoff    +0.000149  0           +0.038    n/a    n/a          top_round4
+69    whole sign-off run, top of round 4           top    signoff    +0.000149  0           +0.038    0      0 (deck)     SIGNOFF PASS, top_round4
+70    release run, same top                        top    signoff    +0.000149  0           +0.038    0      0 (deck)     SIGNOFF PASS, top_round4
+71    release run, lane, commit 147be42            lane   signoff    +0.052     0           +0.003    0      0 (deck)     SIGNOFF PASS, top_round4
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -73,7 +73,32 @@ round. A rebuild of the top from a clean checkout was not run.
 Whole sign-off run
 ------------------
 
-SIGNOFF_RESULT
+``signoff run signoff/dpd_top.toml -j 10 --record`` on this top at commit 1ba873a, whose pending list no longer
+holds the slack row, ends in 78 minutes::
+
+    figures: bench_fit_cycles=209 synth_cells=1.3026e+05 die_area_um2=9.121e+06 core_area_um2=8.9777e+06
+      cell_area_um2=1.3505e+06 wire_length_um=5.962e+06 power_mw=340.54 period_ns=7.407
+      setup_slack_ns=0.000149 hold_slack_ns=0.038097 timed_endpoints=53090 ...
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The kit's DRC, its extra rules included, took 4,704 s and gave 0 markers (density not checked); LVS, gate-level
+simulation, equivalence, crossings, electrical, clocks, power, IR drop, mutants (2 of 2) and ``levels`` (the
+lane's PASS) pass. ``signoff run signoff/dpd_top.toml --release -j 5`` on the same top and commit ends
+``SIGNOFF PASS dpd_top: 31 passed; not applicable: frozen, rebuilt, faults`` in 22 minutes; at over 10,000 cells
+its DRC runs the kit's 590 main rules without the extra ones (1,062 s, 0 markers), which the whole run had run.
+
+A first whole run, started before the slack row was taken out of the pending list, would have failed on that row
+("nothing fails under the pending row") and was stopped after its slack check.
+
+Own checks on this top (``make check-own``'s steps for the top): flat timing passes (setup 0.000 ns at slow in
+func, hold +0.067 ns at fast and above in both modes), four-state, scan shift (8 of 8 chains) and the hold report
+(1,522 buffers, 1.84%) pass, and the clock-tree check fails on ``core_clk`` skew over top and lanes, 0.628 ns at
+slow against 0.6 (the lanes' pins 1.716 to 1.855 ns), as before this round. The scan check first failed on chain
+7 (expected 2,431 cycles, 2,426 seen), since ``scan_chains.txt`` in ``build/dpd_top`` was the withdrawn rebuild's.
+Synthesis and global placement of the RTL of 017e99c in a scratch folder (``build/chain_chk``) wrote the chain
+file again, chain 7 at 1,075 flops, and with it the check passes. That synthesis differs from the one in
+``build/dpd_top`` only in the numbering of some trailing ``sg13g2_buf_1`` cells (same area), so the top's
+synthesis is not byte for byte repeatable, where the lane's is.
 
 Lane from a clean checkout
 --------------------------
@@ -89,4 +114,6 @@ signoff/dpd_lane.toml`` in that checkout::
       setup_slack_ns=0.051512 hold_slack_ns=0.003491 ...
     SIGNOFF PASS dpd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-``lock`` is not applicable there because the clone has no lock folder beside it.
+``lock`` is not applicable there because the clone has no lock folder beside it. In the working tree,
+``signoff run signoff/dpd_lane.toml --release -j 6`` at commit 147be42 ends ``SIGNOFF PASS dpd_lane: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` with the same figures.

@@ -16,21 +16,29 @@ colour and the rest of its gates grey.
 
 ## Status
 
-**Release 1.0 is not signed off.** The lane passes the release bars (`signoff run --release` at commit 2cb7d4e,
-on a build in the working tree, not from a clean checkout), and the top has one open row.
+**Release 1.0 is commit 147be42: `signoff run --release` gives SIGNOFF PASS on the lane at 147be42 (30 checks)
+and on the top at 1ba873a (31 checks); the commits between them change only run records, the README, the
+integration notes, `runs/signoff.csv` and the project's own rows in `signoff/pending`.** It rests on builds in a
+working tree: the lane has also been rebuilt by `make` from a clean checkout, byte for byte, and signed off there;
+the top has not, and its `core_clk` skew misses the project's own clock-tree check (below).
 
-* The lane, built by `make` at commit 7a3a8c8, passes its whole `signoff` run (SIGNOFF PASS, 29 checks, recorded
-  in `runs/signoff.csv`) and the `--release` run (SIGNOFF PASS, 30 checks) at commit 2cb7d4e. Setup +0.052 ns,
-  hold +0.003 ns, 65.07 mW (`runs/lane_closure.rst`, run 5). Every own check passes on it.
-* The top, built by `make` at commit 810b976 on that lane, routes with 0 overflow and 0 router markers in a 4,570
-  by 1,995.84 um die, and its whole `signoff` run (commit 7c5e454) ends SIGNOFF OPEN: 29 checks pass, the kit's DRC (862 rules, 0 markers) and LVS among them. One row is open: setup at slow in func,
-  -0.030 ns on `u_fitter.recip_msb[0]` alone (2 endpoints, 0.056 ns in all), after three ECO rounds took the top
-  from -0.309 ns (`runs/top_signoff.rst`). Release 1.0 of the top waits on it.
-* Own checks on the top: the flat timing shows the same -0.030 ns and meets hold in both modes at every corner;
-  the clock-tree check fails on `core_clk` skew over top and lanes, 0.626 ns against 0.6, because the routed
-  H-tree brings the lanes' `core_clk` pins in 0.14 ns apart. Four-state, scan shift and the hold report pass.
-* No `make signoff` from a clean checkout was run; both levels were built by `make` in a working tree whose
-  stamps follow content.
+* Lane: built by `make` at commit 7a3a8c8; whole `signoff` run SIGNOFF PASS (29 checks, recorded in
+  `runs/signoff.csv`) and `--release` SIGNOFF PASS (30 checks) at 2cb7d4e. Setup +0.052 ns, hold +0.003 ns,
+  65.07 mW (`runs/lane_closure.rst`, run 5). `make lane` in a clean clone of commit 890348f gave the same
+  databases and views (the GDS differs only in its header dates), and `signoff run` there ended SIGNOFF PASS
+  (`runs/top_round4.rst`). Every own check passes on it.
+* Top: `make` at commit 810b976 (three ECO rounds) on that lane, then the ECO's fourth round of commit 2136a39
+  (two weak drivers buffered on the last setup path, 10 nets rerouted, 0 router markers), run with make's
+  commands. Whole `signoff` run at commit 1ba873a: SIGNOFF PASS, 30 checks, recorded; the kit's DRC with its
+  extra rules (4,704 s, 0 markers) and LVS among them. `--release`: SIGNOFF PASS, 31 checks. Setup +0.000149 ns
+  at slow, hold +0.038 ns, 340.54 mW (`runs/top_round4.rst`). Setup passes by 0.15 ps: any change to the top
+  moves that figure.
+* Own checks on the top: flat timing, four-state, scan shift and the hold report pass. The clock-tree check fails
+  on `core_clk` skew over top and lanes, 0.628 ns at slow against the 0.6 ns of the statement of work (Targets),
+  because the routed H-tree brings the lanes' `core_clk` pins in 0.14 ns apart; it stays in `signoff/pending`.
+* Not done: `make signoff` from a clean checkout for the top. The stage files in `build/dpd_top` before the ECO
+  belong to a withdrawn rebuild (`runs/top_round4.rst`), so `make` here would rebuild the top from synthesis, and
+  the top's synthesis is not byte for byte repeatable (some trailing buffers are numbered differently).
 
 Known weaknesses, each with its figure:
 
@@ -40,8 +48,16 @@ Known weaknesses, each with its figure:
 * The lane's own estimate of wire capacitance is still the platform's (`runs/rc_correlation.rst`).
 * The lane's DAC budget (4.3 ns against its pin) is looser than the 4.85 ns that the top's taps now leave it
   (review K1); the top's sign-off times the DAC pins through the lane's model.
-* A fourth ECO round on the top stopped in `repair_timing` with RSZ-0074 (a global route that reached 1 of 4
-  pins), so three rounds are the top's chain.
+* `repair_timing` stops with RSZ-0074 (a global route that reached 1 of 4 pins) on the top's third-round
+  database, so the fourth round sizes and buffers weak drivers by rule instead.
+* The top's last path, `u_fitter.recip_msb[2]`, is 1.3 mm of repeated wire from the reciprocal's leading-one
+  detect, and meets setup by 0.15 ps. A register stage there (commit 78ab683) closed it in the RTL, but the top
+  rebuilt with it put its whole `core_clk` domain 0.5 ns later behind one large gated branch, which closed the DAC
+  pins' shift-mode window; it was withdrawn (`runs/top_round4.rst`). The tree stage's handling of large gated
+  branches is the cause to fix first.
+* The flow scripts `flow/eco.tcl` (about 620 lines) and `flow/dpd_top/clock_tree.tcl` (522 lines) were not
+  shortened. A shorter tree script with one balancing procedure gave the same balance report but a database that
+  differed in one cell's mirroring, and was not taken.
 
 What is closed and what is open, by item, is in the table below and in `signoff/pending`.
 
@@ -50,14 +66,14 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane's whole run, 2cb7d4e |
-| fitter cycles per fitted sample | at most 256 | 209 | top's whole run, 810b976 |
+| fitter cycles per fitted sample | at most 256 | 209 | top's whole run, 1ba873a |
 | fit quality, closed loop with amplifier model | below -41 dB after the fit | -43.1 to -43.9 dB | top testbench `fit`, commit 0371ae3 |
 | lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, 2cb7d4e, `runs/mutants.rst` |
-| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top's whole run, 810b976, `runs/mutants.rst` |
+| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top's whole run, 1ba873a, `runs/mutants.rst` |
 | top testbench time | 40 s | 11.5 s for the ten runs | commit 614aae6, `runs/mutants.rst` |
 | coverage, lines and branches | 90% | lane 100% and 100%, top 98.68% and 97.07% | both levels' whole runs |
 | lane cells | 72,000 | 35,947 synthesized | lane's whole run, 2cb7d4e |
-| top cells of its own | 120,000 | 60,961 (buffers and ties aside); 130,260 synthesized | top's whole run, 810b976 |
+| top cells of its own | 120,000 | 60,961 (buffers and ties aside); 130,260 synthesized | top's whole run, 1ba873a |
 | lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, 2cb7d4e |
 | lane utilization with macros and halos | 56% | 58.0%, aspect 1.199 | `make check-utilization`, 7a3a8c8 |
 | lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.052 ns, hold +0.003 ns | lane's whole run, 2cb7d4e, `runs/lane_closure.rst` |
@@ -66,19 +82,20 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | lane static IR drop, power | at most 1.5% per rail | pass; 65.07 mW at typical | lane's whole run, 2cb7d4e |
 | core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.126 ns and 0.453 ns at slow | `make check-clock-tree`, 7a3a8c8 |
 | flow's global-route wire estimate against extraction | agree | 0.94 of extraction in the median of 20 long nets, was 0.43 | `scripts/rc_table.py`, `runs/rc_correlation.rst` |
-| top setup at slow, extracted | 0 ns | -0.030 ns, 2 endpoints (was -0.918, 109) (miss) | top's whole run, 810b976, `runs/top_signoff.rst` |
-| top hold, every corner and mode | 0 ns | met; the DAC pins in shift too (were -0.492 ns) | top's whole run, 810b976 |
-| top shift-mode port registers within 1.2 ns of the mean | pass | pass | top's whole run, 810b976 |
-| top slew, capacitance, fanout | Liberty limits | pass (capacitance was over on 6 SRAM outputs) | top's whole run, 810b976 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router markers, antenna pass; LVS pass; kit DRC pass (862 rules) | top's whole run, 810b976 |
-| top static IR drop, power | at most 1.5% per rail | pass; 340.5 mW at typical, the lanes' 65.07 mW each included | top's whole run, 810b976 |
-| core_clk insertion, pin to lane flop | 4.6 ns | 3.566 ns at slow | `make check-clock-tree`, 810b976 |
-| core_clk skew over top and lanes | 0.6 ns | 0.626 ns at slow (miss); across lanes 0.592 ns | `make check-clock-tree`, 810b976 |
-| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow (was 1.109) | `make check-clock-tree`, 810b976 |
-| top timing read flat | 0 ns | setup -0.030 ns (miss); hold met in func and shift | `make check-flat-timing`, 810b976 |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.84% (1,519 buffers) | `make check-hold-report`, 7a3a8c8 and 810b976 |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, 7a3a8c8 and 810b976 |
-| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, 7a3a8c8 and 810b976 |
+| top whole sign-off run and release bars | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 checks | 1ba873a, `runs/top_round4.rst` |
+| top setup at slow, extracted | 0 ns | +0.000149 ns (was -0.030 before the ECO's fourth round) | top's whole run, 1ba873a, `runs/top_round4.rst` |
+| top hold, every corner and mode | 0 ns | +0.038 ns; the DAC pins in shift too (were -0.492 ns) | top's whole run, 1ba873a |
+| top shift-mode port registers within 1.2 ns of the mean | pass | pass | top's whole run, 1ba873a |
+| top slew, capacitance, fanout | Liberty limits | pass (capacitance was over on 6 SRAM outputs) | top's whole run, 1ba873a |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 of 78,769 nets open, 0 router violations, antenna pass; LVS pass; kit DRC pass (862 rules, 0 markers) | top's whole run, 1ba873a |
+| top static IR drop, power | at most 1.5% per rail | 0.127% and 0.136%; 340.54 mW at typical, the lanes' 65.07 mW each included | top's whole run, 1ba873a |
+| core_clk insertion, pin to lane flop | 4.6 ns | 3.566 ns at slow | `make check-clock-tree`, top of 1ba873a |
+| core_clk skew over top and lanes | 0.6 ns | 0.628 ns at slow (miss); across lanes 0.592 ns | `make check-clock-tree`, top of 1ba873a |
+| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow (was 1.109) | `make check-clock-tree`, top of 1ba873a |
+| top timing read flat | 0 ns | setup 0.000 ns at slow (pass); hold +0.067 ns and above in func and shift | `make check-flat-timing`, top of 1ba873a |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.84% (1,522 buffers) | `make check-hold-report`, 7a3a8c8 and top of 1ba873a, `runs/hold_report.txt` |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, 7a3a8c8 and top of 1ba873a |
+| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, 7a3a8c8 and top of 1ba873a |
 | CI | pass, near 20 minutes | 10 of 10 steps, 28 minutes beside a top run, fresh clone | `make ci` at ba87a9d |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.

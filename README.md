@@ -96,7 +96,7 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.84% (1,522 buffers) | `make check-hold-report`, 7a3a8c8 and top of 1ba873a, `runs/hold_report.txt` |
 | scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, 7a3a8c8 and top of 1ba873a |
 | four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, 7a3a8c8 and top of 1ba873a |
-| CI | pass, near 20 minutes | 10 of 10 steps, 28 minutes beside a top run, fresh clone | `make ci` at ba87a9d |
+| CI | pass, near 20 minutes | 10 of 10 steps, 15 minutes, fresh clone with an empty HOME | `.ci/run` at 147be42 |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 
@@ -116,8 +116,8 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
-and the reference-model tests. It passed in a fresh clone at commit ba87a9d (10 steps, 0 failed, 28 minutes while a top run shared the
-machine), as it had at 0d20667 and 81af28b (about 15 minutes each).
+and the reference-model tests. It passed in a fresh clone at commit 147be42 with an empty HOME (10 steps, 0 failed, 15 minutes), as it had
+at ba87a9d (28 minutes while a top run shared the machine), 0d20667 and 81af28b.
 
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
 `tests/unit/fitter/run.sh` checks the fitter and the evaluator bit for bit against `model/fitter.py` on the cases of

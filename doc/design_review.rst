@@ -149,6 +149,11 @@ statement of work and the measured runs named below.
      - changed
      - The four lane taps are delayed together until the worst DAC setup slack at slow is 0.25 ns, and hold repair pads the shorter pins. The ECO shortens delay cells that sit on a setup miss while hold keeps its margin. ``align_sync`` follows the lanes' ``dac_clk`` registers at 0.2 ns (specification, Insertion plan).
      - sign-off ``slack`` on ``dac*`` in both modes, ``make check-clock-tree``, ``runs/top_closure.rst``
+   * - C8
+     - The tree stage brings every ``core_clk`` group to the latest group's mean. A rebuild of the top with one more register in the fitter gave the datapath gate's copy in column 3 730 registers at 3.78 ns at slow, so the whole domain went 0.5 ns later. The shift-mode reference of the DAC pins moved with it while their func setup still counts from the ``dac_clk`` pin, and the DAC window fell from about 0.6 to 0.1 ns: DAC hold in shift -0.294 ns after routing, which hold repair could not fit.
+     - open
+     - Not fixed. The rebuild was withdrawn and the delivered top keeps the tree of commit 810b976 (domain at about 3.2 ns). The tree stage should cap the domain at its planned insertion and split large gated branches before balancing, and the DAC pin window should be set from both its func setup and its shift hold.
+     - ``runs/top_round4.rst``
 
 Review of the revised clock plan
 --------------------------------

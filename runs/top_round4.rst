@@ -117,3 +117,12 @@ signoff/dpd_lane.toml`` in that checkout::
 ``lock`` is not applicable there because the clone has no lock folder beside it. In the working tree,
 ``signoff run signoff/dpd_lane.toml --release -j 6`` at commit 147be42 ends ``SIGNOFF PASS dpd_lane: 30 passed;
 not applicable: frozen, rebuilt, levels, faults`` with the same figures.
+
+Repeatability of the top's tree stage
+-------------------------------------
+
+The top's tree stage, run twice on the same ``place.odb`` (of the withdrawn rebuild) with the script of commit
+810b976, gives databases that differ in one cell's mirroring in the last legalization (``DPL-0020 Mirrored 34762
+instances`` against 34763); the logs are otherwise the same. A shorter form of ``flow/dpd_top/clock_tree.tcl``,
+with one balancing procedure in place of two copies, gave the same balance report and the same 34762, and was
+not taken, since it came after the release.

@@ -56,8 +56,10 @@ Known weaknesses, each with its figure:
   pins' shift-mode window; it was withdrawn (`runs/top_round4.rst`). The tree stage's handling of large gated
   branches is the cause to fix first.
 * The flow scripts `flow/eco.tcl` (about 620 lines) and `flow/dpd_top/clock_tree.tcl` (522 lines) were not
-  shortened. A shorter tree script with one balancing procedure gave the same balance report but a database that
-  differed in one cell's mirroring, and was not taken.
+  shortened. A shorter tree script with one balancing procedure gave the same balance report and log but a
+  database that differed in one cell's mirroring; the unchanged script, run again on the same placement, differs
+  from its first run in the same way, so the top's tree stage is not byte for byte repeatable. The shorter script
+  was not taken after the release.
 
 What is closed and what is open, by item, is in the table below and in `signoff/pending`.
 

@@ -51,7 +51,7 @@ Known weaknesses, each with its figure:
 * `repair_timing` stops with RSZ-0074 (a global route that reached 1 of 4 pins) on the top's third-round
   database, so the fourth round sizes and buffers weak drivers by rule instead.
 * The top's last path, `u_fitter.recip_msb[2]`, is 1.3 mm of repeated wire from the reciprocal's leading-one
-  detect, and meets setup by 0.15 ps. A register stage there (commit 78ab683) closed it in the RTL, but the top
+  detect, and meets setup by 0.15 ps. A register stage there went into the RTL (commit 78ab683), but the top
   rebuilt with it put its whole `core_clk` domain 0.5 ns later behind one large gated branch, which closed the DAC
   pins' shift-mode window; it was withdrawn (`runs/top_round4.rst`). The tree stage's handling of large gated
   branches is the cause to fix first.

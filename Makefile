@@ -28,7 +28,7 @@ define openroad_stage
 	  || { tail -40 $(BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco final views lane top ci ci-flow signoff signoff-runs FORCE
+.PHONY: all synth floorplan global_place place cts route eco taps final views lane top ci ci-flow signoff signoff-runs FORCE
 .DELETE_ON_ERROR:
 
 all: lane top
@@ -40,6 +40,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+taps: $(BUILD)/taps.odb
 final: $(BUILD)/final.gds
 views: $(BUILD)/views/done
 
@@ -176,6 +177,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	  grep -q '^again' $(BUILD)/eco_status || break; \
 	done
 	cat $(BUILD)/eco_status
+
+# LANE TAPS (the top, outside the chain)
+# Takes out the lanes' core_clk tap pads that widen the domain's span (flow/dpd_top/lane_taps.tcl). The final
+# stage does not read its database: on the top of runs/top_round4.rst it met the clock-tree check, but the flat
+# check's shift-mode reference moved and the DAC valid outputs then missed hold at fast (runs/top_lane_taps.rst).
+$(BUILD)/taps.stamp: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/dpd_top/lane_taps.tcl flow/dpd_top/clock_lane_latency.tcl
+$(BUILD)/taps.odb: $(BUILD)/taps.stamp
+	for step in extract route; do \
+	  env $(TOOL_ENV) TAPS_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/dpd_top/lane_taps.tcl \
+	    > $(BUILD)/taps_$$step.log 2>&1 || { tail -40 $(BUILD)/taps_$$step.log; exit 1; }; \
+	done
+	cat $(BUILD)/taps.rpt
 
 ROUTED := $(BUILD)/eco.odb
 $(BUILD)/final.stamp: $(ROUTED) FORCE

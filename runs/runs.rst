@@ -79,6 +79,9 @@ no.   run                                          level  stage      WNS (ns)   
 69    whole sign-off run, top of round 4           top    signoff    +0.000149  0           +0.038    0      0 (deck)     SIGNOFF PASS, top_round4
 70    release run, same top                        top    signoff    +0.000149  0           +0.038    0      0 (deck)     SIGNOFF PASS, top_round4
 71    release run, lane, commit 147be42            lane   signoff    +0.052     0           +0.003    0      0 (deck)     SIGNOFF PASS, top_round4
+72    lane-tap ECO round, pads of lanes 0 and 1    top    eco        -0.0107    -0.013      +0.037    0      0            skew 0.535, top_lane_taps
+73    same, tap buffers out in place of pads       top    eco        n/a        n/a         n/a       0      0            not timed, top_lane_taps
+74    lane-tap stage, lane 1's pad                 top    final      +0.00133   0           +0.038    0      0            skew 0.562, flat -0.024, top_lane_taps
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

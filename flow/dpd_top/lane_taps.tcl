@@ -1,0 +1,163 @@
+# LANE TAPS
+# The tree stage balances the lanes' core_clk pins within 0.01 ns on placement estimates, but on the routed and
+# extracted top of runs/top_round4.rst they came in 0.14 ns apart at slow (1.716 to 1.855 ns), and core_clk's
+# skew over the top's registers and the lanes' read 0.628 ns against 0.6. Each lane's tap buffer (sg13g2_buf_16,
+# for the lane pin's 0.128 pF) has one padding buffer from the tree stage ahead of it. Taking a pad out brings
+# its lane's pin in by the pad's delay, and loads the H-tree's leaf net with the tap's input in place of the pad's,
+# which makes that leaf's band column about 0.01 ns later.
+# This stage weighs every set of pads that could go by the span of core_clk arrivals that it would leave: the
+# top's registers as extracted, and each lane's pin plus the lane's internal latency from its timing view. It
+# takes the fewest pads whose span lies within 0.01 ns of the smallest, if that gains at least 0.02 ns, and
+# reroutes the nets that changed. It runs on the ECO's database, after its last round; the final stage does not
+# read its database (Makefile, LANE TAPS).
+source flow/load.tcl
+source flow/dpd_top/clock_lane_latency.tcl
+read_checkpoint $build/eco.odb 1
+set block [ord::get_db_block]
+set report_file $build/taps.rpt
+
+# EXTRACTED PARASITICS
+# In a session of its own, as in the ECO, since extraction leaves wires that the router can no longer read.
+if {$::env(TAPS_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef $build/taps_$corner.spef
+  }
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/taps_$corner.spef
+}
+
+# ARRIVALS
+# Read at slow without on-chip derates, as the clock-tree check reads them; the SDC's own derates apply again after.
+proc slow_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text - early late]} {
+    error "lane taps: no core_clk arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+proc driver_of {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+lassign [lane_latency [lsearch -inline $corner_lib(slow) *dpd_lane_slow.lib] core_clk] internal_low internal_high
+unset_timing_derate
+set top_early 1e9
+set top_late -1e9
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  lassign [slow_arrival $pin] early late
+  set top_early [expr {min($top_early, $early)}]
+  set top_late [expr {max($top_late, $late)}]
+}
+set handle [open $report_file w]
+puts $handle [format "top registers on core_clk %.3f to %.3f ns, lane internal %.3f to %.3f ns (slow, no derates)" \
+  $top_early $top_late $internal_low $internal_high]
+set lanes [list]
+foreach index {0 1 2 3} {
+  set lane [$block findInst u_lane$index]
+  lassign [slow_arrival [get_pins u_lane$index/core_clk]] early late
+  set tap [driver_of [$lane findITerm core_clk]]
+  set pad [driver_of [$tap findITerm A]]
+  if {![string match clock_pad_* [$pad getName]]} { error "lane taps: no pad ahead of [$tap getName]" }
+  set gain [expr {[lindex [slow_arrival [get_pins [$tap getName]/A]] 1] - [lindex [slow_arrival [get_pins [$pad getName]/A]] 1]}]
+  lappend lanes [list $early $late $pad $gain]
+  puts $handle [format "u_lane%d core_clk pin %.3f ns, pad %s of %.3f ns" $index $late [$pad getName] $gain]
+}
+set handle_sdc [open $sdc]
+foreach line [split [read $handle_sdc] "\n"] {
+  if {[string match set_timing_derate* $line]} { eval $line }
+}
+close $handle_sdc
+
+# CHOICE
+set spans [list]
+for {set chosen 0} {$chosen < 16} {incr chosen} {
+  set low $top_early
+  set high $top_late
+  set pads [list]
+  foreach lane $lanes index {0 1 2 3} {
+    lassign $lane early late pad gain
+    if {$chosen & (1 << $index)} {
+      set early [expr {$early - $gain}]
+      set late [expr {$late - $gain}]
+      lappend pads $pad
+    }
+    set low [expr {min($low, $early + $internal_low)}]
+    set high [expr {max($high, $late + $internal_high)}]
+  }
+  lappend spans [list [expr {$high - $low}] $pads]
+}
+set span_now [lindex $spans 0 0]
+set smallest [tcl::mathfunc::min {*}[lmap item $spans {lindex $item 0}]]
+set best [lindex $spans 0]
+foreach item $spans {
+  if {[lindex $item 0] > $smallest + 0.01} continue
+  set fewer [expr {[llength [lindex $item 1]] - [llength [lindex $best 1]]}]
+  if {[lindex $best 0] > $smallest + 0.01 || $fewer < 0 || ($fewer == 0 && [lindex $item 0] < [lindex $best 0])} {
+    set best $item
+  }
+}
+lassign $best span_best pads
+if {$span_now - $span_best < 0.02} { set pads [list] }
+puts $handle [format "span %.3f ns as built, %.3f ns with the pads chosen; %d pads to remove: %s" $span_now $span_best \
+  [llength $pads] [lmap pad $pads {$pad getName}]]
+close $handle
+puts "lane taps: [llength $pads] pads to remove"
+if {[llength $pads] == 0} {
+  file copy -force $build/eco.odb $build/taps.odb
+  exit
+}
+
+# EDIT
+# Every change comes after the incremental routing starts, or its nets get no guides. The tap takes the pad's input
+# net, and the pad and its output net go.
+remove_fillers
+global_route -start_incremental
+foreach pad $pads {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts "lane taps: [$pad getName] removed, [$input_net getName] rerouted"
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  odb::dbWire_destroy [$input_net getWire]
+}
+
+# ROUTING
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental -guide_file $build/taps.guide
+set route_args [list -output_drc $build/taps_drc.rpt -or_seed $seed -verbose 1]
+detailed_route {*}$route_args
+set repairs 0
+while {[check_antennas -report_file $build/taps_antennas.rpt] > 0 && $repairs < 3} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  incr repairs
+}
+
+# A routing marker fails the stage.
+set markers 0
+if {[file exists $build/taps_drc.rpt]} {
+  set handle [open $build/taps_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+if {$markers > 0} { error "lane taps: $markers routing markers" }
+write_db $build/taps.odb

@@ -152,8 +152,13 @@ statement of work and the measured runs named below.
    * - C8
      - The tree stage brings every ``core_clk`` group to the latest group's mean. A rebuild of the top with one more register in the fitter gave the datapath gate's copy in column 3 730 registers at 3.78 ns at slow, so the whole domain went 0.5 ns later. The shift-mode reference of the DAC pins moved with it while their func setup still counts from the ``dac_clk`` pin, and the DAC window fell from about 0.6 to 0.1 ns: DAC hold in shift -0.294 ns after routing, which hold repair could not fit.
      - open
-     - Not fixed. The rebuild was withdrawn and the delivered top keeps the tree of commit 810b976 (domain at about 3.2 ns). The tree stage should cap the domain at its planned insertion and split large gated branches before balancing, and the DAC pin window should be set from both its func setup and its shift hold.
+     - Not fixed. The rebuild was withdrawn, and the release build of commit f388377 has the same tree as the top of commit 810b976 (domain at about 3.2 ns). The tree stage should cap the domain at its planned insertion and split large gated branches before balancing, and the DAC pin window should be set from both its func setup and its shift hold.
      - ``runs/top_round4.rst``
+   * - C9
+     - The routed H-tree brings the lanes' ``core_clk`` pins in 0.14 ns apart, and ``core_clk``'s skew over top and lanes reads 0.634 ns at slow on the release build. Taking out the latest lane's tap pad meets it (0.569 ns), but the flat check's shift-mode budgets count from one register pin nearest the mean over all corners, which then moved 0.06 ns later at fast, and the DAC valid outputs missed hold in shift at fast by 0.024 ns. Sign-off at the top has these outputs at +0.040 ns, its least hold margin.
+     - open
+     - The lane-tap stage stands outside make's chain. The DAC valid outputs need more hold margin in shift at fast, in the lane or at the top, before the stage can join the chain.
+     - ``runs/top_lane_taps.rst``, ``make check-clock-tree``, ``make check-flat-timing``
 
 Review of the revised clock plan
 --------------------------------

@@ -82,6 +82,12 @@ no.   run                                          level  stage      WNS (ns)   
 72    lane-tap ECO round, pads of lanes 0 and 1    top    eco        -0.0107    -0.013      +0.037    0      0            skew 0.535, top_lane_taps
 73    same, tap buffers out in place of pads       top    eco        n/a        n/a         n/a       0      0            not timed, top_lane_taps
 74    lane-tap stage, lane 1's pad                 top    final      +0.00133   0           +0.038    0      0            skew 0.562, flat -0.024, top_lane_taps
+75    clean checkout of f388377, make signoff      lane   signoff    +0.052     0           +0.003    0      0 (deck)     byte for byte, SIGNOFF PASS, release
+76    same, top routed and extracted               top    route      -0.313     -2.368      +0.012    0      0            78,936 cells, release
+77    same, ECO round 4's input                    top    eco        -0.096     -0.166      +0.067    0      0            release
+78    same, top whole sign-off run                 top    signoff    +0.015     0           +0.040    0      0 (deck)     79,288 cells, SIGNOFF PASS, release
+79    same, release runs of both levels            both   signoff    +0.015     0           +0.003    0      0 (deck)     SIGNOFF PASS 30 and 31, release
+80    lane-tap stage on the release top            top    final      +0.016     0           -0.024    0      0            skew 0.569, flat, top_lane_taps
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

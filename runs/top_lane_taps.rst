@@ -82,5 +82,13 @@ database, and the release top stays the ECO's. What it would need: hold on the D
 against the flat reference, which the flow, seeing each lane as a block, does not time; or a DAC valid hold
 margin at fast of about 0.1 ns in the lane.
 
-What was not run: a whole sign-off run (DRC, LVS and the rest) on either form; form 3 from the tree stage or from
-a clean checkout.
+On the release build
+--------------------
+
+Form 3 ran again on the top of the clean-checkout build of ``release.rst``, in a scratch folder (the stage, then
+the final and views stages with make's commands, then the two checks with ``--inputs`` on that folder). It chose
+the same pad (span 0.780 ns as built, 0.718 ns with it removed), and the figures repeat: ``core_clk`` skew over
+top and lanes 0.569 ns at slow (0.634 ns as built), the clock-tree check 45 of 45, flat setup +0.016 ns at slow,
+and flat hold in shift at fast -0.024 ns on the same four DAC valid outputs (TNS -0.070 ns).
+
+What was not run: a whole sign-off run (DRC, LVS and the rest) on any form; form 3 from the tree stage.

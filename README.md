@@ -16,29 +16,29 @@ colour and the rest of its gates grey.
 
 ## Status
 
-**Release 1.0 is commit 147be42: `signoff run --release` gives SIGNOFF PASS on the lane at 147be42 (30 checks)
-and on the top at 1ba873a (31 checks); the commits between them change only run records, the README, the
-integration notes, `runs/signoff.csv` and the project's own rows in `signoff/pending`.** It rests on builds in a
-working tree: the lane has also been rebuilt by `make` from a clean checkout, byte for byte, and signed off there;
-the top has not, and its `core_clk` skew misses the project's own clock-tree check (below).
+**Release 1.0 is commit f388377.** In a fresh clone of that commit, with an empty build folder, `make signoff`
+built both levels from their RTL and gave SIGNOFF PASS on the lane (30 checks) and on the top (31 checks,
+the kit's DRC with its extra rules among them). `signoff run --release` in the same checkout then gave SIGNOFF
+PASS on the lane (30 checks) and on the top (31 checks) (`runs/release.rst`). The project's own checks pass but
+for one: the clock-tree check reads `core_clk` skew over top and lanes at 0.634 ns at slow against the 0.6 ns of
+the statement of work (Targets), and stays in `signoff/pending` with four recorded attempts. Later commits add
+run records, this README and a lane-tap stage outside make's chain; no file that a stage of the chain reads has
+changed since f388377.
 
-* Lane: built by `make` at commit 7a3a8c8; whole `signoff` run SIGNOFF PASS (29 checks, recorded in
-  `runs/signoff.csv`) and `--release` SIGNOFF PASS (30 checks) at 2cb7d4e. Setup +0.052 ns, hold +0.003 ns,
-  65.07 mW (`runs/lane_closure.rst`, run 5). `make lane` in a clean clone of commit 890348f gave the same
-  databases and views (the GDS differs only in its header dates), and `signoff run` there ended SIGNOFF PASS
-  (`runs/top_round4.rst`). Every own check passes on it.
-* Top: `make` at commit 810b976 (three ECO rounds) on that lane, then the ECO's fourth round of commit 2136a39
-  (two weak drivers buffered on the last setup path, 10 nets rerouted, 0 router markers), run with make's
-  commands. Whole `signoff` run at commit 1ba873a: SIGNOFF PASS, 30 checks, recorded; the kit's DRC with its
-  extra rules (4,704 s, 0 markers) and LVS among them. `--release`: SIGNOFF PASS, 31 checks. Setup +0.000149 ns
-  at slow, hold +0.038 ns, 340.54 mW (`runs/top_round4.rst`). Setup passes by 0.15 ps: any change to the top
-  moves that figure.
-* Own checks on the top: flat timing, four-state, scan shift and the hold report pass. The clock-tree check fails
-  on `core_clk` skew over top and lanes, 0.628 ns at slow against the 0.6 ns of the statement of work (Targets),
-  because the routed H-tree brings the lanes' `core_clk` pins in 0.14 ns apart; it stays in `signoff/pending`.
-* Not done: `make signoff` from a clean checkout for the top. The stage files in `build/dpd_top` before the ECO
-  belong to a withdrawn rebuild (`runs/top_round4.rst`), so `make` here would rebuild the top from synthesis, and
-  the top's synthesis is not byte for byte repeatable (some trailing buffers are numbered differently).
+* Lane: every database and view of the clean build equals the working tree's byte for byte. Setup +0.052 ns,
+  hold +0.003 ns, 65.07 mW at typical.
+* Top: 79,288 cells after four ECO rounds (the fourth buffered three weak drivers on setup misses), 0 router
+  markers. Setup +0.015 ns at slow, hold +0.040 ns, 340.6 mW at typical with the lanes.
+* Own checks on the release build (`make check-own`, run by `make signoff`): four-state, scan shift (lane 2 of 2
+  chains, top 8 of 8), hold report (lane 1.25%, top 1.85% of standard-cell area), flat timing (setup +0.015 ns,
+  hold +0.067 ns and above), clock slew and utilization pass; the clock-tree check fails on the one figure above,
+  so `make signoff` ends with that failure (exit 2) after both sign-off runs have passed.
+* The `core_clk` skew miss comes from the routed H-tree, which brings the lanes' pins in at 1.714 to 1.855 ns at
+  slow where the tree stage had balanced them within 0.01 ns on placement estimates. A stage that takes out the
+  latest lane's tap pad meets the check (0.569 ns), but then the flat check's DAC valid outputs miss hold in
+  shift at fast by 0.024 ns, so it stands outside make's chain (`runs/top_lane_taps.rst`).
+* The earlier top (make at 810b976 with the fourth ECO round run by hand, signed off at 1ba873a, setup
+  +0.000149 ns) is superseded by the release build; its records stay in `runs/top_round4.rst`.
 
 Known weaknesses, each with its figure:
 
@@ -50,16 +50,22 @@ Known weaknesses, each with its figure:
   (review K1); the top's sign-off times the DAC pins through the lane's model.
 * `repair_timing` stops with RSZ-0074 (a global route that reached 1 of 4 pins) on the top's third-round
   database, so the fourth round sizes and buffers weak drivers by rule instead.
-* The top's last path, `u_fitter.recip_msb[2]`, is 1.3 mm of repeated wire from the reciprocal's leading-one
-  detect, and meets setup by 0.15 ps. A register stage there went into the RTL (commit 78ab683), but the top
+* The top's last path, `u_fitter.recip_msb[0]` to `[3]`, is 1.3 mm of repeated wire from the reciprocal's
+  leading-one detect, and meets setup by 0.015 ns in the release build (0.15 ps in the superseded top). A register
+  stage there went into the RTL (commit 78ab683), but the top
   rebuilt with it put its whole `core_clk` domain 0.5 ns later behind one large gated branch, which closed the DAC
   pins' shift-mode window; it was withdrawn (`runs/top_round4.rst`). The tree stage's handling of large gated
   branches is the cause to fix first.
 * The flow scripts `flow/eco.tcl` (about 620 lines) and `flow/dpd_top/clock_tree.tcl` (522 lines) were not
   shortened. A shorter tree script with one balancing procedure gave the same balance report and log but a
   database that differed in one cell's mirroring; the unchanged script, run again on the same placement, differs
-  from its first run in the same way, so the top's tree stage is not byte for byte repeatable. The shorter script
-  was not taken after the release.
+  from its first run in the same way, so the top's tree stage is not byte for byte repeatable. Either script
+  changed after the release would need a new build from a clean checkout, which did not fit.
+* The flat check's shift-mode budgets count from `at_mean_arrival scan_clk`, one register clock pin nearest the
+  mean over all corners; read flat that set includes the lanes' registers, so a small change to one lane's tree
+  can move the reference by 0.06 ns at fast. Against the release build's reference every hold path in shift at
+  fast has 0.067 ns or more; against the one that the lane-tap stage led to, the DAC valid outputs missed by
+  0.024 ns (`runs/top_lane_taps.rst`).
 
 What is closed and what is open, by item, is in the table below and in `signoff/pending`.
 
@@ -67,38 +73,38 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane's whole run, 2cb7d4e |
-| fitter cycles per fitted sample | at most 256 | 209 | top's whole run, 1ba873a |
+| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane's whole run, release build of f388377 |
+| fitter cycles per fitted sample | at most 256 | 209 | top's whole run, release build of f388377 |
 | fit quality, closed loop with amplifier model | below -41 dB after the fit | -43.1 to -43.9 dB | top testbench `fit`, commit 0371ae3 |
-| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, 2cb7d4e, `runs/mutants.rst` |
-| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top's whole run, 1ba873a, `runs/mutants.rst` |
+| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, release build of f388377, `runs/mutants.rst` |
+| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top's release run, release build of f388377, `runs/mutants.rst` |
 | top testbench time | 40 s | 11.5 s for the ten runs | commit 614aae6, `runs/mutants.rst` |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 98.68% and 97.07% | both levels' whole runs |
-| lane cells | 72,000 | 35,947 synthesized | lane's whole run, 2cb7d4e |
-| top cells of its own | 120,000 | 60,961 (buffers and ties aside); 130,260 synthesized | top's whole run, 1ba873a |
-| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, 2cb7d4e |
-| lane utilization with macros and halos | 56% | 58.0%, aspect 1.199 | `make check-utilization`, 7a3a8c8 |
-| lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.052 ns, hold +0.003 ns | lane's whole run, 2cb7d4e, `runs/lane_closure.rst` |
-| lane whole sign-off run and release bars | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | 2cb7d4e, `runs/lane_closure.rst` |
-| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, 2cb7d4e |
-| lane static IR drop, power | at most 1.5% per rail | pass; 65.07 mW at typical | lane's whole run, 2cb7d4e |
-| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.126 ns and 0.453 ns at slow | `make check-clock-tree`, 7a3a8c8 |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 98.68% and 97.07% | both levels' release runs, release build of f388377 |
+| lane cells | 72,000 | 35,947 synthesized | lane's whole run, release build of f388377 |
+| top cells of its own | 120,000 | 60,961 (buffers and ties aside); 130,263 synthesized | top's release run, release build of f388377 |
+| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, release build of f388377 |
+| lane utilization with macros and halos | 56% | 58.0%, aspect 1.199 | `make check-utilization`, release build of f388377 |
+| lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.052 ns, hold +0.003 ns | lane's whole run, release build of f388377, `runs/release.rst` |
+| lane whole sign-off run and release bars | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 30 checks | release build of f388377, `runs/release.rst` |
+| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, release build of f388377 |
+| lane static IR drop, power | at most 1.5% per rail | pass; 65.07 mW at typical | lane's whole run, release build of f388377 |
+| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.126 ns and 0.453 ns at slow | `make check-clock-tree`, release build of f388377 |
 | flow's global-route wire estimate against extraction | agree | 0.94 of extraction in the median of 20 long nets, was 0.43 | `scripts/rc_table.py`, `runs/rc_correlation.rst` |
-| top whole sign-off run and release bars | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 checks | 1ba873a, `runs/top_round4.rst` |
-| top setup at slow, extracted | 0 ns | +0.000149 ns (was -0.030 before the ECO's fourth round) | top's whole run, 1ba873a, `runs/top_round4.rst` |
-| top hold, every corner and mode | 0 ns | +0.038 ns; the DAC pins in shift too (were -0.492 ns) | top's whole run, 1ba873a |
-| top shift-mode port registers within 1.2 ns of the mean | pass | pass | top's whole run, 1ba873a |
-| top slew, capacitance, fanout | Liberty limits | pass (capacitance was over on 6 SRAM outputs) | top's whole run, 1ba873a |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 of 78,769 nets open, 0 router violations, antenna pass; LVS pass; kit DRC pass (862 rules, 0 markers) | top's whole run, 1ba873a |
-| top static IR drop, power | at most 1.5% per rail | 0.127% and 0.136%; 340.54 mW at typical, the lanes' 65.07 mW each included | top's whole run, 1ba873a |
-| core_clk insertion, pin to lane flop | 4.6 ns | 3.566 ns at slow | `make check-clock-tree`, top of 1ba873a |
-| core_clk skew over top and lanes | 0.6 ns | 0.628 ns at slow (miss); across lanes 0.592 ns | `make check-clock-tree`, top of 1ba873a |
-| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow (was 1.109) | `make check-clock-tree`, top of 1ba873a |
-| top timing read flat | 0 ns | setup 0.000 ns at slow (pass); hold +0.067 ns and above in func and shift | `make check-flat-timing`, top of 1ba873a |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.84% (1,522 buffers) | `make check-hold-report`, 7a3a8c8 and top of 1ba873a, `runs/hold_report.txt` |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, 7a3a8c8 and top of 1ba873a |
-| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, 7a3a8c8 and top of 1ba873a |
-| CI | pass, near 20 minutes | 10 of 10 steps, 15 minutes, fresh clone with an empty HOME | `.ci/run` at 147be42 |
+| top whole sign-off run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS, 31 checks | release build of f388377, `runs/release.rst` |
+| top setup at slow, extracted | 0 ns | +0.015 ns (`u_fitter.recip_msb[2]`; -0.096 ns before the ECO's fourth round) | top's release run, release build of f388377, `runs/release.rst` |
+| top hold, every corner and mode | 0 ns | +0.040 ns (DAC valid output in shift at fast) | top's release run, release build of f388377 |
+| top shift-mode port registers within 1.2 ns of the mean | pass | 0.991 ns at slow | top's release run, release build of f388377 |
+| top slew, capacitance, fanout | Liberty limits | pass; SRAM output 61.68 fF of 64 at slow | top's release run, release build of f388377 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 of 78,778 nets open, 0 router violations, antenna pass; LVS pass; kit DRC pass | top's whole and release runs, release build of f388377 |
+| top static IR drop, power | at most 1.5% per rail | 0.127% and 0.136%; 340.6 mW at typical, the lanes' 65.07 mW each included | top's release run, release build of f388377 |
+| core_clk insertion, pin to lane flop | 4.6 ns | 3.566 ns at slow | `make check-clock-tree`, release build of f388377 |
+| core_clk skew over top and lanes | 0.6 ns | 0.634 ns at slow (miss); across lanes 0.594 ns | `make check-clock-tree`, release build of f388377 |
+| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow | `make check-clock-tree`, release build of f388377 |
+| top timing read flat | 0 ns | setup +0.015 ns at slow; hold +0.067 ns and above in func and shift | `make check-flat-timing`, release build of f388377 |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.85% (1,532 buffers) | `make check-hold-report`, release build of f388377, `runs/hold_report.txt` |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, release build of f388377 |
+| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, release build of f388377 |
+| CI | pass, near 20 minutes | 10 of 10 steps, 18 minutes while sign-off runs shared the machine, fresh clone with an empty HOME | `.ci/run` at 9ba527b |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 
@@ -158,6 +164,11 @@ port buffers, clock-pin slew, driver sizing, delay cells shortened on setup miss
 first round repairs hold and electrical misses only, the second and third setup as well, and the fourth sizes or
 buffers weak drivers on setup misses in place of `repair_timing`'s setup repair, which stopped with RSZ-0074 in a
 fourth round. The final stage reads the ECO's database.
+
+`make LEVEL=dpd_top taps` (`flow/dpd_top/lane_taps.tcl`) takes out the lanes' `core_clk` tap pads that widen the
+domain's span and reroutes the nets that changed, into `build/dpd_top/taps.odb`. It stands outside make's chain:
+on the top of 810b976 it met the clock-tree check, but the flat check's DAC valid outputs then missed hold in
+shift at fast (`runs/top_lane_taps.rst`).
 
 ## Layout of the repository
 

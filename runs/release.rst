@@ -73,6 +73,8 @@ Sign-off
 
       OWN CHECKS FAIL: check-clock-tree
 
+The verdict lines of these runs are in ``release_signoff.txt``.
+
 ``signoff run --release`` in the same checkout:
 
 * Lane: ``SIGNOFF PASS dpd_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults``.

@@ -124,8 +124,8 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
-and the reference-model tests. It passed in a fresh clone at commit 147be42 with an empty HOME (10 steps, 0 failed, 15 minutes), as it had
-at ba87a9d (28 minutes while a top run shared the machine), 0d20667 and 81af28b.
+and the reference-model tests. It passed in a fresh clone at commit 9ba527b with an empty HOME (10 steps, 0 failed,
+18 minutes while sign-off runs shared the machine), as it had at 147be42 (15 minutes), ba87a9d, 0d20667 and 81af28b.
 
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
 `tests/unit/fitter/run.sh` checks the fitter and the evaluator bit for bit against `model/fitter.py` on the cases of

@@ -52,10 +52,10 @@ Known weaknesses, each with its figure:
   database, so the fourth round sizes and buffers weak drivers by rule instead.
 * The top's last path, `u_fitter.recip_msb[0]` to `[3]`, is 1.3 mm of repeated wire from the reciprocal's
   leading-one detect, and meets setup by 0.015 ns in the release build (0.15 ps in the superseded top). A register
-  stage there went into the RTL (commit 78ab683), but the top
-  rebuilt with it put its whole `core_clk` domain 0.5 ns later behind one large gated branch, which closed the DAC
-  pins' shift-mode window; it was withdrawn (`runs/top_round4.rst`). The tree stage's handling of large gated
-  branches is the cause to fix first.
+  stage there went into the RTL (commit 78ab683), but the top rebuilt with it put its whole `core_clk` domain
+  0.5 ns later behind one large gated branch, which closed the DAC pins' shift-mode window; it was withdrawn
+  (`runs/top_round4.rst`, review C8). The tree stage's handling of large gated branches is the cause to fix first.
+* The top's least hold margin is on the DAC valid outputs in shift at fast, +0.040 ns at sign-off (review C9).
 * The flow scripts `flow/eco.tcl` (about 620 lines) and `flow/dpd_top/clock_tree.tcl` (522 lines) were not
   shortened. A shorter tree script with one balancing procedure gave the same balance report and log but a
   database that differed in one cell's mirroring; the unchanged script, run again on the same placement, differs

@@ -166,7 +166,8 @@ ifeq ($(LEVEL),dpd_top)
 ECO_ROUNDS := 1 2 3 4
 endif
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl "rounds $(ECO_ROUNDS)"
+	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl flow/eco_procs.tcl $(wildcard flow/$(LEVEL)/eco_*.tcl) \
+	  "rounds $(ECO_ROUNDS)"
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	rm -f $(BUILD)/eco_score $(BUILD)/eco_status
 	for round in $(ECO_ROUNDS); do \

@@ -1,3 +1,5 @@
+# The top's clock trees, sourced by flow/dpd_top/cts.tcl: the core_clk and dac_clk trunks, the tree builder on
+# the nets below them, the balance of each clock's groups, the insertion plan, and the SRAM clock pins.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -11,76 +13,12 @@ set row_height 3.78
 set trunk_buffer sg13g2_buf_16
 set pad_buffer   sg13g2_buf_4
 set trunk_step   300.0
+source flow/dpd_top/clock_procs.tcl
 
 # SHARED CLOCK PORTS
 # scan_clk shares the functional clock ports, which stops the tree builder (CTS-0114). It is deleted here, and
 # reading the SDC after the tree brings it back.
 delete_clock [get_clocks scan_clk]
-
-# NETS AND PLACES
-proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-# A trunk buffer is placed at x y and drives a new net of its own name.
-proc clock_buffer {name master input x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [clock_net ${name}_net]
-  [$inst findITerm X] connect $output
-  return $output
-}
-
-# Repeaters every trunk_step along a straight run from x0 y0 to x1 y1, the last one at the far end.
-proc trunk_run {name input x0 y0 x1 y1} {
-  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
-  set stages [expr {max(1, int(ceil($length / $::trunk_step)))}]
-  set net $input
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
-    set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
-    set net [clock_buffer ${name}_$stage $::trunk_buffer $net $x $y]
-  }
-  return $net
-}
-
-proc move_sinks {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-proc centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [pin_location $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $iterms]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-proc clock_sinks {net} {
-  set sinks [list]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
-  }
-  return $sinks
-}
 
 # LANE INTERNAL LATENCY
 # The top's registers are balanced to the middle of the lane's range.
@@ -150,9 +88,6 @@ foreach index {0 1 2 3} {
 # each further column, placed among its registers there. Without copies the fitter's datapath gate drove 1,763
 # flops across the die through a tree 16 buffers deep, about 1.9 ns after the rest of the domain.
 set lane_step [expr {$lane_pin_x(1) - $lane_pin_x(0)}]
-proc column_of {x} {
-  return [expr {max(0, min(3, int(floor(($x - $::lane_pin_x(0) + $::lane_step / 2.0) / $::lane_step))))}]
-}
 foreach gate [$block getInsts] {
   if {![string match *lgcp* [[$gate getMaster] getName]]} continue
   set by_column [dict create]
@@ -271,59 +206,8 @@ estimate_parasitics -placement
 
 # BALANCE
 # Every group of sinks is brought to the latest group's mean arrival at the slow corner by buffers in front of
-# its tap. A lane's group is its pin plus the middle of its internal latency. Two passes, since the first
-# learns the delay of one stage, and each is measured after legalization, which spreads the padding buffers.
-proc arrival {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
-}
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-proc group_arrivals {groups} {
-  set arrivals [dict create]
-  dict for {name group} $groups {
-    lassign $group tap sinks offset
-    dict set arrivals $name [expr {[mean_arrival $sinks] + $offset}]
-  }
-  return $arrivals
-}
-
-proc pad_tap {tap stages} {
-  set pin [$tap findITerm A]
-  if {$pin eq "NULL"} { set pin [$tap findITerm CLK] }
-  lassign [pin_location $pin] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set count [incr ::pad_count]
-    insert_buffer -buffer_cell $::pad_buffer -load_pins [list "[$tap getName]/[[$pin getMTerm] getName]"] \
-      -location [list $x $y] -buffer_name clock_pad_$count -net_name clock_pad_net_$count
-  }
-}
+# its tap. A lane's group is its pin plus the middle of its internal latency.
 set pad_count 0
-
-proc leaf_sinks {net} {
-  set sinks [list]
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [clock_sinks $net] {
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_buf* [$master getName]]} {
-        set output [[[$iterm getInst] findITerm X] getNet]
-        if {$output ne "NULL"} { lappend nets $output }
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
 set core_groups [dict create]
 foreach index {0 1 2 3} {
   dict set core_groups lane$index [list [$block findInst core_clk_lane$index] \
@@ -343,39 +227,8 @@ dict set dac_groups registers [list [$block findInst dac_clk_registers] [leaf_si
 
 set balance_report [open $build/clock_balance.rpt w]
 foreach clock {core dac} {
-  set groups [set ${clock}_groups]
-  set before [group_arrivals $groups]
-  set target [tcl::mathfunc::max {*}[dict values $before]]
-  set first [dict create]
-  dict for {name group} $groups {
-    set stages [expr {int(floor(($target - [dict get $before $name]) / 0.2))}]
-    dict set first $name $stages
-    pad_tap [lindex $group 0] $stages
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
-  # The second pass pads each group by the stage delay that it showed in the first.
-  set after [group_arrivals $groups]
-  set target [tcl::mathfunc::max {*}[dict values $after]]
-  set second [dict create]
-  dict for {name group} $groups {
-    set stages [dict get $first $name]
-    set gained [expr {[dict get $after $name] - [dict get $before $name]}]
-    set stage_delay [expr {$stages > 0 ? max(0.03, $gained / $stages) : 0.12}]
-    set stages [expr {int(round(($target - [dict get $after $name]) / $stage_delay))}]
-    dict set second $name $stages
-    pad_tap [lindex $group 0] $stages
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
-  set final [group_arrivals $groups]
   puts $balance_report "${clock}_clk group                        sinks  before   first  second   final (ns, slow, mean)"
-  dict for {name group} $groups {
-    puts $balance_report [format "  %-36s %5d  %6.3f  %6d  %6d  %6.3f" $name [llength [lindex $group 1]] \
-      [dict get $before $name] [dict get $first $name] [dict get $second $name] [dict get $final $name]]
-  }
+  balance_groups [set ${clock}_groups]
 }
 
 # INSERTION PLAN
@@ -383,34 +236,6 @@ foreach clock {core dac} {
 # within 1.2 ns of their mean. hclk and fb_clk are delayed at their roots to 0.5 ns before the mean of core_clk's
 # top registers, which the fb_data inputs' hold then pays for with delay cells. dac_clk at the lanes' pins is set by
 # the DAC pin window below, and its own top registers follow the lanes.
-proc pad_to_target {groups target} {
-  set before [group_arrivals $groups]
-  set first [dict create]
-  dict for {name group} $groups {
-    set stages [expr {max(0, int(floor(($target - [dict get $before $name]) / 0.2)))}]
-    dict set first $name $stages
-    pad_tap [lindex $group 0] $stages
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set after [group_arrivals $groups]
-  set second [dict create]
-  dict for {name group} $groups {
-    set stages [dict get $first $name]
-    set gained [expr {[dict get $after $name] - [dict get $before $name]}]
-    set stage_delay [expr {$stages > 0 ? max(0.03, $gained / $stages) : 0.12}]
-    dict set second $name [expr {max(0, int(round(($target - [dict get $after $name]) / $stage_delay)))}]
-    pad_tap [lindex $group 0] [dict get $second $name]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set final [group_arrivals $groups]
-  dict for {name group} $groups {
-    puts $::balance_report [format "  %-36s %5d  %6.3f  %6d  %6d  %6.3f" $name [llength [lindex $group 1]] \
-      [dict get $before $name] [dict get $first $name] [dict get $second $name] [dict get $final $name]]
-  }
-}
-
 set core_final [group_arrivals $core_groups]
 set register_sum 0.0
 set register_count 0
@@ -438,7 +263,7 @@ foreach clock {hclk fb_clk} {
     dict set groups [$inst getName] [list $inst $sinks 0.0]
   }
   puts $balance_report "$clock                                                            before   first  second   final"
-  pad_to_target $groups $shift_target
+  balance_groups $groups $shift_target
 }
 
 # DAC PIN WINDOW
@@ -451,7 +276,7 @@ set dac_slack [get_property $dac_path slack]
 set dac_lane_arrival [tcl::mathfunc::max {*}[dict values [group_arrivals $dac_lanes]]]
 puts $balance_report [format "dac_clk lanes: worst DAC setup slack %.3f ns at %s, lanes to %.3f ns" $dac_slack \
   [get_full_name [get_property $dac_path endpoint]] [expr {$dac_lane_arrival + $dac_slack - 0.25}]]
-pad_to_target $dac_lanes [expr {$dac_lane_arrival + $dac_slack - 0.25}]
+balance_groups $dac_lanes [expr {$dac_lane_arrival + $dac_slack - 0.25}]
 
 # align_sync and the DAC reset synchronizer follow the lanes' dac_clk registers at 0.2 ns, within the domain's
 # skew of 0.6 ns, but no earlier than 1.0 ns before the core_clk mean, within the shift window of 1.2 ns.
@@ -459,7 +284,7 @@ set dac_lane_arrival [tcl::mathfunc::max {*}[dict values [group_arrivals $dac_la
 set dac_register_target [expr {max($dac_lane_arrival + 0.2, $core_register_mean - 1.0)}]
 puts $balance_report [format "dac_clk top registers to %.3f ns                                 before   first  second   final" \
   $dac_register_target]
-pad_to_target [dict create registers [dict get $dac_groups registers]] $dac_register_target
+balance_groups [dict create registers [dict get $dac_groups registers]] $dac_register_target
 close $balance_report
 puts [exec cat $build/clock_balance.rpt]
 
@@ -467,25 +292,6 @@ puts [exec cat $build/clock_balance.rpt]
 # Each pin joins the nearest leaf of its clock's ungated register tree that has room under the fanout limit. A
 # branch net that also clocks a few registers is taken only where a tree has no leaf level, since it runs ahead
 # of the leaves.
-proc ungated_leaves {root} {
-  set leaves [list]
-  set nets [list $root]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers 0
-    foreach iterm [clock_sinks $net] {
-      if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-        set output [[[$iterm getInst] findITerm X] getNet]
-        if {$output ne "NULL"} { lappend nets $output }
-      } else {
-        incr registers
-      }
-    }
-    if {$registers > 0} { lappend leaves $net }
-  }
-  return $leaves
-}
 foreach entry $sram_clocks {
   lassign $entry iterm original
   lassign [pin_location $iterm] x y
@@ -498,7 +304,7 @@ foreach entry $sram_clocks {
   foreach pattern {clknet_leaf_* *} {
     set best_distance 1e9
     foreach root $roots {
-      foreach net [ungated_leaves $root] {
+      foreach net [dict keys [tree_leaves $root]] {
         if {[llength [$net getITerms]] > 8 || ![string match $pattern [$net getName]]} continue
         lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
         set distance [expr {abs([microns $driver_x] - $x) + abs([microns $driver_y] - $y)}]

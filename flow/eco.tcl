@@ -201,7 +201,7 @@ if {$last_round} {
   }
   set weak_buffers 0
   dict for {name driver} $weak {
-    if {[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} continue
+    if {[[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} continue
     set larger [strengthen $driver weak_driver_buffer_$weak_buffers]
     if {$larger ne ""} {
       puts "weak driver: $name sized to $larger"

@@ -179,10 +179,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	done
 	cat $(BUILD)/eco_status
 
-# LANE TAPS (the top, outside the chain)
-# Takes out the lanes' core_clk tap pads that widen the domain's span (flow/dpd_top/lane_taps.tcl). The final
-# stage does not read its database: on the top of runs/top_round4.rst it met the clock-tree check, but the flat
-# check's shift-mode reference moved and the DAC valid outputs then missed hold at fast (runs/top_lane_taps.rst).
+# LANE TAPS (the top)
+# Takes out the lanes' core_clk tap pads that widen the domain's span, and gives the DAC valid outputs delay cells
+# for the shift-mode reference that this moves (flow/dpd_top/lane_taps.tcl, runs/top_lane_taps.rst). The top's
+# final stage reads its database.
 $(BUILD)/taps.stamp: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/dpd_top/lane_taps.tcl flow/dpd_top/clock_lane_latency.tcl
 $(BUILD)/taps.odb: $(BUILD)/taps.stamp
@@ -193,6 +193,9 @@ $(BUILD)/taps.odb: $(BUILD)/taps.stamp
 	cat $(BUILD)/taps.rpt
 
 ROUTED := $(BUILD)/eco.odb
+ifeq ($(LEVEL),dpd_top)
+ROUTED := $(BUILD)/taps.odb
+endif
 $(BUILD)/final.stamp: $(ROUTED) FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/final.tcl scripts/def2gds.py
 $(BUILD)/final.gds: $(BUILD)/final.stamp

@@ -8,8 +8,8 @@
 # This stage weighs every set of pads that could go by the span of core_clk arrivals that it would leave: the
 # top's registers as extracted, and each lane's pin plus the lane's internal latency from its timing view. It
 # takes the fewest pads whose span lies within 0.01 ns of the smallest, if that gains at least 0.02 ns, and
-# reroutes the nets that changed. It runs on the ECO's database, after its last round; the final stage does not
-# read its database (Makefile, LANE TAPS).
+# reroutes the nets that changed. It runs on the ECO's database, after its last round, and the final stage reads its
+# database.
 source flow/load.tcl
 source flow/dpd_top/clock_lane_latency.tcl
 read_checkpoint $build/eco.odb 1
@@ -133,6 +133,41 @@ foreach pad $pads {
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $output_net
   odb::dbWire_destroy [$input_net getWire]
+}
+
+# DAC VALID OUTPUTS
+# The shift-mode port budgets count from the mean scan_clk arrival at the block's registers, the lanes' included.
+# Taking a lane's pad out moves that reference later at fast: read flat, the DAC valid outputs then missed hold in
+# shift at fast by up to 0.024 ns, where they had 0.31 ns of setup to spare at slow in func (runs/top_lane_taps.rst).
+# Their output buffers become sg13g2_dlygate4sd1_1, which read on the top's views gives them 0.06 ns more at fast
+# and 0.15 ns more at slow. Only they move, and their nets are rerouted.
+set delayed [list]
+foreach index {0 1 2 3} {
+  set inst [[[[$block findBTerm dac${index}_valid] getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    error "lane taps: dac${index}_valid is driven by a [[$inst getMaster] getName], not a buffer"
+  }
+  replace_cell [get_cells [$inst getName]] sg13g2_dlygate4sd1_1
+  lappend delayed $inst
+  puts "lane taps: [$inst getName] on dac${index}_valid is now an sg13g2_dlygate4sd1_1"
+}
+set locked [list]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $delayed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+foreach inst $delayed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
 }
 
 # ROUTING

@@ -22,8 +22,9 @@ the kit's DRC with its extra rules among them). `signoff run --release` in the s
 PASS on the lane (30 checks) and on the top (31 checks) (`runs/release.rst`). The project's own checks pass but
 for one: the clock-tree check reads `core_clk` skew over top and lanes at 0.634 ns at slow against the 0.6 ns of
 the statement of work (Targets), and stays in `signoff/pending` with four recorded attempts. Later commits add
-run records, this README and a lane-tap stage outside make's chain; no file that a stage of the chain reads has
-changed since f388377.
+run records, this README and a lane-tap stage outside make's chain. Commit 39ba11c shortened the ECO and tree
+scripts without changing a step; with them every database of both levels equals the release build's, the tree
+stage's in one run of two, so the release build stands for the later commits too (`runs/flow_scripts.rst`).
 
 * Lane: every database and view of the clean build equals the working tree's byte for byte. Setup +0.052 ns,
   hold +0.003 ns, 65.07 mW at typical.
@@ -56,11 +57,9 @@ Known weaknesses, each with its figure:
   0.5 ns later behind one large gated branch, which closed the DAC pins' shift-mode window; it was withdrawn
   (`runs/top_round4.rst`, review C8). The tree stage's handling of large gated branches is the cause to fix first.
 * The top's least hold margin is on the DAC valid outputs in shift at fast, +0.040 ns at sign-off (review C9).
-* The flow scripts `flow/eco.tcl` (about 620 lines) and `flow/dpd_top/clock_tree.tcl` (522 lines) were not
-  shortened. A shorter tree script with one balancing procedure gave the same balance report and log but a
-  database that differed in one cell's mirroring; the unchanged script, run again on the same placement, differs
-  from its first run in the same way, so the top's tree stage is not byte for byte repeatable. Either script
-  changed after the release would need a new build from a clean checkout, which did not fit.
+* The top's tree stage is not always byte for byte repeatable: one run in four on the release placement differed
+  in one cell's mirroring (`DPL-0020 Mirrored 33739 instances` against 33740), with the same balance report
+  (`runs/flow_scripts.rst`). The lane's flow repeats byte for byte, and the top's synthesis does not.
 * The flat check's shift-mode budgets count from `at_mean_arrival scan_clk`, one register clock pin nearest the
   mean over all corners; read flat that set includes the lanes' registers, so a small change to one lane's tree
   can move the reference by 0.06 ns at fast. Against the release build's reference every hold path in shift at
@@ -179,7 +178,7 @@ shift at fast (`runs/top_lane_taps.rst`).
 | `model/` | bit-exact reference models of the lane and the fitter, with their tests |
 | `tests/` | unit tests (`unit/`) and the inputs the project writes (`cases/`) |
 | `constraints/` | SDC per level and mode, and the flow's own SDC |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, with the procedures that a stage uses more than once in `*_procs.tcl` |
 | `signoff/` | sign-off configuration, locked limits, pending list and the project's own checks |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run records, layout pictures and the table of runs |

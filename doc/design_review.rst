@@ -156,14 +156,14 @@ statement of work and the measured runs named below.
      - ``runs/top_round4.rst``
    * - C9
      - The routed H-tree brings the lanes' ``core_clk`` pins in 0.14 ns apart, and ``core_clk``'s skew over top and lanes reads 0.634 ns at slow on the release build. Taking out the latest lane's tap pad meets it (0.569 ns), but the flat check's shift-mode budgets count from one register pin nearest the mean over all corners, which then moved 0.06 ns later at fast, and the DAC valid outputs missed hold in shift at fast by 0.024 ns. Sign-off at the top has these outputs at +0.040 ns, its least hold margin.
-     - open
-     - The lane-tap stage stands outside make's chain. The DAC valid outputs need more hold margin in shift at fast, in the lane or at the top, before the stage can join the chain.
+     - closed
+     - The lane-tap stage joined make's chain in commit f5985ca, and it makes the DAC valid outputs' port buffers ``sg13g2_dlygate4sd1_1``. On the hand-off build the skew is 0.569 ns, sign-off's least hold margin is +0.073 ns (``dac3_data[23]`` in shift at fast), and read flat the same output keeps +0.009 ns, which is thin: the DAC data outputs got no delay cells.
      - ``runs/top_lane_taps.rst``, ``make check-clock-tree``, ``make check-flat-timing``
 
 Review of the revised clock plan
 --------------------------------
 
-The insertion plan was read against the statement of work alone, with the specification, by a reviewer who had no part in it. The cases below are its findings as first stated, with the plan's answer.
+The insertion plan was read against the statement of work alone, with the specification, apart from its writing. The cases below are the findings of that reading as first stated, with the plan's answer.
 
 .. list-table::
    :header-rows: 1

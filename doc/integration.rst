@@ -46,7 +46,7 @@ The four functional clocks are treated as asynchronous. ``dac_clk`` must have th
 
 The encoders and our ``core_clk`` flops must be balanced by the chip's tree. Our insertion is at most 4.6 ns from the ``core_clk`` pin to a lane flop, with 0.6 ns of skew over the domain, and the encoder and AHB budgets count from the mean arrival of our flops.
 
-Each tree is built to a planned insertion (specification, Insertion plan), so that in shift mode, where the tester drives every clock pin, the registers on port paths of all four domains lie within 1.2 ns of their mean, and the DAC pins land inside their window in both modes. The arrivals below run from the earliest to the latest register, from the pin, on the release build of commit f388377 (``make check-clock-tree`` in the clean checkout of ``runs/release.rst``):
+Each tree is built to a planned insertion (specification, Insertion plan), so that in shift mode, where the tester drives every clock pin, the registers on port paths of all four domains lie within 1.2 ns of their mean, and the DAC pins land inside their window in both modes. The arrivals below run from the earliest to the latest register, from the pin, on the hand-off build (the release build of commit f388377 with the lane-tap stage of commit f5985ca, ``make check-clock-tree``, ``runs/top_lane_taps.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +56,13 @@ Each tree is built to a planned insertion (specification, Insertion plan), so th
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``core_clk``, lane pins
-     - 1.71 to 1.85 ns
-     - 1.07 to 1.16 ns
-     - 0.76 to 0.83 ns
+     - 1.71 to 1.79 ns
+     - 1.07 to 1.11 ns
+     - 0.76 to 0.80 ns
    * - ``core_clk``, every flop of the domain, top and lanes
-     - 2.93 to 3.57 ns
-     - 1.81 to 2.19 ns
-     - 1.27 to 1.57 ns
+     - 2.93 to 3.50 ns
+     - 1.82 to 2.15 ns
+     - 1.27 to 1.53 ns
    * - ``dac_clk``, every register, lanes and ``align_sync``
      - 2.33 to 2.51 ns
      - 1.47 to 1.55 ns
@@ -76,7 +76,7 @@ Each tree is built to a planned insertion (specification, Insertion plan), so th
      - 1.56 to 1.57 ns
      - 1.06 to 1.07 ns
 
-The ``core_clk`` skew over the whole domain is 0.634 ns at slow, 0.034 ns over its limit, because the lanes' pins arrive 0.14 ns apart after routing. It is listed as open.
+The ``core_clk`` skew over the whole domain is 0.569 ns at slow, 0.330 ns at typical and 0.256 ns at fast, against 0.6 ns. On the release build it was 0.634 ns at slow, because the routed H-tree brought the lanes' pins in 0.14 ns apart; the lane-tap stage takes out the latest lane's tap pad.
 
 Inside a lane, ``core_clk`` reaches the flops 1.711 ns after the lane's pin at slow, 1.031 ns at typical and 0.731 ns at fast, with 0.453, 0.254 and 0.193 ns of skew (``make check-clock-tree``, read flat at the top).
 

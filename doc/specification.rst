@@ -560,6 +560,8 @@ The lane's own shift-mode output hold, against the lane's mean arrival, also pad
 
 The ``hclk`` and ``fb_clk`` registers then lie about 0.5 ns before the group's mean and the ``core_clk`` registers within about 0.2 ns after it. The flow builds each tree, then pads the root of each branch with buffers until its mean arrival at slow meets the plan (``flow/dpd_top/clock_tree.tcl``). Delaying ``fb_clk`` costs the feedback inputs their hold, which delay cells on ``fb_data`` and ``fb_valid`` restore (see the port budgets). Delaying ``hclk`` brings the bridge's ``hclk`` registers within 0.5 ns of the ``core_clk`` registers that they meet in shift.
 
+The tree stage balances the lanes' ``core_clk`` pins on placement estimates, and the routed H-tree brings them in up to 0.14 ns apart. After the ECO, the lane-tap stage (``flow/dpd_top/lane_taps.tcl``) reads the extracted arrivals and takes out the fewest lane tap pads (one ``sg13g2_buf_4`` ahead of each lane's ``sg13g2_buf_16`` tap) that bring ``core_clk``'s skew over top and lanes within 0.01 ns of the least it can reach. Moving a lane's registers moves the mean ``scan_clk`` arrival that the shift-mode budgets count from, so the same stage makes the DAC valid outputs' port buffers ``sg13g2_dlygate4sd1_1``, which adds about 0.06 ns of hold at fast for 0.15 ns of their 0.31 ns of setup to spare at slow.
+
 .. list-table::
    :header-rows: 1
 

@@ -25,23 +25,15 @@ scripts were then copied in; only the lane's ECO stamp and the top's tree and EC
 changed stage ran with the flow's pinned thread counts, and its databases were compared with the release build's
 by SHA-256.
 
-=====  ==================================================================  ====================================
-level  run                                                                 result
-=====  ==================================================================  ====================================
-lane   ``make LEVEL=dpd_lane views``: ECO rounds 1 to 3 (round 3 ends it)   ``eco_1.odb``, ``eco_2.odb`` and
-                                                                           ``eco.odb`` equal; the final and
-                                                                           views stages did not rerun, since
-                                                                           their stamps hash equal inputs
-top    tree stage on the release ``place.odb``, new script, first run      differs: one cell's mirroring
-                                                                           (``DPL-0020 Mirrored 33739
-                                                                           instances`` against 33740); the
-                                                                           balance report is the same
-top    same, new script, second run                                        ``cts.odb`` equal
-top    same, script of 4bd9af6, two runs                                   ``cts.odb`` equal both times
-top    ECO rounds 1 to 4 from the release ``route.odb``, new script        rounds 1 to 3 equal; round 4 stopped
-                                                                           on a missing bracket (below)
-top    round 4 again with a9bf2d0, from round 3's database                 ``eco_4.odb`` equal
-=====  ==================================================================  ====================================
+* Lane, ``make LEVEL=dpd_lane views``: ECO rounds 1 to 3 (round 3 ends it). ``eco_1.odb``, ``eco_2.odb`` and
+  ``eco.odb`` equal the release's. The final and views stages did not rerun, since their stamps hash equal inputs.
+* Top, tree stage on the release ``place.odb``, new script, first run: differs in one cell's mirroring
+  (``DPL-0020 Mirrored 33739 instances`` against 33740); the balance report is the same.
+* Top, same, new script, second run: ``cts.odb`` equal.
+* Top, same, script of 4bd9af6, two runs: ``cts.odb`` equal both times.
+* Top, ECO rounds 1 to 4 from the release ``route.odb``, new script: rounds 1 to 3 equal; round 4 stopped on a
+  missing bracket (below).
+* Top, round 4 again with a9bf2d0, from round 3's database: ``eco_4.odb`` equal.
 
 The top's tree stage is therefore not always byte for byte repeatable: one run in four differed, in the same way
 as the older script's two runs did on the withdrawn rebuild (``top_round4.rst``, Repeatability of the top's tree

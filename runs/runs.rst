@@ -88,6 +88,12 @@ no.   run                                          level  stage      WNS (ns)   
 78    same, top whole sign-off run                 top    signoff    +0.015     0           +0.040    0      0 (deck)     79,288 cells, SIGNOFF PASS, release
 79    same, release runs of both levels            both   signoff    +0.015     0           +0.003    0      0 (deck)     SIGNOFF PASS 30 and 31, release
 80    lane-tap stage on the release top            top    final      +0.016     0           -0.024    0      0            skew 0.569, flat, top_lane_taps
+81    shortened scripts, lane ECO, release build   lane   eco        +0.052     0           +0.003    0      0            byte for byte, flow_scripts
+82    same, top tree stage, two runs               top    cts        n/a        n/a         n/a       n/a    n/a          one of two byte for byte, flow_scripts
+83    same, top ECO rounds 1 to 4                  top    eco        n/a        n/a         n/a       0      0            byte for byte, flow_scripts
+84    lane-tap stage in chain, DAC valid cells     top    final      +0.016     0           +0.009    0      0            79,287 cells, flat, top_lane_taps
+85    same, top --release before the lane's run    top    signoff    n/a        n/a         n/a       n/a    n/a          stopped, LVS error, top_lane_taps
+86    same, release runs of both levels            both   signoff    +0.016     0           +0.003    0      0 (deck)     SIGNOFF PASS 30 and 31, top_lane_taps
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

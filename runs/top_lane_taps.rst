@@ -92,3 +92,38 @@ top and lanes 0.569 ns at slow (0.634 ns as built), the clock-tree check 45 of 4
 and flat hold in shift at fast -0.024 ns on the same four DAC valid outputs (TNS -0.070 ns).
 
 What was not run: a whole sign-off run (DRC, LVS and the rest) on any form; form 3 from the tree stage.
+
+In make's chain, with delay cells on the DAC valid outputs (commit f5985ca)
+---------------------------------------------------------------------------
+
+Form 3's only miss was hold on the four DAC valid outputs in shift at fast, read flat against a reference that the
+pad's removal had moved 0.06 ns later. Those outputs had 0.31 ns of setup to spare at slow in func (flat). Commit
+f5985ca makes the stage also turn their output buffers (``sg13g2_buf_4``, one at each port) into
+``sg13g2_dlygate4sd1_1``, reroutes their nets, and makes the top's final stage read the stage's database, so that
+the stage is part of make's chain. Read on the top's views (flow SDC) before the change, the delay cell gives those
+outputs 0.063 ns more at fast (shift hold +0.067 to +0.130 ns on ``dac3_valid``) and 0.15 ns more at slow (func
+setup on ``dac1_valid`` +0.33 to +0.19 ns).
+
+It ran in a clone of f5985ca on a copy of the release build, where every stamp before the stage read the same as
+its inputs (``flow_scripts.rst``): ``make LEVEL=dpd_lane views`` reran only the lane's final stage, whose database
+and views came out equal (its GDS but for record dates), and ``make LEVEL=dpd_top views`` ran the stage, the final
+stage and the views. The stage chose lane 1's pad as before (span 0.780 ns as built, 0.718 ns with it removed);
+the four delay cells stayed in place (total displacement 0.0 um), and the router ended with 0 violations and
+0 antenna violations. 79,287 cells.
+
+=============================================  =====================  ========================================
+figure                                         release build          release build with the stage (f5985ca)
+=============================================  =====================  ========================================
+core_clk skew over top and lanes, slow         0.634 ns (miss)        0.569 ns
+clock-tree check                               44 of 45               45 of 45
+flat setup, func slow                          +0.015 ns              +0.016 ns
+flat hold, shift fast                          +0.067 ns              +0.009 ns (``dac3_data[23]``)
+flat func slow setup, DAC valid outputs        +0.307 ns              +0.166 ns (``dac1_valid``)
+hold report, top                               1,532 buffers, 1.85%   1,536, 1.86% (the four delay cells)
+own checks (``make check-own``)                6 of 7                 7 of 7
+=============================================  =====================  ========================================
+
+The DAC valid outputs are no longer among the three least hold margins in shift at fast. The least is now on
+``dac3_data[23]``, whose path the stage did not touch: with the release build's reference it lay above the least
+margin of +0.067 ns, and the moved reference took it to +0.009 ns. It passes, but with less than the 0.03 ns that a
+flow's hold margin would leave.

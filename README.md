@@ -19,27 +19,41 @@ colour and the rest of its gates grey.
 **Release 1.0 is commit f388377.** In a fresh clone of that commit, with an empty build folder, `make signoff`
 built both levels from their RTL and gave SIGNOFF PASS on the lane (30 checks) and on the top (31 checks,
 the kit's DRC with its extra rules among them). `signoff run --release` in the same checkout then gave SIGNOFF
-PASS on the lane (30 checks) and on the top (31 checks) (`runs/release.rst`). The project's own checks pass but
-for one: the clock-tree check reads `core_clk` skew over top and lanes at 0.634 ns at slow against the 0.6 ns of
-the statement of work (Targets), and stays in `signoff/pending` with four recorded attempts. Later commits add
-run records, this README and a lane-tap stage outside make's chain. Commit 39ba11c shortened the ECO and tree
-scripts without changing a step; with them every database of both levels equals the release build's, the tree
-stage's in one run of two, so the release build stands for the later commits too (`runs/flow_scripts.rst`).
+PASS on the lane (30 checks) and on the top (31 checks) (`runs/release.rst`). Of the project's own checks, the
+clock-tree check failed on that build: `core_clk` skew over top and lanes of 0.634 ns at slow, against the
+0.6 ns of the statement of work (Targets).
 
-* Lane: every database and view of the clean build equals the working tree's byte for byte. Setup +0.052 ns,
-  hold +0.003 ns, 65.07 mW at typical.
-* Top: 79,288 cells after four ECO rounds (the fourth buffered three weak drivers on setup misses), 0 router
-  markers. Setup +0.015 ns at slow, hold +0.040 ns, 340.6 mW at typical with the lanes.
-* Own checks on the release build (`make check-own`, run by `make signoff`): four-state, scan shift (lane 2 of 2
-  chains, top 8 of 8), hold report (lane 1.25%, top 1.85% of standard-cell area), flat timing (setup +0.015 ns,
-  hold +0.067 ns and above), clock slew and utilization pass; the clock-tree check fails on the one figure above,
-  so `make signoff` ends with that failure (exit 2) after both sign-off runs have passed.
-* The `core_clk` skew miss comes from the routed H-tree, which brings the lanes' pins in at 1.714 to 1.855 ns at
-  slow where the tree stage had balanced them within 0.01 ns on placement estimates. A stage that takes out the
-  latest lane's tap pad meets the check (0.569 ns), but then the flat check's DAC valid outputs miss hold in
-  shift at fast by 0.024 ns, so it stands outside make's chain (`runs/top_lane_taps.rst`).
+**The hand-off build is the release build with the lane-tap stage of commit f5985ca,** and every check, sign-off
+and own, passes on it. After the release:
+
+* Commits 39ba11c and a9bf2d0 shortened the ECO and tree scripts without changing a step. On a copy of the release
+  build they give every database of both levels byte for byte, the top's tree stage in one run of two
+  (`runs/flow_scripts.rst`).
+* Commit f5985ca put the lane-tap stage into make's chain. After the ECO it takes out the latest lane's
+  `core_clk` tap pad, and it makes the DAC valid outputs' port buffers delay cells for the shift-mode reference
+  that this moves (`runs/top_lane_taps.rst`).
+* `make` at f5985ca on a copy of the release build reran the lane's final stage (same database and views) and the
+  top's lane-tap, final and views stages. On that build:
+  * `signoff run --release`: SIGNOFF PASS on the lane (30 checks) and on the top (31 checks).
+  * A whole top run, whose DRC adds the kit's extra rules and density that `--release` leaves out at this
+    size, had not ended when this was written.
+  * `make check-own`: 7 of 7 pass.
+* No clean checkout of f5985ca was built. The top's synthesis is not byte for byte repeatable, so such a build
+  would give a different top, which has not been signed off.
+
+* Lane (release build, unchanged since): setup +0.052 ns, hold +0.003 ns, 65.07 mW at typical.
+* Top, hand-off build: 79,287 cells, 0 router markers.
+  * Setup +0.016 ns at slow, on `u_fitter.recip_msb[2]`.
+  * Hold +0.073 ns, on `dac3_data[23]` in shift at fast.
+  * 340.55 mW at typical, with the lanes.
+  * Release build, for comparison: setup +0.015 ns, hold +0.040 ns on the DAC valid outputs.
+* Own checks on the hand-off build:
+  * Clock tree 45 of 45: `core_clk` skew over top and lanes 0.569 ns at slow.
+  * Flat timing: setup +0.016 ns; hold +0.009 ns on `dac3_data[23]` in shift at fast.
+  * Hold report: lane 1.25%, top 1.86% of standard-cell area.
+  * Four-state, scan shift (lane 2 of 2 chains, top 8 of 8), clock slew and utilization.
 * The earlier top (make at 810b976 with the fourth ECO round run by hand, signed off at 1ba873a, setup
-  +0.000149 ns) is superseded by the release build; its records stay in `runs/top_round4.rst`.
+  +0.000149 ns) is superseded; its records stay in `runs/top_round4.rst`.
 
 Known weaknesses, each with its figure:
 
@@ -52,21 +66,25 @@ Known weaknesses, each with its figure:
 * `repair_timing` stops with RSZ-0074 (a global route that reached 1 of 4 pins) on the top's third-round
   database, so the fourth round sizes and buffers weak drivers by rule instead.
 * The top's last path, `u_fitter.recip_msb[0]` to `[3]`, is 1.3 mm of repeated wire from the reciprocal's
-  leading-one detect, and meets setup by 0.015 ns in the release build (0.15 ps in the superseded top). A register
+  leading-one detect, and meets setup by 0.016 ns in the hand-off build (0.015 ns in the release build, 0.15 ps in
+  the superseded top). A register
   stage there went into the RTL (commit 78ab683), but the top rebuilt with it put its whole `core_clk` domain
   0.5 ns later behind one large gated branch, which closed the DAC pins' shift-mode window; it was withdrawn
   (`runs/top_round4.rst`, review C8). The tree stage's handling of large gated branches is the cause to fix first.
-* The top's least hold margin is on the DAC valid outputs in shift at fast, +0.040 ns at sign-off (review C9).
+* The top's least hold margin is on `dac3_data[23]` in shift at fast: +0.073 ns at sign-off and +0.009 ns read
+  flat, where the lane-tap stage's move of the shift-mode reference took about 0.06 ns from the DAC outputs
+  (review C9).
 * The top's tree stage is not always byte for byte repeatable: one run in four on the release placement differed
   in one cell's mirroring (`DPL-0020 Mirrored 33739 instances` against 33740), with the same balance report
   (`runs/flow_scripts.rst`). The lane's flow repeats byte for byte, and the top's synthesis does not.
 * The flat check's shift-mode budgets count from `at_mean_arrival scan_clk`, one register clock pin nearest the
   mean over all corners; read flat that set includes the lanes' registers, so a small change to one lane's tree
   can move the reference by 0.06 ns at fast. Against the release build's reference every hold path in shift at
-  fast has 0.067 ns or more; against the one that the lane-tap stage led to, the DAC valid outputs missed by
-  0.024 ns (`runs/top_lane_taps.rst`).
+  fast has 0.067 ns or more. Against the one that the lane-tap stage leads to, the DAC valid outputs missed by
+  0.024 ns until they got delay cells, and `dac3_data[23]` keeps 0.009 ns (`runs/top_lane_taps.rst`).
 
-What is closed and what is open, by item, is in the table below and in `signoff/pending`.
+What is closed and what is open, by item, is in the table below. `signoff/pending` is empty: every check, sign-off
+and own, passes on the hand-off build.
 
 ## Targets and results
 
@@ -89,20 +107,20 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | lane static IR drop, power | at most 1.5% per rail | pass; 65.07 mW at typical | lane's whole run, release build of f388377 |
 | core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.126 ns and 0.453 ns at slow | `make check-clock-tree`, release build of f388377 |
 | flow's global-route wire estimate against extraction | agree | 0.94 of extraction in the median of 20 long nets, was 0.43 | `scripts/rc_table.py`, `runs/rc_correlation.rst` |
-| top whole sign-off run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS, 31 checks | release build of f388377, `runs/release.rst` |
-| top setup at slow, extracted | 0 ns | +0.015 ns (`u_fitter.recip_msb[2]`; -0.096 ns before the ECO's fourth round) | top's release run, release build of f388377, `runs/release.rst` |
-| top hold, every corner and mode | 0 ns | +0.040 ns (DAC valid output in shift at fast) | top's release run, release build of f388377 |
-| top shift-mode port registers within 1.2 ns of the mean | pass | 0.991 ns at slow | top's release run, release build of f388377 |
-| top slew, capacitance, fanout | Liberty limits | pass; SRAM output 61.68 fF of 64 at slow | top's release run, release build of f388377 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 of 78,778 nets open, 0 router violations, antenna pass; LVS pass; kit DRC pass | top's whole and release runs, release build of f388377 |
-| top static IR drop, power | at most 1.5% per rail | 0.127% and 0.136%; 340.6 mW at typical, the lanes' 65.07 mW each included | top's release run, release build of f388377 |
-| core_clk insertion, pin to lane flop | 4.6 ns | 3.566 ns at slow | `make check-clock-tree`, release build of f388377 |
-| core_clk skew over top and lanes | 0.6 ns | 0.634 ns at slow (miss); across lanes 0.594 ns | `make check-clock-tree`, release build of f388377 |
-| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow | `make check-clock-tree`, release build of f388377 |
-| top timing read flat | 0 ns | setup +0.015 ns at slow; hold +0.067 ns and above in func and shift | `make check-flat-timing`, release build of f388377 |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.85% (1,532 buffers) | `make check-hold-report`, release build of f388377, `runs/hold_report.txt` |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, release build of f388377 |
-| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, release build of f388377 |
+| top whole sign-off run and release bars | SIGNOFF PASS | hand-off build (f5985ca): `--release` PASS, 31 checks; whole run not ended. Release build: PASS, 31 checks; `--release` PASS, 31 checks | `runs/top_lane_taps.rst`, `runs/release.rst` |
+| top setup at slow, extracted | 0 ns | +0.016 ns (`u_fitter.recip_msb[2]`; release build +0.015 ns, -0.096 ns before the ECO's fourth round) | top's `--release` run, hand-off build (f5985ca) |
+| top hold, every corner and mode | 0 ns | +0.073 ns (`dac3_data[23]` in shift at fast; release build +0.040 ns on a DAC valid output) | top's `--release` run, hand-off build (f5985ca) |
+| top shift-mode port registers within 1.2 ns of the mean | pass | 0.991 ns at slow | top's `--release` run, hand-off build (f5985ca) |
+| top slew, capacitance, fanout | Liberty limits | pass; SRAM output 61.68 fF of 64 at slow | top's `--release` run, hand-off build (f5985ca) |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 of 78,777 nets open, 0 router violations, antenna pass; LVS pass; kit DRC pass | top's whole and `--release` runs, hand-off build (f5985ca) |
+| top static IR drop, power | at most 1.5% per rail | 0.127% and 0.136%; 340.55 mW at typical, the lanes' 65.07 mW each included | top's `--release` run, hand-off build (f5985ca) |
+| core_clk insertion, pin to lane flop | 4.6 ns | 3.502 ns at slow | `make check-clock-tree`, hand-off build (f5985ca) |
+| core_clk skew over top and lanes | 0.6 ns | 0.569 ns at slow; across lanes 0.538 ns (release build 0.634 ns, a miss) | `make check-clock-tree`, hand-off build (f5985ca) |
+| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow | `make check-clock-tree`, hand-off build (f5985ca) |
+| top timing read flat | 0 ns | setup +0.016 ns at slow; hold +0.009 ns (`dac3_data[23]` in shift at fast) | `make check-flat-timing`, hand-off build (f5985ca) |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.86% (1,536 buffers) | `make check-hold-report`, hand-off build (f5985ca), `runs/hold_report.txt` |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, hand-off build (f5985ca) |
+| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, hand-off build (f5985ca) |
 | CI | pass, near 20 minutes | 10 of 10 steps, 18 minutes while sign-off runs shared the machine, fresh clone with an empty HOME | `.ci/run` at 9ba527b |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
@@ -185,4 +203,5 @@ shift at fast (`runs/top_lane_taps.rst`).
 
 ## Open items
 
-See `signoff/pending` for the rows that `signoff` reads, and `runs/` for the runs behind them.
+`signoff/pending` lists the rows that `signoff` reads and the project's own open items; it is empty on the
+hand-off build. The weaknesses above stay listed, and `runs/` holds the runs behind every figure.

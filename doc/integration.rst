@@ -128,6 +128,8 @@ In shift mode every port has the tester's budget of 8 ns in and out, with 0 ns m
 
 The DAC outputs are launched by ``dac_clk`` as it arrives at our pin, and the DAC interface captures them on the clock that it returned to us. The routes between the DAC interface and our pins, and between the ADC and our pins, are the chip's and come out of these budgets. Every output is driven from a flop.
 
+The budgets hold with 20 fF on each output (``set_load`` in the mode SDC). Each output pin is driven by an ``sg13g2_buf_4``, except the four DAC valid outputs, whose pin drivers are ``sg13g2_dlygate4sd1_1`` delay cells for their hold in shift mode (specification, Insertion plan). Their drive is weak, so the chip should buffer them close to the pin if its route to the DAC interface is long.
+
 Encoder streams
 ---------------
 

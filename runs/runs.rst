@@ -94,6 +94,7 @@ no.   run                                          level  stage      WNS (ns)   
 84    lane-tap stage in chain, DAC valid cells     top    final      +0.016     0           +0.009    0      0            79,287 cells, flat, top_lane_taps
 85    same, top --release before the lane's run    top    signoff    n/a        n/a         n/a       n/a    n/a          stopped, LVS error, top_lane_taps
 86    same, release runs of both levels            both   signoff    +0.016     0           +0.003    0      0 (deck)     SIGNOFF PASS 30 and 31, top_lane_taps
+87    same, whole runs of both levels              both   signoff    +0.016     0           +0.003    0      0 (deck)     SIGNOFF PASS 30 and 31, top_lane_taps
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

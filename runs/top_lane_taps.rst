@@ -1,5 +1,5 @@
-Top: a lane-tap stage after the ECO (fourth attempt at the core_clk skew, not taken)
-====================================================================================
+Top: a lane-tap stage after the ECO for the core_clk skew, taken into the chain with DAC valid delay cells
+==========================================================================================================
 
 The top of ``top_round4.rst`` (make at 810b976 with the ECO's fourth round of 2136a39) passes sign-off, but the
 own clock-tree check reads ``core_clk`` skew over top and lanes at 0.628 ns at slow against 0.6. The lane's own
@@ -62,8 +62,8 @@ Sign-off figures are ``signoff run signoff/dpd_top.toml --only timing`` (form 3:
 are ``make check-flat-timing``. With form 3 the own checks pass but for flat timing (four-state, scan shift 8 of 8,
 hold report 1,522 buffers and 1.84%, clock tree 45 of 45, clock slew, utilization).
 
-Why form 3 is not taken
------------------------
+Why form 3 alone was not taken
+------------------------------
 
 The flat check's shift mode gives every port a budget from ``at_mean_arrival scan_clk``, which picks the one
 register clock pin nearest the mean arrival over all corners. Read flat, that set holds the lanes' registers too,
@@ -104,8 +104,10 @@ the stage is part of make's chain. Read on the top's views (flow SDC) before the
 outputs 0.063 ns more at fast (shift hold +0.067 to +0.130 ns on ``dac3_valid``) and 0.15 ns more at slow (func
 setup on ``dac1_valid`` +0.33 to +0.19 ns).
 
-It ran in a clone of f5985ca on a copy of the release build, where every stamp before the stage read the same as
-its inputs (``flow_scripts.rst``): ``make LEVEL=dpd_lane views`` reran only the lane's final stage, whose database
+It ran on a copy of the release build, in a clone of 39ba11c with the three files of f5985ca (``Makefile``,
+``flow/dpd_top/lane_taps.tcl``, ``flow/final.tcl``) copied in before that commit was made; the clone then moved to
+f5985ca, with every stamp reading the same, for the sign-off runs and the own checks. Every stamp before the stage
+read the same as its inputs (``flow_scripts.rst``): ``make LEVEL=dpd_lane views`` reran only the lane's final stage, whose database
 and views came out equal (its GDS but for record dates), and ``make LEVEL=dpd_top views`` ran the stage, the final
 stage and the views. The stage chose lane 1's pad as before (span 0.780 ns as built, 0.718 ns with it removed);
 the four delay cells stayed in place (total displacement 0.0 um), and the router ended with 0 violations and
@@ -127,3 +129,12 @@ The DAC valid outputs are no longer among the three least hold margins in shift 
 ``dac3_data[23]``, whose path the stage did not touch: with the release build's reference it lay above the least
 margin of +0.067 ns, and the moved reference took it to +0.009 ns. It passes, but with less than the 0.03 ns that a
 flow's hold margin would leave.
+
+Sign-off of that build, in the clone at f5985ca (``handoff_signoff.txt``): the lane's whole run and its
+``--release`` run both SIGNOFF PASS with 30 checks; the top's ``--release`` run SIGNOFF PASS with 31 checks, setup
++0.016 ns at slow (``u_fitter.recip_msb[2]``), hold +0.073 ns (``dac3_data[23]`` in shift at fast), output setup
++0.192 ns on ``dac1_valid``, 340.55 mW; and the top's whole run, whose DRC adds the kit's extra rules (5,113 s),
+SIGNOFF PASS with 31 checks and the same figures. A first top ``--release`` run stopped on LVS
+(``inside/dpd_lane: nothing shows that this macro is clean``), since the lane's whole run had not yet written
+``build/signoff/dpd_lane``; it was stopped, the lane's whole run made, and the top's run made again.
+``make check-own`` passed 7 of 7.

@@ -32,14 +32,16 @@ and own, passes on it. After the release:
 * Commit f5985ca put the lane-tap stage into make's chain. After the ECO it takes out the latest lane's
   `core_clk` tap pad, and it makes the DAC valid outputs' port buffers delay cells for the shift-mode reference
   that this moves (`runs/top_lane_taps.rst`).
-* `make` at f5985ca on a copy of the release build reran the lane's final stage (same database and views) and the
-  top's lane-tap, final and views stages. On that build:
+* `make` with the files of f5985ca, on a copy of the release build, reran the lane's final stage (same database
+  and views) and the top's lane-tap, final and views stages. On that build, in a clone of f5985ca
+  (`runs/handoff_signoff.txt`):
   * `signoff run --release`: SIGNOFF PASS on the lane (30 checks) and on the top (31 checks).
-  * A whole top run, whose DRC adds the kit's extra rules and density that `--release` leaves out at this
-    size, had not ended when this was written.
+  * `signoff run` (whole run): SIGNOFF PASS on the lane (30 checks) and on the top (31 checks, the kit's DRC
+    with its extra rules among them, which `--release` leaves out at this size).
   * `make check-own`: 7 of 7 pass.
 * No clean checkout of f5985ca was built. The top's synthesis is not byte for byte repeatable, so such a build
   would give a different top, which has not been signed off.
+* CI passed in a fresh clone of 23264bd with an empty HOME: 10 of 10 steps in about 17 minutes.
 
 * Lane (release build, unchanged since): setup +0.052 ns, hold +0.003 ns, 65.07 mW at typical.
 * Top, hand-off build: 79,287 cells, 0 router markers.
@@ -107,7 +109,7 @@ and own, passes on the hand-off build.
 | lane static IR drop, power | at most 1.5% per rail | pass; 65.07 mW at typical | lane's whole run, release build of f388377 |
 | core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.126 ns and 0.453 ns at slow | `make check-clock-tree`, release build of f388377 |
 | flow's global-route wire estimate against extraction | agree | 0.94 of extraction in the median of 20 long nets, was 0.43 | `scripts/rc_table.py`, `runs/rc_correlation.rst` |
-| top whole sign-off run and release bars | SIGNOFF PASS | hand-off build (f5985ca): `--release` PASS, 31 checks; whole run not ended. Release build: PASS, 31 checks; `--release` PASS, 31 checks | `runs/top_lane_taps.rst`, `runs/release.rst` |
+| top whole sign-off run and release bars | SIGNOFF PASS | hand-off build (f5985ca): `--release` PASS, 31 checks; whole run PASS, 31 checks. Release build: PASS, 31 checks; `--release` PASS, 31 checks | `runs/top_lane_taps.rst`, `runs/release.rst` |
 | top setup at slow, extracted | 0 ns | +0.016 ns (`u_fitter.recip_msb[2]`; release build +0.015 ns, -0.096 ns before the ECO's fourth round) | top's `--release` run, hand-off build (f5985ca) |
 | top hold, every corner and mode | 0 ns | +0.073 ns (`dac3_data[23]` in shift at fast; release build +0.040 ns on a DAC valid output) | top's `--release` run, hand-off build (f5985ca) |
 | top shift-mode port registers within 1.2 ns of the mean | pass | 0.991 ns at slow | top's `--release` run, hand-off build (f5985ca) |
@@ -121,7 +123,7 @@ and own, passes on the hand-off build.
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.86% (1,536 buffers) | `make check-hold-report`, hand-off build (f5985ca), `runs/hold_report.txt` |
 | scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, hand-off build (f5985ca) |
 | four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, hand-off build (f5985ca) |
-| CI | pass, near 20 minutes | 10 of 10 steps, 18 minutes while sign-off runs shared the machine, fresh clone with an empty HOME | `.ci/run` at 9ba527b |
+| CI | pass, near 20 minutes | 10 of 10 steps, about 17 minutes while sign-off runs shared the machine, fresh clone with an empty HOME | `.ci/run` at 23264bd (also 39ba11c and 9ba527b) |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 

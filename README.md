@@ -182,12 +182,12 @@ Both levels close their last misses by a scripted ECO stage on the routed databa
 port buffers, clock-pin slew, driver sizing, delay cells shortened on setup misses, then repair. At the top the
 first round repairs hold and electrical misses only, the second and third setup as well, and the fourth sizes or
 buffers weak drivers on setup misses in place of `repair_timing`'s setup repair, which stopped with RSZ-0074 in a
-fourth round. The final stage reads the ECO's database.
+fourth round. The lane's final stage reads the ECO's database.
 
-`make LEVEL=dpd_top taps` (`flow/dpd_top/lane_taps.tcl`) takes out the lanes' `core_clk` tap pads that widen the
-domain's span and reroutes the nets that changed, into `build/dpd_top/taps.odb`. It stands outside make's chain:
-on the top of 810b976 it met the clock-tree check, but the flat check's DAC valid outputs then missed hold in
-shift at fast (`runs/top_lane_taps.rst`).
+At the top, the lane-tap stage follows the ECO (`make LEVEL=dpd_top taps`, `flow/dpd_top/lane_taps.tcl`), and the
+top's final stage reads its database. It takes out the lanes' `core_clk` tap pads that widen the domain's span,
+makes the DAC valid outputs' port buffers delay cells for the shift-mode reference that this moves, and reroutes
+the nets that changed, into `build/dpd_top/taps.odb` (`runs/top_lane_taps.rst`).
 
 ## Layout of the repository
 

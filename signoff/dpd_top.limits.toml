@@ -89,5 +89,5 @@ driver = "sg13g2_buf_2"
 load_ff = 20.0
 
 [[goal]]
-figure = "bench_fit_cycles"        # core_clk cycles per fitted sample over a whole fit
+figure = "bench_fit_cycles"        # core_clk cycles per captured sample over a whole fit with its table update
 max = 256

@@ -83,7 +83,7 @@ Inside a lane, ``core_clk`` reaches the flops 1.711 ns after the lane's pin at s
 Resets
 ------
 
-The four resets ``core_rst_n``, ``dac_rst_n``, ``fb_rst_n`` and ``hresetn`` are independent. Each is asserted asynchronously, must be held for at least 119 ns (16 ``core_clk`` periods), and is released on its own clock inside the block. The clocks must run while any reset is held. They can be released in any order. Each domain leaves its reset two edges of its own clock after the port rises, so the AHB masters must not start a transfer before the third ``hclk`` edge after ``hresetn`` rises, and AHB transfers may be answered with ERROR for up to four ``hclk`` cycles after ``core_rst_n`` rises.
+The four resets ``core_rst_n``, ``dac_rst_n``, ``fb_rst_n`` and ``hresetn`` are independent. Each is asserted asynchronously, must be held for at least 119 ns (16 ``core_clk`` periods), and is released on its own clock inside the block. The clocks must run while any reset is held. They can be released in any order. Each domain leaves its reset two edges of its own clock after the port rises. A transfer started in the first cycle after ``hresetn`` rises waits and then completes normally, and AHB transfers may be answered with ERROR for up to four ``hclk`` cycles after ``core_rst_n`` rises.
 
 After every power-up, and after a reset of the ``core_clk`` or ``dac_clk`` domain, the carriers must be aligned again. The ALIGN write must come at least 256 ``core_clk`` cycles after ``core_rst_n`` is released, so that every skew FIFO entry has been written once.
 
@@ -160,10 +160,10 @@ Align the carriers:
 Run a fit:
 
 1. Write FIT_CTRL with the lane, the lambda shift (8 is lambda = 1 - 1/256), the coarse capture delay and the load bit.
-2. Set ENERGY_MIN if the default (a mean power of 256 LSB squared, 16 LSB rms) does not suit the drive level.
+2. Set ENERGY_MIN for the lowest feedback level at which a fit is accurate enough. The default of 256 (about 16 LSB rms) only rejects an idle carrier. P starts at 64 I, so a fit on weak feedback pulls the weights toward zero. On a 16APSK carrier through a linear amplifier at ``s`` = 8, the reference model puts the fitted ``w_(0,0)`` at 0.55 of the right value with 16 LSB rms of feedback, 0.975 with 100 LSB rms and 0.990 with 160 LSB rms, and a double-precision RLS with the same P(0) agrees (``model/fit_level.py``). ENERGY_MIN should sit at a level whose shrink the system accepts. It compares 248/256 of the mean power, so 100 LSB rms is 9,687.
 3. Enable the fit interrupts in IRQ_ENABLE and write 1 to FIT_CMD.
 4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 480 us, of which the table update is about 84 us.
-5. Read FIT_STATUS. Bit 1 means the tables were loaded. Bit 2 with the code in bits 5:4 means the old tables were kept: 1 is a capture that failed, 2 a carrier that ran dry in the window, 3 too little power.
+5. Read FIT_STATUS. Bit 1 means the fit passed, and the tables were loaded if FIT_CTRL bit 16 was set. Bit 2 with the code in bits 5:4 means the old tables were kept: 1 is a capture that failed, 2 a carrier that ran dry in the window, 3 too little power.
 6. Clear IRQ_STATUS by writing the bits that were read.
 
 The best lag in FIT_STATUS should stay near zero. If it sits at -4 or +4, the coarse capture delay is wrong by more than the search covers and should be moved by the lag. A fit loads the tables whether or not predistortion is enabled, so the first fit can run with predistortion off and CTRL bit 3 can be set once it has succeeded. A fit should run only on a carrier that is on the air, since the capture checks reject an idle one.

@@ -161,7 +161,7 @@ After one ALIGN, every lane starts reading on the same ``dac_clk`` edge. A sampl
 Feedback port
 -------------
 
-``fb_data`` and ``fb_valid`` are registered on ``fb_clk`` at the pin and are used only during a capture. A sample with ``fb_valid`` low is captured as zero.
+``fb_data`` and ``fb_valid`` are registered on ``fb_clk`` at the pin and are used only during a capture. A sample with ``fb_valid`` low is captured as zero. ``fb_clk`` must run without a stop while a capture is in progress. A stop after which the capture still ends within the time-out of error 1 is not detected.
 
 AHB-Lite slave
 --------------
@@ -201,7 +201,7 @@ An ERROR takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`
 Top registers
 -------------
 
-W1C bits are cleared by writing 1. When a clear and a new event meet in one cycle, the bit stays set. Writes to read-only registers are ignored.
+W1C bits are cleared by writing 1. When a clear and a new event meet in one cycle, the bit stays set. Writes to read-only registers are ignored. Unused bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ W1C bits are cleared by writing 1. When a clear and a new event meet in one cycl
      - ENERGY_MIN
      - RW
      - 0x00000100
-     - minimum mean power of the captured feedback and of the captured predistorter output, in LSB squared of the 12-bit samples
+     - [31:0] minimum power of the captured feedback and of the captured predistorter output, in LSB squared of the 12-bit samples. Each is compared as the window's power as the fitter sums it, 248/256 of the mean power.
    * - 0x028
      - FIT_CYCLES
      - R
@@ -270,7 +270,7 @@ W1C bits are cleared by writing 1. When a clear and a new event meet in one cycl
      - FIT_SAMPLES
      - R
      - 0
-     - [15:0] samples fitted by the last fit (248)
+     - [15:0] samples fitted by the last recursive least-squares pass (248)
    * - 0x040 to 0x08C
      - WEIGHT
      - R
@@ -308,12 +308,12 @@ The AHB address of a lane register is the lane's base (0x1000, 0x2000, 0x3000, 0
      - CTRL
      - RW
      - 0
-     - [1:0] modulation (0 QPSK, 1 8PSK, 2 16APSK, 3 is taken as QPSK), [2] lane enable, [3] predistortion enable (0 passes ``x[n]`` with the same latency)
+     - [1:0] modulation (0 QPSK, 1 8PSK, 2 16APSK, 3 is taken as QPSK), [2] lane enable, [3] predistortion enable (0 passes ``x[n]`` with the same latency). A new modulation applies from the first word that the unpacker starts after the write takes effect, and the word being unpacked keeps its width.
    * - 0x201
      - SKEW
      - RW
      - 0
-     - [7:0] skew in samples, 0 to 248. A write above 248 stores 248.
+     - [7:0] skew in samples, 0 to 248. A written word above 248 stores 248.
    * - 0x202
      - INDEX_SHIFT
      - RW
@@ -372,7 +372,7 @@ Lane ports
    * - ``in_ready``
      - out
      - ``core_clk``
-     - high when the lane is enabled, its input FIFO is not full and it is out of reset
+     - high when the lane is enabled, its input FIFO is not full and it is out of reset. A word leaves the four-word FIFO when the unpacker starts it, so a lane holds up to five words.
    * - ``lrb_en``
      - in
      - ``core_clk``
@@ -404,7 +404,7 @@ Lane ports
    * - ``align_dac``
      - in
      - ``dac_clk``
-     - one-cycle pulse that starts the aligned read
+     - one-cycle pulse that starts the aligned read, at least 8 ``dac_clk`` cycles after ``align_start``, with no ``align_start`` between them
    * - ``pd_data[23:0]``
      - out
      - ``core_clk``

@@ -213,7 +213,7 @@ A fit runs these steps, and a failed check keeps the old tables and reports the 
 
 1. Capture (errors 1 and 2 above).
 2. Lag search. The fitter correlates ``|y|^2`` with ``|z|^2`` over lags -4 to +4 (positive when the feedback is late) and takes the first largest value. The synchronizer of the capture request and the loop through the DAC and the amplifier move the window by a sample from one capture to the next, and a window one sample off turns the fit into a prediction filter.
-3. Energy check, in the same scan of the window. The mean of ``|y|^2`` and the mean of ``|z|^2`` (sum over 256 samples shifted right by 8, in LSB squared) must each reach ENERGY_MIN, or the fit ends with error 3.
+3. Energy check, in the same scan of the window. The fitter sums ``|y|^2 / 2`` and ``|z|^2 / 2`` (each halved with truncation, in LSB squared) over the 248 window positions c = 4 to 251 and shifts each sum right by 7, which gives 248/256 of the mean power. Both results must reach ENERGY_MIN, or the fit ends with error 3. A constant-envelope carrier of mean power 180,000 therefore passes ENERGY_MIN = 174,375 and fails 174,376.
 4. Fractional delay. For a best lag in -3 to +3, a parabola through the correlation at the best lag and its neighbours gives the fractional offset in 1/16 sample (range -8 to +7). The feedback is then interpolated linearly at ``n + lag + frac/16`` before the regressor, so that the feedback ADC's sampling phase is not built into the carrier.
 5. Recursive least squares over 248 aligned pairs, starting at the second usable one because tap ``m = 1`` needs the sample before it. P starts at 64 times the identity and w at zero.
 6. Evaluation into the lane's tables when FIT_CTRL bit 16 is set.

@@ -45,7 +45,9 @@ module lane_unpacker (
   assign have_symbol     = lane_enable & (remaining != 5'd0);
   assign symbol_valid    = symbol_load & have_symbol;
   assign underflow_event = symbol_load & lane_enable & (remaining == 5'd0);
-  assign word_pop        = lane_enable & (remaining == 5'd0) & word_valid;
+  // The next word loads in the cycle that takes the last symbol, so a phase-0 cycle forced
+  // by align_start right after it still finds a symbol.
+  assign word_pop        = lane_enable & word_valid & ((remaining == 5'd0) | (symbol_valid & (remaining == 5'd1)));
 
   always_comb begin
     case (bits)

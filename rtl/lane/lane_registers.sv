@@ -85,7 +85,7 @@ module lane_registers #(
         pd_enable   <= lrb_wdata[3];
       end
       if (lrb_addr == ADDR_SKEW) begin
-        skew <= (lrb_wdata > 32'd248) ? 8'd248 : lrb_wdata[7:0];
+        skew <= (lrb_wdata > 32'd243) ? 8'd243 : lrb_wdata[7:0];
       end
       if (lrb_addr == ADDR_INDEX_SHIFT) begin
         index_shift <= lrb_wdata[4:0];

@@ -79,7 +79,11 @@ module lane_skew_read (
 
   // LEVEL AND SLIP
   // The level adds back the two synchronizer stages, so it reads the number of
-  // samples written and not yet read. It settles inside [skew+1, skew+8].
+  // samples written and not yet read, to within one. It settles inside
+  // [skew+3, skew+10], which keeps a whole word between the read and the write at
+  // both ends (3 and 253 at skew 243), because the macro has no conflict handling.
+  // Every alignment restarts the settling, because the level still holds the old
+  // read pointer in the cycle after align_dac.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level    <= '0;
@@ -88,9 +92,9 @@ module lane_skew_read (
       slip_now <= 1'b0;
     end else begin
       level    <= write_addr_sync + SYNC_STAGES - read_addr;
-      settle   <= read_enable ? ((settle == 2'd3) ? settle : settle + 2'd1) : 2'd0;
-      checking <= read_enable & (settle == 2'd3);
-      slip_now <= checking & (margin[8] | (margin == 9'd0) | (margin > 9'd8));
+      settle   <= (read_enable & ~align_dac) ? ((settle == 2'd3) ? settle : settle + 2'd1) : 2'd0;
+      checking <= read_enable & ~align_dac & (settle == 2'd3);
+      slip_now <= checking & (margin[8] | (margin < 9'd3) | (margin > 9'd10));
     end
   end
 

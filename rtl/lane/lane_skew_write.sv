@@ -24,7 +24,9 @@ module lane_skew_write (
   output logic [7:0] fifo_level
 );
 
-  localparam logic [7:0] ALIGN_DELAY = 8'd8;   // dac_clk cycles from align_start to align_dac
+  // Two samples short of the eight dac_clk cycles from align_start to align_dac, so the level
+  // settles two samples higher and stays clear of the word being written.
+  localparam logic [7:0] ALIGN_DELAY = 8'd6;
 
   logic [7:0] next_addr;
   logic [7:0] anchor;                          // W0

@@ -125,6 +125,7 @@ if {$level eq "dpd_top"} {
 }
 set tie_master [$db findMaster sg13g2_tiehi]
 set lockup_master [$db findMaster sg13g2_dllrq_1]
+set gate_master [$db findMaster sg13g2_and2_1]
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -222,7 +223,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
     }
-    $scan_out connect $net
+
+    # The chain reaches scan_out through an AND with scan_en, so the port stays low in functional mode.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    lassign [center [$block findInst [lindex $previous 0]]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $scan_out connect $gated
+    puts $report "  scan_out_gate_$chain sg13g2_and2_1 scan_en"
   }
   puts $report "  length [llength $cells] flops, $lockups lockup latches"
   if {$lane_input ne ""} {

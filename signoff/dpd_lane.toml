@@ -98,7 +98,7 @@ scheme = "static"
 from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out carries nothing while scan_en is low, whichever domain the chain ends in"
+reason = "each chain reaches scan_out through an AND with scan_en, so scan_out is low while scan_en is low"
 
 # TEST
 [[inserted]]

@@ -102,7 +102,7 @@ scheme = "static"
 from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out carries nothing while scan_en is low, whichever domain the chain ends in"
+reason = "each scan_out comes from a lane chain that reaches it through an AND with scan_en, so it is low while scan_en is low"
 
 # TEST
 [[inserted]]

@@ -147,7 +147,9 @@ Each lane is assigned to one port by XBAR_MAP.
 
 * A beat for a lane assigned to its own port waits until that lane can take it. A port whose head beat waits stalls, so a port is blocked only by its own lanes. A beat for a lane whose CTRL enable bit is 0 waits at the head of its port.
 * A beat for a lane assigned to the other port is accepted in the cycle in which it reaches the head of the buffer, discarded, and sets the port's bit in XBAR_STATUS and IRQ_STATUS bit 2.
-* A frame of a lane runs from its first beat to its ``tlast`` beat. A change of XBAR_MAP for a lane takes effect in the cycle after the lane's ``tlast`` beat is delivered, or at once if no frame is open on the lane. Until then the old port owns the lane and beats of the new port for that lane are discarded and flagged.
+* A frame of a lane runs from its first beat to its ``tlast`` beat. A change of XBAR_MAP for a lane takes effect in the first cycle in which no frame is open on the lane and the old port holds no beat for it, in its skid buffer or accepted in that cycle. Every beat that the old port accepted for the lane is therefore delivered, in order. Until the change takes effect, beats of the new port for that lane are discarded and flagged.
+* The old port's encoder must stop sending beats for the lane before XBAR_MAP is written, or the change waits for them. With that encoder stopped at the end of a frame and every lane of the old port enabled, the change takes effect within 128 ``core_clk`` cycles of the write, so the new port's encoder may start on the lane 1 us after the write.
+* A beat that the old port holds for a disabled lane waits at the head of the port until the lane is enabled and takes it, and the change waits with it.
 
 Inside the lane ``tlast`` has no effect. A word carries symbols least significant first: symbol ``j`` is ``tdata[b*j +: b]`` with ``b`` = 2 (QPSK, 16 symbols), 3 (8PSK, 10 symbols, bits 31:30 unused) or 4 (16APSK, 8 symbols), as set in the lane's CTRL. At 67.5 Msym/s a lane takes one word every 32, 20 or 16 cycles.
 
@@ -313,7 +315,7 @@ The AHB address of a lane register is the lane's base (0x1000, 0x2000, 0x3000, 0
      - SKEW
      - RW
      - 0
-     - [7:0] skew in samples, 0 to 248. A written word above 248 stores 248.
+     - [7:0] skew in samples, 0 to 243. A written word above 243 stores 243.
    * - 0x202
      - INDEX_SHIFT
      - RW
@@ -337,7 +339,7 @@ The AHB address of a lane register is the lane's base (0x1000, 0x2000, 0x3000, 0
 
 Other word addresses read 0 and ignore writes, and unused bits of a register read 0. The gain tables are not cleared by any reset, so they must be written (or loaded by a fit) before CTRL bit 3 is set. Table 0 at 0x40000000 and table 1 at zero pass the carrier unchanged.
 
-STATUS bit 0 is set when a symbol slot finds no symbol while the lane is enabled. Bit 1 is set when, after alignment, the FIFO level leaves ``[SKEW + 1, SKEW + 8]``. Bit 2 and bits 15:8 are copies from the ``dac_clk`` side and lag it by a few cycles.
+STATUS bit 0 is set when a symbol slot finds no symbol while the lane is enabled. Bit 1 is set when, after alignment, the FIFO level leaves ``[SKEW + 3, SKEW + 10]``. A full FIFO (256) reads 0 in bits 15:8. Bit 2 and bits 15:8 are copies from the ``dac_clk`` side and lag it by a few cycles.
 
 Lane ports
 ----------
@@ -469,8 +471,8 @@ Where requests meet
      - table 0 and table 1 are written at the same index back to back, so they disagree for at most two cycles per index, and the update takes at least 512 cycles
    * - beats of both encoder ports for one lane
      - the port assigned by XBAR_MAP feeds the lane. Beats of the other port are accepted, discarded and flagged in XBAR_STATUS and IRQ_STATUS bit 2.
-   * - XBAR_MAP change while a frame is open on the lane
-     - takes effect in the cycle after the frame's ``tlast`` beat is delivered. Until then beats of the new port for that lane are discarded and flagged.
+   * - XBAR_MAP change while a frame is open on the lane or the old port holds beats for it
+     - takes effect once the frame's ``tlast`` beat and every beat that the old port accepted for the lane have been delivered. Until then beats of the new port for that lane are discarded and flagged.
    * - AHB access to a lane while the evaluator uses the lane bus
      - the evaluator has priority, and the access waits (wait states) until a cycle in which the evaluator makes no request, which is at most two cycles during a table update. It then completes normally.
    * - AHB read of a table entry during a table update

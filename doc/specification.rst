@@ -164,7 +164,9 @@ Skew FIFO and DAC stage
 
 The FIFO word is ``{7'b0, valid, I[11:0], Q[11:0]}``. The write pointer advances by one every ``core_clk`` cycle and never jumps, so its Gray code never changes by more than one bit. When the input runs dry the lane writes zero samples, so the FIFO depth and the carrier's timing are kept. The read side runs on ``dac_clk`` and starts only at alignment. ``dac_valid`` is high from the first read sample on, and ``dac_data`` is the read sample through an output register. Before alignment both are zero.
 
-The read side computes the level, the number of samples written and not yet read, from the synchronized Gray write pointer with the two synchronizer stages added back. It latches SKEW at alignment, and from a few cycles after alignment a level outside ``[SKEW + 1, SKEW + 8]`` sets the slip flag, which is sticky in STATUS. The level itself is copied to STATUS every 16 ``dac_clk`` cycles. SKEW is limited to 248 so that the top of that window stays within the 256 entries of the macro.
+The read side computes the level, the number of samples written and not yet read, from the synchronized Gray write pointer with the two synchronizer stages added back. It latches SKEW at alignment, and from a few cycles after each alignment a level outside ``[SKEW + 3, SKEW + 10]`` sets the slip flag, which is sticky in STATUS. The level itself is copied to STATUS every 16 ``dac_clk`` cycles.
+
+The macro has no conflict handling, so no level inside the window may let the read meet the write of the same word. At a level of 1 the read takes the word written at the last ``core_clk`` edge, and at 256 the write goes to the word being read. The level is exact to within one sample of the synchronizer, so the window must lie inside [3, 253], which leaves a whole word between the ports at both ends. The read starts two samples early (step 3 below), so the level settles at about SKEW + 4 to SKEW + 6 with ``align_sync``'s spacing, and SKEW is limited to 243 so that the top of the window is 253.
 
 Carrier alignment
 -----------------
@@ -173,7 +175,7 @@ The lanes must leave on one shared ``dac_clk`` edge with offsets equal to their 
 
 1. A write of 1 to ALIGN issues ``align_start`` to every lane in one ``core_clk`` cycle and flips an align toggle in the same cycle. Each lane's write side records the address written in that cycle as W0 and holds it until the next ``align_start``. The symbol phase of every lane is set in the same cycle.
 2. ``align_sync`` synchronizes the toggle into ``dac_clk`` (``sync_2ff``), detects the change, counts C = 8 ``dac_clk`` cycles and pulses ``align_dac`` to every lane in one ``dac_clk`` cycle.
-3. Each lane's read pointer is loaded with ``W0 + 8 - SKEW`` and then advances every ``dac_clk`` cycle. W0 has been stable for at least C cycles when it is read.
+3. Each lane's read pointer is loaded with ``W0 + 6 - SKEW`` and then advances every ``dac_clk`` cycle. W0 has been stable for at least C cycles when it is read.
 
 A second ALIGN within 16 core cycles of the first is ignored. ``align_dac`` is issued only for an ALIGN written after the last release of both ``core_rst_n`` and ``dac_rst_n``. A count in progress is cancelled when ``align_sync`` sees the core domain in reset. The write pointer has to have run for at least 256 cycles after ``core_rst_n`` before an ALIGN, or the first samples may come from FIFO entries that were never written.
 
@@ -184,7 +186,7 @@ Each encoder interleaves the beats of its carriers by ``tdest``, as AXI4-Stream 
 
 * Each lane is assigned to one port by XBAR_MAP. A beat is routed by its own ``tdest``.
 * A beat whose lane is assigned to the other port is accepted, discarded and flagged in XBAR_STATUS. This keeps a port from waiting on a lane that it does not own, so interleaved frames from both ports cannot deadlock.
-* A map change for a lane takes effect only at a frame boundary of that lane, which is after a ``tlast`` beat was delivered to it or when no frame is open on it. Until then the old port owns the lane.
+* A map change for a lane takes effect once no frame is open on the lane and the old port holds no beat for it, in its skid buffer or accepted in that cycle. Until then the old port owns the lane, so every beat that it accepted for the lane is delivered in order. The ingress reports the lanes of the beats that it holds or accepts to the crossbar for this.
 * A port stalls only on its own lanes, head of line. A beat for a disabled lane waits at the head of its port.
 * One ``xbar_slice`` (a full register slice with registered ready) per lane carries the stream to the band above that lane.
 

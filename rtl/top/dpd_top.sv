@@ -89,6 +89,7 @@ module dpd_top (
   logic        port_valid [2];
   logic        port_last [2];
   logic [1:0]  port_dest [2];
+  logic [3:0]  port_holds [2];
   logic        port_ready [2];
 
   enc_ingress u_ingress0 (
@@ -103,7 +104,8 @@ module dpd_top (
     .m_valid  (port_valid[0]),
     .m_last   (port_last[0]),
     .m_dest   (port_dest[0]),
-    .m_ready  (port_ready[0])
+    .m_ready  (port_ready[0]),
+    .m_holds  (port_holds[0])
   );
 
   enc_ingress u_ingress1 (
@@ -118,7 +120,8 @@ module dpd_top (
     .m_valid  (port_valid[1]),
     .m_last   (port_last[1]),
     .m_dest   (port_dest[1]),
-    .m_ready  (port_ready[1])
+    .m_ready  (port_ready[1]),
+    .m_holds  (port_holds[1])
   );
 
   // CROSSBAR
@@ -137,6 +140,7 @@ module dpd_top (
     .port_valid (port_valid),
     .port_last  (port_last),
     .port_dest  (port_dest),
+    .port_holds (port_holds),
     .port_ready (port_ready),
     .discard    (xbar_discard),
     .lane_data  (lane_in_data),

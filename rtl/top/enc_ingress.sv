@@ -15,7 +15,8 @@ module enc_ingress (
   output logic        m_valid,
   output logic        m_last,
   output logic [1:0]  m_dest,
-  input  logic        m_ready
+  input  logic        m_ready,
+  output logic [3:0]  m_holds        // lanes with a beat held here or accepted this cycle
 );
 
   // BUFFER STATE
@@ -78,6 +79,13 @@ module enc_ingress (
   assign m_last  = head_beat[32];
   assign m_dest  = head_beat[34:33];
   assign m_valid = head_valid;
+
+  always_comb begin
+    m_holds = '0;
+    if (head_valid) m_holds[head_beat[34:33]] = 1'b1;
+    if (skid_valid) m_holds[skid_beat[34:33]] = 1'b1;
+    if (accept)     m_holds[s_tdest]          = 1'b1;
+  end
 
   // RULES
   no_accept_in_reset : assert property (@(posedge clk) !rst_n |-> !s_tready);

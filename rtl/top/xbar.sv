@@ -10,6 +10,7 @@ module xbar (
   input  logic        port_valid [2],
   input  logic        port_last [2],
   input  logic [1:0]  port_dest [2],
+  input  logic [3:0]  port_holds [2],  // lanes with a beat in or entering each skid buffer
   output logic        port_ready [2],
   output logic [1:0]  discard,       // one-cycle pulse per dropped beat
 
@@ -31,6 +32,7 @@ module xbar (
 
   logic [3:0]  deliver;
   logic [3:0]  frame_open_next;
+  logic [3:0]  held_by_owner;
 
   // BEAT ROUTING
   always_comb begin
@@ -52,10 +54,12 @@ module xbar (
       slice_valid[lane] = port_valid[owner[lane]] && port_dest[owner[lane]] == lane[1:0];
       deliver[lane]     = slice_valid[lane] && slice_ready[lane];
       frame_open_next[lane] = deliver[lane] ? !slice_last[lane] : frame_open[lane];
+      held_by_owner[lane]   = port_holds[owner[lane]][lane];
     end
   end
 
-  // A map change waits until the lane has no open frame, so a frame never mixes two ports.
+  // A map change waits until the lane has no open frame and the old port holds no beat for
+  // it, so a frame never mixes two ports and every beat that the old port accepted arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner      <= 4'b1100;
@@ -63,7 +67,7 @@ module xbar (
     end else begin
       frame_open <= frame_open_next;
       for (int lane = 0; lane < 4; lane++) begin
-        if (!frame_open_next[lane]) begin
+        if (!frame_open_next[lane] && !held_by_owner[lane]) begin
           owner[lane] <= lane_map[lane];
         end
       end
@@ -90,6 +94,8 @@ module xbar (
   for (genvar lane = 0; lane < 4; lane++) begin : g_rules
     owner_fixed_in_frame : assert property (@(posedge clk) disable iff (!rst_n)
       frame_open_next[lane] |=> $stable(owner[lane]));
+    owner_fixed_while_held : assert property (@(posedge clk) disable iff (!rst_n)
+      held_by_owner[lane] |=> $stable(owner[lane]));
   end
 
 endmodule

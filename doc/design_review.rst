@@ -63,7 +63,7 @@ Review of the plan
    * - R10
      - The first fitted sample has no predecessor for tap m = 1, and a skew near 256 lets the writer overtake the reader.
      - minor
-     - The fit starts at the second aligned pair, and SKEW is limited to 248.
+     - The fit starts at the second aligned pair. The slip window is [SKEW + 3, SKEW + 10] and SKEW is limited to 243, so every level in the window leaves a whole word between the read and the write.
      - assertion that the fitter never reads outside the capture (top ``fit``), lane ``skew_max``
 
 Review of the revised plan

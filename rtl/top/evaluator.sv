@@ -61,7 +61,8 @@ module evaluator (
     end else begin
       u_wide = 27'({index, 1'b1}) >> (5'd10 - index_shift);
     end
-    if (index_shift > 5'd26 || u_wide > 27'h003FFFF) begin
+    // from INDEX_SHIFT 28 every u is at least 2^18, and above it the shift leaves 27 bits
+    if (index_shift > 5'd27 || u_wide > 27'h003FFFF) begin
       u_next = 18'h3FFFF;
     end else begin
       u_next = u_wide[17:0];

@@ -269,6 +269,10 @@ module top_registers (
   logic       last_ok;
   logic       last_error;
   logic [1:0] last_error_code;
+  logic       status_busy;
+
+  // the result flags are set one edge after the fitter drops busy, so busy reads on through that cycle
+  assign status_busy = fit_busy | fit_done | fit_error;
 
   // An event in the cycle of a write-one-to-clear wins, so no event is lost.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -328,7 +332,7 @@ module top_registers (
       ADDR_XBAR_MAP:    register_rdata = {28'd0, xbar_map};
       ADDR_XBAR_STATUS: register_rdata = {30'd0, xbar_status};
       ADDR_FIT_CTRL:    register_rdata = {15'd0, fit_load_tables, fit_cap_delay, fit_lambda_shift, 2'd0, fit_lane};
-      ADDR_FIT_STATUS:  register_rdata = {16'd0, fit_frac_delay, fit_best_lag, 2'd0, last_error_code, 1'b0, last_error, last_ok, fit_busy};
+      ADDR_FIT_STATUS:  register_rdata = {16'd0, fit_frac_delay, fit_best_lag, 2'd0, last_error_code, 1'b0, last_error, last_ok, status_busy};
       ADDR_IRQ_STATUS:  register_rdata = {29'd0, irq_status};
       ADDR_IRQ_ENABLE:  register_rdata = {29'd0, irq_enable};
       ADDR_ENERGY_MIN:  register_rdata = fit_energy_min;

@@ -305,7 +305,7 @@ The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD
      -
      - 209 of 256
 
-The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, and the P initialization another 55. With the capture (about 520 cycles) and the table update (about 11,300 cycles), a whole fit takes about 64,500 cycles (480 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
+The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, and the P initialization another 55. With the capture (about 520 cycles) and the table update (about 11,300 cycles), a whole fit takes about 64,500 cycles (480 us). The top testbench counts a whole fit from the FIT_CMD write to the fit-done interrupt, which follows the table update, and prints that count divided by the 256 captured samples and rounded up as ``FIGURE fit_cycles``, which must be at most 256.
 
 Loop budget
 ~~~~~~~~~~~
@@ -729,4 +729,4 @@ The lane's own budgets follow from these. Its ``core_clk`` inputs are launched, 
 Verification figures
 --------------------
 
-The testbenches print two figures that the limits hold. ``FIGURE fit_cycles`` (top) is the mean number of ``core_clk`` cycles per fitted sample over a whole fit, at most 256. ``FIGURE lane_latency_cycles`` (lane) is the largest latency seen under a sustained stream in each modulation, at most 28.
+The testbenches print two figures that the limits hold. ``FIGURE fit_cycles`` (top) is the number of ``core_clk`` cycles per captured sample over a whole fit, from the FIT_CMD write to the end of the table update, at most 256. ``FIGURE lane_latency_cycles`` (lane) is the largest latency seen under a sustained stream in each modulation, at most 28.

@@ -235,7 +235,7 @@ W1C bits are cleared by writing 1. When a clear and a new event meet in one cycl
      - FIT_CTRL
      - RW
      - 0x00010080
-     - [1:0] lane to fit, [7:4] lambda shift ``s`` (lambda = 1 - 2^-s, 4 to 12, reset 8), [15:8] coarse capture delay in ``fb_clk`` samples (reset 0), [16] load the tables after a successful fit (reset 1)
+     - [1:0] lane to fit, [7:4] lambda shift ``s`` (lambda = 1 - 2^-s, 7 to 12, reset 8), [15:8] coarse capture delay in ``fb_clk`` samples (reset 0), [16] load the tables after a successful fit (reset 1)
    * - 0x014
      - FIT_CMD
      - W
@@ -245,7 +245,7 @@ W1C bits are cleared by writing 1. When a clear and a new event meet in one cycl
      - FIT_STATUS
      - R
      - 0
-     - [0] busy, [1] last fit ok, [2] last fit error, [5:4] error code, [11:8] best lag (signed, -4 to +4), [15:12] fractional delay (signed, 1/16 sample)
+     - [0] busy, [1] last fit ok, [2] last fit error, [6:4] error code, [11:8] best lag (signed, -4 to +4), [15:12] fractional delay (signed, 1/16 sample)
    * - 0x01C
      - IRQ_STATUS
      - R/W1C
@@ -277,9 +277,9 @@ W1C bits are cleared by writing 1. When a clear and a new event meet in one cycl
      - 0
      - weight ``w_(k,m)``, signed Q12.20, real part at 0x040 + 8 x (2k + m), imaginary part 4 bytes above
 
-Error codes are 1 (capture failed, by time-out after 1,024 ``core_clk`` cycles or because the feedback domain was reset), 2 (a predistorter sample in the capture window came from an underflow) and 3 (the mean power of the feedback or of the predistorter output is below ENERGY_MIN). A failed fit leaves the tables and the weights as they were.
+Error codes are 1 (capture failed, by time-out after 1,024 ``core_clk`` cycles or because the feedback domain was reset), 2 (a predistorter sample in the capture window came from an underflow), 3 (the mean power of the feedback or of the predistorter output is below ENERGY_MIN) and 4 (arithmetic overflow in the recursive least-squares pass, where a regressor term, an entry of P or of pi, the a-priori error, a gain or a weight saturated in its fixed-point format). A failed fit leaves the tables and the weights as they were.
 
-FIT_STATUS bits 1 and 2 are cleared when a fit starts and show its result when it ends. Bits 5:4 keep the code of the last failed fit. Bits 11:8 and 15:12 hold the lag and the fractional delay of the last fit that passed its capture and energy checks, and the fractional delay is zero when the best lag is -4 or +4. A lambda shift written below 4 is stored as 4 and one above 12 as 12. IRQ_STATUS bit 0 is set when a fit ends without error (after the table update when FIT_CTRL bit 16 is set), and bit 1 when it ends with an error. Bit 2 is set by every discarded beat. ``irq`` follows IRQ_STATUS and IRQ_ENABLE through a synchronizer on ``hclk``, a few ``hclk`` cycles late.
+FIT_STATUS bits 1 and 2 are cleared when a fit starts and show its result when it ends. Bits 6:4 keep the code of the last failed fit. Bits 11:8 and 15:12 hold the lag and the fractional delay of the last fit that passed its capture and energy checks, and the fractional delay is zero when the best lag is -4 or +4. A lambda shift written below 7 is stored as 7 and one above 12 as 12. IRQ_STATUS bit 0 is set when a fit ends without error (after the table update when FIT_CTRL bit 16 is set), and bit 1 when it ends with an error. Bit 2 is set by every discarded beat. ``irq`` follows IRQ_STATUS and IRQ_ENABLE through a synchronizer on ``hclk``, a few ``hclk`` cycles late.
 
 Lane registers
 --------------
@@ -478,7 +478,7 @@ Where requests meet
    * - AHB write of a table entry of the lane being fitted, during the fit
      - the order against the evaluator's write of that entry is free, and the evaluator's write may replace it
    * - AHB read of WEIGHT during a fit
-     - returns the current value, which the fit updates sample by sample. The real and imaginary words are read separately and can belong to different samples.
+     - returns the weight of the last successful fit. The weights of a new fit replace all of them in one cycle at its end, before the table update, so a real and an imaginary word read across that cycle can belong to different fits.
    * - FIT_CTRL or ENERGY_MIN written during a fit
      - used by the next fit only
    * - FIT_CMD while a fit is busy

@@ -216,7 +216,8 @@ A fit runs these steps, and a failed check keeps the old tables and reports the 
 3. Energy check, in the same scan of the window. The mean of ``|y|^2`` and the mean of ``|z|^2`` (sum over 256 samples shifted right by 8, in LSB squared) must each reach ENERGY_MIN, or the fit ends with error 3.
 4. Fractional delay. For a best lag in -3 to +3, a parabola through the correlation at the best lag and its neighbours gives the fractional offset in 1/16 sample (range -8 to +7). The feedback is then interpolated linearly at ``n + lag + frac/16`` before the regressor, so that the feedback ADC's sampling phase is not built into the carrier.
 5. Recursive least squares over 248 aligned pairs, starting at the second usable one because tap ``m = 1`` needs the sample before it. P starts at 64 times the identity and w at zero.
-6. Evaluation into the lane's tables when FIT_CTRL bit 16 is set.
+6. Overflow check. If any value of the pass saturated in its format (see Overflow below), the fit ends with error 4.
+7. Evaluation into the lane's tables when FIT_CTRL bit 16 is set.
 
 Per sample the update is::
 
@@ -227,7 +228,7 @@ Per sample the update is::
     w  = w + conj(g) * e
     P  = (P - g * pi^H) / lambda
 
-The conjugate in the weight update matters. With ``w + g*e`` the weights rotate by twice the sample phase at each step and never converge, which real-valued test data does not show. ``lambda = 1 - 2^-s`` with ``s`` from FIT_CTRL (4 to 12), and the division by ``lambda`` is the shift and add ``t + (t >> s) + (t >> 2s)``.
+The conjugate in the weight update matters. With ``w + g*e`` the weights rotate by twice the sample phase at each step and never converge, which real-valued test data does not show. ``lambda = 1 - 2^-s`` with ``s`` from FIT_CTRL (7 to 12), and the division by ``lambda`` is the shift and add ``t + (t >> s) + (t >> 2s)``.
 
 P is Hermitian, so only its upper triangle of 55 complex words is stored, row by row, with entry (i, j), i <= j, at address ``9i - i(i-1)/2 + j``. The real parts are in ``u_pmat_re`` and the imaginary parts in ``u_pmat_im`` at the same address. The update pass reads one entry per cycle on port A and writes one on port B. Address sequencing never reads and writes one address in the same cycle, and an assertion checks it.
 
@@ -267,6 +268,62 @@ Several paths are narrower than the 48-bit accumulators, because the ranges of t
      - 46 bits
      - within 2^45 for every s from 4 to 12
 
+Overflow
+~~~~~~~~
+
+The values of the pass are held in these formats, and each saturates at its limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Limit of each part
+   * - regressor ``phi``
+     - Q6.18, 24 bits
+     - 32
+   * - ``pi = P * phi``, a-priori error ``e``, weights ``w``, P
+     - Q12.20, 32 bits
+     - 2,048
+   * - gain ``g``
+     - Q6.18, 24 bits
+     - 32
+
+We keep P inside its format by the choice of lambda. With P(0) = 64 I, the largest eigenvalue of P grows by at most ``1/lambda`` per sample, and it grows that fast only in a direction that the carrier does not excite. After 248 samples it is therefore below ``64 (1 - 2^-s)^-248``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 12
+   * - bound on the largest eigenvalue of P
+     - 5.7e8
+     - 168,141
+     - 3,179
+     - 448
+     - 169
+     - 68
+
+We require a margin of two against the limit of 2,048, so s must be at least 7, and FIT_CTRL stores a smaller value as 7. The gain is then bounded as well, since ``|g|^2 <= lambda_max(P) / (4 lambda)`` gives ``|g| < 11``. The fitter's own clamp of the shift remains 4 to 12, which is the range its datapath is built for, so that the unit testbench can drive P out of range.
+
+The regressor cannot be kept in range for every sample. Its largest term ``16 |y|^9`` reaches 32 for ``|y|^2`` above 1.17, which a feedback sample near a corner of the 12-bit range can exceed.
+
+The fitter therefore checks for saturation. A flag is formed and registered where each of these values saturates, and the flags are ORed into one sticky flag that is cleared in PMAT_INIT:
+
+* a regressor power, as it leaves the first multiplier
+* an entry of pi, as it is saturated into the pi register
+* the a-priori error, after its subtraction
+* the gain, from the two range flags of its rounding (which also mark -2^24 - 1 before the last rounding bit, although that value rounds to the limit)
+* a weight, as it is written
+* a P entry, as it is written (the imaginary part of a diagonal entry is written as zero and not checked)
+
+After the last sample the sequencer waits in CHECK for two cycles, until the flags of the last P and weight writes have reached the sticky flag (asserted). With the flag set, the fit ends with error 4. Otherwise the working weights are copied into the readback copy and the evaluation starts. The WEIGHT registers read the copy, so a failed fit leaves them and the tables as they were. The copy costs 640 flops and one clock gate. The reference model marks the same saturations and returns error 4 for them, and the unit testbench checks the set of flags that fired against the model.
+
 Cycle budget
 ~~~~~~~~~~~~
 
@@ -303,7 +360,7 @@ The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD
      -
      - 209 of 256
 
-The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, and the P initialization another 55. With the capture (about 520 cycles) and the table update (about 11,300 cycles), a whole fit takes about 64,500 cycles (480 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
+The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, the P initialization another 55, and the overflow check two. With the capture (about 520 cycles) and the table update (about 11,300 cycles), a whole fit takes about 64,500 cycles (480 us). The testbench prints the mean over a whole fit as ``FIGURE fit_cycles``, which must be at most 256.
 
 Loop budget
 ~~~~~~~~~~~

@@ -26,6 +26,20 @@ FRAC_BITS_B = 18
 FRAC_BITS_ACC = 26
 LAGS = range(-4, 5)
 FIT_SAMPLES = 248
+LAMBDA_SHIFT_MIN = 7     # FIT_CTRL clamp, from pmat_growth_bound
+LAMBDA_SHIFT_MAX = 12
+PMAT_LIMIT = 1024        # half of the Q12.20 range
+ERROR_OVERFLOW = 4
+
+
+def pmat_growth_bound(s, samples=FIT_SAMPLES):
+    """Largest eigenvalue P can reach from 2^DELTA_SHIFT * I when a direction is never excited."""
+    return 2.0 ** DELTA_SHIFT * (1 - 2.0 ** -s) ** -samples
+
+
+def lambda_shift_written(value):
+    """Lambda shift that FIT_CTRL stores for a written bits 7:4."""
+    return max(LAMBDA_SHIFT_MIN, min(LAMBDA_SHIFT_MAX, value))
 
 
 # FIXED-POINT HELPERS
@@ -85,6 +99,14 @@ class FixedFitter:
         self.frac_enable = frac_enable
         self.w = [(0, 0)] * 10
         self.trace = []
+        self.overflow = set()
+
+    def clip(self, value, bits, kind):
+        """Saturation that marks the pass as overflowed."""
+        result = sat(value, bits)
+        if result != value:
+            self.overflow.add(kind)
+        return result
 
     # energy and lag search
     def window_check(self, y, z):
@@ -136,14 +158,14 @@ class FixedFitter:
         hi = y[base + 1]
         return tuple(lo[c] + (((hi[c] - lo[c]) * frac + 8) >> 4) for c in range(2))
 
-    @staticmethod
-    def powers(sample):
+    def powers(self, sample):
         i, q = sample
         square = (i * i + q * q) >> 1
         terms = [(i << 7, q << 7)]
         for _ in range(4):
             product = cmul((square, 0), terms[-1])
-            terms.append((sat(rnd(product[0], 20), 24), sat(rnd(product[1], 20), 24)))
+            terms.append((self.clip(rnd(product[0], 20), 24, "regressor"),
+                          self.clip(rnd(product[1], 20), 24, "regressor")))
         return terms
 
     def fit(self, y, z):
@@ -153,6 +175,7 @@ class FixedFitter:
         for i, j in pmat_entries():
             pmat[(i, j)] = ((1 << (DELTA_SHIFT + 20)) if i == j else 0, 0)
         w = [(0, 0)] * 10
+        self.overflow = set()
         start = self.first_index()
         previous = self.powers(self.resample(y, start - 1))
         for n in range(start, start + FIT_SAMPLES):
@@ -176,7 +199,7 @@ class FixedFitter:
                     acc[j][1] += second[1] >> 12
             for a in acc:
                 assert -(1 << 47) <= a[0] < (1 << 47) and -(1 << 47) <= a[1] < (1 << 47)
-            pi = [(sat(a[0] >> 6, 32), sat(a[1] >> 6, 32)) for a in acc]
+            pi = [(self.clip(a[0] >> 6, 32, "pi"), self.clip(a[1] >> 6, 32, "pi")) for a in acc]
 
             # d and the a-priori error
             dsum = 0
@@ -189,21 +212,28 @@ class FixedFitter:
             d = max(dsum, 0) + lam
             zi, zq = z[n]
             error = ((zi << 15) - esum[0], (zq << 15) - esum[1])
-            error = (sat(error[0] >> 6, 32), sat(error[1] >> 6, 32))
+            error = (self.clip(error[0] >> 6, 32, "error"), self.clip(error[1] >> 6, 32, "error"))
 
             # reciprocal of d
             msb = d.bit_length() - 1
             mantissa = d >> (msb - 23)
             recip = (1 << 45) // mantissa
+            # The RTL flags a gain part from the product shifted by msb - 3 before its last rounding
+            # bit, so -2^24 - 1 is flagged although it rounds to the limit.
             g = []
             for i in range(10):
                 product = cmul(pi[i], (recip, 0))
+                for part in product:
+                    shifted = part >> (msb - 3)
+                    if shifted >= (1 << 24) - 1 or shifted < -(1 << 24):
+                        self.overflow.add("gain")
                 g.append((sat(rnd(product[0], msb - 2), 24), sat(rnd(product[1], msb - 2), 24)))
 
             # weights
             for i in range(10):
                 product = cmul(error, conj(g[i]))
-                w[i] = (sat(w[i][0] + rnd(product[0], 18), 32), sat(w[i][1] + rnd(product[1], 18), 32))
+                w[i] = (self.clip(w[i][0] + rnd(product[0], 18), 32, "weight"),
+                        self.clip(w[i][1] + rnd(product[1], 18), 32, "weight"))
 
             # P update
             for i, j in pmat_entries():
@@ -213,9 +243,10 @@ class FixedFitter:
                 for c in range(2):
                     t = (p[c] << 6) - (product[c] >> 12)
                     t = t + (t >> s) + (t >> (2 * s))
-                    new.append(sat(rnd(t, 6), 32))
-                if i == j:
-                    new[1] = 0
+                    if i == j and c == 1:
+                        new.append(0)
+                    else:
+                        new.append(self.clip(rnd(t, 6), 32, "pmat"))
                 pmat[(i, j)] = tuple(new)
 
             self.trace.append({"n": n, "phi": phi, "pi": pi, "d": d, "recip": recip,
@@ -230,7 +261,10 @@ class FixedFitter:
         z = [word_to_iq(v) for v in pd_words]
         if not self.window_check(y, z):
             return False, 3, None
-        return True, 0, self.fit(y, z)
+        weights = self.fit(y, z)
+        if self.overflow:
+            return False, ERROR_OVERFLOW, None
+        return True, 0, weights
 
 
 def weights_to_float(w):
@@ -358,3 +392,56 @@ def capture_pair(rms=0.3, delay=0.0, seed=1):
     x = apsk16_signal(512, rms, seed)
     y = fractional_delay(amplifier(x), delay)
     return quantize(y[128:384]), quantize(x[128:384])
+
+
+def mixed_symbols(count, seed):
+    """QPSK, 8PSK and 16APSK symbols in random turn, unit outer ring."""
+    rng = np.random.default_rng(seed)
+    constellations = [np.exp(1j * (np.pi / 4 + np.pi / 2 * np.arange(4))),
+                      np.exp(1j * np.pi / 4 * np.arange(8)),
+                      np.concatenate([np.exp(1j * (np.pi / 4 + np.pi / 2 * np.arange(4))) / 2.7,
+                                      np.exp(1j * (np.pi / 12 + np.pi / 6 * np.arange(12)))])]
+    symbols = []
+    for _ in range(count):
+        points = constellations[rng.integers(3)]
+        symbols.append(points[rng.integers(len(points))])
+    return np.array(symbols)
+
+
+def linear_capture(symbols, peak, gain, lag, delay=0.0):
+    """Shaped carrier with its largest I or Q at peak LSB, and its feedback through a linear
+    amplifier of complex gain, lag samples late."""
+    upsampled = np.zeros(2 * len(symbols), complex)
+    upsampled[::2] = symbols
+    x = np.convolve(upsampled, root_raised_cosine(0.25, 2, 6), "same")[32:32 + 264]
+    x = x / np.max(np.abs(np.concatenate([x.real, x.imag]))) * peak / 2048
+    y = fractional_delay(gain * x, delay)
+    return quantize(y[4 - lag:260 - lag]), quantize(x[4:260])
+
+
+def ring_capture(radii, delay, seed):
+    """Carrier whose samples lie on rings of the given radii, feedback delay samples late."""
+    rng = np.random.default_rng(seed)
+    x = rng.choice(radii, 512) * np.exp(2j * np.pi * rng.random(512))
+    y = fractional_delay(x, delay)
+    return quantize(y[128:384]), quantize(x[128:384])
+
+
+def corner_capture(taps, gain, lag, seed):
+    """16APSK with every point near a corner of the 12-bit range, through the lane's polyphase
+    shaper with the given Q1.15 taps, and a linear amplifier that clips at the rails."""
+    rng = np.random.default_rng(seed)
+    magnitudes = rng.integers(1850, 2048, (16, 2))
+    signs = np.array([[1, 1], [1, -1], [-1, 1], [-1, -1]] * 4)
+    points = magnitudes * signs
+    symbols = points[rng.integers(0, 16, 160)]
+    samples = []
+    for k in range(len(symbols)):
+        for phase in range(2):
+            parts = []
+            for c in range(2):
+                acc = sum(taps[2 * t + phase] * symbols[k - t][c] for t in range(len(taps) // 2) if k >= t)
+                parts.append(max(-2048, min(2047, (acc + (1 << 14)) >> 15)))
+            samples.append(complex(*parts))
+    x = np.array(samples[40:40 + 264]) / 2048
+    return quantize(gain * x[4 - lag:260 - lag]), quantize(x[4:260])

@@ -1,8 +1,10 @@
 import numpy as np
 import pytest
 
-from fitter import (FixedFitter, batch_ls, capture_pair, evaluate_tables, regressor_float, rls_float,
-                    weights_to_float, word_to_iq)
+from fitter import (ERROR_OVERFLOW, LAMBDA_SHIFT_MAX, LAMBDA_SHIFT_MIN, PMAT_LIMIT, FixedFitter, batch_ls,
+                    capture_pair, corner_capture, evaluate_tables, lambda_shift_written, linear_capture,
+                    mixed_symbols, pmat_growth_bound, regressor_float, ring_capture, rls_float, weights_to_float,
+                    word_to_iq)
 
 
 def circular_case(seed=7, count=256):
@@ -103,6 +105,81 @@ def test_low_energy_keeps_tables():
     fitter = FixedFitter(energy_min=0x100)
     ok, code, weights = fitter.run(fb, pd)
     assert not ok and code == 3 and weights is None
+
+
+# OVERFLOW OF THE PASS
+
+def test_smallest_safe_lambda_shift():
+    safe = [s for s in range(4, LAMBDA_SHIFT_MAX + 1) if pmat_growth_bound(s) <= PMAT_LIMIT]
+    assert safe[0] == LAMBDA_SHIFT_MIN == 7
+    assert safe == list(range(LAMBDA_SHIFT_MIN, LAMBDA_SHIFT_MAX + 1))
+    assert 440 < pmat_growth_bound(7) < 450
+    assert pmat_growth_bound(6) > 2048
+
+
+@pytest.mark.parametrize("written,stored", [(0, 7), (4, 7), (6, 7), (7, 7), (8, 8), (12, 12), (15, 12)])
+def test_lambda_shift_clamp(written, stored):
+    assert lambda_shift_written(written) == stored
+
+
+def carrier_through_linear_amplifier(peak=1170, gain=0.8, lag=3):
+    return linear_capture(mixed_symbols(160, 1), peak, gain, lag)
+
+
+@pytest.mark.parametrize("shift", [4, 5])
+def test_fast_forgetting_overflows(shift):
+    fb, pd = carrier_through_linear_amplifier()
+    fitter = FixedFitter(lambda_shift=shift)
+    ok, code, weights = fitter.run(fb, pd)
+    assert not ok and code == ERROR_OVERFLOW and weights is None
+    assert "pmat" in fitter.overflow
+    assert fitter.best_lag == 3
+
+
+def test_fast_forgetting_float_reference():
+    fb, pd = carrier_through_linear_amplifier()
+    fitter = FixedFitter(lambda_shift=5)
+    fitter.run(fb, pd)
+    _, _, reference = float_reference(fitter, fb, pd, 1 - 2.0 ** -5)
+    assert abs(reference[0] - 1.25) < 0.01
+    assert np.max(np.abs(reference[1:])) < 0.05
+
+
+def test_two_rings_overflow_p():
+    fb, pd = ring_capture([0.25, 0.5], 1 / 16, 3)
+    fitter = FixedFitter(lambda_shift=6)
+    ok, code, _ = fitter.run(fb, pd)
+    assert not ok and code == ERROR_OVERFLOW
+    assert fitter.overflow == {"pmat"}
+
+
+def test_corner_constellation_overflows_regressor():
+    gain = 0.97 * np.exp(1j * np.pi * 17 / 180)
+    fb, pd = corner_capture([0x7FFF, 0x5000, 0, 0x2000], gain, 0, 5)
+    y = np.array([word_to_iq(v) for v in fb])
+    assert all(y[:, c].min() == -2048 and y[:, c].max() == 2047 for c in range(2))
+    fitter = FixedFitter(lambda_shift=8)
+    ok, code, weights = fitter.run(fb, pd)
+    assert not ok and code == ERROR_OVERFLOW and weights is None
+    assert "regressor" in fitter.overflow
+
+
+@pytest.mark.parametrize("peak,gain,lag", [(1170, 0.8, 3), (2000, 1.0, 2)])
+def test_minimum_lambda_shift_fits(peak, gain, lag):
+    fb, pd = carrier_through_linear_amplifier(peak, gain, lag)
+    fitter = FixedFitter(lambda_shift=LAMBDA_SHIFT_MIN)
+    ok, code, weights = fitter.run(fb, pd)
+    assert ok and code == 0 and not fitter.overflow
+    assert fitter.best_lag == lag
+    y = np.array([complex(*word_to_iq(v)) for v in fb]) / 2048
+    if peak == 2000:
+        assert np.max(np.abs(y) ** 2) > 1.05
+    largest = max(max(abs(c) for c in fitter.pmat[(i, i)]) for i in range(10)) / 2.0 ** 20
+    assert largest < PMAT_LIMIT
+    _, _, reference = float_reference(fitter, fb, pd, 1 - 2.0 ** -LAMBDA_SHIFT_MIN)
+    fixed = weights_to_float(weights)
+    assert abs(fixed[0] - 1 / gain) < 0.01
+    assert np.max(np.abs(fixed - reference)) < 0.05
 
 
 # EVALUATOR

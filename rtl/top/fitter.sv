@@ -14,7 +14,7 @@ module fitter (
   output logic        busy,
   output logic        done_pulse,
   output logic        error_pulse,
-  output logic [1:0]  error_code,
+  output logic [2:0]  error_code,
   output logic [3:0]  best_lag,            // signed, -4 to +4
   output logic [3:0]  frac_delay,          // signed, 1/16 sample
   output logic [31:0] fit_cycles,
@@ -73,6 +73,7 @@ module fitter (
   localparam int GAIN_LAST    = LATENCY + 12;
   localparam int RECIPROCAL_LAST = 24;     // fit_reciprocal answers 25 cycles after its start
   localparam int UPDATE_LAST  = 62;
+  localparam int CHECK_LAST   = 1;      // the flags of the last P and weight writes land in step 0
   localparam logic [31:0] PMAT_DIAGONAL = 32'h0400_0000;   // delta = 64 in Q12.20
 
   typedef enum logic [4:0] {
@@ -94,6 +95,7 @@ module fitter (
     RECIPROCAL,
     GAIN,
     UPDATE,
+    CHECK,
     EVALUATE,
     FINISH
   } state_t;
@@ -216,6 +218,14 @@ module fitter (
     end else begin
       return value[23:0];
     end
+  endfunction
+
+  function automatic logic outside32(input logic signed [47:0] value);
+    return value != 48'($signed(value[31:0]));
+  endfunction
+
+  function automatic logic outside24(input logic signed [47:0] value);
+    return value != 48'($signed(value[23:0]));
   endfunction
 
   // P ENTRY ORDER: ROW BY ROW OVER THE UPPER TRIANGLE
@@ -343,6 +353,8 @@ module fitter (
   logic [22:0] recip_value;
   logic [47:0] denominator_next;
   logic        weight_clear;               // asserted while in PMAT_INIT
+  logic        weight_commit;              // working weights to the readback copy
+  logic        overflow;                   // sticky over the pass
 
   assign denominator_next = 48'((dsum < 0 ? 48'sd0 : dsum) + lambda_value);
 
@@ -389,7 +401,7 @@ module fitter (
   logic [7:0]          cap_delay_next;
   logic                done_pulse_next;
   logic                error_pulse_next;
-  logic [1:0]          error_code_next;
+  logic [2:0]          error_code_next;
   logic                eval_start_next;
   logic [8:0]          sample_next;
   logic [8:0]          scan_index_next;
@@ -419,6 +431,7 @@ module fitter (
   logic [3:0]          best_lag_next;
   logic [3:0]          frac_delay_next;
   logic                weight_clear_next;
+  logic                weight_commit_next;
 
   // A plain increment maps to a 32-stage ripple carry, 9 ns once placed.
   fit_adder #(
@@ -472,6 +485,7 @@ module fitter (
     best_lag_next         = best_lag;
     frac_delay_next       = frac_delay;
     weight_clear_next     = weight_clear;
+    weight_commit_next    = 1'b0;
     cap_start_next   = 1'b0;
     done_pulse_next  = 1'b0;
     error_pulse_next = 1'b0;
@@ -501,7 +515,7 @@ module fitter (
       end
       CAPTURE_WAIT: begin
         if (cap_error) begin
-          error_code_next  = cap_error_code;
+          error_code_next  = {1'b0, cap_error_code};
           error_pulse_next = 1'b1;
           state_next       = IDLE;
         end else if (cap_done) begin
@@ -560,7 +574,7 @@ module fitter (
       end
       ENERGY: begin
         if (energy_low) begin
-          error_code_next  = 2'd3;
+          error_code_next  = 3'd3;
           error_pulse_next = 1'b1;
           state_next       = IDLE;
         end else begin
@@ -734,14 +748,31 @@ module fitter (
           if (fitted == 8'(SAMPLES - 1)) begin
             fit_counting_next = 1'b0;
             fit_samples_next  = 16'(SAMPLES);
+            state_next        = CHECK;
+          end else begin
+            state_next = FETCH;
+          end
+        end
+      end
+
+      // An overflow anywhere in the pass ends the fit with error 4 and keeps the weights of the
+      // last good fit for the readback and the tables.
+      CHECK: begin
+        step_next = step + 7'd1;
+        if (step == 7'(CHECK_LAST)) begin
+          step_next = '0;
+          if (overflow) begin
+            error_code_next  = 3'd4;
+            error_pulse_next = 1'b1;
+            state_next       = IDLE;
+          end else begin
+            weight_commit_next = 1'b1;
             if (load) begin
               eval_start_next = 1'b1;
               state_next      = EVALUATE;
             end else begin
               state_next = FINISH;
             end
-          end else begin
-            state_next = FETCH;
           end
         end
       end
@@ -804,6 +835,7 @@ module fitter (
       best_lag      <= '0;
       frac_delay    <= '0;
       weight_clear  <= 1'b0;
+      weight_commit <= 1'b0;
     end else begin
       state            <= state_next;
       lane             <= lane_next;
@@ -843,6 +875,7 @@ module fitter (
       best_lag         <= best_lag_next;
       frac_delay       <= frac_delay_next;
       weight_clear     <= weight_clear_next;
+      weight_commit    <= weight_commit_next;
     end
   end
 
@@ -1316,13 +1349,17 @@ module fitter (
     end
   end
 
+  logic pi_overflow;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pi_re <= '0;
-      pi_im <= '0;
+      pi_re       <= '0;
+      pi_im       <= '0;
+      pi_overflow <= 1'b0;
     end else begin
-      pi_re <= saturate32(pi_acc_re >>> 6);
-      pi_im <= saturate32(pi_acc_im >>> 6);
+      pi_re       <= saturate32(pi_acc_re >>> 6);
+      pi_im       <= saturate32(pi_acc_im >>> 6);
+      pi_overflow <= outside32(pi_acc_re >>> 6) || outside32(pi_acc_im >>> 6);
     end
   end
 
@@ -1695,6 +1732,7 @@ module fitter (
   logic signed [47:0] error_diff_re;
   logic signed [47:0] error_diff_im;
   logic               error_ready;
+  logic               error_overflow;
 
   logic signed [47:0] error_diff_re_next;
   logic signed [47:0] error_diff_im_next;
@@ -1727,6 +1765,7 @@ module fitter (
       error_ready   <= 1'b0;
       error_re      <= '0;
       error_im      <= '0;
+      error_overflow <= 1'b0;
     end else begin
       if (m1_result.valid && m1_result.kind == OP_DSUM) begin
         dsum <= acc_first_re;
@@ -1744,6 +1783,7 @@ module fitter (
         error_re <= saturate32(error_diff_re >>> 6);
         error_im <= saturate32(error_diff_im >>> 6);
       end
+      error_overflow <= error_ready && (outside32(error_diff_re >>> 6) || outside32(error_diff_im >>> 6));
     end
   end
 
@@ -1775,6 +1815,17 @@ module fitter (
 
   assign phi_load = (state == FETCH) && (step == 7'd5);
   assign pow_hit  = m1_result.valid && (m1_result.kind == OP_POW);
+
+  // pow_round is at most 37 bits wide, so the 48-bit compare sees all of it.
+  logic regressor_overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regressor_overflow <= 1'b0;
+    end else begin
+      regressor_overflow <= pow_hit && (outside24(48'(pow_round_re)) || outside24(48'(pow_round_im)));
+    end
+  end
 
   for (genvar k = 0; k < 5; k++) begin : g_phi
     logic current_clk;
@@ -1925,6 +1976,12 @@ module fitter (
   assign gain_next_re = gain_saturate(gain_range_re[1], gain_range_re[0], gain_rounded_re);
   assign gain_next_im = gain_saturate(gain_range_im[1], gain_range_im[0], gain_rounded_im);
 
+  // The range flags are registered already. Note that the low flag also marks -2^24 - 1,
+  // which rounds to the limit.
+  logic gain_overflow;
+
+  assign gain_overflow = gain_rounded_valid && (|gain_range_re || |gain_range_im);
+
   // The gains form a shift register that only g[0] reads. The gain pass shifts them in in
   // index order, and the update pass rotates them by one at the end of every row, so that
   // g[0] holds the gain of the row in use.
@@ -2062,6 +2119,16 @@ module fitter (
 
   assign weight_next_re = saturate32(48'(weight_sum_re));
   assign weight_next_im = saturate32(48'(weight_sum_im));
+
+  logic weight_overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_overflow <= 1'b0;
+    end else begin
+      weight_overflow <= |weight_write && (outside32(48'(weight_sum_re)) || outside32(48'(weight_sum_im)));
+    end
+  end
 
   // A cleared weight loads the zero of its unselected write multiplexer, so the clear
   // reaches only the clock gates.
@@ -2243,14 +2310,20 @@ module fitter (
     else $error("P update product outside 2^55");
 
   // P WRITE PORT
+  // The imaginary part of a diagonal entry is written as zero, so it never counts as an overflow.
+  logic pmat_overflow;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pmat_wr_en   <= 1'b0;
-      pmat_wr_addr <= '0;
-      pmat_wr_re   <= '0;
-      pmat_wr_im   <= '0;
+      pmat_wr_en    <= 1'b0;
+      pmat_wr_addr  <= '0;
+      pmat_wr_re    <= '0;
+      pmat_wr_im    <= '0;
+      pmat_overflow <= 1'b0;
     end else begin
-      pmat_wr_en <= 1'b0;
+      pmat_wr_en    <= 1'b0;
+      pmat_overflow <= update_valid[1] && (outside32(48'(update_rounded_re))
+                                           || (!update_diagonal[1] && outside32(48'(update_rounded_im))));
       if (state == PMAT_INIT) begin
         pmat_wr_en   <= 1'b1;
         pmat_wr_addr <= 8'(entry);
@@ -2327,7 +2400,55 @@ module fitter (
     .b_rdata (pmat_im_b_rdata)
   );
 
+  // OVERFLOW OF THE PASS
+  // Every flag is registered where its value saturates, and only their OR reaches the sticky
+  // flag, to keep the compares off the datapath's critical paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else if (weight_clear) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= overflow || regressor_overflow || pi_overflow || error_overflow || gain_overflow
+               || weight_overflow || pmat_overflow;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(state == CHECK && step == 7'(CHECK_LAST))
+                   || !(regressor_overflow || pi_overflow || error_overflow || gain_overflow || weight_overflow
+                        || pmat_overflow || update_valid != 2'd0 || pmat_wr_en || |(delta_hit | weight_pending | weight_write)))
+    else $error("overflow check before the last write of the pass");
+
   // WEIGHT READBACK
+  // The readback copy is loaded at the end of a fit without overflow. The working weights
+  // feed the evaluator, which only runs after that.
+  logic signed [31:0] kept_re [10];
+  logic signed [31:0] kept_im [10];
+  logic               kept_clk;
+
+  clock_gate u_gate_kept (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (weight_commit),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 10; e++) begin
+        kept_re[e] <= '0;
+        kept_im[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < 10; e++) begin
+        kept_re[e] <= w_re[e];
+        kept_im[e] <= w_im[e];
+      end
+    end
+  end
+
   logic [3:0] readback_entry;
 
   assign readback_entry = weight_index[4:1];
@@ -2335,7 +2456,7 @@ module fitter (
   always_comb begin
     weight_data = '0;
     if (readback_entry < 4'd10) begin
-      weight_data = weight_index[0] ? w_im[readback_entry] : w_re[readback_entry];
+      weight_data = weight_index[0] ? kept_im[readback_entry] : kept_re[readback_entry];
     end
   end
 

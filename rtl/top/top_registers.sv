@@ -40,7 +40,7 @@ module top_registers (
   input  logic        fit_busy,
   input  logic        fit_done,
   input  logic        fit_error,
-  input  logic [1:0]  fit_error_code,
+  input  logic [2:0]  fit_error_code,
   input  logic [3:0]  fit_best_lag,
   input  logic [3:0]  fit_frac_delay,
   input  logic [31:0] fit_cycles,
@@ -225,11 +225,12 @@ module top_registers (
   logic [2:0] irq_enable;
   logic [3:0] lambda_written;
 
-  // Lambda shifts outside 4 to 12 are clamped on write, since the fitter's scaling is only built for that range.
+  // Lambda shifts outside 7 to 12 are clamped on write. Below 7, P can leave its Q12.20 range
+  // within one fit, and above 12 the fitter's scaling is not built.
   always_comb begin
     lambda_written = access_wdata[7:4];
-    if (access_wdata[7:4] < 4'd4) begin
-      lambda_written = 4'd4;
+    if (access_wdata[7:4] < 4'd7) begin
+      lambda_written = 4'd7;
     end else if (access_wdata[7:4] > 4'd12) begin
       lambda_written = 4'd12;
     end
@@ -268,7 +269,7 @@ module top_registers (
   logic [2:0] irq_status;
   logic       last_ok;
   logic       last_error;
-  logic [1:0] last_error_code;
+  logic [2:0] last_error_code;
 
   // An event in the cycle of a write-one-to-clear wins, so no event is lost.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -328,7 +329,7 @@ module top_registers (
       ADDR_XBAR_MAP:    register_rdata = {28'd0, xbar_map};
       ADDR_XBAR_STATUS: register_rdata = {30'd0, xbar_status};
       ADDR_FIT_CTRL:    register_rdata = {15'd0, fit_load_tables, fit_cap_delay, fit_lambda_shift, 2'd0, fit_lane};
-      ADDR_FIT_STATUS:  register_rdata = {16'd0, fit_frac_delay, fit_best_lag, 2'd0, last_error_code, 1'b0, last_error, last_ok, fit_busy};
+      ADDR_FIT_STATUS:  register_rdata = {16'd0, fit_frac_delay, fit_best_lag, 1'b0, last_error_code, 1'b0, last_error, last_ok, fit_busy};
       ADDR_IRQ_STATUS:  register_rdata = {29'd0, irq_status};
       ADDR_IRQ_ENABLE:  register_rdata = {29'd0, irq_enable};
       ADDR_ENERGY_MIN:  register_rdata = fit_energy_min;

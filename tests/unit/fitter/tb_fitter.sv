@@ -20,7 +20,7 @@ module tb_fitter;
   logic        busy;
   logic        done_pulse;
   logic        error_pulse;
-  logic [1:0]  error_code;
+  logic [2:0]  error_code;
   logic [3:0]  best_lag;
   logic [3:0]  frac_delay;
   logic [31:0] fit_cycles;
@@ -217,10 +217,19 @@ module tb_fitter;
     end
   end
 
+  // OVERFLOW KINDS: regressor, pi, error, gain, weight, P
+  logic [5:0] overflow_kinds = '0;
+
+  always @(posedge clk) begin
+    overflow_kinds <= overflow_kinds | {u_fitter.pmat_overflow, u_fitter.weight_overflow, u_fitter.gain_overflow,
+                                        u_fitter.error_overflow, u_fitter.pi_overflow, u_fitter.regressor_overflow};
+  end
+
   // SEQUENCE
   initial begin
     int expected_code;
     logic [31:0] got;
+    logic [5:0]  expected_kinds;
 
     if (!$value$plusargs("case=%s", case_file)) begin
       $fatal(1, "no +case=FILE");
@@ -257,7 +266,7 @@ module tb_fitter;
     @(posedge clk);
 
     if (expected_code != 0) begin
-      if (!error_pulse && error_code != 2'(expected_code)) begin
+      if (!error_pulse && error_code != 3'(expected_code)) begin
         $display("FAIL expected error %0d, got code %0d", expected_code, error_code);
         errors++;
       end
@@ -265,8 +274,16 @@ module tb_fitter;
         $display("FAIL %0d lane writes after a failed fit", lane_writes);
         errors++;
       end
+      for (int i = 0; i < 20; i++) begin
+        weight_index = 5'(i);
+        #1;
+        if (weight_data !== 32'd0) begin
+          $display("FAIL weight %0d changed by a failed fit: %08x", i, weight_data);
+          errors++;
+        end
+      end
     end else begin
-      if (error_code != 2'd0) begin
+      if (error_code != 3'd0) begin
         $display("FAIL error code %0d", error_code);
         errors++;
       end
@@ -299,6 +316,11 @@ module tb_fitter;
       end
       $display("fit_cycles %0d fit_samples %0d cycles per sample %0.2f", fit_cycles, fit_samples,
                real'(fit_cycles) / real'(fit_samples));
+    end
+    expected_kinds = (expected_code == 4) ? vector[518][5:0] : 6'd0;
+    if (overflow_kinds != expected_kinds) begin
+      $display("FAIL overflow kinds %06b, model %06b", overflow_kinds, expected_kinds);
+      errors++;
     end
 
     if (errors == 0) begin

@@ -415,7 +415,7 @@ module dpd_top (
   logic        fit_busy;
   logic        fit_done;
   logic        fit_error;
-  logic [1:0]  fit_error_code;
+  logic [2:0]  fit_error_code;
   logic [3:0]  fit_best_lag;
   logic [3:0]  fit_frac_delay;
   logic [31:0] fit_cycles;

@@ -4,8 +4,8 @@ from collections import deque
 BITS_PER_SYMBOL = {0: 2, 1: 3, 2: 4, 3: 2}
 SYMBOLS_PER_WORD = {2: 16, 3: 10, 4: 8}
 UNITY_GAIN = 0x40000000                  # 1.0 + j0 in Q2.14
-ALIGN_DELAY = 8                          # C, dac_clk cycles from align_start to align_dac
-MAX_SKEW = 248
+READ_START = 6                           # the read starts at W0 + 6 - SKEW, two samples short of C = 8
+MAX_SKEW = 243
 FIFO_WORDS = 4
 
 # LATENCIES IN CORE_CLK CYCLES
@@ -78,12 +78,12 @@ def predistort(x0, x1, gain0, gain1):
 
 
 def skew_start_address(anchor, skew):
-    return (anchor + ALIGN_DELAY - skew) & 0xFF
+    return (anchor + READ_START - skew) & 0xFF
 
 
 def dac_source_cycle(align_cycle, skew, index):
     """Core cycle whose pd_data is the index-th DAC sample after align_dac."""
-    return align_cycle + ALIGN_DELAY - skew + index
+    return align_cycle + READ_START - skew + index
 
 
 class LaneModel:
@@ -204,7 +204,8 @@ class LaneModel:
         symbol_valid = symbol_load and have_symbol
         underflow_event = symbol_load and self.lane_enable and self.remaining == 0
         symbol = self.shifter & ((1 << self.bits) - 1)
-        pop = self.lane_enable and self.remaining == 0 and len(self.fifo) > 0
+        # the next word loads in the cycle that takes the last symbol of a word
+        pop = self.lane_enable and len(self.fifo) > 0 and (self.remaining == 0 or (symbol_valid and self.remaining == 1))
         push = in_valid and out["in_ready"]
         if symbol_load:
             self.symbol_log.append((n, symbol if symbol_valid else None))

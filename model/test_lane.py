@@ -125,6 +125,74 @@ def test_symbol_phase_follows_align_start():
     assert align_time + 1 in early_loads
 
 
+def sustained_stream(model, words):
+    """Offers words in every cycle, so the input FIFO stays full."""
+    queue = list(words)
+    def step(**request):
+        out = model.step(in_valid=int(bool(queue)), in_data=queue[0] if queue else 0, **request)
+        if queue and out["in_ready"]:
+            queue.pop(0)
+        return out
+    return step
+
+
+@pytest.mark.parametrize("modulation", [0, 1, 2])
+def test_words_follow_each_other_without_a_gap(modulation):
+    model = lane.LaneModel()
+    configure(model, points=[const_word(300, -300)] * 16, modulation=modulation)
+    rng = random.Random(modulation)
+    words = [rng.getrandbits(32) for _ in range(40)]
+    step = sustained_stream(model, words)
+    for _ in range(40):
+        step()
+    events = model.underflow_events
+    first = len(model.symbol_log)
+    for _ in range(200):
+        step()
+    assert model.underflow_events == events
+    handed = [s for _, s in model.symbol_log[first:]]
+    assert None not in handed
+
+
+@pytest.mark.parametrize("modulation", [0, 1, 2])
+def test_align_start_on_the_last_symbol_of_a_word(modulation):
+    """The forced phase-0 cycle after a cut at a word boundary gets the next word's first symbol."""
+    model = lane.LaneModel()
+    configure(model, points=[const_word(300, -300)] * 16, modulation=modulation)
+    words = [0x76543210 ^ (0x11111111 * n) for n in range(12)]
+    step = sustained_stream(model, words)
+    for _ in range(30):
+        step()
+    while not (model.phase == 0 and model.remaining == 1):
+        step()
+    next_word = model.fifo[0]
+    events = model.underflow_events
+    step(align_start=1)
+    step()
+    last, forced = model.symbol_log[-2], model.symbol_log[-1]
+    assert forced[0] == last[0] + 1
+    assert forced[1] == lane.unpack_word(next_word, modulation)[0]
+    assert model.underflow_events == events
+
+
+def test_modulation_applies_from_the_next_word_started():
+    model = lane.LaneModel()
+    configure(model, points=[const_word(300, -300)] * 16, modulation=2)
+    words = [0xFEDCBA98, 0x01234567, 0x89ABCDEF, 0x13579BDF, 0x2468ACE0, 0x0F1E2D3C]
+    step = sustained_stream(model, words)
+    first = len(model.symbol_log)
+    while model.remaining != 5:
+        step()
+    step(lrb_en=1, lrb_we=1, lrb_addr=lane.ADDR_CTRL, lrb_wdata=4)  # QPSK, enabled
+    for _ in range(200):
+        step()
+    handed = [s for _, s in model.symbol_log[first:] if s is not None]
+    expected = lane.unpack_word(words[0], 2)
+    for word in words[1:]:
+        expected += lane.unpack_word(word, 0)
+    assert handed[:len(expected)] == expected
+
+
 def test_underflow_gives_zero_symbols_and_sticky_flag():
     model = lane.LaneModel()
     outputs = [model.step() for _ in range(40)]
@@ -194,7 +262,14 @@ def test_table_write_visible_from_two_cycles_ahead():
 
 
 def test_dac_stream_follows_skew():
-    assert lane.dac_source_cycle(100, 0, 0) == 108
-    assert lane.dac_source_cycle(100, 5, 3) == 106
-    assert lane.skew_start_address(250, 0) == 2
-    assert lane.skew_start_address(3, lane.MAX_SKEW) == (3 + 8 - 248) & 0xFF
+    assert lane.dac_source_cycle(100, 0, 0) == 106
+    assert lane.dac_source_cycle(100, 5, 3) == 104
+    assert lane.skew_start_address(250, 0) == 0
+    assert lane.skew_start_address(3, lane.MAX_SKEW) == (3 + 6 - 243) & 0xFF
+
+
+@pytest.mark.parametrize("written, stored", [(0, 0), (243, 243), (244, 243), (255, 243), (0x1C5, 243), (0xFFFFFFFF, 243)])
+def test_skew_limit_compares_the_whole_word(written, stored):
+    model = lane.LaneModel(taps=4)
+    model.step(lrb_en=1, lrb_we=1, lrb_addr=lane.ADDR_SKEW, lrb_wdata=written)
+    assert model.skew == stored

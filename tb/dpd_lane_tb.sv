@@ -9,6 +9,10 @@ module dpd_lane_tb;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int LATENCY_LIMIT = 28;
   localparam int MAX_READ_OFFSET = 24;
+  localparam int SKEW_LIMIT = 243;
+  localparam int WINDOW_LOW = 3;        // slip window [SKEW + 3, SKEW + 10]
+  localparam int WINDOW_HIGH = 10;
+  localparam int READ_START = 6;        // the read starts at W0 + 6 - SKEW
 
   localparam logic [9:0] CTRL = 10'h200;
   localparam logic [9:0] SKEW = 10'h201;
@@ -72,6 +76,7 @@ module dpd_lane_tb;
   real period = 7.407;
   real dac_phase = 0.37;                // dac_clk edge after the core_clk edge, in periods
   real dac_stretch = 0.0;               // extra low time of one dac_clk cycle, steps the phase
+  real dac_trim = 0.0;                  // low time taken off every dac_clk cycle, for a frequency error
 
   initial begin
     void'($value$plusargs("period_ns=%f", period));
@@ -89,7 +94,7 @@ module dpd_lane_tb;
           #(period / 2.0) dac_clk = 1'b0;
           // The low time is computed first, since a delay expression that
           // adds a changing variable is misread by this Verilator release.
-          low_time = period / 2.0 + dac_stretch;
+          low_time = period / 2.0 + dac_stretch - dac_trim;
           dac_stretch = 0.0;
           #(low_time);
         end
@@ -198,6 +203,7 @@ module dpd_lane_tb;
 
   function automatic void shadow_write(logic [9:0] address, logic [31:0] data);
     int table_number;
+    int modulation;
     if (address < 10'h200) begin
       table_number = address[8];
       table_writes.push_back('{ccyc, table_number, int'(address[7:0]), shadow_table[table_number][address[7:0]]});
@@ -207,11 +213,14 @@ module dpd_lane_tb;
     end else if (address == CTRL) begin
       if (shadow_enable != data[2])
         enable_cycle = ccyc + 1;
-      shadow_modulation = (data[1:0] == 2'd3) ? 0 : int'(data[1:0]);
+      modulation = (data[1:0] == 2'd3) ? 0 : int'(data[1:0]);
+      if (modulation != shadow_modulation && symbols.size() > 0)
+        resplit_waiting(modulation);
+      shadow_modulation = modulation;
       shadow_enable = data[2];
       shadow_predistort = data[3];
     end else if (address == SKEW) begin
-      shadow_skew = (data[7:0] > 8'd248) ? 248 : int'(data[7:0]);
+      shadow_skew = (data > 32'(SKEW_LIMIT)) ? SKEW_LIMIT : int'(data[7:0]);
     end else if (address == INDEX_SHIFT) begin
       shadow_shift = int'(data[4:0]);
     end else if (address >= CONST_BASE && address < CONST_BASE + 16) begin
@@ -357,10 +366,14 @@ module dpd_lane_tb;
   int          fewest_fresh_accepts = 1000;
 
   typedef struct {
-    int     value;
-    longint id;
-    int     segment;
-    int     position;
+    int          value;
+    longint      id;
+    int          segment;
+    int          position;
+    longint      word_number;
+    int          slot;                  // symbol index within its word
+    int          last_slot;
+    logic [31:0] word;
   } symbol_t;
 
   symbol_t symbols [$];
@@ -368,6 +381,12 @@ module dpd_lane_tb;
   int      segment_count = 0;
   int      segment_position = 0;
   longint  segment_handoff [int];
+
+  function automatic void push_symbols(logic [31:0] word, longint word_number, int bits, int segment);
+    for (int j = 0; j < 32 / bits; j++)
+      symbols.push_back('{int'((word >> (bits * j)) & ((32'd1 << bits) - 1)), next_symbol_id++,
+                          segment, segment_position++, word_number, j, 32 / bits - 1, word});
+  endfunction
 
   // The bench cannot see the unpacker. align_start fixes the symbol grid
   // (phase 0 in cycles last_align + 1 + 2m), and a word that reaches an idle
@@ -389,9 +408,7 @@ module dpd_lane_tb;
       segment_handoff[segment_count] = handoff;
       fresh_accepts = 0;
     end
-    for (int j = 0; j < 32 / bits; j++)
-      symbols.push_back('{int'((word >> (bits * j)) & ((32'd1 << bits) - 1)), next_symbol_id++,
-                          segment_count, segment_position++});
+    push_symbols(word, accepted_words, bits, segment_count);
     accepted_words++;
     pd_quiet = 1'b0;
     if (fresh_accepts >= 0)
@@ -439,6 +456,21 @@ module dpd_lane_tb;
   longint shaper_saturations = 0;
   longint output_saturations = 0;
 
+  // CUTS
+  // A cut is an align_start in a phase-0 cycle under a live stream. The next
+  // cycle is phase 0 again, so the symbol grid moves by one cycle, and the pd
+  // tap shows the move one pipeline delay later. The first cut of a run learns
+  // that delay from the first sample that no longer fits the old phase, and
+  // every later cut must move the phase at the same distance.
+  longint cut_at = -1;                  // cycle in which the next cut is sent
+  longint cut_cycle = -1;
+  bit     cut_pending = 1'b0;
+  int     cut_delay = -1;               // cycles from a cut to the pd sample of the forced phase-0 cycle
+  int     cut_slot = -1;                // symbol of its word that the cut was aimed at
+  int     cut_last_slot = 0;
+  int     cuts = 0;
+  longint last_pop_cycle = -1;          // pd cycle of the newest symbol
+
   logic [23:0] pd_log_data [RING];
   longint      pd_log_symbol [RING];
   longint      pd_log_handoff [RING];
@@ -454,7 +486,7 @@ module dpd_lane_tb;
     idle_slots = 0;
   endfunction
 
-  function automatic void shaper(int phase, output longint xi, output longint xq);
+  function automatic void shaper(int phase, output longint xi, output longint xq, input bit count = 1'b1);
     longint acc_i;
     longint acc_q;
     acc_i = 0;
@@ -465,8 +497,41 @@ module dpd_lane_tb;
     end
     xi = saturate12(round_shift(acc_i, 15));
     xq = saturate12(round_shift(acc_q, 15));
-    if (xi != round_shift(acc_i, 15) || xq != round_shift(acc_q, 15))
+    if (count && (xi != round_shift(acc_i, 15) || xq != round_shift(acc_q, 15)))
       shaper_saturations++;
+  endfunction
+
+  function automatic logic [23:0] plain_expect(longint xi, longint xq);
+    if (!shadow_predistort)
+      return {xi[11:0], xq[11:0]};
+    return predistort(xi, xq, previous_i, previous_q,
+                      shadow_table[0][table_index(xi, xq, shadow_shift)],
+                      shadow_table[1][table_index(previous_i, previous_q, shadow_shift)]);
+  endfunction
+
+  // Whether this sample, which the old grid puts in phase 1, is the forced phase-0 sample of a cut
+  function automatic bit cut_moves_phase();
+    longint xi;
+    longint xq;
+    if (cut_delay >= 0) begin
+      if (ccyc - cut_cycle > cut_delay) begin
+        fail($sformatf("bench: cut of core cycle %0d was not placed in a phase-0 cycle", cut_cycle));
+        cut_pending = 1'b0;
+      end
+      return (ccyc - cut_cycle == cut_delay);
+    end
+    if (ccyc - cut_cycle > 48) begin
+      fail($sformatf("align_start in phase-0 core cycle %0d under a live stream: the symbol phase at the pd tap never moved",
+                     cut_cycle));
+      cut_pending = 1'b0;
+      return 1'b0;
+    end
+    shaper(1, xi, xq, 1'b0);
+    if (pd_valid === slot_valid && pd_data === plain_expect(xi, xq))
+      return 1'b0;
+    cut_delay = int'(ccyc - cut_cycle);
+    $display("a cut moves the symbol phase at the pd tap %0d cycles after align_start", cut_delay);
+    return 1'b1;
   endfunction
 
   // Collision runs: every pair of read offsets (cycles from the table read to
@@ -524,6 +589,17 @@ module dpd_lane_tb;
     xq = 0;
     if (locked) begin
       phase = (int'(ccyc % 2) == pd_parity) ? 0 : 1;
+      if (cut_pending && phase == 1 && cut_moves_phase()) begin
+        phase = 0;
+        pd_parity = int'(ccyc % 2);
+        cut_pending = 1'b0;
+        if (pd_valid !== 1'b1)
+          fail($sformatf("align_start in core cycle %0d, on symbol %0d of %0d of a word: the forced phase-0 cycle carried an underflow symbol",
+                         cut_cycle, cut_slot, cut_last_slot + 1));
+        else if (cut_slot >= 0 && symbols.size() > 0 && symbols[0].slot != ((cut_slot == cut_last_slot) ? 0 : cut_slot + 1))
+          fail($sformatf("bench: cut of core cycle %0d aimed at symbol %0d, but symbol %0d follows it",
+                         cut_cycle, cut_slot, symbols[0].slot));
+      end
       if (phase == 0) begin
         slot_valid = pd_valid;
         for (int t = 7; t > 0; t--) begin
@@ -537,6 +613,7 @@ module dpd_lane_tb;
             fail("pd_valid high for a symbol that was never sent");
           end else begin
             symbol = symbols.pop_front();
+            last_pop_cycle = ccyc;
             point = shadow_const[symbol.value];
             history_i[0] = signed12(point[27:16]);
             history_q[0] = signed12(point[11:0]);
@@ -568,15 +645,11 @@ module dpd_lane_tb;
       fail("pd_valid unknown");
     end
 
-    if (!shadow_predistort)
-      expected = {xi[11:0], xq[11:0]};
-    else if (collision_mode)
+    if (shadow_predistort && collision_mode)
       expected = collision_expect(xi, xq, table_index(xi, xq, shadow_shift),
                                   table_index(previous_i, previous_q, shadow_shift));
     else
-      expected = predistort(xi, xq, previous_i, previous_q,
-                            shadow_table[0][table_index(xi, xq, shadow_shift)],
-                            shadow_table[1][table_index(previous_i, previous_q, shadow_shift)]);
+      expected = plain_expect(xi, xq);
     compared_samples++;
     if (shadow_predistort && (expected[23:12] inside {12'h7ff, 12'h800} || expected[11:0] inside {12'h7ff, 12'h800}))
       output_saturations++;
@@ -586,6 +659,51 @@ module dpd_lane_tb;
                      $signed(expected[23:12]), $signed(expected[11:0]), pd_valid, pd_parity));
     previous_i = xi;
     previous_q = xq;
+  endfunction
+
+  // HAND-OFF PREDICTION
+  // In a sustained stream symbols[0] reaches the mapper two cycles after the
+  // newest symbol seen at the pd tap did, and each later one two cycles on.
+  // This holds only once a cut has given the pipeline delay, and until the next cut.
+  function automatic longint handoff_cycle(int index);
+    return last_pop_cycle - (cut_delay - 1) + 2 * (index + 1);
+  endfunction
+
+  // A new modulation applies from the next word that the unpacker starts, so
+  // the words behind the one being unpacked are split again.
+  function automatic void resplit_waiting(int modulation);
+    int          first;
+    int          bits;
+    longint      numbers [$];
+    logic [31:0] raw [$];
+    if (cut_delay < 0) begin
+      fail("bench: modulation written under waiting words before a cut has given the pipeline delay");
+      return;
+    end
+    first = 0;
+    while (first < symbols.size() && handoff_cycle(first) <= ccyc)
+      first++;
+    if (first >= symbols.size())
+      return;
+    if (symbols[first].slot == 0 || symbols[first].slot == symbols[first].last_slot) begin
+      fail($sformatf("bench: modulation written on symbol %0d of a word, too near its boundary", symbols[first].slot));
+      return;
+    end
+    while (first < symbols.size() && symbols[first].slot != 0)
+      first++;
+    for (int n = first; n < symbols.size(); n++)
+      if (symbols[n].slot == 0) begin
+        numbers.push_back(symbols[n].word_number);
+        raw.push_back(symbols[n].word);
+      end
+    if (first < symbols.size()) begin
+      segment_position = symbols[first - 1].position + 1;
+      bits = bits_per_symbol(modulation);
+      while (symbols.size() > first)
+        void'(symbols.pop_back());
+      foreach (raw[w])
+        push_symbols(raw[w], numbers[w], bits, symbols[first - 1].segment);
+    end
   endfunction
 
   // CORE RESET WATCH
@@ -615,7 +733,17 @@ module dpd_lane_tb;
     stream_drive();
     bus_drive();
     align_start = 1'b0;
-    if (align_request && !core_in_reset
+    if (cut_at == ccyc && !core_in_reset) begin
+      if (((ccyc - last_align - 1) % 2) != 0)
+        fail($sformatf("bench: cut in core cycle %0d, a phase-1 cycle", ccyc));
+      align_start = 1'b1;
+      cut_at = -1;
+      cut_cycle = ccyc;
+      cut_pending = locked;
+      cuts++;
+      last_align = ccyc;
+      align_count++;
+    end else if (align_request && !core_in_reset
         && (!align_keep_phase || ((ccyc - last_align) % 2) == 0)) begin
       if (locked && !align_keep_phase) begin
         if (idle_slots > taps + 2)
@@ -645,6 +773,9 @@ module dpd_lane_tb;
   int        align_countdown = 0;
   bit        align_fire = 1'b0;
   bit        auto_align = 1'b1;
+  int        align_dac_delay = 0;       // dac cycles from align_start to align_dac in place of align_sync's, if set
+  int        direct_edges = 0;
+  bit        direct_toggle = 1'b0;
   longint    manual_align_at = -1;
   longint    ignored_align_at = -1;     // align_dac that falls inside the dac reset
   longint    dac_samples = 0;
@@ -675,13 +806,25 @@ module dpd_lane_tb;
     align_sync[2] = align_sync[1];
     align_sync[1] = align_sync[0];
     align_sync[0] = int'(align_toggle);
+
+    // The first dac_clk edge after the core_clk edge that takes align_start is edge 1, and
+    // align_dac is sampled at edge align_dac_delay.
+    if (direct_toggle != align_toggle) begin
+      direct_toggle = align_toggle;
+      direct_edges = 0;
+    end
+    if (direct_edges < 1000)
+      direct_edges++;
+    if (align_dac_delay > 0 && dac_rst_n && direct_edges == align_dac_delay - 1)
+      align_fire = 1'b1;
+
     if (!dac_rst_n) begin
       align_countdown = 0;
     end else if (align_sync[2] != align_sync[1]) begin
       align_countdown = 8;
     end else if (align_countdown > 0) begin
       align_countdown--;
-      if (align_countdown == 0 && auto_align)
+      if (align_countdown == 0 && auto_align && align_dac_delay == 0)
         align_fire = 1'b1;
     end
   end
@@ -765,7 +908,7 @@ module dpd_lane_tb;
         found = d;
       end
     if (match_count == 0) begin
-      fail($sformatf("DAC stream matches the pd tap at no offset near W0 + 8 - SKEW (first read: core cycle %0d, seen I %0d Q %0d)",
+      fail($sformatf("DAC stream matches the pd tap at no offset near W0 + 6 - SKEW (first read: core cycle %0d, seen I %0d Q %0d)",
                      dac_buffer[0].base, $signed(dac_buffer[0].data[23:12]), $signed(dac_buffer[0].data[11:0])));
       dac_broken = 1'b1;
       return;
@@ -774,7 +917,7 @@ module dpd_lane_tb;
       return;
     delta = found;
     delta_known = 1'b1;
-    $display("DAC read k shows the pd sample of core cycle W0 + 8 - SKEW + k + (%0d)", delta);
+    $display("DAC read k shows the pd sample of core cycle W0 + 6 - SKEW + k + (%0d)", delta);
     foreach (dac_buffer[e])
       dac_compare(dac_buffer[e].base + delta, dac_buffer[e].data, dac_buffer[e].edge_time, dac_buffer[e].skew);
     dac_buffer.delete();
@@ -782,7 +925,7 @@ module dpd_lane_tb;
 
   function automatic void dac_sample(longint k);
     longint base;
-    base = epoch_align + 8 - epoch_skew + k;
+    base = epoch_align + READ_START - epoch_skew + k;
     if (delta_known) begin
       dac_compare(base + delta, dac_data, dac_edge_now, epoch_skew);
     end else if (!dac_broken) begin
@@ -1043,8 +1186,9 @@ module dpd_lane_tb;
     last_level = int'(data[15:8]);
     if (data[0] !== underflow || data[1] !== 1'b0 || data[2] !== aligned || data[31:16] !== '0)
       fail($sformatf("%s: STATUS 0x%08h, expected underflow %0d slip 0 aligned %0d", what, data, underflow, aligned));
-    if (aligned && (data[15:8] < shadow_skew + 1 || data[15:8] > shadow_skew + 8))
-      fail($sformatf("%s: FIFO level %0d outside %0d to %0d", what, data[15:8], shadow_skew + 1, shadow_skew + 8));
+    if (aligned && (data[15:8] < shadow_skew + WINDOW_LOW || data[15:8] > shadow_skew + WINDOW_HIGH))
+      fail($sformatf("%s: FIFO level %0d outside %0d to %0d", what, data[15:8],
+                     shadow_skew + WINDOW_LOW, shadow_skew + WINDOW_HIGH));
   endtask
 
   // RUNS
@@ -1217,40 +1361,112 @@ module dpd_lane_tb;
   endtask
 
   task automatic run_skew_max();
-    int level;
+    int          level;
+    logic [31:0] above [5] = '{32'(SKEW_LIMIT + 1), 32'd248, 32'd255, 32'h0000_01c5, 32'hffff_ffff};
     start_run(2, 1'b1, 14, 0);
     send_words(60);
     wait_drained();
 
-    // saturation of the skew register
-    for (int value = 249; value <= 255; value += 3) begin
-      bus_write(SKEW, 32'(value));
-      expect_read(SKEW, 32'd248, '1, "SKEW above 248");
+    // saturation of the skew register, which compares the whole written word
+    foreach (above[n]) begin
+      bus_write(SKEW, above[n]);
+      expect_read(SKEW, 32'(SKEW_LIMIT), '1, $sformatf("SKEW written as 0x%0h", above[n]));
     end
-    bus_write(SKEW, 32'd248);
+    bus_write(SKEW, 32'(SKEW_LIMIT));
     align_lane();
     send_words(150);
     tick(100);
     bus_write(STATUS, 32'h0000_0003);
     tick(300);
-    check_status(1'b0, 1'b1, "skew 248 under traffic");
+    check_status(1'b0, 1'b1, $sformatf("skew %0d under traffic", SKEW_LIMIT));
     level = last_level;
     wait_drained();
-    bus_write(SKEW, 32'd247);
-    expect_read(SKEW, 32'd247, '1, "SKEW 247");
+    bus_write(SKEW, 32'(SKEW_LIMIT - 1));
+    expect_read(SKEW, 32'(SKEW_LIMIT - 1), '1, "SKEW one below its limit");
     align_lane();
     send_words(60);
     tick(100);
     bus_write(STATUS, 32'h0000_0003);
     tick(60);
-    check_status(1'b0, 1'b1, "skew 247 under traffic");
+    check_status(1'b0, 1'b1, $sformatf("skew %0d under traffic", SKEW_LIMIT - 1));
 
     // The read pointer starts SKEW entries back, so at one clock phase the
     // level moves by exactly one for each step of SKEW.
     if (((level - last_level) & 255) != 1)
-      fail($sformatf("FIFO level %0d at skew 248 and %0d at skew 247, expected a difference of one", level, last_level));
+      fail($sformatf("FIFO level %0d at skew %0d and %0d at skew %0d, expected a difference of one",
+                     level, SKEW_LIMIT, last_level, SKEW_LIMIT - 1));
     wait_drained();
     check_level_copies();
+    check_realignment();
+  endtask
+
+  // RE-ALIGNMENT
+  // Each step writes SKEW, aligns with align_dac a given number of dac_clk
+  // cycles after align_start and reads STATUS once the level has settled. The
+  // level must move with SKEW and the delay alone, and slip must stay clear
+  // wherever it settles inside the window of the new SKEW. The last steps put
+  // the level just inside and just outside both ends of the window, with no
+  // stream, so that the FIFO holds zeros where the read meets the write.
+  task automatic check_realignment();
+    int          plan [21][3] = '{
+      // skew, align_dac delay, stream
+      '{29, 11, 1}, '{100, 11, 1}, '{100, 8, 1}, '{97, 15, 1}, '{100, 9, 1}, '{0, 12, 1}, '{243, 10, 1},
+      '{3, 13, 1}, '{5, 14, 1}, '{4, 8, 1}, '{60, 16, 1}, '{57, 11, 1}, '{58, 12, 1}, '{200, 9, 1},
+      '{0, 8, 0}, '{0, 15, 0}, '{243, 15, 0}, '{243, 16, 0}, '{243, 17, 0}, '{243, 18, 0}, '{0, 11, 0}};
+    logic [31:0] data;
+    int          offset;
+    int          level;
+    int          skew;
+    int          previous_skew;
+    bit          in_window;
+
+    offset = -1000;
+    previous_skew = shadow_skew;
+    bus_write(STATUS, 32'h0000_0003);
+    foreach (plan[n]) begin
+      skew = plan[n][0];
+      if (plan[n][2] != 0) begin
+        send_words(12);
+      end else if (words.size() > 0 || symbols.size() > 0) begin
+        wait_drained();
+        tick(300);
+      end
+      bus_write(SKEW, 32'(skew));
+      align_dac_delay = plan[n][1];
+      align_lane(1'b1);
+      tick(40);
+      bus_read(STATUS, data);
+      level = int'(data[15:8]);
+      if (level == 0 && data[2] === 1'b1)
+        level = 256;
+      if (offset == -1000)
+        offset = level - skew - plan[n][1];
+      in_window = (level >= skew + WINDOW_LOW && level <= skew + WINDOW_HIGH);
+      $display("realign: skew %0d to %0d, align_dac %0d cycles after align_start: level %0d, slip %b",
+               previous_skew, skew, plan[n][1], level, data[1]);
+      if (level != skew + plan[n][1] + offset && !(level == 256 && skew + plan[n][1] + offset == 256))
+        fail($sformatf("realignment at skew %0d, align_dac %0d cycles after align_start: level %0d, expected %0d as at the first step",
+                       skew, plan[n][1], level, skew + plan[n][1] + offset));
+      if (data[2] !== 1'b1)
+        fail($sformatf("realignment at skew %0d: not aligned (STATUS 0x%08h)", skew, data));
+      if (in_window && data[1] !== 1'b0)
+        fail($sformatf("realignment from skew %0d to %0d, align_dac %0d cycles after align_start: slip set at level %0d, inside [%0d, %0d]",
+                       previous_skew, skew, plan[n][1], level, skew + WINDOW_LOW, skew + WINDOW_HIGH));
+      if (!in_window && data[1] !== 1'b1)
+        fail($sformatf("skew %0d, align_dac %0d cycles after align_start: slip clear at level %0d, outside [%0d, %0d]",
+                       skew, plan[n][1], level, skew + WINDOW_LOW, skew + WINDOW_HIGH));
+
+      // a slipping alignment is replaced by a good one before the flag is cleared
+      if (!in_window) begin
+        align_dac_delay = 0;
+        align_lane(1'b1);
+        tick(40);
+      end
+      bus_write(STATUS, 32'h0000_0003);
+      previous_skew = skew;
+    end
+    align_dac_delay = 0;
+    wait_drained();
   endtask
 
   // LEVEL COPIES
@@ -1418,6 +1634,10 @@ module dpd_lane_tb;
     longint first_valid [2];
     longint first_dac [2];
     longint align_cycle;
+    longint target;
+    int     modulation;
+    int     last_slot;
+    int     index;
     for (int trial = 0; trial < 2; trial++) begin
       if (trial == 0) begin
         find_taps();
@@ -1459,6 +1679,77 @@ module dpd_lane_tb;
                      first_valid[0], first_valid[1]));
     if (first_dac[0] != first_dac[1])
       fail("first DAC sample moved relative to align_dac between the two trials");
+
+    // CUTS UNDER A FULL FIFO
+    // The constellation of the trials stays, and serves every modulation.
+    for (int round = 0; round < 3; round++) begin
+      modulation = (round + 2) % 3;
+      last_slot = 32 / bits_per_symbol(modulation) - 1;
+      set_ctrl(modulation, 1'b1, 1'b1);
+      send_words(8 * (last_slot + 1));
+      tick(40);
+      bus_write(STATUS, 32'h0000_0001);
+      if (cut_delay < 0)
+        send_cut(-1);
+      for (int n = 0; n <= last_slot; n++)
+        send_cut((last_slot + n) % (last_slot + 1));
+      if (words.size() == 0)
+        fail("bench: the stream ran dry before the last cut");
+      check_status(1'b0, 1'b1, $sformatf("after %0d cuts in modulation %0d", last_slot + 1, modulation));
+      wait_drained();
+    end
+
+    // MODULATION UNDER WAITING WORDS
+    // The new modulation is written in the middle of a word, so the words
+    // waiting in the FIFO take it and the word being unpacked does not.
+    for (int round = 0; round < 3; round++) begin
+      set_ctrl(round, 1'b1, 1'b1);
+      send_words(20);
+      tick(60);
+      index = 0;
+      while (index < symbols.size() && (handoff_cycle(index) <= ccyc + 2 || symbols[index].slot != 2))
+        index++;
+      if (index >= symbols.size() || words.size() == 0) begin
+        fail("bench: no words left waiting for the modulation change");
+      end else begin
+        target = handoff_cycle(index);
+        while (ccyc < target - 1)
+          tick();
+        set_ctrl((round + 2) % 3, 1'b1, 1'b1);
+      end
+      wait_drained();
+    end
+    $display("%0d cuts, every one moved the pd tap phase %0d cycles after align_start", cuts, cut_delay);
+  endtask
+
+  // Sends a cut in the cycle that hands the given symbol of a word to the
+  // mapper, or with slot -1 in the next phase-0 cycle
+  task automatic send_cut(int slot);
+    int     index;
+    longint cycle;
+    while (cut_pending)
+      tick();
+    tick(4);
+    if (slot < 0 || cut_delay < 0) begin
+      cycle = ccyc + 1;
+      if (((cycle - last_align - 1) % 2) != 0)
+        cycle++;
+      cut_slot = -1;
+    end else begin
+      index = 0;
+      while (index < symbols.size() && (handoff_cycle(index) <= ccyc || symbols[index].slot != slot))
+        index++;
+      if (index >= symbols.size()) begin
+        fail($sformatf("bench: no symbol %0d of a word left to cut at", slot));
+        return;
+      end
+      cycle = handoff_cycle(index);
+      cut_slot = slot;
+      cut_last_slot = symbols[index].last_slot;
+    end
+    cut_at = cycle;
+    while (cut_at >= 0)
+      tick();
   endtask
 
   task automatic run_underflow();
@@ -1529,6 +1820,73 @@ module dpd_lane_tb;
     tick(30);
     check_status(1'b0, 1'b1, "slip cleared after realignment");
     wait_drained();
+    check_drift();
+  endtask
+
+  // DRIFT
+  // With SKEW at 0 and dac_clk slightly fast, the level steps down by one
+  // every few thousand cycles. Level 3 is the bottom of the window, and the
+  // first step below it must set slip. STATUS is read every few cycles, and
+  // the slip flag may lead the level copy by up to one copy period.
+  task automatic check_drift();
+    logic [31:0] data;
+    longint      start;
+    longint      low_cycle;
+    longint      slip_cycle;
+    int          slip_level;
+    int          lowest;
+    realtime     core_start;
+    realtime     dac_start;
+    longint      dac_first;
+    bus_write(SKEW, 32'd0);
+    align_lane(1'b1);
+    tick(40);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(20);
+    check_status(1'b1, 1'b1, "skew 0 before the drift");
+
+    // Delays are rounded to whole picoseconds, so this takes 2 ps off every
+    // dac_clk period, about 270 ppm.
+    dac_trim = 0.0016;
+    start = ccyc;
+    core_start = $realtime;
+    dac_start = dac_edge_now;
+    dac_first = dcyc;
+    low_cycle = -1;
+    slip_cycle = -1;
+    slip_level = -1;
+    lowest = 256;
+    while (ccyc < start + 30000) begin
+      bus_read(STATUS, data);
+      if (int'(data[15:8]) < lowest)
+        lowest = int'(data[15:8]);
+      if (slip_cycle < 0 && data[1] === 1'b1) begin
+        slip_cycle = ccyc;
+        slip_level = int'(data[15:8]);
+      end
+      if (low_cycle < 0 && data[15:8] < 8'(WINDOW_LOW))
+        low_cycle = ccyc;
+      if ((low_cycle >= 0 && ccyc > low_cycle + 60) || (slip_cycle >= 0 && ccyc > slip_cycle + 60))
+        break;
+      tick(4);
+    end
+    $display("drift: dac_clk period %0.4f ns against %0.4f ns, level %0d reached after %0d cycles, slip after %0d at level %0d",
+             (dac_edge_now - dac_start) / real'(dcyc - dac_first), ($realtime - core_start) / real'(ccyc - start),
+             lowest, (low_cycle < 0) ? -1 : low_cycle - start, (slip_cycle < 0) ? -1 : slip_cycle - start, slip_level);
+    if (slip_cycle < 0 && low_cycle < 0)
+      fail($sformatf("drift: the level fell only to %0d in %0d cycles", lowest, ccyc - start));
+    else if (slip_cycle < 0)
+      fail($sformatf("drift at skew 0: slip still clear %0d cycles after STATUS showed level %0d", ccyc - low_cycle, lowest));
+    else if (low_cycle < 0 || slip_cycle < low_cycle - 40)
+      fail($sformatf("drift at skew 0: slip set at level %0d, inside the window", slip_level));
+    dac_trim = 0.0;
+
+    // realigned at the old rate, the lane runs clear again
+    align_lane(1'b1);
+    tick(40);
+    bus_write(STATUS, 32'h0000_0003);
+    tick(20);
+    check_status(1'b1, 1'b1, "realigned after the drift");
   endtask
 
   // Inverse of an odd number modulo 2^bits, by Newton steps
@@ -1709,12 +2067,14 @@ module dpd_lane_tb;
     expect_read(CTRL, 32'hf, '1, "CTRL all ones");
     bus_write(CTRL, 32'h0000_0009);
     expect_read(CTRL, 32'h9, '1, "CTRL 0x9");
-    bus_write(SKEW, 32'd248);
-    expect_read(SKEW, 32'd248, '1, "SKEW 248");
-    bus_write(SKEW, 32'd249);
-    expect_read(SKEW, 32'd248, '1, "SKEW 249 saturates");
+    bus_write(SKEW, 32'(SKEW_LIMIT));
+    expect_read(SKEW, 32'(SKEW_LIMIT), '1, "SKEW at its limit");
+    bus_write(SKEW, 32'(SKEW_LIMIT + 1));
+    expect_read(SKEW, 32'(SKEW_LIMIT), '1, "SKEW one above its limit saturates");
     bus_write(SKEW, 32'h0000_00ff);
-    expect_read(SKEW, 32'd248, '1, "SKEW 255 saturates");
+    expect_read(SKEW, 32'(SKEW_LIMIT), '1, "SKEW 255 saturates");
+    bus_write(SKEW, 32'h0000_01c5);
+    expect_read(SKEW, 32'(SKEW_LIMIT), '1, "SKEW 0x1c5 saturates");
     bus_write(SKEW, 32'd100);
     expect_read(SKEW, 32'd100, '1, "SKEW 100");
     bus_write(INDEX_SHIFT, 32'hffff_ffff);

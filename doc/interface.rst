@@ -406,7 +406,7 @@ Lane ports
    * - ``align_dac``
      - in
      - ``dac_clk``
-     - one-cycle pulse that starts the aligned read, at least 8 ``dac_clk`` cycles after ``align_start``, with no ``align_start`` between them
+     - one-cycle pulse that starts the aligned read, 8 to 15 ``dac_clk`` cycles after ``align_start``, with no ``align_start`` between them, so that the level settles inside the slip window
    * - ``pd_data[23:0]``
      - out
      - ``core_clk``

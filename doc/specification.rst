@@ -127,10 +127,10 @@ A lane emits one 12-bit I/Q sample per ``core_clk`` cycle, which is two samples 
      - 8
    * - skew FIFO and DAC stage
      - write every ``core_clk`` cycle, Gray pointers across, aligned read on ``dac_clk``, output register
-     - 5 plus the skew
+     - 7 plus the skew
    * - total
      -
-     - 19 plus the skew, against 28 allowed
+     - 21 plus the skew, against 28 allowed
 
 Latency is counted from the ``core_clk`` cycle in which the unpacker hands a symbol to the mapper to the first ``dac_clk`` cycle in which ``dac_data`` shows a sample that the symbol changes, less the programmed skew, in ``core_clk`` cycles. The limit is 28 cycles (Erubescite-DPD: Statement of Work, Requirements). Waiting in the input FIFO is flow control and is not counted. A word waits there at most 4 x 16 x 2 = 128 cycles in QPSK, 80 cycles in 8PSK and 64 cycles in 16APSK.
 

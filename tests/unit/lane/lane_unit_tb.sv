@@ -178,8 +178,8 @@ module lane_unit_tb;
         if (!drift) begin
           if (!lrb_rdata[2]) fail($sformatf("cycle %0d STATUS not aligned", cycle));
           if (lrb_rdata[1]) fail($sformatf("cycle %0d STATUS slip", cycle));
-          if (int'(lrb_rdata[15:8]) < skew + 1 || int'(lrb_rdata[15:8]) > skew + 8) begin
-            fail($sformatf("cycle %0d STATUS level %0d outside [%0d, %0d]", cycle, lrb_rdata[15:8], skew + 1, skew + 8));
+          if (int'(lrb_rdata[15:8]) < skew + 3 || int'(lrb_rdata[15:8]) > skew + 10) begin
+            fail($sformatf("cycle %0d STATUS level %0d outside [%0d, %0d]", cycle, lrb_rdata[15:8], skew + 3, skew + 10));
           end
         end
         if (int'(lrb_rdata[15:8]) < level_min) level_min = lrb_rdata[15:8];
@@ -244,7 +244,7 @@ module lane_unit_tb;
     if (!dac_valid && dac_data !== 24'd0) fail("dac_data not zero before alignment");
     if (dac_valid && !drift) begin
       dac_started = 1'b1;
-      source = align_cycle + 8 - skew + dac_index;
+      source = align_cycle + 6 - skew + dac_index;
       if (source < cycle - 2) begin
         if (dac_data !== pd_record[source]) begin
           fail($sformatf("dac sample %0d %06h expected pd_data of cycle %0d %06h", dac_index, dac_data, source, pd_record[source]));

@@ -166,7 +166,7 @@ Run a fit:
 5. Read FIT_STATUS. Bit 1 means the fit passed, and the tables were loaded if FIT_CTRL bit 16 was set. Bit 2 with the code in bits 6:4 means the old tables and weights were kept: 1 is a capture that failed, 2 a carrier that ran dry in the window, 3 too little power, 4 an overflow in the least-squares pass (feedback near full scale, for example).
 6. Clear IRQ_STATUS by writing the bits that were read.
 
-The best lag in FIT_STATUS should stay near zero. If it sits at -4 or +4, the coarse capture delay is wrong by more than the search covers and should be moved by the lag. A fit loads the tables whether or not predistortion is enabled, so the first fit can run with predistortion off and CTRL bit 3 can be set once it has succeeded. A fit should run only on a carrier that is on the air, since the capture checks reject an idle one.
+The fit improves the carrier only when the feedback ADC samples close to the DAC sample instants. ``fb_clk`` is asynchronous, and at a sampling phase between DAC samples two fits leave the carrier error where it was or make it worse (about -25 dB at half a sample, against -45 dB on the DAC sample, in the top testbench), so the tables should be loaded only where the system checks the result. The best lag in FIT_STATUS should stay near zero. If it sits at -4 or +4, the coarse capture delay is wrong by more than the search covers and should be moved by the lag. A fit loads the tables whether or not predistortion is enabled, so the first fit can run with predistortion off and CTRL bit 3 can be set once it has succeeded. A fit should run only on a carrier that is on the air, since the capture checks reject an idle one.
 
 Read the status:
 

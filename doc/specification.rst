@@ -216,7 +216,7 @@ A fit runs these steps, and a failed check keeps the old tables and reports the 
 1. Capture (errors 1 and 2 above).
 2. Lag search. The fitter correlates ``|y|^2`` with ``|z|^2`` over lags -4 to +4 (positive when the feedback is late) and takes the first largest value. The synchronizer of the capture request and the loop through the DAC and the amplifier move the window by a sample from one capture to the next, and a window one sample off turns the fit into a prediction filter.
 3. Energy check, in the same scan of the window. The fitter sums ``|y|^2 / 2`` and ``|z|^2 / 2`` (each halved with truncation, in LSB squared) over the 248 window positions c = 4 to 251 and shifts each sum right by 7, which gives 248/256 of the mean power. Both results must reach ENERGY_MIN, or the fit ends with error 3. A constant-envelope carrier of mean power 180,000 therefore passes ENERGY_MIN = 174,375 and fails 174,376.
-4. Fractional delay. For a best lag in -3 to +3, a parabola through the correlation at the best lag and its neighbours gives the fractional offset in 1/16 sample (range -8 to +7). The feedback is then interpolated linearly at ``n + lag + frac/16`` before the regressor, so that the feedback ADC's sampling phase is not built into the carrier.
+4. Fractional delay. For a best lag in -3 to +3, a parabola through the correlation at the best lag and its neighbours gives the fractional offset in 1/16 sample (range -8 to +7). The feedback is then interpolated linearly at ``n + lag + frac/16`` before the regressor. This does not keep the feedback ADC's sampling phase out of the carrier. On a carrier at two samples per symbol the parabola is biased toward whole samples and scattered, a step of 1/16 sample is too coarse, and linear interpolation at half a sample is a two-tap average, 3 dB down at a quarter of the sample rate, which the fit builds into its memory taps. In the top testbench's closed loop (``frac_delay``), two fits take the carrier error from -26 dB to -45 dB when the feedback is sampled on the DAC sample, but leave it at -26 dB and -25 dB when it is sampled 0.5 and 0.7 of a sample later. A mend needs a finer and unbiased fraction and a band-limited interpolator, which do not fit in the cycle budget as the fitter stands.
 5. Recursive least squares over 248 aligned pairs, starting at the second usable one because tap ``m = 1`` needs the sample before it. P starts at 64 times the identity and w at zero.
 6. Overflow check. If any value of the pass saturated in its format (see Overflow below), the fit ends with error 4.
 7. Evaluation into the lane's tables when FIT_CTRL bit 16 is set.

@@ -81,13 +81,13 @@ Review of the revised plan
    * - 1
      - Frames from the two encoder ports interleaved on one lane could deadlock the crossbar, each port waiting on a lane that the other held.
      - fixed
-     - Each lane is assigned to one port by XBAR_MAP, which changes only between frames. Beats of the other port are accepted, discarded and flagged.
+     - Each lane is assigned to one port by XBAR_MAP, which changes only between frames and once the old port holds no beat for the lane. Beats of the other port are accepted, discarded and flagged.
      - top ``xbar``
    * - 2
      - The fit built the feedback ADC's fractional sampling delay into the carrier.
-     - fixed
-     - A parabola through the correlation peak and its neighbours gives the fractional delay in 1/16 sample, and y is interpolated linearly at that offset before the regressor.
-     - top ``frac_delay``
+     - open
+     - A parabola through the correlation peak and its neighbours gives the fractional delay in 1/16 sample, and y is interpolated linearly at that offset before the regressor. This is not enough: the estimate is biased and too coarse, and the two-tap interpolation is built into the memory taps, so at half a sample two fits leave the carrier at -25 dB (specification, Fitter, step 4).
+     - top ``frac_delay`` (fails, listed in ``signoff/pending``)
    * - 3
      - A fit on an idle carrier muted it.
      - fixed

@@ -71,7 +71,9 @@
       "+test=capture_resets",
       "+test=idle_fit",
       "+test=xbar",
-      "+test=registers"
+      "+test=registers",
+      "+test=fit_overflow",
+      "+test=evaluator"
     ]
   },
   "spec": "doc/specification.rst",

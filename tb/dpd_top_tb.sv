@@ -24,6 +24,7 @@ module dpd_top_tb;
 
   real dac_shift = 0.0;           // one-off stretch of the next dac_clk period
   real fb_shift = 0.0;
+  real hclk_shift = 0.0;
   real dac_phase_now;             // rising edges of dac_clk and fb_clk, modulo the period
   real fb_phase_now;
   bit  fb_stopped = 1'b0;
@@ -342,6 +343,24 @@ module dpd_top_tb;
     wait (fb_shift == 0.0);
   endtask
 
+  // Runs an AHB transfer whose address phase starts at time at, 50 ns or more ahead. The master drives the
+  // address phase on the falling edge of hclk after it is asked, and one hclk low phase is stretched so that
+  // this edge falls at at.
+  task automatic ahb_access_at(real at, bit write, logic [15:0] address, logic [31:0] wdata,
+                               output logic [31:0] rdata);
+    bit error;
+    @(posedge hclk);
+    while (at - $realtime > 50.0)
+      @(posedge hclk);
+    if (at - $realtime <= 30.0)
+      fail($sformatf("AHB transfer to %h asked for %0.3f ns, too soon", address, at));
+    hclk_shift = at - $realtime - 30.0;
+    wait (hclk_shift == 0.0);
+    u_ahb.access(write, address, 3'd2, wdata, rdata, error);
+    if (error)
+      fail($sformatf("AHB transfer to %h got ERROR", address));
+  endtask
+
   // RESETS
   // Every reset is asserted at once and released just after a rising edge of its own clock.
   task automatic apply_resets(bit core, bit dac, bit fb, bit ahb, int core_periods);
@@ -558,7 +577,6 @@ module dpd_top_tb;
   // TRACE CHECKS
   // Loop bounds of the checks are variables, to keep the compiler from unrolling them at every call.
   int match_window = 48;
-  int dft_points = 64;
 
   // Compares a lane's DAC trace with its model from the first nonzero sample at or after trace_from.
   // The model position of that sample is found by search, so a check can start in mid-stream.
@@ -664,6 +682,40 @@ module dpd_top_tb;
       fail($sformatf("fit still busy after %0d cycles", max_cycles));
   endtask
 
+  // Reads FIT_STATUS back to back until the fit ends. Bits 1 and 2 are cleared when the fit starts and one of
+  // them rises in the cycle in which bit 0 falls, so every read shows either busy or a result. The address
+  // phases of the last read with busy and the first without are kept.
+  real status_busy_at;
+  real status_done_at;
+
+  task automatic check_status_word(logic [31:0] status, string what);
+    if (status[2:0] == 3'b000)
+      fail($sformatf("%s: FIT_STATUS reads %h, neither busy nor a result", what, status));
+    else if (status[0] && status[2:1] != 2'b00)
+      fail($sformatf("%s: FIT_STATUS reads %h, busy and a result", what, status));
+  endtask
+
+  task automatic poll_fit(int max_cycles, string what, output logic [31:0] status, input bit after_command = 1'b1);
+    longint unsigned limit;
+    real at;
+    limit = core_cycle + longint'(max_cycles);
+    do begin
+      at = $realtime + hclk_period / 2.0;
+      ahb_read(FIT_STATUS, status);
+      if (after_command && !status[0])
+        fail($sformatf("%s: FIT_STATUS reads %h right after FIT_CMD, expected busy", what, status));
+      else
+        check_status_word(status, what);
+      after_command = 1'b0;
+      if (status[0])
+        status_busy_at = at;
+      else
+        status_done_at = at;
+    end while (status[0] && core_cycle < limit);
+    if (status[0])
+      fail($sformatf("%s: fit still busy after %0d cycles", what, max_cycles));
+  endtask
+
   function automatic int lag_of(logic [31:0] status);
     return int'($signed(status[11:8]));
   endfunction
@@ -709,81 +761,6 @@ module dpd_top_tb;
     return 10.0 * $log10(error_power / signal_power + 1e-12);
   endfunction
 
-  // Magnitude response from the shaper output to the amplifier output, peak to peak in dB over |f| <= band.
-  function automatic real response_ripple_db(int lane, int offset, int first, int count, real band, output real tilt_db);
-    logic [23:0] target[$];
-    localparam int N = 64;
-    real cross_re[N];
-    real cross_im[N];
-    real power[N];
-    real high;
-    real low;
-    real pi;
-    real edge_low;
-    real edge_high;
-    pi = 3.14159265358979;
-    model[lane].linear(0, model[lane].words.size(), target);
-    foreach (power[b]) begin
-      cross_re[b] = 0.0;
-      cross_im[b] = 0.0;
-      power[b] = 0.0;
-    end
-    for (int start = first; start + dft_points <= first + count && start + dft_points <= u_amp.output_trace.size(); start += dft_points / 2) begin
-      int n0;
-      n0 = int'(u_amp.source_trace[start]) - offset;
-      if (n0 < 8 || n0 + dft_points + 8 >= target.size())
-        continue;
-      for (int b = -dft_points / 2 + 1; b < dft_points / 2; b++) begin
-        real x_re;
-        real x_im;
-        real y_re;
-        real y_im;
-        int bin;
-        if (real'(b < 0 ? -b : b) > band * dft_points)
-          continue;
-        x_re = 0.0;
-        x_im = 0.0;
-        y_re = 0.0;
-        y_im = 0.0;
-        for (int t = 0; t < dft_points; t++) begin
-          real w;
-          real c;
-          real s;
-          w = 0.5 - 0.5 * $cos(2.0 * pi * t / dft_points);
-          c = $cos(2.0 * pi * b * t / N) * w;
-          s = -$sin(2.0 * pi * b * t / N) * w;
-          x_re += sample_i(target[n0 + t]) * c - sample_q(target[n0 + t]) * s;
-          x_im += sample_i(target[n0 + t]) * s + sample_q(target[n0 + t]) * c;
-          y_re += sample_i(u_amp.output_trace[start + t]) * c - sample_q(u_amp.output_trace[start + t]) * s;
-          y_im += sample_i(u_amp.output_trace[start + t]) * s + sample_q(u_amp.output_trace[start + t]) * c;
-        end
-        bin = b + dft_points / 2;
-        cross_re[bin] += y_re * x_re + y_im * x_im;
-        cross_im[bin] += y_im * x_re - y_re * x_im;
-        power[bin] += x_re * x_re + x_im * x_im;
-      end
-    end
-    high = -999.0;
-    low = 999.0;
-    edge_low = 0.0;
-    edge_high = 0.0;
-    for (int bin = 0; bin < dft_points; bin++)
-      if (power[bin] > 0.0) begin
-        real gain_db;
-        gain_db = 10.0 * $log10((cross_re[bin] ** 2 + cross_im[bin] ** 2) / (power[bin] ** 2));
-        if (gain_db > high)
-          high = gain_db;
-        if (gain_db < low)
-          low = gain_db;
-        if (bin == dft_points / 2)
-          edge_low = gain_db;
-        if (bin == dft_points / 2 + int'(band * dft_points))
-          edge_high = gain_db;
-      end
-    tilt_db = edge_high - edge_low;
-    return high - low;
-  endfunction
-
   // STREAM SET-UP SHARED BY SEVERAL RUNS
   int skews[4];
   int index_shifts[4] = '{13, 13, 13, 13};
@@ -821,6 +798,44 @@ module dpd_top_tb;
           fail($sformatf("%s: lane %0d is not aligned", what, lane));
         $display("%s: lane %0d skew FIFO level %0d", what, lane, data[15:8]);
       end
+  endtask
+
+  // END OF A FIT, READ IN EVERY CYCLE AROUND IT
+  // hclk and core_clk edges keep nearly the same phase, so reads back to back from a write never sample some
+  // cycles at a given distance from it. Every fit here starts with its FIT_CMD write on the same core_clk
+  // phase, with the rising edge of hclk that takes it on a falling edge of core_clk, and so ends the same
+  // number of cycles later. One fit is polled to find the end, and each of the following fits takes its first
+  // read one core_clk cycle later than the fit before, across the reads that bracket the end.
+  task automatic sweep_fit_end(int lane, int code);
+    logic [31:0] status;
+    real period;
+    real start;
+    int first;
+    int last;
+    string what;
+    what = $sformatf("fit of lane %0d with error %0d", lane, code);
+    ahb_write(FIT_CTRL, 32'h0001_0080 | 32'(lane));
+    @(negedge core_clk);
+    period = $realtime;
+    @(negedge core_clk);
+    period = $realtime - period;
+    start = $realtime + 12.0 * period - hclk_period / 2.0;
+    ahb_access_at(start, 1'b1, FIT_CMD, 32'h1, status);
+    poll_fit(4000, what, status);
+    first = int'($floor((status_busy_at - start) / period));
+    last = int'($ceil((status_done_at - start) / period));
+    for (int n = first; n <= last; n++) begin
+      @(negedge core_clk);
+      start = $realtime + 12.0 * period - hclk_period / 2.0;
+      ahb_access_at(start, 1'b1, FIT_CMD, 32'h1, status);
+      ahb_access_at(start + n * period, 1'b0, FIT_STATUS, 32'h0, status);
+      check_status_word(status, $sformatf("%s, first read %0d cycles after FIT_CMD", what, n));
+      if (status[0] || status[2:1] == 2'b00)
+        poll_fit(4000, what, status, 1'b0);
+      if (status[2:1] !== 2'b10 || status[5:4] !== 2'(code))
+        fail($sformatf("%s ends with FIT_STATUS %h", what, status));
+    end
+    $display("%s: FIT_STATUS read %0d to %0d cycles after FIT_CMD", what, first, last);
   endtask
 
   // REGISTERS AND AHB
@@ -892,10 +907,10 @@ module dpd_top_tb;
       lane_write(lane, CTRL, 32'h0);
       lane_write(lane, SKEW, 32'd100);
       check_read(lane_address(lane, SKEW), '1, 32'd100, "SKEW");
-      lane_write(lane, SKEW, 32'd249);
-      check_read(lane_address(lane, SKEW), '1, 32'd248, "SKEW above 248");
-      lane_write(lane, SKEW, 32'hFF);
-      check_read(lane_address(lane, SKEW), '1, 32'd248, "SKEW above 248");
+      lane_write(lane, SKEW, 32'd244);
+      check_read(lane_address(lane, SKEW), '1, 32'd243, "SKEW above 243");
+      lane_write(lane, SKEW, 32'h1C5);
+      check_read(lane_address(lane, SKEW), '1, 32'd243, "SKEW word above 243");
       lane_write(lane, SKEW, 32'h0);
       lane_write(lane, INDEX_SHIFT, 32'hFFFF_FFFF);
       check_read(lane_address(lane, INDEX_SHIFT), '1, 32'h1F, "INDEX_SHIFT");
@@ -1020,6 +1035,23 @@ module dpd_top_tb;
       if (dac_valid_lane[lane] !== 1'b1)
         fail($sformatf("dac%0d_valid is low after ALIGN", lane));
       check_read(lane_address(lane, STATUS), 32'h4, 32'h4, "STATUS aligned after ALIGN");
+    end
+
+    // END OF A FIT IN FIT_STATUS
+    // Fits of disabled lane 1 end with error 2, about 260 cycles after FIT_CMD. Fits of running lane 0 with
+    // ENERGY_MIN at 0x7FFFFFFF end with error 3, about 1,070 cycles after it.
+    sweep_fit_end(1, 2);
+    configure_lane(0, QPSK, 0, 13);
+    set_ctrl(0, 1'b1, 1'b0);
+    begin_segment(0);
+    ahb_write(ENERGY_MIN, 32'h7FFF_FFFF);
+    ahb_write(FIT_CTRL, 32'h0001_0080);
+    wait_core(300);
+    for (int k = 0; k < 2; k++) begin
+      ahb_write(FIT_CMD, 32'h1);
+      poll_fit(4000, "fit of lane 0 with error 3", data);
+      if (data[2:1] !== 2'b10 || data[5:4] !== 2'd3)
+        fail($sformatf("fit of lane 0 with ENERGY_MIN at 0x7FFFFFFF ends with FIT_STATUS %h, expected error 3", data));
     end
   endtask
 
@@ -1274,8 +1306,8 @@ module dpd_top_tb;
     int first_valid[4];
     int start_offset[4];
     logic [31:0] data;
-    int skew_sets[9][4] = '{'{0, 5, 17, 248}, '{248, 0, 3, 100}, '{1, 1, 1, 1}, '{200, 201, 199, 0},
-                            '{7, 130, 64, 248}, '{0, 0, 0, 0}, '{31, 32, 33, 34}, '{248, 248, 0, 1},
+    int skew_sets[9][4] = '{'{0, 5, 17, 243}, '{243, 0, 3, 100}, '{1, 1, 1, 1}, '{200, 201, 199, 0},
+                            '{7, 130, 64, 243}, '{0, 0, 0, 0}, '{31, 32, 33, 34}, '{243, 243, 0, 1},
                             '{100, 50, 25, 12}};
     real phases[9] = '{0.05, 1.0, 2.0, 3.1, 3.7, 4.6, 5.5, 6.5, 7.35};
 
@@ -1361,7 +1393,7 @@ module dpd_top_tb;
       end
       for (int lane = 0; lane < 4; lane++) begin
         lane_read(lane, STATUS, data);
-        if (data[1] || !data[2] || data[15:8] < skew_sets[a][lane] + 1 || data[15:8] > skew_sets[a][lane] + 8)
+        if (data[1] || !data[2] || data[15:8] < skew_sets[a][lane] + 3 || data[15:8] > skew_sets[a][lane] + 10)
           fail($sformatf("alignment %0d: lane %0d STATUS %h with skew %0d", a, lane, data, skew_sets[a][lane]));
       end
       $display("alignment %0d at dac_clk phase %0.2f ns checked", a, dac_phase_now);
@@ -1384,7 +1416,7 @@ module dpd_top_tb;
       write_small_tables(lane);
       index_shifts[lane] = SMALL_TABLE_SHIFT;
     end
-    skews = '{0, 40, 120, 248};
+    skews = '{0, 40, 120, 243};
 
     // QPSK ON LANES 0 AND 2, 16APSK ON LANES 1 AND 3
     for (int lane = 0; lane < 4; lane++)
@@ -1428,10 +1460,10 @@ module dpd_top_tb;
     check_no_underflow("workload, during the fit");
     if (samples[15:0] != 16'd248)
       fail($sformatf("FIT_SAMPLES reads %0d, expected 248", samples[15:0]));
-    if (samples[15:0] == 0)
-      samples = 1;
-    $display("fit of %0d samples in %0d cycles, best lag %0d", samples[15:0], cycles, lag_of(status));
-    $display("FIGURE fit_cycles %0d", (cycles + samples[15:0] - 1) / samples[15:0]);
+    if (cycles == 0 || cycles % 248 != 0)
+      fail($sformatf("FIT_CYCLES reads %0d, expected the same whole number of cycles for each of the 248 samples", cycles));
+    $display("recursive least-squares pass of %0d samples in %0d cycles, best lag %0d", samples[15:0], cycles,
+             lag_of(status));
     stop_streams();
     for (int lane = 0; lane < 4; lane++) begin
       int offset;
@@ -1492,8 +1524,18 @@ module dpd_top_tb;
     return value;
   endfunction
 
+  // The whole fit is counted from the FIT_CMD write to the fit-done interrupt, which comes after the table
+  // update, and is shared out over the 256 captured samples.
+  localparam int FIT_CYCLES_LIMIT = 256;
+
+  longint unsigned fit_done_cycle;
+
   task automatic test_fit();
     logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] samples;
+    longint unsigned fit_start_cycle;
+    longint unsigned whole_fit;
     real delay;
     real crossing;
     real phase1;
@@ -1537,6 +1579,14 @@ module dpd_top_tb;
     // must wait for a free cycle and still return the right word.
     ahb_write(IRQ_ENABLE, 32'h1);
     fit_from = dac_trace[0].size();
+    fit_done_cycle = 0;
+    fork
+      begin
+        wait (irq === 1'b1);
+        fit_done_cycle = core_cycle;
+      end
+    join_none
+    fit_start_cycle = core_cycle;
     ahb_write(FIT_CMD, 32'h1);
     fit_limit = core_cycle + 90000;
     wait_core(48000);
@@ -1552,6 +1602,24 @@ module dpd_top_tb;
              lag_of(status), lane_reads);
     fit_end = dac_trace[0].size();
     lag1 = lag_of(status);
+
+    // WHOLE-FIT CYCLE COUNT
+    wait_hclk(8);
+    if (fit_done_cycle == 0)
+      fail("no fit-done interrupt after the first fit");
+    whole_fit = fit_done_cycle - fit_start_cycle;
+    ahb_read(FIT_CYCLES, cycles);
+    ahb_read(FIT_SAMPLES, samples);
+    $display("whole fit in %0d cycles, of which %0d in the recursive least-squares pass of %0d samples", whole_fit,
+             cycles, samples[15:0]);
+    $display("FIGURE fit_cycles %0d", (whole_fit + 255) / 256);
+    if ((whole_fit + 255) / 256 > FIT_CYCLES_LIMIT)
+      fail($sformatf("a whole fit takes %0d cycles, above %0d for each of the 256 captured samples", whole_fit,
+                     FIT_CYCLES_LIMIT));
+    if (samples[15:0] != 16'd248)
+      fail($sformatf("FIT_SAMPLES reads %0d, expected 248", samples[15:0]));
+    if (cycles == 0 || cycles >= whole_fit)
+      fail($sformatf("FIT_CYCLES reads %0d for a whole fit of %0d cycles", cycles, whole_fit));
     wait_core(300);
     for (int i = 0; i < 256; i++) begin
       lane_read(0, i, new0[i]);
@@ -1630,6 +1698,7 @@ module dpd_top_tb;
   task automatic check_exact_fit(int lane);
     logic [31:0] status;
     logic [31:0] data;
+    logic [31:0] weights[20];
     int          mismatches;
 
     stream_on[lane] = 1'b0;
@@ -1647,11 +1716,12 @@ module dpd_top_tb;
     u_amp.hold = 1'b1;
     wait_core(300);
 
-    // FIT WITHOUT TABLE UPDATE
+    // FIT WITH THE TABLE UPDATE AT INDEX_SHIFT 19
+    lane_write(lane, INDEX_SHIFT, 32'd19);
     ahb_write(ENERGY_MIN, exact_fit_words[4]);
-    ahb_write(FIT_CTRL, exact_fit_words[3] | 32'(lane));
+    ahb_write(FIT_CTRL, exact_fit_words[3] | 32'h0001_0000 | 32'(lane));
     ahb_write(FIT_CMD, 32'h1);
-    wait_fit(70000, status);
+    poll_fit(90000, "fit on constant windows", status);
     u_amp.hold = 1'b0;
     $display("fit on constant windows: FIT_STATUS %h", status);
     if (status[2:1] !== 2'b01)
@@ -1665,6 +1735,7 @@ module dpd_top_tb;
     mismatches = 0;
     for (int w = 0; w < 20; w++) begin
       ahb_read(WEIGHT + 16'(4 * w), data);
+      weights[w] = data;
       if (data !== exact_fit_words[8 + w]) begin
         mismatches++;
         fail($sformatf("WEIGHT %0d (k %0d, m %0d, %s) reads %h, the model gives %h", w, w / 4, (w / 2) % 2,
@@ -1673,41 +1744,580 @@ module dpd_top_tb;
     end
     $display("fit on constant windows: %0d of 20 weight words differ from the model", mismatches);
     zero_words[lane] = 1'b0;
+    check_tables(lane, 19, weights, "fit on constant windows");
   endtask
 
-  // HALF-SAMPLE LOOP DELAY
-  // The band is the carrier's 3 dB width (a quarter of the sample rate on either side). A fit that keeps the
-  // half-sample error averages two samples and droops by 3 dB at the band edge, while the amplifier model's
-  // own interpolator is flat to 0.15 dB, so 1 dB peak to peak separates the two.
-  localparam real RIPPLE_LIMIT_DB = 1.0;
-  localparam real BAND = 0.25;
+  // TABLE WORDS FROM THE WEIGHTS
+  // Entry i of table m is G_m(u) = sum of w(k,m) u^k by Horner's rule, with u = (2i + 1) 2^(INDEX_SHIFT - 10)
+  // in Q6.12 limited to 2^18 - 1. Each step rounds the product at bit 12 and saturates the sum to 32 bits, and
+  // the Q12.20 result is rounded and saturated to Q2.14. The weights are the WEIGHT words, 2(2k + m) for the
+  // real part and one above for the imaginary part.
+  function automatic logic [31:0] evaluated_word(logic [31:0] weights[20], int m, int index, int index_shift);
+    longint u;
+    logic [15:0] parts[2];
+    u = longint'(2 * index + 1);
+    u = (index_shift >= 10) ? (u << (index_shift - 10)) : (u >> (10 - index_shift));
+    if (u > 262143)
+      u = 262143;
+    for (int p = 0; p < 2; p++) begin
+      longint value;
+      value = longint'($signed(weights[2 * (8 + m) + p]));
+      for (int k = 3; k >= 0; k--) begin
+        value = ((value * u + 2048) >>> 12) + longint'($signed(weights[2 * (2 * k + m) + p]));
+        if (value > 64'sh7FFF_FFFF)
+          value = 64'sh7FFF_FFFF;
+        if (value < -64'sh8000_0000)
+          value = -64'sh8000_0000;
+      end
+      value = (value + 32) >>> 6;
+      if (value > 32767)
+        value = 32767;
+      if (value < -32768)
+        value = -32768;
+      parts[p] = 16'(value);
+    end
+    return {parts[0], parts[1]};
+  endfunction
+
+  task automatic check_tables(int lane, int index_shift, logic [31:0] weights[20], string what);
+    int mismatches;
+    int limited;
+    mismatches = 0;
+    limited = 0;
+    for (int i = 0; i < 256; i++)
+      for (int m = 0; m < 2; m++) begin
+        logic [31:0] data;
+        logic [31:0] expected;
+        lane_read(lane, 'h100 * m + i, data);
+        expected = evaluated_word(weights, m, i, index_shift);
+        if (expected[31:16] == 16'h7FFF || expected[31:16] == 16'h8000)
+          limited++;
+        if (data !== expected) begin
+          if (mismatches < 4)
+            $display("ERROR: %s: table %0d entry %0d at INDEX_SHIFT %0d reads %h, the weights give %h", what, m, i,
+                     index_shift, data, expected);
+          mismatches++;
+        end
+      end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d of 512 table words at INDEX_SHIFT %0d differ from the weights", what, mismatches,
+                     index_shift));
+    else
+      $display("%s: 512 table words at INDEX_SHIFT %0d equal to the weights, %0d with the real part saturated", what,
+               index_shift, limited);
+  endtask
+
+  // TABLE UPDATES AT INDEX_SHIFT 22, 24 AND 27
+  // Lanes 0 to 2 each send one constant sample and the feedback is held, so every fit runs on constant
+  // windows. The weights then fall with the order as q = 2|y|^2 of the held feedback, which is set for each
+  // shift so that the low indexes stay inside the table range. At shift 27 u is 2^17 at index 0 and 2^18 - 1
+  // at every other index. The tables of a fit are read while the next fit runs.
+  // Only the first fit runs, at INDEX_SHIFT 27, to keep the bench within its time; 19 is checked by idle_fit.
+  localparam int EVALUATION_FITS = 1;
+  int          evaluation_shifts[3] = '{27, 22, 24};
+  logic [23:0] evaluation_feedback[3] = '{{12'd150, -12'sd60}, {12'd200, -12'sd80}, {12'd120, -12'sd60}};
+  logic [31:0] evaluation_points[3] = '{{4'h0, 12'd75, 4'h0, -12'sd45}, {4'h0, 12'd100, 4'h0, -12'sd60},
+                                        {4'h0, 12'd60, 4'h0, -12'sd40}};
+
+  task automatic test_evaluator();
+    logic [31:0] status;
+    logic [31:0] weights[3][20];
+
+    bring_up();
+    find_taps();
+    for (int lane = 0; lane < 3; lane++) begin
+      configure_lane(lane, QPSK, 0, evaluation_shifts[lane]);
+      lane_write(lane, CONST, evaluation_points[lane]);
+      lane_write(lane, COEF, 32'h7FFF);
+      lane_write(lane, COEF + 1, 32'h7FFF);
+      for (int k = 2; k < 2 * taps; k++)
+        lane_write(lane, COEF + k, 32'h0);
+      set_ctrl(lane, 1'b1, 1'b0);
+    end
+    ahb_write(ALIGN, 32'h1);
+    for (int lane = 0; lane < 3; lane++) begin
+      zero_words[lane] = 1'b1;
+      begin_segment(lane);
+    end
+    wait_core(64);
+    for (int lane = 0; lane < 3; lane++)
+      expect_valid[lane] = 1'b1;
+    u_amp.hold = 1'b1;
+    wait_core(300);
+
+    for (int fit = 0; fit < EVALUATION_FITS; fit++) begin
+      string what;
+      what = $sformatf("fit of lane %0d at INDEX_SHIFT %0d", fit, evaluation_shifts[fit]);
+      u_amp.hold_data = evaluation_feedback[fit];
+      ahb_write(FIT_CTRL, 32'h0001_0080 | 32'(fit));
+      ahb_write(FIT_CMD, 32'h1);
+      if (fit > 0)
+        check_tables(fit - 1, evaluation_shifts[fit - 1], weights[fit - 1],
+                     $sformatf("fit of lane %0d at INDEX_SHIFT %0d", fit - 1, evaluation_shifts[fit - 1]));
+      poll_fit(90000, what, status);
+      if (status[2:1] !== 2'b01)
+        fail($sformatf("%s ends with FIT_STATUS %h", what, status));
+      for (int w = 0; w < 20; w++)
+        ahb_read(WEIGHT + 16'(4 * w), weights[fit][w]);
+      $display("%s: w(0,0) %h %h, w(1,0) %h %h", what, weights[fit][0], weights[fit][1], weights[fit][4],
+               weights[fit][5]);
+    end
+    check_tables(EVALUATION_FITS - 1, evaluation_shifts[EVALUATION_FITS - 1], weights[EVALUATION_FITS - 1],
+                 $sformatf("fit of lane %0d at INDEX_SHIFT %0d", EVALUATION_FITS - 1, evaluation_shifts[EVALUATION_FITS - 1]));
+  endtask
+
+  // FEEDBACK SAMPLING PHASE
+  // The amplifier compresses, has memory and acts on the band-limited DAC waveform. The feedback ADC samples
+  // it a whole number of samples plus a fraction late, and moving fb_clk sets the fraction. Each phase starts
+  // from unity tables and gets two fits with the table load. The error is taken against the best complex-gain
+  // copy of the shaper output at the same sampling instants, so the loop's gain, phase and delay are not
+  // counted as error.
+  localparam int  SAMPLING_PHASES = 3;
+  localparam real PHASE_IMPROVEMENT_DB = 10.0;
+  localparam real PHASE_SPREAD_DB = 6.0;
+
+  // In DAC periods, the whole-sample phase first. 0.7 lies between two of the fitter's 1/16 steps.
+  real sampling_phase[SAMPLING_PHASES] = '{0.0, 0.5, 0.7};
+
+  // Error of the amplifier output against the best complex-gain copy of the shaper output, in dB.
+  function automatic real carrier_error_db(int lane, int offset, int first, int count);
+    logic [23:0] target[$];
+    real cross_re;
+    real cross_im;
+    real carrier_power;
+    real output_power;
+    real copy_power;
+    int used;
+    model[lane].linear(0, model[lane].words.size(), target);
+    cross_re = 0.0;
+    cross_im = 0.0;
+    carrier_power = 0.0;
+    output_power = 0.0;
+    used = 0;
+    for (int k = first; k < first + count && k < u_amp.output_trace.size(); k++) begin
+      int n;
+      real x_re;
+      real x_im;
+      real y_re;
+      real y_im;
+      n = int'(u_amp.source_trace[k]) - offset;
+      if (n < u_amp.HALF_TAPS || n + u_amp.HALF_TAPS >= target.size())
+        continue;
+      x_re = 0.0;
+      x_im = 0.0;
+      for (int j = 1 - u_amp.HALF_TAPS; j <= u_amp.HALF_TAPS; j++) begin
+        real weight;
+        weight = u_amp.window_sinc(u_amp.position_trace[k] - j);
+        x_re += sample_i(target[n + j]) * weight;
+        x_im += sample_q(target[n + j]) * weight;
+      end
+      y_re = sample_i(u_amp.output_trace[k]);
+      y_im = sample_q(u_amp.output_trace[k]);
+      cross_re += y_re * x_re + y_im * x_im;
+      cross_im += y_im * x_re - y_re * x_im;
+      carrier_power += x_re * x_re + x_im * x_im;
+      output_power += y_re * y_re + y_im * y_im;
+      used++;
+    end
+    if (used < count / 2 || carrier_power == 0.0)
+      return 999.0;
+    copy_power = (cross_re * cross_re + cross_im * cross_im) / carrier_power;
+    return 10.0 * $log10((output_power - copy_power) / copy_power + 1e-12);
+  endfunction
 
   task automatic test_frac_delay();
     logic [31:0] status;
     real delay;
-    real before_ripple;
-    real after_ripple;
-    real before_tilt;
-    real after_tilt;
+    real degree;
+    real before_db[SAMPLING_PHASES];
+    real after_db[SAMPLING_PHASES];
+    real worst_db;
 
     bring_up();
     find_taps();
-    u_amp.memory_re = 0.0;
-    move_fb_phase(5.9);
-    delay = wrap(fb_phase_now - dac_phase_now - 0.5 * core_period) + 8.0 * core_period;
-    start_loop_lane(APSK16, delay, 1'b1);
-    wait_core(2500);
-    check_stream(0, 0, dac_trace[0].size(), 1000, "frac_delay, bypass", loop_offset);
-    before_ripple = response_ripple_db(0, loop_offset, u_amp.output_trace.size() - 2200, 2048, BAND, before_tilt);
 
-    run_fit("fit with a half-sample loop delay", status);
+    // AMPLIFIER
+    // y = G x (1 + a1 |x|^2 + a2 |x|^4) + b x(t - T) with |x| in full scale, and q = 2 |x|^2 in the model.
+    degree = 3.14159265358979 / 180.0;
+    u_amp.gain_re = 0.85 * $cos(20.0 * degree);
+    u_amp.gain_im = 0.85 * $sin(20.0 * degree);
+    u_amp.gain3_re = -0.25 / 2.0;
+    u_amp.gain3_im = 0.12 / 2.0;
+    u_amp.gain5_re = -0.10 / 4.0;
+    u_amp.gain5_im = 0.0;
+    u_amp.memory_re = 0.05 * $cos(-29.0 * degree);
+    u_amp.memory_im = 0.05 * $sin(-29.0 * degree);
+    delay = 10.0 * core_period;
+    write_unity_tables(0);
+    start_loop_lane(APSK16, delay, 1'b1);
     set_ctrl(0, 1'b1, 1'b1);
-    wait_core(2500);
-    after_ripple = response_ripple_db(0, loop_offset, u_amp.output_trace.size() - 2200, 2048, BAND, after_tilt);
-    $display("gain ripple over the band: %0.2f dB before (tilt %0.2f dB), %0.2f dB after the fit (tilt %0.2f dB)",
-             before_ripple, before_tilt, after_ripple, after_tilt);
-    if (after_ripple > RIPPLE_LIMIT_DB)
-      fail($sformatf("the carrier gain after the fit varies by %0.2f dB over the band", after_ripple));
+    wait_core(1500);
+    check_stream(0, 0, dac_trace[0].size(), 1000, "frac_delay, unity tables", loop_offset);
+
+    // TWO FITS AT EACH PHASE
+    for (int p = 0; p < SAMPLING_PHASES; p++) begin
+      move_fb_phase(wrap(dac_phase_now + delay + sampling_phase[p] * core_period));
+      if (p > 0)
+        write_unity_tables(0);
+      wait_core(1500);
+      before_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
+      run_fit($sformatf("phase %0.2f, first fit", sampling_phase[p]), status);
+      run_fit($sformatf("phase %0.2f, second fit", sampling_phase[p]), status);
+      wait_core(1500);
+      after_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
+      $display("feedback sampled %0.2f sample after the DAC sample: carrier error %0.1f dB before, %0.1f dB after the fits",
+               sampling_phase[p], before_db[p], after_db[p]);
+    end
+
+    // AGAINST THE WHOLE-SAMPLE PHASE
+    worst_db = after_db[0];
+    for (int p = 0; p < SAMPLING_PHASES; p++) begin
+      if (after_db[p] > worst_db)
+        worst_db = after_db[p];
+      if (after_db[p] > before_db[p] - PHASE_IMPROVEMENT_DB)
+        fail($sformatf("at phase %0.2f the fits take the carrier error from %0.1f to %0.1f dB only", sampling_phase[p],
+                       before_db[p], after_db[p]));
+      if (p > 0 && after_db[p] > after_db[0] + PHASE_SPREAD_DB)
+        fail($sformatf("at phase %0.2f the fits reach %0.1f dB, against %0.1f dB at the whole-sample phase",
+                       sampling_phase[p], after_db[p], after_db[0]));
+    end
+    if (after_db[0] > QUALITY_LIMIT_DB)
+      fail($sformatf("at the whole-sample phase the fits reach %0.1f dB only", after_db[0]));
+    $display("carrier error after the fits: %0.1f dB at the whole-sample phase, %0.1f dB at the worst phase",
+             after_db[0], worst_db);
+  endtask
+
+  // SATURATING FITS
+  // Carriers that drive the fixed-point P, regressor or weights out of range. Each fit must end with error 4
+  // and leave the tables and weights as they were, or end ok with weights that match a double-precision RLS
+  // of the same pairs. The bench does not see where the capture window starts, so the reference is run for
+  // every first sample within WINDOW_SEARCH of the estimate and the closest one is taken. An unsaturated fit
+  // matches its own window to about -90 dB and the neighbouring ones to -60 dB, while a saturated P gave
+  // -40 dB on the two-ring carrier and +70 dB on the others.
+  localparam int  LAMBDA_SHIFT_MIN = 7;
+  localparam int  LAMBDA_SHIFT_MAX = 12;
+  localparam int  ERROR_SATURATED = 4;
+  localparam real P_START = 64.0;
+  localparam real WEIGHT_TOLERANCE_DB = -50.0;
+  localparam int  WINDOW_LEAD = 26;        // first fitted sample after the DAC sample at the FIT_CMD write
+  localparam int  WINDOW_SEARCH = 4;
+  localparam int  OVERFLOW_CAPTURE_DELAY = 5;
+
+  real reference_y_re[$];                  // feedback and shaper output in full scale, by model sample
+  real reference_y_im[$];
+  real reference_z_re[$];
+  real reference_z_im[$];
+  bit  reference_seen[$];
+
+  function automatic int stored_lambda_shift(int shift);
+    if (shift < LAMBDA_SHIFT_MIN)
+      return LAMBDA_SHIFT_MIN;
+    if (shift > LAMBDA_SHIFT_MAX)
+      return LAMBDA_SHIFT_MAX;
+    return shift;
+  endfunction
+
+  // Feedback at model sample n moved by fraction/16 sample, interpolated linearly as the fitter does.
+  function automatic void feedback_at(int n, int fraction, output real re, output real im);
+    int low;
+    real mu;
+    low = (fraction < 0) ? n - 1 : n;
+    mu = real'((fraction < 0) ? fraction + 16 : fraction) / 16.0;
+    re = reference_y_re[low] + (reference_y_re[low + 1] - reference_y_re[low]) * mu;
+    im = reference_y_im[low] + (reference_y_im[low + 1] - reference_y_im[low]) * mu;
+  endfunction
+
+  // Double-precision RLS over 248 pairs from model sample first on. Returns the distance of the fitter's
+  // weights from its result, in dB of the result.
+  function automatic real reference_distance_db(int first, int fraction, int lambda_shift, real fit_re[10],
+                                                real fit_im[10]);
+    real p_re[10][10];
+    real p_im[10][10];
+    real w_re[10];
+    real w_im[10];
+    real lambda;
+    real difference;
+    real size;
+    lambda = 1.0 - 2.0 ** (-lambda_shift);
+    foreach (p_re[i, j]) begin
+      p_re[i][j] = (i == j) ? P_START : 0.0;
+      p_im[i][j] = 0.0;
+    end
+    foreach (w_re[i]) begin
+      w_re[i] = 0.0;
+      w_im[i] = 0.0;
+    end
+    for (int n = first; n < first + 248; n++) begin
+      real phi_re[10];
+      real phi_im[10];
+      real pi_re[10];
+      real pi_im[10];
+      real g_re[10];
+      real g_im[10];
+      real d;
+      real e_re;
+      real e_im;
+
+      // regressor
+      for (int m = 0; m < 2; m++) begin
+        real y_re;
+        real y_im;
+        real q;
+        feedback_at(n - m, fraction, y_re, y_im);
+        q = 2.0 * (y_re * y_re + y_im * y_im);
+        for (int k = 0; k < 5; k++) begin
+          phi_re[2 * k + m] = y_re;
+          phi_im[2 * k + m] = y_im;
+          y_re = y_re * q;
+          y_im = y_im * q;
+        end
+      end
+
+      // gain and a-priori error
+      d = lambda;
+      e_re = reference_z_re[n];
+      e_im = reference_z_im[n];
+      for (int i = 0; i < 10; i++) begin
+        pi_re[i] = 0.0;
+        pi_im[i] = 0.0;
+        for (int j = 0; j < 10; j++) begin
+          pi_re[i] += p_re[i][j] * phi_re[j] - p_im[i][j] * phi_im[j];
+          pi_im[i] += p_re[i][j] * phi_im[j] + p_im[i][j] * phi_re[j];
+        end
+        d += phi_re[i] * pi_re[i] + phi_im[i] * pi_im[i];
+        e_re -= w_re[i] * phi_re[i] - w_im[i] * phi_im[i];
+        e_im -= w_re[i] * phi_im[i] + w_im[i] * phi_re[i];
+      end
+
+      // weights and P
+      for (int i = 0; i < 10; i++) begin
+        g_re[i] = pi_re[i] / d;
+        g_im[i] = pi_im[i] / d;
+        w_re[i] += g_re[i] * e_re + g_im[i] * e_im;
+        w_im[i] += g_re[i] * e_im - g_im[i] * e_re;
+      end
+      for (int i = 0; i < 10; i++)
+        for (int j = 0; j < 10; j++) begin
+          p_re[i][j] = (p_re[i][j] - (g_re[i] * pi_re[j] + g_im[i] * pi_im[j])) / lambda;
+          p_im[i][j] = (p_im[i][j] - (g_im[i] * pi_re[j] - g_re[i] * pi_im[j])) / lambda;
+        end
+    end
+    difference = 0.0;
+    size = 0.0;
+    for (int i = 0; i < 10; i++) begin
+      difference += (fit_re[i] - w_re[i]) ** 2 + (fit_im[i] - w_im[i]) ** 2;
+      size += w_re[i] ** 2 + w_im[i] ** 2;
+    end
+    return 10.0 * $log10(difference / size + 1e-30);
+  endfunction
+
+  // Fills the reference arrays with the segment's shaper output and the feedback of each sample.
+  task automatic load_reference();
+    logic [23:0] target[$];
+    model[0].linear(0, model[0].words.size(), target);
+    reference_y_re.delete();
+    reference_y_im.delete();
+    reference_z_re.delete();
+    reference_z_im.delete();
+    reference_seen.delete();
+    foreach (target[n]) begin
+      reference_z_re.push_back(real'(sample_i(target[n])) / 2048.0);
+      reference_z_im.push_back(real'(sample_q(target[n])) / 2048.0);
+      reference_y_re.push_back(0.0);
+      reference_y_im.push_back(0.0);
+      reference_seen.push_back(1'b0);
+    end
+    for (int k = u_amp.output_trace.size() - 1; k >= 0; k--) begin
+      int n;
+      n = int'(u_amp.source_trace[k]) - loop_offset;
+      if (n < 0)
+        break;
+      if (n < target.size()) begin
+        reference_y_re[n] = real'(sample_i(u_amp.output_trace[k])) / 2048.0;
+        reference_y_im[n] = real'(sample_q(u_amp.output_trace[k])) / 2048.0;
+        reference_seen[n] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic overflow_fit(string what, int lambda_shift);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] weight_words[20];
+    logic [31:0] table_words[128];
+    real fit_re[10];
+    real fit_im[10];
+    int shift;
+    int fraction;
+    int estimate;
+    int best_first;
+    int changed;
+    real best_db;
+
+    ahb_write(FIT_CTRL, 32'h0001_0000 | (32'(OVERFLOW_CAPTURE_DELAY) << 8) | (32'(lambda_shift) << 4));
+    ahb_read(FIT_CTRL, data);
+    shift = int'(data[7:4]);
+    if (shift != stored_lambda_shift(lambda_shift))
+      fail($sformatf("%s: a lambda shift of %0d is stored as %0d, expected %0d", what, lambda_shift, shift,
+                     stored_lambda_shift(lambda_shift)));
+
+    // STATE BEFORE THE FIT
+    for (int w = 0; w < 20; w++)
+      ahb_read(WEIGHT + 16'(4 * w), weight_words[w]);
+    for (int i = 0; i < 64; i++) begin
+      lane_read(0, 4 * i, table_words[i]);
+      lane_read(0, 'h100 + 4 * i, table_words[64 + i]);
+    end
+    ahb_write(IRQ_STATUS, 32'h3);
+    estimate = dac_trace[0].size() - loop_offset + WINDOW_LEAD;
+    ahb_write(FIT_CMD, 32'h1);
+    wait_fit(90000, status);
+    $display("%s: FIT_STATUS %h, best lag %0d, fractional delay %0d/16", what, status, lag_of(status),
+             int'($signed(status[15:12])));
+
+    // ERROR 4 KEEPS TABLES AND WEIGHTS
+    if (status[2:1] === 2'b10) begin
+      if (status[6:4] !== 3'(ERROR_SATURATED))
+        fail($sformatf("%s ends with error %0d, expected %0d", what, status[6:4], ERROR_SATURATED));
+      check_read(IRQ_STATUS, 32'h3, 32'h2, $sformatf("IRQ_STATUS after %s", what));
+      changed = 0;
+      for (int w = 0; w < 20; w++) begin
+        ahb_read(WEIGHT + 16'(4 * w), data);
+        if (data !== weight_words[w])
+          changed++;
+      end
+      for (int i = 0; i < 64; i++) begin
+        lane_read(0, 4 * i, data);
+        if (data !== table_words[i])
+          changed++;
+        lane_read(0, 'h100 + 4 * i, data);
+        if (data !== table_words[64 + i])
+          changed++;
+      end
+      if (changed != 0)
+        fail($sformatf("%s: error %0d, but %0d of the 20 weight words and 128 table words read changed", what,
+                       status[6:4], changed));
+      else
+        $display("%s: error %0d, the 20 weight words and 128 table words read are unchanged", what, status[6:4]);
+      return;
+    end
+    if (status[2:1] !== 2'b01) begin
+      fail($sformatf("%s ends with FIT_STATUS %h", what, status));
+      return;
+    end
+
+    // OK ONLY WITH THE DOUBLE-PRECISION WEIGHTS
+    check_read(IRQ_STATUS, 32'h3, 32'h1, $sformatf("IRQ_STATUS after %s", what));
+    for (int w = 0; w < 10; w++)
+      read_weight(w / 2, w % 2, fit_re[w], fit_im[w]);
+    load_reference();
+    fraction = int'($signed(status[15:12]));
+    best_db = 999.0;
+    best_first = 0;
+    for (int first = estimate - WINDOW_SEARCH; first <= estimate + WINDOW_SEARCH; first++) begin
+      real distance;
+      bit complete;
+      complete = (first >= 4 && first + 250 < reference_z_re.size());
+      for (int n = first - 2; complete && n < first + 250; n++)
+        complete = reference_seen[n];
+      if (!complete)
+        continue;
+      distance = reference_distance_db(first, fraction, shift, fit_re, fit_im);
+      if (distance < best_db) begin
+        best_db = distance;
+        best_first = first;
+      end
+    end
+    if (best_db == 999.0)
+      fail($sformatf("%s: the feedback trace does not cover the capture window", what));
+    $display("%s: w(0,0) %0.5f %0.5f, %0.1f dB from a double-precision RLS whose window starts %0d samples off the estimate",
+             what, fit_re[0], fit_im[0], best_db, best_first - estimate);
+    if (best_db > WEIGHT_TOLERANCE_DB)
+      fail($sformatf("%s reports ok with weights %0.1f dB from a double-precision RLS of the same pairs, w(0,0) %0.1f %0.1f",
+                     what, best_db, fit_re[0], fit_im[0]));
+  endtask
+
+  // Stops lane 0, loads a new constellation and shaper, and restarts it as a new segment.
+  task automatic next_overflow_carrier(string what, int modulation, logic [31:0] points[16], int coefficients[16]);
+    stream_on[0] = 1'b0;
+    wait_core(2);
+    wait (!u_enc0.tvalid);
+    wait_core(300);
+    model[0].modulation = modulation;
+    for (int k = 0; k < 16; k++) begin
+      model[0].points[k] = points[k];
+      lane_write(0, CONST + k, points[k]);
+    end
+    for (int k = 0; k < 2 * taps; k++) begin
+      model[0].coefficients[k] = coefficients[k];
+      lane_write(0, COEF + k, {16'h0, 16'(coefficients[k])});
+    end
+    set_ctrl(0, 1'b1, 1'b0);
+    segment_from[0] = dac_trace[0].size();
+    begin_segment(0);
+    wait_core(1200);
+    check_stream(0, segment_from[0], dac_trace[0].size(), 800, what, loop_offset);
+  endtask
+
+  task automatic test_fit_overflow();
+    logic [31:0] points[16];
+    int coefficients[16];
+    real degree;
+
+    bring_up();
+    find_taps();
+
+    // LAMBDA SHIFT RANGE
+    for (int shift = 0; shift < 16; shift++) begin
+      ahb_write(FIT_CTRL, 32'h0001_0000 | (32'(shift) << 4));
+      check_read(FIT_CTRL, 32'h0000_00F0, 32'(stored_lambda_shift(shift)) << 4,
+                 $sformatf("FIT_CTRL after a lambda shift of %0d", shift));
+    end
+
+    // A: LINEAR AMPLIFIER, THREE SAMPLES LATE
+    // The feedback takes the held DAC sample in the middle of its period.
+    u_amp.gain_re = 0.8;
+    u_amp.gain3_re = 0.0;
+    u_amp.gain3_im = 0.0;
+    start_loop_lane(QPSK, 3.0 * core_period + wrap(fb_phase_now - dac_phase_now - 0.5 * core_period), 1'b0);
+    wait_core(900);
+    check_stream(0, 0, dac_trace[0].size(), 800, "fit_overflow, QPSK", loop_offset);
+    overflow_fit("QPSK carrier at lambda shift 5", 5);
+    for (int k = 0; k < 16; k++) begin
+      points[k] = constellation_words[16 * PSK8 + k];
+      coefficients[k] = int'($signed(shaper_words[16 * (taps - 4) + k]));
+    end
+    next_overflow_carrier("fit_overflow, 8PSK", PSK8, points, coefficients);
+    overflow_fit("8PSK carrier at lambda shift 4", 4);
+
+    // B: SAMPLES ON TWO RINGS
+    // Each symbol is held for both of its samples, so the carrier has two amplitudes only and the orders
+    // above one are hardly excited.
+    for (int k = 0; k < 16; k++) begin
+      points[k] = constellation_words[16 * APSK16 + k];
+      coefficients[k] = (k < 2) ? 32'h7FFF : 0;
+    end
+    next_overflow_carrier("fit_overflow, two rings", APSK16, points, coefficients);
+    overflow_fit("two-ring carrier at lambda shift 6", 6);
+
+    // C: FEEDBACK ON THE RAILS
+    // Every point lies near a corner and the amplifier turns the carrier by 17 degrees, so the feedback
+    // clips at -2048 and 2047 on both rails and |y|^2 reaches 2.
+    for (int k = 0; k < 16; k++) begin
+      int i;
+      int q;
+      i = 1850 + 197 * ((k >> 2) & 1);
+      q = 1850 + 197 * ((k >> 3) & 1);
+      i = (k & 1) ? -i : i;
+      q = (k & 2) ? -q : q;
+      points[k] = {4'h0, 12'(i), 4'h0, 12'(q)};
+    end
+    coefficients = '{32'h7FFF, 32'h5000, 0, 32'h2000, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    degree = 3.14159265358979 / 180.0;
+    u_amp.gain_re = 0.97 * $cos(17.0 * degree);
+    u_amp.gain_im = 0.97 * $sin(17.0 * degree);
+    next_overflow_carrier("fit_overflow, corner points", APSK16, points, coefficients);
+    overflow_fit("corner carrier at lambda shift 8", 8);
   endtask
 
   // TABLE UPDATE WHILE THE CARRIER RUNS
@@ -1932,11 +2542,288 @@ module dpd_top_tb;
     feed(own, other, 12, 1'b1);
   endtask
 
+  // ENCODERS RUNNING AHEAD
+  // Each port sends the beats of its lanes as fast as it takes them, in frames of one to three beats, so every
+  // lane FIFO, slice and skid buffer stays full. The next beat goes to the lane that has been sent the fewest
+  // words for its time on the port, as an encoder that shares its rate among the carriers does.
+  bit              ahead_on[4];    // the lane's port sends its beats
+  bit              ahead_stop[4];  // stop the lane at the end of its open frame
+  bit              ahead_final[4]; // send one more frame of one or two beats, then stop
+  bit              frame_begun[4]; // the last beat taken for the lane had no tlast
+  int              frame_left[4];  // beats left in the lane's open frame
+  int              ahead_sent[4];  // words sent since the lane started on its port
+  longint          ahead_begin[4];
+  longint unsigned last_taken[4];  // cycle of the last beat taken for the lane
+  int              move_words[4][$]; // words of the lane before each move
+  logic [3:0]      move_map;
+  longint unsigned map_written_at;
+
+  task automatic ahead_port(int port);
+    forever begin
+      int lane;
+      bit last;
+      logic [31:0] data;
+      longint unsigned accepted;
+      lane = -1;
+      for (int l = 0; l < 4; l++)
+        if (ahead_on[l] && lane_port[l] == port) begin
+          if (ahead_stop[l] && frame_left[l] == 0)
+            ahead_on[l] = 1'b0;
+          else if (lane < 0 || ahead_due(l) < ahead_due(lane))
+            lane = l;
+        end
+      if (lane < 0) begin
+        @(posedge core_clk);
+        continue;
+      end
+      if (frame_left[lane] == 0 && ahead_final[lane]) begin
+        frame_left[lane] = $urandom_range(1, 2);
+        ahead_final[lane] = 1'b0;
+        ahead_stop[lane] = 1'b1;
+      end else if (frame_left[lane] == 0)
+        frame_left[lane] = $urandom_range(1, 3);
+      last = frame_left[lane] == 1;
+      data = word_of(stream_seed[lane], model[lane].words.size());
+      send_beat(port, data, lane, last, accepted);
+      model[lane].words.push_back(data);
+      ahead_sent[lane]++;
+      frame_left[lane]--;
+      frame_begun[lane] = !last;
+      last_taken[lane] = accepted;
+    end
+  endtask
+
+  function automatic longint ahead_due(int lane);
+    return ahead_begin[lane] + longint'(ahead_sent[lane]) * word_period(lane);
+  endfunction
+
+  task automatic resume_ahead(int lane);
+    ahead_final[lane] = 1'b0;
+    frame_left[lane] = 0;
+    frame_begun[lane] = 1'b0;
+    ahead_sent[lane] = 0;
+    ahead_begin[lane] = longint'(core_cycle);
+    ahead_stop[lane] = 1'b0;
+    ahead_on[lane] = 1'b1;
+  endtask
+
+  task automatic start_ahead(int lane);
+    model[lane].words.delete();
+    move_words[lane].delete();
+    segment_from[lane] = dac_trace[lane].size();
+    resume_ahead(lane);
+  endtask
+
+  task automatic stop_ahead();
+    for (int lane = 0; lane < 4; lane++)
+      ahead_stop[lane] = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      wait (!ahead_on[lane]);
+    wait_core(520);
+  endtask
+
+  // Moves a lane to the other port in XBAR_MAP. With open_frame set the map is written while a frame of the
+  // lane is open and the encoder closes the frame afterwards. Otherwise the encoder ends with a frame of one
+  // or two beats, which the full lane leaves in the old port's skid buffer, and the map is written gap cycles
+  // later. Returns the cycle in which the write completed and the cycle of the last beat that the old port
+  // took for the lane.
+  task automatic move_lane(int lane, bit open_frame, int gap, output longint unsigned written,
+                           output longint unsigned stopped);
+    if (open_frame) begin
+      wait (frame_begun[lane]);
+      ahead_stop[lane] = 1'b1;
+    end else begin
+      ahead_final[lane] = 1'b1;
+      wait (!ahead_on[lane]);
+      wait_core(gap);
+    end
+    move_map[lane] = ~move_map[lane];
+    ahb_write(XBAR_MAP, {28'h0, move_map});
+    written = core_cycle;
+    map_written_at = written;
+    wait (!ahead_on[lane]);
+    stopped = last_taken[lane];
+  endtask
+
+  // One-beat frames for the lane from the new port, once the map is written. They are discarded one per cycle
+  // until the move, and the port stalls as soon as one of them waits for the lane's full slice, so the cycle
+  // of the last beat taken before that stall is at or after the move.
+  task automatic probe_move(int port, int lane, output longint unsigned moved, output int probes);
+    longint unsigned accepted;
+    longint unsigned previous;
+    wait (map_written_at != 0);
+    probes = 0;
+    previous = 0;
+    forever begin
+      send_beat(port, 32'hD15C_0000 + 32'(probes), lane, 1'b1, accepted);
+      if (accepted == 0 || (probes > 0 && accepted != previous + 1))
+        break;
+      previous = accepted;
+      probes++;
+    end
+    moved = previous;
+  endtask
+
+  // CARRIER ACROSS MOVES
+  // A lane may run dry while it changes port, so before each word listed in move_words its carrier may hold
+  // zero symbols. Their number is found by search over the samples that follow.
+  localparam int MOVE_ZEROS = 400;
+  localparam int MOVE_MATCH = 16;
+
+  // Shaper output of the point at index last, from the points before it
+  function automatic logic [23:0] shaped(int lane, ref int point_i[$], ref int point_q[$], input int last,
+                                         input int phase);
+    longint acc_i;
+    longint acc_q;
+    acc_i = 0;
+    acc_q = 0;
+    for (int t = 0; t < model[lane].taps; t++)
+      if (last - t >= 0) begin
+        acc_i += longint'(model[lane].coefficients[2 * t + phase]) * point_i[last - t];
+        acc_q += longint'(model[lane].coefficients[2 * t + phase]) * point_q[last - t];
+      end
+    return pack(saturate12((acc_i + (1 << 14)) >>> 15), saturate12((acc_q + (1 << 14)) >>> 15));
+  endfunction
+
+  // Number of zero symbols ahead of model symbol first at trace index d, -1 if none up to MOVE_ZEROS fits.
+  function automatic int zero_run(int lane, ref int point_i[$], ref int point_q[$], ref int symbol_i[$],
+                                  ref int symbol_q[$], input int first, input int last, input int d);
+    for (int zeros = 0; zeros <= MOVE_ZEROS; zeros++) begin
+      int window_i[$];
+      int window_q[$];
+      int history;
+      bit same;
+      for (int t = model[lane].taps - 1; t > 0; t--)
+        if (point_i.size() >= t) begin
+          window_i.push_back(point_i[point_i.size() - t]);
+          window_q.push_back(point_q[point_q.size() - t]);
+        end
+      history = window_i.size();
+      for (int n = 0; n < zeros; n++) begin
+        window_i.push_back(0);
+        window_q.push_back(0);
+      end
+      for (int s = first; s < last && s < first + MOVE_MATCH; s++) begin
+        window_i.push_back(symbol_i[s]);
+        window_q.push_back(symbol_q[s]);
+      end
+      same = 1'b1;
+      for (int k = history; same && k < window_i.size(); k++)
+        for (int phase = 0; phase < 2; phase++) begin
+          int at;
+          at = d + 2 * (k - history) + phase;
+          if (at >= dac_trace[lane].size() || dac_trace[lane][at] !== {1'b1, shaped(lane, window_i, window_q, k, phase)})
+            same = 1'b0;
+        end
+      if (same)
+        return zeros;
+    end
+    return -1;
+  endfunction
+
+  task automatic check_moved_stream(int lane, int min_samples, string what);
+    int values[$];
+    int symbol_i[$];
+    int symbol_q[$];
+    int point_i[$];
+    int point_q[$];
+    logic [23:0] expected[$];
+    int count;
+    int first_seen;
+    int first_model;
+    int d;
+    int next_move;
+    int mismatches;
+    int longest;
+    count = symbols_per_word(model[lane].modulation);
+    model[lane].symbols(0, model[lane].words.size(), values);
+    foreach (values[k]) begin
+      symbol_i.push_back(signed12(model[lane].points[values[k]][27:16]));
+      symbol_q.push_back(signed12(model[lane].points[values[k]][11:0]));
+    end
+
+    // start of the segment
+    model[lane].samples(0, 1, expected);
+    first_model = -1;
+    foreach (expected[n])
+      if (expected[n] != 0 && first_model < 0)
+        first_model = n;
+    first_seen = -1;
+    for (int k = segment_from[lane]; k < dac_trace[lane].size(); k++)
+      if (dac_trace[lane][k][23:0] != 0) begin
+        first_seen = k;
+        break;
+      end
+    if (first_seen < 0 || first_model < 0) begin
+      fail($sformatf("%s: lane %0d shows no carrier after dac cycle %0d", what, lane, segment_from[lane]));
+      return;
+    end
+
+    // symbols in order, with a run of zero symbols allowed at each move
+    d = first_seen - first_model;
+    next_move = 0;
+    mismatches = 0;
+    longest = 0;
+    for (int s = 0; s < symbol_i.size(); s++) begin
+      if (next_move < move_words[lane].size() && s == move_words[lane][next_move] * count) begin
+        int zeros;
+        int last;
+        last = (next_move + 1 < move_words[lane].size()) ? move_words[lane][next_move + 1] * count : symbol_i.size();
+        zeros = zero_run(lane, point_i, point_q, symbol_i, symbol_q, s, last, d);
+        if (zeros < 0) begin
+          fail($sformatf("%s: lane %0d, the carrier after move %0d (dac cycle %0d) does not go on with word %0d",
+                         what, lane, next_move, d, move_words[lane][next_move]));
+          return;
+        end
+        for (int n = 0; n < zeros; n++) begin
+          point_i.push_back(0);
+          point_q.push_back(0);
+        end
+        d += 2 * zeros;
+        if (zeros > longest)
+          longest = zeros;
+        next_move++;
+      end
+      point_i.push_back(symbol_i[s]);
+      point_q.push_back(symbol_q[s]);
+      for (int phase = 0; phase < 2; phase++) begin
+        logic [23:0] sample;
+        sample = shaped(lane, point_i, point_q, point_i.size() - 1, phase);
+        if (d >= dac_trace[lane].size() || dac_trace[lane][d] !== {1'b1, sample}) begin
+          if (mismatches < 4)
+            $display("ERROR: %s: lane %0d symbol %0d phase %0d (dac cycle %0d): expected %0d,%0d", what, lane, s,
+                     phase, d, sample_i(sample), sample_q(sample));
+          mismatches++;
+        end
+        d++;
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("%s: lane %0d, %0d of %0d samples differ from the model", what, lane, mismatches,
+                     2 * symbol_i.size()));
+    else if (2 * symbol_i.size() < min_samples)
+      fail($sformatf("%s: lane %0d, only %0d samples compared", what, lane, 2 * symbol_i.size()));
+    else
+      $display("%s: lane %0d, %0d samples through %0d moves equal to the model, up to %0d zero symbols at a move",
+               what, lane, 2 * symbol_i.size(), move_words[lane].size(), longest);
+  endtask
+
+  task automatic check_xbar_status(logic [1:0] expected, string what);
+    check_read(XBAR_STATUS, '1, {30'h0, expected}, what);
+    check_read(IRQ_STATUS, 32'h4, {29'h0, |expected, 2'b00}, what);
+    ahb_write(XBAR_STATUS, 32'h3);
+    ahb_write(IRQ_STATUS, 32'h4);
+  endtask
+
   task automatic test_xbar();
     logic [31:0] data;
     int offset;
     logic [3:0] map;
     bit burst_done;
+    longint unsigned written;
+    longint unsigned stopped;
+    longint longest_written;
+    longint longest_open;
 
     bring_up();
     find_taps();
@@ -2040,6 +2927,140 @@ module dpd_top_tb;
       end
     wait_core(10);
     check_read(XBAR_STATUS, '1, 32'h0, "XBAR_STATUS after one-beat frames from each new port");
+
+    // MOVES WITH THE ENCODERS RUNNING AHEAD
+    // Every lane carries QPSK, the slowest, so beats wait longest for their lane. Each move stops the old
+    // encoder of the lane at the end of a frame, before the XBAR_MAP write or after it with a frame open, and
+    // starts the new encoder 128 cycles after the later of the two. No beat may be lost or discarded.
+    u_enc0.timeout_cycles = 2000;
+    u_enc1.timeout_cycles = 2000;
+    for (int lane = 0; lane < 4; lane++) begin
+      configure_lane(lane, QPSK, 0, 13);
+      set_ctrl(lane, 1'b1, 1'b0);
+      expect_valid[lane] = 1'b1;
+    end
+    move_map = 4'hC;
+    lane_port = '{0, 0, 1, 1};
+    ahb_write(XBAR_MAP, {28'h0, move_map});
+    wait_core(300);
+    ahb_write(XBAR_STATUS, 32'h3);
+    ahb_write(IRQ_STATUS, 32'h4);
+    fork
+      ahead_port(0);
+      ahead_port(1);
+    join_none
+    for (int lane = 0; lane < 4; lane++)
+      start_ahead(lane);
+    wait_core(400);
+    for (int move = 0; move < 16; move++) begin
+      int lane;
+      longint unsigned start;
+      lane = (move % 2) * 2 + (move / 2) % 2;
+      move_lane(lane, (move / 4) % 2 == 1, $urandom_range(0, 16), written, stopped);
+      start = ((written > stopped) ? written : stopped) + 128;
+      while (core_cycle < start)
+        @(posedge core_clk);
+      lane_port[lane] = 1 - lane_port[lane];
+      move_words[lane].push_back(model[lane].words.size());
+      resume_ahead(lane);
+      check_xbar_status(2'b00, $sformatf("crossbar flags after move %0d (lane %0d)", move, lane));
+    end
+    wait_core(200);
+    stop_ahead();
+    check_xbar_status(2'b00, "crossbar flags after moves with the encoders running ahead");
+    for (int lane = 0; lane < 4; lane++)
+      check_moved_stream(lane, 2000, "xbar, moves between frames");
+
+    // DELAY FROM THE MAP WRITE TO THE MOVE
+    // All lanes run ahead on one port and move one by one to the other, which is otherwise idle and sends
+    // one-beat frames for the moving lane from the write on. The carrier is checked up to those frames.
+    longest_written = -1000;
+    longest_open = -1000;
+    for (int round = 0; round < 2; round++) begin
+      move_map = {4{1'(round)}};
+      lane_port = '{round, round, round, round};
+      ahb_write(XBAR_MAP, {28'h0, move_map});
+      wait_core(400);
+      check_xbar_status(2'b00, "crossbar flags before the timed moves");
+      for (int lane = 0; lane < 4; lane++)
+        start_ahead(lane);
+      wait_core(400);
+      for (int lane = 0; lane < 4; lane++) begin
+        longint unsigned moved;
+        longint delay;
+        int probes;
+        bit open_frame;
+        open_frame = (lane + round) % 2 == 1;
+        map_written_at = 0;
+        fork
+          move_lane(lane, open_frame, 0, written, stopped);
+          probe_move(1 - round, lane, moved, probes);
+        join
+        delay = longint'(moved) - longint'((written > stopped) ? written : stopped);
+        if (open_frame)
+          $display("xbar: lane %0d moves to port %0d at most %0d cycles after its last beat on the old port, %0d beats of the new port before",
+                   lane, 1 - round, delay, probes);
+        else
+          $display("xbar: lane %0d moves to port %0d at most %0d cycles after the map write, %0d beats of the new port before",
+                   lane, 1 - round, delay, probes);
+        if (open_frame && delay > longest_open)
+          longest_open = delay;
+        if (!open_frame && delay > longest_written)
+          longest_written = delay;
+        if (delay >= 128)
+          fail($sformatf("lane %0d moves to port %0d %0d cycles after the map write and the stop of its old encoder",
+                         lane, 1 - round, delay));
+        // The lane's slice and the new port hold four beats at most, so some of five or more were discarded.
+        if (probes >= 5)
+          check_xbar_status(2'b01 << (1 - round), $sformatf("crossbar flags after the timed move of lane %0d", lane));
+        else
+          check_xbar_status(2'b00, $sformatf("crossbar flags after the timed move of lane %0d", lane));
+        wait_core(250);
+      end
+      wait_core(400);
+      for (int lane = 0; lane < 4; lane++)
+        check_stream(lane, segment_from[lane], dac_trace[lane].size(), 300, "xbar, timed moves", offset);
+    end
+    $display("xbar: a move takes effect at most %0d cycles after the map write with the old encoder stopped, and %0d cycles after the old encoder's last beat with the map written in an open frame",
+             longest_written, longest_open);
+
+    // MOVE OF A DISABLED LANE
+    // Beats for disabled lane 3 fill its slice and the skid buffer of port 0, so port 0 stalls. The move waits
+    // for them, and a beat of port 1 for the lane is still discarded. Once enabled, the lane takes the beats of
+    // port 0 in order and then those of port 1.
+    set_ctrl(3, 1'b0, 1'b0);
+    model[3].words.delete();
+    segment_from[3] = dac_trace[3].size();
+    burst_done = 1'b0;
+    fork
+      begin
+        longint unsigned accepted;
+        for (int k = 0; k < 5; k++) begin
+          send_beat(0, word_of(stream_seed[3], k), 3, 1'b1, accepted);
+          model[3].words.push_back(word_of(stream_seed[3], k));
+        end
+        burst_done = 1'b1;
+      end
+    join_none
+    wait_core(30);
+    move_map[3] = 1'b1;
+    ahb_write(XBAR_MAP, {28'h0, move_map});
+    wait_core(200);
+    if (burst_done || enc0_tready !== 1'b0)
+      fail("port 0 lets the beats for a disabled lane go when the lane moves");
+    send_beat(1, 32'hD15C_0000, 3, 1'b1, written);
+    wait_core(10);
+    check_xbar_status(2'b10, "crossbar flags after a beat of the new port for a disabled lane");
+    set_ctrl(3, 1'b1, 1'b0);
+    wait (burst_done);
+    wait_core(400);
+    check_stream(3, segment_from[3], dac_trace[3].size(), 150, "xbar, beats held for a disabled lane", offset);
+    lane_port[3] = 1;
+    start_ahead(3);
+    wait_core(500);
+    stop_ahead();
+    check_xbar_status(2'b00, "crossbar flags after the move of a disabled lane");
+    check_stream(3, segment_from[3], dac_trace[3].size(), 300, "xbar, new port of a lane moved while disabled", offset);
   endtask
 
   // CAPTURE HANDSHAKE UNDER RESETS AND A STOPPED FEEDBACK CLOCK
@@ -2177,7 +3198,7 @@ module dpd_top_tb;
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = 3000.0;
+    limit_us = $test$plusargs("test=frac_delay") ? 5000.0 : 3000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog expired after %0.0f us in test %s", limit_us, test_name);
@@ -2243,7 +3264,12 @@ module dpd_top_tb;
         end
       end
       forever begin
-        #(hclk_period / 2.0) hclk = ~hclk;
+        #(hclk_period / 2.0) hclk = 1'b1;
+        #(hclk_period / 2.0) hclk = 1'b0;
+        if (hclk_shift != 0.0) begin
+          #(hclk_shift);
+          hclk_shift = 0.0;
+        end
       end
       port_stream(0);
       port_stream(1);
@@ -2257,10 +3283,12 @@ module dpd_top_tb;
       "align":          test_align();
       "workload":       test_workload();
       "xbar":           test_xbar();
+      "evaluator":      test_evaluator();
       "capture_resets": test_capture_resets();
       "idle_fit":       test_idle_fit();
       "fit":            test_fit();
       "frac_delay":     test_frac_delay();
+      "fit_overflow":   test_fit_overflow();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -8,9 +8,13 @@ module top_amplifier (
   output logic        fb_valid
 );
 
-  // y = x * (1 + gain3 * q) + memory * x_previous, with q = 2 |x / 2048|^2
+  // y = gain * x * (1 + gain3 * q + gain5 * q^2) + memory * x_previous, with q = 2 |x / 2048|^2
+  real gain_re = 1.0;
+  real gain_im = 0.0;
   real gain3_re = -0.25;
   real gain3_im = 0.08;
+  real gain5_re = 0.0;
+  real gain5_im = 0.0;
   real memory_re = 0.0;
   real memory_im = 0.0;
 
@@ -22,6 +26,7 @@ module top_amplifier (
   logic [23:0] hold_data = '0;
 
   localparam int DEPTH = 4096;
+  localparam int HALF_TAPS = 8;   // the interpolator spans 2 * HALF_TAPS DAC samples
 
   real         launch[DEPTH];
   int          input_i[DEPTH];
@@ -34,6 +39,9 @@ module top_amplifier (
   logic        next_valid = 1'b0;
   logic [23:0] output_trace[$];   // every fb_data value driven, one per fb_clk cycle
   longint      source_trace[$];   // DAC cycle (count of dac_clk falling edges) of the sample behind it
+  real         position_trace[$]; // sampling instant after that sample's launch, in DAC periods
+  real         weight_position = -1.0;
+  real         weights[2 * HALF_TAPS];
 
   initial begin
     fb_data = '0;
@@ -57,10 +65,10 @@ module top_amplifier (
     pi = 3.14159265358979;
     if (t > -1e-9 && t < 1e-9)
       return 1.0;
-    if (t <= -4.0 || t >= 4.0)
+    if (t <= -real'(HALF_TAPS) || t >= real'(HALF_TAPS))
       return 0.0;
     s = $sin(pi * t) / (pi * t);
-    return s * (0.5 + 0.5 * $cos(pi * t / 4.0));
+    return s * (0.5 + 0.5 * $cos(pi * t / real'(HALF_TAPS)));
   endfunction
 
   function automatic int clip12(real value);
@@ -81,8 +89,11 @@ module top_amplifier (
     real q;
     real g_re;
     real g_im;
+    real l_re;
+    real l_im;
     real y_i;
     real y_q;
+    real mu;
     longint newest;
     int out_i;
     int out_q;
@@ -90,6 +101,7 @@ module top_amplifier (
     t = $realtime - delay_ns;
     x_i = 0.0;
     x_q = 0.0;
+    mu = 0.0;
     newest = -1;
     for (longint j = count - 1; j >= 0 && j > count - DEPTH + 8; j--)
       if (launch[j % DEPTH] <= t) begin
@@ -99,26 +111,34 @@ module top_amplifier (
     if (newest >= 0 && !interpolate) begin
       x_i = input_i[newest % DEPTH];
       x_q = input_q[newest % DEPTH];
-    end else if (newest >= 3 && newest + 4 < count) begin
-      real mu;
+    end else if (newest >= HALF_TAPS - 1 && newest + HALF_TAPS < count) begin
       mu = (t - launch[newest % DEPTH]) / period_ns;
-      for (int k = -3; k <= 4; k++) begin
-        x_i += input_i[(newest + k) % DEPTH] * window_sinc(mu - k);
-        x_q += input_q[(newest + k) % DEPTH] * window_sinc(mu - k);
+      // The position repeats while the clocks keep their phases, so the weights are kept.
+      if (mu != weight_position) begin
+        for (int k = 1 - HALF_TAPS; k <= HALF_TAPS; k++)
+          weights[k + HALF_TAPS - 1] = window_sinc(mu - k);
+        weight_position = mu;
+      end
+      for (int k = 1 - HALF_TAPS; k <= HALF_TAPS; k++) begin
+        x_i += input_i[(newest + k) % DEPTH] * weights[k + HALF_TAPS - 1];
+        x_q += input_q[(newest + k) % DEPTH] * weights[k + HALF_TAPS - 1];
       end
     end
 
     q = 2.0 * (x_i * x_i + x_q * x_q) / (2048.0 * 2048.0);
-    g_re = 1.0 + gain3_re * q;
-    g_im = gain3_im * q;
-    y_i = x_i * g_re - x_q * g_im + memory_re * previous_i - memory_im * previous_q;
-    y_q = x_i * g_im + x_q * g_re + memory_re * previous_q + memory_im * previous_i;
+    g_re = 1.0 + gain3_re * q + gain5_re * q * q;
+    g_im = gain3_im * q + gain5_im * q * q;
+    l_re = x_i * g_re - x_q * g_im;
+    l_im = x_i * g_im + x_q * g_re;
+    y_i = gain_re * l_re - gain_im * l_im + memory_re * previous_i - memory_im * previous_q;
+    y_q = gain_re * l_im + gain_im * l_re + memory_re * previous_q + memory_im * previous_i;
     previous_i = x_i;
     previous_q = x_q;
     out_i = clip12(y_i);
     out_q = clip12(y_q);
 
     source_trace.push_back(newest);
+    position_trace.push_back(mu);
     next_data = hold ? hold_data : {out_i[11:0], out_q[11:0]};
     next_valid = hold || !silent;
     output_trace.push_back(next_data);

@@ -93,13 +93,6 @@ scheme = "other"
 from = ["start_addr[*]_reg", "skew[*]_reg"]
 reason = "W0 and the skew are held from align_start on, at least eight dac_clk cycles before align_dac samples them; align_dac comes from the top's one synchronizer, outside the lane, and the lane testbench's align_phase, dac_phase and skew_max runs check the offsets"
 
-[[crossing]]
-scheme = "static"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each chain reaches scan_out through an AND with scan_en, so scan_out is low while scan_en is low"
-
 # TEST
 [[inserted]]
 hold = { scan_en = 0 }

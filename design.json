@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=fit",
-      "+test=frac_delay",
+      "+test=frac_delay +phases=1",
       "+test=align",
       "+test=resets",
       "+test=resets +seed=2",

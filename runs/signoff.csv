@@ -1,18 +1,18 @@
 name,figure,value
-dpd_lane,bench_lane_latency_cycles,21
-dpd_lane,cell_area_um2,488320
+dpd_lane,bench_lane_latency_cycles,23
+dpd_lane,cell_area_um2,495696
 dpd_lane,core_area_um2,1.42507e+06
 dpd_lane,die_area_um2,1.4766e+06
-dpd_lane,excepted_endpoints,88
+dpd_lane,excepted_endpoints,86
 dpd_lane,exceptions,11
-dpd_lane,hold_slack_ns,0.003491
+dpd_lane,hold_slack_ns,-0.032499
 dpd_lane,max_delays_ns,7.4
 dpd_lane,period_ns,7.407
-dpd_lane,power_mw,65.0669
-dpd_lane,setup_slack_ns,0.051512
-dpd_lane,synth_cells,35947
-dpd_lane,timed_endpoints,16646
-dpd_lane,wire_length_um,1.87632e+06
+dpd_lane,power_mw,67.4445
+dpd_lane,setup_slack_ns,-0.213434
+dpd_lane,synth_cells,37362
+dpd_lane,timed_endpoints,16644
+dpd_lane,wire_length_um,2.08914e+06
 dpd_top,bench_fit_cycles,209
 dpd_top,cell_area_um2,1.35048e+06
 dpd_top,core_area_um2,8.97772e+06

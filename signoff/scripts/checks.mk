@@ -1,7 +1,7 @@
 OWN := signoff/scripts
 OWN_BAD := tests/cases/signoff_bad
 OWN_CHECKS := check-fourstate check-scan-shift check-hold-report check-clock-tree check-flat-timing \
-  check-clock-slew check-utilization
+  check-clock-slew check-utilization check-fit-phase
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS)
 
@@ -20,6 +20,10 @@ check-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS: $(words $(OWN_CHECKS)) checks"
+
+# The closed-loop fits at fractional feedback sampling phases, which fail on this design (signoff/pending).
+check-fit-phase:
+	tests/fit_phase/run.sh
 
 check-fourstate:
 	$(call own_levels,fourstate.py,dpd_lane dpd_top)

@@ -1,0 +1,93 @@
+Repaired RTL: new layout of both levels
+=======================================
+
+The design repairs of the crossbar move, the fit overflow, the unpacker, the skew FIFO window, FIT_STATUS, the
+evaluator and the scan outputs changed the RTL of both levels, so both were laid out again from synthesis with
+``make`` on a machine whose build folder started empty. The lane's new netlist differs from the release lane by a
+few gates (the unpacker's word load, the slip check, two scan output gates), and that was enough to move its
+global placement.
+
+Lane: global route round the macro column
+-----------------------------------------
+
+The first lane run stopped in global routing (GRT-0116) with an overflow of 57, 38 on Metal2 and 19 on Metal4,
+in one gcell column over ``u_tbl0``::
+
+    violation type: Vertical congestion
+        srcs: net:u_predistorter.bypass0_data\[5\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (424.8000, 576.0000) - (432.0000, 583.2000) on Layer -
+
+The placer had put the predistorter's bypass registers (``bypass0_late_data``) and their gates north of the column
+at x = 60 to 140 um, while their data come from ``u_tbl0``'s pins in the band below it. The shadow search of the
+release flow moved 24 cells east of the column in one pass, and two nets stayed across. Every later round of the
+search found the next bit of the same bus, and once more cells stood east of the column the router also sent the
+macro clock leaf (``clknet_leaf_6_core_clk``, which joins the clock pins of all three macros) and the delay net
+to ``u_tbl0``'s clock straight over the macro. Both of these must pass round the column's east end, through the
+same strip as the moved cells' nets.
+
+We tried the changes below on copies of the same tree database (``cts.odb``), each judged at the first full global
+route. The shadow search runs inside the route stage, so each took about 12 minutes.
+
+=====================================================================  =====================  =====================
+shadow search                                                          overflow after search  full global route
+=====================================================================  =====================  =====================
+release: one pass, named nets                                          2 nets                 57
+three passes, every cell on a named net                                4 nets                 19 (two clock nets)
+first pass also takes every macro net whose pins lie in two bands     3 nets                 57 (two clock nets)
+four passes, clock nets and all clocked cells kept                     1 net stuck            stopped, not routed
+four passes, clock nets and the tree's cells kept                      3 nets                 57 (two clock nets)
+as above, a band pin's cells moved to the band's mouth                 3 nets                 57 (two clock nets)
+as above, eight passes                                                 1 net stuck            0, then GRT-0116 in
+                                                                                              the incremental route
+                                                                                              after repair
+release search, less reserve in the strip east of the column           18 nets                133
+four passes with band mouths, less reserve in the strip                23 nets stuck          0, and 0 after repair
+=====================================================================  =====================  =====================
+
+The last row is in the flow (commit 8edcc9b). Global routing keeps a reserve of 0.65 on Metal2 and 0.5 on Metal3
+everywhere, and 0.3 and 0.2 in the strip from the column's east end to 80 um east of it, up to 60 um above the
+column, where every net between two bands or between a band and the north logic has to pass. Detailed routing of
+that lane ended at 0 violations after its antenna round.
+
+Not checked: whether the reserve alone, with the release search, would have routed with a wider strip. The
+eight-pass run's log of the incremental route was overwritten by a rerun, so its overflow figure is not known.
+
+Lane: ECO rounds and sign-off
+-----------------------------
+
+The routed lane came out of extraction far from closed, and its three ECO rounds took it most of the way
+(``build/dpd_lane/eco_N.rpt``):
+
+=====  ==========  ==========  ==========  ==========  ==========  ==============================================
+round  input       core skew   setup slow  hold slow   hold fast   note
+=====  ==========  ==========  ==========  ==========  ==========  ==============================================
+1      route.odb   0.910       -1.336      +0.160      -0.016      clock balance moved 5 branches up, 143 changes
+2      eco_1.odb   0.511       -0.226      +0.133      -0.041
+3      eco_2.odb   0.691       -0.155      -0.047      -0.006      no better than round 2's input, so eco_1.odb
+                                                                   was kept
+=====  ==========  ==========  ==========  ==========  ==========  ==============================================
+
+The worst path at round 1 ran from ``pd_enable_reg`` through a ``sg13g2_buf_1`` fanout tree to a gate that the
+shadow search had moved 600 um east (``_63229_``, 2.0 ns of slew on 0.155 pF). After the rounds, the misses are
+in the predistorter's multiplier, whose launching registers are clocked 0.7 ns after the capturing ones.
+
+Two more lanes tried in parallel did no better: the search moving no register after its first pass (round 2 input
+-0.185 ns, skew 0.763 ns), and the search run before the clock tree (skew 1.200 ns at routing). Neither was
+finished, since the top had to start on one lane's views.
+
+``signoff run signoff/dpd_lane.toml --record`` (commit 6c6656f, build of this lane)::
+
+    FAIL  slack  39 of 42 items passed
+      fail setup/func/slow_1p08V_125C: -0.051768 ns, u_predistorter.gain0[4]_reg/Q to u_predistorter.lo_ri0[19]_reg/D
+      fail output_setup/func/slow_1p08V_125C: -0.21343 ns, u_registers.stage3_table0_reg/Q to lrb_rdata[0]
+      fail hold/func/fast_1p32V_m40C: -0.032499 ns, lrb_wdata[6] to table_wdata[6]_reg/D
+    FAIL  clocks 11 of 13 items passed
+      fail slew/func/typ_1p20V_25C: 490.65 ps (at most 150), u_sfifo.a_addr[0]_reg/CLK; 18 of 2707 pins over
+    SIGNOFF OPEN dpd_lane (not signed off): 27 passed; open: slack, clocks
+
+The first run of the same build also failed crossings: the waiver of paths into ``scan_out`` in ``func`` matched
+nothing once the chains reached ``scan_out`` through an AND with ``scan_en``, and it was taken out. DRC (with the
+kit's extra rules), LVS, routing, antennas, IR drop (0.21%), equivalence, coverage (100% of lines and branches),
+mutants (28 of 30 and 19 of 20) and the gate-level runs pass. The lane's latency is 23 cycles, 37,362 cells at
+synthesis, 67.44 mW at typical.

@@ -16,77 +16,72 @@ colour and the rest of its gates grey.
 
 ## Status
 
-**Release 1.0 is commit f388377.** In a fresh clone of that commit, with an empty build folder, `make signoff`
-built both levels from their RTL and gave SIGNOFF PASS on the lane (30 checks) and on the top (31 checks,
-the kit's DRC with its extra rules among them). `signoff run --release` in the same checkout then gave SIGNOFF
-PASS on the lane (30 checks) and on the top (31 checks) (`runs/release.rst`). Of the project's own checks, the
-clock-tree check failed on that build: `core_clk` skew over top and lanes of 0.634 ns at slow, against the
-0.6 ns of the statement of work (Targets).
+**The current RTL holds the repairs of seven defects found on the hand-off build**, each with a check of the
+project's testbench that fails on the RTL before it (commits d996fde to c6b4b04):
 
-**The hand-off build is the release build with the lane-tap stage of commit f5985ca,** and every check, sign-off
-and own, passes on it. After the release:
+* A lane moved to the other encoder port no longer loses the beats that the old port had accepted: a map change
+  waits until the old port holds no beat for the lane (top `xbar`).
+* A fit whose least-squares values saturate ends with error 4 and keeps the tables and the weights, and the
+  lambda shift is limited to 7 to 12, where P stays inside its format (top `fit_overflow`, fitter unit bench).
+* An ALIGN on the last symbol of a word no longer inserts an underflow symbol (lane `align_phase`).
+* A re-alignment with a new SKEW no longer sets slip (lane `skew_max`).
+* The skew FIFO's slip window is [SKEW + 3, SKEW + 10] with SKEW at most 243, so no level in it lets the read meet
+  the write of its word (lane `skew_max`, `dac_phase`). The read starts two samples earlier, and the lane's latency
+  is 23 cycles.
+* FIT_STATUS busy falls in the cycle in which the result rises (top `registers`).
+* The evaluator takes u = 2^17 for index 0 at INDEX_SHIFT 27 (top `evaluator`).
 
-* Commits 39ba11c and a9bf2d0 shortened the ECO and tree scripts without changing a step. On a copy of the release
-  build they give every database of both levels byte for byte, the top's tree stage in one run of two
-  (`runs/flow_scripts.rst`).
-* Commit f5985ca put the lane-tap stage into make's chain. After the ECO it takes out the latest lane's
-  `core_clk` tap pad, and it makes the DAC valid outputs' port buffers delay cells for the shift-mode reference
-  that this moves (`runs/top_lane_taps.rst`).
-* `make` with the files of f5985ca, on a copy of the release build, reran the lane's final stage (same database
-  and views) and the top's lane-tap, final and views stages. On that build, in a clone of f5985ca
-  (`runs/handoff_signoff.txt`):
-  * `signoff run --release`: SIGNOFF PASS on the lane (30 checks) and on the top (31 checks).
-  * `signoff run` (whole run): SIGNOFF PASS on the lane (30 checks) and on the top (31 checks, the kit's DRC
-    with its extra rules among them, which `--release` leaves out at this size).
-  * `make check-own`: 7 of 7 pass.
-* No clean checkout of f5985ca was built. The top's synthesis is not byte for byte repeatable, so such a build
-  would give a different top, which has not been signed off.
-* CI passed in a fresh clone of 23264bd with an empty HOME: 10 of 10 steps in about 17 minutes.
+The scan chains of each lane also reach `scan_out` through an AND with `scan_en`, so the scan outputs stay low in
+functional mode. The top testbench now prints `fit_cycles` over a whole fit with its table update: 252 cycles per
+captured sample, against the statement of work's 256.
 
-* Lane (release build, unchanged since): setup +0.052 ns, hold +0.003 ns, 65.07 mW at typical.
-* Top, hand-off build: 79,287 cells, 0 router markers.
-  * Setup +0.016 ns at slow, on `u_fitter.recip_msb[2]`.
-  * Hold +0.073 ns, on `dac3_data[23]` in shift at fast.
-  * 340.55 mW at typical, with the lanes.
-  * Release build, for comparison: setup +0.015 ns, hold +0.040 ns on the DAC valid outputs.
-* Own checks on the hand-off build:
-  * Clock tree 45 of 45: `core_clk` skew over top and lanes 0.569 ns at slow.
-  * Flat timing: setup +0.016 ns; hold +0.009 ns on `dac3_data[23]` in shift at fast.
-  * Hold report: lane 1.25%, top 1.86% of standard-cell area.
-  * Four-state, scan shift (lane 2 of 2 chains, top 8 of 8), clock slew and utilization.
-* The earlier top (make at 810b976 with the fourth ECO round run by hand, signed off at 1ba873a, setup
-  +0.000149 ns) is superseded; its records stay in `runs/top_round4.rst`.
+One defect is not mended: **the fit does not keep the feedback ADC's sampling phase out of the carrier.** In the
+top testbench's closed loop (`frac_delay`), with a band-limited DAC waveform and a compressing amplifier with memory,
+two fits take the carrier error from -26.1 dB to -44.9 dB when the feedback is sampled on the DAC sample, but leave
+it at -25.7 dB and -24.7 dB when it is sampled 0.5 and 0.7 of a sample later. The run fails and stands in
+`signoff/pending`, and the -41 dB target is met only at the whole-sample phase. A mend needs a finer and unbiased
+fractional delay and a band-limited interpolator, which do not fit in the cycle budget as the fitter stands
+(specification, Fitter, step 4).
+
+**Both levels were laid out again from this RTL by `make`, in a build folder that started empty**
+(`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
+search was changed (commit 8edcc9b), and the lane that then routed misses timing by small amounts:
+
+* Lane, whole sign-off run (commit 6c6656f): **SIGNOFF OPEN**, 27 checks pass, and slack and clocks are open
+  in `signoff/pending`. Setup -0.052 ns at slow on two endpoints of the predistorter's multiplier (launched 0.7 ns
+  late by the `core_clk` tree), -0.213 ns on the output `lrb_rdata[0]` against the lane's 1.5 ns budget, hold
+  -0.032 ns on the input `lrb_wdata[6]` at fast, and a clock slew of 491 ps at 18 of 2,707 clock pins. DRC, LVS,
+  routing (0 router violations), antennas, IR drop (0.21%), equivalence, crossings, coverage (100% and 100%),
+  mutants (28 of 30, 19 of 20) and the gate-level runs pass. 37,362 cells, 67.44 mW at typical.
+
+{TOP_STATUS}
+
+Release 1.0 (commit f388377) and the hand-off build of commit f5985ca passed every sign-off and own check, on the
+RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_lane_taps.rst` and
+`runs/handoff_signoff.txt`.
 
 Known weaknesses, each with its figure:
 
-* The top testbench's `frac_delay` run passes at 0.90 dB of ripple against its 1.0 dB bar.
+* The fractional sampling delay above, and the lane's timing misses above.
+* The lane routes only with 65 cells moved east of its macro column after the tree, and global routing keeps
+  less reserve in the strip round the column's east end. Those moves cost the lane 0.9 ns of `core_clk` skew at
+  routing, which its ECO rounds brought to 0.51 ns (`runs/repair_layout.rst`).
 * Top mutant 11 and lane mutant 98 are caught only by a unit testbench, and top 102 only by a proof, which the
   sign-off mutants check does not run; five more survivors cannot be caught at the ports (`runs/mutants.rst`).
+* FIT_STATUS busy at the end of a good fit is caught only by chance in the `registers` and `evaluator` polls (about
+  one fit in 20); the end of a failed fit is swept cycle by cycle.
+* The top testbench's ten plus two runs take 43 s on a loaded machine, over the 40 s that keeps the gate-level and
+  mutant runs short.
 * The lane's own estimate of wire capacitance is still the platform's (`runs/rc_correlation.rst`).
-* The lane's DAC budget (4.3 ns against its pin) is looser than the 4.85 ns that the top's taps now leave it
-  (review K1); the top's sign-off times the DAC pins through the lane's model.
-* `repair_timing` stops with RSZ-0074 (a global route that reached 1 of 4 pins) on the top's third-round
-  database, so the fourth round sizes and buffers weak drivers by rule instead.
-* The top's last path, `u_fitter.recip_msb[0]` to `[3]`, is 1.3 mm of repeated wire from the reciprocal's
-  leading-one detect, and meets setup by 0.016 ns in the hand-off build (0.015 ns in the release build, 0.15 ps in
-  the superseded top). A register
-  stage there went into the RTL (commit 78ab683), but the top rebuilt with it put its whole `core_clk` domain
-  0.5 ns later behind one large gated branch, which closed the DAC pins' shift-mode window; it was withdrawn
-  (`runs/top_round4.rst`, review C8). The tree stage's handling of large gated branches is the cause to fix first.
-* The top's least hold margin is on `dac3_data[23]` in shift at fast: +0.073 ns at sign-off and +0.009 ns read
-  flat, where the lane-tap stage's move of the shift-mode reference took about 0.06 ns from the DAC outputs
-  (review C9).
-* The top's tree stage is not always byte for byte repeatable: one run in four on the release placement differed
-  in one cell's mirroring (`DPL-0020 Mirrored 33739 instances` against 33740), with the same balance report
-  (`runs/flow_scripts.rst`). The lane's flow repeats byte for byte, and the top's synthesis does not.
+* The lane's DAC budget (4.3 ns against its pin) is looser than the 4.85 ns that the top's taps leave it (review
+  K1); the top's sign-off times the DAC pins through the lane's model.
+* The top's tree stage is not always byte for byte repeatable (`runs/flow_scripts.rst`), and the top's synthesis
+  does not repeat byte for byte. The lane's flow repeats byte for byte.
 * The flat check's shift-mode budgets count from `at_mean_arrival scan_clk`, one register clock pin nearest the
-  mean over all corners; read flat that set includes the lanes' registers, so a small change to one lane's tree
-  can move the reference by 0.06 ns at fast. Against the release build's reference every hold path in shift at
-  fast has 0.067 ns or more. Against the one that the lane-tap stage leads to, the DAC valid outputs missed by
-  0.024 ns until they got delay cells, and `dac3_data[23]` keeps 0.009 ns (`runs/top_lane_taps.rst`).
+  mean over all corners, and a small change to one lane's tree can move that reference by 0.06 ns at fast
+  (`runs/top_lane_taps.rst`).
 
-What is closed and what is open, by item, is in the table below. `signoff/pending` is empty: every check, sign-off
-and own, passes on the hand-off build.
+What is closed and what is open, by item, is in the table below and in `signoff/pending`.
 
 ## Targets and results
 

@@ -37,7 +37,8 @@ def final_database(level):
 
 
 # CHAINS
-# A chain file holds, per chain, its source and destination, one line per cell and a closing count.
+# A chain file holds, per chain, its source and destination, one line per cell, the AND with scan_en that
+# drives a lane's scan output, and a closing count.
 def read_chains(path):
     if not os.path.isfile(path):
         raise Miss(f"no chain file at {os.path.relpath(path, ROOT)}")
@@ -48,6 +49,7 @@ def read_chains(path):
         count = re.match(r"^\s+length (\d+) flops, (\d+) lockup latches\s*$", line)
         cell = re.match(r"^\s+(\S+) (sg13g2_\w+) (\S+)\s*$", line)
         onward = re.match(r"^\s+then (\S+) -> (\S+)\s*$", line)
+        gate = re.match(r"^\s+(\S+) (sg13g2_and2_\d+) scan_en\s*$", line)
         if header:
             current = int(header.group(1))
             chains[current] = {"source": header.group(2), "destination": header.group(3), "cells": [], "length": None}
@@ -56,6 +58,8 @@ def read_chains(path):
             chains[current]["lockups"] = int(count.group(2))
         elif onward and current is not None:
             chains[current]["onward"] = (onward.group(1), onward.group(2))
+        elif gate and current is not None:
+            chains[current]["gate"] = gate.group(1)
         elif cell and current is not None:
             chains[current]["cells"].append((cell.group(1), cell.group(2)))
         elif line.strip():

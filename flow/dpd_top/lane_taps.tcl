@@ -109,9 +109,71 @@ lassign $best span_best pads
 if {$span_now - $span_best < 0.02} { set pads [list] }
 puts $handle [format "span %.3f ns as built, %.3f ns with the pads chosen; %d pads to remove: %s" $span_now $span_best \
   [llength $pads] [lmap pad $pads {$pad getName}]]
-close $handle
 puts "lane taps: [llength $pads] pads to remove"
-if {[llength $pads] == 0} {
+
+# DAC TAPS
+# At slow the DAC outputs must change within 4.19 ns of the dac_clk pin edge in func, for the DAC's setup, and at
+# both corners at least 0.05 ns after the mean scan_clk arrival in shift. The lane's own outputs spread by about 0.4 ns between
+# their earliest and latest bits, which leaves a window of about 0.3 ns for its dac_clk pin. Extracted, the taps
+# of the repaired RTL's top came in 0.15 to 0.45 ns early (runs/repair_layout.rst). A lane whose DAC outputs miss
+# hold gets sg13g2_dlygate4sd2_1 in its tap's padding place (about 0.23 ns at slow), and a lane that still misses
+# gets sg13g2_dlygate4sd1_1 as its DAC port buffers (about 0.2 ns more), each only while func setup keeps 0.02 ns.
+proc dac_slack {index path_delay} {
+  set worst 1e9
+  foreach scene [expr {$path_delay eq "min" ? {slow fast} : {slow}}] {
+    sta::redirect_string_begin
+    report_checks -path_delay $path_delay -scene $scene -to [get_ports "dac${index}_data* dac${index}_valid"] \
+      -group_path_count 200 -endpoint_path_count 1 -format end
+    set text [sta::redirect_string_end]
+    foreach {- slack} [regexp -all -inline -line {^dac\S+ \(output\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text] {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$worst == 1e9} { error "lane taps: no timed path to the DAC outputs of lane $index" }
+  return $worst
+}
+set swapped [list]
+foreach index {0 1 2 3} {
+  set tap [driver_of [[$block findInst u_lane$index] findITerm dac_clk]]
+  set dac_pad [driver_of [$tap findITerm A]]
+  if {![string match clock_pad_* [$dac_pad getName]]} { error "lane taps: no pad ahead of [$tap getName]" }
+  set ports [list]
+  foreach port [get_ports "dac${index}_data* dac${index}_valid"] {
+    set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      error "lane taps: [get_full_name $port] is driven by a [[[$driver getInst] getMaster] getName], not a buffer"
+    }
+    lappend ports [$driver getInst]
+  }
+  set steps [list [list $dac_pad sg13g2_dlygate4sd2_1] [list $ports sg13g2_dlygate4sd1_1]]
+  foreach step $steps {
+    lassign $step cells master
+    set hold [dac_slack $index min]
+    if {$hold >= 0.02} break
+    set previous [lmap cell $cells {[$cell getMaster] getName}]
+    foreach cell $cells { replace_cell [get_cells [$cell getName]] $master }
+    set setup [dac_slack $index max]
+    if {$setup < 0.02} {
+      foreach cell $cells old $previous { replace_cell [get_cells [$cell getName]] $old }
+      puts $handle [format "u_lane%d DAC: %s would leave setup %.3f ns, kept" $index $master $setup]
+      break
+    }
+    foreach cell $cells old $previous { lappend swapped [list $cell $master $old] }
+    puts $handle [format "u_lane%d DAC: hold %.3f ns, %d cells to %s, setup then %.3f ns" $index $hold \
+      [llength $cells] $master $setup]
+  }
+  puts $handle [format "u_lane%d DAC: hold %.3f ns, setup %.3f ns (estimate on the extracted wires)" $index \
+    [dac_slack $index min] [dac_slack $index max]]
+}
+close $handle
+puts "lane taps: [llength $swapped] DAC cells to swap"
+
+# The swaps are taken back here and made again once the incremental routing has started.
+foreach swap [lreverse $swapped] {
+  lassign $swap cell master original
+  replace_cell [get_cells [$cell getName]] $original
+}
+if {[llength $pads] == 0 && [llength $swapped] == 0} {
   file copy -force $build/eco.odb $build/taps.odb
   exit
 }
@@ -142,8 +204,15 @@ foreach pad $pads {
 # Their output buffers become sg13g2_dlygate4sd1_1, which read on the top's views gives them 0.06 ns more at fast
 # and 0.15 ns more at slow. Only they move, and their nets are rerouted.
 set delayed [list]
-foreach index {0 1 2 3} {
+foreach swap $swapped {
+  lassign $swap cell master original
+  replace_cell [get_cells [$cell getName]] $master
+  lappend delayed $cell
+  puts "lane taps: [$cell getName] is now an $master"
+}
+foreach index [expr {[llength $pads] > 0 ? {0 1 2 3} : {}}] {
   set inst [[[[$block findBTerm dac${index}_valid] getNet] getFirstOutput] getInst]
+  if {$inst in $delayed} continue
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     error "lane taps: dac${index}_valid is driven by a [[$inst getMaster] getName], not a buffer"
   }
@@ -166,7 +235,7 @@ check_placement -verbose
 foreach inst $delayed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
 

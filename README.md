@@ -54,7 +54,13 @@ search was changed (commit 8edcc9b), and the lane that then routed misses timing
   routing (0 router violations), antennas, IR drop (0.21%), equivalence, crossings, coverage (100% and 100%),
   mutants (28 of 30, 19 of 20) and the gate-level runs pass. 37,362 cells, 67.44 mW at typical.
 
-{TOP_STATUS}
+* Top: synthesized (131,699 cells) and laid out by `make` from the same RTL and the lane's views. Global routing
+  had no overflow and detailed routing ended at 0 violations. On extraction its ECO rounds started at -0.478 ns of
+  setup at slow, on the new overflow flag of the fitter (`u_fitter.pi_overflow_reg`), and -0.297 ns of hold on the
+  DAC outputs in shift at slow, where the lanes' `dac_clk` taps came in 0.15 to 0.45 ns earlier than the tree
+  stage had placed them. The lane-tap stage now gives those taps delay cells (commit c8f4060). The top's sign-off
+  figures below are from the runs that follow these stages, where the table says so; the rest are not measured
+  on this build yet (`runs/repair_layout.rst`).
 
 Release 1.0 (commit f388377) and the hand-off build of commit f5985ca passed every sign-off and own check, on the
 RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_lane_taps.rst` and
@@ -87,38 +93,36 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 21 | lane's whole run, release build of f388377 |
-| fitter cycles per fitted sample | at most 256 | 209 | top's whole run, release build of f388377 |
-| fit quality, closed loop with amplifier model | below -41 dB after the fit | -43.1 to -43.9 dB | top testbench `fit`, commit 0371ae3 |
-| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, release build of f388377, `runs/mutants.rst` |
-| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top's release run, release build of f388377, `runs/mutants.rst` |
-| top testbench time | 40 s | 11.5 s for the ten runs | commit 614aae6, `runs/mutants.rst` |
-| coverage, lines and branches | 90% | lane 100% and 100%, top 98.68% and 97.07% | both levels' release runs, release build of f388377 |
-| lane cells | 72,000 | 35,947 synthesized | lane's whole run, release build of f388377 |
-| top cells of its own | 120,000 | 60,961 (buffers and ties aside); 130,263 synthesized | top's release run, release build of f388377 |
-| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, release build of f388377 |
-| lane utilization with macros and halos | 56% | 58.0%, aspect 1.199 | `make check-utilization`, release build of f388377 |
-| lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.052 ns, hold +0.003 ns | lane's whole run, release build of f388377, `runs/release.rst` |
-| lane whole sign-off run and release bars | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 30 checks | release build of f388377, `runs/release.rst` |
-| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, release build of f388377 |
-| lane static IR drop, power | at most 1.5% per rail | pass; 65.07 mW at typical | lane's whole run, release build of f388377 |
-| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.126 ns and 0.453 ns at slow | `make check-clock-tree`, release build of f388377 |
-| flow's global-route wire estimate against extraction | agree | 0.94 of extraction in the median of 20 long nets, was 0.43 | `scripts/rc_table.py`, `runs/rc_correlation.rst` |
-| top whole sign-off run and release bars | SIGNOFF PASS | hand-off build (f5985ca): `--release` PASS, 31 checks; whole run PASS, 31 checks. Release build: PASS, 31 checks; `--release` PASS, 31 checks | `runs/top_lane_taps.rst`, `runs/release.rst` |
-| top setup at slow, extracted | 0 ns | +0.016 ns (`u_fitter.recip_msb[2]`; release build +0.015 ns, -0.096 ns before the ECO's fourth round) | top's `--release` run, hand-off build (f5985ca) |
-| top hold, every corner and mode | 0 ns | +0.073 ns (`dac3_data[23]` in shift at fast; release build +0.040 ns on a DAC valid output) | top's `--release` run, hand-off build (f5985ca) |
-| top shift-mode port registers within 1.2 ns of the mean | pass | 0.991 ns at slow | top's `--release` run, hand-off build (f5985ca) |
-| top slew, capacitance, fanout | Liberty limits | pass; SRAM output 61.68 fF of 64 at slow | top's `--release` run, hand-off build (f5985ca) |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 of 78,777 nets open, 0 router violations, antenna pass; LVS pass; kit DRC pass | top's whole and `--release` runs, hand-off build (f5985ca) |
-| top static IR drop, power | at most 1.5% per rail | 0.127% and 0.136%; 340.55 mW at typical, the lanes' 65.07 mW each included | top's `--release` run, hand-off build (f5985ca) |
-| core_clk insertion, pin to lane flop | 4.6 ns | 3.502 ns at slow | `make check-clock-tree`, hand-off build (f5985ca) |
-| core_clk skew over top and lanes | 0.6 ns | 0.569 ns at slow; across lanes 0.538 ns (release build 0.634 ns, a miss) | `make check-clock-tree`, hand-off build (f5985ca) |
-| dac_clk skew over lanes and `align_sync` | 0.6 ns | 0.173 ns at slow | `make check-clock-tree`, hand-off build (f5985ca) |
-| top timing read flat | 0 ns | setup +0.016 ns at slow; hold +0.009 ns (`dac3_data[23]` in shift at fast) | `make check-flat-timing`, hand-off build (f5985ca) |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.25% (373 buffers); top 1.86% (1,536 buffers) | `make check-hold-report`, hand-off build (f5985ca), `runs/hold_report.txt` |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, hand-off build (f5985ca) |
-| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, hand-off build (f5985ca) |
-| CI | pass, near 20 minutes | 10 of 10 steps, about 17 minutes while sign-off runs shared the machine, fresh clone with an empty HOME | `.ci/run` at 23264bd (also 39ba11c and 9ba527b) |
+| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, build of 6c6656f |
+| fitter cycles per captured sample over a whole fit with its table update | at most 256 | 252 (64,298 cycles) | top testbench `fit`, commit c6b4b04 |
+| fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | -44.9 dB with the feedback sampled on the DAC sample; -25.7 and -24.6 dB at 0.5 and 0.7 of a sample (**miss**) | `tests/fit_phase/run.sh`, commit 6c6656f |
+| fit with saturating values | error 4, tables and weights kept, or the least-squares weights | inputs A, B and C pass | top testbench `fit_overflow`, commit c6b4b04 |
+| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, build of 6c6656f |
+| top mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `.ci/run` at 6c6656f (`signoff run --only ...,mutants,coverage`) |
+| top testbench time | 40 s | 36.5 s for the twelve runs in CI; 41 to 43 s on a loaded machine (**over**) | `signoff run --only bench`, commit c6b4b04 |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run, build of 6c6656f; `.ci/run` at 6c6656f |
+| lane cells | 72,000 | 37,362 synthesized | lane's whole run, build of 6c6656f |
+| top cells of its own | 120,000 | 131,699 synthesized; placed count not measured on this build yet | top's sign-off run, build of 6c6656f |
+| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, build of 6c6656f |
+| lane utilization with macros and halos | 56% | 58.6%, aspect 1.199 | `make check-utilization`, build of 6c6656f |
+| lane setup and hold, extracted, every corner and mode | 0 ns | setup -0.052 ns inside, -0.213 ns at `lrb_rdata[0]`; hold -0.032 ns at `lrb_wdata[6]` (**miss**) | lane's whole run, build of 6c6656f |
+| lane whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and clocks open | lane's whole run, build of 6c6656f |
+| lane clock slew | 150 ps | 491 ps at 18 of 2,707 clock pins (**miss**) | lane's whole run, build of 6c6656f |
+| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, build of 6c6656f |
+| lane static IR drop, power | at most 1.5% per rail | 0.21%; 67.44 mW at typical | lane's whole run, build of 6c6656f |
+| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.396 ns and 0.487 ns at slow | `make check-clock-tree`, build of 6c6656f |
+| top whole sign-off run and release bars | SIGNOFF PASS | not measured on this build yet | top's sign-off run, build of 6c6656f |
+| top setup at slow, extracted | 0 ns | not measured on this build yet | top's sign-off run, build of 6c6656f |
+| top hold, every corner and mode | 0 ns | not measured on this build yet | top's sign-off run, build of 6c6656f |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 global-route overflow, 0 router violations at the route stage; sign-off not measured on this build yet | top's sign-off run, build of 6c6656f |
+| top static IR drop, power | at most 1.5% per rail | not measured on this build yet | top's sign-off run, build of 6c6656f |
+| core_clk insertion, pin to lane flop | 4.6 ns | not measured on this build yet | `make check-clock-tree`, build of 6c6656f |
+| core_clk skew over top and lanes | 0.6 ns | not measured on this build yet | `make check-clock-tree`, build of 6c6656f |
+| top timing read flat | 0 ns | not measured on this build yet | `make check-flat-timing`, build of 6c6656f |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.09% (306 buffers); top not measured on this build yet | `make check-hold-report`, build of 6c6656f |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2; top not measured on this build yet | `make check-scan-shift`, build of 6c6656f |
+| four-state, control outputs after reset | none unknown | none at the lane; top not measured on this build yet | `make check-fourstate`, build of 6c6656f |
+| CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes, at low priority beside the top's layout, fresh clone with an empty HOME | `.ci/run` at 6c6656f |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 

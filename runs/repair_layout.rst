@@ -91,3 +91,40 @@ nothing once the chains reached ``scan_out`` through an AND with ``scan_en``, an
 kit's extra rules), LVS, routing, antennas, IR drop (0.21%), equivalence, coverage (100% of lines and branches),
 mutants (28 of 30 and 19 of 20) and the gate-level runs pass. The lane's latency is 23 cycles, 37,362 cells at
 synthesis, 67.44 mW at typical.
+
+Top: layout
+-----------
+
+The top was built by ``make top`` on the lane above (its views unchanged from the lane's final stage), from
+synthesis at 17:44. Synthesis gave 131,699 cells. The tree stage ended at -0.022 ns of setup and -0.072 ns of hold
+on placement wires, global routing had no overflow, and detailed routing ended at 0 violations after its antenna
+rounds.
+
+ECO rounds at the top, each on its own extraction (``build/dpd_top/eco_N.rpt``):
+
+=====  ==========  ==========  ==========  ==========  ==========
+round  input       setup slow  TNS slow    hold slow   hold fast
+=====  ==========  ==========  ==========  ==========  ==========
+1      route.odb   -0.478      -3.412      -0.297      -0.117
+2      eco_1.odb   -0.451      -3.077      -0.289      -0.114
+=====  ==========  ==========  ==========  ==========  ==========
+
+The setup miss is the fitter's new overflow flag: ``u_fitter.a1_pi_re[1]_reg`` to ``u_fitter.pi_overflow_reg``
+runs through a 1.0 ns fanout of ``sg13g2_buf_2`` and ``sg13g2_inv_1`` cells and a four-level compare of the pi
+value's upper bits, 3.1 ns of logic after a clock arrival of 3.78 ns. The hold miss is in ``shift`` at slow on
+``dac3_data[21]`` and its neighbours: the lanes' ``dac_clk`` pins came in at 1.344 to 1.524 ns at slow on
+extraction, and the DAC outputs then change before the mean ``scan_clk`` arrival (3.417 ns) plus 0.05 ns. The
+round-1 hold repair inserted 138 buffers and could not reach those port paths (RSZ-0064).
+
+The lane-tap stage now delays the lanes' ``dac_clk`` taps where their DAC outputs miss that hold (commit c8f4060).
+On the first ECO round's database, read on its extraction, it chose ``sg13g2_dlygate4sd2_1`` in the padding place
+of all four taps and delay cells as lane 3's 25 DAC port buffers::
+
+    u_lane0 DAC: hold -0.160 ns, 1 cells to sg13g2_dlygate4sd2_1, setup then 0.080 ns
+    u_lane1 DAC: hold -0.130 ns, 1 cells to sg13g2_dlygate4sd2_1, setup then 0.040 ns
+    u_lane2 DAC: hold -0.130 ns, 1 cells to sg13g2_dlygate4sd2_1, setup then 0.040 ns
+    u_lane3 DAC: hold -0.290 ns, 1 cells to sg13g2_dlygate4sd2_1, setup then 0.220 ns
+    u_lane3 DAC: hold -0.060 ns, 25 cells to sg13g2_dlygate4sd1_1, setup then 0.050 ns
+    u_lane3 DAC: hold 0.030 ns, setup 0.050 ns (estimate on the extracted wires)
+
+That trial was stopped in detailed routing to give the machine back to the ECO, so its routing was not seen to end.

@@ -107,7 +107,13 @@ round  input       setup slow  TNS slow    hold slow   hold fast
 =====  ==========  ==========  ==========  ==========  ==========
 1      route.odb   -0.478      -3.412      -0.297      -0.117
 2      eco_1.odb   -0.451      -3.077      -0.289      -0.114
+3      eco_2.odb   -0.089      -0.455      -0.290      n/a
+4      eco_3.odb   -0.068      -0.214      -0.290      n/a
 =====  ==========  ==========  ==========  ==========  ==========
+
+The fourth round's input missed on ``u_lane3/in_ready`` to ``u_xbar.g_slice[3].u_slice.skid_beat[21]_reg``: the
+lane's ready leaves its pin 3.19 ns after the clock edge and crosses 1.5 mm of ``sg13g2_buf_8`` repeaters to the
+slice's skid mux.
 
 The setup miss is the fitter's new overflow flag: ``u_fitter.a1_pi_re[1]_reg`` to ``u_fitter.pi_overflow_reg``
 runs through a 1.0 ns fanout of ``sg13g2_buf_2`` and ``sg13g2_inv_1`` cells and a four-level compare of the pi
@@ -128,3 +134,46 @@ of all four taps and delay cells as lane 3's 25 DAC port buffers::
     u_lane3 DAC: hold 0.030 ns, setup 0.050 ns (estimate on the extracted wires)
 
 That trial was stopped in detailed routing to give the machine back to the ECO, so its routing was not seen to end.
+
+Top: lane-tap stage, sign-off and own checks
+--------------------------------------------
+
+On the fourth round's database the lane-tap stage took out lane 1's ``core_clk`` pad (span 0.633 to 0.587 ns)
+and made the same DAC choices as in the trial above, then routed with 0 markers and 0 antenna violations.
+
+``signoff run signoff/dpd_top.toml --record --only`` every check but DRC (build of commit c8f4060, run at
+c8f4060 with the pending list of 6c6656f)::
+
+    FAIL  crossings    fail unlisted/func: 8 crossings with no [[crossing]] entry: u_lane0.scan_out[1] (asynchronous) to scan_out[1] (core_clk), ...
+    FAIL  electrical   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_fitter.u_gate_gain.u_cell_column3_clk/X 16 (at most 8)
+    FAIL  slack        fail setup/func/slow_1p08V_125C: -0.008362 ns, u_fitter.u_cmul_second.b_diff[0]_reg/Q to u_fitter.u_cmul_second.k3_carry_q[26]_reg/D
+                       fail output_hold/shift/typ_1p20V_25C: -0.033841 ns, u_lane0/dac_data[21] to dac0_data[21]; 31 of 137 endpoints miss
+                       fail output_hold/shift/fast_1p32V_m40C: -0.028598 ns, u_lane0/dac_data[21] to dac0_data[21]; 65 of 137 endpoints miss
+    FAIL  constrained  fail endpoints/func: 8 endpoints are unconstrained: scan_out[0], scan_out[1], ...
+    SIGNOFF FAIL dpd_top (not signed off): 24 passed; failed: crossings, slack, electrical, constrained; open: levels; not applicable: frozen, rebuilt, faults, record; not run: drc
+
+The scan outputs fail twice for one cause: the lane's timing views are written with ``scan_en`` low, and the AND
+with ``scan_en`` that now drives each lane's ``scan_out`` leaves that output with no arc in the view. The top's
+crossing waiver for ``scan_out`` had been removed with the lane's, whose check found nothing for it, and was put
+back with that reason. The DAC hold misses are at typ and fast, where the stage's estimate had read +0.03 ns at
+fast and did not look at typ; the pad it took out moved the shift reference later. LVS, routing, antennas, IR drop
+(0.14%), power (351.0 mW), equivalence, bench, coverage (98.72% and 97.28%), mutants (27 of 30, 16 of 20) and the
+gate-level runs pass. DRC was not run.
+
+Own checks on the same build:
+
+==================  ======  ==========================================================================================
+check               result  figure
+==================  ======  ==========================================================================================
+scan shift          pass    lane 2 of 2 chains, top 8 of 8 (20,092 flops)
+four-state          pass    no control output unknown after reset at either level
+hold report         pass    lane 306 buffers, 1.09%; top 2,596 buffers, 3.00%
+clock slew          pass    not applicable: no SDC sets a clock-path transition limit
+utilization         pass    lane 58.6%, aspect 1.199
+clock tree          fail    core_clk skew over top and lanes 0.611 ns against 0.6; insertion to the lane flops 4.025 ns
+flat timing         fail    setup -0.175 ns at slow in func on 16 endpoints; hold passes (+0.002 ns in shift at fast)
+fit phase           fail    -25.7 and -24.6 dB after the fits at 0.5 and 0.7 of a sample
+==================  ======  ==========================================================================================
+
+Not run on this build: the top's DRC with the kit's decks, the ``--release`` runs, and a build from a clean
+checkout of the final commit.

@@ -13,17 +13,17 @@ dpd_lane,setup_slack_ns,-0.213434
 dpd_lane,synth_cells,37362
 dpd_lane,timed_endpoints,16644
 dpd_lane,wire_length_um,2.08914e+06
-dpd_top,bench_fit_cycles,209
-dpd_top,cell_area_um2,1.35048e+06
-dpd_top,core_area_um2,8.97772e+06
-dpd_top,die_area_um2,9.12099e+06
+dpd_top,bench_fit_cycles,252
+dpd_top,cell_area_um2,1.41336e+06
+dpd_top,core_area_um2,9.04651e+06
+dpd_top,die_area_um2,9.19009e+06
 dpd_top,excepted_endpoints,278
 dpd_top,exceptions,21
-dpd_top,hold_slack_ns,0.038097
+dpd_top,hold_slack_ns,-0.033841
 dpd_top,max_delays_ns,7.4
 dpd_top,period_ns,7.407
-dpd_top,power_mw,340.543
-dpd_top,setup_slack_ns,0.000149
-dpd_top,synth_cells,130263
-dpd_top,timed_endpoints,53090
-dpd_top,wire_length_um,5.96197e+06
+dpd_top,power_mw,351.041
+dpd_top,setup_slack_ns,-0.008362
+dpd_top,synth_cells,131691
+dpd_top,timed_endpoints,56970
+dpd_top,wire_length_um,6.06148e+06

@@ -97,6 +97,13 @@ scheme = "synchroniser"
 from = ["core_reset_n_reg", "fb_reset_n_reg"]
 reason = "each side of a crossing sees the other side's reset through a synchronized status bit and goes idle"
 
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each scan_out comes from a lane chain that reaches it through an AND with scan_en inside the lane, so it is low while scan_en is low; the lane's timing model gives that output no clock"
+
 # TEST
 [[inserted]]
 hold = { scan_en = 0, "u_lane*/scan_in[0]" = 0, "u_lane*/scan_in[1]" = 0 }

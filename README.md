@@ -47,20 +47,27 @@ fractional delay and a band-limited interpolator, which do not fit in the cycle 
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
 search was changed (commit 8edcc9b), and the lane that then routed misses timing by small amounts:
 
-* Lane, whole sign-off run (commit 6c6656f): **SIGNOFF OPEN**, 27 checks pass, and slack and clocks are open
+* Lane, whole sign-off run (build of commit c8f4060, run at 6c6656f): **SIGNOFF OPEN**, 27 checks pass, and slack and clocks are open
   in `signoff/pending`. Setup -0.052 ns at slow on two endpoints of the predistorter's multiplier (launched 0.7 ns
   late by the `core_clk` tree), -0.213 ns on the output `lrb_rdata[0]` against the lane's 1.5 ns budget, hold
   -0.032 ns on the input `lrb_wdata[6]` at fast, and a clock slew of 491 ps at 18 of 2,707 clock pins. DRC, LVS,
   routing (0 router violations), antennas, IR drop (0.21%), equivalence, crossings, coverage (100% and 100%),
   mutants (28 of 30, 19 of 20) and the gate-level runs pass. 37,362 cells, 67.44 mW at typical.
 
-* Top: synthesized (131,699 cells) and laid out by `make` from the same RTL and the lane's views. Global routing
-  had no overflow and detailed routing ended at 0 violations. On extraction its ECO rounds started at -0.478 ns of
-  setup at slow, on the new overflow flag of the fitter (`u_fitter.pi_overflow_reg`), and -0.297 ns of hold on the
-  DAC outputs in shift at slow, where the lanes' `dac_clk` taps came in 0.15 to 0.45 ns earlier than the tree
-  stage had placed them. The lane-tap stage now gives those taps delay cells (commit c8f4060). The top's sign-off
-  figures below are from the runs that follow these stages, where the table says so; the rest are not measured
-  on this build yet (`runs/repair_layout.rst`).
+* Top, sign-off run of every check but DRC (build of commit c8f4060, `runs/repair_layout.rst`): **SIGNOFF FAIL**
+  on that run, 24 checks pass. Its misses are now rows of `signoff/pending`: setup -0.008 ns at slow on one
+  endpoint of the fitter's second multiplier; hold on the DAC outputs in shift, -0.034 ns at typ and -0.029 ns
+  at fast; one clock buffer of the fitter's new kept-weights gate with a fanout of 16; and `scan_out[0]` to `[7]`
+  unconstrained, because the lane's views, written in functional mode, give its gated scan outputs no arc. The
+  crossing waiver of those outputs at the top, taken out with the lane's, was put back with its true reason
+  after this run. LVS, routing (0 router violations), antennas, IR drop (0.14%), equivalence, the bench (twelve
+  runs), coverage, mutants and the gate-level runs pass. 131,691 cells at synthesis, 81,735 placed, 351.0 mW at
+  typical with the lanes. `levels` is open because the lane is. DRC was not run on this build: the whole run,
+  with the kit's extra rules, takes about 85 minutes and did not fit.
+* Own checks on this build: scan shift (lane 2 of 2, top 8 of 8), four-state, hold report (lane 1.09%, top 3.00%),
+  clock slew and utilization (58.6%) pass. The clock-tree check fails on `core_clk` skew over top and lanes,
+  0.611 ns against 0.6, and the flat check on setup, -0.175 ns at slow on 16 endpoints with the lane's own misses
+  among them; hold read flat passes everywhere (+0.002 ns in shift at fast). `check-fit-phase` fails as above.
 
 Release 1.0 (commit f388377) and the hand-off build of commit f5985ca passed every sign-off and own check, on the
 RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_lane_taps.rst` and
@@ -68,7 +75,12 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 
 Known weaknesses, each with its figure:
 
-* The fractional sampling delay above, and the lane's timing misses above.
+* The fractional sampling delay above, and the timing misses of both levels above.
+* The lane's timing views are written in functional mode, where the AND with `scan_en` holds each lane's
+  `scan_out` low, so the top's sign-off does not time `scan_out` in shift; the lane's own run and the scan-shift
+  check cover those paths.
+* The lane-tap stage judges its `dac_clk` tap delays at slow and fast only, and on the extraction before its own
+  edits; the typical corner then missed DAC output hold in shift by 0.034 ns.
 * The lane routes only with 65 cells moved east of its macro column after the tree, and global routing keeps
   less reserve in the strip round the column's east end. Those moves cost the lane 0.9 ns of `core_clk` skew at
   routing, which its ECO rounds brought to 0.51 ns (`runs/repair_layout.rst`).
@@ -93,35 +105,35 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, build of 6c6656f |
+| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, build of c8f4060 |
 | fitter cycles per captured sample over a whole fit with its table update | at most 256 | 252 (64,298 cycles) | top testbench `fit`, commit c6b4b04 |
 | fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | -44.9 dB with the feedback sampled on the DAC sample; -25.7 and -24.6 dB at 0.5 and 0.7 of a sample (**miss**) | `tests/fit_phase/run.sh`, commit 6c6656f |
 | fit with saturating values | error 4, tables and weights kept, or the least-squares weights | inputs A, B and C pass | top testbench `fit_overflow`, commit c6b4b04 |
-| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, build of 6c6656f |
+| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, build of c8f4060 |
 | top mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `.ci/run` at 6c6656f (`signoff run --only ...,mutants,coverage`) |
 | top testbench time | 40 s | 36.5 s for the twelve runs in CI; 41 to 43 s on a loaded machine (**over**) | `signoff run --only bench`, commit c6b4b04 |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run, build of 6c6656f; `.ci/run` at 6c6656f |
-| lane cells | 72,000 | 37,362 synthesized | lane's whole run, build of 6c6656f |
-| top cells of its own | 120,000 | 131,699 synthesized; placed count not measured on this build yet | top's sign-off run, build of 6c6656f |
-| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, build of 6c6656f |
-| lane utilization with macros and halos | 56% | 58.6%, aspect 1.199 | `make check-utilization`, build of 6c6656f |
-| lane setup and hold, extracted, every corner and mode | 0 ns | setup -0.052 ns inside, -0.213 ns at `lrb_rdata[0]`; hold -0.032 ns at `lrb_wdata[6]` (**miss**) | lane's whole run, build of 6c6656f |
-| lane whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and clocks open | lane's whole run, build of 6c6656f |
-| lane clock slew | 150 ps | 491 ps at 18 of 2,707 clock pins (**miss**) | lane's whole run, build of 6c6656f |
-| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, build of 6c6656f |
-| lane static IR drop, power | at most 1.5% per rail | 0.21%; 67.44 mW at typical | lane's whole run, build of 6c6656f |
-| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.396 ns and 0.487 ns at slow | `make check-clock-tree`, build of 6c6656f |
-| top whole sign-off run and release bars | SIGNOFF PASS | not measured on this build yet | top's sign-off run, build of 6c6656f |
-| top setup at slow, extracted | 0 ns | not measured on this build yet | top's sign-off run, build of 6c6656f |
-| top hold, every corner and mode | 0 ns | not measured on this build yet | top's sign-off run, build of 6c6656f |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 global-route overflow, 0 router violations at the route stage; sign-off not measured on this build yet | top's sign-off run, build of 6c6656f |
-| top static IR drop, power | at most 1.5% per rail | not measured on this build yet | top's sign-off run, build of 6c6656f |
-| core_clk insertion, pin to lane flop | 4.6 ns | not measured on this build yet | `make check-clock-tree`, build of 6c6656f |
-| core_clk skew over top and lanes | 0.6 ns | not measured on this build yet | `make check-clock-tree`, build of 6c6656f |
-| top timing read flat | 0 ns | not measured on this build yet | `make check-flat-timing`, build of 6c6656f |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.09% (306 buffers); top not measured on this build yet | `make check-hold-report`, build of 6c6656f |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2; top not measured on this build yet | `make check-scan-shift`, build of 6c6656f |
-| four-state, control outputs after reset | none unknown | none at the lane; top not measured on this build yet | `make check-fourstate`, build of 6c6656f |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run, build of c8f4060; `.ci/run` at 6c6656f |
+| lane cells | 72,000 | 37,362 synthesized | lane's whole run, build of c8f4060 |
+| top cells of its own | 120,000 | 61,692 logic cells (buffers and ties aside); 131,691 synthesized, 81,735 placed | top's sign-off run without DRC, build of c8f4060 |
+| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, build of c8f4060 |
+| lane utilization with macros and halos | 56% | 58.6%, aspect 1.199 | `make check-utilization`, build of c8f4060 |
+| lane setup and hold, extracted, every corner and mode | 0 ns | setup -0.052 ns inside, -0.213 ns at `lrb_rdata[0]`; hold -0.032 ns at `lrb_wdata[6]` (**miss**) | lane's whole run, build of c8f4060 |
+| lane whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and clocks open | lane's whole run, build of c8f4060 |
+| lane clock slew | 150 ps | 491 ps at 18 of 2,707 clock pins (**miss**) | lane's whole run, build of c8f4060 |
+| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, build of c8f4060 |
+| lane static IR drop, power | at most 1.5% per rail | 0.21%; 67.44 mW at typical | lane's whole run, build of c8f4060 |
+| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.396 ns and 0.487 ns at slow | `make check-clock-tree`, build of c8f4060 |
+| top whole sign-off run and release bars | SIGNOFF PASS | FAIL on a run without DRC: 24 checks pass; slack, electrical and constrained now in `signoff/pending`; crossings passes with its waiver back; DRC not run (**miss**) | top's sign-off run without DRC, build of c8f4060 |
+| top setup at slow, extracted | 0 ns | -0.008 ns on one endpoint (`u_fitter.u_cmul_second`) (**miss**) | top's sign-off run without DRC, build of c8f4060 |
+| top hold, every corner and mode | 0 ns | -0.034 ns (DAC outputs in shift at typ), -0.029 ns at fast (**miss**) | top's sign-off run without DRC, build of c8f4060 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router violations, antenna pass; LVS pass; kit DRC not run | top's sign-off run without DRC, build of c8f4060 |
+| top static IR drop, power | at most 1.5% per rail | 0.14%; 351.0 mW at typical, the lanes included | top's sign-off run without DRC, build of c8f4060 |
+| core_clk insertion, pin to lane flop | 4.6 ns | 4.025 ns at slow | `make check-clock-tree`, build of c8f4060 |
+| core_clk skew over top and lanes | 0.6 ns | 0.611 ns at slow (**miss**); dac_clk 0.549 ns | `make check-clock-tree`, build of c8f4060 |
+| top timing read flat | 0 ns | setup -0.175 ns at slow on 16 endpoints (**miss**); hold +0.002 ns in shift at fast | `make check-flat-timing`, build of c8f4060 |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.09% (306 buffers); top 3.00% (2,596 buffers) | `make check-hold-report`, build of c8f4060 |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, build of c8f4060 |
+| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, build of c8f4060 |
 | CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes, at low priority beside the top's layout, fresh clone with an empty HOME | `.ci/run` at 6c6656f |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
@@ -204,5 +216,6 @@ the nets that changed, into `build/dpd_top/taps.odb` (`runs/top_lane_taps.rst`).
 
 ## Open items
 
-`signoff/pending` lists the rows that `signoff` reads and the project's own open items; it is empty on the
-hand-off build. The weaknesses above stay listed, and `runs/` holds the runs behind every figure.
+`signoff/pending` lists the rows that `signoff` reads (the lane's and the top's timing, clock-slew, fanout and
+scan-output misses of this build) and the project's own open items (the fractional feedback phases, the clock
+tree and the flat timing). The weaknesses above stay listed, and `runs/` holds the runs behind every figure.

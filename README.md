@@ -157,6 +157,9 @@ random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the o
 and the reference-model tests. It passed in a fresh clone at commit 9ba527b with an empty HOME (10 steps, 0 failed,
 18 minutes while sign-off runs shared the machine), as it had at 147be42 (15 minutes), ba87a9d, 0d20667 and 81af28b.
 
+`tests/fit_phase/run.sh` (`make check-fit-phase`, one of the own checks) runs the top testbench's `frac_delay`
+at all three feedback sampling phases, and fails on this design (`signoff/pending`).
+
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
 `tests/unit/fitter/run.sh` checks the fitter and the evaluator bit for bit against `model/fitter.py` on the cases of
 `tests/cases/fitter`, on a run with lane-bus stalls and on two capture errors. `tests/unit/fitter/cmul_run.sh` checks

@@ -177,3 +177,11 @@ fit phase           fail    -25.7 and -24.6 dB after the fits at 0.5 and 0.7 of 
 
 Not run on this build: the top's DRC with the kit's decks, the ``--release`` runs, and a build from a clean
 checkout of the final commit.
+
+With the pending rows and the restored waiver, ``signoff run signoff/dpd_top.toml --only
+crossings,slack,electrical,constrained,levels`` on the same build (commit 08e4f9a)::
+
+    PASS  crossings    12 of 12 items passed
+    OPEN  electrical   13 of 19 items passed
+    OPEN  slack        39 of 42 items passed
+    SIGNOFF PARTIAL dpd_top (not signed off): 1 passed; open: slack, electrical, constrained, levels; not run: ..., drc

@@ -36,10 +36,12 @@ functional mode. The top testbench now prints `fit_cycles` over a whole fit with
 captured sample, against the statement of work's 256.
 
 One defect is not mended: **the fit does not keep the feedback ADC's sampling phase out of the carrier.** In the
-top testbench's closed loop (`frac_delay`), with a band-limited DAC waveform and a compressing amplifier with memory,
-two fits take the carrier error from -26.1 dB to -44.9 dB when the feedback is sampled on the DAC sample, but leave
-it at -25.7 dB and -24.7 dB when it is sampled 0.5 and 0.7 of a sample later. The run fails and stands in
-`signoff/pending`, and the -41 dB target is met only at the whole-sample phase. A mend needs a finer and unbiased
+top testbench's closed loop (`frac_delay` at three phases, `tests/fit_phase/run.sh`), with a band-limited DAC
+waveform and a compressing amplifier with memory, two fits take the carrier error from -26.1 dB to -44.9 dB when the
+feedback is sampled on the DAC sample, but leave it at -25.7 dB and -24.6 dB when it is sampled 0.5 and 0.7 of a
+sample later. The test fails and stands in `signoff/pending`, and the -41 dB target is met only at the whole-sample
+phase. The sign-off bench runs `frac_delay` at the whole-sample phase alone, because a failing run stops the
+coverage, mutant and gate-level checks. A mend needs a finer and unbiased
 fractional delay and a band-limited interpolator, which do not fit in the cycle budget as the fitter stands
 (specification, Fitter, step 4).
 

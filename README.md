@@ -136,7 +136,7 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.09% (306 buffers); top 3.00% (2,596 buffers) | `make check-hold-report`, build of c8f4060 |
 | scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, build of c8f4060 |
 | four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, build of c8f4060 |
-| CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes, at low priority beside the top's layout, fresh clone with an empty HOME | `.ci/run` at 6c6656f |
+| CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes with the machine otherwise idle (**over**, the twelve-run top bench's mutants take 16 of them); fresh clone with an empty HOME | `.ci/run` at f77afe1 (also 6c6656f) |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 

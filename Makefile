@@ -28,7 +28,7 @@ define openroad_stage
 	  || { tail -40 $(BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco taps final views lane top ci ci-flow signoff signoff-runs FORCE
+.PHONY: all synth floorplan global_place place cts route eco closure taps final views lane top ci ci-flow signoff signoff-runs FORCE
 .DELETE_ON_ERROR:
 
 all: lane top
@@ -41,6 +41,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 taps: $(BUILD)/taps.odb
+closure: $(BUILD)/closure.odb
 final: $(BUILD)/final.gds
 views: $(BUILD)/views/done
 
@@ -192,7 +193,19 @@ $(BUILD)/taps.odb: $(BUILD)/taps.stamp
 	done
 	cat $(BUILD)/taps.rpt
 
-ROUTED := $(BUILD)/eco.odb
+# LANE CLOSURE
+# A last round on the lane's kept ECO database for clock pin slew, weak drivers and hold, with no clock branch
+# moved (flow/dpd_lane/closure.tcl). The lane's final stage reads its database.
+$(BUILD)/closure.stamp: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/eco_procs.tcl flow/dpd_lane/closure.tcl
+$(BUILD)/closure.odb: $(BUILD)/closure.stamp
+	for step in extract repair; do \
+	  env $(TOOL_ENV) CLOSURE_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/dpd_lane/closure.tcl \
+	    > $(BUILD)/closure_$$step.log 2>&1 || { tail -40 $(BUILD)/closure_$$step.log; exit 1; }; \
+	done
+	cat $(BUILD)/closure.rpt | grep -v '^ *[-0-9]\|^$$' | head -40
+
+ROUTED := $(BUILD)/closure.odb
 ifeq ($(LEVEL),dpd_top)
 ROUTED := $(BUILD)/taps.odb
 endif

@@ -102,7 +102,7 @@ scheme = "static"
 from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "each scan_out comes from a lane chain that reaches it through an AND with scan_en inside the lane, so it is low while scan_en is low; the lane's timing model gives that output no clock"
+reason = "each scan_out comes from a lane chain that reaches it through an AND with scan_en inside the lane, so it is low while scan_en is low; the lane's timing views are written with scan_en free, so the chains that end on a dac_clk register reach the port from that clock"
 
 # TEST
 [[inserted]]

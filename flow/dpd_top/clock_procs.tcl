@@ -148,3 +148,33 @@ proc balance_groups {groups {target ""}} {
       [dict get $before $name] [dict get $first $name] [dict get $second $name] [dict get $final $name]]
   }
 }
+
+# The tree builder can give the root buffer of a large gated net one branch per cluster (16 for the fitter's
+# 130-register gain gate). Such a buffer gets a clone beside its input for the half of its loads furthest east,
+# until no tree buffer drives more than the Liberty limit of 8.
+proc split_wide_buffers {} {
+  set splits 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$::block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+      set loads [lsort -real -index 0 [lmap iterm [clock_sinks $net] {list [lindex [pin_location $iterm] 0] $iterm}]]
+      if {[llength $loads] <= 8} continue
+      set inst [$driver getInst]
+      set moved [lmap load [lrange $loads [expr {[llength $loads] / 2}] end] {lindex $load 1}]
+      lassign [centroid $moved] x y
+      set name [$inst getName]_split
+      for {set copy 2} {[$::block findInst $name] ne "NULL"} {incr copy} { set name [$inst getName]_split$copy }
+      set output [clock_buffer $name [[$inst getMaster] getName] [[$inst findITerm A] getNet] $x $y]
+      move_sinks $moved $output
+      puts "clock fanout: [$inst getName] split at [llength $loads] loads"
+      incr splits
+      set again 1
+      break
+    }
+  }
+  return $splits
+}

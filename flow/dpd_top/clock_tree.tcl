@@ -199,6 +199,7 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+puts "clock fanout: [split_wide_buffers] buffers split"
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 1 -right 1
 detailed_placement

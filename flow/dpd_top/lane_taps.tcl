@@ -12,13 +12,12 @@
 # database.
 source flow/load.tcl
 source flow/dpd_top/clock_lane_latency.tcl
-read_checkpoint $build/eco.odb 1
-set block [ord::get_db_block]
 set report_file $build/taps.rpt
 
 # EXTRACTED PARASITICS
 # In a session of its own, as in the ECO, since extraction leaves wires that the router can no longer read.
 if {$::env(TAPS_STEP) eq "extract"} {
+  read_checkpoint $build/eco.odb 1
   define_process_corner -ext_model_index 0 X
   foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -27,9 +26,19 @@ if {$::env(TAPS_STEP) eq "extract"} {
   }
   exit
 }
+
+# The SDC is read after the parasitics, as sign-off reads it, so that each port budget counts from the register
+# nearest the extracted mean arrival. Read before them, the DAC outputs' shift hold was estimated 0.06 ns better
+# than sign-off found it.
+set ::clock_tree_built 1
+read_db $build/eco.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $build/taps_$corner.spef
 }
+read_sdc $sdc
+wire_rc
+set_dont_use $dont_use
+set block [ord::get_db_block]
 
 # ARRIVALS
 # Read at slow without on-chip derates, as the clock-tree check reads them; the SDC's own derates apply again after.
@@ -111,6 +120,26 @@ puts $handle [format "span %.3f ns as built, %.3f ns with the pads chosen; %d pa
   [llength $pads] [lmap pad $pads {$pad getName}]]
 puts "lane taps: [llength $pads] pads to remove"
 
+# EDIT
+# Every change comes after the incremental routing starts, or its nets get no guides. The tap takes the pad's input
+# net, and the pad and its output net go. The DAC taps below are judged with the pads already out, since their
+# removal moves the lanes' arrivals.
+remove_fillers
+global_route -start_incremental
+foreach pad $pads {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts "lane taps: [$pad getName] removed, [$input_net getName] rerouted"
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  odb::dbWire_destroy [$input_net getWire]
+}
+
 # DAC TAPS
 # At slow the DAC outputs must change within 4.19 ns of the dac_clk pin edge in func, for the DAC's setup, and at
 # both corners at least 0.05 ns after the mean scan_clk arrival in shift. The lane's own outputs spread by about 0.4 ns between
@@ -118,6 +147,9 @@ puts "lane taps: [llength $pads] pads to remove"
 # of the repaired RTL's top came in 0.15 to 0.45 ns early (runs/repair_layout.rst). A lane whose DAC outputs miss
 # hold gets sg13g2_dlygate4sd2_1 in its tap's padding place (about 0.23 ns at slow), and a lane that still misses
 # gets sg13g2_dlygate4sd1_1 as its DAC port buffers (about 0.2 ns more), each only while func setup keeps 0.02 ns.
+# The target of 0.05 ns at slow and fast leaves room for typ, which this stage does not load, and which sign-off
+# found 0.005 ns worse than fast on the DAC outputs.
+set dac_hold_target 0.05
 proc dac_slack {index path_delay} {
   set worst 1e9
   foreach scene [expr {$path_delay eq "min" ? {slow fast} : {slow}}] {
@@ -149,7 +181,7 @@ foreach index {0 1 2 3} {
   foreach step $steps {
     lassign $step cells master
     set hold [dac_slack $index min]
-    if {$hold >= 0.02} break
+    if {$hold >= $dac_hold_target} break
     set previous [lmap cell $cells {[$cell getMaster] getName}]
     foreach cell $cells { replace_cell [get_cells [$cell getName]] $master }
     set setup [dac_slack $index max]
@@ -168,33 +200,9 @@ foreach index {0 1 2 3} {
 close $handle
 puts "lane taps: [llength $swapped] DAC cells to swap"
 
-# The swaps are taken back here and made again once the incremental routing has started.
-foreach swap [lreverse $swapped] {
-  lassign $swap cell master original
-  replace_cell [get_cells [$cell getName]] $original
-}
 if {[llength $pads] == 0 && [llength $swapped] == 0} {
   file copy -force $build/eco.odb $build/taps.odb
   exit
-}
-
-# EDIT
-# Every change comes after the incremental routing starts, or its nets get no guides. The tap takes the pad's input
-# net, and the pad and its output net go.
-remove_fillers
-global_route -start_incremental
-foreach pad $pads {
-  set input_net [[$pad findITerm A] getNet]
-  set output_net [[$pad findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $pad} continue
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  puts "lane taps: [$pad getName] removed, [$input_net getName] rerouted"
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output_net
-  odb::dbWire_destroy [$input_net getWire]
 }
 
 # DAC VALID OUTPUTS
@@ -206,7 +214,6 @@ foreach pad $pads {
 set delayed [list]
 foreach swap $swapped {
   lassign $swap cell master original
-  replace_cell [get_cells [$cell getName]] $master
   lappend delayed $cell
   puts "lane taps: [$cell getName] is now an $master"
 }

@@ -1,18 +1,18 @@
 name,figure,value
 dpd_lane,bench_lane_latency_cycles,23
-dpd_lane,cell_area_um2,495696
+dpd_lane,cell_area_um2,496342
 dpd_lane,core_area_um2,1.42507e+06
 dpd_lane,die_area_um2,1.4766e+06
 dpd_lane,excepted_endpoints,86
 dpd_lane,exceptions,11
-dpd_lane,hold_slack_ns,-0.032499
+dpd_lane,hold_slack_ns,0.038378
 dpd_lane,max_delays_ns,7.4
 dpd_lane,period_ns,7.407
-dpd_lane,power_mw,67.4445
-dpd_lane,setup_slack_ns,-0.213434
+dpd_lane,power_mw,67.5716
+dpd_lane,setup_slack_ns,0.048964
 dpd_lane,synth_cells,37362
 dpd_lane,timed_endpoints,16644
-dpd_lane,wire_length_um,2.08914e+06
+dpd_lane,wire_length_um,2.08834e+06
 dpd_top,bench_fit_cycles,252
 dpd_top,cell_area_um2,1.41336e+06
 dpd_top,core_area_um2,9.04651e+06

@@ -185,7 +185,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 # for the shift-mode reference that this moves (flow/dpd_top/lane_taps.tcl, runs/top_lane_taps.rst). The top's
 # final stage reads its database.
 $(BUILD)/taps.stamp: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/dpd_top/lane_taps.tcl flow/dpd_top/clock_lane_latency.tcl
+	@$(STAMP) $@ $< $(COMMON) flow/dpd_top/lane_taps.tcl flow/dpd_top/clock_lane_latency.tcl flow/eco_procs.tcl
 $(BUILD)/taps.odb: $(BUILD)/taps.stamp
 	for step in extract route; do \
 	  env $(TOOL_ENV) TAPS_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/dpd_top/lane_taps.tcl \

@@ -12,6 +12,7 @@
 # database.
 source flow/load.tcl
 source flow/dpd_top/clock_lane_latency.tcl
+source flow/eco_procs.tcl
 set report_file $build/taps.rpt
 
 # EXTRACTED PARASITICS
@@ -141,91 +142,150 @@ foreach pad $pads {
 }
 
 # DAC TAPS
-# At slow the DAC outputs must change within 4.19 ns of the dac_clk pin edge in func, for the DAC's setup, and at
-# both corners at least 0.05 ns after the mean scan_clk arrival in shift. The lane's own outputs spread by about 0.4 ns between
-# their earliest and latest bits, which leaves a window of about 0.3 ns for its dac_clk pin. Extracted, the taps
-# of the repaired RTL's top came in 0.15 to 0.45 ns early (runs/repair_layout.rst). A lane whose DAC outputs miss
-# hold gets sg13g2_dlygate4sd2_1 in its tap's padding place (about 0.23 ns at slow), and a lane that still misses
-# gets sg13g2_dlygate4sd1_1 as its DAC port buffers (about 0.2 ns more), each only while func setup keeps 0.02 ns.
-# The target of 0.05 ns at slow and fast leaves room for typ, which this stage does not load, and which sign-off
-# found 0.005 ns worse than fast on the DAC outputs.
-set dac_hold_target 0.05
-proc dac_slack {index path_delay} {
-  set worst 1e9
+# At slow the DAC outputs must change within 4.19 ns of the dac_clk pin edge in func, for the DAC's setup, and in
+# shift no earlier than the mean scan_clk arrival. The lane's own outputs spread by about 0.4 ns between their
+# earliest and latest bits, and extracted, the taps of the repaired RTL's top came in 0.15 to 0.45 ns early
+# (runs/repair_layout.rst). Each lane's tap padding is set first, and then each DAC port buffer, to the cell that
+# leaves the most of the smaller of setup and hold less 0.04 ns. The 0.04 ns is for typ, which this stage does not
+# load, and which sign-off found worse than fast on these outputs. A delay cell costs about three times as much
+# setup at slow as it gains hold at fast, so the early bits take delay cells and the late bits keep their buffers.
+proc dac_slacks {index path_delay} {
+  set slacks [dict create]
   foreach scene [expr {$path_delay eq "min" ? {slow fast} : {slow}}] {
     sta::redirect_string_begin
     report_checks -path_delay $path_delay -scene $scene -to [get_ports "dac${index}_data* dac${index}_valid"] \
-      -group_path_count 200 -endpoint_path_count 1 -format end
+      -group_path_count 200 -endpoint_path_count 1 -format end -digits 3
     set text [sta::redirect_string_end]
-    foreach {- slack} [regexp -all -inline -line {^dac\S+ \(output\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text] {
-      set worst [expr {min($worst, $slack)}]
+    foreach {- port slack} [regexp -all -inline -line {^(dac\S+) \(output\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text] {
+      if {![dict exists $slacks $port] || $slack < [dict get $slacks $port]} { dict set slacks $port $slack }
     }
   }
-  if {$worst == 1e9} { error "lane taps: no timed path to the DAC outputs of lane $index" }
-  return $worst
+  if {[dict size $slacks] == 0} { error "lane taps: no timed path to the DAC outputs of lane $index" }
+  return $slacks
 }
+proc dac_scores {index} {
+  set hold [dac_slacks $index min]
+  set setup [dac_slacks $index max]
+  set scores [dict create]
+  dict for {port slack} $hold {
+    if {![dict exists $setup $port]} { error "lane taps: no setup path to $port" }
+    dict set scores $port [list [expr {min($slack - 0.04, [dict get $setup $port])}] $slack [dict get $setup $port]]
+  }
+  return $scores
+}
+proc worst_score {scores} { tcl::mathfunc::min {*}[lmap item [dict values $scores] {lindex $item 0}] }
+
+set pad_choices {"" sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set port_choices {"" sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set swapped [list]
 foreach index {0 1 2 3} {
   set tap [driver_of [[$block findInst u_lane$index] findITerm dac_clk]]
   set dac_pad [driver_of [$tap findITerm A]]
   if {![string match clock_pad_* [$dac_pad getName]]} { error "lane taps: no pad ahead of [$tap getName]" }
-  set ports [list]
+  set port_cells [dict create]
   foreach port [get_ports "dac${index}_data* dac${index}_valid"] {
     set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       error "lane taps: [get_full_name $port] is driven by a [[[$driver getInst] getMaster] getName], not a buffer"
     }
-    lappend ports [$driver getInst]
+    dict set port_cells [get_full_name $port] [list [$driver getInst] [[[$driver getInst] getMaster] getName]]
   }
-  set steps [list [list $dac_pad sg13g2_dlygate4sd2_1] [list $ports sg13g2_dlygate4sd1_1]]
-  foreach step $steps {
-    lassign $step cells master
-    set hold [dac_slack $index min]
-    if {$hold >= $dac_hold_target} break
-    set previous [lmap cell $cells {[$cell getMaster] getName}]
-    foreach cell $cells { replace_cell [get_cells [$cell getName]] $master }
-    set setup [dac_slack $index max]
-    if {$setup < 0.02} {
-      foreach cell $cells old $previous { replace_cell [get_cells [$cell getName]] $old }
-      puts $handle [format "u_lane%d DAC: %s would leave setup %.3f ns, kept" $index $master $setup]
-      break
+  set pad_master [[$dac_pad getMaster] getName]
+
+  # Per pad cell, each port takes its best buffer, and the pad that leaves the best worst port wins.
+  set best ""
+  foreach pad_choice $pad_choices {
+    replace_cell [get_cells [$dac_pad getName]] [expr {$pad_choice eq "" ? $pad_master : $pad_choice}]
+    set port_best [dict create]
+    foreach port_choice $port_choices {
+      dict for {port entry} $port_cells {
+        lassign $entry cell master
+        replace_cell [get_cells [$cell getName]] [expr {$port_choice eq "" ? $master : $port_choice}]
+      }
+      dict for {port score} [dac_scores $index] {
+        if {![dict exists $port_best $port] || [lindex $score 0] > [lindex [dict get $port_best $port] 0] + 0.005} {
+          dict set port_best $port [concat $score [list $port_choice]]
+        }
+      }
     }
-    foreach cell $cells old $previous { lappend swapped [list $cell $master $old] }
-    puts $handle [format "u_lane%d DAC: hold %.3f ns, %d cells to %s, setup then %.3f ns" $index $hold \
-      [llength $cells] $master $setup]
+    set worst [worst_score $port_best]
+    puts $handle [format "u_lane%d DAC: pad %s, best buffer each port: worst of setup and hold less 0.04 ns %.3f ns" \
+      $index [expr {$pad_choice eq "" ? "as built" : $pad_choice}] $worst]
+    if {$best eq "" || $worst > [lindex $best 0] + 0.005} { set best [list $worst $pad_choice $port_best] }
   }
-  puts $handle [format "u_lane%d DAC: hold %.3f ns, setup %.3f ns (estimate on the extracted wires)" $index \
-    [dac_slack $index min] [dac_slack $index max]]
+
+  lassign $best worst pad_choice port_best
+  replace_cell [get_cells [$dac_pad getName]] [expr {$pad_choice eq "" ? $pad_master : $pad_choice}]
+  if {$pad_choice ne ""} { lappend swapped [list $dac_pad $pad_choice $pad_master] }
+  set delayed_ports 0
+  dict for {port entry} $port_cells {
+    lassign $entry cell master
+    set port_choice [lindex [dict get $port_best $port] 3]
+    replace_cell [get_cells [$cell getName]] [expr {$port_choice eq "" ? $master : $port_choice}]
+    if {$port_choice ne "" && $port_choice ne $master} {
+      lappend swapped [list $cell $port_choice $master]
+      incr delayed_ports
+    }
+  }
+  set scores [dac_scores $index]
+  set holds [lmap item [dict values $scores] {lindex $item 1}]
+  set setups [lmap item [dict values $scores] {lindex $item 2}]
+  puts $handle [format "u_lane%d DAC: pad %s, %d port buffers changed, hold %.3f ns, setup %.3f ns (estimate on the extracted wires)" \
+    $index [expr {$pad_choice eq "" ? "as built" : $pad_choice}] $delayed_ports [tcl::mathfunc::min {*}$holds] \
+    [tcl::mathfunc::min {*}$setups]]
 }
 close $handle
 puts "lane taps: [llength $swapped] DAC cells to swap"
 
-if {[llength $pads] == 0 && [llength $swapped] == 0} {
+# WEAK DRIVERS
+# The pads and delay cells above move arrivals after the ECO's last round. As in that round, a driver on a setup miss
+# whose output slew at slow is over 0.5 ns is sized up one step, up to three passes, or buffered at its pin once it
+# is at its largest size. repair_timing is left out, since its setup repair stopped the top's ECO with RSZ-0074.
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+set weak_changes 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set weak [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
+      if {[get_cells -quiet -of_objects $pin] eq ""} continue
+      dict set weak [get_full_name $pin] $pin
+    }
+  }
+  if {[dict size $weak] == 0} break
+  dict for {name driver} $weak {
+    if {[[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} continue
+    set larger [strengthen $driver taps_weak_buffer_$weak_changes]
+    puts "lane taps: weak driver $name [expr {$larger eq {} ? {buffered at its pin} : "sized to $larger"}]"
+    incr weak_changes
+  }
+}
+set strengthened [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend strengthened $inst
+  }
+}
+set handle [open $report_file a]
+puts $handle [format "weak drivers: %d changes, setup at slow then %.3f ns (estimate)" $weak_changes \
+  [sta::worst_slack -corner slow -max]]
+close $handle
+
+if {[llength $pads] == 0 && [llength $swapped] == 0 && [llength $strengthened] == 0} {
   file copy -force $build/eco.odb $build/taps.odb
   exit
 }
 
-# DAC VALID OUTPUTS
-# The shift-mode port budgets count from the mean scan_clk arrival at the block's registers, the lanes' included.
-# Taking a lane's pad out moves that reference later at fast: read flat, the DAC valid outputs then missed hold in
-# shift at fast by up to 0.024 ns, where they had 0.31 ns of setup to spare at slow in func (runs/top_lane_taps.rst).
-# Their output buffers become sg13g2_dlygate4sd1_1, which read on the top's views gives them 0.06 ns more at fast
-# and 0.15 ns more at slow. Only they move, and their nets are rerouted.
-set delayed [list]
+# LEGALIZATION
+# Only the resized and new cells move, and their nets are rerouted.
+set delayed $strengthened
 foreach swap $swapped {
   lassign $swap cell master original
   lappend delayed $cell
   puts "lane taps: [$cell getName] is now an $master"
-}
-foreach index [expr {[llength $pads] > 0 ? {0 1 2 3} : {}}] {
-  set inst [[[[$block findBTerm dac${index}_valid] getNet] getFirstOutput] getInst]
-  if {$inst in $delayed} continue
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    error "lane taps: dac${index}_valid is driven by a [[$inst getMaster] getName], not a buffer"
-  }
-  replace_cell [get_cells [$inst getName]] sg13g2_dlygate4sd1_1
-  lappend delayed $inst
-  puts "lane taps: [$inst getName] on dac${index}_valid is now an sg13g2_dlygate4sd1_1"
 }
 set locked [list]
 foreach inst [$block getInsts] {

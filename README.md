@@ -47,14 +47,14 @@ fractional delay and a band-limited interpolator, which do not fit in the cycle 
 
 **Both levels were laid out again from this RTL by `make`, in a build folder that started empty**
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
-search was changed (commit 8edcc9b), and the lane that then routed misses timing by small amounts:
+search was changed (commit 8edcc9b), and the lane that then routed missed timing by small amounts behind weak
+drivers. A closure round after the lane's ECO now sizes those drivers, buffers the clock pins that the ECO left on
+long nets and repairs hold (`runs/closure_layout.rst`):
 
-* Lane, whole sign-off run (build of commit c8f4060, run at 6c6656f): **SIGNOFF OPEN**, 27 checks pass, and slack and clocks are open
-  in `signoff/pending`. Setup -0.052 ns at slow on two endpoints of the predistorter's multiplier (launched 0.7 ns
-  late by the `core_clk` tree), -0.213 ns on the output `lrb_rdata[0]` against the lane's 1.5 ns budget, hold
-  -0.032 ns on the input `lrb_wdata[6]` at fast, and a clock slew of 491 ps at 18 of 2,707 clock pins. DRC, LVS,
-  routing (0 router violations), antennas, IR drop (0.21%), equivalence, crossings, coverage (100% and 100%),
-  mutants (28 of 30, 19 of 20) and the gate-level runs pass. 37,362 cells, 67.44 mW at typical.
+* Lane, whole sign-off run (build and run of commit 6cc9880): **SIGNOFF PASS**, 29 checks pass. Setup +0.049 ns
+  at slow, hold +0.038 ns at fast, clock slew 145 ps. DRC with the kit's extra rules, LVS, routing (0 router
+  violations), antennas, IR drop (0.20%), equivalence, crossings, coverage (100% and 100%), mutants (28 of 30, 19 of
+  20) and the gate-level runs pass. 37,362 cells at synthesis, 67.57 mW at typical.
 
 * Top, sign-off run of every check but DRC (build of commit c8f4060, `runs/repair_layout.rst`): **SIGNOFF FAIL**
   on that run, 24 checks pass. Its misses are now rows of `signoff/pending`: setup -0.008 ns at slow on one
@@ -107,24 +107,24 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, build of c8f4060 |
+| lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, commit 6cc9880 |
 | fitter cycles per captured sample over a whole fit with its table update | at most 256 | 252 (64,298 cycles) | top testbench `fit`, commit c6b4b04 |
 | fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | -44.9 dB with the feedback sampled on the DAC sample; -25.7 and -24.6 dB at 0.5 and 0.7 of a sample (**miss**) | `tests/fit_phase/run.sh`, commit 6c6656f |
 | fit with saturating values | error 4, tables and weights kept, or the least-squares weights | inputs A, B and C pass | top testbench `fit_overflow`, commit c6b4b04 |
-| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, build of c8f4060 |
+| lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, commit 6cc9880 |
 | top mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `.ci/run` at 6c6656f (`signoff run --only ...,mutants,coverage`) |
 | top testbench time | 40 s | 36.5 s for the twelve runs in CI; 41 to 43 s on a loaded machine (**over**) | `signoff run --only bench`, commit c6b4b04 |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run, build of c8f4060; `.ci/run` at 6c6656f |
-| lane cells | 72,000 | 37,362 synthesized | lane's whole run, build of c8f4060 |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run, commit 6cc9880; `.ci/run` at 6c6656f |
+| lane cells | 72,000 | 37,362 synthesized, 34,699 placed | lane's whole run, commit 6cc9880 |
 | top cells of its own | 120,000 | 61,692 logic cells (buffers and ties aside); 131,691 synthesized, 81,735 placed | top's sign-off run without DRC, build of c8f4060 |
-| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, build of c8f4060 |
-| lane utilization with macros and halos | 56% | 58.6%, aspect 1.199 | `make check-utilization`, build of c8f4060 |
-| lane setup and hold, extracted, every corner and mode | 0 ns | setup -0.052 ns inside, -0.213 ns at `lrb_rdata[0]`; hold -0.032 ns at `lrb_wdata[6]` (**miss**) | lane's whole run, build of c8f4060 |
-| lane whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and clocks open | lane's whole run, build of c8f4060 |
-| lane clock slew | 150 ps | 491 ps at 18 of 2,707 clock pins (**miss**) | lane's whole run, build of c8f4060 |
-| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, build of c8f4060 |
-| lane static IR drop, power | at most 1.5% per rail | 0.21%; 67.44 mW at typical | lane's whole run, build of c8f4060 |
-| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.396 ns and 0.487 ns at slow | `make check-clock-tree`, build of c8f4060 |
+| lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, commit 6cc9880 |
+| lane utilization with macros and halos | 56% | 58.6%, aspect 1.199 | `make check-utilization`, build of 6cc9880 |
+| lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.049 ns, hold +0.038 ns | lane's whole run, commit 6cc9880 |
+| lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane's whole run, commit 6cc9880 |
+| lane clock slew | 150 ps | 145 ps | lane's whole run, commit 6cc9880 |
+| lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, commit 6cc9880 |
+| lane static IR drop, power | at most 1.5% per rail | 0.20%; 67.57 mW at typical | lane's whole run, commit 6cc9880 |
+| core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.368 ns and 0.459 ns at slow | `signoff/scripts/clock_tree.py dpd_lane`, build of 6cc9880 |
 | top whole sign-off run and release bars | SIGNOFF PASS | FAIL on a run without DRC: 24 checks pass; slack, electrical and constrained now in `signoff/pending`; crossings passes with its waiver back; DRC not run (**miss**) | top's sign-off run without DRC, build of c8f4060 |
 | top setup at slow, extracted | 0 ns | -0.008 ns on one endpoint (`u_fitter.u_cmul_second`) (**miss**) | top's sign-off run without DRC, build of c8f4060 |
 | top hold, every corner and mode | 0 ns | -0.034 ns (DAC outputs in shift at typ), -0.029 ns at fast (**miss**) | top's sign-off run without DRC, build of c8f4060 |

@@ -95,6 +95,17 @@ no.   run                                          level  stage      WNS (ns)   
 85    same, top --release before the lane's run    top    signoff    n/a        n/a         n/a       n/a    n/a          stopped, LVS error, top_lane_taps
 86    same, release runs of both levels            both   signoff    +0.016     0           +0.003    0      0 (deck)     SIGNOFF PASS 30 and 31, top_lane_taps
 87    same, whole runs of both levels              both   signoff    +0.016     0           +0.003    0      0 (deck)     SIGNOFF PASS 30 and 31, top_lane_taps
+88    repaired RTL, release shadow search          lane   route      n/a        n/a         n/a       57     n/a          GRT-0116, repair_layout
+89    shadow search variants, 8 runs               lane   route      n/a        n/a         n/a       0-133  n/a          one routed, repair_layout
+90    four passes, band mouths, strip reserve      lane   route      n/a        n/a         n/a       0      0            8edcc9b, repair_layout
+91    ECO rounds 1 to 3 (eco_1.odb kept)           lane   eco        -0.226     -0.287      -0.041    0      0            skew 0.511, repair_layout
+92    whole sign-off run of that lane              lane   signoff    -0.052     n/a         -0.032    0      0 (deck)     SIGNOFF OPEN 27, repair_layout
+93    repaired RTL on that lane                    top    cts        -0.022     n/a         -0.072    n/a    n/a          repair_layout
+94    ECO rounds 1 to 4                            top    eco        -0.068     -0.214      -0.290    0      0            repair_layout
+95    lane-tap stage, sign-off without DRC         top    signoff    -0.008     n/a         -0.034    0      not run      SIGNOFF FAIL 24, repair_layout
+96    closure round, final still on eco.odb        lane   signoff    -0.052     n/a         -0.032    0      n/a          stopped, closure_layout
+97    closure round on eco_1.odb                   lane   closure    +0.045     0           +0.051    0      0            97 nets, closure_layout
+98    whole sign-off run of that lane              lane   signoff    +0.049     0           +0.038    0      0 (deck)     SIGNOFF PASS 29, closure_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

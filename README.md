@@ -78,14 +78,15 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 Known weaknesses, each with its figure:
 
 * The fractional sampling delay above, and the timing misses of both levels above.
-* The lane's timing views are written in functional mode, where the AND with `scan_en` holds each lane's
-  `scan_out` low, so the top's sign-off does not time `scan_out` in shift; the lane's own run and the scan-shift
-  check cover those paths.
-* The lane-tap stage judges its `dac_clk` tap delays at slow and fast only, and on the extraction before its own
-  edits; the typical corner then missed DAC output hold in shift by 0.034 ns.
+* The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
+  views then carry the scan arcs too, which only add paths to the top's functional timing.
+* The lane-tap stage judges its `dac_clk` tap padding and DAC port buffers at slow and fast only. It keeps 0.04 ns
+  of hold for typ, which the previous build missed by 0.034 ns, and the window between DAC setup in func and hold in
+  shift is about 0.05 ns wide per lane on its estimates (`runs/closure_layout.rst`).
 * The lane routes only with 65 cells moved east of its macro column after the tree, and global routing keeps
   less reserve in the strip round the column's east end. Those moves cost the lane 0.9 ns of `core_clk` skew at
-  routing, which its ECO rounds brought to 0.51 ns (`runs/repair_layout.rst`).
+  routing, which its ECO rounds brought to 0.51 ns (`runs/repair_layout.rst`). Its closure round then leaves the
+  clock tree as it is and buffers only the 19 clock pins over 0.20 ns at slow.
 * Top mutant 11 and lane mutant 98 are caught only by a unit testbench, and top 102 only by a proof, which the
   sign-off mutants check does not run; five more survivors cannot be caught at the ports (`runs/mutants.rst`).
 * FIT_STATUS busy at the end of a good fit is caught only by chance in the `registers` and `evaluator` polls (about
@@ -198,12 +199,15 @@ Both levels close their last misses by a scripted ECO stage on the routed databa
 port buffers, clock-pin slew, driver sizing, delay cells shortened on setup misses, then repair. At the top the
 first round repairs hold and electrical misses only, the second and third setup as well, and the fourth sizes or
 buffers weak drivers on setup misses in place of `repair_timing`'s setup repair, which stopped with RSZ-0074 in a
-fourth round. The lane's final stage reads the ECO's database.
+fourth round. At the lane a closure round follows (`make LEVEL=dpd_lane closure`, `flow/dpd_lane/closure.tcl`),
+on its own extraction: clock-pin buffers where the ECO left registers on long clock nets, weak drivers on setup
+misses sized up, setup and hold repair, with no clock branch moved. The lane's final stage reads its database.
 
 At the top, the lane-tap stage follows the ECO (`make LEVEL=dpd_top taps`, `flow/dpd_top/lane_taps.tcl`), and the
 top's final stage reads its database. It takes out the lanes' `core_clk` tap pads that widen the domain's span,
-makes the DAC valid outputs' port buffers delay cells for the shift-mode reference that this moves, and reroutes
-the nets that changed, into `build/dpd_top/taps.odb` (`runs/top_lane_taps.rst`).
+then sets each lane's `dac_clk` tap padding and each DAC port buffer for the DAC window between setup in func and
+hold in shift, sizes weak drivers on setup misses, and reroutes the nets that changed, into
+`build/dpd_top/taps.odb` (`runs/top_lane_taps.rst`, `runs/closure_layout.rst`).
 
 ## Layout of the repository
 

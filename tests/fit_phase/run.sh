@@ -26,7 +26,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert --time
 
 "$build/obj/dpd_top_tb" +test=frac_delay +period_ns=7.407 > "$build/frac_delay.log" 2>&1 || true
 grep -h "feedback sampled\|carrier error after" "$build/frac_delay.log" || true
-if [ "$(tail -1 "$build/frac_delay.log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/frac_delay.log"; then
+# Verilator's run report follows the bench's last line, each of its lines starting with "- ".
+if [ "$(grep -v '^- ' "$build/frac_delay.log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/frac_delay.log"; then
   echo "FIT PHASE PASS"
 else
   grep -m 6 "ERROR\|BENCH FAIL" "$build/frac_delay.log" || tail -5 "$build/frac_delay.log"

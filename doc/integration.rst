@@ -202,6 +202,6 @@ The constraints of each mode are kept in the repository as ``constraints/NAME.fu
 
 The hold report (``make check-hold-report``) gives, for each level, corner and mode, the hold buffers by path class (crossing, macro pin, scan, functional) with their count and area, and the total against 10% of the standard-cell area. Each buffer takes the class of the worst hold path through it, by the rule in the specification's hold plan. The report of the delivered databases is excerpted in ``runs/hold_report.txt``.
 
-Each timing model is written in a session of its own with one corner loaded, since a model written with several corners loaded can carry the slow corner's clock-to-output delays into the fast one.
+Each timing model is written in a session of its own with one corner loaded, since a model written with several corners loaded can carry the slow corner's clock-to-output delays into the fast one. The lane's models are written with ``scan_en`` free, so that they keep the arcs of ``scan_in``, ``scan_en`` and ``scan_out`` in both modes. A user who reads them in functional mode sees the scan paths as well, and ``scan_out[1]`` as launched by ``dac_clk``.
 
 The abstract carries no antenna areas, so the antenna repair of a design that places the block cannot see the gates behind the block's inputs. The top therefore puts an antenna diode beside each lane input and beside each top gate that a lane output drives (``flow/dpd_top/lane_antennas.tcl``); the chip that places ``dpd_top`` needs the same at the top's edge. The kit's antenna deck counts a gate as protected by a diode that only a higher metal joins, so those diodes were not judged by a stricter deck.

@@ -227,18 +227,23 @@ repair_design_keeping_diode_nets
 # At the top the first round is for hold and electrical misses alone, because a first round that also repaired
 # setup touched 4,275 nets and rerouted some far beyond their pins (runs/top_eco.rst). The second round repairs
 # the few setup misses left on the first round's extracted wires.
-# Setup repair can stop with RSZ-0074 on a net whose incremental global route reaches only some of its pins (the
-# top's third round of the closure build). The round then goes on with hold and electrical repair on what setup
-# repair had done, and the next extraction judges it.
-if {$level eq "dpd_lane" || ($round > 1 && !$last_round)} {
-  if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit} message]} {
+# After setup repair has swapped pins, a repair can stop with RSZ-0074 on a net whose incremental global route
+# reaches only some of its pins (the top's third round of the closure build, in the electrical repair after hold
+# repair). The round then goes on with what was done, and the next extraction judges it.
+proc tolerate_rsz_0074 {step script} {
+  if {[catch {uplevel 1 $script} message]} {
     if {![string match *RSZ-0074* $message]} { error $message }
-    puts "setup repair stopped: $message"
-    write_text $report_file a "round $round: setup repair stopped with $message"
+    puts "$step stopped: $message"
+    write_text $::report_file a "round $::round: $step stopped with $message"
+  }
+}
+if {$level eq "dpd_lane" || ($round > 1 && !$last_round)} {
+  tolerate_rsz_0074 "setup repair" {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_limit
   }
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_limit -max_buffer_percent 20
-repair_design_keeping_diode_nets
+tolerate_rsz_0074 "electrical repair" { repair_design_keeping_diode_nets }
 shorten_delay_cells
 
 # FANOUT SPLIT (the lane)

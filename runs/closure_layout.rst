@@ -62,3 +62,60 @@ The lane's views are now written from ``constraints/dpd_lane.views.sdc`` with ``
 gates on the lanes' ``scan_out`` keep an arc in the model: ``scan_out[0]`` from ``core_clk`` and ``scan_out[1]``
 from ``dac_clk``, and ``scan_in`` and ``scan_en`` have setup and hold arcs. The top's crossing waiver for
 ``scan_out`` in func now covers the ``dac_clk`` chains' path to a port timed against ``core_clk``.
+
+Top: layout on the closed lane
+------------------------------
+
+The top was built again by ``make top`` from floorplan on, since the lane's views changed (synthesis was kept).
+The tree stage now splits any tree buffer with more than 8 loads after the tree builder; on this placement it found
+none (``clock fanout: 0 buffers split``). The tree stage ended at -0.185 ns of setup and -0.063 ns of hold on
+placement wires, global routing had no overflow, and detailed routing ended at 0 violations.
+
+ECO rounds (``build/dpd_top/eco_N.rpt``, each on its own extraction):
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========================================
+round  input       setup slow  TNS slow    hold slow   hold fast   note
+=====  ==========  ==========  ==========  ==========  ==========  ==========================================
+1      route.odb   -0.436      -3.096      -0.304      -0.143      hold and electrical only, 539 nets
+2      eco_1.odb   -0.438      -3.164      -0.296      -0.141      setup repair
+3      eco_2.odb   +0.008      0           -0.296      -0.141      stopped with RSZ-0074, see below
+4      eco_3.odb   +0.016      0           -0.296      -0.141      no better than round 3's input: eco_2.odb
+=====  ==========  ==========  ==========  ==========  ==========  ==========================================
+
+The hold misses left are the DAC outputs in shift, which no hold repair reaches (RSZ-0064) and which the lane-tap
+stage sets.
+
+Round 3 stopped the stage twice with RSZ-0074::
+
+    [INFO RSZ-0043] Swapped pins on 3 instances.
+    ...
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_127901_/Y' and net '_049779_' at grid
+    (4410000, 1436400): found route to 1 pins, expected 2
+
+Setup repair had swapped pins on three gates while incremental global routing was open, and the electrical repair
+after hold repair then could not rebuild the swapped net's route. ``flow/eco.tcl`` now lets the setup and that
+electrical repair stop on RSZ-0074 and goes on with the round, which is judged by the next extraction (commits
+ec89710 and the one after it). Rounds 3 and 4 were then run by hand with the make recipe's commands on the kept
+rounds 1 and 2, since the change cannot alter a round that does not meet the error. The same change was checked on
+the lane: its three ECO rounds, rerun from ``route.odb`` with the new script in a scratch folder, gave an
+``eco.odb`` identical byte for byte (md5 9cf43b09...).
+
+A first attempt to go on by make reran the top's rounds from the start, because the kept ``eco_2.odb`` was older
+than the new stage stamp; it was stopped in round 1 and ``eco.odb`` was copied from ``eco_2.odb``.
+
+Top: lane-tap stage
+-------------------
+
+With the SDC read after the parasitics, the stage chose no ``core_clk`` pad (span 0.544 ns as built), and set the
+DAC taps and port buffers (``build/dpd_top/taps.rpt``)::
+
+    u_lane0 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.052 ns, setup 0.016 ns
+    u_lane1 DAC: pad sg13g2_dlygate4sd2_1, 23 port buffers changed, hold 0.053 ns, setup 0.020 ns
+    u_lane2 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.052 ns, setup 0.021 ns
+    u_lane3 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.034 ns, setup 0.021 ns
+    weak drivers: 0 changes, setup at slow then 0.008 ns (estimate)
+
+On the previous top the same search, tried on its ECO database, showed why one delay cell for a whole lane could
+not serve: a lane's window between DAC setup at slow and hold at fast was only 0.04 to 0.07 ns, and each delay
+cell costs about three times as much setup at slow as it gains hold at fast. Per port, the early bits take delay
+cells and the late bits keep or grow their buffers.

@@ -119,3 +119,34 @@ On the previous top the same search, tried on its ECO database, showed why one d
 not serve: a lane's window between DAC setup at slow and hold at fast was only 0.04 to 0.07 ns, and each delay
 cell costs about three times as much setup at slow as it gains hold at fast. Per port, the early bits take delay
 cells and the late bits keep or grow their buffers.
+
+Top: first sign-off run and the lane-tap stage's offsets
+--------------------------------------------------------
+
+``signoff run signoff/dpd_top.toml --record`` on that build (build of commit fef329e, stopped once its timing
+and electrical checks had reported, to make room for the next build)::
+
+    FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fitter.u_pmat_im.u_mem/A_DOUT[14] 64.13 fF (at most 64)
+    FAIL  slack        fail output_setup/func/slow_1p08V_125C: -0.023576 ns (at least 0), u_lane2/dac_data[0] to dac2_data[0]; 3 of 145 endpoints miss
+
+Every earlier top miss had gone: setup inside the top, the DAC outputs' hold in shift, the clock buffer's fanout
+and the untimed scan outputs (the pending rows for them failed as stale). Crossings, clocks, constrained, routing,
+antennas, power, equivalence, bench, coverage and the gate-level runs passed. DRC, LVS, IR drop and mutants had
+not ended.
+
+Per lane, the stage's estimates against sign-off's figures for the DAC outputs (ns):
+
+=====  ===========  ==============  ============  ===============  ==============
+lane   setup, est.  setup, slow     hold, est.    hold, fast       hold, typ
+=====  ===========  ==============  ============  ===============  ==============
+0      +0.016       +0.002          +0.052        +0.027           +0.048
+1      +0.020       +0.009          +0.053        +0.025           +0.052
+2      +0.021       -0.024          +0.052        +0.028           +0.058
+3      +0.021       +0.007          +0.034        +0.012           +0.022
+=====  ===========  ==============  ============  ===============  ==============
+
+Both estimates are optimistic, setup by 0.011 to 0.045 ns and hold at fast by 0.022 to 0.028 ns, and typ is not the
+worst corner here. The ports that miss setup (``dac2_data[0]``, ``[3]``, ``dac2_valid``) keep 0.05 to 0.06 ns of hold
+at fast. The stage now scores each choice by the smaller of hold less 0.05 ns and setup less 0.04 ns. The SRAM
+output drove 205 um of wire to its first buffer (0.056 pF of its 0.064 pF); the stage now buffers at its pin every
+macro output whose load on its own extraction is over 58 fF.

@@ -146,9 +146,10 @@ foreach pad $pads {
 # shift no earlier than the mean scan_clk arrival. The lane's own outputs spread by about 0.4 ns between their
 # earliest and latest bits, and extracted, the taps of the repaired RTL's top came in 0.15 to 0.45 ns early
 # (runs/repair_layout.rst). Each lane's tap padding is set first, and then each DAC port buffer, to the cell that
-# leaves the most of the smaller of setup and hold less 0.04 ns. The 0.04 ns is for typ, which this stage does not
-# load, and which sign-off found worse than fast on these outputs. A delay cell costs about three times as much
-# setup at slow as it gains hold at fast, so the early bits take delay cells and the late bits keep their buffers.
+# leaves the most of the smaller of hold less 0.05 ns and setup less 0.04 ns. These offsets are what sign-off found
+# these estimates optimistic by on the closure build, up to 0.028 ns on hold at fast and 0.045 ns on setup at slow
+# (runs/closure_layout.rst). A delay cell costs about three times as much setup at slow as it gains hold at fast,
+# so the early bits take delay cells and the late bits keep or grow their buffers.
 proc dac_slacks {index path_delay} {
   set slacks [dict create]
   foreach scene [expr {$path_delay eq "min" ? {slow fast} : {slow}}] {
@@ -169,7 +170,7 @@ proc dac_scores {index} {
   set scores [dict create]
   dict for {port slack} $hold {
     if {![dict exists $setup $port]} { error "lane taps: no setup path to $port" }
-    dict set scores $port [list [expr {min($slack - 0.04, [dict get $setup $port])}] $slack [dict get $setup $port]]
+    dict set scores $port [list [expr {min($slack - 0.05, [dict get $setup $port] - 0.04)}] $slack [dict get $setup $port]]
   }
   return $scores
 }
@@ -209,7 +210,7 @@ foreach index {0 1 2 3} {
       }
     }
     set worst [worst_score $port_best]
-    puts $handle [format "u_lane%d DAC: pad %s, best buffer each port: worst of setup and hold less 0.04 ns %.3f ns" \
+    puts $handle [format "u_lane%d DAC: pad %s, best buffer each port: worst score %.3f ns" \
       $index [expr {$pad_choice eq "" ? "as built" : $pad_choice}] $worst]
     if {$best eq "" || $worst > [lindex $best 0] + 0.005} { set best [list $worst $pad_choice $port_best] }
   }
@@ -262,6 +263,28 @@ for {set pass 0} {$pass < 3} {incr pass} {
     incr weak_changes
   }
 }
+# MACRO OUTPUT LOADS
+# An SRAM output that drives a long wire to its first buffer can sit at its 64 fF limit: on the closure build
+# u_pmat_im's A_DOUT[14] read 64.13 fF in sign-off, 0.056 pF of it wire. An output whose load on these wires is over
+# 58 fF gets a buffer at its pin.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "dpd_lane"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    sta::redirect_string_begin
+    report_net -digits 4 [[$iterm getNet] getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text - load]} continue
+    if {$load <= 0.058} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    strengthen $pin taps_macro_buffer_$macro_buffers
+    puts [format "lane taps: %s/%s drives %.1f fF, buffered at its pin" [$inst getName] [[$iterm getMTerm] getName] \
+      [expr {$load * 1000}]]
+    incr macro_buffers
+  }
+}
+
 set strengthened [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -270,7 +293,7 @@ foreach inst [$block getInsts] {
   }
 }
 set handle [open $report_file a]
-puts $handle [format "weak drivers: %d changes, setup at slow then %.3f ns (estimate)" $weak_changes \
+puts $handle [format "weak drivers: %d changes, macro output buffers: %d, setup at slow then %.3f ns (estimate)" $weak_changes $macro_buffers \
   [sta::worst_slack -corner slow -max]]
 close $handle
 

@@ -61,20 +61,14 @@ long nets and repairs hold (`runs/closure_layout.rst`):
   violations), antennas, IR drop (0.20%), equivalence, crossings, coverage (100% and 100%), mutants (28 of 30, 19 of
   20) and the gate-level runs pass. 37,362 cells at synthesis, 67.57 mW at typical.
 
-* Top, sign-off run of every check but DRC (build of commit c8f4060, `runs/repair_layout.rst`): **SIGNOFF FAIL**
-  on that run, 24 checks pass. Its misses are now rows of `signoff/pending`: setup -0.008 ns at slow on one
-  endpoint of the fitter's second multiplier; hold on the DAC outputs in shift, -0.034 ns at typ and -0.029 ns
-  at fast; one clock buffer of the fitter's new kept-weights gate with a fanout of 16; and `scan_out[0]` to `[7]`
-  unconstrained, because the lane's views, written in functional mode, give its gated scan outputs no arc. The
-  crossing waiver of those outputs at the top, taken out with the lane's, was put back with its true reason
-  after this run. LVS, routing (0 router violations), antennas, IR drop (0.14%), equivalence, the bench (twelve
-  runs), coverage, mutants and the gate-level runs pass. 131,691 cells at synthesis, 81,735 placed, 351.0 mW at
-  typical with the lanes. `levels` is open because the lane is. DRC was not run on this build: the whole run,
-  with the kit's extra rules, takes about 85 minutes and did not fit.
-* Own checks on this build: scan shift (lane 2 of 2, top 8 of 8), four-state, hold report (lane 1.09%, top 3.00%),
-  clock slew and utilization (58.6%) pass. The clock-tree check fails on `core_clk` skew over top and lanes,
-  0.611 ns against 0.6, and the flat check on setup, -0.175 ns at slow on 16 endpoints with the lane's own misses
-  among them; hold read flat passes everywhere (+0.002 ns in shift at fast). `check-fit-phase` fails as above.
+* Top on that lane (build of commit fef329e, `runs/closure_layout.rst`): a sign-off run, stopped once its timing and
+  electrical checks had reported, passed setup inside the top, the DAC outputs' hold in shift, fanout, the scan
+  outputs (now timed through the lane's views) and crossings, clocks, routing, antennas, power, equivalence, the
+  bench, coverage and the gate-level runs. It missed DAC output setup by 0.024 ns on `dac2_data[0]` (3 of 145
+  outputs) and one SRAM output's load by 0.13 fF (64.13 fF), both rows of `signoff/pending`. DRC, LVS, IR drop and
+  mutants had not ended. The lane-tap stage now sets its DAC choices against the estimate errors that this run
+  showed and buffers heavily loaded SRAM outputs; its rebuild is described below when its run has ended.
+* Own checks were not run on this build.
 
 Release 1.0 (commit f388377) and the hand-off build of commit f5985ca passed every sign-off and own check, on the
 RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_lane_taps.rst` and
@@ -82,7 +76,7 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 
 Known weaknesses, each with its figure:
 
-* The fractional sampling delay above, and the timing misses of both levels above.
+* The fractional sampling delay above, and the top's two misses above.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
 * The lane-tap stage judges its `dac_clk` tap padding and DAC port buffers at slow and fast only. It keeps 0.04 ns

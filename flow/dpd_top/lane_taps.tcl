@@ -238,6 +238,41 @@ foreach index {0 1 2 3} {
 close $handle
 puts "lane taps: [llength $swapped] DAC cells to swap"
 
+# MACRO OUTPUT LOADS
+# An SRAM output that drives a long wire to its first buffer can sit at its 64 fF limit: on the closure build
+# u_pmat_im's A_DOUT[14] read 64.13 fF in sign-off, 0.056 pF of it wire to an sg13g2_buf_8. A buffer at the pin cost
+# 0.11 ns on the SRAM read path, so where the load on these wires is over 62.5 fF, that first buffer is made one size
+# smaller instead, while its pin load is part of the excess, and unless that takes the worst setup slack at slow
+# below zero.
+set macro_loads 0
+set setup_before [expr {min(0.0, [sta::worst_slack -corner slow -max])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "dpd_lane"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set step 0} {$step < 2} {incr step} {
+      sta::redirect_string_begin
+      report_net -digits 4 [$net getName]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text - load] || $load <= 0.0625} break
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {[llength $loads] != 1} break
+      set first [[lindex $loads 0] getInst]
+      if {![regexp {^sg13g2_buf_(\d+)$} [[$first getMaster] getName] - size] || $size <= 2} break
+      replace_cell [get_cells [$first getName]] sg13g2_buf_[expr {$size / 2}]
+      if {[sta::worst_slack -corner slow -max] < $setup_before} {
+        replace_cell [get_cells [$first getName]] sg13g2_buf_$size
+        puts "lane taps: [$inst getName]/[[$iterm getMTerm] getName] kept its load, which setup needs"
+        break
+      }
+      puts [format "lane taps: %s/%s drives %.1f fF, %s to sg13g2_buf_%d" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr {$load * 1000}] [$first getName] [expr {$size / 2}]]
+      incr macro_loads
+    }
+  }
+}
+
 # WEAK DRIVERS
 # The pads and delay cells above move arrivals after the ECO's last round. As in that round, a driver on a setup miss
 # whose output slew at slow is over 0.5 ns is sized up one step, up to three passes, or buffered at its pin once it
@@ -263,28 +298,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
     incr weak_changes
   }
 }
-# MACRO OUTPUT LOADS
-# An SRAM output that drives a long wire to its first buffer can sit at its 64 fF limit: on the closure build
-# u_pmat_im's A_DOUT[14] read 64.13 fF in sign-off, 0.056 pF of it wire. An output whose load on these wires is over
-# 58 fF gets a buffer at its pin.
-set macro_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "dpd_lane"} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    sta::redirect_string_begin
-    report_net -digits 4 [[$iterm getNet] getName]
-    set text [sta::redirect_string_end]
-    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text - load]} continue
-    if {$load <= 0.058} continue
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    strengthen $pin taps_macro_buffer_$macro_buffers
-    puts [format "lane taps: %s/%s drives %.1f fF, buffered at its pin" [$inst getName] [[$iterm getMTerm] getName] \
-      [expr {$load * 1000}]]
-    incr macro_buffers
-  }
-}
-
 set strengthened [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -293,7 +306,7 @@ foreach inst [$block getInsts] {
   }
 }
 set handle [open $report_file a]
-puts $handle [format "weak drivers: %d changes, macro output buffers: %d, setup at slow then %.3f ns (estimate)" $weak_changes $macro_buffers \
+puts $handle [format "weak drivers: %d changes, macro output loads resized: %d, setup at slow then %.3f ns (estimate)" $weak_changes $macro_loads \
   [sta::worst_slack -corner slow -max]]
 close $handle
 

@@ -61,14 +61,15 @@ long nets and repairs hold (`runs/closure_layout.rst`):
   violations), antennas, IR drop (0.20%), equivalence, crossings, coverage (100% and 100%), mutants (28 of 30, 19 of
   20) and the gate-level runs pass. 37,362 cells at synthesis, 67.57 mW at typical.
 
-* Top on that lane (build of commit fef329e, `runs/closure_layout.rst`): a sign-off run, stopped once its timing and
-  electrical checks had reported, passed setup inside the top, the DAC outputs' hold in shift, fanout, the scan
-  outputs (now timed through the lane's views) and crossings, clocks, routing, antennas, power, equivalence, the
-  bench, coverage and the gate-level runs. It missed DAC output setup by 0.024 ns on `dac2_data[0]` (3 of 145
-  outputs) and one SRAM output's load by 0.13 fF (64.13 fF), both rows of `signoff/pending`. DRC, LVS, IR drop and
-  mutants had not ended. The lane-tap stage now sets its DAC choices against the estimate errors that this run
-  showed and buffers heavily loaded SRAM outputs; its rebuild is described below when its run has ended.
-* Own checks were not run on this build.
+* Top on that lane (`runs/closure_layout.rst`). A first build (commit fef329e) passed setup inside the top, the DAC
+  outputs' hold in shift, fanout and the scan outputs, now timed through the lane's views, and missed DAC output
+  setup by 0.024 ns and one SRAM output's load by 0.13 fF. The lane-tap stage was then set against the estimate
+  errors that this run showed. Its rebuild (commit 49643a5), whole sign-off run: electrical passes, and slack
+  misses by **0.017 ns on one DAC output** (`dac2_data[9]`, setup at slow in func, 1 of 145). That row was added
+  to `signoff/pending` after the run had read the list, so the run's verdict is FAIL. Lock, design, size,
+  structure, placement, antennas, the bench (twelve runs), crossings, equivalence, coverage, grid, parasitics and
+  corners pass; the rest of that run is reported below once it has ended.
+* Own checks on that build are reported below once they have ended.
 
 Release 1.0 (commit f388377) and the hand-off build of commit f5985ca passed every sign-off and own check, on the
 RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_lane_taps.rst` and

@@ -150,3 +150,30 @@ worst corner here. The ports that miss setup (``dac2_data[0]``, ``[3]``, ``dac2_
 at fast. The stage now scores each choice by the smaller of hold less 0.05 ns and setup less 0.04 ns. The SRAM
 output drove 205 um of wire to its first buffer (0.056 pF of its 0.064 pF); the stage now buffers at its pin every
 macro output whose load on its own extraction is over 58 fF.
+
+Top: rebuilt lane-tap stage and its sign-off run
+------------------------------------------------
+
+A first try of the load rule put an ``sg13g2_buf_4`` at each of five SRAM pins over 58 fF; the stage's own estimate
+of setup at slow then fell from +0.008 to -0.105 ns, since the buffer sits on the SRAM read path, and the run was
+stopped in routing. The rule now makes the first buffer one size smaller and keeps it only if setup holds
+(``build/dpd_top/taps.rpt``, commit 49643a5)::
+
+    lane taps: u_fitter.u_pmat_im.u_mem/A_DOUT[14] drives 64.1 fF, wire7895 to sg13g2_buf_4
+    lane taps: u_fitter.u_pmat_im.u_mem/A_DOUT[18] drives 63.4 fF, wire7891 to sg13g2_buf_4
+    u_lane0 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.048 ns, setup 0.053 ns
+    u_lane1 DAC: pad sg13g2_dlygate4sd2_1, 23 port buffers changed, hold 0.050 ns, setup 0.040 ns
+    u_lane2 DAC: pad sg13g2_dlygate4sd2_1, 23 port buffers changed, hold 0.051 ns, setup 0.043 ns
+    u_lane3 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.034 ns, setup 0.056 ns
+    weak drivers: 0 changes, macro output loads resized: 2, setup at slow then 0.008 ns (estimate)
+
+``signoff run signoff/dpd_top.toml --record`` on that build, with no top row in the pending list::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        41 of 42 items passed
+            fail output_setup/func/slow_1p08V_125C: -0.016763 ns (at least 0), u_lane2/dac_data[9] to dac2_data[9]; 1 of 145 endpoints miss
+
+The SRAM load passes. One DAC port still misses setup: the stage's estimate of it was more than 0.057 ns better
+than sign-off's, beyond the 0.04 ns offset taken from the first run, so the per-port estimate errors are wider
+than the window they are meant to fit. The miss stands in ``signoff/pending``. A stage that reads the DAC ports
+one corner a session, as sign-off does, would remove most of that error; it was not tried.

@@ -137,7 +137,7 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.09% (306 buffers); top 3.00% (2,596 buffers) | `make check-hold-report`, build of c8f4060 |
 | scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, build of c8f4060 |
 | four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, build of c8f4060 |
-| CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes with the machine otherwise idle (**over**, the twelve-run top bench's mutants take 16 of them); fresh clone with an empty HOME | `.ci/run` at f77afe1 (also 6c6656f) |
+| CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes (**over**, the twelve-run top bench's mutants take 16 of them), in a fresh clone with an empty HOME while a sign-off run shared the machine | `.ci/run` at 752c752 (also f77afe1, 6c6656f) |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 
@@ -157,8 +157,8 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
-and the reference-model tests. It passed in a fresh clone at commit 9ba527b with an empty HOME (10 steps, 0 failed,
-18 minutes while sign-off runs shared the machine), as it had at 147be42 (15 minutes), ba87a9d, 0d20667 and 81af28b.
+and the reference-model tests. It passed in a fresh clone at commit 752c752 with an empty HOME (10 steps, 0 failed,
+33 minutes while a sign-off run shared the machine), as it had at f77afe1, 6c6656f and earlier commits.
 
 `tests/fit_phase/run.sh` (`make check-fit-phase`, one of the own checks) runs the top testbench's `frac_delay`
 at all three feedback sampling phases, and fails on this design (`signoff/pending`).

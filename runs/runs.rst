@@ -106,6 +106,12 @@ no.   run                                          level  stage      WNS (ns)   
 96    closure round, final still on eco.odb        lane   signoff    -0.052     n/a         -0.032    0      n/a          stopped, closure_layout
 97    closure round on eco_1.odb                   lane   closure    +0.045     0           +0.051    0      0            97 nets, closure_layout
 98    whole sign-off run of that lane              lane   signoff    +0.049     0           +0.038    0      0 (deck)     SIGNOFF PASS 29, closure_layout
+99    top on the closed lane                       top    cts        -0.185     -1.025      -0.063    n/a    n/a          closure_layout
+100   same, routing                                top    route      n/a        n/a         n/a       0      0            closure_layout
+101   ECO rounds 1 to 4, round 3 RSZ-0074          top    eco        +0.008     0           -0.296    0      0            eco_2.odb kept, closure_layout
+102   lane-tap stage, first sign-off run           top    signoff    -0.024     n/a         +0.012    0      not ended    fef329e, stopped, closure_layout
+103   lane-tap stage, SRAM pin buffers             top    taps       -0.105     n/a         n/a       n/a    n/a          stopped, closure_layout
+104   lane-tap stage rebuilt, sign-off run         top    signoff    -0.017     n/a         n/a       0      see record   49643a5, closure_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -80,9 +80,10 @@ Known weaknesses, each with its figure:
 * The fractional sampling delay above, and the top's two misses above.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
-* The lane-tap stage judges its `dac_clk` tap padding and DAC port buffers at slow and fast only. It keeps 0.04 ns
-  of hold for typ, which the previous build missed by 0.034 ns, and the window between DAC setup in func and hold in
-  shift is about 0.05 ns wide per lane on its estimates (`runs/closure_layout.rst`).
+* The lane-tap stage judges its `dac_clk` tap padding and DAC port buffers with slow and fast loaded in one
+  session, and sign-off found its estimates optimistic by up to 0.028 ns on hold at fast and over 0.057 ns on setup
+  at slow, against a window between DAC setup in func and hold in shift of about 0.05 ns a port. Its fixed offsets
+  (0.05 ns on hold, 0.04 ns on setup) leave one port short by 0.017 ns (`runs/closure_layout.rst`).
 * The lane routes only with 65 cells moved east of its macro column after the tree, and global routing keeps
   less reserve in the strip round the column's east end. Those moves cost the lane 0.9 ns of `core_clk` skew at
   routing, which its ECO rounds brought to 0.51 ns (`runs/repair_layout.rst`). Its closure round then leaves the

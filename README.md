@@ -69,7 +69,11 @@ long nets and repairs hold (`runs/closure_layout.rst`):
   to `signoff/pending` after the run had read the list, so the run's verdict is FAIL. Lock, design, size,
   structure, placement, antennas, the bench (twelve runs), crossings, equivalence, coverage, grid, parasitics and
   corners pass; the rest of that run is reported below once it has ended.
-* Own checks on that build are reported below once they have ended.
+* Own checks on that build: scan shift (lane 2 of 2, top 8 of 8), four-state, hold report (lane 1.15%, top 2.91%),
+  clock slew, utilization (58.6%) and now the clock tree (`core_clk` skew over top and lanes 0.568 ns) pass. The
+  flat check fails on setup, -0.208 ns at slow from the top's `lrb_wdata[9]_reg` into lane 3's `skew` register,
+  which the top's sign-off through the lane's view passes, and -0.048 ns on `dac2_data[9]`; hold read flat passes
+  everywhere. `check-fit-phase` fails as above.
 
 Release 1.0 (commit f388377) and the hand-off build of commit f5985ca passed every sign-off and own check, on the
 RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_lane_taps.rst` and
@@ -128,16 +132,16 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | lane static IR drop, power | at most 1.5% per rail | 0.20%; 67.57 mW at typical | lane's whole run, commit 6cc9880 |
 | core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.368 ns and 0.459 ns at slow | `signoff/scripts/clock_tree.py dpd_lane`, build of 6cc9880 |
 | top whole sign-off run and release bars | SIGNOFF PASS | FAIL on a run without DRC: 24 checks pass; slack, electrical and constrained now in `signoff/pending`; crossings passes with its waiver back; DRC not run (**miss**) | top's sign-off run without DRC, build of c8f4060 |
-| top setup at slow, extracted | 0 ns | -0.008 ns on one endpoint (`u_fitter.u_cmul_second`) (**miss**) | top's sign-off run without DRC, build of c8f4060 |
-| top hold, every corner and mode | 0 ns | -0.034 ns (DAC outputs in shift at typ), -0.029 ns at fast (**miss**) | top's sign-off run without DRC, build of c8f4060 |
+| top setup at slow, extracted | 0 ns | inside the top: pass; DAC outputs: -0.017 ns on `dac2_data[9]` (**miss**) | top's whole run, commit 49643a5 |
+| top hold, every corner and mode | 0 ns | pass | top's whole run, commit 49643a5 |
 | top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router violations, antenna pass; LVS pass; kit DRC not run | top's sign-off run without DRC, build of c8f4060 |
 | top static IR drop, power | at most 1.5% per rail | 0.14%; 351.0 mW at typical, the lanes included | top's sign-off run without DRC, build of c8f4060 |
-| core_clk insertion, pin to lane flop | 4.6 ns | 4.025 ns at slow | `make check-clock-tree`, build of c8f4060 |
-| core_clk skew over top and lanes | 0.6 ns | 0.611 ns at slow (**miss**); dac_clk 0.549 ns | `make check-clock-tree`, build of c8f4060 |
-| top timing read flat | 0 ns | setup -0.175 ns at slow on 16 endpoints (**miss**); hold +0.002 ns in shift at fast | `make check-flat-timing`, build of c8f4060 |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.09% (306 buffers); top 3.00% (2,596 buffers) | `make check-hold-report`, build of c8f4060 |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift`, build of c8f4060 |
-| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, build of c8f4060 |
+| core_clk insertion, pin to lane flop | 4.6 ns | 4.012 ns at slow | `make check-clock-tree`, build of 49643a5 |
+| core_clk skew over top and lanes | 0.6 ns | 0.568 ns at slow; dac_clk 0.585 ns | `make check-clock-tree`, build of 49643a5 |
+| top timing read flat | 0 ns | setup -0.208 ns at slow on 15 endpoints (**miss**); hold +0.019 ns in shift at fast | `make check-flat-timing`, build of 49643a5 |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.15% (323 buffers); top 2.91% (2,528 buffers) | `make check-hold-report`, build of 49643a5 |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 (20,092 flops) | `make check-scan-shift`, build of 49643a5 |
+| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, build of 49643a5 |
 | CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes (**over**, the twelve-run top bench's mutants take 16 of them), in a fresh clone with an empty HOME while a sign-off run shared the machine | `.ci/run` at 752c752 (also f77afe1, 6c6656f) |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.

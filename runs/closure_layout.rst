@@ -177,3 +177,10 @@ The SRAM load passes. One DAC port still misses setup: the stage's estimate of i
 than sign-off's, beyond the 0.04 ns offset taken from the first run, so the per-port estimate errors are wider
 than the window they are meant to fit. The miss stands in ``signoff/pending``. A stage that reads the DAC ports
 one corner a session, as sign-off does, would remove most of that error; it was not tried.
+
+Pictures
+--------
+
+``dpd_top_routed.png`` is this top after detailed routing (the routing stage's own picture, before the ECO rounds
+and the lane-tap stage), and ``dpd_lane_routed.png`` the lane after detailed routing, before its ECO and closure
+rounds, which moved or added only a few hundred cells.

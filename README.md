@@ -67,8 +67,11 @@ long nets and repairs hold (`runs/closure_layout.rst`):
   errors that this run showed. Its rebuild (commit 49643a5), whole sign-off run: electrical passes, and slack
   misses by **0.017 ns on one DAC output** (`dac2_data[9]`, setup at slow in func, 1 of 145). That row was added
   to `signoff/pending` after the run had read the list, so the run's verdict is FAIL. Lock, design, size,
-  structure, placement, antennas, the bench (twelve runs), crossings, equivalence, coverage, grid, parasitics and
-  corners pass; the rest of that run is reported below once it has ended.
+  structure, placement, antennas, the bench (twelve runs), crossings, equivalence, coverage, grid, parasitics,
+  corners, routing (0 router violations), power, macros, exceptions, constrained (the scan outputs now timed),
+  clocks, SDC, IR drop, the gate-level runs, LVS, RTL and mutants pass. DRC with the kit's extra rules had not
+  ended 110 minutes into the run, when this was written, so the run's DRC and its verdict line are not in these
+  records.
 * Own checks on that build: scan shift (lane 2 of 2, top 8 of 8), four-state, hold report (lane 1.15%, top 2.91%),
   clock slew, utilization (58.6%) and now the clock tree (`core_clk` skew over top and lanes 0.568 ns) pass. The
   flat check fails on setup, -0.208 ns at slow from the top's `lrb_wdata[9]_reg` into lane 3's `skew` register,
@@ -122,7 +125,7 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | top testbench time | 40 s | 36.5 s for the twelve runs in CI; 41 to 43 s on a loaded machine (**over**) | `signoff run --only bench`, commit c6b4b04 |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run, commit 6cc9880; `.ci/run` at 6c6656f |
 | lane cells | 72,000 | 37,362 synthesized, 34,699 placed | lane's whole run, commit 6cc9880 |
-| top cells of its own | 120,000 | 61,692 logic cells (buffers and ties aside); 131,691 synthesized, 81,735 placed | top's sign-off run without DRC, build of c8f4060 |
+| top cells of its own | 120,000 | 61,692 logic cells (buffers and ties aside); 131,691 synthesized, 81,442 at routing | size check of the top's whole run, commit 49643a5; `build/dpd_top/route.rpt` |
 | lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, commit 6cc9880 |
 | lane utilization with macros and halos | 56% | 58.6%, aspect 1.199 | `make check-utilization`, build of 6cc9880 |
 | lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.049 ns, hold +0.038 ns | lane's whole run, commit 6cc9880 |
@@ -131,11 +134,11 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, commit 6cc9880 |
 | lane static IR drop, power | at most 1.5% per rail | 0.20%; 67.57 mW at typical | lane's whole run, commit 6cc9880 |
 | core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.368 ns and 0.459 ns at slow | `signoff/scripts/clock_tree.py dpd_lane`, build of 6cc9880 |
-| top whole sign-off run and release bars | SIGNOFF PASS | FAIL on a run without DRC: 24 checks pass; slack, electrical and constrained now in `signoff/pending`; crossings passes with its waiver back; DRC not run (**miss**) | top's sign-off run without DRC, build of c8f4060 |
+| top whole sign-off run and release bars | SIGNOFF PASS | slack fails on one DAC output, now in `signoff/pending`; every other check that ended passes; DRC had not ended when this was written (**miss**) | top's whole run, commit 49643a5 |
 | top setup at slow, extracted | 0 ns | inside the top: pass; DAC outputs: -0.017 ns on `dac2_data[9]` (**miss**) | top's whole run, commit 49643a5 |
 | top hold, every corner and mode | 0 ns | pass | top's whole run, commit 49643a5 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router violations, antenna pass; LVS pass; kit DRC not run | top's sign-off run without DRC, build of c8f4060 |
-| top static IR drop, power | at most 1.5% per rail | 0.14%; 351.0 mW at typical, the lanes included | top's sign-off run without DRC, build of c8f4060 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router violations, antenna pass; LVS pass; kit DRC not ended | top's whole run, commit 49643a5 |
+| top static IR drop, power | at most 1.5% per rail | 0.14% (VDD), 0.13% (VSS); power check passes (351.0 mW at typical with the lanes, on the build of c8f4060) | top's whole run, commit 49643a5 |
 | core_clk insertion, pin to lane flop | 4.6 ns | 4.012 ns at slow | `make check-clock-tree`, build of 49643a5 |
 | core_clk skew over top and lanes | 0.6 ns | 0.568 ns at slow; dac_clk 0.585 ns | `make check-clock-tree`, build of 49643a5 |
 | top timing read flat | 0 ns | setup -0.208 ns at slow on 15 endpoints (**miss**); hold +0.019 ns in shift at fast | `make check-flat-timing`, build of 49643a5 |

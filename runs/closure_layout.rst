@@ -184,3 +184,21 @@ Pictures
 ``dpd_top_routed.png`` is this top after detailed routing (the routing stage's own picture, before the ECO rounds
 and the lane-tap stage), and ``dpd_lane_routed.png`` the lane after detailed routing, before its ECO and closure
 rounds, which moved or added only a few hundred cells.
+
+The whole run's other checks, in the order they ended: lock, design, size, structure, placement, antennas, bench,
+crossings, equivalence, coverage, electrical, grid, parasitics, corners, routing, power, macros, exceptions,
+constrained, clocks, SDC, IR drop (0.14% on VDD, 0.13% on VSS), gate-level runs, LVS, RTL and mutants (survivors 11,
+18 and 25, as before) all pass. DRC with the kit's extra rules was still running 110 minutes into the run, in its
+last deck, when this record was written; its result and the run's verdict line are not recorded here.
+
+Own checks on the same build (``make check-own``): scan shift, four-state, hold report (lane 1.15%, top 2.91%),
+clock slew, utilization and the clock tree pass; the clock tree now reads ``core_clk`` skew over top and lanes of
+0.568 ns at slow, within 0.6. The flat check fails::
+
+    func   slow       -0.208     -0.879       15      0.134      0.000        0
+    Startpoint: lrb_wdata[9]_reg | Endpoint: u_lane3/skew[1]_reg | -0.208
+    Startpoint: u_lane2/dac_data[9]_reg | Endpoint: dac2_data[9] (output port clocked by dac_clk) | -0.048
+
+The first path runs from the top's register stage into the lane's register port and passes in the top's sign-off
+through the lane's timing view, so the view reads that path about 0.2 ns better than the flat netlist does. It was
+not looked into further. The fit-phase test fails as before.

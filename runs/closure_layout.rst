@@ -188,8 +188,9 @@ rounds, which moved or added only a few hundred cells.
 The whole run's other checks, in the order they ended: lock, design, size, structure, placement, antennas, bench,
 crossings, equivalence, coverage, electrical, grid, parasitics, corners, routing, power, macros, exceptions,
 constrained, clocks, SDC, IR drop (0.14% on VDD, 0.13% on VSS), gate-level runs, LVS, RTL and mutants (survivors 11,
-18 and 25, as before) all pass. DRC with the kit's extra rules was still running 110 minutes into the run, in its
-last deck, when this record was written; its result and the run's verdict line are not recorded here.
+18 and 25, as before) all pass. DRC with the kit's extra rules passed after 132 minutes, and levels passed::
+
+    SIGNOFF FAIL dpd_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
 
 Own checks on the same build (``make check-own``): scan shift, four-state, hold report (lane 1.15%, top 2.91%),
 clock slew, utilization and the clock tree pass; the clock tree now reads ``core_clk`` skew over top and lanes of

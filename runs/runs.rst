@@ -111,7 +111,7 @@ no.   run                                          level  stage      WNS (ns)   
 101   ECO rounds 1 to 4, round 3 RSZ-0074          top    eco        +0.008     0           -0.296    0      0            eco_2.odb kept, closure_layout
 102   lane-tap stage, first sign-off run           top    signoff    -0.024     n/a         +0.012    0      not ended    fef329e, stopped, closure_layout
 103   lane-tap stage, SRAM pin buffers             top    taps       -0.105     n/a         n/a       n/a    n/a          stopped, closure_layout
-104   lane-tap stage rebuilt, sign-off run         top    signoff    -0.017     n/a         n/a       0      see record   49643a5, closure_layout
+104   lane-tap stage rebuilt, sign-off run         top    signoff    -0.017     n/a         n/a       0      0 (deck)     FAIL 29, 49643a5, closure_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

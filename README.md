@@ -69,9 +69,8 @@ long nets and repairs hold (`runs/closure_layout.rst`):
   to `signoff/pending` after the run had read the list, so the run's verdict is FAIL. Lock, design, size,
   structure, placement, antennas, the bench (twelve runs), crossings, equivalence, coverage, grid, parasitics,
   corners, routing (0 router violations), power, macros, exceptions, constrained (the scan outputs now timed),
-  clocks, SDC, IR drop, the gate-level runs, LVS, RTL and mutants pass. DRC with the kit's extra rules had not
-  ended 110 minutes into the run, when this was written, so the run's DRC and its verdict line are not in these
-  records.
+  clocks, SDC, IR drop, the gate-level runs, LVS, RTL, mutants, DRC with the kit's extra rules (132 minutes) and
+  levels pass: **SIGNOFF FAIL dpd_top, 29 passed; failed: slack**.
 * Own checks on that build: scan shift (lane 2 of 2, top 8 of 8), four-state, hold report (lane 1.15%, top 2.91%),
   clock slew, utilization (58.6%) and now the clock tree (`core_clk` skew over top and lanes 0.568 ns) pass. The
   flat check fails on setup, -0.208 ns at slow from the top's `lrb_wdata[9]_reg` into lane 3's `skew` register,
@@ -134,10 +133,10 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, commit 6cc9880 |
 | lane static IR drop, power | at most 1.5% per rail | 0.20%; 67.57 mW at typical | lane's whole run, commit 6cc9880 |
 | core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.368 ns and 0.459 ns at slow | `signoff/scripts/clock_tree.py dpd_lane`, build of 6cc9880 |
-| top whole sign-off run and release bars | SIGNOFF PASS | slack fails on one DAC output, now in `signoff/pending`; every other check that ended passes; DRC had not ended when this was written (**miss**) | top's whole run, commit 49643a5 |
+| top whole sign-off run and release bars | SIGNOFF PASS | SIGNOFF FAIL, 29 checks pass; slack fails on one DAC output, now in `signoff/pending` (**miss**) | top's whole run, commit 49643a5 |
 | top setup at slow, extracted | 0 ns | inside the top: pass; DAC outputs: -0.017 ns on `dac2_data[9]` (**miss**) | top's whole run, commit 49643a5 |
 | top hold, every corner and mode | 0 ns | pass | top's whole run, commit 49643a5 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router violations, antenna pass; LVS pass; kit DRC not ended | top's whole run, commit 49643a5 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router violations, antenna pass; LVS and DRC with the kit's extra rules pass | top's whole run, commit 49643a5 |
 | top static IR drop, power | at most 1.5% per rail | 0.14% (VDD), 0.13% (VSS); power check passes (351.0 mW at typical with the lanes, on the build of c8f4060) | top's whole run, commit 49643a5 |
 | core_clk insertion, pin to lane flop | 4.6 ns | 4.012 ns at slow | `make check-clock-tree`, build of 49643a5 |
 | core_clk skew over top and lanes | 0.6 ns | 0.568 ns at slow; dac_clk 0.585 ns | `make check-clock-tree`, build of 49643a5 |

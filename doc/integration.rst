@@ -135,7 +135,7 @@ Encoder streams
 
 Each encoder port carries the beats of several carriers interleaved by ``tdest`` (the lane number). An encoder should interleave its carriers in proportion to their bit rates (135, 202.5 and 270 Mbit/s for QPSK, 8PSK and 16APSK), because a lane takes words at the carrier's pace and a beat that waits for its lane holds up every beat behind it on that port. A frame must not be sent to one lane at full speed while the other lanes of the port wait.
 
-Each lane listens to one port, set by XBAR_MAP (after reset, lanes 0 and 1 on port 0, lanes 2 and 3 on port 1). A beat for a lane that belongs to the other port is thrown away and reported in XBAR_STATUS. To move a lane to the other port, stop its encoder on the old port at the end of a frame, write XBAR_MAP, and start the lane on the new port's encoder 1 us later. The change takes effect once the lane has taken every beat that the old port accepted for it, which is within 1 us when every lane of the old port is enabled. Beats that the new port sends for the lane before then are discarded and flagged. Beats that the old port holds for a disabled lane wait until the lane is enabled. The lane runs dry in the gap between the two encoders and sends underflow symbols there (up to 36 in QPSK in the top testbench's moves), so a move should fall in a pause of the carrier.
+Each lane listens to one port, set by XBAR_MAP (after reset, lanes 0 and 1 on port 0, lanes 2 and 3 on port 1). A beat for a lane that belongs to the other port is thrown away and reported in XBAR_STATUS. To move a lane to the other port, stop its encoder on the old port at the end of a frame, wait until the port has accepted the encoder's last beat for the lane, write XBAR_MAP, and start the lane on the new port's encoder 1 us later. The change takes effect once the lane has taken every beat that the old port accepted for it, which is within 1 us when every lane of the old port is enabled. Beats that the new port sends for the lane before then are discarded and flagged. Beats that the old port holds for a disabled lane wait until the lane is enabled. The lane runs dry in the gap between the two encoders and sends underflow symbols there (up to 36 in QPSK in the top testbench's moves), so a move should fall in a pause of the carrier.
 
 A lane that runs dry sends zero symbols, keeps its timing and sets its underflow flag. A beat for a lane that is not enabled waits at the head of its port, so the lanes must be enabled before the encoders start.
 

@@ -148,7 +148,7 @@ Each lane is assigned to one port by XBAR_MAP.
 * A beat for a lane assigned to its own port waits until that lane can take it. A port whose head beat waits stalls, so a port is blocked only by its own lanes. A beat for a lane whose CTRL enable bit is 0 waits at the head of its port.
 * A beat for a lane assigned to the other port is accepted in the cycle in which it reaches the head of the buffer, discarded, and sets the port's bit in XBAR_STATUS and IRQ_STATUS bit 2.
 * A frame of a lane runs from its first beat to its ``tlast`` beat. A change of XBAR_MAP for a lane takes effect in the first cycle in which no frame is open on the lane and the old port holds no beat for it, in its skid buffer or accepted in that cycle. Every beat that the old port accepted for the lane is therefore delivered, in order. Until the change takes effect, beats of the new port for that lane are discarded and flagged.
-* The old port's encoder must stop sending beats for the lane before XBAR_MAP is written, or the change waits for them. With that encoder stopped at the end of a frame and every lane of the old port enabled, the change takes effect within 128 ``core_clk`` cycles of the write, so the new port's encoder may start on the lane 1 us after the write.
+* The old port must have accepted the encoder's last beat for the lane before XBAR_MAP is written. Beats of the lane that it accepts after the change has taken effect are discarded and flagged. With that encoder stopped at the end of a frame and every lane of the old port enabled, the change takes effect within 128 ``core_clk`` cycles of the write, so the new port's encoder may start on the lane 1 us after the write.
 * A beat that the old port holds for a disabled lane waits at the head of the port until the lane is enabled and takes it, and the change waits with it.
 
 Inside the lane ``tlast`` has no effect. A word carries symbols least significant first: symbol ``j`` is ``tdata[b*j +: b]`` with ``b`` = 2 (QPSK, 16 symbols), 3 (8PSK, 10 symbols, bits 31:30 unused) or 4 (16APSK, 8 symbols), as set in the lane's CTRL. At 67.5 Msym/s a lane takes one word every 32, 20 or 16 cycles.

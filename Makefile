@@ -181,15 +181,16 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	cat $(BUILD)/eco_status
 
 # LANE TAPS (the top)
-# Takes out the lanes' core_clk tap pads that widen the domain's span, and gives the DAC valid outputs delay cells
-# for the shift-mode reference that this moves (flow/dpd_top/lane_taps.tcl, runs/top_lane_taps.rst). The top's
-# final stage reads its database.
+# Takes out the lanes' core_clk tap pads that widen the domain's span, and sets each lane's dac_clk pad and DAC port
+# buffers between DAC setup in func and hold in shift (flow/dpd_top/lane_taps.tcl, runs/top_lane_taps.rst). The
+# second pass judges the DAC cells again on the first pass's routed and extracted wires. The top's final stage
+# reads its database.
 $(BUILD)/taps.stamp: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/dpd_top/lane_taps.tcl flow/dpd_top/clock_lane_latency.tcl flow/eco_procs.tcl
 $(BUILD)/taps.odb: $(BUILD)/taps.stamp
-	for step in extract route; do \
-	  env $(TOOL_ENV) TAPS_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/dpd_top/lane_taps.tcl \
-	    > $(BUILD)/taps_$$step.log 2>&1 || { tail -40 $(BUILD)/taps_$$step.log; exit 1; }; \
+	for step in extract_1 route_1 extract_2 route_2; do \
+	  env $(TOOL_ENV) TAPS_STEP=$${step%_*} TAPS_PASS=$${step#*_} QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
+	    flow/dpd_top/lane_taps.tcl > $(BUILD)/taps_$$step.log 2>&1 || { tail -40 $(BUILD)/taps_$$step.log; exit 1; }; \
 	done
 	cat $(BUILD)/taps.rpt
 

@@ -28,14 +28,26 @@ set output_odb [expr {$pass == 1 ? "$build/taps_1.odb" : "$build/taps.odb"}]
 
 # EXTRACTED PARASITICS
 # In a session of its own, as in the ECO, since extraction leaves wires that the router can no longer read.
+# One nominal extraction, with each corner's capacitance scaled by the SPEF's C_UNIT, 1.12 at slow and 0.88 at
+# fast, as sign-off scales its own. adjust_rc after a second extract_parasitics in one session scales by the ratio
+# to the factor before it: the fast SPEF written after the slow one held 0.786 of the nominal capacitance, and
+# this stage's hold estimates at fast read up to 0.025 ns better than sign-off's on unmoved ports.
 if {$::env(TAPS_STEP) eq "extract"} {
   read_checkpoint $input_odb 1
   define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set nominal $build/taps_${pass}_nominal.spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
   foreach {corner factor} {slow 1.12 fast 0.88} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    write_spef $build/taps_${pass}_$corner.spef
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled] != 1} { error "lane taps: no *C_UNIT 1 PF in $nominal" }
+    set handle [open $build/taps_${pass}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
   }
+  file delete $nominal
   exit
 }
 

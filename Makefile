@@ -53,21 +53,33 @@ top: lane
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them.
+# The groups run side by side, and the steps of a group one after another, since the flow's checks read the
+# database that ci-flow makes. Each step's output is printed whole, in the order of CI_STEPS, once all have ended.
 CI_OUT := build/ci
 CI_STEPS := lane-bench top-bench random-start random-start-bad flow lane-early top-early floorplan floorplan-bad model
+CI_GROUPS := lane-bench top-bench "flow lane-early floorplan floorplan-bad" top-early "random-start random-start-bad model"
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_OUT)/steps; rm -f $(CI_OUT)/steps/*; \
+	for group in $(CI_GROUPS); do \
+	  ( for step in $$group; do \
+	      if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/steps/$$step.log 2>&1; \
+	      then echo passed > $(CI_OUT)/steps/$$step.status; else echo failed > $(CI_OUT)/steps/$$step.status; fi; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== ci-$$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  cat $(CI_OUT)/steps/$$step.log 2>/dev/null || echo "no log"; \
+	  if [ "$$(cat $(CI_OUT)/steps/$$step.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== ci-$$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-lane-bench:
-	signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/lane_bench
+	signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/lane_bench
 ci-top-bench:
 	signoff run signoff/dpd_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/top_bench
 

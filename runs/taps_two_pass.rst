@@ -1,0 +1,87 @@
+Lane-tap stage in two passes
+============================
+
+The top's whole sign-off run on the build of commit 49643a5 missed DAC output setup by 0.017 ns on
+``dac2_data[9]`` (``closure_layout.rst``). The lane-tap stage had estimated that port at +0.045 ns. This record
+traces the difference, and gives the stage's changes and the runs on the build that they made.
+
+Where the estimate went wrong
+-----------------------------
+
+Each probe was an OpenROAD session on ``build/dpd_top/final.odb`` of that build, reporting the DAC outputs of lanes
+2 and 3 (scratch scripts, not kept):
+
+=====  =========================  ===================================  ==================  ==========================
+probe  corners in the session     parasitics                           SDC                 ``dac2_data[9]`` setup, slow
+=====  =========================  ===================================  ==================  ==========================
+a      slow and fast              the stage's (ECO database, extracted) flow                +0.045
+b      slow and fast              sign-off's (final layout)             flow                -0.017
+c      slow and fast              sign-off's                            func                -0.017
+d      slow alone                 sign-off's                            func                -0.017
+=====  =========================  ===================================  ==================  ==========================
+
+Loading both corners in one session changed nothing on these ports (b, c and d agree with sign-off to the
+picosecond, and a fast-only session in shift, probe e, gave sign-off's +0.012 ns on ``dac3_data[21]``, as b did).
+The difference lay in the wires. The stage judges its choices on the ECO's extraction, then legalizes the changed
+cells and reroutes their nets. With a site's padding on every changed cell, legalization had moved lane 2's
+``dac_clk`` delay cell (``clock_pad_32813371``, same width as the ``sg13g2_buf_4`` that it replaced) by 13 um,
+which made its output net 4.3 fF heavier and the lane's ``dac_clk`` pin 0.040 ns later, and it had moved the
+port's buffer (``output1252``, ``sg13g2_buf_4`` to ``sg13g2_buf_16``) 11 um, which made the lane's output net 3.4 fF
+heavier (0.015 ns at slow).
+
+The hold estimates at fast had a second cause. The stage extracted twice in one session, with ``adjust_rc`` after
+each extraction, and ``adjust_rc`` then scales by the ratio to the factor before it. Its fast SPEF held 0.786 of
+the nominal capacitance where 0.88 was meant: a net of 14.23 fF nominal in sign-off's extraction read 15.94 fF in
+the stage's slow SPEF (1.12, right) and 11.18 fF in its fast SPEF. Probe a read ``dac3_data[21]``'s shift hold at
+fast as +0.034 ns, and sign-off +0.012 ns.
+
+Changes
+-------
+
+``flow/dpd_top/lane_taps.tcl`` and the ``taps`` recipe in the Makefile (commits 864f0c8 and d122124):
+
+* A cell that is no wider than before keeps its site. Only wider or new cells get a site's padding on each side.
+* A second pass extracts the first pass's routed database and sets the DAC pads and port buffers again, with
+  offsets of 0.015 ns on hold and 0.025 ns on setup. A port or pad changes only where its score is under 0.01 ns,
+  and a pad takes no wider cell. The ``core_clk`` pads are chosen in the first pass only.
+* Each pass extracts once and writes each corner's SPEF with ``*C_UNIT 1.12 PF`` or ``0.88 PF``, as sign-off
+  scales its own.
+
+The same two-extraction idiom stands in ``flow/eco.tcl``, ``flow/dpd_lane/closure.tcl``, ``flow/final.tcl`` and
+``flow/views.tcl``. It was not changed there, because those scripts feed the lane's stages and the lane's views,
+which every stage of the top reads, and the change would rebuild both levels. Its effect on this build: the ECO and
+closure rounds judge fast-corner hold on 0.786 of the nominal capacitance, and the views' typical SPEFs, from which
+the typical timing models are written, hold 0.893 of it (slow 1.12 and fast 0.88 are right, since each is the
+first or follows a factor of 1.0).
+
+The stage on the build of commit d122124
+----------------------------------------
+
+``build/dpd_top/taps.rpt``. The first pass, on the ECO's wires and the corrected fast extraction, chose the same
+``dac_clk`` delay cells as before::
+
+    u_lane0 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.025 ns, setup 0.028 ns
+    u_lane1 DAC: pad sg13g2_dlygate4sd2_1, 23 port buffers changed, hold 0.025 ns, setup 0.026 ns
+    u_lane2 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.024 ns, setup 0.021 ns
+    u_lane3 DAC: pad sg13g2_dlygate4sd2_1, 25 port buffers changed, hold 0.009 ns, setup 0.021 ns
+
+The second pass, on the first pass's routed and extracted wires, kept every pad and changed 13 port buffers::
+
+    u_lane0 DAC: pad as built, 3 port buffers changed, hold 0.027 ns, setup 0.028 ns
+    u_lane1 DAC: pad as built, 1 port buffers changed, hold 0.024 ns, setup 0.028 ns
+    u_lane2 DAC: pad as built, 8 port buffers changed, hold 0.026 ns, setup 0.028 ns
+    u_lane3 DAC: pad as built, 1 port buffers changed, hold 0.011 ns, setup 0.051 ns
+
+``signoff run signoff/dpd_top.toml --only slack,electrical,clocks`` on that build::
+
+    output_setup/func/slow_1p08V_125C   0.025681 ns (at least 0), u_lane0/dac_data[21] to dac0_data[21]
+    output_hold/shift/fast_1p32V_m40C   0.011095 ns (at least 0), u_lane3/dac_data[21] to dac3_data[21]
+    output_hold/shift/typ_1p20V_25C     0.019208 ns (at least 0), u_lane3/dac_data[21] to dac3_data[21]
+    setup/func/slow_1p08V_125C          0.007955 ns (at least 0)
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+
+The second pass's estimate of the tightest port, +0.011 ns of hold at fast, is sign-off's figure. The only failure
+was the pending row for the old DAC miss, under which nothing failed any more; it was taken out (commit 25ea20a).
+An earlier build of the two-pass stage, before the extraction change (commit 864f0c8), had read +0.044 ns of DAC
+setup and +0.011 ns of DAC hold in sign-off, with its estimates of hold at fast again up to 0.025 ns too good.

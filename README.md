@@ -86,10 +86,16 @@ Known weaknesses, each with its figure:
 * The fractional sampling delay above, and the top's two misses above.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
-* The lane-tap stage judges its `dac_clk` tap padding and DAC port buffers with slow and fast loaded in one
-  session, and sign-off found its estimates optimistic by up to 0.028 ns on hold at fast and over 0.057 ns on setup
-  at slow, against a window between DAC setup in func and hold in shift of about 0.05 ns a port. Its fixed offsets
-  (0.05 ns on hold, 0.04 ns on setup) leave one port short by 0.017 ns (`runs/closure_layout.rst`).
+* The DAC outputs' window between setup at slow in func and hold in shift is narrow: on this build the tightest
+  ports keep +0.026 ns of setup and +0.011 ns of hold at fast (`runs/taps_two_pass.rst`). Any change to the lane's
+  views or the top's clock tree needs the lane-tap stage again.
+* `flow/eco.tcl`, `flow/dpd_lane/closure.tcl`, `flow/final.tcl` and `flow/views.tcl` extract two or three corners
+  in one session with `adjust_rc` after each extraction, which scales by the ratio to the factor before it. Their
+  fast SPEFs hold 0.786 of the nominal capacitance, where 0.88 is meant, and the views' typical SPEFs, from which
+  the typical timing models are written, 0.893 where 1.0 is meant; slow is right, and so are the views' fast SPEFs.
+  So the ECO and closure rounds judge hold at fast on too little capacitance, and the lane's typical model is a
+  little fast. Sign-off extracts on its own and is not affected. The lane-tap stage now scales each corner by the
+  SPEF's `C_UNIT`; the others were left, since changing them rebuilds both levels (`runs/taps_two_pass.rst`).
 * The lane routes only with 65 cells moved east of its macro column after the tree, and global routing keeps
   less reserve in the strip round the column's east end. Those moves cost the lane 0.9 ns of `core_clk` skew at
   routing, which its ECO rounds brought to 0.51 ns (`runs/repair_layout.rst`). Its closure round then leaves the
@@ -164,8 +170,10 @@ on both levels, the lane flow through global placement with the flow's own check
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels,
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
-and the reference-model tests. It passed in a fresh clone at commit 752c752 with an empty HOME (10 steps, 0 failed,
-33 minutes while a sign-off run shared the machine), as it had at f77afe1, 6c6656f and earlier commits.
+and the reference-model tests. The steps run in five groups side by side, and their output is printed in order once
+all have ended. It passed in a fresh clone at commit 25ea20a with an empty HOME (10 steps, 0 failed, 946 s while the
+top's sign-off run and the own checks shared the machine), as it had, one step after another in about 33 minutes, at
+752c752, f77afe1, 6c6656f and earlier commits.
 
 `tests/fit_phase/run.sh` (`make check-fit-phase`, one of the own checks) runs the top testbench's `frac_delay`
 at all three feedback sampling phases, and fails on this design (`signoff/pending`).
@@ -213,8 +221,9 @@ misses sized up, setup and hold repair, with no clock branch moved. The lane's f
 At the top, the lane-tap stage follows the ECO (`make LEVEL=dpd_top taps`, `flow/dpd_top/lane_taps.tcl`), and the
 top's final stage reads its database. It takes out the lanes' `core_clk` tap pads that widen the domain's span,
 then sets each lane's `dac_clk` tap padding and each DAC port buffer for the DAC window between setup in func and
-hold in shift, sizes weak drivers on setup misses, and reroutes the nets that changed, into
-`build/dpd_top/taps.odb` (`runs/top_lane_taps.rst`, `runs/closure_layout.rst`).
+hold in shift, sizes weak drivers on setup misses, and reroutes the nets that changed. A second pass extracts the
+first pass's routed database and sets the DAC cells again where a port is short, into `build/dpd_top/taps.odb`
+(`runs/top_lane_taps.rst`, `runs/closure_layout.rst`, `runs/taps_two_pass.rst`).
 
 ## Layout of the repository
 
@@ -232,6 +241,5 @@ hold in shift, sizes weak drivers on setup misses, and reroutes the nets that ch
 
 ## Open items
 
-`signoff/pending` lists the rows that `signoff` reads (the lane's and the top's timing, clock-slew, fanout and
-scan-output misses of this build) and the project's own open items (the fractional feedback phases, the clock
-tree and the flat timing). The weaknesses above stay listed, and `runs/` holds the runs behind every figure.
+`signoff/pending` lists the project's own open items: the fractional feedback phases and the flat timing. It
+holds no row that `signoff` reads for either level. The weaknesses above stay listed, and `runs/` holds the runs behind every figure.

@@ -85,3 +85,35 @@ The second pass's estimate of the tightest port, +0.011 ns of hold at fast, is s
 was the pending row for the old DAC miss, under which nothing failed any more; it was taken out (commit 25ea20a).
 An earlier build of the two-pass stage, before the extraction change (commit 864f0c8), had read +0.044 ns of DAC
 setup and +0.011 ns of DAC hold in sign-off, with its estimates of hold at fast again up to 0.025 ns too good.
+
+Own checks on the build of commit 25ea20a
+-----------------------------------------
+
+``make check-own``: four-state, scan shift (lane 2 of 2 chains, top 8 of 8), hold report (lane 1.15%, top 2.92% of
+the standard-cell area), clock tree (lane 9 of 9, top 45 of 45 figures), clock slew and utilization (58.6%) pass.
+The fit-phase test fails as before (-44.9 dB after the fits at the whole-sample phase, -25.7 and -24.6 dB at 0.5 and
+0.7 of a sample). The flat check fails on setup at slow in func only, now on 7 endpoints with no DAC port among
+them::
+
+    func   slow       -0.207     -0.701        7      0.134      0.000        0
+    shift  fast       18.565      0.000        0      0.018      0.000        0
+
+The worst path (``build/own_checks/flat_timing/dpd_top/func_slow.log``) runs from the top's ``lrb_wdata[9]_reg``
+into lane 3. Inside the lane it passes a hold delay cell and two ``sg13g2_buf_1`` fanout buffers::
+
+    0.311    5.903 v wire8818/X (sg13g2_buf_16)
+    0.917    6.820 v u_lane3/hold4679/X (sg13g2_dlygate4sd3_1)
+    0.764    7.584 v u_lane3/fanout3862/X (sg13g2_buf_1)
+    0.856    8.440 v u_lane3/fanout3861/X (sg13g2_buf_1)
+    ...
+    0.000   10.475 v u_lane3/skew[1]_reg/D (sg13g2_sdfrbpq_1)
+    ...
+   -0.207   slack (VIOLATED)
+
+Read flat, the SDC's 5% derates apply to the lane's 4.57 ns from its pin to the register (0.22 ns late) and to
+its 1.53 ns of capture clock below the lane's pin (0.08 ns early), about 0.3 ns in all. The lane's views are
+written from ``constraints/dpd_lane.views.sdc``, which sets no derate, and the top's derates do not reach a check
+arc of the model, so through the view the same path carries none of it. That is the gap between the flat check and
+the top's sign-off on these paths. Two mends were not tried, since either rebuilds both levels: size the lane's
+register-bus input fanout, which the lane's closure round leaves at ``sg13g2_buf_1``, or write the views with the
+derates and take them off the model's own arcs at the top.

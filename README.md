@@ -111,6 +111,10 @@ Known weaknesses, each with its figure:
   K1); the top's sign-off times the DAC pins through the lane's model.
 * The top's tree stage is not always byte for byte repeatable (`runs/flow_scripts.rst`), and the top's synthesis
   does not repeat byte for byte. The lane's flow repeats byte for byte.
+* The lane's timing views carry no on-chip derate, and the top's derates do not reach a check arc of the model.
+  Read flat, paths from the top's register-bus stage into a lane fail setup by up to 0.207 ns at slow, with 0.3 ns
+  of derate on the lane's 4.6 ns inside (a hold delay cell and two `sg13g2_buf_1` fanout buffers behind
+  `lrb_wdata`), which the top's sign-off through the view does not count (`runs/taps_two_pass.rst`).
 * The flat check's shift-mode budgets count from `at_mean_arrival scan_clk`, one register clock pin nearest the
   mean over all corners, and a small change to one lane's tree can move that reference by 0.06 ns at fast
   (`runs/top_lane_taps.rst`).

@@ -112,6 +112,11 @@ no.   run                                          level  stage      WNS (ns)   
 102   lane-tap stage, first sign-off run           top    signoff    -0.024     n/a         +0.012    0      not ended    fef329e, stopped, closure_layout
 103   lane-tap stage, SRAM pin buffers             top    taps       -0.105     n/a         n/a       n/a    n/a          stopped, closure_layout
 104   lane-tap stage rebuilt, sign-off run         top    signoff    -0.017     n/a         n/a       0      0 (deck)     FAIL 29, 49643a5, closure_layout
+105   two passes, same-width cells kept in place   top    taps       +0.009     0           n/a       0      0            864f0c8, taps_two_pass
+106   same, signoff --only slack,electrical,...    top    signoff    +0.008     n/a         +0.011    n/a    n/a          DAC +0.044, taps_two_pass
+107   corners scaled by C_UNIT in the stage        top    taps       +0.009     0           n/a       0      0            d122124, taps_two_pass
+108   same, signoff --only slack,electrical,...    top    signoff    +0.008     n/a         +0.011    n/a    n/a          DAC +0.026, taps_two_pass
+109   whole sign-off run of the lane               lane   signoff    +0.049     0           +0.038    0      0 (deck)     SIGNOFF PASS 29, 429a4b2
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -43,12 +43,13 @@ sample later. The test fails and stands in `signoff/pending`, and the -41 dB tar
 phase. The sign-off bench runs `frac_delay` at the whole-sample phase alone, because a failing run stops the
 coverage, mutant and gate-level checks. A mend needs a finer and unbiased
 fractional delay and a band-limited interpolator, which do not fit in the cycle budget as the fitter stands
-(specification, Fitter, step 4). Such a mend was built and run outside this RTL (branch `fitfrac2`, commit
-33ebfea): a least-squares search of the delay to 1/256 sample and an 8-tap interpolator on the DAC samples, with the
-table update halved to pay for the search. It matches its reference model bit for bit and keeps a whole fit at 251
-cycles per sample, and in the same closed loop it takes the carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and
-0.7 of a sample. That still fails the test's 10 dB rule, and the search adds about 20,800 cells and misses timing
-by 3.4 ns in the fitter's own placement, so it is not in this design.
+(specification, Fitter, step 4). Such a mend was built and run in a working copy whose sources are not in this
+repository, so its figures cannot be rebuilt from it: a least-squares search of the delay to 1/256 sample and an
+8-tap interpolator on the DAC samples, with the table update halved to pay for the search. It matched its
+reference model bit for bit and kept a whole fit at 251 cycles per sample, and in the same closed loop it took the
+carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and 0.7 of a sample. That still fails the test's 10 dB rule, and
+the search added about 20,800 cells and missed timing by 3.4 ns in the fitter's own placement, so it is not in this
+design.
 
 **Both levels were laid out again from this RTL by `make`, in a build folder that started empty**
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow

@@ -1875,6 +1875,12 @@ module dpd_top_tb;
   localparam int  SAMPLING_PHASES = 3;
   localparam real PHASE_IMPROVEMENT_DB = 10.0;
   localparam real PHASE_SPREAD_DB = 6.0;
+  // The fractional delay that a fit reports must follow the sampling phase: sampled a fraction f of a sample
+  // later, the feedback is f earlier against the DAC samples, so the reported fraction moves by -16 f sixteenths,
+  // modulo 16 since the lag takes the whole samples. The parabola through the correlation is biased toward whole
+  // samples, and at half a sample it reports -7 where -8 is exact, so three sixteenths are allowed.
+  localparam int  FRACTION_TOLERANCE = 3;
+  localparam real ESTIMATE_PHASE = 0.5;
 
   // In DAC periods, the whole-sample phase first. 0.7 lies between two of the fitter's 1/16 steps.
   real sampling_phase[SAMPLING_PHASES] = '{0.0, 0.5, 0.7};
@@ -1933,6 +1939,8 @@ module dpd_top_tb;
     real after_db[SAMPLING_PHASES];
     real worst_db;
     int  phases = SAMPLING_PHASES;
+    int  first_fraction[SAMPLING_PHASES];
+    int  fraction;
 
     // +phases=1 keeps the whole-sample phase alone. The sign-off bench runs it so, because the fractional phases
     // fail on this design and a failing run stops the coverage, mutant and gate-level checks; they run in
@@ -1970,6 +1978,9 @@ module dpd_top_tb;
       wait_core(1500);
       before_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
       run_fit($sformatf("phase %0.2f, first fit", sampling_phase[p]), status);
+      first_fraction[p] = int'($signed(status[15:12]));
+      if (p > 0)
+        check_fraction_follows(sampling_phase[p], first_fraction[0], first_fraction[p]);
       run_fit($sformatf("phase %0.2f, second fit", sampling_phase[p]), status);
       wait_core(1500);
       after_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
@@ -1993,6 +2004,34 @@ module dpd_top_tb;
       fail($sformatf("at the whole-sample phase the fits reach %0.1f dB only", after_db[0]));
     $display("carrier error after the fits: %0.1f dB at the whole-sample phase, %0.1f dB at the worst phase",
              after_db[0], worst_db);
+
+    // FRACTIONAL DELAY ALONE
+    // With the whole-sample phase alone, one more fit at half a sample checks the reported fraction only.
+    if (phases == 1) begin
+      move_fb_phase(wrap(dac_phase_now + delay + ESTIMATE_PHASE * core_period));
+      wait_core(1500);
+      run_fit($sformatf("phase %0.2f, fraction only", ESTIMATE_PHASE), status);
+      fraction = int'($signed(status[15:12]));
+      check_fraction_follows(ESTIMATE_PHASE, first_fraction[0], fraction);
+    end
+  endtask
+
+  // Distance, in sixteenths modulo 16, between the change of the reported fraction from the whole-sample phase
+  // and -16 f.
+  task automatic check_fraction_follows(real phase, int whole_fraction, int fraction);
+    int expected;
+    int distance;
+    expected = -int'($rtoi(phase * 16.0 + 0.5));
+    distance = (fraction - whole_fraction - expected) % 16;
+    if (distance < 0)
+      distance += 16;
+    if (distance > 8)
+      distance = 16 - distance;
+    $display("phase %0.2f: fractional delay %0d/16, %0d/16 at the whole-sample phase, expected a change of %0d (mod 16)",
+             phase, fraction, whole_fraction, expected);
+    if (distance > FRACTION_TOLERANCE)
+      fail($sformatf("at phase %0.2f the fractional delay is %0d/16 and %0d/16 at the whole-sample phase, %0d/16 from a change of %0d",
+                     phase, fraction, whole_fraction, distance, expected));
   endtask
 
   // SATURATING FITS

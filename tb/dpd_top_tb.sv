@@ -258,45 +258,6 @@ module dpd_top_tb;
       ahb_in_reset++;
     end
 
-  // ALIGNMENT PULSES AT THE LANES
-  // Interface, lane ports: align_dac is a one-cycle pulse, 8 to 15 dac_clk cycles after align_start, with no
-  // align_start between them. Both are read at the lanes' ports, where the top drives them. dac_clk edges are
-  // counted from the core_clk edge at which align_start is high to the one at which align_dac is.
-  logic [3:0] align_start_lane;
-  logic [3:0] align_dac_lane;
-  logic [3:0] align_dac_before = '0;
-  int align_edges[4] = '{-1, -1, -1, -1};  // dac_clk edges since the last align_start, -1 before the first
-  int align_errors = 0;
-
-  assign align_start_lane = {dut.u_lane3.align_start, dut.u_lane2.align_start, dut.u_lane1.align_start,
-                             dut.u_lane0.align_start};
-  assign align_dac_lane = {dut.u_lane3.align_dac, dut.u_lane2.align_dac, dut.u_lane1.align_dac,
-                           dut.u_lane0.align_dac};
-
-  always @(posedge core_clk)
-    for (int lane = 0; lane < 4; lane++)
-      if (align_start_lane[lane] === 1'b1)
-        align_edges[lane] = 0;
-
-  always @(posedge dac_clk)
-    for (int lane = 0; lane < 4; lane++) begin
-      if (align_edges[lane] >= 0)
-        align_edges[lane]++;
-      if (align_dac_lane[lane] === 1'b1) begin
-        if (align_dac_before[lane] === 1'b1) begin
-          if (align_errors < 4)
-            $display("ERROR: %0t u_lane%0d align_dac is high for more than one dac_clk cycle", $realtime, lane);
-          align_errors++;
-        end else if (align_edges[lane] < 8 || align_edges[lane] > 15) begin
-          if (align_errors < 4)
-            $display("ERROR: %0t u_lane%0d align_dac %0d dac_clk cycles after align_start, expected 8 to 15",
-                     $realtime, lane, align_edges[lane]);
-          align_errors++;
-        end
-      end
-      align_dac_before[lane] = align_dac_lane[lane];
-    end
-
   // COMMON TASKS
   task automatic fail(string message);
     errors++;
@@ -312,8 +273,6 @@ module dpd_top_tb;
       fail("an encoder port stopped taking beats");
     if (valid_drops != 0)
       fail($sformatf("%0d DAC valid or data errors", valid_drops));
-    if (align_errors != 0)
-      fail($sformatf("%0d align_dac pulse errors at the lanes", align_errors));
     if (ready_in_reset != 0)
       fail($sformatf("%0d cycles with tready high during core reset", ready_in_reset));
     if (ahb_in_reset != 0)

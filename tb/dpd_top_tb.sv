@@ -1391,10 +1391,15 @@ module dpd_top_tb;
           fail($sformatf("alignment %0d, dac_clk phase %0.2f ns: dac%0d is %0d samples behind dac0, expected %0d",
                          a, dac_phase_now, lane, shift, expected));
       end
+      // The specification (Skew FIFO and DAC stage) has the level settle at SKEW + 4 to SKEW + 6 with align_sync's
+      // spacing of align_start and align_dac, inside the slip window of SKEW + 3 to SKEW + 10.
       for (int lane = 0; lane < 4; lane++) begin
         lane_read(lane, STATUS, data);
         if (data[1] || !data[2] || data[15:8] < skew_sets[a][lane] + 3 || data[15:8] > skew_sets[a][lane] + 10)
           fail($sformatf("alignment %0d: lane %0d STATUS %h with skew %0d", a, lane, data, skew_sets[a][lane]));
+        else if (data[15:8] < skew_sets[a][lane] + 4 || data[15:8] > skew_sets[a][lane] + 6)
+          fail($sformatf("alignment %0d: lane %0d level %0d with skew %0d, expected to settle at %0d to %0d", a, lane,
+                         data[15:8], skew_sets[a][lane], skew_sets[a][lane] + 4, skew_sets[a][lane] + 6));
       end
       $display("alignment %0d at dac_clk phase %0.2f ns checked", a, dac_phase_now);
     end

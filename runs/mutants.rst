@@ -186,6 +186,54 @@ Results
      - 17 of 20
      - 17 of 20
 
+Present draw
+------------
+
+The closure build's netlists give another sample. The lane's whole run at commit 429a4b2 leaves lane 9, 15 and 97,
+which are lane 9, 14 and 98 above under new numbers. The top's whole run at commit 25ea20a left these::
+
+  note: survivor 11 (all): rtl/top/fit_brent_kung_adder.sv:59: u_fitter.u_cmul_second.u_add_re.half_sum[28] stuck at 1 ...
+  note: survivor 18 (all): rtl/top/capture_core_side.sv:67: u_capture.u_core_side.selected is never reset
+  note: survivor 25 (all): rtl/top/align_sync.sv:54: 'count == ALIGN_DELAY - 4'd2' inverted in 'end else if (counting) begin', in the logic of u_align_sync.align_dac
+  note: survivor 91 (control): rtl/top/capture_core_side.sv:102: u_capture.u_core_side.request_number is never reset
+  note: survivor 93 (control): rtl/top/fitter.sv:647: '!divide_borrow[48] && divide_count != 4'd8' stuck at 0 ...
+  note: survivor 103 (control): rtl/top/capture_core_side.sv:150: the case match for 'ARM: begin' inverted ...
+  note: survivor 109 (control): rtl/top/top_registers.sv:140: u_top_registers.access_write is never reset
+
+11, 18, 91, 103 and 109 are top 11, 18, 91, 102 and 108 above. Two are new, and the top bench now catches both:
+
+* Top 93. The fraction division's loop condition stuck at 0 ends the division in its first cycle, so every fit
+  reports a fractional delay of 0. The sign-off runs feed back held DAC samples or sample on the DAC sample, where
+  0 is right. ``frac_delay`` now checks that the fraction of a fit moves by -16 f sixteenths (modulo 16, within
+  3) when the feedback is sampled f of a sample later, and with ``+phases=1`` it makes one fit at half a sample
+  for that check alone (commit 1647dad). The RTL reports -7 against 1 at the whole-sample phase. A copy of
+  ``fitter.sv`` with the mutation fails::
+
+    ERROR: 1569890000 at phase 0.50 the fractional delay is 0/16 and 0/16 at the whole-sample phase, 8/16 from a change of -8
+
+* Top 25. ``align_dac`` then pulses in six cycles of the count, and the last pulse starts the aligned read one
+  cycle early in every lane alike. The carriers and their skews stay as the bench checks them, and the level, one
+  lower, stays inside the slip window. The RTL's single-pulse assertion catches it in a source copy, but the
+  check's netlist mutant has no assertion. The specification has the level settle at SKEW + 4 to SKEW + 6, and
+  the ``align`` run now checks that after each of its nine alignments (commit 88ad7cd). The RTL reads SKEW + 4 in
+  all 36, and a copy of ``align_sync.sv`` with the mutation and without the assertion fails::
+
+    ERROR: 35310000 alignment 0: lane 0 level 3 with skew 0, expected to settle at 4 to 6
+
+  A first try read ``align_dac`` and ``align_start`` at the lanes' ports by hierarchical names. The check builds
+  its gate-level and mutant benches on a flattened netlist, where those names do not exist, so that bench did
+  not build, and it was taken out (commit 23f5e8c).
+
+``signoff run signoff/dpd_top.toml --only bench,mutants,coverage,gatesim`` at commit 88ad7cd::
+
+    PASS  bench        18 of 18 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      all 28 of 30 caught (1 others proved equivalent), control 17 of 20 caught (2 others proved equivalent)
+
+The survivors left are top 11, 18, 91, 103 and 109, as above. The check counted 34.2 s for the twelve runs
+(``rtl_simulation_s``).
+
 Top testbench time
 ------------------
 

@@ -117,6 +117,12 @@ no.   run                                          level  stage      WNS (ns)   
 107   corners scaled by C_UNIT in the stage        top    taps       +0.009     0           n/a       0      0            d122124, taps_two_pass
 108   same, signoff --only slack,electrical,...    top    signoff    +0.008     n/a         +0.011    n/a    n/a          DAC +0.026, taps_two_pass
 109   whole sign-off run of the lane               lane   signoff    +0.049     0           +0.038    0      0 (deck)     SIGNOFF PASS 29, 429a4b2
+110   whole sign-off run, two-pass lane taps       top    signoff    +0.008     n/a         +0.011    0      0 (deck)     SIGNOFF PASS 30, 25ea20a
+111   release run of the lane                      lane   signoff    +0.049     0           +0.038    0      0            SIGNOFF PASS 30, 26ca7c8
+112   release run of the top                       top    signoff    +0.008     n/a         +0.011    0      0            SIGNOFF PASS 31, 26ca7c8
+113   bench with the fraction check                top    bench      n/a        n/a         n/a       n/a    n/a          PARTIAL, 4 passed, 1647dad
+114   same, align_dac probes at the lanes          top    bench      n/a        n/a         n/a       n/a    n/a          did not build, 3612507, mutants
+115   same, settled-level check instead            top    bench      n/a        n/a         n/a       n/a    n/a          PARTIAL, 4 passed, 88ad7cd
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

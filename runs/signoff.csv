@@ -14,16 +14,16 @@ dpd_lane,synth_cells,37362
 dpd_lane,timed_endpoints,16644
 dpd_lane,wire_length_um,2.08834e+06
 dpd_top,bench_fit_cycles,252
-dpd_top,cell_area_um2,1.41462e+06
+dpd_top,cell_area_um2,1.4144e+06
 dpd_top,core_area_um2,9.04651e+06
 dpd_top,die_area_um2,9.19009e+06
 dpd_top,excepted_endpoints,278
 dpd_top,exceptions,21
-dpd_top,hold_slack_ns,0.012349
+dpd_top,hold_slack_ns,0.011095
 dpd_top,max_delays_ns,7.4
 dpd_top,period_ns,7.407
-dpd_top,power_mw,352.444
-dpd_top,setup_slack_ns,-0.016763
+dpd_top,power_mw,352.417
+dpd_top,setup_slack_ns,0.007955
 dpd_top,synth_cells,131691
 dpd_top,timed_endpoints,56986
-dpd_top,wire_length_um,6.05535e+06
+dpd_top,wire_length_um,6.05509e+06

@@ -117,3 +117,29 @@ arc of the model, so through the view the same path carries none of it. That is 
 the top's sign-off on these paths. Two mends were not tried, since either rebuilds both levels: size the lane's
 register-bus input fanout, which the lane's closure round leaves at ``sg13g2_buf_1``, or write the views with the
 derates and take them off the model's own arcs at the top.
+
+Sign-off runs
+-------------
+
+``signoff run signoff/dpd_lane.toml --record`` at commit 429a4b2 (the lane's build is that of 6cc9880, unchanged):
+**SIGNOFF PASS dpd_lane, 29 passed**, with the same figures as before (setup +0.049 ns, hold +0.038 ns, 67.57 mW).
+
+``signoff run signoff/dpd_top.toml --record`` at commit 25ea20a, on the build of d122124::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           drop/VDD 0.14167 % (at most 1.5), drop/VSS 0.13158 %
+    PASS  mutants      all 27 of 30 caught, control 16 of 20 caught
+    PASS  drc          ran 862 KLayout rules (with the kit's extra rules), 7,668 s
+    figures: ... power_mw=352.42 period_ns=7.407 setup_slack_ns=0.007955 hold_slack_ns=0.011095 ...
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Lock, design, size, structure, placement, antennas, grid, equivalence, crossings, parasitics, the bench, corners,
+coverage (98.72% of lines, 97.28% of branches), power, routing (0 violations), macros, exceptions, constrained, SDC,
+the gate-level runs, LVS, RTL and levels pass as well.
+
+Release runs (``--release``), at commit 26ca7c8 on the same builds: **SIGNOFF PASS dpd_lane, 30 passed** and
+**SIGNOFF PASS dpd_top, 31 passed**. The top's release run notes that it ran the kit's standard deck without its
+extra rules ("the kit's extra rules were not run: this is a release of over 10,000 cells") and did not check
+density; the whole run above ran the extra rules.

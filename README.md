@@ -57,26 +57,32 @@ search was changed (commit 8edcc9b), and the lane that then routed missed timing
 drivers. A closure round after the lane's ECO now sizes those drivers, buffers the clock pins that the ECO left on
 long nets and repairs hold (`runs/closure_layout.rst`):
 
-* Lane, whole sign-off run (build and run of commit 6cc9880): **SIGNOFF PASS**, 29 checks pass. Setup +0.049 ns
-  at slow, hold +0.038 ns at fast, clock slew 145 ps. DRC with the kit's extra rules, LVS, routing (0 router
-  violations), antennas, IR drop (0.20%), equivalence, crossings, coverage (100% and 100%), mutants (28 of 30, 19 of
-  20) and the gate-level runs pass. 37,362 cells at synthesis, 67.57 mW at typical.
+* Lane, whole sign-off run (build of commit 6cc9880, run at 429a4b2): **SIGNOFF PASS**, 29 checks pass. Setup
+  +0.049 ns at slow, hold +0.038 ns at fast, clock slew 145 ps. DRC with the kit's extra rules, LVS, routing (0
+  router violations), antennas, IR drop (0.20%), equivalence, crossings, coverage (100% and 100%), mutants (28 of
+  30, 19 of 20) and the gate-level runs pass. 37,362 cells at synthesis, 67.57 mW at typical. Its release run
+  (commit 26ca7c8) passes too: **SIGNOFF PASS dpd_lane, 30 passed**.
 
-* Top on that lane (`runs/closure_layout.rst`). A first build (commit fef329e) passed setup inside the top, the DAC
-  outputs' hold in shift, fanout and the scan outputs, now timed through the lane's views, and missed DAC output
-  setup by 0.024 ns and one SRAM output's load by 0.13 fF. The lane-tap stage was then set against the estimate
-  errors that this run showed. Its rebuild (commit 49643a5), whole sign-off run: electrical passes, and slack
-  misses by **0.017 ns on one DAC output** (`dac2_data[9]`, setup at slow in func, 1 of 145). That row was added
-  to `signoff/pending` after the run had read the list, so the run's verdict is FAIL. Lock, design, size,
-  structure, placement, antennas, the bench (twelve runs), crossings, equivalence, coverage, grid, parasitics,
-  corners, routing (0 router violations), power, macros, exceptions, constrained (the scan outputs now timed),
-  clocks, SDC, IR drop, the gate-level runs, LVS, RTL, mutants, DRC with the kit's extra rules (132 minutes) and
-  levels pass: **SIGNOFF FAIL dpd_top, 29 passed; failed: slack**.
-* Own checks on that build: scan shift (lane 2 of 2, top 8 of 8), four-state, hold report (lane 1.15%, top 2.91%),
-  clock slew, utilization (58.6%) and now the clock tree (`core_clk` skew over top and lanes 0.568 ns) pass. The
-  flat check fails on setup, -0.208 ns at slow from the top's `lrb_wdata[9]_reg` into lane 3's `skew` register,
-  which the top's sign-off through the lane's view passes, and -0.048 ns on `dac2_data[9]`; hold read flat passes
-  everywhere. `check-fit-phase` fails as above.
+* Top on that lane (`runs/closure_layout.rst`, `runs/taps_two_pass.rst`). The build of commit 49643a5 missed DAC
+  output setup by 0.017 ns on one port, because the lane-tap stage judged its cells on wires that its own
+  legalization then moved, and read hold at fast from a SPEF with too little capacitance. The stage now keeps
+  same-width cells in place, judges the DAC cells again on its first pass's routed wires, and scales its corners
+  as sign-off does. On its build (commit d122124), whole sign-off run at 25ea20a: **SIGNOFF PASS dpd_top, 30
+  passed**. Setup +0.008 ns at slow, hold +0.011 ns at fast (a DAC output in shift), DAC output setup +0.026 ns,
+  DRC with the kit's extra rules (862 rules, 128 minutes), LVS, routing (0 violations), IR drop (0.14% on VDD,
+  0.13% on VSS), coverage (98.72% of lines, 97.28% of branches), mutants (27 of 30, 16 of 20), the gate-level runs
+  and levels pass; 352.4 mW at typical. Its release run (commit 26ca7c8) passes too: **SIGNOFF PASS dpd_top, 31
+  passed**, with the kit's standard deck, since the release bars leave the extra rules out above 10,000 cells.
+* The top bench gained two checks after those runs, each for a mutant that had survived (`runs/mutants.rst`):
+  the fractional delay that a fit reports must follow the feedback sampling phase, and `align_dac` at each lane
+  must be one `dac_clk` cycle, 8 to 15 cycles after `align_start`. The top's
+  `signoff run --only bench,mutants,coverage,gatesim` at commit 88ad7cd passes all four: 18 of 18 bench items,
+  coverage as above, 24 of 24 gate-level items, mutants 28 of 30 and 17 of 20.
+* Own checks on the top's build (`make check-own` at 25ea20a): scan shift (lane 2 of 2, top 8 of 8), four-state,
+  hold report (lane 1.15%, top 2.92%), clock tree, clock slew and utilization (58.6%) pass. The flat check fails
+  on setup, -0.207 ns at slow in func on 7 endpoints from the top's register-bus stage into lane 3, which the
+  top's sign-off through the lane's view passes (see the weaknesses); hold read flat passes everywhere.
+  `check-fit-phase` fails as above.
 
 Release 1.0 (commit f388377) and the hand-off build of commit f5985ca passed every sign-off and own check, on the
 RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_lane_taps.rst` and
@@ -84,7 +90,7 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 
 Known weaknesses, each with its figure:
 
-* The fractional sampling delay above, and the top's two misses above.
+* The fractional sampling delay above.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
 * The DAC outputs' window between setup at slow in func and hold in shift is narrow: on this build the tightest
@@ -101,12 +107,13 @@ Known weaknesses, each with its figure:
   less reserve in the strip round the column's east end. Those moves cost the lane 0.9 ns of `core_clk` skew at
   routing, which its ECO rounds brought to 0.51 ns (`runs/repair_layout.rst`). Its closure round then leaves the
   clock tree as it is and buffers only the 19 clock pins over 0.20 ns at slow.
-* Top mutant 11 and lane mutant 98 are caught only by a unit testbench, and top 102 only by a proof, which the
-  sign-off mutants check does not run; five more survivors cannot be caught at the ports (`runs/mutants.rst`).
+* Top mutant 11 and lane mutant 98 (97 in the present draw) are caught only by a unit testbench, and top 102 (103)
+  only by a proof, which the sign-off mutants check does not run; five more survivors cannot be caught at the ports
+  (`runs/mutants.rst`).
 * FIT_STATUS busy at the end of a good fit is caught only by chance in the `registers` and `evaluator` polls (about
   one fit in 20); the end of a failed fit is swept cycle by cycle.
-* The top testbench's ten plus two runs take 43 s on a loaded machine, over the 40 s that keeps the gate-level and
-  mutant runs short.
+* The top testbench's twelve runs took 34.2 s in the sign-off check's own count at commit 88ad7cd, against the
+  40 s that keeps the gate-level and mutant runs short, and 43 s earlier on a loaded machine.
 * The lane's own estimate of wire capacitance is still the platform's (`runs/rc_correlation.rst`).
 * The lane's DAC budget (4.3 ns against its pin) is looser than the 4.85 ns that the top's taps leave it (review
   K1); the top's sign-off times the DAC pins through the lane's model.

@@ -1947,9 +1947,9 @@ module dpd_top_tb;
     int  first_fraction[SAMPLING_PHASES];
     int  fraction;
 
-    // +phases=1 keeps the whole-sample phase alone. The sign-off bench runs it so, because the fractional phases
-    // fail on this design and a failing run stops the coverage, mutant and gate-level checks; they run in
-    // tests/fit_phase/run.sh.
+    // +phases=1 keeps the whole-sample phase alone, with one more fit at half a sample for the fraction check
+    // below. The sign-off bench runs it so, because the fractional phases fail on this design and a failing run
+    // stops the coverage, mutant and gate-level checks; they run in tests/fit_phase/run.sh.
     void'($value$plusargs("phases=%d", phases));
     if (phases < 1 || phases > SAMPLING_PHASES)
       fail($sformatf("+phases=%0d, expected 1 to %0d", phases, SAMPLING_PHASES));

@@ -40,8 +40,9 @@ top testbench's closed loop (`frac_delay` at three phases, `tests/fit_phase/run.
 waveform and a compressing amplifier with memory, two fits take the carrier error from -26.1 dB to -44.9 dB when the
 feedback is sampled on the DAC sample, but leave it at -25.7 dB and -24.6 dB when it is sampled 0.5 and 0.7 of a
 sample later. The test fails and stands in `signoff/pending`, and the -41 dB target is met only at the whole-sample
-phase. The sign-off bench runs `frac_delay` at the whole-sample phase alone, because a failing run stops the
-coverage, mutant and gate-level checks. A mend needs a finer and unbiased
+phase. The sign-off bench runs `frac_delay`'s closed loop at the whole-sample phase alone, because a failing run
+stops the coverage, mutant and gate-level checks, and adds one fit at half a sample there that checks only the
+reported fractional delay. A mend needs a finer and unbiased
 fractional delay and a band-limited interpolator, which do not fit in the cycle budget as the fitter stands
 (specification, Fitter, step 4). Such a mend was built and run in a working copy whose sources are not in this
 repository, so its figures cannot be rebuilt from it: a least-squares search of the delay to 1/256 sample and an

@@ -184,9 +184,9 @@ constraints that match nothing, illegal macros, unconnected supplies), `signoff 
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
 and the reference-model tests. The steps run in five groups side by side, and their output is printed in order once
-all have ended. It passed in a fresh clone at commit 25ea20a with an empty HOME (10 steps, 0 failed, 946 s while the
-top's sign-off run and the own checks shared the machine), as it had, one step after another in about 33 minutes, at
-752c752, f77afe1, 6c6656f and earlier commits.
+all have ended. It passed in a fresh clone with an empty HOME at commit 38a8dc9 (10 steps, 0 failed, 759 s on an
+otherwise idle machine) and at 25ea20a (946 s while the top's sign-off run and the own checks shared the machine),
+as it had, one step after another in about 33 minutes, at 752c752, f77afe1, 6c6656f and earlier commits.
 
 `tests/fit_phase/run.sh` (`make check-fit-phase`, one of the own checks) runs the top testbench's `frac_delay`
 at all three feedback sampling phases, and fails on this design (`signoff/pending`).

@@ -56,7 +56,8 @@ design.
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
 search was changed (commit 8edcc9b), and the lane that then routed missed timing by small amounts behind weak
 drivers. A closure round after the lane's ECO now sizes those drivers, buffers the clock pins that the ECO left on
-long nets and repairs hold (`runs/closure_layout.rst`):
+long nets and repairs hold (`runs/closure_layout.rst`). The closure round and the later lane-tap changes reran
+only their own stages and those after them, on that build:
 
 * Lane, whole sign-off run (build of commit 6cc9880, run at 429a4b2): **SIGNOFF PASS**, 29 checks pass. Setup
   +0.049 ns at slow, hold +0.038 ns at fast, clock slew 145 ps. DRC with the kit's extra rules, LVS, routing (0
@@ -75,8 +76,8 @@ long nets and repairs hold (`runs/closure_layout.rst`):
   and levels pass; 352.4 mW at typical. Its release run (commit 26ca7c8) passes too: **SIGNOFF PASS dpd_top, 31
   passed**, with the kit's standard deck, since the release bars leave the extra rules out above 10,000 cells.
 * The top bench gained two checks after those runs, each for a mutant that had survived (`runs/mutants.rst`):
-  the fractional delay that a fit reports must follow the feedback sampling phase, and `align_dac` at each lane
-  must be one `dac_clk` cycle, 8 to 15 cycles after `align_start`. The top's
+  the fractional delay that a fit reports must follow the feedback sampling phase, and after each alignment the
+  FIFO level must settle at SKEW + 4 to SKEW + 6, as the specification gives it. The top's
   `signoff run --only bench,mutants,coverage,gatesim` at commit 88ad7cd passes all four: 18 of 18 bench items,
   coverage as above, 24 of 24 gate-level items, mutants 28 of 30 and 17 of 20.
 * Own checks on the top's build (`make check-own` at 25ea20a): scan shift (lane 2 of 2, top 8 of 8), four-state,

@@ -56,8 +56,9 @@ design.
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
 search was changed (commit 8edcc9b), and the lane that then routed missed timing by small amounts behind weak
 drivers. A closure round after the lane's ECO now sizes those drivers, buffers the clock pins that the ECO left on
-long nets and repairs hold (`runs/closure_layout.rst`). The closure round and the later lane-tap changes reran
-only their own stages and those after them, on that build:
+long nets and repairs hold (`runs/closure_layout.rst`). The top was then built again by `make` from its floorplan
+on, since the lane's views had changed, and the later lane-tap changes reran the top's lane-tap, final and views
+stages:
 
 * Lane, whole sign-off run (build of commit 6cc9880, run at 429a4b2): **SIGNOFF PASS**, 29 checks pass. Setup
   +0.049 ns at slow, hold +0.038 ns at fast, clock slew 145 ps. DRC with the kit's extra rules, LVS, routing (0

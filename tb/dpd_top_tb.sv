@@ -1936,12 +1936,56 @@ module dpd_top_tb;
     return 10.0 * $log10((output_power - copy_power) / copy_power + 1e-12);
   endfunction
 
+  // Error at the DAC instants, where the band-limited waveform equals the DAC sample, so the amplifier output is
+  // formed from the DAC trace. Between the instants a predistorter at two samples per symbol does not set the
+  // waveform, so this error can be lower than the one at the feedback sampling instants.
+  function automatic real carrier_error_dac_db(int lane, int offset, int first, int count);
+    logic [23:0] target[$];
+    real cross_re;
+    real cross_im;
+    real carrier_power;
+    real output_power;
+    real copy_power;
+    int used;
+    model[lane].linear(0, model[lane].words.size(), target);
+    cross_re = 0.0;
+    cross_im = 0.0;
+    carrier_power = 0.0;
+    output_power = 0.0;
+    used = 0;
+    for (int d = first; d < first + count && d < dac_trace[lane].size(); d++) begin
+      int n;
+      real x_re;
+      real x_im;
+      real y_re;
+      real y_im;
+      n = d - offset;
+      if (d < 1 || n < 0 || n >= target.size())
+        continue;
+      u_amp.respond(sample_i(dac_trace[lane][d][23:0]), sample_q(dac_trace[lane][d][23:0]),
+                    sample_i(dac_trace[lane][d - 1][23:0]), sample_q(dac_trace[lane][d - 1][23:0]), y_re, y_im);
+      x_re = sample_i(target[n]);
+      x_im = sample_q(target[n]);
+      cross_re += y_re * x_re + y_im * x_im;
+      cross_im += y_im * x_re - y_re * x_im;
+      carrier_power += x_re * x_re + x_im * x_im;
+      output_power += y_re * y_re + y_im * y_im;
+      used++;
+    end
+    if (used < count / 2 || carrier_power == 0.0)
+      return 999.0;
+    copy_power = (cross_re * cross_re + cross_im * cross_im) / carrier_power;
+    return 10.0 * $log10((output_power - copy_power) / copy_power + 1e-12);
+  endfunction
+
   task automatic test_frac_delay();
     logic [31:0] status;
     real delay;
     real degree;
     real before_db[SAMPLING_PHASES];
     real after_db[SAMPLING_PHASES];
+    real before_dac_db[SAMPLING_PHASES];
+    real after_dac_db[SAMPLING_PHASES];
     real worst_db;
     int  phases = SAMPLING_PHASES;
     int  first_fraction[SAMPLING_PHASES];
@@ -1982,6 +2026,7 @@ module dpd_top_tb;
         write_unity_tables(0);
       wait_core(1500);
       before_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
+      before_dac_db[p] = carrier_error_dac_db(0, loop_offset, dac_trace[0].size() - 1100, 1000);
       run_fit($sformatf("phase %0.2f, first fit", sampling_phase[p]), status);
       first_fraction[p] = int'($signed(status[15:12]));
       if (p > 0)
@@ -1989,8 +2034,11 @@ module dpd_top_tb;
       run_fit($sformatf("phase %0.2f, second fit", sampling_phase[p]), status);
       wait_core(1500);
       after_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
+      after_dac_db[p] = carrier_error_dac_db(0, loop_offset, dac_trace[0].size() - 1100, 1000);
       $display("feedback sampled %0.2f sample after the DAC sample: carrier error %0.1f dB before, %0.1f dB after the fits",
                sampling_phase[p], before_db[p], after_db[p]);
+      $display("feedback sampled %0.2f sample after the DAC sample: carrier error at the DAC instants %0.1f dB before, %0.1f dB after the fits",
+               sampling_phase[p], before_dac_db[p], after_dac_db[p]);
     end
 
     // AGAINST THE WHOLE-SAMPLE PHASE
@@ -2004,6 +2052,9 @@ module dpd_top_tb;
       if (p > 0 && after_db[p] > after_db[0] + PHASE_SPREAD_DB)
         fail($sformatf("at phase %0.2f the fits reach %0.1f dB, against %0.1f dB at the whole-sample phase",
                        sampling_phase[p], after_db[p], after_db[0]));
+      if (after_dac_db[p] > before_dac_db[p] - PHASE_IMPROVEMENT_DB || after_dac_db[p] > QUALITY_LIMIT_DB)
+        fail($sformatf("at phase %0.2f the fits take the carrier error at the DAC instants from %0.1f to %0.1f dB only",
+                       sampling_phase[p], before_dac_db[p], after_dac_db[p]));
     end
     if (after_db[0] > QUALITY_LIMIT_DB)
       fail($sformatf("at the whole-sample phase the fits reach %0.1f dB only", after_db[0]));

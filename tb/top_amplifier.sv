@@ -71,6 +71,23 @@ module top_amplifier (
     return s * (0.5 + 0.5 * $cos(pi * t / real'(HALF_TAPS)));
   endfunction
 
+  // Output for an input sample x and the input one DAC period earlier, before the ADC's rounding
+  function automatic void respond(input real x_i, input real x_q, input real earlier_i, input real earlier_q,
+                                  output real y_i, output real y_q);
+    real q;
+    real g_re;
+    real g_im;
+    real l_re;
+    real l_im;
+    q = 2.0 * (x_i * x_i + x_q * x_q) / (2048.0 * 2048.0);
+    g_re = 1.0 + gain3_re * q + gain5_re * q * q;
+    g_im = gain3_im * q + gain5_im * q * q;
+    l_re = x_i * g_re - x_q * g_im;
+    l_im = x_i * g_im + x_q * g_re;
+    y_i = gain_re * l_re - gain_im * l_im + memory_re * earlier_i - memory_im * earlier_q;
+    y_q = gain_re * l_im + gain_im * l_re + memory_re * earlier_q + memory_im * earlier_i;
+  endfunction
+
   function automatic int clip12(real value);
     int rounded;
     rounded = $rtoi(value + ((value >= 0.0) ? 0.5 : -0.5));
@@ -86,11 +103,6 @@ module top_amplifier (
     real t;
     real x_i;
     real x_q;
-    real q;
-    real g_re;
-    real g_im;
-    real l_re;
-    real l_im;
     real y_i;
     real y_q;
     real mu;
@@ -125,13 +137,7 @@ module top_amplifier (
       end
     end
 
-    q = 2.0 * (x_i * x_i + x_q * x_q) / (2048.0 * 2048.0);
-    g_re = 1.0 + gain3_re * q + gain5_re * q * q;
-    g_im = gain3_im * q + gain5_im * q * q;
-    l_re = x_i * g_re - x_q * g_im;
-    l_im = x_i * g_im + x_q * g_re;
-    y_i = gain_re * l_re - gain_im * l_im + memory_re * previous_i - memory_im * previous_q;
-    y_q = gain_re * l_im + gain_im * l_re + memory_re * previous_q + memory_im * previous_i;
+    respond(x_i, x_q, previous_i, previous_q, y_i, y_q);
     previous_i = x_i;
     previous_q = x_q;
     out_i = clip12(y_i);

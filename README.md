@@ -39,7 +39,9 @@ One defect is not mended: **the fit does not keep the feedback ADC's sampling ph
 top testbench's closed loop (`frac_delay` at three phases, `tests/fit_phase/run.sh`), with a band-limited DAC
 waveform and a compressing amplifier with memory, two fits take the carrier error from -26.1 dB to -44.9 dB when the
 feedback is sampled on the DAC sample, but leave it at -25.7 dB and -24.6 dB when it is sampled 0.5 and 0.7 of a
-sample later. The test fails and stands in `signoff/pending`, and the -41 dB target is met only at the whole-sample
+sample later. Taken at the DAC instants, where the band-limited waveform equals the DAC samples and the predistorter
+sets the amplifier's input exactly, the error after the fits is -45.0, -26.0 and -25.3 dB (commit 39033d7), so the
+fits at those phases do not improve the carrier at either instant. The test fails and stands in `signoff/pending`, and the -41 dB target is met only at the whole-sample
 phase. The sign-off bench runs `frac_delay`'s closed loop at the whole-sample phase alone, because a failing run
 stops the coverage, mutant and gate-level checks, and adds one fit at half a sample there that checks only the
 reported fractional delay. A mend needs a finer and unbiased
@@ -138,12 +140,12 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 |---|---|---|---|
 | lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, commit 6cc9880 |
 | fitter cycles per captured sample over a whole fit with its table update | at most 256 | 252 (64,298 cycles) | top testbench `fit`, commit c6b4b04 |
-| fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | -44.9 dB with the feedback sampled on the DAC sample; -25.7 and -24.6 dB at 0.5 and 0.7 of a sample (**miss**) | `tests/fit_phase/run.sh`, commit 6c6656f |
+| fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | at the feedback sampling instants -44.9 dB with the feedback sampled on the DAC sample, -25.7 and -24.6 dB at 0.5 and 0.7 of a sample; at the DAC instants -45.0, -26.0 and -25.3 dB (**miss**) | `tests/fit_phase/run.sh`, commit 39033d7 |
 | fit with saturating values | error 4, tables and weights kept, or the least-squares weights | inputs A, B and C pass | top testbench `fit_overflow`, commit c6b4b04 |
 | lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, commit 6cc9880 |
-| top mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `.ci/run` at 6c6656f (`signoff run --only ...,mutants,coverage`) |
-| top testbench time | 40 s | 36.5 s for the twelve runs in CI; 41 to 43 s on a loaded machine (**over**) | `signoff run --only bench`, commit c6b4b04 |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run, commit 6cc9880; `.ci/run` at 6c6656f |
+| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only bench,mutants,coverage,gatesim` at 88ad7cd |
+| top testbench time | 40 s | 34.2 s for the twelve runs; 41 to 43 s earlier on a loaded machine | `signoff run --only bench,mutants,coverage,gatesim` at 88ad7cd |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run at 429a4b2; top's whole run at 25ea20a |
 | lane cells | 72,000 | 37,362 synthesized, 34,699 placed | lane's whole run, commit 6cc9880 |
 | top cells of its own | 120,000 | 61,692 logic cells (buffers and ties aside); 131,691 synthesized, 81,442 at routing | size check of the top's whole run, commit 49643a5; `build/dpd_top/route.rpt` |
 | lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, commit 6cc9880 |
@@ -154,18 +156,18 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, commit 6cc9880 |
 | lane static IR drop, power | at most 1.5% per rail | 0.20%; 67.57 mW at typical | lane's whole run, commit 6cc9880 |
 | core_clk in a lane, insertion and skew | 2.7 ns and 0.6 ns | 2.368 ns and 0.459 ns at slow | `signoff/scripts/clock_tree.py dpd_lane`, build of 6cc9880 |
-| top whole sign-off run and release bars | SIGNOFF PASS | SIGNOFF FAIL, 29 checks pass; slack fails on one DAC output, now in `signoff/pending` (**miss**) | top's whole run, commit 49643a5 |
-| top setup at slow, extracted | 0 ns | inside the top: pass; DAC outputs: -0.017 ns on `dac2_data[9]` (**miss**) | top's whole run, commit 49643a5 |
-| top hold, every corner and mode | 0 ns | pass | top's whole run, commit 49643a5 |
-| top routing | 0 overflow, 0 DRC, 0 antenna | 0 overflow, 0 router violations, antenna pass; LVS and DRC with the kit's extra rules pass | top's whole run, commit 49643a5 |
-| top static IR drop, power | at most 1.5% per rail | 0.14% (VDD), 0.13% (VSS); power check passes (351.0 mW at typical with the lanes, on the build of c8f4060) | top's whole run, commit 49643a5 |
-| core_clk insertion, pin to lane flop | 4.6 ns | 4.012 ns at slow | `make check-clock-tree`, build of 49643a5 |
-| core_clk skew over top and lanes | 0.6 ns | 0.568 ns at slow; dac_clk 0.585 ns | `make check-clock-tree`, build of 49643a5 |
-| top timing read flat | 0 ns | setup -0.208 ns at slow on 15 endpoints (**miss**); hold +0.019 ns in shift at fast | `make check-flat-timing`, build of 49643a5 |
-| hold buffers, share of standard-cell area | under 10% per level | lane 1.15% (323 buffers); top 2.91% (2,528 buffers) | `make check-hold-report`, build of 49643a5 |
-| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 (20,092 flops) | `make check-scan-shift`, build of 49643a5 |
-| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate`, build of 49643a5 |
-| CI | pass, near 20 minutes | 10 of 10 steps in about 33 minutes (**over**, the twelve-run top bench's mutants take 16 of them), in a fresh clone with an empty HOME while a sign-off run shared the machine | `.ci/run` at 752c752 (also f77afe1, 6c6656f) |
+| top whole sign-off run and release bars | SIGNOFF PASS | whole run SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks | top's whole run at 25ea20a and release run at 26ca7c8, build of d122124 |
+| top setup at slow, extracted | 0 ns | +0.008 ns; DAC outputs +0.026 ns | top's whole run at 25ea20a, build of d122124 |
+| top hold, every corner and mode | 0 ns | +0.011 ns (a DAC output in shift at fast) | top's whole run at 25ea20a, build of d122124 |
+| top routing | 0 overflow, 0 DRC, 0 antenna | 0 router violations, antenna pass; LVS and DRC with the kit's extra rules (862 rules, 128 minutes) pass | top's whole run at 25ea20a, build of d122124 |
+| top static IR drop, power | at most 1.5% per rail | 0.14% (VDD), 0.13% (VSS); 352.4 mW at typical with the lanes | top's whole run at 25ea20a, build of d122124 |
+| core_clk insertion, pin to lane flop | 4.6 ns | 4.012 ns at slow | `make check-clock-tree` at 25ea20a, build of d122124 |
+| core_clk skew over top and lanes | 0.6 ns | 0.569 ns at slow; dac_clk 0.555 ns | `make check-clock-tree` at 25ea20a, build of d122124 |
+| top timing read flat | 0 ns | setup -0.207 ns at slow on 7 endpoints (**miss**); hold +0.018 ns in shift at fast | `make check-flat-timing` at 25ea20a, build of d122124 |
+| hold buffers, share of standard-cell area | under 10% per level | lane 1.15% (323 buffers); top 2.92% (2,535 buffers) | `make check-hold-report` at 25ea20a, build of d122124 |
+| scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift` at 25ea20a, build of d122124 |
+| four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate` at 25ea20a, build of d122124 |
+| CI | pass, near 20 minutes | 10 of 10 steps in 759 s, in a fresh clone with an empty HOME on an otherwise idle machine | `.ci/run` at 38a8dc9 |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 

@@ -54,6 +54,21 @@ carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and 0.7 of a sample. That stil
 the search added about 20,800 cells and missed timing by 3.4 ns in the fitter's own placement, so it is not in this
 design.
 
+A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
+two limits and a way to the mend:
+
+* Between DAC samples a predistorter at two samples per symbol does not set the amplifier's input, so at the
+  feedback sampling instants even the exact delay leaves -31.2 dB at half a sample and -33.4 dB at 0.7. The bench's
+  checks at those instants (10 dB of improvement, within 6 dB of the whole-sample phase) cannot pass between a
+  quarter and three quarters of a sample with any fitter. At the DAC instants the exact delay gives -45.2 dB at
+  every phase, and the bench now checks there too.
+* The delay must be right within about 1/256 sample: 2/256 costs about 4 dB.
+* A least-squares search of the delay with two regressors, on window sums made exactly from whole-lag sums, with an
+  8-tap interpolator on the DAC samples, reaches -43.1 dB on the mean and -39.4 dB at worst at the DAC instants
+  (nine phases, three seeds), against -27.8 dB today. The peak of the complex correlation is biased late by the
+  amplifier's memory and stays near -28 dB. The search needs about 3,700 more cycles per fit than the budget
+  leaves, which a table update on the fitter's two complex multipliers would free. None of it is in the RTL yet.
+
 **Both levels were laid out again from this RTL by `make`, in a build folder that started empty**
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
 search was changed (commit 8edcc9b), and the lane that then routed missed timing by small amounts behind weak

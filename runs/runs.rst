@@ -123,6 +123,18 @@ no.   run                                          level  stage      WNS (ns)   
 113   bench with the fraction check                top    bench      n/a        n/a         n/a       n/a    n/a          PARTIAL, 4 passed, 1647dad
 114   same, align_dac probes at the lanes          top    bench      n/a        n/a         n/a       n/a    n/a          did not build, 3612507, mutants
 115   same, settled-level check instead            top    bench      n/a        n/a         n/a       n/a    n/a          PARTIAL, 4 passed, 88ad7cd
+116   fine delay in, rerun                         top    place      -2.563     -486.5      -0.606    n/a    n/a          90,960 cells, fine_delay_layout
+117   divider and vertex at two cycles a step      top    place      -0.014     -0.020      -0.600    n/a    n/a          91,681 cells, fine_delay_layout
+118   same, shallower selects and adds             top    place      -0.863     -11.7       -0.599    n/a    n/a          92,749 cells, fine_delay_layout
+119   same, placement density 0.70                 top    place      -0.601     -7.28       -0.601    n/a    n/a          91,061 cells, fine_delay_layout
+120   run 117, clock tree                          top    cts        -0.060     -0.139      +0.014    n/a    n/a          97,975 cells, fine_delay_layout
+121   same, global route                           top    grt        -8.045     n/a         -0.168    7      n/a          stopped in repair, fine_delay_layout
+122   band at 0.50 of the area                     top    place      -0.500     -2.44       -0.597    n/a    n/a          90,783 cells, fine_delay_layout
+123   same, clock tree                             top    cts        -0.724     -2.90       -0.135    n/a    n/a          97,285 cells, fine_delay_layout
+124   same, global route and repair                top    grt        -1.187     -48.2       -0.268    0      n/a          fine_delay_layout
+125   same, routed                                 top    route      -0.637     -2.17       -0.097    0      0            98,768 cells, fine_delay_layout
+126   same, extracted, ECO round 1                 top    eco        -1.050     -27.0       -0.198    0      n/a          fine_delay_layout
+127   run 123 with Metal3 at 0.3                   top    grt        -1.006     -44.5       -0.174    0      207 (pass)   stopped, fine_delay_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

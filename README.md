@@ -44,15 +44,23 @@ sets the amplifier's input exactly, the error after the fits is -45.0, -26.0 and
 fits at those phases do not improve the carrier at either instant. The test fails and stands in `signoff/pending`, and the -41 dB target is met only at the whole-sample
 phase. The sign-off bench runs `frac_delay`'s closed loop at the whole-sample phase alone, because a failing run
 stops the coverage, mutant and gate-level checks, and adds one fit at half a sample there that checks only the
-reported fractional delay. A mend needs a finer and unbiased
-fractional delay and a band-limited interpolator, which do not fit in the cycle budget as the fitter stands
-(specification, Fitter, step 4). Such a mend was built and run in a working copy whose sources are not in this
-repository, so its figures cannot be rebuilt from it: a least-squares search of the delay to 1/256 sample and an
-8-tap interpolator on the DAC samples, with the table update halved to pay for the search. It matched its
-reference model bit for bit and kept a whole fit at 251 cycles per sample, and in the same closed loop it took the
-carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and 0.7 of a sample. That still fails the test's 10 dB rule, and
-the search added about 20,800 cells and missed timing by 3.4 ns in the fitter's own placement, so it is not in this
-design.
+reported fractional delay.
+
+The mend is built in RTL on development branches and passes its testbenches, but its top layout does not yet meet
+setup, so it is not in this design (`runs/fine_delay_layout.rst`). The fitter searches the feedback's delay to
+1/256 sample by a least-squares fit with two regressors, interpolates the predistorter's output to it by an 8-tap
+Farrow interpolator, and pays for the search with a table update on the fitter's two complex multipliers (1,065
+cycles instead of about 11,300), so a whole fit takes 229 cycles per captured sample. It matches its reference
+model bit for bit, and the sign-off bench, coverage and mutants checks pass on it. In the same closed loop two fits
+take the carrier error at the DAC instants to -45.4, -42.9, -40.2 and -41.0 dB at 0, 0.25, 0.5 and 0.7 of a sample,
+so the -41 dB target would still be missed at half a sample by 0.8 dB, and the checks at the feedback sampling
+instants would still fail between a quarter and three quarters of a sample (see the study below). Laid out at the
+top, the larger fitter first crowded the band so that global routing detoured nets by millimetres. With a band
+sized at a utilization of 0.50 in place of 0.58 it routed without overflow but missed setup after routing by 1.05
+ns once extracted, led by five path groups of the fitter. Those groups now have register stages on a further branch
+that keeps every result and the fit's cycle count, and their layout is the next step. An earlier mend, built in a
+working copy whose sources are not in this repository, took the carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5
+and 0.7 of a sample and missed timing by 3.4 ns in the fitter's own placement.
 
 A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
 two limits and a way to the mend:
@@ -67,7 +75,7 @@ two limits and a way to the mend:
   8-tap interpolator on the DAC samples, reaches -43.1 dB on the mean and -39.4 dB at worst at the DAC instants
   (nine phases, three seeds), against -27.8 dB today. The peak of the complex correlation is biased late by the
   amplifier's memory and stays near -28 dB. The search needs about 3,700 more cycles per fit than the budget
-  leaves, which a table update on the fitter's two complex multipliers would free. None of it is in the RTL yet.
+  leaves, which a table update on the fitter's two complex multipliers frees.
 
 **Both levels were laid out again from this RTL by `make`, in a build folder that started empty**
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow

@@ -214,7 +214,8 @@ and the reference-model tests. The steps run in five groups side by side, and th
 all have ended. It passed in a fresh clone with an empty HOME at commit 38a8dc9 (10 steps, 0 failed, 759 s on an
 otherwise idle machine) and at 25ea20a (946 s while the top's sign-off run and the own checks shared the machine),
 as it had, one step after another in about 33 minutes, at 752c752, f77afe1, 6c6656f and earlier commits. At 1c7b4b1 it passed 10 of 10 in the
-project's checkout in about 22 minutes, while two layout runs shared the machine.
+project's checkout in about 22 minutes, and at 026e1ee in a fresh clone with an empty HOME in 849 s, each while
+two layout runs shared the machine.
 
 `tests/fit_phase/run.sh` (`make check-fit-phase`, one of the own checks) runs the top testbench's `frac_delay`
 at all three feedback sampling phases, and fails on this design (`signoff/pending`).

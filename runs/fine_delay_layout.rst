@@ -92,7 +92,9 @@ slack    endpoint                                 path
 The first ECO round extracts the routed database and repairs hold and electrical misses only. Its extraction read
 -1.050 ns of setup at slow (TNS -27.0 ns) and -0.198 ns of hold at fast. On the main line's build the routed
 database had read -0.127 ns with placement parasitics and closed at +0.008 ns after its ECO rounds, so these rounds
-would have to recover about five times as much, mostly on paths that are deep in logic rather than long in wire.
+would have to recover about five times as much, mostly on paths that are deep in logic rather than long in wire. The
+second round, which repairs setup as well, left the worst slack at -1.050 ns and took the TNS to -21.2 ns, so the
+run was stopped there.
 
 Register stages
 ---------------
@@ -104,9 +106,18 @@ items with ``FIGURE fit_cycles`` 229 (a whole fit of 58,389 cycles). An unplaced
 top (slow corner, ideal clocks, no wires) moved the squarers from -3.65 to +1.38 ns, the first product register
 from -1.55 to +5.64 ns and the reciprocal from -1.21 to +5.24 ns, and the netlist grew by 3.7% of its area. The
 worst fitter paths of that check are now the multipliers' first stage and the interpolator's taps, which were near
-zero after the tree. The top layout of this RTL on the band of 0.50 (4,570 by 2,219 um) was started from synthesis. Its placement's
-first setup repair ended at -0.035 ns on one endpoint, where the run without the stages had ended at -0.745 ns on
-16, and the later stages had not run when this record was written.
+zero after the tree. The top layout of this RTL on the band of 0.50 (4,570 by 2,219 um) was started from synthesis:
+
+======================= ============ ============ ==============================================
+WNS at slow (ns)        without      with         worst endpoint with the stages
+======================= ============ ============ ==============================================
+placement               -0.500       -0.296       ``delay_a1_re``, behind a repair buffer chain
+clock tree              -0.724       -0.186       ``esum_im``
+======================= ============ ============ ==============================================
+
+The tree stage removed 151 chained repair buffers and repaired setup again. Its WNS equals that of the main
+line's build after its tree (-0.185 ns), which closed after routing and ECO. Routing had started when this record
+was written.
 
 Not run: sign-off of any of these top layouts, gate-level simulation of the new RTL, and the mutants and coverage
 checks on the register stages.

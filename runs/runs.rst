@@ -135,6 +135,9 @@ no.   run                                          level  stage      WNS (ns)   
 125   same, routed                                 top    route      -0.637     -2.17       -0.097    0      0            98,768 cells, fine_delay_layout
 126   same, extracted, ECO round 1                 top    eco        -1.050     -27.0       -0.198    0      n/a          fine_delay_layout
 127   run 123 with Metal3 at 0.3                   top    grt        -1.006     -44.5       -0.174    0      207 (pass)   stopped, fine_delay_layout
+128   run 126, ECO round 2                         top    eco        -1.050     -21.2       -0.199    0      n/a          stopped, fine_delay_layout
+129   register stages, band at 0.50                top    place      -0.296     -0.643      -0.599    n/a    n/a          93,725 cells, fine_delay_layout
+130   same, clock tree                             top    cts        -0.186     -0.290      -0.173    n/a    n/a          100,838 cells, fine_delay_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

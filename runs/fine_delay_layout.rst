@@ -116,8 +116,15 @@ clock tree              -0.724       -0.186       ``esum_im``
 ======================= ============ ============ ==============================================
 
 The tree stage removed 151 chained repair buffers and repaired setup again. Its WNS equals that of the main
-line's build after its tree (-0.185 ns), which closed after routing and ECO. Routing had started when this record
-was written.
+line's build after its tree (-0.185 ns), which closed after routing and ECO. Global routing then ended with no
+overflow, but the worst slack read -1.839 ns before any repair and -1.190 ns on 707 endpoints after the electrical
+repair, led by the P write register ``pmat_wr_im``. The jump from the tree to global routing is about 1 ns on this
+band, against 0.5 ns on the main line's smaller one, so the longer wires of the larger band cost as much as the
+stages gained there. Setup repair at global routing had not ended when this record was written.
 
-Not run: sign-off of any of these top layouts, gate-level simulation of the new RTL, and the mutants and coverage
-checks on the register stages.
+On this RTL ``signoff run signoff/dpd_top.toml --only bench,mutants,coverage`` (commit a1f1498 with the band of
+eabf477) passes: bench 18 of 18 items in 34.4 s of runs, coverage 98.93% of lines and 97.80% of branches, mutants
+27 of 30 and 17 of 20. The survivors are 0, 19, 20, 92, 94 and 106 of ``runs/mutants.rst`` on that line. Top 12, in
+the second multiplier's high add, is caught now that ``fit_cmul`` forms both high sums.
+
+Not run: sign-off of any of these top layouts, and gate-level simulation of the new RTL.

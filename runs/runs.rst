@@ -138,6 +138,7 @@ no.   run                                          level  stage      WNS (ns)   
 128   run 126, ECO round 2                         top    eco        -1.050     -21.2       -0.199    0      n/a          stopped, fine_delay_layout
 129   register stages, band at 0.50                top    place      -0.296     -0.643      -0.599    n/a    n/a          93,725 cells, fine_delay_layout
 130   same, clock tree                             top    cts        -0.186     -0.290      -0.173    n/a    n/a          100,838 cells, fine_delay_layout
+131   same, global route, electrical repair        top    grt        -1.190     -106.8      -0.258    0      n/a          707 endpoints, fine_delay_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -118,9 +118,10 @@ clock tree              -0.724       -0.186       ``esum_im``
 The tree stage removed 151 chained repair buffers and repaired setup again. Its WNS equals that of the main
 line's build after its tree (-0.185 ns), which closed after routing and ECO. Global routing then ended with no
 overflow, but the worst slack read -1.839 ns before any repair and -1.190 ns on 707 endpoints after the electrical
-repair, led by the P write register ``pmat_wr_im``. The jump from the tree to global routing is about 1 ns on this
-band, against 0.5 ns on the main line's smaller one, so the longer wires of the larger band cost as much as the
-stages gained there. Setup repair at global routing had not ended when this record was written.
+repair, led by the P write register ``pmat_wr_im``. The jump from the tree to global routing is thus 1.0 ns, against
+0.6 ns for the run without the stages on the same band and 0.5 ns on the main line's build, so at that point the
+stages gain only 0.14 ns, and the worst paths have moved to groups that the stages did not touch. Setup repair at
+global routing had not ended when this record was written.
 
 On this RTL ``signoff run signoff/dpd_top.toml --only bench,mutants,coverage`` (commit a1f1498 with the band of
 eabf477) passes: bench 18 of 18 items in 34.4 s of runs, coverage 98.93% of lines and 97.80% of branches, mutants

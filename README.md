@@ -59,9 +59,10 @@ top, the larger fitter first crowded the band so that global routing detoured ne
 sized at a utilization of 0.50 in place of 0.58 it routed without overflow but missed setup after routing by 1.05
 ns once extracted, led by five path groups of the fitter. Those groups now have register stages on a further branch
 that keeps every result and the fit's cycle count. With them the top's clock tree reads -0.186 ns at slow, as the
-main line's build did before it closed, and the routing of that layout had not finished at this commit. An earlier
-mend, built in a working copy whose sources are not in this repository, took the carrier to -33.5, -31.2 and -33.1
-dB at 0.25, 0.5 and 0.7 of a sample and missed timing by 3.4 ns in the fitter's own placement.
+main line's build did before it closed, but global routing reads -1.190 ns after the electrical repair, led by
+groups that the stages did not touch, so the layout still needs work. An earlier mend, built in a working copy
+whose sources are not in this repository, took the carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and 0.7 of a
+sample and missed timing by 3.4 ns in the fitter's own placement.
 
 A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
 two limits and a way to the mend:

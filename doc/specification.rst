@@ -203,7 +203,7 @@ Capture
 ``capture`` records 256 feedback samples in ``u_fbcap`` (written on ``fb_clk``) and the 256 matching predistorter outputs of the selected lane in ``u_pdcap`` (``core_clk``). The request and acknowledge are levels that carry a one-bit capture number. A reset only drops a level, never raises one.
 
 * The core side starts a new capture only when the acknowledge is low. It flips the number two cycles before it raises the request, then writes the selected lane's tap into ``u_pdcap`` for 256 cycles.
-* The feedback side waits ``cap_delay`` samples (FIT_CTRL bits 15:8, a coarse setting) after it sees the request and then writes 256 consecutive ``fb_clk`` samples. A sample with ``fb_valid`` low is written as zero. It raises the acknowledge with the request's number and drops it when the request falls.
+* The feedback side waits ``cap_delay`` samples (FIT_CTRL bits 15:8, a coarse setting) after it sees the request and then writes 256 consecutive ``fb_clk`` samples. A sample with ``fb_valid`` low is written as zero. It raises the acknowledge with the request's number at the edge at which the macro takes the write of address 255, so a reset that drops that write drops the acknowledge too, and it drops the acknowledge when the request falls.
 * The core side accepts only an acknowledge whose number matches its request. It ends the capture with error 1 after 1,024 cycles, or as soon as it sees the feedback side in reset. If any recorded tap sample had ``pd_valid`` low, it ends with error 2.
 
 Fitter

@@ -107,16 +107,19 @@ module capture_fb_side (
             mem_wdata <= input_valid ? {8'd0, input_data} : 32'd0;
             count     <= count + 8'd1;
             if (count == 8'd255) begin
-              acknowledge <= 1'b1;
-              state       <= ACK;
+              state <= ACK;
             end
           end
         end
 
+        // The acknowledge rises at the edge at which the macro takes the write of address 255, so a reset that
+        // drops that write drops the acknowledge with it.
         ACK: begin
           if (stale) begin
             acknowledge <= 1'b0;
             state       <= IDLE;
+          end else begin
+            acknowledge <= 1'b1;
           end
         end
 
@@ -132,5 +135,6 @@ module capture_fb_side (
   // RULES
   ack_only_for_request : assert property (@(posedge clk) disable iff (!rst_n) $rose(acknowledge) |-> $past(request_sync));
   ack_number_steady    : assert property (@(posedge clk) disable iff (!rst_n) acknowledge |-> $stable(number));
+  ack_after_last_write : assert property (@(posedge clk) disable iff (!rst_n) $rose(acknowledge) |-> $past(mem_en && mem_addr == 8'd255));
 
 endmodule

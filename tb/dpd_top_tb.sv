@@ -3207,12 +3207,69 @@ module dpd_top_tb;
     ahb_write(IRQ_STATUS, 32'h3);
   endtask
 
+  // Every FIT_CMD here is taken on the same core_clk phase, so its capture ends on the same fb_clk edge after it.
+  // fb_rst_n falls halfway between the core_clk edge that follows fb_clk edge number edges and the next fb_clk edge.
+  // At the end of a capture this instant lies after core_clk samples an acknowledge raised with the registered
+  // write of address 255, and before u_fbcap takes that write.
+  task automatic fit_with_fb_reset(int edges);
+    logic [31:0] data;
+    real period;
+    real start;
+    real edge_at;
+    real fall_at;
+
+    @(negedge core_clk);
+    period = $realtime;
+    @(negedge core_clk);
+    period = $realtime - period;
+    start = $realtime + 12.0 * period - hclk_period / 2.0;
+    fork
+      ahb_access_at(start, 1'b1, FIT_CMD, 32'h1, data);
+      begin
+        #(start - $realtime);
+        repeat (edges) @(posedge fb_clk);
+        edge_at = $realtime;
+        @(posedge core_clk);
+        #((edge_at + period - $realtime) / 2.0);
+        fall_at = $realtime;
+        apply_resets(1'b0, 1'b0, 1'b1, 1'b0, 16);
+        if ($realtime - fall_at < 119.0 || $realtime - fall_at > 129.0)
+          fail($sformatf("fb_rst_n held %0.1f ns, outside 119 to 129 ns", $realtime - fall_at));
+      end
+    join
+  endtask
+
+  // A capture with fb_valid low holds only zeros, so it must end with error 1 if the reset cut it and with
+  // error 3 if it completed.
+  task automatic silent_fit_with_fb_reset(int edges, output logic [31:0] status);
+    string what;
+
+    what = $sformatf("fb_rst_n %0d fb_clk edges after FIT_CMD", edges);
+    u_amp.silent = 1'b1;
+    ahb_write(ENERGY_MIN, 32'h1);
+    fit_with_fb_reset(edges);
+    wait_fit(2500, status);
+    u_amp.silent = 1'b0;
+    if (status[0] || status[2:1] !== 2'b10 || (status[5:4] !== 2'd1 && status[5:4] !== 2'd3))
+      fail($sformatf("%s: FIT_STATUS %h, expected error 1 or 3", what, status));
+    $display("%s: error %0d", what, status[5:4]);
+    check_read(IRQ_STATUS, 32'h3, 32'h2, $sformatf("IRQ_STATUS after %s", what));
+    ahb_write(IRQ_STATUS, 32'h3);
+  endtask
+
   task automatic test_capture_resets();
     logic [31:0] status;
     logic [31:0] data;
     bit error;
     int resets_at[9] = '{0, 4, 8, 12, 20, 60, 150, 230, 330};
     int restarts[9] = '{0, 37, 120, 300, 5, 0, 60, 200, 11};
+    logic [31:0] weight_words[20];
+    real edge_at;
+    int low;
+    int first;
+    int last;
+    int middle;
+    longint unsigned limit;
 
     bring_up();
     find_taps();
@@ -3296,6 +3353,73 @@ module dpd_top_tb;
     ahb_write(IRQ_ENABLE, 32'h2);
     ahb_write(IRQ_STATUS, 32'h3);
     check_clean_capture(0, "capture after core_rst_n");
+
+    // FEEDBACK RESET AT THE LAST WRITE
+    // fb_clk is moved a quarter period ahead of core_clk, which leaves three quarters of a period between the
+    // core_clk edge that samples the acknowledge and the next fb_clk edge. The phase is measured rather than taken
+    // from fb_phase_now, which the fb_clk stops above leave a few nanoseconds off.
+    @(posedge fb_clk);
+    edge_at = $realtime;
+    @(posedge core_clk);
+    step_fb_phase(wrap($realtime - edge_at - core_period / 4.0));
+    for (int w = 0; w < 20; w++)
+      ahb_read(WEIGHT + 16'(4 * w), weight_words[w]);
+
+    // The feedback side cannot end a capture sooner than cap_delay and 256 fb_clk edges after FIT_CMD, and the
+    // request reaches it well within 64 more. The first reset that leaves a complete capture is found by halving,
+    // and an end of the range is probed only if the search stops on it.
+    ahb_read(FIT_CTRL, data);
+    low = 256 + int'(data[15:8]);
+    first = low;
+    last = low + 64;
+    while (last - first > 1) begin
+      middle = (first + last) / 2;
+      silent_fit_with_fb_reset(middle, status);
+      if (status[5:4] === 2'd1)
+        first = middle;
+      else
+        last = middle;
+    end
+    if (first == low) begin
+      silent_fit_with_fb_reset(first, status);
+      if (status[5:4] !== 2'd1)
+        fail($sformatf("fb_rst_n %0d fb_clk edges after FIT_CMD does not cut the capture", first));
+    end
+    if (last == low + 64) begin
+      silent_fit_with_fb_reset(last, status);
+      if (status[5:4] !== 2'd3)
+        fail($sformatf("fb_rst_n %0d fb_clk edges after FIT_CMD does not leave a complete capture", last));
+    end
+    for (int w = 0; w < 20; w++) begin
+      ahb_read(WEIGHT + 16'(4 * w), data);
+      if (data !== weight_words[w])
+        fail($sformatf("WEIGHT %0d reads %h after the failed fits, was %h", w, data, weight_words[w]));
+    end
+
+    // The prime fills u_fbcap with one large sample and this capture holds one small sample throughout, so on a
+    // complete window every lag of the search gives the same sum and the first, -4, is taken. A word of the prime
+    // left at address 255 adds to lag +4 alone, which then wins. The lag shows in FIT_STATUS once the energy check
+    // has passed, and the fit is left running when the run ends.
+    u_amp.hold = 1'b1;
+    u_amp.hold_data = {12'(1800), 12'(-1800)};
+    prime_capture("before the last-write capture");
+    u_amp.hold_data = {12'(200), 12'(100)};
+    ahb_write(ENERGY_MIN, 32'h1);
+    fit_with_fb_reset(last);
+    limit = core_cycle + 2500;
+    do begin
+      wait_core(64);
+      ahb_read(FIT_STATUS, status);
+    end while (status[0] && status[11:8] == 4'd0 && core_cycle < limit);
+    u_amp.hold = 1'b0;
+    if (status[0] && lag_of(status) == 4)
+      fail($sformatf("fb_rst_n %0d fb_clk edges after FIT_CMD: FIT_STATUS %h, address 255 keeps a word of the prime",
+                     last, status));
+    else if (!status[0] || lag_of(status) != -4)
+      fail($sformatf("fb_rst_n %0d fb_clk edges after FIT_CMD: FIT_STATUS %h, expected busy with best lag -4", last,
+                     status));
+    $display("fb_rst_n %0d fb_clk edges after FIT_CMD cuts the capture, %0d leaves it complete with best lag %0d",
+             first, last, lag_of(status));
   endtask
 
   // WATCHDOG

@@ -1,10 +1,9 @@
 Fine delay: top layout trials
 =============================
 
-The mend of the fractional sampling delay (specification, Fitter, Fine delay, as built on the development branch
-``fracdelay``) passes every unit and top testbench, but its top layout does not yet meet setup at the slow corner.
-It therefore stays off the main line, and the design that ``make`` builds from this repository is the one signed
-off at 25ea20a. This record gives the layout runs of the mend. Every run reused the lane of the same branches
+The mend of the fractional sampling delay, as built on the development branch ``fracdelay``, passed every unit and
+top testbench, but its top layout did not meet setup at the slow corner. It therefore stayed off the main line. The
+commits named below are those of the development branches, whose sources are not in this repository. This record gives the layout runs of the mend. Every run reused the lane of the same branches
 (de14228: the register bus with a budget of its own, 2.5 ns late and 0.3 ns early, and each corner's SPEF scaled by
 its ``C_UNIT``), whose release run from the project's checkout at 775952a passes (SIGNOFF PASS dpd_lane, 30 passed,
 setup +0.053 ns, hold +0.037 ns, 68.05 mW at typical).

@@ -16,8 +16,8 @@ colour and the rest of its gates grey.
 
 ## Status
 
-**The current RTL holds the repairs of seven defects found on the hand-off build**, each with a check of the
-project's testbench that fails on the RTL before it (commits d996fde to c6b4b04):
+**The current RTL holds the repairs of eight defects found on the hand-off build**, each with a check of the
+project's testbench that fails on the RTL before it (commits d996fde to c6b4b04, and 74bcc16 for the last):
 
 * A lane moved to the other encoder port no longer loses the beats that the old port had accepted: a map change
   waits until the old port holds no beat for the lane (top `xbar`).
@@ -30,10 +30,20 @@ project's testbench that fails on the RTL before it (commits d996fde to c6b4b04)
   is 23 cycles.
 * FIT_STATUS busy falls in the cycle in which the result rises (top `registers`).
 * The evaluator takes u = 2^17 for index 0 at INDEX_SHIFT 27 (top `evaluator`).
+* An `fb_rst_n` that falls after `core_clk` has taken the capture's acknowledge, but before `u_fbcap` takes the
+  write of address 255, ends the capture with error 1 and keeps the old tables and weights. The feedback side raised
+  the acknowledge with the registered write, one `fb_clk` edge before the macro took it, so such a reset left an old
+  word at address 255 under a capture that ended as complete. It now raises the acknowledge at the macro's write
+  (top `capture_resets`).
 
 The scan chains of each lane also reach `scan_out` through an AND with `scan_en`, so the scan outputs stay low in
 functional mode. The top testbench now prints `fit_cycles` over a whole fit with its table update: 252 cycles per
 captured sample, against the statement of work's 256.
+
+**The capture repair is not in a finished layout yet.** The last finished layout of both levels is the build of
+commit d122124, signed off at 25ea20a (below). Its top lacks the change to `rtl/top/capture_fb_side.sv` of commit
+74bcc16, and the lane's RTL has not changed since. The lane and the top are being laid out again from this RTL
+(`runs/capture_layout.rst`).
 
 One defect is not mended: **the fit does not keep the feedback ADC's sampling phase out of the carrier.** In the
 top testbench's closed loop (`frac_delay` at three phases, `tests/fit_phase/run.sh`), with a band-limited DAC
@@ -46,22 +56,21 @@ phase. The sign-off bench runs `frac_delay`'s closed loop at the whole-sample ph
 stops the coverage, mutant and gate-level checks, and adds one fit at half a sample there that checks only the
 reported fractional delay.
 
-The mend is built in RTL on development branches and passes its testbenches, but its top layout does not yet meet
-setup, so it is not in this design (`runs/fine_delay_layout.rst`). The fitter searches the feedback's delay to
-1/256 sample by a least-squares fit with two regressors, interpolates the predistorter's output to it by an 8-tap
-Farrow interpolator, and pays for the search with a table update on the fitter's two complex multipliers (1,065
-cycles instead of about 11,300), so a whole fit takes 229 cycles per captured sample. It matches its reference
-model bit for bit, and the sign-off bench, coverage and mutants checks pass on it. In the same closed loop two fits
-take the carrier error at the DAC instants to -45.4, -42.9, -40.2 and -41.0 dB at 0, 0.25, 0.5 and 0.7 of a sample,
+A mend was built in RTL on development branches, whose sources are not in this repository. It passed its
+testbenches, but its top layout did not meet setup, so it is not in this design (`runs/fine_delay_layout.rst`). Its fitter searched the feedback's delay to
+1/256 sample by a least-squares fit with two regressors, interpolated the predistorter's output to it by an 8-tap
+Farrow interpolator, and paid for the search with a table update on the fitter's two complex multipliers (1,065
+cycles instead of about 11,300), so a whole fit took 229 cycles per captured sample. It matched its reference
+model bit for bit, and the sign-off bench, coverage and mutants checks passed on it. In the same closed loop two fits
+took the carrier error at the DAC instants to -45.4, -42.9, -40.2 and -41.0 dB at 0, 0.25, 0.5 and 0.7 of a sample,
 so the -41 dB target would still be missed at half a sample by 0.8 dB, and the checks at the feedback sampling
 instants would still fail between a quarter and three quarters of a sample (see the study below). Laid out at the
 top, the larger fitter first crowded the band so that global routing detoured nets by millimetres. With a band
 sized at a utilization of 0.50 in place of 0.58 it routed without overflow but missed setup after routing by 1.05
-ns once extracted, led by five path groups of the fitter. Those groups now have register stages on a further branch
-that keeps every result and the fit's cycle count. With them the top's clock tree reads -0.186 ns at slow, as the
-main line's build did before it closed, but global routing reads -1.190 ns after the electrical repair, led by
-groups that the stages did not touch, so the layout still needs work. An earlier mend, built in a working copy
-whose sources are not in this repository, took the carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and 0.7 of a
+ns once extracted, led by five path groups of the fitter. Those groups were then given register stages
+that kept every result and the fit's cycle count. With them the top's clock tree read -0.186 ns at slow, as the
+main line's build did before it closed, but global routing read -1.190 ns after the electrical repair, led by
+groups that the stages did not touch, and that run was stopped. An earlier mend, also not in this repository, took the carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and 0.7 of a
 sample and missed timing by 3.4 ns in the fitter's own placement.
 
 A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
@@ -79,7 +88,7 @@ two limits and a way to the mend:
   amplifier's memory and stays near -28 dB. The search needs about 3,700 more cycles per fit than the budget
   leaves, which a table update on the fitter's two complex multipliers frees.
 
-**Both levels were laid out again from this RTL by `make`, in a build folder that started empty**
+**Both levels were laid out again by `make`, from the RTL before the capture repair, in a build folder that started empty**
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
 search was changed (commit 8edcc9b), and the lane that then routed missed timing by small amounts behind weak
 drivers. A closure round after the lane's ECO now sizes those drivers, buffers the clock pins that the ECO left on

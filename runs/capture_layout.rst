@@ -1,0 +1,48 @@
+Capture repair: layout of both levels
+=====================================
+
+The capture repair (commit 74bcc16) moves the rise of the feedback side's acknowledge to the ``fb_clk`` edge at
+which ``u_fbcap`` takes the write of address 255. It changes one register's next state in
+``rtl/top/capture_fb_side.sv`` and nothing in the lane, so the lane's layout stays that of the last finished
+build (d122124), and the top must be laid out again. Both levels were built by ``make`` in a build folder that
+started empty, with the lane from the checkout at ae6b6ba and the top from the RTL of e180569.
+
+RTL checks
+----------
+
+The top testbench's ``capture_resets`` run now puts ``fb_rst_n`` between the ``core_clk`` edge that takes the
+acknowledge and the macro's write (commit 6f9d8c1). On the RTL before the repair it fails::
+
+    fb_rst_n 288 fb_clk edges after FIT_CMD: error 3
+    ERROR: 371640176 fb_rst_n 288 fb_clk edges after FIT_CMD: FIT_STATUS 00000431, address 255 keeps a word of the prime
+    BENCH FAIL
+
+and with the repair it passes::
+
+    fb_rst_n 288 fb_clk edges after FIT_CMD: error 1
+    fb_rst_n 288 fb_clk edges after FIT_CMD cuts the capture, 289 leaves it complete with best lag -4
+    BENCH PASS
+
+``signoff run signoff/dpd_top.toml --only bench,coverage,mutants -j 4`` on the RTL of e180569:
+
+============ ======================================================================================
+check        result
+============ ======================================================================================
+bench        18 of 18 items, FIGURE fit_cycles 252; the runs took 48 s in all on a loaded machine
+coverage     3 of 3 items
+mutants      all and control pass; survivors 11, 18, 91, 103 and 109, the same as at 25ea20a
+============ ======================================================================================
+
+Lane
+----
+
+The lane's flow repeats byte for byte, and this build gives the figures of the signed-off lane. Its release run
+from the checkout at ae6b6ba (``signoff run signoff/dpd_lane.toml --release -j 3``, with the lock compared)::
+
+    SIGNOFF PASS dpd_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.049 ns, hold +0.038 ns, 37,362 cells at synthesis and 67.57 mW, as in ``runs/signoff.csv``. The lane
+took 90 minutes on 6 threads, from synthesis to its views.
+
+Top
+---

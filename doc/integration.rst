@@ -162,7 +162,7 @@ Run a fit:
 1. Write FIT_CTRL with the lane, the lambda shift (8 is lambda = 1 - 1/256), the coarse capture delay and the load bit.
 2. Set ENERGY_MIN for the lowest feedback level at which a fit is accurate enough. The default of 256 (about 16 LSB rms) only rejects an idle carrier. P starts at 64 I, so a fit on weak feedback pulls the weights toward zero. On a 16APSK carrier through a linear amplifier at ``s`` = 8, the reference model puts the fitted ``w_(0,0)`` at 0.55 of the right value with 16 LSB rms of feedback, 0.975 with 100 LSB rms and 0.990 with 160 LSB rms, and a double-precision RLS with the same P(0) agrees (``model/fit_level.py``). ENERGY_MIN should sit at a level whose shrink the system accepts. It compares 248/256 of the mean power, so 100 LSB rms is 9,687.
 3. Enable the fit interrupts in IRQ_ENABLE and write 1 to FIT_CMD.
-4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 480 us, of which the table update is about 84 us.
+4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 400 us, of which the table update is about 8 us.
 5. Read FIT_STATUS. Bit 1 means the fit passed, and the tables were loaded if FIT_CTRL bit 16 was set. Bit 2 with the code in bits 6:4 means the old tables and weights were kept: 1 is a capture that failed, 2 a carrier that ran dry in the window, 3 too little power, 4 an overflow in the least-squares pass (feedback near full scale, for example).
 6. Clear IRQ_STATUS by writing the bits that were read.
 

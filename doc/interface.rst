@@ -474,7 +474,7 @@ Where requests meet
    * - XBAR_MAP change while a frame is open on the lane or the old port holds beats for it
      - takes effect once the frame's ``tlast`` beat and every beat that the old port accepted for the lane have been delivered. Until then beats of the new port for that lane are discarded and flagged.
    * - AHB access to a lane while the evaluator uses the lane bus
-     - the evaluator has priority, and the access waits (wait states) until a cycle in which the evaluator makes no request, which is at most two cycles during a table update. It then completes normally.
+     - the evaluator has priority, and the access waits (wait states) until a cycle in which the evaluator makes no request, which is at most 12 cycles during a table update. It then completes normally.
    * - AHB read of a table entry during a table update
      - returns the entry as it is in the cycle in which the read reaches the lane, old or new. The order is free.
    * - AHB write of a table entry of the lane being fitted, during the fit

@@ -239,9 +239,9 @@ Datapath
 
 The fitter has two complex multipliers (``u_cmul_first`` and ``u_cmul_second``), each followed by its own pair of 48-bit accumulate adders for the real and imaginary parts. Every product carries a tag with its kind and its target, so the passes of a sample follow each other through one pipeline.
 
-* Accumulation runs. Each multiplier owns half of the ten accumulators, the first the even ones and the second the odd ones. Every accumulation is one run of consecutive products into one accumulator, which starts from zero and keeps its sum in the adder's loop. No accumulator is read back into an adder or cleared. The denominator and error sums run through the same adders under indexes 10 and 11, which no accumulator decodes. Assertions check that no run is split and that no accumulator is hit by the multiplier that does not own it.
+* Accumulation runs. Each multiplier owns half of the ten accumulators, the first the even ones and the second the odd ones. Every accumulation is one run of consecutive products into one accumulator, which starts from zero and keeps its sum in the adder's loop. No accumulator is read back into an adder or cleared. The denominator and error sums run through the same adders under indexes 10 and 11, which no accumulator decodes. Assertions check that no run is split and that no accumulator is hit by the multiplier that does not own it. The Horner steps of the table update also use the adders, each as a run of one product into ``acc[0]`` or ``acc[1]`` (see Evaluator).
 * Product pass. ``pi = P * phi`` is formed over whole rows of P, ten entries each. The first multiplier takes rows 0, 2, 4, 6 and 8 through port A of both P macros, and the second takes rows 1, 3, 5, 7 and 9 through port B, which has no write in this pass (asserted). An entry below the diagonal is read from its mirror above it and conjugated in the multiplier. Matrix row i accumulates into ``acc[i]``, and the pass takes 50 read cycles.
-* Shared reads. One read of the regressor feeds both multipliers in the product and error passes. One read of the weights serves the error sum, the weight update and the evaluator, each in a state of its own, and an assertion checks that only one of them uses it in a cycle.
+* Shared reads. One read of the regressor feeds both multipliers in the product and error passes. One read of the weights serves the error sum and the weight update, each in a state of its own, and an assertion checks that only one of them uses it in a cycle. The table update takes its weights straight from the weight registers, which no longer change then.
 * pi operand. The error, gain and update passes take an entry of pi through one multiplexer over the ten accumulators, which is saturated into a register ahead of the operand multiplexer. Its select is therefore decoded two cycles before the product is issued. Every pass that uses pi is entered after a fixed count, and the reciprocal answers 25 cycles after its start (asserted), so the sequencer's counters are enough for the decode.
 * Gains. The gains form a shift register that is read only at ``g[0]``. The gain pass shifts them in in index order, and the update pass rotates them by one at the end of every row, so ``g[0]`` holds the gain of the row in use. The weight update of ``w[r]`` is issued at the diagonal entry of row r.
 * Lag search. The scan makes three passes over the capture, one index per cycle and 260 cycles per pass. In each pass each multiplier accumulates one pair of lags, as the real and imaginary parts of one product of ``|z|^2`` with two values of ``|y|^2``. The last pass gives lag +4 on the first multiplier and the two energy sums on the second (products with a unit operand). PICK then reads the nine correlations in order through one multiplexer and keeps the values before and after the first maximum. The read is registered and each compare takes the value read in the cycle before, so PICK takes ten cycles. The energy compare is registered in every cycle and read in ENERGY, since the sums are final by then. The fractional delay uses one 49-bit adder, first for the setup of the parabola (one operation per cycle over five cycles) and then for up to nine steps of the division.
@@ -362,7 +362,7 @@ The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD
      -
      - 209 of 256
 
-The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, the P initialization another 55, and the overflow check two. With the capture (about 520 cycles) and the table update (about 11,300 cycles), a whole fit takes about 64,500 cycles (480 us). The top testbench counts a whole fit from the FIT_CMD write to the fit-done interrupt, which follows the table update, and prints that count divided by the 256 captured samples and rounded up as ``FIGURE fit_cycles``, which must be at most 256.
+The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, the P initialization another 55, and the overflow check two. With the capture (about 520 cycles) and the table update (1,053 cycles), a whole fit takes about 54,100 cycles (400 us). The top testbench counts a whole fit from the FIT_CMD write to the fit-done interrupt, which follows the table update, and prints that count divided by the 256 captured samples and rounded up as ``FIGURE fit_cycles``, which must be at most 256.
 
 Loop budget
 ~~~~~~~~~~~
@@ -392,7 +392,7 @@ The shift ``s`` is constant through a fit but selects in four 46-bit shifters. E
 Multipliers and adders
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The accumulate (the subtraction in the loop and the running sum of every accumulation run) is a single-cycle add of 45 or 48 bits. A carry-select adder as in "A High-Speed Parallel Architecture for Ripple Carry Adder with Fault Detection and Localization" (section 2) was tried there and was slower after synthesis than a parallel-prefix adder. The wide adds of the fitter and the evaluator therefore use ``fit_adder`` with ``GROUP = 4``. It forms a prefix tree over groups of four bits and keeps the group prefixes, the tree levels and the carries through synthesis, because the mapper otherwise folds the tree into a ripple carry. It takes about half the cells of the Kogge-Stone form (``GROUP = 1``). The loop registers are placed as one cluster under the P macros.
+The accumulate (the subtraction in the loop and the running sum of every accumulation run) is a single-cycle add of 45 or 48 bits. A carry-select adder as in "A High-Speed Parallel Architecture for Ripple Carry Adder with Fault Detection and Localization" (section 2) was tried there and was slower after synthesis than a parallel-prefix adder. The wide adds of the fitter therefore use ``fit_adder`` with ``GROUP = 4``. It forms a prefix tree over groups of four bits and keeps the group prefixes, the tree levels and the carries through synthesis, because the mapper otherwise folds the tree into a ripple carry. It takes about half the cells of the Kogge-Stone form (``GROUP = 1``). The loop registers are placed as one cluster under the P macros.
 
 ``fit_cmul`` multiplies a 32-bit operand a by a 24-bit operand b, either of them optionally conjugated, into a 57-bit complex product in four stages. With x = a (or conj a) and y = b (or conj b) it forms three real products::
 
@@ -411,27 +411,32 @@ The product is exact. ``ROUND_BIT`` is 19 on the first multiplier, which rounds 
 Evaluator
 ---------
 
-After a successful fit the evaluator computes ``G_m(u) = sum over k of w_(k,m) * u^k`` for each table ``m`` at the 256 index values, by Horner's rule. It reads the lane's INDEX_SHIFT over the lane bus, so that ``u = 2|x|^2`` is taken at the middle of each index bin in the units of the regressor (``u = (2i + 1) * 2^(INDEX_SHIFT - 10)`` in Q6.12). It reads INDEX_SHIFT once at the start. The evaluator has one real multiplier, which takes the real and imaginary parts of both polynomials in turn. Each part is multiplied by u in two passes of nine bits, each pass as two 16 by 10 partial products of the 32-bit gain, so a Horner step takes eight cycles. After the Horner steps of an index, table 0 and table 1 are written at that index back to back, so the two tables disagree for at most two cycles per index. The evaluator holds the lane bus only for those two writes. Table words are Q2.14 with the real part in bits 31:16, rounded and saturated from the Q12.20 polynomial value.
+After a successful fit the gain tables are evaluated from the weights, ``G_m(u) = sum over k of w_(k,m) * u^k`` for each table ``m`` at the 256 index values, by Horner's rule. ``u = 2|x|^2`` is taken at the middle of each index bin in the units of the regressor, ``u = (2i + 1) * 2^(INDEX_SHIFT - 10)`` in Q6.12, limited to 2^18 - 1. Each step rounds the product at bit 12 and saturates the sum to 32 bits::
 
-The fitter registers the select of its weight read, so the evaluator presents the index of a weight two cycles before it uses it. An index takes 44 cycles when the lane bus grants each write at once.
+    G = saturate32(round(G * u / 2^12) + w_(k,m))     for k = 3, 2, 1, 0, starting from G = w_(4,m)
+
+Table words are Q2.14 with the real part in bits 31:16, rounded at bit 6 and saturated from the Q12.20 value. The work is shared by two units. The fitter computes the words on its two complex multipliers, which are idle once the weights are final, and the evaluator reads the lane's INDEX_SHIFT once at the start and writes the words over the lane bus.
+
+* Horner steps. The first multiplier evaluates table 0 and the second table 1, each step as the product of G by the real operand u. The sum runs through the multiplier's own accumulate adders. Their operand register takes the weight of the step straight from the weight registers, and their carry in takes bit 11 of the product, which rounds it. The sum lands in ``acc[0]`` (first) or ``acc[1]`` (second) and is saturated into the operand register of the next step.
+* Groups. From one issue to the next step of the same index the loop takes six cycles (four in the multiplier, one in the adder and one through the saturation), so six indexes circulate as a group, one issue per cycle. A round of six issues is one step of the whole group. The first round takes ``w_(4,m)`` as G, and the round of k = 0 gives the table words. The 43rd group holds indexes 252 to 257, and the words of 256 and 257 are dropped.
+* Word buffer. The words of the last round are rounded straight from ``acc[0]`` and ``acc[1]`` into a register pair, and the evaluator keeps them in a buffer of six pairs with the head in a fixed register. It writes table 0 and then table 1 at each index, in index order and back to back, so the two tables disagree for at most two cycles per index when the lane bus grants each write at once.
+* Flow control. The last round of a group is issued only into an empty buffer. Otherwise the group runs a hold round with u = 1.0 and no weight, which leaves every value as it is, and asks again. The top's lane bus grants the evaluator in every cycle, so there the group before has been written long before and no hold round occurs. The fitter unit testbench's lane-bus stalls exercise them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of an index
+   * - Part of the update
      - Cycles
-   * - load ``w_(4,m)`` of both tables
-     - 4
-   * - Horner steps for k = 3, 2 and 1
-     - 3 x 8 = 24
-   * - Horner step for k = 0, until every result is back
-     - 14
-   * - writes of table 0 and table 1
-     - 2
-   * - total
-     - 44
+   * - read of INDEX_SHIFT, from the evaluator's start
+     - 8
+   * - 43 groups of four rounds of six issues
+     - 1,032
+   * - last words through the buffer and the lane bus
+     - 13
+   * - total, as the fitter unit testbench measures it
+     - 1,053
 
-The 256 indexes take 11,264 cycles, and with the read of INDEX_SHIFT an update takes about 11,300 cycles (84 us).
+The update takes 7.8 us. Since the buffer is written in bursts of six pairs, the evaluator requests the lane bus in runs of up to 12 cycles, once every 24 cycles.
 
 Memories
 --------

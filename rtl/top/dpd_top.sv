@@ -467,9 +467,12 @@ module dpd_top (
   logic        eval_start;
   logic [1:0]  eval_lane;
   logic        eval_done;
-  logic [3:0]  eval_weight_index;
-  logic [31:0] eval_weight_re;
-  logic [31:0] eval_weight_im;
+  logic        eval_ready;
+  logic [4:0]  eval_index_shift;
+  logic        eval_empty;
+  logic        eval_valid;
+  logic [31:0] eval_word0;
+  logic [31:0] eval_word1;
 
   fitter u_fitter (
     .clk               (core_clk),
@@ -507,9 +510,12 @@ module dpd_top (
     .eval_start        (eval_start),
     .eval_lane         (eval_lane),
     .eval_done         (eval_done),
-    .eval_weight_index (eval_weight_index),
-    .eval_weight_re    (eval_weight_re),
-    .eval_weight_im    (eval_weight_im)
+    .eval_ready        (eval_ready),
+    .eval_index_shift  (eval_index_shift),
+    .eval_empty        (eval_empty),
+    .eval_valid        (eval_valid),
+    .eval_word0        (eval_word0),
+    .eval_word1        (eval_word1)
   );
 
   evaluator u_evaluator (
@@ -520,9 +526,12 @@ module dpd_top (
     .lane         (eval_lane),
     .busy         (),
     .done_pulse   (eval_done),
-    .weight_index (eval_weight_index),
-    .weight_re    (eval_weight_re),
-    .weight_im    (eval_weight_im),
+    .ready        (eval_ready),
+    .index_shift  (eval_index_shift),
+    .empty        (eval_empty),
+    .word_valid   (eval_valid),
+    .word0        (eval_word0),
+    .word1        (eval_word1),
     .ev_req       (ev_req),
     .ev_lane      (ev_lane),
     .ev_we        (ev_we),

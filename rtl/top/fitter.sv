@@ -43,19 +43,23 @@ module fitter (
   output logic        eval_start,
   output logic [1:0]  eval_lane,
   input  logic        eval_done,
-  input  logic [3:0]  eval_weight_index,   // 2k+m
-  output logic [31:0] eval_weight_re,
-  output logic [31:0] eval_weight_im
+  input  logic        eval_ready,          // INDEX_SHIFT read
+  input  logic [4:0]  eval_index_shift,
+  input  logic        eval_empty,          // no table word waiting
+  output logic        eval_valid,
+  output logic [31:0] eval_word0,          // table 0 and table 1 at the next index
+  output logic [31:0] eval_word1
 );
 
   // OPERATION KINDS CARRIED WITH EACH PRODUCT
-  localparam logic [2:0] OP_POW  = 3'd1;   // regressor power
-  localparam logic [2:0] OP_ACC  = 3'd2;   // accumulate into acc[index]
-  localparam logic [2:0] OP_DSUM = 3'd3;   // gain denominator
-  localparam logic [2:0] OP_ESUM = 3'd4;   // model output for the error
-  localparam logic [2:0] OP_GAIN = 3'd5;   // gain vector
-  localparam logic [2:0] OP_PUPD = 3'd6;   // P update
-  localparam logic [2:0] OP_WUPD = 3'd7;   // weight update
+  localparam logic [3:0] OP_POW    = 4'd1;   // regressor power
+  localparam logic [3:0] OP_ACC    = 4'd2;   // accumulate into acc[index]
+  localparam logic [3:0] OP_DSUM   = 4'd3;   // gain denominator
+  localparam logic [3:0] OP_ESUM   = 4'd4;   // model output for the error
+  localparam logic [3:0] OP_GAIN   = 4'd5;   // gain vector
+  localparam logic [3:0] OP_PUPD   = 4'd6;   // P update
+  localparam logic [3:0] OP_WUPD   = 4'd7;   // weight update
+  localparam logic [3:0] OP_HORNER = 4'd8;   // table Horner step into acc[index]
 
   localparam int SAMPLES = 248;
   localparam int LOOP_CYCLES = 5;          // P read to P write-back
@@ -74,6 +78,8 @@ module fitter (
   localparam int RECIPROCAL_LAST = 24;     // fit_reciprocal answers 25 cycles after its start
   localparam int UPDATE_LAST  = 62;
   localparam int CHECK_LAST   = 1;      // the flags of the last P and weight writes land in step 0
+  localparam int TABLE_SLOTS  = LATENCY + 2;   // indexes in flight, one Horner loop
+  localparam int TABLE_LAST   = 257;       // last index of the last group, 43 groups of six
   localparam logic [31:0] PMAT_DIAGONAL = 32'h0400_0000;   // delta = 64 in Q12.20
 
   typedef enum logic [4:0] {
@@ -96,7 +102,9 @@ module fitter (
     GAIN,
     UPDATE,
     CHECK,
+    EVALUATE_SHIFT,
     EVALUATE,
+    EVALUATE_DRAIN,
     FINISH
   } state_t;
 
@@ -118,6 +126,10 @@ module fitter (
   logic [3:0]  column;
   logic        priming;
   logic [7:0]  fitted;
+  logic [8:0]  table_index;                // index of the issuing slot
+  logic [2:0]  table_slot;
+  logic [1:0]  table_order;                // Horner step k, 3 down to 0
+  logic        table_hold;                 // step with u = 1 and no weight, before the last
 
   // CAPTURE READ DATA, REGISTERED STRAIGHT FROM THE PORTS
   logic [23:0] fb_q;
@@ -189,7 +201,7 @@ module fitter (
 
   typedef struct packed {
     logic       valid;
-    logic [2:0] kind;
+    logic [3:0] kind;
     logic [3:0] index;
     logic [5:0] address;
     logic       diagonal;
@@ -412,6 +424,10 @@ module fitter (
   logic [3:0]          column_next;
   logic                priming_next;
   logic [7:0]          fitted_next;
+  logic [8:0]          table_index_next;
+  logic [2:0]          table_slot_next;
+  logic [1:0]          table_order_next;
+  logic                table_hold_next;
   logic                fit_counting_next;
   logic [31:0]         fit_cycles_next;
   logic [31:0]         fit_cycles_plus;
@@ -467,6 +483,10 @@ module fitter (
     column_next           = column;
     priming_next          = priming;
     fitted_next           = fitted;
+    table_index_next      = table_index;
+    table_slot_next       = table_slot;
+    table_order_next      = table_order;
+    table_hold_next       = table_hold;
     fit_counting_next     = fit_counting;
     fit_cycles_next       = fit_cycles;
     fit_samples_next      = fit_samples;
@@ -769,7 +789,7 @@ module fitter (
             weight_commit_next = 1'b1;
             if (load) begin
               eval_start_next = 1'b1;
-              state_next      = EVALUATE;
+              state_next      = EVALUATE_SHIFT;
             end else begin
               state_next = FINISH;
             end
@@ -777,7 +797,40 @@ module fitter (
         end
       end
 
+      // Table update. Six indexes circulate through each multiplier, one issue per cycle, so
+      // a round of six issues is one Horner step of every slot. The last step of a group is
+      // issued only into an empty word buffer, and until then the slots repeat with u = 1.
+      EVALUATE_SHIFT: begin
+        table_index_next = '0;
+        table_slot_next  = '0;
+        table_order_next = 2'd3;
+        table_hold_next  = 1'b0;
+        if (eval_ready) begin
+          state_next = EVALUATE;
+        end
+      end
       EVALUATE: begin
+        table_slot_next  = table_slot + 3'd1;
+        table_index_next = table_index + 9'd1;
+        if (table_slot == 3'(TABLE_SLOTS - 1)) begin
+          table_slot_next = '0;
+          if (table_order == 2'd0 && !table_hold) begin
+            table_order_next = 2'd3;
+            if (table_index == 9'(TABLE_LAST)) begin
+              state_next = EVALUATE_DRAIN;
+            end
+          end else begin
+            table_index_next = table_index - 9'(TABLE_SLOTS - 1);
+            if (table_order == 2'd1) begin
+              table_hold_next  = !eval_empty;
+              table_order_next = eval_empty ? 2'd0 : 2'd1;
+            end else begin
+              table_order_next = table_order - 2'd1;
+            end
+          end
+        end
+      end
+      EVALUATE_DRAIN: begin
         if (eval_done) begin
           state_next = FINISH;
         end
@@ -817,6 +870,10 @@ module fitter (
       column        <= '0;
       priming       <= 1'b0;
       fitted        <= '0;
+      table_index   <= '0;
+      table_slot    <= '0;
+      table_order   <= '0;
+      table_hold    <= 1'b0;
       fit_counting  <= 1'b0;
       fit_cycles    <= '0;
       fit_samples   <= '0;
@@ -857,6 +914,10 @@ module fitter (
       column           <= column_next;
       priming          <= priming_next;
       fitted           <= fitted_next;
+      table_index      <= table_index_next;
+      table_slot       <= table_slot_next;
+      table_order      <= table_order_next;
+      table_hold       <= table_hold_next;
       fit_counting     <= fit_counting_next;
       fit_cycles       <= fit_cycles_next;
       fit_samples      <= fit_samples_next;
@@ -1151,6 +1212,17 @@ module fitter (
         m2_issue.kind     = OP_WUPD;
         m2_issue.index    = row;
       end
+      // The address field carries the step k that selects the weight (4 for none), and the
+      // diagonal flag marks the last step of an index inside the table.
+      EVALUATE: begin
+        m1_issue.valid    = 1'b1;
+        m1_issue.kind     = OP_HORNER;
+        m1_issue.index    = 4'd0;
+        m1_issue.address  = table_hold ? 6'd4 : 6'(table_order);
+        m1_issue.diagonal = (table_order == 2'd0) && !table_hold && !table_index[8];
+        m2_issue          = m1_issue;
+        m2_issue.index    = 4'd1;
+      end
       default: begin
       end
     endcase
@@ -1169,6 +1241,7 @@ module fitter (
   logic       error_term_next;
   logic       gain_next;
   logic       update_next;
+  logic       evaluate_next;
 
   assign pow_source_next = (step_next < 7'(POW_FIRST + POW_SPACING)) ? 4'd0
                          : (step_next < 7'(POW_FIRST + 2 * POW_SPACING)) ? 4'd1
@@ -1189,6 +1262,9 @@ module fitter (
   assign error_term_next    = (state == PRODUCT && step == 7'(PRODUCT_LAST)) || (state == ERROR_TERM && step != 7'(ERROR_LAST));
   assign gain_next          = (state == RECIPROCAL && reciprocal_done) || (state == GAIN && step != 7'(GAIN_LAST));
   assign update_next        = (state == GAIN && step == 7'(GAIN_LAST)) || (state == UPDATE && step != 7'(UPDATE_LAST));
+  assign evaluate_next      = (state == EVALUATE_SHIFT && eval_ready)
+                           || (state == EVALUATE && !(table_slot == 3'(TABLE_SLOTS - 1) && table_order == 2'd0
+                                                       && !table_hold && table_index == 9'(TABLE_LAST)));
   assign row_update_next    = (state == UPDATE && step < 7'd55) ? next_row : ((state == UPDATE) ? row : 4'd0);
   assign column_update_next = (state == UPDATE && step < 7'd55) ? next_column : ((state == UPDATE) ? column : 4'd0);
 
@@ -1196,7 +1272,7 @@ module fitter (
                    scan_next == (state_next == SCAN) && fetch_next == (state_next == FETCH)
                    && product_next == (state_next == PRODUCT) && error_term_next == (state_next == ERROR_TERM)
                    && gain_next == (state_next == GAIN) && update_next == (state_next == UPDATE)
-                   && pick_next == (state_next == PICK))
+                   && pick_next == (state_next == PICK) && evaluate_next == (state_next == EVALUATE))
     else $error("early state decode out of step with the sequencer");
 
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -1285,6 +1361,10 @@ module fitter (
   logic       a2_weights;
   logic       a2_error;
   logic [2:0] b2_window_n;                 // second multiplier, operand b
+  logic       a1_top;                      // w_(4,0), first Horner step
+  logic       a1_horner;                   // the slot's last sum
+  logic       a2_top_n;
+  logic       a2_horner_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1304,6 +1384,10 @@ module fitter (
       a2_weights   <= 1'b0;
       a2_error     <= 1'b0;
       b2_window_n  <= '1;
+      a1_top       <= 1'b0;
+      a1_horner    <= 1'b0;
+      a2_top_n     <= 1'b1;
+      a2_horner_n  <= 1'b1;
     end else begin
       a1_centre    <= scan_next;
       a1_square    <= fetch_next;
@@ -1315,6 +1399,10 @@ module fitter (
       a2_weights   <= error_term_next;
       a2_error     <= update_next;
       b_gain       <= update_next;
+      a1_top       <= evaluate_next && (table_order_next == 2'd3);
+      a1_horner    <= evaluate_next && (table_order_next != 2'd3);
+      a2_top_n     <= !(evaluate_next && (table_order_next == 2'd3));
+      a2_horner_n  <= !(evaluate_next && (table_order_next != 2'd3));
       for (int k = 0; k < 3; k++) begin
         if (k < 2) begin
           b1_window[k] <= scan_next && (slot_next == 2'(k));
@@ -1328,6 +1416,39 @@ module fitter (
                       || (error_term_next && step_next[3:0] == 4'(e));
         a2_weight[e]  <= error_term_next && step_next[3:0] == 4'(e);
       end
+    end
+  end
+
+  // TABLE INDEX IN REGRESSOR UNITS
+  // u = (2i + 1) 2^(INDEX_SHIFT - 10) in Q6.12, limited to 2^18 - 1, or 1.0 in a hold step. The
+  // register is zero outside the table update, since it shares the OR multiplexer of operand b.
+  logic [26:0]        table_u_wide;
+  logic [17:0]        table_u_next;
+  logic signed [23:0] table_u;
+
+  always_comb begin
+    if (eval_index_shift >= 5'd10) begin
+      table_u_wide = 27'({table_index_next, 1'b1}) << (eval_index_shift - 5'd10);
+    end else begin
+      table_u_wide = 27'({table_index_next, 1'b1}) >> (5'd10 - eval_index_shift);
+    end
+    // from INDEX_SHIFT 28 every u is at least 2^18, and above it the shift leaves 27 bits
+    if (eval_index_shift > 5'd27 || table_u_wide > 27'h003FFFF) begin
+      table_u_next = 18'h3FFFF;
+    end else begin
+      table_u_next = table_u_wide[17:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_u <= '0;
+    end else if (!evaluate_next) begin
+      table_u <= '0;
+    end else if (table_hold_next) begin
+      table_u <= 24'sd4096;
+    end else begin
+      table_u <= 24'(table_u_next);
     end
   end
 
@@ -1379,13 +1500,11 @@ module fitter (
 
   // SHARED READS
   // Both multipliers take the same regressor in the product and error passes, so one read
-  // serves both. The weights are read for the error sum, for the weight update and by the
-  // evaluator, each in a state of its own, so one read serves all three. The evaluator's
-  // select is registered here, so its weight arrives two cycles after its index.
+  // serves both. The weights are read for the error sum and for the weight update, each in a
+  // state of its own, so one read serves both.
   logic signed [23:0] phi_read_re;
   logic signed [23:0] phi_read_im;
   logic [9:0]         delta_hit;           // weight update read
-  logic [9:0]         evaluator_hit;       // registered
   logic signed [31:0] weight_read_re;
   logic signed [31:0] weight_read_im;
 
@@ -1397,26 +1516,13 @@ module fitter (
     for (int e = 0; e < 10; e++) begin
       phi_read_re      = phi_read_re | (phi_re[e] & {24{b_phi[e]}});
       phi_read_im      = phi_read_im | (phi_im[e] & {24{b_phi[e]}});
-      weight_read_re   = weight_read_re | (w_re[e] & {32{a2_weight[e] || delta_hit[e] || evaluator_hit[e]}});
-      weight_read_im   = weight_read_im | (w_im[e] & {32{a2_weight[e] || delta_hit[e] || evaluator_hit[e]}});
+      weight_read_re   = weight_read_re | (w_re[e] & {32{a2_weight[e] || delta_hit[e]}});
+      weight_read_im   = weight_read_im | (w_im[e] & {32{a2_weight[e] || delta_hit[e]}});
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      evaluator_hit <= '0;
-    end else begin
-      for (int e = 0; e < 10; e++) begin
-        evaluator_hit[e] <= (state == EVALUATE) && (eval_weight_index == 4'(e));
-      end
-    end
-  end
-
-  assign eval_weight_re = weight_read_re;
-  assign eval_weight_im = weight_read_im;
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   $onehot0({|a2_weight, |delta_hit, |evaluator_hit}))
+                   $onehot0({|a2_weight, |delta_hit}))
     else $error("two users of the weight read in one cycle");
 
   // operand multiplexers
@@ -1433,23 +1539,27 @@ module fitter (
     m1_a_re_next = (32'(centre_power) & {32{a1_centre}}) | (32'(square) & {32{a1_square}})
                  | (p_re_q & {32{a1_product}}) | pi_re;
     m1_a_im_next = (p_im_q & {32{a1_product}}) | pi_im;
+    m1_a_re_next = m1_a_re_next | (w_re[8] & {32{a1_top}}) | (saturate32(acc_re[0]) & {32{a1_horner}});
+    m1_a_im_next = m1_a_im_next | (w_im[8] & {32{a1_top}}) | (saturate32(acc_im[0]) & {32{a1_horner}});
 
     m1_b_re_next = (24'(window[0]) & {24{b1_window[0]}}) | (24'(window[4]) & {24{b1_window[1]}})
                  | (24'(window[8]) & {24{a2_unit}}) | (24'(recip_value) & {24{b1_recip}});
     m1_b_im_next = (24'(window[1]) & {24{b1_window[0]}}) | (24'(window[5]) & {24{b1_window[1]}}) | phi_read_im;
-    m1_b_re_next = m1_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}});
+    m1_b_re_next = m1_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}}) | table_u;
     m1_b_im_next = m1_b_im_next | (g_im[0] & {24{b_gain}});
 
     m2_a_re_next = (32'(centre_power) & {32{a2_centre}}) | (32'sd4096 & {32{a2_unit}})
                  | (p2_re_q & {32{!a2_product_n}}) | (error_re & {32{a2_error}});
     m2_a_im_next = (p2_im_q & {32{!a2_product_n}}) | (error_im & {32{a2_error}}) | (weight_read_im & {32{a2_weights}});
     m2_a_re_next = m2_a_re_next | (weight_read_re & {32{a2_weights}});
+    m2_a_re_next = m2_a_re_next | (w_re[9] & {32{!a2_top_n}}) | (saturate32(acc_re[1]) & {32{!a2_horner_n}});
+    m2_a_im_next = m2_a_im_next | (w_im[9] & {32{!a2_top_n}}) | (saturate32(acc_im[1]) & {32{!a2_horner_n}});
 
     m2_b_re_next = (24'(window[2]) & {24{!b2_window_n[0]}}) | (24'(window[6]) & {24{!b2_window_n[1]}})
                  | (24'(window[4]) & {24{!b2_window_n[2]}});
     m2_b_im_next = (24'(window[3]) & {24{!b2_window_n[0]}}) | (24'(window[7]) & {24{!b2_window_n[1]}})
                  | (24'(centre_power) & {24{!b2_window_n[2]}}) | phi_read_im;
-    m2_b_re_next = m2_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}});
+    m2_b_re_next = m2_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}}) | table_u;
     m2_b_im_next = m2_b_im_next | (g_im[0] & {24{b_gain}});
   end
 
@@ -1587,6 +1697,12 @@ module fitter (
     return accumulates(tag) && (tag.index == 4'(position));
   endfunction
 
+  // A Horner step adds its weight, not the running sum, and rounds the product at bit 12
+  // through the carry in, so it lands in acc[0] or acc[1] as a run of its own.
+  function automatic logic horner(input tag_t tag);
+    return tag.valid && (tag.kind == OP_HORNER);
+  endfunction
+
   tag_t       first_write;
   tag_t       second_write;
   tag_t       first_next;
@@ -1595,6 +1711,11 @@ module fitter (
   logic [1:0] forward_q;                   // first, second
   logic [1:0] forward_n;
   logic [1:0] forward_early;
+  logic [1:0] horner_q;                    // first, second
+  logic [3:0] horner_weight_first;         // step k of the product arriving next
+  logic [3:0] horner_weight_second;
+  logic [3:0] horner_weight_first_n;       // imaginary parts
+  logic [3:0] horner_weight_second_n;
 
   assign first_write   = m1_tag[LATENCY - 1];
   assign second_write  = m2_tag[LATENCY - 1];
@@ -1608,12 +1729,45 @@ module fitter (
       hit_q     <= '0;
       forward_q <= '0;
       forward_n <= '1;
+      horner_q  <= '0;
+      horner_weight_first    <= '0;
+      horner_weight_second   <= '0;
+      horner_weight_first_n  <= '1;
+      horner_weight_second_n <= '1;
     end else begin
       for (int e = 0; e < 10; e++) begin
         hit_q[e] <= (e % 2 == 0) ? hits(first_write, e) : hits(second_write, e);
       end
+      hit_q[0]  <= hits(first_write, 0) || (horner(first_write) && first_write.index == 4'd0);
+      hit_q[1]  <= hits(second_write, 1) || (horner(second_write) && second_write.index == 4'd1);
       forward_q <= forward_early;
       forward_n <= ~forward_early;
+      horner_q  <= {horner(second_write), horner(first_write)};
+      for (int k = 0; k < 4; k++) begin
+        horner_weight_first[k]    <= horner(first_next) && (first_next.address == 6'(k));
+        horner_weight_second[k]   <= horner(second_next) && (second_next.address == 6'(k));
+        horner_weight_first_n[k]  <= !(horner(first_next) && (first_next.address == 6'(k)));
+        horner_weight_second_n[k] <= !(horner(second_next) && (second_next.address == 6'(k)));
+      end
+    end
+  end
+
+  // weight of the Horner step, w_(k,0) on the first multiplier and w_(k,1) on the second
+  logic signed [31:0] step_weight_first_re;
+  logic signed [31:0] step_weight_first_im;
+  logic signed [31:0] step_weight_second_re;
+  logic signed [31:0] step_weight_second_im;
+
+  always_comb begin
+    step_weight_first_re  = '0;
+    step_weight_first_im  = '0;
+    step_weight_second_re = '0;
+    step_weight_second_im = '0;
+    for (int k = 0; k < 4; k++) begin
+      step_weight_first_re  = step_weight_first_re | (w_re[2 * k] & {32{horner_weight_first[k]}});
+      step_weight_first_im  = step_weight_first_im | (w_im[2 * k] & {32{!horner_weight_first_n[k]}});
+      step_weight_second_re = step_weight_second_re | (w_re[2 * k + 1] & {32{horner_weight_second[k]}});
+      step_weight_second_im = step_weight_second_im | (w_im[2 * k + 1] & {32{!horner_weight_second_n[k]}});
     end
   end
 
@@ -1630,10 +1784,10 @@ module fitter (
       operand_second_re <= '0;
       operand_second_im <= '0;
     end else begin
-      operand_first_re  <= acc_first_re & {48{forward_q[0]}};
-      operand_first_im  <= acc_first_im & {48{!forward_n[0]}};
-      operand_second_re <= acc_second_re & {48{forward_q[1]}};
-      operand_second_im <= acc_second_im & {48{!forward_n[1]}};
+      operand_first_re  <= (acc_first_re & {48{forward_q[0]}}) | 48'(step_weight_first_re);
+      operand_first_im  <= (acc_first_im & {48{!forward_n[0]}}) | 48'(step_weight_first_im);
+      operand_second_re <= (acc_second_re & {48{forward_q[1]}}) | 48'(step_weight_second_re);
+      operand_second_im <= (acc_second_im & {48{!forward_n[1]}}) | 48'(step_weight_second_im);
     end
   end
 
@@ -1642,7 +1796,7 @@ module fitter (
   ) u_add_first_re (
     .a        (operand_first_re),
     .b        (m1_scaled_re),
-    .carry_in (1'b0),
+    .carry_in (m1_p_re[11] && horner_q[0]),
     .sum      (acc_first_re)
   );
 
@@ -1651,7 +1805,7 @@ module fitter (
   ) u_add_first_im (
     .a        (operand_first_im),
     .b        (m1_scaled_im),
-    .carry_in (1'b0),
+    .carry_in (m1_p_im[11] && horner_q[0]),
     .sum      (acc_first_im)
   );
 
@@ -1660,7 +1814,7 @@ module fitter (
   ) u_add_second_re (
     .a        (operand_second_re),
     .b        (m2_scaled_re),
-    .carry_in (1'b0),
+    .carry_in (m2_p_re[11] && horner_q[1]),
     .sum      (acc_second_re)
   );
 
@@ -1669,7 +1823,7 @@ module fitter (
   ) u_add_second_im (
     .a        (operand_second_im),
     .b        (m2_scaled_im),
-    .carry_in (1'b0),
+    .carry_in (m2_p_im[11] && horner_q[1]),
     .sum      (acc_second_im)
   );
 
@@ -1725,6 +1879,58 @@ module fitter (
                    !(accumulates(first_write) && first_done[first_write.index])
                    && !(accumulates(second_write) && second_done[second_write.index]))
     else $error("accumulator run split in two");
+
+  // TABLE WORDS
+  // The last sum of an index is rounded and saturated straight from its accumulator. Limiting
+  // the 48-bit sum to Q2.14 gives the same word as saturating it to 32 bits first.
+  function automatic logic [15:0] table_part(input logic signed [47:0] value);
+    logic signed [42:0] rounded;
+    rounded = 43'(value >>> 6) + 43'(value[5]);
+    if (rounded > 43'sh0_7FFF) begin
+      return 16'h7FFF;
+    end else if (rounded < -43'sh0_8000) begin
+      return 16'h8000;
+    end else begin
+      return rounded[15:0];
+    end
+  endfunction
+
+  logic table_last;                        // acc[0] and acc[1] hold the last sum of an index
+  logic table_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_last <= 1'b0;
+      eval_valid <= 1'b0;
+    end else begin
+      table_last <= horner(m1_result) && m1_result.diagonal;
+      eval_valid <= table_last;
+    end
+  end
+
+  clock_gate u_gate_table (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (table_last),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eval_word0 <= '0;
+      eval_word1 <= '0;
+    end else begin
+      eval_word0 <= {table_part(acc_re[0]), table_part(acc_im[0])};
+      eval_word1 <= {table_part(acc_re[1]), table_part(acc_im[1])};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(horner(m1_result) || horner(m2_result))
+                   || (horner(m1_result) && horner(m2_result) && m1_result.diagonal == m2_result.diagonal
+                       && m1_result.index == 4'd0 && m2_result.index == 4'd1))
+    else $error("Horner steps of the two tables out of step");
 
   // DENOMINATOR AND ERROR SUMS
   // The error is subtracted in DENOMINATOR and saturated in the cycle after it, which is

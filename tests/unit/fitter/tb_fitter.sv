@@ -44,9 +44,12 @@ module tb_fitter;
   logic [1:0]  eval_lane;
   logic        eval_done;
   logic        eval_busy;
-  logic [3:0]  eval_weight_index;
-  logic [31:0] eval_weight_re;
-  logic [31:0] eval_weight_im;
+  logic        eval_ready;
+  logic [4:0]  eval_index_shift;
+  logic        eval_empty;
+  logic        eval_valid;
+  logic [31:0] eval_word0;
+  logic [31:0] eval_word1;
   logic        ev_req;
   logic [1:0]  ev_lane;
   logic        ev_we;
@@ -92,9 +95,12 @@ module tb_fitter;
     .eval_start        (eval_start),
     .eval_lane         (eval_lane),
     .eval_done         (eval_done),
-    .eval_weight_index (eval_weight_index),
-    .eval_weight_re    (eval_weight_re),
-    .eval_weight_im    (eval_weight_im)
+    .eval_ready        (eval_ready),
+    .eval_index_shift  (eval_index_shift),
+    .eval_empty        (eval_empty),
+    .eval_valid        (eval_valid),
+    .eval_word0        (eval_word0),
+    .eval_word1        (eval_word1)
   );
 
   evaluator u_evaluator (
@@ -105,9 +111,12 @@ module tb_fitter;
     .lane         (eval_lane),
     .busy         (eval_busy),
     .done_pulse   (eval_done),
-    .weight_index (eval_weight_index),
-    .weight_re    (eval_weight_re),
-    .weight_im    (eval_weight_im),
+    .ready        (eval_ready),
+    .index_shift  (eval_index_shift),
+    .empty        (eval_empty),
+    .word_valid   (eval_valid),
+    .word0        (eval_word0),
+    .word1        (eval_word1),
     .ev_req       (ev_req),
     .ev_lane      (ev_lane),
     .ev_we        (ev_we),
@@ -160,7 +169,14 @@ module tb_fitter;
   logic [4:0]  read_pipe = '0;
   int          lane_writes = 0;
 
-  assign ev_grant  = ev_req && (($urandom % 100) >= stall_percent);
+  // One draw per cycle. Inside the assignment Verilator draws again at every use of the grant.
+  logic grant_allowed = 1'b1;
+
+  always @(negedge clk) begin
+    grant_allowed <= ($urandom % 100) >= stall_percent;
+  end
+
+  assign ev_grant  = ev_req && grant_allowed;
   assign ev_rvalid = read_pipe[4];
   assign ev_rdata  = read_pipe[4] ? {27'd0, vector[2][4:0]} : 32'd0;
 
@@ -214,6 +230,21 @@ module tb_fitter;
       if (u_fitter.state == u_fitter.UPDATE && u_fitter.step == 7'd61) begin
         for (int i = 0; i < 10; i++) $display("w %0d %0d %0d", i, u_fitter.w_re[i], u_fitter.w_im[i]);
       end
+    end
+  end
+
+  // TABLE UPDATE LENGTH, from the evaluator's start to the end of the fit
+  int table_cycles = 0;
+  bit table_counting = 1'b0;
+
+  always @(posedge clk) begin
+    if (eval_start) begin
+      table_counting <= 1'b1;
+    end else if (done_pulse || error_pulse) begin
+      table_counting <= 1'b0;
+    end
+    if (table_counting) begin
+      table_cycles++;
     end
   end
 
@@ -314,8 +345,8 @@ module tb_fitter;
           errors++;
         end
       end
-      $display("fit_cycles %0d fit_samples %0d cycles per sample %0.2f", fit_cycles, fit_samples,
-               real'(fit_cycles) / real'(fit_samples));
+      $display("fit_cycles %0d fit_samples %0d cycles per sample %0.2f, table update %0d cycles", fit_cycles,
+               fit_samples, real'(fit_cycles) / real'(fit_samples), table_cycles);
     end
     expected_kinds = (expected_code == 4) ? vector[518][5:0] : 6'd0;
     if (overflow_kinds != expected_kinds) begin

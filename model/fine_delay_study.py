@@ -46,10 +46,10 @@ COEFFICIENT_FRACTION = 14                # interpolator taps in Q2.14
 
 PHASES = (0.0, 0.125, 0.25, 0.375, 0.5, 0.625, 0.7, 0.75, 0.875)
 SEEDS = (1, 2, 3)
-QUICK_PHASES = (0.0, 0.5, 0.7)
+QUICK_PHASES = (0.0, 0.25, 0.5, 0.7)
 QUICK_SEEDS = (1,)
 SENSITIVITY_OFFSETS = (-16, -8, -4, -2, 0, 2, 4, 8, 16)
-METHODS = ("M0", "M1", "M1-fixed", "M1-8tap", "M2-sinc", "M2-linear", "M3-sinc", "M3-linear")
+METHODS = ("M0", "M1", "M1-fixed", "M1-8tap", "M2-sinc", "M2-linear", "M3-sinc", "M3-linear", "M3-fixed")
 METHOD_TEXT = {
     "M0": "present fitter, parabola in 1/16 and linear interpolation of y",
     "M1": "exact delay, z on the ADC grid by the DAC waveform, floating-point RLS",
@@ -59,7 +59,9 @@ METHOD_TEXT = {
     "M2-linear": "peak of |C|, linear interpolation of z, FixedFitter",
     "M3-sinc": "two-regressor residual, 8-tap interpolation of z, FixedFitter",
     "M3-linear": "two-regressor residual, linear interpolation of z, FixedFitter",
+    "M3-fixed": "FixedFitter's own fixed-point search and interpolator",
 }
+FIXED_PHASES = (0.0, 0.25, 0.5, 0.7)     # the phases of tests/fit_phase/run.sh
 
 
 # SIGNALS
@@ -152,11 +154,22 @@ def inband_error_db(z, x):
     return 10 * np.log10(np.sum(np.abs(error[inside]) ** 2) / np.sum(np.abs(copy[inside]) ** 2))
 
 
+def three_tap_error_db(output, before, reference, after):
+    """Error against the best three-tap linear filter of the reference, which leaves out linear memory."""
+    rows = np.stack([before, reference, after], 1)
+    taps, *_ = np.linalg.lstsq(rows, output, rcond=None)
+    copy = rows @ taps
+    return 10 * np.log10(np.vdot(output - copy, output - copy).real / np.vdot(copy, copy).real)
+
+
 def measure(z, x, phase):
     n = np.arange(MEASURE_START, MEASURE_START + MEASURE_COUNT)
     at_dac = carrier_error_db(to_12_bits(amplifier(z, n)), x[n])
     at_adc = carrier_error_db(to_12_bits(amplifier(z, n + phase)), dac_waveform(x, n + phase))
-    return at_dac, at_adc, inband_error_db(z, x)
+    three_dac = three_tap_error_db(to_12_bits(amplifier(z, n)), x[n - 1], x[n], x[n + 1])
+    three_adc = three_tap_error_db(to_12_bits(amplifier(z, n + phase)), dac_waveform(x, n - 1 + phase),
+                                   dac_waveform(x, n + phase), dac_waveform(x, n + 1 + phase))
+    return at_dac, at_adc, inband_error_db(z, x), three_dac, three_adc
 
 
 # INTERPOLATOR
@@ -327,6 +340,15 @@ def one_fit(method, z, start, phase, interpolator, offset=0):
     coarse = fitter.best_lag
     start_grid = coarse * GRID + fitter.frac * GRID // 16
     info = {"coarse": start_grid - true_grid}
+
+    if method == "M3-fixed":
+        fitter = FixedFitter(lambda_shift=LAMBDA_SHIFT, fine_search=True)
+        assert fitter.window_check(pairs(y), pairs(window))
+        fitter.fine_delay(pairs(y), pairs(window))
+        weights = fitter.fit(pairs(y), pairs(window))
+        assert not fitter.overflow, fitter.overflow
+        info["error"] = fitter.delay - true_grid
+        return weights, info
 
     if method == "M0":
         weights = fitter.fit(pairs(y), pairs(window))
@@ -542,6 +564,20 @@ def print_report(results, floors, kernels, sensitivities, biases, interpolator, 
             print("%-10s" % method + "".join(
                 " %6.1f" % np.mean([results[(method, p, s)][0][2][index] for s in seeds]) for p in phases))
         print()
+
+    # fixed-point search
+    fixed = [p for p in FIXED_PHASES if p in phases]
+    print("M3-FIXED AFTER FIT 2, dB (worst / mean over seeds): before the fits, after them, and the error")
+    print("after the best three-tap linear filter of the shaper output, before and after")
+    print("%6s %15s %15s %15s %15s %15s %15s" % ("mu", "DAC before", "DAC after", "ADC after", "3-tap DAC bef.",
+                                                "3-tap DAC aft.", "3-tap ADC aft."))
+    for phase in fixed:
+        cases = [results[("M3-fixed", phase, s)][0] for s in seeds]
+        columns = [summarize([c[0][0] for c in cases]), summarize([c[2][0] for c in cases]),
+                   summarize([c[2][1] for c in cases]), summarize([c[0][3] for c in cases]),
+                   summarize([c[2][3] for c in cases]), summarize([c[2][4] for c in cases])]
+        print("%6.3f" % phase + "".join(" %7.1f/%6.1f" % column for column in columns))
+    print()
 
     # floor
     print("FLOOR BETWEEN DAC SAMPLES, mean over seeds, dB")

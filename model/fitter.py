@@ -31,6 +31,27 @@ LAMBDA_SHIFT_MAX = 12
 PMAT_LIMIT = 1024        # half of the Q12.20 range
 ERROR_OVERFLOW = 4
 
+# FINE DELAY
+GRID = 256               # delay in 1/256 sample
+SEARCH_STEPS = (64, 16, 4)
+LAGS_FINE = 10           # whole lags of the window sums, coarse - 4 to coarse + 5
+TAP_COUNT = 8            # interpolator taps at n - 3 to n + 4
+SUM_SHIFT = 3            # S tau to the 32-bit operand
+CROSS_SHIFT = 3          # p to the 32-bit operand, r is taken as it is
+PRODUCT_SHIFT = 11       # |p|^2 and conj(p0) p1 to the 32-bit operand
+OBJECTIVE_SHIFT = 12     # numerator to the 32-bit operand
+OBJECTIVE_GAIN = 12      # extra bits of the objective, denominator at least 2^(25 + gain)
+
+# Cubic Farrow constants of the 8-tap interpolator, Q2.13, row k holds the coefficients of f^k for
+# the taps at n - 3 to n + 4. They fit a Hann-windowed sinc of half-width 5 over f in [0, 1] by least
+# squares with the f^0 row held at the unit pulse, so the taps at f = 0 pass z unchanged.
+FARROW = (
+    (0, 0, 0, 8192, 0, 0, 0, 0),
+    (-1042, 3020, -8002, 533, 7251, -2769, 998, -164),
+    (1906, -4939, 13053, -18303, 10739, -2680, 1149, -734),
+    (-864, 1904, -5026, 9572, -9827, 5490, -2170, 904),
+)
+
 
 def pmat_growth_bound(s, samples=FIT_SAMPLES):
     """Largest eigenvalue P can reach from 2^DELTA_SHIFT * I when a direction is never excited."""
@@ -65,6 +86,56 @@ def conj(a):
     return (a[0], -a[1])
 
 
+def swap(a):
+    return (a[1], a[0])
+
+
+def accumulate(pairs):
+    """Sum of exact complex products, each floored at bit 12 as it enters a 48-bit accumulator."""
+    total = [0, 0]
+    for a, b in pairs:
+        product = cmul(a, b)
+        total[0] += product[0] >> 12
+        total[1] += product[1] >> 12
+    return tuple(total)
+
+
+def shift_sat(value, shift, bits=32):
+    return (sat(value[0] >> shift, bits), sat(value[1] >> shift, bits))
+
+
+def msb(value):
+    return value.bit_length() - 1
+
+
+def magnitude(value):
+    """One's complement magnitude, whose leading one bounds the shift that keeps value in range."""
+    return value if value >= 0 else ~value
+
+
+def horner_step(g, u, weight):
+    """One step of the fitter's Horner loop on one part: round(g u / 2^12) + weight, in 32 bits."""
+    return sat(rnd(g * u, 12) + weight, 32)
+
+
+def farrow_taps(fraction):
+    """Interpolator taps in Q2.14 for the position n + fraction / 256."""
+    u = fraction << 4
+    taps = []
+    for j in range(TAP_COUNT):
+        g = FARROW[3][j] << 8
+        for k in (2, 1, 0):
+            g = horner_step(g, u, FARROW[k][j] << 8)
+        taps.append(sat(rnd(g, 7), 16))
+    return taps
+
+
+def split_delay(delay):
+    """Whole lag of the feedback read and the fraction of z, delay = whole - fraction / 256."""
+    whole = -((-delay) // GRID)
+    return whole, whole * GRID - delay
+
+
 def word_to_iq(word):
     i = (word >> 12) & 0xFFF
     q = word & 0xFFF
@@ -93,10 +164,11 @@ def pmat_entries():
 class FixedFitter:
     """Bit-exact model of rtl/top/fitter.sv."""
 
-    def __init__(self, lambda_shift=8, energy_min=0x100, frac_enable=True):
+    def __init__(self, lambda_shift=8, energy_min=0x100, frac_enable=True, fine_search=False):
         self.s = lambda_shift
         self.energy_min = energy_min
         self.frac_enable = frac_enable
+        self.fine_search = fine_search
         self.w = [(0, 0)] * 10
         self.trace = []
         self.overflow = set()
@@ -140,11 +212,119 @@ class FixedFitter:
                     self.frac = 7
         return self.energy_y >= self.energy_min and self.energy_z >= self.energy_min
 
+    # fine delay
+    def window_sums(self, y, z):
+        """Cross sums C(k) = sum y[n] conj(z[n - lag]) and the auto sums of z over lags coarse - 4 to
+        coarse + 5 on the window n in [coarse + 5, coarse + 251), each normalized into 32 bits."""
+        coarse = self.best_lag
+        low = coarse - 4
+        window = range(coarse + 5, coarse + 251)
+        cross = [tuple(sum(cmul(y[n], conj(z[n - low - k]))[c] for n in window) for c in range(2))
+                 for k in range(LAGS_FINE)]
+        auto = {}
+        for a in range(LAGS_FINE):
+            for b in range(a, LAGS_FINE):
+                auto[(a, b)] = tuple(sum(cmul(conj(z[n - low - a]), z[n - low - b])[c] for n in window)
+                                     for c in range(2))
+        bits = 0
+        for c in cross:
+            bits |= magnitude(c[0]) | magnitude(c[1])
+        self.cross_shift = 30 - msb(bits) if bits else 0
+        self.auto_shift = min(29, max(0, 29 - msb(auto[(0, 0)][0]))) if auto[(0, 0)][0] > 0 else 0
+        self.cross = [(c[0] << self.cross_shift, c[1] << self.cross_shift) for c in cross]
+        self.auto = {key: (sat(v[0] << self.auto_shift, 32), sat(v[1] << self.auto_shift, 32))
+                     for key, v in auto.items()}
+
+    def auto_entry(self, a, b):
+        return self.auto[(a, b)] if a <= b else conj(self.auto[(b, a)])
+
+    def delay_limits(self):
+        return (self.best_lag - 1) * GRID + 1, (self.best_lag + 1) * GRID
+
+    def clamp_delay(self, delay):
+        low, high = self.delay_limits()
+        return min(max(delay, low), high)
+
+    def objective(self, delay):
+        """Energy of y that a z(n - d) + b z(n - d - 1) explains, on a scale common to the fit."""
+        whole, fraction = split_delay(delay)
+        beta = whole - self.best_lag
+        taps = farrow_taps(fraction)
+        tau0 = [0] * LAGS_FINE
+        tau1 = [0] * LAGS_FINE
+        for j, tap in enumerate(taps):
+            tau0[beta + 7 - j] = tap
+            tau1[beta + 8 - j] = tap
+        p0 = accumulate((self.cross[k], (tau0[k], 0)) for k in range(LAGS_FINE))
+        p1 = accumulate((self.cross[k], (tau1[k], 0)) for k in range(LAGS_FINE))
+        u1 = [shift_sat(accumulate((self.auto_entry(i, k), (tau1[k], 0)) for k in range(LAGS_FINE)), SUM_SHIFT)
+              for i in range(LAGS_FINE)]
+        u0 = [shift_sat(accumulate((self.auto_entry(i, k), (tau0[k], 0)) for k in range(LAGS_FINE)), SUM_SHIFT)
+              for i in range(LAGS_FINE)]
+        r11 = accumulate((u1[k], (tau1[k], 0)) for k in range(LAGS_FINE))
+        r01 = accumulate((u1[k], (tau0[k], 0)) for k in range(LAGS_FINE))
+        r00 = accumulate((u0[k], (tau0[k], 0)) for k in range(LAGS_FINE))
+        r10 = accumulate((u0[k], (tau1[k], 0)) for k in range(LAGS_FINE))
+
+        # operands: 32-bit values and their 24-bit tops
+        p0a, p1a = (shift_sat(v, CROSS_SHIFT) for v in (p0, p1))
+        r01a, r10a = (shift_sat(v, 0) for v in (r01, r10))
+        r00a = (sat(r00[0], 32), 0)
+        r11a = (sat(r11[0], 32), 0)
+        p0b, p1b, r01b, r10b, r00b, r11b = (shift_sat(v, 9, 24) for v in (p0a, p1a, r01a, r10a, r00a, r11a))
+        r01d = shift_sat(r01a, 8, 24)
+
+        m0 = accumulate([(p0a, conj(p0b))])
+        m1 = accumulate([(p1a, conj(p1b))])
+        x = accumulate([(p1a, conj(p0b))])
+        denominator = accumulate([(r00a, r11b), (swap(r01a), swap(r10b))])[0]
+        m0a, m1a, xa = (shift_sat(v, PRODUCT_SHIFT) for v in (m0, m1, x))
+        numerator = accumulate([(m0a, r11b), (m1a, r00b), (swap(xa), swap(r01d))])[0]
+
+        denominator = max(denominator, 1 << (25 + OBJECTIVE_GAIN))
+        top = msb(denominator)
+        recip = (1 << 45) // (denominator >> (top - 23))
+        value = sat(numerator >> OBJECTIVE_SHIFT, 32) * recip
+        shifted = value >> (top - 3 - OBJECTIVE_GAIN)
+        result = sat((shifted + 1) >> 1, 32)
+        self.search_trace.append({"delay": delay, "taps": taps, "p0": p0, "p1": p1, "r00": r00, "r11": r11,
+                                  "r01": r01, "r10": r10, "m0": m0, "m1": m1, "x": x,
+                                  "numerator": numerator, "denominator": denominator, "objective": result})
+        return result
+
+    def fine_delay(self, y, z):
+        """Delay of the feedback in 1/256 sample, whole lag of the y read and taps for z."""
+        self.search_trace = []
+        self.delay = self.best_lag * GRID
+        if -3 <= self.best_lag <= 3 and self.frac_enable:
+            self.window_sums(y, z)
+            delay = self.clamp_delay(self.best_lag * GRID + self.frac * (GRID // 16))
+            for step in SEARCH_STEPS:
+                minus = self.objective(self.clamp_delay(delay - step))
+                centre = self.objective(delay)
+                plus = self.objective(self.clamp_delay(delay + step))
+                num = plus - minus
+                bend = 2 * centre - minus - plus
+                if bend > 0:
+                    quotient = min(step, (step * abs(num) + bend) // (2 * bend))
+                    offset = quotient if num >= 0 else -quotient
+                else:
+                    offset = step if plus > minus else -step
+                delay = self.clamp_delay(delay + offset)
+            self.delay = delay
+        self.whole, fraction = split_delay(self.delay)
+        self.fraction = self.delay - self.best_lag * GRID
+        self.taps = farrow_taps(fraction)
+
     def first_index(self):
-        return 4 if self.best_lag >= 0 else 5
+        if not self.fine_search:
+            return 4 if self.best_lag >= 0 else 5
+        return 5 if self.whole < -3 else 4
 
     def resample(self, y, k):
         """Feedback sample at position k + lag + frac/16, linear interpolation."""
+        if self.fine_search:
+            return y[k + self.whole]
         frac = self.frac
         base = k + self.best_lag
         if frac < 0:
@@ -157,6 +337,17 @@ class FixedFitter:
         assert base + 1 <= 255
         hi = y[base + 1]
         return tuple(lo[c] + (((hi[c] - lo[c]) * frac + 8) >> 4) for c in range(2))
+
+    def target(self, z, n):
+        """RLS target: z interpolated at the feedback's sampling instant, rounded to 12 bits."""
+        if not self.fine_search:
+            return z[n]
+        acc = [0, 0]
+        for j, tap in enumerate(self.taps):
+            sample = z[min(n + j - 3, 255)]
+            for c in range(2):
+                acc[c] += sample[c] * tap
+        return tuple(sat(rnd(a, 14), 12) for a in acc)
 
     def powers(self, sample):
         i, q = sample
@@ -210,7 +401,7 @@ class FixedFitter:
                 esum[0] += product[0] >> 12
                 esum[1] += product[1] >> 12
             d = max(dsum, 0) + lam
-            zi, zq = z[n]
+            zi, zq = self.target(z, n)
             error = ((zi << 15) - esum[0], (zq << 15) - esum[1])
             error = (self.clip(error[0] >> 6, 32, "error"), self.clip(error[1] >> 6, 32, "error"))
 
@@ -261,6 +452,8 @@ class FixedFitter:
         z = [word_to_iq(v) for v in pd_words]
         if not self.window_check(y, z):
             return False, 3, None
+        if self.fine_search:
+            self.fine_delay(y, z)
         weights = self.fit(y, z)
         if self.overflow:
             return False, ERROR_OVERFLOW, None

@@ -1,10 +1,10 @@
 import numpy as np
 import pytest
 
-from fitter import (ERROR_OVERFLOW, LAMBDA_SHIFT_MAX, LAMBDA_SHIFT_MIN, PMAT_LIMIT, FixedFitter, batch_ls,
-                    capture_pair, corner_capture, evaluate_tables, lambda_shift_written, linear_capture,
-                    mixed_symbols, pmat_growth_bound, regressor_float, ring_capture, rls_float, weights_to_float,
-                    word_to_iq)
+from fitter import (ERROR_OVERFLOW, GRID, LAGS_FINE, LAMBDA_SHIFT_MAX, LAMBDA_SHIFT_MIN, PMAT_LIMIT, FixedFitter,
+                    batch_ls, capture_pair, cmul, conj, corner_capture, evaluate_tables, farrow_taps,
+                    lambda_shift_written, linear_capture, mixed_symbols, pmat_growth_bound, regressor_float,
+                    ring_capture, rls_float, weights_to_float, word_to_iq)
 
 
 def circular_case(seed=7, count=256):
@@ -57,7 +57,8 @@ def float_reference(fitter, fb_words, pd_words, lam):
     y = [word_to_iq(v) for v in fb_words]
     start = fitter.first_index()
     samples = np.array([complex(*fitter.resample(y, k)) for k in range(start - 1, start + 248)]) / 2048
-    z = np.array([complex(*word_to_iq(v)) for v in pd_words])[start:start + 248] / 2048
+    z_words = [word_to_iq(v) for v in pd_words]
+    z = np.array([complex(*fitter.target(z_words, n)) for n in range(start, start + 248)]) / 2048
     rows = regressor_float(samples)
     weights, _ = rls_float(rows, z, lam, 64.0)
     return rows, z, weights
@@ -208,3 +209,85 @@ def test_evaluator_matches_polynomial():
             expect = (np.clip(gain.real, -2, 2 - 2 ** -14), np.clip(gain.imag, -2, 2 - 2 ** -14))
             assert abs(real / 2 ** 14 - expect[0]) < 2e-4
             assert abs(imag / 2 ** 14 - expect[1]) < 2e-4
+
+
+# FINE DELAY
+
+def window_sinc(t, half=5.0):
+    return np.where(np.abs(t) < half, np.sinc(t) * (0.5 + 0.5 * np.cos(np.pi * t / half)), 0.0)
+
+
+def test_farrow_taps_pass_z_at_whole_samples():
+    assert farrow_taps(0) == [0, 0, 0, 1 << 14, 0, 0, 0, 0]
+
+
+def test_farrow_taps_follow_the_windowed_sinc():
+    offsets = np.arange(-3, 5)
+    worst = 0.0
+    for fraction in range(GRID):
+        taps = np.array(farrow_taps(fraction)) / 2.0 ** 14
+        worst = max(worst, np.max(np.abs(taps - window_sinc(fraction / GRID - offsets))))
+    assert worst < 5.2e-3
+
+
+def test_auto_sums_from_one_row_and_edge_terms():
+    # The unit forms S(a, b) for a > 0 from S(a - 1, b - 1) and the two products at the window's edges.
+    fb, pd = capture_pair(rms=0.3, delay=0.4, seed=9)
+    fitter = FixedFitter(fine_search=True)
+    y = [word_to_iq(v) for v in fb]
+    z = [word_to_iq(v) for v in pd]
+    assert fitter.window_check(y, z)
+    fitter.window_sums(y, z)
+    low = fitter.best_lag - 4
+    first = fitter.best_lag + 5 - low
+    last = fitter.best_lag + 251 - low
+    raw = {}
+    for a in range(LAGS_FINE):
+        for b in range(a, LAGS_FINE):
+            raw[(a, b)] = tuple(sum(cmul(conj(z[n - a]), z[n - b])[c] for n in range(first, last)) for c in range(2))
+    for a in range(1, LAGS_FINE):
+        for b in range(a, LAGS_FINE):
+            entering = cmul(conj(z[first - a]), z[first - b])
+            leaving = cmul(conj(z[last - a]), z[last - b])
+            assert raw[(a, b)] == tuple(raw[(a - 1, b - 1)][c] + entering[c] - leaving[c] for c in range(2))
+    shift = fitter.auto_shift
+    assert fitter.auto == {key: (value[0] << shift, value[1] << shift) for key, value in raw.items()}
+    assert all(-(1 << 31) <= part < (1 << 31) for c in fitter.cross for part in c)
+
+
+@pytest.mark.parametrize("delay,seed", [(0.0, 5), (0.5, 5), (1.25, 6), (-2.75, 7), (0.3, 8), (2.9, 9)])
+def test_fine_delay_search(delay, seed):
+    fb, pd = capture_pair(rms=0.3, delay=delay, seed=seed)
+    fitter = FixedFitter(fine_search=True)
+    ok, _, weights = fitter.run(fb, pd)
+    assert ok
+    assert abs(fitter.delay - delay * GRID) <= 3
+    assert fitter.delay == fitter.best_lag * GRID + fitter.fraction
+    assert len(fitter.search_trace) == 9
+    rows, z, _ = float_reference(fitter, fb, pd, 1 - 2.0 ** -8)
+    residual = z - rows @ weights_to_float(weights)
+    assert 10 * np.log10(np.mean(np.abs(residual) ** 2) / np.mean(np.abs(z) ** 2)) < -30
+
+
+@pytest.mark.parametrize("delay,lag", [(4.0, 4), (-4.0, -4)])
+def test_no_fine_search_at_the_edge_lags(delay, lag):
+    fb, pd = capture_pair(rms=0.3, delay=delay, seed=5)
+    fitter = FixedFitter(fine_search=True)
+    ok, _, _ = fitter.run(fb, pd)
+    assert ok
+    assert fitter.best_lag == lag and fitter.delay == lag * GRID and fitter.fraction == 0
+    assert fitter.search_trace == []
+    assert fitter.first_index() == (5 if lag < 0 else 4)
+
+
+def test_interpolated_target_in_range():
+    fb, pd = capture_pair(rms=0.45, delay=0.5, seed=3)
+    fitter = FixedFitter(fine_search=True)
+    z = [word_to_iq(v) for v in pd]
+    assert fitter.run(fb, pd)[0]
+    start = fitter.first_index()
+    for n in range(start, start + 248):
+        expect = sum(t * complex(*z[n + j - 3]) for j, t in enumerate(fitter.taps)) / 2.0 ** 14
+        got = fitter.target(z, n)
+        assert abs(got[0] - expect.real) <= 0.5 or abs(got[0]) == 2048 or got[0] == 2047
+        assert abs(got[1] - expect.imag) <= 0.5 or abs(got[1]) == 2048 or got[1] == 2047

@@ -9,7 +9,7 @@ in cycles. The figures below come from::
 
     python3 model/fine_delay_study.py
 
-which runs in about 25 s on four processes (``--quick`` takes three phases and one seed, in about 5 s).
+which runs in about 70 s on four processes (``--quick`` takes four phases and one seed).
 
 The loop
 --------
@@ -231,11 +231,38 @@ Recommendation
   of -43.1 dB at the DAC instants, within 2.1 dB of the exact-delay bound, against -27.8 dB today.
 * Do not take M2. Its bias from the amplifier's memory leaves it at -28 dB even at the whole-sample phase.
 
+Fixed-point search
+------------------
+
+``FixedFitter`` with ``fine_search`` set holds the fixed-point form of M3 that the fitter is to build (``M3-fixed``
+in the study). The window sums are exact and are normalized into 32 bits by a shift, the cross sums by their
+largest part and the auto sums by ``S(0, 0)``. The objective runs through 32 by 24-bit products floored at bit 12
+as on the fitter's multipliers, and its division through the fitter's reciprocal. The taps come from the Farrow
+constants in Q2.13, with the f^0 row held at the unit pulse so that the taps pass ``z`` unchanged at f = 0 (largest
+tap error 5.0e-3 against 4.6e-3 for the free fit). After the second fit, over three seeds:
+
+====== ============== ============== ============== ================ ================ ================
+mu     DAC before     DAC after      ADC after      3-tap DAC before 3-tap DAC after  3-tap ADC after
+       worst / mean   worst / mean   worst / mean   worst / mean     worst / mean     worst / mean
+====== ============== ============== ============== ================ ================ ================
+0      -26.0 / -26.1  -45.0 / -45.2  -45.0 / -45.2  -35.1 / -35.2    -45.2 / -45.4    -45.2 / -45.4
+0.25   -26.0 / -26.1  -41.9 / -42.6  -33.5 / -33.8  -35.1 / -35.2    -44.3 / -44.6    -33.7 / -34.0
+0.5    -26.0 / -26.1  -39.7 / -42.2  -31.1 / -31.3  -35.1 / -35.2    -43.5 / -44.3    -31.6 / -31.8
+0.7    -26.0 / -26.1  -39.7 / -42.2  -32.8 / -33.2  -35.1 / -35.2    -44.2 / -44.6    -33.6 / -33.9
+====== ============== ============== ============== ================ ================ ================
+
+The 3-tap columns are the error against the best three-tap linear filter (taps at ``n - 1``, ``n`` and ``n + 1``)
+of the shaper output, which leaves out the linear memory that a wrong interpolator builds into the fit. Over all
+nine phases ``M3-fixed`` reads -39.5 / -43.1 dB at the DAC instants, as ``M3-sinc`` does in floating point, with the
+same delay errors of at most 3/256. Seed 2 leaves -39.7 dB at 0.5 and 0.7 of a sample, 13.7 dB below the error
+before the fits, where its delay is 2/256 to 3/256 early.
+
 Not modelled
 ------------
 
-* The fixed-point word lengths of the lag sums, the search, the 2x2 solve and the interpolator's accumulators (all
-  floating point apart from the Q2.14 taps and the 12-bit rounding of the interpolated ``z``).
+* The fixed-point word lengths of the lag sums, the search, the 2x2 solve and the interpolator's accumulators in the
+  methods other than ``M3-fixed`` (floating point apart from the Q2.14 taps and the 12-bit rounding of the
+  interpolated ``z``).
 * The cycle counts of the search and of a faster table update, which are estimates and not RTL.
 * The testbench's running stream and table writes in mid-stream, its own seeds and the capture synchronizer.
 * Other carriers (QPSK, 8PSK), other amplifier settings, levels and shaper lengths. The 8-tap interpolator's

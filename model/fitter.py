@@ -36,10 +36,10 @@ GRID = 256               # delay in 1/256 sample
 SEARCH_STEPS = (64, 16, 4)
 LAGS_FINE = 10           # whole lags of the window sums, coarse - 4 to coarse + 5
 TAP_COUNT = 8            # interpolator taps at n - 3 to n + 4
-SUM_SHIFT = 3            # S tau to the 32-bit operand
-CROSS_SHIFT = 3          # p to the 32-bit operand, r is taken as it is
-PRODUCT_SHIFT = 11       # |p|^2 and conj(p0) p1 to the 32-bit operand
-OBJECTIVE_SHIFT = 12     # numerator to the 32-bit operand
+PI_SHIFT = 6             # accumulator to the 32-bit operand, as pi
+SUM_SCALE = 3            # tau times 8 in the sums of C tau and S tau
+ENERGY_SCALE = 6         # tau times 64 in the sums of tau S tau
+SQUARE_SHIFT = 11        # p to the operand of |p|^2 and conj(p0) p1
 OBJECTIVE_GAIN = 12      # extra bits of the objective, denominator at least 2^(25 + gain)
 
 # Cubic Farrow constants of the 8-tap interpolator, Q2.13, row k holds the coefficients of f^k for
@@ -185,7 +185,8 @@ class FixedFitter:
         a = [i * i + q * q for i, q in y]
         b = [i * i + q * q for i, q in z]
         self.energy_y = sum(a[c] >> 1 for c in range(4, 252)) >> 7
-        self.energy_z = sum(b[c] >> 1 for c in range(4, 252)) >> 7
+        self.energy_z_sum = sum(b[c] >> 1 for c in range(4, 252))
+        self.energy_z = self.energy_z_sum >> 7
         self.corr = {}
         for lag in LAGS:
             self.corr[lag] = sum(((a[c + lag] >> 1) * (b[c] >> 1)) >> 12 for c in range(4, 252))
@@ -230,7 +231,7 @@ class FixedFitter:
         for c in cross:
             bits |= magnitude(c[0]) | magnitude(c[1])
         self.cross_shift = 30 - msb(bits) if bits else 0
-        self.auto_shift = min(29, max(0, 29 - msb(auto[(0, 0)][0]))) if auto[(0, 0)][0] > 0 else 0
+        self.auto_shift = max(0, 28 - max(0, msb(self.energy_z_sum)))
         self.cross = [(c[0] << self.cross_shift, c[1] << self.cross_shift) for c in cross]
         self.auto = {key: (sat(v[0] << self.auto_shift, 32), sat(v[1] << self.auto_shift, 32))
                      for key, v in auto.items()}
@@ -255,36 +256,37 @@ class FixedFitter:
         for j, tap in enumerate(taps):
             tau0[beta + 7 - j] = tap
             tau1[beta + 8 - j] = tap
-        p0 = accumulate((self.cross[k], (tau0[k], 0)) for k in range(LAGS_FINE))
-        p1 = accumulate((self.cross[k], (tau1[k], 0)) for k in range(LAGS_FINE))
-        u1 = [shift_sat(accumulate((self.auto_entry(i, k), (tau1[k], 0)) for k in range(LAGS_FINE)), SUM_SHIFT)
-              for i in range(LAGS_FINE)]
-        u0 = [shift_sat(accumulate((self.auto_entry(i, k), (tau0[k], 0)) for k in range(LAGS_FINE)), SUM_SHIFT)
-              for i in range(LAGS_FINE)]
-        r11 = accumulate((u1[k], (tau1[k], 0)) for k in range(LAGS_FINE))
-        r01 = accumulate((u1[k], (tau0[k], 0)) for k in range(LAGS_FINE))
-        r00 = accumulate((u0[k], (tau0[k], 0)) for k in range(LAGS_FINE))
-        r10 = accumulate((u0[k], (tau1[k], 0)) for k in range(LAGS_FINE))
+        def pi(value):
+            return shift_sat(value, PI_SHIFT)
 
-        # operands: 32-bit values and their 24-bit tops
-        p0a, p1a = (shift_sat(v, CROSS_SHIFT) for v in (p0, p1))
-        r01a, r10a = (shift_sat(v, 0) for v in (r01, r10))
-        r00a = (sat(r00[0], 32), 0)
-        r11a = (sat(r11[0], 32), 0)
-        p0b, p1b, r01b, r10b, r00b, r11b = (shift_sat(v, 9, 24) for v in (p0a, p1a, r01a, r10a, r00a, r11a))
-        r01d = shift_sat(r01a, 8, 24)
+        def dot(values, tau, scale):
+            return accumulate((values[k], (tau[k] << scale, 0)) for k in range(LAGS_FINE))
 
-        m0 = accumulate([(p0a, conj(p0b))])
-        m1 = accumulate([(p1a, conj(p1b))])
-        x = accumulate([(p1a, conj(p0b))])
-        denominator = accumulate([(r00a, r11b), (swap(r01a), swap(r10b))])[0]
-        m0a, m1a, xa = (shift_sat(v, PRODUCT_SHIFT) for v in (m0, m1, x))
-        numerator = accumulate([(m0a, r11b), (m1a, r00b), (swap(xa), swap(r01d))])[0]
+        rows = [[self.auto_entry(i, k) for k in range(LAGS_FINE)] for i in range(LAGS_FINE)]
+        p0 = pi(dot(self.cross, tau0, SUM_SCALE))
+        p1 = pi(dot(self.cross, tau1, SUM_SCALE))
+        u1 = [pi(dot(rows[i], tau1, SUM_SCALE)) for i in range(LAGS_FINE)]
+        u0 = [pi(dot(rows[i], tau0, SUM_SCALE)) for i in range(LAGS_FINE)]
+        r11 = (pi(dot(u1, tau1, ENERGY_SCALE))[0], 0)
+        r01 = pi(dot(u1, tau0, ENERGY_SCALE))
+        r00 = (pi(dot(u0, tau0, ENERGY_SCALE))[0], 0)
+        r10 = pi(dot(u0, tau1, ENERGY_SCALE))
+
+        # 24-bit operands from the tops of the 32-bit values, and -2 r01
+        p0b, p1b, r11b, r00b, r10b = (shift_sat(v, 9, 24) for v in (p0, p1, r11, r00, r10))
+        r01n = (sat(-(r01[0] >> 8), 24), sat(-(r01[1] >> 8), 24))
+        p0s, p1s = (shift_sat(v, SQUARE_SHIFT) for v in (p0, p1))
+
+        m0 = pi(accumulate([(p0s, conj(p0b))]))
+        m1 = pi(accumulate([(p1s, conj(p1b))]))
+        x = pi(accumulate([(p1s, conj(p0b))]))
+        denominator = accumulate([(r00, r11b), (swap(r01), swap(r10b))])[0]
+        numerator = pi(accumulate([(m0, r11b), (m1, r00b), (x, r01n)]))[0]
 
         denominator = max(denominator, 1 << (25 + OBJECTIVE_GAIN))
         top = msb(denominator)
         recip = (1 << 45) // (denominator >> (top - 23))
-        value = sat(numerator >> OBJECTIVE_SHIFT, 32) * recip
+        value = numerator * recip
         shifted = value >> (top - 3 - OBJECTIVE_GAIN)
         result = sat((shifted + 1) >> 1, 32)
         self.search_trace.append({"delay": delay, "taps": taps, "p0": p0, "p1": p1, "r00": r00, "r11": r11,

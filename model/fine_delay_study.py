@@ -335,14 +335,14 @@ def one_fit(method, z, start, phase, interpolator, offset=0):
     y = to_12_bits(amplifier(z, start + np.arange(WINDOW) - WHOLE_DELAY + phase))
     window = z[start:start + WINDOW]
     true_grid = int(round((WHOLE_DELAY - phase) * GRID))
-    fitter = FixedFitter(lambda_shift=LAMBDA_SHIFT)
+    fitter = FixedFitter(lambda_shift=LAMBDA_SHIFT, fine_search=False)
     assert fitter.window_check(pairs(y), pairs(window))
     coarse = fitter.best_lag
     start_grid = coarse * GRID + fitter.frac * GRID // 16
     info = {"coarse": start_grid - true_grid}
 
     if method == "M3-fixed":
-        fitter = FixedFitter(lambda_shift=LAMBDA_SHIFT, fine_search=True)
+        fitter = FixedFitter(lambda_shift=LAMBDA_SHIFT)
         assert fitter.window_check(pairs(y), pairs(window))
         fitter.fine_delay(pairs(y), pairs(window))
         weights = fitter.fit(pairs(y), pairs(window))

@@ -162,9 +162,10 @@ def pmat_entries():
 # FIXED-POINT FITTER
 
 class FixedFitter:
-    """Bit-exact model of rtl/top/fitter.sv."""
+    """Bit-exact model of rtl/top/fitter.sv. With fine_search off it models the fitter before the fine
+    delay search (the feedback interpolated linearly at 1/16 sample), which the fine delay study compares."""
 
-    def __init__(self, lambda_shift=8, energy_min=0x100, frac_enable=True, fine_search=False):
+    def __init__(self, lambda_shift=8, energy_min=0x100, frac_enable=True, fine_search=True):
         self.s = lambda_shift
         self.energy_min = energy_min
         self.frac_enable = frac_enable
@@ -230,7 +231,7 @@ class FixedFitter:
         bits = 0
         for c in cross:
             bits |= magnitude(c[0]) | magnitude(c[1])
-        self.cross_shift = 30 - msb(bits) if bits else 0
+        self.cross_shift = 30 - max(0, msb(bits))
         self.auto_shift = max(0, 28 - max(0, msb(self.energy_z_sum)))
         self.cross = [(c[0] << self.cross_shift, c[1] << self.cross_shift) for c in cross]
         self.auto = {key: (sat(v[0] << self.auto_shift, 32), sat(v[1] << self.auto_shift, 32))

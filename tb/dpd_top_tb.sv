@@ -720,6 +720,11 @@ module dpd_top_tb;
     return int'($signed(status[11:8]));
   endfunction
 
+  // fractional delay in 1/256 sample, FIT_STATUS bits 25:16
+  function automatic int fraction_of(logic [31:0] status);
+    return int'($signed(status[25:16]));
+  endfunction
+
   function automatic real weight_value(logic [31:0] word);
     return real'($signed(word)) / 1048576.0;
   endfunction
@@ -1507,8 +1512,8 @@ module dpd_top_tb;
     wait_fit(90000, status);
     if (status[2:1] !== 2'b01)
       fail($sformatf("%s ends with FIT_STATUS %h", what, status));
-    $display("%s: FIT_STATUS %h, best lag %0d, fractional delay %0d/16", what, status, lag_of(status),
-             int'($signed(status[15:12])));
+    $display("%s: FIT_STATUS %h, best lag %0d, fractional delay %0d/256", what, status, lag_of(status),
+             fraction_of(status));
   endtask
 
   task automatic move_fb_phase(real target);
@@ -1731,10 +1736,10 @@ module dpd_top_tb;
     $display("fit on constant windows: FIT_STATUS %h", status);
     if (status[2:1] !== 2'b01)
       fail($sformatf("fit on constant windows ends with FIT_STATUS %h", status));
-    if (status[11:8] !== exact_fit_words[5][3:0] || status[15:12] !== exact_fit_words[6][3:0])
+    if (status[11:8] !== exact_fit_words[5][3:0] || status[25:16] !== exact_fit_words[6][9:0] || status[15:12] !== 4'd0)
       fail($sformatf("fit on constant windows: lag %0d and fraction %0d, expected %0d and %0d", lag_of(status),
-                     int'($signed(status[15:12])), int'($signed(exact_fit_words[5][3:0])),
-                     int'($signed(exact_fit_words[6][3:0]))));
+                     fraction_of(status), int'($signed(exact_fit_words[5][3:0])),
+                     int'($signed(exact_fit_words[6][9:0]))));
 
     // WEIGHT WORDS
     mismatches = 0;
@@ -1877,18 +1882,25 @@ module dpd_top_tb;
   // from unity tables and gets two fits with the table load. The error is taken against the best complex-gain
   // copy of the shaper output at the same sampling instants, so the loop's gain, phase and delay are not
   // counted as error.
-  localparam int  SAMPLING_PHASES = 3;
+  localparam int  SAMPLING_PHASES = 4;
   localparam real PHASE_IMPROVEMENT_DB = 10.0;
   localparam real PHASE_SPREAD_DB = 6.0;
   // The fractional delay that a fit reports must follow the sampling phase: sampled a fraction f of a sample
-  // later, the feedback is f earlier against the DAC samples, so the reported fraction moves by -16 f sixteenths,
-  // modulo 16 since the lag takes the whole samples. The parabola through the correlation is biased toward whole
-  // samples, and at half a sample it reports -7 where -8 is exact, so three sixteenths are allowed.
-  localparam int  FRACTION_TOLERANCE = 3;
+  // later, the feedback is f earlier against the DAC samples, so the reported fraction moves by -256 f, modulo
+  // 256 since the lag takes the whole samples. The search is biased by up to 3/256 at mid phases, and the
+  // amplifier's memory moves the delay a little with the tables, so 8/256 are allowed.
+  localparam int  FRACTION_TOLERANCE = 8;
+  // At the DAC instants two fits must take the carrier error down by 15 dB or below -40 dB, and the error
+  // left after the best three-tap linear filter of the shaper output, which leaves out the linear memory
+  // that a wrong interpolation builds into the fit, must not grow by 1 dB unless it stays below -45 dB.
+  localparam real DAC_IMPROVEMENT_DB = 15.0;
+  localparam real DAC_LIMIT_DB = -40.0;
+  localparam real THREE_TAP_GROWTH_DB = 1.0;
+  localparam real THREE_TAP_LIMIT_DB = -45.0;
   localparam real ESTIMATE_PHASE = 0.5;
 
-  // In DAC periods, the whole-sample phase first. 0.7 lies between two of the fitter's 1/16 steps.
-  real sampling_phase[SAMPLING_PHASES] = '{0.0, 0.5, 0.7};
+  // In DAC periods, the whole-sample phase first.
+  real sampling_phase[SAMPLING_PHASES] = '{0.0, 0.25, 0.5, 0.7};
 
   // Error of the amplifier output against the best complex-gain copy of the shaper output, in dB.
   function automatic real carrier_error_db(int lane, int offset, int first, int count);
@@ -1978,6 +1990,117 @@ module dpd_top_tb;
     return 10.0 * $log10((output_power - copy_power) / copy_power + 1e-12);
   endfunction
 
+  // Error at the DAC instants against the best three-tap linear filter (n - 1, n, n + 1) of the shaper output,
+  // from the normal equations of the three complex taps.
+  function automatic real three_tap_error_dac_db(int lane, int offset, int first, int count);
+    logic [23:0] target[$];
+    real a_re[3][3];
+    real a_im[3][3];
+    real c_re[3];
+    real c_im[3];
+    real h_re[3];
+    real h_im[3];
+    real output_power;
+    real error_power;
+    real copy_power;
+    int used;
+    model[lane].linear(0, model[lane].words.size(), target);
+    foreach (a_re[i, j]) begin
+      a_re[i][j] = 0.0;
+      a_im[i][j] = 0.0;
+    end
+    foreach (c_re[i]) begin
+      c_re[i] = 0.0;
+      c_im[i] = 0.0;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      used = 0;
+      output_power = 0.0;
+      error_power = 0.0;
+      copy_power = 0.0;
+      for (int d = first; d < first + count && d < dac_trace[lane].size(); d++) begin
+        int n;
+        real x_re[3];
+        real x_im[3];
+        real y_re;
+        real y_im;
+        n = d - offset;
+        if (d < 1 || n < 1 || n + 1 >= target.size())
+          continue;
+        u_amp.respond(sample_i(dac_trace[lane][d][23:0]), sample_q(dac_trace[lane][d][23:0]),
+                      sample_i(dac_trace[lane][d - 1][23:0]), sample_q(dac_trace[lane][d - 1][23:0]), y_re, y_im);
+        for (int k = 0; k < 3; k++) begin
+          x_re[k] = sample_i(target[n + k - 1]);
+          x_im[k] = sample_q(target[n + k - 1]);
+        end
+        if (pass == 0) begin
+          for (int i = 0; i < 3; i++) begin
+            for (int j = 0; j < 3; j++) begin
+              a_re[i][j] += x_re[i] * x_re[j] + x_im[i] * x_im[j];
+              a_im[i][j] += x_re[i] * x_im[j] - x_im[i] * x_re[j];
+            end
+            c_re[i] += x_re[i] * y_re + x_im[i] * y_im;
+            c_im[i] += x_re[i] * y_im - x_im[i] * y_re;
+          end
+        end else begin
+          real f_re;
+          real f_im;
+          f_re = 0.0;
+          f_im = 0.0;
+          for (int k = 0; k < 3; k++) begin
+            f_re += h_re[k] * x_re[k] - h_im[k] * x_im[k];
+            f_im += h_re[k] * x_im[k] + h_im[k] * x_re[k];
+          end
+          error_power += (y_re - f_re) ** 2 + (y_im - f_im) ** 2;
+          copy_power += f_re * f_re + f_im * f_im;
+        end
+        used++;
+      end
+      if (used < count / 2)
+        return 999.0;
+      if (pass == 0) begin
+        // Gaussian elimination on the Hermitian system, whose pivots are positive
+        for (int k = 0; k < 3; k++) begin
+          for (int i = k + 1; i < 3; i++) begin
+            real m_re;
+            real m_im;
+            real pivot;
+            pivot = a_re[k][k] * a_re[k][k] + a_im[k][k] * a_im[k][k];
+            m_re = (a_re[i][k] * a_re[k][k] + a_im[i][k] * a_im[k][k]) / pivot;
+            m_im = (a_im[i][k] * a_re[k][k] - a_re[i][k] * a_im[k][k]) / pivot;
+            for (int j = k; j < 3; j++) begin
+              real t_re;
+              real t_im;
+              t_re = m_re * a_re[k][j] - m_im * a_im[k][j];
+              t_im = m_re * a_im[k][j] + m_im * a_re[k][j];
+              a_re[i][j] -= t_re;
+              a_im[i][j] -= t_im;
+            end
+            c_re[i] -= m_re * c_re[k] - m_im * c_im[k];
+            c_im[i] -= m_re * c_im[k] + m_im * c_re[k];
+          end
+        end
+        for (int k = 2; k >= 0; k--) begin
+          real r_re;
+          real r_im;
+          real pivot;
+          r_re = c_re[k];
+          r_im = c_im[k];
+          for (int j = k + 1; j < 3; j++) begin
+            r_re -= a_re[k][j] * h_re[j] - a_im[k][j] * h_im[j];
+            r_im -= a_re[k][j] * h_im[j] + a_im[k][j] * h_re[j];
+          end
+          pivot = a_re[k][k] * a_re[k][k] + a_im[k][k] * a_im[k][k];
+          h_re[k] = (r_re * a_re[k][k] + r_im * a_im[k][k]) / pivot;
+          h_im[k] = (r_im * a_re[k][k] - r_re * a_im[k][k]) / pivot;
+        end
+      end
+    end
+    if (copy_power == 0.0)
+      return 999.0;
+    return 10.0 * $log10(error_power / copy_power + 1e-12);
+  endfunction
+
   task automatic test_frac_delay();
     logic [31:0] status;
     real delay;
@@ -1986,6 +2109,8 @@ module dpd_top_tb;
     real after_db[SAMPLING_PHASES];
     real before_dac_db[SAMPLING_PHASES];
     real after_dac_db[SAMPLING_PHASES];
+    real before_three_db[SAMPLING_PHASES];
+    real after_three_db[SAMPLING_PHASES];
     real worst_db;
     int  phases = SAMPLING_PHASES;
     int  first_fraction[SAMPLING_PHASES];
@@ -2027,18 +2152,22 @@ module dpd_top_tb;
       wait_core(1500);
       before_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
       before_dac_db[p] = carrier_error_dac_db(0, loop_offset, dac_trace[0].size() - 1100, 1000);
+      before_three_db[p] = three_tap_error_dac_db(0, loop_offset, dac_trace[0].size() - 1100, 1000);
       run_fit($sformatf("phase %0.2f, first fit", sampling_phase[p]), status);
-      first_fraction[p] = int'($signed(status[15:12]));
+      first_fraction[p] = fraction_of(status);
       if (p > 0)
         check_fraction_follows(sampling_phase[p], first_fraction[0], first_fraction[p]);
       run_fit($sformatf("phase %0.2f, second fit", sampling_phase[p]), status);
       wait_core(1500);
       after_db[p] = carrier_error_db(0, loop_offset, u_amp.output_trace.size() - 1100, 1000);
       after_dac_db[p] = carrier_error_dac_db(0, loop_offset, dac_trace[0].size() - 1100, 1000);
+      after_three_db[p] = three_tap_error_dac_db(0, loop_offset, dac_trace[0].size() - 1100, 1000);
       $display("feedback sampled %0.2f sample after the DAC sample: carrier error %0.1f dB before, %0.1f dB after the fits",
                sampling_phase[p], before_db[p], after_db[p]);
       $display("feedback sampled %0.2f sample after the DAC sample: carrier error at the DAC instants %0.1f dB before, %0.1f dB after the fits",
                sampling_phase[p], before_dac_db[p], after_dac_db[p]);
+      $display("feedback sampled %0.2f sample after the DAC sample: error after a three-tap filter at the DAC instants %0.1f dB before, %0.1f dB after the fits",
+               sampling_phase[p], before_three_db[p], after_three_db[p]);
     end
 
     // AGAINST THE WHOLE-SAMPLE PHASE
@@ -2055,6 +2184,12 @@ module dpd_top_tb;
       if (after_dac_db[p] > before_dac_db[p] - PHASE_IMPROVEMENT_DB || after_dac_db[p] > QUALITY_LIMIT_DB)
         fail($sformatf("at phase %0.2f the fits take the carrier error at the DAC instants from %0.1f to %0.1f dB only",
                        sampling_phase[p], before_dac_db[p], after_dac_db[p]));
+      if (after_dac_db[p] > before_dac_db[p] - DAC_IMPROVEMENT_DB && after_dac_db[p] > DAC_LIMIT_DB)
+        fail($sformatf("at phase %0.2f the carrier error at the DAC instants falls from %0.1f to %0.1f dB, by less than %0.0f dB and not below %0.0f dB",
+                       sampling_phase[p], before_dac_db[p], after_dac_db[p], DAC_IMPROVEMENT_DB, DAC_LIMIT_DB));
+      if (after_three_db[p] > before_three_db[p] + THREE_TAP_GROWTH_DB && after_three_db[p] > THREE_TAP_LIMIT_DB)
+        fail($sformatf("at phase %0.2f the error after a three-tap filter at the DAC instants grows from %0.1f to %0.1f dB",
+                       sampling_phase[p], before_three_db[p], after_three_db[p]));
     end
     if (after_db[0] > QUALITY_LIMIT_DB)
       fail($sformatf("at the whole-sample phase the fits reach %0.1f dB only", after_db[0]));
@@ -2067,26 +2202,26 @@ module dpd_top_tb;
       move_fb_phase(wrap(dac_phase_now + delay + ESTIMATE_PHASE * core_period));
       wait_core(1500);
       run_fit($sformatf("phase %0.2f, fraction only", ESTIMATE_PHASE), status);
-      fraction = int'($signed(status[15:12]));
+      fraction = fraction_of(status);
       check_fraction_follows(ESTIMATE_PHASE, first_fraction[0], fraction);
     end
   endtask
 
-  // Distance, in sixteenths modulo 16, between the change of the reported fraction from the whole-sample phase
-  // and -16 f.
+  // Distance, in 1/256 sample modulo 256, between the change of the reported fraction from the whole-sample
+  // phase and -256 f.
   task automatic check_fraction_follows(real phase, int whole_fraction, int fraction);
     int expected;
     int distance;
-    expected = -int'($rtoi(phase * 16.0 + 0.5));
-    distance = (fraction - whole_fraction - expected) % 16;
+    expected = -int'($rtoi(phase * 256.0 + 0.5));
+    distance = (fraction - whole_fraction - expected) % 256;
     if (distance < 0)
-      distance += 16;
-    if (distance > 8)
-      distance = 16 - distance;
-    $display("phase %0.2f: fractional delay %0d/16, %0d/16 at the whole-sample phase, expected a change of %0d (mod 16)",
+      distance += 256;
+    if (distance > 128)
+      distance = 256 - distance;
+    $display("phase %0.2f: fractional delay %0d/256, %0d/256 at the whole-sample phase, expected a change of %0d (mod 256)",
              phase, fraction, whole_fraction, expected);
     if (distance > FRACTION_TOLERANCE)
-      fail($sformatf("at phase %0.2f the fractional delay is %0d/16 and %0d/16 at the whole-sample phase, %0d/16 from a change of %0d",
+      fail($sformatf("at phase %0.2f the fractional delay is %0d/256 and %0d/256 at the whole-sample phase, %0d/256 from a change of %0d",
                      phase, fraction, whole_fraction, distance, expected));
   endtask
 
@@ -2120,14 +2255,54 @@ module dpd_top_tb;
     return shift;
   endfunction
 
-  // Feedback at model sample n moved by fraction/16 sample, interpolated linearly as the fitter does.
+  // INTERPOLATOR OF THE FITTER
+  // Feedback late by the lag and fraction / 256 is read at the lag rounded up, and z is interpolated to
+  // the fraction left, by taps from the cubic Farrow constants (Q2.13) in the fixed point of the
+  // specification.
+  localparam int FARROW[4][8] = '{
+    '{0, 0, 0, 8192, 0, 0, 0, 0},
+    '{-1042, 3020, -8002, 533, 7251, -2769, 998, -164},
+    '{1906, -4939, 13053, -18303, 10739, -2680, 1149, -734},
+    '{-864, 1904, -5026, 9572, -9827, 5490, -2170, 904}};
+
+  function automatic longint limit(longint value, int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    return (value > high) ? high : ((value < -high - 1) ? -high - 1 : value);
+  endfunction
+
+  function automatic int farrow_tap(int j, int fraction256);
+    longint g;
+    g = longint'(FARROW[3][j]) * 256;
+    for (int k = 2; k >= 0; k--)
+      g = limit(((g * longint'(16 * fraction256) + 2048) >>> 12) + longint'(FARROW[k][j]) * 256, 32);
+    return int'(limit((g + 64) >>> 7, 16));
+  endfunction
+
+  function automatic int whole_above(int fraction);
+    return (fraction > 0) ? 1 : 0;
+  endfunction
+
   function automatic void feedback_at(int n, int fraction, output real re, output real im);
-    int low;
-    real mu;
-    low = (fraction < 0) ? n - 1 : n;
-    mu = real'((fraction < 0) ? fraction + 16 : fraction) / 16.0;
-    re = reference_y_re[low] + (reference_y_re[low + 1] - reference_y_re[low]) * mu;
-    im = reference_y_im[low] + (reference_y_im[low + 1] - reference_y_im[low]) * mu;
+    re = reference_y_re[n + whole_above(fraction)];
+    im = reference_y_im[n + whole_above(fraction)];
+  endfunction
+
+  function automatic void target_at(int n, int fraction, output real re, output real im);
+    longint acc_re;
+    longint acc_im;
+    int f;
+    f = 256 * whole_above(fraction) - fraction;
+    acc_re = 0;
+    acc_im = 0;
+    for (int j = 0; j < 8; j++) begin
+      int k;
+      k = (n + j - 3 < reference_z_re.size()) ? n + j - 3 : reference_z_re.size() - 1;
+      acc_re += longint'(farrow_tap(j, f)) * longint'($rtoi(reference_z_re[k] * 2048.0 + (reference_z_re[k] < 0 ? -0.5 : 0.5)));
+      acc_im += longint'(farrow_tap(j, f)) * longint'($rtoi(reference_z_im[k] * 2048.0 + (reference_z_im[k] < 0 ? -0.5 : 0.5)));
+    end
+    re = real'(limit((acc_re + 8192) >>> 14, 12)) / 2048.0;
+    im = real'(limit((acc_im + 8192) >>> 14, 12)) / 2048.0;
   endfunction
 
   // Double-precision RLS over 248 pairs from model sample first on. Returns the distance of the fitter's
@@ -2178,8 +2353,7 @@ module dpd_top_tb;
 
       // gain and a-priori error
       d = lambda;
-      e_re = reference_z_re[n];
-      e_im = reference_z_im[n];
+      target_at(n, fraction, e_re, e_im);
       for (int i = 0; i < 10; i++) begin
         pi_re[i] = 0.0;
         pi_im[i] = 0.0;
@@ -2275,8 +2449,8 @@ module dpd_top_tb;
     estimate = dac_trace[0].size() - loop_offset + WINDOW_LEAD;
     ahb_write(FIT_CMD, 32'h1);
     wait_fit(90000, status);
-    $display("%s: FIT_STATUS %h, best lag %0d, fractional delay %0d/16", what, status, lag_of(status),
-             int'($signed(status[15:12])));
+    $display("%s: FIT_STATUS %h, best lag %0d, fractional delay %0d/256", what, status, lag_of(status),
+             fraction_of(status));
 
     // ERROR 4 KEEPS TABLES AND WEIGHTS
     if (status[2:1] === 2'b10) begin
@@ -2314,14 +2488,14 @@ module dpd_top_tb;
     for (int w = 0; w < 10; w++)
       read_weight(w / 2, w % 2, fit_re[w], fit_im[w]);
     load_reference();
-    fraction = int'($signed(status[15:12]));
+    fraction = fraction_of(status);
     best_db = 999.0;
     best_first = 0;
     for (int first = estimate - WINDOW_SEARCH; first <= estimate + WINDOW_SEARCH; first++) begin
       real distance;
       bit complete;
-      complete = (first >= 4 && first + 250 < reference_z_re.size());
-      for (int n = first - 2; complete && n < first + 250; n++)
+      complete = (first >= 4 && first + 254 < reference_z_re.size());
+      for (int n = first - 2; complete && n < first + 251; n++)
         complete = reference_seen[n];
       if (!complete)
         continue;

@@ -417,7 +417,7 @@ module dpd_top (
   logic        fit_error;
   logic [2:0]  fit_error_code;
   logic [3:0]  fit_best_lag;
-  logic [3:0]  fit_frac_delay;
+  logic [9:0]  fit_frac_delay;
   logic [31:0] fit_cycles;
   logic [15:0] fit_samples;
   logic [4:0]  weight_index;

@@ -16,7 +16,7 @@ module fitter (
   output logic        error_pulse,
   output logic [2:0]  error_code,
   output logic [3:0]  best_lag,            // signed, -4 to +4
-  output logic [3:0]  frac_delay,          // signed, 1/16 sample
+  output logic [9:0]  frac_delay,          // signed, 1/256 sample
   output logic [31:0] fit_cycles,
   output logic [15:0] fit_samples,
 
@@ -60,6 +60,9 @@ module fitter (
   localparam logic [3:0] OP_PUPD   = 4'd6;   // P update
   localparam logic [3:0] OP_WUPD   = 4'd7;   // weight update
   localparam logic [3:0] OP_HORNER = 4'd8;   // table Horner step into acc[index]
+  localparam logic [3:0] OP_FARROW = 4'd9;   // interpolator tap Horner step into acc[index]
+  localparam logic [3:0] OP_INTERP = 4'd10;  // interpolated z, into index 11
+  localparam logic [3:0] OP_OBJECT = 4'd11;  // objective of the delay search
 
   localparam int SAMPLES = 248;
   localparam int LOOP_CYCLES = 5;          // P read to P write-back
@@ -80,9 +83,19 @@ module fitter (
   localparam int CHECK_LAST   = 1;      // the flags of the last P and weight writes land in step 0
   localparam int TABLE_SLOTS  = LATENCY + 2;   // indexes in flight, one Horner loop
   localparam int TABLE_LAST   = 257;       // last index of the last group, 43 groups of six
+  localparam int PASS_LAST    = 282;       // window sums, one pass with its edge terms
+  localparam int STORE_LAST   = 11;
+  localparam int TAPS_LAST    = 21;
+  localparam int CROSS_LAST   = 19;
+  localparam int ENERGY_LAST  = 17;
+  localparam int OBJECT_LAST  = 42;
+  localparam int VERTEX_LAST  = 19;
+  localparam int OBJECT_GAIN  = 12;        // the objective's denominator is at least 2^(25 + gain)
+  localparam int INTERP_READY = 15;        // FETCH step with the interpolated z in esum
+  localparam logic [7:0] CROSS_BASE = 8'd64;   // C(k) in the P macros, below them S(a, b)
   localparam logic [31:0] PMAT_DIAGONAL = 32'h0400_0000;   // delta = 64 in Q12.20
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     IDLE,
     CAPTURE_ISSUE,
     CAPTURE_WAIT,
@@ -93,6 +106,16 @@ module fitter (
     FRACTION_LOAD,
     FRACTION_SETUP,
     FRACTION_DIVIDE,
+    SEARCH_START,
+    SUMS,
+    STORE_CROSS,
+    POINT,
+    TAPS,
+    CROSS_PRODUCT,
+    SEARCH_PRODUCT,
+    ENERGY_TERM,
+    OBJECTIVE,
+    VERTEX,
     PMAT_INIT,
     FETCH,
     PRODUCT,
@@ -130,6 +153,16 @@ module fitter (
   logic [2:0]  table_slot;
   logic [1:0]  table_order;                // Horner step k, 3 down to 0
   logic        table_hold;                 // step with u = 1 and no weight, before the last
+  logic [3:0]  sum_pass;                   // 0 to 4 cross sums, 5 to 9 auto sums
+  logic [1:0]  search_round;               // parabola steps of 64, 16 and 4
+  logic [1:0]  search_point;               // delay - step, delay, delay + step
+  logic        search_final;               // taps of the found delay
+  logic        search_second;              // S tau0 after S tau1
+  logic signed [11:0] search_delay;        // 1/256 sample
+  logic signed [3:0]  point_whole;         // whole lag of the point
+  logic [7:0]         point_fraction;      // z at n + fraction / 256
+  logic               point_beta;          // whole lag minus the coarse lag
+  logic signed [3:0]  whole;               // feedback read of the fit
 
   // CAPTURE READ DATA, REGISTERED STRAIGHT FROM THE PORTS
   logic [23:0] fb_q;
@@ -163,8 +196,6 @@ module fitter (
   logic signed [23:0] g_re     [10];
   logic signed [23:0] g_im     [10];
 
-  logic signed [11:0] y_low_i;
-  logic signed [11:0] y_low_q;
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
   logic signed [11:0] z_i;
@@ -256,40 +287,12 @@ module fitter (
 
   // FEEDBACK POSITION OF A SAMPLE
   logic signed [9:0] feedback_base;
-  logic [3:0]        fraction_weight;
-
-  assign feedback_base   = $signed({1'b0, sample}) + 10'(best) - (fraction < 0 ? 10'sd1 : 10'sd0);
-  assign fraction_weight = fraction[3:0];
-
-  // INTERPOLATION BETWEEN TWO FEEDBACK SAMPLES
   logic signed [11:0] fb_i;
   logic signed [11:0] fb_q_part;
-  logic signed [16:0] slope_i;
-  logic signed [16:0] slope_q;
-  logic signed [11:0] interp_i;
-  logic signed [11:0] interp_q;
 
-  assign fb_i      = fb_q[23:12];
-  assign fb_q_part = fb_q[11:0];
-  assign slope_i   = (17'(fb_i) - 17'(y_low_i)) * $signed({13'd0, fraction_weight}) + 17'sd8;
-  assign slope_q   = (17'(fb_q_part) - 17'(y_low_q)) * $signed({13'd0, fraction_weight}) + 17'sd8;
-
-  // The slopes are registered, and the sample loads a cycle later.
-  logic signed [16:0] slope_i_q;
-  logic signed [16:0] slope_q_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slope_i_q <= '0;
-      slope_q_q <= '0;
-    end else begin
-      slope_i_q <= slope_i;
-      slope_q_q <= slope_q;
-    end
-  end
-
-  assign interp_i  = y_low_i + 12'(slope_i_q >>> 4);
-  assign interp_q  = y_low_q + 12'(slope_q_q >>> 4);
+  assign feedback_base = $signed({1'b0, sample}) + 10'(whole);
+  assign fb_i          = fb_q[23:12];
+  assign fb_q_part     = fb_q[11:0];
 
   // SQUARED MAGNITUDES
   // The squares are registered ahead of their sum (below). In SCAN they are taken from the
@@ -358,6 +361,164 @@ module fitter (
     end
   end
 
+  // POINT OF THE SEARCH
+  // The three points of a round lie a step apart round the delay, within one sample of the
+  // coarse lag. The whole lag rounds the delay up, so the fraction of z is 0 to 255.
+  logic signed [11:0] search_step;
+  logic signed [11:0] delay_low;
+  logic signed [11:0] delay_high;
+  logic signed [11:0] point_raw;
+  logic signed [11:0] point_delay;
+  logic signed [11:0] point_delay_up;
+  logic signed [3:0]  point_delay_whole;
+  logic [7:0]         point_delay_fraction;
+
+  assign search_step = 12'sd64 >>> {search_round, 1'b0};
+  assign delay_low   = 12'(best) * 12'sd256 - 12'sd255;
+  assign delay_high  = 12'(best) * 12'sd256 + 12'sd256;
+
+  always_comb begin
+    point_raw = search_delay;
+    if (!search_final && search_point == 2'd0) begin
+      point_raw = search_delay - search_step;
+    end else if (!search_final && search_point == 2'd2) begin
+      point_raw = search_delay + search_step;
+    end
+    if (point_raw < delay_low) begin
+      point_delay = delay_low;
+    end else if (point_raw > delay_high) begin
+      point_delay = delay_high;
+    end else begin
+      point_delay = point_raw;
+    end
+  end
+
+  assign point_delay_up       = point_delay + 12'sd255;
+  assign point_delay_whole    = point_delay_up[11:8];
+  assign point_delay_fraction = 8'(-point_delay);
+
+  // VERTEX OF THE PARABOLA
+  // One adder takes the differences, the dividend and then seven restoring steps of two
+  // cycles each for the offset, floor((step |J+ - J-| + bend) / (2 bend)) limited to the step.
+  logic signed [31:0] objective_minus;
+  logic signed [31:0] objective_centre;
+  logic signed [31:0] objective_plus;
+  logic signed [43:0] vertex_num;
+  logic signed [43:0] vertex_bend;
+  logic signed [43:0] vertex_rem;
+  logic signed [43:0] vertex_trial;
+  logic [6:0]         vertex_quotient;
+  logic signed [43:0] vertex_a;
+  logic signed [43:0] vertex_b;
+  logic               vertex_carry;
+  logic [43:0]        vertex_sum;
+  logic [2:0]         vertex_bit;
+  logic               vertex_negative;
+  logic               vertex_bent;
+  logic signed [11:0] vertex_offset;
+  logic signed [11:0] vertex_raw;
+  logic signed [11:0] vertex_delay;
+
+  assign vertex_bit      = 3'(3'd6 - 3'((step - 7'd5) >> 1));
+  assign vertex_negative = vertex_num[43];
+  assign vertex_bent     = !vertex_bend[43] && (vertex_bend != 44'sd0);
+
+  always_comb begin
+    vertex_a     = '0;
+    vertex_b     = '0;
+    vertex_carry = 1'b0;
+    case (step)
+      7'd0: begin
+        vertex_a     = 44'(objective_plus);
+        vertex_b     = ~44'(objective_minus);
+        vertex_carry = 1'b1;
+      end
+      7'd1: begin
+        vertex_a     = 44'(objective_centre) <<< 1;
+        vertex_b     = ~44'(objective_minus);
+        vertex_carry = 1'b1;
+      end
+      7'd2: begin
+        vertex_a     = vertex_bend;
+        vertex_b     = ~44'(objective_plus);
+        vertex_carry = 1'b1;
+      end
+      7'd3: begin
+        vertex_a     = vertex_negative ? 44'sd0 : vertex_num;
+        vertex_b     = vertex_negative ? ~vertex_num : 44'sd0;
+        vertex_carry = vertex_negative;
+      end
+      7'd4: begin
+        vertex_a     = vertex_rem <<< (3'd6 - {search_round, 1'b0});
+        vertex_b     = vertex_bend;
+      end
+      default: begin
+        vertex_a     = vertex_rem;
+        vertex_b     = ~(vertex_bend <<< (vertex_bit + 3'd1));
+        vertex_carry = 1'b1;
+      end
+    endcase
+  end
+
+  fit_adder #(
+    .WIDTH (44),
+    .GROUP (4)
+  ) u_vertex (
+    .a        (vertex_a),
+    .b        (vertex_b),
+    .carry_in (vertex_carry),
+    .sum      (vertex_sum)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertex_num      <= '0;
+      vertex_bend     <= '0;
+      vertex_rem      <= '0;
+      vertex_trial    <= '0;
+      vertex_quotient <= '0;
+    end else if (state == VERTEX) begin
+      case (step)
+        7'd0: begin
+          vertex_num <= vertex_sum;
+        end
+        7'd1, 7'd2: begin
+          vertex_bend <= vertex_sum;
+        end
+        7'd3, 7'd4: begin
+          vertex_rem      <= vertex_sum;
+          vertex_quotient <= '0;
+        end
+        default: begin
+          if (step[0]) begin
+            vertex_trial <= vertex_sum;
+          end else if (!vertex_trial[43] && step <= 7'd18) begin
+            vertex_rem                  <= vertex_trial;
+            vertex_quotient[vertex_bit] <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    if (!vertex_bent) begin
+      vertex_offset = (!vertex_negative && vertex_num != 44'sd0) ? search_step : -search_step;
+    end else if (12'(vertex_quotient) > search_step) begin
+      vertex_offset = vertex_negative ? -search_step : search_step;
+    end else begin
+      vertex_offset = vertex_negative ? -12'(vertex_quotient) : 12'(vertex_quotient);
+    end
+    vertex_raw = search_delay + vertex_offset;
+    if (vertex_raw < delay_low) begin
+      vertex_delay = delay_low;
+    end else if (vertex_raw > delay_high) begin
+      vertex_delay = delay_high;
+    end else begin
+      vertex_delay = vertex_raw;
+    end
+  end
+
   // SEQUENCER
   logic        fit_counting;
   logic        reciprocal_done;
@@ -368,7 +529,25 @@ module fitter (
   logic        weight_commit;              // working weights to the readback copy
   logic        overflow;                   // sticky over the pass
 
-  assign denominator_next = 48'((dsum < 0 ? 48'sd0 : dsum) + lambda_value);
+  // In the search the reciprocal takes the objective's denominator, registered and limited below.
+  logic signed [47:0] search_den;
+  logic               objective_mode;
+
+  assign objective_mode   = (state == OBJECTIVE);
+  assign denominator_next = 48'((objective_mode ? search_den : (dsum < 0 ? 48'sd0 : dsum))
+                                + (objective_mode ? 48'sd0 : lambda_value));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_den <= '0;
+    end else if (state == OBJECTIVE && step == 7'd7) begin
+      if (acc_re[1][47] || acc_re[1][46:25 + OBJECT_GAIN] == '0) begin
+        search_den <= 48'sd1 <<< (25 + OBJECT_GAIN);
+      end else begin
+        search_den <= acc_re[1];
+      end
+    end
+  end
 
   // One adder serves the divider setup, one operation per cycle, and then the divider, where
   // one subtraction gives both the compare and the new remainder. The operand selects are
@@ -428,6 +607,16 @@ module fitter (
   logic [2:0]          table_slot_next;
   logic [1:0]          table_order_next;
   logic                table_hold_next;
+  logic [3:0]          sum_pass_next;
+  logic [1:0]          search_round_next;
+  logic [1:0]          search_point_next;
+  logic                search_final_next;
+  logic                search_second_next;
+  logic signed [11:0]  search_delay_next;
+  logic signed [3:0]   point_whole_next;
+  logic [7:0]          point_fraction_next;
+  logic                point_beta_next;
+  logic signed [3:0]   whole_next;
   logic                fit_counting_next;
   logic [31:0]         fit_cycles_next;
   logic [31:0]         fit_cycles_plus;
@@ -445,7 +634,7 @@ module fitter (
   logic                num_negative_next;
   logic [3:0]          divide_count_next;
   logic [3:0]          best_lag_next;
-  logic [3:0]          frac_delay_next;
+  logic [9:0]          frac_delay_next;
   logic                weight_clear_next;
   logic                weight_commit_next;
 
@@ -487,6 +676,16 @@ module fitter (
     table_slot_next       = table_slot;
     table_order_next      = table_order;
     table_hold_next       = table_hold;
+    sum_pass_next         = sum_pass;
+    search_round_next     = search_round;
+    search_point_next     = search_point;
+    search_final_next     = search_final;
+    search_second_next    = search_second;
+    search_delay_next     = search_delay;
+    point_whole_next      = point_whole;
+    point_fraction_next   = point_fraction;
+    point_beta_next       = point_beta;
+    whole_next            = whole;
     fit_counting_next     = fit_counting;
     fit_cycles_next       = fit_cycles;
     fit_samples_next      = fit_samples;
@@ -612,8 +811,7 @@ module fitter (
         fraction_next    = '0;
         divide_count_next = '0;
         if (best == -4'sd4 || best == 4'sd4) begin
-          state_next = PMAT_INIT;
-          weight_clear_next = 1'b1;
+          state_next = SEARCH_START;
         end else begin
           state_next = FRACTION_SETUP;
         end
@@ -643,8 +841,7 @@ module fitter (
             divide_remainder_next = divide_borrow[47:0];
             divide_count_next     = '0;
             if (divide_step == 48'd0) begin
-              state_next        = PMAT_INIT;
-              weight_clear_next = 1'b1;
+              state_next = SEARCH_START;
             end else begin
               state_next = FRACTION_DIVIDE;
             end
@@ -668,20 +865,156 @@ module fitter (
           divide_remainder_next = divide_borrow[47:0];
           divide_count_next     = divide_count + 4'd1;
         end else begin
-          state_next  = PMAT_INIT;
-          weight_clear_next = 1'b1;
+          state_next = SEARCH_START;
+        end
+      end
+
+      // FINE DELAY
+      // The search starts from the coarse lag and the parabola through the correlation, and
+      // at the edge lags it keeps the coarse lag with the taps of a whole sample.
+      SEARCH_START: begin
+        entry_next          = '0;
+        row_next            = '0;
+        column_next         = '0;
+        search_round_next   = '0;
+        search_point_next   = '0;
+        search_second_next  = 1'b0;
+        search_delay_next   = 12'(best) * 12'sd256 + 12'(fraction) * 12'sd16;
+        scan_index_next     = '0;
+        sum_pass_next       = '0;
+        if (best == -4'sd4 || best == 4'sd4) begin
+          search_final_next = 1'b1;
+          state_next        = POINT;
+        end else begin
+          search_final_next = 1'b0;
+          state_next        = SUMS;
+        end
+      end
+
+      // Ten passes over the capture, the cross sums and then the auto sums with their edge
+      // terms. The cross sums wait in the accumulators until all five passes are done.
+      SUMS: begin
+        scan_index_next = scan_index + 9'd1;
+        if (scan_index == 9'(PASS_LAST)) begin
+          scan_index_next = '0;
+          sum_pass_next   = sum_pass + 4'd1;
+          if (sum_pass == 4'd4) begin
+            step_next  = '0;
+            state_next = STORE_CROSS;
+          end else if (sum_pass == 4'd9) begin
+            state_next = POINT;
+          end
+        end
+      end
+      STORE_CROSS: begin
+        step_next = step + 7'd1;
+        if (step == 7'(STORE_LAST)) begin
+          state_next = SUMS;
+        end
+      end
+
+      // delay, whole lag and fraction of the next point
+      POINT: begin
+        step_next        = '0;
+        table_slot_next  = '0;
+        table_order_next = 2'd2;
+        table_hold_next  = 1'b0;
+        point_whole_next    = point_delay_whole;
+        point_fraction_next = point_delay_fraction;
+        point_beta_next     = (point_delay_whole != best);
+        if (search_final) begin
+          whole_next      = point_delay_whole;
+          frac_delay_next = 10'(search_delay - 12'(best) * 12'sd256);
+        end
+        state_next = TAPS;
+      end
+      TAPS: begin
+        step_next       = step + 7'd1;
+        table_slot_next = table_slot + 3'd1;
+        if (table_slot == 3'(TABLE_SLOTS - 1)) begin
+          table_slot_next  = '0;
+          table_order_next = table_order - 2'd1;
+        end
+        if (step == 7'(TAPS_LAST)) begin
+          step_next = '0;
+          if (search_final) begin
+            weight_clear_next = 1'b1;
+            state_next        = PMAT_INIT;
+          end else begin
+            state_next = CROSS_PRODUCT;
+          end
+        end
+      end
+
+      // p1 = C tau1 on the first multiplier and p0 = C tau0 on the second
+      CROSS_PRODUCT: begin
+        step_next   = step + 7'd1;
+        row_next    = '0;
+        column_next = '0;
+        if (step == 7'(CROSS_LAST)) begin
+          step_next  = '0;
+          state_next = SEARCH_PRODUCT;
+        end
+      end
+
+      // S tau over whole rows, as the product pass
+      SEARCH_PRODUCT: begin
+        step_next = step + 7'd1;
+        if (step < 7'd50) begin
+          row_next    = (column == 4'd9) ? row + 4'd1 : row;
+          column_next = (column == 4'd9) ? 4'd0 : column + 4'd1;
+        end
+        if (step == 7'(PRODUCT_LAST)) begin
+          step_next  = '0;
+          state_next = ENERGY_TERM;
+        end
+      end
+
+      // tau1 S tau1 and tau0 S tau1, then tau0 S tau0 and tau1 S tau0
+      ENERGY_TERM: begin
+        step_next   = step + 7'd1;
+        row_next    = '0;
+        column_next = '0;
+        if (step == 7'(ENERGY_LAST)) begin
+          step_next          = '0;
+          search_second_next = !search_second;
+          state_next         = search_second ? OBJECTIVE : SEARCH_PRODUCT;
+        end
+      end
+      OBJECTIVE: begin
+        step_next = step + 7'd1;
+        if (step == 7'(OBJECT_LAST)) begin
+          step_next = '0;
+          if (search_point == 2'd2) begin
+            search_point_next = '0;
+            state_next        = VERTEX;
+          end else begin
+            search_point_next = search_point + 2'd1;
+            state_next        = POINT;
+          end
+        end
+      end
+
+      // vertex of the parabola through the three points
+      VERTEX: begin
+        step_next = step + 7'd1;
+        if (step == 7'(VERTEX_LAST)) begin
+          step_next          = '0;
+          search_delay_next  = vertex_delay;
+          search_round_next  = search_round + 2'd1;
+          search_final_next  = (search_round == 2'd2);
+          state_next         = POINT;
         end
       end
 
       // P = delta * I
       PMAT_INIT: begin
-        frac_delay_next = fraction;
         entry_next  = entry + 6'd1;
         row_next    = next_row;
         column_next = next_column;
         if (entry == 6'd54) begin
           weight_clear_next = 1'b0;
-          sample_next  = (best < 0) ? 9'd4 : 9'd3;
+          sample_next  = (whole < -4'sd3) ? 9'd4 : 9'd3;
           priming_next = 1'b1;
           fitted_next  = '0;
           fit_cycles_next = '0;
@@ -874,6 +1207,16 @@ module fitter (
       table_slot    <= '0;
       table_order   <= '0;
       table_hold    <= 1'b0;
+      sum_pass      <= '0;
+      search_round  <= '0;
+      search_point  <= '0;
+      search_final  <= 1'b0;
+      search_second <= 1'b0;
+      search_delay  <= '0;
+      point_whole   <= '0;
+      point_fraction <= '0;
+      point_beta    <= 1'b0;
+      whole         <= '0;
       fit_counting  <= 1'b0;
       fit_cycles    <= '0;
       fit_samples   <= '0;
@@ -918,6 +1261,16 @@ module fitter (
       table_slot       <= table_slot_next;
       table_order      <= table_order_next;
       table_hold       <= table_hold_next;
+      sum_pass         <= sum_pass_next;
+      search_round     <= search_round_next;
+      search_point     <= search_point_next;
+      search_final     <= search_final_next;
+      search_second    <= search_second_next;
+      search_delay     <= search_delay_next;
+      point_whole      <= point_whole_next;
+      point_fraction   <= point_fraction_next;
+      point_beta       <= point_beta_next;
+      whole            <= whole_next;
       fit_counting     <= fit_counting_next;
       fit_cycles       <= fit_cycles_next;
       fit_samples      <= fit_samples_next;
@@ -995,14 +1348,21 @@ module fitter (
       fb_address = $signed({1'b0, scan_index});
       pd_rd_en   = (scan_index >= 9'd8) && (scan_index <= 9'd255);
       pd_address = $signed({1'b0, scan_index}) - 10'sd4;
-    end else if (state == FETCH && step == 7'd0) begin
-      fb_rd_en   = 1'b1;
+    end else if (state == SUMS) begin
+      // z at the pass index and y at the same index plus the coarse lag less four
+      pd_rd_en   = (scan_index <= 9'd254);
+      pd_address = $signed({1'b0, scan_index});
+      fb_rd_en   = (sum_pass < 4'd5) && (scan_index >= 9'd9) && (scan_index <= 9'd254);
+      fb_address = $signed({1'b0, scan_index}) + 10'(best) - 10'sd4;
+    end else if (state == FETCH && step < 7'd8) begin
+      // The last taps of the last sample reach past the capture where their taps are zero.
+      fb_rd_en   = (step == 7'd0);
       fb_address = feedback_base;
       pd_rd_en   = 1'b1;
-      pd_address = $signed({1'b0, sample});
-    end else if (state == FETCH && step == 7'd1) begin
-      fb_rd_en   = (fraction != 4'sd0);
-      fb_address = feedback_base + 10'sd1;
+      pd_address = $signed({1'b0, sample}) + 10'($signed({1'b0, step[2:0]})) - 10'sd3;
+      if (pd_address > 10'sd255) begin
+        pd_address = 10'sd255;
+      end
     end
   end
 
@@ -1022,8 +1382,6 @@ module fitter (
   // SAMPLE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_low_i      <= '0;
-      y_low_q      <= '0;
       y_i          <= '0;
       y_q          <= '0;
       z_i          <= '0;
@@ -1042,22 +1400,391 @@ module fitter (
         centre_power <= power_z[23:1];
       end
       if (state == FETCH && step == 7'd2) begin
-        y_low_i <= fb_q[23:12];
-        y_low_q <= fb_q[11:0];
-        z_i     <= pd_q[23:12];
-        z_q     <= pd_q[11:0];
+        y_i <= fb_q[23:12];
+        y_q <= fb_q[11:0];
       end
-      if (state == FETCH && step == 7'd4) begin
-        if (fraction == 4'sd0) begin
-          y_i <= y_low_i;
-          y_q <= y_low_q;
-        end else begin
-          y_i <= interp_i;
-          y_q <= interp_q;
-        end
+      if (state == FETCH && step == 7'(INTERP_READY)) begin
+        z_i <= interpolated(esum_re);
+        z_q <= interpolated(esum_im);
       end
       if (state == FETCH && step == 7'd6) begin
         square <= power_y[23:1];
+      end
+    end
+  end
+
+  // WINDOW SUMS
+  // Pass index c reads z[c], and the products of z[m] are issued in cycle m + 3, when the
+  // window holds z[m - j] in entry j. The staged operands are loaded a cycle ahead from the
+  // read data and the window, and they are zero outside the sums, since they share the OR
+  // multiplexers of the operands.
+  logic [23:0] sum_window [10];            // {I, Q} of z[m - j]
+  logic [23:0] sum_edge [9];               // z[8 - j], the window as it enters
+  logic [23:0] stage_a_first;
+  logic [25:0] stage_b_first;              // 13-bit parts, -z for the leaving terms
+  logic [23:0] stage_a_second;
+  logic [25:0] stage_b_second;
+  logic [2:0]  sum_lag;                    // pass 0 to 4 of its kind
+  logic        sum_auto;
+  logic [3:0]  lag_first;                  // 2 sum_lag
+  logic [3:0]  lag_second;
+  logic [8:0]  sum_issue;                  // m, or 255 on for the edge terms
+
+  assign sum_auto   = (sum_pass >= 4'd5);
+  assign sum_lag    = sum_auto ? 3'(sum_pass - 4'd5) : sum_pass[2:0];
+  assign lag_first  = {sum_lag, 1'b0};
+  assign lag_second = {sum_lag, 1'b1};
+  assign sum_issue  = scan_index - 9'd2;
+
+  function automatic logic [25:0] negated(input logic [23:0] value);
+    logic signed [12:0] i;
+    logic signed [12:0] q;
+    i = -13'($signed(value[23:12]));
+    q = -13'($signed(value[11:0]));
+    return {i, q};
+  endfunction
+
+  function automatic logic [25:0] widened(input logic [23:0] value);
+    return {13'($signed(value[23:12])), 13'($signed(value[11:0]))};
+  endfunction
+
+  // z[m - k] in the cycle before its issue
+  function automatic logic [23:0] lagged(input logic [23:0] read, input logic [23:0] window [10],
+                                         input logic [3:0] k);
+    logic [23:0] value;
+    value = (k == 4'd0) ? read : 24'd0;
+    for (int j = 1; j < 10; j++) begin
+      value = value | (window[j - 1] & {24{k == 4'(j)}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [23:0] window_entry(input logic [23:0] window [10], input logic [3:0] j);
+    logic [23:0] value;
+    value = '0;
+    for (int e = 0; e < 10; e++) begin
+      value = value | (window[e] & {24{j == 4'(e)}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [23:0] edge_entry(input logic [23:0] window [9], input logic [3:0] j);
+    logic [23:0] value;
+    value = '0;
+    for (int e = 0; e < 9; e++) begin
+      value = value | (window[e] & {24{j == 4'(e)}});
+    end
+    return value;
+  endfunction
+
+  // Edge term e after the main products: on the first multiplier the entering term of t = e / 2 + 1
+  // for even e and the leaving term for odd e, on the second one the same one cycle later, behind
+  // a product with zero.
+  logic [8:0] edge_first;
+  logic [8:0] edge_second;
+  logic [3:0] edge_t_first;                // t - 1
+  logic [3:0] edge_t_second;
+  logic       edge_valid_first;
+  logic       edge_valid_second;
+
+  assign edge_first        = sum_issue - 9'd255;
+  assign edge_second       = sum_issue - 9'd256;
+  assign edge_t_first      = edge_first[4:1];
+  assign edge_t_second     = edge_second[4:1];
+  assign edge_valid_first  = sum_auto && (sum_issue >= 9'd255) && (edge_first < 9'(2 * (9 - lag_first)));
+  assign edge_valid_second = sum_auto && (sum_issue >= 9'd256) && (edge_second < 9'(2 * (9 - lag_second)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 10; j++) begin
+        sum_window[j] <= '0;
+      end
+      for (int j = 0; j < 9; j++) begin
+        sum_edge[j] <= '0;
+      end
+      stage_a_first  <= '0;
+      stage_b_first  <= '0;
+      stage_a_second <= '0;
+      stage_b_second <= '0;
+    end else begin
+      if (state == SUMS && scan_index >= 9'd2 && scan_index <= 9'd256) begin
+        sum_window[0] <= pd_q;
+        for (int j = 1; j < 10; j++) begin
+          sum_window[j] <= sum_window[j - 1];
+        end
+      end
+      if (state == SUMS && scan_index == 9'd11) begin
+        for (int j = 0; j < 9; j++) begin
+          sum_edge[j] <= sum_window[j];
+        end
+      end
+      stage_a_first  <= '0;
+      stage_b_first  <= '0;
+      stage_a_second <= '0;
+      stage_b_second <= '0;
+      if (state == SUMS && sum_issue >= 9'd9 && sum_issue <= 9'd254) begin
+        if (sum_auto) begin
+          stage_a_first  <= lagged(pd_q, sum_window, lag_first);
+          stage_b_first  <= widened(pd_q);
+          stage_a_second <= lagged(pd_q, sum_window, lag_second);
+          stage_b_second <= widened(pd_q);
+        end else begin
+          stage_a_first  <= fb_q;
+          stage_b_first  <= widened(lagged(pd_q, sum_window, lag_first));
+          stage_a_second <= fb_q;
+          stage_b_second <= widened(lagged(pd_q, sum_window, lag_second));
+        end
+      end
+      if (state == SUMS && edge_valid_first) begin
+        if (!edge_first[0]) begin
+          stage_a_first <= edge_entry(sum_edge, edge_t_first + lag_first);
+          stage_b_first <= widened(edge_entry(sum_edge, edge_t_first));
+        end else begin
+          stage_a_first <= window_entry(sum_window, edge_t_first + lag_first);
+          stage_b_first <= negated(window_entry(sum_window, edge_t_first));
+        end
+      end
+      if (state == SUMS && edge_valid_second) begin
+        if (!edge_second[0]) begin
+          stage_a_second <= edge_entry(sum_edge, edge_t_second + lag_second);
+          stage_b_second <= widened(edge_entry(sum_edge, edge_t_second));
+        end else begin
+          stage_a_second <= window_entry(sum_window, edge_t_second + lag_second);
+          stage_b_second <= negated(window_entry(sum_window, edge_t_second));
+        end
+      end
+    end
+  end
+
+  // NORMALIZATION OF THE SUMS
+  // The auto sums take their shift from the energy sum of z, so that S(0, 0) lies near 2^29.
+  // The cross sums take theirs from the leading one of all their parts, which the one's
+  // complement of a negative part bounds exactly.
+  function automatic logic [4:0] leading_one(input logic [30:0] value);
+    logic [4:0] position;
+    position = '0;
+    for (int i = 0; i < 31; i++) begin
+      if (value[i]) begin
+        position = 5'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  logic [4:0]  auto_shift;
+  logic [4:0]  cross_shift;
+  logic [30:0] cross_bits;
+  logic [4:0]  energy_top;
+
+  always_comb begin
+    cross_bits = '0;
+    for (int e = 0; e < 10; e++) begin
+      cross_bits = cross_bits | (acc_re[e][30:0] ^ {31{acc_re[e][47]}}) | (acc_im[e][30:0] ^ {31{acc_im[e][47]}});
+    end
+  end
+
+  assign energy_top = leading_one(acc_im[5][30:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      auto_shift  <= '0;
+      cross_shift <= '0;
+    end else begin
+      if (state == ENERGY) begin
+        auto_shift <= (energy_top > 5'd28) ? 5'd0 : 5'd28 - energy_top;
+      end
+      if (state == STORE_CROSS && step == 7'd0) begin
+        cross_shift <= 5'd30 - leading_one(cross_bits);
+      end
+    end
+  end
+
+  // STORES INTO THE P MACROS
+  // Each sum is written from its accumulator in the cycle in which it is final. In an auto pass
+  // the first multiplier's S(t, t + d) is final in cycle 263 + 2t and the second one's in
+  // cycle 264 + 2t.
+  logic [9:0]  store_hot;
+  logic        store_pending;
+  logic [7:0]  store_address;
+  logic [9:0]  store_hot_next;
+  logic        store_next;
+  logic [7:0]  store_address_next;
+  logic [8:0]  store_cycle;
+  logic [8:0]  store_offset;
+  logic [3:0]  store_t;
+
+  assign store_cycle  = scan_index + 9'd1;
+  assign store_offset = store_cycle - 9'd263;
+  assign store_t      = store_offset[0] ? 4'((store_offset - 9'd1) >> 1) : 4'(store_offset >> 1);
+
+  always_comb begin
+    store_hot_next     = '0;
+    store_next         = 1'b0;
+    store_address_next = '0;
+    if (state == SUMS && sum_auto && store_cycle >= 9'd263 && scan_index != 9'(PASS_LAST)) begin
+      if (!store_offset[0] && store_t <= 4'(9) - lag_first) begin
+        store_next         = 1'b1;
+        store_hot_next     = 10'(1) << lag_first;
+        store_address_next = 8'(pmat_entry(store_t, store_t + lag_first));
+      end else if (store_offset[0] && store_t <= 4'(9) - lag_second) begin
+        store_next         = 1'b1;
+        store_hot_next     = 10'(1) << lag_second;
+        store_address_next = 8'(pmat_entry(store_t, store_t + lag_second));
+      end
+    end
+    if (state == STORE_CROSS && step < 7'd10) begin
+      store_next         = 1'b1;
+      store_hot_next     = 10'(1) << step[3:0];
+      store_address_next = CROSS_BASE + 8'(step);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_hot     <= '0;
+      store_pending <= 1'b0;
+      store_address <= '0;
+    end else begin
+      store_hot     <= store_hot_next;
+      store_pending <= store_next;
+      store_address <= store_address_next;
+    end
+  end
+
+  logic signed [31:0] store_re;
+  logic signed [31:0] store_im;
+  logic signed [62:0] store_wide_re;
+  logic signed [62:0] store_wide_im;
+  logic [4:0]         store_shift;
+
+  always_comb begin
+    store_re = '0;
+    store_im = '0;
+    for (int e = 0; e < 10; e++) begin
+      store_re = store_re | (acc_re[e][31:0] & {32{store_hot[e]}});
+      store_im = store_im | (acc_im[e][31:0] & {32{store_hot[e]}});
+    end
+  end
+
+  assign store_shift   = (state == STORE_CROSS) ? cross_shift : auto_shift;
+  assign store_wide_re = 63'(store_re) <<< store_shift;
+  assign store_wide_im = 63'(store_im) <<< store_shift;
+
+  function automatic logic signed [31:0] saturate63(input logic signed [62:0] value);
+    if (value > 63'sh0000_0000_7FFF_FFFF) begin
+      return 32'sh7FFF_FFFF;
+    end else if (value < -63'sh0000_0000_8000_0000) begin
+      return -32'sh8000_0000;
+    end else begin
+      return value[31:0];
+    end
+  endfunction
+
+  // INTERPOLATOR TAPS
+  // Both multipliers run the Horner loop of the table update on the cubic Farrow constants,
+  // the first for taps 0 to 3 and the second for taps 4 to 7, with u = 16 f. Row k holds the
+  // Q2.13 constants of f^k.
+  localparam logic signed [15:0] FARROW [4][8] = '{
+    '{16'sd0, 16'sd0, 16'sd0, 16'sd8192, 16'sd0, 16'sd0, 16'sd0, 16'sd0},
+    '{-16'sd1042, 16'sd3020, -16'sd8002, 16'sd533, 16'sd7251, -16'sd2769, 16'sd998, -16'sd164},
+    '{16'sd1906, -16'sd4939, 16'sd13053, -16'sd18303, 16'sd10739, -16'sd2680, 16'sd1149, -16'sd734},
+    '{-16'sd864, 16'sd1904, -16'sd5026, 16'sd9572, -16'sd9827, 16'sd5490, -16'sd2170, 16'sd904}
+  };
+
+  logic signed [15:0] taps [8];            // Q2.14
+  logic signed [31:0] farrow_top_first;    // c3 << 8 of the slot's tap, first round
+  logic signed [31:0] farrow_top_second;
+  logic               taps_next;
+
+  assign taps_next = (state == POINT) || (state == TAPS && step != 7'(TAPS_LAST));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      farrow_top_first  <= '0;
+      farrow_top_second <= '0;
+    end else begin
+      farrow_top_first  <= '0;
+      farrow_top_second <= '0;
+      if (taps_next && table_order_next == 2'd2 && table_slot_next < 3'd4) begin
+        farrow_top_first  <= 32'(FARROW[3][table_slot_next]) <<< 8;
+        farrow_top_second <= 32'(FARROW[3][4 + table_slot_next]) <<< 8;
+      end
+    end
+  end
+
+  // taps, rounded at bit 7 and limited to 16 bits
+  function automatic logic signed [15:0] tap_part(input logic signed [47:0] value);
+    logic signed [41:0] rounded;
+    rounded = 42'(value >>> 7) + 42'(value[6]);
+    if (rounded > 42'sh0_7FFF) begin
+      return 16'sh7FFF;
+    end else if (rounded < -42'sh0_8000) begin
+      return -16'sh8000;
+    end else begin
+      return rounded[15:0];
+    end
+  endfunction
+
+  logic       tap_last;
+  logic [1:0] tap_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_last <= 1'b0;
+      tap_slot <= '0;
+      for (int j = 0; j < 8; j++) begin
+        taps[j] <= '0;
+      end
+    end else begin
+      tap_last <= m1_result.valid && (m1_result.kind == OP_FARROW) && m1_result.diagonal;
+      tap_slot <= m1_result.address[4:3];
+      if (tap_last) begin
+        taps[tap_slot]     <= tap_part(acc_re[0]);
+        taps[4 + tap_slot] <= tap_part(acc_re[1]);
+      end
+    end
+  end
+
+  // TAP OPERANDS
+  // tau0[k] = tap[beta + 7 - k] and tau1[k] = tap[beta + 8 - k] over the ten lags of the sums,
+  // staged a cycle ahead as operand b, times 8 in the sums of C tau and S tau and times 64 in
+  // tau S tau. In FETCH the second multiplier takes tap j for the read of z[n + j - 3].
+  function automatic logic signed [15:0] tau(input logic signed [15:0] taps [8], input logic beta,
+                                             input logic later, input logic [3:0] k);
+    logic signed [5:0] j;
+    logic signed [15:0] value;
+    j = 6'(beta) + 6'(later) + 6'sd7 - 6'($signed({1'b0, k}));
+    value = '0;
+    for (int e = 0; e < 8; e++) begin
+      value = value | (taps[e] & {16{j == 6'(e)}});
+    end
+    return value;
+  endfunction
+
+  logic signed [23:0] tap_first;
+  logic signed [23:0] tap_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_first  <= '0;
+      tap_second <= '0;
+    end else begin
+      tap_first  <= '0;
+      tap_second <= '0;
+      if (state == CROSS_PRODUCT && step >= 7'd1 && step <= 7'd10) begin
+        tap_first  <= 24'(tau(taps, point_beta, 1'b1, 4'(step - 7'd1))) <<< 3;
+        tap_second <= 24'(tau(taps, point_beta, 1'b0, 4'(step - 7'd1))) <<< 3;
+      end
+      if (search_product_next && product_read_d1) begin
+        tap_first  <= 24'(tau(taps, point_beta, !search_second, product_column_d1)) <<< 3;
+        tap_second <= 24'(tau(taps, point_beta, !search_second, product_column_d1)) <<< 3;
+      end
+      if (energy_term_next && step_next < 7'd10) begin
+        tap_first  <= 24'(tau(taps, point_beta, !search_second, step_next[3:0])) <<< 6;
+        tap_second <= 24'(tau(taps, point_beta, search_second, step_next[3:0])) <<< 6;
+      end
+      if (fetch_next && step_next >= 7'd2 && step_next < 7'd10) begin
+        tap_second <= 24'(taps[3'(step_next - 7'd2)]);
       end
     end
   end
@@ -1147,7 +1874,7 @@ module fitter (
         update_entry_delay[n] <= '0;
       end
     end else begin
-      product_read_d1   <= (state == PRODUCT) && (step < 7'd50);
+      product_read_d1   <= (state == PRODUCT || state == SEARCH_PRODUCT) && (step < 7'd50);
       product_read_d2   <= product_read_d1;
       product_row_d1    <= row[2:0];
       product_row_d2    <= product_row_d1;
@@ -1180,8 +1907,11 @@ module fitter (
                       || (step == 7'(POW_FIRST + 2 * POW_SPACING)) || (step == 7'(POW_FIRST + 3 * POW_SPACING));
         m1_issue.kind  = OP_POW;
         m1_issue.index = pow_source + 4'd1;
+        m2_issue.valid = (step >= 7'd2) && (step < 7'd10);
+        m2_issue.kind  = OP_INTERP;
+        m2_issue.index = 4'd11;
       end
-      PRODUCT: begin
+      PRODUCT, SEARCH_PRODUCT: begin
         m1_issue.valid = product_read_d2;
         m1_issue.kind  = OP_ACC;
         m1_issue.index = {product_row_d2, 1'b0};
@@ -1223,6 +1953,51 @@ module fitter (
         m2_issue          = m1_issue;
         m2_issue.index    = 4'd1;
       end
+      // The main products of a pass are issued in cycles 12 to 257, the edge terms after them.
+      SUMS: begin
+        m1_issue.valid = (scan_index >= 9'd12 && scan_index <= 9'd257)
+                      || (sum_auto && scan_index >= 9'd258 && scan_index - 9'd258 < 9'(2 * (9 - lag_first)));
+        m1_issue.kind  = OP_ACC;
+        m1_issue.index = lag_first;
+        m2_issue.valid = (scan_index >= 9'd12 && scan_index <= 9'd257)
+                      || (sum_auto && scan_index >= 9'd258 && scan_index - 9'd258 < 9'(2 * (9 - lag_second) + 1));
+        m2_issue.kind  = OP_ACC;
+        m2_issue.index = lag_second;
+      end
+      TAPS: begin
+        m1_issue.valid    = (step < 7'(3 * TABLE_SLOTS)) && (table_slot < 3'd4);
+        m1_issue.kind     = OP_FARROW;
+        m1_issue.index    = 4'd0;
+        m1_issue.address  = {1'b0, table_slot[1:0], 1'b0, table_order};
+        m1_issue.diagonal = (table_order == 2'd0);
+        m2_issue          = m1_issue;
+        m2_issue.index    = 4'd1;
+      end
+      CROSS_PRODUCT: begin
+        m1_issue.valid = (step >= 7'd2) && (step <= 7'd11);
+        m1_issue.kind  = OP_ACC;
+        m1_issue.index = 4'd0;
+        m2_issue.valid = (step >= 7'd2) && (step <= 7'd11);
+        m2_issue.kind  = OP_ACC;
+        m2_issue.index = 4'd1;
+      end
+      ENERGY_TERM: begin
+        m1_issue.valid = (step < 7'd10);
+        m1_issue.kind  = OP_ACC;
+        m1_issue.index = 4'd0;
+        m2_issue.valid = (step < 7'd10);
+        m2_issue.kind  = OP_ACC;
+        m2_issue.index = 4'd1;
+      end
+      // |p0|^2, |p1|^2 and conj(p0) p1, the denominator, then the numerator and the objective
+      OBJECTIVE: begin
+        m1_issue.valid = (step <= 7'd2) || (step >= 7'd8 && step <= 7'd10) || (step == 7'd35);
+        m1_issue.kind  = (step == 7'd35) ? OP_OBJECT : OP_ACC;
+        m1_issue.index = (step <= 7'd2) ? {step[2:0], 1'b0} : ((step == 7'd35) ? 4'd0 : 4'd6);
+        m2_issue.valid = (step <= 7'd1);
+        m2_issue.kind  = OP_ACC;
+        m2_issue.index = 4'd1;
+      end
       default: begin
       end
     endcase
@@ -1242,6 +2017,9 @@ module fitter (
   logic       gain_next;
   logic       update_next;
   logic       evaluate_next;
+  logic       search_product_next;
+  logic       energy_term_next;
+  logic       objective_next;
 
   assign pow_source_next = (step_next < 7'(POW_FIRST + POW_SPACING)) ? 4'd0
                          : (step_next < 7'(POW_FIRST + 2 * POW_SPACING)) ? 4'd1
@@ -1265,6 +2043,13 @@ module fitter (
   assign evaluate_next      = (state == EVALUATE_SHIFT && eval_ready)
                            || (state == EVALUATE && !(table_slot == 3'(TABLE_SLOTS - 1) && table_order == 2'd0
                                                        && !table_hold && table_index == 9'(TABLE_LAST)));
+  assign search_product_next = (state == CROSS_PRODUCT && step == 7'(CROSS_LAST))
+                            || (state == ENERGY_TERM && step == 7'(ENERGY_LAST) && !search_second)
+                            || (state == SEARCH_PRODUCT && step != 7'(PRODUCT_LAST));
+  assign energy_term_next    = (state == SEARCH_PRODUCT && step == 7'(PRODUCT_LAST))
+                            || (state == ENERGY_TERM && step != 7'(ENERGY_LAST));
+  assign objective_next      = (state == ENERGY_TERM && step == 7'(ENERGY_LAST) && search_second)
+                            || (state == OBJECTIVE && step != 7'(OBJECT_LAST));
   assign row_update_next    = (state == UPDATE && step < 7'd55) ? next_row : ((state == UPDATE) ? row : 4'd0);
   assign column_update_next = (state == UPDATE && step < 7'd55) ? next_column : ((state == UPDATE) ? column : 4'd0);
 
@@ -1272,7 +2057,9 @@ module fitter (
                    scan_next == (state_next == SCAN) && fetch_next == (state_next == FETCH)
                    && product_next == (state_next == PRODUCT) && error_term_next == (state_next == ERROR_TERM)
                    && gain_next == (state_next == GAIN) && update_next == (state_next == UPDATE)
-                   && pick_next == (state_next == PICK) && evaluate_next == (state_next == EVALUATE))
+                   && pick_next == (state_next == PICK) && evaluate_next == (state_next == EVALUATE)
+                   && search_product_next == (state_next == SEARCH_PRODUCT) && energy_term_next == (state_next == ENERGY_TERM)
+                   && objective_next == (state_next == OBJECTIVE) && taps_next == (state_next == TAPS))
     else $error("early state decode out of step with the sequencer");
 
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -1292,9 +2079,23 @@ module fitter (
     pi_ahead_valid = 1'b0;
     pi_ahead       = step_plus_two[3:0];
     case (state)
-      PRODUCT: begin
+      PRODUCT, SEARCH_PRODUCT: begin
         pi_ahead_valid = (step == 7'(PRODUCT_LAST - 1)) || (step == 7'(PRODUCT_LAST));
         pi_ahead       = {3'd0, step == 7'(PRODUCT_LAST)};
+      end
+      CROSS_PRODUCT: begin
+        pi_ahead_valid = (step == 7'd16) || (step == 7'd17);
+        pi_ahead       = {3'd0, step == 7'd17};
+      end
+      ENERGY_TERM: begin
+        pi_ahead_valid = (step <= 7'd7) || (step == 7'd14) || (step == 7'd15);
+        if (step >= 7'd14) begin
+          pi_ahead = {3'd0, step == 7'd15};
+        end
+      end
+      OBJECTIVE: begin
+        pi_ahead_valid = (step >= 7'd6 && step <= 7'd8) || (step == 7'd33);
+        pi_ahead       = (step == 7'd33) ? 4'd6 : {step[2:0] - 3'd6, 1'b0};
       end
       ERROR_TERM: begin
         pi_ahead_valid = (step <= 7'(ERROR_LAST - 2));
@@ -1365,6 +2166,13 @@ module fitter (
   logic       a1_horner;                   // the slot's last sum
   logic       a2_top_n;
   logic       a2_horner_n;
+  logic       a2_pi;                       // pi on the second multiplier, tau S tau
+  logic       a2_z;                        // z read for the interpolation
+  logic [1:0] a1_square_p;                 // p0 and p1 into |p|^2 and conj(p0) p1
+  logic [2:0] b1_object;                   // p0, p1 and the real values of the numerator
+  logic [1:0] b1_cross;                    // p0 and -2 r01
+  logic [1:0] a2_object;                   // r00 and r01 swapped into the denominator
+  logic [1:0] b2_object;                   // r11 and r10 swapped
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1388,21 +2196,38 @@ module fitter (
       a1_horner    <= 1'b0;
       a2_top_n     <= 1'b1;
       a2_horner_n  <= 1'b1;
+      a2_pi        <= 1'b0;
+      a2_z         <= 1'b0;
+      a1_square_p  <= '0;
+      b1_object    <= '0;
+      b1_cross     <= '0;
+      a2_object    <= '0;
+      b2_object    <= '0;
     end else begin
       a1_centre    <= scan_next;
       a1_square    <= fetch_next;
-      a1_product   <= product_next;
-      b1_recip     <= gain_next;
+      a1_product   <= product_next || search_product_next
+                   || (state == CROSS_PRODUCT && step >= 7'd1 && step <= 7'd10);
+      b1_recip     <= gain_next || (objective_next && step_next == 7'd35);
       a2_centre    <= scan_next && (slot_next != 2'd2);
       a2_unit      <= scan_next && (slot_next == 2'd2);
-      a2_product_n <= !product_next;
+      a2_product_n <= !(product_next || search_product_next
+                        || (state == CROSS_PRODUCT && step >= 7'd1 && step <= 7'd10));
       a2_weights   <= error_term_next;
       a2_error     <= update_next;
       b_gain       <= update_next;
       a1_top       <= evaluate_next && (table_order_next == 2'd3);
-      a1_horner    <= evaluate_next && (table_order_next != 2'd3);
+      a1_horner    <= (evaluate_next && (table_order_next != 2'd3)) || (taps_next && (table_order_next != 2'd2));
       a2_top_n     <= !(evaluate_next && (table_order_next == 2'd3));
-      a2_horner_n  <= !(evaluate_next && (table_order_next != 2'd3));
+      a2_horner_n  <= !((evaluate_next && (table_order_next != 2'd3)) || (taps_next && (table_order_next != 2'd2)));
+      a2_pi        <= energy_term_next && (step_next < 7'd10);
+      a2_z         <= fetch_next && (step_next >= 7'd2) && (step_next < 7'd10);
+      a1_square_p  <= {objective_next && (step_next == 7'd1 || step_next == 7'd2), objective_next && (step_next == 7'd0)};
+      b1_object    <= {objective_next && (step_next == 7'd8), objective_next && (step_next == 7'd9),
+                       objective_next && (step_next == 7'd1)};
+      b1_cross     <= {objective_next && (step_next == 7'd10), objective_next && (step_next == 7'd0 || step_next == 7'd2)};
+      a2_object    <= {objective_next && (step_next == 7'd1), objective_next && (step_next == 7'd0)};
+      b2_object    <= {objective_next && (step_next == 7'd1), objective_next && (step_next == 7'd0)};
       for (int k = 0; k < 3; k++) begin
         if (k < 2) begin
           b1_window[k] <= scan_next && (slot_next == 2'(k));
@@ -1443,6 +2268,8 @@ module fitter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_u <= '0;
+    end else if (taps_next) begin
+      table_u <= 24'({point_fraction_next, 4'd0});
     end else if (!evaluate_next) begin
       table_u <= '0;
     end else if (table_hold_next) begin
@@ -1490,7 +2317,10 @@ module fitter (
 
   always_comb begin
     for (int e = 0; e < 10; e++) begin
-      pi_in_use[e] = ((state == ERROR_TERM || state == GAIN) && step[3:0] == 4'(e)) || (state == UPDATE && column == 4'(e));
+      pi_in_use[e] = ((state == ERROR_TERM || state == GAIN) && step[3:0] == 4'(e)) || (state == UPDATE && column == 4'(e))
+                  || (state == CROSS_PRODUCT && step == 7'(18 + e))
+                  || (state == ENERGY_TERM && (step < 7'd10 && step[3:0] == 4'(e) || step == 7'(16 + e)))
+                  || (state == OBJECTIVE && (step == 7'(8 + e / 2) && e % 2 == 0 && e <= 4 || step == 7'd35 && e == 6));
     end
   end
 
@@ -1525,6 +2355,71 @@ module fitter (
                    $onehot0({|a2_weight, |delta_hit}))
     else $error("two users of the weight read in one cycle");
 
+  // SEARCH VALUES
+  // p and r as pi holds them, their tops as 24-bit operands and -2 r01 for the numerator
+  logic signed [31:0] p0_re;
+  logic signed [31:0] p0_im;
+  logic signed [31:0] p1_re;
+  logic signed [31:0] p1_im;
+  logic signed [31:0] r00;
+  logic signed [31:0] r11;
+  logic signed [31:0] r01_re;
+  logic signed [31:0] r01_im;
+  logic signed [31:0] r10_re;
+  logic signed [31:0] r10_im;
+  logic signed [23:0] r01_twice_re;        // -2 r01 at the scale of the other tops
+  logic signed [23:0] r01_twice_im;
+
+  function automatic logic signed [23:0] negated_top(input logic signed [31:0] value);
+    logic signed [24:0] top;
+    top = -25'(value >>> 8);
+    return (top > 25'sh7F_FFFF) ? 24'sh7F_FFFF : top[23:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_re        <= '0;
+      p0_im        <= '0;
+      p1_re        <= '0;
+      p1_im        <= '0;
+      r00          <= '0;
+      r11          <= '0;
+      r01_re       <= '0;
+      r01_im       <= '0;
+      r10_re       <= '0;
+      r10_im       <= '0;
+      r01_twice_re <= '0;
+      r01_twice_im <= '0;
+    end else begin
+      if (state == CROSS_PRODUCT && step == 7'd18) begin
+        p1_re <= pi_re;
+        p1_im <= pi_im;
+      end
+      if (state == CROSS_PRODUCT && step == 7'd19) begin
+        p0_re <= pi_re;
+        p0_im <= pi_im;
+      end
+      if (state == ENERGY_TERM && step == 7'd16) begin
+        if (search_second) begin
+          r00 <= pi_re;
+        end else begin
+          r11 <= pi_re;
+        end
+      end
+      if (state == ENERGY_TERM && step == 7'd17) begin
+        if (search_second) begin
+          r10_re <= pi_re;
+          r10_im <= pi_im;
+        end else begin
+          r01_re       <= pi_re;
+          r01_im       <= pi_im;
+          r01_twice_re <= negated_top(pi_re);
+          r01_twice_im <= negated_top(pi_im);
+        end
+      end
+    end
+  end
+
   // operand multiplexers
   logic signed [31:0] m1_a_re_next;
   logic signed [31:0] m1_a_im_next;
@@ -1548,6 +2443,19 @@ module fitter (
     m1_b_re_next = m1_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}}) | table_u;
     m1_b_im_next = m1_b_im_next | (g_im[0] & {24{b_gain}});
 
+    // window sums, taps and the objective
+    m1_a_re_next = m1_a_re_next | (32'($signed(stage_a_first[23:12])) <<< 12) | farrow_top_first;
+    m1_a_im_next = m1_a_im_next | (32'($signed(stage_a_first[11:0])) <<< 12);
+    m1_a_re_next = m1_a_re_next | (32'(p0_re >>> 11) & {32{a1_square_p[0]}}) | (32'(p1_re >>> 11) & {32{a1_square_p[1]}});
+    m1_a_im_next = m1_a_im_next | (32'(p0_im >>> 11) & {32{a1_square_p[0]}}) | (32'(p1_im >>> 11) & {32{a1_square_p[1]}});
+    m1_b_re_next = m1_b_re_next | 24'($signed(stage_b_first[25:13])) | tap_first;
+    m1_b_im_next = m1_b_im_next | 24'($signed(stage_b_first[12:0]));
+    m1_b_re_next = m1_b_re_next | (24'(p0_re >>> 9) & {24{b1_cross[0]}}) | (24'(p1_re >>> 9) & {24{b1_object[0]}})
+                 | (24'(r11 >>> 9) & {24{b1_object[2]}}) | (24'(r00 >>> 9) & {24{b1_object[1]}})
+                 | (r01_twice_re & {24{b1_cross[1]}});
+    m1_b_im_next = m1_b_im_next | (24'(p0_im >>> 9) & {24{b1_cross[0]}}) | (24'(p1_im >>> 9) & {24{b1_object[0]}})
+                 | (r01_twice_im & {24{b1_cross[1]}});
+
     m2_a_re_next = (32'(centre_power) & {32{a2_centre}}) | (32'sd4096 & {32{a2_unit}})
                  | (p2_re_q & {32{!a2_product_n}}) | (error_re & {32{a2_error}});
     m2_a_im_next = (p2_im_q & {32{!a2_product_n}}) | (error_im & {32{a2_error}}) | (weight_read_im & {32{a2_weights}});
@@ -1558,9 +2466,20 @@ module fitter (
     m2_b_re_next = (24'(window[2]) & {24{!b2_window_n[0]}}) | (24'(window[6]) & {24{!b2_window_n[1]}})
                  | (24'(window[4]) & {24{!b2_window_n[2]}});
     m2_b_im_next = (24'(window[3]) & {24{!b2_window_n[0]}}) | (24'(window[7]) & {24{!b2_window_n[1]}})
-                 | (24'(centre_power) & {24{!b2_window_n[2]}}) | phi_read_im;
-    m2_b_re_next = m2_b_re_next | phi_read_re | (g_re[0] & {24{b_gain}}) | table_u;
+                 | (24'(centre_power) & {24{!b2_window_n[2]}}) | (phi_read_im & {24{!a2_z}});
+    m2_b_re_next = m2_b_re_next | (phi_read_re & {24{!a2_z}}) | (g_re[0] & {24{b_gain}}) | table_u;
     m2_b_im_next = m2_b_im_next | (g_im[0] & {24{b_gain}});
+
+    // The swapped parts of r01 and r10 give -Re(r01 r10) without a negation.
+    m2_a_re_next = m2_a_re_next | (32'($signed(stage_a_second[23:12])) <<< 12) | farrow_top_second
+                 | (pi_re & {32{a2_pi}}) | ((32'($signed(pd_q[23:12])) <<< 12) & {32{a2_z}})
+                 | (r00 & {32{a2_object[0]}}) | (r01_im & {32{a2_object[1]}});
+    m2_a_im_next = m2_a_im_next | (32'($signed(stage_a_second[11:0])) <<< 12)
+                 | (pi_im & {32{a2_pi}}) | ((32'($signed(pd_q[11:0])) <<< 12) & {32{a2_z}})
+                 | (r01_re & {32{a2_object[1]}});
+    m2_b_re_next = m2_b_re_next | 24'($signed(stage_b_second[25:13])) | tap_second
+                 | (24'(r11 >>> 9) & {24{b2_object[0]}}) | (24'(r10_im >>> 9) & {24{b2_object[1]}});
+    m2_b_im_next = m2_b_im_next | 24'($signed(stage_b_second[12:0])) | (24'(r10_re >>> 9) & {24{b2_object[1]}});
   end
 
   // Every tag is invalid outside the issuing states, so the operands there are never used.
@@ -1601,15 +2520,16 @@ module fitter (
       m2_a_im   <= m2_a_im_next;
       m2_b_re   <= m2_b_re_next;
       m2_b_im   <= m2_b_im_next;
-      m1_conj_a <= (state == UPDATE) || (state == PRODUCT && product_lower_d2[0]);
-      m1_conj_b <= (state == ERROR_TERM);
-      m2_conj_a <= (state == PRODUCT) && product_lower_d2[1];
-      m2_conj_b <= (state == UPDATE) && (row == column);
+      m1_conj_a <= (state == UPDATE) || ((state == PRODUCT || state == SEARCH_PRODUCT) && product_lower_d2[0]);
+      m1_conj_b <= (state == ERROR_TERM) || (state == SUMS) || (state == OBJECTIVE && step <= 7'd2);
+      m2_conj_a <= (state == PRODUCT || state == SEARCH_PRODUCT) && product_lower_d2[1];
+      m2_conj_b <= ((state == UPDATE) && (row == column)) || (state == SUMS);
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   a1_product == (state == PRODUCT) && a1_square == (state == FETCH) && b1_recip == (state == GAIN))
+                   a1_product == (state == PRODUCT || state == SEARCH_PRODUCT || (state == CROSS_PRODUCT && step >= 7'd2 && step <= 7'd11))
+                   && a1_square == (state == FETCH) && b1_recip == (state == GAIN || (state == OBJECTIVE && step == 7'd35)))
     else $error("operand selects out of step with the sequencer");
 
   // MULTIPLIERS
@@ -1690,7 +2610,7 @@ module fitter (
   // selects are registered from the tags a cycle early, with a complemented copy for the
   // imaginary part, since synthesis merges flops with equal inputs.
   function automatic logic accumulates(input tag_t tag);
-    return tag.valid && (tag.kind == OP_ACC || tag.kind == OP_DSUM || tag.kind == OP_ESUM);
+    return tag.valid && (tag.kind == OP_ACC || tag.kind == OP_DSUM || tag.kind == OP_ESUM || tag.kind == OP_INTERP);
   endfunction
 
   function automatic logic hits(input tag_t tag, input int position);
@@ -1700,6 +2620,10 @@ module fitter (
   // A Horner step adds its weight, not the running sum, and rounds the product at bit 12
   // through the carry in, so it lands in acc[0] or acc[1] as a run of its own.
   function automatic logic horner(input tag_t tag);
+    return tag.valid && (tag.kind == OP_HORNER || tag.kind == OP_FARROW);
+  endfunction
+
+  function automatic logic table_step(input tag_t tag);
     return tag.valid && (tag.kind == OP_HORNER);
   endfunction
 
@@ -1716,6 +2640,8 @@ module fitter (
   logic [3:0] horner_weight_second;
   logic [3:0] horner_weight_first_n;       // imaginary parts
   logic [3:0] horner_weight_second_n;
+  logic signed [31:0] farrow_weight_first; // c_k << 8 of the tap of the product arriving next
+  logic signed [31:0] farrow_weight_second;
 
   assign first_write   = m1_tag[LATENCY - 1];
   assign second_write  = m2_tag[LATENCY - 1];
@@ -1734,6 +2660,8 @@ module fitter (
       horner_weight_second   <= '0;
       horner_weight_first_n  <= '1;
       horner_weight_second_n <= '1;
+      farrow_weight_first    <= '0;
+      farrow_weight_second   <= '0;
     end else begin
       for (int e = 0; e < 10; e++) begin
         hit_q[e] <= (e % 2 == 0) ? hits(first_write, e) : hits(second_write, e);
@@ -1744,10 +2672,18 @@ module fitter (
       forward_n <= ~forward_early;
       horner_q  <= {horner(second_write), horner(first_write)};
       for (int k = 0; k < 4; k++) begin
-        horner_weight_first[k]    <= horner(first_next) && (first_next.address == 6'(k));
-        horner_weight_second[k]   <= horner(second_next) && (second_next.address == 6'(k));
-        horner_weight_first_n[k]  <= !(horner(first_next) && (first_next.address == 6'(k)));
-        horner_weight_second_n[k] <= !(horner(second_next) && (second_next.address == 6'(k)));
+        horner_weight_first[k]    <= table_step(first_next) && (first_next.address == 6'(k));
+        horner_weight_second[k]   <= table_step(second_next) && (second_next.address == 6'(k));
+        horner_weight_first_n[k]  <= !(table_step(first_next) && (first_next.address == 6'(k)));
+        horner_weight_second_n[k] <= !(table_step(second_next) && (second_next.address == 6'(k)));
+      end
+      farrow_weight_first  <= '0;
+      farrow_weight_second <= '0;
+      if (first_next.valid && first_next.kind == OP_FARROW) begin
+        farrow_weight_first <= 32'(FARROW[first_next.address[1:0]][first_next.address[4:3]]) <<< 8;
+      end
+      if (second_next.valid && second_next.kind == OP_FARROW) begin
+        farrow_weight_second <= 32'(FARROW[second_next.address[1:0]][4 + second_next.address[4:3]]) <<< 8;
       end
     end
   end
@@ -1784,9 +2720,9 @@ module fitter (
       operand_second_re <= '0;
       operand_second_im <= '0;
     end else begin
-      operand_first_re  <= (acc_first_re & {48{forward_q[0]}}) | 48'(step_weight_first_re);
+      operand_first_re  <= (acc_first_re & {48{forward_q[0]}}) | 48'(step_weight_first_re) | 48'(farrow_weight_first);
       operand_first_im  <= (acc_first_im & {48{!forward_n[0]}}) | 48'(step_weight_first_im);
-      operand_second_re <= (acc_second_re & {48{forward_q[1]}}) | 48'(step_weight_second_re);
+      operand_second_re <= (acc_second_re & {48{forward_q[1]}}) | 48'(step_weight_second_re) | 48'(farrow_weight_second);
       operand_second_im <= (acc_second_im & {48{!forward_n[1]}}) | 48'(step_weight_second_im);
     end
   end
@@ -1862,7 +2798,9 @@ module fitter (
     if (!rst_n) begin
       first_done  <= '0;
       second_done <= '0;
-    end else if (state == CAPTURE_WAIT || (state == FETCH && step == 7'd0)) begin
+    end else if (state == CAPTURE_WAIT || (state == FETCH && step == 7'd0) || (state == SUMS && scan_index == 9'd0)
+                 || state == POINT || (state == SEARCH_PRODUCT && step == 7'd0) || (state == ENERGY_TERM && step == 7'd0)
+                 || (state == OBJECTIVE && step == 7'd0) || (state == PRODUCT && step == 7'd0)) begin
       first_done  <= '0;
       second_done <= '0;
     end else begin
@@ -1878,7 +2816,8 @@ module fitter (
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(accumulates(first_write) && first_done[first_write.index])
                    && !(accumulates(second_write) && second_done[second_write.index]))
-    else $error("accumulator run split in two");
+    else $error("accumulator run split in two: state %0d step %0d index %0d %0d", state, step, first_write.index,
+                second_write.index);
 
   // TABLE WORDS
   // The last sum of an index is rounded and saturated straight from its accumulator. Limiting
@@ -1903,7 +2842,7 @@ module fitter (
       table_last <= 1'b0;
       eval_valid <= 1'b0;
     end else begin
-      table_last <= horner(m1_result) && m1_result.diagonal;
+      table_last <= table_step(m1_result) && m1_result.diagonal;
       eval_valid <= table_last;
     end
   end
@@ -1931,6 +2870,19 @@ module fitter (
                    || (horner(m1_result) && horner(m2_result) && m1_result.diagonal == m2_result.diagonal
                        && m1_result.index == 4'd0 && m2_result.index == 4'd1))
     else $error("Horner steps of the two tables out of step");
+
+  // The interpolated z is rounded at bit 14 and limited to 12 bits.
+  function automatic logic signed [11:0] interpolated(input logic signed [47:0] value);
+    logic signed [34:0] rounded;
+    rounded = 35'(value >>> 14) + 35'(value[13]);
+    if (rounded > 35'sd2047) begin
+      return 12'sd2047;
+    end else if (rounded < -35'sd2048) begin
+      return -12'sd2048;
+    end else begin
+      return rounded[11:0];
+    end
+  endfunction
 
   // DENOMINATOR AND ERROR SUMS
   // The error is subtracted in DENOMINATOR and saturated in the cycle after it, which is
@@ -1976,7 +2928,7 @@ module fitter (
       if (m1_result.valid && m1_result.kind == OP_DSUM) begin
         dsum <= acc_first_re;
       end
-      if (m2_result.valid && m2_result.kind == OP_ESUM) begin
+      if (m2_result.valid && (m2_result.kind == OP_ESUM || m2_result.kind == OP_INTERP)) begin
         esum_re <= acc_second_re;
         esum_im <= acc_second_im;
       end
@@ -1997,7 +2949,7 @@ module fitter (
   fit_reciprocal u_reciprocal (
     .clk         (datapath_clk),
     .rst_n       (rst_n),
-    .start       (state == DENOMINATOR),
+    .start       (state == DENOMINATOR || (state == OBJECTIVE && step == 7'd8)),
     .denominator (denominator_next),
     .done        (reciprocal_done),
     .msb         (recip_msb),
@@ -2123,13 +3075,17 @@ module fitter (
 
   // The denominator is at least lambda, above 2^25, so msb - 3 is never below 22 and the first
   // 22 bits of the shift are fixed.
-  assign gain_shift   = 5'(recip_msb - 6'd25);
+  assign gain_shift   = objective_mode ? 5'(recip_msb - 6'(25 + OBJECT_GAIN)) : 5'(recip_msb - 6'd25);
   assign gain_high_re = m1_p_re[56:22];
   assign gain_high_im = m1_p_im[56:22];
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(m1_result.valid && m1_result.kind == OP_GAIN) || (recip_msb >= 6'd25))
     else $error("gain denominator below 2^25");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(m1_result.valid && m1_result.kind == OP_OBJECT) || (recip_msb >= 6'(25 + OBJECT_GAIN)))
+    else $error("objective denominator below its limit");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2142,6 +3098,65 @@ module fitter (
       gain_index <= m1_result.index;
       gain_shifted_re <= gain_part(57'(gain_high_re >>> gain_shift));
       gain_shifted_im <= gain_part(57'(gain_high_im >>> gain_shift));
+    end
+  end
+
+  // OBJECTIVE VALUE
+  // The objective leaves the gain shifter with 33 bits and two range flags, and it is rounded
+  // by one more bit into 32 bits in the next cycle.
+  logic signed [56:0] objective_wide;
+  logic [32:0]        objective_bits;
+  logic               objective_high;
+  logic               objective_low;
+  logic               objective_ready;
+  logic               objective_top_zeros;
+  logic               objective_fits;
+  logic signed [31:0] objective_value;
+  logic [32:0]        objective_plus_one;
+
+  assign objective_wide      = 57'(gain_high_re >>> gain_shift);
+  assign objective_top_zeros = (objective_wide[56:33] == '0);
+  assign objective_fits      = (objective_top_zeros && !objective_wide[32]) || ((objective_wide[56:33] == '1) && objective_wide[32]);
+  assign objective_plus_one  = objective_bits + 33'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      objective_bits  <= '0;
+      objective_high  <= 1'b0;
+      objective_low   <= 1'b0;
+      objective_ready <= 1'b0;
+      objective_value <= '0;
+    end else begin
+      objective_ready <= m1_result.valid && (m1_result.kind == OP_OBJECT);
+      if (m1_result.valid && m1_result.kind == OP_OBJECT) begin
+        objective_bits <= objective_wide[32:0];
+        objective_high <= (!objective_wide[56] && !objective_fits)
+                       || (objective_top_zeros && !objective_wide[32] && objective_wide[31:0] == '1);
+        objective_low  <= objective_wide[56] && !objective_fits;
+      end
+      if (objective_ready) begin
+        if (objective_high) begin
+          objective_value <= 32'sh7FFF_FFFF;
+        end else if (objective_low) begin
+          objective_value <= -32'sh8000_0000;
+        end else begin
+          objective_value <= objective_plus_one[32:1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      objective_minus  <= '0;
+      objective_centre <= '0;
+      objective_plus   <= '0;
+    end else if (state == OBJECTIVE && step == 7'(OBJECT_LAST)) begin
+      case (search_point)
+        2'd0: objective_minus <= objective_value;
+        2'd1: objective_centre <= objective_value;
+        default: objective_plus <= objective_value;
+      endcase
     end
   end
 
@@ -2535,6 +3550,11 @@ module fitter (
         pmat_wr_addr <= 8'(entry);
         pmat_wr_re   <= (row == column) ? PMAT_DIAGONAL : 32'd0;
         pmat_wr_im   <= '0;
+      end else if (store_pending) begin
+        pmat_wr_en   <= 1'b1;
+        pmat_wr_addr <= store_address;
+        pmat_wr_re   <= saturate63(store_wide_re);
+        pmat_wr_im   <= saturate63(store_wide_im);
       end else if (update_valid[1]) begin
         pmat_wr_en   <= 1'b1;
         pmat_wr_addr <= 8'(update_address[1]);
@@ -2548,9 +3568,12 @@ module fitter (
   always_comb begin
     pmat_rd_en   = 1'b0;
     pmat_rd_addr = '0;
-    if (state == PRODUCT && step < 7'd50) begin
+    if ((state == PRODUCT || state == SEARCH_PRODUCT) && step < 7'd50) begin
       pmat_rd_en   = 1'b1;
       pmat_rd_addr = 8'(pmat_entry(row_first, column));
+    end else if (state == CROSS_PRODUCT && step < 7'd10) begin
+      pmat_rd_en   = 1'b1;
+      pmat_rd_addr = CROSS_BASE + 8'(step);
     end else if (update_read) begin
       pmat_rd_en   = 1'b1;
       pmat_rd_addr = 8'(update_entry);
@@ -2558,8 +3581,10 @@ module fitter (
   end
 
   // Port B reads for the second multiplier in the product pass, which has no writes.
-  assign pmat_b_read = (state == PRODUCT) && (step < 7'd50);
-  assign pmat_b_addr = pmat_b_read ? 8'(pmat_entry(row_second, column)) : pmat_wr_addr;
+  assign pmat_b_read = ((state == PRODUCT || state == SEARCH_PRODUCT) && step < 7'd50)
+                    || (state == CROSS_PRODUCT && step < 7'd10);
+  assign pmat_b_addr = !pmat_b_read ? pmat_wr_addr
+                     : (state == CROSS_PRODUCT) ? CROSS_BASE + 8'(step) : 8'(pmat_entry(row_second, column));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

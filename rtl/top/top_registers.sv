@@ -42,7 +42,7 @@ module top_registers (
   input  logic        fit_error,
   input  logic [2:0]  fit_error_code,
   input  logic [3:0]  fit_best_lag,
-  input  logic [3:0]  fit_frac_delay,
+  input  logic [9:0]  fit_frac_delay,            // signed, 1/256 sample
   input  logic [31:0] fit_cycles,
   input  logic [15:0] fit_samples,
   output logic [4:0]  weight_index,
@@ -333,7 +333,7 @@ module top_registers (
       ADDR_XBAR_MAP:    register_rdata = {28'd0, xbar_map};
       ADDR_XBAR_STATUS: register_rdata = {30'd0, xbar_status};
       ADDR_FIT_CTRL:    register_rdata = {15'd0, fit_load_tables, fit_cap_delay, fit_lambda_shift, 2'd0, fit_lane};
-      ADDR_FIT_STATUS:  register_rdata = {16'd0, fit_frac_delay, fit_best_lag, 1'b0, last_error_code, 1'b0, last_error, last_ok, status_busy};
+      ADDR_FIT_STATUS:  register_rdata = {6'd0, fit_frac_delay, 4'd0, fit_best_lag, 1'b0, last_error_code, 1'b0, last_error, last_ok, status_busy};
       ADDR_IRQ_STATUS:  register_rdata = {29'd0, irq_status};
       ADDR_IRQ_ENABLE:  register_rdata = {29'd0, irq_enable};
       ADDR_ENERGY_MIN:  register_rdata = fit_energy_min;

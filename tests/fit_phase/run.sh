@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Closed-loop fits at the feedback sampling phases 0, 0.5 and 0.7 of a DAC sample (top testbench, frac_delay).
+# Closed-loop fits at the feedback sampling phases 0, 0.25, 0.5 and 0.7 of a DAC sample (top testbench, frac_delay).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -39,7 +39,7 @@ def main():
         fit_ctrl,
         ENERGY_MIN,
         fitter.best_lag & 0xF,
-        fitter.frac & 0xF,
+        fitter.fraction & 0x3FF,
         iq_to_word(*z),
     ]
     for re, im in weights:
@@ -49,7 +49,7 @@ def main():
     lines += ["%08x" % w for w in words]
     with open(os.path.join(HERE, "exact_fit.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("z", z, "lag", fitter.best_lag, "fraction", fitter.frac)
+    print("z", z, "lag", fitter.best_lag, "fraction", fitter.fraction)
 
 
 if __name__ == "__main__":

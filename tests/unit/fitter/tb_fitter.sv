@@ -22,7 +22,7 @@ module tb_fitter;
   logic        error_pulse;
   logic [2:0]  error_code;
   logic [3:0]  best_lag;
-  logic [3:0]  frac_delay;
+  logic [9:0]  frac_delay;
   logic [31:0] fit_cycles;
   logic [15:0] fit_samples;
   logic [4:0]  weight_index = '0;
@@ -204,6 +204,45 @@ module tb_fitter;
     end
   end
 
+  // TRACE OF THE INTERPOLATION OF THE FIRST SAMPLE (+trace_interp)
+  int trace_interp = 0;
+
+  always @(posedge clk) begin
+    if (trace_interp > 0 && u_fitter.fitted == 0 && !u_fitter.priming && u_fitter.state == u_fitter.FETCH) begin
+      $display("interp step %0d pd %06x a2 %0d %0d b2 %0d %0d tag %0d %0d esum %0d %0d z %0d %0d", u_fitter.step,
+               u_fitter.pd_q, u_fitter.m2_a_re, u_fitter.m2_a_im, u_fitter.m2_b_re, u_fitter.m2_b_im,
+               u_fitter.m2_result.valid, u_fitter.m2_result.kind, u_fitter.esum_re, u_fitter.esum_im, u_fitter.z_i,
+               u_fitter.z_q);
+    end
+  end
+
+  // TRACE OF THE DELAY SEARCH (+trace_search)
+  int trace_search = 0;
+
+  always @(posedge clk) begin
+    if (trace_search > 0 && u_fitter.state == u_fitter.OBJECTIVE && u_fitter.step == 7'(u_fitter.OBJECT_LAST)) begin
+      $display("point whole %0d fraction %0d taps %0d %0d %0d %0d %0d %0d %0d %0d", u_fitter.point_whole,
+               u_fitter.point_fraction, u_fitter.taps[0], u_fitter.taps[1], u_fitter.taps[2], u_fitter.taps[3],
+               u_fitter.taps[4], u_fitter.taps[5], u_fitter.taps[6], u_fitter.taps[7]);
+      $display("  p0 %0d %0d p1 %0d %0d r00 %0d r11 %0d r01 %0d %0d r10 %0d %0d den %0d objective %0d",
+               u_fitter.p0_re, u_fitter.p0_im, u_fitter.p1_re, u_fitter.p1_im, u_fitter.r00, u_fitter.r11,
+               u_fitter.r01_re, u_fitter.r01_im, u_fitter.r10_re, u_fitter.r10_im, u_fitter.search_den,
+               u_fitter.objective_value);
+    end
+    if (trace_search > 2 && u_fitter.state == u_fitter.OBJECTIVE && u_fitter.step <= 7'd12) begin
+      $display("  step %0d a1 %0d %0d b1 %0d %0d conj %0d tag %0d %0d", u_fitter.step, u_fitter.m1_a_re, u_fitter.m1_a_im,
+               u_fitter.m1_b_re, u_fitter.m1_b_im, u_fitter.m1_conj_b, u_fitter.m1_tag[0].valid, u_fitter.m1_tag[0].index);
+    end
+    if (trace_search > 1 && u_fitter.state == u_fitter.OBJECTIVE && u_fitter.step == 7'd34) begin
+      $display("  m0 %0d m1 %0d x %0d %0d numerator %0d recip %0d msb %0d", u_fitter.acc_re[0], u_fitter.acc_re[2],
+               u_fitter.acc_re[4], u_fitter.acc_im[4], u_fitter.acc_re[6], u_fitter.recip_value, u_fitter.recip_msb);
+    end
+    if (trace_search > 0 && u_fitter.state == u_fitter.VERTEX && u_fitter.step == 7'(u_fitter.VERTEX_LAST)) begin
+      $display("vertex num %0d bend %0d quotient %0d delay %0d", u_fitter.vertex_num, u_fitter.vertex_bend,
+               u_fitter.vertex_quotient, u_fitter.vertex_delay);
+    end
+  end
+
   // TRACE OF THE FIRST FITTED SAMPLES (+trace)
   int trace_samples = 0;
 
@@ -268,6 +307,8 @@ module tb_fitter;
     void'($value$plusargs("capture_error=%d", capture_error));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("trace=%d", trace_samples));
+    void'($value$plusargs("trace_interp=%d", trace_interp));
+    void'($value$plusargs("trace_search=%d", trace_search));
     $readmemh(case_file, vector);
     expected_code = (capture_error != 0) ? capture_error : int'(vector[3]);
 
@@ -318,9 +359,9 @@ module tb_fitter;
         $display("FAIL error code %0d", error_code);
         errors++;
       end
-      if (best_lag != vector[4][3:0] || frac_delay != vector[5][3:0]) begin
+      if (best_lag != vector[4][3:0] || frac_delay != vector[5][9:0]) begin
         $display("FAIL lag %0d fraction %0d, model %0d %0d", $signed(best_lag), $signed(frac_delay),
-                 $signed(vector[4][3:0]), $signed(vector[5][3:0]));
+                 $signed(vector[4][3:0]), $signed(vector[5][9:0]));
         errors++;
       end
       for (int i = 0; i < 20; i++) begin

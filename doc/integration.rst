@@ -162,11 +162,11 @@ Run a fit:
 1. Write FIT_CTRL with the lane, the lambda shift (8 is lambda = 1 - 1/256), the coarse capture delay and the load bit.
 2. Set ENERGY_MIN for the lowest feedback level at which a fit is accurate enough. The default of 256 (about 16 LSB rms) only rejects an idle carrier. P starts at 64 I, so a fit on weak feedback pulls the weights toward zero. On a 16APSK carrier through a linear amplifier at ``s`` = 8, the reference model puts the fitted ``w_(0,0)`` at 0.55 of the right value with 16 LSB rms of feedback, 0.975 with 100 LSB rms and 0.990 with 160 LSB rms, and a double-precision RLS with the same P(0) agrees (``model/fit_level.py``). ENERGY_MIN should sit at a level whose shrink the system accepts. It compares 248/256 of the mean power, so 100 LSB rms is 9,687.
 3. Enable the fit interrupts in IRQ_ENABLE and write 1 to FIT_CMD.
-4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 400 us, of which the table update is about 8 us.
+4. Wait for ``irq`` (or until FIT_STATUS bit 0 falls). A fit takes about 440 us, of which the fine delay search is about 37 us and the table update about 8 us.
 5. Read FIT_STATUS. Bit 1 means the fit passed, and the tables were loaded if FIT_CTRL bit 16 was set. Bit 2 with the code in bits 6:4 means the old tables and weights were kept: 1 is a capture that failed, 2 a carrier that ran dry in the window, 3 too little power, 4 an overflow in the least-squares pass (feedback near full scale, for example).
 6. Clear IRQ_STATUS by writing the bits that were read.
 
-The fit improves the carrier only when the feedback ADC samples close to the DAC sample instants. ``fb_clk`` is asynchronous, and at a sampling phase between DAC samples two fits leave the carrier error where it was or make it worse (about -25 dB at half a sample, against -45 dB on the DAC sample, in the top testbench), so the tables should be loaded only where the system checks the result. The best lag in FIT_STATUS should stay near zero. If it sits at -4 or +4, the coarse capture delay is wrong by more than the search covers and should be moved by the lag. A fit loads the tables whether or not predistortion is enabled, so the first fit can run with predistortion off and CTRL bit 3 can be set once it has succeeded. A fit should run only on a carrier that is on the air, since the capture checks reject an idle one.
+``fb_clk`` is asynchronous, so the feedback ADC samples at any phase between DAC samples. The fitter finds the feedback's delay to 1/256 sample and interpolates the predistorter output to it, and FIT_STATUS bits 25:16 report the fraction. In the top testbench's closed loop two fits take the carrier error at the DAC instants from about -26 dB to -45.4, -42.4, -41.1 and -40.6 dB with the feedback sampled 0, 0.25, 0.5 and 0.7 of a sample after the DAC sample. Between DAC samples a predistorter at two samples per symbol does not set the amplifier's input, so the error seen at the feedback's own sampling instants stays near -31 dB at half a sample with any fit. A monitor that judges the fit from the feedback samples should allow for that. The best lag in FIT_STATUS should stay near zero. If it sits at -4 or +4, the coarse capture delay is wrong by more than the search covers and should be moved by the lag. A fit loads the tables whether or not predistortion is enabled, so the first fit can run with predistortion off and CTRL bit 3 can be set once it has succeeded. A fit should run only on a carrier that is on the air, since the capture checks reject an idle one.
 
 Read the status:
 

@@ -247,7 +247,7 @@ W1C bits are cleared by writing 1. When a clear and a new event meet in one cycl
      - FIT_STATUS
      - R
      - 0
-     - [0] busy, [1] last fit ok, [2] last fit error, [6:4] error code, [11:8] best lag (signed, -4 to +4), [15:12] fractional delay (signed, 1/16 sample)
+     - [0] busy, [1] last fit ok, [2] last fit error, [6:4] error code, [11:8] best lag (signed, -4 to +4), [25:16] fractional delay (signed, 1/256 sample, -255 to +256)
    * - 0x01C
      - IRQ_STATUS
      - R/W1C
@@ -281,7 +281,7 @@ W1C bits are cleared by writing 1. When a clear and a new event meet in one cycl
 
 Error codes are 1 (capture failed, by time-out after 1,024 ``core_clk`` cycles or because the feedback domain was reset), 2 (a predistorter sample in the capture window came from an underflow), 3 (the mean power of the feedback or of the predistorter output is below ENERGY_MIN) and 4 (arithmetic overflow in the recursive least-squares pass, where a regressor term, an entry of P or of pi, the a-priori error, a gain or a weight saturated in its fixed-point format). A failed fit leaves the tables and the weights as they were.
 
-FIT_STATUS bits 1 and 2 are cleared when a fit starts and show its result when it ends. Bits 6:4 keep the code of the last failed fit. Bits 11:8 and 15:12 hold the lag and the fractional delay of the last fit that passed its capture and energy checks, and the fractional delay is zero when the best lag is -4 or +4. A lambda shift written below 7 is stored as 7 and one above 12 as 12. IRQ_STATUS bit 0 is set when a fit ends without error (after the table update when FIT_CTRL bit 16 is set), and bit 1 when it ends with an error. Bit 2 is set by every discarded beat. ``irq`` follows IRQ_STATUS and IRQ_ENABLE through a synchronizer on ``hclk``, a few ``hclk`` cycles late.
+FIT_STATUS bits 1 and 2 are cleared when a fit starts and show its result when it ends. Bits 6:4 keep the code of the last failed fit. Bits 11:8 and 25:16 hold the lag and the fractional delay of the last fit that passed its capture and energy checks. The feedback's delay found by the fit is the lag plus the fraction / 256 samples, so a feedback sampled a fraction f of a sample later reads about 256 f less, modulo 256, since the lag takes the whole samples. The fractional delay is zero when the best lag is -4 or +4, and bits 15:12 read 0. A lambda shift written below 7 is stored as 7 and one above 12 as 12. IRQ_STATUS bit 0 is set when a fit ends without error (after the table update when FIT_CTRL bit 16 is set), and bit 1 when it ends with an error. Bit 2 is set by every discarded beat. ``irq`` follows IRQ_STATUS and IRQ_ENABLE through a synchronizer on ``hclk``, a few ``hclk`` cycles late.
 
 Lane registers
 --------------

@@ -216,8 +216,8 @@ A fit runs these steps, and a failed check keeps the old tables and reports the 
 1. Capture (errors 1 and 2 above).
 2. Lag search. The fitter correlates ``|y|^2`` with ``|z|^2`` over lags -4 to +4 (positive when the feedback is late) and takes the first largest value. The synchronizer of the capture request and the loop through the DAC and the amplifier move the window by a sample from one capture to the next, and a window one sample off turns the fit into a prediction filter.
 3. Energy check, in the same scan of the window. The fitter sums ``|y|^2 / 2`` and ``|z|^2 / 2`` (each halved with truncation, in LSB squared) over the 248 window positions c = 4 to 251 and shifts each sum right by 7, which gives 248/256 of the mean power. Both results must reach ENERGY_MIN, or the fit ends with error 3. A constant-envelope carrier of mean power 180,000 therefore passes ENERGY_MIN = 174,375 and fails 174,376.
-4. Fractional delay. For a best lag in -3 to +3, a parabola through the correlation at the best lag and its neighbours gives the fractional offset in 1/16 sample (range -8 to +7). The feedback is then interpolated linearly at ``n + lag + frac/16`` before the regressor. This does not keep the feedback ADC's sampling phase out of the carrier. On a carrier at two samples per symbol the parabola is biased toward whole samples and scattered, a step of 1/16 sample is too coarse, and linear interpolation at half a sample is a two-tap average, 3 dB down at a quarter of the sample rate, which the fit builds into its memory taps. In the top testbench's closed loop (``frac_delay``), two fits take the carrier error from -26 dB to -45 dB when the feedback is sampled on the DAC sample, but leave it at -26 dB and -25 dB when it is sampled 0.5 and 0.7 of a sample later. A mend needs a finer and unbiased fraction and a band-limited interpolator, which do not fit in the cycle budget as the fitter stands.
-5. Recursive least squares over 248 aligned pairs, starting at the second usable one because tap ``m = 1`` needs the sample before it. P starts at 64 times the identity and w at zero.
+4. Fine delay. For a best lag in -3 to +3 the fitter searches the feedback's delay to 1/256 sample within one sample of the lag, and takes the predistorter output interpolated to that delay as the target (see Fine delay below). At the lags -4 and +4 the delay is the lag itself.
+5. Recursive least squares over 248 aligned pairs, starting at the second usable one because tap ``m = 1`` needs the sample before it. The regressor is formed from ``y[n + W]`` and the target ``z[n]`` in the update below is the interpolated ``z``. The pairs start at n = 4, or at n = 5 when W is -4. P starts at 64 times the identity and w at zero.
 6. Overflow check. If any value of the pass saturated in its format (see Overflow below), the fit ends with error 4.
 7. Evaluation into the lane's tables when FIT_CTRL bit 16 is set.
 
@@ -232,6 +232,27 @@ Per sample the update is::
 
 The conjugate in the weight update matters. With ``w + g*e`` the weights rotate by twice the sample phase at each step and never converge, which real-valued test data does not show. ``lambda = 1 - 2^-s`` with ``s`` from FIT_CTRL (7 to 12), and the division by ``lambda`` is the shift and add ``t + (t >> s) + (t >> 2s)``.
 
+Fine delay
+~~~~~~~~~~
+
+The feedback ADC samples the amplifier output between DAC samples at a phase that no clock relation fixes, so the feedback is late by a whole lag and a fraction. A fit with the wrong fraction builds the error into its memory taps. The fitter therefore estimates the delay ``d`` in 1/256 sample (29 ps) and fits ``y[n + W]`` against ``z`` interpolated at ``n + f/256``, with ``W = ceil(d / 256)`` and ``f = 256 W - d`` (0 to 255). The reference is ``FixedFitter`` in the fitter reference model, to which the fitter is exact, and the model study of the method is in ``runs/fine_delay_study.rst``.
+
+* Window sums. With the best lag L, the fitter forms over the window n = L + 5 to L + 250 (246 positions) the cross sums ``C(k) = sum y[n] conj(z[n - L + 4 - k])`` and the auto sums ``S(a, b) = sum conj(z[n - L + 4 - a]) z[n - L + 4 - b]`` for k, a and b from 0 to 9, exactly. Only the row ``S(0, b)`` is summed, and ``S(a, b) = S(a - 1, b - 1) + conj(z[9 - a]) z[9 - b] - conj(z[255 - a]) z[255 - b]`` gives the rest.
+* Normalization. The cross sums are shifted left until their largest part reaches 2^30 (the shift is 30 less the leading one of the OR of the parts' one's complement magnitudes). The auto sums are shifted left by 28 less the leading one of the energy sum of ``z`` of step 3, at least 0, and saturated to 32 bits. They are kept in the P macros, which are free until P is initialized, the auto sums at the addresses of P and ``C(k)`` at address 64 + k.
+* Objective. For a point d, the taps ``t_j`` of the fraction f (below) form ``tau0[W - L + 7 - j] = t_j`` and ``tau1[W - L + 8 - j] = t_j`` over the ten lags. With ``p_i = tau_i . C`` and ``r_ij = tau_i^T S tau_j``, the energy of y that ``a z(n - d) + b z(n - d - 1)`` explains is ``(r11 |p0|^2 + r00 |p1|^2 - 2 Re(conj(p0) r01 p1)) / (r00 r11 - |r01|^2)``. The second regressor takes up the amplifier's memory, which pulls the plain correlation peak late by up to 13/256.
+* Search. The start is ``256 L + 16 frac``, with the 1/16 fraction of the parabola through the ``|y|^2 |z|^2`` correlation at the best lag. Three rounds with steps of 64, 16 and 4 each evaluate the objective J at ``d - step``, ``d`` and ``d + step``. With ``num = J+ - J-`` and ``bend = 2 Jc - J- - J+``, d moves by ``floor((step |num| + bend) / (2 bend))``, at most the step, in the sign of num when bend is positive, and by a whole step toward the larger end otherwise. Every point and every result is held to ``256 (L - 1) + 1`` to ``256 (L + 1)``.
+* Taps. The eight taps for the positions n - 3 to n + 4 follow a Hann-windowed sinc of half-width 5 through a cubic Farrow structure. The constants are Q2.13, row k for f^k (taps n - 3 to n + 4)::
+
+      f^0:      0      0      0   8192      0      0      0      0
+      f^1:  -1042   3020  -8002    533   7251  -2769    998   -164
+      f^2:   1906  -4939  13053 -18303  10739  -2680   1149   -734
+      f^3:   -864   1904  -5026   9572  -9827   5490  -2170    904
+
+  Starting from ``g = c3 * 256``, each of k = 2, 1, 0 forms ``g = round(g * 16 f / 2^12) + c_k * 256``, and the tap is ``g`` rounded at bit 7 to Q2.14. The f^0 row is the unit pulse, so the taps at f = 0 pass ``z`` unchanged. The largest tap error against the windowed sinc is 5.0e-3.
+* Interpolation. The target is ``sum t_j z[n + j - 3]`` rounded at bit 14 and limited to 12 bits. Reads past index 255 take index 255, where the taps are zero.
+
+FIT_STATUS bits 25:16 report ``d - 256 L`` as a signed fraction in 1/256 sample (-255 to +256).
+
 P is Hermitian, so only its upper triangle of 55 complex words is stored, row by row, with entry (i, j), i <= j, at address ``9i - i(i-1)/2 + j``. The real parts are in ``u_pmat_re`` and the imaginary parts in ``u_pmat_im`` at the same address. The update pass reads one entry per cycle on port A and writes one on port B. Address sequencing never reads and writes one address in the same cycle, and an assertion checks it.
 
 Datapath
@@ -244,7 +265,11 @@ The fitter has two complex multipliers (``u_cmul_first`` and ``u_cmul_second``),
 * Shared reads. One read of the regressor feeds both multipliers in the product and error passes. One read of the weights serves the error sum and the weight update, each in a state of its own, and an assertion checks that only one of them uses it in a cycle. The table update takes its weights straight from the weight registers, which no longer change then.
 * pi operand. The error, gain and update passes take an entry of pi through one multiplexer over the ten accumulators, which is saturated into a register ahead of the operand multiplexer. Its select is therefore decoded two cycles before the product is issued. Every pass that uses pi is entered after a fixed count, and the reciprocal answers 25 cycles after its start (asserted), so the sequencer's counters are enough for the decode.
 * Gains. The gains form a shift register that is read only at ``g[0]``. The gain pass shifts them in in index order, and the update pass rotates them by one at the end of every row, so ``g[0]`` holds the gain of the row in use. The weight update of ``w[r]`` is issued at the diagonal entry of row r.
-* Lag search. The scan makes three passes over the capture, one index per cycle and 260 cycles per pass. In each pass each multiplier accumulates one pair of lags, as the real and imaginary parts of one product of ``|z|^2`` with two values of ``|y|^2``. The last pass gives lag +4 on the first multiplier and the two energy sums on the second (products with a unit operand). PICK then reads the nine correlations in order through one multiplexer and keeps the values before and after the first maximum. The read is registered and each compare takes the value read in the cycle before, so PICK takes ten cycles. The energy compare is registered in every cycle and read in ENERGY, since the sums are final by then. The fractional delay uses one 49-bit adder, first for the setup of the parabola (one operation per cycle over five cycles) and then for up to nine steps of the division.
+* Lag search. The scan makes three passes over the capture, one index per cycle and 260 cycles per pass. In each pass each multiplier accumulates one pair of lags, as the real and imaginary parts of one product of ``|z|^2`` with two values of ``|y|^2``. The last pass gives lag +4 on the first multiplier and the two energy sums on the second (products with a unit operand). PICK then reads the nine correlations in order through one multiplexer and keeps the values before and after the first maximum. The read is registered and each compare takes the value read in the cycle before, so PICK takes ten cycles. The energy compare is registered in every cycle and read in ENERGY, since the sums are final by then. The fractional start of the search uses one 49-bit adder, first for the setup of the parabola (one operation per cycle over five cycles) and then for up to nine steps of the division.
+* Window sums (SUMS). Ten passes over the capture, five for the cross sums and five for the auto row, each multiplier one lag per pass. The predistorter output enters a ten-entry window register, and the operands are staged one cycle ahead into registers that are zero outside the passes. Each auto pass goes on with the edge terms of its two diagonals in the same accumulation run (the leaving terms with ``-z``, the second multiplier one cycle behind a product with zero), and every partial sum is written into the P macros through a shifter in the cycle in which it is final. The cross sums wait in the accumulators and are written in STORE_CROSS once their shift is known.
+* Search points. Per point, TAPS runs the Farrow constants through the table update's Horner loop (taps 0 to 3 on the first multiplier, 4 to 7 on the second, u = 16 f). CROSS_PRODUCT forms ``p1`` and ``p0``, and SEARCH_PRODUCT forms ``S tau1`` and then ``S tau0`` as the product pass does over whole rows. ENERGY_TERM forms ``r11`` and ``r01``, and then ``r00`` and ``r10`` (``r10`` in place of ``conj(r01)``), reading the products through pi. Every accumulator value reaches an operand through pi, with tau times 8 or 64 as operand b to set the scale, and each result is kept in a 32-bit register. OBJECTIVE forms ``|p0|^2``, ``|p1|^2`` and ``conj(p0) p1`` on the first multiplier, the denominator on the second (``Re(r01 r10)`` enters negated as the product of the swapped parts), and the numerator with ``-2 r01`` from its own register. The reciprocal divides, and the gain shifter takes the objective with 12 more bits than a gain into a 32-bit register.
+* Vertex (VERTEX). A 44-bit adder takes the differences, the dividend and seven restoring steps of two cycles each.
+* Interpolation. In FETCH the second multiplier reads ``z[n - 3]`` to ``z[n + 4]`` and accumulates them with the taps under index 11. The sum is captured like the error sum and rounded into the target before the error subtraction.
 
 Several paths are narrower than the 48-bit accumulators, because the ranges of their operands allow it. Where the range is not given by the widths alone, an assertion checks it in simulation.
 
@@ -362,7 +387,21 @@ The fitter must take one captured sample per 256 cycles or fewer (Erubescite-DPD
      -
      - 209 of 256
 
-The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the fractional delay, the P initialization another 55, and the overflow check two. With the capture (about 520 cycles) and the table update (1,053 cycles), a whole fit takes about 54,100 cycles (400 us). The top testbench counts a whole fit from the FIT_CMD write to the fit-done interrupt, which follows the table update, and prints that count divided by the 256 captured samples and rounded up as ``FIGURE fit_cycles``, which must be at most 256.
+The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is 209.0 per sample (384 us for the pass). The lag search is not part of that count. It takes 780 scan cycles and about 30 more for the pick and the start of the fine delay, the P initialization another 55, and the overflow check two. The fine delay takes 5,050 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - window sums, ten passes of 283 cycles, and the store of the cross sums
+     - 2,842
+   * - nine points of 236 cycles (taps 23, p 20, two passes over S of 57 and two of r of 18, objective 43)
+     - 2,124
+   * - three vertices of 20 cycles, the start and the taps of the result
+     - 84
+
+With the capture (about 520 cycles) and the table update (1,053 cycles), a whole fit takes about 59,100 cycles (438 us). The top testbench measures 59,128 cycles, 231 per captured sample. The top testbench counts a whole fit from the FIT_CMD write to the fit-done interrupt, which follows the table update, and prints that count divided by the 256 captured samples and rounded up as ``FIGURE fit_cycles``, which must be at most 256.
 
 Loop budget
 ~~~~~~~~~~~

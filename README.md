@@ -32,37 +32,32 @@ project's testbench that fails on the RTL before it (commits d996fde to c6b4b04)
 * The evaluator takes u = 2^17 for index 0 at INDEX_SHIFT 27 (top `evaluator`).
 
 The scan chains of each lane also reach `scan_out` through an AND with `scan_en`, so the scan outputs stay low in
-functional mode. The top testbench now prints `fit_cycles` over a whole fit with its table update: 252 cycles per
-captured sample, against the statement of work's 256.
+functional mode. The top testbench now prints `fit_cycles` over a whole fit with its table update: 231 cycles per
+captured sample (59,128 cycles), against the statement of work's 256.
 
-One defect is not mended: **the fit does not keep the feedback ADC's sampling phase out of the carrier.** In the
-top testbench's closed loop (`frac_delay` at three phases, `tests/fit_phase/run.sh`), with a band-limited DAC
-waveform and a compressing amplifier with memory, two fits take the carrier error from -26.1 dB to -44.9 dB when the
-feedback is sampled on the DAC sample, but leave it at -25.7 dB and -24.6 dB when it is sampled 0.5 and 0.7 of a
-sample later. Taken at the DAC instants, where the band-limited waveform equals the DAC samples and the predistorter
-sets the amplifier's input exactly, the error after the fits is -45.0, -26.0 and -25.3 dB (commit 39033d7), so the
-fits at those phases do not improve the carrier at either instant. The test fails and stands in `signoff/pending`, and the -41 dB target is met only at the whole-sample
-phase. The sign-off bench runs `frac_delay`'s closed loop at the whole-sample phase alone, because a failing run
-stops the coverage, mutant and gate-level checks, and adds one fit at half a sample there that checks only the
-reported fractional delay.
+**The fit now keeps the feedback ADC's sampling phase out of the carrier at the DAC instants** (commits a181c90
+to the present). The fitter searches the feedback's delay to 1/256 sample by a least-squares fit with two
+regressors, on window sums made exactly from whole-lag sums, interpolates the predistorter's output to it by an
+8-tap Farrow interpolator, and reports the fraction in FIT_STATUS bits 25:16. It pays for the search with a table
+update on its two complex multipliers (1,053 cycles in place of about 11,300). It matches its reference model
+bit for bit (fitter unit testbench, 13 cases with stalls and capture errors), and the top testbench's twelve
+bench runs pass. In the closed loop of `frac_delay` (`tests/fit_phase/run.sh`, four phases) two fits give:
 
-The mend is built in RTL on development branches and passes its testbenches, but its top layout does not yet meet
-setup, so it is not in this design (`runs/fine_delay_layout.rst`). The fitter searches the feedback's delay to
-1/256 sample by a least-squares fit with two regressors, interpolates the predistorter's output to it by an 8-tap
-Farrow interpolator, and pays for the search with a table update on the fitter's two complex multipliers (1,065
-cycles instead of about 11,300), so a whole fit takes 229 cycles per captured sample. It matches its reference
-model bit for bit, and the sign-off bench, coverage and mutants checks pass on it. In the same closed loop two fits
-take the carrier error at the DAC instants to -45.4, -42.9, -40.2 and -41.0 dB at 0, 0.25, 0.5 and 0.7 of a sample,
-so the -41 dB target would still be missed at half a sample by 0.8 dB, and the checks at the feedback sampling
-instants would still fail between a quarter and three quarters of a sample (see the study below). Laid out at the
-top, the larger fitter first crowded the band so that global routing detoured nets by millimetres. With a band
-sized at a utilization of 0.50 in place of 0.58 it routed without overflow but missed setup after routing by 1.05
-ns once extracted, led by five path groups of the fitter. Those groups now have register stages on a further branch
-that keeps every result and the fit's cycle count. With them the top's clock tree reads -0.186 ns at slow, as the
-main line's build did before it closed, but global routing reads -1.190 ns after the electrical repair, led by
-groups that the stages did not touch, so the layout still needs work. An earlier mend, built in a working copy
-whose sources are not in this repository, took the carrier to -33.5, -31.2 and -33.1 dB at 0.25, 0.5 and 0.7 of a
-sample and missed timing by 3.4 ns in the fitter's own placement.
+| feedback sampled after the DAC sample | 0 | 0.25 | 0.5 | 0.7 |
+|---|---|---|---|---|
+| carrier error at the DAC instants, before / after (dB) | -26.1 / -45.4 | -26.1 / -42.4 | -26.0 / -41.1 | -26.2 / -40.6 |
+| error after a three-tap linear filter, DAC instants (dB) | -34.9 / -45.7 | -34.9 / -44.2 | -34.7 / -44.5 | -35.3 / -44.2 |
+| carrier error at the feedback sampling instants (dB) | -26.1 / -45.3 | -25.6 / -34.0 | -25.6 / -31.4 | -26.2 / -32.9 |
+
+Before the mend the same loop left -26.0 and -25.3 dB at the DAC instants at 0.5 and 0.7. Two misses remain and
+`tests/fit_phase/run.sh` still fails on them (`signoff/pending`): the -41 dB target at the DAC instants is missed
+at 0.7 of a sample by 0.4 dB (-40.6 dB, where the search is 2/256 to 3/256 early), and the checks at the feedback
+sampling instants (10 dB of improvement, within 6 dB of the whole-sample phase) fail between a quarter and 0.7 of
+a sample, where a predistorter at two samples per symbol does not set the amplifier's input (the floor below). The
+sign-off bench runs `frac_delay` at the whole-sample phase alone, with one fit at half a sample that checks the
+reported fraction. **The top has not been laid out from this RTL.** A mend of the same method built earlier on
+development branches missed setup after routing at the top by 1.05 to 1.19 ns (`runs/fine_delay_layout.rst`),
+and this one has the same kind of datapath, so its layout is the next work.
 
 A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
 two limits and a way to the mend:
@@ -75,11 +70,11 @@ two limits and a way to the mend:
 * The delay must be right within about 1/256 sample: 2/256 costs about 4 dB.
 * A least-squares search of the delay with two regressors, on window sums made exactly from whole-lag sums, with an
   8-tap interpolator on the DAC samples, reaches -43.1 dB on the mean and -39.4 dB at worst at the DAC instants
-  (nine phases, three seeds), against -27.8 dB today. The peak of the complex correlation is biased late by the
-  amplifier's memory and stays near -28 dB. The search needs about 3,700 more cycles per fit than the budget
-  leaves, which a table update on the fitter's two complex multipliers frees.
+  (nine phases, three seeds), against -27.8 dB for the fitter before it. The peak of the complex correlation is biased late by the
+  amplifier's memory and stays near -28 dB. The fitter's fixed-point form of the method reads the same figures in
+  the model.
 
-**Both levels were laid out again from this RTL by `make`, in a build folder that started empty**
+**Both levels were laid out again by `make`, from the RTL before the fine delay, in a build folder that started empty**
 (`runs/repair_layout.rst`). The lane's global route overflowed round its macro column until the flow's shadow
 search was changed (commit 8edcc9b), and the lane that then routed missed timing by small amounts behind weak
 drivers. A closure round after the lane's ECO now sizes those drivers, buffers the clock pins that the ECO left on
@@ -120,7 +115,7 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 
 Known weaknesses, each with its figure:
 
-* The fractional sampling delay above.
+* The fine delay above: the -41 dB miss at 0.7 of a sample, the feedback-instant floor, and no layout of this RTL.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
 * The DAC outputs' window between setup at slow in func and hold in shift is narrow: on this build the tightest
@@ -164,8 +159,8 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, commit 6cc9880 |
-| fitter cycles per captured sample over a whole fit with its table update | at most 256 | 252 (64,298 cycles) | top testbench `fit`, commit c6b4b04 |
-| fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | at the feedback sampling instants -44.9 dB with the feedback sampled on the DAC sample, -25.7 and -24.6 dB at 0.5 and 0.7 of a sample; at the DAC instants -45.0, -26.0 and -25.3 dB (**miss**) | `tests/fit_phase/run.sh`, commit 39033d7 |
+| fitter cycles per captured sample over a whole fit with its table update | at most 256 | 231 (59,128 cycles) | top testbench `fit`, branch fracdelay2 |
+| fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | at the DAC instants -45.4, -42.4, -41.1 and -40.6 dB at 0, 0.25, 0.5 and 0.7 of a sample (**miss** at 0.7); at the feedback sampling instants -45.3, -34.0, -31.4 and -32.9 dB (**miss**, floor between DAC samples) | `tests/fit_phase/run.sh`, branch fracdelay2 |
 | fit with saturating values | error 4, tables and weights kept, or the least-squares weights | inputs A, B and C pass | top testbench `fit_overflow`, commit c6b4b04 |
 | lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, commit 6cc9880 |
 | top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only bench,mutants,coverage,gatesim` at 88ad7cd |
@@ -220,7 +215,7 @@ project's checkout in about 22 minutes, and at 026e1ee in a fresh clone with an 
 two layout runs shared the machine.
 
 `tests/fit_phase/run.sh` (`make check-fit-phase`, one of the own checks) runs the top testbench's `frac_delay`
-at all three feedback sampling phases, and fails on this design (`signoff/pending`).
+at the feedback sampling phases 0, 0.25, 0.5 and 0.7, and fails on this design (`signoff/pending`).
 
 Two unit testbenches of the fitter run outside CI, each built with Verilator into `build/fitter/`.
 `tests/unit/fitter/run.sh` checks the fitter and the evaluator bit for bit against `model/fitter.py` on the cases of

@@ -242,6 +242,15 @@ module fitter (
   tag_t m2_tag [LATENCY + 1];
   tag_t m1_issue;
   tag_t m2_issue;
+  tag_t m1_result;
+  tag_t m2_result;
+
+  // decodes used ahead of their sections
+  logic       product_read_d1;
+  logic [3:0] product_column_d1;
+  logic       fetch_next;
+  logic       search_product_next;
+  logic       energy_term_next;
 
   function automatic logic signed [31:0] saturate32(input logic signed [47:0] value);
     if (value > 48'sh0000_7FFF_FFFF) begin
@@ -1842,11 +1851,9 @@ module fitter (
   assign row_second = {row[2:0], 1'b1};
 
   // delayed entry for the P reads of the product pass
-  logic       product_read_d1;
   logic       product_read_d2;
   logic [2:0] product_row_d1;              // row pair
   logic [2:0] product_row_d2;
-  logic [3:0] product_column_d1;
   logic [1:0] product_lower_d1;            // entry below the diagonal, first and second
   logic [1:0] product_lower_d2;
 
@@ -2011,14 +2018,11 @@ module fitter (
   logic [3:0] pow_source_next;
   logic [1:0] slot_next;
   logic       scan_next;
-  logic       fetch_next;
   logic       product_next;
   logic       error_term_next;
   logic       gain_next;
   logic       update_next;
   logic       evaluate_next;
-  logic       search_product_next;
-  logic       energy_term_next;
   logic       objective_next;
 
   assign pow_source_next = (step_next < 7'(POW_FIRST + POW_SPACING)) ? 4'd0
@@ -2576,8 +2580,6 @@ module fitter (
     .p_im   (m2_p_im)
   );
 
-  tag_t m1_result;
-  tag_t m2_result;
 
   assign m1_result = m1_tag[LATENCY];
   assign m2_result = m2_tag[LATENCY];

@@ -116,6 +116,9 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 Known weaknesses, each with its figure:
 
 * The fine delay above: the -41 dB miss at 0.7 of a sample, the feedback-instant floor, and no layout of this RTL.
+  The top synthesizes to 160,972 cells (75,621 without buffers, 10,915 flops) and 1,858,395 um2, against 131,691
+  cells and 1,577,938 um2 for the RTL before it (`make LEVEL=dpd_top synth`), 17.8% more cell area, so the top
+  band's size and the flat utilization change at its next layout.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
 * The DAC outputs' window between setup at slow in func and hold in shift is narrow: on this build the tightest

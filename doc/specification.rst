@@ -606,10 +606,10 @@ The lanes stand abreast along the south edge in order 0 to 3 from the west, all 
      - edge margins, four lanes and three 20 um channels
      - 20 + 4 x 1,050 + 3 x 20 + 20 = 4,300 um
    * - height
-     - south strip, lanes, channel and a band of (cells x 1.2 / 0.6 + macros with halos) over the core width
+     - south strip, lanes, channel and a band of (cells x 1.2 / 0.5 + macros with halos) over the core width
      - 30 + 1,260 + 20 + 340 = 1,650 um
 
-The floorplan script reports the sizes it derives in ``build/dpd_top/floorplan_size.txt``. As built at commit 0d20667, the top cells take 1,059,795 um2 after the scan swap, the band is 570.78 um tall over a core width of 4,550 um, and the die is 4,570 by 1,988.28 um (``runs/top_closure.rst``). A region that fenced the fitter alone under its macros grew the band to 982.8 um and did not place in reasonable time, so the fitter is placed freely in the band, where it misses setup by 0.918 ns at slow.
+The floorplan script reports the sizes it derives in ``build/dpd_top/floorplan_size.txt``. As built at commit 0d20667, the top cells take 1,059,795 um2 after the scan swap, the band is 570.78 um tall over a core width of 4,550 um, and the die is 4,570 by 1,988.28 um (``runs/top_closure.rst``). A region that fenced the fitter alone under its macros grew the band to 982.8 um and did not place in reasonable time, so the fitter is placed freely in the band, where it misses setup by 0.918 ns at slow. The band is sized for a utilization of 0.50 of the synthesized cells with their growth, since with the fine delay's datapath a band at 0.58 overflowed in global routing over the fitter (``runs/fine_delay_layout.rst``).
 
 * The 20 um channels between lanes and between the lanes and the top band are plain channels. They carry TopMetal2 power and a few routes and hold no logic, which the limit of 30 um for plain channels allows.
 * The 30 um strip below the lanes carries the ``dac_clk`` trunk and the DAC nets to the die pins.

@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
   }
 }
 set growth 1.20
-set band_utilization 0.58
+
+# With the fine delay's datapath at 0.58, global routing overflowed over the fitter and detoured nets by millimetres.
+set band_utilization 0.50
 set core_width [expr {$die_width - 2 * $core_margin}]
 set band_area [expr {$cell_area * $growth / $band_utilization + $macro_halo_area}]
 set band_height [expr {ceil($band_area / $core_width / $row_height) * $row_height}]

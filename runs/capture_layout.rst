@@ -46,3 +46,20 @@ took 90 minutes on 6 threads, from synthesis to its views.
 
 Top
 ---
+
+The top of the capture repair alone (RTL of e180569, band at 0.58, die 4,570 by 2,010.96 um) was laid out by
+``make LEVEL=dpd_top views`` on 8 threads. Setup at slow:
+
+=============================== ======== ======== ========= ====================================
+stage                           WNS (ns) TNS (ns) endpoints worst endpoint
+=============================== ======== ======== ========= ====================================
+placement                       -0.081   -0.178   n/a       n/a
+clock tree                      -0.263   -0.912   n/a       n/a
+global route, before repair     -0.876   -112.4   502       ``u_fitter.recip_value[0]``
+global route, after repair      -0.440   -4.8     19        ``u_fitter.square_y_i[21]``
+=============================== ======== ======== ========= ====================================
+
+The main line's build of d122124 read -0.185 ns after its tree and -0.707 ns at global routing, and closed after
+its ECO rounds at +0.008 ns. Hold after the repair at global routing was -0.164 ns at ``dac3_data[21]``, which the
+lane-tap stage sets. The run was stopped in the second pass of detailed routing (3,559 router violations after the
+first), once the fine delay had joined the RTL, since its layout replaces this one.

@@ -139,6 +139,10 @@ no.   run                                          level  stage      WNS (ns)   
 129   register stages, band at 0.50                top    place      -0.296     -0.643      -0.599    n/a    n/a          93,725 cells, fine_delay_layout
 130   same, clock tree                             top    cts        -0.186     -0.290      -0.173    n/a    n/a          100,838 cells, fine_delay_layout
 131   same, global route, electrical repair        top    grt        -1.190     -106.8      -0.258    0      n/a          707 endpoints, fine_delay_layout
+132   lane rebuilt from an empty folder            lane   signoff    +0.049     0           +0.038    0      0            SIGNOFF PASS 30, ae6b6ba, capture_layout
+133   capture repair, band at 0.58                 top    place      -0.081     -0.178      -0.581    n/a    n/a          74,502 cells, capture_layout
+134   same, clock tree                             top    cts        -0.263     -0.912      -0.034    n/a    n/a          79,840 cells, capture_layout
+135   same, global route and repair                top    grt        -0.440     -4.8        -0.164    0      n/a          stopped in routing, capture_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -58,7 +58,7 @@ Review of the plan
    * - R9
      - Tables are updated in place, so table 0 and table 1 disagree while an update runs.
      - minor
-     - The evaluator writes both tables at one index back to back, and the transient is stated (about 11,300 cycles, with the two tables apart for at most two cycles per index).
+     - The evaluator writes both tables at one index back to back, and the transient is stated (about 1,050 cycles on the fitter's multipliers, with the two tables apart for at most two cycles per index).
      - top ``fit`` (every DAC sample during the update matches one of the old and new table combinations), lane ``collision``
    * - R10
      - The first fitted sample has no predecessor for tap m = 1, and a skew near 256 lets the writer overtake the reader.

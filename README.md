@@ -46,7 +46,8 @@ regressors, on window sums made exactly from whole-lag sums, interpolates the pr
 8-tap Farrow interpolator, and reports the fraction in FIT_STATUS bits 25:16. It pays for the search with a table
 update on its two complex multipliers (1,053 cycles in place of about 11,300). It matches its reference model
 bit for bit (fitter unit testbench, 13 cases with stalls and capture errors), and the top testbench's twelve
-bench runs pass. In the closed loop of `frac_delay` (`tests/fit_phase/run.sh`, four phases) two fits give:
+bench runs pass. On this RTL `signoff run --only bench,coverage,mutants` (commit 277696c) passes 18 of 18 bench
+items, coverage 98.73% of lines and 97.20% of branches, and mutants 30 of 30 and 16 of 20. In the closed loop of `frac_delay` (`tests/fit_phase/run.sh`, four phases) two fits give:
 
 | feedback sampled after the DAC sample | 0 | 0.25 | 0.5 | 0.7 |
 |---|---|---|---|---|
@@ -151,8 +152,10 @@ Known weaknesses, each with its figure:
   (`runs/mutants.rst`).
 * FIT_STATUS busy at the end of a good fit is caught only by chance in the `registers` and `evaluator` polls (about
   one fit in 20); the end of a failed fit is swept cycle by cycle.
-* The top testbench's twelve runs took 34.2 s in the sign-off check's own count at commit 88ad7cd, against the
-  40 s that keeps the gate-level and mutant runs short, and 43 s earlier on a loaded machine.
+* The top testbench's twelve runs took 59 s in the sign-off check's own count at commit 277696c, on a machine that
+  a top layout run shared, against the 40 s that keeps the gate-level and mutant runs short. Before the fine delay
+  they took 48 s at e180569 on a loaded machine and 34.2 s at 88ad7cd. The fine delay's longer fits add to the
+  `fit`, `frac_delay` and `fit_overflow` runs. No run on an idle machine has been made.
 * The lane's own estimate of wire capacitance is still the platform's (`runs/rc_correlation.rst`).
 * The lane's DAC budget (4.3 ns against its pin) is looser than the 4.85 ns that the top's taps leave it (review
   K1); the top's sign-off times the DAC pins through the lane's model.
@@ -177,9 +180,9 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | at the DAC instants -45.4, -42.4, -41.1 and -40.6 dB at 0, 0.25, 0.5 and 0.7 of a sample (**miss** at 0.7); at the feedback sampling instants -45.3, -34.0, -31.4 and -32.9 dB (**miss**, floor between DAC samples) | `tests/fit_phase/run.sh`, commit e3a7764 (c109a73 changes only declarations) |
 | fit with saturating values | error 4, tables and weights kept, or the least-squares weights | inputs A, B and C pass | top testbench `fit_overflow`, commit c6b4b04 |
 | lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, commit 6cc9880 |
-| top mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only bench,mutants,coverage,gatesim` at 88ad7cd |
-| top testbench time | 40 s | 34.2 s for the twelve runs; 41 to 43 s earlier on a loaded machine | `signoff run --only bench,mutants,coverage,gatesim` at 88ad7cd |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 98.72% and 97.28% | lane's whole run at 429a4b2; top's whole run at 25ea20a |
+| top mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff run --only bench,coverage,mutants` at 277696c |
+| top testbench time | 40 s | 59 s for the twelve runs with the fine delay, on a machine loaded by a layout run (**miss** there); 48 s at e180569 and 34.2 s at 88ad7cd, before the fine delay | `signoff run --only bench,coverage,mutants` at 277696c and e180569; whole run at 88ad7cd |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 98.73% and 97.20% | lane's whole run at 429a4b2; `signoff run --only bench,coverage,mutants` at 277696c |
 | lane cells | 72,000 | 37,362 synthesized, 34,699 placed | lane's whole run, commit 6cc9880 |
 | top cells of its own | 120,000 | 61,692 logic cells (buffers and ties aside); 131,691 synthesized, 81,442 at routing | size check of the top's whole run, commit 49643a5; `build/dpd_top/route.rpt` |
 | lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, commit 6cc9880 |

@@ -1,5 +1,5 @@
-Capture repair: layout of both levels
-=====================================
+Capture repair and fine delay: layout of both levels
+====================================================
 
 The capture repair (commit 74bcc16) moves the rise of the feedback side's acknowledge to the ``fb_clk`` edge at
 which ``u_fbcap`` takes the write of address 255. It changes one register's next state in
@@ -63,3 +63,26 @@ The main line's build of d122124 read -0.185 ns after its tree and -0.707 ns at 
 its ECO rounds at +0.008 ns. Hold after the repair at global routing was -0.164 ns at ``dac3_data[21]``, which the
 lane-tap stage sets. The run was stopped in the second pass of detailed routing (3,559 router violations after the
 first), once the fine delay had joined the RTL, since its layout replaces this one.
+
+Fine delay
+----------
+
+The fine delay (commits a181c90 to c109a73, merged at e3717a8) replaces the fitter's fraction and linear
+interpolation with a least-squares delay search in 1/256 sample and an 8-tap interpolator of ``z``, and moves the
+table update onto the fitter's two multipliers. ``signoff run signoff/dpd_top.toml --only bench,coverage,mutants
+-j 4`` on its RTL (commit 277696c, the capture repair included):
+
+============ ======================================================================================
+check        result
+============ ======================================================================================
+bench        18 of 18 items, FIGURE fit_cycles 231; the runs took 59 s in all beside a top layout run
+coverage     98.73% of lines, 97.20% of branches
+mutants      30 of 30 and 16 of 20; survivors 91, 96, 105 and 111
+============ ======================================================================================
+
+Survivors 91, 105 and 111 are 91, 103 and 109 of the draw before, under new numbers. Survivor 96, in the
+sequencer's CHECK state, is new.
+
+The top synthesizes to 159,744 cells (75,005 without buffers, 10,915 flops), against 131,691 before. The
+floorplan sizes the band at a utilization of 0.50 of the cells with their growth (commit 277696c), which gives a
+band of 782.46 um and a die of 4,570 by 2,199.96 um.

@@ -86,3 +86,25 @@ sequencer's CHECK state, is new.
 The top synthesizes to 159,744 cells (75,005 without buffers, 10,915 flops), against 131,691 before. The
 floorplan sizes the band at a utilization of 0.50 of the cells with their growth (commit 277696c), which gives a
 band of 782.46 um and a die of 4,570 by 2,199.96 um.
+
+The top of that RTL was started from synthesis (``make LEVEL=dpd_top views``, 8 threads) on the lane of this
+build. It misses setup at placement by far more than the earlier trials of the same method did (-0.296 ns with
+their register stages, ``runs/fine_delay_layout.rst``). At slow, with placement parasitics (``place.log``):
+
+=========================================== ======== ========= ========= ===================================
+placement step                              WNS (ns) TNS (ns)  endpoints worst endpoint
+=========================================== ======== ========= ========= ===================================
+first setup repair, start                   -9.157   -3,719    1,564     ``u_fitter.vertex_num[42]``
+first setup repair, end                     -1.896   -990      1,312     ``u_fitter.stage_b_second[24]``
+second setup repair, end                    -1.546   -700      1,122     ``u_fitter.pmat_wr_im[24]``
+report after detailed placement             -1.982   -710      n/a       ``u_fitter.divide_step[17]``
+=========================================== ======== ========= ========= ===================================
+
+The last row's path runs through a chain of 58 ``rebuffer`` cells (1,238 in the design), which the top's tree
+stage removes, so the repair's own figures are the ones to judge. The worst groups are the vertex division
+(``vertex_num``), the fraction division (``divide_remainder``, ``divide_step``), the interpolator's second stage
+(``stage_b_second``), the table update's word path (``eval_word1``) and the P write register (``pmat_wr_im``). The
+first two were single-cycle paths of about 9 ns before repair, so the divisions need the two-cycle restoring steps
+and the other groups register stages, as the earlier trials found, before this layout can close. The tree stage
+had started when this record was written. Not run on this RTL: a sign-off run of any layout, gate-level
+simulation, and the project's own checks on a build.

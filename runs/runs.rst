@@ -143,6 +143,7 @@ no.   run                                          level  stage      WNS (ns)   
 133   capture repair, band at 0.58                 top    place      -0.081     -0.178      -0.581    n/a    n/a          74,502 cells, capture_layout
 134   same, clock tree                             top    cts        -0.263     -0.912      -0.034    n/a    n/a          79,840 cells, capture_layout
 135   same, global route and repair                top    grt        -0.440     -4.8        -0.164    0      n/a          stopped in routing, capture_layout
+136   fine delay with the capture repair, 0.50     top    place      -1.546     -699.9      -0.593    n/a    n/a          91,899 cells, capture_layout
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

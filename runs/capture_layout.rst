@@ -100,11 +100,11 @@ second setup repair, end                    -1.546   -700      1,122     ``u_fit
 report after detailed placement             -1.982   -710      n/a       ``u_fitter.divide_step[17]``
 =========================================== ======== ========= ========= ===================================
 
-The last row's path runs through a chain of 58 ``rebuffer`` cells (1,238 in the design), which the top's tree
+The last row's path runs through a chain of over 40 ``rebuffer`` cells (1,238 lines of the placed DEF name one), which the top's tree
 stage removes, so the repair's own figures are the ones to judge. The worst groups are the vertex division
 (``vertex_num``), the fraction division (``divide_remainder``, ``divide_step``), the interpolator's second stage
 (``stage_b_second``), the table update's word path (``eval_word1``) and the P write register (``pmat_wr_im``). The
-first two were single-cycle paths of about 9 ns before repair, so the divisions need the two-cycle restoring steps
-and the other groups register stages, as the earlier trials found, before this layout can close. The tree stage
+vertex division's path read -9.157 ns before any repair. These groups need shallower steps or register stages, as
+the earlier trials found for their own worst groups, before this layout can close. The tree stage
 had started when this record was written. Not run on this RTL: a sign-off run of any layout, gate-level
 simulation, and the project's own checks on a build.

@@ -1832,6 +1832,7 @@ module dpd_top_tb;
   task automatic test_evaluator();
     logic [31:0] status;
     logic [31:0] weights[3][20];
+    int          kept;
 
     bring_up();
     find_taps();
@@ -1855,15 +1856,36 @@ module dpd_top_tb;
     u_amp.hold = 1'b1;
     wait_core(300);
 
+    // FAILED FIT WITH THE LOAD BIT
+    // Error 3 is found after the lag search, unlike the capture errors of idle_fit. The fit must leave the
+    // tables of lane 1 as they are, and the fit that follows must load its own lane.
+    for (int i = 0; i < 16; i++) begin
+      lane_write(1, 17 * i, 32'h4000_0000 + 32'(i));
+      lane_write(1, 'h100 + 17 * i, 32'(i));
+    end
+    ahb_write(ENERGY_MIN, 32'h7FFF_FFFF);
+    ahb_write(FIT_CTRL, 32'h0001_0081);
+    ahb_write(FIT_CMD, 32'h1);
+    poll_fit(4000, "fit of lane 1 with error 3", status);
+    if (status[2:1] !== 2'b10 || status[6:4] !== 3'd3)
+      fail($sformatf("fit of lane 1 with ENERGY_MIN at 0x7FFFFFFF ends with FIT_STATUS %h, expected error 3", status));
+    ahb_write(ENERGY_MIN, 32'h100);
+
     for (int fit = 0; fit < EVALUATION_FITS; fit++) begin
       string what;
       what = $sformatf("fit of lane %0d at INDEX_SHIFT %0d", fit, evaluation_shifts[fit]);
       u_amp.hold_data = evaluation_feedback[fit];
+      lane_write(fit, INDEX_SHIFT, 15);
       ahb_write(FIT_CTRL, 32'h0001_0080 | 32'(fit));
       ahb_write(FIT_CMD, 32'h1);
       if (fit > 0)
         check_tables(fit - 1, evaluation_shifts[fit - 1], weights[fit - 1],
                      $sformatf("fit of lane %0d at INDEX_SHIFT %0d", fit - 1, evaluation_shifts[fit - 1]));
+
+      // The table update reads INDEX_SHIFT at its own start, after the recursion, so a write made once the
+      // lag search is over must still set the tables. Predistortion is off, so the carrier does not see it.
+      wait_core(3000);
+      lane_write(fit, INDEX_SHIFT, evaluation_shifts[fit]);
       poll_fit(90000, what, status);
       if (status[2:1] !== 2'b01)
         fail($sformatf("%s ends with FIT_STATUS %h", what, status));
@@ -1874,6 +1896,21 @@ module dpd_top_tb;
     end
     check_tables(EVALUATION_FITS - 1, evaluation_shifts[EVALUATION_FITS - 1], weights[EVALUATION_FITS - 1],
                  $sformatf("fit of lane %0d at INDEX_SHIFT %0d", EVALUATION_FITS - 1, evaluation_shifts[EVALUATION_FITS - 1]));
+
+    // LANE 1 AFTER ITS FAILED FIT
+    kept = 0;
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] data;
+      lane_read(1, 17 * i, data);
+      kept += (data === 32'h4000_0000 + 32'(i));
+      lane_read(1, 'h100 + 17 * i, data);
+      kept += (data === 32'(i));
+    end
+    if (kept != 32)
+      fail($sformatf("a failed fit of lane 1 and a fit of lane 0 leave %0d of 32 table words of lane 1 as written",
+                     kept));
+    else
+      $display("lane 1 keeps the 32 table words read after its failed fit");
   endtask
 
   // FEEDBACK SAMPLING PHASE

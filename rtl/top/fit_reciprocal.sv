@@ -48,7 +48,17 @@ module fit_reciprocal (
   logic [25:0] trial;
 
   assign doubled = {remainder[23:0], 1'b0};
-  assign trial   = {1'b0, doubled} - {2'b00, mantissa};
+
+  // The borrow out selects both the new remainder and the quotient bit, so the subtraction is
+  // kept as a prefix tree rather than the ripple carry that the mapper makes of it.
+  fit_adder #(
+    .WIDTH (26)
+  ) u_trial (
+    .a        ({1'b0, doubled}),
+    .b        (~{2'b00, mantissa}),
+    .carry_in (1'b1),
+    .sum      (trial)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

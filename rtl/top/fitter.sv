@@ -326,9 +326,21 @@ module fitter (
   assign power_z     = square_z_i + square_z_q;
 
   // LAMBDA IN Q22.26
+  // Registered, so that the shifter and its subtraction stay out of the denominator's adder.
+  // The shift only changes at the start of a fit, long before the first denominator.
   logic signed [47:0] lambda_value;
 
-  assign lambda_value = 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lambda_value <= '0;
+    end else begin
+      lambda_value <= 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != DENOMINATOR || lambda_value == 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift))
+    else $error("registered lambda differs from the shift");
 
   // CORRELATION READ
   // Lag position p = lag + 4 sits in accumulator p / 2, real part for even p. PICK reads the
@@ -539,24 +551,50 @@ module fitter (
   logic        overflow;                   // sticky over the pass
 
   // In the search the reciprocal takes the objective's denominator, registered and limited below.
+  // The gain denominator is only final in DENOMINATOR, so its sum with lambda goes through a
+  // prefix adder in front of the reciprocal. The select and the start come from registers.
   logic signed [47:0] search_den;
+  logic               search_start;        // OBJECTIVE step 8
+  logic               gain_start;          // DENOMINATOR
+  logic signed [47:0] dsum_positive;
+  logic signed [47:0] gain_den;
   logic               objective_mode;
 
-  assign objective_mode   = (state == OBJECTIVE);
-  assign denominator_next = 48'((objective_mode ? search_den : (dsum < 0 ? 48'sd0 : dsum))
-                                + (objective_mode ? 48'sd0 : lambda_value));
+  assign objective_mode = (state == OBJECTIVE);
+  assign dsum_positive  = dsum & {48{!dsum[47]}};
+
+  fit_adder #(
+    .WIDTH (48)
+  ) u_denominator (
+    .a        (dsum_positive),
+    .b        (lambda_value),
+    .carry_in (1'b0),
+    .sum      (gain_den)
+  );
+
+  assign denominator_next = search_start ? search_den : gain_den;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_den <= '0;
-    end else if (state == OBJECTIVE && step == 7'd7) begin
-      if (acc_re[1][47] || acc_re[1][46:25 + OBJECT_GAIN] == '0) begin
-        search_den <= 48'sd1 <<< (25 + OBJECT_GAIN);
-      end else begin
-        search_den <= acc_re[1];
+      search_den   <= '0;
+      search_start <= 1'b0;
+      gain_start   <= 1'b0;
+    end else begin
+      search_start <= (state == OBJECTIVE && step == 7'd7);
+      gain_start   <= (state == ERROR_TERM && step == 7'(ERROR_LAST));
+      if (state == OBJECTIVE && step == 7'd7) begin
+        if (acc_re[1][47] || acc_re[1][46:25 + OBJECT_GAIN] == '0) begin
+          search_den <= 48'sd1 <<< (25 + OBJECT_GAIN);
+        end else begin
+          search_den <= acc_re[1];
+        end
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   search_start == (state == OBJECTIVE && step == 7'd8) && gain_start == (state == DENOMINATOR))
+    else $error("reciprocal start out of step with the sequencer");
 
   // One adder serves the divider setup, one operation per cycle, and then the divider, where
   // one subtraction gives both the compare and the new remainder. The operand selects are
@@ -2951,7 +2989,7 @@ module fitter (
   fit_reciprocal u_reciprocal (
     .clk         (datapath_clk),
     .rst_n       (rst_n),
-    .start       (state == DENOMINATOR || (state == OBJECTIVE && step == 7'd8)),
+    .start       (gain_start || search_start),
     .denominator (denominator_next),
     .done        (reciprocal_done),
     .msb         (recip_msb),

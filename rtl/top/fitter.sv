@@ -2862,15 +2862,20 @@ module fitter (
   // TABLE WORDS
   // The last sum of an index is rounded and saturated straight from its accumulator. Limiting
   // the 48-bit sum to Q2.14 gives the same word as saturating it to 32 bits first.
+  // The range is judged from the bits above the word before rounding, which leaves a 16-bit
+  // increment in series. Only 0x7FFF rounds out of the word, and a sum below -0x8000 never
+  // rounds above it, so the rounding bit matters at the top end alone.
   function automatic logic [15:0] table_part(input logic signed [47:0] value);
-    logic signed [42:0] rounded;
-    rounded = 43'(value >>> 6) + 43'(value[5]);
-    if (rounded > 43'sh0_7FFF) begin
+    logic above_word;                      // bits 46:21 not a sign extension
+    logic word_full;                       // bits 20:6 all ones
+    above_word = value[47] ? (value[46:21] != '1) : (value[46:21] != '0);
+    word_full  = (value[20:6] == '1);
+    if (!value[47] && (above_word || (word_full && value[5]))) begin
       return 16'h7FFF;
-    end else if (rounded < -43'sh0_8000) begin
+    end else if (value[47] && above_word) begin
       return 16'h8000;
     end else begin
-      return rounded[15:0];
+      return value[21:6] + 16'(value[5]);
     end
   endfunction
 

@@ -1760,15 +1760,18 @@ module fitter (
   end
 
   // taps, rounded at bit 7 and limited to 16 bits
+  // The range is judged before rounding, as for the table words.
   function automatic logic signed [15:0] tap_part(input logic signed [47:0] value);
-    logic signed [41:0] rounded;
-    rounded = 42'(value >>> 7) + 42'(value[6]);
-    if (rounded > 42'sh0_7FFF) begin
+    logic above_word;                      // bits 46:22 not a sign extension
+    logic word_full;                       // bits 21:7 all ones
+    above_word = value[47] ? (value[46:22] != '1) : (value[46:22] != '0);
+    word_full  = (value[21:7] == '1);
+    if (!value[47] && (above_word || (word_full && value[6]))) begin
       return 16'sh7FFF;
-    end else if (rounded < -42'sh0_8000) begin
+    end else if (value[47] && above_word) begin
       return -16'sh8000;
     end else begin
-      return rounded[15:0];
+      return value[22:7] + 16'(value[6]);
     end
   endfunction
 

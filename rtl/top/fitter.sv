@@ -326,9 +326,21 @@ module fitter (
   assign power_z     = square_z_i + square_z_q;
 
   // LAMBDA IN Q22.26
+  // Registered, so that the shifter and its subtraction stay out of the denominator's adder.
+  // The shift only changes at the start of a fit, long before the first denominator.
   logic signed [47:0] lambda_value;
 
-  assign lambda_value = 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lambda_value <= '0;
+    end else begin
+      lambda_value <= 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != DENOMINATOR || lambda_value == 48'sh0000_0400_0000 - (48'sh0000_0400_0000 >>> shift))
+    else $error("registered lambda differs from the shift");
 
   // CORRELATION READ
   // Lag position p = lag + 4 sits in accumulator p / 2, real part for even p. PICK reads the
@@ -539,24 +551,50 @@ module fitter (
   logic        overflow;                   // sticky over the pass
 
   // In the search the reciprocal takes the objective's denominator, registered and limited below.
+  // The gain denominator is only final in DENOMINATOR, so its sum with lambda goes through a
+  // prefix adder in front of the reciprocal. The select and the start come from registers.
   logic signed [47:0] search_den;
+  logic               search_start;        // OBJECTIVE step 8
+  logic               gain_start;          // DENOMINATOR
+  logic signed [47:0] dsum_positive;
+  logic signed [47:0] gain_den;
   logic               objective_mode;
 
-  assign objective_mode   = (state == OBJECTIVE);
-  assign denominator_next = 48'((objective_mode ? search_den : (dsum < 0 ? 48'sd0 : dsum))
-                                + (objective_mode ? 48'sd0 : lambda_value));
+  assign objective_mode = (state == OBJECTIVE);
+  assign dsum_positive  = dsum & {48{!dsum[47]}};
+
+  fit_adder #(
+    .WIDTH (48)
+  ) u_denominator (
+    .a        (dsum_positive),
+    .b        (lambda_value),
+    .carry_in (1'b0),
+    .sum      (gain_den)
+  );
+
+  assign denominator_next = search_start ? search_den : gain_den;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_den <= '0;
-    end else if (state == OBJECTIVE && step == 7'd7) begin
-      if (acc_re[1][47] || acc_re[1][46:25 + OBJECT_GAIN] == '0) begin
-        search_den <= 48'sd1 <<< (25 + OBJECT_GAIN);
-      end else begin
-        search_den <= acc_re[1];
+      search_den   <= '0;
+      search_start <= 1'b0;
+      gain_start   <= 1'b0;
+    end else begin
+      search_start <= (state == OBJECTIVE && step == 7'd7);
+      gain_start   <= (state == ERROR_TERM && step == 7'(ERROR_LAST));
+      if (state == OBJECTIVE && step == 7'd7) begin
+        if (acc_re[1][47] || acc_re[1][46:25 + OBJECT_GAIN] == '0) begin
+          search_den <= 48'sd1 <<< (25 + OBJECT_GAIN);
+        end else begin
+          search_den <= acc_re[1];
+        end
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   search_start == (state == OBJECTIVE && step == 7'd8) && gain_start == (state == DENOMINATOR))
+    else $error("reciprocal start out of step with the sequencer");
 
   // One adder serves the divider setup, one operation per cycle, and then the divider, where
   // one subtraction gives both the compare and the new remainder. The operand selects are
@@ -1722,15 +1760,18 @@ module fitter (
   end
 
   // taps, rounded at bit 7 and limited to 16 bits
+  // The range is judged before rounding, as for the table words.
   function automatic logic signed [15:0] tap_part(input logic signed [47:0] value);
-    logic signed [41:0] rounded;
-    rounded = 42'(value >>> 7) + 42'(value[6]);
-    if (rounded > 42'sh0_7FFF) begin
+    logic above_word;                      // bits 46:22 not a sign extension
+    logic word_full;                       // bits 21:7 all ones
+    above_word = value[47] ? (value[46:22] != '1) : (value[46:22] != '0);
+    word_full  = (value[21:7] == '1);
+    if (!value[47] && (above_word || (word_full && value[6]))) begin
       return 16'sh7FFF;
-    end else if (rounded < -42'sh0_8000) begin
+    end else if (value[47] && above_word) begin
       return -16'sh8000;
     end else begin
-      return rounded[15:0];
+      return value[22:7] + 16'(value[6]);
     end
   endfunction
 
@@ -2824,15 +2865,20 @@ module fitter (
   // TABLE WORDS
   // The last sum of an index is rounded and saturated straight from its accumulator. Limiting
   // the 48-bit sum to Q2.14 gives the same word as saturating it to 32 bits first.
+  // The range is judged from the bits above the word before rounding, which leaves a 16-bit
+  // increment in series. Only 0x7FFF rounds out of the word, and a sum below -0x8000 never
+  // rounds above it, so the rounding bit matters at the top end alone.
   function automatic logic [15:0] table_part(input logic signed [47:0] value);
-    logic signed [42:0] rounded;
-    rounded = 43'(value >>> 6) + 43'(value[5]);
-    if (rounded > 43'sh0_7FFF) begin
+    logic above_word;                      // bits 46:21 not a sign extension
+    logic word_full;                       // bits 20:6 all ones
+    above_word = value[47] ? (value[46:21] != '1) : (value[46:21] != '0);
+    word_full  = (value[20:6] == '1);
+    if (!value[47] && (above_word || (word_full && value[5]))) begin
       return 16'h7FFF;
-    end else if (rounded < -43'sh0_8000) begin
+    end else if (value[47] && above_word) begin
       return 16'h8000;
     end else begin
-      return rounded[15:0];
+      return value[21:6] + 16'(value[5]);
     end
   endfunction
 
@@ -2951,7 +2997,7 @@ module fitter (
   fit_reciprocal u_reciprocal (
     .clk         (datapath_clk),
     .rst_n       (rst_n),
-    .start       (state == DENOMINATOR || (state == OBJECTIVE && step == 7'd8)),
+    .start       (gain_start || search_start),
     .denominator (denominator_next),
     .done        (reciprocal_done),
     .msb         (recip_msb),

@@ -304,17 +304,20 @@ module fitter (
   assign fb_q_part     = fb_q[11:0];
 
   // SQUARED MAGNITUDES
-  // The squares are registered ahead of their sum (below). In SCAN they are taken from the
-  // capture read registers, in FETCH from y_i and y_q a cycle late.
-  logic               square_sample;       // squares from y_i and y_q
+  // The squares are registered ahead of their sum. In SCAN they are taken from the capture
+  // read registers, in FETCH from y_i and y_q a cycle late.
+  // Each square is formed from Booth rows and a carry-save tree and registered as a sum and a
+  // carry word. The four words of a magnitude are compressed and added in the next cycle. A
+  // complete square in one cycle missed setup by 2.65 ns at the slow corner.
+  logic               square_sample;       // squares from y_i and y_q, set below
   logic signed [11:0] square_in_i;
   logic signed [11:0] square_in_q;
   logic signed [11:0] pd_i;
   logic signed [11:0] pd_q_part;
-  logic [23:0]        square_y_i;
-  logic [23:0]        square_y_q;
-  logic [23:0]        square_z_i;
-  logic [23:0]        square_z_q;
+  logic signed [11:0] square_operand [4];  // y I, y Q, z I, z Q
+  logic [23:0]        square_sum [4];
+  logic [23:0]        square_carry [4];
+  logic [23:0]        power [2];           // y, z
   logic [23:0]        power_y;
   logic [23:0]        power_z;
 
@@ -322,8 +325,78 @@ module fitter (
   assign square_in_q = square_sample ? y_q : fb_q_part;
   assign pd_i        = pd_q[23:12];
   assign pd_q_part   = pd_q[11:0];
-  assign power_y     = square_y_i + square_y_q;
-  assign power_z     = square_z_i + square_z_q;
+
+  assign square_operand[0] = square_in_i;
+  assign square_operand[1] = square_in_q;
+  assign square_operand[2] = pd_i;
+  assign square_operand[3] = pd_q_part;
+
+  for (genvar s = 0; s < 4; s++) begin : g_square
+    logic [56:0] term [7];
+    logic [56:0] tree_sum;
+    logic [56:0] tree_carry;
+
+    fit_booth #(
+      .M_WIDTH (12),
+      .Y_WIDTH (12)
+    ) u_booth (
+      .multiplicand (square_operand[s]),
+      .multiplier   (square_operand[s]),
+      .neg          ({square_operand[s][11], square_operand[s][9], square_operand[s][7],
+                      square_operand[s][5], square_operand[s][3], square_operand[s][1]}),
+      .term         (term)
+    );
+
+    fit_carry_save #(
+      .TERMS (7)
+    ) u_tree (
+      .term  (term),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        square_sum[s]   <= '0;
+        square_carry[s] <= '0;
+      end else begin
+        square_sum[s]   <= tree_sum[23:0];
+        square_carry[s] <= tree_carry[23:0];
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_power
+    logic [56:0] term [4];
+    logic [56:0] tree_sum;
+    logic [56:0] tree_carry;
+
+    assign term[0] = 57'(square_sum[2 * m]);
+    assign term[1] = 57'(square_carry[2 * m]);
+    assign term[2] = 57'(square_sum[2 * m + 1]);
+    assign term[3] = 57'(square_carry[2 * m + 1]);
+
+    fit_carry_save #(
+      .TERMS (4)
+    ) u_tree (
+      .term  (term),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
+
+    fit_adder #(
+      .WIDTH (24),
+      .GROUP (4)
+    ) u_add (
+      .a        (tree_sum[23:0]),
+      .b        (tree_carry[23:0]),
+      .carry_in (1'b0),
+      .sum      (power[m])
+    );
+  end
+
+  assign power_y = power[0];
+  assign power_z = power[1];
 
   // LAMBDA IN Q22.26
   logic signed [47:0] lambda_value;
@@ -2133,20 +2206,12 @@ module fitter (
                    state != RECIPROCAL || reciprocal_done == (step == 7'(RECIPROCAL_LAST)))
     else $error("reciprocal done out of step with its count");
 
-  // squarers
+  // square source select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_sample <= 1'b1;
-      square_y_i    <= '0;
-      square_y_q    <= '0;
-      square_z_i    <= '0;
-      square_z_q    <= '0;
     end else begin
       square_sample <= !scan_next;   // complement, so that it is not merged with a1_centre
-      square_y_i    <= 24'(square_in_i * square_in_i);
-      square_y_q    <= 24'(square_in_q * square_in_q);
-      square_z_i    <= 24'(pd_i * pd_i);
-      square_z_q    <= 24'(pd_q_part * pd_q_part);
     end
   end
 

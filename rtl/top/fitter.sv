@@ -85,6 +85,7 @@ module fitter (
   localparam int TABLE_LAST   = 257;       // last index of the last group, 43 groups of six
   localparam int PASS_LAST    = 282;       // window sums, one pass with its edge terms
   localparam int STORE_LAST   = 11;
+  localparam int POINT_LAST   = 1;
   localparam int TAPS_LAST    = 21;
   localparam int CROSS_LAST   = 19;
   localparam int ENERGY_LAST  = 17;
@@ -446,6 +447,9 @@ module fitter (
   // POINT OF THE SEARCH
   // The three points of a round lie a step apart round the delay, within one sample of the
   // coarse lag. The whole lag rounds the delay up, so the fraction of z is 0 to 255.
+  // POINT takes two cycles. The limited point is registered in every cycle and read in the
+  // second, because the step, the add, the limits and the fraction in one cycle missed setup
+  // by 0.80 ns at the slow corner.
   logic signed [11:0] search_step;
   logic signed [11:0] delay_low;
   logic signed [11:0] delay_high;
@@ -456,8 +460,6 @@ module fitter (
   logic [7:0]         point_delay_fraction;
 
   assign search_step = 12'sd64 >>> {search_round, 1'b0};
-  assign delay_low   = 12'(best) * 12'sd256 - 12'sd255;
-  assign delay_high  = 12'(best) * 12'sd256 + 12'sd256;
 
   always_comb begin
     point_raw = search_delay;
@@ -466,12 +468,24 @@ module fitter (
     end else if (!search_final && search_point == 2'd2) begin
       point_raw = search_delay + search_step;
     end
-    if (point_raw < delay_low) begin
-      point_delay = delay_low;
-    end else if (point_raw > delay_high) begin
-      point_delay = delay_high;
+  end
+
+  // The limits follow the coarse lag, which is final well before the search.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_low   <= '0;
+      delay_high  <= '0;
+      point_delay <= '0;
     end else begin
-      point_delay = point_raw;
+      delay_low  <= 12'(best) * 12'sd256 - 12'sd255;
+      delay_high <= 12'(best) * 12'sd256 + 12'sd256;
+      if (point_raw < delay_low) begin
+        point_delay <= delay_low;
+      end else if (point_raw > delay_high) begin
+        point_delay <= delay_high;
+      end else begin
+        point_delay <= point_raw;
+      end
     end
   end
 
@@ -482,6 +496,14 @@ module fitter (
   // VERTEX OF THE PARABOLA
   // One adder takes the differences, the dividend and then seven restoring steps of two
   // cycles each for the offset, floor((step |J+ - J-| + bend) / (2 bend)) limited to the step.
+  // The offset is registered in step 18 and added to the delay and limited in step 19.
+  //   step 0        num = J+ - J-
+  //   steps 1, 2    bend = 2 Jc - J- - J+
+  //   step 3        rem = |num| step + bend
+  //   steps 4 to 17 trial rem - (bend << (bit + 1)), then keep it if it is not negative
+  // The operand selects are registered one-hot from the sequencer, and the divisor is shifted
+  // down in its own register, because the step decode and the shifter in front of the adder
+  // missed setup by 0.95 ns at the slow corner.
   logic signed [31:0] objective_minus;
   logic signed [31:0] objective_centre;
   logic signed [31:0] objective_plus;
@@ -489,57 +511,37 @@ module fitter (
   logic signed [43:0] vertex_bend;
   logic signed [43:0] vertex_rem;
   logic signed [43:0] vertex_trial;
+  logic signed [43:0] vertex_divisor;
   logic [6:0]         vertex_quotient;
-  logic signed [43:0] vertex_a;
-  logic signed [43:0] vertex_b;
+  logic [4:0]         vertex_hot;          // steps 0 to 3, then the trials
+  logic signed [43:0] vertex_scaled;
+  logic [43:0]        vertex_a;
+  logic [43:0]        vertex_b;
   logic               vertex_carry;
   logic [43:0]        vertex_sum;
-  logic [2:0]         vertex_bit;
   logic               vertex_negative;
   logic               vertex_bent;
   logic signed [11:0] vertex_offset;
   logic signed [11:0] vertex_raw;
   logic signed [11:0] vertex_delay;
 
-  assign vertex_bit      = 3'(3'd6 - 3'((step - 7'd5) >> 1));
   assign vertex_negative = vertex_num[43];
   assign vertex_bent     = !vertex_bend[43] && (vertex_bend != 44'sd0);
+  assign vertex_scaled   = vertex_num <<< (3'd6 - {search_round, 1'b0});
 
+  // -x is ~x + 1, so the magnitude of num is taken on the way into the dividend.
   always_comb begin
-    vertex_a     = '0;
-    vertex_b     = '0;
-    vertex_carry = 1'b0;
-    case (step)
-      7'd0: begin
-        vertex_a     = 44'(objective_plus);
-        vertex_b     = ~44'(objective_minus);
-        vertex_carry = 1'b1;
-      end
-      7'd1: begin
-        vertex_a     = 44'(objective_centre) <<< 1;
-        vertex_b     = ~44'(objective_minus);
-        vertex_carry = 1'b1;
-      end
-      7'd2: begin
-        vertex_a     = vertex_bend;
-        vertex_b     = ~44'(objective_plus);
-        vertex_carry = 1'b1;
-      end
-      7'd3: begin
-        vertex_a     = vertex_negative ? 44'sd0 : vertex_num;
-        vertex_b     = vertex_negative ? ~vertex_num : 44'sd0;
-        vertex_carry = vertex_negative;
-      end
-      7'd4: begin
-        vertex_a     = vertex_rem <<< (3'd6 - {search_round, 1'b0});
-        vertex_b     = vertex_bend;
-      end
-      default: begin
-        vertex_a     = vertex_rem;
-        vertex_b     = ~(vertex_bend <<< (vertex_bit + 3'd1));
-        vertex_carry = 1'b1;
-      end
-    endcase
+    vertex_a = (44'(objective_plus) & {44{vertex_hot[0]}})
+             | ((44'(objective_centre) <<< 1) & {44{vertex_hot[1]}})
+             | (vertex_bend & {44{vertex_hot[2]}})
+             | ((vertex_scaled ^ {44{vertex_negative}}) & {44{vertex_hot[3]}})
+             | (vertex_rem & {44{vertex_hot[4]}});
+    vertex_b = (~44'(objective_minus) & {44{vertex_hot[0] || vertex_hot[1]}})
+             | (~44'(objective_plus) & {44{vertex_hot[2]}})
+             | (vertex_bend & {44{vertex_hot[3]}})
+             | (~vertex_divisor & {44{vertex_hot[4]}});
+    vertex_carry = vertex_hot[0] || vertex_hot[1] || vertex_hot[2] || (vertex_hot[3] && vertex_negative)
+                || vertex_hot[4];
   end
 
   fit_adder #(
@@ -558,7 +560,9 @@ module fitter (
       vertex_bend     <= '0;
       vertex_rem      <= '0;
       vertex_trial    <= '0;
+      vertex_divisor  <= '0;
       vertex_quotient <= '0;
+      vertex_offset   <= '0;
     end else if (state == VERTEX) begin
       case (step)
         7'd0: begin
@@ -567,16 +571,28 @@ module fitter (
         7'd1, 7'd2: begin
           vertex_bend <= vertex_sum;
         end
-        7'd3, 7'd4: begin
-          vertex_rem      <= vertex_sum;
-          vertex_quotient <= '0;
+        7'd3: begin
+          vertex_rem     <= vertex_sum;
+          vertex_divisor <= vertex_bend <<< 7;
+        end
+        7'd18: begin
+          if (!vertex_bent) begin
+            vertex_offset <= (!vertex_negative && vertex_num != 44'sd0) ? search_step : -search_step;
+          end else if (12'(vertex_quotient) > search_step) begin
+            vertex_offset <= vertex_negative ? -search_step : search_step;
+          end else begin
+            vertex_offset <= vertex_negative ? -12'(vertex_quotient) : 12'(vertex_quotient);
+          end
         end
         default: begin
-          if (step[0]) begin
+          if (!step[0] && step <= 7'd16) begin
             vertex_trial <= vertex_sum;
-          end else if (!vertex_trial[43] && step <= 7'd18) begin
-            vertex_rem                  <= vertex_trial;
-            vertex_quotient[vertex_bit] <= 1'b1;
+          end else if (step[0] && step <= 7'd17) begin
+            vertex_divisor  <= vertex_divisor >>> 1;
+            vertex_quotient <= {vertex_quotient[5:0], !vertex_trial[43]};
+            if (!vertex_trial[43]) begin
+              vertex_rem <= vertex_trial;
+            end
           end
         end
       endcase
@@ -584,13 +600,6 @@ module fitter (
   end
 
   always_comb begin
-    if (!vertex_bent) begin
-      vertex_offset = (!vertex_negative && vertex_num != 44'sd0) ? search_step : -search_step;
-    end else if (12'(vertex_quotient) > search_step) begin
-      vertex_offset = vertex_negative ? -search_step : search_step;
-    end else begin
-      vertex_offset = vertex_negative ? -12'(vertex_quotient) : 12'(vertex_quotient);
-    end
     vertex_raw = search_delay + vertex_offset;
     if (vertex_raw < delay_low) begin
       vertex_delay = delay_low;
@@ -966,6 +975,7 @@ module fitter (
         sum_pass_next       = '0;
         if (best == -4'sd4 || best == 4'sd4) begin
           search_final_next = 1'b1;
+          step_next         = '0;
           state_next        = POINT;
         end else begin
           search_final_next = 1'b0;
@@ -984,6 +994,7 @@ module fitter (
             step_next  = '0;
             state_next = STORE_CROSS;
           end else if (sum_pass == 4'd9) begin
+            step_next  = '0;
             state_next = POINT;
           end
         end
@@ -997,18 +1008,21 @@ module fitter (
 
       // delay, whole lag and fraction of the next point
       POINT: begin
-        step_next        = '0;
+        step_next        = step + 7'd1;
         table_slot_next  = '0;
         table_order_next = 2'd2;
         table_hold_next  = 1'b0;
-        point_whole_next    = point_delay_whole;
-        point_fraction_next = point_delay_fraction;
-        point_beta_next     = (point_delay_whole != best);
-        if (search_final) begin
-          whole_next      = point_delay_whole;
-          frac_delay_next = 10'(search_delay - 12'(best) * 12'sd256);
+        if (step == 7'(POINT_LAST)) begin
+          step_next           = '0;
+          point_whole_next    = point_delay_whole;
+          point_fraction_next = point_delay_fraction;
+          point_beta_next     = (point_delay_whole != best);
+          if (search_final) begin
+            whole_next      = point_delay_whole;
+            frac_delay_next = 10'(search_delay - 12'(best) * 12'sd256);
+          end
+          state_next = TAPS;
         end
-        state_next = TAPS;
       end
       TAPS: begin
         step_next       = step + 7'd1;
@@ -1412,6 +1426,28 @@ module fitter (
                    setup_next == (state_next == FRACTION_SETUP))
     else $error("divider setup decode out of step with the sequencer");
 
+  // vertex operand selects
+  // These are decoded from the present step and not from step_next. A select taken from
+  // step_next is equivalent to the decode of the register writes, and logic mapping then
+  // merged the two and fed the writes through the whole next-state logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertex_hot <= '0;
+    end else begin
+      vertex_hot[0] <= (state == OBJECTIVE && step == 7'(OBJECT_LAST) && search_point == 2'd2);
+      for (int k = 1; k < 4; k++) begin
+        vertex_hot[k] <= (state == VERTEX && step == 7'(k - 1));
+      end
+      vertex_hot[4] <= (state == VERTEX && step >= 7'd3 && step != 7'(VERTEX_LAST));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   vertex_hot == {state == VERTEX && step >= 7'd4, state == VERTEX && step == 7'd3,
+                                  state == VERTEX && step == 7'd2, state == VERTEX && step == 7'd1,
+                                  state == VERTEX && step == 7'd0})
+    else $error("vertex operand select out of step with the sequencer");
+
   assign busy      = (state != IDLE);
   assign cap_lane  = lane;
   assign eval_lane = lane;
@@ -1642,20 +1678,30 @@ module fitter (
   // The auto sums take their shift from the energy sum of z, so that S(0, 0) lies near 2^29.
   // The cross sums take theirs from the leading one of all their parts, which the one's
   // complement of a negative part bounds exactly.
+  // The position is found by halving, one bit per level, because the priority chain of a
+  // plain loop mapped to 25 gates in series. A zero value gives position 0.
   function automatic logic [4:0] leading_one(input logic [30:0] value);
-    logic [4:0] position;
-    position = '0;
-    for (int i = 0; i < 31; i++) begin
-      if (value[i]) begin
-        position = 5'(i);
-      end
-    end
+    logic [4:0]  position;
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    logic [1:0]  pair;
+    position[4] = |value[30:16];
+    half        = position[4] ? {1'b0, value[30:16]} : value[15:0];
+    position[3] = |half[15:8];
+    quarter     = position[3] ? half[15:8] : half[7:0];
+    position[2] = |quarter[7:4];
+    eighth      = position[2] ? quarter[7:4] : quarter[3:0];
+    position[1] = |eighth[3:2];
+    pair        = position[1] ? eighth[3:2] : eighth[1:0];
+    position[0] = pair[1];
     return position;
   endfunction
 
   logic [4:0]  auto_shift;
   logic [4:0]  cross_shift;
   logic [30:0] cross_bits;
+  logic        cross_load;                 // first cycle of STORE_CROSS
   logic [4:0]  energy_top;
 
   always_comb begin
@@ -1671,15 +1717,22 @@ module fitter (
     if (!rst_n) begin
       auto_shift  <= '0;
       cross_shift <= '0;
+      cross_load  <= 1'b0;
     end else begin
+      cross_load <= (state == SUMS && sum_pass == 4'd4 && scan_index == 9'(PASS_LAST));
       if (state == ENERGY) begin
         auto_shift <= (energy_top > 5'd28) ? 5'd0 : 5'd28 - energy_top;
       end
-      if (state == STORE_CROSS && step == 7'd0) begin
+      if (cross_load) begin
         cross_shift <= 5'd30 - leading_one(cross_bits);
       end
     end
   end
+
+  // The load is registered because its decode shared gates with the store selects and
+  // reached cross_shift from scan_index.
+  assert property (@(posedge clk) disable iff (!rst_n) cross_load == (state == STORE_CROSS && step == 7'd0))
+    else $error("cross sum shift load out of step with the sequencer");
 
   // STORES INTO THE P MACROS
   // Each sum is written from its accumulator in the cycle in which it is final. In an auto pass
@@ -1778,7 +1831,7 @@ module fitter (
   logic signed [31:0] farrow_top_second;
   logic               taps_next;
 
-  assign taps_next = (state == POINT) || (state == TAPS && step != 7'(TAPS_LAST));
+  assign taps_next = (state == POINT && step == 7'(POINT_LAST)) || (state == TAPS && step != 7'(TAPS_LAST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -3184,7 +3237,17 @@ module fitter (
   assign objective_wide      = 57'(gain_high_re >>> gain_shift);
   assign objective_top_zeros = (objective_wide[56:33] == '0);
   assign objective_fits      = (objective_top_zeros && !objective_wide[32]) || ((objective_wide[56:33] == '1) && objective_wide[32]);
-  assign objective_plus_one  = objective_bits + 33'd1;
+
+  // A plain increment maps to a 33-stage ripple carry.
+  fit_adder #(
+    .WIDTH (33),
+    .GROUP (4)
+  ) u_objective_round (
+    .a        (objective_bits),
+    .b        (33'd0),
+    .carry_in (1'b1),
+    .sum      (objective_plus_one)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

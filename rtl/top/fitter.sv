@@ -90,7 +90,7 @@ module fitter (
   localparam int CROSS_LAST   = 19;
   localparam int ENERGY_LAST  = 17;
   localparam int OBJECT_LAST  = 42;
-  localparam int VERTEX_LAST  = 19;
+  localparam int VERTEX_LAST  = 18;
   localparam int OBJECT_GAIN  = 12;        // the objective's denominator is at least 2^(25 + gain)
   localparam int INTERP_READY = 15;        // FETCH step with the interpolated z in esum
   localparam logic [7:0] CROSS_BASE = 8'd64;   // C(k) in the P macros, below them S(a, b)
@@ -447,12 +447,15 @@ module fitter (
   // POINT OF THE SEARCH
   // The three points of a round lie a step apart round the delay, within one sample of the
   // coarse lag. The whole lag rounds the delay up, so the fraction of z is 0 to 255.
-  // POINT takes two cycles. The limited point is registered in every cycle and read in the
-  // second, because the step, the add, the limits and the fraction in one cycle missed setup
-  // by 0.80 ns at the slow corner.
+  // The limited point is registered in every cycle and read in the last cycle of POINT,
+  // because the step, the add, the limits and the fraction in one cycle missed setup by
+  // 0.80 ns at the slow corner. After SUMS and OBJECTIVE the register already holds the point,
+  // since point_index runs a cycle ahead of search_point there, and POINT takes one cycle.
+  // After SEARCH_START and VERTEX the delay has just changed, and POINT takes two.
   logic signed [11:0] search_step;
   logic signed [11:0] delay_low;
   logic signed [11:0] delay_high;
+  logic [1:0]         point_index;         // search_point of the next POINT
   logic signed [11:0] point_raw;
   logic signed [11:0] point_delay;
   logic signed [11:0] point_delay_up;
@@ -463,9 +466,9 @@ module fitter (
 
   always_comb begin
     point_raw = search_delay;
-    if (!search_final && search_point == 2'd0) begin
+    if (!search_final && point_index == 2'd0) begin
       point_raw = search_delay - search_step;
-    end else if (!search_final && search_point == 2'd2) begin
+    end else if (!search_final && point_index == 2'd2) begin
       point_raw = search_delay + search_step;
     end
   end
@@ -475,8 +478,10 @@ module fitter (
     if (!rst_n) begin
       delay_low   <= '0;
       delay_high  <= '0;
+      point_index <= '0;
       point_delay <= '0;
     end else begin
+      point_index <= (state == OBJECTIVE) ? search_point + 2'd1 : search_point;
       delay_low  <= 12'(best) * 12'sd256 - 12'sd255;
       delay_high <= 12'(best) * 12'sd256 + 12'sd256;
       if (point_raw < delay_low) begin
@@ -496,7 +501,8 @@ module fitter (
   // VERTEX OF THE PARABOLA
   // One adder takes the differences, the dividend and then seven restoring steps of two
   // cycles each for the offset, floor((step |J+ - J-| + bend) / (2 bend)) limited to the step.
-  // The offset is registered in step 18 and added to the delay and limited in step 19.
+  // The offset is registered with the last quotient bit in step 17, and it is added to the
+  // delay and limited in step 18.
   //   step 0        num = J+ - J-
   //   steps 1, 2    bend = 2 Jc - J- - J+
   //   step 3        rem = |num| step + bend
@@ -513,6 +519,7 @@ module fitter (
   logic signed [43:0] vertex_trial;
   logic signed [43:0] vertex_divisor;
   logic [6:0]         vertex_quotient;
+  logic [6:0]         vertex_quotient_next;
   logic [4:0]         vertex_hot;          // steps 0 to 3, then the trials
   logic signed [43:0] vertex_scaled;
   logic [43:0]        vertex_a;
@@ -528,6 +535,8 @@ module fitter (
   assign vertex_negative = vertex_num[43];
   assign vertex_bent     = !vertex_bend[43] && (vertex_bend != 44'sd0);
   assign vertex_scaled   = vertex_num <<< (3'd6 - {search_round, 1'b0});
+
+  assign vertex_quotient_next = {vertex_quotient[5:0], !vertex_trial[43]};
 
   // -x is ~x + 1, so the magnitude of num is taken on the way into the dividend.
   always_comb begin
@@ -575,27 +584,28 @@ module fitter (
           vertex_rem     <= vertex_sum;
           vertex_divisor <= vertex_bend <<< 7;
         end
-        7'd18: begin
-          if (!vertex_bent) begin
-            vertex_offset <= (!vertex_negative && vertex_num != 44'sd0) ? search_step : -search_step;
-          end else if (12'(vertex_quotient) > search_step) begin
-            vertex_offset <= vertex_negative ? -search_step : search_step;
-          end else begin
-            vertex_offset <= vertex_negative ? -12'(vertex_quotient) : 12'(vertex_quotient);
-          end
-        end
         default: begin
           if (!step[0] && step <= 7'd16) begin
             vertex_trial <= vertex_sum;
           end else if (step[0] && step <= 7'd17) begin
             vertex_divisor  <= vertex_divisor >>> 1;
-            vertex_quotient <= {vertex_quotient[5:0], !vertex_trial[43]};
+            vertex_quotient <= vertex_quotient_next;
             if (!vertex_trial[43]) begin
               vertex_rem <= vertex_trial;
             end
           end
         end
       endcase
+
+      if (step == 7'd17) begin
+        if (!vertex_bent) begin
+          vertex_offset <= (!vertex_negative && vertex_num != 44'sd0) ? search_step : -search_step;
+        end else if (12'(vertex_quotient_next) > search_step) begin
+          vertex_offset <= vertex_negative ? -search_step : search_step;
+        end else begin
+          vertex_offset <= vertex_negative ? -12'(vertex_quotient_next) : 12'(vertex_quotient_next);
+        end
+      end
     end
   end
 
@@ -994,7 +1004,7 @@ module fitter (
             step_next  = '0;
             state_next = STORE_CROSS;
           end else if (sum_pass == 4'd9) begin
-            step_next  = '0;
+            step_next  = 7'(POINT_LAST);
             state_next = POINT;
           end
         end
@@ -1086,6 +1096,7 @@ module fitter (
             state_next        = VERTEX;
           end else begin
             search_point_next = search_point + 2'd1;
+            step_next         = 7'(POINT_LAST);
             state_next        = POINT;
           end
         end
@@ -1832,6 +1843,10 @@ module fitter (
   logic               taps_next;
 
   assign taps_next = (state == POINT && step == 7'(POINT_LAST)) || (state == TAPS && step != 7'(TAPS_LAST));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(state == POINT && step == 7'(POINT_LAST)) || search_final || (point_index == search_point))
+    else $error("search point register out of step with the sequencer");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

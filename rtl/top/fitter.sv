@@ -1609,19 +1609,49 @@ module fitter (
   // Edge term e after the main products: on the first multiplier the entering term of t = e / 2 + 1
   // for even e and the leaving term for odd e, on the second one the same one cycle later, behind
   // a product with zero.
-  logic [8:0] edge_first;
-  logic [8:0] edge_second;
+  // The edge decode is registered from the index of the cycle before, because the count
+  // arithmetic, the window multiplexer and the negation in one cycle missed setup into
+  // stage_b_first. The index runs up by one through every edge term, and the first cycle of a
+  // pass decodes as no edge term either way.
+  logic [8:0] issue_ahead;                 // sum_issue of the next cycle
+  logic [8:0] edge_ahead_first;
+  logic [8:0] edge_ahead_second;
   logic [3:0] edge_t_first;                // t - 1
   logic [3:0] edge_t_second;
+  logic       edge_leaving_first;
+  logic       edge_leaving_second;
   logic       edge_valid_first;
   logic       edge_valid_second;
 
-  assign edge_first        = sum_issue - 9'd255;
-  assign edge_second       = sum_issue - 9'd256;
-  assign edge_t_first      = edge_first[4:1];
-  assign edge_t_second     = edge_second[4:1];
-  assign edge_valid_first  = sum_auto && (sum_issue >= 9'd255) && (edge_first < 9'(2 * (9 - lag_first)));
-  assign edge_valid_second = sum_auto && (sum_issue >= 9'd256) && (edge_second < 9'(2 * (9 - lag_second)));
+  assign issue_ahead       = scan_index - 9'd1;
+  assign edge_ahead_first  = issue_ahead - 9'd255;
+  assign edge_ahead_second = issue_ahead - 9'd256;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_t_first        <= '0;
+      edge_t_second       <= '0;
+      edge_leaving_first  <= 1'b0;
+      edge_leaving_second <= 1'b0;
+      edge_valid_first    <= 1'b0;
+      edge_valid_second   <= 1'b0;
+    end else begin
+      edge_t_first        <= edge_ahead_first[4:1];
+      edge_t_second       <= edge_ahead_second[4:1];
+      edge_leaving_first  <= edge_ahead_first[0];
+      edge_leaving_second <= edge_ahead_second[0];
+      edge_valid_first    <= sum_auto && (issue_ahead >= 9'd255) && (edge_ahead_first < 9'(2 * (9 - lag_first)));
+      edge_valid_second   <= sum_auto && (issue_ahead >= 9'd256) && (edge_ahead_second < 9'(2 * (9 - lag_second)));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != SUMS
+                   || (edge_valid_first == (sum_auto && (sum_issue >= 9'd255) && (9'(sum_issue - 9'd255) < 9'(2 * (9 - lag_first))))
+                       && edge_valid_second == (sum_auto && (sum_issue >= 9'd256) && (9'(sum_issue - 9'd256) < 9'(2 * (9 - lag_second))))
+                       && (!edge_valid_first || (edge_t_first == 4'((sum_issue - 9'd255) >> 1) && edge_leaving_first == !sum_issue[0]))
+                       && (!edge_valid_second || (edge_t_second == 4'((sum_issue - 9'd256) >> 1) && edge_leaving_second == sum_issue[0]))))
+    else $error("edge term decode out of step with the pass index");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1665,7 +1695,7 @@ module fitter (
         end
       end
       if (state == SUMS && edge_valid_first) begin
-        if (!edge_first[0]) begin
+        if (!edge_leaving_first) begin
           stage_a_first <= edge_entry(sum_edge, edge_t_first + lag_first);
           stage_b_first <= widened(edge_entry(sum_edge, edge_t_first));
         end else begin
@@ -1674,7 +1704,7 @@ module fitter (
         end
       end
       if (state == SUMS && edge_valid_second) begin
-        if (!edge_second[0]) begin
+        if (!edge_leaving_second) begin
           stage_a_second <= edge_entry(sum_edge, edge_t_second + lag_second);
           stage_b_second <= widened(edge_entry(sum_edge, edge_t_second));
         end else begin

@@ -1893,9 +1893,7 @@ module fitter (
   end
 
   // taps, rounded at bit 7 and limited to 16 bits
-  function automatic logic signed [15:0] tap_part(input logic signed [47:0] value);
-    logic signed [41:0] rounded;
-    rounded = 42'(value >>> 7) + 42'(value[6]);
+  function automatic logic signed [15:0] tap_part(input logic signed [41:0] rounded);
     if (rounded > 42'sh0_7FFF) begin
       return 16'sh7FFF;
     end else if (rounded < -42'sh0_8000) begin
@@ -1905,8 +1903,22 @@ module fitter (
     end
   endfunction
 
-  logic       tap_last;
-  logic [1:0] tap_slot;
+  logic        tap_last;
+  logic [1:0]  tap_slot;
+  logic [41:0] tap_rounded [2];
+
+  // The rounding increments are kept prefix adders, since a plain one maps to a ripple carry.
+  for (genvar k = 0; k < 2; k++) begin : g_tap_round
+    fit_adder #(
+      .WIDTH (42),
+      .GROUP (4)
+    ) u_round (
+      .a        (42'(acc_re[k] >>> 7)),
+      .b        (42'd0),
+      .carry_in (acc_re[k][6]),
+      .sum      (tap_rounded[k])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1919,8 +1931,8 @@ module fitter (
       tap_last <= m1_result.valid && (m1_result.kind == OP_FARROW) && m1_result.diagonal;
       tap_slot <= m1_result.address[4:3];
       if (tap_last) begin
-        taps[tap_slot]     <= tap_part(acc_re[0]);
-        taps[4 + tap_slot] <= tap_part(acc_re[1]);
+        taps[tap_slot]     <= tap_part(tap_rounded[0]);
+        taps[4 + tap_slot] <= tap_part(tap_rounded[1]);
       end
     end
   end
@@ -2537,11 +2549,33 @@ module fitter (
   logic signed [23:0] r01_twice_re;        // -2 r01 at the scale of the other tops
   logic signed [23:0] r01_twice_im;
 
-  function automatic logic signed [23:0] negated_top(input logic signed [31:0] value);
-    logic signed [24:0] top;
-    top = -25'(value >>> 8);
+  function automatic logic signed [23:0] negated_top(input logic signed [24:0] top);
     return (top > 25'sh7F_FFFF) ? 24'sh7F_FFFF : top[23:0];
   endfunction
+
+  // -2 r01 is negated as ~x + 1 in a kept prefix adder, to avoid a ripple carry.
+  logic [24:0] r01_negated_re;
+  logic [24:0] r01_negated_im;
+
+  fit_adder #(
+    .WIDTH (25),
+    .GROUP (4)
+  ) u_negate_re (
+    .a        (~25'(pi_re >>> 8)),
+    .b        (25'd0),
+    .carry_in (1'b1),
+    .sum      (r01_negated_re)
+  );
+
+  fit_adder #(
+    .WIDTH (25),
+    .GROUP (4)
+  ) u_negate_im (
+    .a        (~25'(pi_im >>> 8)),
+    .b        (25'd0),
+    .carry_in (1'b1),
+    .sum      (r01_negated_im)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2580,8 +2614,8 @@ module fitter (
         end else begin
           r01_re       <= pi_re;
           r01_im       <= pi_im;
-          r01_twice_re <= negated_top(pi_re);
-          r01_twice_im <= negated_top(pi_im);
+          r01_twice_re <= negated_top(r01_negated_re);
+          r01_twice_im <= negated_top(r01_negated_im);
         end
       end
     end

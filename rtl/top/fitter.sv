@@ -1611,8 +1611,9 @@ module fitter (
   // a product with zero.
   // The edge decode is registered from the index of the cycle before, because the count
   // arithmetic, the window multiplexer and the negation in one cycle missed setup into
-  // stage_b_first. The index runs up by one through every edge term, and the first cycle of a
-  // pass decodes as no edge term either way.
+  // stage_b_first. The index runs up by one through every edge term. The valid flags are
+  // cleared outside SUMS, where sum_pass can be left at 10 by the last fit and would decode
+  // as a valid edge term in the first cycle of the next search.
   logic [8:0] issue_ahead;                 // sum_issue of the next cycle
   logic [8:0] edge_ahead_first;
   logic [8:0] edge_ahead_second;
@@ -1640,8 +1641,8 @@ module fitter (
       edge_t_second       <= edge_ahead_second[4:1];
       edge_leaving_first  <= edge_ahead_first[0];
       edge_leaving_second <= edge_ahead_second[0];
-      edge_valid_first    <= sum_auto && (issue_ahead >= 9'd255) && (edge_ahead_first < 9'(2 * (9 - lag_first)));
-      edge_valid_second   <= sum_auto && (issue_ahead >= 9'd256) && (edge_ahead_second < 9'(2 * (9 - lag_second)));
+      edge_valid_first    <= (state == SUMS) && sum_auto && (issue_ahead >= 9'd255) && (edge_ahead_first < 9'(2 * (9 - lag_first)));
+      edge_valid_second   <= (state == SUMS) && sum_auto && (issue_ahead >= 9'd256) && (edge_ahead_second < 9'(2 * (9 - lag_second)));
     end
   end
 

@@ -85,11 +85,12 @@ module fitter (
   localparam int TABLE_LAST   = 257;       // last index of the last group, 43 groups of six
   localparam int PASS_LAST    = 282;       // window sums, one pass with its edge terms
   localparam int STORE_LAST   = 11;
+  localparam int POINT_LAST   = 1;
   localparam int TAPS_LAST    = 21;
   localparam int CROSS_LAST   = 19;
   localparam int ENERGY_LAST  = 17;
   localparam int OBJECT_LAST  = 42;
-  localparam int VERTEX_LAST  = 19;
+  localparam int VERTEX_LAST  = 18;
   localparam int OBJECT_GAIN  = 12;        // the objective's denominator is at least 2^(25 + gain)
   localparam int INTERP_READY = 15;        // FETCH step with the interpolated z in esum
   localparam logic [7:0] CROSS_BASE = 8'd64;   // C(k) in the P macros, below them S(a, b)
@@ -304,17 +305,20 @@ module fitter (
   assign fb_q_part     = fb_q[11:0];
 
   // SQUARED MAGNITUDES
-  // The squares are registered ahead of their sum (below). In SCAN they are taken from the
-  // capture read registers, in FETCH from y_i and y_q a cycle late.
-  logic               square_sample;       // squares from y_i and y_q
+  // The squares are registered ahead of their sum. In SCAN they are taken from the capture
+  // read registers, in FETCH from y_i and y_q a cycle late.
+  // Each square is formed from Booth rows and a carry-save tree and registered as a sum and a
+  // carry word. The four words of a magnitude are compressed and added in the next cycle. A
+  // complete square in one cycle missed setup by 2.65 ns at the slow corner.
+  logic               square_sample;       // squares from y_i and y_q, set below
   logic signed [11:0] square_in_i;
   logic signed [11:0] square_in_q;
   logic signed [11:0] pd_i;
   logic signed [11:0] pd_q_part;
-  logic [23:0]        square_y_i;
-  logic [23:0]        square_y_q;
-  logic [23:0]        square_z_i;
-  logic [23:0]        square_z_q;
+  logic signed [11:0] square_operand [4];  // y I, y Q, z I, z Q
+  logic [23:0]        square_sum [4];
+  logic [23:0]        square_carry [4];
+  logic [23:0]        power [2];           // y, z
   logic [23:0]        power_y;
   logic [23:0]        power_z;
 
@@ -322,8 +326,78 @@ module fitter (
   assign square_in_q = square_sample ? y_q : fb_q_part;
   assign pd_i        = pd_q[23:12];
   assign pd_q_part   = pd_q[11:0];
-  assign power_y     = square_y_i + square_y_q;
-  assign power_z     = square_z_i + square_z_q;
+
+  assign square_operand[0] = square_in_i;
+  assign square_operand[1] = square_in_q;
+  assign square_operand[2] = pd_i;
+  assign square_operand[3] = pd_q_part;
+
+  for (genvar s = 0; s < 4; s++) begin : g_square
+    logic [56:0] term [7];
+    logic [56:0] tree_sum;
+    logic [56:0] tree_carry;
+
+    fit_booth #(
+      .M_WIDTH (12),
+      .Y_WIDTH (12)
+    ) u_booth (
+      .multiplicand (square_operand[s]),
+      .multiplier   (square_operand[s]),
+      .neg          ({square_operand[s][11], square_operand[s][9], square_operand[s][7],
+                      square_operand[s][5], square_operand[s][3], square_operand[s][1]}),
+      .term         (term)
+    );
+
+    fit_carry_save #(
+      .TERMS (7)
+    ) u_tree (
+      .term  (term),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        square_sum[s]   <= '0;
+        square_carry[s] <= '0;
+      end else begin
+        square_sum[s]   <= tree_sum[23:0];
+        square_carry[s] <= tree_carry[23:0];
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_power
+    logic [56:0] term [4];
+    logic [56:0] tree_sum;
+    logic [56:0] tree_carry;
+
+    assign term[0] = 57'(square_sum[2 * m]);
+    assign term[1] = 57'(square_carry[2 * m]);
+    assign term[2] = 57'(square_sum[2 * m + 1]);
+    assign term[3] = 57'(square_carry[2 * m + 1]);
+
+    fit_carry_save #(
+      .TERMS (4)
+    ) u_tree (
+      .term  (term),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
+
+    fit_adder #(
+      .WIDTH (24),
+      .GROUP (4)
+    ) u_add (
+      .a        (tree_sum[23:0]),
+      .b        (tree_carry[23:0]),
+      .carry_in (1'b0),
+      .sum      (power[m])
+    );
+  end
+
+  assign power_y = power[0];
+  assign power_z = power[1];
 
   // LAMBDA IN Q22.26
   // Registered, so that the shifter and its subtraction stay out of the denominator's adder.
@@ -385,9 +459,15 @@ module fitter (
   // POINT OF THE SEARCH
   // The three points of a round lie a step apart round the delay, within one sample of the
   // coarse lag. The whole lag rounds the delay up, so the fraction of z is 0 to 255.
+  // The limited point is registered in every cycle and read in the last cycle of POINT,
+  // because the step, the add, the limits and the fraction in one cycle missed setup by
+  // 0.80 ns at the slow corner. After SUMS and OBJECTIVE the register already holds the point,
+  // since point_index runs a cycle ahead of search_point there, and POINT takes one cycle.
+  // After SEARCH_START and VERTEX the delay has just changed, and POINT takes two.
   logic signed [11:0] search_step;
   logic signed [11:0] delay_low;
   logic signed [11:0] delay_high;
+  logic [1:0]         point_index;         // search_point of the next POINT
   logic signed [11:0] point_raw;
   logic signed [11:0] point_delay;
   logic signed [11:0] point_delay_up;
@@ -395,22 +475,34 @@ module fitter (
   logic [7:0]         point_delay_fraction;
 
   assign search_step = 12'sd64 >>> {search_round, 1'b0};
-  assign delay_low   = 12'(best) * 12'sd256 - 12'sd255;
-  assign delay_high  = 12'(best) * 12'sd256 + 12'sd256;
 
   always_comb begin
     point_raw = search_delay;
-    if (!search_final && search_point == 2'd0) begin
+    if (!search_final && point_index == 2'd0) begin
       point_raw = search_delay - search_step;
-    end else if (!search_final && search_point == 2'd2) begin
+    end else if (!search_final && point_index == 2'd2) begin
       point_raw = search_delay + search_step;
     end
-    if (point_raw < delay_low) begin
-      point_delay = delay_low;
-    end else if (point_raw > delay_high) begin
-      point_delay = delay_high;
+  end
+
+  // The limits follow the coarse lag, which is final well before the search.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_low   <= '0;
+      delay_high  <= '0;
+      point_index <= '0;
+      point_delay <= '0;
     end else begin
-      point_delay = point_raw;
+      point_index <= (state == OBJECTIVE) ? search_point + 2'd1 : search_point;
+      delay_low  <= 12'(best) * 12'sd256 - 12'sd255;
+      delay_high <= 12'(best) * 12'sd256 + 12'sd256;
+      if (point_raw < delay_low) begin
+        point_delay <= delay_low;
+      end else if (point_raw > delay_high) begin
+        point_delay <= delay_high;
+      end else begin
+        point_delay <= point_raw;
+      end
     end
   end
 
@@ -421,6 +513,15 @@ module fitter (
   // VERTEX OF THE PARABOLA
   // One adder takes the differences, the dividend and then seven restoring steps of two
   // cycles each for the offset, floor((step |J+ - J-| + bend) / (2 bend)) limited to the step.
+  // The offset is registered with the last quotient bit in step 17, and it is added to the
+  // delay and limited in step 18.
+  //   step 0        num = J+ - J-
+  //   steps 1, 2    bend = 2 Jc - J- - J+
+  //   step 3        rem = |num| step + bend
+  //   steps 4 to 17 trial rem - (bend << (bit + 1)), then keep it if it is not negative
+  // The operand selects are registered one-hot from the sequencer, and the divisor is shifted
+  // down in its own register, because the step decode and the shifter in front of the adder
+  // missed setup by 0.95 ns at the slow corner.
   logic signed [31:0] objective_minus;
   logic signed [31:0] objective_centre;
   logic signed [31:0] objective_plus;
@@ -428,57 +529,40 @@ module fitter (
   logic signed [43:0] vertex_bend;
   logic signed [43:0] vertex_rem;
   logic signed [43:0] vertex_trial;
+  logic signed [43:0] vertex_divisor;
   logic [6:0]         vertex_quotient;
-  logic signed [43:0] vertex_a;
-  logic signed [43:0] vertex_b;
+  logic [6:0]         vertex_quotient_next;
+  logic [4:0]         vertex_hot;          // steps 0 to 3, then the trials
+  logic signed [43:0] vertex_scaled;
+  logic [43:0]        vertex_a;
+  logic [43:0]        vertex_b;
   logic               vertex_carry;
   logic [43:0]        vertex_sum;
-  logic [2:0]         vertex_bit;
   logic               vertex_negative;
   logic               vertex_bent;
   logic signed [11:0] vertex_offset;
   logic signed [11:0] vertex_raw;
   logic signed [11:0] vertex_delay;
 
-  assign vertex_bit      = 3'(3'd6 - 3'((step - 7'd5) >> 1));
   assign vertex_negative = vertex_num[43];
   assign vertex_bent     = !vertex_bend[43] && (vertex_bend != 44'sd0);
+  assign vertex_scaled   = vertex_num <<< (3'd6 - {search_round, 1'b0});
 
+  assign vertex_quotient_next = {vertex_quotient[5:0], !vertex_trial[43]};
+
+  // -x is ~x + 1, so the magnitude of num is taken on the way into the dividend.
   always_comb begin
-    vertex_a     = '0;
-    vertex_b     = '0;
-    vertex_carry = 1'b0;
-    case (step)
-      7'd0: begin
-        vertex_a     = 44'(objective_plus);
-        vertex_b     = ~44'(objective_minus);
-        vertex_carry = 1'b1;
-      end
-      7'd1: begin
-        vertex_a     = 44'(objective_centre) <<< 1;
-        vertex_b     = ~44'(objective_minus);
-        vertex_carry = 1'b1;
-      end
-      7'd2: begin
-        vertex_a     = vertex_bend;
-        vertex_b     = ~44'(objective_plus);
-        vertex_carry = 1'b1;
-      end
-      7'd3: begin
-        vertex_a     = vertex_negative ? 44'sd0 : vertex_num;
-        vertex_b     = vertex_negative ? ~vertex_num : 44'sd0;
-        vertex_carry = vertex_negative;
-      end
-      7'd4: begin
-        vertex_a     = vertex_rem <<< (3'd6 - {search_round, 1'b0});
-        vertex_b     = vertex_bend;
-      end
-      default: begin
-        vertex_a     = vertex_rem;
-        vertex_b     = ~(vertex_bend <<< (vertex_bit + 3'd1));
-        vertex_carry = 1'b1;
-      end
-    endcase
+    vertex_a = (44'(objective_plus) & {44{vertex_hot[0]}})
+             | ((44'(objective_centre) <<< 1) & {44{vertex_hot[1]}})
+             | (vertex_bend & {44{vertex_hot[2]}})
+             | ((vertex_scaled ^ {44{vertex_negative}}) & {44{vertex_hot[3]}})
+             | (vertex_rem & {44{vertex_hot[4]}});
+    vertex_b = (~44'(objective_minus) & {44{vertex_hot[0] || vertex_hot[1]}})
+             | (~44'(objective_plus) & {44{vertex_hot[2]}})
+             | (vertex_bend & {44{vertex_hot[3]}})
+             | (~vertex_divisor & {44{vertex_hot[4]}});
+    vertex_carry = vertex_hot[0] || vertex_hot[1] || vertex_hot[2] || (vertex_hot[3] && vertex_negative)
+                || vertex_hot[4];
   end
 
   fit_adder #(
@@ -497,7 +581,9 @@ module fitter (
       vertex_bend     <= '0;
       vertex_rem      <= '0;
       vertex_trial    <= '0;
+      vertex_divisor  <= '0;
       vertex_quotient <= '0;
+      vertex_offset   <= '0;
     end else if (state == VERTEX) begin
       case (step)
         7'd0: begin
@@ -506,30 +592,36 @@ module fitter (
         7'd1, 7'd2: begin
           vertex_bend <= vertex_sum;
         end
-        7'd3, 7'd4: begin
-          vertex_rem      <= vertex_sum;
-          vertex_quotient <= '0;
+        7'd3: begin
+          vertex_rem     <= vertex_sum;
+          vertex_divisor <= vertex_bend <<< 7;
         end
         default: begin
-          if (step[0]) begin
+          if (!step[0] && step <= 7'd16) begin
             vertex_trial <= vertex_sum;
-          end else if (!vertex_trial[43] && step <= 7'd18) begin
-            vertex_rem                  <= vertex_trial;
-            vertex_quotient[vertex_bit] <= 1'b1;
+          end else if (step[0] && step <= 7'd17) begin
+            vertex_divisor  <= vertex_divisor >>> 1;
+            vertex_quotient <= vertex_quotient_next;
+            if (!vertex_trial[43]) begin
+              vertex_rem <= vertex_trial;
+            end
           end
         end
       endcase
+
+      if (step == 7'd17) begin
+        if (!vertex_bent) begin
+          vertex_offset <= (!vertex_negative && vertex_num != 44'sd0) ? search_step : -search_step;
+        end else if (12'(vertex_quotient_next) > search_step) begin
+          vertex_offset <= vertex_negative ? -search_step : search_step;
+        end else begin
+          vertex_offset <= vertex_negative ? -12'(vertex_quotient_next) : 12'(vertex_quotient_next);
+        end
+      end
     end
   end
 
   always_comb begin
-    if (!vertex_bent) begin
-      vertex_offset = (!vertex_negative && vertex_num != 44'sd0) ? search_step : -search_step;
-    end else if (12'(vertex_quotient) > search_step) begin
-      vertex_offset = vertex_negative ? -search_step : search_step;
-    end else begin
-      vertex_offset = vertex_negative ? -12'(vertex_quotient) : 12'(vertex_quotient);
-    end
     vertex_raw = search_delay + vertex_offset;
     if (vertex_raw < delay_low) begin
       vertex_delay = delay_low;
@@ -931,6 +1023,7 @@ module fitter (
         sum_pass_next       = '0;
         if (best == -4'sd4 || best == 4'sd4) begin
           search_final_next = 1'b1;
+          step_next         = '0;
           state_next        = POINT;
         end else begin
           search_final_next = 1'b0;
@@ -949,6 +1042,7 @@ module fitter (
             step_next  = '0;
             state_next = STORE_CROSS;
           end else if (sum_pass == 4'd9) begin
+            step_next  = 7'(POINT_LAST);
             state_next = POINT;
           end
         end
@@ -962,18 +1056,21 @@ module fitter (
 
       // delay, whole lag and fraction of the next point
       POINT: begin
-        step_next        = '0;
+        step_next        = step + 7'd1;
         table_slot_next  = '0;
         table_order_next = 2'd2;
         table_hold_next  = 1'b0;
-        point_whole_next    = point_delay_whole;
-        point_fraction_next = point_delay_fraction;
-        point_beta_next     = (point_delay_whole != best);
-        if (search_final) begin
-          whole_next      = point_delay_whole;
-          frac_delay_next = 10'(search_delay - 12'(best) * 12'sd256);
+        if (step == 7'(POINT_LAST)) begin
+          step_next           = '0;
+          point_whole_next    = point_delay_whole;
+          point_fraction_next = point_delay_fraction;
+          point_beta_next     = (point_delay_whole != best);
+          if (search_final) begin
+            whole_next      = point_delay_whole;
+            frac_delay_next = 10'(search_delay - 12'(best) * 12'sd256);
+          end
+          state_next = TAPS;
         end
-        state_next = TAPS;
       end
       TAPS: begin
         step_next       = step + 7'd1;
@@ -1037,6 +1134,7 @@ module fitter (
             state_next        = VERTEX;
           end else begin
             search_point_next = search_point + 2'd1;
+            step_next         = 7'(POINT_LAST);
             state_next        = POINT;
           end
         end
@@ -1377,6 +1475,28 @@ module fitter (
                    setup_next == (state_next == FRACTION_SETUP))
     else $error("divider setup decode out of step with the sequencer");
 
+  // vertex operand selects
+  // These are decoded from the present step and not from step_next. A select taken from
+  // step_next is equivalent to the decode of the register writes, and logic mapping then
+  // merged the two and fed the writes through the whole next-state logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertex_hot <= '0;
+    end else begin
+      vertex_hot[0] <= (state == OBJECTIVE && step == 7'(OBJECT_LAST) && search_point == 2'd2);
+      for (int k = 1; k < 4; k++) begin
+        vertex_hot[k] <= (state == VERTEX && step == 7'(k - 1));
+      end
+      vertex_hot[4] <= (state == VERTEX && step >= 7'd3 && step != 7'(VERTEX_LAST));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   vertex_hot == {state == VERTEX && step >= 7'd4, state == VERTEX && step == 7'd3,
+                                  state == VERTEX && step == 7'd2, state == VERTEX && step == 7'd1,
+                                  state == VERTEX && step == 7'd0})
+    else $error("vertex operand select out of step with the sequencer");
+
   assign busy      = (state != IDLE);
   assign cap_lane  = lane;
   assign eval_lane = lane;
@@ -1527,19 +1647,50 @@ module fitter (
   // Edge term e after the main products: on the first multiplier the entering term of t = e / 2 + 1
   // for even e and the leaving term for odd e, on the second one the same one cycle later, behind
   // a product with zero.
-  logic [8:0] edge_first;
-  logic [8:0] edge_second;
+  // The edge decode is registered from the index of the cycle before, because the count
+  // arithmetic, the window multiplexer and the negation in one cycle missed setup into
+  // stage_b_first. The index runs up by one through every edge term. The valid flags are
+  // cleared outside SUMS, where sum_pass can be left at 10 by the last fit and would decode
+  // as a valid edge term in the first cycle of the next search.
+  logic [8:0] issue_ahead;                 // sum_issue of the next cycle
+  logic [8:0] edge_ahead_first;
+  logic [8:0] edge_ahead_second;
   logic [3:0] edge_t_first;                // t - 1
   logic [3:0] edge_t_second;
+  logic       edge_leaving_first;
+  logic       edge_leaving_second;
   logic       edge_valid_first;
   logic       edge_valid_second;
 
-  assign edge_first        = sum_issue - 9'd255;
-  assign edge_second       = sum_issue - 9'd256;
-  assign edge_t_first      = edge_first[4:1];
-  assign edge_t_second     = edge_second[4:1];
-  assign edge_valid_first  = sum_auto && (sum_issue >= 9'd255) && (edge_first < 9'(2 * (9 - lag_first)));
-  assign edge_valid_second = sum_auto && (sum_issue >= 9'd256) && (edge_second < 9'(2 * (9 - lag_second)));
+  assign issue_ahead       = scan_index - 9'd1;
+  assign edge_ahead_first  = issue_ahead - 9'd255;
+  assign edge_ahead_second = issue_ahead - 9'd256;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_t_first        <= '0;
+      edge_t_second       <= '0;
+      edge_leaving_first  <= 1'b0;
+      edge_leaving_second <= 1'b0;
+      edge_valid_first    <= 1'b0;
+      edge_valid_second   <= 1'b0;
+    end else begin
+      edge_t_first        <= edge_ahead_first[4:1];
+      edge_t_second       <= edge_ahead_second[4:1];
+      edge_leaving_first  <= edge_ahead_first[0];
+      edge_leaving_second <= edge_ahead_second[0];
+      edge_valid_first    <= (state == SUMS) && sum_auto && (issue_ahead >= 9'd255) && (edge_ahead_first < 9'(2 * (9 - lag_first)));
+      edge_valid_second   <= (state == SUMS) && sum_auto && (issue_ahead >= 9'd256) && (edge_ahead_second < 9'(2 * (9 - lag_second)));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state != SUMS
+                   || (edge_valid_first == (sum_auto && (sum_issue >= 9'd255) && (9'(sum_issue - 9'd255) < 9'(2 * (9 - lag_first))))
+                       && edge_valid_second == (sum_auto && (sum_issue >= 9'd256) && (9'(sum_issue - 9'd256) < 9'(2 * (9 - lag_second))))
+                       && (!edge_valid_first || (edge_t_first == 4'((sum_issue - 9'd255) >> 1) && edge_leaving_first == !sum_issue[0]))
+                       && (!edge_valid_second || (edge_t_second == 4'((sum_issue - 9'd256) >> 1) && edge_leaving_second == sum_issue[0]))))
+    else $error("edge term decode out of step with the pass index");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1583,7 +1734,7 @@ module fitter (
         end
       end
       if (state == SUMS && edge_valid_first) begin
-        if (!edge_first[0]) begin
+        if (!edge_leaving_first) begin
           stage_a_first <= edge_entry(sum_edge, edge_t_first + lag_first);
           stage_b_first <= widened(edge_entry(sum_edge, edge_t_first));
         end else begin
@@ -1592,7 +1743,7 @@ module fitter (
         end
       end
       if (state == SUMS && edge_valid_second) begin
-        if (!edge_second[0]) begin
+        if (!edge_leaving_second) begin
           stage_a_second <= edge_entry(sum_edge, edge_t_second + lag_second);
           stage_b_second <= widened(edge_entry(sum_edge, edge_t_second));
         end else begin
@@ -1607,20 +1758,30 @@ module fitter (
   // The auto sums take their shift from the energy sum of z, so that S(0, 0) lies near 2^29.
   // The cross sums take theirs from the leading one of all their parts, which the one's
   // complement of a negative part bounds exactly.
+  // The position is found by halving, one bit per level, because the priority chain of a
+  // plain loop mapped to 25 gates in series. A zero value gives position 0.
   function automatic logic [4:0] leading_one(input logic [30:0] value);
-    logic [4:0] position;
-    position = '0;
-    for (int i = 0; i < 31; i++) begin
-      if (value[i]) begin
-        position = 5'(i);
-      end
-    end
+    logic [4:0]  position;
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    logic [1:0]  pair;
+    position[4] = |value[30:16];
+    half        = position[4] ? {1'b0, value[30:16]} : value[15:0];
+    position[3] = |half[15:8];
+    quarter     = position[3] ? half[15:8] : half[7:0];
+    position[2] = |quarter[7:4];
+    eighth      = position[2] ? quarter[7:4] : quarter[3:0];
+    position[1] = |eighth[3:2];
+    pair        = position[1] ? eighth[3:2] : eighth[1:0];
+    position[0] = pair[1];
     return position;
   endfunction
 
   logic [4:0]  auto_shift;
   logic [4:0]  cross_shift;
   logic [30:0] cross_bits;
+  logic        cross_load;                 // first cycle of STORE_CROSS
   logic [4:0]  energy_top;
 
   always_comb begin
@@ -1636,15 +1797,22 @@ module fitter (
     if (!rst_n) begin
       auto_shift  <= '0;
       cross_shift <= '0;
+      cross_load  <= 1'b0;
     end else begin
+      cross_load <= (state == SUMS && sum_pass == 4'd4 && scan_index == 9'(PASS_LAST));
       if (state == ENERGY) begin
         auto_shift <= (energy_top > 5'd28) ? 5'd0 : 5'd28 - energy_top;
       end
-      if (state == STORE_CROSS && step == 7'd0) begin
+      if (cross_load) begin
         cross_shift <= 5'd30 - leading_one(cross_bits);
       end
     end
   end
+
+  // The load is registered because its decode shared gates with the store selects and
+  // reached cross_shift from scan_index.
+  assert property (@(posedge clk) disable iff (!rst_n) cross_load == (state == STORE_CROSS && step == 7'd0))
+    else $error("cross sum shift load out of step with the sequencer");
 
   // STORES INTO THE P MACROS
   // Each sum is written from its accumulator in the cycle in which it is final. In an auto pass
@@ -1743,7 +1911,11 @@ module fitter (
   logic signed [31:0] farrow_top_second;
   logic               taps_next;
 
-  assign taps_next = (state == POINT) || (state == TAPS && step != 7'(TAPS_LAST));
+  assign taps_next = (state == POINT && step == 7'(POINT_LAST)) || (state == TAPS && step != 7'(TAPS_LAST));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(state == POINT && step == 7'(POINT_LAST)) || search_final || (point_index == search_point))
+    else $error("search point register out of step with the sequencer");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1760,23 +1932,32 @@ module fitter (
   end
 
   // taps, rounded at bit 7 and limited to 16 bits
-  // The range is judged before rounding, as for the table words.
-  function automatic logic signed [15:0] tap_part(input logic signed [47:0] value);
-    logic above_word;                      // bits 46:22 not a sign extension
-    logic word_full;                       // bits 21:7 all ones
-    above_word = value[47] ? (value[46:22] != '1) : (value[46:22] != '0);
-    word_full  = (value[21:7] == '1);
-    if (!value[47] && (above_word || (word_full && value[6]))) begin
+  function automatic logic signed [15:0] tap_part(input logic signed [41:0] rounded);
+    if (rounded > 42'sh0_7FFF) begin
       return 16'sh7FFF;
-    end else if (value[47] && above_word) begin
+    end else if (rounded < -42'sh0_8000) begin
       return -16'sh8000;
     end else begin
-      return value[22:7] + 16'(value[6]);
+      return rounded[15:0];
     end
   endfunction
 
-  logic       tap_last;
-  logic [1:0] tap_slot;
+  logic        tap_last;
+  logic [1:0]  tap_slot;
+  logic [41:0] tap_rounded [2];
+
+  // The rounding increments are kept prefix adders, since a plain one maps to a ripple carry.
+  for (genvar k = 0; k < 2; k++) begin : g_tap_round
+    fit_adder #(
+      .WIDTH (42),
+      .GROUP (4)
+    ) u_round (
+      .a        (42'(acc_re[k] >>> 7)),
+      .b        (42'd0),
+      .carry_in (acc_re[k][6]),
+      .sum      (tap_rounded[k])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1789,8 +1970,8 @@ module fitter (
       tap_last <= m1_result.valid && (m1_result.kind == OP_FARROW) && m1_result.diagonal;
       tap_slot <= m1_result.address[4:3];
       if (tap_last) begin
-        taps[tap_slot]     <= tap_part(acc_re[0]);
-        taps[4 + tap_slot] <= tap_part(acc_re[1]);
+        taps[tap_slot]     <= tap_part(tap_rounded[0]);
+        taps[4 + tap_slot] <= tap_part(tap_rounded[1]);
       end
     end
   end
@@ -2174,20 +2355,12 @@ module fitter (
                    state != RECIPROCAL || reciprocal_done == (step == 7'(RECIPROCAL_LAST)))
     else $error("reciprocal done out of step with its count");
 
-  // squarers
+  // square source select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_sample <= 1'b1;
-      square_y_i    <= '0;
-      square_y_q    <= '0;
-      square_z_i    <= '0;
-      square_z_q    <= '0;
     end else begin
       square_sample <= !scan_next;   // complement, so that it is not merged with a1_centre
-      square_y_i    <= 24'(square_in_i * square_in_i);
-      square_y_q    <= 24'(square_in_q * square_in_q);
-      square_z_i    <= 24'(pd_i * pd_i);
-      square_z_q    <= 24'(pd_q_part * pd_q_part);
     end
   end
 
@@ -2415,11 +2588,33 @@ module fitter (
   logic signed [23:0] r01_twice_re;        // -2 r01 at the scale of the other tops
   logic signed [23:0] r01_twice_im;
 
-  function automatic logic signed [23:0] negated_top(input logic signed [31:0] value);
-    logic signed [24:0] top;
-    top = -25'(value >>> 8);
+  function automatic logic signed [23:0] negated_top(input logic signed [24:0] top);
     return (top > 25'sh7F_FFFF) ? 24'sh7F_FFFF : top[23:0];
   endfunction
+
+  // -2 r01 is negated as ~x + 1 in a kept prefix adder, to avoid a ripple carry.
+  logic [24:0] r01_negated_re;
+  logic [24:0] r01_negated_im;
+
+  fit_adder #(
+    .WIDTH (25),
+    .GROUP (4)
+  ) u_negate_re (
+    .a        (~25'(pi_re >>> 8)),
+    .b        (25'd0),
+    .carry_in (1'b1),
+    .sum      (r01_negated_re)
+  );
+
+  fit_adder #(
+    .WIDTH (25),
+    .GROUP (4)
+  ) u_negate_im (
+    .a        (~25'(pi_im >>> 8)),
+    .b        (25'd0),
+    .carry_in (1'b1),
+    .sum      (r01_negated_im)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2458,8 +2653,8 @@ module fitter (
         end else begin
           r01_re       <= pi_re;
           r01_im       <= pi_im;
-          r01_twice_re <= negated_top(pi_re);
-          r01_twice_im <= negated_top(pi_im);
+          r01_twice_re <= negated_top(r01_negated_re);
+          r01_twice_im <= negated_top(r01_negated_im);
         end
       end
     end
@@ -3165,7 +3360,17 @@ module fitter (
   assign objective_wide      = 57'(gain_high_re >>> gain_shift);
   assign objective_top_zeros = (objective_wide[56:33] == '0);
   assign objective_fits      = (objective_top_zeros && !objective_wide[32]) || ((objective_wide[56:33] == '1) && objective_wide[32]);
-  assign objective_plus_one  = objective_bits + 33'd1;
+
+  // A plain increment maps to a 33-stage ripple carry.
+  fit_adder #(
+    .WIDTH (33),
+    .GROUP (4)
+  ) u_objective_round (
+    .a        (objective_bits),
+    .b        (33'd0),
+    .carry_in (1'b1),
+    .sum      (objective_plus_one)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -15,7 +15,9 @@ module fit_cmul #(
   output logic signed [56:0] p_im
 );
 
-  localparam int SPLIT = 26;               // low bits of the final add, taken in stage 3
+  localparam int A_SPLIT = 17;             // low bits of the pre-add of a
+  localparam int B_SPLIT = 13;             // low bits of the pre-adds of b
+  localparam int BLOCK   = 19;             // bits per block of the final add
 
   // STAGE 1: PRE-ADDS
   // With x = a (or conj a) and y = b (or conj b), the products are
@@ -23,41 +25,52 @@ module fit_cmul #(
   // and x y = (k1 - k3) + j (k1 + k2). Both sums of a and both sums of b are formed, and the
   // conjugate flags only select between them. The signs left over (k2 always, k3 unless
   // conj_a) go onto the Booth digits.
-  logic signed [32:0] a_plus;
-  logic signed [32:0] a_minus;
-  logic signed [32:0] a_sum_next;
-  logic signed [24:0] b_plus;
-  logic signed [24:0] b_minus;
-  logic signed [25:0] b_sum_next;
-  logic        [12:0] k3_neg_next;
+  // Every pre-add is cut into a low and a high half that are added side by side, and the carry
+  // between them is registered instead of added. A pre-add s thus reaches stage 2 as
+  // s0 + c 2^SPLIT. The Booth rows multiply s0, and c times the other operand joins the sum as
+  // one more term. This keeps the mapper from turning a full-width add into one ripple carry.
+  logic signed [33:0] a_re_wide;
+  logic signed [33:0] a_im_wide;
+  logic signed [25:0] b_re_wide;
+  logic signed [25:0] b_im_wide;
 
-  // The operand registers sit near their own loads in the fitter, so the widest pre-add takes
-  // a kept prefix adder to leave room for the wire. The difference has an adder of its own,
-  // because conj_a fanned out into the adder inputs missed setup by 0.449 ns at the slow
-  // corner in the second multiplier.
-  fit_brent_kung_adder #(
-    .WIDTH (33)
-  ) u_add_a_plus (
-    .a        (33'(a_re)),
-    .b        (33'(a_im)),
-    .carry_in (1'b0),
-    .sum      (a_plus)
-  );
+  assign a_re_wide = 34'(a_re);
+  assign a_im_wide = 34'(a_im);
+  assign b_re_wide = 26'(b_re);
+  assign b_im_wide = 26'(b_im);
 
-  fit_brent_kung_adder #(
-    .WIDTH (33)
-  ) u_add_a_minus (
-    .a        (33'(a_re)),
-    .b        (~33'(a_im)),
-    .carry_in (1'b1),
-    .sum      (a_minus)
-  );
+  logic [A_SPLIT:0]    a_plus_low;         // carry out on top
+  logic [A_SPLIT:0]    a_minus_low;
+  logic [33-A_SPLIT:0] a_plus_high;
+  logic [33-A_SPLIT:0] a_minus_high;
+  logic [B_SPLIT:0]    b_plus_low;
+  logic [B_SPLIT:0]    b_minus_low;
+  logic [25-B_SPLIT:0] b_plus_high;
+  logic [25-B_SPLIT:0] b_minus_high;
 
-  assign a_sum_next = conj_a ? a_minus : a_plus;
+  assign a_plus_low   = (A_SPLIT + 1)'(a_re[A_SPLIT-1:0]) + (A_SPLIT + 1)'(a_im[A_SPLIT-1:0]);
+  assign a_minus_low  = (A_SPLIT + 1)'(a_re[A_SPLIT-1:0]) + {1'b0, ~a_im[A_SPLIT-1:0]} + (A_SPLIT + 1)'(1);
+  assign a_plus_high  = a_re_wide[33:A_SPLIT] + a_im_wide[33:A_SPLIT];
+  assign a_minus_high = a_re_wide[33:A_SPLIT] + ~a_im_wide[33:A_SPLIT];
 
-  assign b_plus     = 25'(b_re) + 25'(b_im);
-  assign b_minus    = 25'(b_re) - 25'(b_im);
-  assign b_sum_next = 26'(conj_b ? b_minus : b_plus);
+  assign b_plus_low   = (B_SPLIT + 1)'(b_re[B_SPLIT-1:0]) + (B_SPLIT + 1)'(b_im[B_SPLIT-1:0]);
+  assign b_minus_low  = (B_SPLIT + 1)'(b_re[B_SPLIT-1:0]) + {1'b0, ~b_im[B_SPLIT-1:0]} + (B_SPLIT + 1)'(1);
+  assign b_plus_high  = b_re_wide[25:B_SPLIT] + b_im_wide[25:B_SPLIT];
+  assign b_minus_high = b_re_wide[25:B_SPLIT] + ~b_im_wide[25:B_SPLIT];
+
+  logic [33:0] a_sum_next;
+  logic        a_carry_next;
+  logic [25:0] b_plus;
+  logic [25:0] b_minus;
+  logic [25:0] b_sum_next;
+  logic [12:0] k3_neg_next;
+
+  assign a_sum_next   = conj_a ? {a_minus_high, a_minus_low[A_SPLIT-1:0]} : {a_plus_high, a_plus_low[A_SPLIT-1:0]};
+  assign a_carry_next = conj_a ? a_minus_low[A_SPLIT] : a_plus_low[A_SPLIT];
+
+  assign b_plus     = {b_plus_high, b_plus_low[B_SPLIT-1:0]};
+  assign b_minus    = {b_minus_high, b_minus_low[B_SPLIT-1:0]};
+  assign b_sum_next = conj_b ? b_minus : b_plus;
 
   // The digit signs of k3 are registered with the flag already applied, so that conj_a does
   // not fan out through stage 2.
@@ -65,34 +78,46 @@ module fit_cmul #(
     assign k3_neg_next[i] = b_sum_next[2 * i + 1] ^ !conj_a;
   end
 
-  logic signed [32:0] a_sum;
+  logic signed [33:0] a_sum;
+  logic               a_carry;
   logic signed [31:0] a_re_q;
   logic signed [31:0] a_im_q;
   logic signed [23:0] b_re_q;
-  logic signed [25:0] b_diff;              // -(y_im - y_re)
-  logic signed [25:0] b_sum;               // y_re + y_im
+  logic signed [25:0] b_diff;              // -(y_im - y_re), less diff_carry 2^B_SPLIT
+  logic               diff_carry;
+  logic signed [25:0] b_sum;               // y_re + y_im, less sum_carry 2^B_SPLIT
+  logic               sum_carry;
   logic        [12:0] k3_neg;
+  logic               k3_negate;
   logic               round_s1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_sum    <= '0;
-      a_re_q   <= '0;
-      a_im_q   <= '0;
-      b_re_q   <= '0;
-      b_diff   <= '0;
-      b_sum    <= '0;
-      k3_neg   <= '0;
-      round_s1 <= 1'b0;
+      a_sum      <= '0;
+      a_carry    <= 1'b0;
+      a_re_q     <= '0;
+      a_im_q     <= '0;
+      b_re_q     <= '0;
+      b_diff     <= '0;
+      diff_carry <= 1'b0;
+      b_sum      <= '0;
+      sum_carry  <= 1'b0;
+      k3_neg     <= '0;
+      k3_negate  <= 1'b0;
+      round_s1   <= 1'b0;
     end else begin
-      a_sum    <= a_sum_next;
-      a_re_q   <= a_re;
-      a_im_q   <= a_im;
-      b_re_q   <= b_re;
-      b_diff   <= 26'(conj_b ? b_plus : b_minus);
-      b_sum    <= b_sum_next;
-      k3_neg   <= k3_neg_next;
-      round_s1 <= round;
+      a_sum      <= a_sum_next;
+      a_carry    <= a_carry_next;
+      a_re_q     <= a_re;
+      a_im_q     <= a_im;
+      b_re_q     <= b_re;
+      b_diff     <= conj_b ? b_plus : b_minus;
+      diff_carry <= conj_b ? b_plus_low[B_SPLIT] : b_minus_low[B_SPLIT];
+      b_sum      <= b_sum_next;
+      sum_carry  <= conj_b ? b_minus_low[B_SPLIT] : b_plus_low[B_SPLIT];
+      k3_neg     <= k3_neg_next;
+      k3_negate  <= !conj_a;
+      round_s1   <= round;
     end
   end
 
@@ -116,7 +141,7 @@ module fit_cmul #(
   logic [56:0] k3_terms [13];
 
   fit_booth #(
-    .M_WIDTH (33),
+    .M_WIDTH (34),
     .Y_WIDTH (24)
   ) u_booth_k1 (
     .multiplicand (a_sum),
@@ -145,14 +170,14 @@ module fit_cmul #(
     .term         (k3_booth)
   );
 
-  // k1 is shared by both results, so the rounding constant rides on its last term. The last
-  // terms of k2 and k3 hold a single correction bit each. They are added in stage 3 to keep
-  // both trees at thirteen terms, one level of full adders less.
+  // The k1 tree takes the carry term of its own pre-add. The last Booth terms hold single
+  // correction bits and go to stage 3, together with the rounding constant, the carry terms of
+  // k2 and k3 and the +1 of their negation, so that every tree stays at thirteen terms.
   always_comb begin
     for (int n = 0; n < 12; n++) begin
       k1_terms[n] = k1_booth[n];
     end
-    k1_terms[12] = k1_booth[12] + (round_s1 ? (57'd1 << ROUND_BIT) : 57'd0);
+    k1_terms[12] = a_carry ? (57'(b_re_q) << A_SPLIT) : 57'd0;
     for (int n = 0; n < 13; n++) begin
       k2_terms[n] = k2_booth[n];
       k3_terms[n] = k3_booth[n];
@@ -190,14 +215,29 @@ module fit_cmul #(
     .carry (k3_carry)
   );
 
+  logic [56:0] round_term;
+  logic [56:0] re_bits_next;
+  logic [56:0] im_bits_next;
+  logic [56:0] k2_carry_term;
+  logic [56:0] k3_carry_term;
+
+  // The single bits sit in distinct columns, so the additions below reduce to wiring.
+  assign round_term    = round_s1 ? (57'd1 << ROUND_BIT) : 57'd0;
+  assign re_bits_next  = k1_booth[12] + k3_booth[13] + round_term + (57'(sum_carry && k3_negate) << B_SPLIT);
+  assign im_bits_next  = k1_booth[12] + k2_booth[13] + round_term + (57'(diff_carry) << B_SPLIT);
+  assign k2_carry_term = diff_carry ? (~57'(a_re_q) << B_SPLIT) : 57'd0;
+  assign k3_carry_term = sum_carry ? ((57'(a_im_q) ^ {57{k3_negate}}) << B_SPLIT) : 57'd0;
+
   logic [56:0] k1_sum_q;
   logic [56:0] k1_carry_q;
   logic [56:0] k2_sum_q;
   logic [56:0] k2_carry_q;
   logic [56:0] k3_sum_q;
   logic [56:0] k3_carry_q;
-  logic [56:0] k2_last_q;
-  logic [56:0] k3_last_q;
+  logic [56:0] k2_extra_q;                 // carry term of k2
+  logic [56:0] k3_extra_q;
+  logic [56:0] re_bits_q;                  // single bits of the real part
+  logic [56:0] im_bits_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,8 +247,10 @@ module fit_cmul #(
       k2_carry_q <= '0;
       k3_sum_q   <= '0;
       k3_carry_q <= '0;
-      k2_last_q  <= '0;
-      k3_last_q  <= '0;
+      k2_extra_q <= '0;
+      k3_extra_q <= '0;
+      re_bits_q  <= '0;
+      im_bits_q  <= '0;
     end else begin
       k1_sum_q   <= k1_sum;
       k1_carry_q <= k1_carry;
@@ -216,24 +258,26 @@ module fit_cmul #(
       k2_carry_q <= k2_carry;
       k3_sum_q   <= k3_sum;
       k3_carry_q <= k3_carry;
-      k2_last_q  <= k2_booth[13];
-      k3_last_q  <= k3_booth[13];
+      k2_extra_q <= k2_carry_term;
+      k3_extra_q <= k3_carry_term;
+      re_bits_q  <= re_bits_next;
+      im_bits_q  <= im_bits_next;
     end
   end
 
-  // STAGE 3: COMBINATION AND LOW HALF OF THE ADD
-  logic [56:0] re_terms [5];
-  logic [56:0] im_terms [5];
+  // STAGE 3: COMBINATION AND BLOCK SUMS
+  logic [56:0] re_terms [6];
+  logic [56:0] im_terms [6];
   logic [56:0] re_sum;
   logic [56:0] re_carry;
   logic [56:0] im_sum;
   logic [56:0] im_carry;
 
-  assign re_terms = '{k1_sum_q, k1_carry_q, k3_sum_q, k3_carry_q, k3_last_q};
-  assign im_terms = '{k1_sum_q, k1_carry_q, k2_sum_q, k2_carry_q, k2_last_q};
+  assign re_terms = '{k1_sum_q, k1_carry_q, k3_sum_q, k3_carry_q, k3_extra_q, re_bits_q};
+  assign im_terms = '{k1_sum_q, k1_carry_q, k2_sum_q, k2_carry_q, k2_extra_q, im_bits_q};
 
   fit_carry_save #(
-    .TERMS (5)
+    .TERMS (6)
   ) u_compress_re (
     .term  (re_terms),
     .sum   (re_sum),
@@ -241,74 +285,61 @@ module fit_cmul #(
   );
 
   fit_carry_save #(
-    .TERMS (5)
+    .TERMS (6)
   ) u_compress_im (
     .term  (im_terms),
     .sum   (im_sum),
     .carry (im_carry)
   );
 
-  logic [SPLIT:0]      re_low_next;
-  logic [SPLIT:0]      im_low_next;
-  logic [SPLIT:0]      re_low;               // carry out on top
-  logic [SPLIT:0]      im_low;
-  logic [56-SPLIT:0]   re_high_sum;
-  logic [56-SPLIT:0]   re_high_carry;
-  logic [56-SPLIT:0]   im_high_sum;
-  logic [56-SPLIT:0]   im_high_carry;
-
-  assign re_low_next = (SPLIT + 1)'(re_sum[SPLIT-1:0]) + (SPLIT + 1)'(re_carry[SPLIT-1:0]);
-  assign im_low_next = (SPLIT + 1)'(im_sum[SPLIT-1:0]) + (SPLIT + 1)'(im_carry[SPLIT-1:0]);
+  // The three blocks are added side by side, each without a carry in. The middle block also
+  // records whether a carry in would pass through it, which is the case exactly when its sum
+  // and carry words have no column with equal bits.
+  logic [BLOCK:0]   re_low;                // carry out on top
+  logic [BLOCK:0]   re_middle;
+  logic             re_middle_through;
+  logic [BLOCK-1:0] re_high;
+  logic [BLOCK:0]   im_low;
+  logic [BLOCK:0]   im_middle;
+  logic             im_middle_through;
+  logic [BLOCK-1:0] im_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      re_low        <= '0;
-      im_low        <= '0;
-      re_high_sum   <= '0;
-      re_high_carry <= '0;
-      im_high_sum   <= '0;
-      im_high_carry <= '0;
+      re_low            <= '0;
+      re_middle         <= '0;
+      re_middle_through <= 1'b0;
+      re_high           <= '0;
+      im_low            <= '0;
+      im_middle         <= '0;
+      im_middle_through <= 1'b0;
+      im_high           <= '0;
     end else begin
-      re_low        <= re_low_next;
-      im_low        <= im_low_next;
-      re_high_sum   <= re_sum[56:SPLIT];
-      re_high_carry <= re_carry[56:SPLIT];
-      im_high_sum   <= im_sum[56:SPLIT];
-      im_high_carry <= im_carry[56:SPLIT];
+      re_low            <= (BLOCK + 1)'(re_sum[BLOCK-1:0]) + (BLOCK + 1)'(re_carry[BLOCK-1:0]);
+      re_middle         <= (BLOCK + 1)'(re_sum[2*BLOCK-1:BLOCK]) + (BLOCK + 1)'(re_carry[2*BLOCK-1:BLOCK]);
+      re_middle_through <= &(re_sum[2*BLOCK-1:BLOCK] ^ re_carry[2*BLOCK-1:BLOCK]);
+      re_high           <= re_sum[56:2*BLOCK] + re_carry[56:2*BLOCK];
+      im_low            <= (BLOCK + 1)'(im_sum[BLOCK-1:0]) + (BLOCK + 1)'(im_carry[BLOCK-1:0]);
+      im_middle         <= (BLOCK + 1)'(im_sum[2*BLOCK-1:BLOCK]) + (BLOCK + 1)'(im_carry[2*BLOCK-1:BLOCK]);
+      im_middle_through <= &(im_sum[2*BLOCK-1:BLOCK] ^ im_carry[2*BLOCK-1:BLOCK]);
+      im_high           <= im_sum[56:2*BLOCK] + im_carry[56:2*BLOCK];
     end
   end
 
-  // STAGE 4: HIGH HALF OF THE ADD
-  // The product registers are placed near their loads in the fitter, far from this logic, so
-  // the high half takes a kept prefix adder rather than the near-ripple chain of a plain add.
-  logic [56-SPLIT:0] re_high;
-  logic [56-SPLIT:0] im_high;
+  // STAGE 4: BLOCK CARRIES
+  logic re_high_in;
+  logic im_high_in;
 
-  fit_brent_kung_adder #(
-    .WIDTH (57 - SPLIT)
-  ) u_add_re (
-    .a        (re_high_sum),
-    .b        (re_high_carry),
-    .carry_in (re_low[SPLIT]),
-    .sum      (re_high)
-  );
-
-  fit_brent_kung_adder #(
-    .WIDTH (57 - SPLIT)
-  ) u_add_im (
-    .a        (im_high_sum),
-    .b        (im_high_carry),
-    .carry_in (im_low[SPLIT]),
-    .sum      (im_high)
-  );
+  assign re_high_in = re_middle[BLOCK] || (re_middle_through && re_low[BLOCK]);
+  assign im_high_in = im_middle[BLOCK] || (im_middle_through && im_low[BLOCK]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_re <= '0;
       p_im <= '0;
     end else begin
-      p_re <= {re_high, re_low[SPLIT-1:0]};
-      p_im <= {im_high, im_low[SPLIT-1:0]};
+      p_re <= {re_high + BLOCK'(re_high_in), re_middle[BLOCK-1:0] + BLOCK'(re_low[BLOCK]), re_low[BLOCK-1:0]};
+      p_im <= {im_high + BLOCK'(im_high_in), im_middle[BLOCK-1:0] + BLOCK'(im_low[BLOCK]), im_low[BLOCK-1:0]};
     end
   end
 

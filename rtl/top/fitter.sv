@@ -2873,16 +2873,25 @@ module fitter (
                        && m1_result.index == 4'd0 && m2_result.index == 4'd1))
     else $error("Horner steps of the two tables out of step");
 
-  // The interpolated z is rounded at bit 14 and limited to 12 bits.
+  // The interpolated z is rounded at bit 14 and limited to 12 bits. The limits are tested on the
+  // value before rounding, so that the carry of the rounding runs through 12 bits, not 35.
   function automatic logic signed [11:0] interpolated(input logic signed [47:0] value);
-    logic signed [34:0] rounded;
-    rounded = 35'(value >>> 14) + 35'(value[13]);
-    if (rounded > 35'sd2047) begin
+    logic [33:0] truncated;
+    logic        half;
+    logic        above;
+    logic        below;
+    logic        edge_below;               // truncated value -2049
+    truncated  = value[47:14];
+    half       = value[13];
+    edge_below = (&truncated[33:12]) && !truncated[11] && (&truncated[10:0]);
+    above      = !truncated[33] && ((|truncated[32:11]) || ((&truncated[10:0]) && half));
+    below      = truncated[33] && !(&truncated[32:11]) && !(edge_below && half);
+    if (above) begin
       return 12'sd2047;
-    end else if (rounded < -35'sd2048) begin
+    end else if (below) begin
       return -12'sd2048;
     end else begin
-      return rounded[11:0];
+      return truncated[11:0] + 12'(half);
     end
   endfunction
 
@@ -3394,12 +3403,12 @@ module fitter (
     else $error("weight read while its update is in flight");
 
   // P UPDATE LOOP
-  // read P (cycle 0), register it (1), subtract (2), divide by lambda and round (3), saturate
-  // and write (4)
+  // read P (cycle 0), register it (1), subtract and shift (2), divide by lambda and round (3),
+  // saturate and write (4)
   // Each part of conj(pi_j) g_i is within 2^55, so the difference t = 64 P - product / 2^12 is
   // within 2^44 and t (1 + 2^-s + 2^-2s) + 32 within 2^45. The path is 45 and 46 bits wide.
-  logic signed [44:0] update_diff_re;
-  logic signed [44:0] update_diff_im;
+  logic [91:0]        update_level_re;     // first carry-save level, sum and carry
+  logic [91:0]        update_level_im;
   logic signed [39:0] update_rounded_re;
   logic signed [39:0] update_rounded_im;
   logic [1:0]         update_valid;
@@ -3429,21 +3438,27 @@ module fitter (
   );
 
   // t + (t >>> s) + (t >>> 2s) + 32 as two carry-save levels and one prefix adder, all modulo
-  // 2^46, so the rounded value is bit 6 up of the sum.
-  function automatic logic [91:0] lambda_terms(input logic signed [44:0] difference, input logic [3:0] shift_amount,
+  // 2^46, so the rounded value is bit 6 up of the sum. The shifts and the first level are taken
+  // in the cycle of the subtraction, which has time to spare, and keep the fanout of the
+  // shift registers out of the rounding cycle.
+  function automatic logic [91:0] lambda_level(input logic signed [44:0] difference, input logic [3:0] shift_amount,
                                                 input logic [4:0] double_amount);
     logic signed [45:0] value;
     logic [45:0] first;
     logic [45:0] second;
     logic [45:0] third;
+    value  = 46'(difference);
+    first  = value;
+    second = value >>> shift_amount;
+    third  = value >>> double_amount;
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
+
+  function automatic logic [91:0] lambda_terms(input logic [91:0] level);
     logic [45:0] level_sum;
     logic [45:0] level_carry;
-    value       = 46'(difference);
-    first       = value;
-    second      = value >>> shift_amount;
-    third       = value >>> double_amount;
-    level_sum   = first ^ second ^ third;
-    level_carry = ((first & second) | (first & third) | (second & third)) << 1;
+    level_sum   = level[91:46];
+    level_carry = level[45:0];
     return {level_sum ^ level_carry ^ 46'd32,
             ((level_sum & level_carry) | ((level_sum | level_carry) & 46'd32)) << 1};
   endfunction
@@ -3479,8 +3494,8 @@ module fitter (
                    shift_re == shift && double_re == 5'(shift) << 1 && shift_im_n == ~shift && double_im_n == ~(5'(shift) << 1))
     else $error("lambda shift copies differ");
 
-  assign update_terms_re = lambda_terms(update_diff_re, shift_re, double_re);
-  assign update_terms_im = lambda_terms(update_diff_im, ~shift_im_n, ~double_im_n);
+  assign update_terms_re = lambda_terms(update_level_re);
+  assign update_terms_im = lambda_terms(update_level_im);
 
   fit_adder #(
     .WIDTH (46),
@@ -3504,8 +3519,8 @@ module fitter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_diff_re    <= '0;
-      update_diff_im    <= '0;
+      update_level_re   <= '0;
+      update_level_im   <= '0;
       update_rounded_re <= '0;
       update_rounded_im <= '0;
       update_valid      <= '0;
@@ -3519,8 +3534,8 @@ module fitter (
       update_valid[1]    <= update_valid[0];
       update_address[1]  <= update_address[0];
       update_diagonal[1] <= update_diagonal[0];
-      update_diff_re     <= update_diff_re_next;
-      update_diff_im     <= update_diff_im_next;
+      update_level_re    <= lambda_level(update_diff_re_next, shift_re, double_re);
+      update_level_im    <= lambda_level(update_diff_im_next, ~shift_im_n, ~double_im_n);
       update_rounded_re  <= update_sum_re[45:6];
       update_rounded_im  <= update_sum_im[45:6];
     end

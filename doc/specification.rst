@@ -264,11 +264,13 @@ The fitter has two complex multipliers (``u_cmul_first`` and ``u_cmul_second``),
 * Product pass. ``pi = P * phi`` is formed over whole rows of P, ten entries each. The first multiplier takes rows 0, 2, 4, 6 and 8 through port A of both P macros, and the second takes rows 1, 3, 5, 7 and 9 through port B, which has no write in this pass (asserted). An entry below the diagonal is read from its mirror above it and conjugated in the multiplier. Matrix row i accumulates into ``acc[i]``, and the pass takes 50 read cycles.
 * Shared reads. One read of the regressor feeds both multipliers in the product and error passes. One read of the weights serves the error sum and the weight update, each in a state of its own, and an assertion checks that only one of them uses it in a cycle. The table update takes its weights straight from the weight registers, which no longer change then.
 * pi operand. The error, gain and update passes take an entry of pi through one multiplexer over the ten accumulators, which is saturated into a register ahead of the operand multiplexer. Its select is therefore decoded two cycles before the product is issued. Every pass that uses pi is entered after a fixed count, and the reciprocal answers 25 cycles after its start (asserted), so the sequencer's counters are enough for the decode.
+* Gain denominator. lambda is held in a register that follows the shift a cycle after it is latched, and d, clamped at zero, plus lambda goes through a 48-bit prefix adder into the reciprocal. Table words are judged for saturation before their rounding, which leaves only a short increment in series, and the interpolator's taps round in a prefix adder.
 * Gains. The gains form a shift register that is read only at ``g[0]``. The gain pass shifts them in in index order, and the update pass rotates them by one at the end of every row, so ``g[0]`` holds the gain of the row in use. The weight update of ``w[r]`` is issued at the diagonal entry of row r.
 * Lag search. The scan makes three passes over the capture, one index per cycle and 260 cycles per pass. In each pass each multiplier accumulates one pair of lags, as the real and imaginary parts of one product of ``|z|^2`` with two values of ``|y|^2``. The last pass gives lag +4 on the first multiplier and the two energy sums on the second (products with a unit operand). PICK then reads the nine correlations in order through one multiplexer and keeps the values before and after the first maximum. The read is registered and each compare takes the value read in the cycle before, so PICK takes ten cycles. The energy compare is registered in every cycle and read in ENERGY, since the sums are final by then. The fractional start of the search uses one 49-bit adder, first for the setup of the parabola (one operation per cycle over five cycles) and then for up to nine steps of the division.
 * Window sums (SUMS). Ten passes over the capture, five for the cross sums and five for the auto row, each multiplier one lag per pass. The predistorter output enters a ten-entry window register, and the operands are staged one cycle ahead into registers that are zero outside the passes. Each auto pass goes on with the edge terms of its two diagonals in the same accumulation run (the leaving terms with ``-z``, the second multiplier one cycle behind a product with zero), and every partial sum is written into the P macros through a shifter in the cycle in which it is final. The cross sums wait in the accumulators and are written in STORE_CROSS once their shift is known.
 * Search points. Per point, TAPS runs the Farrow constants through the table update's Horner loop (taps 0 to 3 on the first multiplier, 4 to 7 on the second, u = 16 f). CROSS_PRODUCT forms ``p1`` and ``p0``, and SEARCH_PRODUCT forms ``S tau1`` and then ``S tau0`` as the product pass does over whole rows. ENERGY_TERM forms ``r11`` and ``r01``, and then ``r00`` and ``r10`` (``r10`` in place of ``conj(r01)``), reading the products through pi. Every accumulator value reaches an operand through pi, with tau times 8 or 64 as operand b to set the scale, and each result is kept in a 32-bit register. OBJECTIVE forms ``|p0|^2``, ``|p1|^2`` and ``conj(p0) p1`` on the first multiplier, the denominator on the second (``Re(r01 r10)`` enters negated as the product of the swapped parts), and the numerator with ``-2 r01`` from its own register. The reciprocal divides, and the gain shifter takes the objective with 12 more bits than a gain into a 32-bit register.
-* Vertex (VERTEX). A 44-bit adder takes the differences, the dividend and seven restoring steps of two cycles each.
+* Vertex (VERTEX, 19 cycles). A 44-bit adder takes the differences, the dividend and seven restoring steps of two cycles each. The operands come through one-hot selects decoded from the present step, the magnitude of the numerator is folded into the dividend, and the offset is registered with the last quotient bit and added and limited in the last step.
+* Squares. Each of the four 12-bit squares of the energy sums is formed by Booth rows and a carry-save tree and registered as a sum and a carry word. The next cycle compresses the four words of a magnitude and adds them in a prefix adder, so the latency into the sums is unchanged.
 * Interpolation. In FETCH the second multiplier reads ``z[n - 3]`` to ``z[n + 4]`` and accumulates them with the taps under index 11. The sum is captured like the error sum and rounded into the target before the error subtraction.
 
 Several paths are narrower than the 48-bit accumulators, because the ranges of their operands allow it. Where the range is not given by the widths alone, an assertion checks it in simulation.
@@ -396,10 +398,10 @@ The fitter unit testbench measures FIT_CYCLES = 51,832 for 248 samples, which is
      - Cycles
    * - window sums, ten passes of 283 cycles, and the store of the cross sums
      - 2,842
-   * - nine points of 236 cycles (taps 23, p 20, two passes over S of 57 and two of r of 18, objective 43)
-     - 2,124
-   * - three vertices of 20 cycles, the start and the taps of the result
-     - 84
+   * - nine points of 236 cycles (taps 23, p 20, two passes over S of 57 and two of r of 18, objective 43), two of them 237 because the point after a vertex takes two cycles
+     - 2,126
+   * - three vertices of 19 cycles, the start and the taps of the result
+     - 82
 
 With the capture (about 520 cycles) and the table update (1,053 cycles), a whole fit takes about 59,100 cycles (438 us). The top testbench measures 59,128 cycles, 231 per captured sample. The top testbench counts a whole fit from the FIT_CMD write to the fit-done interrupt, which follows the table update, and prints that count divided by the 256 captured samples and rounded up as ``FIGURE fit_cycles``, which must be at most 256.
 
@@ -418,9 +420,9 @@ The P update reads ``P_ij``, subtracts ``g_i * conj(pi_j)``, scales by ``1/lambd
    * - 1
      - read data into a register with no logic in front (clock-to-output is 5.25 to 5.4 ns at slow), while the product ``g_i * conj(pi_j)`` leaves the multiplier
    * - 2
-     - subtraction ``t = 64 P - product / 2^12``, 45 bits in one cycle
+     - subtraction ``t = 64 P - product / 2^12``, 45 bits, then the shifts ``t >> s`` and ``t >> 2s`` and the first carry-save level into a sum and a carry register
    * - 3
-     - scaling by ``1/lambda`` and rounding in one stage, ``t + (t >> s) + (t >> 2s) + 32`` as two carry-save levels and one 46-bit prefix adder, with bits 45:6 kept
+     - the second carry-save level of ``t + (t >> s) + (t >> 2s) + 32`` and one 46-bit prefix adder, with bits 45:6 kept
    * - 4
      - saturation to 32 bits into the write register beside the macro
    * - 5
@@ -440,10 +442,10 @@ The accumulate (the subtraction in the loop and the running sum of every accumul
     k3 = x_im * (y_re + y_im)
     x * y = (k1 - k3) + j (k1 + k2)
 
-* Stage 1 forms the pre-adds. The 33-bit sum and difference of a each use a ``fit_brent_kung_adder``, a Brent-Kung adder with kept prefix nodes. Both sums of b are formed too, and ``conj_a`` and ``conj_b`` only select between them. ``conj_a`` is applied to the digit signs of k3 before their register, so it does not fan out through stage 2.
-* Stage 2 codes the multipliers in radix-4 Booth digits (``fit_booth``), with the sign extension of every row replaced by a constant folded into spare bits, and reduces each real product in a carry-save tree (``fit_carry_save``) to a sum and a carry word. The carry of every full adder is written as ``(a ^ b) ? c : a``, which shares the first exclusive-or with the sum. The rounding constant ``2^ROUND_BIT`` rides on the last row of k1.
-* Stage 3 combines the words of k1 with those of k3 (real part) and of k2 (imaginary part) in a carry-save level of five terms, and adds the low 26 bits.
-* Stage 4 adds the high 31 bits in a second ``fit_brent_kung_adder``, with the carry from the low half.
+* Stage 1 forms the pre-adds. Each is split into two halves added side by side, at bit 17 for a and at bit 13 for b, and the carry between the halves is registered rather than added. The Booth rows multiply the value without that carry, and the carry times the other operand joins the sum as one more term (a 34-bit multiplicand for k1). Both sums of b are formed too, and ``conj_a`` and ``conj_b`` only select between them. ``conj_a`` is applied to the digit signs of k3 before their register, so it does not fan out through stage 2.
+* Stage 2 codes the multipliers in radix-4 Booth digits (``fit_booth``), with the sign extension of every row replaced by a constant folded into spare bits, and reduces each real product in a carry-save tree (``fit_carry_save``) to a sum and a carry word. The carry of every full adder is written as ``(a ^ b) ? c : a``, which shares the first exclusive-or with the sum. The rounding constant ``2^ROUND_BIT`` joins stage 3.
+* Stage 3 combines the words of k1 with those of k3 (real part) and of k2 (imaginary part) in a carry-save level of six terms, with the pre-add carry terms, the +1 of the negations and the rounding bit. It adds the result in three 19-bit blocks with no carry in and notes whether a carry would pass through the middle block.
+* Stage 4 joins the blocks with one carry gate and two 19-bit increments.
 
 The product is exact. ``ROUND_BIT`` is 19 on the first multiplier, which rounds the regressor powers, and 17 on the second, which rounds the weight update.
 

@@ -1,0 +1,45 @@
+Fitter stages for the fine delay
+================================
+
+A build of f5c13c9 from a clean checkout missed setup at slow_1p08V_125C by 1.194 ns after its ECO rounds, with
+571 of 22,403 endpoints failing by 277.9 ns in all. The worst path ran from ``u_fitter.state[2]`` through the
+denominator's select and add into ``u_fitter.u_reciprocal.value[45]``. The fine delay had made the fitter 24%
+larger (1.67 against 1.35 mm2 at synthesis), so its wires grew, and it had brought the delay search's squarers,
+objective and vertex division, whose logic was deeper than any path of the build that closed.
+
+Unplaced timing
+---------------
+
+``scripts/unplaced_timing.sh fitter OUT`` synthesizes the fitter alone with ``flow/synth.tcl`` and times the netlist
+at slow with an ideal clock and no wires. ABC's buffers stay in, so its slack reads 1 to 2 ns below that of the
+placed and repaired flow, and families near zero move by up to 1 ns from one synthesis to the next. On it the
+fitter of d122124, which closed after layout, reads -2.54 ns, and that of f5c13c9 reads -4.23 ns.
+
+=========================== ========== ========= =============================================================
+family                      f5c13c9    284bc88   change
+=========================== ========== ========= =============================================================
+``objective_value``         -4.226     > +2.0    rounding increment in a kept prefix adder
+``square_y_q`` and others   -2.654     > +2.0    squares in Booth rows and a carry-save tree, registered as two words
+``u_reciprocal.value``      -2.106     +0.830    lambda registered, denominator through a 48-bit prefix adder
+``eval_word1``              -1.626     +1.582    saturation judged before the rounding increment
+``u_reciprocal.above``      -1.562     > +2.0    restoring step's subtraction in a prefix adder
+``u_cmul_first.a_sum``      -1.428     +1.356    pre-adds split in halves with a registered carry
+``m2_p_im``                 -1.088     > +2.0    stage 3 adds three 19-bit blocks, stage 4 joins them
+``u_error_re.a``            -1.027     > +2.0    interpolated z limited before its rounding
+``u_cmul_first.k3_booth``   -0.964     > +2.0    pre-add halves
+``vertex_rem``              -0.954     +1.014    one-hot operand selects, offset registered
+``update_rounded_re``       -0.878     > +2.0    lambda shifts and first carry-save level in the subtract cycle
+``table_u``                 -0.804     +1.823    registered point
+whole fitter (WNS)          -4.23      -0.08     worst ``u_cmul_second.re_high``, a stage-3 block
+=========================== ========== ========= =============================================================
+
+The search, reciprocal and multiplier changes were made on separate branches (888b88e, 0e6a484 and 8c4eecb) and
+merged at 7b2dd2f, f714eff and 284bc88. Cycle counts are unchanged: the fitter unit testbench reads 51,832 cycles
+for 248 samples on each branch and on the merge, with every case, stall and capture error passing. The vertex
+takes 19 cycles in place of 20, and the point after a vertex two in place of one, so the fine delay still takes
+5,050 cycles. ``fit_cmul``'s unit bench passes 603,084 products, and ``fit_brent_kung_adder`` is gone. The
+merged fitter synthesizes to 71,298 cells without buffers and 9,619 flops, against 68,953 and 9,320.
+
+The last families under +0.1 ns are the second multiplier's stage-3 blocks (``u_cmul_second.re_high`` -0.076,
+``re_middle`` +0.040) and the first multiplier's (``im_high`` +0.044, ``re_high`` +0.063), a six-term compression
+ahead of a 19-bit add. Four blocks of 15, 15, 15 and 12 bits would shorten them, and were not made.

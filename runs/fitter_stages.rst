@@ -43,3 +43,30 @@ merged fitter synthesizes to 71,298 cells without buffers and 9,619 flops, again
 The last families under +0.1 ns are the second multiplier's stage-3 blocks (``u_cmul_second.re_high`` -0.076,
 ``re_middle`` +0.040) and the first multiplier's (``im_high`` +0.044, ``re_high`` +0.063), a six-term compression
 ahead of a 19-bit add. Four blocks of 15, 15, 15 and 12 bits would shorten them, and were not made.
+
+Layout
+------
+
+The lane was built by ``make LEVEL=dpd_lane views`` in a build folder that started empty (68 minutes on 6 threads),
+and its whole sign-off run from the checkout at b878156 passes (``signoff run signoff/dpd_lane.toml -j 3``)::
+
+    SIGNOFF PASS dpd_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.049 ns, hold +0.038 ns and 67.572 mW, the figures of ``runs/signoff.csv``. The top of the RTL of
+284bc88 was then built on it by ``make LEVEL=dpd_top views`` on 8 threads. Setup at slow:
+
+=============================== ======== ======== ========= ======== =====================================
+stage                           WNS (ns) TNS (ns) endpoints f5c13c9  worst endpoint
+=============================== ======== ======== ========= ======== =====================================
+placement, first repair, start  -4.966   -2,142   1,607     -9.157   ``u_fitter.divide_remainder[13]``
+placement, first repair, end    -0.029   -0.0     2         -1.896   ``u_fitter.setup_hot[0]``
+placement, report               -0.033   -0.210   n/a       -1.982   n/a
+clock tree                      -0.011   -0.011   n/a       -1.902   n/a
+global route, before repair     -0.822   n/a      n/a       n/a      n/a
+global route, electrical repair -0.642   -197.4   843       n/a      ``eval_word0[4]``
+=============================== ======== ======== ========= ======== =====================================
+
+The f5c13c9 column is the same stage of that RTL's top on the same floorplan (``runs/capture_layout.rst``). The
+build of d122124, which closed after its ECO rounds, read -0.185 ns after its tree and -0.707 ns at global
+routing. The top synthesizes to 167,057 cells (77,753 without buffers, 11,215 flops) and the placement is at
+78.3% of the core.

@@ -294,6 +294,25 @@ at the top and 100% in the lane. The times below were taken one run after the ot
 The lane testbench takes under a second for its eleven runs. It still prints ``FIGURE lane_latency_cycles 21``
 and the top ``FIGURE fit_cycles 209``.
 
+Draw of the fitter stages
+-------------------------
+
+At 277696c the top's check left survivors 91, 96, 105 and 111. Survivor 96 (the sequencer's CHECK match, which
+delays ``eval_start_next``) is now caught by the top testbench's evaluator run (08a3bfe): a fit with the load bit
+that fails its energy check on lane 1 keeps lane 1's tables, and the next fit loads lane 0. The run fails on a
+hand-made copy of the mutant and passes on the RTL.
+
+The fitter stages change the RTL, and with it the draw. ``signoff run signoff/dpd_top.toml --only
+coverage,mutants -j 4`` at b878156 passes 29 of 30 in all and 18 of 20 in control logic, with one mutant of each
+proved equivalent, and coverage of 98.62% of lines and 96.77% of branches. The survivors are new, all three in
+``capture_core_side``:
+
+* 17 (all): ``u_capture.u_core_side.selected`` never reset
+* 91 (control): ``u_capture.u_core_side.request_number`` never reset
+* 107 (control): the case match of ``ARM`` inverted in the logic of ``u_capture.u_core_side.underflow``
+
+They have not been examined yet, and no check has been added for them.
+
 Not done
 --------
 

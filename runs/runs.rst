@@ -144,6 +144,9 @@ no.   run                                          level  stage      WNS (ns)   
 134   same, clock tree                             top    cts        -0.263     -0.912      -0.034    n/a    n/a          79,840 cells, capture_layout
 135   same, global route and repair                top    grt        -0.440     -4.8        -0.164    0      n/a          stopped in routing, capture_layout
 136   fine delay with the capture repair, 0.50     top    place      -1.546     -699.9      -0.593    n/a    n/a          91,899 cells, capture_layout
+137   fitter stages, band at 0.50                  top    place      -0.033     -0.210      -0.611    n/a    n/a          94,684 cells, fitter_stages
+138   same, clock tree                             top    cts        -0.011     -0.011      +0.002    n/a    n/a          100,611 cells, fitter_stages
+139   same, global route before repair             top    grt        -0.822     n/a         -0.109    0      n/a          fitter_stages
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

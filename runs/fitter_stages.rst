@@ -70,3 +70,21 @@ The f5c13c9 column is the same stage of that RTL's top on the same floorplan (``
 build of d122124, which closed after its ECO rounds, read -0.185 ns after its tree and -0.707 ns at global
 routing. The top synthesizes to 167,057 cells (77,753 without buffers, 11,215 flops) and the placement is at
 78.3% of the core.
+
+Global routing ended with no overflowed edge, and its setup repair left -0.371 ns on 76 endpoints, led by the
+fraction divider's ``setup_hot``. Detailed routing ended with no violation after its third pass. Each ECO round
+extracts both corners and judges the database (``eco_N.rpt``):
+
+=============================== ======== ======== ========= ========= ============================================
+database                        setup    TNS      hold      hold      worst setup endpoint
+                                slow     slow     slow      fast
+=============================== ======== ======== ========= ========= ============================================
+routed                          -0.665   -43.46   -0.305    -0.117    n/a
+after ECO round 1               -0.542   -38.57   -0.283    -0.109    ``bridge_rdata[0]``
+=============================== ======== ======== ========= ========= ============================================
+
+The worst setup path runs from ``u_fitter.readback_entry[1]`` through the weight readback select to the register
+bridge's ``bridge_rdata``, with 6.4 ns of logic behind chains of ``sg13g2_buf_2`` fanout buffers and 0.42 ns of
+clock skew against it. The hold misses at slow are the DAC outputs (``dac3_data[21]``), which the lane-tap stage
+sets after the ECO rounds. Rounds 3 and 4, the lane taps, the final stage and every sign-off run of this layout
+had not run when this record was written.

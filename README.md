@@ -66,10 +66,25 @@ repository, missed setup after routing at the top by 1.05 to 1.19 ns (`runs/fine
 has the same kind of datapath.
 
 **Neither repair is in a finished layout yet.** The last finished layout of both levels is the build of commit
-d122124, signed off at 25ea20a (below). Its top lacks the capture repair of commit 74bcc16 and the fine delay of
-commits a181c90 to c109a73, and the lane's RTL has not changed since. The lane was built again from this RTL and
-passes its release run, and the top's layout of the fine delay was started (`runs/capture_layout.rst`).
+d122124, signed off at 25ea20a (below). Its top lacks the capture repair of commit 74bcc16, the fine delay of
+commits a181c90 to c109a73 and the fitter's register stages below, and the lane's RTL has not changed since.
 
+A build of f5c13c9 from a clean checkout fails `make signoff` at the top: setup at slow misses by 1.194 ns on 571
+endpoints (`u_fitter.state[2]` through the denominator into `u_fitter.u_reciprocal.value[45]`), and the recorded
+`bench_fit_cycles`, `cell_area_um2` and `core_area_um2` in `runs/signoff.csv` are those of the build of d122124.
+The fitter now has register stages and shallower steps on its deepest paths (commits 888b88e, 0e6a484 and 8c4eecb,
+merged at 284bc88): the delay search's squarers, objective and vertex division, the reciprocal's denominator, the
+table words, and the multipliers' pre-adds and final add. Results are bit for bit unchanged and the cycle count
+stays 231 per captured sample. The fitter's unplaced timing at slow moved from -4.23 to -0.08 ns
+(`scripts/unplaced_timing.sh`), against -2.54 ns for the fitter of d122124 (`runs/fitter_stages.rst`).
+
+The top of this RTL was built by `make` on a lane rebuilt from an empty folder, whose whole sign-off run passes
+again (SIGNOFF PASS dpd_lane, 30 passed, at b878156). Setup at slow reads -0.033 ns after placement, -0.011 ns
+after the tree and -0.822 ns at global routing before repair, against -1.982 and -1.902 ns after placement and
+the tree for the RTL of f5c13c9 on the same floorplan. Routed and extracted, it reads -0.665 ns (TNS -43.5 ns), and -0.542 ns (TNS -38.6 ns) after
+the second of four ECO rounds, led by the fitter's weight readback into `bridge_rdata`. **The layout has not
+finished, no sign-off run of it has been made, and setup is still missed** (`runs/fitter_stages.rst`, runs table
+rows 137 to 141). The records of `runs/signoff.csv` are therefore not yet those of this RTL.
 
 A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
 two limits and a way to the mend:
@@ -127,10 +142,9 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 
 Known weaknesses, each with its figure:
 
-* The fine delay above: the -41 dB miss at 0.7 of a sample, the feedback-instant floor, and no layout of this RTL.
-  The top synthesizes to 160,972 cells (75,621 without buffers, 10,915 flops) and 1,858,395 um2, against 131,691
-  cells and 1,577,938 um2 for the RTL before it (`make LEVEL=dpd_top synth`), 17.8% more cell area, so the top
-  band's size and the flat utilization change at its next layout.
+* The fine delay above: the -41 dB miss at 0.7 of a sample, the feedback-instant floor, and no finished layout of
+  this RTL. The top synthesizes to 167,057 cells (77,753 without buffers, 11,215 flops), against 131,691 cells for
+  the RTL of d122124, so the recorded cell and core areas no longer hold.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
 * The DAC outputs' window between setup at slow in func and hold in shift is narrow: on this build the tightest
@@ -176,19 +190,19 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane latency, symbol to DAC port, less the skew | at most 28 core cycles | 23 | lane's whole run, commit 6cc9880 |
-| fitter cycles per captured sample over a whole fit with its table update | at most 256 | 231 (59,128 cycles) | top testbench `fit`, commit c109a73 |
+| fitter cycles per captured sample over a whole fit with its table update | at most 256 | 231 (59,128 cycles) | top testbench `fit`, commit c109a73; `signoff run --only bench` at 284bc88 |
 | fit quality, closed loop with a band-limited DAC and an amplifier with memory | below -41 dB after the fit | at the DAC instants -45.4, -42.4, -41.1 and -40.6 dB at 0, 0.25, 0.5 and 0.7 of a sample (**miss** at 0.7); at the feedback sampling instants -45.3, -34.0, -31.4 and -32.9 dB (**miss**, floor between DAC samples) | `tests/fit_phase/run.sh`, commit e3a7764 (c109a73 changes only declarations) |
 | fit with saturating values | error 4, tables and weights kept, or the least-squares weights | inputs A, B and C pass | top testbench `fit_overflow`, commit c6b4b04 |
 | lane mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | lane's whole run, commit 6cc9880 |
-| top mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff run --only bench,coverage,mutants` at 277696c |
+| top mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 17, 91 and 107 not yet examined) | `signoff run --only coverage,mutants` at b878156 |
 | top testbench time | 40 s | 59 s for the twelve runs with the fine delay, on a machine loaded by a layout run (**miss** there); 48 s at e180569 and 34.2 s at 88ad7cd, before the fine delay | `signoff run --only bench,coverage,mutants` at 277696c and e180569; whole run at 88ad7cd |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 98.73% and 97.20% | lane's whole run at 429a4b2; `signoff run --only bench,coverage,mutants` at 277696c |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 98.62% and 96.77% | lane's whole run at 429a4b2; `signoff run --only coverage,mutants` at b878156 |
 | lane cells | 72,000 | 37,362 synthesized, 34,699 placed | lane's whole run, commit 6cc9880 |
 | top cells of its own | 120,000 | 61,692 logic cells (buffers and ties aside); 131,691 synthesized, 81,442 at routing | size check of the top's whole run, commit 49643a5; `build/dpd_top/route.rpt` |
 | lane outline | 1,470,000 to 1,476,700 um2 | 1,476,602 um2 (1,109.76 by 1,330.56 um) | lane's whole run, commit 6cc9880 |
 | lane utilization with macros and halos | 56% | 58.6%, aspect 1.199 | `make check-utilization`, build of 6cc9880 |
 | lane setup and hold, extracted, every corner and mode | 0 ns | setup +0.049 ns, hold +0.038 ns | lane's whole run, commit 6cc9880 |
-| lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane's whole run, commit 6cc9880 |
+| lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 checks on a lane rebuilt from an empty folder | lane's whole run, commit 6cc9880; whole run at b878156 |
 | lane clock slew | 150 ps | 145 ps | lane's whole run, commit 6cc9880 |
 | lane DRC and LVS (kit decks) | no marker, no mismatch | pass, pass | lane's whole run, commit 6cc9880 |
 | lane static IR drop, power | at most 1.5% per rail | 0.20%; 67.57 mW at typical | lane's whole run, commit 6cc9880 |

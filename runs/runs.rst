@@ -148,7 +148,7 @@ no.   run                                          level  stage      WNS (ns)   
 138   same, clock tree                             top    cts        -0.011     -0.011      +0.002    n/a    n/a          100,611 cells, fitter_stages
 139   same, global route before repair             top    grt        -0.822     n/a         -0.109    0      n/a          fitter_stages
 140   same, routed and extracted                   top    route      -0.665     -43.46      -0.305    0      n/a          fitter_stages
-141   same, ECO round 2, extracted                 top    eco        -0.542     -38.57      -0.283    0      n/a          fitter_stages
+141   same, after ECO round 1, extracted           top    eco        -0.542     -38.57      -0.283    0      n/a          fitter_stages
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

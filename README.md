@@ -82,7 +82,7 @@ The top of this RTL was built by `make` on a lane rebuilt from an empty folder, 
 again (SIGNOFF PASS dpd_lane, 30 passed, at b878156). Setup at slow reads -0.033 ns after placement, -0.011 ns
 after the tree and -0.822 ns at global routing before repair, against -1.982 and -1.902 ns after placement and
 the tree for the RTL of f5c13c9 on the same floorplan. Routed and extracted, it reads -0.665 ns (TNS -43.5 ns), and -0.542 ns (TNS -38.6 ns) after
-the second of four ECO rounds, led by the fitter's weight readback into `bridge_rdata`. **The layout has not
+the first of four ECO rounds, led by the fitter's weight readback into `bridge_rdata`. **The layout has not
 finished, no sign-off run of it has been made, and setup is still missed** (`runs/fitter_stages.rst`, runs table
 rows 137 to 141). The records of `runs/signoff.csv` are therefore not yet those of this RTL.
 

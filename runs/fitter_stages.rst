@@ -81,10 +81,16 @@ database                        setup    TNS      hold      hold      worst setu
 =============================== ======== ======== ========= ========= ============================================
 routed                          -0.665   -43.46   -0.305    -0.117    n/a
 after ECO round 1               -0.542   -38.57   -0.283    -0.109    ``bridge_rdata[0]``
+after ECO round 2 (kept)        -0.423   -22.09   -0.283    -0.109    ``u_fitter.update_level_re[79]``
+after ECO round 3               -0.429   -22.53   -0.283    -0.109    ``u_fitter.update_level_re[79]``
 =============================== ======== ======== ========= ========= ============================================
 
-The worst setup path runs from ``u_fitter.readback_entry[1]`` through the weight readback select to the register
+The flow keeps the database of the best score, that after round 2, and passes it to the lane-tap stage. After
+the first round the worst setup path runs from ``u_fitter.readback_entry[1]`` through the weight readback select to the register
 bridge's ``bridge_rdata``, with 6.4 ns of logic behind chains of ``sg13g2_buf_2`` fanout buffers and 0.42 ns of
-clock skew against it. The hold misses at slow are the DAC outputs (``dac3_data[21]``), which the lane-tap stage
-sets after the ECO rounds. Rounds 3 and 4, the lane taps, the final stage and every sign-off run of this layout
-had not run when this record was written.
+clock skew against it. After the second, the worst is the P update's subtract cycle, from the read data register ``u_fitter.p_re_q`` into
+``update_level_re``, where the multiplier stages moved the lambda shifts and the first carry-save level (0.84 ns on
+the unplaced check). The hold misses at slow are the DAC outputs (``dac3_data[21]``), which the lane-tap stage
+sets after the ECO rounds. The ECO rounds thus leave setup missed by 0.423 ns at slow, and no further repair of
+this layout was made. The lane taps and the final stage followed, and no sign-off run of this layout had run when
+this record was written.

@@ -149,6 +149,8 @@ no.   run                                          level  stage      WNS (ns)   
 139   same, global route before repair             top    grt        -0.822     n/a         -0.109    0      n/a          fitter_stages
 140   same, routed and extracted                   top    route      -0.665     -43.46      -0.305    0      n/a          fitter_stages
 141   same, after ECO round 1, extracted           top    eco        -0.542     -38.57      -0.283    0      n/a          fitter_stages
+142   same, after ECO round 2, extracted (kept)    top    eco        -0.423     -22.09      -0.283    0      n/a          fitter_stages
+143   same, after ECO round 3, extracted           top    eco        -0.429     -22.53      -0.283    0      n/a          fitter_stages
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

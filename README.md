@@ -81,10 +81,10 @@ stays 231 per captured sample. The fitter's unplaced timing at slow moved from -
 The top of this RTL was built by `make` on a lane rebuilt from an empty folder, whose whole sign-off run passes
 again (SIGNOFF PASS dpd_lane, 30 passed, at b878156). Setup at slow reads -0.033 ns after placement, -0.011 ns
 after the tree and -0.822 ns at global routing before repair, against -1.982 and -1.902 ns after placement and
-the tree for the RTL of f5c13c9 on the same floorplan. Routed and extracted, it reads -0.665 ns (TNS -43.5 ns), and -0.542 ns (TNS -38.6 ns) after
-the first of four ECO rounds, led by the fitter's weight readback into `bridge_rdata`. **The layout has not
-finished, no sign-off run of it has been made, and setup is still missed** (`runs/fitter_stages.rst`, runs table
-rows 137 to 141). The records of `runs/signoff.csv` are therefore not yet those of this RTL.
+the tree for the RTL of f5c13c9 on the same floorplan. Routed and extracted, it reads -0.665 ns (TNS -43.5 ns), and the best of the four ECO rounds
+leaves -0.423 ns (TNS -22.1 ns), led by the P update's subtract cycle (`u_fitter.p_re_q` into `update_level_re`).
+**No sign-off run of this layout has been made, and setup is still missed** (`runs/fitter_stages.rst`, runs table
+rows 137 to 143). The records of `runs/signoff.csv` are therefore not yet those of this RTL.
 
 A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
 two limits and a way to the mend:
@@ -218,7 +218,7 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.15% (323 buffers); top 2.92% (2,535 buffers) | `make check-hold-report` at 25ea20a, build of d122124 |
 | scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift` at 25ea20a, build of d122124 |
 | four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate` at 25ea20a, build of d122124 |
-| CI | pass, near 20 minutes | 10 of 10 steps in 759 s, in a fresh clone with an empty HOME on an otherwise idle machine | `.ci/run` at 38a8dc9 |
+| CI | pass, near 20 minutes | 10 of 10 steps in about 13 minutes, in a fresh clone with an empty HOME, beside a layout run | `.ci/run` at 52279e2 |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 

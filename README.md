@@ -239,7 +239,8 @@ constraints that match nothing, illegal macros, unconnected supplies), `signoff 
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
 and the reference-model tests. The steps run in five groups side by side, and their output is printed in order once
-all have ended. It passed in a fresh clone with an empty HOME at commit 38a8dc9 (10 steps, 0 failed, 759 s on an
+all have ended. It passed in a fresh clone with an empty HOME at commit 52279e2 (10 steps, 0 failed, about 13
+minutes beside a layout run), at 38a8dc9 (10 steps, 0 failed, 759 s on an
 otherwise idle machine) and at 25ea20a (946 s while the top's sign-off run and the own checks shared the machine),
 as it had, one step after another in about 33 minutes, at 752c752, f77afe1, 6c6656f and earlier commits. At 1c7b4b1 it passed 10 of 10 in the
 project's checkout in about 22 minutes, and at 026e1ee in a fresh clone with an empty HOME in 849 s, each while

@@ -94,3 +94,7 @@ the unplaced check). The hold misses at slow are the DAC outputs (``dac3_data[21
 sets after the ECO rounds. The ECO rounds thus leave setup missed by 0.423 ns at slow, and no further repair of
 this layout was made. The lane taps and the final stage followed, and no sign-off run of this layout had run when
 this record was written.
+
+The lane taps, the final stage and the views then finished. The final stage's own report (``final.log``) reads
+-0.169 ns of setup (TNS -0.261 ns) and +0.074 ns of hold. A sign-off run of this layout was started and had not
+ended when this record was written.

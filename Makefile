@@ -206,22 +206,25 @@ $(BUILD)/taps.odb: $(BUILD)/taps.stamp
 	done
 	cat $(BUILD)/taps.rpt
 
-# LANE CLOSURE
-# A last round on the lane's kept ECO database for clock pin slew, weak drivers and hold, with no clock branch
-# moved (flow/dpd_lane/closure.tcl). The lane's final stage reads its database.
-$(BUILD)/closure.stamp: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco_procs.tcl flow/dpd_lane/closure.tcl
+# CLOSURE
+# A last round with no clock branch moved. The lane's, on its kept ECO database, is for clock pin slew, weak
+# drivers and hold (flow/dpd_lane/closure.tcl). The top's, on the lane taps' database, is for buffers in series,
+# weak drivers, setup, hold and the electrical limits (flow/dpd_top/closure.tcl). The final stage reads its
+# database.
+CLOSURE_INPUT := $(BUILD)/eco.odb
+ifeq ($(LEVEL),dpd_top)
+CLOSURE_INPUT := $(BUILD)/taps.odb
+endif
+$(BUILD)/closure.stamp: $(CLOSURE_INPUT) FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/eco_procs.tcl flow/$(LEVEL)/closure.tcl
 $(BUILD)/closure.odb: $(BUILD)/closure.stamp
 	for step in extract repair; do \
-	  env $(TOOL_ENV) CLOSURE_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/dpd_lane/closure.tcl \
+	  env $(TOOL_ENV) CLOSURE_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/$(LEVEL)/closure.tcl \
 	    > $(BUILD)/closure_$$step.log 2>&1 || { tail -40 $(BUILD)/closure_$$step.log; exit 1; }; \
 	done
 	cat $(BUILD)/closure.rpt | grep -v '^ *[-0-9]\|^$$' | head -40
 
 ROUTED := $(BUILD)/closure.odb
-ifeq ($(LEVEL),dpd_top)
-ROUTED := $(BUILD)/taps.odb
-endif
 $(BUILD)/final.stamp: $(ROUTED) FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/final.tcl scripts/def2gds.py
 $(BUILD)/final.gds: $(BUILD)/final.stamp

@@ -207,22 +207,36 @@ $(BUILD)/taps.odb: $(BUILD)/taps.stamp
 	cat $(BUILD)/taps.rpt
 
 # CLOSURE
-# A last round with no clock branch moved. The lane's, on its kept ECO database, is for clock pin slew, weak
-# drivers and hold (flow/dpd_lane/closure.tcl). The top's, on the lane taps' database, is for buffers in series,
-# weak drivers, setup, hold and the electrical limits (flow/dpd_top/closure.tcl). The final stage reads its
-# database.
-CLOSURE_INPUT := $(BUILD)/eco.odb
+# Last rounds with no clock branch moved. The lane's one round, on its kept ECO database, is for clock pin slew,
+# weak drivers and hold (flow/dpd_lane/closure.tcl). The top's up to three rounds, on the lane taps' database, are
+# for buffers in series, weak drivers, setup, hold and the electrical limits, each on the routed and extracted wires
+# of the one before; a round whose input is clean ends them (flow/dpd_top/closure.tcl). The final stage reads
+# closure.odb.
 ifeq ($(LEVEL),dpd_top)
-CLOSURE_INPUT := $(BUILD)/taps.odb
-endif
-$(BUILD)/closure.stamp: $(CLOSURE_INPUT) FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco_procs.tcl flow/$(LEVEL)/closure.tcl
+$(BUILD)/closure.stamp: $(BUILD)/taps.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/eco_procs.tcl flow/dpd_top/closure.tcl "rounds 1 2 3"
+$(BUILD)/closure.odb: $(BUILD)/closure.stamp
+	rm -f $(BUILD)/closure_status
+	for round in 1 2 3; do \
+	  for step in extract repair; do \
+	    env $(TOOL_ENV) CLOSURE_ROUND=$$round CLOSURE_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
+	      flow/dpd_top/closure.tcl > $(BUILD)/closure_$${round}_$$step.log 2>&1 \
+	      || { tail -40 $(BUILD)/closure_$${round}_$$step.log; exit 1; }; \
+	  done; \
+	  grep -q '^again' $(BUILD)/closure_status || break; \
+	done
+	grep -h -A3 '^closure round\|^after' $(BUILD)/closure_*.rpt
+	cat $(BUILD)/closure_status
+else
+$(BUILD)/closure.stamp: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/eco_procs.tcl flow/dpd_lane/closure.tcl
 $(BUILD)/closure.odb: $(BUILD)/closure.stamp
 	for step in extract repair; do \
-	  env $(TOOL_ENV) CLOSURE_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/$(LEVEL)/closure.tcl \
+	  env $(TOOL_ENV) CLOSURE_STEP=$$step QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/dpd_lane/closure.tcl \
 	    > $(BUILD)/closure_$$step.log 2>&1 || { tail -40 $(BUILD)/closure_$$step.log; exit 1; }; \
 	done
 	cat $(BUILD)/closure.rpt | grep -v '^ *[-0-9]\|^$$' | head -40
+endif
 
 ROUTED := $(BUILD)/closure.odb
 $(BUILD)/final.stamp: $(ROUTED) FORCE

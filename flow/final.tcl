@@ -1,6 +1,6 @@
 source flow/load.tcl
-# The top ends its routing with the lane-tap stage, the lane with its closure round.
-read_checkpoint $build/[expr {$level eq "dpd_top" ? "taps" : "closure"}].odb 1
+# Each level ends its routing with its closure round.
+read_checkpoint $build/closure.odb 1
 
 # METAL FILL
 # A lane leaves TopMetal2 to the top's supply straps, so its copy of the fill rules drops that layer.

@@ -91,10 +91,43 @@ bridge's ``bridge_rdata``, with 6.4 ns of logic behind chains of ``sg13g2_buf_2`
 clock skew against it. After the second, the worst is the P update's subtract cycle, from the read data register ``u_fitter.p_re_q`` into
 ``update_level_re``, where the multiplier stages moved the lambda shifts and the first carry-save level (0.84 ns on
 the unplaced check). The hold misses at slow are the DAC outputs (``dac3_data[21]``), which the lane-tap stage
-sets after the ECO rounds. The ECO rounds thus leave setup missed by 0.423 ns at slow, and no further repair of
-this layout was made. The lane taps and the final stage followed, and no sign-off run of this layout had run when
-this record was written.
+sets after the ECO rounds. The ECO rounds thus leave setup missed by 0.423 ns at slow.
 
-The lane taps, the final stage and the views then finished. The final stage's own report (``final.log``) reads
--0.169 ns of setup (TNS -0.261 ns) and +0.074 ns of hold. A sign-off run of this layout was started and had not
-ended when this record was written.
+Lane taps and closure rounds
+----------------------------
+
+The lane-tap stage then set the DAC cells and sized weak drivers on setup misses in three passes. The final stage
+of its database reads -0.169 ns of setup at slow (TNS -0.261 ns) and +0.074 ns of hold, and sign-off's timing
+checks of that layout (``signoff run signoff/dpd_top.toml --only timing,size`` at 216ff48) agree::
+
+    fail setup/func/slow_1p08V_125C: -0.16949 ns (at least 0), _304002_/Q to u_fitter.pi_im[22]_reg/D;
+         5 of 22997 endpoints miss, by 0.261 ns in all
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fitter.u_pmat_re.u_mem/A_DOUT[9] 64.63 fF (at most 64)
+
+with hold at +0.048 ns and every other timing item passing. The worst path ends in three ``sg13g2_buf_4`` in
+series (``taps2_weak_buffer_23``, ``taps1_weak_buffer_15``, ``taps0_weak_buffer_6``): each weak-driver pass had
+buffered the same ``sg13g2_a21o_2`` at its pin again, since its slew over 0.5 ns came from its input and not from
+its load. The top's flow now ends with closure rounds on the lane taps' database (``flow/dpd_top/closure.tcl``),
+each on its own extraction and with no clock net changed. A round takes out such buffers in series, sizes weak
+drivers on setup misses (leaving a driver whose only load is a buffer), strengthens drivers over their slew or
+capacitance limit, runs ``repair_design`` with 10% margin on slew and capacitance, and repairs setup (margin
+0.05 ns) and hold. Figures at slow, on each round's extraction of its input, then on the same wires after its
+repair, and from the final stage's report on the round's routed database:
+
+=================================== ========= ======== ========= ========= ================================================
+database                            setup     TNS      hold      cap       note
+                                    slow      slow     fast      misses
+=================================== ========= ======== ========= ========= ================================================
+lane taps, extracted                -0.169    -0.261   +0.074    0         ``u_fitter.pi_im[22]``
+round 1, after its repair           +0.013    0.000    +0.049    0         53 buffers in series out, 11 weak drivers
+round 1, final stage                -0.000    -0.000   +0.050    1         ``A_DOUT[9]`` at 80 fF; 515 nets rerouted
+round 2, after its repair           +0.049    0.000    +0.050    1         the SRAM output buffered at its pin
+round 2, final stage                -0.005    -0.005   +0.050    0         ``u_fitter.pmat_wr_im[4]``; 50 nets rerouted
+=================================== ========= ======== ========= ========= ================================================
+
+Each round's repair reads the wires of the nets it touches from the placement estimate, and their routed
+wires read worse: by 0.013 ns after the first round and by 0.054 ns after the second. The capacitance miss after
+the first round is an SRAM output whose loads the setup repair had sized up; the second round put a buffer at its
+pin. After the second round one path misses, from ``u_fitter.state[1]`` through the P matrix's write select into
+``u_fitter.pmat_wr_im[4]``, behind an ``sg13g2_nand3b_1`` that drives 45 fF at 0.634 ns of slew. A third round
+is therefore allowed, and a round whose input is already clean ends them.

@@ -1,15 +1,22 @@
-# Last ECO round of the top, on the lane taps' database, in two sessions like the ECO rounds':
-# CLOSURE_STEP=extract writes the parasitics, CLOSURE_STEP=repair mends and reroutes and writes closure.odb.
+# Last ECO rounds of the top, on the lane taps' database, each in two sessions like the ECO rounds':
+# CLOSURE_STEP=extract writes round CLOSURE_ROUND's parasitics, CLOSURE_STEP=repair mends and reroutes and writes
+# closure_ROUND.odb and closure.odb. Each later round judges the one before on its routed and extracted wires, since
+# rerouted nets read worse than their estimate: after the first round an SRAM output that the setup repair had
+# loaded further read 80 fF for 64, and setup at slow -0.000 ns; after the second, -0.005 ns on one path. A round
+# whose input is clean at both corners, slew and capacitance included, writes that input as closure.odb and ends
+# the rounds (closure_status).
 # It changes no clock net. The lane taps' last weak-driver pass leaves setup misses at slow on its own estimate,
 # among them drivers buffered at their pins two and three times over (sg13g2_buf_4 in series), and
 # an SRAM output at its capacitance limit. This round removes the buffers in series, sizes the weak drivers, and
 # repairs setup, hold and the electrical limits on the extracted wires.
 source flow/load.tcl
 source flow/eco_procs.tcl
+set round $::env(CLOSURE_ROUND)
 set input $build/taps.odb
+if {$round > 1} { set input $build/closure_[expr {$round - 1}].odb }
 read_checkpoint $input 1
 set block [ord::get_db_block]
-set report_file $build/closure.rpt
+set report_file $build/closure_$round.rpt
 
 # EXTRACTED PARASITICS
 # As in the ECO rounds: slow takes the capacitance 12% above nominal and fast 12% below, resistance unchanged.
@@ -18,12 +25,12 @@ if {$::env(CLOSURE_STEP) eq "extract"} {
   foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    write_spef $build/closure_$corner.spef
+    write_spef $build/closure_${round}_$corner.spef
   }
   exit
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/closure_$corner.spef
+  read_spef -corner $corner $build/closure_${round}_$corner.spef
 }
 
 proc figures {title} {
@@ -41,7 +48,22 @@ proc figures {title} {
   puts $text
   return $text
 }
-write_text $report_file w [figures "closure, extracted from [file tail $input]"]
+write_text $report_file w [figures "closure round $round, extracted from [file tail $input]"]
+set clean 1
+foreach corner {slow fast} {
+  if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} { set clean 0 }
+}
+foreach check {slew capacitance} {
+  sta::redirect_string_begin
+  report_check_types -max_$check -violators
+  if {[regexp {\(VIOLATED\)} [sta::redirect_string_end]]} { set clean 0 }
+}
+if {$clean} {
+  file copy -force $input $build/closure.odb
+  write_text $build/closure_status w "clean [file tail $input]"
+  write_text $report_file a "closure round $round: input clean, kept"
+  exit
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file
@@ -239,10 +261,10 @@ puts "closure: [dict size $touched] nets touched"
 # ROUTING AND ANTENNAS
 filler_placement $fill_cells
 global_connect
-global_route -end_incremental -guide_file $build/closure.guide
-set route_args [list -output_drc $build/closure_drc.rpt -or_seed $seed -verbose 1]
+global_route -end_incremental -guide_file $build/closure_$round.guide
+set route_args [list -output_drc $build/closure_${round}_drc.rpt -or_seed $seed -verbose 1]
 detailed_route {*}$route_args
-for {set repairs 0} {[check_antennas -report_file $build/closure_antennas.rpt] > 0 && $repairs < 3} {incr repairs} {
+for {set repairs 0} {[check_antennas -report_file $build/closure_${round}_antennas.rpt] > 0 && $repairs < 3} {incr repairs} {
   remove_fillers
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
   detailed_placement
@@ -254,9 +276,11 @@ for {set repairs 0} {[check_antennas -report_file $build/closure_antennas.rpt] >
 # DATABASE
 # A routing that leaves markers fails the stage.
 set markers 0
-if {[file exists $build/closure_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $build/closure_drc.rpt]]
+if {[file exists $build/closure_${round}_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $build/closure_${round}_drc.rpt]]
 }
 write_text $report_file a "closure: [dict size $touched] nets rerouted, $markers routing markers"
-if {$markers > 0} { error "closure: $markers routing markers in $build/closure_drc.rpt" }
-write_db $build/closure.odb
+if {$markers > 0} { error "closure: $markers routing markers in $build/closure_${round}_drc.rpt" }
+write_db $build/closure_$round.odb
+file copy -force $build/closure_$round.odb $build/closure.odb
+write_text $build/closure_status w "again closure_$round.odb"

@@ -287,14 +287,18 @@ first round repairs hold and electrical misses only, the second and third setup 
 buffers weak drivers on setup misses in place of `repair_timing`'s setup repair, which stopped with RSZ-0074 in a
 fourth round. At the lane a closure round follows (`make LEVEL=dpd_lane closure`, `flow/dpd_lane/closure.tcl`),
 on its own extraction: clock-pin buffers where the ECO left registers on long clock nets, weak drivers on setup
-misses sized up, setup and hold repair, with no clock branch moved. The lane's final stage reads its database.
+misses sized up, setup and hold repair, with no clock branch moved. Each level's final stage reads its closure
+database.
 
-At the top, the lane-tap stage follows the ECO (`make LEVEL=dpd_top taps`, `flow/dpd_top/lane_taps.tcl`), and the
-top's final stage reads its database. It takes out the lanes' `core_clk` tap pads that widen the domain's span,
+At the top, the lane-tap stage follows the ECO (`make LEVEL=dpd_top taps`, `flow/dpd_top/lane_taps.tcl`). It takes out the lanes' `core_clk` tap pads that widen the domain's span,
 then sets each lane's `dac_clk` tap padding and each DAC port buffer for the DAC window between setup in func and
 hold in shift, sizes weak drivers on setup misses, and reroutes the nets that changed. A second pass extracts the
 first pass's routed database and sets the DAC cells again where a port is short, into `build/dpd_top/taps.odb`
-(`runs/top_lane_taps.rst`, `runs/closure_layout.rst`, `runs/taps_two_pass.rst`).
+(`runs/top_lane_taps.rst`, `runs/closure_layout.rst`, `runs/taps_two_pass.rst`). Two closure rounds follow at the
+top (`make LEVEL=dpd_top closure`, `flow/dpd_top/closure.tcl`), each on its own extraction, with no clock net
+changed: the buffers that the weak-driver passes stacked in series at one pin are taken out, weak drivers on setup
+misses are sized up, and `repair_design` (10% margin on slew and capacitance), setup repair and hold repair
+follow. The second round judges the first's routed wires (`runs/fitter_stages.rst`).
 
 ## Layout of the repository
 

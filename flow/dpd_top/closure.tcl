@@ -117,8 +117,10 @@ puts "buffers in series: [llength $series] removed"
 
 # WEAK DRIVERS
 # A driver on a setup miss whose output slew at slow exceeds 0.5 ns is sized up one step, up to three times, or
-# buffered at its pin once it is at its largest size. A driver whose only load is a buffer is left, since its
-# slew then comes from its input.
+# buffered at its pin once it is at its largest size. A driver whose only load is a buffer that a weak-driver pass
+# put at its pin is left, since its slew then comes from its input. (Leaving every driver whose only load is a
+# buffer left an sg13g2_nand3b_1 at 0.634 ns of slew on 45 fF of wire, on the last miss of the second round.)
+set weak_buffer_names {^(closure\d*_weak_buffer|taps\d+_weak_buffer|weak_driver_buffer)_\d+$}
 set weak_changes 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set weak [dict create]
@@ -130,16 +132,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       set loads [list]
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getMaster] }
+        if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
       }
-      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[lindex $loads 0] getName]]} continue
+      if {[llength $loads] == 1 && [regexp $weak_buffer_names [lindex $loads 0]]} continue
       dict set weak [get_full_name $pin] $pin
     }
   }
   if {[dict size $weak] == 0} break
   dict for {name driver} $weak {
     if {[[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} continue
-    set larger [strengthen $driver closure_weak_buffer_$weak_changes]
+    set larger [strengthen $driver closure${round}_weak_buffer_$weak_changes]
     puts "weak driver: $name [expr {$larger eq {} ? {buffered at its pin} : "sized to $larger"}]"
     incr weak_changes
   }
@@ -164,7 +166,7 @@ foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ 
 }
 set sized 0
 dict for {name driver} $drivers {
-  strengthen $driver closure_output_buffer_$sized
+  strengthen $driver closure${round}_output_buffer_$sized
   incr sized
 }
 write_text $report_file a [figures "after [llength $series] buffers in series removed, $weak_changes weak driver changes and $sized drivers over their limits strengthened"]

@@ -123,6 +123,10 @@ round 1, after its repair           +0.013    0.000    +0.049    0         53 bu
 round 1, final stage                -0.000    -0.000   +0.050    1         ``A_DOUT[9]`` at 80 fF; 515 nets rerouted
 round 2, after its repair           +0.049    0.000    +0.050    1         the SRAM output buffered at its pin
 round 2, final stage                -0.005    -0.005   +0.050    0         ``u_fitter.pmat_wr_im[4]``; 50 nets rerouted
+round 3, first run, after repair    +0.038    0.000    +0.050    0         that driver left by the old guard
+round 3, first run, final stage     -0.026    -0.026   +0.050    0         same path; 12 nets rerouted
+round 3, after its repair           +0.029    0.000    +0.050    0         two weak drivers buffered at their pins
+round 3, final stage                +0.049    0.000    +0.050    0         38 nets rerouted, 0 routing markers
 =================================== ========= ======== ========= ========= ================================================
 
 Each round's repair reads the wires of the nets it touches from the placement estimate, and their routed
@@ -131,3 +135,60 @@ the first round is an SRAM output whose loads the setup repair had sized up; the
 pin. After the second round one path misses, from ``u_fitter.state[1]`` through the P matrix's write select into
 ``u_fitter.pmat_wr_im[4]``, behind an ``sg13g2_nand3b_1`` that drives 45 fF at 0.634 ns of slew. A third round
 is therefore allowed, and a round whose input is already clean ends them.
+
+The first run of round 3 left that driver alone, because the weak-driver pass then skipped every driver whose
+only load is a buffer, here the ``sg13g2_buf_8`` at the far end of the 45 fF wire. Its setup repair read +0.038 ns
+on the estimate and the final stage -0.026 ns on the same path. The pass now skips only a driver whose lone load
+is a buffer that a weak-driver pass put at its pin, and round 3 was run again on the second round's database:
+it buffered ``_296718_`` (the ``sg13g2_nand3b_1``) and ``_296960_`` at their pins, and the final stage of its
+database reads +0.049 ns of setup at slow and +0.050 ns of hold, with no slew or capacitance miss in the flow's
+report. The database has 102,393 cells (20,095 buffers), 1,739,529 um2 of cells and 79.8% utilization.
+
+The final stage now reads each level's closure database, so the lane's final stage and views were made again
+from its unchanged closure database. Its LEF and its three timing models came out byte for byte the same, and
+its GDS and SPEFs new; its whole sign-off run on them (``signoff run signoff/dpd_lane.toml -j 3``, on the files
+of 869ab7a) passes as before::
+
+    SIGNOFF PASS dpd_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.049 ns, hold +0.038 ns and 67.572 mW.
+
+``dpd_top_routed_fitter_stages.png`` is this top after detailed routing (the routing stage's own picture, before
+the ECO, lane-tap and closure rounds).
+
+Top sign-off run
+----------------
+
+The whole run of this layout (``signoff run signoff/dpd_top.toml --record -j 12`` at 3c07f8b, on the lane run
+above) passes every timing and electrical item (slack 42 of 42, electrical 19 of 19), routing, placement, grid,
+IR drop, LVS, equivalence with the synthesized netlist, crossings, the bench (18 of 18), coverage, mutants and the
+gate-level runs (24 of 24). It fails ``rtl``::
+
+    fail registers: 128 of 12023 registers' next states differ from the RTL: u_fitter.m2_a_re[0], ...
+    note: 4 registers of the RTL have no partner: u_fitter.b2_object[1], u_fitter.update_level_im[46],
+          u_fitter.update_level_re[46], u_fitter.b1_object[0]
+
+The points are ``m2_a_re`` (32 bits, differ) and ``m1_b_re``, ``m1_b_im``, ``m2_b_re`` and ``m2_b_im`` (96 bits,
+unmatched). Each reads select registers that the RTL holds twice or three times and synthesis merged:
+
+=========================== =========================================== ======================================
+flop kept in the netlist    RTL registers it replaces                   next state
+=========================== =========================================== ======================================
+``a1_square_p[0]``          ``a2_object[0]``, ``b2_object[0]``          objective, next step 0
+``a2_object[1]``            ``b2_object[1]``, ``b1_object[0]``          objective, next step 1
+``search_start``            ``b1_object[2]``                            objective, next step 8
+=========================== =========================================== ======================================
+
+A one-step Yosys equivalence (``equiv_make``, ``equiv_simple -seq 2``) of the synthesized netlist against the RTL,
+with each dropped register added as an alias of the flop that replaced it, proves all 266 points of the five
+operands and the selects, for the fitter synthesized alone and for the top's netlist. It assumes the 91 registers
+that feed them agree. Over the whole fitter the same method proved 10,227 of 16,084 points and left the rest
+undecided, among them ``w_re``, ``w_im`` and ``recip_value``, which feed the operands, and the reciprocal's
+state machine, which synthesis recoded. So no reachable difference was found, but the proof is incomplete and the
+cause is not settled. The scripts of that proof were run in a scratch folder and are not in the repository. The
+miss stands in ``signoff/pending``.
+
+The own checks (``make check-own`` on this build) pass scan shift (lane 2 of 2, top 8 of 8), four-state, the hold
+report (top 2,117 hold buffers, 1.98% of the cell area), the clock trees (top 45 of 45 figures) and utilization.
+The flat check fails as before, -0.215 ns at slow in func on 4 endpoints from ``lrb_wdata[9]`` into lane 3, and
+``check-fit-phase`` fails as listed.

@@ -151,6 +151,13 @@ no.   run                                          level  stage      WNS (ns)   
 141   same, after ECO round 1, extracted           top    eco        -0.542     -38.57      -0.283    0      n/a          fitter_stages
 142   same, after ECO round 2, extracted (kept)    top    eco        -0.423     -22.09      -0.283    0      n/a          fitter_stages
 143   same, after ECO round 3, extracted           top    eco        -0.429     -22.53      -0.283    0      n/a          fitter_stages
+144   same, lane taps, final stage                 top    final      -0.169     -0.261      +0.074    0      0            102,311 cells, fitter_stages
+145   same, sign-off timing checks at 216ff48      top    signoff    -0.169     -0.261      +0.048    n/a    n/a          SRAM output 64.63 fF, fitter_stages
+146   closure round 1, final stage                 top    final      -0.000     -0.000      +0.050    0      0            102,367 cells, fitter_stages
+147   closure round 2, final stage                 top    final      -0.005     -0.005      +0.050    0      0            102,386 cells, fitter_stages
+148   closure round 3, lone buffer loads skipped   top    final      -0.026     -0.026      +0.050    0      0            rerun, fitter_stages
+149   closure round 3, weak-buffer guard narrowed  top    final      +0.049     0           +0.050    0      0            102,393 cells, fitter_stages
+150   lane final and views by the new final stage  lane   signoff    +0.049     0           +0.038    0      0            SIGNOFF PASS 30, 869ab7a, fitter_stages
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -65,26 +65,30 @@ reported fraction. A mend of the same method built earlier on development branch
 repository, missed setup after routing at the top by 1.05 to 1.19 ns (`runs/fine_delay_layout.rst`), and this one
 has the same kind of datapath.
 
-**Neither repair is in a finished layout yet.** The last finished layout of both levels is the build of commit
-d122124, signed off at 25ea20a (below). Its top lacks the capture repair of commit 74bcc16, the fine delay of
-commits a181c90 to c109a73 and the fitter's register stages below, and the lane's RTL has not changed since.
+**Both repairs are in the present layout, the build of commit 3c07f8b** (RTL of 284bc88, unchanged since), made
+by `make` on a lane rebuilt from an empty folder (`runs/fitter_stages.rst`). The fitter has register stages or
+shallower steps on its deepest paths: the delay search's squarers, objective and vertex division, the
+reciprocal's denominator, the table words, and the multipliers' pre-adds and final add. Results are bit for bit
+those of the reference model, at 231 cycles per captured sample. The fitter's unplaced timing at slow reads
+-0.08 ns (`scripts/unplaced_timing.sh`). After the ECO rounds and the lane taps, the top's flow ends with up to
+three closure rounds (`flow/dpd_top/closure.tcl`), and the third leaves +0.049 ns of setup at slow in the final
+stage's report.
 
-A build of f5c13c9 from a clean checkout fails `make signoff` at the top: setup at slow misses by 1.194 ns on 571
-endpoints (`u_fitter.state[2]` through the denominator into `u_fitter.u_reciprocal.value[45]`), and the recorded
-`bench_fit_cycles`, `cell_area_um2` and `core_area_um2` in `runs/signoff.csv` are those of the build of d122124.
-The fitter now has register stages and shallower steps on its deepest paths (commits 888b88e, 0e6a484 and 8c4eecb,
-merged at 284bc88): the delay search's squarers, objective and vertex division, the reciprocal's denominator, the
-table words, and the multipliers' pre-adds and final add. Results are bit for bit unchanged and the cycle count
-stays 231 per captured sample. The fitter's unplaced timing at slow moved from -4.23 to -0.08 ns
-(`scripts/unplaced_timing.sh`), against -2.54 ns for the fitter of d122124 (`runs/fitter_stages.rst`).
+The top's whole sign-off run of this layout (`signoff run signoff/dpd_top.toml --record`, at 3c07f8b) passes every
+timing, electrical, layout, bench, coverage, mutant and gate-level check, and **fails the `rtl` check**:
 
-The top of this RTL was built by `make` on a lane rebuilt from an empty folder, whose whole sign-off run passes
-again (SIGNOFF PASS dpd_lane, 30 passed, at b878156). Setup at slow reads -0.033 ns after placement, -0.011 ns
-after the tree and -0.822 ns at global routing before repair, against -1.982 and -1.902 ns after placement and
-the tree for the RTL of f5c13c9 on the same floorplan. Routed and extracted, it reads -0.665 ns (TNS -43.5 ns), and the best of the four ECO rounds
-leaves -0.423 ns (TNS -22.1 ns), led by the P update's subtract cycle (`u_fitter.p_re_q` into `update_level_re`).
-**No sign-off run of this layout has been made, and setup is still missed** (`runs/fitter_stages.rst`, runs table
-rows 137 to 143). The records of `runs/signoff.csv` are therefore not yet those of this RTL.
+    fail registers: 128 of 12023 registers' next states differ from the RTL: u_fitter.m2_a_re[0], ...
+    note: 4 registers of the RTL have no partner: u_fitter.b2_object[1], u_fitter.update_level_im[46],
+          u_fitter.update_level_re[46], u_fitter.b1_object[0]
+
+The 128 points are the fitter's multiplier operand registers `m2_a_re` (32 bits, found to differ) and `m1_b_re`,
+`m1_b_im`, `m2_b_re` and `m2_b_im` (96 bits, not matched). The final netlist equals the synthesized one (`equiv`
+passes), and the testbench passes on both netlists (`gatesim`, 24 of 24). These operands read the fitter's duplicate select registers, which synthesis merged
+(`a2_object[0]` and `b2_object[0]` into `a1_square_p[0]`, `b2_object[1]` and `b1_object[0]` into
+`a2_object[1]`). A one-step Yosys equivalence of the synthesized netlist against the RTL, with each merged
+register paired with the flop that replaced it, proves all 266 points of those operands and selects, but the whole
+fitter was not proved (10,227 of 16,084 points proved, the rest undecided), so the cause is not settled. That proof was run in a scratch folder, and its scripts are not in this repository. The miss is listed in
+`signoff/pending`. The run's DRC, levels, goals, faults and record checks had not ended when this was written.
 
 A model study of the same loop (`model/fine_delay_study.py`, `runs/fine_delay_study.rst`, commit 0e28fa7) shows
 two limits and a way to the mend:
@@ -142,9 +146,11 @@ RTL before these repairs. Their records stay in `runs/release.rst`, `runs/top_la
 
 Known weaknesses, each with its figure:
 
-* The fine delay above: the -41 dB miss at 0.7 of a sample, the feedback-instant floor, and no finished layout of
-  this RTL. The top synthesizes to 167,057 cells (77,753 without buffers, 11,215 flops), against 131,691 cells for
-  the RTL of d122124, so the recorded cell and core areas no longer hold.
+* The fine delay above: the -41 dB miss at 0.7 of a sample and the feedback-instant floor. The top synthesizes to
+  167,057 cells (77,753 without buffers, 11,215 flops), against 131,691 cells for the RTL of d122124.
+* The top's `rtl` check fails on 128 of the fitter's multiplier operand register bits (above, `signoff/pending`).
+* The fitter's select registers hold copies of one another (`a2_object`, `b2_object` and part of `b1_object`),
+  which synthesis merges, so they do not split the select fanout as written.
 * The lane's timing views are written with `scan_en` free, so that the top times `scan_out` in shift. In func the
   views then carry the scan arcs too, which only add paths to the top's functional timing.
 * The DAC outputs' window between setup at slow in func and hold in shift is narrow: on this build the tightest

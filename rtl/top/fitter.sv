@@ -2386,11 +2386,12 @@ module fitter (
   logic       a2_horner_n;
   logic       a2_pi;                       // pi on the second multiplier, tau S tau
   logic       a2_z;                        // z read for the interpolation
-  logic [1:0] a1_square_p;                 // p0 and p1 into |p|^2 and conj(p0) p1
-  logic [2:0] b1_object;                   // p0, p1 and the real values of the numerator
+  // Each objective select is held once. Objective step 0 selects p0 into the first multiplier's operand a and
+  // r00 and r11 into the second's; step 1 selects p1 into the first's operand b and r01 and r10 swapped into the
+  // second's; r11 into the first's operand b comes at step 8, with search_start.
+  logic [1:0] a1_square_p;                 // steps 0 and 1 to 2: p0 and p1 into |p|^2 and conj(p0) p1
+  logic [1:0] b1_object;                   // steps 1 and 9: p1 and r00 into the numerator
   logic [1:0] b1_cross;                    // p0 and -2 r01
-  logic [1:0] a2_object;                   // r00 and r01 swapped into the denominator
-  logic [1:0] b2_object;                   // r11 and r10 swapped
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2419,8 +2420,6 @@ module fitter (
       a1_square_p  <= '0;
       b1_object    <= '0;
       b1_cross     <= '0;
-      a2_object    <= '0;
-      b2_object    <= '0;
     end else begin
       a1_centre    <= scan_next;
       a1_square    <= fetch_next;
@@ -2441,11 +2440,8 @@ module fitter (
       a2_pi        <= energy_term_next && (step_next < 7'd10);
       a2_z         <= fetch_next && (step_next >= 7'd2) && (step_next < 7'd10);
       a1_square_p  <= {objective_next && (step_next == 7'd1 || step_next == 7'd2), objective_next && (step_next == 7'd0)};
-      b1_object    <= {objective_next && (step_next == 7'd8), objective_next && (step_next == 7'd9),
-                       objective_next && (step_next == 7'd1)};
+      b1_object    <= {objective_next && (step_next == 7'd9), objective_next && (step_next == 7'd1)};
       b1_cross     <= {objective_next && (step_next == 7'd10), objective_next && (step_next == 7'd0 || step_next == 7'd2)};
-      a2_object    <= {objective_next && (step_next == 7'd1), objective_next && (step_next == 7'd0)};
-      b2_object    <= {objective_next && (step_next == 7'd1), objective_next && (step_next == 7'd0)};
       for (int k = 0; k < 3; k++) begin
         if (k < 2) begin
           b1_window[k] <= scan_next && (slot_next == 2'(k));
@@ -2691,7 +2687,7 @@ module fitter (
     m1_b_re_next = m1_b_re_next | 24'($signed(stage_b_first[25:13])) | tap_first;
     m1_b_im_next = m1_b_im_next | 24'($signed(stage_b_first[12:0]));
     m1_b_re_next = m1_b_re_next | (24'(p0_re >>> 9) & {24{b1_cross[0]}}) | (24'(p1_re >>> 9) & {24{b1_object[0]}})
-                 | (24'(r11 >>> 9) & {24{b1_object[2]}}) | (24'(r00 >>> 9) & {24{b1_object[1]}})
+                 | (24'(r11 >>> 9) & {24{search_start}}) | (24'(r00 >>> 9) & {24{b1_object[1]}})
                  | (r01_twice_re & {24{b1_cross[1]}});
     m1_b_im_next = m1_b_im_next | (24'(p0_im >>> 9) & {24{b1_cross[0]}}) | (24'(p1_im >>> 9) & {24{b1_object[0]}})
                  | (r01_twice_im & {24{b1_cross[1]}});
@@ -2713,13 +2709,13 @@ module fitter (
     // The swapped parts of r01 and r10 give -Re(r01 r10) without a negation.
     m2_a_re_next = m2_a_re_next | (32'($signed(stage_a_second[23:12])) <<< 12) | farrow_top_second
                  | (pi_re & {32{a2_pi}}) | ((32'($signed(pd_q[23:12])) <<< 12) & {32{a2_z}})
-                 | (r00 & {32{a2_object[0]}}) | (r01_im & {32{a2_object[1]}});
+                 | (r00 & {32{a1_square_p[0]}}) | (r01_im & {32{b1_object[0]}});
     m2_a_im_next = m2_a_im_next | (32'($signed(stage_a_second[11:0])) <<< 12)
                  | (pi_im & {32{a2_pi}}) | ((32'($signed(pd_q[11:0])) <<< 12) & {32{a2_z}})
-                 | (r01_re & {32{a2_object[1]}});
+                 | (r01_re & {32{b1_object[0]}});
     m2_b_re_next = m2_b_re_next | 24'($signed(stage_b_second[25:13])) | tap_second
-                 | (24'(r11 >>> 9) & {24{b2_object[0]}}) | (24'(r10_im >>> 9) & {24{b2_object[1]}});
-    m2_b_im_next = m2_b_im_next | 24'($signed(stage_b_second[12:0])) | (24'(r10_re >>> 9) & {24{b2_object[1]}});
+                 | (24'(r11 >>> 9) & {24{a1_square_p[0]}}) | (24'(r10_im >>> 9) & {24{b1_object[0]}});
+    m2_b_im_next = m2_b_im_next | 24'($signed(stage_b_second[12:0])) | (24'(r10_re >>> 9) & {24{b1_object[0]}});
   end
 
   // Every tag is invalid outside the issuing states, so the operands there are never used.

@@ -185,8 +185,10 @@ operands and the selects, for the fitter synthesized alone and for the top's net
 that feed them agree. Over the whole fitter the same method proved 10,227 of 16,084 points and left the rest
 undecided, among them ``w_re``, ``w_im`` and ``recip_value``, which feed the operands, and the reciprocal's
 state machine, which synthesis recoded. So no reachable difference was found, but the proof is incomplete and the
-cause is not settled. The scripts of that proof were run in a scratch folder and are not in the repository. The
-miss stands in ``signoff/pending``.
+cause was not settled. The scripts of that proof were run in a scratch folder and were not kept, so no figure of
+the project rests on it. The run went on to write its figures to ``runs/signoff.csv`` (commit 639c17c), but its log
+and report were lost with the machine that held the build, so its DRC, levels, goals and faults results are not
+known. ``select_registers.rst`` follows the miss to its mend.
 
 The own checks (``make check-own`` on this build) pass scan shift (lane 2 of 2, top 8 of 8), four-state, the hold
 report (top 2,117 hold buffers, 1.98% of the cell area), the clock trees (top 45 of 45 figures) and utilization.

@@ -158,6 +158,9 @@ no.   run                                          level  stage      WNS (ns)   
 148   closure round 3, lone buffer loads skipped   top    final      -0.026     -0.026      +0.050    0      0            rerun, fitter_stages
 149   closure round 3, weak-buffer guard narrowed  top    final      +0.049     0           +0.050    0      0            102,393 cells, fitter_stages
 150   lane final and views by the new final stage  lane   signoff    +0.049     0           +0.038    0      0            SIGNOFF PASS 30, 869ab7a, fitter_stages
+151   top whole run at 3c07f8b, rtl fails          top    signoff    +0.049     0           +0.022    0      n/a          rtl 128 bits, fitter_stages
+152   selects held once, rtl on floorplan db       top    rtl        n/a        n/a         n/a       n/a    n/a          12,018 of 12,019, select_registers
+153   lane from an empty folder, whole run         lane   signoff    +0.049     0           +0.038    0      0            SIGNOFF PASS 29, dce03e5, select_registers
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

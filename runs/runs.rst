@@ -161,6 +161,9 @@ no.   run                                          level  stage      WNS (ns)   
 151   top whole run at 3c07f8b, rtl fails          top    signoff    +0.049     0           +0.022    0      n/a          rtl 128 bits, fitter_stages
 152   selects held once, rtl on floorplan db       top    rtl        n/a        n/a         n/a       n/a    n/a          12,018 of 12,019, select_registers
 153   lane from an empty folder, whole run         lane   signoff    +0.049     0           +0.038    0      0            SIGNOFF PASS 29, dce03e5, select_registers
+154   top of dce03e5, from an empty folder         top    place      -1.188     -33.6       n/a       n/a    n/a          166,544 synth cells, select_registers
+155   same, clock tree                             top    cts        -0.689     -25.4       -0.005    n/a    n/a          100,439 cells, select_registers
+156   same, routed                                 top    route      -0.747     -26.25      -0.001    0      n/a          ECO rounds running, select_registers
 ====  ===========================================  =====  =========  =========  ==========  ========  =====  ===========  ==============================
 
 The fitter's own timing runs (the fitter synthesized and placed alone) are summarized in ``fitter_timing.rst``, and

@@ -59,3 +59,39 @@ Layout of the mended RTL
 The machine that held the build of 3c07f8b was replaced, so both levels were built by ``make`` in a build folder
 that started empty, from the RTL of dce03e5: the lane (``make lane``, 6 threads, 98 minutes while the top's
 synthesis and bench shared the machine) and then the top (``make top``, 8 threads).
+
+Setup at slow on the top of dce03e5, against the same stages of the build of 3c07f8b (``fitter_stages.rst``):
+
+=============================== ======== ======== ========== ===============================================
+stage                           WNS (ns) TNS (ns) 3c07f8b    worst endpoint
+=============================== ======== ======== ========== ===============================================
+synthesis                       n/a      n/a      n/a        166,544 cells (167,057 at 3c07f8b)
+placement, first repair, end    -1.122   -95.3    -0.029     ``u_fitter.update_level_im[80]``
+placement, report               -1.188   -33.6    -0.033     ``u_fitter.divide_remainder[39]``
+clock tree                      -0.689   -25.4    -0.011     ``u_fitter.setup_hot[2]``
+global route, before repair     -1.127   n/a      -0.822     n/a
+routing stage report            -0.747   -26.3    n/a        hold -0.001 ns
+=============================== ======== ======== ========== ===============================================
+
+The netlist is not the one that 3c07f8b placed. Its flops differ only by the merged selects' names, but the top's
+synthesis does not repeat byte for byte (a known weakness), and this one has 513 cells fewer; the placement that
+follows differs throughout.
+
+The placement's report is led by a chain that its second setup repair strung after the chains were removed: 40
+``sg13g2_buf_2`` (``rebuffer18251`` to ``rebuffer18290``) one after another within 25 um of each other, 4.9 ns of
+delay on the path from ``u_fitter.divide_hot`` into ``divide_remainder[39]``. ``flow/place.tcl`` removes chains of
+three or more after the first repair only; the clock-tree stage removes them after each of its repairs (307 and
+82 buffers here), so the chain does not reach the tree's result.
+
+What the tree leaves is genuine wire. Its worst path runs from ``divide_hot`` through the divider's operand select
+and 49-bit adder, whose cells lie near x = 430 to 600 um, to logic of the sequencer near x = 2,200 to 2,400 um
+(``_158362_``, ``_264395_``) and into ``setup_hot[2]``: two buffered wires of 0.374 and 0.291 pF carry it across
+1.8 mm of the fitter, whose cells span x = 590 to 3,900 um (5% to 95%) in a band from y = 1,450 to 2,060 um. The
+build of 3c07f8b placed the same family at -0.029 ns. The flow as it stands makes no effort to keep the divider
+and the sequencer together, so which of the two placements a synthesis gets is left to chance; this was not
+changed in this build.
+
+The build was still in its second ECO round when this was written (the first had asked for another), so its
+lane-tap and closure stages, its final stage and any sign-off run of it are still to come, and none of its figures
+past the routing stage's report is known. With the routing stage 0.75 ns short, against the -0.665 ns from which
+the build of 3c07f8b closed, it may not close by the flow as it stands.

@@ -73,8 +73,11 @@ equivalence, rtl, crossings, coverage (100% of lines and branches), mutants (28 
 runs (22 of 22) pass (`runs/lane_signoff_dce03e5.txt`). Its figures equal those of `runs/signoff.csv`, since the
 lane's flow repeats byte for byte.
 
-**Top.** The layout of the present RTL (dce03e5) is being built by `make top` on that lane, and had not reached
-its final stage when this was written, so no sign-off run of it has ended. `signoff run --only rtl` on its floorplan
+**Top.** The layout of the present RTL (dce03e5) was being built by `make top` on that lane when this was
+written, and was in its ECO rounds, so no sign-off run of it has been made and **the top is not signed off on the
+present RTL**. Its routing stage reads -0.747 ns of setup at slow, against -0.665 ns for the build of 3c07f8b at
+the same stage: the divider and the fitter's sequencer were placed 1.8 mm apart (`runs/select_registers.rst`), so
+it may not close by the flow as it stands. `signoff run --only rtl` on its floorplan
 database passes the registers (12,018 of 12,019 next states proved equal to the RTL, the last over 20,000 random
 cycles) and every other item (`runs/select_registers.rst`).
 
@@ -170,7 +173,7 @@ What is closed and what is open, by item, is in the table below and in `signoff/
 | hold buffers, share of standard-cell area | under 10% per level | lane 1.15% (323 buffers); top 2.92% (2,535 buffers) | `make check-hold-report` at 25ea20a, build of d122124 |
 | scan shift through every chain | each chain exactly its length | lane 2 of 2, top 8 of 8 | `make check-scan-shift` at 25ea20a, build of d122124 |
 | four-state, control outputs after reset | none unknown | none at either level | `make check-fourstate` at 25ea20a, build of d122124 |
-| CI | pass, near 20 minutes | 10 of 10 steps in about 13 minutes, in a fresh clone with an empty HOME, beside a layout run | `.ci/run` at 52279e2 |
+| CI | pass, near 20 minutes | 10 of 10 steps in about 16 minutes, in a fresh clone with an empty HOME, beside a layout run | `.ci/run` at af193e2 |
 
 Figures at fast_1p32V_m40C rest on the SRAMs' -55 C view and are estimates.
 
@@ -191,8 +194,8 @@ constraints that match nothing, illegal macros, unconnected supplies), `signoff 
 `scripts/check_floorplan.py` on the placed lane with its bad-input test, the register reset values from ten
 random starts on the RTL (`tests/random_start/run.sh`) with its bad input (the old clock gate, which must fail),
 and the reference-model tests. The steps run in five groups side by side, and their output is printed in order once
-all have ended. It passed in a fresh clone with an empty HOME at commit 52279e2 (10 steps, 0 failed, about 13
-minutes beside a layout run), at 38a8dc9 (10 steps, 0 failed, 759 s on an
+all have ended. It passed in a fresh clone with an empty HOME at commit af193e2 (10 steps, 0 failed, about 16 minutes
+beside a layout run), at 52279e2 (about 13 minutes beside a layout run), at 38a8dc9 (10 steps, 0 failed, 759 s on an
 otherwise idle machine) and at 25ea20a (946 s while the top's sign-off run and the own checks shared the machine),
 as it had, one step after another in about 33 minutes, at 752c752, f77afe1, 6c6656f and earlier commits. At 1c7b4b1 it passed 10 of 10 in the
 project's checkout in about 22 minutes, and at 026e1ee in a fresh clone with an empty HOME in 849 s, each while
@@ -269,4 +272,6 @@ follow. Each round judges the routed wires of the one before (`runs/fitter_stage
 ## Open items
 
 `signoff/pending` lists the project's own open items: the fractional feedback phases and the flat timing. It
-holds no row that `signoff` reads for either level. The weaknesses above stay listed, and `runs/` holds the runs behind every figure.
+holds no row that `signoff` reads for either level. The top has no sign-off run on the present RTL, and the top's
+rows of `runs/signoff.csv` are those of the build of 3c07f8b, so a record check of a new top build compares with
+them. The weaknesses above stay listed, and `runs/` holds the runs behind every figure.
